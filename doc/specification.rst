@@ -1,0 +1,371 @@
+Padma-HDB specification
+=======================
+
+Padma-HDB is the hashed hit database and road finder of the straw-tube trigger processor, built in IHP SG13G2. Four
+lanes of hit words arrive on their own recovered clocks. Each lane is moved into the 160 MHz core clock, aligned with
+the other lanes by timeslice and inserted into a hash table held in SRAM. Track-following engines in the top level
+take seeds, step each one through the detector layers, look up the hits in a window around the extrapolated position
+and send out one road per seed.
+
+Ports, word layouts and registers are in ``doc/interface.rst``. This note gives the behaviour behind them, the
+pipeline, the budgets and the physical plan.
+
+Levels and units
+----------------
+
+We harden one partition, ``hdb_partition``, and place it four times (``u_part0`` to ``u_part3``, west to east). The
+top level is ``padma_hdb``. The partition takes no parameter override. What differs between copies
+(``partition_index``) is tied at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - partition
+     - ``hdb_lane_rx``
+     - lane input registers on ``rx_clk``, range check, drop after reset until a marker, elastic buffer write side
+   * - partition
+     - ``hdb_elastic_buffer``
+     - 16 entries of 33 bits, Gray pointers, two-flop synchronizers
+   * - partition
+     - ``hdb_deskew``
+     - holds words behind a marker until the release, 32 entries
+   * - partition
+     - ``hdb_insert``
+     - insert queue, per-bank read-modify-write, overflow chaining, scrub, clearing sweep, fill tracking
+   * - partition
+     - ``hdb_bank_arbiter`` (5)
+     - two-level round robin for the four bucket banks and the pool
+   * - partition
+     - ``hdb_lookup_port`` (``ENGINES``)
+     - bucket read, slot filter, chain walk, results and credits
+   * - partition
+     - ``hdb_partition_status``
+     - counters and occupancy extremes behind the register port
+   * - top
+     - ``hdb_engine`` (``ENGINES``)
+     - candidate store (2 x 64x64 SRAM), stepping, lookup issue, merge, road emission
+   * - top
+     - ``hdb_seed_input``, ``hdb_road_output``
+     - seed and road links with skid registers, engine choice and road arbitration
+   * - top
+     - ``hdb_timeslice_control``
+     - arrivals, release, epochs, fill and close of timeslices, seed admission
+   * - top
+     - ``hdb_apb_bridge``, ``hdb_registers``
+     - APB slave on ``pclk`` and the register file on ``core_clk``
+
+``ENGINES`` in ``hdb_pkg`` is 4 (allowed 2 to 5).
+
+Timeslices and epochs
+---------------------
+
+A marker word opens a timeslice on its lane. Every lane carries the same sequence of timeslices, each lane with its
+own delay. The partitions report each marker that reaches the head of their deskew buffer (an arrival, with the
+marker's number). ``hdb_timeslice_control`` then releases the timeslice in all four partitions in the same core cycle.
+It releases when all four partitions have arrived, or 24 core cycles after the first arrival (18 lane words, which
+covers 12 words of inter-lane skew plus the release round trip). A partition that has not arrived by then misses the
+release and drops its lane words until its next marker.
+
+The release carries a number and an epoch. The number is the last released number plus one when some arrival carried
+that number, and otherwise the number of the first arrival. Every arrival whose number differs from the last released
+plus one is counted in ``MARKER_MISMATCHES``. The epoch is the low four bits of the release count, which starts at 0
+after a core reset, so the first release has epoch 1.
+
+Each partition handles a marker at the head of its deskew buffer as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deskew state
+     - Marker number equals the last released number
+     - Any other number
+   * - ``DROP`` (after reset or a missed release)
+     - late marker: count it, go to ``PASS``, words of the current fill follow
+     - arrival, go to ``WAIT``
+   * - ``PASS``
+     - late marker: count it, stay in ``PASS``
+     - arrival, go to ``WAIT``
+   * - ``WAIT``
+     - the marker waits at the head
+     - the marker waits at the head
+
+In ``WAIT`` the marker and the words behind it are held. ``ts_release`` moves a ``WAIT`` partition to ``PASS`` and a
+``PASS`` partition to ``DROP``. A lane that brings its marker late therefore loses only the words between the release
+and its own marker, and its words of the new timeslice are inserted into the current fill. Before any release since
+reset, every marker is an arrival.
+
+Words pass from the deskew buffer into the insert queue. Each release also pushes a boundary into the insert queue,
+in order with the words. When the insert unit reaches a boundary, every earlier word is written and the partition
+pulses ``ts_filled``. When all four partitions have pulsed ``ts_filled`` for a release, the timeslice released before it
+is complete, and it becomes the open timeslice: its seeds are accepted and its hits can be looked up. The release after
+that closes it. So timeslice N (epoch e) fills between release N and release N+1, is open from the fill pulses that
+follow release N+1, and closes at release N+2, at which point timeslice N+2 starts to fill the same half. At most one
+timeslice is open at a time.
+
+Hash table
+----------
+
+Each partition holds four bucket banks (256 x 64) and an overflow pool (256 x 48). Address bit 7 is the epoch's low
+bit (the half), so a timeslice fills one half while the previous one is looked up in the other.
+
+A stored hit is ``{layer, straw, drift}`` (26 bits). Its bucket is chosen from the layer and the straw group
+``g = straw[8:4]`` (16 straws a group, 32 groups a partition)::
+
+   bank = (g[1:0] + layer[1:0]) mod 4
+   row  = {layer[4:1], g[4] xor layer[0], g[3:2]}
+   address = {half, row}
+
+Two neighbouring groups always map to different banks, and each bucket serves exactly two (layer, group) keys. A
+straw window of at most 16 straws touches at most two groups, so a lookup window needs at most two bucket reads.
+
+Bucket word (64 bits): slot 1 in bits 63:38, slot 0 in 37:12, chain head in 11:4, epoch in 3:0. Pool word (48 bits):
+zero in 47:38, hit in 37:12, next pointer in 11:4, epoch in 3:0. A chain head or next pointer has bit 7 set when it
+points at a pool entry, whose index in the half is bits 6:0. Bit 7 clear marks the end of the chain. A slot is empty
+when its straw's bits 10:9 differ from ``partition_index``, because every stored hit lies in its partition's range.
+The empty slot code is layer 0, drift 0 and straw ``{~p[1], p[0], 9'b0}`` for partition p.
+
+A bucket counts only when its epoch equals the epoch being filled (for inserts) or looked up (for lookups). An insert
+that reads a bucket of another epoch treats it as empty.
+
+Insert
+~~~~~~
+
+An insert reads the bucket, then writes it back:
+
+#. Bucket of another epoch: slot 0 takes the hit, slot 1 is empty, the chain is empty, the epoch is the fill's.
+#. Slot 0 empty: slot 0 takes the hit.
+#. Slot 1 empty: slot 1 takes the hit.
+#. Both full: the next free pool entry of the half takes ``{hit, old head, epoch}`` and the head points at it. When the
+   128 pool entries of the half are used, the hit is dropped and counted in ``DROP_POOL``.
+
+Pool entries are taken in order from index 0 at the start of each fill, and the whole half is freed when its epoch
+closes. Inserts into one bank are applied in lane order, and an insert to a bucket whose write is still in the
+pipeline uses that write's value. The order of chain entries is not visible outside, because a lookup returns every
+match of its window.
+
+Fill start
+~~~~~~~~~~
+
+Before the first insert of a fill, the insert unit waits until no lookup port holds a request of the closed epoch
+(they end such requests within a few cycles, see below). It then writes 32 buckets per bank with the empty bucket of
+the new epoch (the scrub), rows ``32 k`` to ``32 k + 31`` in fill number k modulo 4 of that half. Every bucket of a half
+is therefore rewritten at least once in four fills of the half. A bucket left untouched would alias after eight fills
+of its half (16 epochs), so the scrub keeps a margin of four fills.
+
+Clearing sweep
+~~~~~~~~~~~~~~
+
+After a core reset the SRAM contents are random. The insert unit writes the empty bucket (epoch 0) into all 256 words
+of the four banks in parallel, 256 cycles. Only then do the lookup ports return their credits and the partition accept
+lane words. The pool needs no clearing, because only chain heads written after the sweep lead into it.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank and the pool has an arbiter with two requester sides: the insert side (insert reads and writes, scrub,
+sweep, pool allocation) and the lookup side (``ENGINES`` ports). When both sides request, they alternate. Among the
+ports, the grant goes round robin. The grant, address and enable multiplexers and the SRAM pins are all in the request
+cycle, and the SRAM output goes straight into a register next to the macro.
+
+Lookup
+~~~~~~
+
+A request names one bucket through its layer and straw start (the window lies in one group). The port checks the
+request's epoch against the open epoch (the release epoch minus one). A request of any other epoch gets a single
+result with ``last`` and ``retired`` set. Otherwise the port reads the bucket, returns each slot whose hit is of the
+requested layer, inside both windows and of a non-empty slot, and then walks the chain when the bucket's epoch matches.
+Each pool entry whose epoch matches is filtered the same way. The walk ends at a cleared next pointer or an entry of
+another epoch. When the epoch closes during a walk, the port ends the request at its next step with a result that has
+``last`` and ``retired`` set.
+
+Uncontended latency, in core cycles from the engine's issue register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Slot hit
+     - First chain entry
+     - Second chain entry
+   * - 0
+     - engine issue register
+     - same
+     - same
+   * - 1
+     - port input register
+     - same
+     - same
+   * - 2
+     - bank select register
+     - same
+     - same
+   * - 3
+     - grant, bucket access
+     - same
+     - same
+   * - 4
+     - bucket output register
+     - same
+     - same
+   * - 5
+     - filter, result register
+     - pool grant and access
+     - same
+   * - 6
+     - engine input register
+     - pool output register
+     - same
+   * - 7
+     -
+     - filter, result register
+     - pool grant and access
+   * - 8
+     -
+     - engine input register
+     - pool output register
+   * - 9
+     -
+     -
+     - filter, result register
+   * - 10
+     -
+     -
+     - engine input register
+
+The 10-cycle limit holds for a hit in a slot or in the first two chain entries, and for a request whose bucket is of
+another epoch or has no chain (its last result leaves at cycle 5).
+
+Engines
+-------
+
+Each engine keeps up to 64 candidates in its store (two 64 x 64 SRAMs read and written as one 128-bit word). A seed is
+written once into a free entry. One step takes a candidate from layer ``L`` to ``L+1``:
+
+#. ``position = clamp(position + slope)`` to 0 .. 2^19 - 1.
+#. ``c = min(2047, position[18:8] + position[7])`` (rounded straw).
+#. Straw window ``max(0, c - straw_halfwidth)`` to ``min(2047, c + straw_halfwidth)``; drift window
+   ``max(0, drift_centre - drift_halfwidth)`` to ``min(1023, drift_centre + drift_halfwidth)``.
+#. The window is split at group boundaries (one or two requests). Each goes to the partition ``straw[10:9]`` of its
+   group.
+#. Among all hits of layer ``L+1`` in the window, the best is the least by ``(|straw - c|, |drift - drift_centre|,
+   straw, drift)``. If one exists, bit ``L+1`` of the layer mask is set, and with ``recentre`` the position becomes
+   ``{straw, 8'b0}``.
+#. The candidate's layer becomes ``L+1``.
+
+After the step to ``last_layer`` the road is sent from the merge registers, without a write-back, so a seed of S steps
+takes 2 S store cycles. A seed with ``last_layer`` not above ``first_layer`` gives its road at once.
+
+At each release, every candidate in the store is of the epoch that closes, so the engine marks all its valid
+candidates as retired, in flops. A retired candidate leaves as a road with ``incomplete`` set, without another
+lookup. So does a candidate whose lookup comes back retired. The engine issues a request only while it holds a credit
+of that port, and takes one result a cycle from each partition.
+
+Seeds go to the engine with a free entry, round robin. Roads leave round robin among engines.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+   * - ``core_clk``
+     - 6.25 ns
+     - everything but the lane write sides and the APB slave
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 8.333 ns
+     - lane receiver and elastic buffer write side of one partition
+   * - ``pclk``
+     - 20 ns
+     - APB slave
+
+The rx clocks and ``pclk`` are asynchronous to every other clock. Crossings: the elastic buffer's Gray pointers
+(two-flop synchronizers), the APB request and acknowledge toggles with their held data, the partition's drop counter
+of the rx side (Gray coded), and the reset synchronizers.
+
+Resets
+------
+
+All resets are active low, asserted asynchronously in their own domain and released through a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Alone, it resets
+     - Minimum length
+   * - ``rst_core_n``
+     - the whole core domain (partitions and top), every lane's write side (through its rx synchronizer), and the pclk
+       side of the APB handshake (through a pclk synchronizer). After it, the partitions run the clearing sweep.
+     - 80 ns (four ``pclk`` cycles)
+   * - ``rst_rx<N>_n``
+     - lane N's write side, and, as a synchronous clear through a core synchronizer, the read side of its elastic
+       buffer. The lane then drops words until its next marker.
+     - 40 ns (four ``core_clk`` cycles, more than four ``rx_clk`` cycles)
+   * - ``rst_apb_n``
+     - the pclk side of the APB bridge, and, as a synchronous clear through a core synchronizer, the core side of the
+       handshake. Register values are kept.
+     - 80 ns (four ``pclk`` cycles)
+
+A reset of another domain never clears a core flop asynchronously, because that flop may feed logic that is still
+running. Where a reset crosses into ``core_clk``, it is synchronized and applied as a synchronous clear that also
+discards anything read after the source side was cleared.
+
+No port accepts a transfer while the logic behind it is in reset: ``seed_ready`` is low, ``road_valid`` is low, an APB
+transfer ends with ``apb_pslverr``, and lane words are dropped.
+
+Scan
+----
+
+``test_mode`` switches every clock root (``rx_clk`` in each partition, ``pclk`` in the top) to ``core_clk`` through
+``hdb_clock_mux``, opens every clock gate through its test input, and makes every reset synchronizer pass its raw pin.
+In ``shift`` mode ``scan_en`` is 1 and ``core_clk`` runs at 40 ns. The tester holds the reset pins inactive in
+``shift``. The clock multiplexers switch without glitch protection, so a full reset follows every exit from
+``test_mode``. Every flop is a scan flop. The partition has two chains. The top has eight, chain k passing through
+chain k mod 2 of partition k/2 and then a share of the top's own flops. No chain ends on a synchronizer's first
+stage.
+
+Budgets
+-------
+
+Insert load
+~~~~~~~~~~~
+
+A lane delivers at most one word per ``rx_clk`` cycle, 0.75 words per core cycle. Hashed uniformly, that is 0.19
+inserts, or 0.375 accesses (a read and a write), per bank per core cycle. When both sides request, the insert side
+gets 0.5 of a bank. A fill also needs 32 scrub writes per bank, and up to about 16 cycles of waiting for the closed
+epoch's lookups. At full lane rate and full lookup load a timeslice of W lane words lasts 4W/3 core cycles, and the
+insert side needs ``0.375 x 4W/3 + 32 + 8 <= 0.5 x 4W/3``, so W must be at least 240. We state a minimum timeslice of
+320 lane words, which leaves 25% margin.
+
+The insert queue holds 64 hits. At the start of a fill the scrub and the wait take up to 80 core cycles, in which up
+to 60 words arrive.
+
+Pool
+~~~~
+
+A half has 512 buckets of two slots and 128 pool entries. With n hits hashed uniformly, the expected number that
+overflow into the pool is 53 at n = 512 and 143 at n = 768. We state at most 512 hits per lane and timeslice. Beyond
+that, hits are dropped and counted once the pool is full.
+
+Throughput
+~~~~~~~~~~
+
+The engine's store takes one read and one write per step, so the peak is one step every two cycles. The sustained
+goal is 0.4 steps per engine per cycle with uniformly hashed hits at full lane rate. Four engines at that rate issue
+about 2.4 requests per cycle (a window crosses a group boundary in about half of the steps at a straw half width of
+3), 0.15 per bank, next to the insert side's 0.375.
+
+Floorplan
+---------
+
+The outline is long and narrow, between the link deserializers (south) and the track fitter (north). Partitions sit
+in a row, two on each side of the top logic: ``u_part0`` (R0), ``u_part1`` (R0), top logic, ``u_part2`` (MY),
+``u_part3`` (MY), so every partition has its lane pins on the south edge and its link pins on the edge that faces
+the centre. Seeds enter on the west edge, roads and ``core_clk`` on the north edge at the centre, APB and test on the
+east edge. The floorplan sizes are derived in ``doc/floorplan.rst`` from the synthesized area.
