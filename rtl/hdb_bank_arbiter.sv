@@ -1,0 +1,85 @@
+// One-cycle arbiter of an SRAM between the insert side and the lookup ports.
+module hdb_bank_arbiter #(
+  parameter int DATA_W = 64,
+  parameter int REQUESTERS = hdb_pkg::ENGINES
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // INSERT SIDE
+  input  logic                    ins_req,
+  input  logic                    ins_write,
+  input  logic [7:0]              ins_addr,
+  input  logic [DATA_W-1:0]       ins_wdata,
+  output logic                    ins_grant,
+
+  // LOOKUP SIDE, reads only
+  input  logic [REQUESTERS-1:0]   lkp_req,
+  input  logic [REQUESTERS*8-1:0] lkp_addr,
+  output logic [REQUESTERS-1:0]   lkp_grant,
+
+  // SRAM PINS
+  output logic                    sram_enable,
+  output logic                    sram_write,
+  output logic [7:0]              sram_addr,
+  output logic [DATA_W-1:0]       sram_wdata
+);
+
+  // SIDE CHOICE
+  logic insert_turn_q;                              // the insert side wins the next contested cycle
+  logic lookup_any;
+  logic insert_wins;
+
+  assign lookup_any = |lkp_req;
+  assign insert_wins = ins_req & (insert_turn_q | ~lookup_any);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_turn_q <= 1'b1;
+    end else if (ins_req & lookup_any) begin
+      insert_turn_q <= ~insert_wins;
+    end
+  end
+
+  // LOOKUP ROUND ROBIN
+  // The mask holds the requesters above the last one served. The lowest masked request wins,
+  // and without one the lowest request of all.
+  logic [REQUESTERS-1:0] mask_q;
+  logic [REQUESTERS-1:0] masked_req;
+  logic [REQUESTERS-1:0] masked_first;
+  logic [REQUESTERS-1:0] plain_first;
+  logic [REQUESTERS-1:0] lookup_pick;
+
+  assign masked_req = lkp_req & mask_q;
+  assign masked_first = masked_req & ~(masked_req - REQUESTERS'(1));
+  assign plain_first = lkp_req & ~(lkp_req - REQUESTERS'(1));
+  assign lookup_pick = (|masked_req) ? masked_first : plain_first;
+  assign lkp_grant = insert_wins ? '0 : lookup_pick;
+  assign ins_grant = insert_wins;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_q <= '0;
+    end else if (lookup_any & ~insert_wins) begin
+      mask_q <= ~(lookup_pick | (lookup_pick - REQUESTERS'(1)));
+    end
+  end
+
+  // ADDRESS MULTIPLEXER
+  logic [7:0] lookup_addr;
+
+  always_comb begin
+    lookup_addr = '0;
+    for (int i = 0; i < REQUESTERS; i++) begin
+      lookup_addr = lookup_addr | (lkp_addr[i*8 +: 8] & {8{lookup_pick[i]}});
+    end
+  end
+
+  // The enable does not wait for the grant, because the macro's enable setup is the tightest
+  // input of this one-cycle path.
+  assign sram_enable = ins_req | lookup_any;
+  assign sram_write = insert_wins & ins_write;
+  assign sram_addr = insert_wins ? ins_addr : lookup_addr;
+  assign sram_wdata = ins_wdata;
+
+endmodule

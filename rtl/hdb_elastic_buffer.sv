@@ -1,0 +1,166 @@
+// Sixteen-entry elastic buffer that moves lane words from rx_clk into core_clk.
+module hdb_elastic_buffer (
+  // WRITE SIDE, rx_clk
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic        wr_en,
+  input  logic [32:0] wr_word,
+  output logic        wr_full,
+
+  // READ SIDE, core_clk
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        lane_flush,      // synchronous clear of the read side
+  input  logic        rd_en,
+  output logic [32:0] rd_word,         // valid in the cycle after rd_en
+  output logic        rd_empty,
+  output logic [4:0]  level,
+
+  // FULL DROP COUNT
+  input  logic [7:0]  drop_full_gray,  // rx_clk
+  output logic        drop_full        // core_clk, one pulse per counted drop
+);
+
+  localparam int DEPTH = 16;
+
+  // STORAGE
+  // Written on rx_clk and read on core_clk. An entry is read only after its write pointer
+  // has passed the synchronizer, so it is stable while the read path samples it.
+  logic [32:0] entry_q [DEPTH];
+
+  // WRITE POINTER
+  logic [4:0] write_count_q;
+  logic [4:0] write_count_next;
+  logic [4:0] write_gray_q;
+  logic [4:0] read_gray_rx;
+  logic [4:0] read_gray_q;
+  logic       write_accept;
+
+  assign wr_full = write_gray_q == {~read_gray_rx[4:3], read_gray_rx[2:0]};
+  assign write_accept = wr_en & ~wr_full;
+  assign write_count_next = write_count_q + 5'd1;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      write_count_q <= '0;
+      write_gray_q <= '0;
+    end else if (write_accept) begin
+      write_count_q <= write_count_next;
+      write_gray_q <= write_count_next ^ (write_count_next >> 1);
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (write_accept) begin
+      entry_q[write_count_q[3:0]] <= wr_word;
+    end
+  end
+
+  hdb_synchronizer #(
+    .WIDTH (5)
+  ) u_read_pointer_sync (
+    .clk   (rx_clk),
+    .rst_n (rx_rst_n),
+    .d     (read_gray_q),
+    .q     (read_gray_rx)
+  );
+
+  // READ POINTER
+  // The synchronized write pointer is registered once more before use. A lane reset moves the
+  // write pointer to zero in one step, which the synchronizer may pass as a wrong value, and
+  // lane_flush can arrive one cycle after it. The extra stage lets lane_flush mask that value.
+  logic [4:0] write_gray_core;
+  logic [4:0] write_binary;
+  logic [4:0] write_count_core_q;
+  logic [4:0] read_count_q;
+  logic [4:0] read_count_next;
+  logic       read_accept;
+  logic [32:0] word_q;
+
+  hdb_synchronizer #(
+    .WIDTH (5)
+  ) u_write_pointer_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (write_gray_q),
+    .q     (write_gray_core)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      write_binary[i] = ^(write_gray_core >> i);
+    end
+  end
+
+  assign rd_empty = lane_flush | (write_count_core_q == read_count_q);
+  assign read_accept = rd_en & ~rd_empty;
+  assign read_count_next = read_count_q + 5'd1;
+  assign level = write_count_core_q - read_count_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_count_core_q <= '0;
+      read_count_q <= '0;
+      read_gray_q <= '0;
+    end else if (lane_flush) begin
+      write_count_core_q <= '0;
+      read_count_q <= '0;
+      read_gray_q <= '0;
+    end else begin
+      write_count_core_q <= write_binary;
+      if (read_accept) begin
+        read_count_q <= read_count_next;
+        read_gray_q <= read_count_next ^ (read_count_next >> 1);
+      end
+    end
+  end
+
+  // READ DATA
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word_q <= '0;
+    end else if (lane_flush) begin
+      word_q <= '0;
+    end else if (read_accept) begin
+      word_q <= entry_q[read_count_q[3:0]];
+    end
+  end
+
+  assign rd_word = word_q;
+
+  // FULL DROP COUNT
+  // The count moves by one Gray step per rx_clk cycle at most, and the core clock is faster,
+  // so every change seen here is exactly one drop. The extra stage serves lane_flush as above.
+  logic [7:0] drop_gray_core;
+  logic [7:0] drop_gray_q;
+  logic [7:0] drop_seen_q;
+  logic       drop_full_q;
+
+  hdb_synchronizer #(
+    .WIDTH (8)
+  ) u_drop_count_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (drop_full_gray),
+    .q     (drop_gray_core)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drop_gray_q <= '0;
+      drop_seen_q <= '0;
+      drop_full_q <= 1'b0;
+    end else if (lane_flush) begin
+      drop_gray_q <= '0;
+      drop_seen_q <= '0;
+      drop_full_q <= 1'b0;
+    end else begin
+      drop_gray_q <= drop_gray_core;
+      drop_seen_q <= drop_gray_q;
+      drop_full_q <= drop_gray_q != drop_seen_q;
+    end
+  end
+
+  assign drop_full = drop_full_q;
+
+endmodule

@@ -1,0 +1,1149 @@
+// Track-following engine that walks its candidates through the layers and sends their roads.
+module hdb_engine
+  import hdb_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_mode,
+
+  // SEEDS
+  output logic                        seed_free,          // a seed can be taken in this cycle
+  input  logic                        seed_take,
+  input  logic [SEED_W-1:0]           seed_data,          // held until seed_done for a seed without steps
+  input  logic                        seed_steps,         // last_layer lies above first_layer
+  input  logic                        seed_retired,       // its timeslice has closed already
+  output logic                        seed_done,          // the road of a seed without steps has left
+
+  // TIMESLICE
+  input  logic [EPOCH_W-1:0]          open_epoch,
+  input  logic                        close,              // pulse, the open timeslice closes
+
+  // LOOKUP LINKS, one per partition
+  output logic [PARTITIONS-1:0]       req_valid,
+  output logic [PARTITIONS*REQ_W-1:0] req_data,
+  input  logic [PARTITIONS-1:0]       req_credit,
+  input  logic [PARTITIONS-1:0]       res_valid,
+  input  logic [PARTITIONS*RES_W-1:0] res_data,
+
+  // ROADS
+  output logic                        road_valid,
+  output logic [ROAD_W-1:0]           road_data,          // hits field is left zero
+  input  logic                        road_take,
+
+  // COUNTERS
+  input  logic                        clear,
+  output logic [31:0]                 steps,
+  output logic [31:0]                 roads,
+  output logic [7:0]                  max_latency
+);
+
+  localparam int SLOTS = 6;                         // candidates walked at a time
+  localparam int SLOT_W = 3;
+  localparam int SLOT_SPACE = 2 ** SLOT_W;
+  localparam int HALVES = 2 * SLOTS;                // a window is one or two requests
+  localparam int HALF_W = SLOT_W + 1;
+  localparam int INDEX_W = $clog2(CANDIDATES);
+  localparam int CREDIT_W = $clog2(PORT_CREDITS + 1);
+  localparam int KEY_W = 12;                        // {straw distance, drift distance, straw above, drift above}
+
+  typedef enum logic [2:0] {
+    FREE,
+    ENTER,                                          // store read on its way
+    READY,                                          // loaded, first step not started
+    WINDOW,                                         // step started, window being split
+    STEP,                                           // requests issued or waiting for their results
+    ROAD,                                           // walk ended, road waits for the store
+    FETCH                                           // seed_id and timeslice on their way, then offered
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    READ_ENTRY,
+    READ_SLOT_ROAD,
+    READ_HEAD_ROAD
+  } read_kind_t;
+
+  // Lowest set bit
+  function automatic logic [3:0] lowest_set(input logic [15:0] vector);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (vector[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Rounded straw of a position
+  function automatic logic [STRAW_W-1:0] centre_of(input logic [18:0] position);
+    return (&position[18:7]) ? '1 : position[18:8] + STRAW_W'(position[7]);
+  endfunction
+
+  // Position moved by the slope and clamped
+  function automatic logic [18:0] moved_by(input logic [18:0] position, input logic [13:0] slope);
+    logic [20:0] sum;
+    sum = {2'b00, position} + {{7{slope[13]}}, slope};
+    if (sum[20]) begin
+      return '0;
+    end else if (sum[19]) begin
+      return '1;
+    end
+    return sum[18:0];
+  endfunction
+
+  // Position moved twice by the slope, clamped after each move
+  function automatic logic [18:0] moved_twice(input logic [18:0] position, input logic [13:0] slope);
+    logic [20:0] once;
+    logic [21:0] twice;
+    once = {2'b00, position} + {{7{slope[13]}}, slope};
+    twice = {3'b000, position} + {{7{slope[13]}}, slope, 1'b0};
+    if (once[20] || twice[21]) begin
+      return '0;
+    end else if (once[19] || twice[20:19] != '0) begin
+      return '1;
+    end
+    return twice[18:0];
+  endfunction
+
+  // Straw window {low, high} around a centre, and drift window {start, width} around a centre
+  function automatic logic [2*STRAW_W-1:0] straw_window(input logic [STRAW_W-1:0] centre, input logic [2:0] halfwidth);
+    logic [STRAW_W-1:0] low;
+    logic [STRAW_W:0]   high;
+    low = (centre < STRAW_W'(halfwidth)) ? '0 : centre - STRAW_W'(halfwidth);
+    high = {1'b0, centre} + (STRAW_W + 1)'(halfwidth);
+    return {low, high[STRAW_W] ? {STRAW_W{1'b1}} : high[STRAW_W-1:0]};
+  endfunction
+
+  function automatic logic [DRIFT_W+7:0] drift_window(input logic [DRIFT_W-1:0] centre, input logic [6:0] halfwidth);
+    logic [DRIFT_W-1:0] low;
+    logic [DRIFT_W:0]   high;
+    logic [DRIFT_W-1:0] clamped;
+    low = (centre < DRIFT_W'(halfwidth)) ? '0 : centre - DRIFT_W'(halfwidth);
+    high = {1'b0, centre} + (DRIFT_W + 1)'(halfwidth);
+    clamped = high[DRIFT_W] ? '1 : high[DRIFT_W-1:0];
+    return {low, 8'(clamped - low)};
+  endfunction
+
+  function automatic logic [ROAD_W-1:0] seed_road(input logic [SEED_W-1:0] seed, input logic incomplete);
+    return {seed[95:64], incomplete, 5'd0, seed[63:59], 32'd0, seed[53:35], seed[34:21], seed[20:11], seed[10:4],
+            seed[3:1]};
+  endfunction
+
+  // SLOT VIEWS
+  // Slot registers as seen by the shared stages, padded to a power of two.
+  phase_t                slot_phase [SLOT_SPACE];
+  logic [INDEX_W-1:0]    slot_index [SLOT_SPACE];
+  logic [18:0]           slot_position [SLOT_SPACE];   // after the last finished step
+  logic [LAYER_W-1:0]    slot_layer [SLOT_SPACE];
+  logic [31:0]           slot_mask [SLOT_SPACE];
+  logic [LAYER_W-1:0]    slot_last_layer [SLOT_SPACE];
+  logic [13:0]           slot_slope [SLOT_SPACE];
+  logic [DRIFT_W-1:0]    slot_drift_centre [SLOT_SPACE];
+  logic [6:0]            slot_drift_halfwidth [SLOT_SPACE];
+  logic [2:0]            slot_straw_halfwidth [SLOT_SPACE];
+  logic                  slot_recentre [SLOT_SPACE];
+  logic [STRAW_W-1:0]    slot_centre [SLOT_SPACE];     // rounded straw of the step under way
+  logic                  slot_split [SLOT_SPACE];
+  logic [1:0]            slot_target [2*SLOT_SPACE];   // partition of each request
+  logic [KEY_W-1:0]      slot_key [SLOT_SPACE];
+  logic                  slot_found [SLOT_SPACE];
+  logic                  slot_retired [SLOT_SPACE];
+  logic                  slot_result_retired [SLOT_SPACE];
+  logic [1:0]            slot_need [SLOT_SPACE];       // requests still to issue
+  logic [1:0]            slot_out [SLOT_SPACE];        // requests waiting for their last result
+  logic [2*SLOT_SPACE-1:0] half_seen;                  // first result of the request is in
+  logic [7:0]            half_stamp [2*SLOT_SPACE];
+
+  for (genvar s = SLOTS; s < SLOT_SPACE; s++) begin : g_slot_padding
+    assign slot_phase[s] = FREE;
+    assign slot_index[s] = '0;
+    assign slot_position[s] = '0;
+    assign slot_layer[s] = '0;
+    assign slot_mask[s] = '0;
+    assign slot_last_layer[s] = '0;
+    assign slot_slope[s] = '0;
+    assign slot_drift_centre[s] = '0;
+    assign slot_drift_halfwidth[s] = '0;
+    assign slot_straw_halfwidth[s] = '0;
+    assign slot_recentre[s] = 1'b0;
+    assign slot_centre[s] = '0;
+    assign slot_split[s] = 1'b0;
+    assign slot_target[2*s] = '0;
+    assign slot_target[2*s+1] = '0;
+    assign slot_key[s] = '0;
+    assign slot_found[s] = 1'b0;
+    assign slot_retired[s] = 1'b0;
+    assign slot_result_retired[s] = 1'b0;
+    assign slot_need[s] = '0;
+    assign slot_out[s] = '0;
+    assign half_seen[2*s] = 1'b0;
+    assign half_seen[2*s+1] = 1'b0;
+    assign half_stamp[2*s] = '0;
+    assign half_stamp[2*s+1] = '0;
+  end
+
+  // STORE
+  // The store holds the seeds in the order they come, each written once as its upper 64 bits and its lower
+  // 32 bits at one address. The oldest entry is read into a slot, or straight into a road when its timeslice
+  // has closed. A slot keeps the entry of its candidate until the road leaves, and a seed is written only
+  // where no slot holds the entry.
+  logic [INDEX_W-1:0]    write_index_q;
+  logic [INDEX_W-1:0]    head_index_q;             // oldest entry not yet read
+  logic [INDEX_W:0]      waiting_q;                // entries written and not yet read
+  logic [INDEX_W:0]      head_retired_q;           // the oldest waiting entries whose timeslice has closed
+  logic [SLOTS-1:0]      slot_holds_write;
+  logic                  seed_write;
+  logic                  zero_owned_q;             // a seed without steps waits for its road to leave
+  logic                  zero_done_q;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_holds
+    assign slot_holds_write[s] = (slot_phase[s] != FREE) & (slot_index[s] == write_index_q);
+  end
+
+  assign seed_free = (waiting_q != 7'(CANDIDATES)) & (slot_holds_write == '0) & ~zero_owned_q;
+  assign seed_write = seed_take & seed_steps;
+  assign seed_done = zero_done_q;
+
+  // READS
+  // One store operation a cycle: a seed write first, then a slot's road, a road of the oldest entry, and an
+  // entry into a free slot. A road holds the store's read registers until it leaves, so no read starts
+  // while one is on its way or offered.
+  logic                  read1_valid_q;
+  read_kind_t            read1_kind_q;
+  logic [SLOT_W-1:0]     read1_slot_q;
+  logic                  read2_valid_q;
+  read_kind_t            read2_kind_q;
+  logic [SLOT_W-1:0]     read2_slot_q;
+  logic                  road_busy;
+  logic                  road_offer_store;
+  logic                  road_offer_zero;
+  logic                  read_hold;
+  logic [SLOTS-1:0]      slot_wants_road;
+  logic [SLOTS-1:0]      slot_is_free;
+  logic                  slot_road_read;
+  logic                  head_road_read;
+  logic                  entry_read;
+  logic                  read_go;
+  read_kind_t            read_kind;
+  logic [SLOT_W-1:0]     road_slot;
+  logic [SLOT_W-1:0]     entry_slot;
+  logic [SLOT_W-1:0]     read_slot;
+  logic [INDEX_W-1:0]    read_address;
+  logic                  head_take;
+  logic                  slot_take;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_wants
+    assign slot_wants_road[s] = slot_phase[s] == ROAD;
+    assign slot_is_free[s] = slot_phase[s] == FREE;
+  end
+
+  assign road_offer_store = read2_valid_q & (read2_kind_q != READ_ENTRY);
+  assign road_busy = (read1_valid_q & (read1_kind_q != READ_ENTRY)) | road_offer_store;
+  assign road_offer_zero = zero_owned_q & ~road_busy;
+  assign read_hold = road_offer_store & ~road_take;
+
+  assign road_slot = SLOT_W'(lowest_set(16'(slot_wants_road)));
+  assign entry_slot = SLOT_W'(lowest_set(16'(slot_is_free)));
+  assign slot_road_read = ~seed_write & ~road_busy & ~zero_owned_q & (slot_wants_road != '0);
+  assign head_road_read = ~seed_write & ~road_busy & ~zero_owned_q & (slot_wants_road == '0)
+                        & (head_retired_q != '0);
+  assign entry_read = ~seed_write & ~road_busy & (head_retired_q == '0) & (waiting_q != '0)
+                    & (slot_is_free != '0) & ~slot_road_read;
+  assign read_go = slot_road_read | head_road_read | entry_read;
+  assign slot_take = road_take & road_offer_store & (read2_kind_q == READ_SLOT_ROAD);
+  assign head_take = road_take & road_offer_store & (read2_kind_q == READ_HEAD_ROAD);
+
+  always_comb begin
+    if (slot_road_read) begin
+      read_kind = READ_SLOT_ROAD;
+      read_slot = road_slot;
+      read_address = slot_index[road_slot];
+    end else if (head_road_read) begin
+      read_kind = READ_HEAD_ROAD;
+      read_slot = entry_slot;
+      read_address = head_index_q;
+    end else begin
+      read_kind = READ_ENTRY;
+      read_slot = entry_slot;
+      read_address = head_index_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_valid_q <= 1'b0;
+      read1_kind_q <= READ_ENTRY;
+      read1_slot_q <= '0;
+      read2_valid_q <= 1'b0;
+      read2_kind_q <= READ_ENTRY;
+      read2_slot_q <= '0;
+    end else begin
+      read1_valid_q <= read_go;
+      read1_kind_q <= read_kind;
+      read1_slot_q <= read_slot;
+      if (!read_hold) begin
+        read2_valid_q <= read1_valid_q;
+        read2_kind_q <= read1_kind_q;
+        read2_slot_q <= read1_slot_q;
+      end
+    end
+  end
+
+  // The upper store holds seed bits 95:32, the lower one seed bits 31:0 in its low half.
+  logic [INDEX_W-1:0]    store_address;
+  logic [63:0]           upper_rdata;
+  logic [63:0]           lower_rdata;
+  logic [SEED_W-1:0]     stored_seed;
+
+  assign store_address = seed_write ? write_index_q : read_address;
+
+  hdb_sram_64x64 u_store_upper (
+    .clk     (clk),
+    .enable  (seed_write | read_go),
+    .write   (seed_write),
+    .addr    (store_address),
+    .wdata   (seed_data[95:32]),
+    .rdata_q (upper_rdata)
+  );
+
+  hdb_sram_64x64 u_store_lower (
+    .clk     (clk),
+    .enable  (seed_write | read_go),
+    .write   (seed_write),
+    .addr    (store_address),
+    .wdata   ({32'd0, seed_data[31:0]}),
+    .rdata_q (lower_rdata)
+  );
+
+  assign stored_seed = {upper_rdata, lower_rdata[31:0]};
+
+  // Ring pointers. A close marks every waiting entry retired. A seed written later with its timeslice
+  // closed finds only retired entries before it, so the retired ones always lie at the head.
+  logic                  head_pop;
+  logic                  write_retired;
+  logic [INDEX_W:0]      waiting_next;
+
+  assign head_pop = entry_read | head_take;
+  assign write_retired = seed_retired | close;
+  assign waiting_next = waiting_q + (INDEX_W + 1)'(seed_write) - (INDEX_W + 1)'(head_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index_q <= '0;
+      head_index_q <= '0;
+      waiting_q <= '0;
+      head_retired_q <= '0;
+    end else begin
+      if (seed_write) begin
+        write_index_q <= write_index_q + 1'b1;
+      end
+      if (head_pop) begin
+        head_index_q <= head_index_q + 1'b1;
+      end
+      waiting_q <= waiting_next;
+      if (close) begin
+        head_retired_q <= waiting_next;
+      end else begin
+        head_retired_q <= head_retired_q + (INDEX_W + 1)'(seed_write & write_retired)
+                        - (INDEX_W + 1)'(head_take);
+      end
+    end
+  end
+
+  // SEED WITHOUT STEPS
+  // Its road leaves straight from the seed link's register, which holds the seed until seed_done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_owned_q <= 1'b0;
+      zero_done_q <= 1'b0;
+    end else begin
+      zero_done_q <= road_take & road_offer_zero;
+      if (seed_take && !seed_steps) begin
+        zero_owned_q <= 1'b1;
+      end else if (road_take && road_offer_zero) begin
+        zero_owned_q <= 1'b0;
+      end
+    end
+  end
+
+  // STEP START
+  // The lowest ready slot goes first; each slot is ready once a step.
+  // A slot that is loaded, or whose step has all its results, ends that step here: the layer moves on,
+  // the best hit sets its mask bit and may recentre the position. A step that a close cut short, or whose
+  // lookup came back retired, is dropped, so the road shows the state before it. The walk then either
+  // ends in a road or takes its next step, whose position is moved here and whose window is split in the
+  // next cycle. A loaded entry holds the shared load path for its cycle, so no step starts then.
+  logic [SLOTS-1:0]      start_ready;
+  logic                  start_go;
+  logic [SLOT_W-1:0]     start_slot;
+  logic                  entry_load;
+  logic                  start_stepped;
+  logic                  start_cut;
+  logic                  start_apply;
+  logic                  start_retired;
+  logic [STRAW_W-1:0]    start_centre;
+  logic [STRAW_W-1:0]    start_best_straw;
+  logic                  start_recentre;
+  logic [13:0]           start_slope;
+  logic [18:0]           start_moved_once;         // the finished step's position
+  logic [18:0]           start_moved_twice;        // the next step's, without a recentre
+  logic [18:0]           start_moved_recentred;    // the next step's, after a recentre
+  logic [18:0]           start_position;
+  logic [LAYER_W-1:0]    start_layer;
+  logic [31:0]           start_bit;
+  logic                  start_road;
+  logic [18:0]           start_moved;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_start
+    assign start_ready[s] = (slot_phase[s] == READY)
+                          | ((slot_phase[s] == STEP) & (slot_out[s] == '0)
+                             & ((slot_need[s] == '0) | slot_retired[s]));
+  end
+
+  assign entry_load = read2_valid_q & (read2_kind_q == READ_ENTRY);
+  assign start_go = (start_ready != '0) & ~entry_load;
+  assign start_slot = SLOT_W'(lowest_set(16'(start_ready)));
+  assign start_stepped = slot_phase[start_slot] == STEP;
+  assign start_cut = start_stepped & (slot_result_retired[start_slot]
+                                     | (slot_retired[start_slot] & (slot_need[start_slot] != '0)));
+  assign start_apply = start_stepped & ~start_cut;
+  assign start_retired = slot_retired[start_slot] | close;
+  assign start_centre = slot_centre[start_slot];
+  assign start_best_straw = slot_key[start_slot][1] ? start_centre + STRAW_W'(slot_key[start_slot][11:9])
+                                                    : start_centre - STRAW_W'(slot_key[start_slot][11:9]);
+
+  // The slot keeps the position before the step, for a step that is dropped, so the finished step's
+  // position is moved again here, beside the next step's, which saves the adders of a second stage.
+  assign start_recentre = start_apply & slot_found[start_slot] & slot_recentre[start_slot];
+  assign start_slope = slot_slope[start_slot];
+  assign start_moved_once = moved_by(slot_position[start_slot], start_slope);
+  assign start_moved_twice = moved_twice(slot_position[start_slot], start_slope);
+  assign start_moved_recentred = moved_by({start_best_straw, 8'd0}, start_slope);
+
+  always_comb begin
+    start_layer = slot_layer[start_slot];
+    start_bit = '0;
+    if (start_apply) begin
+      start_layer = slot_layer[start_slot] + 1'b1;
+      if (slot_found[start_slot]) begin
+        start_bit[start_layer] = 1'b1;
+      end
+    end
+    if (start_recentre) begin
+      start_position = {start_best_straw, 8'd0};
+      start_moved = start_moved_recentred;
+    end else if (start_apply) begin
+      start_position = start_moved_once;
+      start_moved = start_moved_twice;
+    end else begin
+      start_position = slot_position[start_slot];
+      start_moved = start_moved_once;
+    end
+  end
+
+  assign start_road = start_retired | start_cut | (start_layer == slot_last_layer[start_slot]);
+
+  // Shared load path of the slots' walk state: a loaded entry or a step start
+  logic [18:0]           load_position;
+  logic [LAYER_W-1:0]    load_layer;
+
+  assign load_position = entry_load ? stored_seed[53:35] : start_position;
+  assign load_layer = entry_load ? stored_seed[63:59] : start_layer;
+
+  // WINDOW STAGE
+  logic                  window_valid_q;
+  logic [SLOT_W-1:0]     window_slot_q;
+  logic [18:0]           window_moved_q;
+  logic                  window_clk;
+  logic [STRAW_W-1:0]    window_centre;
+  logic [STRAW_W-1:0]    window_low;
+  logic [STRAW_W-1:0]    window_high;
+  logic                  window_split;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid_q <= 1'b0;
+    end else begin
+      window_valid_q <= start_go & ~start_road;
+    end
+  end
+
+  hdb_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (start_go),
+    .test_mode (test_mode),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_slot_q <= '0;
+      window_moved_q <= '0;
+    end else begin
+      window_slot_q <= start_slot;
+      window_moved_q <= start_moved;
+    end
+  end
+
+  assign window_centre = centre_of(window_moved_q);
+  assign {window_low, window_high} = straw_window(window_centre, slot_straw_halfwidth[window_slot_q]);
+  assign window_split = window_low[10:4] != window_high[10:4];
+
+  // CREDITS
+  logic [PARTITIONS-1:0] credit_q;
+  logic [CREDIT_W-1:0]   credit_count_q [PARTITIONS];
+  logic [PARTITIONS-1:0] credit_available;
+
+  // ISSUE
+  // One request a cycle over all partitions. The first request of a new step leaves straight from the window
+  // stage when every partition has a credit, which is decided without waiting for the window's partition.
+  // Otherwise the lowest waiting slot goes first, which is fair enough because a slot asks for at most two
+  // requests a step. The second half of a window that lies in
+  // another partition waits for the first half's last result, so that a slot never gets two results in one
+  // cycle. A waiting request works its window out again from the step's position.
+  logic [HALVES-1:0]     issue_eligible;
+  logic                  issue_waiting;
+  logic [HALF_W-1:0]     issue_pick;
+  logic [SLOT_W-1:0]     issue_slot;
+  logic                  issue_second;
+  logic [STRAW_W-1:0]    issue_centre;
+  logic [STRAW_W-1:0]    issue_low;
+  logic [STRAW_W-1:0]    issue_high;
+  logic [3:0]            issue_first_width;
+  logic                  direct_go;
+  logic [3:0]            direct_width;
+  logic                  issue_go;
+  logic [HALF_W-1:0]     issue_half;
+  logic [1:0]            issue_target;
+  logic [LAYER_W-1:0]    issue_layer;
+  logic [STRAW_W-1:0]    issue_straw_start;
+  logic [3:0]            issue_straw_width;
+  logic [DRIFT_W-1:0]    issue_drift_start;
+  logic [7:0]            issue_drift_width;
+  logic [DRIFT_W-1:0]    direct_drift_start;
+  logic [7:0]            direct_drift_width;
+  logic [DRIFT_W-1:0]    waiting_drift_start;
+  logic [7:0]            waiting_drift_width;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_eligible
+    logic stepping;
+    logic crossing;
+    assign stepping = (slot_phase[s] == STEP) & ~slot_retired[s];
+    assign crossing = slot_target[2*s+1] != slot_target[2*s];
+    assign issue_eligible[2*s] = stepping & slot_need[s][0] & credit_available[slot_target[2*s]];
+    assign issue_eligible[2*s+1] = stepping & slot_need[s][1] & credit_available[slot_target[2*s+1]]
+                                 & (~crossing | ~(slot_need[s][0] | slot_out[s][0]));
+  end
+
+  // Waiting requests
+  assign issue_waiting = issue_eligible != '0;
+  assign issue_pick = HALF_W'(lowest_set(16'(issue_eligible)));
+  assign issue_slot = issue_pick[HALF_W-1:1];
+  assign issue_second = issue_pick[0];
+  assign issue_centre = slot_centre[issue_slot];
+  assign {issue_low, issue_high} = straw_window(issue_centre, slot_straw_halfwidth[issue_slot]);
+  assign issue_first_width = slot_split[issue_slot] ? ~issue_low[3:0] : issue_high[3:0] - issue_low[3:0];
+  assign {waiting_drift_start, waiting_drift_width} = drift_window(slot_drift_centre[issue_slot],
+                                                                   slot_drift_halfwidth[issue_slot]);
+
+  // First request of the step in the window stage
+  assign direct_go = window_valid_q & ~slot_retired[window_slot_q] & (&credit_available);
+  assign direct_width = window_split ? ~window_low[3:0] : window_high[3:0] - window_low[3:0];
+  assign {direct_drift_start, direct_drift_width} = drift_window(slot_drift_centre[window_slot_q],
+                                                                 slot_drift_halfwidth[window_slot_q]);
+
+  assign issue_go = direct_go | issue_waiting;
+
+  always_comb begin
+    if (direct_go) begin
+      issue_half = {window_slot_q, 1'b0};
+      issue_target = window_low[10:9];
+      issue_layer = slot_layer[window_slot_q] + 1'b1;
+      issue_straw_start = window_low;
+      issue_straw_width = direct_width;
+      issue_drift_start = direct_drift_start;
+      issue_drift_width = direct_drift_width;
+    end else begin
+      issue_half = issue_pick;
+      issue_target = slot_target[issue_pick];
+      issue_layer = slot_layer[issue_slot] + 1'b1;
+      issue_straw_start = issue_second ? {issue_high[10:4], 4'd0} : issue_low;
+      issue_straw_width = issue_second ? issue_high[3:0] : issue_first_width;
+      issue_drift_start = waiting_drift_start;
+      issue_drift_width = waiting_drift_width;
+    end
+  end
+
+  // LINK REGISTERS
+  // One issue register serves all four partitions, because only one request leaves a cycle. The epoch is
+  // the open one's register itself: it holds still from the open, which comes before any seed of the
+  // timeslice is taken, to the close, after which no request is issued.
+  logic [PARTITIONS-1:0] request_valid_q;
+  logic [HALF_W-1:0]     request_tag_q;
+  logic [LAYER_W-1:0]    request_layer_q;
+  logic [STRAW_W-1:0]    request_straw_start_q;
+  logic [3:0]            request_straw_width_q;
+  logic [DRIFT_W-1:0]    request_drift_start_q;
+  logic [7:0]            request_drift_width_q;
+  logic                  request_clk;
+  logic [PARTITIONS-1:0] result_valid_q;
+  logic [HALF_W-1:0]     result_tag [PARTITIONS];
+  logic [PARTITIONS-1:0] result_last;
+  logic [PARTITIONS-1:0] result_retired;
+  logic [PARTITIONS-1:0] result_found;
+  logic [3:0]            result_straw [PARTITIONS];     // low bits of the hit's straw
+  logic [7:0]            result_drift [PARTITIONS];     // low bits of the hit's drift time
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid_q <= '0;
+      credit_q <= '0;
+      result_valid_q <= '0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        request_valid_q[p] <= issue_go & (issue_target == 2'(p));
+      end
+      credit_q <= req_credit;
+      result_valid_q <= res_valid;
+    end
+  end
+
+  hdb_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (issue_go),
+    .test_mode (test_mode),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_tag_q <= '0;
+      request_layer_q <= '0;
+      request_straw_start_q <= '0;
+      request_straw_width_q <= '0;
+      request_drift_start_q <= '0;
+      request_drift_width_q <= '0;
+    end else begin
+      request_tag_q <= issue_half;
+      request_layer_q <= issue_layer;
+      request_straw_start_q <= issue_straw_start;
+      request_straw_width_q <= issue_straw_width;
+      request_drift_start_q <= issue_drift_start;
+      request_drift_width_q <= issue_drift_width;
+    end
+  end
+
+  assign req_valid = request_valid_q;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_link
+    logic                  result_clk;
+    logic [RES_W-1:0]      link_result;
+    logic [HALF_W-1:0]     tag_q;
+    logic                  last_q;
+    logic                  retired_q;
+    logic                  found_q;
+    logic [3:0]            straw_q;
+    logic [7:0]            drift_q;
+
+    assign req_data[p*REQ_W +: REQ_W] = {(6 - HALF_W)'(0), request_tag_q, open_epoch, request_layer_q,
+                                         request_straw_start_q, request_straw_width_q, request_drift_start_q,
+                                         request_drift_width_q};
+
+    // Only the fields that the merge reads are taken in.
+    assign link_result = res_data[p*RES_W +: RES_W];
+
+    hdb_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (res_valid[p]),
+      .test_mode (test_mode),
+      .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_q <= '0;
+        last_q <= 1'b0;
+        retired_q <= 1'b0;
+        found_q <= 1'b0;
+        straw_q <= '0;
+        drift_q <= '0;
+      end else begin
+        tag_q <= link_result[58 +: HALF_W];
+        last_q <= link_result[57];
+        retired_q <= link_result[56];
+        found_q <= link_result[55];
+        straw_q <= link_result[13:10];
+        drift_q <= link_result[7:0];
+      end
+    end
+
+    assign result_tag[p] = tag_q;
+    assign result_last[p] = last_q;
+    assign result_retired[p] = retired_q;
+    assign result_found[p] = found_q;
+    assign result_straw[p] = straw_q;
+    assign result_drift[p] = drift_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit_count_q[p] <= '0;
+      end else begin
+        credit_count_q[p] <= credit_count_q[p] + CREDIT_W'(credit_q[p])
+                           - CREDIT_W'(issue_go && issue_target == 2'(p));
+      end
+    end
+
+    assign credit_available[p] = credit_count_q[p] != '0;
+  end
+
+  // SLOTS
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                  entering;
+    logic                  loading;
+    logic                  starting;
+    logic                  windowing;
+    logic                  issue_first;
+    logic                  issue_other;
+    logic                  leaving;
+    logic [PARTITIONS-1:0] match;
+    logic                  merge_any;
+    logic                  merge_found;
+    logic                  merge_last;
+    logic                  merge_retired;
+    logic                  merge_second;
+    logic [3:0]            merge_straw;
+    logic [7:0]            merge_drift;
+    logic [3:0]            straw_offset;
+    logic [7:0]            drift_offset;
+    logic [2:0]            straw_distance;
+    logic [6:0]            drift_distance;
+    logic [KEY_W-1:0]      merge_key;
+    logic                  merge_better;
+    logic                  index_clk;
+    logic                  seed_clk;
+    logic                  walk_clk;
+    logic                  mask_clk;
+    logic                  moved_clk;
+    logic                  key_clk;
+    phase_t                phase_q;
+    logic [INDEX_W-1:0]    index_q;
+    logic [18:0]           position_q;
+    logic [LAYER_W-1:0]    layer_q;
+    logic [31:0]           mask_q;
+    logic [LAYER_W-1:0]    last_layer_q;
+    logic [13:0]           slope_q;
+    logic [DRIFT_W-1:0]    drift_centre_q;
+    logic [6:0]            drift_halfwidth_q;
+    logic [2:0]            straw_halfwidth_q;
+    logic                  recentre_q;
+    logic [STRAW_W-1:0]    centre_q;
+    logic                  split_q;
+    logic [1:0]            first_target_q;
+    logic [1:0]            second_target_q;
+    logic [KEY_W-1:0]      key_q;
+    logic                  found_q;
+    logic                  retired_q;
+    logic                  result_retired_q;
+    logic [1:0]            need_q;
+    logic [1:0]            out_q;
+
+    assign entering = entry_read & (entry_slot == SLOT_W'(s));
+    assign loading = entry_load & (read2_slot_q == SLOT_W'(s));
+    assign starting = start_go & (start_slot == SLOT_W'(s));
+    assign windowing = window_valid_q & (window_slot_q == SLOT_W'(s));
+    assign issue_first = issue_go & (issue_half == HALF_W'(2 * s));
+    assign issue_other = issue_go & (issue_half == HALF_W'(2 * s + 1));
+    assign leaving = slot_take & (read2_slot_q == SLOT_W'(s));
+
+    // Phase
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_q <= FREE;
+      end else if (entering) begin
+        phase_q <= ENTER;
+      end else if (loading) begin
+        phase_q <= READY;
+      end else if (starting) begin
+        phase_q <= start_road ? ROAD : WINDOW;
+      end else if (windowing) begin
+        phase_q <= STEP;
+      end else if (slot_road_read && road_slot == SLOT_W'(s)) begin
+        phase_q <= FETCH;
+      end else if (leaving) begin
+        phase_q <= FREE;
+      end
+    end
+
+    // Entry and the seed's own fields
+    hdb_clock_gate u_index_gate (
+      .clk       (clk),
+      .enable    (entering),
+      .test_mode (test_mode),
+      .gated_clk (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index_q <= '0;
+      end else begin
+        index_q <= head_index_q;
+      end
+    end
+
+    hdb_clock_gate u_seed_gate (
+      .clk       (clk),
+      .enable    (loading),
+      .test_mode (test_mode),
+      .gated_clk (seed_clk)
+    );
+
+    always_ff @(posedge seed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_layer_q <= '0;
+        slope_q <= '0;
+        drift_centre_q <= '0;
+        drift_halfwidth_q <= '0;
+        straw_halfwidth_q <= '0;
+        recentre_q <= 1'b0;
+      end else begin
+        last_layer_q <= stored_seed[58:54];
+        slope_q <= stored_seed[34:21];
+        drift_centre_q <= stored_seed[20:11];
+        drift_halfwidth_q <= stored_seed[10:4];
+        straw_halfwidth_q <= stored_seed[3:1];
+        recentre_q <= stored_seed[0];
+      end
+    end
+
+    // Walk state
+    hdb_clock_gate u_walk_gate (
+      .clk       (clk),
+      .enable    (loading | starting),
+      .test_mode (test_mode),
+      .gated_clk (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position_q <= '0;
+        layer_q <= '0;
+      end else begin
+        position_q <= load_position;
+        layer_q <= load_layer;
+      end
+    end
+
+    hdb_clock_gate u_mask_gate (
+      .clk       (clk),
+      .enable    (loading | (starting & (start_bit != '0))),
+      .test_mode (test_mode),
+      .gated_clk (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mask_q <= '0;
+      end else begin
+        mask_q <= loading ? '0 : mask_q | start_bit;
+      end
+    end
+
+    // Step under way
+    hdb_clock_gate u_moved_gate (
+      .clk       (clk),
+      .enable    (windowing),
+      .test_mode (test_mode),
+      .gated_clk (moved_clk)
+    );
+
+    always_ff @(posedge moved_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        centre_q <= '0;
+        split_q <= 1'b0;
+        first_target_q <= '0;
+        second_target_q <= '0;
+      end else begin
+        centre_q <= window_centre;
+        split_q <= window_split;
+        first_target_q <= window_low[10:9];
+        second_target_q <= window_split ? window_high[10:9] : window_low[10:9];
+      end
+    end
+
+    // Results for this slot, taken straight from the input registers
+    always_comb begin
+      merge_found = 1'b0;
+      merge_last = 1'b0;
+      merge_retired = 1'b0;
+      merge_second = 1'b0;
+      merge_straw = '0;
+      merge_drift = '0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        match[p] = result_valid_q[p] & (result_tag[p][HALF_W-1:1] == SLOT_W'(s));
+        if (match[p]) begin
+          merge_found = merge_found | result_found[p];
+          merge_last = merge_last | result_last[p];
+          merge_retired = merge_retired | result_retired[p];
+          merge_second = merge_second | result_tag[p][0];
+          merge_straw = merge_straw | result_straw[p];
+          merge_drift = merge_drift | result_drift[p];
+        end
+      end
+    end
+
+    // RANK
+    // A hit lies within the half widths of the centre, at most 7 straws and 127 drift counts away, so
+    // the low bits of the differences are exact signed offsets.
+    assign straw_offset = merge_straw - centre_q[3:0];
+    assign drift_offset = merge_drift - drift_centre_q[7:0];
+    assign straw_distance = straw_offset[3] ? 3'(-straw_offset) : straw_offset[2:0];
+    assign drift_distance = drift_offset[7] ? 7'(-drift_offset) : drift_offset[6:0];
+    assign merge_key = {straw_distance, drift_distance, ~straw_offset[3] & (straw_offset != '0),
+                        ~drift_offset[7] & (drift_offset != '0)};
+    assign merge_any = match != '0;
+    assign merge_better = merge_any & merge_found & (~found_q | (merge_key < key_q));
+
+    hdb_clock_gate u_key_gate (
+      .clk       (clk),
+      .enable    (merge_better),
+      .test_mode (test_mode),
+      .gated_clk (key_clk)
+    );
+
+    always_ff @(posedge key_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        key_q <= '0;
+      end else begin
+        key_q <= merge_key;
+      end
+    end
+
+    // Step control
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        found_q <= 1'b0;
+        retired_q <= 1'b0;
+        result_retired_q <= 1'b0;
+        need_q <= '0;
+        out_q <= '0;
+      end else begin
+        if (entering) begin
+          retired_q <= close;
+        end else begin
+          retired_q <= retired_q | close;
+        end
+
+        if (windowing) begin
+          found_q <= 1'b0;
+          result_retired_q <= 1'b0;
+          need_q <= {window_split, ~issue_first};
+        end else begin
+          if (merge_better) begin
+            found_q <= 1'b1;
+          end
+          if (merge_any && merge_retired) begin
+            result_retired_q <= 1'b1;
+          end
+          if (issue_first) begin
+            need_q[0] <= 1'b0;
+          end
+          if (issue_other) begin
+            need_q[1] <= 1'b0;
+          end
+        end
+
+        if (issue_first) begin
+          out_q[0] <= 1'b1;
+        end else if (merge_any && merge_last && !merge_second) begin
+          out_q[0] <= 1'b0;
+        end
+        if (issue_other) begin
+          out_q[1] <= 1'b1;
+        end else if (merge_any && merge_last && merge_second) begin
+          out_q[1] <= 1'b0;
+        end
+      end
+    end
+
+    assign slot_phase[s] = phase_q;
+    assign slot_index[s] = index_q;
+    assign slot_position[s] = position_q;
+    assign slot_layer[s] = layer_q;
+    assign slot_mask[s] = mask_q;
+    assign slot_last_layer[s] = last_layer_q;
+    assign slot_slope[s] = slope_q;
+    assign slot_drift_centre[s] = drift_centre_q;
+    assign slot_drift_halfwidth[s] = drift_halfwidth_q;
+    assign slot_straw_halfwidth[s] = straw_halfwidth_q;
+    assign slot_recentre[s] = recentre_q;
+    assign slot_centre[s] = centre_q;
+    assign slot_split[s] = split_q;
+    assign slot_target[2*s] = first_target_q;
+    assign slot_target[2*s+1] = second_target_q;
+    assign slot_key[s] = key_q;
+    assign slot_found[s] = found_q;
+    assign slot_retired[s] = retired_q;
+    assign slot_result_retired[s] = result_retired_q;
+    assign slot_need[s] = need_q;
+    assign slot_out[s] = out_q;
+  end
+
+  // LATENCY
+  // Each request half stamps its issue cycle. Its first result in the input register gives the latency.
+  logic [7:0]            cycle_q;
+  logic [7:0]            latency_max;
+  logic [7:0]            max_latency_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_q <= '0;
+    end else begin
+      cycle_q <= cycle_q + 1'b1;
+    end
+  end
+
+  for (genvar h = 0; h < HALVES; h++) begin : g_stamp
+    logic       issued;
+    logic       first_seen;
+    logic       seen_q;
+    logic       stamp_clk;
+    logic [7:0] stamp_q;
+
+    assign issued = issue_go & (issue_half == HALF_W'(h));
+
+    hdb_clock_gate u_stamp_gate (
+      .clk       (clk),
+      .enable    (issued),
+      .test_mode (test_mode),
+      .gated_clk (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stamp_q <= '0;
+      end else begin
+        stamp_q <= cycle_q + 1'b1;
+      end
+    end
+
+    always_comb begin
+      first_seen = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (result_valid_q[p] && result_tag[p] == HALF_W'(h)) begin
+          first_seen = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seen_q <= 1'b0;
+      end else if (issued) begin
+        seen_q <= 1'b0;
+      end else if (first_seen) begin
+        seen_q <= 1'b1;
+      end
+    end
+
+    assign half_stamp[h] = stamp_q;
+    assign half_seen[h] = seen_q;
+  end
+
+  // A latency is at least 6, so 0 stands for none.
+  logic [7:0]            latency_q [PARTITIONS];
+  logic [7:0]            latency_low;
+  logic [7:0]            latency_high;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_latency
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        latency_q[p] <= '0;
+      end else if (result_valid_q[p] && !half_seen[result_tag[p]]) begin
+        latency_q[p] <= cycle_q - half_stamp[result_tag[p]];
+      end else begin
+        latency_q[p] <= '0;
+      end
+    end
+  end
+
+  assign latency_low = (latency_q[1] > latency_q[0]) ? latency_q[1] : latency_q[0];
+  assign latency_high = (latency_q[3] > latency_q[2]) ? latency_q[3] : latency_q[2];
+  assign latency_max = (latency_high > latency_low) ? latency_high : latency_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_latency_q <= '0;
+    end else if (clear) begin
+      max_latency_q <= '0;
+    end else if (latency_max > max_latency_q) begin
+      max_latency_q <= latency_max;
+    end
+  end
+
+  // ROAD
+  // The road is offered while the store's read registers hold its words, and the slot or the entry is freed
+  // when the road output takes it.
+  logic [ROAD_W-1:0]     walk_road;
+  logic [SLOT_W-1:0]     road_from;
+
+  assign road_from = read2_slot_q;
+  assign walk_road = {stored_seed[95:64], slot_layer[road_from] != slot_last_layer[road_from], 5'd0,
+                      slot_layer[road_from], slot_mask[road_from], slot_position[road_from], stored_seed[34:1]};
+
+  always_comb begin
+    if (road_offer_store && read2_kind_q == READ_SLOT_ROAD) begin
+      road_data = walk_road;
+    end else if (road_offer_store) begin
+      road_data = seed_road(stored_seed, 1'b1);
+    end else begin
+      road_data = seed_road(seed_data, 1'b0);
+    end
+  end
+
+  assign road_valid = road_offer_store | road_offer_zero;
+
+  // COUNTERS
+  logic                  steps_clk;
+  logic                  roads_clk;
+  logic [31:0]           steps_q;
+  logic [31:0]           roads_q;
+
+  hdb_clock_gate u_steps_gate (
+    .clk       (clk),
+    .enable    (clear | (start_go & start_apply & ~&steps_q)),
+    .test_mode (test_mode),
+    .gated_clk (steps_clk)
+  );
+
+  always_ff @(posedge steps_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps_q <= '0;
+    end else if (clear) begin
+      steps_q <= '0;
+    end else begin
+      steps_q <= steps_q + 1'b1;
+    end
+  end
+
+  hdb_clock_gate u_roads_gate (
+    .clk       (clk),
+    .enable    (clear | (road_take & ~&roads_q)),
+    .test_mode (test_mode),
+    .gated_clk (roads_clk)
+  );
+
+  always_ff @(posedge roads_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      roads_q <= '0;
+    end else if (clear) begin
+      roads_q <= '0;
+    end else begin
+      roads_q <= roads_q + 1'b1;
+    end
+  end
+
+  assign steps = steps_q;
+  assign roads = roads_q;
+  assign max_latency = max_latency_q;
+
+endmodule
