@@ -1,0 +1,888 @@
+import argparse
+import math
+import os
+import random
+import sys
+from dataclasses import dataclass
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from hdb_model import (APB_PERIOD, ARRIVAL_LATENCY, PARTITIONS, POSITION_MAX, RX_PERIOD, STRAW_MAX, LaneWord,
+                       ModelError, Seed, TimesliceModel, follow, hit_fields, hit_word, hits_by_layer, in_window,
+                       pool_entries_used, bucket_of)
+
+# EVENT FILE OPERATIONS
+CORE_RESET, APB_RESET, RX_RESET, READY = 1, 2, 3, 4
+RD_EQ, RD_ERR, RD_RANGE, RD_CLEAN, RD_ID, WR_ERR, WR_ANY = range(10, 17)
+(WAIT_QUIET, LINK_COUNTERS, CLEAR, STEPS_START, STEPS_END, LATENCY_FIGURE, ENGINES_CHECK, MIN_INCOMPLETE,
+ ELASTIC_PRINT, END) = range(20, 30)
+PHASE, WATCHDOG, READY_SEED, SEED_COUNT, LANE_ENTRIES = 90, 91, 92, 93, 94
+
+READY_LOW, READY_RANDOM = 1, 2
+
+# SEED CHECK MODES
+EXACT, ANY, LATE, INCOMPLETE_OR_LATE = 0, 1, 2, 3
+
+# REGISTERS
+ID, CONTROL, STATUS, RELEASES, TIMEOUT_RELEASES, MARKER_MISMATCHES = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
+SEEDS_ACCEPTED, SEEDS_LATE, ROADS, ROADS_INCOMPLETE = 0x018, 0x01C, 0x020, 0x024
+PARTITION_REGISTERS = ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE", "DROP_POOL", "DROP_QUEUE",
+                       "LATE_MARKERS", "ELASTIC_MIN", "ELASTIC_MAX", "QUEUE_MAX", "LOOKUPS", "LOOKUPS_RETIRED")
+
+
+def partition_register(partition, name):
+    index = name if isinstance(name, int) else PARTITION_REGISTERS.index(name)
+    return 0x100 + 0x80 * partition + 4 * index
+
+
+# TIMING OF A CASE, IN CORE CYCLES
+INITIAL_RELEASE = 16.3
+LANE_START = 430.0
+FOREVER = 1 << 40
+OPEN_MARGIN = 12
+CLOSE_MARGIN_LOW = 12
+CLOSE_MARGIN_HIGH = 40
+PROBE_LIMIT = 6
+
+
+@dataclass
+class SeedPlan:
+    seed: Seed
+    segment: int
+    number: int
+    mode: int
+    not_before: float
+    kind: str = "track"
+    fill: object = None
+    walk: object = None
+
+
+class Case:
+    def __init__(self, name, seed, phases, apb_phase):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.phases = phases
+        self.apb_phase = apb_phase
+        self.slots = [dict() for _ in range(PARTITIONS)]
+        self.core_resets = [(0.0, INITIAL_RELEASE)]
+        self.rx_resets = []
+        self.control = [(INITIAL_RELEASE, CORE_RESET, 1), (INITIAL_RELEASE, APB_RESET, 1)]
+        self.control += [(INITIAL_RELEASE, RX_RESET, lane, 1) for lane in range(PARTITIONS)]
+        self.apb = []
+        self.plans = []
+
+    # TIME
+    def rx_time(self, lane, index):
+        return self.phases[lane] + (index + 1.5) * RX_PERIOD
+
+    def rx_index(self, lane, time):
+        """First lane word sampled after `time`."""
+        return max(0, math.floor((time - self.phases[lane]) / RX_PERIOD - 1.5) + 1)
+
+    def apb_edge(self, time):
+        """Drive edge of the first APB transfer that starts at or after `time`."""
+        return self.apb_phase + max(1, math.ceil((time - self.apb_phase) / APB_PERIOD)) * APB_PERIOD
+
+    # LANE WORDS
+    def put(self, lane, index, kind, value, tag=""):
+        if index in self.slots[lane]:
+            raise ModelError(f"lane {lane} slot {index} used twice")
+        self.slots[lane][index] = (kind, value, tag)
+
+    def background(self, lane, layers=(0, 31), avoid=()):
+        while True:
+            layer = self.rng.randint(*layers)
+            straw = (lane << 9) | self.rng.randint(0, 511)
+            if bucket_of(layer, straw) + (lane,) not in avoid:
+                return hit_word(layer, straw, self.rng.randint(0, 1023))
+
+    def timeslice(self, number, start, length, hits=(), count=None, skew=(0, 0, 0, 0), avoid=(), markers=None,
+                  layers=(0, 31), ordered=False):
+        """One timeslice on every lane: a marker, then data words at full rate or spread over `length` cycles."""
+        lengths = length if isinstance(length, (list, tuple)) else [length] * PARTITIONS
+        per_lane = [[] for _ in range(PARTITIONS)]
+        for hit in hits:
+            per_lane[hit_fields(hit)[1] >> 9].append(hit)
+        markers = markers or {}
+        for lane in range(PARTITIONS):
+            first = start + skew[lane]
+            special = markers.get(lane)
+            data_slots = list(range(first + 1, first + lengths[lane]))
+            if special == "missing":
+                data_slots.insert(0, first)
+            elif isinstance(special, tuple) and special[0] == "late":
+                data_slots = [j for j in range(first, first + lengths[lane]) if j != first + special[1]]
+                self.put(lane, first + special[1], "marker", number)
+            else:
+                self.put(lane, first, "marker", number if special is None else special)
+            words = len(data_slots) if count is None else count
+            if words < len(data_slots):
+                data_slots = sorted(self.rng.sample(data_slots, words))
+            own = per_lane[lane]
+            if len(own) > words:
+                raise ModelError(f"{self.name}: {len(own)} planned hits on lane {lane} in {words} words")
+            own = own + [self.background(lane, layers, avoid) for _ in range(words - len(own))]
+            if not ordered:
+                self.rng.shuffle(own)
+            for index, hit in zip(data_slots, own):
+                self.put(lane, index, "data", hit)
+        return start + lengths[0]
+
+    # RESETS AND OTHER EVENTS
+    def core_reset(self, time, length):
+        self.core_resets.append((time, time + length))
+        self.control.append((time, CORE_RESET, 0))
+        self.control.append((time + length, CORE_RESET, 1))
+
+    def rx_reset(self, lane, time, length):
+        self.rx_resets.append((lane, time, time + length))
+        self.control.append((time, RX_RESET, lane, 0))
+        self.control.append((time + length, RX_RESET, lane, 1))
+
+    def apb_reset(self, time, length):
+        self.control.append((time, APB_RESET, 0))
+        self.control.append((time + length, APB_RESET, 1))
+
+    def ready(self, time, mode):
+        self.control.append((time, READY, mode))
+
+    def op(self, time, code, *args):
+        self.apb.append((time, code) + args)
+
+    def first_after(self, time, lanes=range(PARTITIONS), layer=9):
+        """A data word on each lane in its first cycle after `time`, watched by probes if it gets through."""
+        for lane in lanes:
+            index = self.rx_index(lane, time)
+            if self.slots[lane].get(index, ("data",))[0] != "data":
+                raise ModelError(f"{self.name}: lane {lane} has a marker in the first cycle after a reset")
+            straw = (lane << 9) | self.rng.randint(16, 495)
+            self.slots[lane][index] = ("data", hit_word(layer, straw, self.rng.randint(100, 900)), "first")
+
+    # SEEDS
+    def seeds(self, segment, number, seeds, mode, not_before, kind="track"):
+        for seed in seeds:
+            self.plans.append(SeedPlan(seed=seed, segment=segment, number=number, mode=mode,
+                                       not_before=not_before, kind=kind))
+
+    def probe(self, segment, number, hit, not_before, mode=EXACT):
+        """A one-step seed that finds `hit` if it is in the timeslice, where the model says it is not."""
+        layer, straw, drift = hit_fields(hit)
+        if not 1 <= layer <= 30:
+            return
+        seed = Seed(0, 0, layer - 1, layer, straw << 8, 0, drift, 4, 1, 1)
+        self.plans.append(SeedPlan(seed=seed, segment=segment, number=number, mode=mode, not_before=not_before,
+                                   kind="probe"))
+        self.plans[-1].absent = hit
+
+    def track(self, steps, straw_low=8, straw_high=STRAW_MAX - 8, hit_probability=0.8, recentre=None,
+              slope_max=2.5, first=None, drift_halfwidth=None, top_layer=30):
+        rng = self.rng
+        first = rng.randint(0, top_layer - steps) if first is None else first
+        straw = rng.uniform(straw_low, straw_high)
+        slope = rng.uniform(-slope_max, slope_max)
+        end = straw + slope * steps
+        if not straw_low <= end <= straw_high:
+            slope = -slope
+            end = straw + slope * steps
+            if not straw_low <= end <= straw_high:
+                slope = 0.0
+        position = int(straw * 256)
+        slope = int(round(slope * 256))
+        centre = rng.randint(60, 960)
+        halfwidth = rng.randint(10, 100) if drift_halfwidth is None else drift_halfwidth
+        seed = Seed(0, 0, first, first + steps, position, slope, centre, halfwidth, rng.randint(1, 5),
+                    rng.randint(0, 1) if recentre is None else recentre)
+        hits = []
+        for step, layer in enumerate(range(first + 1, first + steps + 1), 1):
+            if rng.random() < hit_probability:
+                straw_hit = int(round((position + slope * step) / 256)) + rng.choice((-1, 0, 0, 1))
+                straw_hit = min(int(straw_high), max(int(straw_low), straw_hit))
+                drift = min(1023, max(0, centre + rng.randint(-halfwidth, halfwidth)))
+                hits.append(hit_word(layer, straw_hit, drift))
+        return seed, hits
+
+    def tracks(self, count, steps, **options):
+        seeds, hits = [], []
+        for _ in range(count):
+            seed, track_hits = self.track(steps if isinstance(steps, int) else self.rng.randint(*steps), **options)
+            seeds.append(seed)
+            hits += track_hits
+        return seeds, hits
+
+    def edge_seeds(self, top_layer=30, long_walk=False):
+        """Seeds at the clamps, roundings and ties of the engine step, with the hits that decide them."""
+        seeds, hits = [], []
+
+        def add(seed, seed_hits=()):
+            seeds.append(seed)
+            hits.extend(seed_hits)
+
+        # position clamps at both ends
+        add(Seed(0, 0, 2, 6, 100, -600, 300, 50, 2, 0), [hit_word(4, 0, 320), hit_word(5, 1, 290)])
+        add(Seed(0, 0, 3, 7, POSITION_MAX - 50, 700, 700, 40, 3, 1),
+            [hit_word(4, 2047, 690), hit_word(6, 2046, 700), hit_word(7, 2044, 705)])
+        # rounding of the straw centre
+        add(Seed(0, 0, 10, 11, (500 << 8) | 0x80, 0, 400, 20, 2, 1), [hit_word(11, 500, 400), hit_word(11, 501, 400)])
+        add(Seed(0, 0, 10, 11, (900 << 8) | 0x7F, 0, 400, 20, 2, 1), [hit_word(11, 900, 401), hit_word(11, 901, 400)])
+        # ties: straw distance, then drift distance, then straw, then drift
+        add(Seed(0, 0, 12, 13, 700 << 8, 0, 500, 30, 3, 1), [hit_word(13, 699, 500), hit_word(13, 701, 500)])
+        add(Seed(0, 0, 12, 13, 1300 << 8, 0, 500, 30, 3, 1), [hit_word(13, 1300, 497), hit_word(13, 1300, 503)])
+        add(Seed(0, 0, 14, 15, 1700 << 8, 0, 500, 30, 3, 1), [hit_word(15, 1701, 500), hit_word(15, 1700, 505)])
+        add(Seed(0, 0, 14, 15, 300 << 8, 0, 500, 30, 3, 1), [hit_word(15, 300, 510), hit_word(15, 302, 500)])
+        # drift window clamps and widths
+        add(Seed(0, 0, 16, 18, 1100 << 8, 0, 5, 100, 2, 0), [hit_word(17, 1100, 0), hit_word(18, 1101, 106)])
+        add(Seed(0, 0, 16, 18, 1500 << 8, 0, 1020, 127, 2, 0), [hit_word(17, 1500, 1023), hit_word(18, 1499, 892)])
+        add(Seed(0, 0, 19, 20, 1200 << 8, 0, 600, 0, 0, 1), [hit_word(20, 1200, 600), hit_word(20, 1201, 600)])
+        # the widest straw window crosses a group and a partition boundary
+        add(Seed(0, 0, 20, 22, 512 << 8, 0, 450, 60, 7, 1), [hit_word(21, 505, 450), hit_word(22, 519, 460)])
+        add(Seed(0, 0, 21, 23, (1535 << 8) | 0x80, 256, 450, 60, 7, 0), [hit_word(22, 1542, 450)])
+        # steepest slopes
+        add(Seed(0, 0, 5, 9, 200 << 8, 8191, 300, 60, 4, 0), [hit_word(7, 264, 300)])
+        add(Seed(0, 0, 5, 9, 1900 << 8, -8192, 300, 60, 4, 1), [hit_word(6, 1868, 310), hit_word(8, 1806, 290)])
+        # no step at all
+        add(Seed(0, 0, 9, 9, 1000 << 8, 100, 500, 50, 3, 1))
+        add(Seed(0, 0, 20, 4, 1000 << 8, 100, 500, 50, 3, 1))
+        # the longest walk, for a timeslice that stays open
+        if long_walk:
+            seed, track_hits = self.track(top_layer, first=0, straw_low=600, straw_high=1400, slope_max=1.0)
+            add(seed, track_hits)
+        return seeds, hits
+
+    # MODEL
+    def solve(self):
+        """Run the timeslice model, settle the words whose fate depends on timing, and follow every seed."""
+        words = self._words()
+        model = TimesliceModel(words, self.core_resets, self.rx_resets)
+        model.run()
+        if any(word.fate == "uncertain" for word in words):
+            for word in words:
+                if word.fate == "uncertain":
+                    # A word whose fate depends on timing moves to layer 31, and every window is checked
+                    # against it below.
+                    layer, straw, drift = hit_fields(word.value)
+                    word.value = (word.value & ~0x3FFFFFF) | hit_word(31, (word.lane << 9) | (straw & 511), drift)
+                word.fate, word.drop, word.late, word.fill = "", "", False, None
+            model = TimesliceModel(words, self.core_resets, self.rx_resets)
+            model.run()
+        self.words = words
+        self.model = model
+        self._check_fills()
+        self._add_probes()
+        self._resolve_seeds()
+
+    def _words(self):
+        words = []
+        for lane in range(PARTITIONS):
+            for index, (kind, value, tag) in sorted(self.slots[lane].items()):
+                if kind == "marker":
+                    value = (value & 0xFFFF) | (self.rng.getrandbits(16) << 16)
+                else:
+                    value = (value & 0x3FFFFFF) | (self.rng.getrandbits(6) << 26)
+                word = LaneWord(lane=lane, time=self.rx_time(lane, index), kind=kind, value=value, tag=tag)
+                word.index = index
+                words.append(word)
+        return words
+
+    def _check_fills(self):
+        for segment in self.model.segments:
+            for fill in segment.fills:
+                for p in range(PARTITIONS):
+                    hits = fill.hits[p] + fill.uncertain[p]
+                    if len(hits) > 512:
+                        raise ModelError(f"{self.name}: fill {fill.number} partition {p} holds {len(hits)} hits")
+                    if pool_entries_used(hits) > 120:
+                        raise ModelError(f"{self.name}: fill {fill.number} partition {p} fills the pool")
+
+    def fill(self, segment, number):
+        for fill in self.model.segments[segment].fills:
+            if fill.number == number:
+                return fill
+        raise ModelError(f"{self.name}: no timeslice {number} in segment {segment}")
+
+    def _add_probes(self):
+        """Probe seeds for dropped words: each must stay out of every timeslice it could leak into."""
+        batches = {}
+        for plan in self.plans:
+            batches.setdefault((plan.segment, plan.number), plan.not_before)
+        dropped = [w for w in self.model.words if w.fate == "dropped" and w.kind == "data"
+                   and 1 <= hit_fields(w.value)[0] <= 30]
+        chosen = [w for w in dropped if w.tag == "first"]
+        groups = {}
+        for word in dropped:
+            if word.tag != "first":
+                groups.setdefault((word.segment, word.lane, word.drop), []).append(word)
+        for key in sorted(groups):
+            members = groups[key]
+            chosen += self.rng.sample(members, min(PROBE_LIMIT, len(members)))
+        for word in chosen:
+            segment = self.model.segments[word.segment] if word.segment >= 0 else None
+            if segment is None or not segment.fills:
+                continue
+            if word.drop == "deskew" and word.fill is not None:
+                targets = [word.fill, word.fill.previous]
+            else:
+                current = [f for f in segment.fills if f.time <= word.time + ARRIVAL_LATENCY]
+                targets = [current[-1], current[-1].next] if current else [segment.fills[0]]
+            for fill in targets:
+                if fill is None or fill.next is None or (fill.segment, fill.number) not in batches:
+                    continue
+                self.probe(fill.segment, fill.number, word.hit(), batches[(fill.segment, fill.number)])
+
+    def _resolve_seeds(self):
+        kept = []
+        for plan in self.plans:
+            plan.fill = self.fill(plan.segment, plan.number)
+            plan.seed.timeslice = plan.fill.number
+            table = hits_by_layer(plan.fill.certain_hits())
+            plan.walk = follow(plan.seed, table)
+            for step in plan.walk.steps:
+                for hit in plan.fill.uncertain_hits():
+                    if in_window(step, hit):
+                        raise ModelError(f"{self.name}: an uncertain hit lies in a window of a seed of "
+                                         f"timeslice {plan.fill.number}")
+            if plan.kind == "probe":
+                with_hit = follow(plan.seed, hits_by_layer(plan.fill.certain_hits() + [plan.absent]))
+                if with_hit.road == plan.walk.road:
+                    continue
+            if plan.mode != LATE and plan.fill.next is None:
+                raise ModelError(f"{self.name}: timeslice {plan.fill.number} never opens")
+            kept.append(plan)
+        self.plans = sorted(kept, key=lambda plan: plan.not_before)
+        order = [(p.segment, p.fill.count) for p in self.plans if p.mode != LATE]
+        if order != sorted(order):
+            raise ModelError(f"{self.name}: seeds of a newer timeslice come before older ones")
+        for index, plan in enumerate(self.plans):
+            plan.seed.seed_id = (index * 40503 + 4660) & 0xFFFF
+            plan.walk = follow(plan.seed, hits_by_layer(plan.fill.certain_hits()))
+
+    def lookups(self, segment, since=-1e18):
+        """Lookups per partition and steps of the seeds of one segment presented after `since`."""
+        count = [0] * PARTITIONS
+        steps = 0
+        for plan in self.plans:
+            if plan.segment == segment and plan.not_before >= since and plan.mode != LATE:
+                for p, n in enumerate(plan.walk.requests_per_partition()):
+                    count[p] += n
+                steps += len(plan.walk.steps)
+        return count, steps
+
+    def write(self, directory):
+        words = self.words
+        os.makedirs(directory, exist_ok=True)
+        entries = []
+        for lane in range(PARTITIONS):
+            lines = []
+            previous = -1
+            for word in sorted((w for w in words if w.lane == lane), key=lambda w: w.index):
+                gap = word.index - previous - 1
+                if gap > 0:
+                    lines.append(f"0{gap:08x}")
+                lines.append(f"{2 if word.kind == 'marker' else 1}{word.value:08x}")
+                previous = word.index
+            entries.append(len(lines))
+            lines.append("f00000000")
+            if len(lines) > 16384:
+                raise ModelError(f"{self.name}: lane {lane} stream too long")
+            with open(os.path.join(directory, f"lane{lane}.hex"), "w") as out:
+                out.write("\n".join(lines) + "\n")
+        with open(os.path.join(directory, "seeds.txt"), "w") as out:
+            for plan in self.plans:
+                fill = plan.fill
+                open_min = FOREVER if fill.next is None else fill.next.time - OPEN_MARGIN
+                close = fill.close_time()
+                close_min = FOREVER if close is None else close - CLOSE_MARGIN_LOW
+                close_max = FOREVER if close is None else close + CLOSE_MARGIN_HIGH
+                positions = " ".join(f"{step.position:05x}" for step in plan.walk.steps)
+                out.write(f"{plan.seed.word():024x} {mcyc(plan.not_before)} {mcyc(open_min)} {mcyc(close_min)} "
+                          f"{mcyc(close_max)} {plan.mode} {plan.walk.road:032x} {len(plan.walk.steps)} "
+                          f"{positions}\n".replace("  \n", "\n").rstrip() + "\n")
+        last = max([t for t, *_ in self.control] + [t for t, *_ in self.apb] + [self.rx_time(0, 0)])
+        lines = [f"0 {PHASE} {lane:x} {mcyc(phase):x} 0" for lane, phase in enumerate(self.phases)]
+        lines.append(f"0 {PHASE} 4 {mcyc(self.apb_phase):x} 0")
+        lines.append(f"0 {WATCHDOG} {int(last + 3000 + 25 * len(self.apb)):x} 0 0")
+        lines.append(f"0 {READY_SEED} {self.rng.getrandbits(31) | 1:x} 0 0")
+        lines.append(f"0 {SEED_COUNT} {len(self.plans):x} 0 0")
+        lines += [f"0 {LANE_ENTRIES} {lane:x} {count:x} 0" for lane, count in enumerate(entries)]
+        for event in sorted(self.control, key=lambda e: e[0]):
+            time, code, *args = event
+            args = (list(args) + [0, 0, 0])[:3]
+            lines.append(f"{mcyc(time)} {code} " + " ".join(f"{a:x}" for a in args))
+        for event in self.apb:
+            time, code, *args = event
+            args = ([a() if callable(a) else a for a in args] + [0, 0, 0])[:3]
+            lines.append(f"{mcyc(time)} {code} " + " ".join(f"{a:x}" for a in args))
+        with open(os.path.join(directory, "events.txt"), "w") as out:
+            out.write("\n".join(lines) + "\n")
+
+    # FINAL CHECKS
+    def final_checks(self, time, segment, since=-1e18, status=True, occupancy=False):
+        """Counters after the run; the occupancy extremes only where the lanes ran at full rate."""
+        self.op(time, WAIT_QUIET)
+        self.op(time, LINK_COUNTERS)
+        self.op(time, RD_ID, 0)
+        for name, (low, high) in self.model.release_counters(segment, since).items():
+            address = {"RELEASES": RELEASES, "TIMEOUT_RELEASES": TIMEOUT_RELEASES,
+                       "MARKER_MISMATCHES": MARKER_MISMATCHES}[name]
+            self.op(time, RD_RANGE, address, low, high)
+        if status:
+            fills = self.model.segments[segment].fills
+            open_fill = [f for f in fills if f.next is not None and f.next.next is None]
+            if open_fill:
+                fill = open_fill[0]
+                self.op(time, RD_EQ, STATUS, (fill.number << 16) | (fill.epoch << 4) | 1)
+        lookups, steps = self.lookups(segment, since)
+        for p in range(PARTITIONS):
+            counters = self.model.partition_counters(segment, since, p)
+            for name in ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE", "DROP_POOL",
+                         "DROP_QUEUE", "LATE_MARKERS"):
+                low, high = counters[name]
+                self.op(time, RD_RANGE, partition_register(p, name), low, high)
+            self.op(time, RD_CLEAN, partition_register(p, "LOOKUPS"), lookups[p], lookups[p])
+            self.op(time, RD_CLEAN, partition_register(p, "LOOKUPS_RETIRED"), 0, lookups[p])
+            if occupancy:
+                self.op(time, RD_RANGE, partition_register(p, "QUEUE_MAX"), 1, 64)
+        if occupancy:
+            self.op(time, ELASTIC_PRINT)
+        self.op(time, ENGINES_CHECK, 0, steps)
+        self.op(time, END)
+
+
+def mcyc(time):
+    return int(round(time * 1000)) if time < FOREVER else FOREVER * 1000
+
+
+# CASE HELPERS
+def start_index(case, time=LANE_START):
+    return max(case.rx_index(lane, time) for lane in range(PARTITIONS))
+
+
+def release_estimate(case, lane_index, skew=(0, 0, 0, 0)):
+    """Nominal release of a timeslice whose markers sit at `lane_index` plus each lane's skew."""
+    arrivals = [case.rx_time(lane, lane_index + skew[lane]) + ARRIVAL_LATENCY for lane in range(PARTITIONS)]
+    return max(arrivals) + 2
+
+
+# CASES
+def workload(case):
+    """Uniformly hashed hits at full lane rate on every lane, and more seeds than the engines can finish."""
+    skew = (0, 3, 7, 2)
+    length = 401
+    index = start_index(case)
+    releases = []
+    for number in range(1, 9):
+        releases.append(release_estimate(case, index, skew))
+        seeds, hits = case.tracks(128, 8) if number < 8 else ([], [])
+        case.seeds(1, number, seeds, ANY, releases[-1] - 40)
+        index = case.timeslice(number, index, length, hits, skew=skew)
+    case.op(releases[2] + 50, STEPS_START)
+    case.op(releases[7] - 30, STEPS_END)
+    case.solve()
+    case.final_checks(releases[7] + 600, 1, occupancy=True)
+
+
+def latency(case):
+    """One lookup at a time into a quiet table: a slot hit, a first and a second chain entry, an empty window."""
+    index = start_index(case)
+    hits = []
+    targets = []
+    for p in range(PARTITIONS):
+        base = p << 9
+        straw = base + 3 * 16 + 8
+        if p in (1, 2):
+            continue
+        hits += [hit_word(5, straw, 500)]
+        targets.append((5, straw, 500))
+        straw = base + 7 * 16 + 8
+        hits += [hit_word(9, straw, 100), hit_word(9, straw + 1, 200), hit_word(9, straw, 600)]
+        targets.append((9, straw, 600))
+        straw = base + 11 * 16 + 8
+        hits += [hit_word(13, straw, 100), hit_word(13, straw - 1, 200), hit_word(13, straw, 650),
+                 hit_word(13, straw + 1, 800)]
+        targets.append((13, straw, 650))
+        targets.append((17, base + 15 * 16 + 8, 500))
+    empty = {bucket_of(17, base) + (p,) for p, base in ((p, (p << 9) + 15 * 16 + 8) for p in (0, 3))}
+    for hit in hits:
+        layer, straw, _ = hit_fields(hit)
+        if bucket_of(layer, straw) + (straw >> 9,) in empty:
+            raise ModelError("latency: the empty window shares a bucket with a stored hit")
+    counts = [sum(1 for h in hits if hit_fields(h)[1] >> 9 == p) for p in range(PARTITIONS)]
+    index = case.timeslice(1, index, 330, hits, count=max(counts), ordered=True)
+    opened = release_estimate(case, index)
+    case.timeslice(2, index, 1, count=0)
+    seeds = []
+    for repeat in range(5):
+        for layer, straw, drift in targets:
+            seeds.append(Seed(0, 0, layer - 1, layer, straw << 8, 0, drift, 20, 3, 1))
+    seeds.sort(key=lambda s: (s.last_layer, s.position))
+    time = opened + 60
+    for seed in seeds:
+        case.seeds(1, 1, [seed], EXACT, time)
+        time += 32
+    case.seeds(1, 1, [Seed(0, 0, 7, 7, 300 << 8, 0, 100, 10, 1, 0), Seed(0, 0, 9, 3, 900 << 8, -40, 100, 10, 1, 1)],
+               EXACT, time)
+    case.op(time + 100, LATENCY_FIGURE)
+    case.solve()
+    case.final_checks(time + 100, 1)
+
+
+def skew(case):
+    """Each lane on its own clock phase, with up to 12 lane words of skew that changes between timeslices."""
+    skews = [(0, 12, 5, 9), (0, 12, 5, 9), (12, 0, 9, 5), (6, 6, 0, 12), (3, 11, 0, 7), (0, 12, 5, 9), (0, 12, 5, 9)]
+    length = 330
+    index = start_index(case)
+    releases = []
+    for number in range(1, 7):
+        releases.append(release_estimate(case, index, skews[number - 1]))
+        lengths = [length + skews[number][lane] - skews[number - 1][lane] for lane in range(PARTITIONS)]
+        seeds, hits = case.tracks(40, (3, 8))
+        if number in (2, 5):
+            edge_seeds, edge_hits = case.edge_seeds(top_layer=31, long_walk=number == 5)
+            seeds += edge_seeds
+            hits += edge_hits
+        if number == 6:
+            seeds, hits = [], []
+        case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
+        case.timeslice(number, index, lengths, hits, skew=skews[number - 1])
+        index += length
+    case.solve()
+    case.final_checks(releases[-1] + 500, 1, occupancy=True)
+
+
+def resets(case):
+    """Each reset alone and all together, in traffic, at the minimum length, with an access right after."""
+    length = 330
+    core_length = 12.9          # 80 ns and a little more
+    rx_length = 6.5             # 40 ns and a little more
+    index = start_index(case)
+    segment = 1
+    number = 1
+    stale = {}
+
+    def timeslices(count, seeded=True):
+        nonlocal index, number
+        releases = []
+        for _ in range(count):
+            releases.append(release_estimate(case, index))
+            seeds, hits = case.tracks(12, (3, 6)) if seeded else ([], [])
+            case.seeds(segment, number, seeds, EXACT, releases[-1] - 40)
+            if seeded:
+                stale.setdefault(segment, []).append(hits)
+            index = case.timeslice(number, index, length, hits)
+            number += 1
+        return releases
+
+    def reads(time, count):
+        for _ in range(count):
+            case.op(time, RD_ID, 0)
+
+    def after_reset(release):
+        """The APB read in the first cycle after a reset may still end with PSLVERR; a later one may not."""
+        case.op(release, RD_ID, 1)
+        case.op(release, RD_ID, 1)
+        case.op(release + 60, RD_ID, 0)
+
+    def after_core_reset(release):
+        """The accesses in the first cycle after a core reset: a lane word, a seed and an APB read."""
+        nonlocal index, segment
+        case.first_after(release)
+        after_reset(release)
+        segment += 1
+        # words go on through the sweep, and the next marker comes after it
+        gap_end = max([case.rx_index(lane, release + 400) for lane in range(PARTITIONS)] + [index])
+        for lane in range(PARTITIONS):
+            for j in range(case.rx_index(lane, release) + 1, gap_end):
+                if j not in case.slots[lane]:
+                    case.put(lane, j, "data", case.background(lane, layers=(1, 30)))
+        index = gap_end
+        case.seeds(segment, number, [case.track(3)[0]], EXACT, release)
+        # hits of the same epochs before the reset must not come back
+        for epoch, hits in enumerate(stale.get(segment - 1, [])[:2]):
+            batch = release_estimate(case, index + epoch * length) - 39
+            for hit in case.rng.sample(hits, min(6, len(hits))):
+                case.probe(segment, number + epoch, hit, batch)
+
+    def core_reset_during_read(releases, sweep, fraction, together=False):
+        time = releases[-1] + 250
+        reads(time - 150, 3)
+        case.op(time, RD_ID, 1)
+        assert_time = case.apb_edge(time) + APB_PERIOD * sweep + fraction
+        case.core_reset(assert_time, core_length)
+        if together:
+            case.apb_reset(assert_time, core_length)
+            for lane in range(PARTITIONS):
+                case.rx_reset(lane, assert_time, core_length)
+        after_core_reset(assert_time + core_length)
+
+    # core resets alone, swept across the cycles of an APB read
+    for sweep, fraction in ((1, 0.3), (2, 0.55), (3, 0.8)):
+        start = index
+        releases = timeslices(2) + timeslices(1, seeded=False)
+        if sweep == 2:
+            # lane resets alone, then APB resets alone, in the timeslices after the first core reset
+            for lane, fraction_rx in enumerate((0.1, 0.35, 0.6, 0.85)):
+                word = start + (lane // 2) * length + 100 + 100 * (lane % 2)
+                reset_time = case.rx_time(lane, word) - fraction_rx * RX_PERIOD
+                case.rx_reset(lane, reset_time, rx_length)
+                case.first_after(reset_time + rx_length, lanes=[lane])
+            for sweep_apb, fraction_apb, time in ((0, 0.45, releases[0] + 60), (1, 0.2, releases[0] + 250),
+                                                  (2, 0.7, releases[1] + 100)):
+                reads(time - 60, 1)
+                case.op(time, RD_ID, 1)
+                reset_time = case.apb_edge(time) + APB_PERIOD * sweep_apb + fraction_apb
+                case.apb_reset(reset_time, core_length)
+                release = reset_time + core_length
+                after_reset(release)
+                case.op(release + 70, RD_EQ, RELEASES,
+                        lambda seg=segment, at=release + 70: len([f for f in case.model.segments[seg].fills
+                                                                  if f.time < at]))
+        core_reset_during_read(releases, sweep, fraction)
+    # all resets together
+    releases = timeslices(2) + timeslices(1, seeded=False)
+    core_reset_during_read(releases, 2, 0.4, together=True)
+    releases = timeslices(2) + timeslices(1, seeded=False)
+    case.solve()
+    case.final_checks(releases[-1] + 300, segment)
+
+
+def late_seeds(case):
+    """Seeds that reach the engines as their timeslice closes, and seeds that come after it closed."""
+    length = 330
+    index = start_index(case)
+    releases = []
+    plans = {}
+    for number in range(1, 7):
+        releases.append(release_estimate(case, index))
+        seeds, hits = case.tracks(20, (3, 6))
+        long_seeds, long_hits = case.tracks(30, 28, top_layer=30)
+        plans[number] = (seeds, long_seeds)
+        index = case.timeslice(number, index, length, hits + (long_hits[:200] if number == 2 else []))
+    early, _ = plans[2]
+    case.seeds(1, 2, early, EXACT, releases[1] - 40)
+    close_2 = releases[3]
+    case.seeds(1, 2, plans[2][1], INCOMPLETE_OR_LATE, close_2 - 45)
+    late, _ = case.tracks(10, (2, 5))
+    case.seeds(1, 2, late, LATE, close_2 + CLOSE_MARGIN_HIGH + 20)
+    older, _ = case.tracks(5, (2, 5))
+    case.seeds(1, 1, older, LATE, close_2 + CLOSE_MARGIN_HIGH + 20)
+    case.seeds(1, 3, plans[3][0], EXACT, close_2 + CLOSE_MARGIN_HIGH + 30)
+    case.seeds(1, 4, plans[4][0], EXACT, releases[4] - 40)
+    case.seeds(1, 5, plans[5][0], EXACT, releases[5] - 40)
+    case.op(releases[5] + 300, MIN_INCOMPLETE, 1)
+    case.solve()
+    case.final_checks(releases[5] + 300, 1)
+
+
+def idle_buckets(case):
+    """Twenty timeslices in which some buckets are written once and then left alone through an epoch wrap."""
+    length = 330
+    words = 40
+    index = start_index(case)
+    keys = []
+    for p in range(PARTITIONS):
+        for layer, group in ((6 + p, 5 + 3 * p), (20 + p, 20 + p)):
+            keys.append((layer, (p << 9) + group * 16))
+    reserved = set()
+    for layer, straw in keys:
+        reserved.add(bucket_of(layer, straw) + (straw >> 9,))
+    finders = []
+    key_hits = {1: [], 2: []}
+    for number in (1, 2):
+        for layer, straw in keys:
+            drifts = case.rng.sample(range(50, 950, 10), 5)
+            for k, drift in enumerate(drifts):
+                key_hits[number].append(hit_word(layer, straw + case.rng.randint(0, 15), drift))
+            target = key_hits[number][-3]
+            t_layer, t_straw, t_drift = hit_fields(target)
+            finders.append((number, Seed(0, 0, t_layer - 1, t_layer, t_straw << 8, 0, t_drift, 30, 7, 1)))
+    releases = []
+    for number in range(1, 20):
+        releases.append(release_estimate(case, index))
+        seeds, hits = case.tracks(6, (3, 6))
+        kept = [h for h in hits if bucket_of(*hit_fields(h)[:2]) + (hit_fields(h)[1] >> 9,) not in reserved]
+        extra = key_hits.get(number, [])
+        index = case.timeslice(number, index, length, kept + extra, count=words, avoid=reserved)
+        if number < 19:
+            case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
+    for number, seed in finders:
+        for target in (number, number + 8, number + 16):
+            copy = Seed(**{**seed.__dict__})
+            case.seeds(1, target, [copy], EXACT, releases[target - 1] - 30, kind="finder")
+    case.solve()
+    case.final_checks(releases[-1] + 300, 1)
+
+
+def hot_partition(case):
+    """Every seed's window in partition 0 while all four lanes run at full rate."""
+    length = 401
+    index = start_index(case)
+    releases = []
+    for number in range(1, 6):
+        releases.append(release_estimate(case, index))
+        seeds, hits = (case.tracks(120, 6, straw_low=24, straw_high=487, slope_max=1.0, hit_probability=0.45)
+                       if number < 5 else ([], []))
+        for seed in seeds:
+            seed.straw_halfwidth = min(seed.straw_halfwidth, 4)
+        case.seeds(1, number, seeds, ANY, releases[-1] - 40)
+        index = case.timeslice(number, index, length, hits)
+    case.solve()
+    for plan in case.plans:
+        if any(p != 0 for step in plan.walk.steps for p, _, _ in step.requests):
+            raise ModelError("hot_partition: a window leaves partition 0")
+    case.final_checks(releases[-1] + 600, 1, occupancy=True)
+
+
+def markers(case):
+    """A missing marker, a misnumbered one, a lane reset at its marker, a late one and a jump in numbering."""
+    length = 330
+    index = start_index(case)
+    sent = [1, 2, 3, 4, 5, 6, 7, 8, 9, 14, 15, 16]
+    specials = {3: {1: "missing"}, 5: {2: 0x7123}, 8: {0: ("late", 40)}}
+    releases = []
+    for position, number in enumerate(sent):
+        releases.append(release_estimate(case, index))
+        seeds, hits = case.tracks(20, (3, 6), top_layer=30) if number != 16 else ([], [])
+        lengths = [length] * PARTITIONS
+        markers_here = specials.get(number, {})
+        index_next = index + length
+        case.timeslice(number, index, lengths, hits, markers=markers_here)
+        if number == 6:
+            reset_time = case.rx_time(3, index) - 0.2
+            case.rx_reset(3, reset_time, 6.5)
+        if seeds:
+            case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
+        index = index_next
+    case.solve()
+    case.final_checks(releases[-1] + 300, 1)
+
+
+def backpressure(case):
+    """Roads held back across two releases, then across seventeen, while newer hits fill the same half."""
+    index = start_index(case)
+    releases = []
+    stalled = {1: None, 5: None}
+    for number in stalled:
+        stalled[number] = case.tracks(60, 16, recentre=0, top_layer=30)[0]
+    windows = {}
+    for number, seeds in stalled.items():
+        windows[number] = []
+        for seed in seeds:
+            walk = follow(seed, {})
+            for step in walk.steps:
+                windows[number].append(hit_word(step.layer, step.centre, seed.drift_centre))
+    case.ready(0, READY_RANDOM)
+    for number in range(1, 25):
+        releases.append(release_estimate(case, index))
+        # newer timeslices carry hits in the windows of the held seeds, most of all the one of the same epoch
+        if number <= 4:
+            length, count = 330, None
+            contamination = case.rng.sample(windows[1], 240) if number >= 2 else []
+        else:
+            length, count = 330, 60
+            contamination = case.rng.sample(windows[5], 200 if number == 21 else 40) if number > 5 else []
+        own = stalled.get(number)
+        # fills that are open while the roads are held get no other seeds
+        seeds, hits = (own, []) if own else case.tracks(10, (3, 6)) if number in (4, 22, 23) else ([], [])
+        trimmed = []
+        limit = (length - 1 if count is None else count) - 20
+        for hit in contamination + hits:
+            lane = hit_fields(hit)[1] >> 9
+            if sum(1 for h in trimmed if hit_fields(h)[1] >> 9 == lane) < limit:
+                trimmed.append(hit)
+        case.timeslice(number, index, length, trimmed, count=count)
+        if number < 24:
+            case.seeds(1, number, seeds, ANY if own else EXACT, releases[-1] - 40)
+        index += length
+    case.ready(releases[1] - 30, READY_LOW)
+    case.ready(releases[3] + 50, READY_RANDOM)
+    case.op(releases[3] + 400, MIN_INCOMPLETE, 30)
+    case.ready(releases[5] - 30, READY_LOW)
+    case.ready(releases[21] + 50, READY_RANDOM)
+    case.op(releases[21] + 600, MIN_INCOMPLETE, 60)
+    case.solve()
+    case.final_checks(releases[-1] + 300, 1)
+
+
+def apb(case):
+    """Every register, the counter clear, unmapped addresses, and transfers while the core is in reset."""
+    core_release = 150.3
+    case.core_resets = [(0.0, core_release)]
+    case.control = [event for event in case.control if event[1] != CORE_RESET] + [(core_release, CORE_RESET, 1)]
+    case.op(30, RD_ERR, ID)
+    case.op(30, WR_ERR, CONTROL, 1)
+    case.op(30, RD_ERR, STATUS)
+    index = start_index(case, core_release + 420)
+    releases = []
+    for number in range(1, 4):
+        releases.append(release_estimate(case, index))
+        seeds, hits = case.tracks(15, (3, 6)) if number < 3 else ([], [])
+        case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
+        case.timeslice(number, index, 330, hits)
+        if number == 2:
+            # words outside their lane's straw range
+            for lane in range(PARTITIONS):
+                for k in range(5):
+                    other = (lane + 1 + k % 3) & 3
+                    straw = (other << 9) | case.rng.randint(0, 511)
+                    case.slots[lane][index + 40 + 30 * k] = ("data", hit_word(case.rng.randint(1, 30), straw, 77), "")
+        index += 330
+    quiet = releases[-1] + 400
+    case.solve()
+    case.op(quiet, WAIT_QUIET)
+    for p in range(PARTITIONS):
+        for register in (12, 13 + 6 * p, 31):
+            case.op(quiet, RD_EQ, partition_register(p, register), 0)
+    for address in (0x028, 0x02C, 0x0FC, 0x300, 0x37C, 0x3FC, 0x800, 0xFFC):
+        case.op(quiet, RD_ERR, address)
+    case.op(quiet, ENGINES_CHECK, 2, 0)
+    case.op(quiet, WR_ERR, 0x028, 0xFFFFFFFF)
+    case.op(quiet, RD_EQ, CONTROL, 0)
+    case.op(quiet, WR_ANY, ID, 0)
+    case.op(quiet, WR_ANY, RELEASES, 0)
+    case.op(quiet, WR_ANY, partition_register(1, "WORDS_INSERTED"), 0)
+    case.final_checks(quiet, 1, occupancy=True)
+    final = case.apb.pop()
+    case.op(quiet, CLEAR)
+    case.op(quiet, RD_EQ, CONTROL, 0)
+    for address in (RELEASES, TIMEOUT_RELEASES, MARKER_MISMATCHES, SEEDS_ACCEPTED, SEEDS_LATE, ROADS,
+                    ROADS_INCOMPLETE):
+        case.op(quiet, RD_EQ, address, 0)
+    fill = case.fill(1, 2)
+    case.op(quiet, RD_EQ, STATUS, (fill.number << 16) | (fill.epoch << 4) | 1)
+    for p in (0, 3):
+        for register, value in enumerate((0, 0, 0, 0, 0, 0, 0, 16, 0, 0, 0, 0)):
+            case.op(quiet, RD_EQ, partition_register(p, register), value)
+    case.op(quiet, ENGINES_CHECK, 1, 0)
+    case.apb.append(final)
+
+
+CASES = {
+    "workload": (workload, 11, (0.1, 0.5, 0.9, 1.2), 1.7),
+    "latency": (latency, 12, (0.3, 0.3, 0.3, 0.3), 0.6),
+    "skew": (skew, 13, (0.05, 0.4, 0.75, 1.1), 2.9),
+    "resets": (resets, 14, (0.2, 0.9, 0.55, 1.25), 1.1),
+    "late_seeds": (late_seeds, 15, (0.6, 0.1, 1.0, 0.35), 0.4),
+    "epochs": (idle_buckets, 16, (1.0, 0.7, 0.2, 0.45), 2.2),
+    "hot_partition": (hot_partition, 17, (0.25, 1.15, 0.6, 0.05), 3.0),
+    "markers": (markers, 18, (0.8, 0.2, 1.3, 0.5), 1.4),
+    "backpressure": (backpressure, 19, (0.4, 0.95, 0.15, 0.7), 0.9),
+    "apb": (apb, 20, (0.5, 0.5, 1.0, 0.0), 2.5),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench inputs and expected roads of every run.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("names", nargs="*", default=sorted(CASES))
+    arguments = parser.parse_args()
+    for name in arguments.names:
+        builder, seed, phases, apb_phase = CASES[name]
+        case = Case(name, seed, phases, apb_phase)
+        builder(case)
+        case.write(os.path.join(arguments.out, name))
+        modes = [p.mode for p in case.plans]
+        print(f"{name}: {len(case.plans)} seeds ({modes.count(EXACT)} exact), "
+              f"{sum(len(s.fills) for s in case.model.segments)} timeslices")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,957 @@
+// Self-checking top-level testbench that compares roads and registers with the reference model's cases.
+`timescale 1ns / 1ps
+
+module padma_hdb_tb;
+
+  import hdb_pkg::*;
+
+  // EVENT AND SEED CODES, AS WRITTEN BY THE CASE GENERATOR
+  localparam int OP_CORE_RESET = 1;
+  localparam int OP_APB_RESET = 2;
+  localparam int OP_RX_RESET = 3;
+  localparam int OP_READY = 4;
+  localparam int OP_RD_EQ = 10;
+  localparam int OP_RD_ERR = 11;
+  localparam int OP_RD_RANGE = 12;
+  localparam int OP_RD_CLEAN = 13;
+  localparam int OP_RD_ID = 14;
+  localparam int OP_WR_ERR = 15;
+  localparam int OP_WR_ANY = 16;
+  localparam int OP_WAIT_QUIET = 20;
+  localparam int OP_LINK_COUNTERS = 21;
+  localparam int OP_CLEAR = 22;
+  localparam int OP_STEPS_START = 23;
+  localparam int OP_STEPS_END = 24;
+  localparam int OP_LATENCY_FIGURE = 25;
+  localparam int OP_ENGINES_CHECK = 26;
+  localparam int OP_MIN_INCOMPLETE = 27;
+  localparam int OP_ELASTIC_PRINT = 28;
+  localparam int OP_END = 29;
+  localparam int OP_PHASE = 90;
+  localparam int OP_WATCHDOG = 91;
+  localparam int OP_READY_SEED = 92;
+  localparam int OP_SEED_COUNT = 93;
+  localparam int OP_LANE_ENTRIES = 94;
+
+  localparam int MODE_EXACT = 0;
+  localparam int MODE_ANY = 1;
+  localparam int MODE_LATE = 2;
+  localparam int MODE_INCOMPLETE_OR_LATE = 3;
+
+  localparam int SEED_PENDING = 0;
+  localparam int SEED_TAKEN = 1;
+  localparam int SEED_ROAD = 2;
+  localparam int SEED_DROPPED = 3;
+  localparam int SEED_VOID = 4;
+  localparam int SEED_WITHDRAWN = 5;
+
+  localparam int MAX_EVENTS = 8192;
+  localparam int MAX_SEEDS = 4096;
+  localparam int MAX_POSITIONS = 65536;
+  localparam longint LATE_SETTLE = 600_000;      // a seed without a road this long after its close was dropped
+
+  localparam logic [31:0] ID_VALUE = {24'h484442, 8'(ENGINES)};
+
+  // CLOCKS, RESETS AND PORTS
+  real core_period;
+  real rx_phase [PARTITIONS];
+  real apb_phase;
+  bit loaded;
+
+  logic core_clk = 1'b0;
+  logic bench_clk = 1'b0;                       // copy of core_clk for the bench's waiting processes
+  logic pclk = 1'b0;
+  logic rx_clk [PARTITIONS];
+  logic rst_core_n = 1'b0;
+  logic rst_apb_n = 1'b0;
+  logic rst_rx_n [PARTITIONS];
+
+  logic [31:0] lane_data [PARTITIONS];
+  int lane_entries [PARTITIONS];
+  int lane_entries_expected [PARTITIONS];
+  logic lane_valid [PARTITIONS];
+  logic lane_mark [PARTITIONS];
+
+  logic seed_valid = 1'b0;
+  logic [SEED_W-1:0] seed_data = '0;
+  logic seed_ready;
+  logic road_valid;
+  logic [ROAD_W-1:0] road_data;
+  logic road_ready = 1'b1;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic [7:0] scan_out;
+
+  initial begin
+    for (int lane = 0; lane < PARTITIONS; lane++) begin
+      rx_clk[lane] = 1'b0;
+      rst_rx_n[lane] = 1'b0;
+    end
+  end
+
+  padma_hdb dut (
+    .core_clk   (core_clk),
+    .rst_core_n (rst_core_n),
+    .rx_clk0    (rx_clk[0]),
+    .rst_rx0_n  (rst_rx_n[0]),
+    .lane0_data (lane_data[0]),
+    .lane0_valid(lane_valid[0]),
+    .lane0_mark (lane_mark[0]),
+    .rx_clk1    (rx_clk[1]),
+    .rst_rx1_n  (rst_rx_n[1]),
+    .lane1_data (lane_data[1]),
+    .lane1_valid(lane_valid[1]),
+    .lane1_mark (lane_mark[1]),
+    .rx_clk2    (rx_clk[2]),
+    .rst_rx2_n  (rst_rx_n[2]),
+    .lane2_data (lane_data[2]),
+    .lane2_valid(lane_valid[2]),
+    .lane2_mark (lane_mark[2]),
+    .rx_clk3    (rx_clk[3]),
+    .rst_rx3_n  (rst_rx_n[3]),
+    .lane3_data (lane_data[3]),
+    .lane3_valid(lane_valid[3]),
+    .lane3_mark (lane_mark[3]),
+    .seed_valid (seed_valid),
+    .seed_data  (seed_data),
+    .seed_ready (seed_ready),
+    .road_valid (road_valid),
+    .road_data  (road_data),
+    .road_ready (road_ready),
+    .pclk       (pclk),
+    .rst_apb_n  (rst_apb_n),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out)
+  );
+
+  for (genvar lane = 0; lane < PARTITIONS; lane++) begin : lanes
+    hdb_lane_driver #(.LANE(lane)) u_driver (
+      .rx_clk    (rx_clk[lane]),
+      .start     (loaded),
+      .lane_data (lane_data[lane]),
+      .lane_valid(lane_valid[lane]),
+      .lane_mark (lane_mark[lane]),
+      .entries   (lane_entries[lane])
+    );
+  end
+
+  // BENCH STATE
+  int errors;
+  int error_limit;
+  longint core_cycles;
+  int seed_current;                             // next seed to present
+  bit seed_fire;
+  int apb_step;
+
+  // CASE FILES
+  string test;
+  string folder;
+  longint event_time [MAX_EVENTS];
+  int event_op [MAX_EVENTS];
+  logic [31:0] event_a [MAX_EVENTS];
+  logic [31:0] event_b [MAX_EVENTS];
+  logic [31:0] event_c [MAX_EVENTS];
+  int event_count;
+  longint watchdog_cycles;
+  logic [31:0] ready_lfsr;
+
+  logic [SEED_W-1:0] seed_word [MAX_SEEDS];
+  longint seed_not_before [MAX_SEEDS];
+  longint seed_open_min [MAX_SEEDS];
+  longint seed_close_min [MAX_SEEDS];
+  longint seed_close_max [MAX_SEEDS];
+  int seed_mode [MAX_SEEDS];
+  logic [ROAD_W-1:0] seed_road [MAX_SEEDS];
+  int seed_steps [MAX_SEEDS];
+  int seed_trace [MAX_SEEDS];
+  logic [18:0] trace_position [MAX_POSITIONS];
+  int seed_state [MAX_SEEDS];
+  longint seed_taken_time [MAX_SEEDS];
+  int seed_index [65536];
+  int seed_count;
+
+  initial begin
+    int fd;
+    int got;
+    longint time_value;
+    int op;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    int positions;
+    int seeds_expected;
+
+    seeds_expected = -1;
+    for (int lane = 0; lane < PARTITIONS; lane++) begin
+      lane_entries_expected[lane] = -1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 6.25;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    if (!$value$plusargs("error_limit=%d", error_limit)) begin
+      error_limit = 20;
+    end
+    for (int i = 0; i < 65536; i++) begin
+      seed_index[i] = -1;
+    end
+    watchdog_cycles = 100000;
+    ready_lfsr = 32'h1;
+    apb_phase = 0.0;
+    for (int lane = 0; lane < PARTITIONS; lane++) begin
+      rx_phase[lane] = 0.0;
+    end
+
+    fd = $fopen($sformatf("%s/%s/events.txt", folder, test), "r");
+    if (fd == 0) begin
+      $display("BENCH FAIL cannot open %s/%s/events.txt", folder, test);
+      $fatal(1, "BENCH FAIL");
+    end
+    event_count = 0;
+    forever begin
+      got = $fscanf(fd, "%d %d %h %h %h", time_value, op, a, b, c);
+      if (got != 5) begin
+        break;
+      end
+      if (op == OP_PHASE) begin
+        if (a == 4) begin
+          apb_phase = real'(b) / 1000.0 * core_period;
+        end else begin
+          rx_phase[a] = real'(b) / 1000.0 * core_period;
+        end
+      end else if (op == OP_WATCHDOG) begin
+        watchdog_cycles = longint'(a);
+      end else if (op == OP_READY_SEED) begin
+        ready_lfsr = a;
+      end else if (op == OP_SEED_COUNT) begin
+        seeds_expected = int'(a);
+      end else if (op == OP_LANE_ENTRIES) begin
+        lane_entries_expected[a[1:0]] = int'(b);
+      end else if (event_count == MAX_EVENTS) begin
+        $display("BENCH FAIL more than %0d events", MAX_EVENTS);
+        $fatal(1, "BENCH FAIL");
+      end else begin
+        event_time[event_count] = time_value;
+        event_op[event_count] = op;
+        event_a[event_count] = a;
+        event_b[event_count] = b;
+        event_c[event_count] = c;
+        event_count++;
+      end
+    end
+    $fclose(fd);
+
+    fd = $fopen($sformatf("%s/%s/seeds.txt", folder, test), "r");
+    if (fd == 0) begin
+      $display("BENCH FAIL cannot open %s/%s/seeds.txt", folder, test);
+      $fatal(1, "BENCH FAIL");
+    end
+    seed_count = 0;
+    positions = 0;
+    while (seed_count < MAX_SEEDS && positions < MAX_POSITIONS - 32) begin
+      got = $fscanf(fd, "%h %d %d %d %d %d %h %d", seed_word[seed_count], seed_not_before[seed_count],
+                    seed_open_min[seed_count], seed_close_min[seed_count], seed_close_max[seed_count],
+                    seed_mode[seed_count], seed_road[seed_count], seed_steps[seed_count]);
+      if (got != 8) begin
+        break;
+      end
+      seed_trace[seed_count] = positions;
+      for (int step = 0; step < seed_steps[seed_count]; step++) begin
+        got = $fscanf(fd, "%h", trace_position[positions]);
+        positions++;
+      end
+      seed_state[seed_count] = SEED_PENDING;
+      seed_index[seed_word[seed_count][95:80]] = seed_count;
+      seed_count++;
+    end
+    $fclose(fd);
+    // A case that is not read in full never passes. The lane drivers load their streams at time 0.
+    #1ps;
+    if (seed_count != seeds_expected) begin
+      $display("BENCH FAIL read %0d seeds of %0d", seed_count, seeds_expected);
+      $fatal(1, "BENCH FAIL");
+    end
+    for (int lane = 0; lane < PARTITIONS; lane++) begin
+      if (lane_entries[lane] != lane_entries_expected[lane]) begin
+        $display("BENCH FAIL read %0d entries of lane %0d, expected %0d", lane_entries[lane], lane,
+                 lane_entries_expected[lane]);
+        $fatal(1, "BENCH FAIL");
+      end
+    end
+    $display("BENCH test %s: %0d seeds, %0d events, core period %0.3f ns", test, seed_count, event_count,
+             core_period);
+    loaded = 1'b1;
+  end
+
+  // CLOCK GENERATION
+  // Edges are placed at absolute times, so the frequency-locked clocks never drift apart. Bench processes that
+  // wait for a core clock edge wait on a copy of it, which keeps the design's registers out of the simulator's
+  // active region and makes the run about a quarter faster.
+  initial begin
+    longint edges;
+    wait (loaded);
+    edges = 0;
+    forever begin
+      edges++;
+      #(real'(edges) * core_period / 2.0 - $realtime);
+      core_clk = ~core_clk;
+      bench_clk = core_clk;
+    end
+  end
+
+  initial begin
+    longint edges;
+    real period;
+    wait (loaded);
+    period = core_period * 3.2;
+    edges = 0;
+    forever begin
+      edges++;
+      #(apb_phase + real'(edges) * period / 2.0 - $realtime);
+      pclk = ~pclk;
+    end
+  end
+
+  for (genvar lane = 0; lane < PARTITIONS; lane++) begin : rx_clocks
+    initial begin
+      longint edges;
+      real period;
+      wait (loaded);
+      period = core_period * 4.0 / 3.0;
+      edges = 0;
+      forever begin
+        edges++;
+        #(rx_phase[lane] + real'(edges) * period / 2.0 - $realtime);
+        rx_clk[lane] = ~rx_clk[lane];
+      end
+    end
+  end
+
+  // TIME AND FAILURES
+
+  function automatic longint now_mcyc();
+    return longint'($realtime * 1000.0 / core_period);
+  endfunction
+
+  task automatic wait_until(input longint time_mcyc);
+    real target;
+    target = real'(time_mcyc) / 1000.0 * core_period;
+    if (target > $realtime) begin
+      #(target - $realtime);
+    end
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns (core cycle %0d): %s", $realtime, core_cycles, message);
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL %0d errors, stopping", errors);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  initial begin
+    errors = 0;
+    core_cycles = 0;
+    wait (loaded);
+    #(real'(watchdog_cycles) * core_period);
+    fail($sformatf("watchdog after %0d core cycles; next seed %0d of %0d, APB step %0d", watchdog_cycles,
+                   seed_current, seed_count, apb_step));
+    $fatal(1, "BENCH FAIL");
+  end
+
+  // TALLIES, SINCE THE LAST CLEAR OR CORE RESET
+  int roads_seen;
+  int roads_incomplete;
+  int seeds_late;
+  int incomplete_since_reset;
+
+  function automatic bit clean();
+    return roads_incomplete == 0 && seeds_late == 0;
+  endfunction
+
+  // CONTROL EVENTS
+  int ready_mode;
+
+  task automatic core_reset_asserted();
+    for (int i = 0; i < seed_count; i++) begin
+      if (seed_state[i] == SEED_TAKEN) begin
+        seed_state[i] = SEED_VOID;
+      end
+    end
+    roads_seen = 0;
+    roads_incomplete = 0;
+    seeds_late = 0;
+    incomplete_since_reset = 0;
+  endtask
+
+  initial begin
+    ready_mode = 0;
+    roads_seen = 0;
+    roads_incomplete = 0;
+    seeds_late = 0;
+    incomplete_since_reset = 0;
+    wait (loaded);
+    for (int k = 0; k < event_count; k++) begin
+      if (event_op[k] >= OP_RD_EQ) begin
+        continue;
+      end
+      wait_until(event_time[k]);
+      case (event_op[k])
+        OP_CORE_RESET: begin
+          rst_core_n = event_a[k][0];
+          if (!event_a[k][0]) begin
+            core_reset_asserted();
+          end
+        end
+        OP_APB_RESET: rst_apb_n = event_a[k][0];
+        OP_RX_RESET: rst_rx_n[event_a[k][1:0]] = event_b[k][0];
+        OP_READY: ready_mode = int'(event_a[k]);
+        default: fail($sformatf("unknown control event %0d", event_op[k]));
+      endcase
+    end
+  end
+
+  // ROAD READY
+  always @(negedge core_clk) begin
+    ready_lfsr <= {ready_lfsr[30:0], ready_lfsr[31] ^ ready_lfsr[21] ^ ready_lfsr[1] ^ ready_lfsr[0]};
+    case (ready_mode)
+      0: road_ready <= 1'b1;
+      1: road_ready <= 1'b0;
+      default: road_ready <= ready_lfsr[3:2] != 2'b00;
+    endcase
+  end
+
+  // SEEDS
+
+  always @(posedge core_clk) begin
+    seed_fire = 1'b0;
+    if (rst_core_n && seed_valid && seed_ready) begin
+      seed_fire = 1'b1;
+      seed_taken(seed_current);
+    end
+  end
+
+  task automatic seed_taken(input int i);
+    longint now;
+    now = now_mcyc();
+    seed_state[i] = SEED_TAKEN;
+    seed_taken_time[i] = now;
+    if (seed_mode[i] != MODE_LATE && now < seed_open_min[i]) begin
+      fail($sformatf("seed %04h taken at core cycle %0.1f, before timeslice %0d could open at %0.1f",
+                     seed_word[i][95:80], real'(now) / 1000.0, seed_word[i][79:64],
+                     real'(seed_open_min[i]) / 1000.0));
+    end
+  endtask
+
+  initial begin
+    seed_current = 0;
+    wait (loaded);
+    forever begin
+      @(negedge bench_clk);
+      if (!rst_core_n) begin
+        if (seed_valid) begin
+          seed_state[seed_current] = SEED_WITHDRAWN;
+          seed_current++;
+        end
+        seed_valid = 1'b0;
+      end else begin
+        if (seed_valid && seed_fire) begin
+          seed_current++;
+          seed_valid = 1'b0;
+        end
+        if (!seed_valid && seed_current < seed_count && now_mcyc() >= seed_not_before[seed_current]) begin
+          seed_data = seed_word[seed_current];
+          seed_valid = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic bit seeds_quiet();
+    if (seed_valid) begin
+      return 1'b0;
+    end
+    if (seed_current < seed_count && seed_not_before[seed_current] <= now_mcyc()) begin
+      return 1'b0;
+    end
+    for (int i = 0; i < seed_count; i++) begin
+      if (seed_state[i] == SEED_TAKEN) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A seed with no road is judged dropped once its timeslice has surely closed and the engines had time.
+  task automatic settle_late();
+    longint now;
+    longint since;
+    now = now_mcyc();
+    for (int i = 0; i < seed_count; i++) begin
+      if (seed_state[i] != SEED_TAKEN) begin
+        continue;
+      end
+      if (seed_mode[i] == MODE_EXACT) begin
+        continue;
+      end
+      if ((seed_mode[i] == MODE_ANY || seed_mode[i] == MODE_INCOMPLETE_OR_LATE)
+          && seed_taken_time[i] < seed_close_min[i]) begin
+        continue;
+      end
+      since = seed_taken_time[i] > seed_close_max[i] || seed_mode[i] == MODE_LATE ? seed_taken_time[i]
+                                                                                   : seed_close_max[i];
+      if (now >= since + LATE_SETTLE) begin
+        seed_state[i] = SEED_DROPPED;
+        seeds_late++;
+      end
+    end
+  endtask
+
+  // ROADS
+  bit road_held;
+  logic [ROAD_W-1:0] road_held_data;
+
+  task automatic check_road(input logic [ROAD_W-1:0] road);
+    int i;
+    logic [ROAD_W-1:0] expected;
+    logic [ROAD_W-1:0] got;
+    logic [SEED_W-1:0] seed;
+    int first;
+    int last;
+    int reached;
+    logic [31:0] mask;
+    logic [18:0] position;
+    longint now;
+    now = now_mcyc();
+    i = seed_index[road[127:112]];
+    if (i < 0) begin
+      fail($sformatf("road of unknown seed %04h: %032h", road[127:112], road));
+      return;
+    end
+    seed = seed_word[i];
+    if (seed_state[i] != SEED_TAKEN) begin
+      fail($sformatf("road of seed %04h in state %0d (no road expected now): %032h", road[127:112],
+                     seed_state[i], road));
+      return;
+    end
+    seed_state[i] = SEED_ROAD;
+    roads_seen++;
+    if (seed_taken_time[i] > seed_close_max[i]) begin
+      fail($sformatf("road of seed %04h taken after its timeslice %0d closed: %032h", road[127:112],
+                     seed[79:64], road));
+      return;
+    end
+    if (seed_mode[i] == MODE_LATE) begin
+      fail($sformatf("road of seed %04h that must be dropped as late: %032h", road[127:112], road));
+      return;
+    end
+    if (!road[95]) begin
+      expected = seed_road[i];
+      if (seed_mode[i] == MODE_INCOMPLETE_OR_LATE) begin
+        fail($sformatf("complete road of seed %04h that cannot finish before its timeslice closes: %032h",
+                       road[127:112], road));
+      end else if (road !== expected) begin
+        fail($sformatf("road of seed %04h timeslice %0d\n    got      %032h\n    expected %032h", road[127:112],
+                       seed[79:64], road, expected));
+      end
+      return;
+    end
+    roads_incomplete++;
+    incomplete_since_reset++;
+    if (seed_mode[i] == MODE_EXACT) begin
+      fail($sformatf("incomplete road of seed %04h that must complete: %032h", road[127:112], road));
+      return;
+    end
+    if (now < seed_close_min[i]) begin
+      fail($sformatf("incomplete road of seed %04h before its timeslice %0d could close: %032h", road[127:112],
+                     seed[79:64], road));
+      return;
+    end
+    // An incomplete road must equal the model's walk cut at the layer it reached
+    first = int'(seed[63:59]);
+    last = int'(seed[58:54]);
+    reached = int'(road[89:85]);
+    if (reached < first || reached >= last) begin
+      fail($sformatf("incomplete road of seed %04h reached layer %0d outside %0d to %0d: %032h", road[127:112],
+                     reached, first, last - 1, road));
+      return;
+    end
+    mask = seed_road[i][84:53] & ((32'h1 << (reached + 1)) - 32'h1);
+    position = reached == first ? seed[53:35] : trace_position[seed_trace[i] + reached - first - 1];
+    expected = {seed[95:64], 1'b1, 5'($countones(mask)), 5'(reached), mask, position, seed_road[i][33:0]};
+    got = road;
+    if (got !== expected) begin
+      fail($sformatf("incomplete road of seed %04h timeslice %0d\n    got      %032h\n    expected %032h",
+                     road[127:112], seed[79:64], got, expected));
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (loaded) begin
+      if (!rst_core_n) begin
+        // The first edge of the run lets the reset act before its outputs are judged
+        if (core_cycles > 0 && (road_valid !== 1'b0 || seed_ready !== 1'b0)) begin
+          fail($sformatf("road_valid %b or seed_ready %b high during the core reset", road_valid, seed_ready));
+        end
+        road_held = 1'b0;
+      end else begin
+        if ($isunknown({road_valid, seed_ready})) begin
+          fail("road_valid or seed_ready unknown");
+        end
+        if (road_held && (road_valid !== 1'b1 || road_data !== road_held_data)) begin
+          fail("road changed or withdrawn before it was taken");
+        end
+        if (road_valid && $isunknown(road_data)) begin
+          fail("road_data unknown while road_valid");
+        end
+        if (road_valid && road_ready) begin
+          check_road(road_data);
+        end
+        road_held = road_valid && !road_ready;
+        road_held_data = road_data;
+      end
+    end
+  end
+
+  // APB MASTER
+  realtime apb_idle_since = -1.0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output bit aborted);
+    int cycles;
+    aborted = 1'b0;
+    error = 1'b0;
+    read_data = '0;
+    while (!rst_apb_n) begin
+      @(posedge rst_apb_n);
+    end
+    // back to back with the previous transfer where it has just ended
+    if ($realtime != apb_idle_since) begin
+      @(negedge pclk);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    cycles = 0;
+    forever begin
+      @(posedge pclk or negedge rst_apb_n);
+      if (!rst_apb_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if ($isunknown(apb_pready)) begin
+        fail($sformatf("apb_pready unknown during a transfer to %03h", address));
+      end
+      if (apb_pready) begin
+        error = apb_pslverr;
+        read_data = apb_prdata;
+        if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata))) begin
+          fail($sformatf("unknown APB response from %03h", address));
+        end
+        break;
+      end
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("APB transfer to %03h gets no ready", address));
+        break;
+      end
+    end
+    if (aborted) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      while (!rst_apb_n) begin
+        @(posedge rst_apb_n);
+      end
+    end else begin
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_idle_since = $realtime;
+    end
+  endtask
+
+  function automatic string register_name(input logic [11:0] address);
+    string names [10] = '{"ID", "CONTROL", "STATUS", "RELEASES", "TIMEOUT_RELEASES", "MARKER_MISMATCHES",
+                          "SEEDS_ACCEPTED", "SEEDS_LATE", "ROADS", "ROADS_INCOMPLETE"};
+    string partition_names [12] = '{"WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE",
+                                     "DROP_POOL", "DROP_QUEUE", "LATE_MARKERS", "ELASTIC_MIN", "ELASTIC_MAX",
+                                     "QUEUE_MAX", "LOOKUPS", "LOOKUPS_RETIRED"};
+    string engine_names [3] = '{"ENGINE_STEPS", "ENGINE_MAX_LATENCY", "ENGINE_ROADS"};
+    int r;
+    if (address < 12'h028) begin
+      return names[int'(address[5:2])];
+    end
+    if (address >= 12'h100 && address < 12'h300) begin
+      r = int'(address[6:2]);
+      return $sformatf("partition %0d %s", (address - 12'h100) >> 7,
+                       r < 12 ? partition_names[r] : $sformatf("R%0d", r));
+    end
+    if (address >= 12'h400 && address[5:2] < 3) begin
+      return $sformatf("engine %0d %s", (address - 12'h400) >> 6, engine_names[int'(address[5:2])]);
+    end
+    return $sformatf("%03h", address);
+  endfunction
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value, output bit ok);
+    bit error;
+    bit aborted;
+    apb_transfer(1'b0, address, 32'h0, value, error, aborted);
+    ok = !error && !aborted;
+    if (!ok) begin
+      fail($sformatf("read of %s ended with %s", register_name(address), aborted ? "an APB reset" : "PSLVERR"));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] low, input logic [31:0] high);
+    logic [31:0] value;
+    bit ok;
+    read_register(address, value, ok);
+    if (ok && (value < low || value > high)) begin
+      if (low == high) begin
+        fail($sformatf("%s reads %0d, expected %0d", register_name(address), value, low));
+      end else begin
+        fail($sformatf("%s reads %0d, expected %0d to %0d", register_name(address), value, low, high));
+      end
+    end
+  endtask
+
+  function automatic logic [11:0] engine_register(input int engine, input int offset);
+    return 12'('h400 + 'h40 * engine + offset);
+  endfunction
+
+  // Sum of one engine register over all engines, and the core cycle in the middle of the reads
+  task automatic read_engines(input int offset, output longint sum, output real middle);
+    logic [31:0] value;
+    bit ok;
+    real started;
+    started = $realtime;
+    sum = 0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      read_register(engine_register(engine, offset), value, ok);
+      sum += longint'(value);
+    end
+    middle = ($realtime + started) / 2.0 / core_period;
+  endtask
+
+  // APB PLAYER
+  initial begin
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit error;
+    bit aborted;
+    bit ok;
+    longint steps_start;
+    longint steps_end;
+    longint sum;
+    real cycle_start;
+    real cycle_end;
+    int figure;
+    apb_step = 0;
+    wait (loaded);
+    for (int k = 0; k < event_count; k++) begin
+      if (event_op[k] < OP_RD_EQ) begin
+        continue;
+      end
+      apb_step = k;
+      wait_until(event_time[k]);
+      case (event_op[k])
+        OP_RD_EQ: expect_register(event_a[k][11:0], event_b[k], event_b[k]);
+        OP_RD_RANGE: expect_register(event_a[k][11:0], event_b[k], event_c[k]);
+        OP_RD_CLEAN: begin
+          low = clean() ? event_b[k] : 32'h0;
+          high = clean() ? event_b[k] : event_c[k];
+          expect_register(event_a[k][11:0], low, high);
+        end
+        OP_RD_ERR: begin
+          apb_transfer(1'b0, event_a[k][11:0], 32'h0, value, error, aborted);
+          if (!error) begin
+            fail($sformatf("read of %s ends without PSLVERR", register_name(event_a[k][11:0])));
+          end
+        end
+        // ID, strictly (argument 0) or where PSLVERR is allowed (argument 1)
+        OP_RD_ID: begin
+          apb_transfer(1'b0, 12'h000, 32'h0, value, error, aborted);
+          if (event_a[k] == 0 && (error || aborted)) begin
+            fail($sformatf("read of ID ends with %s", aborted ? "an APB reset" : "PSLVERR"));
+          end else if (!error && !aborted && value !== ID_VALUE) begin
+            fail($sformatf("read of ID gives %08h without PSLVERR, expected %08h", value, ID_VALUE));
+          end
+        end
+        OP_WR_ERR, OP_WR_ANY: begin
+          apb_transfer(1'b1, event_a[k][11:0], event_b[k], value, error, aborted);
+          if (event_op[k] == OP_WR_ERR && !error) begin
+            fail($sformatf("write of %s ends without PSLVERR", register_name(event_a[k][11:0])));
+          end
+        end
+        OP_CLEAR: begin
+          apb_transfer(1'b1, 12'h004, 32'h1, value, error, aborted);
+          if (error || aborted) begin
+            fail("write of CONTROL.clear ends with PSLVERR");
+          end
+          roads_seen = 0;
+          roads_incomplete = 0;
+          seeds_late = 0;
+        end
+        OP_WAIT_QUIET: begin
+          while (!seeds_quiet()) begin
+            @(posedge bench_clk);
+            settle_late();
+          end
+        end
+        OP_LINK_COUNTERS: begin
+          expect_register(12'h020, roads_seen, roads_seen);
+          expect_register(12'h024, roads_incomplete, roads_incomplete);
+          expect_register(12'h018, roads_seen, roads_seen);
+          expect_register(12'h01C, seeds_late, seeds_late);
+          $display("BENCH roads %0d, incomplete %0d, seeds dropped as late %0d", roads_seen, roads_incomplete,
+                   seeds_late);
+        end
+        OP_STEPS_START: read_engines(0, steps_start, cycle_start);
+        OP_STEPS_END: begin
+          read_engines(0, steps_end, cycle_end);
+          figure = int'(1000.0 * real'(steps_end - steps_start) / real'(ENGINES) / (cycle_end - cycle_start));
+          $display("BENCH %0d layer steps over %0.0f core cycles", steps_end - steps_start, cycle_end - cycle_start);
+          $display("FIGURE steps_per_kcycle %0d", figure);
+        end
+        OP_LATENCY_FIGURE: begin
+          figure = 0;
+          for (int engine = 0; engine < ENGINES; engine++) begin
+            read_register(engine_register(engine, 4), value, ok);
+            $display("BENCH engine %0d ENGINE_MAX_LATENCY %0d", engine, value);
+            if (ok && value == 0) begin
+              fail($sformatf("engine %0d made lookups but ENGINE_MAX_LATENCY reads 0", engine));
+            end
+            if (int'(value) > figure) begin
+              figure = int'(value);
+            end
+          end
+          $display("FIGURE lookup_latency_cycles %0d", figure);
+        end
+        OP_ENGINES_CHECK: begin
+          if (event_a[k] == 0) begin
+            read_engines(0, sum, cycle_end);
+            if (clean() ? sum != longint'(event_b[k]) : sum > longint'(event_b[k])) begin
+              fail($sformatf("ENGINE_STEPS add up to %0d, expected %s%0d", sum, clean() ? "" : "at most ",
+                             event_b[k]));
+            end
+            read_engines(8, sum, cycle_end);
+            if (sum != longint'(roads_seen)) begin
+              fail($sformatf("ENGINE_ROADS add up to %0d, %0d roads seen", sum, roads_seen));
+            end
+          end else if (event_a[k] == 1) begin
+            for (int engine = 0; engine < ENGINES; engine++) begin
+              for (int offset = 0; offset < 12; offset += 4) begin
+                expect_register(engine_register(engine, offset), 0, 0);
+              end
+            end
+          end else begin
+            for (int address = 'h400; address < 'h400 + 'h40 * ENGINES; address += 4) begin
+              if (address[5:0] >= 12) begin
+                apb_transfer(1'b0, 12'(address), 32'h0, value, error, aborted);
+                if (!error) begin
+                  fail($sformatf("read of unmapped %03h ends without PSLVERR", address));
+                end
+              end
+            end
+            apb_transfer(1'b0, engine_register(ENGINES, 0), 32'h0, value, error, aborted);
+            if (!error) begin
+              fail($sformatf("read of engine %0d ENGINE_STEPS ends without PSLVERR", ENGINES));
+            end
+          end
+        end
+        OP_MIN_INCOMPLETE: begin
+          if (incomplete_since_reset < int'(event_a[k])) begin
+            fail($sformatf("%0d incomplete roads after a stall, expected at least %0d", incomplete_since_reset,
+                           event_a[k]));
+          end
+        end
+        OP_ELASTIC_PRINT: begin
+          for (int p = 0; p < PARTITIONS; p++) begin
+            read_register(12'('h100 + 'h80 * p + 'h1C), low, ok);
+            read_register(12'('h100 + 'h80 * p + 'h20), high, ok);
+            $display("BENCH partition %0d elastic buffer occupancy min %0d max %0d", p, low, high);
+            if (low > high || high == 0 || high > 16) begin
+              fail($sformatf("partition %0d elastic buffer occupancy min %0d max %0d after words flowed", p, low,
+                             high));
+            end
+          end
+        end
+        OP_END: begin
+          finish_run();
+          break;
+        end
+        default: fail($sformatf("unknown APB event %0d", event_op[k]));
+      endcase
+    end
+    if (event_op[event_count - 1] != OP_END) begin
+      fail("the event list ends without an end");
+      $fatal(1, "BENCH FAIL");
+    end
+  end
+
+  // END OF RUN
+  task automatic finish_run();
+    int pending;
+    int taken;
+    pending = 0;
+    taken = 0;
+    settle_late();
+    for (int i = 0; i < seed_count; i++) begin
+      if (seed_state[i] == SEED_PENDING) begin
+        pending++;
+      end
+      if (seed_state[i] == SEED_TAKEN) begin
+        taken++;
+        if (taken <= 5) begin
+          fail($sformatf("seed %04h of timeslice %0d has no road", seed_word[i][95:80], seed_word[i][79:64]));
+        end
+      end
+    end
+    if (pending > 0) begin
+      fail($sformatf("%0d seeds were never taken", pending));
+    end
+    if (taken > 0) begin
+      fail($sformatf("%0d seeds have no road", taken));
+    end
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "BENCH FAIL");
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+endmodule
