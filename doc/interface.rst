@@ -245,8 +245,11 @@ APB registers
 
 APB follows AMBA 3 APB. Every transfer takes at least four ``pclk`` cycles in the access phase, because it crosses into
 ``core_clk`` and back. Reads and writes of unmapped addresses, and every transfer while either side is in reset,
-end with ``apb_pslverr`` high and change nothing. Addresses are byte addresses of 32-bit words. Counters are 32 bits,
-saturate at their maximum and clear when 1 is written to ``CONTROL.clear``.
+end with ``apb_pslverr`` high and change nothing. The bridge answers PSLVERR until both sides are out of reset and their
+handshake has restarted, at most eight ``pclk`` cycles after the later release. Writes to read-only registers are
+ignored without an error. Addresses are byte addresses of 32-bit words. Counters are 32 bits, saturate at their
+maximum and clear when 1 is written to ``CONTROL.clear``, which also clears ``ENGINE_MAX_LATENCY`` and sets
+``ELASTIC_MIN`` to 16.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +323,7 @@ saturate at their maximum and clear when 1 is written to ``CONTROL.clear``.
      - ``ENGINE_MAX_LATENCY``
      - RO
      - 0
-     - largest issue-to-first-result latency of engine E, in core cycles
+     - largest issue-to-first-result latency of engine E, in core cycles, 8 bits
    * - 0x400 + 0x40 E + 0x8
      - ``ENGINE_ROADS``
      - RO
@@ -372,7 +375,8 @@ Partition registers, counted on ``core_clk`` unless stated:
      - ``LOOKUPS_RETIRED``
      - lookups answered with the retired flag
 
-Any other R reads 0.
+Any other R reads 0. Engine offsets other than 0x0, 0x4 and 0x8, and engine numbers of ``ENGINES`` or more, are
+unmapped.
 
 Partition ports
 ---------------

@@ -28,10 +28,10 @@ top level is ``padma_hdb``. The partition takes no parameter override. What diff
      - lane input registers on ``rx_clk``, range check, drop after reset until a marker, elastic buffer write side
    * - partition
      - ``hdb_elastic_buffer``
-     - 16 entries of 33 bits, Gray pointers, two-flop synchronizers
+     - 16 entries of 27 bits (hit and marker flag), Gray pointers, two-flop synchronizers
    * - partition
      - ``hdb_deskew``
-     - holds words behind a marker until the release, 32 entries
+     - holds words behind a marker until the release, 12 entries
    * - partition
      - ``hdb_insert``
      - insert queue, per-bank read-modify-write, overflow chaining, scrub, clearing sweep, fill tracking
@@ -65,13 +65,14 @@ Timeslices and epochs
 A marker word opens a timeslice on its lane. Every lane carries the same sequence of timeslices, each lane with its
 own delay. The partitions report each marker that reaches the head of their deskew buffer (an arrival, with the
 marker's number). ``hdb_timeslice_control`` then releases the timeslice in all four partitions in the same core cycle.
-It releases when all four partitions have arrived, or 24 core cycles after the first arrival (18 lane words, which
+It releases when all four partitions have arrived, or 24 core cycles after it registered the first arrival (18 lane words, which
 covers 12 words of inter-lane skew plus the release round trip). A partition that has not arrived by then misses the
 release and drops its lane words until its next marker.
 
 The release carries a number and an epoch. The number is the last released number plus one when some arrival carried
 that number, and otherwise the number of the first arrival. Every arrival whose number differs from the last released
-plus one is counted in ``MARKER_MISMATCHES``. The epoch is the low four bits of the release count, which starts at 0
+plus one is counted in ``MARKER_MISMATCHES``, from the second release after a core reset on. An arrival that carries
+the number just released was sent before its partition saw the release. It joins that release and is not counted. The epoch is the low four bits of the release count, which starts at 0
 after a core reset, so the first release has epoch 1.
 
 Each partition handles a marker at the head of its deskew buffer as follows.
@@ -96,6 +97,12 @@ In ``WAIT`` the marker and the words behind it are held. ``ts_release`` moves a 
 ``PASS`` partition to ``DROP``. A lane that brings its marker late therefore loses only the words between the release
 and its own marker, and its words of the new timeslice are inserted into the current fill. Before any release since
 reset, every marker is an arrival.
+
+The lane receiver drops the time over threshold, which is not stored, so the elastic buffer and the deskew buffer
+hold 27 bits a word: the 26-bit hit (a marker's number in its low 16 bits) and the marker flag. While a partition
+waits, its words collect in the deskew buffer (12 entries) and then in the elastic buffer. The longest wait is the
+timeout plus the release round trip, about 27 core cycles or 20 lane words, against 12 + 14 entries (the write side
+sees the read pointer two or three ``rx_clk`` cycles late), so no word is lost within the stated skew.
 
 Words pass from the deskew buffer into the insert queue. Each release also pushes a boundary into the insert queue,
 in order with the words. When the insert unit reaches a boundary, every earlier word is written and the partition
@@ -241,8 +248,10 @@ another epoch or has no chain (its last result leaves at cycle 5).
 Engines
 -------
 
-Each engine keeps up to 64 candidates in its store (two 64 x 64 SRAMs read and written as one 128-bit word). A seed is
-written once into a free entry. One step takes a candidate from layer ``L`` to ``L+1``:
+Each engine keeps up to 64 candidates in its store of two 64 x 64 SRAMs. One holds the fields of the seed that never
+change (identifier, timeslice, last layer, slope, drift centre, straw half width) and is written once, when the seed
+arrives. The other holds what a step changes (layer, position, layer mask) with the recentre flag and drift half
+width, and is read and written once a step. One step takes a candidate from layer ``L`` to ``L+1``:
 
 #. ``position = clamp(position + slope)`` to 0 .. 2^19 - 1.
 #. ``c = min(2047, position[18:8] + position[7])`` (rounded straw).
@@ -255,8 +264,13 @@ written once into a free entry. One step takes a candidate from layer ``L`` to `
    ``{straw, 8'b0}``.
 #. The candidate's layer becomes ``L+1``.
 
-After the step to ``last_layer`` the road is sent from the merge registers, without a write-back, so a seed of S steps
-takes 2 S store cycles. A seed with ``last_layer`` not above ``first_layer`` gives its road at once.
+After the step to ``last_layer`` the road is sent without a write-back. Its unchanging fields are read again from the
+first SRAM, which a step does not otherwise use, so a seed of S steps still takes 2 S cycles of the second SRAM. A seed
+with ``last_layer`` not above ``first_layer`` gives its road at once.
+
+A road that leaves incomplete carries the state before the step that the close cut short. A step whose requests all
+came back before the close counts, and if it was the last step, the road is complete. ``ENGINE_STEPS`` counts the
+steps that were searched in full.
 
 At each release, every candidate in the store is of the epoch that closes, so the engine marks all its valid
 candidates as retired, in flops. A retired candidate leaves as a road with ``incomplete`` set, without another
@@ -315,6 +329,11 @@ All resets are active low, asserted asynchronously in their own domain and relea
 A reset of another domain never clears a core flop asynchronously, because that flop may feed logic that is still
 running. Where a reset crosses into ``core_clk``, it is synchronized and applied as a synchronous clear that also
 discards anything read after the source side was cleared.
+
+Lane words that arrive while the lane's write side is in reset are lost and not counted. After the reset, the lane
+receiver drops data words until the first marker without counting them, and the partition counts in
+``DROP_NO_TIMESLICE`` the words that reach the deskew buffer before the clearing sweep ends or outside a released
+timeslice.
 
 No port accepts a transfer while the logic behind it is in reset: ``seed_ready`` is low, ``road_valid`` is low, an APB
 transfer ends with ``apb_pslverr``, and lane words are dropped.

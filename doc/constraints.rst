@@ -1,0 +1,334 @@
+Padma-HDB timing constraints
+============================
+
+The design is timed at two levels, the hardened partition ``hdb_partition`` and the top ``padma_hdb``, each in two
+modes. The functional mode ``func`` runs every clock at its own rate. The scan shift mode ``shift`` runs every flop
+from ``core_clk`` at 40 ns. Each level and mode has one SDC file in ``constraints/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - File
+   * - partition
+     - func
+     - ``constraints/hdb_partition_func.sdc``
+   * - partition
+     - shift
+     - ``constraints/hdb_partition_shift.sdc``
+   * - top
+     - func
+     - ``constraints/padma_hdb_func.sdc``
+   * - top
+     - shift
+     - ``constraints/padma_hdb_shift.sdc``
+
+The files name ports and leaf cells only, since the layout is timed flat. Each file is arranged by clock and
+interface, and every exception has its reason in a comment right above it. The sign-off configuration in
+``signoff/`` lists the files per mode, together with the port budgets of the partition and the crossing schemes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - Mode
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+   * - ``core_clk``
+     - both
+     - func
+     - 6.25
+     - 0.1875
+     - 0.05
+   * - ``rx_clk``
+     - partition
+     - func
+     - 8.333
+     - 0.25
+     - 0.05
+   * - ``rx_clk0`` to ``rx_clk3``
+     - top
+     - func
+     - 8.333
+     - 0.25
+     - 0.05
+   * - ``pclk``
+     - top
+     - func
+     - 20.0
+     - 0.6
+     - 0.05
+   * - ``core_clk``
+     - both
+     - shift
+     - 40.0
+     - 1.2
+     - 0.05
+
+Setup uncertainty is 3% of the period, and hold uncertainty is 50 ps, as the specification's targets ask. The rx
+clocks and ``pclk`` are asynchronous to ``core_clk`` and to each other. We do not declare clock groups, because a
+group would remove the bound on every path between the clocks. Every such path is instead a designed crossing with
+its own bound (see Crossings below).
+
+Each clock is created on its port. The clock root multiplexers (``hdb_clock_mux``) and the clock gates need no
+generated clocks, because case analysis on ``test_mode`` fixes the path through every multiplexer in both modes.
+
+Variation, drivers and loads
+----------------------------
+
+Cells and nets are derated by 5% early and late (0.95 and 1.05). Every input, clocks included, is driven by
+``sg13g2_buf_4``, and every output carries 20 fF. The driver lines stand in one section of each file, so that a
+flow can leave them out when it writes a block's timing views.
+
+Mode settings
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - func
+     - shift
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``rst_core_n``, ``rst_rx_n`` (top: ``rst_rx0_n`` to ``rst_rx3_n``, ``rst_apb_n``)
+     - free, asynchronous
+     - 1
+   * - ``rx_clk0`` to ``rx_clk3`` (top)
+     - clocks
+     - 0
+
+In ``func`` the clock multiplexers pass their own clocks, the clock gates follow their enables and the reset
+synchronizers drive their domains. Holding ``scan_en`` low leaves the scan steps to the shift mode.
+
+In ``shift`` the tester holds ``test_mode`` and ``scan_en`` high and every reset inactive. ``test_mode`` switches
+``rx_clk`` (in each partition) and ``pclk`` (at the top) to ``core_clk`` and makes each reset synchronizer pass its
+raw pin, so the resets must be held by case analysis or shifting would reach the flops' reset pins. Only
+``core_clk`` is declared in shift. The other clock pins reach only the unselected input of their multiplexer. At the
+top the lane clocks end at the partitions' clock pins, so the tester holds them low as well.
+
+Port budgets
+------------
+
+Budgets on ``core_clk`` and ``pclk`` count from the mean clock arrival at the level's registers
+(``at_mean_arrival``, which the sign-off command provides for SDC files), so the insertion delay of the level's own
+tree cancels out. Lane inputs count from ``rx_clk`` at the pin, which is what the specification's interface timing
+asks. The minimum delays of 0.0 mean that the data may change at the mean clock edge. The side that launches it
+covers its own skew.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min (ns)
+     - Output max / min (ns)
+   * - ``lane<N>_data``, ``lane<N>_valid``, ``lane<N>_mark``
+     - ``rx_clk<N>`` at the pin
+     - 3.3 / 3.3
+     -
+   * - ``seed_valid``, ``seed_data``, ``road_ready``
+     - ``core_clk``, mean
+     - 2.8 / 0.0
+     -
+   * - ``seed_ready``, ``road_valid``, ``road_data``
+     - ``core_clk``, mean
+     -
+     - 3.1 / 0.0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``, mean
+     - 8.0 / 0.0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``, mean
+     -
+     - 8.0 / 0.0
+   * - ``scan_in``, ``scan_out`` (func)
+     - ``core_clk``, mean
+     - 2.8 / 0.0
+     - 3.1 / 0.0
+   * - every data pin (shift)
+     - ``core_clk``, mean
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+
+The scan pins carry nothing in ``func``. They are given the seed and road budgets there, so that no endpoint is
+left open. In ``shift`` we give the tester 10 ns of the 40 ns cycle on each side.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min (ns)
+     - Output max / min (ns)
+   * - ``lane_data``, ``lane_valid``, ``lane_mark`` (func)
+     - ``rx_clk`` at the pin
+     - 3.5 / 3.1
+     -
+   * - ``lkp_req_valid``, ``lkp_req_data``, ``ts_release``, ``ts_release_number``, ``ts_release_epoch``,
+       ``reg_addr``, ``reg_clear``
+     - ``core_clk``, mean
+     - 4.0 / 0.0
+     -
+   * - ``lkp_req_credit``, ``lkp_res_valid``, ``lkp_res_data``, ``ts_arrived``, ``ts_arrived_number``,
+       ``ts_filled``, ``reg_rdata``
+     - ``core_clk``, mean
+     -
+     - 3.8 / 0.0
+   * - ``scan_in`` (func)
+     - ``core_clk``, mean
+     - 4.8 / 0.0
+     -
+   * - ``scan_out``
+     - ``core_clk``, mean
+     -
+     - 3.8 / 0.0
+   * - ``scan_in``, lanes (shift)
+     - ``core_clk``, mean
+     - 12.0 / 0.0
+     -
+
+The core-side links keep their functional budgets in ``shift``. So does ``scan_out``, because each chain goes on
+from a partition into the top's own flops. A chain enters at the top's ``scan_in`` pin and goes straight to a
+partition, so ``scan_in`` gets the top's budget at that pin (2.8 ns in ``func``, the tester's 10 ns in ``shift``)
+plus 2 ns of the top's wire. In ``shift`` the lanes get the same 12 ns. These budgets are the partition's own, so
+they stand in its sign-off configuration and not in the locked limits.
+
+Link budget derivation
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup request leaves the engine's issue register and is taken by the lookup port's input register one cycle
+later. The result comes back the same way, and the timeslice and register signals do too. No register sits on the
+wire, so each direction is timed in one 6.25 ns cycle across up to 2.3 mm of the top's wire. We split that cycle
+between the top and the partition with these slow-corner figures (1.08 V, 125 C, 5% late derate), taken from the
+timer on a chain of kit cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Delay (ns)
+   * - clock to output of ``sg13g2_sdfrbp_1`` driving 54 fF
+     - 0.53
+   * - one ``sg13g2_buf_4`` stage driving 290 um of wire (50 fF)
+     - 0.24
+   * - 2.3 mm of wire in eight such stages
+     - 1.9
+   * - setup of ``sg13g2_sdfrbp_1``
+     - 0.35
+   * - clock skew across the block (the specification's limit)
+     - 0.8
+   * - setup uncertainty
+     - 0.19
+
+The part of an inbound link outside the partition is the launch (0.53), the wire (1.9) and the skew between the
+top's register and the partition's mean (0.8), 3.23 ns in all. We set the input budget to 4.0 ns, which leaves the top
+0.77 ns of margin. Inside the partition, 6.25 - 0.19 - 4.0 = 2.06 ns remain for the pin, a buffer and the port
+register's setup, about 0.6 ns. The rest covers the spread of the partition's own register clocks around their mean
+(at most 0.5 ns) with about 1 ns to spare.
+
+The part of an outbound link outside the partition is the wire (1.9), the setup of the engine's input register
+(0.35) and the skew (0.8), 3.05 ns in all. We set the output budget to 3.8 ns, which leaves the top 0.75 ns of margin.
+Inside the partition, 6.25 - 0.19 - 3.8 = 2.26 ns remain for the result register's clock to output and a buffer to
+the pin, about 0.8 ns.
+
+Both directions leave the top about the same margin. It must cover any wire longer than 2.3 mm, for example a
+detour through the Metal5 bands over an inner partition.
+
+The register port has the deepest logic behind a pin, because ``reg_addr`` selects one of the status counters in
+front of the read data register. At synthesis of the partition, that path had 0.30 ns of slack within the 4.0 ns
+input budget, against 1.86 ns on the lookup request pins.
+
+Lane inputs
+~~~~~~~~~~~
+
+The specification gives the lane inputs 3.3 ns against their rx clock at the top's pin, and the top takes exactly
+that. The top carries each lane's data and its ``rx_clk`` side by side from the south pins to the partition under
+them, through one input buffer each. We allow 0.2 ns for the difference between the two, so the partition takes the
+lane inputs between 3.1 and 3.5 ns after ``rx_clk`` at its own pin.
+
+Resets and the static input
+---------------------------
+
+Every reset is asserted asynchronously and released through a reset synchronizer in each domain that it reaches.
+A reset pin has no input delay. A ``set_max_delay -ignore_clock_latency`` bounds the path from the pin to the
+synchronizers' reset pins, and ``set_false_path -hold`` removes the hold check, because assertion has no hold
+requirement and release is timed inside the domain. No target limits how soon a reset asserts, and the shortest
+reset (40 ns) is five times the 4.0 ns bound of both levels together, so each level bounds its own part, from its pin
+to its synchronizers or to a partition's pin, by the full 4.0 ns.
+
+``partition_index`` is tied at the top, so it never changes. It is bounded by 4.0 ns from its pin with no hold
+check, like an asynchronous input.
+
+Crossings
+---------
+
+Every path between two clocks is one of the following, each bounded by ``set_max_delay -ignore_clock_latency 4.0``
+with ``set_false_path -hold``. The bound is the specification's limit from a Gray source flop to the first
+synchronizer flop, and it is shorter than either period, so the bits of a Gray bus reach the first stage within one
+destination cycle of each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Crossing
+     - Exception
+     - Reason
+   * - both
+     - Gray pointers of the elastic buffer (both ways), the drop count Gray bus, the rx reset state sampled on
+       ``core_clk`` for the lane flush, and the APB toggles and ready flags
+     - to the D pin of every synchronizer's first stage (``*stage1_q*``)
+     - the first stage may go metastable, so its hold check is meaningless
+   * - partition
+     - elastic buffer words
+     - from the buffer's entries (``*elastic*entry_q*``) to ``core_clk``
+     - an entry is read only after its write pointer has passed the two-flop synchronizer, two core cycles after the
+       write at the earliest, so it is stable at the read register
+   * - top
+     - APB request words
+     - from the bridge's held request (``*apb*held_*_q*``) to ``core_clk``
+     - held on ``pclk`` from the request toggle until the acknowledge returns
+   * - top
+     - APB response words
+     - from the bridge's response (``*apb*response_*_q*``) to ``pclk``
+     - held on ``core_clk`` from the acknowledge toggle until the next request
+   * - top
+     - synchronized core reset into the APB bridge's ``pclk`` reset synchronizer
+     - from ``core_clk`` to that synchronizer's flops
+     - the reset asserts at once and releases through the synchronizer on ``pclk``
+   * - both
+     - scan steps between the clocks in ``func``
+     - from one clock to the scan inputs of the other clock's flops
+     - ``scan_en`` is low in ``func``, so the step carries nothing, and the shift mode times it
+
+Once scan is stitched, a chain can step between an rx or ``pclk`` flop and a ``core_clk`` flop. The timer would time
+that step as a synchronous path between unrelated clocks, so the functional SDC sorts the scan inputs by the clock of
+their flop and bounds the steps that cross. Every chain must start and end on a ``core_clk`` flop, because the scan
+pins are timed on ``core_clk``. A chain that passes rx or ``pclk`` flops then steps both ways, which the SDC
+relies on when it writes both bounds.
+
+The sign-off configurations list the same crossings by scheme. Gray pointers, the drop count, the rx reset state
+and the APB toggles are synchronizers, and the elastic buffer words and the APB request and response words are
+qualified data. The reset pins are reset crossings in ``func``. In ``shift`` they are constants, so they cross
+nothing. At the top, the reset pins that go straight to a partition are listed with a reason only, because each
+partition releases them through its own synchronizers and its own run checks those. ``partition_index`` is static.
+
+No multicycle path and no false path inside one clock is used.

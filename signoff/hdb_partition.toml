@@ -1,0 +1,112 @@
+include = ["signoff/hdb_partition.limits.toml"]
+design = "designs/hdb_partition.json"
+
+[files]
+synth = "build/hdb_partition/synth/netlist.v"
+def = "build/hdb_partition/final.def"
+gds = "build/hdb_partition/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hdb_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hdb_partition_shift.sdc"]
+
+# PORT BUDGETS
+# The partition's share of each link cycle, derived in the timing constraints notes
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "lane*"
+modes = ["func"]
+input_ns = [3.1, 3.5]
+against = "pin"
+
+[[timing.port]]
+name = "lkp_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "ts_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "reg_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "lane*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.write_gray_q", "u_elastic_buffer.read_gray_q"]
+reason = "elastic buffer pointers, Gray coded, two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx.drop_gray_q"]
+reason = "count of words dropped on a full buffer, Gray coded, two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_reset.stage2_q"]
+reason = "the rx domain's reset state, sampled on core_clk to flush the read side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.entry_q"]
+reason = "elastic buffer words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["partition_index"]
+reason = "tied at the top"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+[power]
+workload = "test=workload"
