@@ -1,0 +1,2 @@
+read_db $::env(LAYOUT_DB)
+write_def $::env(LAYOUT_DEF)

@@ -1,0 +1,23 @@
+# Timing view of one corner, from the database with its clock tree. The session loads that corner
+# alone, since with several corners loaded every view takes the slow clock-to-output.
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# The constraints' port drivers would add their delay to every arc of the view, and the top level
+# drives these pins with cells of its own, so this session reads the constraints without them.
+rename set_driving_cell ""
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name hdb_partition_$::env(VIEW_CORNER) $::env(VIEW_LIB)

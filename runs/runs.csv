@@ -1,0 +1,12 @@
+run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,record
+1,hdb_partition,synthesis,48522,928978,-,-,-,-,-,-,first_synthesis.rst
+1,padma_hdb,synthesis,43420,839378,-,-,-,-,-,-,first_synthesis.rst
+1,hdb_partition,placement,-,-,1840.32 x 1120,-0.846,-73.251,-0.681,-,-,first_placement.rst
+1,padma_hdb,placement,-,-,8899.36 x 1140,-4.277,-265.944,-0.753,-,-,first_placement.rst
+2,padma_hdb,clock tree,-,-,9138.40 x 1140,-1.612,-4.067,0.145,-,-,clock_trees.rst
+3,hdb_partition,synthesis,44441,885987,-,-,-,-,-,-,clock_trees.rst
+3,padma_hdb,synthesis,51344,955522,-,-,-,-,-,-,clock_trees.rst
+3,hdb_partition,placement,-,932126,1777.44 x 1120,-0.348,-8.691,-0.765,-,-,clock_trees.rst
+3,padma_hdb,placement,-,1068713,9117.28 x 1140,-2.734,-583.556,-0.754,-,-,clock_trees.rst
+3,hdb_partition,clock tree,-,970149,1777.44 x 1120,0.000,0.000,0.163,-,-,clock_trees.rst
+3,padma_hdb,clock tree,-,1114232,9117.28 x 1140,-1.146,-3.276,0.113,-,-,clock_trees.rst
