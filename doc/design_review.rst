@@ -44,7 +44,8 @@ the specification before the RTL was written, and each names the testbench run (
    * - R5
      - One read and one write per step plus a seed write give 0.43 steps per cycle for three-layer seeds.
      - moderate
-     - The seed is written once, the last step sends the road from the merge registers: 2 store cycles a step.
+     - The store no longer sits in the step loop: a seed is written once and read into one of six slots, which
+       keeps the walk state in flops until the road leaves; the store is used twice per seed.
      - ``workload`` (``steps_per_kcycle`` against 400)
    * - L1
      - A lane reset at its marker N+1 leaves the other partitions waiting; their buffers overflow and a control

@@ -248,10 +248,10 @@ another epoch or has no chain (its last result leaves at cycle 5).
 Engines
 -------
 
-Each engine keeps up to 64 candidates in its store of two 64 x 64 SRAMs. One holds the fields of the seed that never
-change (identifier, timeslice, last layer, slope, drift centre, straw half width) and is written once, when the seed
-arrives. The other holds what a step changes (layer, position, layer mask) with the recentre flag and drift half
-width, and is read and written once a step. One step takes a candidate from layer ``L`` to ``L+1``:
+Each engine keeps up to 64 seeds in its store of two 64 x 64 SRAMs, a ring written once per seed (seed bits 95:32 in
+one SRAM, 31:0 in the other). Six slots follow candidates: a free slot reads the oldest waiting seed from the ring and
+keeps only what the walk changes (layer, position, layer mask, the step's centre and best key) with the seed fields
+that stepping needs. A candidate stays in its slot from its first step to its road. One step takes a candidate from layer ``L`` to ``L+1``:
 
 #. ``position = clamp(position + slope)`` to 0 .. 2^19 - 1.
 #. ``c = min(2047, position[18:8] + position[7])`` (rounded straw).
@@ -264,16 +264,17 @@ width, and is read and written once a step. One step takes a candidate from laye
    ``{straw, 8'b0}``.
 #. The candidate's layer becomes ``L+1``.
 
-After the step to ``last_layer`` the road is sent without a write-back. Its unchanging fields are read again from the
-first SRAM, which a step does not otherwise use, so a seed of S steps still takes 2 S cycles of the second SRAM. A seed
-with ``last_layer`` not above ``first_layer`` gives its road at once.
+After the step to ``last_layer`` the road is sent straight from the store's read registers: the ring entry is read
+again for the seed's unchanging fields, and the slot adds position, reached layer and mask. The store is therefore
+used twice per seed whatever its length, and a slot's step loop is at least nine cycles, so six slots give a peak of
+about 0.67 steps per cycle. A seed with ``last_layer`` not above ``first_layer`` gives its road at once.
 
 A road that leaves incomplete carries the state before the step that the close cut short. A step whose requests all
 came back before the close counts, and if it was the last step, the road is complete. ``ENGINE_STEPS`` counts the
 steps that were searched in full.
 
-At each release, every candidate in the store is of the epoch that closes, so the engine marks all its valid
-candidates as retired, in flops. A retired candidate leaves as a road with ``incomplete`` set, without another
+At each release, every candidate in the store is of the epoch that closes, so the engine marks every waiting ring
+entry and every walking slot as retired, in flops. A retired candidate leaves as a road with ``incomplete`` set, without another
 lookup. So does a candidate whose lookup comes back retired. The engine issues a request only while it holds a credit
 of that port, and takes one result a cycle from each partition.
 
@@ -375,8 +376,10 @@ that, hits are dropped and counted once the pool is full.
 Throughput
 ~~~~~~~~~~
 
-The engine's store takes one read and one write per step, so the peak is one step every two cycles. The sustained
-goal is 0.4 steps per engine per cycle with uniformly hashed hits at full lane rate. Four engines at that rate issue
+A slot walks one candidate at a time, and a step takes the request issue, the lookup latency (6 to 10 cycles) and the
+merge, at least nine cycles, so six slots give a peak of about 0.67 steps per cycle and the store, read twice per
+seed, is never the limit. The sustained goal is 0.4 steps per engine per cycle with uniformly hashed hits at full lane
+rate. Four engines at that rate issue
 about 2.4 requests per cycle (a window crosses a group boundary in about half of the steps at a straw half width of
 3), 0.15 per bank, next to the insert side's 0.375.
 

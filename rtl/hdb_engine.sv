@@ -53,7 +53,7 @@ module hdb_engine
     WINDOW,                                         // step started, window being split
     STEP,                                           // requests issued or waiting for their results
     ROAD,                                           // walk ended, road waits for the store
-    FETCH                                           // seed_id and timeslice on their way, then offered
+    FETCH                                           // stored seed on its way, then the road is offered
   } phase_t;
 
   typedef enum logic [1:0] {
@@ -74,9 +74,9 @@ module hdb_engine
     return index;
   endfunction
 
-  // Rounded straw of a position
-  function automatic logic [STRAW_W-1:0] centre_of(input logic [18:0] position);
-    return (&position[18:7]) ? '1 : position[18:8] + STRAW_W'(position[7]);
+  // Rounded straw of a position, from its bits 18:7
+  function automatic logic [STRAW_W-1:0] centre_of(input logic [11:0] position);
+    return (&position) ? '1 : position[11:1] + STRAW_W'(position[0]);
   endfunction
 
   // Position moved by the slope and clamped
@@ -91,22 +91,22 @@ module hdb_engine
     return sum[18:0];
   endfunction
 
-  // Position moved twice by the slope, clamped after each move
+  // Position moved twice by the slope. Both moves go the same way, so one clamp at the end equals a clamp
+  // after each move.
   function automatic logic [18:0] moved_twice(input logic [18:0] position, input logic [13:0] slope);
-    logic [20:0] once;
-    logic [21:0] twice;
-    once = {2'b00, position} + {{7{slope[13]}}, slope};
-    twice = {3'b000, position} + {{7{slope[13]}}, slope, 1'b0};
-    if (once[20] || twice[21]) begin
+    logic [21:0] sum;
+    sum = {3'b000, position} + {{7{slope[13]}}, slope, 1'b0};
+    if (sum[21]) begin
       return '0;
-    end else if (once[19] || twice[20:19] != '0) begin
+    end else if (sum[20:19] != '0) begin
       return '1;
     end
-    return twice[18:0];
+    return sum[18:0];
   endfunction
 
   // Straw window {low, high} around a centre, and drift window {start, width} around a centre
-  function automatic logic [2*STRAW_W-1:0] straw_window(input logic [STRAW_W-1:0] centre, input logic [2:0] halfwidth);
+  function automatic logic [2*STRAW_W-1:0] straw_window(input logic [STRAW_W-1:0] centre,
+                                                          input logic [2:0] halfwidth);
     logic [STRAW_W-1:0] low;
     logic [STRAW_W:0]   high;
     low = (centre < STRAW_W'(halfwidth)) ? '0 : centre - STRAW_W'(halfwidth);
@@ -114,7 +114,8 @@ module hdb_engine
     return {low, high[STRAW_W] ? {STRAW_W{1'b1}} : high[STRAW_W-1:0]};
   endfunction
 
-  function automatic logic [DRIFT_W+7:0] drift_window(input logic [DRIFT_W-1:0] centre, input logic [6:0] halfwidth);
+  function automatic logic [DRIFT_W+7:0] drift_window(input logic [DRIFT_W-1:0] centre,
+                                                        input logic [6:0] halfwidth);
     logic [DRIFT_W-1:0] low;
     logic [DRIFT_W:0]   high;
     logic [DRIFT_W-1:0] clamped;
@@ -124,10 +125,13 @@ module hdb_engine
     return {low, 8'(clamped - low)};
   endfunction
 
+  // Road of a seed that made no step; last_layer and recentre are not part of a road.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [ROAD_W-1:0] seed_road(input logic [SEED_W-1:0] seed, input logic incomplete);
     return {seed[95:64], incomplete, 5'd0, seed[63:59], 32'd0, seed[53:35], seed[34:21], seed[20:11], seed[10:4],
             seed[3:1]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // SLOT VIEWS
   // Slot registers as seen by the shared stages, padded to a power of two.
@@ -292,7 +296,9 @@ module hdb_engine
   // The upper store holds seed bits 95:32, the lower one seed bits 31:0 in its low half.
   logic [INDEX_W-1:0]    store_address;
   logic [63:0]           upper_rdata;
-  logic [63:0]           lower_rdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]           lower_rdata;              // upper half written as zero
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [SEED_W-1:0]     stored_seed;
 
   assign store_address = seed_write ? write_index_q : read_address;
@@ -367,8 +373,8 @@ module hdb_engine
   end
 
   // STEP START
-  // The lowest ready slot goes first; each slot is ready once a step.
-  // A slot that is loaded, or whose step has all its results, ends that step here: the layer moves on,
+  // A slot that is loaded, or whose step has all its results, ends that step here, the lowest such slot
+  // first, which is fair because each slot is ready once a step. The layer moves on,
   // the best hit sets its mask bit and may recentre the position. A step that a close cut short, or whose
   // lookup came back retired, is dropped, so the road shows the state before it. The walk then either
   // ends in a road or takes its next step, whose position is moved here and whose window is split in the
@@ -386,13 +392,15 @@ module hdb_engine
   logic                  start_recentre;
   logic [13:0]           start_slope;
   logic [18:0]           start_moved_once;         // the finished step's position
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [18:0]           start_moved_twice;        // the next step's, without a recentre
   logic [18:0]           start_moved_recentred;    // the next step's, after a recentre
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [18:0]           start_position;
   logic [LAYER_W-1:0]    start_layer;
   logic [31:0]           start_bit;
   logic                  start_road;
-  logic [18:0]           start_moved;
+  logic [11:0]           start_moved;              // the next step's, bits 18:7
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_start
     assign start_ready[s] = (slot_phase[s] == READY)
@@ -412,8 +420,8 @@ module hdb_engine
   assign start_best_straw = slot_key[start_slot][1] ? start_centre + STRAW_W'(slot_key[start_slot][11:9])
                                                     : start_centre - STRAW_W'(slot_key[start_slot][11:9]);
 
-  // The slot keeps the position before the step, for a step that is dropped, so the finished step's
-  // position is moved again here, beside the next step's, which saves the adders of a second stage.
+  // The slot keeps the position from before the step, which the road of a dropped step needs, so the
+  // finished step's position is worked out again here, beside the next step's.
   assign start_recentre = start_apply & slot_found[start_slot] & slot_recentre[start_slot];
   assign start_slope = slot_slope[start_slot];
   assign start_moved_once = moved_by(slot_position[start_slot], start_slope);
@@ -431,13 +439,13 @@ module hdb_engine
     end
     if (start_recentre) begin
       start_position = {start_best_straw, 8'd0};
-      start_moved = start_moved_recentred;
+      start_moved = start_moved_recentred[18:7];
     end else if (start_apply) begin
       start_position = start_moved_once;
-      start_moved = start_moved_twice;
+      start_moved = start_moved_twice[18:7];
     end else begin
       start_position = slot_position[start_slot];
-      start_moved = start_moved_once;
+      start_moved = start_moved_once[18:7];
     end
   end
 
@@ -453,7 +461,7 @@ module hdb_engine
   // WINDOW STAGE
   logic                  window_valid_q;
   logic [SLOT_W-1:0]     window_slot_q;
-  logic [18:0]           window_moved_q;
+  logic [11:0]           window_moved_q;           // bits 18:7 of the step's position
   logic                  window_clk;
   logic [STRAW_W-1:0]    window_centre;
   logic [STRAW_W-1:0]    window_low;
@@ -497,10 +505,10 @@ module hdb_engine
   // ISSUE
   // One request a cycle over all partitions. The first request of a new step leaves straight from the window
   // stage when every partition has a credit, which is decided without waiting for the window's partition.
-  // Otherwise the lowest waiting slot goes first, which is fair enough because a slot asks for at most two
-  // requests a step. The second half of a window that lies in
-  // another partition waits for the first half's last result, so that a slot never gets two results in one
-  // cycle. A waiting request works its window out again from the step's position.
+  // Otherwise the lowest waiting slot goes first, which is fair because a slot asks for at most two requests
+  // a step. The second half of a window that lies in another partition waits for the first half's last
+  // result, so that a slot never gets two results in one cycle. A waiting request works its window out
+  // again from the step's centre.
   logic [HALVES-1:0]     issue_eligible;
   logic                  issue_waiting;
   logic [HALF_W-1:0]     issue_pick;
@@ -637,7 +645,9 @@ module hdb_engine
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_link
     logic                  result_clk;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [RES_W-1:0]      link_result;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [HALF_W-1:0]     tag_q;
     logic                  last_q;
     logic                  retired_q;
@@ -723,7 +733,7 @@ module hdb_engine
     logic                  seed_clk;
     logic                  walk_clk;
     logic                  mask_clk;
-    logic                  moved_clk;
+    logic                  centre_clk;
     logic                  key_clk;
     phase_t                phase_q;
     logic [INDEX_W-1:0]    index_q;
@@ -849,14 +859,14 @@ module hdb_engine
     end
 
     // Step under way
-    hdb_clock_gate u_moved_gate (
+    hdb_clock_gate u_centre_gate (
       .clk       (clk),
       .enable    (windowing),
       .test_mode (test_mode),
-      .gated_clk (moved_clk)
+      .gated_clk (centre_clk)
     );
 
-    always_ff @(posedge moved_clk or negedge rst_n) begin
+    always_ff @(posedge centre_clk or negedge rst_n) begin
       if (!rst_n) begin
         centre_q <= '0;
         split_q <= 1'b0;

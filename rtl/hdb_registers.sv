@@ -10,7 +10,9 @@ module hdb_registers
   input  logic                          reg_req,
   input  logic                          reg_write,
   input  logic [11:0]                   reg_addr,
-  input  logic [31:0]                   reg_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                   reg_wdata,          // only CONTROL.clear is writable
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                          reg_ack,
   output logic [31:0]                   reg_rdata,
   output logic                          reg_error,
