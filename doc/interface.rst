@@ -354,8 +354,8 @@ Partition registers, counted on ``core_clk`` unless stated:
      - ``DROP_POOL``
      - hits dropped because the overflow pool of the half was full
    * - 5
-     - ``DROP_QUEUE``
-     - hits dropped because the insert queue was full
+     - ``QUEUE_FULL``
+     - cycles in which a word waited because the insert queue was full
    * - 6
      - ``LATE_MARKERS``
      - markers whose number equalled the last released one

@@ -34,7 +34,7 @@ top level is ``padma_hdb``. The partition takes no parameter override. What diff
      - holds words behind a marker until the release, 12 entries
    * - partition
      - ``hdb_insert``
-     - insert queue, per-bank read-modify-write, overflow chaining, scrub, clearing sweep, fill tracking
+     - insert queue of 8, per-bank read-modify-write, overflow chaining, background scrub, clearing sweep, fill tracking
    * - partition
      - ``hdb_bank_arbiter`` (5)
      - two-level round robin for the four bucket banks and the pool
@@ -104,7 +104,8 @@ waits, its words collect in the deskew buffer (12 entries) and then in the elast
 timeout plus the release round trip, about 27 core cycles or 20 lane words, against 12 + 14 entries (the write side
 sees the read pointer two or three ``rx_clk`` cycles late), so no word is lost within the stated skew.
 
-Words pass from the deskew buffer into the insert queue. Each release also pushes a boundary into the insert queue,
+Words pass from the deskew buffer into the insert queue (8 entries) under valid and ready, so when the insert unit
+falls behind, words wait in the deskew and elastic buffers, and only the elastic buffer drops (``DROP_FULL``). Each release also pushes a boundary into the insert queue,
 in order with the words. When the insert unit reaches a boundary, every earlier word is written and the partition
 pulses ``ts_filled``. When all four partitions have pulsed ``ts_filled`` for a release, the timeslice released before it
 is complete, and it becomes the open timeslice: its seeds are accepted and its hits can be looked up. The release after
@@ -157,10 +158,14 @@ Fill start
 ~~~~~~~~~~
 
 Before the first insert of a fill, the insert unit waits until no lookup port holds a request of the closed epoch
-(they end such requests within a few cycles, see below). It then writes 32 buckets per bank with the empty bucket of
-the new epoch (the scrub), rows ``32 k`` to ``32 k + 31`` in fill number k modulo 4 of that half. Every bucket of a half
-is therefore rewritten at least once in four fills of the half. A bucket left untouched would alias after eight fills
-of its half (16 epochs), so the scrub keeps a margin of four fills.
+(they end such requests within a few cycles, see below). The fill then scrubs rows ``32 k`` to ``32 k + 31`` of each
+bank, in fill number k modulo 4 of that half: each such row that no insert of the fill has touched is written with the
+empty bucket of the new epoch. Scrub writes use the insert side's idle cycles of their bank, so they never hold up an
+insert. A bank keeps one touched bit for each row of its scrub window, set when an insert of the fill reads that row,
+and the scrub skips a touched row, because that insert writes the row with the new epoch anyway. A scrub write that is
+still missing when the next boundary arrives is made before that boundary completes. Every bucket of a half is
+therefore rewritten at least once in four fills of the half. A bucket left untouched would alias after eight fills of
+its half (16 epochs), so the scrub keeps a margin of four fills.
 
 Clearing sweep
 ~~~~~~~~~~~~~~
@@ -358,13 +363,15 @@ Insert load
 
 A lane delivers at most one word per ``rx_clk`` cycle, 0.75 words per core cycle. Hashed uniformly, that is 0.19
 inserts, or 0.375 accesses (a read and a write), per bank per core cycle. When both sides request, the insert side
-gets 0.5 of a bank. A fill also needs 32 scrub writes per bank, and up to about 16 cycles of waiting for the closed
-epoch's lookups. At full lane rate and full lookup load a timeslice of W lane words lasts 4W/3 core cycles, and the
-insert side needs ``0.375 x 4W/3 + 32 + 8 <= 0.5 x 4W/3``, so W must be at least 240. We state a minimum timeslice of
-320 lane words, which leaves 25% margin.
+gets 0.5 of a bank. A fill also needs 32 scrub writes per bank in the insert side's idle cycles. At full lane rate and
+full lookup load a timeslice of W lane words lasts 4W/3 core cycles, and the insert side needs
+``0.375 x 4W/3 + 32 <= 0.5 x 4W/3``, so W must be at least 192. We state a minimum timeslice of 320 lane words, which
+leaves 40% margin.
 
-The insert queue holds 64 hits. At the start of a fill the scrub and the wait take up to 80 core cycles, in which up
-to 60 words arrive.
+Each bank has two read-modify-writes in flight, so it can take an insert every two cycles when it is not contended.
+Hits leave the insert queue in order, each to its bank, so a busy bank holds up the queue. The queue (8), the deskew
+buffer (12) and the elastic buffer (16) together absorb that, and at the start of a fill they absorb the wait for the
+closed epoch's lookups.
 
 Pool
 ~~~~

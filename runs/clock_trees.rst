@@ -11,11 +11,8 @@ Views from the placed partition
 -------------------------------
 
 In run 2 the top level used partition views written from the placed partition, before its tree. The
-top's tree then failed badly::
-
-   [INFO CTS-0901]  Latency 4846.8 - 5621.2 ps, skew 774.5 ps, largest slew at a register 5977.6 ps
-
-Without a tree, the partition's ``core_clk`` pin carries the clock pins of all its 11,900 registers, and
+top's tree then came out with 4.85 to 5.62 ns of latency, 775 ps of skew and a slew of 5.98 ns at its
+sinks. Without a tree, the partition's ``core_clk`` pin carries the clock pins of all its 11,900 registers, and
 its timing view gives the pin that load, so the top's tree drove four loads of that size across the die.
 The views are now written from the partition's clock tree database, where ``core_clk`` drives one
 buffer, with propagated clocks, one corner in each session and without the constraints' port drivers.
@@ -91,4 +88,24 @@ The top's skew figure counts the partitions' clock pins as sinks with the latenc
 flat figure that the specification limits (0.8 ns across the block, insertion at most 5.1 ns) is not
 measured yet.
 
-Not checked: the fast corner, flat timing across the levels, routing.
+Run 4
+-----
+
+Run 4 counts the partition's SRAM keep-outs in its width as the macro script draws them (40 um on the
+east side), which widened the partition from 1777.44 to 1799.52 um with a similar netlist. The top's
+RTL had shrunk to 31,398 cells, so its die is 8594.56 um wide. After the trees the partition meets
+setup and hold in both modes (hold 0.186 ns func, 0.099 ns shift), with 1.21 to 1.59 ns of latency and
+382 ps of skew. The top misses setup by 1.13 ns on the same seed paths and meets hold in both modes.
+Before its tree, the top's worst placed path (-6.30 ns) is again the seed link, into
+``u_seed_input.head_late_q``.
+
+Metal5 bands
+------------
+
+A trial global route of the run-3 partition after its tree, with the flow's layer adjustments and the
+band script, took 13 s. None of the 23,050 Metal5 route guides lies in a band, so the bands stay free
+for the top level. Global routing reports 365 gcell edges over the adjusted capacity (659 tracks in
+all, each still with free tracks), all around the mouths of the SRAM channels at the lookup column
+(x 763 to 778 um), where up to 24 wires want a gcell edge of 20 tracks.
+
+Not checked: the fast corner, flat timing across the levels, detailed routing.

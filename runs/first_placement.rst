@@ -58,11 +58,8 @@ Power grid
 ----------
 
 While the floorplan scripts were brought up, a core grid with Metal5 straps next to the Metal1 rails
-failed in the grid generator::
-
-   [ERROR PDN-0179] Unable to repair all channels.
-
-Metal5 runs parallel to the rails, and its straps block the stacked vias from the rails to TopMetal1.
+failed in the grid generator, which could not join the rails near each strap to TopMetal1. Metal5 runs
+parallel to the rails, and its straps block the stacked vias from the rails to TopMetal1.
 The partition grid therefore has Metal1 rails and TopMetal1 straps only, and Metal5 carries the SRAM
 stripes alone. For the same reason the Metal5 bands are not routing obstructions, which blocked the
 same vias over the lookup column: the bands take all Metal5 capacity from global routing instead.

@@ -10,3 +10,9 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 3,padma_hdb,placement,-,1068713,9117.28 x 1140,-2.734,-583.556,-0.754,-,-,clock_trees.rst
 3,hdb_partition,clock tree,-,970149,1777.44 x 1120,0.000,0.000,0.163,-,-,clock_trees.rst
 3,padma_hdb,clock tree,-,1114232,9117.28 x 1140,-1.146,-3.276,0.113,-,-,clock_trees.rst
+4,hdb_partition,synthesis,44640,888187,-,-,-,-,-,-,clock_trees.rst
+4,padma_hdb,synthesis,31398,545162,-,-,-,-,-,-,clock_trees.rst
+4,hdb_partition,placement,-,934868,1799.52 x 1120,-0.603,-15.720,-0.654,-,-,clock_trees.rst
+4,padma_hdb,placement,-,634209,8594.56 x 1140,-6.301,-122.143,-0.530,-,-,clock_trees.rst
+4,hdb_partition,clock tree,-,976131,1799.52 x 1120,0.000,0.000,0.186,-,-,clock_trees.rst
+4,padma_hdb,clock tree,-,654241,8594.56 x 1140,-1.129,-2.438,0.163,-,-,clock_trees.rst

@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Metal1 rails and TopMetal1 straps, which are also the supply pins that the top level joins from
 # TopMetal2. The core grid has no Metal5 straps: they run parallel to the rails and block the stacked
-# vias from the rails to TopMetal1 (PDN-0179), and the TopMetal2 straps of the top level spread the
+# vias from the rails to TopMetal1, and the TopMetal2 straps of the top level spread the
 # current across the partition instead. Metal5 carries only the SRAM stripes below.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
