@@ -55,7 +55,7 @@
       "+test=skew",
       "+test=resets",
       "+test=late_seeds",
-      "+test=idle_buckets",
+      "+test=epochs",
       "+test=hot_partition",
       "+test=markers",
       "+test=backpressure",

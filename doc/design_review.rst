@@ -28,7 +28,7 @@ the specification before the RTL was written, and each names the testbench run (
      - serious
      - Scrub of 32 rows per bank at the start of every fill, so each bucket is rewritten within four fills of its
        half (alias bound eight).
-     - ``idle_buckets``; message-level Murphi model with epoch wrap
+     - ``epochs``; message-level Murphi model with epoch wrap
    * - R3
      - Four engines working one partition take 0.8 lookups per bank, a five-way round robin leaves the insert 0.2
        of a bank against the 0.375 it needs, and lane words are lost within about 80 cycles.
@@ -137,4 +137,4 @@ the specification before the RTL was written, and each names the testbench run (
      - moderate
      - At most 512 hits per lane and timeslice, at least 320 lane words; a hit that finds the pool full is dropped
        and counted.
-     - ``idle_buckets`` (``DROP_POOL``), ``workload`` (minimum length)
+     - ``epochs`` (``DROP_POOL``), ``workload`` (minimum length)
