@@ -61,32 +61,57 @@ module hdb_deskew
   end
 
   // HOLD BUFFER
-  // Entries keep the marker flag and the low 26 bits, which hold both a hit and a marker number.
-  logic [HIT_W:0] entry_q [DEPTH];
-  logic [4:0]  write_index_q;
-  logic [4:0]  read_index_q;
-  logic [5:0]  count_q;
-  logic        pulled_q;                            // rd_word holds a word this cycle
-  logic        pop;
+  // The buffer is a head register in front of a 31-entry store, 32 words in all. The marker
+  // logic reads only the head register, so its pop decision does not wait for the store's
+  // read multiplexer, and the store is read through a one-hot select to keep that multiplexer
+  // shallow. Entries keep the marker flag and the low 26 bits, which hold both a hit and a
+  // marker number.
+  localparam int STORE_DEPTH = DEPTH - 1;
+
+  logic [HIT_W:0] entry_q [STORE_DEPTH];
+  logic [4:0]     write_index_q;
+  logic [STORE_DEPTH-1:0] read_select_q;
+  logic [HIT_W:0] store_word;
+  logic [5:0]     count_q;                          // head and store together
+  logic           pulled_q;                         // rd_word holds a word this cycle
+  logic           store_filled;
+  logic           head_free;
+  logic           pop;
+  logic [HIT_W:0] head_q;
+  logic           head_valid_q;
 
   // One word is in flight between rd_en and rd_word, so room is counted with it.
   assign rd_en = ~rd_empty & (count_q + {5'd0, pulled_q} < 6'(DEPTH));
+
+  assign store_filled = count_q != {5'd0, head_valid_q};
+  assign head_free = ~head_valid_q | pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pulled_q <= 1'b0;
       write_index_q <= '0;
-      read_index_q <= '0;
+      read_select_q <= STORE_DEPTH'(1);
       count_q <= '0;
+      head_valid_q <= 1'b0;
     end else begin
       pulled_q <= rd_en;
       if (pulled_q) begin
-        write_index_q <= write_index_q + 5'd1;
+        write_index_q <= write_index_q == 5'(STORE_DEPTH - 1) ? '0 : write_index_q + 5'd1;
       end
-      if (pop) begin
-        read_index_q <= read_index_q + 5'd1;
+      if (head_free) begin
+        head_valid_q <= store_filled;
+      end
+      if (head_free & store_filled) begin
+        read_select_q <= {read_select_q[STORE_DEPTH-2:0], read_select_q[STORE_DEPTH-1]};
       end
       count_q <= count_q + {5'd0, pulled_q} - {5'd0, pop};
+    end
+  end
+
+  always_comb begin
+    store_word = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      store_word = store_word | (entry_q[i] & {(HIT_W + 1){read_select_q[i]}});
     end
   end
 
@@ -94,20 +119,19 @@ module hdb_deskew
     if (pulled_q) begin
       entry_q[write_index_q] <= {rd_word[32], rd_word[HIT_W-1:0]};
     end
+    if (head_free & store_filled) begin
+      head_q <= store_word;
+    end
   end
 
   // HEAD WORD
-  logic [HIT_W:0]  head;
-  logic            head_valid;
   logic            head_mark;
   logic [TS_W-1:0] head_number;
   logic            head_in_range;
 
-  assign head = entry_q[read_index_q];
-  assign head_valid = count_q != '0;
-  assign head_mark = head[HIT_W];
-  assign head_number = head[TS_W-1:0];
-  assign head_in_range = head[20:19] == partition_index;
+  assign head_mark = head_q[HIT_W];
+  assign head_number = head_q[TS_W-1:0];
+  assign head_in_range = head_q[20:19] == partition_index;
 
   // MARKER STATE
   state_t          state_q;
@@ -140,7 +164,7 @@ module hdb_deskew
       case (state_q)
         WAIT: begin
           state_next = PASS;
-          pop = head_valid;
+          pop = head_valid_q;
         end
         PASS: begin
           state_next = DROP;
@@ -149,7 +173,7 @@ module hdb_deskew
           state_next = DROP;
         end
       endcase
-    end else if (head_valid) begin
+    end else if (head_valid_q) begin
       if (!enable) begin
         pop = 1'b1;
         count_no_timeslice = 1'b1;
@@ -218,7 +242,7 @@ module hdb_deskew
         out_epoch_q <= release_epoch_q;
       end
       if (emit_hit) begin
-        out_hit_q <= head[HIT_W-1:0];
+        out_hit_q <= head_q[HIT_W-1:0];
       end
       arrived_q <= arrival;
       if (arrival) begin

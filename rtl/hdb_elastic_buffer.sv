@@ -75,6 +75,8 @@ module hdb_elastic_buffer (
   logic [4:0] read_count_q;
   logic [4:0] read_count_next;
   logic       read_accept;
+  logic [DEPTH-1:0] read_select_q;              // one-hot copy of read_count_q[3:0]
+  logic [32:0] entry_selected;
   logic [32:0] word_q;
 
   hdb_synchronizer #(
@@ -95,34 +97,45 @@ module hdb_elastic_buffer (
   assign rd_empty = lane_flush | (write_count_core_q == read_count_q);
   assign read_accept = rd_en & ~rd_empty;
   assign read_count_next = read_count_q + 5'd1;
-  assign level = write_count_core_q - read_count_q;
+  assign level = lane_flush ? '0 : write_count_core_q - read_count_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_count_core_q <= '0;
       read_count_q <= '0;
       read_gray_q <= '0;
+      read_select_q <= DEPTH'(1);
     end else if (lane_flush) begin
       write_count_core_q <= '0;
       read_count_q <= '0;
       read_gray_q <= '0;
+      read_select_q <= DEPTH'(1);
     end else begin
       write_count_core_q <= write_binary;
       if (read_accept) begin
         read_count_q <= read_count_next;
         read_gray_q <= read_count_next ^ (read_count_next >> 1);
+        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
       end
     end
   end
 
   // READ DATA
+  // The one-hot select keeps the read multiplexer shallow, with a small load on each select.
+  always_comb begin
+    entry_selected = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_selected = entry_selected | (entry_q[i] & {33{read_select_q[i]}});
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_q <= '0;
     end else if (lane_flush) begin
       word_q <= '0;
     end else if (read_accept) begin
-      word_q <= entry_q[read_count_q[3:0]];
+      word_q <= entry_selected;
     end
   end
 
