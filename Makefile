@@ -129,3 +129,24 @@ $(PARTITION_VIEWS)/hdb_partition.lef: $(PARTITION_BUILD)/results/4_cts.odb
 	$(call view_run,$<,fast)
 	$(call view_run,$<,typ)
 	VIEW_DB=$< VIEW_LEF=$@ ABSTRACT_PIN_EDGE=2 $(call pnr_run,$(FLOW_DIR)/hdb_partition/abstract.tcl,$(@D)/abstract.log)
+
+# ==============================================================================
+# CHECKS
+# Kept apart from the flow section above.
+
+PYTHON ?= python3
+
+.PHONY: help cases model ci
+help:
+	@echo "make ci          checks run by continuous integration"
+	@echo "make cases       regenerate the testbench inputs in tests/cases"
+	@echo "make model       protocol model checks (outside CI)"
+
+cases:
+	$(PYTHON) model/generate_cases.py --out tests/cases
+
+model:
+	bash model/murphi/run.sh
+
+ci:
+	bash scripts/ci_checks.sh
