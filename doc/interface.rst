@@ -523,6 +523,7 @@ Where requests meet
    * - APB transfer while the core side is in reset
      - ends with ``apb_pslverr``, nothing is read or written
    * - APB reset during a transfer
-     - the transfer is dropped; the next one after reset starts clean
+     - a transfer that the core side has not yet taken is dropped; one it has taken still executes, and the next one
+       after reset starts clean
    * - Core reset during an APB transfer
      - the transfer ends with ``apb_pslverr`` and is never executed

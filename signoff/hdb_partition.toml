@@ -69,6 +69,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The engines' candidate stores, simulated where the top's bench tests the partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
