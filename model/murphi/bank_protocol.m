@@ -34,7 +34,7 @@ type
     fresh: boolean;    -- ghost, written in the latest fill of its half
   end;
 
-  -- Fields marked ghost model no hardware; the checks read them.
+  -- Ghost fields model no hardware, only the checks read them.
   bucket_t: record
     slot0: slot_t;
     slot1: slot_t;
@@ -57,7 +57,7 @@ type
     key: key_t;
   end;
 
-  insert_phase_t: enum { FILLING, WAITING, SCRUBBING };
+  insert_phase_t: enum { FILLING, WAITING };
 
   port_phase_t: enum { IDLE, BUCKET, WALK };
 
@@ -99,6 +99,7 @@ var
   queue_count: queue_count_t;
   fill_epoch: epoch_t;
   insert_phase: insert_phase_t;
+  scrub_pending: boolean;           -- the slice row of the fill is neither scrubbed nor inserted to
   bump: array [half_t] of bump_t;
 
   -- SRAM
@@ -128,6 +129,12 @@ end;
 function minus(epoch: epoch_t; amount: epoch_t): epoch_t;
 begin
   return (epoch + EPOCH_COUNT - amount) % EPOCH_COUNT;
+end;
+
+-- One bucket in two is rewritten in each fill, chosen by the fill number of the half.
+function scrub_row(): row_t;
+begin
+  return (fill_epoch / 2) % ROW_COUNT;
 end;
 
 function open_epoch(): epoch_t;
@@ -271,6 +278,10 @@ var half: half_t;
 begin
   half := half_of(fill_epoch);
   row := row_of(key);
+  -- An insert writes its row with the fill's epoch, so the scrub skips a touched row.
+  if row = scrub_row() then
+    scrub_pending := false;
+  end;
   alias b: bucket[half][row] do
     if b.epoch != fill_epoch then
       fill_slot(b.slot0, key);
@@ -340,6 +351,7 @@ begin
   queue_count := 0;
   fill_epoch := 0;
   insert_phase := FILLING;
+  scrub_pending := false;
 
   -- The sweep wrote the empty bucket of epoch 0. The pool holds random data.
   for h: half_t do
@@ -404,8 +416,9 @@ begin
   pop_queue();
 end;
 
+-- A scrub write still missing at the boundary is made before the boundary completes.
 rule "boundary, fill pulse"
-  insert_phase = FILLING & queue_count > 0 & queue[0].kind = BOUNDARY
+  insert_phase = FILLING & !scrub_pending & queue_count > 0 & queue[0].kind = BOUNDARY
 ==>
 begin
   pop_queue();
@@ -425,27 +438,22 @@ rule "closed lookups gone"
 ==>
 begin
   start_fill(half_of(fill_epoch));
-  if SCRUB then
-    insert_phase := SCRUBBING;
-  else
-    insert_phase := FILLING;
-  end;
+  scrub_pending := SCRUB;
+  insert_phase := FILLING;
 end;
 
--- One bucket in two is rewritten, chosen by the fill number of the half.
+-- The scrub takes idle cycles of the fill, in any order with its inserts.
 rule "scrub"
-  insert_phase = SCRUBBING
+  insert_phase = FILLING & scrub_pending
 ==>
-var row: row_t;
 begin
-  row := (fill_epoch / 2) % ROW_COUNT;
-  alias b: bucket[half_of(fill_epoch)][row] do
+  alias b: bucket[half_of(fill_epoch)][scrub_row()] do
     clear_slot(b.slot0);
     clear_slot(b.slot1);
     clear_pointer(b.head);
     b.epoch := fill_epoch;
   end;
-  insert_phase := FILLING;
+  scrub_pending := false;
 end;
 
 -- ENGINE
