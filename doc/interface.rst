@@ -509,7 +509,8 @@ Where requests meet
    * - Two inserts to one bucket
      - applied in lane order; the second sees the first's write (forwarded inside the insert pipeline)
    * - Insert against scrub on one bucket
-     - the scrub of a fill ends before the first insert of that fill is read
+     - the order is free: the scrub skips a row that an insert of the fill has read, and writes an untouched row
+       before any later insert reads it
    * - Insert against lookup on one bucket
      - cannot meet: inserts write the half of the filling epoch, lookups read the open epoch's half
    * - Several lookup ports on one bank
