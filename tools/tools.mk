@@ -21,3 +21,16 @@ export OPENROAD_EXE := $(PNR_EXE)
 define pnr_run
 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
+
+# SIMULATION
+SIM_EXE ?= poppy
+
+# EQUIVALENCE
+EQUIV_EXE ?= eqcheck
+
+# sim_run: file list (one source or option a line), top module, log file, extra words (plusargs).
+# It compiles and runs at once, from four states, with the cells' timing off, and fails on an error.
+define sim_run
+$(SIM_EXE) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) $(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+SIM_THREADS ?= 4
