@@ -55,7 +55,8 @@
       "+test=hot_partition",
       "+test=markers",
       "+test=backpressure",
-      "+test=apb"
+      "+test=apb",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

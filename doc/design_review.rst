@@ -33,7 +33,8 @@ the specification before the RTL was written, and each names the testbench run (
      - Four engines working one partition take 0.8 lookups per bank, a five-way round robin leaves the insert 0.2
        of a bank against the 0.375 it needs, and lane words are lost within about 80 cycles.
      - serious
-     - Two-level round robin: the insert side holds every other cycle when both sides request.
+     - Two-level arbiter: the insert side wins a contested cycle unless it had the previous one (two of three while
+       its queue is full).
      - ``hot_partition``, ``workload``
    * - R4
      - A hit in the first chain entry reached the engine at cycle 9 and later with spare wire registers.
@@ -111,7 +112,7 @@ the specification before the RTL was written, and each names the testbench run (
      - serious
      - A port never reads for a closed epoch and ends a walk at its next step with a retired result, so the wait is
        a few cycles; the insert queue (64) is sized for that wait and the scrub.
-     - ``workload``, ``hot_partition`` (``DROP_QUEUE`` stays 0)
+     - ``workload``, ``hot_partition`` (``QUEUE_FULL`` counts the waits)
    * - S3
      - Candidates held through a road stall of 16 releases were looked up again when their 4-bit epoch reappeared
        and mixed two timeslices.

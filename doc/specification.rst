@@ -150,9 +150,14 @@ An insert reads the bucket, then writes it back:
    128 pool entries of the half are used, the hit is dropped and counted in ``DROP_POOL``.
 
 Pool entries are taken in order from index 0 at the start of each fill, and the whole half is freed when its epoch
-closes. Inserts into one bank are applied in lane order, and an insert to a bucket whose write is still in the
-pipeline uses that write's value. The order of chain entries is not visible outside, because a lookup returns every
-match of its window.
+closes. The insert queue holds each hit from its arrival until its merge, or, for a chain insert, until its pool
+entry is written. Each bank takes its own hits oldest first, so a busy bank holds up only its own hits, and the two
+slots of a bucket are filled in lane order. An insert to a bucket whose write is still in the pipeline uses that
+write's value, and reads of one bank stay at least two cycles apart so that the value is always forwarded. A chain
+insert whose pool write finds the pool write register busy keeps its age and reads its bucket again, so later hits
+of its bank can take pool entries first. The order of chain entries, and which hits of an overflowing fill take the
+last pool entries, is therefore free, among banks and within one. It is not visible outside except through those
+drops, because a lookup returns every match of its window.
 
 Fill start
 ~~~~~~~~~~
@@ -178,8 +183,11 @@ Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 Each bank and the pool has an arbiter with two requester sides: the insert side (insert reads and writes, scrub,
-sweep, pool allocation) and the lookup side (``ENGINES`` ports). When both sides request, they alternate. Among the
-ports, the grant goes round robin. The grant, address and enable multiplexers and the SRAM pins are all in the request
+sweep, pool allocation) and the lookup side (``ENGINES`` ports). When both sides request, the insert side wins
+unless it had the SRAM in the previous cycle, so under full load the sides alternate. While the insert queue is
+full, the insert side also wins unless it had both previous cycles, so it gets two cycles in three. A cycle that the
+insert side leaves idle goes to the lookups without costing the insert side its next turn. Among the ports, the grant
+goes round robin. The grant, address and enable multiplexers and the SRAM pins are all in the request
 cycle, and the SRAM output goes straight into a register next to the macro.
 
 Lookup
@@ -326,7 +334,7 @@ All resets are active low, asserted asynchronously in their own domain and relea
    * - ``rst_rx<N>_n``
      - lane N's write side, and, as a synchronous clear through a core synchronizer, the read side of its elastic
        buffer. The lane then drops words until its next marker.
-     - 40 ns (four ``core_clk`` cycles, more than four ``rx_clk`` cycles)
+     - 40 ns (four ``rx_clk`` cycles and six ``core_clk`` cycles, so that both synchronizers see it)
    * - ``rst_apb_n``
      - the pclk side of the APB bridge, and, as a synchronous clear through a core synchronizer, the core side of the
        handshake. Register values are kept.
@@ -369,9 +377,10 @@ full lookup load a timeslice of W lane words lasts 4W/3 core cycles, and the ins
 leaves 40% margin.
 
 Each bank has two read-modify-writes in flight, so it can take an insert every two cycles when it is not contended.
-Hits leave the insert queue in order, each to its bank, so a busy bank holds up the queue. The queue (8), the deskew
-buffer (12) and the elastic buffer (16) together absorb that, and at the start of a fill they absorb the wait for the
-closed epoch's lookups.
+Hits leave the insert queue oldest first per bank, so a busy bank holds up only its own hits, until its hits fill
+the queue. While the queue is full the insert side gets two cycles in three of a contested bank. The queue (8), the
+deskew buffer (12) and the elastic buffer (16) together absorb the rest, and at the start of a fill they absorb the
+wait for the closed epoch's lookups.
 
 Pool
 ~~~~

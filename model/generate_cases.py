@@ -8,25 +8,26 @@ from dataclasses import dataclass
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from hdb_model import (APB_PERIOD, ARRIVAL_LATENCY, PARTITIONS, POSITION_MAX, RX_PERIOD, STRAW_MAX, LaneWord,
-                       ModelError, Seed, TimesliceModel, follow, hit_fields, hit_word, hits_by_layer, in_window,
-                       pool_entries_used, bucket_of)
+                       ModelError, Seed, TimesliceModel, class_delay, follow, hit_fields, hit_word, hits_by_layer,
+                       in_window, pool_entries_used, pool_fill, bucket_of)
 
 # EVENT FILE OPERATIONS
 CORE_RESET, APB_RESET, RX_RESET, READY = 1, 2, 3, 4
-RD_EQ, RD_ERR, RD_RANGE, RD_CLEAN, RD_ID, WR_ERR, WR_ANY = range(10, 17)
+RD_EQ, RD_ERR, RD_RANGE, RD_CLEAN, RD_ID, WR_ERR, WR_ANY, RD_SHOW = range(10, 18)
 (WAIT_QUIET, LINK_COUNTERS, CLEAR, STEPS_START, STEPS_END, LATENCY_FIGURE, ENGINES_CHECK, MIN_INCOMPLETE,
- ELASTIC_PRINT, END) = range(20, 30)
-PHASE, WATCHDOG, READY_SEED, SEED_COUNT, LANE_ENTRIES = 90, 91, 92, 93, 94
+ ELASTIC_PRINT, END, QUEUE_PRINT) = range(20, 31)
+PHASE, WATCHDOG, READY_SEED, SEED_COUNT, LANE_ENTRIES, LATE_BURST = 90, 91, 92, 93, 94, 95
 
-READY_LOW, READY_RANDOM = 1, 2
+READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
 
 # SEED CHECK MODES
-EXACT, ANY, LATE, INCOMPLETE_OR_LATE = 0, 1, 2, 3
+EXACT, ANY, LATE, INCOMPLETE_OR_LATE, SUBSET, VOIDED = 0, 1, 2, 3, 4, 5
+WITHOUT_LOOKUPS = (LATE, VOIDED)
 
 # REGISTERS
 ID, CONTROL, STATUS, RELEASES, TIMEOUT_RELEASES, MARKER_MISMATCHES = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
 SEEDS_ACCEPTED, SEEDS_LATE, ROADS, ROADS_INCOMPLETE = 0x018, 0x01C, 0x020, 0x024
-PARTITION_REGISTERS = ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE", "DROP_POOL", "DROP_QUEUE",
+PARTITION_REGISTERS = ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE", "DROP_POOL", "QUEUE_FULL",
                        "LATE_MARKERS", "ELASTIC_MIN", "ELASTIC_MAX", "QUEUE_MAX", "LOOKUPS", "LOOKUPS_RETIRED")
 
 
@@ -70,6 +71,9 @@ class Case:
         self.control += [(INITIAL_RELEASE, RX_RESET, lane, 1) for lane in range(PARTITIONS)]
         self.apb = []
         self.plans = []
+        self.overflow = set()        # (segment, number) of fills that may overflow a pool
+        self.full_drops = {}         # (segment, lane): words that an overflow burst surely loses
+        self.late_burst = None       # (count, timeslice number, time) of seeds that the bench makes itself
 
     # TIME
     def rx_time(self, lane, index):
@@ -80,8 +84,10 @@ class Case:
         return max(0, math.floor((time - self.phases[lane]) / RX_PERIOD - 1.5) + 1)
 
     def apb_edge(self, time):
-        """Drive edge of the first APB transfer that starts at or after `time`."""
-        return self.apb_phase + max(1, math.ceil((time - self.apb_phase) / APB_PERIOD)) * APB_PERIOD
+        """Drive time of the first APB transfer that starts at or after `time`, an eighth of a period after the
+        rising edge of pclk."""
+        first_rise = self.apb_phase + APB_PERIOD / 2
+        return first_rise + max(0, math.ceil((time - first_rise) / APB_PERIOD)) * APB_PERIOD + APB_PERIOD / 8
 
     # LANE WORDS
     def put(self, lane, index, kind, value, tag=""):
@@ -100,6 +106,7 @@ class Case:
                   layers=(0, 31), ordered=False):
         """One timeslice on every lane: a marker, then data words at full rate or spread over `length` cycles."""
         lengths = length if isinstance(length, (list, tuple)) else [length] * PARTITIONS
+        counts = count if isinstance(count, (list, tuple)) else [count] * PARTITIONS
         per_lane = [[] for _ in range(PARTITIONS)]
         for hit in hits:
             per_lane[hit_fields(hit)[1] >> 9].append(hit)
@@ -115,7 +122,7 @@ class Case:
                 self.put(lane, first + special[1], "marker", number)
             else:
                 self.put(lane, first, "marker", number if special is None else special)
-            words = len(data_slots) if count is None else count
+            words = len(data_slots) if counts[lane] is None else counts[lane]
             if words < len(data_slots):
                 data_slots = sorted(self.rng.sample(data_slots, words))
             own = per_lane[lane]
@@ -248,6 +255,26 @@ class Case:
             add(seed, track_hits)
         return seeds, hits
 
+    def tie_seeds(self, count):
+        """One-step seeds whose two hits share the straw distance and differ in drift distance by one.
+
+        Hit A, below the centre, has the exact drift; hit B, above it, is one count off. With bit b of the drift
+        set and the bits under it clear, B is one count above, so inverting bit b in both makes B the nearer; with
+        bit b clear, B is one count below, so setting bit b in A makes B the nearer. The road shows the winner
+        through its recentred position.
+        """
+        seeds, hits = [], []
+        for k in range(count):
+            partition = k % PARTITIONS
+            bit = 1 if k % 2 else self.rng.randint(1, 6)
+            high = k % 4 >= 2
+            layer = self.rng.randint(1, 30)
+            centre = (partition << 9) + self.rng.randint(2, 509)
+            drift = (self.rng.randint(1, (1000 >> (bit + 1)) - 1) << (bit + 1)) | ((1 << bit) if high else 0)
+            seeds.append(Seed(0, 0, layer - 1, layer, centre << 8, 0, drift, 2, 1, 1))
+            hits += [hit_word(layer, centre - 1, drift), hit_word(layer, centre + 1, drift + 1 if high else drift - 1)]
+        return seeds, hits
+
     # MODEL
     def solve(self):
         """Run the timeslice model, settle the words whose fate depends on timing, and follow every seed."""
@@ -264,6 +291,7 @@ class Case:
                 word.fate, word.drop, word.late, word.fill = "", "", False, None
             model = TimesliceModel(words, self.core_resets, self.rx_resets)
             model.run()
+        model.full_drops = self.full_drops
         self.words = words
         self.model = model
         self._check_fills()
@@ -288,6 +316,10 @@ class Case:
             for fill in segment.fills:
                 for p in range(PARTITIONS):
                     hits = fill.hits[p] + fill.uncertain[p]
+                    if (segment.index, fill.number) in self.overflow:
+                        if fill.uncertain[p]:
+                            raise ModelError(f"{self.name}: fill {fill.number} may overflow and has uncertain hits")
+                        continue
                     if len(hits) > 512:
                         raise ModelError(f"{self.name}: fill {fill.number} partition {p} holds {len(hits)} hits")
                     if pool_entries_used(hits) > 120:
@@ -344,8 +376,10 @@ class Case:
                 with_hit = follow(plan.seed, hits_by_layer(plan.fill.certain_hits() + [plan.absent]))
                 if with_hit.road == plan.walk.road:
                     continue
-            if plan.mode != LATE and plan.fill.next is None:
+            if plan.mode not in WITHOUT_LOOKUPS and plan.fill.next is None:
                 raise ModelError(f"{self.name}: timeslice {plan.fill.number} never opens")
+            if plan.mode == VOIDED and plan.fill.next is not None:
+                raise ModelError(f"{self.name}: timeslice {plan.fill.number} opens before the core reset")
             kept.append(plan)
         self.plans = sorted(kept, key=lambda plan: plan.not_before)
         order = [(p.segment, p.fill.count) for p in self.plans if p.mode != LATE]
@@ -354,13 +388,22 @@ class Case:
         for index, plan in enumerate(self.plans):
             plan.seed.seed_id = (index * 40503 + 4660) & 0xFFFF
             plan.walk = follow(plan.seed, hits_by_layer(plan.fill.certain_hits()))
+            # Where a full pool may have dropped hits of a window, the mask lies between the walk over the kept
+            # hits and the walk over all of them. Without recentring the windows do not depend on the hits.
+            if plan.fill.pool_drops_any():
+                kept = follow(plan.seed, hits_by_layer(plan.fill.kept_hits()))
+                if kept.road != plan.walk.road:
+                    if plan.seed.recentre or plan.mode != EXACT:
+                        raise ModelError(f"{self.name}: seed {plan.seed.seed_id:04x} needs a subset check")
+                    plan.mode = SUBSET
+                    plan.must = (kept.road >> 53) & 0xFFFFFFFF
 
     def lookups(self, segment, since=-1e18):
         """Lookups per partition and steps of the seeds of one segment presented after `since`."""
         count = [0] * PARTITIONS
         steps = 0
         for plan in self.plans:
-            if plan.segment == segment and plan.not_before >= since and plan.mode != LATE:
+            if plan.segment == segment and plan.not_before >= since and plan.mode not in WITHOUT_LOOKUPS:
                 for p, n in enumerate(plan.walk.requests_per_partition()):
                     count[p] += n
                 steps += len(plan.walk.steps)
@@ -392,17 +435,25 @@ class Case:
                 close = fill.close_time()
                 close_min = FOREVER if close is None else close - CLOSE_MARGIN_LOW
                 close_max = FOREVER if close is None else close + CLOSE_MARGIN_HIGH
+                late_min = FOREVER if close is None else close - CLOSE_MARGIN_LOW - class_delay()
                 positions = " ".join(f"{step.position:05x}" for step in plan.walk.steps)
+                if plan.mode == SUBSET:
+                    positions += f" {plan.must:08x}"
                 out.write(f"{plan.seed.word():024x} {mcyc(plan.not_before)} {mcyc(open_min)} {mcyc(close_min)} "
-                          f"{mcyc(close_max)} {plan.mode} {plan.walk.road:032x} {len(plan.walk.steps)} "
+                          f"{mcyc(close_max)} {mcyc(late_min)} {plan.mode} {plan.walk.road:032x} {len(plan.walk.steps)} "
                           f"{positions}\n".replace("  \n", "\n").rstrip() + "\n")
         last = max([t for t, *_ in self.control] + [t for t, *_ in self.apb] + [self.rx_time(0, 0)])
+        if self.late_burst:
+            last = max(last, self.late_burst[2] + 2 * self.late_burst[0])
         lines = [f"0 {PHASE} {lane:x} {mcyc(phase):x} 0" for lane, phase in enumerate(self.phases)]
         lines.append(f"0 {PHASE} 4 {mcyc(self.apb_phase):x} 0")
         lines.append(f"0 {WATCHDOG} {int(last + 3000 + 25 * len(self.apb)):x} 0 0")
         lines.append(f"0 {READY_SEED} {self.rng.getrandbits(31) | 1:x} 0 0")
         lines.append(f"0 {SEED_COUNT} {len(self.plans):x} 0 0")
         lines += [f"0 {LANE_ENTRIES} {lane:x} {count:x} 0" for lane, count in enumerate(entries)]
+        if self.late_burst:
+            count, number, time = self.late_burst
+            lines.append(f"0 {LATE_BURST} {count:x} {number:x} {mcyc(time):x}")
         for event in sorted(self.control, key=lambda e: e[0]):
             time, code, *args = event
             args = (list(args) + [0, 0, 0])[:3]
@@ -415,7 +466,7 @@ class Case:
             out.write("\n".join(lines) + "\n")
 
     # FINAL CHECKS
-    def final_checks(self, time, segment, since=-1e18, status=True, occupancy=False):
+    def final_checks(self, time, segment, since=-1e18, status=True, occupancy=False, queue_full=None):
         """Counters after the run; the occupancy extremes only where the lanes ran at full rate."""
         self.op(time, WAIT_QUIET)
         self.op(time, LINK_COUNTERS)
@@ -434,13 +485,15 @@ class Case:
         for p in range(PARTITIONS):
             counters = self.model.partition_counters(segment, since, p)
             for name in ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE", "DROP_POOL",
-                         "DROP_QUEUE", "LATE_MARKERS"):
+                         "LATE_MARKERS"):
                 low, high = counters[name]
-                self.op(time, RD_RANGE, partition_register(p, name), low, high)
+                shown = (name == "DROP_POOL" and high) or (name == "DROP_FULL" and low)
+                self.op(time, RD_SHOW if shown else RD_RANGE, partition_register(p, name), low, high)
             self.op(time, RD_CLEAN, partition_register(p, "LOOKUPS"), lookups[p], lookups[p])
             self.op(time, RD_CLEAN, partition_register(p, "LOOKUPS_RETIRED"), 0, lookups[p])
-            if occupancy:
-                self.op(time, RD_RANGE, partition_register(p, "QUEUE_MAX"), 1, 64)
+            # a word that was written has passed through the insert queue
+            # words that the full elastic buffer dropped have waited for a full insert queue
+            self.op(time, QUEUE_PRINT, p, 1 if counters["WORDS_INSERTED"][0] > 0 else 0, (queue_full or {}).get(p, 0))
         if occupancy:
             self.op(time, ELASTIC_PRINT)
         self.op(time, ENGINES_CHECK, 0, steps)
@@ -500,6 +553,14 @@ def latency(case):
                  hit_word(13, straw + 1, 800)]
         targets.append((13, straw, 650))
         targets.append((17, base + 15 * 16 + 8, 500))
+    # Two hits of one bucket at the same straw distance, the second one exact in drift, take both slots. The
+    # held second slot must keep every bit of its drift, or the first one wins the tie on the straw.
+    pairs = []
+    for p in range(PARTITIONS):
+        for group, drift in ((20 + p, 2 * case.rng.randint(50, 450)), (26 + p, 2 * case.rng.randint(50, 450) + 1)):
+            centre = (p << 9) + group * 16 + case.rng.randint(1, 14)
+            hits += [hit_word(21, centre - 1, drift - 1 if drift & 1 else drift + 1), hit_word(21, centre + 1, drift)]
+            pairs.append(Seed(0, 0, 20, 21, centre << 8, 0, drift, 2, 1, 1))
     empty = {bucket_of(17, base) + (p,) for p, base in ((p, (p << 9) + 15 * 16 + 8) for p in (0, 3))}
     for hit in hits:
         layer, straw, _ = hit_fields(hit)
@@ -518,8 +579,14 @@ def latency(case):
     for seed in seeds:
         case.seeds(1, 1, [seed], EXACT, time)
         time += 32
-    case.seeds(1, 1, [Seed(0, 0, 7, 7, 300 << 8, 0, 100, 10, 1, 0), Seed(0, 0, 9, 3, 900 << 8, -40, 100, 10, 1, 1)],
-               EXACT, time)
+    for seed in pairs:
+        case.seeds(1, 1, [seed], EXACT, time)
+        time += 32
+    # seeds without steps, whose roads are held back while more seeds follow
+    case.ready(time - 10, READY_LOW)
+    case.seeds(1, 1, [Seed(0, 0, 7, 7, 300 << 8, 0, 100, 10, 1, 0), Seed(0, 0, 9, 3, 900 << 8, -40, 100, 10, 1, 1),
+                      Seed(0, 0, 4, 5, 1300 << 8, 0, 500, 10, 1, 0)], EXACT, time)
+    case.ready(time + 80, READY_HIGH)
     case.op(time + 100, LATENCY_FIGURE)
     case.solve()
     case.final_checks(time + 100, 1)
@@ -535,6 +602,10 @@ def skew(case):
         releases.append(release_estimate(case, index, skews[number - 1]))
         lengths = [length + skews[number][lane] - skews[number - 1][lane] for lane in range(PARTITIONS)]
         seeds, hits = case.tracks(40, (3, 8))
+        if number in (3, 4):
+            tie_seeds, tie_hits = case.tie_seeds(96)
+            seeds += tie_seeds
+            hits += tie_hits
         if number in (2, 5):
             edge_seeds, edge_hits = case.edge_seeds(top_layer=31, long_walk=number == 5)
             seeds += edge_seeds
@@ -606,6 +677,8 @@ def resets(case):
         reads(time - 150, 3)
         case.op(time, RD_ID, 1)
         assert_time = case.apb_edge(time) + APB_PERIOD * sweep + fraction
+        # two seeds of the filling timeslice wait in the seed link when the reset comes, and go with it
+        case.seeds(segment, number - 1, case.tracks(2, 3)[0], VOIDED, assert_time - 40)
         case.core_reset(assert_time, core_length)
         if together:
             case.apb_reset(assert_time, core_length)
@@ -668,6 +741,8 @@ def late_seeds(case):
     case.seeds(1, 4, plans[4][0], EXACT, releases[4] - 40)
     case.seeds(1, 5, plans[5][0], EXACT, releases[5] - 40)
     case.op(releases[5] + 300, MIN_INCOMPLETE, 1)
+    # enough seeds of a closed timeslice to carry SEEDS_LATE past 2^13
+    case.late_burst = (8200, 1, releases[5] + 100)
     case.solve()
     case.final_checks(releases[5] + 300, 1)
 
@@ -732,19 +807,26 @@ def hot_partition(case):
 
 
 def markers(case):
-    """A missing marker, a misnumbered one, a lane reset at its marker, a late one and a jump in numbering."""
+    """A missing marker, misnumbered ones, a lane reset at its marker, a late one and a jump in numbering."""
     length = 330
     index = start_index(case)
     sent = [1, 2, 3, 4, 5, 6, 7, 8, 9, 14, 15, 16]
-    specials = {3: {1: "missing"}, 5: {2: 0x7123}, 8: {0: ("late", 40)}}
+    specials = {3: {1: "missing"}, 8: {0: ("late", 40)}}
+    # Misnumbered markers: in each of four timeslices only lane p carries the right number, and another lane
+    # with a wrong one arrives first, so the number must come from partition p's later arrival.
+    first = {}
+    for number, right in ((2, 0), (4, 1), (5, 2), (7, 3)):
+        specials[number] = {lane: 0x7000 + number for lane in range(PARTITIONS) if lane != right}
+        first[number] = (right + 1) % PARTITIONS
     releases = []
     for position, number in enumerate(sent):
-        releases.append(release_estimate(case, index))
+        skew = tuple(0 if lane == first.get(number, lane) else 4 for lane in range(PARTITIONS))
+        releases.append(release_estimate(case, index, skew))
         seeds, hits = case.tracks(20, (3, 6), top_layer=30) if number != 16 else ([], [])
-        lengths = [length] * PARTITIONS
+        lengths = [length - skew[lane] for lane in range(PARTITIONS)]
         markers_here = specials.get(number, {})
         index_next = index + length
-        case.timeslice(number, index, lengths, hits, markers=markers_here)
+        case.timeslice(number, index, lengths, hits, markers=markers_here, skew=skew)
         if number == 6:
             reset_time = case.rx_time(3, index) - 0.2
             case.rx_reset(3, reset_time, 6.5)
@@ -800,6 +882,100 @@ def backpressure(case):
     case.op(releases[21] + 600, MIN_INCOMPLETE, 60)
     case.solve()
     case.final_checks(releases[-1] + 300, 1)
+
+
+def limits(case):
+    """Timeslices at the edges of the stated range: the minimum length under lookups on every bank, the most hits
+    a lane may carry, two lanes far beyond that, whose fills overflow their partitions' pools, and a burst into one
+    bank that overflows its lane's elastic buffer."""
+    index = start_index(case)
+    releases = []
+
+    # minimum length, with the lookups of timeslice 1 on every bank while timeslice 2 fills
+    releases.append(release_estimate(case, index))
+    load, hits = case.tracks(120, 8)
+    case.seeds(1, 1, load, ANY, releases[-1] - 40)
+    index = case.timeslice(1, index, 320, hits)
+    releases.append(release_estimate(case, index))
+    seeds, hits = case.tracks(40, (3, 6))
+    case.seeds(1, 2, seeds, EXACT, releases[-1] - 40)
+    index = case.timeslice(2, index, 320, hits)
+
+    # lanes 0 and 3 far beyond 512 hits, lanes 1 and 2 within it; partitions 0 and 3 without recentring
+    releases.append(release_estimate(case, index))
+    seeds, hits = case.tracks(20, (3, 6), straw_low=8, straw_high=503, recentre=0)
+    more, more_hits = case.tracks(20, (3, 6), straw_low=1544, straw_high=STRAW_MAX - 8, recentre=0)
+    others, other_hits = case.tracks(20, (3, 6), straw_low=520, straw_high=1527)
+    case.seeds(1, 3, seeds + more + others, EXACT, releases[-1] - 40)
+    overflow_start = index
+    index = case.timeslice(3, index, 860, hits + more_hits + other_hits, count=[None, 400, 400, None])
+    case.overflow.add((1, 3))
+    suspects = []
+    deepest = []
+    for lane in (0, 3):
+        lane_hits = [value for j, (kind, value, _) in sorted(case.slots[lane].items())
+                     if overflow_start < j < index and kind == "data"]
+        kept, droppable, dropped = pool_fill(lane_hits)
+        if dropped < 20:
+            raise ModelError(f"limits: timeslice 3 drops only {dropped} hits of lane {lane}")
+        suspects += case.rng.sample(droppable, 12) + case.rng.sample([h for h in lane_hits if h in kept][-200:], 4)
+        buckets = {}
+        for hit in lane_hits:
+            buckets.setdefault(bucket_of(*hit_fields(hit)[:2]), []).append(hit)
+        deepest += sorted(buckets.values(), key=len, reverse=True)[:2]
+
+    # the most hits a lane may carry, then the minimum length in the half that overflowed, with new chains in
+    # the deepest buckets of the overflowed fills
+    chained = []
+    finders = []
+    for bucket_hits in deepest:
+        layer, straw, _ = hit_fields(bucket_hits[0])
+        drifts = case.rng.sample(range(40, 1000, 20), 4)
+        planted = [hit_word(layer, (straw & ~15) | case.rng.randint(0, 15), drift) for drift in drifts]
+        chained += planted
+        for target in planted[2:]:
+            t_layer, t_straw, t_drift = hit_fields(target)
+            finders.append(Seed(0, 0, t_layer - 1, t_layer, t_straw << 8, 0, t_drift, 4, 0, 1))
+    for number, length, extra in ((4, 513, []), (5, 320, chained)):
+        releases.append(release_estimate(case, index))
+        seeds, hits = case.tracks(30, (3, 6))
+        if number == 5:
+            seeds += finders
+        case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
+        for hit in suspects:
+            case.probe(1, number, hit, releases[-1] - 40)
+        index = case.timeslice(number, index, length, hits + extra)
+
+    # lane 0 sends 240 words into bank 0, at most one in two cycles, then falls silent until its backlog is
+    # written; the timeslice gets no seeds
+    releases.append(release_estimate(case, index))
+    burst = 240
+    case.timeslice(6, index, 441, count=[0, 200, 200, 200])
+    for k in range(burst):
+        layer = case.rng.randint(0, 31)
+        group = (case.rng.randint(0, 7) << 2) | (-layer & 3)
+        case.put(0, index + 1 + k, "data", hit_word(layer, group * 16 + case.rng.randint(0, 15),
+                                                   case.rng.randint(0, 1023)), "overflow")
+    case.full_drops[(1, 0)] = burst // 3 - 60
+    index += 441
+    releases.append(release_estimate(case, index))
+    case.timeslice(7, index, 1, count=0)
+    case.solve()
+
+    banks = set()
+    for plan in case.plans:
+        if plan.number == 1:
+            for step in plan.walk.steps:
+                for p, start, _ in step.requests:
+                    banks.add((p, bucket_of(step.layer, start)[0]))
+    if len(banks) < 4 * PARTITIONS:
+        raise ModelError(f"limits: the lookups of timeslice 1 reach only {len(banks)} banks")
+    fill = case.fill(1, 3)
+    if not all(fill.pool_drops(p) for p in (0, 3)) or any(fill.pool_drops(p) for p in (1, 2)):
+        raise ModelError("limits: the pools overflow elsewhere than in partitions 0 and 3")
+    if not any(plan.mode == SUBSET for plan in case.plans):
+        raise ModelError("limits: no window of timeslice 3 holds a hit that the pool may drop")
+    case.final_checks(releases[-1] + 600, 1, occupancy=True, queue_full={0: 1})
 
 
 def apb(case):
@@ -866,6 +1042,7 @@ CASES = {
     "markers": (markers, 18, (0.8, 0.2, 1.3, 0.5), 1.4),
     "backpressure": (backpressure, 19, (0.4, 0.95, 0.15, 0.7), 0.9),
     "apb": (apb, 20, (0.5, 0.5, 1.0, 0.0), 2.5),
+    "limits": (limits, 21, (0.7, 0.15, 0.45, 1.05), 0.8),
 }
 
 

@@ -14,6 +14,19 @@ RELEASE_TIMEOUT = 24
 RX_PERIOD = 4.0 / 3.0
 APB_PERIOD = 3.2
 
+# SEED LINK
+SLICE_ENTRIES = 2            # register slice at the seed pins
+SLICE_CYCLES = 1             # the slice's cycle on a seed's way
+SEED_INPUT_INTERVAL = 2      # the seed input takes at most one seed every two cycles
+
+
+def class_delay():
+    """Longest time from a seed's take at the pins to its class in the seed input, while the seed input passes
+    seeds on: the slice's own cycle, then one interval for each seed that can be ahead of it, one in the slice and
+    one in the seed input."""
+    return SLICE_CYCLES + SLICE_ENTRIES * SEED_INPUT_INTERVAL
+
+
 # TIMING ASSUMPTIONS OF THE MODEL
 # The model runs on nominal times. Every decision that depends on time is checked against these
 # margins, and a stimulus that comes closer than that is rejected by the generator.
@@ -53,6 +66,32 @@ def pool_entries_used(hits):
         layer, straw, _ = hit_fields(hit)
         count[bucket_of(layer, straw)] += 1
     return sum(max(0, n - 2) for n in count.values())
+
+
+def pool_fill(hits):
+    """One partition's fill, hits in lane order: (kept, droppable, dropped count).
+
+    The first two hits of a bucket take its slots, and the rest take pool entries while the half's 128 last. Each
+    bank allocates in lane order, so the hits that a full pool drops are the last chain hits of each bank, but the
+    order among banks is free. Only the first chain hits of each bank that even the worst order stores are kept.
+    """
+    count = defaultdict(int)
+    slots, chains = [], defaultdict(list)
+    for hit in hits:
+        layer, straw, _ = hit_fields(hit)
+        bucket = bucket_of(layer, straw)
+        count[bucket] += 1
+        if count[bucket] <= 2:
+            slots.append(hit)
+        else:
+            chains[bucket[0]].append(hit)
+    dropped = max(0, sum(len(chain) for chain in chains.values()) - POOL_ENTRIES)
+    kept, droppable = list(slots), []
+    for chain in chains.values():
+        sure = max(0, len(chain) - dropped)
+        kept += chain[:sure]
+        droppable += chain[sure:]
+    return kept, droppable, dropped
 
 
 # SEED AND ROAD WORDS
@@ -210,12 +249,28 @@ class Fill:
     next: object = None
     hits: list = field(default_factory=lambda: [[] for _ in range(PARTITIONS)])
     uncertain: list = field(default_factory=lambda: [[] for _ in range(PARTITIONS)])
+    pool: dict = field(default_factory=dict)
 
     def certain_hits(self):
         return [hit for part in self.hits for hit in part]
 
     def uncertain_hits(self):
         return [hit for part in self.uncertain for hit in part]
+
+    def pool_outcome(self, partition):
+        if partition not in self.pool:
+            self.pool[partition] = pool_fill(self.hits[partition])
+        return self.pool[partition]
+
+    def pool_drops(self, partition):
+        return self.pool_outcome(partition)[2]
+
+    def pool_drops_any(self):
+        return any(self.pool_drops(p) for p in range(PARTITIONS))
+
+    def kept_hits(self):
+        """Hits that are stored whatever the order among banks."""
+        return [hit for p in range(PARTITIONS) for hit in self.pool_outcome(p)[0]]
 
     def open_time(self):
         return None if self.next is None else self.next.time
@@ -247,6 +302,7 @@ class TimesliceModel:
         self.core_resets = sorted(core_resets)
         self.rx_resets = sorted(rx_resets)
         self.segments = []
+        self.full_drops = {}         # (segment, lane): words that an overflow burst surely loses
 
     # RX SIDE
     def _receive(self):
@@ -403,6 +459,12 @@ class TimesliceModel:
                 if not in_range:
                     word.fate = "range"
                     continue
+                if word.tag == "overflow":
+                    # A burst beyond the insert rate of one bank, which the full elastic buffer thins out
+                    word.fate = "overflow"
+                    word.fill = fill
+                    fill.uncertain[p].append(word.hit())
+                    continue
                 word.fate = "fill"
                 word.fill = fill
                 fill.hits[p].append(word.hit())
@@ -417,7 +479,7 @@ class TimesliceModel:
     def partition_counters(self, segment, since, lane):
         """Range (low, high) of each partition counter over the words of one lane sampled after `since`."""
         counters = {name: [0, 0] for name in ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE",
-                                              "DROP_POOL", "DROP_QUEUE", "LATE_MARKERS")}
+                                              "DROP_POOL", "LATE_MARKERS")}
 
         def add(name, certain, possible=0):
             counters[name][0] += certain
@@ -435,6 +497,9 @@ class TimesliceModel:
             elif word.fate == "uncertain":
                 add("WORDS_INSERTED", 0, 1)
                 add("DROP_NO_TIMESLICE", 0, 1)
+            elif word.fate == "overflow":
+                add("WORDS_INSERTED", 0, 1)
+                add("DROP_FULL", 0, 1)
             elif word.fate == "dropped" and word.drop == "deskew":
                 add("DROP_NO_TIMESLICE", 1)
             elif word.fate == "dropped":
@@ -443,6 +508,13 @@ class TimesliceModel:
                 add("DROP_NO_TIMESLICE", 0, 1)
                 add("DROP_FULL", 0, 1)
                 add("DROP_RANGE", 0, 1)
+        for fill in self.segments[segment].fills:
+            if fill.time >= since:
+                add("DROP_POOL", fill.pool_drops(lane))
+                add("WORDS_INSERTED", -fill.pool_drops(lane))
+        floor = self.full_drops.get((segment, lane), 0)
+        counters["DROP_FULL"][0] += floor
+        counters["WORDS_INSERTED"][1] -= floor
         return {name: tuple(value) for name, value in counters.items()}
 
     def release_counters(self, segment, since):

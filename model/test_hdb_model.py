@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pytest
 
 from hdb_model import (POSITION_MAX, RX_PERIOD, LaneWord, ModelError, Seed, TimesliceModel, bucket_of, follow,
-                       hit_word, hits_by_layer, pool_entries_used, split_window)
+                       hit_fields, hit_word, hits_by_layer, pool_entries_used, pool_fill, split_window)
 
 
 def walk(seed, hits):
@@ -37,6 +37,21 @@ def test_every_bucket_serves_two_keys():
 def test_pool_takes_every_hit_past_two_in_a_bucket():
     hits = [hit_word(3, 100, d) for d in range(5)] + [hit_word(4, 300, 1)]
     assert pool_entries_used(hits) == 3
+
+
+def test_full_pool_drops_only_the_last_chain_hits_of_a_bank():
+    hits = []
+    for layer in range(10):
+        for group in range(16):
+            hits += [hit_word(layer, group * 16 + 1, drift) for drift in (1, 2, 3)]
+    kept, droppable, dropped = pool_fill(hits)
+    assert dropped == 160 - 128
+    assert len(kept) + len(droppable) == len(hits)
+    slots = [h for h in hits if h & 1023 in (1, 2)]
+    assert set(slots) <= set(kept)
+    for bank in range(4):
+        chain = [h for h in hits if h & 1023 == 3 and bucket_of(*hit_fields(h)[:2])[0] == bank]
+        assert [h for h in chain if h in kept] == chain[:len(chain) - dropped]
 
 
 # SEED WORD

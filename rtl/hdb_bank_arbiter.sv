@@ -7,6 +7,7 @@ module hdb_bank_arbiter #(
   input  logic                    rst_n,
 
   // INSERT SIDE
+  input  logic                    ins_urgent,      // the insert side is behind
   input  logic                    ins_req,
   input  logic                    ins_write,
   input  logic [7:0]              ins_addr,
@@ -26,18 +27,22 @@ module hdb_bank_arbiter #(
 );
 
   // SIDE CHOICE
-  logic insert_turn_q;                              // the insert side wins the next contested cycle
-  logic lookup_any;
-  logic insert_wins;
+  // While a lookup waits, the insert side wins unless it had the SRAM in the last cycle, or, while
+  // it is behind, in both of the last two cycles. Under full load the sides alternate, and the
+  // insert side gets two cycles in three while it is behind. A cycle that the insert side leaves
+  // idle goes to the lookups without costing the insert side its next turn.
+  logic [1:0] insert_history_q;                     // the insert side had the last two cycles
+  logic       lookup_any;
+  logic       insert_wins;
 
   assign lookup_any = |lkp_req;
-  assign insert_wins = ins_req & (insert_turn_q | ~lookup_any);
+  assign insert_wins = ins_req & (~lookup_any | ~insert_history_q[0] | (ins_urgent & ~insert_history_q[1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      insert_turn_q <= 1'b1;
-    end else if (ins_req & lookup_any) begin
-      insert_turn_q <= ~insert_wins;
+      insert_history_q <= '0;
+    end else begin
+      insert_history_q <= {insert_history_q[0], insert_wins};
     end
   end
 

@@ -6,12 +6,10 @@ module hdb_deskew
   input  logic                rst_n,
   input  logic [1:0]          partition_index,
   input  logic                enable,              // clearing sweep done
+  input  logic                test_mode,
 
   // ELASTIC BUFFER
-  // Time over threshold, rd_word[31:26], is not stored.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [32:0]         rd_word,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [HIT_W:0]      rd_word,             // {mark, data[25:0]}
   input  logic                rd_empty,
   output logic                rd_en,
 
@@ -24,6 +22,7 @@ module hdb_deskew
 
   // TOKENS TO INSERT
   output logic                out_valid,
+  input  logic                out_ready,
   output logic                out_boundary,        // 1: boundary of a release, 0: hit
   output logic [EPOCH_W-1:0]  out_epoch,           // boundary only
   output logic [HIT_W-1:0]    out_hit,             // hit only
@@ -34,7 +33,7 @@ module hdb_deskew
   output logic                late_marker
 );
 
-  localparam int DEPTH = 32;
+  localparam int DEPTH = 12;
 
   typedef enum logic [1:0] {
     DROP = 2'd0,
@@ -43,25 +42,37 @@ module hdb_deskew
   } state_t;
 
   // RELEASE INPUT REGISTERS
-  logic               release_q;
-  logic [TS_W-1:0]    release_number_q;
+  // Releases wait here while the insert queue holds the output register. Each one still to be
+  // handled is counted, and its epoch follows from the newest one, since epochs count releases.
+  logic [1:0]         release_count_q;              // releases not yet handled, at most 3
   logic [EPOCH_W-1:0] release_epoch_q;
+  logic               release_q;
+  logic [EPOCH_W-1:0] boundary_epoch;
+  logic               advance;                      // the output register can take a token
+  logic               out_valid_q;
+  logic               out_boundary_q;
+
+  assign release_q = release_count_q != '0;
+  assign boundary_epoch = release_epoch_q - EPOCH_W'(release_count_q - 2'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_q <= 1'b0;
-    end else begin
-      release_q <= ts_release;
+      release_count_q <= '0;
+    end else if (ts_release & ~(release_q & advance)) begin
+      release_count_q <= (&release_count_q) ? release_count_q : release_count_q + 2'd1;
+    end else if (~ts_release & release_q & advance) begin
+      release_count_q <= release_count_q - 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    release_number_q <= ts_release_number;
-    release_epoch_q <= ts_release_epoch;
+    if (ts_release) begin
+      release_epoch_q <= ts_release_epoch;
+    end
   end
 
   // HOLD BUFFER
-  // The buffer is a head register in front of a 31-entry store, 32 words in all. The marker
+  // The buffer is a head register in front of an 11-entry store, 12 words in all. The marker
   // logic reads only the head register, so its pop decision does not wait for the store's
   // read multiplexer, and the store is read through a one-hot select to keep that multiplexer
   // shallow. Entries keep the marker flag and the low 26 bits, which hold both a hit and a
@@ -69,34 +80,31 @@ module hdb_deskew
   localparam int STORE_DEPTH = DEPTH - 1;
 
   logic [HIT_W:0] entry_q [STORE_DEPTH];
-  logic [4:0]     write_index_q;
+  logic [3:0]     write_index_q;
   logic [STORE_DEPTH-1:0] read_select_q;
   logic [HIT_W:0] store_word;
-  logic [5:0]     count_q;                          // head and store together
-  logic           pulled_q;                         // rd_word holds a word this cycle
+  logic [3:0]     count_q;                          // head and store together
   logic           store_filled;
   logic           head_free;
   logic           pop;
   logic [HIT_W:0] head_q;
   logic           head_valid_q;
+  logic           head_clk;
 
-  // One word is in flight between rd_en and rd_word, so room is counted with it.
-  assign rd_en = ~rd_empty & (count_q + {5'd0, pulled_q} < 6'(DEPTH));
+  assign rd_en = ~rd_empty & (count_q < 4'(DEPTH));
 
-  assign store_filled = count_q != {5'd0, head_valid_q};
+  assign store_filled = count_q != {3'd0, head_valid_q};
   assign head_free = ~head_valid_q | pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pulled_q <= 1'b0;
       write_index_q <= '0;
       read_select_q <= STORE_DEPTH'(1);
       count_q <= '0;
       head_valid_q <= 1'b0;
     end else begin
-      pulled_q <= rd_en;
-      if (pulled_q) begin
-        write_index_q <= write_index_q == 5'(STORE_DEPTH - 1) ? '0 : write_index_q + 5'd1;
+      if (rd_en) begin
+        write_index_q <= write_index_q == 4'(STORE_DEPTH - 1) ? '0 : write_index_q + 4'd1;
       end
       if (head_free) begin
         head_valid_q <= store_filled;
@@ -104,7 +112,7 @@ module hdb_deskew
       if (head_free & store_filled) begin
         read_select_q <= {read_select_q[STORE_DEPTH-2:0], read_select_q[STORE_DEPTH-1]};
       end
-      count_q <= count_q + {5'd0, pulled_q} - {5'd0, pop};
+      count_q <= count_q + {3'd0, rd_en} - {3'd0, pop};
     end
   end
 
@@ -115,13 +123,33 @@ module hdb_deskew
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pulled_q) begin
-      entry_q[write_index_q] <= {rd_word[32], rd_word[HIT_W-1:0]};
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : gen_entry
+    logic           entry_clk;
+    logic [HIT_W:0] word_q;
+
+    hdb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rd_en & (write_index_q == 4'(i))),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= rd_word;
     end
-    if (head_free & store_filled) begin
-      head_q <= store_word;
-    end
+
+    assign entry_q[i] = word_q;
+  end
+
+  hdb_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_free & store_filled),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= store_word;
   end
 
   // HEAD WORD
@@ -149,6 +177,10 @@ module hdb_deskew
   assign late = released_q & (head_number == last_number_q);
 
   // A release takes the cycle, so its boundary token always precedes the words behind the marker.
+  // Nothing moves while the insert queue holds the output register, so tokens and count pulses
+  // leave in lane order.
+  assign advance = ~out_valid_q | out_ready;
+
   always_comb begin
     state_next = state_q;
     pop = 1'b0;
@@ -159,7 +191,7 @@ module hdb_deskew
     count_no_timeslice = 1'b0;
     count_late = 1'b0;
 
-    if (release_q) begin
+    if (advance & release_q) begin
       emit_boundary = 1'b1;
       case (state_q)
         WAIT: begin
@@ -173,7 +205,7 @@ module hdb_deskew
           state_next = DROP;
         end
       endcase
-    end else if (head_valid_q) begin
+    end else if (advance & head_valid_q) begin
       if (!enable) begin
         pop = 1'b1;
         count_no_timeslice = 1'b1;
@@ -206,20 +238,17 @@ module hdb_deskew
       last_number_q <= '0;
     end else begin
       state_q <= state_next;
-      if (release_q) begin
+      if (ts_release) begin
         released_q <= 1'b1;
-        last_number_q <= release_number_q;
+        last_number_q <= ts_release_number;
       end
     end
   end
 
   // OUTPUT REGISTERS
-  logic               out_valid_q;
-  logic               out_boundary_q;
-  logic [EPOCH_W-1:0] out_epoch_q;
-  logic [HIT_W-1:0]   out_hit_q;
+  logic [HIT_W-1:0]   out_data_q;                   // hit, or the boundary's epoch in the low bits
+  logic               out_clk;
   logic               arrived_q;
-  logic [TS_W-1:0]    arrived_number_q;
   logic               drop_range_q;
   logic               drop_no_timeslice_q;
   logic               late_marker_q;
@@ -228,38 +257,40 @@ module hdb_deskew
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_boundary_q <= 1'b0;
-      out_epoch_q <= '0;
-      out_hit_q <= '0;
       arrived_q <= 1'b0;
-      arrived_number_q <= '0;
       drop_range_q <= 1'b0;
       drop_no_timeslice_q <= 1'b0;
       late_marker_q <= 1'b0;
     end else begin
-      out_valid_q <= emit_boundary | emit_hit;
-      out_boundary_q <= emit_boundary;
-      if (emit_boundary) begin
-        out_epoch_q <= release_epoch_q;
-      end
-      if (emit_hit) begin
-        out_hit_q <= head_q[HIT_W-1:0];
+      if (advance) begin
+        out_valid_q <= emit_boundary | emit_hit;
+        out_boundary_q <= emit_boundary;
       end
       arrived_q <= arrival;
-      if (arrival) begin
-        arrived_number_q <= head_number;
-      end
       drop_range_q <= count_range;
       drop_no_timeslice_q <= count_no_timeslice;
       late_marker_q <= count_late;
     end
   end
 
+  hdb_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (emit_boundary | emit_hit),
+    .test_mode (test_mode),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= emit_boundary ? HIT_W'(boundary_epoch) : head_q[HIT_W-1:0];
+  end
+
   assign out_valid = out_valid_q;
   assign out_boundary = out_boundary_q;
-  assign out_epoch = out_epoch_q;
-  assign out_hit = out_hit_q;
+  assign out_epoch = out_data_q[EPOCH_W-1:0];
+  assign out_hit = out_data_q;
   assign ts_arrived = arrived_q;
-  assign ts_arrived_number = arrived_number_q;
+  // The marker waits at the head in WAIT, so the head register still holds its number.
+  assign ts_arrived_number = head_number;
   assign drop_range = drop_range_q;
   assign drop_no_timeslice = drop_no_timeslice_q;
   assign late_marker = late_marker_q;

@@ -4,7 +4,7 @@ module hdb_elastic_buffer (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
   input  logic        wr_en,
-  input  logic [32:0] wr_word,
+  input  logic [26:0] wr_word,         // {mark, data[25:0]}
   output logic        wr_full,
 
   // READ SIDE, core_clk
@@ -12,21 +12,28 @@ module hdb_elastic_buffer (
   input  logic        core_rst_n,
   input  logic        lane_flush,      // synchronous clear of the read side
   input  logic        rd_en,
-  output logic [32:0] rd_word,         // valid in the cycle after rd_en
+  output logic [26:0] rd_word,         // oldest word, taken by rd_en in the same cycle
   output logic        rd_empty,
   output logic [4:0]  level,
 
   // FULL DROP COUNT
   input  logic [7:0]  drop_full_gray,  // rx_clk
-  output logic        drop_full        // core_clk, one pulse per counted drop
+  output logic        drop_full,       // core_clk, one pulse per counted drop
+
+  // SCAN
+  input  logic        test_mode
 );
 
   localparam int DEPTH = 16;
+  localparam int WORD_W = 27;
 
   // STORAGE
   // Written on rx_clk and read on core_clk. An entry is read only after its write pointer
-  // has passed the synchronizer, so it is stable while the read path samples it.
-  logic [32:0] entry_q [DEPTH];
+  // has passed the synchronizer, so it is stable while the read path samples it. Each entry is
+  // written under its own gated clock, so the array has one writer per entry.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [WORD_W-1:0] entry_q [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
 
   // WRITE POINTER
   logic [4:0] write_count_q;
@@ -50,9 +57,18 @@ module hdb_elastic_buffer (
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (write_accept) begin
-      entry_q[write_count_q[3:0]] <= wr_word;
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic entry_clk;
+
+    hdb_clock_gate u_gate (
+      .clk       (rx_clk),
+      .enable    (write_accept & (write_count_q[3:0] == 4'(i))),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[i] <= wr_word;
     end
   end
 
@@ -75,9 +91,8 @@ module hdb_elastic_buffer (
   logic [4:0] read_count_q;
   logic [4:0] read_count_next;
   logic       read_accept;
-  logic [DEPTH-1:0] read_select_q;              // one-hot copy of read_count_q[3:0]
-  logic [32:0] entry_selected;
-  logic [32:0] word_q;
+  logic [DEPTH-1:0] read_select;
+  logic [WORD_W-1:0] entry_selected;
 
   hdb_synchronizer #(
     .WIDTH (5)
@@ -104,42 +119,31 @@ module hdb_elastic_buffer (
       write_count_core_q <= '0;
       read_count_q <= '0;
       read_gray_q <= '0;
-      read_select_q <= DEPTH'(1);
     end else if (lane_flush) begin
       write_count_core_q <= '0;
       read_count_q <= '0;
       read_gray_q <= '0;
-      read_select_q <= DEPTH'(1);
     end else begin
       write_count_core_q <= write_binary;
       if (read_accept) begin
         read_count_q <= read_count_next;
         read_gray_q <= read_count_next ^ (read_count_next >> 1);
-        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
       end
     end
   end
 
   // READ DATA
-  // The one-hot select keeps the read multiplexer shallow, with a small load on each select.
+  // The reader registers the word, so the crossing ends in its flops.
+  assign read_select = DEPTH'(1) << read_count_q[3:0];
+
   always_comb begin
     entry_selected = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      entry_selected = entry_selected | (entry_q[i] & {33{read_select_q[i]}});
+      entry_selected = entry_selected | (entry_q[i] & {WORD_W{read_select[i]}});
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      word_q <= '0;
-    end else if (lane_flush) begin
-      word_q <= '0;
-    end else if (read_accept) begin
-      word_q <= entry_selected;
-    end
-  end
-
-  assign rd_word = word_q;
+  assign rd_word = entry_selected;
 
   // FULL DROP COUNT
   // The count moves by one Gray step per rx_clk cycle at most, and the core clock is faster,

@@ -1,4 +1,4 @@
-// Insert unit: queues hits for the four bank pipelines and writes their overflow pool entries.
+// Insert unit: holds queued hits for the four bank pipelines and writes their overflow pool entries.
 module hdb_insert
   import hdb_pkg::*;
 (
@@ -9,6 +9,7 @@ module hdb_insert
 
   // TOKENS FROM THE DESKEW BUFFER
   input  logic                       in_valid,
+  output logic                       in_ready,
   input  logic                       in_boundary,
   input  logic [EPOCH_W-1:0]         in_epoch,
   input  logic [HIT_W-1:0]           in_hit,
@@ -33,399 +34,451 @@ module hdb_insert
   input  logic                       pool_grant,
 
   // STATUS
-  output logic [6:0]                 queue_level,
-  output logic                       drop_queue,
+  output logic [3:0]                 queue_level,
+  output logic                       queue_full,    // a hit waited because the queue was full
   output logic [2:0]                 inserted_count,
   output logic [2:0]                 drop_pool_count
 );
 
-  localparam int QUEUE_DEPTH = 64;
-  localparam int BOUNDARY_DEPTH = 4;
+  localparam int ENTRIES = 8;
+  localparam int ENTRY_W = $clog2(ENTRIES);
+  localparam int POOL_ENTRIES = 128;                 // pool entries of a half
+
+  typedef enum logic [1:0] {
+    SWEEP = 2'd0,
+    RUN   = 2'd1,
+    WAIT  = 2'd2                                     // for the lookups of the closed epoch to end
+  } fill_state_t;
+
+  fill_state_t        state_q;
+  logic [EPOCH_W-1:0] fill_epoch_q;
+  logic               fill_parity_q;                 // parity of the fill being inserted
 
   // INSERT QUEUE
-  logic [HIT_W-1:0] queue_entry [QUEUE_DEPTH];
-  logic [6:0]       queue_write_q;
-  logic [6:0]       queue_read_q;
-  logic [6:0]       queue_count;
-  logic             queue_push;
-  logic             queue_pop;
-  logic             hit_in;
+  // Eight entries hold each hit from its arrival until its bucket is merged, or for a chain
+  // insert until its pool entry is written. Each bank takes its own hits oldest first, so a busy
+  // bank holds up only its own hits. An entry is marked with the parity of its fill, and hits
+  // behind a boundary wait until the boundary has passed.
+  logic [HIT_W-1:0]   entry_hit [ENTRIES];
+  logic [ENTRIES-1:0] entry_valid_q;
+  logic [ENTRIES-1:0] entry_taken_q;                 // the bank has loaded its read
+  logic [ENTRIES-1:0] entry_pool_q;                  // its pool entry is still to be written
+  logic [1:0]         entry_bank [ENTRIES];
+  logic [ENTRIES-1:0] entry_of_bank [BANKS];
+  logic [ENTRIES-1:0] entry_parity_q;
+  logic [ENTRIES-1:0] entry_free;
+  logic [ENTRIES-1:0] push_select;
+  logic               hit_push;
+  logic               boundary_push;
+  logic               boundary_pending_q;
+  logic [EPOCH_W-1:0] boundary_epoch_q;
+  logic               push_parity;
 
-  assign hit_in = in_valid & ~in_boundary;
-  assign queue_count = queue_write_q - queue_read_q;
-  assign queue_push = hit_in & (queue_count != 7'(QUEUE_DEPTH));
+  assign entry_free = ~entry_valid_q;
+  assign push_select = entry_free & ~(entry_free - ENTRIES'(1));
+  assign in_ready = in_boundary ? ~boundary_pending_q : (|entry_free);
+  assign hit_push = in_valid & ~in_boundary & (|entry_free);
+  assign boundary_push = in_valid & in_boundary & ~boundary_pending_q;
+  assign push_parity = fill_parity_q ^ boundary_pending_q;
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue_entry
-    logic             entry_clk;
-    logic [HIT_W-1:0] entry_q;
-
-    hdb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (queue_push & (queue_write_q[5:0] == 6'(i))),
-      .test_mode (test_mode),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= in_hit;
-    end
-
-    assign queue_entry[i] = entry_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write_q <= '0;
-      queue_read_q <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_write_q <= queue_write_q + 7'd1;
-      end
-      if (queue_pop) begin
-        queue_read_q <= queue_read_q + 7'd1;
-      end
-    end
-  end
-
-  // BOUNDARY QUEUE
-  // A boundary keeps the queue position of the first hit behind it, so hits use all 64 entries.
-  logic [EPOCH_W-1:0] boundary_epoch_q [BOUNDARY_DEPTH];
-  logic [6:0]         boundary_position_q [BOUNDARY_DEPTH];
-  logic [1:0]         boundary_head_q;
-  logic [2:0]         boundary_count_q;
-  logic [1:0]         boundary_tail;
-  logic               boundary_in;
-  logic               boundary_pop;
-  logic               boundary_next;                // the next token is a boundary
-
-  assign boundary_tail = boundary_head_q + boundary_count_q[1:0];
-  assign boundary_in = in_valid & in_boundary & (boundary_count_q != 3'(BOUNDARY_DEPTH));
-  assign boundary_next = (boundary_count_q != '0) & (boundary_position_q[boundary_head_q] == queue_read_q);
+  // Age order: for i < j, older_q[i][j] is set when entry i arrived before entry j.
+  logic older_q [ENTRIES][ENTRIES];
 
   always_ff @(posedge clk) begin
-    if (boundary_in) begin
-      boundary_epoch_q[boundary_tail] <= in_epoch;
-      boundary_position_q[boundary_tail] <= queue_write_q;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      boundary_head_q <= '0;
-      boundary_count_q <= '0;
-    end else begin
-      boundary_head_q <= boundary_head_q + 2'(boundary_pop);
-      boundary_count_q <= boundary_count_q + 3'(boundary_in) - 3'(boundary_pop);
-    end
-  end
-
-  // DISPATCH
-  // The next token waits in the head register for room in its bank's queue, so a busy bank
-  // holds back the others only once its own queue is full. A boundary enters every bank at
-  // once, and each bank starts its part of the new fill on its own.
-  logic             head_valid_q;
-  logic             head_boundary_q;
-  logic [HIT_W-1:0] head_data_q;
-  logic [1:0]       head_bank_q;
-  logic             head_moves;
-  logic             head_load;
-  logic [HIT_W-1:0] queue_hit;
-  logic [BANKS-1:0] bank_full;
-  logic [BANKS-1:0] bank_push;
-  logic [BANKS-1:0] boundary_full;
-  logic             boundary_push;
-
-  assign queue_hit = queue_entry[queue_read_q[5:0]];
-  assign head_moves = head_valid_q & (head_boundary_q ? ~|boundary_full : ~bank_full[head_bank_q]);
-  assign head_load = ~head_valid_q | head_moves;
-  assign boundary_pop = head_load & boundary_next;
-  assign queue_pop = head_load & ~boundary_next & (queue_count != '0);
-  assign boundary_push = head_moves & head_boundary_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_valid_q <= 1'b0;
-    end else if (head_load) begin
-      head_valid_q <= boundary_pop | queue_pop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (boundary_pop) begin
-      head_boundary_q <= 1'b1;
-      head_data_q <= HIT_W'(boundary_epoch_q[boundary_head_q]);
-    end else if (queue_pop) begin
-      head_boundary_q <= 1'b0;
-      head_data_q <= queue_hit;
-      head_bank_q <= hash_bank(hit_layer(queue_hit), queue_hit[18:14]);
-    end
-  end
-
-  for (genvar b = 0; b < BANKS; b++) begin : gen_push
-    assign bank_push[b] = head_moves & ~head_boundary_q & (head_bank_q == 2'(b));
-  end
-
-  // FILL ORDER
-  // Banks may be one fill apart, never two, so that the pool half of the fill before last is
-  // free when the first bank starts a fill.
-  logic [1:0]         fill_sequence [BANKS];
-  logic [EPOCH_W-1:0] fill_epoch [BANKS];
-  logic [BANKS-1:0]   pass_enable;
-  logic [BANKS-1:0]   bank_passed;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      pass_enable[b] = 1'b1;
-      for (int c = 0; c < BANKS; c++) begin
-        if (fill_sequence[c] == fill_sequence[b] - 2'd1) begin
-          pass_enable[b] = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (hit_push & push_select[j]) begin
+          older_q[i][j] <= 1'b1;
+        end else if (hit_push & push_select[i]) begin
+          older_q[i][j] <= 1'b0;
         end
       end
     end
   end
 
-  // POOL ALLOCATION
-  // Entries of a half are handed out in order from index 0 in each fill. Merges of several
-  // banks in one cycle take consecutive entries in bank order. Each half has its own
-  // allocator, restarted when the first bank starts a fill in that half. The free count is
-  // kept up to four, so that a merge learns at once whether its entry exists.
-  logic [BANKS-1:0] chain_request;
-  logic [BANKS-1:0] fill_half;
-  logic [7:0]       pool_next_q [2];              // next index, 128 when the half is used up
-  logic [2:0]       pool_room_q [2];              // free entries, at most 4
-  logic [1:0]       pool_offset [BANKS];
-  logic [BANKS-1:0] pool_available;
-  logic [6:0]       pool_index [BANKS];
-  logic [2:0]       pool_used [2];
-  logic [7:0]       pool_after [2];
-  logic [1:0]       restart;
+  function automatic logic older(input int f, input int e);
+    return (f < e) ? older_q[f][e] : ~older_q[e][f];
+  endfunction
 
+  // POOL ALLOCATION AND MERGES
+  logic [BANKS-1:0]   merge;
+  logic [ENTRIES-1:0] merge_select [BANKS];        // one-hot entry of the merge
+  logic [BANKS-1:0]   chain;
+  logic [BANKS-1:0]   keep;
+  logic [BANKS-1:0]   replay;
+  logic [BANKS-1:0]   bank_inserted;
+  logic [BANKS-1:0]   bank_dropped;
+  logic [1:0]         pool_offset [BANKS];
+  logic [BANKS-1:0]   pool_available;
+  logic [6:0]         pool_index [BANKS];
+  logic [7:0]         pool_next_q;                   // next index, 128 when the half is used up
+  logic [2:0]         pool_used;
+  logic [8:0]         pool_after;
+  logic [ENTRIES-1:0] entry_done;                    // merged, or its pool entry written
+  logic [ENTRIES-1:0] entry_replay;
+  logic [ENTRIES-1:0] entry_keep;
+  logic [ENTRIES-1:0] entry_taken;
+  logic [BANKS-1:0]   pool_valid;                    // the bank's pool write waits
+  logic [BANKS-1:0]   pool_done;
+  logic [6:0]         pool_entry_index [BANKS];
+  logic [7:0]         pool_entry_next [BANKS];
+
+  // Entries of the half are handed out in order from index 0 in each fill. Merges of several
+  // banks in one cycle take consecutive entries in bank order.
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      fill_half[b] = fill_epoch[b][0];
-    end
     for (int b = 0; b < BANKS; b++) begin
       pool_offset[b] = '0;
       for (int c = 0; c < b; c++) begin
-        pool_offset[b] = pool_offset[b] + {1'b0, chain_request[c] & (fill_half[c] == fill_half[b])};
+        pool_offset[b] = pool_offset[b] + {1'b0, chain[c]};
       end
-      pool_available[b] = {1'b0, pool_offset[b]} < pool_room_q[fill_half[b]];
-      pool_index[b] = pool_next_q[fill_half[b]][6:0] + 7'(pool_offset[b]);
+      pool_available[b] = {1'b0, pool_next_q} + 9'(pool_offset[b]) < 9'(POOL_ENTRIES);
+      pool_index[b] = pool_next_q[6:0] + 7'(pool_offset[b]);
     end
-    for (int h = 0; h < 2; h++) begin
-      pool_used[h] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        pool_used[h] = pool_used[h] + {2'b00, chain_request[b] & pool_available[b] & (fill_half[b] == 1'(h))};
-      end
-      pool_after[h] = pool_next_q[h] + 8'(pool_used[h]);
-    end
+    pool_used = 3'($countones(chain));
+    pool_after = {1'b0, pool_next_q} + 9'(pool_used);
   end
-
-  // A bank that passes a boundary is the first in the new fill when no bank is there yet.
-  logic [EPOCH_W-1:0] passed_epoch [BANKS];
-  logic               first;
 
   always_comb begin
-    restart = '0;
+    entry_done = '0;
+    entry_replay = '0;
+    entry_keep = '0;
     for (int b = 0; b < BANKS; b++) begin
-      first = bank_passed[b];
-      for (int c = 0; c < BANKS; c++) begin
-        if (fill_sequence[c] == fill_sequence[b] + 2'd1) begin
-          first = 1'b0;
-        end
-      end
-      if (first) begin
-        restart[passed_epoch[b][0]] = 1'b1;
+      entry_keep = entry_keep | (merge_select[b] & {ENTRIES{keep[b]}});
+      entry_done = entry_done | (merge_select[b] & {ENTRIES{merge[b] & ~keep[b] & ~replay[b]}})
+                 | (entry_pool_q & entry_of_bank[b] & {ENTRIES{pool_done[b]}});
+      entry_replay = entry_replay | (merge_select[b] & {ENTRIES{replay[b]}});
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_bank[e] = hash_bank(hit_layer(entry_hit[e]), entry_hit[e][18:14]);
+      for (int b = 0; b < BANKS; b++) begin
+        entry_of_bank[b][e] = entry_bank[e] == 2'(b);
       end
     end
   end
 
-  for (genvar h = 0; h < 2; h++) begin : gen_allocator
+  // ENTRIES
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+    logic             hit_clk;
+    logic [HIT_W-1:0] hit_q;
+
+    hdb_clock_gate u_hit_gate (
+      .clk       (clk),
+      .enable    (hit_push & push_select[e]),
+      .test_mode (test_mode),
+      .gated_clk (hit_clk)
+    );
+
+    always_ff @(posedge hit_clk) begin
+      hit_q <= in_hit;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pool_next_q[h] <= '0;
-        pool_room_q[h] <= 3'd4;
-      end else if (restart[h]) begin
-        pool_next_q[h] <= '0;
-        pool_room_q[h] <= 3'd4;
+        entry_valid_q[e] <= 1'b0;
+        entry_taken_q[e] <= 1'b0;
+        entry_pool_q[e] <= 1'b0;
+        entry_parity_q[e] <= 1'b0;
       end else begin
-        pool_next_q[h] <= pool_after[h];
-        pool_room_q[h] <= (pool_after[h] > 8'd124) ? 3'(8'd128 - pool_after[h]) : 3'd4;
+        if (entry_keep[e]) begin
+          entry_pool_q[e] <= 1'b1;
+        end else if (entry_done[e]) begin
+          entry_pool_q[e] <= 1'b0;
+        end
+        if (hit_push & push_select[e]) begin
+          entry_valid_q[e] <= 1'b1;
+          entry_taken_q[e] <= 1'b0;
+          entry_parity_q[e] <= push_parity;
+        end else begin
+          if (entry_done[e]) begin
+            entry_valid_q[e] <= 1'b0;
+          end
+          if (entry_taken[e]) begin
+            entry_taken_q[e] <= 1'b1;
+          end else if (entry_replay[e]) begin
+            entry_taken_q[e] <= 1'b0;
+          end
+        end
       end
     end
+
+    assign entry_hit[e] = hit_q;
   end
 
-  // CLOSED LOOKUPS
-  // A boundary reaches a bank no earlier than five cycles after its release, and the ports
-  // show a request of the newly closed epoch in closed_busy two cycles after the release, so
-  // this registered copy is current when a bank starts to wait on it.
-  logic closed_busy_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      closed_busy_q <= 1'b0;
-    end else begin
-      closed_busy_q <= closed_busy;
-    end
-  end
-
-  // BANK PIPELINES
-  logic [BANKS-1:0]   bank_swept;
-  logic [BANKS-1:0]   bank_inserted;
-  logic [BANKS-1:0]   bank_dropped;
-  logic [BANKS-1:0]   pool_valid;
-  logic [BANKS-1:0]   pool_pop;
-  logic [6:0]         pool_entry_index [BANKS];
-  logic [HIT_W-1:0]   pool_entry_hit [BANKS];
-  logic [7:0]         pool_entry_next [BANKS];
-
-  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
-    hdb_insert_bank u_bank (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .test_mode        (test_mode),
-      .partition_index  (partition_index),
-      .closed_busy      (closed_busy_q),
-      .push             (bank_push[b]),
-      .push_hit         (head_data_q),
-      .queue_full       (bank_full[b]),
-      .boundary_push    (boundary_push),
-      .boundary_epoch   (head_data_q[EPOCH_W-1:0]),
-      .boundary_full    (boundary_full[b]),
-      .pass_enable      (pass_enable[b]),
-      .passed           (bank_passed[b]),
-      .passed_epoch     (passed_epoch[b]),
-      .fill_sequence    (fill_sequence[b]),
-      .fill_epoch       (fill_epoch[b]),
-      .swept            (bank_swept[b]),
-      .bank_req         (bank_req[b]),
-      .bank_write       (bank_write[b]),
-      .bank_addr        (bank_addr[b*BUCKET_AW +: BUCKET_AW]),
-      .bank_wdata       (bank_wdata[b*BUCKET_W +: BUCKET_W]),
-      .bank_grant       (bank_grant[b]),
-      .bank_rdata       (bank_rdata[b*BUCKET_W +: BUCKET_W]),
-      .chain_request    (chain_request[b]),
-      .pool_index       (pool_index[b]),
-      .pool_available   (pool_available[b]),
-      .pool_valid       (pool_valid[b]),
-      .pool_entry_index (pool_entry_index[b]),
-      .pool_entry_hit   (pool_entry_hit[b]),
-      .pool_entry_next  (pool_entry_next[b]),
-      .pool_pop         (pool_pop[b]),
-      .inserted         (bank_inserted[b]),
-      .dropped          (bank_dropped[b])
-    );
-  end
-
-  // POOL WRITES
-  // One write register serves the four banks' pool queues in round robin. A bank empties its
-  // pool queue before it passes a boundary, so an entry belongs to the bank's current fill.
-  logic               pool_req_q;
-  logic [1:0]         pool_sequence_q;              // fill of the entry in the register
-  logic [BANKS-1:0]   pool_mask_q;
-  logic [BANKS-1:0]   pool_masked;
-  logic [BANKS-1:0]   pool_pick;
-  logic               pool_load;
-  logic [6:0]         pick_index;
-  logic [HIT_W-1:0]   pick_hit;
-  logic [7:0]         pick_next;
-  logic [EPOCH_W-1:0] pick_epoch;
-  logic [1:0]         pick_sequence;
-
-  assign pool_load = ~pool_req_q | pool_grant;
-  assign pool_masked = pool_valid & pool_mask_q;
-  assign pool_pick = (|pool_masked) ? (pool_masked & ~(pool_masked - 4'd1))
-                                    : (pool_valid & ~(pool_valid - 4'd1));
-  assign pool_pop = pool_load ? pool_pick : '0;
+  // OLDEST HIT OF EACH BANK
+  logic [ENTRIES-1:0] waiting;
+  logic [BANKS-1:0]   hit_valid;
+  logic [ENTRY_W-1:0] hit_entry [BANKS];
+  logic [6:0]         hit_row [BANKS];
+  logic [BANKS-1:0]   hit_take;
+  logic [HIT_W-1:0]   merge_hit [BANKS];
 
   always_comb begin
-    pick_index = '0;
-    pick_hit = '0;
-    pick_next = '0;
-    pick_epoch = '0;
-    pick_sequence = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      pick_index = pick_index | (pool_entry_index[b] & {7{pool_pick[b]}});
-      pick_hit = pick_hit | (pool_entry_hit[b] & {HIT_W{pool_pick[b]}});
-      pick_next = pick_next | (pool_entry_next[b] & {8{pool_pick[b]}});
-      pick_epoch = pick_epoch | (fill_epoch[b] & {EPOCH_W{pool_pick[b]}});
-      pick_sequence = pick_sequence | (fill_sequence[b] & {2{pool_pick[b]}});
+    for (int e = 0; e < ENTRIES; e++) begin
+      waiting[e] = entry_valid_q[e] & ~entry_taken_q[e] & (entry_parity_q[e] == fill_parity_q);
     end
   end
 
+  for (genvar b = 0; b < BANKS; b++) begin : gen_oldest
+    logic [ENTRIES-1:0] candidate;
+    logic [ENTRIES-1:0] oldest;
+
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        candidate[e] = waiting[e] & entry_of_bank[b][e];
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        oldest[e] = candidate[e];
+        for (int f = 0; f < ENTRIES; f++) begin
+          if ((f != e) & candidate[f] & older(f, e)) begin
+            oldest[e] = 1'b0;
+          end
+        end
+      end
+      hit_entry[b] = '0;
+      hit_row[b] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (oldest[e]) begin
+          hit_entry[b] = hit_entry[b] | ENTRY_W'(e);
+          hit_row[b] = hit_row[b] | hash_row(hit_layer(entry_hit[e]), entry_hit[e][18:14]);
+        end
+      end
+    end
+
+    assign hit_valid[b] = |candidate;
+
+    always_comb begin
+      merge_hit[b] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        merge_hit[b] = merge_hit[b] | (entry_hit[e] & {HIT_W{merge_select[b][e]}});
+      end
+    end
+  end
+
+  always_comb begin
+    entry_taken = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (hit_take[b] & (hit_entry[b] == ENTRY_W'(e))) begin
+          entry_taken[e] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // FILL CONTROL
+  // A boundary passes once every hit of the fill is merged, every bank has written its merged
+  // word and its scrub, and every pool entry is written. The new fill then waits for the lookups
+  // of the closed epoch.
+  logic [BANKS-1:0] bank_idle;
+  logic [BANKS-1:0] bank_clear_done;
+  logic             fill_open;                       // hits of the fill are still queued
+  logic             pool_busy;
+  logic             boundary_pop;
+  logic             closed_busy_q;
+  logic [1:0]       fill_count_q [2];                // fills of each half, modulo 4
+  logic [1:0]       scrub_window_q;
+  logic             fill_start_q;
+  logic             filled_q;
+
+  always_comb begin
+    fill_open = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      fill_open = fill_open | (entry_valid_q[e] & (entry_parity_q[e] == fill_parity_q));
+    end
+  end
+
+  assign boundary_pop = (state_q == RUN) & boundary_pending_q & ~fill_open & (&bank_idle) & (&bank_clear_done)
+                      & ~pool_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pool_req_q <= 1'b0;
-      pool_mask_q <= '0;
-    end else if (pool_load) begin
-      pool_req_q <= |pool_valid;
-      if (|pool_valid) begin
-        pool_mask_q <= ~(pool_pick | (pool_pick - 4'd1));
-      end
+      boundary_pending_q <= 1'b0;
+    end else if (boundary_push) begin
+      boundary_pending_q <= 1'b1;
+    end else if (boundary_pop) begin
+      boundary_pending_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pool_load & (|pool_valid)) begin
-      pool_addr <= {pick_epoch[0], pick_index};
-      pool_wdata <= {{(POOL_W-HIT_W-8-EPOCH_W){1'b0}}, pick_hit, pick_next, pick_epoch};
-      pool_sequence_q <= pick_sequence;
+    if (boundary_push) begin
+      boundary_epoch_q <= in_epoch;
     end
   end
 
-  assign pool_req = pool_req_q;
-
-  // FILL COMPLETION
-  // A fill is complete when every bank has passed its closing boundary and the pool write
-  // register holds no entry of it.
-  logic [1:0]       filled_sequence_q;              // fills reported, modulo 4
-  logic [BANKS-1:0] bank_ahead;
-  logic             filled;
-  logic             filled_q;
-  logic             sweep_done_q;
-
-  for (genvar b = 0; b < BANKS; b++) begin : gen_ahead
-    assign bank_ahead[b] = fill_sequence[b] != filled_sequence_q;
-  end
-
-  assign filled = (&bank_ahead) & ~(pool_req_q & (pool_sequence_q == filled_sequence_q));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      filled_sequence_q <= '0;
+      state_q <= SWEEP;
+      fill_epoch_q <= '0;
+      fill_parity_q <= 1'b0;
+      fill_count_q[0] <= '0;
+      fill_count_q[1] <= '0;
+      scrub_window_q <= '0;
+      fill_start_q <= 1'b0;
       filled_q <= 1'b0;
-      sweep_done_q <= 1'b0;
+      closed_busy_q <= 1'b0;
     end else begin
-      filled_q <= filled;
-      sweep_done_q <= &bank_swept;
-      if (filled) begin
-        filled_sequence_q <= filled_sequence_q + 2'd1;
-      end
+      closed_busy_q <= closed_busy;
+      fill_start_q <= boundary_pop;
+      filled_q <= boundary_pop;
+      case (state_q)
+        SWEEP: begin
+          if ((&bank_clear_done) & (&bank_idle)) begin
+            state_q <= RUN;
+          end
+        end
+        RUN: begin
+          if (boundary_pop) begin
+            state_q <= WAIT;
+            fill_epoch_q <= boundary_epoch_q;
+            fill_parity_q <= ~fill_parity_q;
+            scrub_window_q <= fill_count_q[boundary_epoch_q[0]];
+            fill_count_q[boundary_epoch_q[0]] <= fill_count_q[boundary_epoch_q[0]] + 2'd1;
+          end
+        end
+        default: begin
+          if (~closed_busy_q & ~fill_start_q) begin
+            state_q <= RUN;
+          end
+        end
+      endcase
     end
   end
 
   assign ts_filled = filled_q;
-  assign sweep_done = sweep_done_q;
-
-  // STATUS
-  logic       drop_queue_q;
-  logic [2:0] inserted_count_q;
-  logic [2:0] drop_pool_count_q;
+  assign sweep_done = state_q != SWEEP;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_queue_q <= 1'b0;
-      inserted_count_q <= '0;
-      drop_pool_count_q <= '0;
+      pool_next_q <= '0;
+    end else if (boundary_pop) begin
+      pool_next_q <= '0;
+    end else if (pool_after > 9'(POOL_ENTRIES)) begin
+      pool_next_q <= 8'(POOL_ENTRIES);
     end else begin
-      drop_queue_q <= hit_in & ~queue_push;
-      inserted_count_q <= 3'($countones(bank_inserted));
-      drop_pool_count_q <= 3'($countones(bank_dropped));
+      pool_next_q <= pool_after[7:0];
     end
   end
 
-  assign queue_level = queue_count;
-  assign drop_queue = drop_queue_q;
+  // BANK PIPELINES
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    hdb_insert_bank #(
+      .ENTRIES (ENTRIES)
+    ) u_bank (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_mode       (test_mode),
+      .partition_index (partition_index),
+      .sweep           (state_q == SWEEP),
+      .run             (state_q == RUN),
+      .fill_start      (fill_start_q),
+      .fill_epoch      (fill_epoch_q),
+      .scrub_window    (scrub_window_q),
+      .idle            (bank_idle[b]),
+      .clear_done      (bank_clear_done[b]),
+      .hit_valid       (hit_valid[b]),
+      .hit_entry       (hit_entry[b]),
+      .hit_row         (hit_row[b]),
+      .hit_take        (hit_take[b]),
+      .merge           (merge[b]),
+      .merge_select    (merge_select[b]),
+      .merge_hit       (merge_hit[b]),
+      .chain           (chain[b]),
+      .pool_index      (pool_index[b]),
+      .pool_available  (pool_available[b]),
+      .keep            (keep[b]),
+      .replay          (replay[b]),
+      .inserted        (bank_inserted[b]),
+      .dropped         (bank_dropped[b]),
+      .pool_valid      (pool_valid[b]),
+      .pool_entry_index (pool_entry_index[b]),
+      .pool_entry_next (pool_entry_next[b]),
+      .pool_done       (pool_done[b]),
+      .bank_req        (bank_req[b]),
+      .bank_write      (bank_write[b]),
+      .bank_addr       (bank_addr[b*BUCKET_AW +: BUCKET_AW]),
+      .bank_wdata      (bank_wdata[b*BUCKET_W +: BUCKET_W]),
+      .bank_grant      (bank_grant[b]),
+      .bank_rdata      (bank_rdata[b*BUCKET_W +: BUCKET_W])
+    );
+  end
+
+  // POOL WRITES
+  // The pool port offers the entry of one bank, chosen by a one-hot flop, so that the request,
+  // address and data reach the arbiter from flops through AND-OR levels. After a grant the
+  // choice moves on round robin to the next bank with a pool write.
+  logic [BANKS-1:0]   pick_q;
+  logic               offer_q;
+  logic [BANKS-1:0]   candidates;
+  logic [BANKS-1:0]   above;
+  logic [BANKS-1:0]   pick_next;
+  logic [ENTRIES-1:0] offer_select;
+  logic [6:0]         offer_index;
+  logic [HIT_W-1:0]   offer_hit;
+  logic [7:0]         offer_next;
+
+  assign pool_done = (offer_q & pool_grant) ? pick_q : '0;
+  assign candidates = pool_valid & ~pool_done;
+  assign pool_busy = (|pool_valid) | offer_q;
+  assign above = candidates & ~(pick_q | (pick_q - BANKS'(1)));
+  assign pick_next = (|above) ? (above & ~(above - BANKS'(1))) : (candidates & ~(candidates - BANKS'(1)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_q <= BANKS'(1);
+      offer_q <= 1'b0;
+    end else if (~offer_q | pool_grant) begin
+      offer_q <= |candidates;
+      if (|candidates) begin
+        pick_q <= pick_next;
+      end
+    end
+  end
+
+  always_comb begin
+    offer_select = '0;
+    offer_index = '0;
+    offer_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      offer_select = offer_select | (entry_pool_q & entry_of_bank[b] & {ENTRIES{pick_q[b]}});
+      offer_index = offer_index | (pool_entry_index[b] & {7{pick_q[b]}});
+      offer_next = offer_next | (pool_entry_next[b] & {8{pick_q[b]}});
+    end
+    offer_hit = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      offer_hit = offer_hit | (entry_hit[e] & {HIT_W{offer_select[e]}});
+    end
+  end
+
+  assign pool_req = offer_q;
+  assign pool_addr = {fill_epoch_q[0], offer_index};
+  assign pool_wdata = {{(POOL_W-HIT_W-8-EPOCH_W){1'b0}}, offer_hit, offer_next, fill_epoch_q};
+
+  // STATUS
+  logic       queue_full_q;
+  logic [2:0] inserted_count_q;
+  logic [2:0] drop_pool_count_q;
+  logic [3:0] queue_level_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_full_q <= 1'b0;
+      inserted_count_q <= '0;
+      drop_pool_count_q <= '0;
+      queue_level_q <= '0;
+    end else begin
+      queue_full_q <= in_valid & ~in_boundary & ~in_ready;
+      inserted_count_q <= 3'($countones(bank_inserted));
+      drop_pool_count_q <= 3'($countones(bank_dropped));
+      queue_level_q <= 4'($countones(entry_valid_q));
+    end
+  end
+
+  assign queue_level = queue_level_q;
+  assign queue_full = queue_full_q;
   assign inserted_count = inserted_count_q;
   assign drop_pool_count = drop_pool_count_q;
 

@@ -1,361 +1,127 @@
-// Insert pipeline of one bucket bank: hit queue, fill steps and bucket read-modify-write.
+// Insert pipeline of one bucket bank: bucket read-modify-write, scrub and clearing sweep.
 module hdb_insert_bank
   import hdb_pkg::*;
-(
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 test_mode,
-  input  logic [1:0]           partition_index,
-  input  logic                 closed_busy,       // a lookup port holds a request of a closed epoch
+#(
+  parameter int ENTRIES = 8                         // entries of the insert queue
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+  input  logic [1:0]             partition_index,
 
-  // HIT QUEUE
-  input  logic                 push,
-  input  logic [HIT_W-1:0]     push_hit,
-  output logic                 queue_full,
-  input  logic                 boundary_push,
-  input  logic [EPOCH_W-1:0]   boundary_epoch,
-  output logic                 boundary_full,
+  // FILL CONTROL
+  input  logic                   sweep,             // clearing sweep after reset
+  input  logic                   run,               // inserts and scrub writes may go
+  input  logic                   fill_start,        // one-cycle pulse before the first run cycle of a fill
+  input  logic [EPOCH_W-1:0]     fill_epoch,
+  input  logic [1:0]             scrub_window,      // k: the fill scrubs rows 32k to 32k+31 of its half
+  output logic                   idle,              // no access of the bank is left
+  output logic                   clear_done,        // sweep or scrub finished
 
-  // FILL
-  input  logic                 pass_enable,       // no bank is still in the fill before this one
-  output logic                 passed,            // one-cycle pulse: every hit before a boundary is written
-  output logic [EPOCH_W-1:0]   passed_epoch,      // epoch of the fill that starts with the pulse
-  output logic [1:0]           fill_sequence,     // boundaries passed, modulo 4
-  output logic [EPOCH_W-1:0]   fill_epoch,
-  output logic                 swept,             // the clearing sweep after reset is done
+  // OLDEST QUEUED HIT OF THE BANK
+  input  logic                   hit_valid,
+  input  logic [$clog2(ENTRIES)-1:0] hit_entry,
+  input  logic [6:0]             hit_row,
+  output logic                   hit_take,          // its read is loaded
+
+  // MERGE
+  output logic                   merge,
+  output logic [ENTRIES-1:0]     merge_select,      // one-hot queue entry of the merge
+  input  logic [HIT_W-1:0]       merge_hit,         // that entry's hit
+  output logic                   chain,             // the merge asks for a pool entry
+  input  logic [6:0]             pool_index,
+  input  logic                   pool_available,
+  output logic                   keep,              // the entry waits for its pool write
+  output logic                   replay,            // the entry goes back to the queue
+  output logic                   inserted,
+  output logic                   dropped,
+
+  // POOL WRITE
+  output logic                   pool_valid,
+  output logic [6:0]             pool_entry_index,
+  output logic [7:0]             pool_entry_next,
+  input  logic                   pool_done,
 
   // BANK ARBITER
-  output logic                 bank_req,
-  output logic                 bank_write,
-  output logic [BUCKET_AW-1:0] bank_addr,
-  output logic [BUCKET_W-1:0]  bank_wdata,
-  input  logic                 bank_grant,
-  input  logic [BUCKET_W-1:0]  bank_rdata,
-
-  // POOL ALLOCATION
-  output logic                 chain_request,
-  input  logic [6:0]           pool_index,
-  input  logic                 pool_available,
-
-  // POOL WRITES, of the bank's own fill
-  output logic                 pool_valid,
-  output logic [6:0]           pool_entry_index,
-  output logic [HIT_W-1:0]     pool_entry_hit,
-  output logic [7:0]           pool_entry_next,
-  input  logic                 pool_pop,
-
-  // STATUS
-  output logic                 inserted,
-  output logic                 dropped
+  output logic                   bank_req,
+  output logic                   bank_write,
+  output logic [BUCKET_AW-1:0]   bank_addr,
+  output logic [BUCKET_W-1:0]    bank_wdata,
+  input  logic                   bank_grant,
+  input  logic [BUCKET_W-1:0]    bank_rdata
 );
 
-  localparam int QUEUE_DEPTH = 16;
-  localparam int QUEUE_AW = $clog2(QUEUE_DEPTH);
-  localparam int BOUNDARY_DEPTH = 2;
-  localparam int SLOTS = 4;
-  localparam int SLOT_AW = $clog2(SLOTS);
-  localparam int POOL_DEPTH = 4;
-  localparam int POOL_QUEUE_AW = $clog2(POOL_DEPTH);
+  localparam int ENTRY_W = $clog2(ENTRIES);
 
   // Straw bits 10:9 of each slot
   localparam int SLOT0_RANGE = 12 + 19;
   localparam int SLOT1_RANGE = 38 + 19;
 
-  typedef enum logic [1:0] {
-    SWEEP = 2'd0,
-    RUN   = 2'd1,
-    WAIT  = 2'd2,                                   // for the lookups of the closed epoch to end
-    SCRUB = 2'd3
-  } fill_state_t;
-
-  typedef enum logic [1:0] {
-    FRESH = 2'd0,                                   // bucket of another epoch
-    SLOT0 = 2'd1,
-    SLOT1 = 2'd2,
-    CHAIN = 2'd3
-  } action_t;
-
-  typedef enum logic [1:0] {
-    FROM_SRAM  = 2'd0,
-    FROM_SLOT  = 2'd1,                              // a write waiting in the buffer
-    FROM_LAST  = 2'd2,                              // the merge that finished last cycle
-    FROM_MERGE = 2'd3                               // the merge one stage ahead
-  } source_t;
-
-  function automatic logic slot_empty(input logic [1:0] slot_partition, input logic [1:0] partition);
-    return slot_partition != partition;
-  endfunction
-
-  fill_state_t         state_q;
-  logic [EPOCH_W-1:0]  fill_epoch_q;
-  logic [BUCKET_W-1:0] empty_bucket;
-
-  assign empty_bucket = {empty_slot(partition_index), empty_slot(partition_index), 8'h00, fill_epoch_q};
-
-  // HIT QUEUE
-  // Pointers carry a wrap bit, so that a boundary can name the queue position behind it.
-  logic [HIT_W-1:0]  queue_entry [QUEUE_DEPTH];
-  logic [QUEUE_AW:0] queue_write_q;
-  logic [QUEUE_AW:0] queue_read_q;
-  logic [QUEUE_AW:0] queue_count;
-  logic              queue_pop;
-  logic              queue_valid;
-  logic [HIT_W-1:0]  queue_hit;
-  logic [4:0]        queue_group;                 // straw[8:4]
-
-  assign queue_count = queue_write_q - queue_read_q;
-  assign queue_full = queue_count == (QUEUE_AW+1)'(QUEUE_DEPTH);
-  assign queue_hit = queue_entry[queue_read_q[QUEUE_AW-1:0]];
-  assign queue_group = queue_hit[18:14];
-
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue_entry
-    logic             entry_clk;
-    logic [HIT_W-1:0] entry_q;
-
-    hdb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push & (queue_write_q[QUEUE_AW-1:0] == QUEUE_AW'(i))),
-      .test_mode (test_mode),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= push_hit;
-    end
-
-    assign queue_entry[i] = entry_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write_q <= '0;
-      queue_read_q <= '0;
-    end else begin
-      if (push) begin
-        queue_write_q <= queue_write_q + 1'b1;
-      end
-      if (queue_pop) begin
-        queue_read_q <= queue_read_q + 1'b1;
-      end
-    end
-  end
-
-  // BOUNDARY QUEUE
-  logic [EPOCH_W-1:0] boundary_epoch_q [BOUNDARY_DEPTH];
-  logic [QUEUE_AW:0]  boundary_position_q [BOUNDARY_DEPTH];
-  logic               boundary_head_q;
-  logic [1:0]         boundary_count_q;
-  logic               boundary_tail;
-  logic               boundary_pop;
-  logic               boundary_next;               // the boundary is at the queue head
-
-  assign boundary_tail = boundary_head_q + boundary_count_q[0];
-  assign boundary_full = boundary_count_q == 2'(BOUNDARY_DEPTH);
-  assign boundary_next = (boundary_count_q != '0) & (boundary_position_q[boundary_head_q] == queue_read_q);
-  assign queue_valid = (queue_write_q != queue_read_q) & ~boundary_next;
-
-  always_ff @(posedge clk) begin
-    if (boundary_push) begin
-      boundary_epoch_q[boundary_tail] <= boundary_epoch;
-      boundary_position_q[boundary_tail] <= queue_write_q;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      boundary_head_q <= 1'b0;
-      boundary_count_q <= '0;
-    end else begin
-      boundary_head_q <= boundary_head_q ^ boundary_pop;
-      boundary_count_q <= boundary_count_q + 2'(boundary_push) - 2'(boundary_pop);
-    end
-  end
-
-  // WRITE BUFFER
-  // Merged buckets wait here in order for their write. Entries never change once written.
-  logic [BUCKET_AW-1:0] slot_addr [SLOTS];
-  logic [BUCKET_W-1:0]  slot_data [SLOTS];
-  logic [SLOT_AW-1:0]   slot_age [SLOTS];
-  logic [SLOT_AW-1:0]   slot_head_q;
-  logic [SLOT_AW:0]     slot_count_q;
-  logic [SLOT_AW-1:0]   slot_tail;
-  logic [SLOTS-1:0]     slot_pending;
-  logic [SLOTS-1:0]     slot_write;
-  logic                 slot_granted;
-  logic                 slot_append;
-  logic [BUCKET_W-1:0]  merge_word;
-  logic [BUCKET_AW-1:0] merge_addr;
-
-  assign slot_tail = slot_head_q + slot_count_q[SLOT_AW-1:0];
-
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
-    logic                 entry_clk;
-    logic [BUCKET_AW-1:0] addr_q;
-    logic [BUCKET_W-1:0]  data_q;
-
-    hdb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (slot_write[i]),
-      .test_mode (test_mode),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      addr_q <= merge_addr;
-      data_q <= merge_word;
-    end
-
-    assign slot_age[i] = SLOT_AW'(i) - slot_head_q;
-    assign slot_pending[i] = (SLOT_AW+1)'(slot_age[i]) < slot_count_q;
-    assign slot_addr[i] = addr_q;
-    assign slot_data[i] = data_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_head_q <= '0;
-      slot_count_q <= '0;
-    end else begin
-      if (slot_granted) begin
-        slot_head_q <= slot_head_q + 1'b1;
-      end
-      if (slot_append & ~slot_granted) begin
-        slot_count_q <= slot_count_q + 1'b1;
-      end else if (~slot_append & slot_granted) begin
-        slot_count_q <= slot_count_q - 1'b1;
-      end
-    end
-  end
-
-  // POOL WRITE QUEUE
-  localparam int POOL_ENTRY_W = 7 + HIT_W + 8;
-
-  logic [POOL_ENTRY_W-1:0]  pool_entry [POOL_DEPTH];
-  logic [POOL_QUEUE_AW-1:0] pool_head_q;
-  logic [POOL_QUEUE_AW:0]   pool_count_q;
-  logic [POOL_QUEUE_AW-1:0] pool_tail;
-  logic                     pool_push;
-  logic [POOL_ENTRY_W-1:0]  pool_push_entry;
-
-  assign pool_tail = pool_head_q + pool_count_q[POOL_QUEUE_AW-1:0];
-
-  for (genvar i = 0; i < POOL_DEPTH; i++) begin : gen_pool_entry
-    logic                    entry_clk;
-    logic [POOL_ENTRY_W-1:0] entry_q;
-
-    hdb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (pool_push & (pool_tail == POOL_QUEUE_AW'(i))),
-      .test_mode (test_mode),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= pool_push_entry;
-    end
-
-    assign pool_entry[i] = entry_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pool_head_q <= '0;
-      pool_count_q <= '0;
-    end else begin
-      if (pool_pop) begin
-        pool_head_q <= pool_head_q + 1'b1;
-      end
-      if (pool_push & ~pool_pop) begin
-        pool_count_q <= pool_count_q + 1'b1;
-      end else if (~pool_push & pool_pop) begin
-        pool_count_q <= pool_count_q - 1'b1;
-      end
-    end
-  end
-
-  assign pool_valid = pool_count_q != '0;
-  assign {pool_entry_index, pool_entry_hit, pool_entry_next} = pool_entry[pool_head_q];
-
-  // CLEARING
-  // The sweep after reset writes every row, a scrub the 32 rows of this fill in its half.
-  logic                 clear_pending_q;
-  logic                 clear_all_q;
-  logic [BUCKET_AW-1:0] clear_addr_q;
-  logic                 clear_last;
-  logic                 load_clear;
-  logic                 scrub_start;
-  logic [1:0]           fill_count_q [2];           // fills of each half, modulo 4
-
-  assign clear_last = clear_all_q ? (&clear_addr_q) : (&clear_addr_q[4:0]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_pending_q <= 1'b1;
-      clear_all_q <= 1'b1;
-      clear_addr_q <= '0;
-    end else if (scrub_start) begin
-      clear_pending_q <= 1'b1;
-      clear_all_q <= 1'b0;
-      clear_addr_q <= {fill_epoch_q[0], fill_count_q[fill_epoch_q[0]], 5'd0};
-    end else if (load_clear) begin
-      clear_pending_q <= ~clear_last;
-      clear_addr_q <= clear_addr_q + 8'd1;
-    end
-  end
-
   // REQUEST REGISTER
-  // One access a cycle goes to the arbiter: a clearing write, the oldest buffered write, or the
-  // read of the next queued hit, which rides in the low bits of the data register.
+  // One access a cycle goes to the arbiter: a clearing write, the write of the merged word, or
+  // the read of the bank's oldest queued hit. Write data comes from the merged word register or
+  // the empty bucket, both flops, so the register holds no data.
   logic                 request_valid_q;
   logic                 request_write_q;
-  logic                 request_slot_q;             // the write of the oldest slot
+  logic                 request_clear_q;
+  logic [ENTRY_W-1:0]   request_entry_q;
   logic [BUCKET_AW-1:0] request_addr_q;
-  logic [BUCKET_W-1:0]  request_data_q;
   logic                 request_load;
-  logic                 load_slot;
+  logic                 read_granted;
+  logic                 load_clear;
+  logic                 load_write;
   logic                 load_read;
-  logic [SLOT_AW-1:0]   next_slot;
-  logic                 slot_in_request;
-  logic                 slot_ready;
-  logic                 read_ready;
-  logic                 read_in_request;
-  logic [2:0]           in_flight;
-  logic                 r1_valid_q;
-  logic                 m1_valid_q;
-  logic                 m2_valid_q;
+  logic                 load_scrub;
   logic [BUCKET_AW-1:0] load_addr;
-  logic [BUCKET_W-1:0]  load_data;
-  logic                 request_clk;
+  logic [BUCKET_W-1:0]  empty_bucket;
 
-  // Every read holds a buffer entry and a pool queue entry from its load until its merge.
-  assign read_in_request = request_valid_q & ~request_write_q;
-  assign in_flight = 3'(read_in_request) + 3'(r1_valid_q) + 3'(m1_valid_q) + 3'(m2_valid_q);
-  assign read_ready = (state_q == RUN) & queue_valid
-                    & (4'(slot_count_q) + 4'(in_flight) < 4'(SLOTS))
-                    & (4'(pool_count_q) + 4'(in_flight) < 4'(POOL_DEPTH));
+  // MERGED WORD
+  // The bank keeps one merged word. Its write is loaded as soon as the register frees, ahead of
+  // any read, and a read is never loaded in the cycle in which a read is granted. The write of a
+  // merge is therefore granted by the time the next merge arrives: that read was granted with
+  // the write queued right behind it, and the arbiter gives the insert side one of the next two
+  // cycles.
+  logic [BUCKET_W-1:0]  word_q;
+  logic [6:0]           word_row_q;
+  logic                 word_valid_q;               // the word belongs to the fill
+  logic                 word_pending_q;             // its write is not loaded yet
+  logic                 write_wanted;
 
-  // The register loads only when it is empty or granted, so a slot write in it is always the
-  // one leaving, and the next slot follows from flops alone, without waiting for the grant.
+  // READ PIPELINE
+  logic                 access_valid_q;
+  logic [ENTRY_W-1:0]   access_entry_q;
+  logic [6:0]           access_row_q;
+  logic                 merge_valid_q;
+  logic [ENTRIES-1:0]   merge_select_q;
+  logic [6:0]           merge_row_q;
+  logic                 merge_forward_q;
+  logic                 forward_next;
+
+  // CLEARING
+  logic                 clear_pending_q;
+  logic [BUCKET_AW-1:0] clear_addr_q;
+  logic [31:0]          touched_q;                  // rows of the scrub window read by an insert
+  logic                 clear_skip;
+
+  assign empty_bucket = {empty_slot(partition_index), empty_slot(partition_index), 8'h00, fill_epoch};
   assign request_load = ~request_valid_q | bank_grant;
-  assign slot_granted = request_valid_q & request_slot_q & bank_grant;
-  assign slot_in_request = request_valid_q & request_slot_q;
-  assign next_slot = slot_head_q + SLOT_AW'(slot_in_request);
-  assign slot_ready = slot_count_q > (SLOT_AW+1)'(slot_in_request);
-  assign load_clear = request_load & clear_pending_q;
-  assign load_slot = request_load & ~clear_pending_q & slot_ready;
-  assign load_read = request_load & ~clear_pending_q & ~slot_ready & read_ready;
-  assign queue_pop = load_read;
+  assign read_granted = request_valid_q & ~request_write_q & bank_grant;
+  assign write_wanted = word_pending_q | merge;
+
+  assign load_clear = request_load & sweep & clear_pending_q;
+  assign load_write = request_load & ~sweep & write_wanted;
+  assign load_read = request_load & run & hit_valid & ~read_granted & ~write_wanted;
+  assign clear_skip = run & clear_pending_q & touched_q[clear_addr_q[4:0]];
+  assign load_scrub = request_load & run & clear_pending_q & ~clear_skip & ~write_wanted & ~hit_valid;
+  assign hit_take = load_read;
 
   always_comb begin
-    if (clear_pending_q) begin
+    if (load_clear | load_scrub) begin
       load_addr = clear_addr_q;
-      load_data = empty_bucket;
-    end else if (slot_ready) begin
-      load_addr = slot_addr[next_slot];
-      load_data = slot_data[next_slot];
+    end else if (load_write) begin
+      load_addr = {fill_epoch[0], merge ? merge_row_q : word_row_q};
     end else begin
-      load_addr = {fill_epoch_q[0], hash_row(hit_layer(queue_hit), queue_group)};
-      load_data = {{(BUCKET_W-HIT_W){1'b0}}, queue_hit};
+      load_addr = {fill_epoch[0], hit_row};
     end
   end
 
@@ -363,13 +129,15 @@ module hdb_insert_bank
     if (!rst_n) begin
       request_valid_q <= 1'b0;
       request_write_q <= 1'b0;
-      request_slot_q <= 1'b0;
+      request_clear_q <= 1'b0;
     end else if (request_load) begin
-      request_valid_q <= load_clear | load_slot | load_read;
-      request_write_q <= load_clear | load_slot;
-      request_slot_q <= load_slot;
+      request_valid_q <= load_clear | load_write | load_read | load_scrub;
+      request_write_q <= load_clear | load_write | load_scrub;
+      request_clear_q <= load_clear | load_scrub;
     end
   end
+
+  logic request_clk;
 
   hdb_clock_gate u_request_gate (
     .clk       (clk),
@@ -380,244 +148,174 @@ module hdb_insert_bank
 
   always_ff @(posedge request_clk) begin
     request_addr_q <= load_addr;
-    request_data_q <= load_data;
+    request_entry_q <= hit_entry;
   end
 
   assign bank_req = request_valid_q;
   assign bank_write = request_write_q;
   assign bank_addr = request_addr_q;
-  assign bank_wdata = request_data_q;
+  assign bank_wdata = request_clear_q ? empty_bucket : word_q;
 
-  // R1: BUCKET SOURCE
-  // The read's own data misses every write granted after it. The newest copy of the bucket is,
-  // in order: the merge one stage ahead, the merge that finishes this cycle, the youngest
-  // waiting write of it, and last the SRAM.
-  logic [BUCKET_AW-1:0] r1_addr_q;
-  logic [HIT_W-1:0]     r1_hit_q;
-  logic                 read_granted;
-  logic [SLOTS-1:0]     slot_match;
-  source_t              r1_source;
-  logic [SLOT_AW-1:0]   r1_slot;
-  logic [BUCKET_AW-1:0] m1_addr_q;
-  logic [BUCKET_AW-1:0] m2_addr_q;
-
-  assign read_granted = bank_grant & ~request_write_q;
+  // READ PIPELINE
+  // A read granted in cycle t finds its bucket in bank_rdata during cycle t+2. Whether the merged
+  // word holds a newer copy of the bucket is decided a cycle early, from flops. Reads are two
+  // cycles apart, so no merge falls into that cycle and the merged word is already current.
+  assign forward_next = word_valid_q & (word_row_q == access_row_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r1_valid_q <= 1'b0;
+      access_valid_q <= 1'b0;
+      merge_valid_q <= 1'b0;
     end else begin
-      r1_valid_q <= read_granted;
+      access_valid_q <= read_granted;
+      merge_valid_q <= access_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_granted) begin
-      r1_addr_q <= request_addr_q;
-      r1_hit_q <= request_data_q[HIT_W-1:0];
-    end
+    access_entry_q <= request_entry_q;
+    access_row_q <= request_addr_q[6:0];
+    merge_select_q <= ENTRIES'(1) << access_entry_q;
+    merge_row_q <= access_row_q;
+    merge_forward_q <= forward_next;
   end
 
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_match
-    assign slot_match[i] = slot_pending[i] & (slot_addr[i] == r1_addr_q);
-  end
+  assign merge = merge_valid_q;
+  assign merge_select = merge_select_q;
+
+  // MERGE
+  logic [BUCKET_W-1:0] word_source;                 // newest copy of the bucket
+  logic [BUCKET_W-1:0] merge_word;
+  logic                other_epoch;
+  logic                slot0_empty;
+  logic                slot1_empty;
+
+  assign word_source = merge_forward_q ? word_q : bank_rdata;
+  assign other_epoch = word_source[EPOCH_W-1:0] != fill_epoch;
+  assign slot0_empty = word_source[SLOT0_RANGE +: 2] != partition_index;
+  assign slot1_empty = word_source[SLOT1_RANGE +: 2] != partition_index;
+
+  // A chain insert that finds the pool used up, or the bank's pool write register still full,
+  // writes the bucket back unchanged. In the second case its entry is read again later, so that
+  // only the order of chain entries changes, which no lookup can see.
+  logic chain_needed;
+  logic chain_busy_q;
+
+  assign chain_needed = ~other_epoch & ~slot0_empty & ~slot1_empty;
 
   always_comb begin
-    r1_slot = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (slot_match[i] & (~slot_match[r1_slot] | (slot_age[i] > slot_age[r1_slot]))) begin
-        r1_slot = SLOT_AW'(i);
-      end
-    end
-    if (m1_valid_q & (m1_addr_q == r1_addr_q)) begin
-      r1_source = FROM_MERGE;
-    end else if (m2_valid_q & (m2_addr_q == r1_addr_q)) begin
-      r1_source = FROM_LAST;
-    end else if (|slot_match) begin
-      r1_source = FROM_SLOT;
+    if (other_epoch) begin
+      merge_word = {empty_slot(partition_index), merge_hit, 8'h00, fill_epoch};
+    end else if (slot0_empty) begin
+      merge_word = {word_source[63:38], merge_hit, word_source[11:0]};
+    end else if (slot1_empty) begin
+      merge_word = {merge_hit, word_source[37:0]};
+    end else if (~chain_busy_q & pool_available) begin
+      merge_word = {word_source[63:12], 1'b1, pool_index, word_source[3:0]};
     end else begin
-      r1_source = FROM_SRAM;
+      merge_word = word_source;
     end
   end
 
-  // M1: CLASSIFY
-  logic [HIT_W-1:0]    m1_hit_q;
-  source_t             m1_source_q;
-  logic [SLOT_AW-1:0]  m1_slot_q;
-  logic [BUCKET_W-1:0] m1_bucket;
-  logic                m1_other_epoch;
-  action_t             m1_action;
-  logic [BUCKET_W-1:0] last_word_q;
-  action_t             m2_action_q;
+  assign chain = merge & chain_needed & ~chain_busy_q;
+  assign keep = chain & pool_available;
+  assign replay = merge & chain_needed & chain_busy_q;
+  assign inserted = merge & ~replay & ~(chain & ~pool_available);
+  assign dropped = chain & ~pool_available;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      m1_valid_q <= 1'b0;
-    end else begin
-      m1_valid_q <= r1_valid_q;
-    end
-  end
+  // POOL WRITE REGISTER
+  logic                 chain_clk;
+  logic [6:0]           chain_index_q;
+  logic [7:0]           chain_next_q;
 
-  always_ff @(posedge clk) begin
-    if (r1_valid_q) begin
-      m1_addr_q <= r1_addr_q;
-      m1_hit_q <= r1_hit_q;
-      m1_source_q <= r1_source;
-      m1_slot_q <= r1_slot;
-    end
-  end
-
-  always_comb begin
-    case (m1_source_q)
-      FROM_SLOT: m1_bucket = slot_data[m1_slot_q];
-      FROM_LAST: m1_bucket = last_word_q;
-      default:   m1_bucket = bank_rdata;
-    endcase
-  end
-
-  assign m1_other_epoch = m1_bucket[EPOCH_W-1:0] != fill_epoch_q;
-
-  // Behind a merge of the same bucket the action follows from that merge's action, because
-  // the slots fill in order: slot 0, then slot 1, then the chain.
-  always_comb begin
-    if (m1_source_q == FROM_MERGE) begin
-      if ((m2_action_q == FRESH) | (m2_action_q == SLOT0)) begin
-        m1_action = SLOT1;
-      end else begin
-        m1_action = CHAIN;
-      end
-    end else if (m1_other_epoch) begin
-      m1_action = FRESH;
-    end else if (slot_empty(m1_bucket[SLOT0_RANGE +: 2], partition_index)) begin
-      m1_action = SLOT0;
-    end else if (slot_empty(m1_bucket[SLOT1_RANGE +: 2], partition_index)) begin
-      m1_action = SLOT1;
-    end else begin
-      m1_action = CHAIN;
-    end
-  end
-
-  // M2: MERGE
-  logic [HIT_W-1:0]    m2_hit_q;
-  logic [BUCKET_W-1:0] m2_bucket_q;
-  logic                m2_from_merge_q;
-  logic [BUCKET_W-1:0] m2_bucket;
-  logic                m2_write;
-  logic                m2_clk;
-  logic                last_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      m2_valid_q <= 1'b0;
-    end else begin
-      m2_valid_q <= m1_valid_q;
-    end
-  end
-
-  hdb_clock_gate u_m2_gate (
+  hdb_clock_gate u_chain_gate (
     .clk       (clk),
-    .enable    (m1_valid_q),
+    .enable    (keep),
     .test_mode (test_mode),
-    .gated_clk (m2_clk)
+    .gated_clk (chain_clk)
   );
 
-  always_ff @(posedge m2_clk) begin
-    m2_addr_q <= m1_addr_q;
-    m2_hit_q <= m1_hit_q;
-    m2_action_q <= m1_action;
-    m2_bucket_q <= m1_bucket;
-    m2_from_merge_q <= m1_source_q == FROM_MERGE;
+  always_ff @(posedge chain_clk) begin
+    chain_index_q <= pool_index;
+    chain_next_q <= word_source[11:4];
   end
-
-  assign m2_bucket = m2_from_merge_q ? last_word_q : m2_bucket_q;
-
-  always_comb begin
-    case (m2_action_q)
-      FRESH:   merge_word = {empty_slot(partition_index), m2_hit_q, 8'h00, fill_epoch_q};
-      SLOT0:   merge_word = {m2_bucket[63:38], m2_hit_q, m2_bucket[11:0]};
-      SLOT1:   merge_word = {m2_hit_q, m2_bucket[37:0]};
-      default: merge_word = pool_available ? {m2_bucket[63:12], 1'b1, pool_index, m2_bucket[3:0]}
-                                           : m2_bucket;
-    endcase
-  end
-
-  assign chain_request = m2_valid_q & (m2_action_q == CHAIN);
-  assign m2_write = m2_valid_q & ((m2_action_q != CHAIN) | pool_available);
-  assign slot_append = m2_write;
-  assign merge_addr = m2_addr_q;
-
-  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot_write
-    assign slot_write[i] = m2_write & (slot_tail == SLOT_AW'(i));
-  end
-
-  assign pool_push = chain_request & pool_available;
-  assign pool_push_entry = {pool_index, m2_hit_q, m2_bucket[11:4]};
-
-  // The last merge result stays readable for the two merges behind it.
-  hdb_clock_gate u_last_gate (
-    .clk       (clk),
-    .enable    (m2_valid_q),
-    .test_mode (test_mode),
-    .gated_clk (last_clk)
-  );
-
-  always_ff @(posedge last_clk) begin
-    last_word_q <= merge_word;
-  end
-
-  // FILL CONTROL
-  // A boundary waits at the queue head until every earlier hit of this bank is written and no
-  // other bank is still in the fill before. The new fill then waits for the lookups of the
-  // closed epoch, scrubs its 32 rows and reads on.
-  logic       drained;
-  logic       clear_busy;
-  logic [1:0] fill_sequence_q;
-
-  assign drained = ~request_valid_q & ~r1_valid_q & ~m1_valid_q & ~m2_valid_q
-                 & (slot_count_q == '0) & (pool_count_q == '0);
-  assign boundary_pop = (state_q == RUN) & boundary_next & drained & pass_enable;
-  assign scrub_start = (state_q == WAIT) & ~closed_busy;
-  assign clear_busy = clear_pending_q | (request_valid_q & request_write_q & ~request_slot_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= SWEEP;
-      fill_epoch_q <= '0;
-      fill_sequence_q <= '0;
-      fill_count_q[0] <= '0;
-      fill_count_q[1] <= '0;
-    end else begin
-      case (state_q)
-        RUN: begin
-          if (boundary_pop) begin
-            state_q <= WAIT;
-            fill_epoch_q <= boundary_epoch_q[boundary_head_q];
-            fill_sequence_q <= fill_sequence_q + 2'd1;
-          end
-        end
-        WAIT: begin
-          if (scrub_start) begin
-            state_q <= SCRUB;
-            fill_count_q[fill_epoch_q[0]] <= fill_count_q[fill_epoch_q[0]] + 2'd1;
-          end
-        end
-        default: begin
-          if (~clear_busy) begin
-            state_q <= RUN;
-          end
-        end
-      endcase
+      chain_busy_q <= 1'b0;
+    end else if (keep) begin
+      chain_busy_q <= 1'b1;
+    end else if (pool_done) begin
+      chain_busy_q <= 1'b0;
     end
   end
 
-  assign passed = boundary_pop;
-  assign passed_epoch = boundary_epoch_q[boundary_head_q];
-  assign fill_sequence = fill_sequence_q;
-  assign fill_epoch = fill_epoch_q;
-  assign swept = state_q != SWEEP;
+  assign pool_valid = chain_busy_q;
+  assign pool_entry_index = chain_index_q;
+  assign pool_entry_next = chain_next_q;
+
+  logic word_clk;
+
+  hdb_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (merge),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_q <= merge_word;
+    word_row_q <= merge_row_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid_q <= 1'b0;
+      word_pending_q <= 1'b0;
+    end else begin
+      if (fill_start) begin
+        word_valid_q <= 1'b0;
+      end else if (merge) begin
+        word_valid_q <= 1'b1;
+      end
+      word_pending_q <= write_wanted & ~load_write;
+    end
+  end
+
+  // CLEARING
+  // The sweep writes all 256 rows. A scrub walks the 32 rows of its window and writes each row
+  // that no insert of the fill has read; such an insert writes the row with the new epoch itself.
+  logic clear_advance;
+  logic clear_last;
+
+  assign clear_advance = load_clear | load_scrub | clear_skip;
+  assign clear_last = sweep ? (&clear_addr_q) : (&clear_addr_q[4:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending_q <= 1'b1;
+      clear_addr_q <= '0;
+    end else if (fill_start) begin
+      clear_pending_q <= 1'b1;
+      clear_addr_q <= {fill_epoch[0], scrub_window, 5'd0};
+    end else if (clear_advance) begin
+      clear_pending_q <= ~clear_last;
+      clear_addr_q <= clear_addr_q + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touched_q <= '0;
+    end else if (fill_start) begin
+      touched_q <= '0;
+    end else if (load_read & (hit_row[6:5] == scrub_window)) begin
+      touched_q[hit_row[4:0]] <= 1'b1;
+    end
+  end
 
   // STATUS
-  assign inserted = m2_write;
-  assign dropped = chain_request & ~pool_available;
+  assign idle = ~request_valid_q & ~access_valid_q & ~merge_valid_q & ~word_pending_q & ~chain_busy_q;
+  assign clear_done = ~clear_pending_q;
 
 endmodule

@@ -2,17 +2,20 @@
 module hdb_lane_rx (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
+  // The time over threshold, lane_data[31:26], is not stored.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] lane_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        lane_valid,
   input  logic        lane_mark,
   input  logic        wr_full,
   output logic        wr_en,
-  output logic [32:0] wr_word,         // {mark, data}
+  output logic [26:0] wr_word,         // {mark, data[25:0]}
   output logic [7:0]  drop_full_gray   // words dropped on a full buffer, Gray coded
 );
 
   // INPUT REGISTERS
-  logic [31:0] data_q;
+  logic [25:0] data_q;
   logic        valid_q;
   logic        mark_q;
 
@@ -25,7 +28,7 @@ module hdb_lane_rx (
   end
 
   always_ff @(posedge rx_clk) begin
-    data_q <= lane_data;
+    data_q <= lane_data[25:0];
     mark_q <= lane_mark;
   end
 

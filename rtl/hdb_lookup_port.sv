@@ -28,729 +28,539 @@ module hdb_lookup_port
 
   localparam int ENTRIES = PORT_CREDITS;
   localparam int INDEX_W = $clog2(ENTRIES);
-  localparam int HELD = 2;                        // results an entry keeps while the output is taken
+  localparam int POINTER_W = INDEX_W + 1;         // index and lap bit
+  localparam int OFFSET_W = 14;                   // straw[3:0] and drift of a hit in the window
 
-  typedef enum logic [2:0] {
-    IDLE,
-    QUEUED,
-    ISSUED,
-    BUCKET_READ,
-    POOL_WAIT,
-    POOL_READ,
-    DONE
-  } entry_state_t;
+  typedef logic [POINTER_W-1:0] pointer_t;
 
   typedef struct packed {
     logic [LAYER_W-1:0] layer;
     logic [STRAW_W-1:0] straw_start;
-    logic [4:0]         straw_end_low;              // start[3:0] + width
+    logic [3:0]         straw_width;
     logic [DRIFT_W-1:0] drift_start;
-    logic [DRIFT_W:0]   drift_end;
+    logic [7:0]         drift_width;
   } window_t;
 
   typedef struct packed {
     logic [5:0]         tag;
     logic [EPOCH_W-1:0] epoch;
     window_t            window;
-  } lookup_t;
+  } request_t;
 
-  typedef struct packed {
-    logic       found;
-    logic       last;
-    logic       retired;
-    logic       source;
-    logic [2:0] depth;
-    hit_t       hit;
-  } result_t;
+  typedef enum logic [1:0] {
+    BUCKET_WAIT,
+    SLOT_HOLD,
+    CHAIN_WALK
+  } head_state_t;
+
+  typedef enum logic [1:0] {
+    FROM_BUCKET,
+    FROM_POOL,
+    FROM_POINTER
+  } pool_source_t;
 
   // HELPERS
-  // A bucket holds hits of one group for a given layer, so the straw window is compared inside the
-  // group of its start. A window that runs into the next group finds that group in another bucket.
-  function automatic logic in_window(input hit_t hit, input logic [1:0] partition, input window_t window);
+  function automatic pointer_t next_pointer(input pointer_t pointer);
+    if (pointer[INDEX_W-1:0] == INDEX_W'(ENTRIES - 1)) begin
+      return {~pointer[INDEX_W], INDEX_W'(0)};
+    end
+    return pointer + POINTER_W'(1);
+  endfunction
+
+  // A bucket holds the hits of one straw group of a layer, so the straw window is compared inside
+  // the group of its start. A window that runs into the next group finds that group in another bucket.
+  // An empty slot lies outside the partition and so outside every window that the partition serves.
+  function automatic logic in_window(input hit_t hit, input window_t window);
     logic [STRAW_W-1:0] straw;
     logic [DRIFT_W-1:0] drift;
+    logic [4:0]         straw_offset;
+    logic [DRIFT_W:0]   drift_offset;
     logic               matched;
     straw = hit_straw(hit);
     drift = hit_drift(hit);
+    straw_offset = {1'b0, straw[3:0]} - {1'b0, window.straw_start[3:0]};
+    drift_offset = {1'b0, drift} - {1'b0, window.drift_start};
     matched = hit_layer(hit) == window.layer;
-    matched = matched && straw[10:9] == partition;
     matched = matched && straw[10:4] == window.straw_start[10:4];
-    matched = matched && straw[3:0] >= window.straw_start[3:0];
-    matched = matched && {1'b0, straw[3:0]} <= window.straw_end_low;
-    matched = matched && drift >= window.drift_start;
-    matched = matched && {1'b0, drift} <= window.drift_end;
+    matched = matched && !straw_offset[4] && straw_offset[3:0] <= window.straw_width;
+    matched = matched && !drift_offset[DRIFT_W] && drift_offset[9:8] == 2'd0 && drift_offset[7:0] <= window.drift_width;
     return matched;
   endfunction
 
-  function automatic result_t hit_result(input hit_t hit, input logic source, input logic [2:0] depth,
-                                         input logic last);
-    result_t result;
-    result.found = 1'b1;
-    result.last = last;
-    result.retired = 1'b0;
-    result.source = source;
-    result.depth = depth;
-    result.hit = hit;
-    return result;
-  endfunction
-
-  function automatic result_t end_result(input logic retired);
-    result_t result;
-    result = '0;
-    result.last = 1'b1;
-    result.retired = retired;
-    return result;
-  endfunction
-
-  // Round robin, starting after the previous grant
-  function automatic logic [ENTRIES-1:0] round_robin(input logic [ENTRIES-1:0] request,
-                                                     input logic [INDEX_W-1:0] previous);
-    logic [ENTRIES-1:0] grant;
-    logic [INDEX_W-1:0] index;
-    grant = '0;
-    for (int offset = ENTRIES; offset >= 1; offset--) begin
-      index = previous + INDEX_W'(offset);
-      if (request[index]) begin
-        grant = '0;
-        grant[index] = 1'b1;
-      end
-    end
-    return grant;
-  endfunction
-
-  function automatic logic [INDEX_W-1:0] index_of(input logic [ENTRIES-1:0] onehot);
-    logic [INDEX_W-1:0] index;
-    index = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (onehot[i]) begin
-        index = index | INDEX_W'(i);
-      end
-    end
-    return index;
-  endfunction
-
-  // ENTRY STORAGE
-  entry_state_t entry_state [ENTRIES];
-  lookup_t      entry_lookup [ENTRIES];
-  logic [6:0]   entry_pointer [ENTRIES];          // pool index waiting to be read
-  logic [2:0]   entry_depth [ENTRIES];            // chain depth of the last pool read
-  logic [1:0]   held_count [ENTRIES];
-  logic         held_first [ENTRIES];             // ring position of the oldest held result
-  result_t      held_result [ENTRIES][HELD];
-
+  // REQUEST ENTRIES
+  // The link from the engine takes the whole cycle, so each request goes straight into its entry,
+  // which is the port's input register. Entries are served in order.
+  request_t           entry_q [ENTRIES];
+  logic [ENTRIES-1:0] entry_held;
   logic [ENTRIES-1:0] entry_open;
+  pointer_t           write_pointer_q;
+  logic               taken_q;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_open[i] = entry_lookup[i].epoch == open_epoch;
+      entry_open[i] = entry_q[i].epoch == open_epoch;
     end
   end
-
-  // INPUT REGISTER
-  // The link from the engine takes the whole cycle, so nothing sits in front of this register.
-  logic             request_valid_q;
-  logic [REQ_W-1:0] request_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid_q <= 1'b0;
-    end else begin
-      request_valid_q <= req_valid;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_q[i] <= '0;
+      end
+    end else if (req_valid) begin
+      entry_q[write_pointer_q[INDEX_W-1:0]] <= req_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    request_q <= req_data;
-  end
-
-  // Request fields and window ends
-  lookup_t incoming;
-  logic    incoming_open;
-
-  always_comb begin
-    incoming.tag = request_q[47:42];
-    incoming.epoch = request_q[41:38];
-    incoming.window.layer = request_q[37:33];
-    incoming.window.straw_start = request_q[32:22];
-    incoming.window.straw_end_low = {1'b0, request_q[25:22]} + {1'b0, request_q[21:18]};
-    incoming.window.drift_start = request_q[17:8];
-    incoming.window.drift_end = {1'b0, request_q[17:8]} + {3'd0, request_q[7:0]};
-  end
-
-  assign incoming_open = incoming.epoch == open_epoch;
-
-  // Free entry
-  logic               free_found;
-  logic [INDEX_W-1:0] allocate_index;
-  logic               allocate;
-
-  always_comb begin
-    free_found = 1'b0;
-    allocate_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (entry_state[i] == IDLE) begin
-        free_found = 1'b1;
-        allocate_index = INDEX_W'(i);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= req_valid;
+      if (req_valid) begin
+        write_pointer_q <= next_pointer(write_pointer_q);
       end
     end
   end
 
-  assign allocate = request_valid_q && free_found;
+  // HEAD ENTRY
+  pointer_t         head_pointer_q;
+  logic [INDEX_W-1:0] head_index;
+  logic [EPOCH_W-1:0] head_epoch;
+  window_t          head_window;
+  logic             head_exists;
+  logic             head_open;
+  head_state_t      head_state_q;
+  logic             finish;                       // the head's last result is made this cycle
+  pointer_t         head_next;
+
+  assign head_index = head_pointer_q[INDEX_W-1:0];
+  assign head_epoch = entry_q[head_index].epoch;
+  assign head_window = entry_q[head_index].window;
+  assign head_exists = head_pointer_q != write_pointer_q;
+  assign head_open = entry_open[head_index];
+  assign head_next = finish ? next_pointer(head_pointer_q) : head_pointer_q;
+
+  // Entries from the head up to the write pointer are held
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (head_pointer_q[INDEX_W] == write_pointer_q[INDEX_W]) begin
+        entry_held[i] = INDEX_W'(i) >= head_index && INDEX_W'(i) < write_pointer_q[INDEX_W-1:0];
+      end else begin
+        entry_held[i] = INDEX_W'(i) >= head_index || INDEX_W'(i) < write_pointer_q[INDEX_W-1:0];
+      end
+    end
+  end
 
   // BANK REQUEST REGISTER
+  // Requests after the head are read ahead while the head waits for its bucket. A bucket that
+  // arrives while the head still has results to give is dropped, and reading starts again from it.
+  pointer_t             issue_pointer_q;
+  logic [INDEX_W-1:0]   issue_index;
+  logic [LAYER_W-1:0]   issue_layer;
+  logic [4:0]           issue_group;
+  logic                 issue_exists;
+  logic                 issue_open;
+  logic                 issue_allowed;
+  logic                 issue_skip;
+  logic                 issue_load;
+
   logic                 bank_valid_q;
-  logic [INDEX_W-1:0]   bank_entry_q;
+  pointer_t             bank_pointer_q;
   logic [1:0]           bank_sel_q;
   logic [BUCKET_AW-1:0] bank_addr_q;
-  logic [EPOCH_W-1:0]   bank_epoch_q;
-  logic [INDEX_W-1:0]   bank_previous_q;
+  logic                 bank_granted;
+  logic                 bank_free;
+  logic                 bank_closed;
+  logic                 rewind;
 
-  logic               bank_open;
-  logic               bank_granted;
-  logic               bank_free;
-  logic [ENTRIES-1:0] queued_ready;
-  logic [ENTRIES-1:0] queued_pick;
-  logic               load_queued;
-  logic               load_incoming;
-  logic [INDEX_W-1:0] load_index;
-  logic [EPOCH_W-1:0] load_epoch;
-  logic [LAYER_W-1:0] load_layer;
-  logic [4:0]         load_group;
+  logic                 wait_valid_q;             // bucket in the macro
+  pointer_t             wait_pointer_q;
+  logic [1:0]           wait_bank_q;
+  logic                 here_valid_q;             // bucket in the wrapper register
+  pointer_t             here_pointer_q;
+  logic [1:0]           here_bank_q;
 
-  // A release can close the epoch of the registered request, so the request is masked with the
-  // live epoch compare. No bucket of a closed epoch is read after the release.
-  assign bank_open = bank_epoch_q == open_epoch;
-  assign bank_req = bank_valid_q && bank_open;
+  assign issue_index = issue_pointer_q[INDEX_W-1:0];
+  assign issue_layer = entry_q[issue_index].window.layer;
+  assign issue_group = entry_q[issue_index].window.straw_start[8:4];
+  assign issue_exists = issue_pointer_q != write_pointer_q;
+  assign issue_open = entry_open[issue_index];
+  assign issue_allowed = issue_pointer_q == head_pointer_q || head_state_q == BUCKET_WAIT;
+
+  assign rewind = here_valid_q && !(here_pointer_q == head_pointer_q && head_state_q == BUCKET_WAIT);
+  assign bank_granted = bank_valid_q && bank_grant;
+  assign bank_free = !bank_valid_q || bank_granted;
+  assign bank_closed = !entry_open[bank_pointer_q[INDEX_W-1:0]];
+  assign issue_skip = issue_exists && !issue_open;
+  assign issue_load = issue_exists && issue_open && issue_allowed && bank_free && !rewind;
+
+  assign bank_req = bank_valid_q;
   assign bank_sel = bank_sel_q;
   assign bank_addr = bank_addr_q;
-  assign bank_granted = bank_req && bank_grant;
-  assign bank_free = !bank_valid_q || bank_granted || !bank_open;
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      queued_ready[i] = entry_state[i] == QUEUED && entry_open[i];
-    end
-  end
-
-  // Next request, chosen before the grant is known
-  assign queued_pick = round_robin(queued_ready, bank_previous_q);
-  assign load_index = |queued_ready ? index_of(queued_pick) : allocate_index;
-  assign load_epoch = |queued_ready ? entry_lookup[load_index].epoch : incoming.epoch;
-  assign load_layer = |queued_ready ? entry_lookup[load_index].window.layer : incoming.window.layer;
-  assign load_group = |queued_ready ? entry_lookup[load_index].window.straw_start[8:4]
-                                    : incoming.window.straw_start[8:4];
-  assign load_queued = bank_free && |queued_ready;
-  assign load_incoming = bank_free && !(|queued_ready) && allocate && incoming_open;
-
+  // A release closes the epoch of a registered request one cycle before the register is cleared.
+  // A read granted in that cycle returns a bucket that the port retires unread.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issue_pointer_q <= '0;
       bank_valid_q <= 1'b0;
-      bank_entry_q <= '0;
+      bank_pointer_q <= '0;
       bank_sel_q <= '0;
       bank_addr_q <= '0;
-      bank_epoch_q <= '0;
-      bank_previous_q <= '0;
-    end else if (bank_free) begin
-      bank_valid_q <= load_queued || load_incoming;
-      if (load_queued || load_incoming) begin
-        bank_entry_q <= load_index;
-        bank_sel_q <= hash_bank(load_layer, load_group);
-        bank_addr_q <= {load_epoch[0], hash_row(load_layer, load_group)};
-        bank_epoch_q <= load_epoch;
+    end else begin
+      if (rewind) begin
+        issue_pointer_q <= here_pointer_q;
+      end else if (issue_skip || issue_load) begin
+        issue_pointer_q <= next_pointer(issue_pointer_q);
       end
-      if (load_queued) begin
-        bank_previous_q <= load_index;
+      if (rewind) begin
+        bank_valid_q <= 1'b0;
+      end else if (bank_free) begin
+        bank_valid_q <= issue_load;
+      end else if (bank_closed) begin
+        bank_valid_q <= 1'b0;
+      end
+      if (issue_load) begin
+        bank_pointer_q <= issue_pointer_q;
+        bank_sel_q <= hash_bank(issue_layer, issue_group);
+        bank_addr_q <= {entry_q[issue_index].epoch[0], hash_row(issue_layer, issue_group)};
       end
     end
   end
 
   // BUCKET ARRIVAL
   // The wrapper register shows the bucket two cycles after the grant and only for that cycle.
-  logic [ENTRIES-1:0] bucket_wait_q;              // entry whose bucket is in the macro
-  logic [1:0]         bucket_wait_bank_q;
-  logic [ENTRIES-1:0] bucket_here;                // entry whose bucket is in the wrapper register
-  logic [1:0]         bucket_bank_q;
-  logic               bucket_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bucket_wait_q <= '0;
-      bucket_wait_bank_q <= '0;
-      bucket_here <= '0;
-      bucket_bank_q <= '0;
+      wait_valid_q <= 1'b0;
+      wait_pointer_q <= '0;
+      wait_bank_q <= '0;
+      here_valid_q <= 1'b0;
+      here_pointer_q <= '0;
+      here_bank_q <= '0;
     end else begin
-      bucket_wait_q <= '0;
-      if (bank_granted) begin
-        bucket_wait_q[bank_entry_q] <= 1'b1;
-      end
-      bucket_wait_bank_q <= bank_sel_q;
-      bucket_here <= bucket_wait_q;
-      bucket_bank_q <= bucket_wait_bank_q;
+      wait_valid_q <= bank_granted && !rewind;
+      wait_pointer_q <= bank_pointer_q;
+      wait_bank_q <= bank_sel_q;
+      here_valid_q <= wait_valid_q && !rewind;
+      here_pointer_q <= wait_pointer_q;
+      here_bank_q <= wait_bank_q;
     end
   end
-
-  assign bucket_valid = |bucket_here;
 
   logic [BUCKET_W-1:0] bucket_word;
-  logic [EPOCH_W-1:0]  bucket_epoch;
-  window_t             bucket_window;
-  logic [7:0]          bucket_head;
-  hit_t                slot_first;
-  hit_t                slot_second;
-  logic                bucket_epoch_match;
-  logic                slot_first_match;
-  logic                slot_second_match;
-  logic                bucket_chain;
-  logic                bucket_closed;
-  logic [1:0]          bucket_count;
-  result_t             bucket_first;
-  result_t             bucket_second;
-
-  assign bucket_word = bank_rdata[bucket_bank_q*BUCKET_W +: BUCKET_W];
+  logic                bucket_arrival;
 
   always_comb begin
-    bucket_epoch = '0;
-    bucket_window = '0;
-    bucket_closed = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (bucket_here[i]) begin
-        bucket_epoch = bucket_epoch | entry_lookup[i].epoch;
-        bucket_window = bucket_window | entry_lookup[i].window;
-        bucket_closed = bucket_closed | !entry_open[i];
-      end
-    end
+    case (here_bank_q)
+      2'd0:    bucket_word = bank_rdata[0*BUCKET_W +: BUCKET_W];
+      2'd1:    bucket_word = bank_rdata[1*BUCKET_W +: BUCKET_W];
+      2'd2:    bucket_word = bank_rdata[2*BUCKET_W +: BUCKET_W];
+      default: bucket_word = bank_rdata[3*BUCKET_W +: BUCKET_W];
+    endcase
   end
+  assign bucket_arrival = here_valid_q && !rewind;
 
-  assign bucket_head = bucket_word[11:4];
-  assign slot_first = bucket_word[37:12];
-  assign slot_second = bucket_word[63:38];
-  assign bucket_epoch_match = bucket_word[3:0] == bucket_epoch;
-  assign slot_first_match = bucket_epoch_match && in_window(slot_first, partition_index, bucket_window);
-  assign slot_second_match = bucket_epoch_match && in_window(slot_second, partition_index, bucket_window);
-  assign bucket_chain = bucket_epoch_match && bucket_head[7];
-
-  always_comb begin
-    bucket_count = 2'd0;
-    bucket_first = end_result(1'b0);
-    bucket_second = hit_result(slot_second, 1'b0, 3'd0, !bucket_chain);
-    if (bucket_closed) begin
-      bucket_count = 2'd1;
-      bucket_first = end_result(1'b1);
-    end else if (slot_first_match) begin
-      bucket_count = slot_second_match ? 2'd2 : 2'd1;
-      bucket_first = hit_result(slot_first, 1'b0, 3'd0, !slot_second_match && !bucket_chain);
-    end else if (slot_second_match) begin
-      bucket_count = 2'd1;
-      bucket_first = hit_result(slot_second, 1'b0, 3'd0, !bucket_chain);
-    end else if (!bucket_chain) begin
-      bucket_count = 2'd1;
-    end
-  end
-
-  // POOL ARRIVAL
-  logic [ENTRIES-1:0] pool_wait_q;                // entry whose pool word is in the macro
-  logic [ENTRIES-1:0] pool_here;                  // entry whose pool word is in the wrapper register
-  logic               pool_granted;
-  logic [ENTRIES-1:0] pool_owner;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pool_wait_q <= '0;
-      pool_here <= '0;
-    end else begin
-      pool_wait_q <= pool_granted ? pool_owner : '0;
-      pool_here <= pool_wait_q;
-    end
-  end
-
-  logic [EPOCH_W-1:0] pool_epoch;
-  window_t            pool_window;
-  logic [2:0]         pool_depth;
-  logic [7:0]         pool_next;
-  hit_t               pool_hit;
-  logic               pool_epoch_match;
-  logic               pool_match;
+  // FILTER
+  // The head either waits for its bucket or walks its chain, so slot 0 and the pool entry share
+  // one filter.
+  logic               walking;
+  hit_t               first_hit;                  // slot 0, or the pool entry of a walk
+  hit_t               slot_second;
+  logic [EPOCH_W-1:0] word_epoch;
+  logic               epoch_match;
+  logic               window_here;                // the window lies in this partition
+  logic               first_in_window;
+  logic               second_in_window;
+  logic               bucket_chain;
   logic               pool_continue;
-  logic               pool_closed;
-  logic               pool_count;
-  result_t            pool_result;
+
+  assign walking = head_state_q == CHAIN_WALK;
+  assign first_hit = walking ? pool_rdata[37:12] : bucket_word[37:12];
+  assign slot_second = bucket_word[63:38];
+  assign word_epoch = walking ? pool_rdata[3:0] : bucket_word[3:0];
+  assign epoch_match = word_epoch == head_epoch;
+  assign window_here = head_window.straw_start[10:9] == partition_index;
+  assign first_in_window = epoch_match && window_here && in_window(first_hit, head_window);
+  assign second_in_window = epoch_match && window_here && in_window(slot_second, head_window);
+  assign bucket_chain = epoch_match && bucket_word[11];
+  assign pool_continue = epoch_match && pool_rdata[11];
+
+  // POOL REQUEST REGISTER
+  // The pool enable leaves a register, so the first read of a chain is requested in the cycle its
+  // bucket arrives, before the head pointer is known, and each next read in the cycle its pool word
+  // arrives. The address is taken from the arriving word. A read that finds no chain is discarded,
+  // and a read that is not granted is requested again from the saved pointer.
+  logic               pool_req_q;
+  logic               pool_half_q;
+  pool_source_t       pool_source_q;
+  logic [6:0]         pool_pointer_q;
+  logic               pool_wait_q;                // pool word in the macro
+  logic               pool_here_q;                // pool word in the wrapper register
+  logic [6:0]         pool_low;
+  logic               pool_granted;
+  logic               pool_useful;
+  logic               first_read;
+  logic               next_read;
+  logic               read_again;
 
   always_comb begin
-    pool_epoch = '0;
-    pool_window = '0;
-    pool_depth = '0;
-    pool_closed = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (pool_here[i]) begin
-        pool_epoch = pool_epoch | entry_lookup[i].epoch;
-        pool_window = pool_window | entry_lookup[i].window;
-        pool_depth = pool_depth | entry_depth[i];
-        pool_closed = pool_closed | !entry_open[i];
-      end
-    end
+    case (pool_source_q)
+      FROM_BUCKET: pool_low = bucket_word[10:4];
+      FROM_POOL:   pool_low = pool_rdata[10:4];
+      default:     pool_low = pool_pointer_q;
+    endcase
   end
 
-  assign pool_next = pool_rdata[11:4];
-  assign pool_hit = pool_rdata[37:12];
-  assign pool_epoch_match = pool_rdata[3:0] == pool_epoch;
-  assign pool_match = pool_epoch_match && in_window(pool_hit, partition_index, pool_window);
-  assign pool_continue = pool_epoch_match && pool_next[7];
+  assign pool_req = pool_req_q;
+  assign pool_addr = {pool_half_q, pool_low};
+  assign pool_granted = pool_req_q && pool_grant;
+
 
   always_comb begin
-    pool_count = 1'b1;
-    pool_result = end_result(1'b0);
-    if (pool_closed) begin
-      pool_result = end_result(1'b1);
-    end else if (pool_match) begin
-      pool_result = hit_result(pool_hit, 1'b1, pool_depth, !pool_continue);
-    end else if (pool_continue) begin
-      pool_count = 1'b0;
-    end
+    case (pool_source_q)
+      FROM_BUCKET: pool_useful = bucket_arrival && bucket_chain;
+      FROM_POOL:   pool_useful = pool_here_q && pool_continue;
+      default:     pool_useful = 1'b1;
+    endcase
   end
 
-  // POOL REQUEST
-  // The first pool read comes straight from the wrapper's bucket register and each next one
-  // straight from the pool word, so a chain step takes two cycles. The owner is chosen from
-  // registered state only, and the data decides whether it reads. The epoch compare of the
-  // owner is a cycle old, so no pool read is made in the first cycle after a release.
-  logic [EPOCH_W-1:0] open_epoch_q;
-  logic [ENTRIES-1:0] entry_open_q;
-  logic               epoch_steady;
-  logic [ENTRIES-1:0] pool_candidate;
-  logic [ENTRIES-1:0] pool_waiting;
-  logic               bucket_owned;
-  logic               pool_owned;
-  logic               waiting_owned;
-  logic               owner_half;
-  logic [6:0]         owner_pointer;
-  logic [INDEX_W-1:0] pool_previous_q;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      pool_waiting[i] = entry_state[i] == POOL_WAIT && held_count[i] < 2'd2;
-      pool_candidate[i] = entry_open_q[i] && (bucket_here[i]
-                                              || (pool_here[i] && held_count[i] == 2'd0)
-                                              || pool_waiting[i]);
-    end
-  end
-
-  assign pool_owner = round_robin(pool_candidate, pool_previous_q);
-  assign bucket_owned = |(pool_owner & bucket_here);
-  assign pool_owned = |(pool_owner & pool_here);
-  assign waiting_owned = |(pool_owner & pool_waiting);
-
-  always_comb begin
-    owner_half = 1'b0;
-    owner_pointer = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (pool_owner[i]) begin
-        owner_half = owner_half | entry_lookup[i].epoch[0];
-      end
-      if (pool_owner[i] && pool_waiting[i]) begin
-        owner_pointer = owner_pointer | entry_pointer[i];
-      end
-    end
-  end
-
-  assign epoch_steady = open_epoch == open_epoch_q;
-  assign pool_req = epoch_steady && ((bucket_owned && bucket_chain) || (pool_owned && pool_continue) || waiting_owned);
-  assign pool_addr = {owner_half, (bucket_owned ? bucket_head[6:0] : 7'd0) | (pool_owned ? pool_next[6:0] : 7'd0)
-                                  | owner_pointer};
-  assign pool_granted = pool_req && pool_grant;
+  assign first_read = wait_valid_q && !rewind && wait_pointer_q == head_next
+                      && entry_open[wait_pointer_q[INDEX_W-1:0]];
+  assign next_read = pool_wait_q && !finish;
+  assign read_again = !finish && !pool_granted
+                      && ((bucket_arrival && bucket_chain)
+                          || (pool_here_q && pool_continue)
+                          || (pool_req_q && pool_source_q == FROM_POINTER));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_epoch_q <= '0;
-      entry_open_q <= '0;
-      pool_previous_q <= '0;
+      pool_req_q <= 1'b0;
+      pool_half_q <= 1'b0;
+      pool_source_q <= FROM_BUCKET;
+      pool_pointer_q <= '0;
+      pool_wait_q <= 1'b0;
+      pool_here_q <= 1'b0;
     end else begin
-      open_epoch_q <= open_epoch;
-      entry_open_q <= entry_open;
-      if (|pool_candidate) begin
-        pool_previous_q <= index_of(pool_owner);
-      end
-    end
-  end
-
-  // RESULTS OF EACH ENTRY
-  logic [ENTRIES-1:0] retire_step;
-  logic [1:0]         produce_count [ENTRIES];
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      retire_step[i] = !entry_open[i] && (entry_state[i] == QUEUED
-                                          || entry_state[i] == ISSUED
-                                          || (entry_state[i] == POOL_WAIT && held_count[i] < 2'd2));
-      produce_count[i] = 2'd0;
-      if (bucket_here[i]) begin
-        produce_count[i] = bucket_count;
-      end else if (pool_here[i]) begin
-        produce_count[i] = {1'b0, pool_count};
-      end else if (retire_step[i]) begin
-        produce_count[i] = 2'd1;
-      end
-    end
-  end
-
-  // OUTPUT CHOICE
-  // An arriving bucket takes the output at once. Each entry then holds at most two results, which
-  // is what the pool read conditions above rely on. The choice uses registered state only, so an
-  // arrival without a result leaves the output unused for that cycle.
-  logic [ENTRIES-1:0] output_ready;
-  logic [ENTRIES-1:0] output_pick;
-  logic [INDEX_W-1:0] output_previous_q;
-  logic [ENTRIES-1:0] out_here;
-  logic               out_valid;
-  logic [INDEX_W-1:0] out_index;
-  result_t            out_held;
-  result_t            out_result;
-  logic [5:0]         out_tag;
-  logic [EPOCH_W-1:0] out_epoch;
-  logic [STRAW_W-1:0] out_straw_start;
-  logic [DRIFT_W-1:0] out_drift_start;
-  logic               credit_return;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      output_ready[i] = held_count[i] != 2'd0 || bucket_here[i] || pool_here[i] || retire_step[i];
-    end
-  end
-
-  assign output_pick = bucket_valid ? bucket_here : round_robin(output_ready, output_previous_q);
-  assign out_index = index_of(output_pick);
-
-  always_comb begin
-    out_held = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      out_here[i] = output_pick[i] && (held_count[i] != 2'd0 || produce_count[i] != 2'd0);
-      if (output_pick[i] && held_count[i] != 2'd0) begin
-        out_held = out_held | held_result[i][held_first[i]];
-      end
-    end
-  end
-
-  assign out_valid = |out_here;
-
-  always_comb begin
-    if (bucket_valid) begin
-      out_result = bucket_first;
-    end else if (held_count[out_index] != 2'd0) begin
-      out_result = out_held;
-    end else if (pool_here[out_index]) begin
-      out_result = pool_result;
-    end else begin
-      out_result = end_result(1'b1);
-    end
-  end
-
-  assign out_tag = entry_lookup[out_index].tag;
-  assign out_epoch = entry_lookup[out_index].epoch;
-  assign out_straw_start = entry_lookup[out_index].window.straw_start;
-  assign out_drift_start = entry_lookup[out_index].window.drift_start;
-  assign credit_return = out_valid && out_result.last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      output_previous_q <= '0;
-    end else if (!bucket_valid && |output_ready) begin
-      output_previous_q <= out_index;
-    end
-  end
-
-  // HELD RESULTS
-  // Only a bucket's second slot, a pool result or a retire result is ever held, one a cycle for
-  // each entry, because a bucket's first result always takes the output.
-  logic    held_pop [ENTRIES];
-  logic    held_push [ENTRIES];
-  result_t held_new [ENTRIES];
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      held_pop[i] = output_pick[i] && held_count[i] != 2'd0;
-      held_push[i] = produce_count[i] == 2'd2
-                     || (produce_count[i] == 2'd1 && !(output_pick[i] && held_count[i] == 2'd0));
-      if (bucket_here[i]) begin
-        held_new[i] = bucket_second;
-      end else if (pool_here[i]) begin
-        held_new[i] = pool_result;
+      pool_req_q <= first_read || next_read || read_again;
+      // Every open request reads the half of open_epoch, and the registered copy sends a read made in
+      // a release cycle to the half of the request that it belongs to.
+      pool_half_q <= open_epoch[0];
+      if (first_read) begin
+        pool_source_q <= FROM_BUCKET;
+      end else if (next_read) begin
+        pool_source_q <= FROM_POOL;
       end else begin
-        held_new[i] = end_result(1'b1);
+        pool_source_q <= FROM_POINTER;
       end
+      if (bucket_arrival) begin
+        pool_pointer_q <= bucket_word[10:4];
+      end else if (pool_here_q) begin
+        pool_pointer_q <= pool_rdata[10:4];
+      end
+      pool_wait_q <= pool_granted && pool_useful && !finish;
+      pool_here_q <= pool_wait_q && !finish;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        held_count[i] <= '0;
-        held_first[i] <= 1'b0;
-      end
-    end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        held_count[i] <= held_count[i] + {1'b0, held_push[i]} - {1'b0, held_pop[i]};
-        if (held_pop[i]) begin
-          held_first[i] <= !held_first[i];
-        end
-      end
-    end
-  end
+  // HEAD STEP
+  // Each cycle the head gives at most one result: a slot, the held second slot, a pool entry, an
+  // empty last result or a retire result. A closed head ends at its next step.
+  logic                hold_last_q;
+  logic [OFFSET_W-1:0] hold_offset_q;
+  logic [2:0]          depth_q;
+  logic [2:0]          depth_next;
+  logic                head_bank_pending;
+  head_state_t         head_state_next;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (held_push[i]) begin
-        held_result[i][held_first[i] ^ held_count[i][0]] <= held_new[i];
-      end
-    end
-  end
+  logic                emit;
+  logic                result_found;
+  logic                result_last;
+  logic                result_retired;
+  logic                result_source;
+  logic [OFFSET_W-1:0] result_offset;
 
-  // ENTRY STATE
-  entry_state_t next_state [ENTRIES];
+  assign head_bank_pending = (bank_valid_q && bank_pointer_q == head_pointer_q)
+                             || (wait_valid_q && wait_pointer_q == head_pointer_q);
+  assign depth_next = depth_q == 3'd7 ? 3'd7 : depth_q + 3'd1;
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      next_state[i] = entry_state[i];
-      case (entry_state[i])
-        IDLE: begin
-          if (allocate && allocate_index == INDEX_W'(i)) begin
-            next_state[i] = load_incoming ? ISSUED : QUEUED;
+    emit = 1'b0;
+    result_found = 1'b0;
+    result_last = 1'b1;
+    result_retired = 1'b0;
+    result_source = 1'b0;
+    result_offset = '0;
+    head_state_next = head_state_q;
+    case (head_state_q)
+      BUCKET_WAIT: begin
+        if (bucket_arrival || (head_exists && !head_open && !head_bank_pending)) begin
+          emit = 1'b1;
+          if (!head_open) begin
+            result_retired = 1'b1;
+          end else if (first_in_window) begin
+            result_found = 1'b1;
+            result_last = !second_in_window && !bucket_chain;
+            result_offset = {first_hit[13:10], first_hit[9:0]};
+          end else if (second_in_window) begin
+            result_found = 1'b1;
+            result_last = !bucket_chain;
+            result_offset = {slot_second[13:10], slot_second[9:0]};
+          end else if (bucket_chain) begin
+            emit = 1'b0;
+          end
+          if (head_open && first_in_window && second_in_window) begin
+            head_state_next = SLOT_HOLD;
+          end else if (head_open && bucket_chain) begin
+            head_state_next = CHAIN_WALK;
           end
         end
-        QUEUED: begin
-          if (retire_step[i]) begin
-            next_state[i] = DONE;
-          end else if (load_queued && load_index == INDEX_W'(i)) begin
-            next_state[i] = ISSUED;
-          end
-        end
-        ISSUED: begin
-          if (retire_step[i]) begin
-            next_state[i] = DONE;
-          end else if (bank_granted) begin
-            next_state[i] = BUCKET_READ;
-          end
-        end
-        BUCKET_READ: begin
-          if (bucket_here[i]) begin
-            if (bucket_closed || !bucket_chain) begin
-              next_state[i] = DONE;
-            end else if (pool_granted && pool_owner[i]) begin
-              next_state[i] = POOL_READ;
-            end else begin
-              next_state[i] = POOL_WAIT;
-            end
-          end
-        end
-        POOL_WAIT: begin
-          if (retire_step[i]) begin
-            next_state[i] = DONE;
-          end else if (pool_granted && pool_owner[i]) begin
-            next_state[i] = POOL_READ;
-          end
-        end
-        POOL_READ: begin
-          if (pool_here[i]) begin
-            if (pool_closed || !pool_continue) begin
-              next_state[i] = DONE;
-            end else if (pool_granted && pool_owner[i]) begin
-              next_state[i] = POOL_READ;
-            end else begin
-              next_state[i] = POOL_WAIT;
-            end
-          end
-        end
-        default: begin
-        end
-      endcase
-      if (out_here[i] && out_result.last) begin
-        next_state[i] = IDLE;
       end
+      SLOT_HOLD: begin
+        emit = 1'b1;
+        if (!head_open) begin
+          result_retired = 1'b1;
+        end else begin
+          result_found = 1'b1;
+          result_last = hold_last_q;
+          result_offset = hold_offset_q;
+          head_state_next = CHAIN_WALK;
+        end
+      end
+      default: begin
+        if (!head_open) begin
+          emit = 1'b1;
+          result_retired = 1'b1;
+        end else if (pool_here_q) begin
+          emit = first_in_window || !pool_continue;
+          result_found = first_in_window;
+          result_last = !pool_continue;
+          result_source = first_in_window;
+          result_offset = first_in_window ? {first_hit[13:10], first_hit[9:0]} : '0;
+        end
+      end
+    endcase
+    if (finish) begin
+      head_state_next = BUCKET_WAIT;
     end
   end
+
+  assign finish = emit && result_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_state[i] <= IDLE;
-      end
+      head_pointer_q <= '0;
+      head_state_q <= BUCKET_WAIT;
+      hold_last_q <= 1'b0;
+      hold_offset_q <= '0;
+      depth_q <= '0;
     end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_state[i] <= next_state[i];
+      head_pointer_q <= head_next;
+      head_state_q <= head_state_next;
+      if (bucket_arrival) begin
+        hold_last_q <= !bucket_chain;
+        hold_offset_q <= {slot_second[13:10], slot_second[9:0]};
+        depth_q <= '0;
+      end else if (pool_here_q) begin
+        depth_q <= depth_next;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (allocate && allocate_index == INDEX_W'(i)) begin
-        entry_lookup[i] <= incoming;
-        entry_depth[i] <= '0;
-      end else if (pool_granted && pool_owner[i] && entry_depth[i] != 3'd7) begin
-        entry_depth[i] <= entry_depth[i] + 3'd1;
-      end
-      if (bucket_here[i]) begin
-        entry_pointer[i] <= bucket_head[6:0];
-      end
-      if (pool_here[i]) begin
-        entry_pointer[i] <= pool_next[6:0];
+  // RESULT REGISTER
+  // The echo fields and the hit's layer and straw group are read from the entry, which stays in
+  // place while its last result is shown because the engine can reuse it only after that credit.
+  logic                result_valid_q;
+  logic [INDEX_W-1:0]  result_index_q;
+  logic                result_found_q;
+  logic                result_last_q;
+  logic                result_retired_q;
+  logic                result_source_q;
+  logic [OFFSET_W-1:0] result_offset_q;
+  request_t            result_entry;
+  logic [2:0]          result_depth;
+  hit_t                result_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid_q <= 1'b0;
+      result_index_q <= '0;
+      result_found_q <= 1'b0;
+      result_last_q <= 1'b0;
+      result_retired_q <= 1'b0;
+      result_source_q <= 1'b0;
+      result_offset_q <= '0;
+    end else begin
+      result_valid_q <= emit;
+      if (emit) begin
+        result_index_q <= head_index;
+        result_found_q <= result_found;
+        result_last_q <= result_last;
+        result_retired_q <= result_retired;
+        result_source_q <= result_source;
+        result_offset_q <= result_offset;
       end
     end
   end
+
+  assign result_entry = entry_q[result_index_q];
+  // The depth counter moves at the next pool word, at least two cycles after the one shown.
+  assign result_depth = result_source_q ? depth_q : 3'd0;
+  assign result_hit = result_found_q ? {result_entry.window.layer, result_entry.window.straw_start[10:4], result_offset_q} : '0;
+  assign res_valid = result_valid_q;
+  assign res_data = {result_entry.tag, result_last_q, result_retired_q, result_found_q, result_entry.epoch,
+                     result_source_q, result_depth, result_entry.window.straw_start,
+                     result_entry.window.drift_start, result_hit};
 
   // CREDITS
   // After a reset the port hands out one credit a cycle for each entry once credits are enabled.
   // A returning credit takes precedence and the initial one follows a cycle later.
   logic [INDEX_W:0] initial_credits_q;
   logic             initial_credit;
+  logic             req_credit_q;
+  logic             lookup_retired_q;
 
-  assign initial_credit = credits_enable && initial_credits_q != '0 && !credit_return;
+  assign initial_credit = credits_enable && initial_credits_q != '0 && !finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       initial_credits_q <= (INDEX_W + 1)'(ENTRIES);
-    end else if (initial_credit) begin
-      initial_credits_q <= initial_credits_q - 1'b1;
+      req_credit_q <= 1'b0;
+      lookup_retired_q <= 1'b0;
+    end else begin
+      if (initial_credit) begin
+        initial_credits_q <= initial_credits_q - 1'b1;
+      end
+      req_credit_q <= finish || initial_credit;
+      lookup_retired_q <= emit && result_retired;
     end
   end
 
-  // OUTPUT REGISTERS
-  logic             res_valid_q;
-  logic [RES_W-1:0] res_data_q;
-  logic             req_credit_q;
-  logic             lookup_retired_q;
-  logic             closed_busy_q;
-  logic             closed_held;
+  assign req_credit = req_credit_q;
+  assign lookup_retired = lookup_retired_q;
+  assign lookup_taken = taken_q;
 
-  always_comb begin
-    closed_held = request_valid_q && !incoming_open;
-    for (int i = 0; i < ENTRIES; i++) begin
-      closed_held = closed_held || (entry_state[i] != IDLE && !entry_open[i]);
-    end
-  end
+  // CLOSED EPOCH
+  // The request registers are cleared a cycle after a release, so the flag stays up one cycle
+  // after the last closed request has left.
+  logic closed_held;
+  logic closed_held_q;
+  logic closed_busy_q;
+
+  assign closed_held = |(entry_held & ~entry_open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid_q <= 1'b0;
-      res_data_q <= '0;
-      req_credit_q <= 1'b0;
-      lookup_retired_q <= 1'b0;
+      closed_held_q <= 1'b0;
       closed_busy_q <= 1'b0;
     end else begin
-      res_valid_q <= out_valid;
-      if (out_valid) begin
-        res_data_q <= {out_tag, out_result.last, out_result.retired, out_result.found, out_epoch,
-                       out_result.source, out_result.depth, out_straw_start, out_drift_start, out_result.hit};
-      end
-      req_credit_q <= credit_return || initial_credit;
-      lookup_retired_q <= out_valid && out_result.retired;
-      closed_busy_q <= closed_held;
+      closed_held_q <= closed_held;
+      closed_busy_q <= closed_held || closed_held_q;
     end
   end
 
-  assign res_valid = res_valid_q;
-  assign res_data = res_data_q;
-  assign req_credit = req_credit_q;
-  assign lookup_retired = lookup_retired_q;
   assign closed_busy = closed_busy_q;
-  assign lookup_taken = request_valid_q;
 
 endmodule

@@ -95,11 +95,11 @@ module hdb_partition
 
   // LANE SIDE
   logic        write_enable;
-  logic [32:0] write_word;
+  logic [26:0] write_word;
   logic        write_full;
   logic [7:0]  drop_full_gray;
   logic        read_enable;
-  logic [32:0] read_word;
+  logic [26:0] read_word;
   logic        read_empty;
   logic [4:0]  elastic_level;
   logic        drop_full;
@@ -130,12 +130,14 @@ module hdb_partition
     .rd_empty       (read_empty),
     .level          (elastic_level),
     .drop_full_gray (drop_full_gray),
-    .drop_full      (drop_full)
+    .drop_full      (drop_full),
+    .test_mode      (test_mode)
   );
 
   // DESKEW
   logic               sweep_done;
   logic               token_valid;
+  logic               token_ready;
   logic               token_boundary;
   logic [EPOCH_W-1:0] token_epoch;
   logic [HIT_W-1:0]   token_hit;
@@ -148,6 +150,7 @@ module hdb_partition
     .rst_n             (core_rst_n),
     .partition_index   (partition_index),
     .enable            (sweep_done),
+    .test_mode         (test_mode),
     .rd_word           (read_word),
     .rd_empty          (read_empty),
     .rd_en             (read_enable),
@@ -157,6 +160,7 @@ module hdb_partition
     .ts_release_number (ts_release_number),
     .ts_release_epoch  (ts_release_epoch),
     .out_valid         (token_valid),
+    .out_ready         (token_ready),
     .out_boundary      (token_boundary),
     .out_epoch         (token_epoch),
     .out_hit           (token_hit),
@@ -177,8 +181,8 @@ module hdb_partition
   logic [POOL_AW-1:0]         pool_insert_addr;
   logic [POOL_W-1:0]          pool_insert_wdata;
   logic                       pool_insert_grant;
-  logic [6:0]                 queue_level;
-  logic                       drop_queue;
+  logic [3:0]                 queue_level;
+  logic                       queue_full;
   logic [2:0]                 inserted_count;
   logic [2:0]                 drop_pool_count;
 
@@ -188,6 +192,7 @@ module hdb_partition
     .test_mode       (test_mode),
     .partition_index (partition_index),
     .in_valid        (token_valid),
+    .in_ready        (token_ready),
     .in_boundary     (token_boundary),
     .in_epoch        (token_epoch),
     .in_hit          (token_hit),
@@ -205,7 +210,7 @@ module hdb_partition
     .pool_wdata      (pool_insert_wdata),
     .pool_grant      (pool_insert_grant),
     .queue_level     (queue_level),
-    .drop_queue      (drop_queue),
+    .queue_full      (queue_full),
     .inserted_count  (inserted_count),
     .drop_pool_count (drop_pool_count)
   );
@@ -242,6 +247,7 @@ module hdb_partition
   ) u_bank_arbiter0 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .ins_urgent  (queue_full),
     .ins_req     (insert_req[0]),
     .ins_write   (insert_write[0]),
     .ins_addr    (insert_addr[0*BUCKET_AW +: BUCKET_AW]),
@@ -271,6 +277,7 @@ module hdb_partition
   ) u_bank_arbiter1 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .ins_urgent  (queue_full),
     .ins_req     (insert_req[1]),
     .ins_write   (insert_write[1]),
     .ins_addr    (insert_addr[1*BUCKET_AW +: BUCKET_AW]),
@@ -300,6 +307,7 @@ module hdb_partition
   ) u_bank_arbiter2 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .ins_urgent  (queue_full),
     .ins_req     (insert_req[2]),
     .ins_write   (insert_write[2]),
     .ins_addr    (insert_addr[2*BUCKET_AW +: BUCKET_AW]),
@@ -329,6 +337,7 @@ module hdb_partition
   ) u_bank_arbiter3 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .ins_urgent  (queue_full),
     .ins_req     (insert_req[3]),
     .ins_write   (insert_write[3]),
     .ins_addr    (insert_addr[3*BUCKET_AW +: BUCKET_AW]),
@@ -365,6 +374,7 @@ module hdb_partition
   ) u_pool_arbiter (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .ins_urgent  (queue_full),
     .ins_req     (pool_insert_req),
     .ins_write   (1'b1),
     .ins_addr    (pool_insert_addr),
@@ -445,7 +455,7 @@ module hdb_partition
     .drop_full         (drop_full),
     .drop_no_timeslice (drop_no_timeslice),
     .drop_pool_count   (drop_pool_count),
-    .drop_queue        (drop_queue),
+    .queue_full        (queue_full),
     .late_marker       (late_marker),
     .lookup_taken      (lookup_taken),
     .lookup_retired    (lookup_retired),

@@ -17,7 +17,7 @@ module hdb_partition_status
   input  logic               drop_full,
   input  logic               drop_no_timeslice,
   input  logic [2:0]         drop_pool_count,
-  input  logic               drop_queue,
+  input  logic               queue_full,
   input  logic               late_marker,
   input  logic [ENGINES-1:0] lookup_taken,
   input  logic [ENGINES-1:0] lookup_retired,
@@ -26,7 +26,7 @@ module hdb_partition_status
   input  logic               lane_flush,
   input  logic               word_read,         // a word left the elastic buffer
   input  logic [4:0]         elastic_level,
-  input  logic [6:0]         queue_level
+  input  logic [3:0]         queue_level
 );
 
   localparam int COUNTERS = 9;
@@ -37,7 +37,7 @@ module hdb_partition_status
   localparam int DROP_FULL = 2;
   localparam int DROP_NO_TIMESLICE = 3;
   localparam int DROP_POOL = 4;
-  localparam int DROP_QUEUE = 5;
+  localparam int QUEUE_FULL = 5;
   localparam int LATE_MARKERS = 6;
   localparam int LOOKUPS = 7;
   localparam int LOOKUPS_RETIRED = 8;
@@ -56,7 +56,7 @@ module hdb_partition_status
       increment_q[DROP_FULL] <= 3'(drop_full);
       increment_q[DROP_NO_TIMESLICE] <= 3'(drop_no_timeslice);
       increment_q[DROP_POOL] <= drop_pool_count;
-      increment_q[DROP_QUEUE] <= 3'(drop_queue);
+      increment_q[QUEUE_FULL] <= 3'(queue_full);
       increment_q[LATE_MARKERS] <= 3'(late_marker);
       increment_q[LOOKUPS] <= 3'($countones(lookup_taken));
       increment_q[LOOKUPS_RETIRED] <= 3'($countones(lookup_retired));
@@ -101,10 +101,10 @@ module hdb_partition_status
   logic       flowing_q;
   logic       sample_q;
   logic [4:0] elastic_level_q;
-  logic [6:0] queue_level_q;
+  logic [3:0] queue_level_q;
   logic [4:0] elastic_min_q;
   logic [4:0] elastic_max_q;
-  logic [6:0] queue_max_q;
+  logic [3:0] queue_max_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,7 +157,7 @@ module hdb_partition_status
       5'd2:    read_value = count[DROP_FULL];
       5'd3:    read_value = count[DROP_NO_TIMESLICE];
       5'd4:    read_value = count[DROP_POOL];
-      5'd5:    read_value = count[DROP_QUEUE];
+      5'd5:    read_value = count[QUEUE_FULL];
       5'd6:    read_value = count[LATE_MARKERS];
       5'd7:    read_value = 32'(elastic_min_q);
       5'd8:    read_value = 32'(elastic_max_q);

@@ -17,6 +17,7 @@ module padma_hdb_tb;
   localparam int OP_RD_ID = 14;
   localparam int OP_WR_ERR = 15;
   localparam int OP_WR_ANY = 16;
+  localparam int OP_RD_SHOW = 17;
   localparam int OP_WAIT_QUIET = 20;
   localparam int OP_LINK_COUNTERS = 21;
   localparam int OP_CLEAR = 22;
@@ -27,16 +28,20 @@ module padma_hdb_tb;
   localparam int OP_MIN_INCOMPLETE = 27;
   localparam int OP_ELASTIC_PRINT = 28;
   localparam int OP_END = 29;
+  localparam int OP_QUEUE_PRINT = 30;
   localparam int OP_PHASE = 90;
   localparam int OP_WATCHDOG = 91;
   localparam int OP_READY_SEED = 92;
   localparam int OP_SEED_COUNT = 93;
   localparam int OP_LANE_ENTRIES = 94;
+  localparam int OP_LATE_BURST = 95;
 
   localparam int MODE_EXACT = 0;
   localparam int MODE_ANY = 1;
   localparam int MODE_LATE = 2;
   localparam int MODE_INCOMPLETE_OR_LATE = 3;
+  localparam int MODE_SUBSET = 4;
+  localparam int MODE_VOIDED = 5;
 
   localparam int SEED_PENDING = 0;
   localparam int SEED_TAKEN = 1;
@@ -46,9 +51,11 @@ module padma_hdb_tb;
   localparam int SEED_WITHDRAWN = 5;
 
   localparam int MAX_EVENTS = 8192;
-  localparam int MAX_SEEDS = 4096;
+  localparam int MAX_SEEDS = 16384;
   localparam int MAX_POSITIONS = 65536;
   localparam longint LATE_SETTLE = 600_000;      // a seed without a road this long after its close was dropped
+  localparam int SEEDS_AHEAD = 2;               // one held in the seed input, one in the register slice
+  localparam int SEED_READY_CYCLES = 3;         // reset synchronizer, then the first cycle out of reset
 
   localparam logic [31:0] ID_VALUE = {24'h484442, 8'(ENGINES)};
 
@@ -178,10 +185,12 @@ module padma_hdb_tb;
   longint seed_open_min [MAX_SEEDS];
   longint seed_close_min [MAX_SEEDS];
   longint seed_close_max [MAX_SEEDS];
+  longint seed_late_min [MAX_SEEDS];             // taken at the pins from then on, the seed may be classed late
   int seed_mode [MAX_SEEDS];
   logic [ROAD_W-1:0] seed_road [MAX_SEEDS];
   int seed_steps [MAX_SEEDS];
   int seed_trace [MAX_SEEDS];
+  logic [31:0] seed_must [MAX_SEEDS];           // layers that must be found where a full pool may drop hits
   logic [18:0] trace_position [MAX_POSITIONS];
   int seed_state [MAX_SEEDS];
   longint seed_taken_time [MAX_SEEDS];
@@ -198,8 +207,12 @@ module padma_hdb_tb;
     logic [31:0] c;
     int positions;
     int seeds_expected;
+    int burst_count;
+    logic [15:0] burst_timeslice;
+    longint burst_time;
 
     seeds_expected = -1;
+    burst_count = 0;
     for (int lane = 0; lane < PARTITIONS; lane++) begin
       lane_entries_expected[lane] = -1;
     end
@@ -250,6 +263,10 @@ module padma_hdb_tb;
         seeds_expected = int'(a);
       end else if (op == OP_LANE_ENTRIES) begin
         lane_entries_expected[a[1:0]] = int'(b);
+      end else if (op == OP_LATE_BURST) begin
+        burst_count = int'(a);
+        burst_timeslice = b[15:0];
+        burst_time = longint'(c);
       end else if (event_count == MAX_EVENTS) begin
         $display("BENCH FAIL more than %0d events", MAX_EVENTS);
         $fatal(1, "BENCH FAIL");
@@ -272,16 +289,19 @@ module padma_hdb_tb;
     seed_count = 0;
     positions = 0;
     while (seed_count < MAX_SEEDS && positions < MAX_POSITIONS - 32) begin
-      got = $fscanf(fd, "%h %d %d %d %d %d %h %d", seed_word[seed_count], seed_not_before[seed_count],
+      got = $fscanf(fd, "%h %d %d %d %d %d %d %h %d", seed_word[seed_count], seed_not_before[seed_count],
                     seed_open_min[seed_count], seed_close_min[seed_count], seed_close_max[seed_count],
-                    seed_mode[seed_count], seed_road[seed_count], seed_steps[seed_count]);
-      if (got != 8) begin
+                    seed_late_min[seed_count], seed_mode[seed_count], seed_road[seed_count], seed_steps[seed_count]);
+      if (got != 9) begin
         break;
       end
       seed_trace[seed_count] = positions;
       for (int step = 0; step < seed_steps[seed_count]; step++) begin
         got = $fscanf(fd, "%h", trace_position[positions]);
         positions++;
+      end
+      if (seed_mode[seed_count] == MODE_SUBSET) begin
+        got = $fscanf(fd, "%h", seed_must[seed_count]);
       end
       seed_state[seed_count] = SEED_PENDING;
       seed_index[seed_word[seed_count][95:80]] = seed_count;
@@ -300,6 +320,27 @@ module padma_hdb_tb;
                  lane_entries_expected[lane]);
         $fatal(1, "BENCH FAIL");
       end
+    end
+    // A burst of seeds of a closed timeslice, numbered on from the case's own, each to be dropped as late
+    for (int k = 0; k < burst_count; k++) begin
+      if (seed_count == MAX_SEEDS) begin
+        $display("BENCH FAIL more than %0d seeds", MAX_SEEDS);
+        $fatal(1, "BENCH FAIL");
+      end
+      seed_word[seed_count] = {16'(seed_count * 40503 + 4660), burst_timeslice, 5'd2, 5'd6, 19'(1000 << 8), 14'd0,
+                               10'd500, 7'd20, 3'd2, 1'b1};
+      seed_not_before[seed_count] = burst_time;
+      seed_open_min[seed_count] = 0;
+      seed_close_min[seed_count] = 0;
+      seed_close_max[seed_count] = 0;
+      seed_late_min[seed_count] = 0;
+      seed_mode[seed_count] = MODE_LATE;
+      seed_road[seed_count] = '0;
+      seed_steps[seed_count] = 0;
+      seed_trace[seed_count] = positions;
+      seed_state[seed_count] = SEED_PENDING;
+      seed_index[seed_word[seed_count][95:80]] = seed_count;
+      seed_count++;
     end
     $display("BENCH test %s: %0d seeds, %0d events, core period %0.3f ns", test, seed_count, event_count,
              core_period);
@@ -387,6 +428,12 @@ module padma_hdb_tb;
     $fatal(1, "BENCH FAIL");
   end
 
+  // SEEDS IN FLIGHT
+  // A seed taken before its timeslice could open waits in the seed input or in the register slice, so the pins
+  // take at most two such seeds. They are kept in the order of their take.
+  int seeds_in_flight = 0;                      // taken, without a road and not judged dropped
+  int ahead [$];
+
   // TALLIES, SINCE THE LAST CLEAR OR CORE RESET
   int roads_seen;
   int roads_incomplete;
@@ -401,11 +448,19 @@ module padma_hdb_tb;
   int ready_mode;
 
   task automatic core_reset_asserted();
+    longint now;
+    now = now_mcyc();
     for (int i = 0; i < seed_count; i++) begin
       if (seed_state[i] == SEED_TAKEN) begin
         seed_state[i] = SEED_VOID;
       end
+      if (seed_mode[i] == MODE_VOIDED && seed_state[i] == SEED_PENDING && seed_not_before[i] < now) begin
+        fail($sformatf("seed %04h of timeslice %0d not taken ahead of its timeslice before the core reset",
+                       seed_word[i][95:80], seed_word[i][79:64]));
+      end
     end
+    seeds_in_flight = 0;
+    ahead.delete();
     roads_seen = 0;
     roads_incomplete = 0;
     seeds_late = 0;
@@ -459,15 +514,40 @@ module padma_hdb_tb;
     end
   end
 
+  function automatic bit seed_waits(input int i, input longint now);
+    return seed_state[i] == SEED_TAKEN && now < seed_open_min[i];
+  endfunction
+
+  function automatic int seeds_waiting(input longint now);
+    int count;
+    count = 0;
+    foreach (ahead[k]) begin
+      if (seed_waits(ahead[k], now)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic seed_taken(input int i);
     longint now;
     now = now_mcyc();
     seed_state[i] = SEED_TAKEN;
     seed_taken_time[i] = now;
-    if (seed_mode[i] != MODE_LATE && now < seed_open_min[i]) begin
-      fail($sformatf("seed %04h taken at core cycle %0.1f, before timeslice %0d could open at %0.1f",
-                     seed_word[i][95:80], real'(now) / 1000.0, seed_word[i][79:64],
-                     real'(seed_open_min[i]) / 1000.0));
+    seeds_in_flight++;
+    if (seed_mode[i] == MODE_LATE || now >= seed_open_min[i]) begin
+      return;
+    end
+    for (int k = ahead.size() - 1; k >= 0; k--) begin
+      if (!seed_waits(ahead[k], now)) begin
+        ahead.delete(k);
+      end
+    end
+    ahead.push_back(i);
+    if (ahead.size() > SEEDS_AHEAD) begin
+      fail($sformatf("seed %04h taken at core cycle %0.1f, before timeslice %0d could open at %0.1f, %s %04h %04h",
+                     seed_word[i][95:80], real'(now) / 1000.0, seed_word[i][79:64], real'(seed_open_min[i]) / 1000.0,
+                     "behind two seeds that wait for theirs:", seed_word[ahead[0]][95:80], seed_word[ahead[1]][95:80]));
     end
   endtask
 
@@ -519,17 +599,18 @@ module padma_hdb_tb;
       if (seed_state[i] != SEED_TAKEN) begin
         continue;
       end
-      if (seed_mode[i] == MODE_EXACT) begin
+      if (seed_mode[i] == MODE_EXACT || seed_mode[i] == MODE_SUBSET || seed_mode[i] == MODE_VOIDED) begin
         continue;
       end
       if ((seed_mode[i] == MODE_ANY || seed_mode[i] == MODE_INCOMPLETE_OR_LATE)
-          && seed_taken_time[i] < seed_close_min[i]) begin
+          && seed_taken_time[i] < seed_late_min[i]) begin
         continue;
       end
       since = seed_taken_time[i] > seed_close_max[i] || seed_mode[i] == MODE_LATE ? seed_taken_time[i]
                                                                                    : seed_close_max[i];
       if (now >= since + LATE_SETTLE) begin
         seed_state[i] = SEED_DROPPED;
+        seeds_in_flight--;
         seeds_late++;
       end
     end
@@ -563,7 +644,13 @@ module padma_hdb_tb;
       return;
     end
     seed_state[i] = SEED_ROAD;
+    seeds_in_flight--;
     roads_seen++;
+    if (now < seed_open_min[i]) begin
+      fail($sformatf("road of seed %04h before its timeslice %0d could open at core cycle %0.1f: %032h",
+                     road[127:112], seed[79:64], real'(seed_open_min[i]) / 1000.0, road));
+      return;
+    end
     if (seed_taken_time[i] > seed_close_max[i]) begin
       fail($sformatf("road of seed %04h taken after its timeslice %0d closed: %032h", road[127:112],
                      seed[79:64], road));
@@ -571,6 +658,17 @@ module padma_hdb_tb;
     end
     if (seed_mode[i] == MODE_LATE) begin
       fail($sformatf("road of seed %04h that must be dropped as late: %032h", road[127:112], road));
+      return;
+    end
+    if (!road[95] && seed_mode[i] == MODE_SUBSET) begin
+      // The mask lies between the layers that kept hits must find and those that any hit of the fill can
+      mask = road[84:53];
+      expected = {seed_road[i][127:95], 5'($countones(mask)), seed_road[i][89:85], mask, seed_road[i][52:0]};
+      if (road !== expected || (mask & ~seed_road[i][84:53]) != 0 || (seed_must[i] & ~mask) != 0) begin
+        fail({$sformatf("road of seed %04h timeslice %0d after a pool overflow\n    got      %032h\n", road[127:112],
+                        seed[79:64], road),
+              $sformatf("    layer mask from %08h to %08h", seed_must[i], seed_road[i][84:53])});
+      end
       return;
     end
     if (!road[95]) begin
@@ -586,7 +684,7 @@ module padma_hdb_tb;
     end
     roads_incomplete++;
     incomplete_since_reset++;
-    if (seed_mode[i] == MODE_EXACT) begin
+    if (seed_mode[i] == MODE_EXACT || seed_mode[i] == MODE_SUBSET) begin
       fail($sformatf("incomplete road of seed %04h that must complete: %032h", road[127:112], road));
       return;
     end
@@ -614,6 +712,11 @@ module padma_hdb_tb;
     end
   endtask
 
+  // The register slice takes a seed whenever it has room, so the link is ready while it holds fewer than two
+  // seeds and all of them wait for their timeslice.
+  int cycles_out_of_reset = 0;
+  int seed_waiting_count;
+
   always @(posedge core_clk) begin
     if (loaded) begin
       if (!rst_core_n) begin
@@ -622,10 +725,17 @@ module padma_hdb_tb;
           fail($sformatf("road_valid %b or seed_ready %b high during the core reset", road_valid, seed_ready));
         end
         road_held = 1'b0;
+        cycles_out_of_reset = 0;
       end else begin
         if ($isunknown({road_valid, seed_ready})) begin
           fail("road_valid or seed_ready unknown");
         end
+        seed_waiting_count = seeds_waiting(now_mcyc());
+        if (cycles_out_of_reset >= SEED_READY_CYCLES && seeds_in_flight == seed_waiting_count
+            && seed_waiting_count < SEEDS_AHEAD && seed_ready !== 1'b1) begin
+          fail($sformatf("seed_ready low while the seed link holds %0d seeds", seed_waiting_count));
+        end
+        cycles_out_of_reset++;
         if (road_held && (road_valid !== 1'b1 || road_data !== road_held_data)) begin
           fail("road changed or withdrawn before it was taken");
         end
@@ -642,7 +752,13 @@ module padma_hdb_tb;
   end
 
   // APB MASTER
+  // Inputs change an eighth of a period after the rising edge of pclk, as from a register on that edge.
   realtime apb_idle_since = -1.0;
+
+  task automatic apb_next_cycle();
+    @(posedge pclk);
+    #(core_period * 0.4);
+  endtask
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit aborted);
@@ -655,14 +771,14 @@ module padma_hdb_tb;
     end
     // back to back with the previous transfer where it has just ended
     if ($realtime != apb_idle_since) begin
-      @(negedge pclk);
+      apb_next_cycle();
     end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
-    @(negedge pclk);
+    apb_next_cycle();
     apb_penable = 1'b1;
     cycles = 0;
     forever begin
@@ -695,18 +811,44 @@ module padma_hdb_tb;
         @(posedge rst_apb_n);
       end
     end else begin
-      @(negedge pclk);
+      #(core_period * 0.4);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       apb_idle_since = $realtime;
     end
   endtask
 
+  // APB OUTPUT TIMING
+  // The slave answers the rising edge of pclk. Sampled a quarter period after each edge, its outputs may
+  // change only across a rising edge, or where a reset asserts.
+  bit apb_reset_seen;
+
+  always @(negedge rst_apb_n or negedge rst_core_n) begin
+    apb_reset_seen = 1'b1;
+  end
+
+  initial begin
+    logic [33:0] after_rise;
+    wait (loaded);
+    forever begin
+      @(posedge pclk);
+      #(core_period * 0.8);
+      after_rise = {apb_pready, apb_pslverr, apb_prdata};
+      apb_reset_seen = 1'b0;
+      @(negedge pclk);
+      #(core_period * 0.8);
+      if (!apb_reset_seen && rst_apb_n && rst_core_n && {apb_pready, apb_pslverr, apb_prdata} !== after_rise) begin
+        fail($sformatf("APB outputs %b %b %08h changed to %b %b %08h after a falling edge of pclk", after_rise[33],
+                       after_rise[32], after_rise[31:0], apb_pready, apb_pslverr, apb_prdata));
+      end
+    end
+  end
+
   function automatic string register_name(input logic [11:0] address);
     string names [10] = '{"ID", "CONTROL", "STATUS", "RELEASES", "TIMEOUT_RELEASES", "MARKER_MISMATCHES",
                           "SEEDS_ACCEPTED", "SEEDS_LATE", "ROADS", "ROADS_INCOMPLETE"};
     string partition_names [12] = '{"WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE",
-                                     "DROP_POOL", "DROP_QUEUE", "LATE_MARKERS", "ELASTIC_MIN", "ELASTIC_MAX",
+                                     "DROP_POOL", "QUEUE_FULL", "LATE_MARKERS", "ELASTIC_MIN", "ELASTIC_MAX",
                                      "QUEUE_MAX", "LOOKUPS", "LOOKUPS_RETIRED"};
     string engine_names [3] = '{"ENGINE_STEPS", "ENGINE_MAX_LATENCY", "ENGINE_ROADS"};
     int r;
@@ -790,6 +932,14 @@ module padma_hdb_tb;
       case (event_op[k])
         OP_RD_EQ: expect_register(event_a[k][11:0], event_b[k], event_b[k]);
         OP_RD_RANGE: expect_register(event_a[k][11:0], event_b[k], event_c[k]);
+        OP_RD_SHOW: begin
+          read_register(event_a[k][11:0], value, ok);
+          $display("BENCH %s %0d", register_name(event_a[k][11:0]), value);
+          if (ok && (value < event_b[k] || value > event_c[k])) begin
+            fail($sformatf("%s reads %0d, expected %0d to %0d", register_name(event_a[k][11:0]), value,
+                           event_b[k], event_c[k]));
+          end
+        end
         OP_RD_CLEAN: begin
           low = clean() ? event_b[k] : 32'h0;
           high = clean() ? event_b[k] : event_c[k];
@@ -825,10 +975,13 @@ module padma_hdb_tb;
           roads_incomplete = 0;
           seeds_late = 0;
         end
+        // Seeds are judged only once every seed has been offered, which keeps a long burst fast
         OP_WAIT_QUIET: begin
           while (!seeds_quiet()) begin
             @(posedge bench_clk);
-            settle_late();
+            if (!seed_valid && (seed_current == seed_count || seed_not_before[seed_current] > now_mcyc())) begin
+              settle_late();
+            end
           end
         end
         OP_LINK_COUNTERS: begin
@@ -907,6 +1060,23 @@ module padma_hdb_tb;
               fail($sformatf("partition %0d elastic buffer occupancy min %0d max %0d after words flowed", p, low,
                              high));
             end
+          end
+        end
+        // The insert queue has 8 entries, and a word can only wait for a full queue
+        OP_QUEUE_PRINT: begin
+          read_register(12'('h100 + 'h80 * event_a[k] + 'h14), value, ok);
+          read_register(12'('h100 + 'h80 * event_a[k] + 'h24), high, ok);
+          $display("BENCH partition %0d QUEUE_FULL %0d QUEUE_MAX %0d", event_a[k], value, high);
+          if (high < event_b[k] || high > 8) begin
+            fail($sformatf("partition %0d QUEUE_MAX reads %0d, expected %0d to 8", event_a[k], high, event_b[k]));
+          end
+          if (value < event_c[k]) begin
+            fail($sformatf("partition %0d QUEUE_FULL reads %0d, expected at least %0d", event_a[k], value,
+                           event_c[k]));
+          end
+          if (value > 0 && high != 8) begin
+            fail($sformatf("partition %0d QUEUE_FULL reads %0d while QUEUE_MAX reads %0d", event_a[k], value,
+                           high));
           end
         end
         OP_END: begin

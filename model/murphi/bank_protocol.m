@@ -4,11 +4,11 @@ const
   ROW_COUNT: 2;        -- buckets of one bank in each half
   POOL_COUNT: 2;       -- pool entries in each half
   KEY_COUNT: 2;        -- one key a bucket
-  PORT_COUNT: 2;
+  PORT_COUNT: 1;       -- ports only read, so one stands for all
   QUEUE_DEPTH: 2;
   HIT_LIMIT: 4;        -- two slots and two pool entries
   SCRUB: true;         -- false leaves stale buckets to alias after an epoch wrap
-  PROGRESS: false;     -- true checks the progress property, affordable with one port
+  PROGRESS: true;      -- checks the progress property, affordable with one port
 
 type
   epoch_t: 0..EPOCH_COUNT-1;

@@ -4,7 +4,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${MODEL_BUILD:-$root/build/murphi}
-threads=4
+threads=${MODEL_THREADS:-1}
 limit_seconds=300
 failures=0
 
@@ -80,15 +80,6 @@ check() {
 cp "$here/bank_protocol.m" "$build/bank_protocol.m"
 check bank_protocol pass
 
-if variant bank_protocol bank_protocol_progress "PORT_COUNT: 2;" "PORT_COUNT: 1;" \
-   && sed -i "s/PROGRESS: false;/PROGRESS: true;/" "$build/bank_protocol_progress.m" \
-   && grep -q "PROGRESS: true;" "$build/bank_protocol_progress.m"; then
-  check bank_protocol_progress pass
-else
-  echo "FAIL bank_protocol_progress: variant not made"
-  failures=$((failures + 1))
-fi
-
 if variant bank_protocol bank_protocol_no_scrub "SCRUB: true;" "SCRUB: false;"; then
   check bank_protocol_no_scrub 'invariant "current buckets hold only hits of their fill" failed'
 fi
@@ -98,7 +89,7 @@ cp "$here/insert_pipeline.m" "$build/insert_pipeline.m"
 check insert_pipeline pass
 
 if variant insert_pipeline insert_pipeline_no_read_gap "READ_GAP: true;" "READ_GAP: false;"; then
-  check insert_pipeline_no_read_gap "merged word replaced before its write was granted"
+  check insert_pipeline_no_read_gap "merge with an old copy of its bucket"
 fi
 
 if [ "$failures" -ne 0 ]; then
