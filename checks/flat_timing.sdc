@@ -1,0 +1,37 @@
+# Exceptions inside the partitions that the top's constraints leave to the partition's own run. A flat
+# functional session reads them after the top's constraints, with the same bounds and reasons as the
+# partition's constraints give.
+
+# ELASTIC BUFFER WORDS
+# Elastic buffer words are held in rx flops until the synchronized write pointer has passed them,
+# at least two core cycles after the write, so the read register samples them stable.
+set buffer_words [get_cells -hierarchical *elastic*entry_q*]
+set_max_delay -ignore_clock_latency 4.0 -from $buffer_words -to [get_clocks core_clk]
+# A held word does not change at the read register's edge, so hold is not checked.
+set_false_path -hold -from $buffer_words -to [get_clocks core_clk]
+
+# SCAN STEPS BETWEEN THE LANE CLOCKS AND core_clk
+# A chain can step between a lane's rx flops and core flops. With scan_en low that step carries
+# nothing, but the timer still sees a path between the two clocks, so it is bounded like a crossing.
+set rx_scan_inputs {}
+set core_scan_inputs {}
+foreach scan_input [get_pins -quiet -hierarchical */SCD] {
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $scan_input] -filter "lib_pin_name == CLK"]
+  set clock [get_full_name [get_property $clock_pin clocks]]
+  if {[string match rx_clk* $clock]} {
+    lappend rx_scan_inputs $scan_input
+  } elseif {$clock eq "core_clk"} {
+    lappend core_scan_inputs $scan_input
+  }
+}
+
+if {[llength $rx_scan_inputs] > 0} {
+  # Scan step from rx to core flops, idle in functional operation
+  set_max_delay -ignore_clock_latency 4.0 -from [get_clocks rx_clk*] -to $core_scan_inputs
+  # An idle scan step has no hold requirement in functional operation.
+  set_false_path -hold -from [get_clocks rx_clk*] -to $core_scan_inputs
+  # Scan step from core to rx flops, idle in functional operation
+  set_max_delay -ignore_clock_latency 4.0 -from [get_clocks core_clk] -to $rx_scan_inputs
+  # An idle scan step has no hold requirement in functional operation.
+  set_false_path -hold -from [get_clocks core_clk] -to $rx_scan_inputs
+}
