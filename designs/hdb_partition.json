@@ -34,6 +34,7 @@
       "rtl/hdb_apb_bridge.sv",
       "rtl/hdb_registers.sv",
       "rtl/hdb_timeslice_control.sv",
+      "rtl/hdb_link_register.sv",
       "rtl/hdb_seed_input.sv",
       "rtl/hdb_road_output.sv",
       "rtl/hdb_engine.sv",

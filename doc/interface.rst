@@ -116,7 +116,8 @@ Top ports
 
 Links use valid/ready: a word moves in each ``core_clk`` cycle in which valid and ready are both high. Valid, once
 high, stays high with the same data until the word moves. ``seed_ready`` and ``road_valid`` are low while
-``rst_core_n`` is low and until the first timeslice is open (seeds) or a road is ready (roads).
+``rst_core_n`` is low. ``seed_ready`` rises in the first cycle after the core reset ends, and ``road_valid`` when a
+road is ready.
 
 Lane word
 ---------
@@ -232,13 +233,16 @@ A seed dropped as late gives none.
 Seed timing
 -----------
 
-A seed of timeslice T is accepted while T is the open timeslice (its hits are all inserted and it is not yet closed).
-A seed of a timeslice newer than the open one is held: ``seed_ready`` stays low until T opens. A seed older than
-the open one, or of a timeslice already closed, is dropped and counted, and ``seed_ready`` is high for it. Newer and
-older are decided on the 16-bit difference ``T - open`` taken modulo 2^16: 1 to 32767 is newer, 32768 to 65535 is
-older. A timeslice closes at the release of the next-but-one marker, so a seed of T must be accepted before the
-marker of T+1 reaches the last lane. Roads of T that are still being followed at the close leave with ``incomplete``
-set.
+The seed pins end in a two-entry register slice at the west edge, which takes a seed whenever it has room. Behind
+it, the seed input classes each seed. A seed of timeslice T goes to an engine while T is the open timeslice (its
+hits are all inserted and it is not yet closed). A seed of a timeslice newer than the open one is held until T
+opens, and the register slice holds the next one behind it, after which ``seed_ready`` stays low. This also holds
+for seeds that arrive before the first timeslice opens. A seed older than the open one, or of a timeslice already
+closed when the seed input classes it, is dropped and counted. Newer and older are decided on the 16-bit difference
+``T - open`` taken modulo 2^16: 1 to 32767 is newer, 32768 to 65535 is older. A timeslice closes at the release of
+the next-but-one marker, so a seed of T must be accepted before the marker of T+1 reaches the last lane. Roads of T
+that are still being followed at the close leave with ``incomplete`` set. The seed input takes at most one seed
+every two cycles, and the register slice adds one cycle to a seed's way.
 
 APB registers
 -------------
@@ -507,16 +511,18 @@ Where requests meet
    * - Case
      - Outcome
    * - Two inserts to one bucket
-     - applied in lane order; the second sees the first's write (forwarded inside the insert pipeline)
+     - the slots fill in lane order, and the second sees the first's write (forwarded inside the insert pipeline);
+       the order of chain entries, and which hits of an overflowing fill are dropped, is free
    * - Insert against scrub on one bucket
      - the order is free: the scrub skips a row that an insert of the fill has read, and writes an untouched row
        before any later insert reads it
    * - Insert against lookup on one bucket
      - cannot meet: inserts write the half of the filling epoch, lookups read the open epoch's half
    * - Several lookup ports on one bank
-     - round robin among the ports; the insert side holds every other cycle when both sides request
+     - round robin among the ports; the insert side wins unless it had the previous cycle (two of three while its
+       queue is full)
    * - Seed of a timeslice not yet open
-     - held with ``seed_ready`` low
+     - held in the seed input, with the next seed in the edge register slice and ``seed_ready`` low behind them
    * - Seed of a closed or older timeslice
      - dropped, ``SEEDS_LATE`` counts it
    * - Roads of several engines ready in one cycle

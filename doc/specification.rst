@@ -48,8 +48,11 @@ top level is ``padma_hdb``. The partition takes no parameter override. What diff
      - ``hdb_engine`` (``ENGINES``)
      - candidate store (2 x 64x64 SRAM), stepping, lookup issue, merge, road emission
    * - top
+     - ``hdb_link_register``
+     - two-entry register slice of the seed link at the west edge
+   * - top
      - ``hdb_seed_input``, ``hdb_road_output``
-     - seed and road links with skid registers, engine choice and road arbitration
+     - seed admission and engine choice, road arbitration and the road link
    * - top
      - ``hdb_timeslice_control``
      - arrivals, release, epochs, fill and close of timeslices, seed admission

@@ -185,13 +185,33 @@ module padma_hdb
   logic [31:0]                 roads;
   logic [31:0]                 roads_incomplete;
 
+  // The seed pins are on the west edge, two partitions away from the seed input, so a register
+  // slice at the edge takes the link and the wires across the partitions run between registers.
+  logic                        edge_seed_valid;
+  logic [SEED_W-1:0]           edge_seed_data;
+  logic                        edge_seed_ready;
+
+  hdb_link_register #(
+    .WIDTH (SEED_W)
+  ) u_seed_link (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .in_valid  (seed_valid),
+    .in_data   (seed_data),
+    .in_ready  (seed_ready),
+    .out_valid (edge_seed_valid),
+    .out_data  (edge_seed_data),
+    .out_ready (edge_seed_ready)
+  );
+
   hdb_seed_input u_seed_input (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
     .test_mode           (test_mode),
-    .seed_valid          (seed_valid),
-    .seed_data           (seed_data),
-    .seed_ready          (seed_ready),
+    .seed_valid          (edge_seed_valid),
+    .seed_data           (edge_seed_data),
+    .seed_ready          (edge_seed_ready),
     .open_valid          (open_valid),
     .open_number         (open_number),
     .engine_free         (seed_free),

@@ -425,6 +425,13 @@ module padma_hdb_tb;
     #(real'(watchdog_cycles) * core_period);
     fail($sformatf("watchdog after %0d core cycles; next seed %0d of %0d, APB step %0d", watchdog_cycles,
                    seed_current, seed_count, apb_step));
+    for (int i = 0; i < seed_count; i++) begin
+      if (seed_state[i] == SEED_TAKEN) begin
+        fail($sformatf("seed %04h of timeslice %0d, taken at core cycle %0.1f, still has no road", seed_word[i][95:80],
+                       seed_word[i][79:64], real'(seed_taken_time[i]) / 1000.0));
+        break;
+      end
+    end
     $fatal(1, "BENCH FAIL");
   end
 
@@ -545,9 +552,10 @@ module padma_hdb_tb;
     end
     ahead.push_back(i);
     if (ahead.size() > SEEDS_AHEAD) begin
-      fail($sformatf("seed %04h taken at core cycle %0.1f, before timeslice %0d could open at %0.1f, %s %04h %04h",
-                     seed_word[i][95:80], real'(now) / 1000.0, seed_word[i][79:64], real'(seed_open_min[i]) / 1000.0,
-                     "behind two seeds that wait for theirs:", seed_word[ahead[0]][95:80], seed_word[ahead[1]][95:80]));
+      fail({$sformatf("seed %04h taken at core cycle %0.1f, before timeslice %0d could open at %0.1f, ",
+                      seed_word[i][95:80], real'(now) / 1000.0, seed_word[i][79:64], real'(seed_open_min[i]) / 1000.0),
+            $sformatf("behind seeds %04h and %04h that wait for theirs", seed_word[ahead[0]][95:80],
+                      seed_word[ahead[1]][95:80])});
     end
   endtask
 
@@ -575,16 +583,23 @@ module padma_hdb_tb;
     end
   end
 
+  // A seed without a road stops the wait only until no road can come, after which the end of the run reports it
   function automatic bit seeds_quiet();
+    longint now;
+    longint since;
+    now = now_mcyc();
     if (seed_valid) begin
       return 1'b0;
     end
-    if (seed_current < seed_count && seed_not_before[seed_current] <= now_mcyc()) begin
+    if (seed_current < seed_count && seed_not_before[seed_current] <= now) begin
       return 1'b0;
     end
     for (int i = 0; i < seed_count; i++) begin
       if (seed_state[i] == SEED_TAKEN) begin
-        return 1'b0;
+        since = seed_taken_time[i] > seed_close_max[i] ? seed_taken_time[i] : seed_close_max[i];
+        if (now < since + LATE_SETTLE) begin
+          return 1'b0;
+        end
       end
     end
     return 1'b1;
@@ -1093,6 +1108,31 @@ module padma_hdb_tb;
   end
 
   // END OF RUN
+  // The seed input classes the seeds in the order of their take at the pins, and a closed timeslice never opens
+  // again, so no seed of a timeslice is answered after one of it taken before it was dropped as late.
+  task automatic check_class_order();
+    longint answered_last [int];
+    longint dropped_first [int];
+    int number;
+    longint taken;
+    for (int i = 0; i < seed_count; i++) begin
+      number = int'(seed_word[i][79:64]);
+      taken = seed_taken_time[i];
+      if (seed_state[i] == SEED_ROAD && (!answered_last.exists(number) || taken > answered_last[number])) begin
+        answered_last[number] = taken;
+      end
+      if (seed_state[i] == SEED_DROPPED && (!dropped_first.exists(number) || taken < dropped_first[number])) begin
+        dropped_first[number] = taken;
+      end
+    end
+    foreach (dropped_first[number]) begin
+      if (answered_last.exists(number) && answered_last[number] > dropped_first[number]) begin
+        fail($sformatf("a seed of timeslice %0d taken at core cycle %0.1f is answered, one taken at %0.1f was dropped",
+                       number, real'(answered_last[number]) / 1000.0, real'(dropped_first[number]) / 1000.0));
+      end
+    end
+  endtask
+
   task automatic finish_run();
     int pending;
     int taken;
@@ -1116,6 +1156,7 @@ module padma_hdb_tb;
     if (taken > 0) begin
       fail($sformatf("%0d seeds have no road", taken));
     end
+    check_class_order();
     if (errors > 0) begin
       $display("BENCH FAIL %0d errors", errors);
       $fatal(1, "BENCH FAIL");
