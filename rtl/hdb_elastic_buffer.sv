@@ -30,9 +30,10 @@ module hdb_elastic_buffer (
   // STORAGE
   // Written on rx_clk and read on core_clk. An entry is read only after its write pointer
   // has passed the synchronizer, so it is stable while the read path samples it. Each entry is
-  // written under its own gated clock, so the array has one writer per entry.
+  // written under its own gated clock, so the array has one writer per entry. The array is packed,
+  // so that it reads as sixteen registers, not as a memory with sixteen write clocks.
   /* verilator lint_off MULTIDRIVEN */
-  logic [WORD_W-1:0] entry_q [DEPTH];
+  logic [DEPTH-1:0][WORD_W-1:0] entry_q;
   /* verilator lint_on MULTIDRIVEN */
 
   // WRITE POINTER

@@ -3,8 +3,8 @@ design = "designs/hdb_partition.json"
 
 [files]
 synth = "build/hdb_partition/synth/netlist.v"
-def = "build/hdb_partition/final.def"
-gds = "build/hdb_partition/final.gds"
+def = "build/hdb_partition/final/hdb_partition.def"
+gds = "build/hdb_partition/final/hdb_partition.gds"
 
 # MODES
 [[mode]]
@@ -104,6 +104,17 @@ reason = "asserted asynchronously, released through a reset synchronizer in each
 scheme = "static"
 from = ["partition_index"]
 reason = "tied at the top"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain steps from one clock tree to another, inserted with the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["lane_data[26]", "lane_data[27]", "lane_data[28]", "lane_data[29]", "lane_data[30]", "lane_data[31]"]
+reason = "the time over threshold of a hit word, which the lane receiver drops because no lookup uses it"
 
 # SCAN
 [[inserted]]

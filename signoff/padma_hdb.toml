@@ -3,8 +3,8 @@ design = "designs/padma_hdb.json"
 
 [files]
 synth = "build/padma_hdb/synth/netlist.v"
-def = "build/padma_hdb/final.def"
-gds = "build/padma_hdb/final.gds"
+def = "build/padma_hdb/final/padma_hdb.def"
+gds = "build/padma_hdb/final/padma_hdb.gds"
 
 # MODES
 [[mode]]
@@ -38,7 +38,7 @@ output_ns = [0.0, 10.0]
 [[macro]]
 name = "hdb_partition"
 lef = "build/hdb_partition/views/hdb_partition.lef"
-gds = "build/hdb_partition/final.gds"
+gds = "build/hdb_partition/final/hdb_partition.gds"
 [macro.lib]
 slow = "build/hdb_partition/views/hdb_partition_slow.lib"
 typical = "build/hdb_partition/views/hdb_partition_typ.lib"
@@ -93,6 +93,12 @@ from = ["u_core_reset.stage2_q"]
 to = ["u_apb_bridge.u_apb_reset_sync.stage1_q", "u_apb_bridge.u_apb_reset_sync.stage2_q"]
 modes = ["func"]
 reason = "the synchronized core reset also clears the APB side, through its pclk reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain steps from one clock tree to another, inserted with the chains"
 
 # SCAN
 [[inserted]]
