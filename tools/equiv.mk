@@ -21,15 +21,15 @@ define equiv_netlist
 if [ -n "$(EQUIV_NETLIST)" ]; then \
   source=$(EQUIV_NETLIST); \
   cp $$source $(3)/in/layout.v; \
-elif [ -f $(2)/final/$(1).v ] && [ ! $(2)/final/$(1).v -ot $(2)/results/4_cts.odb ]; then \
+elif [ -f $(2)/final/$(1).v ] && [ ! $(2)/final/$(1).v -ot $(2)/results/5_route.odb ]; then \
   source=$(2)/final/$(1).v; \
   cp $$source $(3)/in/layout.v; \
-elif [ -f $(2)/results/4_cts.odb ]; then \
-  source=$(2)/results/4_cts.odb; \
+elif [ -f $(2)/results/5_route.odb ]; then \
+  source=$(2)/results/5_route.odb; \
   EQUIV_DB=$$source EQUIV_NETLIST_OUT=$(3)/in/layout.v $(PNR_EXE) -exit -no_init -threads $(EQUIV_THREADS) \
     $(EQUIV_SCRIPTS)/write_netlist.tcl > $(3)/write_netlist.log 2>&1 || { tail -20 $(3)/write_netlist.log; exit 1; }; \
 else \
-  echo "$(1): no netlist, neither $(2)/final/$(1).v nor $(2)/results/4_cts.odb"; \
+  echo "$(1): no netlist, neither $(2)/final/$(1).v nor $(2)/results/5_route.odb"; \
   exit 1; \
 fi; \
 echo "$(1): equivalence of $$source ($$(date -r $$source '+%F %T')) against the RTL"
