@@ -11,7 +11,9 @@ FORCE:
 # Each stage runs again when the content of its inputs changes (see the stamps in flow/common.mk).
 # Results go to build/hdb_partition and build/padma_hdb.
 
-.PHONY: synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition
+.PHONY: synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
+  route-partition route-top final-partition final-top views-partition
+
 
 synth-partition: $(PARTITION_NETLIST)
 synth-top: $(TOP_NETLIST)
@@ -19,7 +21,11 @@ place-partition: $(PARTITION_BUILD)/place.def $(PARTITION_BUILD)/timing/place_fu
 place-top: $(TOP_BUILD)/place.def $(TOP_BUILD)/timing/place_func.txt
 cts-partition: $(PARTITION_BUILD)/timing/cts_func.txt
 cts-top: $(TOP_BUILD)/timing/cts_func.txt
-abstract-partition: $(PARTITION_VIEWS)/hdb_partition.lef
+abstract-partition views-partition: $(PARTITION_VIEWS)/hdb_partition.lef
+route-partition: $(PARTITION_BUILD)/results/5_route.odb
+route-top: $(TOP_BUILD)/results/5_route.odb
+final-partition: $(PARTITION_BUILD)/final/hdb_partition.gds
+final-top: $(TOP_BUILD)/final/padma_hdb.gds
 
 # The stock flow, with results in our own folders. The netlist and constraints come from our own
 # synthesis, so the flow never makes them (-o).
@@ -56,23 +62,27 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.stamp
 	$(call synth_run,padma_hdb,$(TOP_RTL),hdb_partition,$(TOP_SDC),$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),$(@D))
 
 # PLACEMENT
-PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.lib _fast.lib _typ.lib)
-PARTITION_FLOW_FILES := $(wildcard $(FLOW_DIR)/common/*.tcl) $(FLOW_DIR)/common.mk \
-  $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
-TOP_FLOW_FILES := $(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*) $(FLOW_DIR)/common.mk
+PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.lib _fast.lib _typ.lib) \
+  $(PARTITION_VIEWS)/core_clk_latency.txt
+# Scripts that shape the layout; those that only report or write views are left out.
+REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl)
+PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
+  $(FLOW_DIR)/common.mk $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
+TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \
+  $(FLOW_DIR)/common/repair.sdc $(FLOW_DIR)/common.mk
 
 $(PARTITION_BUILD)/place.stamp: $(PARTITION_NETLIST) FORCE
 	$(call stamp,$@,$(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_FLOW_FILES),$(PNR_VERSION))
 
 $(PARTITION_BUILD)/results/3_place.odb: $(PARTITION_BUILD)/place.stamp
-	$(call orfs_start,hdb_partition,$(PARTITION_NETLIST),$(PARTITION_SDC))
+	$(call orfs_start,hdb_partition,$(PARTITION_NETLIST),$(FLOW_DIR)/common/repair.sdc)
 	$(call orfs,hdb_partition) place
 
 $(TOP_BUILD)/place.stamp: $(TOP_NETLIST) $(PARTITION_VIEWS)/hdb_partition.lef FORCE
 	$(call stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(PARTITION_VIEW_FILES),$(PNR_VERSION))
 
 $(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/place.stamp
-	$(call orfs_start,padma_hdb,$(TOP_NETLIST),$(TOP_SDC))
+	$(call orfs_start,padma_hdb,$(TOP_NETLIST),$(FLOW_DIR)/common/repair.sdc)
 	$(call orfs,padma_hdb) place
 
 # Placed DEF for sign-off's early checks
@@ -116,25 +126,130 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	rm -f $(TOP_BUILD)/results/4_*
 	$(call orfs,padma_hdb) cts
 
+# ROUTING
+# Global routing, detailed routing and fill cells, from the database with the trees. A timing ECO
+# on the routed database then repairs against extracted parasitics, and takes the place of the
+# stock result, so that the finishing stage starts from it.
+eco_run = ECO_DB_IN=$(1)/results/5_3_fillcell.odb ECO_DB_OUT=$(1)/results/5_4_eco.odb ECO_SDC=$(1)/results/5_route.sdc \
+  ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/5_4_eco.spef ECO_DRC_REPORT=$(1)/reports/5_4_eco_drc.rpt \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/5_4_eco.log) && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
+# The ECO's own extraction read setup 0.38 ns better than sign-off's on the partition (run 11), so it
+# repairs with that margin.
+ECO_SETUP_MARGIN := 0.4
+ECO_HOLD_MARGIN := 0.05
+ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_CORNER_fast))
+TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
+  $(PARTITION_VIEWS)/hdb_partition_fast.lib
+$(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl,$(PNR_VERSION))
+
+$(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
+	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
+	$(call orfs,hdb_partition) route
+	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS))
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
+	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*
+	$(call orfs,padma_hdb) route
+	$(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS))
+
+# FINAL DATABASE AND HAND-OFF FILES
+# The stock finishing stage merges the GDS. The netlist, DEF, constraints and extracted parasitics of
+# each corner then go to final/.
+final_run = mkdir -p $(2) && FINAL_DB=$(1)/results/6_final.odb FINAL_DIR=$(2) FINAL_NAME=$(3) \
+  FINAL_SDC=$(1)/results/6_final.sdc $(call pnr_run,$(FLOW_DIR)/common/final.tcl,$(2)/final.log)
+
+$(PARTITION_BUILD)/final/hdb_partition.gds: $(PARTITION_BUILD)/results/5_route.odb
+	rm -rf $(@D) $(PARTITION_BUILD)/results/6_*
+	$(call orfs,hdb_partition) finish
+	$(call final_run,$(PARTITION_BUILD),$(@D),hdb_partition)
+	cp $(PARTITION_BUILD)/results/6_final.gds $@
+
+$(TOP_BUILD)/final/padma_hdb.gds: $(TOP_BUILD)/results/5_route.odb
+	rm -rf $(@D) $(TOP_BUILD)/results/6_*
+	$(call orfs,padma_hdb) finish
+	$(call final_run,$(TOP_BUILD),$(@D),padma_hdb)
+	cp $(TOP_BUILD)/results/6_final.gds $@
+
 # PARTITION VIEWS
 # The abstract, and one timing view for each corner, each written in a session of its own. They come
-# from the database with the clock tree, whose clock pins load the top's tree with one buffer each.
+# from the routed database and its extracted parasitics.
+PARTITION_FINAL := $(PARTITION_BUILD)/final
 view_libs = $(call stdcell_lib,$(1)) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_CORNER_$(1)))
-view_run = VIEW_DB=$(1) VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" \
-  VIEW_LIB=$(PARTITION_VIEWS)/hdb_partition_$(2).lib $(call pnr_run,$(FLOW_DIR)/hdb_partition/views.tcl,$(PARTITION_VIEWS)/$(2).log)
+view_run = VIEW_DB=$(1) VIEW_SPEF=$(PARTITION_FINAL)/hdb_partition_$(2).spef VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$(2) \
+  VIEW_NAME=hdb_partition VIEW_LIBS="$(call view_libs,$(2))" VIEW_LIB=$(PARTITION_VIEWS)/hdb_partition_$(2).lib \
+  $(call pnr_run,$(FLOW_DIR)/common/views.tcl,$(PARTITION_VIEWS)/$(2).log)
 
-$(PARTITION_VIEWS)/hdb_partition.lef: $(PARTITION_BUILD)/results/4_cts.odb
+$(PARTITION_VIEWS)/hdb_partition.lef: $(PARTITION_FINAL)/hdb_partition.gds
+	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call view_run,$<,slow)
-	$(call view_run,$<,fast)
-	$(call view_run,$<,typ)
-	VIEW_DB=$< VIEW_LEF=$@ ABSTRACT_PIN_EDGE=2 $(call pnr_run,$(FLOW_DIR)/hdb_partition/abstract.tcl,$(@D)/abstract.log)
+	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,slow)
+	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,fast)
+	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,typ)
+	LATENCY_DB=$(PARTITION_BUILD)/results/6_final.odb LATENCY_SPEF=$(PARTITION_FINAL)/hdb_partition_slow.spef \
+	  LATENCY_SDC=$(PARTITION_SDC) LATENCY_LIBS="$(call view_libs,slow)" LATENCY_CLOCK=core_clk \
+	  LATENCY_REPORT=$(@D)/core_clk_latency.txt $(call pnr_run,$(FLOW_DIR)/hdb_partition/clock_latency.tcl,$(@D)/clock_latency.log)
+	VIEW_DB=$(PARTITION_BUILD)/results/6_final.odb VIEW_LEF=$@ ABSTRACT_PIN_EDGE=2 \
+	  $(call pnr_run,$(FLOW_DIR)/hdb_partition/abstract.tcl,$(@D)/abstract.log)
+
+# EQUIVALENCE
+include $(PROJECT_DIR)/tools/equiv.mk
+
+# TOP VIEWS
+# The same views of the whole block for the chip: abstract, and one timing view for each corner.
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_FINAL := $(TOP_BUILD)/final
+top_view_libs = $(call stdcell_lib,$(1)) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_$(1))) \
+  $(PARTITION_VIEWS)/hdb_partition_$(1).lib
+top_view_run = VIEW_DB=$(TOP_BUILD)/results/6_final.odb VIEW_SPEF=$(TOP_FINAL)/padma_hdb_$(1).spef VIEW_SDC=$(TOP_SDC) \
+  VIEW_CORNER=$(1) VIEW_NAME=padma_hdb VIEW_LIBS="$(call top_view_libs,$(1))" VIEW_LIB=$(TOP_VIEWS)/padma_hdb_$(1).lib \
+  $(call pnr_run,$(FLOW_DIR)/common/views.tcl,$(TOP_VIEWS)/$(1).log)
+
+$(TOP_VIEWS)/padma_hdb.lef: $(TOP_FINAL)/padma_hdb.gds
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call top_view_run,slow)
+	$(call top_view_run,fast)
+	$(call top_view_run,typ)
+	VIEW_DB=$(TOP_BUILD)/results/6_final.odb VIEW_LEF=$@ $(call pnr_run,$(FLOW_DIR)/padma_hdb/abstract.tcl,$(@D)/abstract.log)
+
+# PICTURES
+# Routed layouts for the documents, drawn from the GDS with the kit's layer colours. The files in
+# doc/images are written by this target.
+picture = $(PYTHON_EXE) $(FLOW_DIR)/picture.py --gds $(1) --layers $(PLATFORM_DIR)/sg13g2.lyp --width $(2) --height $(3) --out $(4)
+.PHONY: pictures
+pictures: $(PARTITION_FINAL)/hdb_partition.gds $(TOP_FINAL)/padma_hdb.gds
+	$(call picture,$(PARTITION_FINAL)/hdb_partition.gds,600,640,$(PROJECT_DIR)/doc/images/hdb_partition_route.png)
+	$(call picture,$(TOP_FINAL)/padma_hdb.gds,1200,230,$(PROJECT_DIR)/doc/images/padma_hdb_route.png)
+
+# HAND-OFF
+# GDS, abstract, timing views, netlist, parasitics and constraints of each level in one folder
+HANDOFF := $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/hdb_partition $(HANDOFF)/padma_hdb
+	cp $(PARTITION_FINAL)/hdb_partition.gds $(PARTITION_FINAL)/hdb_partition.v $(PARTITION_FINAL)/*.spef \
+	  $(PARTITION_VIEWS)/*.lef $(PARTITION_VIEWS)/*.lib $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(HANDOFF)/hdb_partition
+	cp $(TOP_FINAL)/padma_hdb.gds $(TOP_FINAL)/padma_hdb.v $(TOP_FINAL)/*.spef \
+	  $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/padma_hdb
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > manifest.txt
 
 # ==============================================================================
 # CHECKS
 # Kept apart from the flow section above.
 
 PYTHON ?= python3
+
+include $(PROJECT_DIR)/flow/checks.mk
+include $(PROJECT_DIR)/checks/layout.mk
+include $(PROJECT_DIR)/checks/scan.mk
+include $(PROJECT_DIR)/checks/timing.mk
 
 .PHONY: help cases model ci
 help:

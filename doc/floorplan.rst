@@ -32,13 +32,18 @@ The macro sizes are taken from the kit's LEF views.
 Outline
 -------
 
-With 10 um margins and 20 um channels, the die holds four partitions and the top logic in a row::
+With 10 um margins, 20 um channels and a 40 um seed link column at the west edge, the die holds four partitions
+and the top logic in a row::
 
-   die width = 2 x 10 + 4 x Wp + 4 x 20 + Wt
+   die width = 2 x 10 + 40 + 4 x Wp + 4 x 20 + Wt
 
 The partition is at least 784.48 + 40 (halo towards the logic) + 230 (lookup column) + margins = 1060 um wide,
-so a die of 5940 um leaves Wt = 1600 um for the top logic, which holds one column of eight 64x64 macros
+so a die of 5940 um leaves Wt = 1560 um for the top logic, which holds one column of eight 64x64 macros
 (784 um wide) and the engines beside it.
+
+The seed pins are two partitions away from the seed input in the top logic. The seed link therefore ends in a
+register slice of 194 flops in the west column, fenced between the die edge and ``u_part0``, so that the pins
+reach registers within their budget and the wires across the partitions run from register to register.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +77,35 @@ the area, that is about 3,600 flops in a partition and 7,000 in the top.
 Partition
 ---------
 
-The five SRAMs lie as horizontal rows against the outer edge, in facing pairs: the lower macro of each pair is
-flipped, so both pin rows face a shared logic channel that holds the pair's arbiters and output registers. The lane
-receiver, elastic buffer and deskew buffer sit along the south edge under the lane pins. The lookup ports sit in a
-column along the inner edge, next to their pins.
+The five SRAMs lie as horizontal rows, all unflipped, from the north edge down, with 100 um logic channels between
+them. Each SRAM's pins face the channel below it, which holds its read registers in a fenced strip along the pins,
+its arbiter and its write registers. The stack stands 120 um in from the outer edge, so that every channel opens at
+both ends into a logic region of about 120 um on either side of the stack. The lane receiver, elastic buffer and
+deskew buffer sit at the south end under the lane pins, and the lookup ports gather in the inner region next to
+their pins.
+
+Over an SRAM, wires can hardly cross from one channel to the next. The macro blocks Metal1 to Metal3, and its
+Metal4 is about 90% taken by its obstructions and its upright supply pins, while Metal5 is kept for the top level.
+Wires between channels therefore run around the stack's ends, on Metal2 and Metal4 in the side regions. A first
+layout with the stack against the outer edge, where the channels were closed at one end, overflowed on 6,129 gcell
+edges at global routing. With the stack set in, 77 edges remained, each about one track short
+(``runs/partition_route.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (partition)
+     - Size (um)
+     - Holds
+   * - outer region
+     - 120 x 1110
+     - channel ends, wires between channels, part of the insert unit
+   * - SRAM stack
+     - 804 x 994 (five rows with 10 um halos)
+     - read registers, arbiters, bank pipelines in the channels
+   * - inner region
+     - about 120 x 1110
+     - lookup ports and link pins
+   * - south end
+     - 804 x 100
+     - lane receiver, elastic and deskew buffers

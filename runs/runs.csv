@@ -16,3 +16,14 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 4,padma_hdb,placement,-,634209,8594.56 x 1140,-6.301,-122.143,-0.530,-,-,clock_trees.rst
 4,hdb_partition,clock tree,-,976131,1799.52 x 1120,0.000,0.000,0.186,-,-,clock_trees.rst
 4,padma_hdb,clock tree,-,654241,8594.56 x 1140,-1.129,-2.438,0.163,-,-,clock_trees.rst
+5,hdb_partition,global route,18097,-,1064.64 x 1120,-,-,-,12318,-,partition_route.rst
+6,hdb_partition,global route,18097,-,1064.64 x 1120,-,-,-,16180,-,partition_route.rst
+7,hdb_partition,detailed route,18097,-,1054.56 x 1120,-,-,-,1426,666,partition_route.rst
+8,hdb_partition,detailed route,18097,-,1054.56 x 1120,-0.796,-42.040,-0.010,79,0,partition_route.rst
+9,hdb_partition,detailed route (stopped),18097,-,1054.56 x 1120,-,-,-,-,5412,partition_route.rst
+10,hdb_partition,detailed route (stopped),18097,-,1054.56 x 1120,-,-,-,50,10002,partition_route.rst
+11,hdb_partition,timing ECO,18097,-,1054.56 x 1120,-0.350,-19.550,0.018,79,0,partition_route.rst
+12,hdb_partition,detailed route (stopped),18097,-,1054.56 x 1120,-,-,-,-,9261,partition_route.rst
+13,hdb_partition,whole sign-off,18092,439440,1054.56 x 1120,-0.402,-20.380,0.017,79,0,partition_route.rst
+12,padma_hdb,global route,31937,-,5813.60 x 1140,-,-,-,10540,-,top_route.rst
+13,padma_hdb,timing ECO,31937,-,5813.60 x 1140,-0.174,-,-0.032,39,1274,top_route.rst

@@ -1,52 +1,68 @@
 #!/bin/bash
 # Continuous-integration checks; each step's log is kept in build/ci.
+# The function checks and the layout flow run side by side, each as a sequence of steps.
 set -u
 cd "$(dirname "$0")/.."
 LOGS=build/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failed_steps=()
 
+# step: name, command. A step's result goes to its lane's list.
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee -a "$LOGS/$LANE.results"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:" | tee -a "$LOGS/$LANE.results"
     tail -25 "$LOGS/$name.log" | sed 's/^/      /'
   fi
 }
 
 # signoff exits 0 on PASS, OPEN and PARTIAL, 1 on FAIL and 2 on a configuration it cannot read
 signoff_only() {
-  signoff run "signoff/$1.toml" -j 12 --only "$2" --out "$3"
+  signoff run "signoff/$1.toml" -j 6 --only "$2" --out "$3"
 }
 
 signoff_early() {
   signoff run "signoff/$1.toml" -j 4 --early "$2" --out "$3"
 }
 
-# MODEL
-step model_tests python3 -m pytest -q model
-
 # FUNCTION
-step partition_function signoff_only hdb_partition lock,design,bench,coverage,mutants build/ci/signoff_partition
-step top_function signoff_only padma_hdb lock,design,bench,coverage,mutants build/ci/signoff_top
+function_lane() {
+  LANE=function
+  step model_tests python3 -m pytest -q model
+  step partition_function signoff_only hdb_partition lock,design,bench,coverage,mutants build/ci/signoff_partition
+  step top_function signoff_only padma_hdb lock,design,bench,coverage,mutants build/ci/signoff_top
+}
 
-# FLOW
-step partition_flow make place-partition cts-partition abstract-partition
-step partition_early signoff_early hdb_partition build/hdb_partition/place.def build/ci/early_partition
-step top_flow make place-top cts-top
-step top_early signoff_early padma_hdb build/padma_hdb/place.def build/ci/early_top
+# LAYOUT
+# Each level through detailed routing, its checks, and the equivalence of its last netlist
+layout_lane() {
+  LANE=layout
+  step partition_flow make place-partition cts-partition final-partition views-partition
+  step partition_floorplan make check-floorplan-partition
+  step partition_constraints make check-constraints-partition
+  step partition_early signoff_early hdb_partition build/hdb_partition/place.def build/ci/early_partition
+  step partition_route make check-route-partition
+  step partition_equiv make equiv-partition
+  step top_flow make place-top cts-top route-top
+  step top_floorplan make check-floorplan-top
+  step top_constraints make check-constraints-top
+  step top_early signoff_early padma_hdb build/padma_hdb/place.def build/ci/early_top
+  step top_route make check-route-top
+  step top_equiv make equiv-top
+  step layout_checks_bad make check-floorplan-bad check-constraints-bad check-route-bad
+}
 
+function_lane &
+layout_lane &
+wait
+
+passed=$(cat "$LOGS"/*.results | grep -c '^PASS')
+failed=$(cat "$LOGS"/*.results | grep -c '^FAIL')
 echo
-[ "$failed" -eq 0 ] || echo "failed steps: ${failed_steps[*]}"
+[ "$failed" -eq 0 ] || echo "failed steps: $(grep '^FAIL' "$LOGS"/*.results | awk '{print $2}' | tr '\n' ' ')"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]

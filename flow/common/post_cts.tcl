@@ -8,5 +8,6 @@ foreach clock [all_clocks] {
   }
 }
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/sram_clock.tcl
 repair_timing_helper
 detailed_placement

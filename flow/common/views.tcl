@@ -1,4 +1,4 @@
-# Timing view of one corner, from the database with its clock tree. The session loads that corner
+# Timing view of one corner, from the routed database and its parasitics. The session loads that corner
 # alone, since with several corners loaded every view takes the slow clock-to-output.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
@@ -16,8 +16,7 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF)
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name hdb_partition_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) $::env(VIEW_LIB)

@@ -3,6 +3,7 @@ export DESIGN_NICKNAME = hdb_partition
 export PLATFORM = ihp-sg13g2
 
 export SDC_FILE = $(PARTITION_SDC)
+export FUNC_SDC = $(PARTITION_SDC)
 export SYNTH_NETLIST_FILES = $(PARTITION_NETLIST)
 
 # MACROS
@@ -28,13 +29,22 @@ export LANE_PIN_LAYER = Metal2
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hdb_partition/macros.tcl
 export SRAM_HALO = 10
-export SRAM_CHANNEL = 80
-export SRAM_BACK_GAP = 10
-export SRAM_COLUMN_GAP = 40
-export LOOKUP_COLUMN_WIDTH = 230
+# A channel carries about 190 wires of its SRAM out at its east end, on Metal3 and Metal5.
+export SRAM_CHANNEL = 100
+# Logic on both sides of the SRAM rows, so that every channel opens at both ends
+export SRAM_WEST_GAP = 120
+export SRAM_READ_DEPTH = 24
+export LOOKUP_COLUMN_WIDTH = 120
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/common/rows.tcl
 export ROW_HALO = $(SRAM_HALO)
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = 2
+export SCAN_COLUMN_WIDTH = 20
+export SCAN_START_SIDE = east
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/hdb_partition/pdn.tcl
@@ -43,6 +53,12 @@ export PDN_TCL = $(FLOW_DIR)/hdb_partition/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hdb_partition/bands.tcl
+# A few gcells stay a track short after global routing, which detailed routing resolves. Overflow
+# left at the end is failed by the route check.
+# Setup and hold are repaired after the clock tree. A repair after global routing adds buffers where
+# the wires are densest, and raised the edges short of tracks from 79 to 1426.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
@@ -55,4 +71,12 @@ export HOLD_SLACK_MARGIN = 0.1
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export FLOW_SDC = $(PARTITION_SDC)
+# Read registers take their clock this long after their SRAM's (about 0.3 ns, with 0.1 ns of tolerance)
+export SRAM_CLOCK_ADVANCE = 0.3
+export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+export FLOW_SDC = $(FLOW_DIR)/common/repair.sdc
+
+# FILL AND REPORTS
+# Fill cells alone: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

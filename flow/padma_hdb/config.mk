@@ -3,12 +3,13 @@ export DESIGN_NICKNAME = padma_hdb
 export PLATFORM = ihp-sg13g2
 
 export SDC_FILE = $(TOP_SDC)
+export FUNC_SDC = $(TOP_SDC)
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 
 # MACROS
 # The kit's SRAMs, and the hardened partition by its abstract and timing views
 export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION_VIEWS)/hdb_partition.lef
-export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(PARTITION_BUILD)/final/hdb_partition.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
   $(PARTITION_VIEWS)/hdb_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
@@ -22,6 +23,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/padma_hdb/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 60
 export PARTITION_CHANNEL = 20
 export LINK_COLUMN_WIDTH = 100
+# West of u_part0: the seed link's register slice, and a gap to the partition's edge
+export SEED_COLUMN_WIDTH = 40
+export SEED_COLUMN_GAP = 6
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/padma_hdb/pins.tcl
@@ -33,12 +37,20 @@ export NORTH_PIN_PITCH = 4
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/padma_hdb/srams.tcl
 export SRAM_HALO = 10
-export SRAM_CHANNEL = 80
+# An engine's channel carries about 1,070 wires out at its ends (run 12 at 80 um had 705 tracks)
+export SRAM_CHANNEL = 125
 export SRAM_BACK_GAP = 20
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 # Rows reach into the channels between the partitions, for the clock and reset buffers there.
 export TAPCELL_TCL = $(FLOW_DIR)/common/rows.tcl
 export ROW_HALO = 2
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_COLUMN_WIDTH = 20
+export SCAN_START_SIDE = west
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/padma_hdb/pdn.tcl
@@ -46,6 +58,11 @@ export PDN_TCL = $(FLOW_DIR)/padma_hdb/pdn.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# GLOBAL ROUTING
+# Overflow left after global routing is taken to detailed routing and failed by the route check.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
 
 # PLACEMENT
 export PLACE_DENSITY = 0.66
@@ -56,6 +73,26 @@ export HOLD_SLACK_MARGIN = 0.1
 # CLOCK TREES
 # Leaves of eight sinks at most, for the kit's fanout limit of 8, which binds clock nets too.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.6
+# Core clock trunk: root at the pin, a branch to each partition, taps for the top's own tree
+export PRE_CTS_TCL = $(FLOW_DIR)/padma_hdb/clock_trunk.tcl
+export TRUNK_CLOCK_PORT = core_clk
+export PARTITION_CLOCK_LATENCY = $(PARTITION_VIEWS)/core_clk_latency.txt
+export TRUNK_BUFFER_CELL = sg13g2_buf_16
+export TRUNK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
+export TRUNK_TOLERANCE = 0.04
+export TRUNK_LATE_GATE = 0.2
+export TRUNK_FANOUT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export FLOW_SDC = $(TOP_SDC)
+# Read registers take their clock this long after their SRAM's (about 0.3 ns, with 0.1 ns of tolerance)
+export SRAM_CLOCK_ADVANCE = 0.3
+export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+export FLOW_SDC = $(FLOW_DIR)/common/repair.sdc
+
+# FILL AND REPORTS
+# The stock final report stops on a layout with shorts before the GDS is merged. Parasitics are
+# extracted by the project's own final step instead, which reads such a layout too.
+export RCX_RULES =
+# Fill cells alone: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

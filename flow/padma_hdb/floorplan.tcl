@@ -3,6 +3,8 @@
 # middle, channels between them. The top logic's width gives its own standard cells the planned
 # utilization in the area that its SRAMs and their keep-outs leave, and never less than the SRAM
 # column with a column of link registers on each side.
+source $::env(FLOW_DIR)/common/scan.tcl
+
 set block [ord::get_db_block]
 set halo $::env(SRAM_HALO)
 set cell_area 0.0
@@ -18,6 +20,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
     set widest_macro [expr {max($widest_macro, $width)}]
   } else {
+    # A flop counts at the size of its scan twin, which replaces it after the floorplan.
+    if {[dict exists $::scan_twins [$master getName]]} {
+      set width [ord::dbu_to_microns [[[ord::get_db] findMaster [dict get $::scan_twins [$master getName]]] getWidth]]
+    }
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
@@ -38,7 +44,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set logic_width [expr {ceil($logic_width / $site) * $site}]
-set die_width [expr {2 * $margin + 4 * $partition_width + 4 * $channel + $logic_width}]
+set die_width [expr {2 * $margin + $::env(SEED_COLUMN_WIDTH) + 4 * $partition_width + 4 * $channel + $logic_width}]
 set ::env(DIE_AREA) [list 0 0 $die_width $::env(OUTLINE_HEIGHT)]
 set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$::env(OUTLINE_HEIGHT) - $margin}]]
 puts [format "Floorplan: top cells %.0f um2, macros with keep-outs %.0f um2, top logic %.2f um wide, die %.2f x %.2f um" \

@@ -15,10 +15,35 @@ if {[llength $partitions] != 4} {
   utl::error FLW 902 "expected four partitions, found [llength $partitions]"
 }
 set width [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getWidth]]
-set places [list $margin R0 [expr {$margin + $width + $channel}] R0 \
+set west [expr {$margin + $::env(SEED_COLUMN_WIDTH)}]
+set places [list $west R0 [expr {$west + $width + $channel}] R0 \
   [expr {$die_width - $margin - 2 * $width - $channel}] MY [expr {$die_width - $margin - $width}] MY]
 foreach inst $partitions {x orientation} $places {
   $inst setOrient $orientation
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $margin]
   $inst setPlacementStatus FIRM
 }
+
+# SEED LINK COLUMN
+# The seed link's register slice stays in a fence between the west edge, where the seed pins are, and
+# u_part0, so that the pins reach registers at once.
+set block [ord::get_db_block]
+if {[$block findRegion seed_link] != "NULL"} {
+  return
+}
+set column [odb::dbRegion_create $block seed_link]
+$column setRegionType EXCLUSIVE
+odb::dbBox_create $column [ord::microns_to_dbu $margin] [ord::microns_to_dbu $margin] \
+  [ord::microns_to_dbu [expr {$west - $::env(SEED_COLUMN_GAP)}]] [ord::microns_to_dbu [expr {$::env(OUTLINE_HEIGHT) - $margin}]]
+set group [odb::dbGroup_create $column seed_link]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_seed_link.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  utl::error FLW 905 "no cells of u_seed_link for the seed link column"
+}
+utl::info FLW 906 "Seed link column: $members cells"

@@ -1,0 +1,170 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+class CheckError(Exception):
+    pass
+
+
+# PENDING
+# A miss may stand when signoff/pending lists its key, the first word of a row. Keys of the
+# project's own scripts have no colon.
+def read_pending(path):
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if words and not words[0].startswith("#"):
+            rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
+
+
+class Report:
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
+        self.failed = False
+
+    def figure(self, check, met, detail):
+        key = f"{check}_{self.level}"
+        if met:
+            print(f"PASS    {key:<38} {detail}")
+            if key in self.pending:
+                print(f"INFO    {key:<38} met, but still listed in signoff/pending")
+        elif key in self.pending:
+            print(f"PENDING {key:<38} {detail}; listed in signoff/pending: {self.pending[key]}")
+        else:
+            print(f"FAIL    {key:<38} {detail}; not listed in signoff/pending")
+            self.failed = True
+
+    def error(self, check, detail):
+        key = f"{check}_{self.level}"
+        print(f"FAIL    {key:<38} {detail}")
+        self.failed = True
+
+
+def read_file(path):
+    if not Path(path).is_file():
+        raise CheckError(f"{path} is missing")
+    return Path(path).read_text(errors="replace")
+
+
+# DETAILED ROUTING
+# The router states its violation count after each pass, and the last count stands.
+def router_violations(path):
+    counts = re.findall(r"Number of violations = (\d+)\.?\s*$", read_file(path), re.M)
+    if not counts:
+        raise CheckError(f"{path} states no violation count")
+    return int(counts[-1])
+
+
+# GLOBAL ROUTING
+# The total overflow is the last figure of the Total row in the last congestion table.
+def global_overflow(path):
+    text = read_file(path)
+    tables = text.split("Final congestion report")
+    if len(tables) < 2:
+        # A route that accepts congestion ends with a summary of the gcell edges short of tracks
+        # in place of the table.
+        short = re.findall(r"GRT-9012\].*? (\d+) gcell edges short of free tracks|GRT-9014\] (\d+) gcell edges have more wires", text)
+        short = [first or second for first, second in short]
+        if not short:
+            raise CheckError(f"{path} has no final congestion report")
+        return int(short[-1])
+    total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", tables[-1], re.M)
+    if not total:
+        raise CheckError(f"{path}: the last congestion report has no Total row")
+    return int(total.group(3))
+
+
+# UNROUTED NETS
+# A signal net with two or more connections and no wire in the routed DEF
+def unrouted_nets(path):
+    text = read_file(path)
+    nets = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END\s+NETS\b", text, re.S | re.M)
+    if not nets:
+        raise CheckError(f"{path} has no NETS section")
+    items = [item.strip() for item in nets.group(2).split(";") if item.strip()]
+    if len(items) != int(nets.group(1)):
+        raise CheckError(f"{path}: {len(items)} nets read, the section states {nets.group(1)}")
+    unrouted = []
+    for item in items:
+        name = re.match(r"-\s+(\S+)", item)
+        if not name:
+            raise CheckError(f"{path}: net not understood: {item[:80]}")
+        head, _, wiring = item.partition(" + ")
+        connections = re.findall(r"\(\s*\S+\s+\S+\s*\)", head)
+        if re.search(r"\+\s*USE\s+(POWER|GROUND)", item):
+            continue
+        if len(connections) >= 2 and not re.search(r"\b(ROUTED|FIXED|COVER|NOSHIELD)\b", wiring):
+            unrouted.append(name.group(1))
+    return len(items), unrouted
+
+
+# TIMING
+# Setup from the worst negative slack (zero when met) and hold from the worst slack
+def slacks(path):
+    text = read_file(path)
+    setup = re.search(r"^wns max (\S+)\s*$", text, re.M)
+    hold = re.search(r"^worst slack min (\S+)\s*$", text, re.M)
+    if not setup or not hold:
+        raise CheckError(f"{path} has no setup or hold figure")
+    try:
+        return float(setup.group(1)), float(hold.group(1))
+    except ValueError:
+        raise CheckError(f"{path}: slack not understood: {setup.group(1)} {hold.group(1)}") from None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="routed results of a level against zero misses")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--global-route-log", required=True)
+    parser.add_argument("--detailed-route-log", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--timing", action="append", required=True, metavar="CORNER:MODE:REPORT")
+    parser.add_argument("--pending", required=True, help="signoff/pending")
+    args = parser.parse_args()
+
+    try:
+        pending = read_pending(args.pending)
+    except OSError as error:
+        print(f"FAIL    pending {error}")
+        return 1
+    report = Report(args.level, pending)
+
+    try:
+        count = router_violations(args.detailed_route_log)
+        report.figure("route_drc", count == 0, f"{count} violations after detailed routing")
+    except (CheckError, OSError) as error:
+        report.error("route_drc", str(error))
+
+    try:
+        overflow = global_overflow(args.global_route_log)
+        report.figure("route_overflow", overflow == 0, f"total overflow {overflow} after global routing")
+    except (CheckError, OSError) as error:
+        report.error("route_overflow", str(error))
+
+    try:
+        total, unrouted = unrouted_nets(args.def_file)
+        shown = f" ({' '.join(unrouted[:5])}{' ...' if len(unrouted) > 5 else ''})" if unrouted else ""
+        report.figure("route_unrouted", not unrouted, f"{len(unrouted)} of {total} nets without wires{shown}")
+    except (CheckError, OSError) as error:
+        report.error("route_unrouted", str(error))
+
+    for entry in args.timing:
+        corner, mode, path = (entry.split(":", 2) + ["", ""])[:3]
+        if not corner or not mode or not path:
+            report.error("route_timing", f"--timing {entry} is not CORNER:MODE:REPORT")
+            continue
+        try:
+            setup, hold = slacks(path)
+            report.figure(f"route_setup_{corner}_{mode}", setup >= 0, f"WNS {setup:.3f} ns")
+            report.figure(f"route_hold_{corner}_{mode}", hold >= 0, f"worst hold slack {hold:.3f} ns")
+        except (CheckError, OSError) as error:
+            report.error(f"route_timing_{corner}_{mode}", str(error))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,82 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Slew, capacitance, setup and hold are repaired against extracted parasitics at both corners. Only
+# the nets of new, resized or moved cells are routed again, and the rest of the routing stays.
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_DB_IN)
+read_sdc $::env(ECO_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules -allow_connection_faults
+  write_spef $::env(ECO_SPEF)
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+}
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+extract
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIRS
+remove_fillers
+set before [cell_places]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# REROUTE
+# Every net that touches a cell that is new, resized or moved loses its wires and is routed again.
+set block [ord::get_db_block]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] == $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 941 "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_db $::env(ECO_DB_OUT)

@@ -1,0 +1,90 @@
+# SRAM CLOCK ADVANCE
+# An SRAM gives its read data over 5 ns after its clock at the slow corner, so its read registers
+# take their clock SRAM_CLOCK_ADVANCE after the SRAM's. Where the tree leaves less, the read
+# registers of each leaf net get their clock through one delay cell. Timing is estimated from the
+# placement, with the constraints already read.
+
+proc clock_arrival {pin} {
+  set ends [find_timing_paths -to $pin -path_delay max]
+  if {[llength $ends] == 0} {
+    utl::error FLW 931 "no timed path ends at [get_full_name $pin]"
+  }
+  return [expr {[[lindex $ends 0] target_clk_delay] * 1e9}]
+}
+
+# Registers whose data input an SRAM output reaches, directly or through buffers and inverters
+proc read_registers {sram} {
+  set found {}
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*df* $master] && [[$load getMTerm] getName] in {D}} {
+          lappend found $inst
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+set advance $::env(SRAM_CLOCK_ADVANCE)
+set delay_cell $::env(SRAM_CLOCK_DELAY_CELL)
+set block [ord::get_db_block]
+set delayed 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set sram_arrival [clock_arrival [get_pins "[$sram getName]/A_ADDR\[0\]"]]
+  set registers [read_registers $sram]
+  if {[llength $registers] == 0} {
+    utl::error FLW 932 "no read registers found at [$sram getName]"
+  }
+
+  # Leaf nets of the read registers, with their clock pins
+  set leaves [dict create]
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+  }
+  dict for {net_name clock_pins} $leaves {
+    set latest 0.0
+    foreach clock_pin $clock_pins {
+      set data_pin [get_pins "[[$clock_pin getInst] getName]/D"]
+      set latest [expr {max($latest, [clock_arrival $data_pin])}]
+    }
+    set lead [expr {$latest - $sram_arrival}]
+    if {$lead >= $advance - 0.1} {
+      continue
+    }
+    set pins {}
+    foreach clock_pin $clock_pins {
+      lappend pins [get_pins "[[$clock_pin getInst] getName]/CLK"]
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name sram_read_delay -net_name sram_read_clock
+    incr delayed
+    utl::info FLW 933 [format "%s: %d read registers on %s led by %.3f ns, delayed" [$sram getName] \
+      [llength $pins] $net_name $lead]
+  }
+}
+utl::info FLW 934 "SRAM read registers: $delayed leaf groups delayed"
+estimate_parasitics -placement
