@@ -240,6 +240,22 @@ handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 	  $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/padma_hdb
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > manifest.txt
 
+# SIGN-OFF
+# Every level from its sources to GDS and views, then the sign-off command at each level and the
+# project's own checks. Each step runs even when an earlier one fails; the target fails if any did.
+SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-gray-skew check-clock-slew check-utilization \
+  check-topmetal2 check-reset-outputs check-scan
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	for level in hdb_partition padma_hdb; do \
+	  signoff run signoff/$$level.toml -j 6 --out $(BUILD_DIR)/signoff/$$level || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
 # ==============================================================================
 # CHECKS
 # Kept apart from the flow section above.
