@@ -11,14 +11,16 @@ high, and the router reported::
    but at these settings the router counts 705 tracks across it
 
 Run 13 widened those channels to 125 um and took the remaining overflow (39 gcell edges) on to
-detailed routing, which ended with 1,077 violations, and 1,274 after the timing ECO. Binned over the
-die, the violations lie at the partition crossings only: in the 20 um channels on either side of
-``u_part1`` and ``u_part2`` and just inside their edges, on Metal3, Metal5 and TopMetal1. The top
-logic itself routed clean. The outer partitions' link pins are spread over the whole inner edge of
-the partition, while the top may cross an inner partition only in the Metal5 bands over its SRAM
-rows, so most of those wires must jog upright in a 20 um channel (review finding B4). Moving the
-pins into the bands closed the top's path but broke the partition's own routing (partition runs 9
-and 10), so the finding stays open.
+detailed routing, which ended with 1,077 violations, and 1,274 after the timing ECO. The whole
+sign-off run on it found 1,036 rule violations and 367 shorts. Binned over the die in 200 um steps,
+about four fifths lie at the partition crossings: in the 20 um channels on either side of ``u_part1``
+and ``u_part2`` and just inside their edges, with 381 at the top logic's west edge alone. The rest
+(211) lie in the top logic around the engines' candidate stores, whose channels the ECO's buffers
+crowded. The outer partitions' link pins are spread over the whole inner edge of the partition,
+while the top may cross an inner partition only in the Metal5 bands over its SRAM rows, so most of
+those wires must jog upright in a 20 um channel (review finding B4). Moving the pins into the bands
+closed the top's path but broke the partition's own routing (partition runs 9 and 10), so the
+finding stays open.
 
 .. list-table::
    :header-rows: 1

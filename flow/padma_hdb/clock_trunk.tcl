@@ -28,10 +28,11 @@ proc new_net {name} {
   return $net
 }
 
-# Buffer from one net to another at a point in microns, legalized later
+# Buffer from one net to another at a point in microns, legalized later. Its name differs from every
+# net's, since a netlist reader takes a cell and a net of one name as a clash.
 proc add_buffer {name from to x y} {
   set master [[ord::get_db] findMaster $::env(TRUNK_BUFFER_CELL)]
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
   foreach mterm [$master getMTerms] {
     if {[$mterm getIoType] == "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
       [$inst findITerm [$mterm getName]] connect $from
@@ -145,7 +146,7 @@ proc delay_branch {branch target tolerance cells x y} {
     while {$target - [branch_arrival $branch] > $tolerance} {
       begin_trial
       insert_buffer -buffer_cell $cell -load_pins $driver_input -location [list $x $y] \
-        -buffer_name "[dict get $branch name]_delay" -net_name "[dict get $branch name]_delay"
+        -buffer_name "[dict get $branch name]_delay_cell" -net_name "[dict get $branch name]_delay"
       estimate_parasitics -placement
       if {[branch_arrival $branch] > $target + $tolerance} {
         end_trial -undo
