@@ -138,4 +138,5 @@ the specification before the RTL was written, and each names the testbench run (
      - moderate
      - At most 512 hits per lane and timeslice, at least 320 lane words; a hit that finds the pool full is dropped
        and counted.
-     - ``epochs`` (``DROP_POOL``), ``workload`` (minimum length)
+     - ``limits`` (a fill that overflows the pool, ``DROP_POOL`` against the model's count, the timeslices after it
+       exact; the minimum length at full rate with lookups on every bank)
