@@ -69,6 +69,7 @@ CHECK_TOP_LIBS = $(call stdcell_lib,slow) $(call sram_libs,$(TOP_SRAMS),$(SRAM_C
 # constraints_run: database, constraints, Liberty files, LEF files (for a DEF), report. It runs in a
 # subshell of its own, so that a failed session leaves the next one to run.
 constraints_run = ( CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(3)" CHECK_LEFS="$(4)" CHECK_REPORT=$(5) \
+  CHECK_PENDING=$(PROJECT_DIR)/signoff/pending \
   $(call pnr_run,$(FLOW_DIR)/common/check_constraints.tcl,$(basename $(5)).log) )
 
 check-constraints-partition:

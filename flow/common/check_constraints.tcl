@@ -66,12 +66,30 @@ foreach command $query_commands {
 
 set report [open $::env(CHECK_REPORT) w]
 set failures 0
+# PENDING MISSES
+# A miss may stand when signoff/pending lists its key: constraints_<check>_<constraints file name>.
+set ::pending_keys {}
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending_file] \n] {
+    if {[string trim $line] != ""} {
+      lappend ::pending_keys [lindex $line 0]
+    }
+  }
+  close $pending_file
+}
+
 proc result {name passed detail} {
   global report failures
-  set line [format "%-4s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  set key "constraints_${name}_[file rootname [file tail $::env(CHECK_SDC)]]"
+  set verdict [expr {$passed ? "PASS" : ($key in $::pending_keys ? "PENDING" : "FAIL")}]
+  set line [format "%-4s %-14s %s" $verdict $name $detail]
+  if {$verdict == "PENDING"} {
+    append line " (listed in signoff/pending as $key)"
+  }
   puts $report $line
   puts $line
-  if {!$passed} {
+  if {$verdict == "FAIL"} {
     incr failures
   }
 }

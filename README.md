@@ -71,7 +71,10 @@ It runs two lanes side by side. The function lane runs the model's unit tests an
 (design, bench, coverage and mutants) at both levels. The layout lane takes the partition to GDS and views and the
 top level through detailed routing and its timing ECO, then checks the floorplan, the constraints, the routing
 (DRC, overflow, unrouted nets, slack) and the equivalence of the routed netlist to the RTL at each level, and runs
-`signoff run --early` on each placed level. It ends with a line `ci: N passed, N failed`.
+`signoff run --early` on each placed level. It ends with a line `ci: N passed, N failed`. A trial on a clean clone
+took 107 minutes, most of it the partition's detailed routing (80 minutes for the partition lane), against an aim
+of 30. The route check reads slack with wires estimated from the routed database's placement, not extracted; the
+extracted figures come from the sign-off runs and stand in `signoff/pending`.
 
 Other targets: `make synth-partition synth-top place-partition place-top cts-partition cts-top route-partition
 route-top final-partition final-top views-partition` for the flow stages, `make handoff` for the hand-off files of
