@@ -1,6 +1,8 @@
 FLOW_DIR := $(PROJECT_DIR)/flow
 BUILD_DIR := $(PROJECT_DIR)/build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export PLATFORM_DIR TECH_LEF
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export FLOW_DIR SRAM_DIR
 

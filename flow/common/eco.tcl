@@ -15,14 +15,15 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_DIR)/common/parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Each corner reads the extraction with its own capacitance factor, as sign-off does.
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules -allow_connection_faults
-  write_spef $::env(ECO_SPEF)
-  read_spef -corner slow $::env(ECO_SPEF)
-  read_spef -corner fast $::env(ECO_SPEF)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules -allow_connection_faults
+  set files [write_corner_spefs [file rootname $::env(ECO_SPEF)] {slow fast}]
+  read_spef -corner slow [dict get $files slow]
+  read_spef -corner fast [dict get $files fast]
 }
 
 proc cell_places {} {

@@ -1,5 +1,6 @@
 # Slow-corner timing of a placed database, with wires estimated from the placement. Before the clock
 # tree the clocks are ideal. After it they are propagated and the port budgets count from the tree.
+define_corners slow
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
@@ -15,7 +16,7 @@ if {$::env(TIMING_CLOCKS) == "propagated"} {
     }
   }
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_DIR)/common/parasitics.tcl
 estimate_parasitics -placement
 
 set report $::env(TIMING_REPORT)

@@ -21,6 +21,8 @@ export FLOORPLAN_MARGIN = 5
 export FLOORPLAN_UTILIZATION = 62
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+# Estimates with sign-off's corner capacitance and the LEF's via resistance
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/hdb_partition/pins.tcl
 export LANE_PIN_PITCH = 4
 export LINK_PIN_LAYER = Metal3

@@ -28,6 +28,8 @@ export SEED_COLUMN_WIDTH = 40
 export SEED_COLUMN_GAP = 6
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+# Estimates with sign-off's corner capacitance and the LEF's via resistance
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/padma_hdb/pins.tcl
 export LANE_PIN_LAYER = Metal2
 export SIDE_PIN_LAYER = Metal3

@@ -1,0 +1,42 @@
+# LAYER PARASITICS FOR ESTIMATES AND EXTRACTION
+# Sign-off extracts with the kit's rules and then gives the wire capacitance of the slow corner 12%
+# more and that of the fast corner 12% less (the C_UNIT of its parasitics files), and counts each via
+# with the technology LEF's resistance. The flow's estimates take the same: the platform's per-layer
+# figures for every corner, then each corner's capacitance scaled, and the LEF's cut resistances in
+# place of the platform's 2 ohm, which the extraction reads from the database too.
+# Partition run 13 showed the cost of leaving them out: the timing ECO read +0.028 ns after its
+# repairs, and sign-off -0.402 ns on the same routing.
+source $::env(FLOW_DIR)/common/corners.tcl
+
+set rc_script $::env(PLATFORM_DIR)/setRC.tcl
+source $rc_script
+
+# Cut resistances from the technology LEF, in ohm; the session's unit is kilo-ohm.
+dict for {cut ohms} [lef_cut_resistances $::env(TECH_LEF)] {
+  if {[[ord::get_db_tech] findLayer $cut] != "NULL"} {
+    set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# Scaled capacitance of each corner that the session has
+set corners [lmap corner [sta::corners] { $corner name }]
+set stream [open $rc_script]
+set rc_lines [split [read $stream] "\n"]
+close $stream
+foreach corner $corners {
+  if {![dict exists $::corner_cap_factors $corner]} {
+    continue
+  }
+  set factor [dict get $::corner_cap_factors $corner]
+  foreach line $rc_lines {
+    if {![regexp {^\s*set_(layer|wire)_rc\s} $line] || [regexp {\s-via\s} $line]} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    set at [lsearch -exact $words -capacitance]
+    if {$at >= 0} {
+      lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * $factor}]
+    }
+    {*}$words -corner $corner
+  }
+}
