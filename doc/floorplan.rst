@@ -32,47 +32,67 @@ The macro sizes are taken from the kit's LEF views.
 Outline
 -------
 
-With 10 um margins, 20 um channels and a 40 um seed link column at the west edge, the die holds four partitions
-and the top logic in a row::
+The die holds, from west to east, a 40 um seed link column, ``u_part0`` and ``u_part1``, the top logic, and the
+mirrored ``u_part2`` and ``u_part3``, inside 10 um margins, with a channel of Wc = 40.32 um on each side of the top
+logic and between the partitions of each pair::
 
-   die width = 2 x 10 + 40 + 4 x Wp + 4 x 20 + Wt
+   die width = 2 x 10 + 40 + 4 x Wp + 4 x Wc + Wt
 
-The partition is at least 784.48 + 40 (halo towards the logic) + 230 (lookup column) + margins = 1060 um wide,
-so a die of 5940 um leaves Wt = 1560 um for the top logic, which holds one column of eight 64x64 macros
-(784 um wide) and the engines beside it.
+Each partition's origin sits on the routing grid of Metal1 to Metal5 (0.48 um across the rows, 0.42 um along
+them), and so does every channel, so that the partitions' pins and wires lie on the top level's tracks. The
+channels between partitions carry the outer partition's links from its pins to the Metal5 bands over the inner
+one. With 20 um channels off the grid, the top level's detailed routing ended with 1,274 violations at these
+crossings (top run 13); on the grid with 40.32 um channels it converged (``runs/top_route.rst``).
 
 The seed pins are two partitions away from the seed input in the top logic. The seed link therefore ends in a
 register slice of 194 flops in the west column, fenced between the die edge and ``u_part0``, so that the pins
 reach registers within their budget and the wires across the partitions run from register to register.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline was frozen with the RTL, from the synthesized cell area of the frozen RTL (scan flops counted at the
+size of their scan twins) at the planned utilization.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Outline (um)
-     - Area (mm2)
-     - Macros with halos (mm2)
-     - Left for cells (mm2)
+     - Cell area (um2)
      - Utilization
-     - Placed cell area (mm2)
+     - Macros with halos (um2)
+     - Width from area (um)
+     - Least width (um)
+     - Outline (um)
    * - partition
-     - 1060 x 1120
-     - 1.187
-     - 0.532
-     - 0.655
+     - 376,597
      - 62%
-     - 0.406
+     - 532,138
+     - 1026.6
+     - 1044.5
+     - 1054.56 x 1120
    * - top logic
-     - 1600 x 1120
-     - 1.792
-     - 0.543
-     - 1.249
+     - 652,181
      - 60%
-     - 0.749
+     - 542,927
+     - 1455.3
+     - 1004.5
+     - 1455.36 x 1120
+   * - die
+     -
+     -
+     -
+     -
+     -
+     - 5894.88 x 1140 (6.72 mm2)
 
-Scan flops, the clock trees and timing repair add about 30% to the synthesized cell area, so the synthesized
-standard-cell area may be at most 0.31 mm2 in the partition and 0.58 mm2 in the top logic. With flops about half of
-the area, that is about 3,600 flops in a partition and 7,000 in the top.
+The width from area is (cell area / utilization + macro area) over the core height (1110 um in the partition,
+1120 um in the top logic). The partition's least width is the widest SRAM with its halos, the 120 um side region
+west of the stack and the 120 um lookup column, and it sets the partition's width, so the partition's cells fill
+60% of its free area rather than 62%. The top logic's least width is one 64x64 SRAM with its halos and a 100 um
+link column on each side.
+
+Scan flops, the clock trees and timing repair add about 30% to the synthesized cell area.
 
 Partition
 ---------

@@ -21,7 +21,9 @@ export CORNERS = slow fast
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/padma_hdb/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 60
-export PARTITION_CHANNEL = 20
+# Between the partitions, the outer one's links climb to the Metal5 bands over the inner one. A
+# whole number of routing pitches (84 x 0.48 um).
+export PARTITION_CHANNEL = 40.32
 export LINK_COLUMN_WIDTH = 100
 # West of u_part0: the seed link's register slice, and a gap to the partition's edge
 export SEED_COLUMN_WIDTH = 40

@@ -14,13 +14,19 @@ set partitions [instances_of hdb_partition]
 if {[llength $partitions] != 4} {
   utl::error FLW 902 "expected four partitions, found [llength $partitions]"
 }
+# Each partition's origin sits on the routing grid of Metal1 to Metal5 (0.48 um across, 0.42 um
+# along the rows), so that its pins and wires lie on the top's tracks. Off the grid, every wire to a
+# link pin needed a jog, which left 247 spacing faults at u_part0's edge in top run 13.
+set x_pitch 0.48
+set y_pitch 0.42
 set width [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getWidth]]
-set west [expr {$margin + $::env(SEED_COLUMN_WIDTH)}]
-set places [list $west R0 [expr {$west + $width + $channel}] R0 \
-  [expr {$die_width - $margin - 2 * $width - $channel}] MY [expr {$die_width - $margin - $width}] MY]
+set west [expr {ceil(($margin + $::env(SEED_COLUMN_WIDTH)) / $x_pitch) * $x_pitch}]
+set east [expr {floor(($die_width - $margin - $width) / $x_pitch) * $x_pitch}]
+set south [expr {ceil($margin / $y_pitch) * $y_pitch}]
+set places [list $west R0 [expr {$west + $width + $channel}] R0 [expr {$east - $width - $channel}] MY $east MY]
 foreach inst $partitions {x orientation} $places {
   $inst setOrient $orientation
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $margin]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $south]
   $inst setPlacementStatus FIRM
 }
 
