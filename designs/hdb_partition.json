@@ -57,7 +57,8 @@
       "+test=markers",
       "+test=backpressure",
       "+test=apb",
-      "+test=limits"
+      "+test=limits",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

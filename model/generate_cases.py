@@ -15,8 +15,8 @@ from hdb_model import (APB_PERIOD, ARRIVAL_LATENCY, PARTITIONS, POSITION_MAX, RX
 CORE_RESET, APB_RESET, RX_RESET, READY = 1, 2, 3, 4
 RD_EQ, RD_ERR, RD_RANGE, RD_CLEAN, RD_ID, WR_ERR, WR_ANY, RD_SHOW = range(10, 18)
 (WAIT_QUIET, LINK_COUNTERS, CLEAR, STEPS_START, STEPS_END, LATENCY_FIGURE, ENGINES_CHECK, MIN_INCOMPLETE,
- ELASTIC_PRINT, END, QUEUE_PRINT) = range(20, 31)
-PHASE, WATCHDOG, READY_SEED, SEED_COUNT, LANE_ENTRIES, LATE_BURST = 90, 91, 92, 93, 94, 95
+ ELASTIC_PRINT, END, QUEUE_PRINT, RD_COUNTED) = range(20, 32)
+PHASE, WATCHDOG, READY_SEED, SEED_COUNT, LANE_ENTRIES, LATE_BURST, TEST_MODE = 90, 91, 92, 93, 94, 95, 96
 
 READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
 
@@ -74,6 +74,7 @@ class Case:
         self.overflow = set()        # (segment, number) of fills that may overflow a pool
         self.full_drops = {}         # (segment, lane): words that an overflow burst surely loses
         self.late_burst = None       # (count, timeslice number, time) of seeds that the bench makes itself
+        self.test_mode = False       # the whole run in test mode, every lane sampled on core_clk
 
     # TIME
     def rx_time(self, lane, index):
@@ -454,6 +455,8 @@ class Case:
         if self.late_burst:
             count, number, time = self.late_burst
             lines.append(f"0 {LATE_BURST} {count:x} {number:x} {mcyc(time):x}")
+        if self.test_mode:
+            lines.append(f"0 {TEST_MODE} 1 0 0")
         for event in sorted(self.control, key=lambda e: e[0]):
             time, code, *args = event
             args = (list(args) + [0, 0, 0])[:3]
@@ -489,6 +492,7 @@ class Case:
                 low, high = counters[name]
                 shown = (name == "DROP_POOL" and high) or (name == "DROP_FULL" and low)
                 self.op(time, RD_SHOW if shown else RD_RANGE, partition_register(p, name), low, high)
+            self.op(time, RD_COUNTED, p, *counters["COUNTED"])
             self.op(time, RD_CLEAN, partition_register(p, "LOOKUPS"), lookups[p], lookups[p])
             self.op(time, RD_CLEAN, partition_register(p, "LOOKUPS_RETIRED"), 0, lookups[p])
             # a word that was written has passed through the insert queue
@@ -830,6 +834,9 @@ def markers(case):
         if number == 6:
             reset_time = case.rx_time(3, index) - 0.2
             case.rx_reset(3, reset_time, 6.5)
+        if number == 15:
+            # lane 0 leaves its reset one rx_clk cycle before its marker, which the synchronizer still drops
+            case.rx_reset(0, case.rx_time(0, index) - RX_PERIOD - 0.3 - 6.5, 6.5)
         if seeds:
             case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
         index = index_next
@@ -1031,6 +1038,30 @@ def apb(case):
     case.apb.append(final)
 
 
+def scan_mode(case):
+    """Test mode with the lane clocks and pclk held still. Every clock root is then core_clk and every reset
+    synchronizer passes its pin, so each lane takes a word in the first core cycle after the resets end, and the
+    words that reach the deskew buffers during the clearing sweep are counted there."""
+    case.test_mode = True
+    words = 120
+    # lane entry i is sampled at the core_clk edge i + 1.5
+    first = math.ceil(INITIAL_RELEASE - 1.5)
+    for lane in range(PARTITIONS):
+        case.put(lane, first, "marker", 1)
+        for k in range(words):
+            case.put(lane, first + 1 + k, "data", case.background(lane))
+    case.words = case._words()
+    case.plans = []
+    time = first + words + 60
+    case.op(time, RD_ID, 0)
+    for p in range(PARTITIONS):
+        for name in ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_POOL"):
+            case.op(time, RD_EQ, partition_register(p, name), 0)
+        # the marker may count as one of the words
+        case.op(time, RD_RANGE, partition_register(p, "DROP_NO_TIMESLICE"), words, words + 1)
+    case.op(time, END)
+
+
 CASES = {
     "workload": (workload, 11, (0.1, 0.5, 0.9, 1.2), 1.7),
     "latency": (latency, 12, (0.3, 0.3, 0.3, 0.3), 0.6),
@@ -1043,6 +1074,7 @@ CASES = {
     "backpressure": (backpressure, 19, (0.4, 0.95, 0.15, 0.7), 0.9),
     "apb": (apb, 20, (0.5, 0.5, 1.0, 0.0), 2.5),
     "limits": (limits, 21, (0.7, 0.15, 0.45, 1.05), 0.8),
+    "scan_mode": (scan_mode, 22, (0.0, 0.0, 0.0, 0.0), 0.0),
 }
 
 
@@ -1057,8 +1089,9 @@ def main():
         builder(case)
         case.write(os.path.join(arguments.out, name))
         modes = [p.mode for p in case.plans]
+        segments = case.model.segments if hasattr(case, "model") else []
         print(f"{name}: {len(case.plans)} seeds ({modes.count(EXACT)} exact), "
-              f"{sum(len(s.fills) for s in case.model.segments)} timeslices")
+              f"{sum(len(s.fills) for s in segments)} timeslices")
 
 
 if __name__ == "__main__":

@@ -35,7 +35,8 @@ ARRIVAL_MARGIN = 6           # spread of that latency and of the release logic
 RELEASE_DELAY = 2            # last arrival to release when all four have arrived
 UNCERTAIN_ZONE = 14          # words this close to a release that drops their lane may go either way
 RX_RESET_ZONE = 16           # words this close before a lane reset may be lost in the buffer
-RX_RESET_GUARD = 8           # no marker this soon after a lane reset ends
+RX_RESET_GUARD = 8           # no marker this soon after a lane reset ends, but in its first two rx_clk edges
+RELEASE_EDGE_MARGIN = 0.1    # least distance of those edges from the ends of that window
 SWEEP_GUARD = 380            # no marker this soon after a core reset ends (synchronizer and sweep)
 
 
@@ -229,6 +230,7 @@ class LaneWord:
     tag: str = ""
     fate: str = ""       # 'fill', 'uncertain', 'dropped', 'range', 'marker', 'lost'
     drop: str = ""       # 'rx' or 'deskew' for a dropped word
+    vanish: bool = False # the lane reset after it may flush it from the elastic buffer uncounted
     late: bool = False
     segment: int = -1
     fill: object = None
@@ -314,14 +316,20 @@ class TimesliceModel:
             drop_until_marker = True
             previous = -1e18
             for word in (w for w in self.words if w.lane == lane):
+                word.vanish = False
                 if any(previous < a <= word.time for a, _, _ in resets):
                     drop_until_marker = True
                 previous = word.time
-                if word.kind == "marker":
+                # The write side leaves a lane reset through a synchronizer of two stages or more, so the words of
+                # the first two rx_clk edges after the release are still dropped.
+                held = any(l == lane and RELEASE_EDGE_MARGIN <= word.time - r <= 2 * RX_PERIOD - RELEASE_EDGE_MARGIN
+                           for l, _, r in self.rx_resets)
+                if word.kind == "marker" and not held:
                     for a, r, guard in resets:
                         if r < word.time <= r + guard:
                             raise ModelError(f"lane {lane} marker at {word.time:.1f} too soon after a reset")
-                if any(a <= word.time <= r for a, r, _ in resets) or (drop_until_marker and word.kind == "data"):
+                if (any(a <= word.time <= r for a, r, _ in resets) or held
+                        or (drop_until_marker and word.kind == "data")):
                     word.fate = "dropped"
                     word.drop = "rx"
                     continue
@@ -330,6 +338,7 @@ class TimesliceModel:
                 for l, a, r in self.rx_resets:
                     if l == lane and a - RX_RESET_ZONE <= word.time < a:
                         word.fate = "uncertain"
+                        word.vanish = True
                 passed[lane].append(word)
         return passed
 
@@ -479,7 +488,7 @@ class TimesliceModel:
     def partition_counters(self, segment, since, lane):
         """Range (low, high) of each partition counter over the words of one lane sampled after `since`."""
         counters = {name: [0, 0] for name in ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE",
-                                              "DROP_POOL", "LATE_MARKERS")}
+                                              "DROP_POOL", "LATE_MARKERS", "COUNTED")}
 
         def add(name, certain, possible=0):
             counters[name][0] += certain
@@ -488,6 +497,13 @@ class TimesliceModel:
         for word in self.words:
             if word.lane != lane or word.segment != segment or word.time < since:
                 continue
+            # Every data word that the lane receiver passes on is either written or counted in exactly one drop
+            # counter, unless a reset discards it first.
+            if word.kind == "data":
+                if (word.fate in ("dropped", "lost") and word.drop != "deskew") or word.vanish:
+                    add("COUNTED", 0, 1)
+                else:
+                    add("COUNTED", 1)
             if word.kind == "marker":
                 add("LATE_MARKERS", 1 if word.late else 0)
             elif word.fate == "fill":

@@ -177,6 +177,18 @@ def test_misnumbered_marker_counts_a_mismatch_only():
     assert all(len(f.hits[2]) == 39 for f in fills)
 
 
+def test_marker_in_the_second_edge_after_a_lane_reset_is_lost():
+    words = lanes(lambda lane: timeslices(lane, [1, 2, 3]))
+    release = 500 + 40 * RX_PERIOD - RX_PERIOD - 0.3
+    model = TimesliceModel(words, [], [(0, release - 6.5, release)])
+    fills = model.run()[0].fills
+    assert [f.timeout for f in fills] == [False, True, False]
+    assert fills[1].hits[0] == []
+    low, high = model.partition_counters(0, -1e18, 0)["COUNTED"]
+    assert low < high
+    assert model.partition_counters(0, -1e18, 1)["COUNTED"] == (117, 117)
+
+
 def test_marker_near_the_timeout_is_rejected():
     def plan(lane):
         stream = timeslices(lane, [1, 2], length=60)

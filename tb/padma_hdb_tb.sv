@@ -29,12 +29,14 @@ module padma_hdb_tb;
   localparam int OP_ELASTIC_PRINT = 28;
   localparam int OP_END = 29;
   localparam int OP_QUEUE_PRINT = 30;
+  localparam int OP_RD_COUNTED = 31;
   localparam int OP_PHASE = 90;
   localparam int OP_WATCHDOG = 91;
   localparam int OP_READY_SEED = 92;
   localparam int OP_SEED_COUNT = 93;
   localparam int OP_LANE_ENTRIES = 94;
   localparam int OP_LATE_BURST = 95;
+  localparam int OP_TEST_MODE = 96;
 
   localparam int MODE_EXACT = 0;
   localparam int MODE_ANY = 1;
@@ -61,6 +63,7 @@ module padma_hdb_tb;
 
   // CLOCKS, RESETS AND PORTS
   real core_period;
+  real apb_period;
   real rx_phase [PARTITIONS];
   real apb_phase;
   bit loaded;
@@ -72,6 +75,9 @@ module padma_hdb_tb;
   logic rst_core_n = 1'b0;
   logic rst_apb_n = 1'b0;
   logic rst_rx_n [PARTITIONS];
+  logic test_mode = 1'b0;                       // set for a whole run, with rx_clk and pclk held low
+  logic apb_clock;                              // the clock that the APB slave runs on
+  logic lane_clock [PARTITIONS];
 
   logic [31:0] lane_data [PARTITIONS];
   int lane_entries [PARTITIONS];
@@ -143,15 +149,20 @@ module padma_hdb_tb;
     .apb_prdata (apb_prdata),
     .apb_pready (apb_pready),
     .apb_pslverr(apb_pslverr),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (8'h00),
     .scan_out   (scan_out)
   );
 
+  // In test mode every clock root is core_clk, so the lanes and the APB master follow it
+  assign apb_clock = test_mode ? core_clk : pclk;
+
   for (genvar lane = 0; lane < PARTITIONS; lane++) begin : lanes
+    assign lane_clock[lane] = test_mode ? core_clk : rx_clk[lane];
+
     hdb_lane_driver #(.LANE(lane)) u_driver (
-      .rx_clk    (rx_clk[lane]),
+      .rx_clk    (lane_clock[lane]),
       .start     (loaded),
       .lane_data (lane_data[lane]),
       .lane_valid(lane_valid[lane]),
@@ -263,6 +274,8 @@ module padma_hdb_tb;
         seeds_expected = int'(a);
       end else if (op == OP_LANE_ENTRIES) begin
         lane_entries_expected[a[1:0]] = int'(b);
+      end else if (op == OP_TEST_MODE) begin
+        test_mode = 1'b1;
       end else if (op == OP_LATE_BURST) begin
         burst_count = int'(a);
         burst_timeslice = b[15:0];
@@ -342,8 +355,9 @@ module padma_hdb_tb;
       seed_index[seed_word[seed_count][95:80]] = seed_count;
       seed_count++;
     end
-    $display("BENCH test %s: %0d seeds, %0d events, core period %0.3f ns", test, seed_count, event_count,
-             core_period);
+    apb_period = test_mode ? core_period : core_period * 3.2;
+    $display("BENCH test %s: %0d seeds, %0d events, core period %0.3f ns%0s", test, seed_count, event_count,
+             core_period, test_mode ? ", test mode" : "");
     loaded = 1'b1;
   end
 
@@ -369,7 +383,7 @@ module padma_hdb_tb;
     wait (loaded);
     period = core_period * 3.2;
     edges = 0;
-    forever begin
+    while (!test_mode) begin
       edges++;
       #(apb_phase + real'(edges) * period / 2.0 - $realtime);
       pclk = ~pclk;
@@ -383,7 +397,7 @@ module padma_hdb_tb;
       wait (loaded);
       period = core_period * 4.0 / 3.0;
       edges = 0;
-      forever begin
+      while (!test_mode) begin
         edges++;
         #(rx_phase[lane] + real'(edges) * period / 2.0 - $realtime);
         rx_clk[lane] = ~rx_clk[lane];
@@ -767,12 +781,12 @@ module padma_hdb_tb;
   end
 
   // APB MASTER
-  // Inputs change an eighth of a period after the rising edge of pclk, as from a register on that edge.
+  // Inputs change an eighth of a period after the rising edge of the APB clock, as from a register on that edge.
   realtime apb_idle_since = -1.0;
 
   task automatic apb_next_cycle();
-    @(posedge pclk);
-    #(core_period * 0.4);
+    @(posedge apb_clock);
+    #(apb_period / 8.0);
   endtask
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -797,7 +811,7 @@ module padma_hdb_tb;
     apb_penable = 1'b1;
     cycles = 0;
     forever begin
-      @(posedge pclk or negedge rst_apb_n);
+      @(posedge apb_clock or negedge rst_apb_n);
       if (!rst_apb_n) begin
         aborted = 1'b1;
         break;
@@ -826,7 +840,7 @@ module padma_hdb_tb;
         @(posedge rst_apb_n);
       end
     end else begin
-      #(core_period * 0.4);
+      #(apb_period / 8.0);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       apb_idle_since = $realtime;
@@ -834,7 +848,7 @@ module padma_hdb_tb;
   endtask
 
   // APB OUTPUT TIMING
-  // The slave answers the rising edge of pclk. Sampled a quarter period after each edge, its outputs may
+  // The slave answers the rising edge of its clock. Sampled a quarter period after each edge, its outputs may
   // change only across a rising edge, or where a reset asserts.
   bit apb_reset_seen;
 
@@ -846,15 +860,15 @@ module padma_hdb_tb;
     logic [33:0] after_rise;
     wait (loaded);
     forever begin
-      @(posedge pclk);
-      #(core_period * 0.8);
+      @(posedge apb_clock);
+      #(apb_period / 4.0);
       after_rise = {apb_pready, apb_pslverr, apb_prdata};
       apb_reset_seen = 1'b0;
-      @(negedge pclk);
-      #(core_period * 0.8);
+      @(negedge apb_clock);
+      #(apb_period / 4.0);
       if (!apb_reset_seen && rst_apb_n && rst_core_n && {apb_pready, apb_pslverr, apb_prdata} !== after_rise) begin
-        fail($sformatf("APB outputs %b %b %08h changed to %b %b %08h after a falling edge of pclk", after_rise[33],
-                       after_rise[32], after_rise[31:0], apb_pready, apb_pslverr, apb_prdata));
+        fail($sformatf("APB outputs %b %b %08h changed to %b %b %08h after a falling edge of the APB clock",
+                       after_rise[33], after_rise[32], after_rise[31:0], apb_pready, apb_pslverr, apb_prdata));
       end
     end
   end
@@ -1092,6 +1106,18 @@ module padma_hdb_tb;
           if (value > 0 && high != 8) begin
             fail($sformatf("partition %0d QUEUE_FULL reads %0d while QUEUE_MAX reads %0d", event_a[k], value,
                            high));
+          end
+        end
+        // Each word that the lane passed on is written or counted in exactly one of R1 to R4
+        OP_RD_COUNTED: begin
+          sum = 0;
+          for (int r = 0; r < 5; r++) begin
+            read_register(12'('h100 + 'h80 * event_a[k] + 4 * r), value, ok);
+            sum += longint'(value);
+          end
+          if (sum < longint'(event_b[k]) || sum > longint'(event_c[k])) begin
+            fail($sformatf("partition %0d WORDS_INSERTED and the drop counters add up to %0d, expected %0d to %0d",
+                           event_a[k], sum, event_b[k], event_c[k]));
           end
         end
         OP_END: begin
