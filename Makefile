@@ -132,11 +132,12 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 # stock result, so that the finishing stage starts from it.
 eco_run = ECO_DB_IN=$(1)/results/5_3_fillcell.odb ECO_DB_OUT=$(1)/results/5_4_eco.odb ECO_SDC=$(1)/results/5_route.sdc \
   ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/5_4_eco.spef ECO_DRC_REPORT=$(1)/reports/5_4_eco_drc.rpt \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/5_4_eco.log) && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
-# The ECO's own extraction read setup 0.38 ns better than sign-off's on the partition (run 11), so it
-# repairs with that margin.
-ECO_SETUP_MARGIN := 0.4
+# The ECO's extraction, with the corner factors, read setup within 0.05 ns of sign-off's on partition
+# run 13, so it repairs with a margin of twice that.
+ECO_SETUP_MARGIN := 0.1
+ECO_ROUNDS := 3
 ECO_HOLD_MARGIN := 0.05
 ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_CORNER_fast))
@@ -184,6 +185,10 @@ view_libs = $(call stdcell_lib,$(1)) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_
 view_run = VIEW_DB=$(1) VIEW_SPEF=$(PARTITION_FINAL)/hdb_partition_$(2).spef VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$(2) \
   VIEW_NAME=hdb_partition VIEW_LIBS="$(call view_libs,$(2))" VIEW_LIB=$(PARTITION_VIEWS)/hdb_partition_$(2).lib \
   $(call pnr_run,$(FLOW_DIR)/common/views.tcl,$(PARTITION_VIEWS)/$(2).log)
+# Views of the shift mode, in which the lane side runs on the core clock, for the top's shift constraints
+shift_view_run = VIEW_DB=$(1) VIEW_SPEF=$(PARTITION_FINAL)/hdb_partition_$(2).spef VIEW_SDC=$(PARTITION_SHIFT_SDC) \
+  VIEW_CORNER=$(2) VIEW_NAME=hdb_partition VIEW_LIBS="$(call view_libs,$(2))" \
+  VIEW_LIB=$(PARTITION_VIEWS)/hdb_partition_shift_$(2).lib $(call pnr_run,$(FLOW_DIR)/common/views.tcl,$(PARTITION_VIEWS)/shift_$(2).log)
 
 $(PARTITION_VIEWS)/hdb_partition.lef: $(PARTITION_FINAL)/hdb_partition.gds
 	rm -rf $(@D)
@@ -191,6 +196,8 @@ $(PARTITION_VIEWS)/hdb_partition.lef: $(PARTITION_FINAL)/hdb_partition.gds
 	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,slow)
 	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,fast)
 	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,typ)
+	$(call shift_view_run,$(PARTITION_BUILD)/results/6_final.odb,slow)
+	$(call shift_view_run,$(PARTITION_BUILD)/results/6_final.odb,fast)
 	LATENCY_DB=$(PARTITION_BUILD)/results/6_final.odb LATENCY_SPEF=$(PARTITION_FINAL)/hdb_partition_slow.spef \
 	  LATENCY_SDC=$(PARTITION_SDC) LATENCY_LIBS="$(call view_libs,slow)" LATENCY_CLOCK=core_clk \
 	  LATENCY_REPORT=$(@D)/core_clk_latency.txt $(call pnr_run,$(FLOW_DIR)/hdb_partition/clock_latency.tcl,$(@D)/clock_latency.log)

@@ -40,3 +40,70 @@ finding stays open.
 
 The clock figures come from the trunk's development run on the same placement and views; they were
 not measured again on the routed database.
+
+Partitions on the routing grid (run 14)
+---------------------------------------
+
+A look at the violations of run 13 at ``u_part0``'s edge showed the cause of most of them. The partition
+stood at (50, 10) um, off the top level's Metal1 to Metal5 grid (0.48 um across, 0.42 um along the rows), so
+each link pin lay between two of the top's tracks, and every wire to it ended in a jog on Metal3::
+
+   violation type: Metal Spacing
+       srcs: net:net11782 inst:u_part0
+       bbox = (1104.1800, 15.7800) - (1104.2800, 15.9800) on Layer Metal3
+
+Run 14 set each partition's origin on the grid and widened the channels between the partitions of each
+pair from 20 to 40.32 um (84 pitches), for the outer links that climb to the Metal5 bands. Both changed
+in one run, so their shares of the gain are not known apart. The die grew to 5894.88 x 1140 um
+(6.72 mm2). Run 14 used the partition views of partition run 13 and the corner parasitics of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Global routing
+     - Detailed routing
+     - After the timing ECO
+   * - 13
+     - partitions off the grid, 20 um channels
+     - 39 gcell edges short of tracks
+     - 1,077 violations
+     - 1,274 violations, setup -0.174 ns (estimated wires)
+   * - 14
+     - on the grid, 40.32 um channels
+     - no edge short of tracks
+     - 0 violations after 9 iterations
+     - 293 violations, setup -4.096 ns (extracted)
+
+The ECO of run 14 read -2.650 ns before its repairs and -0.347 ns after them, on global-route estimates
+for the nets it changed. Once those nets were routed again and extracted, setup read -4.096 ns. The worst
+path ends in a net that the routing took round a candidate store: its driver and its load stand 210 um
+apart, on either side of a store, and the wire is 1,712 um long (445 fF behind an ``o21ai_1``). The top
+level therefore now repairs timing after global routing too, whose wires go round the stores, and the
+ECO repairs again on each new extraction while setup misses (run 15).
+
+Run 15 repaired timing after global routing as well, and its ECO repaired in rounds, each on the
+extraction of the one before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run 15
+     - Setup, slow corner (extracted)
+   * - routed, before the ECO
+     - -1.869 ns (run 14: -2.650 ns)
+   * - after ECO round 1 (4,033 nets routed again)
+     - -0.396 ns
+   * - after round 2 (209 nets)
+     - -0.242 ns
+   * - after round 3 (42 nets)
+     - -0.237 ns
+   * - hold, fast corner, at the end
+     - +0.103 ns
+
+The last misses (about 20 endpoints) are deep logic in the engines, from the store's read registers to
+the slots' position and window registers, and from the engines to the road output's registers. Detailed
+routing ended with 344 violations and the ECO with 387; 338 of them are spacing faults on top-level
+wires that jog on Metal3 into a partition's link pin, with repair buffers standing at the pins, where
+run 14 had none. The next run keeps cells out of a 4.8 um strip along each link edge.

@@ -34,46 +34,78 @@ proc cell_places {} {
   return $places
 }
 
+proc worst_setup {} {
+  return [worst_slack -max]
+}
+
+# One round: repairs on the parasitics at hand, then every net that touches a cell that is new,
+# resized or moved loses its wires and is routed again, and the result is extracted.
+proc eco_round {} {
+  set before [cell_places]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  check_placement
+
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] == $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 941 "ECO: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+  extract
+}
+
 extract
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# REPAIRS
+# ROUNDS
+# Nets that a round routes again can come out longer than global routing foresaw, where they must
+# go round an SRAM: top run 14 read -0.35 ns after the first round's repairs and -4.10 ns once the
+# new wires were extracted. So a further round repairs on the new extraction, as long as setup
+# misses, and a round that leaves setup worse is taken back with its wires.
+if {![info exists ::env(ECO_ROUNDS)]} {
+  set ::env(ECO_ROUNDS) 3
+}
 remove_fillers
-set before [cell_places]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
-check_placement
-
-# REROUTE
-# Every net that touches a cell that is new, resized or moved loses its wires and is routed again.
-set block [ord::get_db_block]
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] == $now} {
-    continue
+set best [worst_setup]
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  begin_trial
+  eco_round
+  set slack [worst_setup]
+  utl::info FLW 942 [format "ECO round %d: setup %.3f ns, before it %.3f ns" $round $slack $best]
+  if {$round > 1 && $slack < $best} {
+    end_trial -undo
+    utl::info FLW 943 "ECO round $round taken back"
+    break
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  end_trial -keep
+  set best $slack
+  if {$slack >= 0} {
+    break
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 941 "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
 filler_placement $::env(FILL_CELLS)
 global_connect
 
