@@ -65,6 +65,8 @@ check-floorplan-bad:
 CHECK_PARTITION_LIBS = $(call stdcell_lib,slow) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_CORNER_slow))
 CHECK_TOP_LIBS = $(call stdcell_lib,slow) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_slow)) \
   $(PARTITION_VIEWS)/hdb_partition_slow.lib
+CHECK_TOP_SHIFT_LIBS = $(call stdcell_lib,slow) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_slow)) \
+  $(PARTITION_VIEWS)/hdb_partition_shift_slow.lib
 
 # constraints_run: database, constraints, Liberty files, LEF files (for a DEF), report. It runs in a
 # subshell of its own, so that a failed session leaves the next one to run.
@@ -85,7 +87,7 @@ check-constraints-top:
 	@rm -f $(LAYOUT_CHECKS_DIR)/constraints_top_*.txt
 	@status=0; \
 	$(call constraints_run,$(CHECK_TOP_RESULTS)/results/3_place.odb,$(TOP_SDC),$(CHECK_TOP_LIBS),,$(LAYOUT_CHECKS_DIR)/constraints_top_func.txt) || status=1; \
-	$(call constraints_run,$(CHECK_TOP_RESULTS)/results/3_place.odb,$(TOP_SHIFT_SDC),$(CHECK_TOP_LIBS),,$(LAYOUT_CHECKS_DIR)/constraints_top_shift.txt) || status=1; \
+	$(call constraints_run,$(CHECK_TOP_RESULTS)/results/3_place.odb,$(TOP_SHIFT_SDC),$(CHECK_TOP_SHIFT_LIBS),,$(LAYOUT_CHECKS_DIR)/constraints_top_shift.txt) || status=1; \
 	cat $(LAYOUT_CHECKS_DIR)/constraints_top_*.txt; exit $$status
 
 # The partition's functional constraints with a port pattern that matches nothing and without the
