@@ -16,6 +16,8 @@ endef
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null)
 export OPENROAD_EXE := $(PNR_EXE)
+# The router's trial commands, behind procedures that the flow's scripts call
+export PNR_TRIALS := $(PROJECT_DIR)/tools/pnr_trials.tcl
 
 # pnr_run: script, log file. The script reads its inputs from the environment.
 define pnr_run
