@@ -1,6 +1,7 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Slew, capacitance, setup and hold are repaired against extracted parasitics at both corners. Only
 # the nets of new, resized or moved cells are routed again, and the rest of the routing stays.
+source $::env(PNR_TRIALS)
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -91,16 +92,16 @@ if {![info exists ::env(ECO_ROUNDS)]} {
 remove_fillers
 set best [worst_setup]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  begin_trial
+  trial_begin
   eco_round
   set slack [worst_setup]
   utl::info FLW 942 [format "ECO round %d: setup %.3f ns, before it %.3f ns" $round $slack $best]
   if {$round > 1 && $slack < $best} {
-    end_trial -undo
+    trial_undo
     utl::info FLW 943 "ECO round $round taken back"
     break
   }
-  end_trial -keep
+  trial_keep
   set best $slack
   if {$slack >= 0} {
     break

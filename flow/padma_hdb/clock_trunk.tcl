@@ -6,6 +6,8 @@
 # Top-level sinks beyond a partition, such as the seed link column, get a tap of their own, and so
 # do clock gates whose trees come much later than the rest of their tap.
 
+source $::env(PNR_TRIALS)
+
 proc clock_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival > 1e6} {
@@ -144,15 +146,15 @@ proc delay_branch {branch target tolerance cells x y} {
   set driver_input [cell_pin [dict get $branch driver] INPUT]
   foreach cell $cells {
     while {$target - [branch_arrival $branch] > $tolerance} {
-      begin_trial
+      trial_begin
       insert_buffer -buffer_cell $cell -load_pins $driver_input -location [list $x $y] \
         -buffer_name "[dict get $branch name]_delay_cell" -net_name "[dict get $branch name]_delay"
       estimate_parasitics -placement
       if {[branch_arrival $branch] > $target + $tolerance} {
-        end_trial -undo
+        trial_undo
         break
       }
-      end_trial -keep
+      trial_keep
     }
   }
 }
@@ -370,7 +372,7 @@ while 1 {
   estimate_parasitics -placement
   set held [concat [lmap inst $::trunk_cells {get_cells [$inst getName]}] \
     [lmap net $::trunk_nets {get_nets [$net getName]}]]
-  begin_trial
+  trial_begin
   set_dont_touch $held
   clock_tree_synthesis {*}$cts_args
   estimate_parasitics -placement
@@ -413,7 +415,7 @@ while 1 {
       }
     }
   }
-  end_trial -undo
+  trial_undo
   incr round
   if {[dict size $late_gates] == 0} {
     break
