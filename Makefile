@@ -201,8 +201,9 @@ $(PARTITION_VIEWS)/hdb_partition.lef: $(PARTITION_FINAL)/hdb_partition.gds
 	LATENCY_DB=$(PARTITION_BUILD)/results/6_final.odb LATENCY_SPEF=$(PARTITION_FINAL)/hdb_partition_slow.spef \
 	  LATENCY_SDC=$(PARTITION_SDC) LATENCY_LIBS="$(call view_libs,slow)" LATENCY_CLOCK=core_clk \
 	  LATENCY_REPORT=$(@D)/core_clk_latency.txt $(call pnr_run,$(FLOW_DIR)/hdb_partition/clock_latency.tcl,$(@D)/clock_latency.log)
-	VIEW_DB=$(PARTITION_BUILD)/results/6_final.odb VIEW_LEF=$@ ABSTRACT_PIN_EDGE=2 \
+	VIEW_DB=$(PARTITION_BUILD)/results/6_final.odb VIEW_LEF=$(@D)/hdb_partition_shapes.lef ABSTRACT_PIN_EDGE=2 \
 	  $(call pnr_run,$(FLOW_DIR)/hdb_partition/abstract.tcl,$(@D)/abstract.log)
+	$(PYTHON) $(FLOW_DIR)/abstract_pins.py $(@D)/hdb_partition_shapes.lef --edge 2 --out $@
 
 # EQUIVALENCE
 include $(PROJECT_DIR)/tools/equiv.mk
