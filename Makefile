@@ -65,7 +65,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.stamp
 PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.lib _fast.lib _typ.lib) \
   $(PARTITION_VIEWS)/core_clk_latency.txt
 # Scripts that shape the layout; those that only report or write views are left out.
-REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl)
+REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl route_clean.tcl)
 PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
   $(FLOW_DIR)/common.mk $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
 TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \
@@ -130,34 +130,37 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 # Global routing, detailed routing and fill cells, from the database with the trees. A timing ECO
 # on the routed database then repairs against extracted parasitics, and takes the place of the
 # stock result, so that the finishing stage starts from it.
-eco_run = ECO_DB_IN=$(1)/results/5_3_fillcell.odb ECO_DB_OUT=$(1)/results/5_4_eco.odb ECO_SDC=$(1)/results/5_route.sdc \
+eco_run = ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(1)/results/5_3_fillcell.odb ECO_DB_OUT=$(1)/results/5_4_eco.odb ECO_SDC=$(1)/results/5_route.sdc \
   ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/5_4_eco.spef ECO_DRC_REPORT=$(1)/reports/5_4_eco_drc.rpt \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(6) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/5_4_eco.log) && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
 # The ECO's extraction, with the corner factors, read setup within 0.05 ns of sign-off's on partition
 # run 13, so it repairs with a margin of twice that.
 ECO_SETUP_MARGIN := 0.1
-ECO_ROUNDS := 3
+# The partition takes no ECO round: in partition run 14 the ECO's detailed routing ran 47 minutes a
+# round and left shorts over an SRAM row that no later routing removed, so the routed database stands.
+PARTITION_ECO_ROUNDS := 0
+TOP_ECO_ROUNDS := 3
 ECO_HOLD_MARGIN := 0.05
 ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_CORNER_fast))
 TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_fast.lib
 $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl,$(PNR_VERSION))
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
 	$(call orfs,hdb_partition) route
-	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS))
+	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS))
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*
 	$(call orfs,padma_hdb) route
-	$(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS))
+	$(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS))
 
 # FINAL DATABASE AND HAND-OFF FILES
 # The stock finishing stage merges the GDS. The netlist, DEF, constraints and extracted parasitics of

@@ -53,10 +53,11 @@ def read_file(path):
 # DETAILED ROUTING
 # The router states its violation count after each pass, and the last count stands.
 def router_violations(path):
-    counts = re.findall(r"Number of violations = (\d+)\.?\s*$", read_file(path), re.M)
+    # The last count wins: the router's own after each iteration, or the rule check at the end.
+    counts = re.findall(r"Number of violations = (\d+)\.?\s*$|check_drc: (\d+) violations?\.", read_file(path), re.M)
     if not counts:
         raise CheckError(f"{path} states no violation count")
-    return int(counts[-1])
+    return int(counts[-1][0] or counts[-1][1])
 
 
 # GLOBAL ROUTING

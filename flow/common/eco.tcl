@@ -17,6 +17,14 @@ foreach clock [all_clocks] {
   }
 }
 source $::env(FLOW_DIR)/common/parasitics.tcl
+source $::env(FLOW_DIR)/common/route_clean.tcl
+
+# The level's global routing settings, as in the flow: layer adjustments, and the partition's Metal5
+# bands. Without them the first ECO of partition run 14 routed wires on Metal5 over an SRAM row,
+# where seven shorts were left that no later routing removed.
+foreach script $::env(ECO_ROUTE_SCRIPTS) {
+  source $script
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Each corner reads the extraction with its own capacitance factor, as sign-off does.
@@ -74,6 +82,7 @@ proc eco_round {} {
   utl::info FLW 941 "ECO: [dict size $touched] nets to route again"
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+  clean_route $::env(ECO_DRC_REPORT)
   extract
 }
 
@@ -86,9 +95,6 @@ report_worst_slack -min -digits 3
 # go round an SRAM: top run 14 read -0.35 ns after the first round's repairs and -4.10 ns once the
 # new wires were extracted. So a further round repairs on the new extraction, as long as setup
 # misses, and a round that leaves setup worse is taken back with its wires.
-if {![info exists ::env(ECO_ROUNDS)]} {
-  set ::env(ECO_ROUNDS) 3
-}
 remove_fillers
 set best [worst_setup]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
@@ -103,12 +109,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   trial_keep
   set best $slack
+  write_db [file rootname $::env(ECO_DB_OUT)].round$round.odb
   if {$slack >= 0} {
     break
   }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
+drt::check_drc -output_file $::env(ECO_DRC_REPORT)
 
 extract
 report_worst_slack -max -digits 3

@@ -1,0 +1,44 @@
+# LEFTOVER ROUTING VIOLATIONS
+# Where detailed routing ends with violations, the nets that it names lose their wires and are
+# routed again from fresh global routes, up to two times. An ECO's detailed routing on partition
+# run 14 stopped with 10 violations over an SRAM row, 7 of them shorts, which its last iterations no
+# longer reduced.
+proc violation_nets {report} {
+  set nets [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {whole name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $stream
+  return [dict keys $nets]
+}
+
+proc clean_route {report} {
+  set block [ord::get_db_block]
+  drt::check_drc -output_file $report
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set names [violation_nets $report]
+    if {[llength $names] == 0} {
+      return
+    }
+    global_route -start_incremental
+    set count 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    utl::info FLW 944 "Route clean-up $pass: $count nets with violations routed again"
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $report
+  }
+}
