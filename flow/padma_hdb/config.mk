@@ -25,6 +25,8 @@ export FLOORPLAN_UTILIZATION = 60
 # whole number of routing pitches (84 x 0.48 um).
 export PARTITION_CHANNEL = 40.32
 export LINK_COLUMN_WIDTH = 100
+# Placement keep-out along each partition's link edge (10 pitches)
+export LINK_PIN_KEEPOUT = 4.8
 # West of u_part0: the seed link's register slice, and a gap to the partition's edge
 export SEED_COLUMN_WIDTH = 40
 export SEED_COLUMN_GAP = 6
@@ -65,7 +67,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # GLOBAL ROUTING
 # Overflow left after global routing is taken to detailed routing and failed by the route check.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired after global routing, whose wires go round the candidate stores: in top run 14,
+# without that repair, a net between two cells 210 um apart on either side of a store was routed
+# 1,712 um long, and the routed top read -2.65 ns.
+export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
 
 # PLACEMENT

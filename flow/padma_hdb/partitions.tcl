@@ -30,6 +30,20 @@ foreach inst $partitions {x orientation} $places {
   $inst setPlacementStatus FIRM
 }
 
+# LINK PIN ACCESS
+# No cell stands in a strip along each partition's link edge, which faces the top logic, so that the
+# wires to the link pins keep their tracks on Metal3. With repair buffers at the pins, top run 15 left
+# 338 spacing faults on wires that jogged into the pins.
+set strip [ord::microns_to_dbu $::env(LINK_PIN_KEEPOUT)]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$inst getOrient] == "R0"} {
+    odb::dbBlockage_create [ord::get_db_block] [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+  } else {
+    odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+  }
+}
+
 # SEED LINK COLUMN
 # The seed link's register slice stays in a fence between the west edge, where the seed pins are, and
 # u_part0, so that the pins reach registers at once.
