@@ -87,3 +87,50 @@ inner ones (review finding B4) is therefore judged at the top level's global rou
 
 The flow now repairs timing on the routed database instead, as a timing ECO with extracted
 parasitics that routes again only the nets of the cells it changed (``flow/common/eco.tcl``).
+
+Corner parasitics and the ECO's routing settings (run 14)
+---------------------------------------------------------
+
+Run 14 is the first layout of the current RTL (the elastic buffer's entries as a packed array) and the
+first with the corner parasitics in the flow: estimates and extractions now give the slow corner 12%
+more wire capacitance and the fast corner 12% less, as sign-off's parasitics files do, and count each
+via at the technology LEF's 20 ohm. On the layout of run 13, the ECO's extraction so made read
+-0.361 ns, against sign-off's -0.405 ns; before, it read -0.078 ns.
+
+Global routing left 20 gcell edges a track short (run 13: 79). Detailed routing reached 0 violations
+in 12 iterations, in 50 minutes. Extracted, the routed layout read -0.563 ns of setup and +0.065 ns of
+hold. The timing ECO then ran as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ECO's extraction)
+     - Router violations
+   * - routed, before the ECO
+     - -0.563 ns
+     - 0
+   * - round 1 (353 nets routed again, 47 minutes)
+     - -0.122 ns
+     - 10, of them 7 shorts on Metal5 over the east end of ``u_bank1``'s SRAM
+   * - round 2 (30 nets)
+     - -0.211 ns
+     - 22; the round was taken back
+
+The ECO's session did not load the level's global routing settings, so its incremental global routes
+used Metal5 over the SRAM rows, where the Metal5 bands keep the partition's own wires out. Routing the
+nine nets of the shorts again, with and without those settings, left them unrouted both times. Run 14
+therefore takes the routed database from before the ECO as its layout (0 violations, -0.563 ns). The
+ECO now loads the level's routing settings. Run again so on run 14's routing, its first round was
+still at 19 violations after 40 minutes of detailed routing and was stopped. The partition's flow
+therefore runs no ECO round for now (``PARTITION_ECO_ROUNDS``): its routed database stands, filled
+and checked, as in run 14.
+
+The whole sign-off of run 14 (``signoff run signoff/hdb_partition.toml --record``, excerpt in
+``runs/signoff/hdb_partition_run14.txt``; figures in ``runs/signoff.csv``, which that command
+writes) passed 24 checks, DRC, LVS, antennas, IR drop, gate-level simulation and equivalence among
+them. It missed setup (-0.511 ns, 116 endpoints in the lookup ports behind the bank read registers),
+the ``ts_arrived_number`` output (-0.438 ns), hold in shift (-0.037 ns on the lane inputs), slew and
+capacitance at 16 and 2 pins, a port buffer at ``scan_in[1]``, the RTL comparison of the insert
+unit's registers (re-encoded by synthesis and proved equal by the equivalence check) and the mutant
+bar (25 of 30).

@@ -27,3 +27,6 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 13,hdb_partition,whole sign-off,18092,439440,1054.56 x 1120,-0.402,-20.380,0.017,79,0,partition_route.rst
 12,padma_hdb,global route,31937,-,5813.60 x 1140,-,-,-,10540,-,top_route.rst
 13,padma_hdb,timing ECO,31937,-,5813.60 x 1140,-0.174,-,-0.032,39,1274,top_route.rst
+14,hdb_partition,whole sign-off,18092,448450,1054.56 x 1120,-0.511,-19.040,-0.037,20,0,partition_route.rst
+14,padma_hdb,timing ECO,31937,-,5894.88 x 1140,-4.096,-,0.061,0,293,top_route.rst
+15,padma_hdb,timing ECO,31937,-,5894.88 x 1140,-0.237,-,0.103,0,387,top_route.rst

@@ -116,6 +116,11 @@ what = "unread_input"
 names = ["lane_data[26]", "lane_data[27]", "lane_data[28]", "lane_data[29]", "lane_data[30]", "lane_data[31]"]
 reason = "the time over threshold of a hit word, which the lane receiver drops because no lookup uses it"
 
+# REGISTERS
+[[retimed]]
+registers = ["u_insert.*"]
+reason = "synthesis shares and re-encodes the insert queue's age and entry registers (186 next states differ and 10 registers have no partner in partition run 14); the routed netlist is proved equal to the RTL by the equivalence check"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
