@@ -410,3 +410,16 @@ in a row, two on each side of the top logic: ``u_part0`` (R0), ``u_part1`` (R0),
 ``u_part3`` (MY), so every partition has its lane pins on the south edge and its link pins on the edge that faces
 the centre. Seeds enter on the west edge, roads and ``core_clk`` on the north edge at the centre, APB and test on the
 east edge. The floorplan sizes are derived in ``doc/floorplan.rst`` from the synthesized area.
+
+RTL freeze
+----------
+
+The RTL is frozen. It was frozen after the first full pass of both levels through layout and a whole sign-off run.
+Those runs called for one change, the elastic buffer's entries as a packed array, so that the sign-off's comparison
+of registers can read them. Their other misses lie in the layout and its flow: setup paths that the repairs have
+not yet closed, router violations and electrical limits, listed with their figures in ``signoff/pending``. The frozen
+outline is derived in ``doc/floorplan.rst`` from the frozen RTL's synthesized cell area: the partition is
+1054.56 x 1120 um, the top logic 1455.36 x 1120 um, and the die 5894.88 x 1140 um (6.72 mm2).
+
+From the freeze on, a change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and the
+commit that makes it names that reason.
