@@ -1,6 +1,6 @@
 # LEFTOVER ROUTING VIOLATIONS
 # Where detailed routing ends with violations, the nets that it names lose their wires and are
-# routed again from fresh global routes, up to two times. An ECO's detailed routing on partition
+# routed again from fresh global routes, up to two times, where they are few. An ECO's detailed routing on partition
 # run 14 stopped with 10 violations over an SRAM row, 7 of them shorts, which its last iterations no
 # longer reduced.
 proc violation_nets {report} {
@@ -26,6 +26,12 @@ proc clean_route {report} {
   for {set pass 1} {$pass <= 2} {incr pass} {
     set names [violation_nets $report]
     if {[llength $names] == 0} {
+      return
+    }
+    # Many nets at once are a congestion that this cannot mend: top run 16 left 630, whose rerouting
+    # started from 9,762 violations.
+    if {[llength $names] > 40} {
+      utl::info FLW 945 "Route clean-up skipped: [llength $names] nets with violations"
       return
     }
     global_route -start_incremental
