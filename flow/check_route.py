@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -70,9 +71,14 @@ def global_overflow(path):
         # in place of the table.
         short = re.findall(r"GRT-9012\].*? (\d+) gcell edges short of free tracks|GRT-9014\] (\d+) gcell edges have more wires", text)
         short = [first or second for first, second in short]
-        if not short:
-            raise CheckError(f"{path} has no final congestion report")
-        return int(short[-1])
+        if short:
+            return int(short[-1])
+        # A route that ends congested after repairs states no count; its congestion report lists each
+        # gcell with more wires than tracks.
+        if "GRT-0115]" in text:
+            report = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(path))), "reports", "congestion.rpt")
+            return len(re.findall(r"^violation type: ", read_file(report), re.M))
+        raise CheckError(f"{path} has no final congestion report")
     total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", tables[-1], re.M)
     if not total:
         raise CheckError(f"{path}: the last congestion report has no Total row")
