@@ -30,3 +30,4 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 14,hdb_partition,whole sign-off,18092,448450,1054.56 x 1120,-0.511,-19.040,-0.037,20,0,partition_route.rst
 14,padma_hdb,timing ECO,31937,-,5894.88 x 1140,-4.096,-,0.061,0,293,top_route.rst
 15,padma_hdb,timing ECO,31937,-,5894.88 x 1140,-0.237,-,0.103,0,387,top_route.rst
+16,padma_hdb,timing ECO,31937,-,5894.88 x 1140,-0.009,-,0.104,4242,666,top_route.rst

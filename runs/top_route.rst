@@ -107,3 +107,46 @@ the slots' position and window registers, and from the engines to the road outpu
 routing ended with 344 violations and the ECO with 387; 338 of them are spacing faults on top-level
 wires that jog on Metal3 into a partition's link pin, with repair buffers standing at the pins, where
 run 14 had none. The next run keeps cells out of a 4.8 um strip along each link edge.
+
+The cause of those faults lay in the partition's abstract, not in the cells at the pins: it listed
+the partition's own wires that leave a link pin on Metal3 as obstructions, so the top level's router
+kept its wires to the pins apart from them as from another net's metal::
+
+   PIN lkp_req_data[147]   RECT 1053.84 15.86 1054.56 16.06   (Metal3)
+   OBS                     RECT 1053.98 15.86 1054.18 16.48   (Metal3, the pin's own wire)
+
+The views step now moves each such rectangle into its pin (1,104 rectangles into 577 pins).
+
+Run 16
+------
+
+Run 16 placed the views of partition run 14, with the pins so mended, the keep-out strip along the
+link edges, the repair after global routing and the ECO in rounds. No fault was left at the link
+pins. Detailed routing rested at 57 violations, over ``u_part1`` and the top logic next to it, and the
+ECO's rounds ended at 666 (the rule check's count after fill), on Metal5 and TopMetal1 over the inner
+partitions' lookup columns and around the candidate stores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run 16
+     - Setup, slow corner (ECO's extraction)
+   * - routed, before the ECO
+     - -2.203 ns
+   * - after ECO round 1 (2,722 nets routed again)
+     - -0.051 ns
+   * - after round 2 (191 nets)
+     - -0.009 ns
+   * - round 3 (1,011 nets)
+     - worse, taken back
+   * - hold, fast corner, at the end
+     - +0.104 ns
+
+The ECO's clean-up of leftover violations skipped both times (630 and 465 nets named). Its first
+version, which routed all named nets again, had started from 9,762 violations on this layout and was
+stopped.
+
+The stock final report stopped on the layout's shorts, in its parasitics estimate (RCX-0577, 314 faults
+of the layout), so ``make final-top`` does not finish on such a layout. For run 16 the steps after
+that report (GDS merge, the project's final files, the views) were run by hand on the database that the
+report had already written.
