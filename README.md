@@ -11,41 +11,46 @@ candidate stores, seed and road links, timeslice control, APB registers).
 
 ![Routed partition](doc/images/hdb_partition_route.png)
 
-The whole block, routed (5813.60 x 1140 um), with the seed link column at the west edge:
+The whole block, routed (top run 16, 5894.88 x 1140 um), with the seed link column at the west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-The design is not signed off. Both levels are routed, with GDS, views and a timing ECO. The partition
-has had a whole sign-off run, which fails on setup slack (and on two checks named below); the top level
-still has router violations where the outer partitions' links cross the inner partitions. Every miss
-stands in `signoff/pending` with its figure. The RTL is not frozen yet.
+The design is not signed off. The RTL is frozen (`doc/specification.rst`, section RTL freeze), with the outline
+frozen at 5894.88 x 1140 um. Both levels are routed, with GDS and views. The partition has had a whole sign-off
+run on its current layout (partition run 14), which misses setup, some electrical limits and the mutant bar. The
+top level now routes its crossings of the inner partitions (review finding B4). Every miss stands in
+`signoff/pending` with its figure.
 
-Partition runs are numbered 5 to 13 and top runs 12 and 13 in `runs/runs.csv`; each figure below names
-its run. "Whole sign-off" is `signoff run signoff/hdb_partition.toml` on partition run 13.
+Partition runs are numbered 5 to 14 and top runs 12 to 16 in `runs/runs.csv`; each figure below names its run.
+"Whole sign-off" is `signoff run signoff/hdb_partition.toml --record` on partition run 14; its summary is in
+`runs/signoff/hdb_partition_run14.txt` and its figures in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 404 | bench `workload` (commit b0243f5) |
-| Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency` |
-| Outline area | < 7 mm2 | 6.63 mm2 (5813.60 x 1140 um) | top run 13 |
-| Partition standard cells, synthesized | about 0.33 mm2 budget | 0.321 mm2, 18,097 cells | partition run 13 |
-| Partition utilization, synthesized | 62% | 60.1% | partition run 13, `make check-floorplan-partition` |
-| Partition setup, slow corner, func | >= 0 | -0.402 ns (122 endpoints, SRAM read data to lookup ports) | whole sign-off |
-| Partition hold, slow and fast | >= 0 | +0.017 ns | whole sign-off |
-| Partition DRC, LVS, antennas, IR drop | clean, 1.5% | pass | whole sign-off |
-| Partition core_clk insertion and skew | about 2.2 ns, <= 0.5 ns | 1.73 to 2.04 ns, 0.31 ns | partition run 13, extracted |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.06 ns, 0.48 ns | top clock trunk, after the tree (estimated wires) |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 404 | bench `workload`, whole sign-off |
+| Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, whole sign-off |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um) | top runs 14 to 16 |
+| Partition standard cells, synthesized | about 0.33 mm2 budget | 0.321 mm2, 18,097 cells | partition run 14 |
+| Partition setup, slow corner, func | >= 0 | -0.511 ns (116 endpoints, lookup ports) | whole sign-off |
+| Partition hold | >= 0 | -0.037 ns (shift, fast corner, lane inputs); func +0.063 ns | whole sign-off |
+| Partition DRC, LVS, antennas, IR drop, gate-level simulation | clean | pass | whole sign-off |
+| Partition router violations | 0 | 0 | partition run 14 |
+| Top router violations | 0 | 666 after the ECO, 57 before it (run 16); run 13: 1,274 | top runs 13 and 16 |
+| Top setup after the ECO (ECO's extraction) | >= 0 | -0.009 ns | top run 16 |
+| Top setup, hold (extracted) | >= 0 | -0.541 ns, -0.185 ns (shift) | whole top sign-off on top run 16 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.06 ns, 0.48 ns | top clock trunk, after the tree (estimated wires, run 13) |
 | Gray pointer spread and delay | <= 0.6 ns, <= 4.0 ns | 0.254 ns, 0.689 ns | `make check-gray-skew` on the clock-tree databases |
-| Top router violations | 0 | 1,274 | top run 13 |
-| Top setup / hold after the ECO | >= 0 | -0.174 / -0.032 ns (estimated wires) | top run 13 |
-| Coverage (lines / branches) | >= 90% | 99.3% / 98.5% | `coverage` at the top |
-| Mutants caught | 26 of 30, 14 of 20 | top 23 of 30 and 17 of 20; partition 22 of 30 and 14 of 20 | `mutants` |
+| Coverage (lines / branches) | >= 90% | partition 99.2% / 98.0%, top 99.5% / 98.6% | `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20; partition 25 of 30 and 14 of 20 | `mutants` |
 
-The whole sign-off of the partition also fails `rtl` (its routed netlist predates an RTL change that
-lets the check read the elastic buffer) and `record` (no recorded run yet). A whole run at the top was
-started on top run 13 and had not finished when this was written.
+Top runs 14 and 15 placed the partition views of partition run 13; top run 16 places those of run 14.
+
+Open in the flow itself: the partition's timing ECO does not close its own routing (partition run 14), so the
+partition keeps its routed database and takes no ECO round; and the stock final report stops on a top layout with
+shorts (RCX-0577), so `make final-top` does not finish on top run 16, whose GDS, final files and views were made by
+running the steps after that report by hand (`runs/top_route.rst`).
 
 ## Documents
 
@@ -73,7 +78,8 @@ top level through detailed routing and its timing ECO, then checks the floorplan
 (DRC, overflow, unrouted nets, slack) and the equivalence of the routed netlist to the RTL at each level, and runs
 `signoff run --early` on each placed level. It ends with a line `ci: N passed, N failed`. A trial on a clean clone
 took 107 minutes, most of it the partition's detailed routing (80 minutes for the partition lane), against an aim
-of 30. The route check reads slack with wires estimated from the routed database's placement, not extracted; the
+of 30. The partition's detailed routing took 50 minutes in partition run 14, and the top's ECO now runs up to three
+rounds, so the layout lane is expected to take longer than in that trial; no trial of the current commit was run. The route check reads slack with wires estimated from the routed database's placement, not extracted; the
 extracted figures come from the sign-off runs and stand in `signoff/pending`.
 
 Other targets: `make synth-partition synth-top place-partition place-top cts-partition cts-top route-partition
