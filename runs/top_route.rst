@@ -150,3 +150,14 @@ The stock final report stopped on the layout's shorts, in its parasitics estimat
 of the layout), so ``make final-top`` does not finish on such a layout. For run 16 the steps after
 that report (GDS merge, the project's final files, the views) were run by hand on the database that the
 report had already written.
+
+The whole sign-off on run 16 (``signoff run signoff/padma_hdb.toml``, excerpt in
+``runs/signoff/padma_hdb_run16.txt``) passed lock, design, size, bench, placement, grid, macros,
+coverage, gate-level simulation, corners, exceptions, constraints, SDC and mutants, and the checks
+that had failed on run 13's netlist: crossings, parasitics, power and IR drop. Port register skew now
+passes. It missed setup (-0.541 ns, 20 endpoints into the stores' A_MEN pins), recovery (-0.281 ns),
+the partitions' own minimum period (-0.408 ns), hold in shift (-0.185 ns), store pin slew, 100 antenna
+nets, 773 routing violations and 78 shorts, and the partitions' scan pins in the netlist comparisons.
+Its rule decks had not finished when this was written. A first whole run on run 16 was stopped after
+it had read a GDS whose mirrored macros were merged at the wrong place: that merge had been run by hand
+without the macros' LEFs; the merge that replaced it placed every macro as the DEF does.
