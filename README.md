@@ -42,7 +42,7 @@ Partition runs are numbered 5 to 14 and top runs 12 to 16 in `runs/runs.csv`; ea
 | Top setup, hold (extracted) | >= 0 | -0.541 ns, -0.185 ns (shift) | whole top sign-off on top run 16 |
 | Partition core_clk skew and insertion | <= 0.5 ns, about 2.2 ns | 0.423 ns, 2.418 ns (slow, extracted) | `make check-clock-tree`, partition run 14 |
 | Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.917 ns, 1.070 ns (fails) | `make check-clock-tree`, top run 16, extracted |
-| Gray pointer spread and delay | <= 0.6 ns, <= 4.0 ns | 0.046 ns, 0.19 ns or less | `make check-gray-skew`, top run 16, extracted |
+| Gray pointer spread and delay | <= 0.6 ns, <= 4.0 ns | 0.046 ns, 0.459 ns | `make check-gray-skew`, top run 16, extracted |
 | Utilization, synthesized cells | 62% partition, 60% top logic | 61.3%, 55.1% | `make check-utilization` |
 | Coverage (lines / branches) | >= 90% | partition 99.2% / 98.0%, top 99.5% / 98.6% | `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20; partition 25 of 30 and 14 of 20 | `mutants` |
