@@ -218,8 +218,11 @@ def read_def(path, masters, sites):
 
 
 # GEOMETRY
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlaps(a, b, slack=1e-6):
+    # Boxes that only touch do not overlap. Coordinates are DEF units over the DEF's scale, so a sum
+    # such as 4823.52 + 1.92 can come out a rounding error past 4825.44: the slack takes that out.
+    return (a[0] < b[2] - slack and b[0] < a[2] - slack and a[1] < b[3] - slack
+            and b[1] < a[3] - slack)
 
 
 def contains(outer, inner, slack=1e-6):
