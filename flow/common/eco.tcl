@@ -81,7 +81,7 @@ proc eco_round {} {
   }
   utl::info FLW 941 "ECO: [dict size $touched] nets to route again"
   global_route -end_incremental
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+  route_again $::env(ECO_DRC_REPORT)
   clean_route $::env(ECO_DRC_REPORT)
   extract
 }

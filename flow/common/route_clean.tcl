@@ -3,6 +3,16 @@
 # routed again from fresh global routes, up to two times, where they are few. An ECO's detailed routing on partition
 # run 14 stopped with 10 violations over an SRAM row, 7 of them shorts, which its last iterations no
 # longer reduced.
+# The router stops routing after several starts in a row that end with as many violations, until
+# its seed or the time it is given changes, and then only counts. Top run 16's ECO found it so from the
+# routed database on, and left the nets that its rounds had unwired without wires: 666 violations
+# after fill, 78 shorts at sign-off. Each detailed routing in the ECO therefore has a seed of its own.
+set ::route_seed 0
+proc route_again {report} {
+  incr ::route_seed
+  detailed_route -droute_end_iter 64 -verbose 1 -or_seed $::route_seed -output_drc $report
+}
+
 proc violation_nets {report} {
   set nets [dict create]
   if {![file exists $report]} {
@@ -45,6 +55,6 @@ proc clean_route {report} {
     }
     utl::info FLW 944 "Route clean-up $pass: $count nets with violations routed again"
     global_route -end_incremental
-    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $report
+    route_again $report
   }
 }
