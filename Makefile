@@ -112,12 +112,23 @@ $(TOP_BUILD)/timing/cts_func.txt: $(TOP_BUILD)/results/4_cts.odb
 	$(call timing_run,$<,$(TOP_SHIFT_SDC),$(TOP_TIMING_LIBS),$(@D)/cts_shift.txt,propagated)
 
 # CLOCK TREES
+# After the trees, hold is repaired once more on the shift constraints, in which test_mode drives the
+# pclk and rx_clk trees from core_clk (flow/common/shift_hold.tcl). The top reads the partition's
+# shift-mode views there.
+SHIFT_HOLD_MARGIN := 0.08
+TOP_SHIFT_SLOW_LIBS = $(TOP_SYNTH_LIBS) $(PARTITION_VIEWS)/hdb_partition_shift_slow.lib
+TOP_SHIFT_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
+  $(PARTITION_VIEWS)/hdb_partition_shift_fast.lib
+shift_hold_run = SHIFT_DB=$(1)/results/4_cts.odb SHIFT_SDC=$(2) SHIFT_SLOW_LIBS="$(3)" SHIFT_FAST_LIBS="$(4)" \
+  SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) DONT_USE_CELLS="$(ECO_DONT_USE)" \
+  $(call pnr_run,$(FLOW_DIR)/common/shift_hold.tcl,$(1)/logs/4_2_shift_hold.log)
 $(PARTITION_BUILD)/cts.stamp: $(PARTITION_BUILD)/results/3_place.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl,$(PNR_VERSION))
 
 $(PARTITION_BUILD)/results/4_cts.odb: $(PARTITION_BUILD)/cts.stamp
 	rm -f $(PARTITION_BUILD)/results/4_*
 	$(call orfs,hdb_partition) cts
+	$(call shift_hold_run,$(PARTITION_BUILD),$(PARTITION_SHIFT_SDC),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS))
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/results/3_place.odb FORCE
 	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl,$(PNR_VERSION))
@@ -125,6 +136,7 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/results/3_place.odb FORCE
 $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	rm -f $(TOP_BUILD)/results/4_*
 	$(call orfs,padma_hdb) cts
+	$(call shift_hold_run,$(TOP_BUILD),$(TOP_SHIFT_SDC),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS))
 
 # ROUTING
 # Global routing, detailed routing and fill cells, from the database with the trees. A timing ECO
