@@ -8,6 +8,26 @@ foreach clock [all_clocks] {
   }
 }
 estimate_parasitics -placement
+
+# Each port keeps the buffer that stands between it and the logic: the repairs remove buffers where
+# that gains time, and had removed those of scan_in[1] (partition run 14) and apb_psel and apb_pwrite
+# (top run 16), whose ports then met logic directly. Held buffers may not be resized either.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+utl::info FLW 953 "Port buffers held: $held"
+
 source $::env(FLOW_DIR)/common/sram_clock.tcl
 repair_timing_helper
 detailed_placement
