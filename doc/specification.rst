@@ -423,3 +423,15 @@ outline is derived in ``doc/floorplan.rst`` from the frozen RTL's synthesized ce
 
 From the freeze on, a change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and the
 commit that makes it names that reason.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The top wires ``scan_in[2p+1:2p]`` to partition ``p``'s ``scan_in`` pins, where it had tied them low.
+     - The whole sign-off of top run 16 (equivalence and register comparison) found the partitions' 8 ``scan_in``
+       pins driven differently in the routed netlist, where layout stitches chain k from ``scan_in[k]`` into
+       partition k/2, than in the RTL. The RTL now makes the connection that layout keeps.

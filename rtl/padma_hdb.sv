@@ -52,12 +52,11 @@ module padma_hdb
 
   // TEST
   input  logic                 test_mode,
-  // Chains are stitched into the netlist after synthesis, so scan_in has no reader here and every
-  // partition's chain ends open.
+  // Chain k enters partition k/2 at its chain k mod 2, which this level wires here. The rest of each
+  // chain, from the partition's scan output through the top's flops to scan_out, is stitched into
+  // the netlist after synthesis, so the partitions' scan outputs end open here.
   input  logic                 scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]           scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]           scan_out
 );
 
@@ -331,7 +330,7 @@ module padma_hdb
     .reg_clear         (clear),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (2'b00),
+    .scan_in           (scan_in[1:0]),
     .scan_out          ()
   );
 
@@ -360,7 +359,7 @@ module padma_hdb
     .reg_clear         (clear),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (2'b00),
+    .scan_in           (scan_in[3:2]),
     .scan_out          ()
   );
 
@@ -389,7 +388,7 @@ module padma_hdb
     .reg_clear         (clear),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (2'b00),
+    .scan_in           (scan_in[5:4]),
     .scan_out          ()
   );
 
@@ -418,7 +417,7 @@ module padma_hdb
     .reg_clear         (clear),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (2'b00),
+    .scan_in           (scan_in[7:6]),
     .scan_out          ()
   );
 
