@@ -100,6 +100,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain steps from one clock tree to another, inserted with the chains"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable register field is CONTROL.clear, bit 0 of the write data; bits 31 to 1 are ignored (Padma-HDB interface, APB registers)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
