@@ -18,6 +18,9 @@ PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null)
 export OPENROAD_EXE := $(PNR_EXE)
 # The router's trial commands, behind procedures that the flow's scripts call
 export PNR_TRIALS := $(PROJECT_DIR)/tools/pnr_trials.tcl
+# Estimates from extraction rules, and the repair of a routed database, behind procedures likewise
+export PNR_ESTIMATES := $(PROJECT_DIR)/tools/pnr_estimates.tcl
+export PNR_ECO := $(PROJECT_DIR)/tools/pnr_eco.tcl
 
 # pnr_run: script, log file. The script reads its inputs from the environment.
 define pnr_run
