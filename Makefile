@@ -61,6 +61,16 @@ $(TOP_BUILD)/synth.stamp: FORCE
 $(TOP_NETLIST): $(TOP_BUILD)/synth.stamp
 	$(call synth_run,padma_hdb,$(TOP_RTL),hdb_partition,$(TOP_SDC),$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),$(@D))
 
+# EXTRACTION RULES OF THE SLOW CORNER
+# The kit's extraction rules with every capacitance 12% up, as sign-off reads the slow corner (the
+# factor of flow/common/corners.tcl). The layout's estimates follow them, and the timing ECO extracts
+# with them. They are made in a second and carry no date into the stamps, which read their content.
+SLOW_RULES := $(BUILD_DIR)/rules/slow.rules
+export SLOW_RULES
+$(SLOW_RULES): $(FLOW_DIR)/scale_rules.py $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+	mkdir -p $(@D)
+	python3 $(FLOW_DIR)/scale_rules.py $(PLATFORM_DIR)/IHP_rcx_patterns.rules --factor 1.12 --out $@
+
 # PLACEMENT
 PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.lib _fast.lib _typ.lib) \
   $(PARTITION_VIEWS)/core_clk_latency.txt
@@ -71,15 +81,15 @@ PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/co
 TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \
   $(FLOW_DIR)/common/repair.sdc $(FLOW_DIR)/common.mk
 
-$(PARTITION_BUILD)/place.stamp: $(PARTITION_NETLIST) FORCE
-	$(call stamp,$@,$(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_FLOW_FILES),$(PNR_VERSION))
+$(PARTITION_BUILD)/place.stamp: $(PARTITION_NETLIST) FORCE | $(SLOW_RULES)
+	$(call stamp,$@,$(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_FLOW_FILES) $(SLOW_RULES) $(PNR_ESTIMATES),$(PNR_VERSION))
 
 $(PARTITION_BUILD)/results/3_place.odb: $(PARTITION_BUILD)/place.stamp
 	$(call orfs_start,hdb_partition,$(PARTITION_NETLIST),$(FLOW_DIR)/common/repair.sdc)
 	$(call orfs,hdb_partition) place
 
-$(TOP_BUILD)/place.stamp: $(TOP_NETLIST) $(PARTITION_VIEWS)/hdb_partition.lef FORCE
-	$(call stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(PARTITION_VIEW_FILES),$(PNR_VERSION))
+$(TOP_BUILD)/place.stamp: $(TOP_NETLIST) $(PARTITION_VIEWS)/hdb_partition.lef FORCE | $(SLOW_RULES)
+	$(call stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(PARTITION_VIEW_FILES) $(SLOW_RULES) $(PNR_ESTIMATES),$(PNR_VERSION))
 
 $(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/place.stamp
 	$(call orfs_start,padma_hdb,$(TOP_NETLIST),$(FLOW_DIR)/common/repair.sdc)
@@ -144,22 +154,23 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 # stock result, so that the finishing stage starts from it.
 eco_run = ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(1)/results/5_3_fillcell.odb ECO_DB_OUT=$(1)/results/5_4_eco.odb ECO_SDC=$(1)/results/5_route.sdc \
   ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/5_4_eco.spef ECO_DRC_REPORT=$(1)/reports/5_4_eco_drc.rpt \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(6) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(6) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/5_4_eco.log) && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
 # The ECO's extraction, with the corner factors, read setup within 0.05 ns of sign-off's on partition
 # run 13, so it repairs with a margin of twice that.
 ECO_SETUP_MARGIN := 0.1
-# The partition takes no ECO round: in partition run 14 the ECO's detailed routing ran 47 minutes a
-# round and left shorts over an SRAM row that no later routing removed, so the routed database stands.
-PARTITION_ECO_ROUNDS := 0
+# Rounds of the router's repair at each level, and the wall time in seconds that their routing may
+# take in all, which bounds the ECO's share of a run.
+PARTITION_ECO_ROUNDS := 3
 TOP_ECO_ROUNDS := 3
+ECO_TIME_LIMIT := 1800
 ECO_HOLD_MARGIN := 0.05
 ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_CORNER_fast))
 TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_fast.lib
 $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION))
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
@@ -167,7 +178,7 @@ $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS))
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION))
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*
