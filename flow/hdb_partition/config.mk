@@ -26,8 +26,6 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/hdb_partition/pins.tcl
 export LANE_PIN_PITCH = 4
 export LINK_PIN_LAYER = Metal3
-# Link pin groups keep this far inside the height of their SRAM row, in um
-export LINK_PIN_INSET = 2
 export LANE_PIN_LAYER = Metal2
 
 # MACRO PLACEMENT
@@ -69,10 +67,6 @@ export PLACE_DENSITY = 0.68
 export TNS_END_PERCENT = 100
 # Hold into the SRAM inputs (up to 1.05 ns at the slow corner) is repaired with a margin.
 export HOLD_SLACK_MARGIN = 0.1
-# Setup is repaired after the tree with a margin for the routes' detours round the SRAMs, which
-# placement estimates do not see: after its tree stage partition run 14 read +0.086 ns, and -0.511 ns at
-# sign-off, on read data from the bank registers to the lookup ports.
-export SETUP_SLACK_MARGIN = 0.3
 
 # CLOCK TREES
 # Leaves of eight sinks at most, for the kit's fanout limit of 8, which binds clock nets too.
