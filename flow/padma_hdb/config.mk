@@ -80,8 +80,11 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 
 # CLOCK TREES
-# Leaves of eight sinks at most, for the kit's fanout limit of 8, which binds clock nets too.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.6
+# Leaves of eight sinks at most, for the kit's fanout limit of 8, which binds clock nets too. The tree
+# builder spends skew on timing up to its bound: with 0.6 ns, top run 17's worst routed path (engine to
+# road output, -1.219 ns) had its capture clock 0.64 ns ahead of its launch clock, and top run 16's own
+# registers spread over 0.84 ns, which left the block's 0.8 ns no room for the partitions.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
 # Core clock trunk: root at the pin, a branch to each partition, taps for the top's own tree
 export PRE_CTS_TCL = $(FLOW_DIR)/padma_hdb/clock_trunk.tcl
 export TRUNK_CLOCK_PORT = core_clk
