@@ -38,16 +38,23 @@ function_lane() {
 }
 
 # LAYOUT
-# Each level through detailed routing, its checks, and the equivalence of its last netlist
+# Each level through detailed routing, its checks, and the equivalence of its last netlist. To keep
+# the lane within the CI's time, detailed routing stops after 30 minutes of wall time, the antenna
+# repair after it is left out, and no timing ECO round runs (the ECO still extracts, fills and
+# checks). The release run, make without these settings, has none of these bounds: there detailed
+# routing took 63 minutes in partition run 15 and 85 in top run 17.
+export DETAILED_ROUTE_ARGS="-verbose 1 -drc_report_iter_step 5 -droute_time_limit 1800"
+export SKIP_ANTENNA_REPAIR_POST_DRT=1
+CI_LAYOUT_SETTINGS="PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0"
 layout_lane() {
   LANE=layout
-  step partition_flow make place-partition cts-partition final-partition views-partition
+  step partition_flow make $CI_LAYOUT_SETTINGS place-partition cts-partition final-partition views-partition
   step partition_floorplan make check-floorplan-partition
   step partition_constraints make check-constraints-partition
   step partition_early signoff_early hdb_partition build/hdb_partition/place.def build/ci/early_partition
   step partition_route make check-route-partition
   step partition_equiv make equiv-partition
-  step top_flow make place-top cts-top route-top
+  step top_flow make $CI_LAYOUT_SETTINGS place-top cts-top route-top
   step top_floorplan make check-floorplan-top
   step top_constraints make check-constraints-top
   step top_early signoff_early padma_hdb build/padma_hdb/place.def build/ci/early_top
