@@ -134,3 +134,54 @@ the ``ts_arrived_number`` output (-0.438 ns), hold in shift (-0.037 ns on the la
 capacitance at 16 and 2 pins, a port buffer at ``scan_in[1]``, the RTL comparison of the insert
 unit's registers (re-encoded by synthesis and proved equal by the equivalence check) and the mutant
 bar (25 of 30).
+
+Run 15
+------
+
+Run 15 tried four changes at once on run 14's netlist:
+
+- estimates from extraction rules with the slow corner's capacitance, so that the repairs see what
+  sign-off will extract (on run 14's routed placement these read -0.289 ns, the layer values +0.000
+  and the extraction -0.563 ns);
+- a setup margin of 0.3 ns in the repair after the tree;
+- each engine's link pins within the height of one SRAM row, so that the top's wires to the outer
+  partitions would cross this one straight along a Metal5 band;
+- hold repair on the shift constraints after the tree, and every port's buffer held.
+
+After the tree the estimates read +0.291 ns of setup and +0.081 ns of hold in shift (from +0.038).
+Global routing left no gcell edge short, and detailed routing reached 0 violations in 63 minutes,
+with 2% more wire than run 14. Extracted, setup read -2.551 ns:
+
+.. code-block:: text
+
+   gen_port[3].u_port.pool_req_q/Q         0.476
+   rebuffer3975/X (buf_4)     0.624 pF     0.527
+   _16270_/X (and2_1)         0.499 pF     2.274   slew 3.137
+   _16467_/Y (a21oi_2)        0.206 pF     1.072
+   u_pool.u_macro/A_ADDR[4]               10.481   slack -2.551
+
+On this path the nets came out at 0.2 to 0.6 pF between cells in two logic channels on either side
+of an SRAM row (the buffer at y = 510 um, its loads at y = 726 to 730 um), behind drivers that the
+repair had sized for short wires. The
+router's repair of the routed database (three rounds) reached -2.148 ns. Run 15 is not taken as the
+partition's layout; the link pin groups and the setup margin were taken back. Which of the changes
+brought the long nets was not isolated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Run 14
+     - Run 15
+   * - setup after the tree (estimated)
+     - +0.086 ns
+     - +0.291 ns
+   * - detailed routing
+     - 50 minutes, 0 violations
+     - 63 minutes, 0 violations
+   * - setup, routed and extracted
+     - -0.563 ns
+     - -2.551 ns
+   * - after the ECO
+     - -0.563 ns (no round kept)
+     - -2.148 ns (router's repair, three rounds)

@@ -161,3 +161,45 @@ nets, 773 routing violations and 78 shorts, and the partitions' scan pins in the
 Its rule decks had not finished when this was written. A first whole run on run 16 was stopped after
 it had read a GDS whose mirrored macros were merged at the wrong place: that merge had been run by hand
 without the macros' LEFs; the merge that replaced it placed every macro as the DEF does.
+
+Run 17
+------
+
+Run 17 placed the views of partition run 14 again, with three changes:
+
+- The candidate store pairs now stand from the north edge down in engine order. The partitions' link
+  pins hold engine 0's group at the top of the link edge, and in run 16 the placer had put each
+  engine's logic at its link pins, one to three pairs away from its stores (engine 0's slots at
+  y = 745 um on median, its stores at y = 21 to 285 um).
+- Hold is repaired on the shift constraints after the tree: -0.303 ns became +0.083 ns (estimated,
+  84 buffers).
+- Each detailed routing call of the ECO gets a seed of its own. In run 16 the router had stopped
+  routing after six starts in a row that ended at 57 violations, so that the ECO's rounds left the
+  nets that they had unwired without wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 16
+     - Run 17
+   * - gcells over capacity in the global-route congestion report
+     - 4,242
+     - 1,945
+   * - setup after the repair at global routing (estimated)
+     - -1.012 ns (route check)
+     - -0.385 ns
+   * - detailed routing
+     - 48 minutes, rested at 57 violations
+     - 85 minutes, 11 violations
+   * - setup, routed and extracted
+     - -2.203 ns
+     - -1.219 ns
+
+The 11 violations left are spacing faults on TopMetal1 and Metal5 over ``u_part1``'s lookup column,
+where the wires to ``u_part0``'s link pins change layers; the router's own diagnosis named wires
+over ``u_part1``. The worst routed path runs from an engine's slot register to the road output's
+registers, with weak drivers on long nets (a ``nand3_1`` into 134 fF, 1.55 ns) and its capture clock
+0.64 ns ahead of its launch clock; the tree builder had a skew bound of 0.6 ns. The ECO, now the
+router's own repair, kept two rounds that reached -1.208 ns and took a third back; it was stopped in
+its clean-up, and run 17 has no final database.
