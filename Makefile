@@ -75,7 +75,8 @@ $(SLOW_RULES): $(FLOW_DIR)/scale_rules.py $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.lib _fast.lib _typ.lib) \
   $(PARTITION_VIEWS)/core_clk_latency.txt
 # Scripts that shape the layout; those that only report or write views are left out.
-REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl route_clean.tcl)
+REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl final_report.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl \
+  route_clean.tcl)
 PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
   $(FLOW_DIR)/common.mk $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
 TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \
@@ -193,13 +194,13 @@ final_run = mkdir -p $(2) && FINAL_DB=$(1)/results/6_final.odb FINAL_DIR=$(2) FI
 
 $(PARTITION_BUILD)/final/hdb_partition.gds: $(PARTITION_BUILD)/results/5_route.odb
 	rm -rf $(@D) $(PARTITION_BUILD)/results/6_*
-	$(call orfs,hdb_partition) finish
+	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_report.tcl $(call orfs,hdb_partition) finish
 	$(call final_run,$(PARTITION_BUILD),$(@D),hdb_partition)
 	cp $(PARTITION_BUILD)/results/6_final.gds $@
 
 $(TOP_BUILD)/final/padma_hdb.gds: $(TOP_BUILD)/results/5_route.odb
 	rm -rf $(@D) $(TOP_BUILD)/results/6_*
-	$(call orfs,padma_hdb) finish
+	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_report.tcl $(call orfs,padma_hdb) finish
 	$(call final_run,$(TOP_BUILD),$(@D),padma_hdb)
 	cp $(TOP_BUILD)/results/6_final.gds $@
 
