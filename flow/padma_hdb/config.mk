@@ -63,6 +63,10 @@ export PDN_TCL = $(FLOW_DIR)/padma_hdb/pdn.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
+# Detailed routing with a bound on its wall time, in seconds. With a bound the router spends the time
+# on new starts while they gain: the CI trial's partition routed clean in 5 minutes and its top came to
+# 1 violation in 10, where unbounded runs took 50 to 85 minutes (partition runs 14 and 15, top run 17).
+export DETAILED_ROUTE_ARGS ?= -verbose 1 -drc_report_iter_step 5 -droute_time_limit 3600
 export MAX_ROUTING_LAYER = TopMetal1
 
 # GLOBAL ROUTING
