@@ -14,7 +14,7 @@ equiv-partition:
 
 # The partitions are black boxes, compared at their pins.
 equiv-top:
-	$(call equiv_run,padma_hdb,$(TOP_BUILD),$(TOP_RTL),$(TOP_SYNTH_LIBS),hdb_partition,--tie "hdb_partition.scan_in=2'b00")
+	$(call equiv_run,padma_hdb,$(TOP_BUILD),$(TOP_RTL),$(TOP_SYNTH_LIBS),hdb_partition,)
 
 # equiv_netlist: level, build folder, folder of the check. It writes in/layout.v and names its source.
 define equiv_netlist
