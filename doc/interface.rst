@@ -489,7 +489,7 @@ Lookup result (64 bits):
    * - 50
      - source: 0 bucket slot, 1 overflow pool
    * - 49:47
-     - chain depth of the hit, saturating at 7 (0 for a slot)
+     - chain depth of the hit, saturating at 7 (0 for a slot, 1 for the first hit of the chain)
    * - 46:36
      - straw start of the request
    * - 35:26

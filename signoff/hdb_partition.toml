@@ -128,5 +128,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
+# BENCHES
+# The lookup links run inside the top, where the top's bench may not look, so a bench of the partition alone
+# checks every lookup result at its own ports.
+[[extra_bench]]
+top = "hdb_partition_tb"
+files = ["tb/hdb_partition_tb.sv"]
+plusargs = ["+partition=0 +seed=1", "+partition=1 +seed=2", "+partition=2 +seed=3", "+partition=3 +seed=4"]
+
 [power]
 workload = "test=workload"
