@@ -185,3 +185,45 @@ brought the long nets was not isolated.
    * - after the ECO
      - -0.563 ns (no round kept)
      - -2.148 ns (router's repair, three rounds)
+
+Runs 16 and 17
+--------------
+
+Run 16 is the partition of the current flow: run 14's pins and no setup margin, estimates from the
+slow corner's rules, hold repair on the shift constraints and held port buffers after the tree,
+detailed routing bounded to an hour, and the router's own repair as the ECO. Run 17 added the repair
+after global routing that run 10 had dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Run 14
+     - Run 16
+     - Run 17
+   * - gcell edges short after global routing
+     - 20
+     - 0
+     - 312
+   * - detailed routing
+     - 50 minutes, 0 violations
+     - 3 minutes, 0 violations
+     - 3 minutes, 0 violations
+   * - setup, routed and extracted
+     - -0.563 ns
+     - -0.854 ns
+     - -1.060 ns
+   * - after the ECO
+     - (none)
+     - -0.858 ns (one round kept, two undone)
+     - -1.060 ns (one round kept)
+   * - hold in shift after the tree (estimated)
+     - -0.003 ns
+     - +0.082 ns
+     - +0.082 ns
+
+With a bound on its wall time the router planned its starts differently and routed the partition in
+3 minutes instead of 50. In both runs the worst paths are those of run 14, from the bank registers
+through lookup port 0 to its pool request and source registers, and the inputs' budget from
+``partition_index`` to the insert unit's pool registers. Neither run is taken as the partition's
+layout, which stays run 14; which of run 16's changes cost the 0.3 ns was not isolated.

@@ -33,3 +33,5 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 16,padma_hdb,timing ECO,31937,-,5894.88 x 1140,-0.009,-,0.104,4242,666,top_route.rst
 15,hdb_partition,timing ECO,-,-,1054.56 x 1120,-2.148,-157.895,0.053,0,0,partition_route.rst
 17,padma_hdb,detailed routing,-,-,5894.88 x 1140,-1.219,-,0.050,1945,11,top_route.rst
+16,hdb_partition,timing ECO,-,-,1054.56 x 1120,-0.858,-68.775,0.028,0,0,partition_route.rst
+17,hdb_partition,timing ECO,-,-,1054.56 x 1120,-1.060,-64.252,0.073,312,0,partition_route.rst
