@@ -187,6 +187,9 @@ $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	$(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS))
 
 # FINAL DATABASE AND HAND-OFF FILES
+# The top's finishing stage merges the partition's GDS, which its configuration finds under
+# PARTITION_BUILD; without it the merge looked for /final/hdb_partition.gds (top run 19).
+export PARTITION_BUILD
 # The stock finishing stage merges the GDS. The netlist, DEF, constraints and extracted parasitics of
 # each corner then go to final/.
 final_run = mkdir -p $(2) && FINAL_DB=$(1)/results/6_final.odb FINAL_DIR=$(2) FINAL_NAME=$(3) \
