@@ -203,3 +203,44 @@ registers, with weak drivers on long nets (a ``nand3_1`` into 134 fF, 1.55 ns) a
 0.64 ns ahead of its launch clock; the tree builder had a skew bound of 0.6 ns. The ECO, now the
 router's own repair, kept two rounds that reached -1.208 ns and took a third back; it was stopped in
 its clean-up, and run 17 has no final database.
+
+Runs 18 and 19
+--------------
+
+Both runs carry the RTL's wiring of ``scan_in`` to the partitions' chains, estimates from the slow
+corner's extraction rules, held port buffers, a skew bound of 0.3 ns for the tree builder, detailed
+routing bounded to an hour, and the router's own repair as the ECO. Run 18 placed the views of
+partition run 14 and run 19 those of partition run 18, the partition of the current flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 17
+     - Run 18
+     - Run 19
+   * - hold in shift after the tree (estimated), before and after its repair
+     - -0.303, +0.083 ns
+     - -0.134, +0.096 ns
+     - -0.143, +0.095 ns
+   * - detailed routing
+     - 85 minutes, 11 violations
+     - stopped after 70 minutes at 19 to 64 violations
+     - 10 minutes, 0 violations
+   * - setup, routed (ECO's extraction)
+     - -1.219 ns
+     - not extracted
+     - +0.062 ns
+   * - after the ECO (router's repair, one round kept)
+     - -1.208 ns
+     - not run
+     - +0.159 ns, hold +0.043 ns, 0 violations
+
+Run 18's detailed routing, on the same pins as run 17 and under the hour's bound, still left its
+violations over ``u_part1``; it was stopped. Run 19's routed in 10 minutes with none, as the CI trial
+of the same flow had (that trial's top: 0 violations, overflow 0 in the route check). The only
+difference between runs 18 and 19 is the partition's layout behind the same pins: its abstract's
+obstructions over the lookup column differ, which was not looked into further.
+
+Run 19's stock final report ran through (the hook that only warns on a failed estimate was not needed),
+and its GDS merge found every macro.
