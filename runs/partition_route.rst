@@ -227,3 +227,18 @@ With a bound on its wall time the router planned its starts differently and rout
 through lookup port 0 to its pool request and source registers, and the inputs' budget from
 ``partition_index`` to the insert unit's pool registers. Neither run is taken as the partition's
 layout, which stays run 14; which of run 16's changes cost the 0.3 ns was not isolated.
+
+Run 18
+------
+
+Run 18 is run 16's flow run again on a later commit, for views that the top could place; it came out
+the same (0 violations in 3 minutes of detailed routing, -0.854 ns extracted, -0.858 ns after the ECO).
+It is the partition's layout from now on: its whole sign-off (``signoff run --record``, excerpt in
+``runs/signoff/hdb_partition_run18.txt``) ended OPEN, with no check failed and 25 passed, where run 14's
+ended FAIL. It passes DRC, LVS, antennas, IR drop, gate-level simulation, equivalence, the register
+comparison, hold in both modes and clocks. Open are setup (-0.908 ns in func over 234 endpoints, from
+the deskew head register into its clock gate and from the bank read registers into the lookup ports;
+-0.583 ns at ``ts_arrived_number``; -0.101 ns in shift on the ``partition_index`` budget), one output
+buffer at 358.9 fF, which is held as every port buffer and so not resized, and the mutant bar (25 of
+30). Its clock tree: core_clk skew 0.369 ns and insertion 2.059 ns, rx_clk 1.225 ns and 0.068 ns
+(``make check-clock-tree``, extracted).

@@ -35,3 +35,6 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 17,padma_hdb,detailed routing,-,-,5894.88 x 1140,-1.219,-,0.050,1945,11,top_route.rst
 16,hdb_partition,timing ECO,-,-,1054.56 x 1120,-0.858,-68.775,0.028,0,0,partition_route.rst
 17,hdb_partition,timing ECO,-,-,1054.56 x 1120,-1.060,-64.252,0.073,312,0,partition_route.rst
+18,hdb_partition,whole sign-off,18092,436394,1054.56 x 1120,-0.908,-72.910,0.018,81,0,partition_route.rst
+18,padma_hdb,detailed routing,-,-,5894.88 x 1140,-,-,-,2402,57,top_route.rst
+19,padma_hdb,timing ECO,31822,-,5894.88 x 1140,0.159,0.000,0.043,2263,0,top_route.rst

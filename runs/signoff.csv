@@ -1,16 +1,16 @@
 name,figure,value
 hdb_partition,bench_lookup_latency_cycles,10
 hdb_partition,bench_steps_per_kcycle,404
-hdb_partition,cell_area_um2,448453
+hdb_partition,cell_area_um2,436394
 hdb_partition,core_area_um2,1.15233e+06
 hdb_partition,die_area_um2,1.18111e+06
 hdb_partition,excepted_endpoints,2516
 hdb_partition,exceptions,19
-hdb_partition,hold_slack_ns,-0.036884
+hdb_partition,hold_slack_ns,0.017756
 hdb_partition,max_delays_ns,4
 hdb_partition,period_ns,6.25
-hdb_partition,power_mw,35.619
-hdb_partition,setup_slack_ns,-0.511007
+hdb_partition,power_mw,34.9773
+hdb_partition,setup_slack_ns,-0.907932
 hdb_partition,synth_cells,18092
 hdb_partition,timed_endpoints,18687
-hdb_partition,wire_length_um,2.38479e+06
+hdb_partition,wire_length_um,2.29347e+06

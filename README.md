@@ -11,48 +11,47 @@ candidate stores, seed and road links, timeslice control, APB registers).
 
 ![Routed partition](doc/images/hdb_partition_route.png)
 
-The whole block, routed (top run 16, 5894.88 x 1140 um), with the seed link column at the west edge:
+The whole block, routed (top run 19, 5894.88 x 1140 um), with the seed link column at the west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-The design is not signed off. The RTL is frozen (`doc/specification.rst`, section RTL freeze), with the outline
-frozen at 5894.88 x 1140 um. Both levels are routed, with GDS and views. The partition has had a whole sign-off
-run on its current layout (partition run 14), which misses setup, some electrical limits and the mutant bar. The
-top level now routes its crossings of the inner partitions (review finding B4). Every miss stands in
-`signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen (`doc/specification.rst`, section RTL freeze); one change since,
+the top's wiring of `scan_in` to the partitions' chains, is listed there with its reason. The outline is frozen at
+5894.88 x 1140 um. Both levels are routed with no router violation and have GDS. The partition's layout is
+partition run 18, the top's is top run 19, which places run 18's views. Every miss stands in `signoff/pending` with
+its figure.
 
-Partition runs are numbered 5 to 14 and top runs 12 to 16 in `runs/runs.csv`; each figure below names its run.
-"Whole sign-off" is `signoff run signoff/hdb_partition.toml --record` on partition run 14; its summary is in
-`runs/signoff/hdb_partition_run14.txt` and its figures in `runs/signoff.csv`.
+Partition runs are numbered 5 to 18 and top runs 12 to 19 in `runs/runs.csv`; each figure below names its run.
+"Partition sign-off" is `signoff run signoff/hdb_partition.toml --record` on partition run 18 (SIGNOFF OPEN: 25
+checks pass, slack, electrical and mutants open), "top sign-off" the same command on top run 19; their summaries are
+in `runs/signoff/` and their figures in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 404 | bench `workload`, whole sign-off |
-| Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, whole sign-off |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um) | top runs 14 to 16 |
-| Partition standard cells, synthesized | about 0.33 mm2 budget | 0.321 mm2, 18,097 cells | partition run 14 |
-| Partition setup, slow corner, func | >= 0 | -0.511 ns (116 endpoints, lookup ports) | whole sign-off |
-| Partition hold | >= 0 | -0.037 ns (shift, fast corner, lane inputs); func +0.063 ns | whole sign-off |
-| Partition DRC, LVS, antennas, IR drop, gate-level simulation | clean | pass | whole sign-off |
-| Partition router violations | 0 | 0 | partition run 14 |
-| Top router violations | 0 | 666 after the ECO, 57 before it (run 16); run 13: 1,274 | top runs 13 and 16 |
-| Top setup after the ECO (ECO's extraction) | >= 0 | -0.009 ns | top run 16 |
-| Top setup, hold (extracted) | >= 0 | -0.541 ns, -0.185 ns (shift) | whole top sign-off on top run 16 |
-| Partition core_clk skew and insertion | <= 0.5 ns, about 2.2 ns | 0.423 ns, 2.418 ns (slow, extracted) | `make check-clock-tree`, partition run 14 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.917 ns, 1.070 ns (fails) | `make check-clock-tree`, top run 16, extracted |
-| Gray pointer spread and delay | <= 0.6 ns, <= 4.0 ns | 0.046 ns, 0.459 ns | `make check-gray-skew`, top run 16, extracted |
-| Utilization, synthesized cells | 62% partition, 60% top logic | 61.3%, 55.1% | `make check-utilization` |
-| Coverage (lines / branches) | >= 90% | partition 99.2% / 98.0%, top 99.5% / 98.6% | `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20; partition 25 of 30 and 14 of 20 | `mutants` |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 404 | bench `workload`, partition and top sign-off |
+| Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, partition and top sign-off |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um) | top runs 14 to 19 |
+| Partition standard cells, synthesized | about 0.33 mm2 budget | 18,092 cells, 61.3% of the free area | `make check-utilization`, partition run 18 |
+| Partition setup, slow corner | >= 0 | -0.908 ns func (234 endpoints), -0.101 ns shift | partition sign-off, run 18 |
+| Partition hold | >= 0 | +0.018 ns worst, both modes | partition sign-off, run 18 |
+| Partition DRC, LVS, antennas, IR drop, gate-level simulation, equivalence | clean | pass | partition sign-off, run 18 |
+| Router violations | 0 | partition 0 (run 18), top 0 (run 19; run 16: 666) | route check |
+| Top setup, hold, recovery (extracted) | >= 0 | met in both modes at every corner | top sign-off, run 19 |
+| Partitions' core_clk minimum period at the top | >= 0 | -0.858 ns (the partition's own setup) | top sign-off, run 19 |
+| Top LVS, routing, IR drop, gate-level simulation, equivalence | clean | pass | top sign-off, run 19 |
+| Top antennas | none over 200 | 7 nets into partition pins | top sign-off, run 19 |
+| Partition core_clk skew and insertion | <= 0.5 ns, about 2.2 ns | 0.369 ns, 2.059 ns | `make check-clock-tree`, run 18, extracted |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.476 ns, 0.949 ns (fails) | `make check-clock-tree`, top run 19, extracted |
+| Gray pointer spread and delay | <= 0.6 ns, <= 4.0 ns | 0.064 ns, 0.518 ns | `make check-gray-skew`, top run 19, extracted |
+| Top logic utilization, synthesized cells | 60% | 51.7% | `make check-utilization`, top run 19 |
+| Coverage (lines / branches) | >= 90% | partition 99.5% / 98.7%, top 99.5% / 98.6% | `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20; partition 25 of 30 and 18 of 20 (14 of 20 by the top's bench alone) | `mutants` |
 
-Top runs 14 and 15 placed the partition views of partition run 13; top run 16 places those of run 14.
-
-Open in the flow itself: the partition's timing ECO does not close its own routing (partition run 14), so the
-partition keeps its routed database and takes no ECO round; and the stock final report stops on a top layout with
-shorts (RCX-0577), so `make final-top` does not finish on top run 16, whose GDS, final files and views were made by
-running the steps after that report by hand (`runs/top_route.rst`).
+Partition run 14, whose whole sign-off failed on setup (-0.511 ns), hold in shift, electrical limits and the
+register comparison, had the better setup; the current flow's partition trades 0.4 ns of setup for met hold in both
+modes, the electrical limits and a 3-minute detailed routing (`runs/partition_route.rst`).
 
 ## Documents
 
@@ -76,13 +75,16 @@ The test command, run by `.ci/run`, is
 
 It runs two lanes side by side. The function lane runs the model's unit tests and the function checks of `signoff`
 (design, bench, coverage and mutants) at both levels. The layout lane takes the partition to GDS and views and the
-top level through detailed routing and its timing ECO, then checks the floorplan, the constraints, the routing
-(DRC, overflow, unrouted nets, slack) and the equivalence of the routed netlist to the RTL at each level, and runs
-`signoff run --early` on each placed level. It ends with a line `ci: N passed, N failed`. A trial on a clean clone
-took 107 minutes, most of it the partition's detailed routing (80 minutes for the partition lane), against an aim
-of 30. The partition's detailed routing took 50 minutes in partition run 14, and the top's ECO now runs up to three
-rounds, so the layout lane is expected to take longer than in that trial; no trial of the current commit was run. The route check reads slack with wires estimated from the routed database's placement, not extracted; the
-extracted figures come from the sign-off runs and stand in `signoff/pending`.
+top level through detailed routing and its ECO stage, then checks the floorplan, the constraints, the routing (DRC,
+overflow, unrouted nets, slack) and the equivalence of the routed netlist to the RTL at each level, and runs
+`signoff run --early` on each placed level. It ends with a line `ci: N passed, N failed`.
+
+To stay well inside its time, the CI bounds each level's detailed routing to 30 minutes (the release run, plain
+`make`, to an hour), leaves out the antenna repair after detailed routing and runs no round of the timing ECO, so
+its layouts are not the release layouts. A trial on a clean clone took 36 minutes for the whole of `make ci`; its
+partition routed in 5 minutes and its top in 10, with no violation. The route check reads slack with wires
+estimated from the routed database's placement, not extracted; the extracted figures come from the sign-off runs
+and stand in `signoff/pending`.
 
 Other targets: `make synth-partition synth-top place-partition place-top cts-partition cts-top route-partition
 route-top final-partition final-top views-partition` for the flow stages, `make handoff` for the hand-off files of
