@@ -53,6 +53,12 @@ Partition run 14, whose whole sign-off failed on setup (-0.511 ns), hold in shif
 register comparison, had the better setup; the current flow's partition trades 0.4 ns of setup for met hold in both
 modes, the electrical limits and a 3-minute detailed routing (`runs/partition_route.rst`).
 
+Open: the partition's setup, which the top sees as the partitions' minimum period; the output buffer that the flow
+holds at a partition port and so does not resize; seven antenna nets into partition input pins, where the router
+finds no room for a diode; the load on each partition's `ts_filled` pin; the clock slew at two engine registers at
+the typical corner; the block's core_clk skew (0.949 ns against 0.8, own check); the partition's mutant bar. The
+layout lane of the CI is bounded in time (below), so its layouts are not the release layouts.
+
 ## Documents
 
 - `doc/specification.rst`: the function, pipeline, budgets and clocking.
