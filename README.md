@@ -87,8 +87,9 @@ overflow, unrouted nets, slack) and the equivalence of the routed netlist to the
 
 To stay well inside its time, the CI bounds each level's detailed routing to 30 minutes (the release run, plain
 `make`, to an hour), leaves out the antenna repair after detailed routing and runs no round of the timing ECO, so
-its layouts are not the release layouts. A trial on a clean clone took 36 minutes for the whole of `make ci`; its
-partition routed in 5 minutes and its top in 10, with no violation. The route check reads slack with wires
+its layouts are not the release layouts. A trial of `.ci/run` on a clean clone, with an empty HOME, passed all 16
+steps in 31 minutes (commit "Pending list brought to partition run 18 and top run 19"); its partition routed in 5
+minutes and its top in 10, with no violation. The route check reads slack with wires
 estimated from the routed database's placement, not extracted; the extracted figures come from the sign-off runs
 and stand in `signoff/pending`.
 
