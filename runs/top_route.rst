@@ -244,3 +244,16 @@ obstructions over the lookup column differ, which was not looked into further.
 
 Run 19's stock final report ran through (the hook that only warns on a failed estimate was not needed),
 and its GDS merge found every macro.
+
+The whole sign-off of run 19 (``signoff run signoff/padma_hdb.toml --record``, excerpt in
+``runs/signoff/padma_hdb_run19.txt``) passed the bench, placement, grid, crossings, parasitics, corners,
+macros, coverage, constraints, gate-level simulation, power, IR drop and mutants, and, in their
+content, the netlist comparisons, routing and LVS: those four failed only on pending rows from run 16
+that no longer applied, which are removed since. Setup reads +0.120 ns and hold +0.013 ns at worst
+over both modes and the three corners. Open are the partitions' core_clk minimum period (-0.858 ns,
+the partition's own setup), 7 antenna nets into partition input pins, the load on the partitions'
+``ts_filled`` pins (343 to 345 fF, at most 300), clock slew at two engine registers at the typical
+corner (209.9 ps, at most 150), and 30 violations of the deck's M5.e rule within the inner partitions'
+outlines, which the router's checker did not report. Block core_clk insertion is 3.476 ns and its skew
+0.949 ns, over the 0.8 ns limit (``make check-clock-tree``), with the top logic's own registers spread
+over 0.806 ns despite the tree builder's bound of 0.3 ns.
