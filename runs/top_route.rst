@@ -257,3 +257,7 @@ corner (209.9 ps, at most 150), and 30 violations of the deck's M5.e rule within
 outlines, which the router's checker did not report. Block core_clk insertion is 3.476 ns and its skew
 0.949 ns, over the 0.8 ns limit (``make check-clock-tree``), with the top logic's own registers spread
 over 0.806 ns despite the tree builder's bound of 0.3 ns.
+
+Rerun with the pending list that followed (``signoff run --only rtl,equiv`` and ``--only routing,lvs``
+on run 19), the netlist comparisons, routing and LVS passed. The register comparison notes that 5 of its
+22,650 compare points (registers of the road output) rest on 20,000 random cycles rather than a proof.
