@@ -174,7 +174,26 @@ module hdb_deskew
   logic            count_no_timeslice;
   logic            count_late;
 
-  assign late = released_q & (head_number == last_number_q);
+  // A marker is late when its number is the one released last. The comparison is made one cycle
+  // ahead, on the head's and the release number's next values, so that the head register feeds the
+  // pop decision, and with it the head's clock gate, through a registered flag only (partition run
+  // 18: head register through the 11-bit compare into the gate's enable missed setup by 0.908 ns).
+  logic [TS_W-1:0] head_number_next;
+  logic            late_q;
+
+  assign head_number_next = (head_free & store_filled) ? store_word[TS_W-1:0] : head_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_q <= 1'b0;
+    end else if (ts_release) begin
+      late_q <= head_number_next == ts_release_number;
+    end else begin
+      late_q <= released_q & (head_number_next == last_number_q);
+    end
+  end
+
+  assign late = late_q;
 
   // A release takes the cycle, so its boundary token always precedes the words behind the marker.
   // Nothing moves while the insert queue holds the output register, so tokens and count pulses
@@ -273,6 +292,26 @@ module hdb_deskew
     end
   end
 
+  // The number of an arriving marker, registered with its arrival flag so that the output leaves a
+  // register (partition run 18: from the head register the port missed its budget by 0.583 ns).
+  logic            arrived_number_clk;
+  logic [TS_W-1:0] arrived_number_q;
+
+  hdb_clock_gate u_arrived_number_gate (
+    .clk       (clk),
+    .enable    (arrival),
+    .test_mode (test_mode),
+    .gated_clk (arrived_number_clk)
+  );
+
+  always_ff @(posedge arrived_number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrived_number_q <= '0;
+    end else begin
+      arrived_number_q <= head_number;
+    end
+  end
+
   hdb_clock_gate u_out_gate (
     .clk       (clk),
     .enable    (emit_boundary | emit_hit),
@@ -289,8 +328,7 @@ module hdb_deskew
   assign out_epoch = out_data_q[EPOCH_W-1:0];
   assign out_hit = out_data_q;
   assign ts_arrived = arrived_q;
-  // The marker waits at the head in WAIT, so the head register still holds its number.
-  assign ts_arrived_number = head_number;
+  assign ts_arrived_number = arrived_number_q;
   assign drop_range = drop_range_q;
   assign drop_no_timeslice = drop_no_timeslice_q;
   assign late_marker = late_marker_q;

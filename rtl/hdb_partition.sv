@@ -46,6 +46,17 @@ module hdb_partition
 
   assign scan_out = '0;
 
+  // PARTITION INDEX
+  // The strap is registered at its pin, so that its only path from the port is one short wire to a
+  // register; the logic reads the register (partition run 18: from the pin to the insert unit's
+  // registers the strap missed its 4 ns bound in shift by 0.101 ns). The clock runs during reset, so
+  // the register holds the strap before the reset is released, and it needs no reset of its own.
+  logic [1:0] partition_index_q;
+
+  always_ff @(posedge core_clk) begin
+    partition_index_q <= partition_index;
+  end
+
   // CLOCKS AND RESETS
   // A core reset also resets the lane's write side, so that both pointers of the elastic buffer
   // restart together. The read side sees the lane reset as a synchronous flush.
@@ -148,7 +159,7 @@ module hdb_partition
   hdb_deskew u_deskew (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
-    .partition_index   (partition_index),
+    .partition_index   (partition_index_q),
     .enable            (sweep_done),
     .test_mode         (test_mode),
     .rd_word           (read_word),
@@ -190,7 +201,7 @@ module hdb_partition
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
-    .partition_index (partition_index),
+    .partition_index (partition_index_q),
     .in_valid        (token_valid),
     .in_ready        (token_ready),
     .in_boundary     (token_boundary),
@@ -419,7 +430,7 @@ module hdb_partition
     hdb_lookup_port u_port (
       .clk             (core_clk),
       .rst_n           (core_rst_n),
-      .partition_index (partition_index),
+      .partition_index (partition_index_q),
       .credits_enable  (sweep_done),
       .open_epoch      (open_epoch_q),
       .req_valid       (lkp_req_valid[e]),
