@@ -62,7 +62,7 @@ set_max_delay -ignore_clock_latency 4.0 -from $reset_inputs
 # Reset assertion has no hold requirement, and release is timed after the synchronizer.
 set_false_path -hold -from $reset_inputs
 
-# partition_index is tied at the top and never changes in operation.
+# partition_index is tied at the top and registered at its pin, and never changes in operation.
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports partition_index*]
 # A tied input has no hold requirement.
 set_false_path -hold -from [get_ports partition_index*]

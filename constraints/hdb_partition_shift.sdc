@@ -46,7 +46,7 @@ set_output_delay {*}$core_side -max 3.8 $core_outputs
 set_output_delay {*}$core_side -min 0.0 $core_outputs
 
 # STRAPS
-# partition_index is tied at the top and never changes in operation.
+# partition_index is tied at the top and registered at its pin, and never changes in operation.
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports partition_index*]
 # A tied input has no hold requirement.
 set_false_path -hold -from [get_ports partition_index*]

@@ -7,6 +7,10 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+if {[info exists ::env(PORT_OUTPUT_BUFFER)]} {
+  source $::env(FLOW_DIR)/common/port_cells.tcl
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # Each port keeps the buffer that stands between it and the logic: the repairs remove buffers where

@@ -77,6 +77,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+# Port cells after the tree: each port's buffer beside its pin, outputs on buf_4 (1.2 pF, against the
+# 345 fF that top run 19 hung on a partition pin), and an antenna diode at each input.
+export PORT_OUTPUT_BUFFER = sg13g2_buf_4
+export PORT_DIODE = sg13g2_antennanp
 # Read registers take their clock this long after their SRAM's (about 0.3 ns, with 0.1 ns of tolerance)
 export SRAM_CLOCK_ADVANCE = 0.3
 export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
