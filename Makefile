@@ -213,6 +213,7 @@ $(TOP_BUILD)/final/padma_hdb.gds: $(TOP_BUILD)/results/5_route.odb
 PARTITION_FINAL := $(PARTITION_BUILD)/final
 view_libs = $(call stdcell_lib,$(1)) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_CORNER_$(1)))
 view_run = VIEW_DB=$(1) VIEW_SPEF=$(PARTITION_FINAL)/hdb_partition_$(2).spef VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$(2) \
+  VIEW_RESETS="rst_core_n rst_rx_n" \
   VIEW_NAME=hdb_partition VIEW_LIBS="$(call view_libs,$(2))" VIEW_LIB=$(PARTITION_VIEWS)/hdb_partition_$(2).lib \
   $(call pnr_run,$(FLOW_DIR)/common/views.tcl,$(PARTITION_VIEWS)/$(2).log)
 # Views of the shift mode, in which the lane side runs on the core clock, for the top's shift constraints
@@ -228,12 +229,15 @@ $(PARTITION_VIEWS)/hdb_partition.lef: $(PARTITION_FINAL)/hdb_partition.gds
 	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,typ)
 	$(call shift_view_run,$(PARTITION_BUILD)/results/6_final.odb,slow)
 	$(call shift_view_run,$(PARTITION_BUILD)/results/6_final.odb,fast)
+	$(call shift_view_run,$(PARTITION_BUILD)/results/6_final.odb,typ)
 	LATENCY_DB=$(PARTITION_BUILD)/results/6_final.odb LATENCY_SPEF=$(PARTITION_FINAL)/hdb_partition_slow.spef \
 	  LATENCY_SDC=$(PARTITION_SDC) LATENCY_LIBS="$(call view_libs,slow)" LATENCY_CLOCK=core_clk \
 	  LATENCY_REPORT=$(@D)/core_clk_latency.txt $(call pnr_run,$(FLOW_DIR)/hdb_partition/clock_latency.tcl,$(@D)/clock_latency.log)
 	VIEW_DB=$(PARTITION_BUILD)/results/6_final.odb VIEW_LEF=$(@D)/hdb_partition_shapes.lef ABSTRACT_PIN_EDGE=2 \
 	  $(call pnr_run,$(FLOW_DIR)/hdb_partition/abstract.tcl,$(@D)/abstract.log)
-	$(PYTHON) $(FLOW_DIR)/abstract_pins.py $(@D)/hdb_partition_shapes.lef --edge 2 --out $@
+	# The top's router spaced its Metal5 0.22 um from the 2 um SRAM stripes in the bands, which the
+	# kit's rule M5.e wants 0.24 um from (top run 19), since it takes obstructions at minimum width.
+	$(PYTHON) $(FLOW_DIR)/abstract_pins.py $(@D)/hdb_partition_shapes.lef --edge 2 --rule-width Metal5=0.39 --out $@
 
 # EQUIVALENCE
 include $(PROJECT_DIR)/tools/equiv.mk
@@ -245,8 +249,15 @@ TOP_FINAL := $(TOP_BUILD)/final
 top_view_libs = $(call stdcell_lib,$(1)) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_$(1))) \
   $(PARTITION_VIEWS)/hdb_partition_$(1).lib
 top_view_run = VIEW_DB=$(TOP_BUILD)/results/6_final.odb VIEW_SPEF=$(TOP_FINAL)/padma_hdb_$(1).spef VIEW_SDC=$(TOP_SDC) \
+  VIEW_RESETS="rst_core_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n rst_apb_n" \
   VIEW_CORNER=$(1) VIEW_NAME=padma_hdb VIEW_LIBS="$(call top_view_libs,$(1))" VIEW_LIB=$(TOP_VIEWS)/padma_hdb_$(1).lib \
   $(call pnr_run,$(FLOW_DIR)/common/views.tcl,$(TOP_VIEWS)/$(1).log)
+
+top_shift_view_libs = $(call stdcell_lib,$(1)) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_$(1))) \
+  $(PARTITION_VIEWS)/hdb_partition_shift_$(1).lib
+top_shift_view_run = VIEW_DB=$(TOP_BUILD)/results/6_final.odb VIEW_SPEF=$(TOP_FINAL)/padma_hdb_$(1).spef \
+  VIEW_SDC=$(TOP_SHIFT_SDC) VIEW_CORNER=$(1) VIEW_NAME=padma_hdb VIEW_LIBS="$(call top_shift_view_libs,$(1))" \
+  VIEW_LIB=$(TOP_VIEWS)/padma_hdb_shift_$(1).lib $(call pnr_run,$(FLOW_DIR)/common/views.tcl,$(TOP_VIEWS)/shift_$(1).log)
 
 $(TOP_VIEWS)/padma_hdb.lef: $(TOP_FINAL)/padma_hdb.gds
 	rm -rf $(@D)
@@ -254,6 +265,9 @@ $(TOP_VIEWS)/padma_hdb.lef: $(TOP_FINAL)/padma_hdb.gds
 	$(call top_view_run,slow)
 	$(call top_view_run,fast)
 	$(call top_view_run,typ)
+	$(call top_shift_view_run,slow)
+	$(call top_shift_view_run,fast)
+	$(call top_shift_view_run,typ)
 	VIEW_DB=$(TOP_BUILD)/results/6_final.odb VIEW_LEF=$@ $(call pnr_run,$(FLOW_DIR)/padma_hdb/abstract.tcl,$(@D)/abstract.log)
 
 # PICTURES
@@ -272,9 +286,9 @@ HANDOFF := $(BUILD_DIR)/handoff
 handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/hdb_partition $(HANDOFF)/padma_hdb
-	cp $(PARTITION_FINAL)/hdb_partition.gds $(PARTITION_FINAL)/hdb_partition.v $(PARTITION_FINAL)/*.spef \
+	cp $(PARTITION_FINAL)/hdb_partition.gds $(PARTITION_FINAL)/hdb_partition.v $(PARTITION_FINAL)/hdb_partition.pg.v $(PARTITION_FINAL)/*.spef \
 	  $(PARTITION_VIEWS)/*.lef $(PARTITION_VIEWS)/*.lib $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(HANDOFF)/hdb_partition
-	cp $(TOP_FINAL)/padma_hdb.gds $(TOP_FINAL)/padma_hdb.v $(TOP_FINAL)/*.spef \
+	cp $(TOP_FINAL)/padma_hdb.gds $(TOP_FINAL)/padma_hdb.v $(TOP_FINAL)/padma_hdb.pg.v $(TOP_FINAL)/*.spef \
 	  $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/padma_hdb
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > manifest.txt
 

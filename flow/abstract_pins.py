@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--edge", type=float, required=True,
                         help="width of the strip along the die edge that is left open for the pins, um")
+    parser.add_argument("--rule-width", action="append", default=[], metavar="LAYER=WIDTH",
+                        help="width, um, at which the router spaces the obstructions of a layer")
     args = parser.parse_args()
 
     with open(args.lef) as stream:
@@ -97,12 +99,22 @@ def main():
         layer = next(item[1] for item in obstructions if item[0] == number)
         moved.setdefault(name, []).append((layer, lines[number].strip()))
 
+    rule_widths = dict(item.split("=") for item in args.rule_width)
     out = []
     section_pin = None
+    in_obstructions = False
     for number, line in enumerate(lines):
         if number in owned:
             continue
         stripped = line.strip()
+        if stripped == "OBS":
+            in_obstructions = True
+        elif in_obstructions and stripped == "END":
+            in_obstructions = False
+        match = LAYER.match(line)
+        if in_obstructions and match and match.group(1) in rule_widths:
+            indent = line[:len(line) - len(line.lstrip())]
+            line = f"{indent}LAYER {match.group(1)} DESIGNRULEWIDTH {rule_widths[match.group(1)]} ;"
         if stripped.startswith("PIN "):
             section_pin = stripped.split()[1]
         if section_pin and stripped == "END" and section_pin in moved and out and out[-1].strip().startswith("RECT"):

@@ -7,6 +7,7 @@ set name $::env(FINAL_NAME)
 set folder $::env(FINAL_DIR)
 
 write_verilog $folder/$name.v
+write_verilog -include_pwr_gnd $folder/$name.pg.v
 write_def $folder/$name.def
 file copy -force $::env(FINAL_SDC) $folder/$name.sdc
 

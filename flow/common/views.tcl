@@ -18,5 +18,18 @@ foreach clock [all_clocks] {
 }
 read_spef $::env(VIEW_SPEF)
 
+# Reset pins carry their recovery and removal checks into the view. The constraints only bound their
+# assertion, which leaves them without a check in the view, so that the top's bound on a reset ended
+# at no endpoint (top run 16). Here each one is timed as an input of every clock.
+if {[info exists ::env(VIEW_RESETS)] && $::env(VIEW_RESETS) != ""} {
+  set resets [get_ports $::env(VIEW_RESETS)]
+  unset_path_exceptions -from $resets
+  set add {}
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock {*}$add $resets
+    set add -add_delay
+  }
+}
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) $::env(VIEW_LIB)
