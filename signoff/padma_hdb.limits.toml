@@ -67,7 +67,7 @@ output_ns = [0.0, 8.0]
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6720200
 
 [[goal]]
 figure = "bench_steps_per_kcycle"
