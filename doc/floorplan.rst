@@ -33,16 +33,19 @@ Outline
 -------
 
 The die holds, from west to east, a 40 um seed link column, ``u_part0`` and ``u_part1``, the top logic, and the
-mirrored ``u_part2`` and ``u_part3``, inside 10 um margins, with a channel of Wc = 40.32 um on each side of the top
-logic and between the partitions of each pair::
+mirrored ``u_part2`` and ``u_part3``, inside 10 um margins. The channel between the partitions of each pair is
+Wpair = 24.96 um, within the requirement's 25 um for a plain channel, and the channel on each side of the top
+logic is Wc = 40.32 um::
 
-   die width = 2 x 10 + 40 + 4 x Wp + 4 x Wc + Wt
+   die width = 2 x 10 + 40 + 4 x Wp + 2 x Wpair + 2 x Wc + Wt
 
 Each partition's origin sits on the routing grid of Metal1 to Metal5 (0.48 um across the rows, 0.42 um along
-them), and so does every channel, so that the partitions' pins and wires lie on the top level's tracks. The
-channels between partitions carry the outer partition's links from its pins to the Metal5 bands over the inner
-one. With 20 um channels off the grid, the top level's detailed routing ended with 1,274 violations at these
-crossings (top run 13); on the grid with 40.32 um channels it converged (``runs/top_route.rst``).
+them), and so does every channel (52 and 84 pitches), so that the partitions' pins and wires lie on the top
+level's tracks. The channels between partitions carry the outer partition's links from its pins to the Metal5
+bands over the inner one. With 20 um channels off the grid, the top level's detailed routing ended with 1,274
+violations at these crossings (top run 13); on the grid with 40.32 um channels it converged
+(``runs/top_route.rst``). Top runs up to 19 had 40.32 um between the partitions of a pair too; the 30.72 um that
+the narrower pair channels free goes to the top logic.
 
 The seed pins are two partitions away from the seed input in the top logic. The seed link therefore ends in a
 register slice of 194 flops in the west column, fenced between the die edge and ``u_part0``, so that the pins
@@ -52,7 +55,11 @@ Frozen outline
 ~~~~~~~~~~~~~~
 
 The outline was frozen with the RTL, from the synthesized cell area of the frozen RTL (scan flops counted at the
-size of their scan twins) at the planned utilization.
+size of their scan twins) at the planned utilization, and is a fixed figure since: the partition's outline in
+``flow/hdb_partition/config.mk`` and the die width in ``flow/padma_hdb/config.mk`` (``DIE_WIDTH``). The top
+logic's width is then what the die leaves, 1486.08 um since the pair channels narrowed (1455.36 um at the freeze),
+and the floorplan stops if the top logic's cells would exceed the planned 60% of its free area. The table gives
+the derivation at the freeze.
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,8 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hdb_partition/floorplan.tcl
+# The frozen outline (doc/floorplan.rst)
+export DIE_WIDTH = 1054.56
 export FLOORPLAN_HEIGHT = $(PARTITION_HEIGHT)
 export FLOORPLAN_MARGIN = 5
 export FLOORPLAN_UTILIZATION = 62

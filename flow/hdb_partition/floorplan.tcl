@@ -1,7 +1,7 @@
 # DIE AND CORE
-# The height is fixed by the neighbours' pitch. The width gives the standard cells of the synthesized
-# netlist the planned utilization in the core area that the SRAMs and their keep-outs leave, and never
-# less than an SRAM row, its keep-out and the lookup column.
+# The outline is frozen (doc/floorplan.rst derives it). Its core must still hold an SRAM row, its
+# keep-out and the lookup column, and give the synthesized standard cells no more than the planned
+# utilization of the area that the SRAMs and their keep-outs leave.
 source $::env(FLOW_DIR)/common/scan.tcl
 
 set block [ord::get_db_block]
@@ -26,21 +26,16 @@ foreach inst [$block getInsts] {
 }
 
 set margin $::env(FLOORPLAN_MARGIN)
+set die_width $::env(DIE_WIDTH)
 set core_height [expr {$::env(FLOORPLAN_HEIGHT) - 2 * $margin}]
-set free_area [expr {$cell_area / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
-set core_width [expr {($free_area + $macro_area) / $core_height}]
+set core_width [expr {$die_width - 2 * $margin}]
 set least_width [expr {$widest_macro + 2 * $halo + $::env(SRAM_WEST_GAP) + $::env(LOOKUP_COLUMN_WIDTH)}]
-set core_width [expr {max($core_width, $least_width)}]
-
-# Whole sites, so that the mirrored copies at the top land on the same grid
-foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findSite $::env(PLACE_SITE)]
-  if {$found != "NULL"} {
-    set site [ord::dbu_to_microns [$found getWidth]]
-  }
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]
+if {$core_width < $least_width || $utilization > $::env(FLOORPLAN_UTILIZATION)} {
+  utl::error FLW 908 [format "frozen core %.2f um wide for at least %.2f um, %.1f%% utilization for at most %s%%" \
+    $core_width $least_width $utilization $::env(FLOORPLAN_UTILIZATION)]
 }
-set die_width [expr {ceil(($core_width + 2 * $margin) / $site) * $site}]
 set ::env(DIE_AREA) [list 0 0 $die_width $::env(FLOORPLAN_HEIGHT)]
 set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$::env(FLOORPLAN_HEIGHT) - $margin}]]
-puts [format "Floorplan: cells %.0f um2, macros with keep-outs %.0f um2, die %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $::env(FLOORPLAN_HEIGHT)]
+puts [format "Floorplan: cells %.0f um2, macros with keep-outs %.0f um2, utilization %.1f%%, die %.2f x %.2f um" \
+  $cell_area $macro_area $utilization $die_width $::env(FLOORPLAN_HEIGHT)]

@@ -125,14 +125,27 @@ proc partitions_between {partitions root_x x} {
   return [lmap item [lsort -real -index 0 $found] {lindex $item 1}]
 }
 
-# Middle of the channel on the root's side of a partition
+# Middle of the channel on the root's side of a partition: the channel to its pair's other partition,
+# or the one beside the top logic
 proc channel_x {partition root_x} {
   set box [$partition getBBox]
-  set half [expr {$::env(PARTITION_CHANNEL) / 2.0}]
-  if {[ord::dbu_to_microns [$box xMax]] < $root_x} {
-    return [expr {[ord::dbu_to_microns [$box xMax]] + $half}]
+  set west [ord::dbu_to_microns [$box xMin]]
+  set east [ord::dbu_to_microns [$box xMax]]
+  set width $::env(PARTITION_CHANNEL)
+  foreach other $::trunk_partitions {
+    set other_box [$other getBBox]
+    set other_west [ord::dbu_to_microns [$other_box xMin]]
+    set other_east [ord::dbu_to_microns [$other_box xMax]]
+    if {$east < $root_x && $other_west >= $east && $other_west - $east < $width} {
+      set width [expr {$other_west - $east}]
+    } elseif {$east >= $root_x && $other_east <= $west && $west - $other_east < $width} {
+      set width [expr {$west - $other_east}]
+    }
   }
-  return [expr {[ord::dbu_to_microns [$box xMin]] - $half}]
+  if {$east < $root_x} {
+    return [expr {$east + $width / 2.0}]
+  }
+  return [expr {$west - $width / 2.0}]
 }
 
 # Branch arrival: the clock at its measuring pin, plus the insertion that follows it
@@ -268,6 +281,7 @@ foreach iterm [$port_net getITerms] {
     lappend top_sinks $iterm
   }
 }
+set ::trunk_partitions $partitions
 if {[llength $partitions] == 0} {
   utl::error FLW 953 "no partition pin on $port_name"
 }

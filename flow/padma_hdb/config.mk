@@ -21,8 +21,11 @@ export CORNERS = slow fast
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/padma_hdb/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 60
-# Between the partitions, the outer one's links climb to the Metal5 bands over the inner one. A
-# whole number of routing pitches (84 x 0.48 um).
+# The frozen die (doc/floorplan.rst). Between the partitions of each pair, the outer one's links
+# climb to the Metal5 bands over the inner one, in a channel of at most 25 um on the 0.48 um grid
+# (52 pitches). The channels beside the top logic keep 84 pitches.
+export DIE_WIDTH = 5894.88
+export PAIR_CHANNEL = 24.96
 export PARTITION_CHANNEL = 40.32
 export LINK_COLUMN_WIDTH = 100
 # Placement keep-out along each partition's link edge (10 pitches)

@@ -8,7 +8,6 @@ source $::env(FLOW_DIR)/common/macros.tcl
 # placed in the database rather than by the macro placer, which keeps macros inside the core.
 set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
 set margin $::env(OUTLINE_MARGIN)
-set channel $::env(PARTITION_CHANNEL)
 
 set partitions [instances_of hdb_partition]
 if {[llength $partitions] != 4} {
@@ -23,7 +22,8 @@ set width [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getWidth]]
 set west [expr {ceil(($margin + $::env(SEED_COLUMN_WIDTH)) / $x_pitch) * $x_pitch}]
 set east [expr {floor(($die_width - $margin - $width) / $x_pitch) * $x_pitch}]
 set south [expr {ceil($margin / $y_pitch) * $y_pitch}]
-set places [list $west R0 [expr {$west + $width + $channel}] R0 [expr {$east - $width - $channel}] MY $east MY]
+set pair [expr {round($::env(PAIR_CHANNEL) / $x_pitch) * $x_pitch}]
+set places [list $west R0 [expr {$west + $width + $pair}] R0 [expr {$east - $width - $pair}] MY $east MY]
 foreach inst $partitions {x orientation} $places {
   $inst setOrient $orientation
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $south]
