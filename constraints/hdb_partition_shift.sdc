@@ -8,8 +8,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # The tester holds test_mode high in shift. It switches the rx clock root to core_clk, opens every
 # clock gate and makes the reset synchronizers pass their raw pins.
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds scan_en high in shift, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 # The tester holds the resets inactive in shift, because in test mode they reach the flops directly.
 set_case_analysis 1 [get_ports {rst_core_n rst_rx_n}]
 
@@ -28,9 +26,11 @@ source /opt/signoff/sdc.tcl
 # PORTS FROM THE TOP'S PINS, core_clk
 # Each chain enters the top at its scan_in pin and goes straight to a partition, and the lanes come
 # from the south pins under it. The tester takes 10 ns of the shift cycle at those pins, and the
-# top's wire up to 2 ns more.
+# top's wire up to 2 ns more. scan_en, which the tester raises for shift and lowers for capture, is
+# timed the same way through its buffer tree to every scan-enable pin, so the flops' data paths are
+# timed in shift too.
 set core_side [at_mean_arrival core_clk]
-set tester_inputs [get_ports {scan_in* lane_data* lane_valid lane_mark}]
+set tester_inputs [get_ports {scan_en scan_in* lane_data* lane_valid lane_mark}]
 set_input_delay {*}$core_side -max 12.0 $tester_inputs
 set_input_delay {*}$core_side -min 0.0 $tester_inputs
 

@@ -8,8 +8,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # The tester holds test_mode high in shift. It switches the rx and pclk roots to core_clk, opens
 # every clock gate and makes the reset synchronizers pass their raw pins.
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds scan_en high in shift, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 # The tester holds the resets inactive in shift, because in test mode they reach the flops directly.
 set_case_analysis 1 [get_ports {rst_core_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n rst_apb_n}]
 # The tester holds the lane clocks low in shift, since each partition takes core_clk in test mode.
@@ -28,10 +26,12 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # TESTER, core_clk
-# The tester takes 10 ns of the 40 ns shift cycle on each side. Functional pins reach only data pins
-# of flops that take their scan input in shift, and get the same budget.
+# The tester takes 10 ns of the 40 ns shift cycle on each side. scan_en, which the tester raises for
+# shift and lowers for capture, is timed through its buffer tree to every scan-enable pin, so the
+# flops' data paths are timed in shift too. Functional pins reach only those data paths, and get the
+# same budget.
 set core_side [at_mean_arrival core_clk]
-set tester_inputs [get_ports {scan_in* lane*_data* lane*_valid lane*_mark seed_valid seed_data* road_ready}]
+set tester_inputs [get_ports {scan_en scan_in* lane*_data* lane*_valid lane*_mark seed_valid seed_data* road_ready}]
 lappend tester_inputs {*}[get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay {*}$core_side -max 10.0 $tester_inputs
 set_input_delay {*}$core_side -min 0.0 $tester_inputs

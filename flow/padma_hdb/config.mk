@@ -91,7 +91,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # builder spends skew on timing up to its bound: with 0.6 ns, top run 17's worst routed path (engine to
 # road output, -1.219 ns) had its capture clock 0.64 ns ahead of its launch clock, and top run 16's own
 # registers spread over 0.84 ns, which left the block's 0.8 ns no room for the partitions.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+# Leaf clusters of at most 100 um and a slew aim at the register pins, since a gated engine slot's leaf
+# spanned 450 um in top run 19 and gave two registers 210 ps of clock slew at the typical corner.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_sink_slew 0.19 -max_skew 0.3
 # Core clock trunk: root at the pin, a branch to each partition, taps for the top's own tree
 export PRE_CTS_TCL = $(FLOW_DIR)/padma_hdb/clock_trunk.tcl
 export TRUNK_CLOCK_PORT = core_clk
@@ -105,6 +107,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # Read registers take their clock this long after their SRAM's (about 0.3 ns, with 0.1 ns of tolerance)
 export SRAM_CLOCK_ADVANCE = 0.3
+export SRAM_CLOCK_EARLY = 1
 export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export FLOW_SDC = $(FLOW_DIR)/common/repair.sdc
 
