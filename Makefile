@@ -318,6 +318,7 @@ include $(PROJECT_DIR)/flow/checks.mk
 include $(PROJECT_DIR)/checks/layout.mk
 include $(PROJECT_DIR)/checks/scan.mk
 include $(PROJECT_DIR)/checks/timing.mk
+include $(PROJECT_DIR)/checks/exceptions.mk
 
 .PHONY: help cases model ci
 help:

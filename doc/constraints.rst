@@ -25,8 +25,9 @@ from ``core_clk`` at 40 ns. Each level and mode has one SDC file in ``constraint
      - ``constraints/padma_hdb_shift.sdc``
 
 The files name ports and leaf cells only, since the layout is timed flat. Each file is arranged by clock and
-interface, and every exception has its reason in a comment right above it. The sign-off configuration in
-``signoff/`` lists the files per mode, together with the port budgets of the partition and the crossing schemes.
+interface, and every exception has its reason in a comment right above it and a row in the tables of Exceptions
+below. The sign-off configuration in ``signoff/`` lists the files per mode, together with the port budgets of the
+partition and the crossing schemes.
 
 Clocks
 ------
@@ -100,7 +101,7 @@ Mode settings
      - 1
    * - ``scan_en``
      - 0
-     - 1
+     - timed input, 1 while shifting
    * - ``rst_core_n``, ``rst_rx_n`` (top: ``rst_rx0_n`` to ``rst_rx3_n``, ``rst_apb_n``)
      - free, asynchronous
      - 1
@@ -111,11 +112,15 @@ Mode settings
 In ``func`` the clock multiplexers pass their own clocks, the clock gates follow their enables and the reset
 synchronizers drive their domains. Holding ``scan_en`` low leaves the scan steps to the shift mode.
 
-In ``shift`` the tester holds ``test_mode`` and ``scan_en`` high and every reset inactive. ``test_mode`` switches
-``rx_clk`` (in each partition) and ``pclk`` (at the top) to ``core_clk`` and makes each reset synchronizer pass its
-raw pin, so the resets must be held by case analysis or shifting would reach the flops' reset pins. Only
-``core_clk`` is declared in shift. The other clock pins reach only the unselected input of their multiplexer. At the
-top the lane clocks end at the partitions' clock pins, so the tester holds them low as well.
+In ``shift`` the tester holds ``test_mode`` high and every reset inactive. ``test_mode`` switches ``rx_clk`` (in
+each partition) and ``pclk`` (at the top) to ``core_clk`` and makes each reset synchronizer pass its raw pin, so the
+resets must be held by case analysis or shifting would reach the flops' reset pins. Only ``core_clk`` is declared in
+shift. The other clock pins reach only the unselected input of their multiplexer. At the top the lane clocks end at
+the partitions' clock pins, so the tester holds them low as well.
+
+``scan_en`` is high while the chains shift, and the tester lowers it for the capture cycle. It is therefore not a
+constant in ``shift`` but an input with the tester's budget, timed through its buffer tree to every scan-enable
+pin. With ``scan_en`` free, the flops' functional data paths are timed at the shift clock as well.
 
 Port budgets
 ------------
@@ -160,7 +165,7 @@ Top
      - ``core_clk``, mean
      - 2.8 / 0.0
      - 3.1 / 0.0
-   * - every data pin (shift)
+   * - every data pin and ``scan_en`` (shift)
      - ``core_clk``, mean
      - 10.0 / 0.0
      - 10.0 / 0.0
@@ -200,7 +205,7 @@ Partition
      - ``core_clk``, mean
      -
      - 3.8 / 0.0
-   * - ``scan_in``, lanes (shift)
+   * - ``scan_in``, ``scan_en``, lanes (shift)
      - ``core_clk``, mean
      - 12.0 / 0.0
      -
@@ -208,7 +213,7 @@ Partition
 The core-side links keep their functional budgets in ``shift``. So does ``scan_out``, because each chain goes on
 from a partition into the top's own flops. A chain enters at the top's ``scan_in`` pin and goes straight to a
 partition, so ``scan_in`` gets the top's budget at that pin (2.8 ns in ``func``, the tester's 10 ns in ``shift``)
-plus 2 ns of the top's wire. In ``shift`` the lanes get the same 12 ns. These budgets are the partition's own, so
+plus 2 ns of the top's wire. In ``shift`` ``scan_en`` and the lanes get the same 12 ns. These budgets are the partition's own, so
 they stand in its sign-off configuration and not in the locked limits.
 
 Link budget derivation
@@ -274,8 +279,11 @@ requirement and release is timed inside the domain. No target limits how soon a 
 reset (40 ns) is five times the 4.0 ns bound of both levels together, so each level bounds its own part, from its pin
 to its synchronizers or to a partition's pin, by the full 4.0 ns.
 
-``partition_index`` is tied at the top, so it never changes. It is bounded by 4.0 ns from its pin with no hold
-check, like an asynchronous input.
+``partition_index`` is tied at the top, so it never changes. The partition registers it at its pin
+(``partition_index_q``, without a reset, since the clock runs during reset), and the logic reads that register. The
+pin is bounded by 4.0 ns with no hold check, like an asynchronous input, so the bound covers only the wire to the
+register. Before the register, the bound ran to the insert unit's registers and missed by 0.101 ns in shift
+(partition run 18).
 
 Crossings
 ---------
@@ -331,4 +339,307 @@ qualified data. The reset pins are reset crossings in ``func``. In ``shift`` the
 nothing. At the top, the reset pins that go straight to a partition are listed with a reason only, because each
 partition releases them through its own synchronizers and its own run checks those. ``partition_index`` is static.
 
-No multicycle path and no false path inside one clock is used.
+Timing views
+------------
+
+Each level's timing views are written from its routed layout with these constraints, one view for each mode and
+corner (``flow/common/views.tcl``). The session leaves out the port drivers, because the level above drives the
+pins with cells of its own. In the functional views it also removes the exceptions from the reset pins and times
+each reset pin as an input of every clock at 0 ns, so that the view carries recovery and removal checks at those
+pins. The top's bound on a reset then ends at a check in the partition's view, where before it ended at no endpoint
+(top run 16). The shift views keep the resets as constants.
+
+Exceptions
+----------
+
+The tables below give every exception of every SDC file in the project, one table per level and mode, with the
+flow's own file and the flat check's file at the end. An exception here is a path exception (false path, maximum
+or minimum delay, multicycle path), a case analysis or its removal, a disabled arc, a clock group, a clock sense,
+or a clock created on an inner pin. The command and objects are written as in the file, so a variable stands for
+the objects that the file collects into it. The last column says which clocks the paths run between.
+
+No exception is a multicycle path, and no false path lies inside one clock: each one removes the hold check of a
+path from an unclocked pin or between two clocks, and keeps a ``set_max_delay`` on it. So no row needs a proof or a
+testbench assertion. An exception inside one clock would name its proof or assertion in that column, or say that
+it has none and is open. No file disables an arc, declares a clock group or a clock sense, or creates a clock on an
+inner pin, and every clock is created on a port.
+
+Two points rest on the design alone and have no check of their own. The held words of the qualified crossings
+(the elastic buffer entries, the APB request and response) are not checked for stability by any assertion, and the
+bench would see such a fault only as a wrong hit, road or register value. The first stages of the synchronizers are
+found by the name ``stage1_q``, which the reset synchronizers share. Their D pins are tied high, so no path ends
+there.
+
+``make check-exceptions-listed`` compares these tables with the SDC files (Project checks, section Exceptions in
+the constraints notes).
+
+Partition, functional
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Partition, func (``constraints/hdb_partition_func.sdc``)
+   :header-rows: 1
+
+   * - Command
+     - Objects
+     - Reason
+     - Paths
+   * - ``set_case_analysis 0``
+     - ``[get_ports test_mode]``
+     - Functional operation keeps ``test_mode`` low. The rx clock root multiplexer passes ``rx_clk``, the clock
+       gates follow their enables and the reset synchronizers drive their domains.
+     - constant
+   * - ``set_case_analysis 0``
+     - ``[get_ports scan_en]``
+     - ``scan_en`` is low in functional operation. The shift mode times the scan steps.
+     - constant
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from $reset_inputs`` (``rst_core_n``, ``rst_rx_n``)
+     - Resets assert asynchronously. The bound keeps assertion prompt, from the pin through the reset
+       synchronizers to the flops that they clear.
+     - from unclocked pins
+   * - ``set_false_path -hold``
+     - ``-from $reset_inputs``
+     - Assertion has no hold requirement, and release is timed inside each domain after its synchronizer.
+     - from unclocked pins
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from [get_ports partition_index*]``
+     - Tied at the top and registered at the pin. The sign-off asks every asynchronous input for a bound, and this
+       one covers the wire to ``partition_index_q``.
+     - from an unclocked pin
+   * - ``set_false_path -hold``
+     - ``-from [get_ports partition_index*]``
+     - A tied input never changes, so it has no hold requirement.
+     - from an unclocked pin
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-to $first_stages`` (D pins of ``*stage1_q*``)
+     - The elastic buffer's Gray pointers (both ways), the drop count Gray bus and the rx reset state enter the
+       other domain through a synchronizer's first stage. 4.0 ns is the specification's limit from a Gray source
+       flop to the first synchronizer flop, and it keeps the bits of a bus within one destination cycle.
+     - ``rx_clk`` to ``core_clk``, ``core_clk`` to ``rx_clk``
+   * - ``set_false_path -hold``
+     - ``-to $first_stages``
+     - A first stage may go metastable, so a hold check into it means nothing. The second stage resolves it.
+     - ``rx_clk`` to ``core_clk``, ``core_clk`` to ``rx_clk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from $buffer_words -to [get_clocks core_clk]`` (``*elastic*entry_q*``)
+     - An entry is read only after the synchronized write pointer has passed it, two core cycles after the write
+       at the earliest, so the read register takes a stable word. The bound keeps its path well inside that.
+     - ``rx_clk`` to ``core_clk``
+   * - ``set_false_path -hold``
+     - ``-from $buffer_words -to [get_clocks core_clk]``
+     - A held word does not change at the read register's edge.
+     - ``rx_clk`` to ``core_clk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from [get_clocks rx_clk] -to $core_scan_inputs``
+     - Scan step from an rx flop into a core flop's scan input. With ``scan_en`` low it carries nothing, but the
+       timer still sees the path. Written only where the stitched chains pass rx flops.
+     - ``rx_clk`` to ``core_clk``
+   * - ``set_false_path -hold``
+     - ``-from [get_clocks rx_clk] -to $core_scan_inputs``
+     - An idle scan step has no hold requirement. The shift mode checks its hold on ``core_clk``.
+     - ``rx_clk`` to ``core_clk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from [get_clocks core_clk] -to $rx_scan_inputs``
+     - The same chains stepping from a core flop into an rx flop's scan input.
+     - ``core_clk`` to ``rx_clk``
+   * - ``set_false_path -hold``
+     - ``-from [get_clocks core_clk] -to $rx_scan_inputs``
+     - An idle scan step has no hold requirement. The shift mode checks its hold on ``core_clk``.
+     - ``core_clk`` to ``rx_clk``
+
+Partition, shift
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Partition, shift (``constraints/hdb_partition_shift.sdc``)
+   :header-rows: 1
+
+   * - Command
+     - Objects
+     - Reason
+     - Paths
+   * - ``set_case_analysis 1``
+     - ``[get_ports test_mode]``
+     - The tester holds ``test_mode`` high. It switches the rx clock root to ``core_clk``, opens every clock gate and
+       makes the reset synchronizers pass their raw pins.
+     - constant
+   * - ``set_case_analysis 1``
+     - ``[get_ports {rst_core_n rst_rx_n}]``
+     - In test mode the reset pins reach the flops directly, so the tester holds them inactive.
+     - constant
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from [get_ports partition_index*]``
+     - As in ``func``: tied at the top and registered at the pin, bounded as an asynchronous input.
+     - from an unclocked pin
+   * - ``set_false_path -hold``
+     - ``-from [get_ports partition_index*]``
+     - A tied input never changes, so it has no hold requirement.
+     - from an unclocked pin
+
+Top, functional
+~~~~~~~~~~~~~~~
+
+At the top each partition is a macro with its own timing view, so the patterns below match no cell inside a
+partition.
+
+.. list-table:: Top, func (``constraints/padma_hdb_func.sdc``)
+   :header-rows: 1
+
+   * - Command
+     - Objects
+     - Reason
+     - Paths
+   * - ``set_case_analysis 0``
+     - ``[get_ports test_mode]``
+     - Functional operation keeps ``test_mode`` low. The clock root multiplexers pass their own clocks, the clock
+       gates follow their enables and the reset synchronizers drive their domains.
+     - constant
+   * - ``set_case_analysis 0``
+     - ``[get_ports scan_en]``
+     - ``scan_en`` is low in functional operation. The shift mode times the scan steps.
+     - constant
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from $reset_inputs`` (``rst_core_n``, ``rst_rx0_n`` to ``rst_rx3_n``, ``rst_apb_n``)
+     - Resets assert asynchronously. The bound keeps assertion prompt, from the pin to the top's reset
+       synchronizers and to the partitions' reset pins.
+     - from unclocked pins
+   * - ``set_false_path -hold``
+     - ``-from $reset_inputs``
+     - Assertion has no hold requirement, and release is timed inside each domain after its synchronizer.
+     - from unclocked pins
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from [get_clocks core_clk] -to $apb_reset_stages`` (``*apb_reset_sync*stage*_q*``)
+     - The synchronized core reset also clears the ``pclk`` side of the APB bridge, through that side's reset
+       synchronizer, which asserts at once and releases on ``pclk``. The bound keeps assertion prompt.
+     - ``core_clk`` to ``pclk``
+   * - ``set_false_path -hold``
+     - ``-from [get_clocks core_clk] -to $apb_reset_stages``
+     - Assertion has no hold requirement, and release is timed on ``pclk`` after the synchronizer.
+     - ``core_clk`` to ``pclk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-to $first_stages`` (D pins of ``*stage1_q*``)
+     - The APB request and acknowledge toggles and the two ready flags enter the other domain through a
+       synchronizer's first stage. The bound is the same 4.0 ns as for the Gray buses.
+     - ``pclk`` to ``core_clk``, ``core_clk`` to ``pclk``
+   * - ``set_false_path -hold``
+     - ``-to $first_stages``
+     - A first stage may go metastable, so a hold check into it means nothing. The second stage resolves it.
+     - ``pclk`` to ``core_clk``, ``core_clk`` to ``pclk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from $request_words -to [get_clocks core_clk]`` (``*apb*held_*_q*``)
+     - Address, data and direction are held on ``pclk`` from the request toggle until the acknowledge returns.
+       The core side takes them two core cycles after the toggle at the earliest.
+     - ``pclk`` to ``core_clk``
+   * - ``set_false_path -hold``
+     - ``-from $request_words -to [get_clocks core_clk]``
+     - Held request words do not change at the core register's edge.
+     - ``pclk`` to ``core_clk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from $response_words -to [get_clocks pclk]`` (``*apb*response_*_q*``)
+     - The response is held on ``core_clk`` from the acknowledge toggle until the next request. The ``pclk`` side
+       takes it two ``pclk`` cycles after the toggle at the earliest.
+     - ``core_clk`` to ``pclk``
+   * - ``set_false_path -hold``
+     - ``-from $response_words -to [get_clocks pclk]``
+     - Held response words do not change at the ``pclk`` register's edge.
+     - ``core_clk`` to ``pclk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from [get_clocks pclk] -to $core_scan_inputs``
+     - Scan step from a ``pclk`` flop into a core flop's scan input. With ``scan_en`` low it carries nothing, but
+       the timer still sees the path. Written only where the stitched chains pass ``pclk`` flops.
+     - ``pclk`` to ``core_clk``
+   * - ``set_false_path -hold``
+     - ``-from [get_clocks pclk] -to $core_scan_inputs``
+     - An idle scan step has no hold requirement. The shift mode checks its hold on ``core_clk``.
+     - ``pclk`` to ``core_clk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from [get_clocks core_clk] -to $pclk_scan_inputs``
+     - The same chains stepping from a core flop into a ``pclk`` flop's scan input.
+     - ``core_clk`` to ``pclk``
+   * - ``set_false_path -hold``
+     - ``-from [get_clocks core_clk] -to $pclk_scan_inputs``
+     - An idle scan step has no hold requirement. The shift mode checks its hold on ``core_clk``.
+     - ``core_clk`` to ``pclk``
+
+Top, shift
+~~~~~~~~~~
+
+.. list-table:: Top, shift (``constraints/padma_hdb_shift.sdc``)
+   :header-rows: 1
+
+   * - Command
+     - Objects
+     - Reason
+     - Paths
+   * - ``set_case_analysis 1``
+     - ``[get_ports test_mode]``
+     - The tester holds ``test_mode`` high. It switches the rx and ``pclk`` roots to ``core_clk``, opens every clock
+       gate and makes the reset synchronizers pass their raw pins.
+     - constant
+   * - ``set_case_analysis 1``
+     - ``[get_ports {rst_core_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n rst_apb_n}]``
+     - In test mode the reset pins reach the flops directly, so the tester holds them inactive.
+     - constant
+   * - ``set_case_analysis 0``
+     - ``[get_ports {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]``
+     - Each partition takes ``core_clk`` in test mode, so a lane clock reaches only the unselected input of its
+       multiplexer, and the tester holds it low.
+     - constant
+
+Flow
+~~~~
+
+The layout flow repairs timing on its own file, which reads the level's functional constraints first. Sign-off
+never reads it.
+
+.. list-table:: Flow repair (``flow/common/repair.sdc``)
+   :header-rows: 1
+
+   * - Command
+     - Objects
+     - Reason
+     - Paths
+   * - ``unset_case_analysis``
+     - ``[get_ports scan_en]``
+     - With ``scan_en`` free, the paths from each flop to the next one's scan input are timed in the functional
+       repair and get the hold repair that the shift mode needs.
+     - removes a constant
+
+Flat block
+~~~~~~~~~~
+
+A flat functional session of ``make check-flat-timing`` reads this file after the top's functional constraints. It
+repeats the partition's exceptions that the top's file cannot reach from outside a macro. The top's first-stage
+exceptions already match the partitions' synchronizers in a flat session, and the reset bounds run on through the
+partitions' reset pins.
+
+.. list-table:: Flat block, func (``checks/flat_timing.sdc``)
+   :header-rows: 1
+
+   * - Command
+     - Objects
+     - Reason
+     - Paths
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from $buffer_words -to [get_clocks core_clk]``
+     - The partitions' elastic buffer words, as in the partition's own constraints.
+     - ``rx_clk<N>`` to ``core_clk``
+   * - ``set_false_path -hold``
+     - ``-from $buffer_words -to [get_clocks core_clk]``
+     - A held word does not change at the read register's edge.
+     - ``rx_clk<N>`` to ``core_clk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from [get_clocks rx_clk*] -to $core_scan_inputs``
+     - Scan steps from the partitions' rx flops into core flops, idle in functional operation.
+     - ``rx_clk<N>`` to ``core_clk``
+   * - ``set_false_path -hold``
+     - ``-from [get_clocks rx_clk*] -to $core_scan_inputs``
+     - An idle scan step has no hold requirement. The shift mode checks its hold on ``core_clk``.
+     - ``rx_clk<N>`` to ``core_clk``
+   * - ``set_max_delay -ignore_clock_latency 4.0``
+     - ``-from [get_clocks core_clk] -to $rx_scan_inputs``
+     - Scan steps from core flops into the partitions' rx flops, idle in functional operation.
+     - ``core_clk`` to ``rx_clk<N>``
+   * - ``set_false_path -hold``
+     - ``-from [get_clocks core_clk] -to $rx_scan_inputs``
+     - An idle scan step has no hold requirement. The shift mode checks its hold on ``core_clk``.
+     - ``core_clk`` to ``rx_clk<N>``
