@@ -296,7 +296,7 @@ handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 # Every level from its sources to GDS and views, then the sign-off command at each level and the
 # project's own checks. Each step runs even when an earlier one fails; the target fails if any did.
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-gray-skew check-clock-slew check-utilization \
-  check-topmetal2 check-reset-outputs check-scan
+  check-topmetal2 check-reset-outputs check-scan four-lane-run
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
@@ -319,12 +319,14 @@ include $(PROJECT_DIR)/checks/layout.mk
 include $(PROJECT_DIR)/checks/scan.mk
 include $(PROJECT_DIR)/checks/timing.mk
 include $(PROJECT_DIR)/checks/exceptions.mk
+include $(PROJECT_DIR)/checks/four_lane.mk
 
 .PHONY: help cases model ci
 help:
 	@echo "make ci          checks run by continuous integration"
 	@echo "make cases       regenerate the testbench inputs in tests/cases"
 	@echo "make model       protocol model checks (outside CI)"
+	@echo "make four-lane-run  four-lane skew run on the RTL and the routed netlists (outside CI)"
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases

@@ -23,6 +23,8 @@ module hdb_lane_driver #(
   initial begin
     string folder;
     string test;
+    string delays;
+    int delay [4];
     if (!$value$plusargs("cases=%s", folder)) begin
       folder = "tests/cases";
     end
@@ -39,6 +41,14 @@ module hdb_lane_driver #(
     end
     position = 0;
     idle = 0;
+    // Lane words of delay ahead of the stream, which add to the case's own skew
+    if ($value$plusargs("lane_delay=%s", delays)) begin
+      if ($sscanf(delays, "%d,%d,%d,%d", delay[0], delay[1], delay[2], delay[3]) != 4 || delay[LANE] < 0) begin
+        $display("BENCH FAIL +lane_delay=%s needs four word counts", delays);
+        $fatal(1, "BENCH FAIL");
+      end
+      idle = delay[LANE];
+    end
     finished = 1'b0;
     lane_valid = 1'b0;
     lane_mark = 1'b0;

@@ -221,6 +221,7 @@ module padma_hdb_tb;
     int burst_count;
     logic [15:0] burst_timeslice;
     longint burst_time;
+    string phases;
 
     seeds_expected = -1;
     burst_count = 0;
@@ -293,6 +294,17 @@ module padma_hdb_tb;
       end
     end
     $fclose(fd);
+
+    // Lane clock phases in ns, in place of the case's
+    if ($value$plusargs("rx_phase_ns=%s", phases)) begin
+      got = $sscanf(phases, "%f,%f,%f,%f", rx_phase[0], rx_phase[1], rx_phase[2], rx_phase[3]);
+      for (int lane = 0; lane < PARTITIONS; lane++) begin
+        if (got != PARTITIONS || rx_phase[lane] < 0.0 || rx_phase[lane] >= core_period * 4.0 / 3.0) begin
+          $display("BENCH FAIL +rx_phase_ns=%s needs %0d phases within one lane clock period", phases, PARTITIONS);
+          $fatal(1, "BENCH FAIL");
+        end
+      end
+    end
 
     fd = $fopen($sformatf("%s/%s/seeds.txt", folder, test), "r");
     if (fd == 0) begin
