@@ -296,7 +296,7 @@ handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 # Every level from its sources to GDS and views, then the sign-off command at each level and the
 # project's own checks. Each step runs even when an earlier one fails; the target fails if any did.
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-gray-skew check-clock-slew check-utilization \
-  check-topmetal2 check-reset-outputs check-scan four-lane-run
+  check-topmetal2 check-reset-outputs check-scan four-lane-run check-exceptions-listed
 .PHONY: signoff
 signoff: handoff
 	@status=0; \

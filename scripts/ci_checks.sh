@@ -33,6 +33,7 @@ signoff_early() {
 function_lane() {
   LANE=function
   step model_tests python3 -m pytest -q model
+  step exceptions_listed make check-exceptions-listed
   step partition_function signoff_only hdb_partition lock,design,bench,coverage,mutants build/ci/signoff_partition
   step top_function signoff_only padma_hdb lock,design,bench,coverage,mutants build/ci/signoff_top
 }
