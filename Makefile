@@ -224,10 +224,10 @@ shift_view_run = VIEW_DB=$(1) VIEW_SPEF=$(PARTITION_FINAL)/hdb_partition_$(2).sp
 $(PARTITION_VIEWS)/hdb_partition.lef: $(PARTITION_FINAL)/hdb_partition.gds
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,slow)
+	VIEW_SDC_OUT=$(@D)/hdb_partition_func.sdc $(call view_run,$(PARTITION_BUILD)/results/6_final.odb,slow)
 	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,fast)
 	$(call view_run,$(PARTITION_BUILD)/results/6_final.odb,typ)
-	$(call shift_view_run,$(PARTITION_BUILD)/results/6_final.odb,slow)
+	VIEW_SDC_OUT=$(@D)/hdb_partition_shift.sdc $(call shift_view_run,$(PARTITION_BUILD)/results/6_final.odb,slow)
 	$(call shift_view_run,$(PARTITION_BUILD)/results/6_final.odb,fast)
 	$(call shift_view_run,$(PARTITION_BUILD)/results/6_final.odb,typ)
 	LATENCY_DB=$(PARTITION_BUILD)/results/6_final.odb LATENCY_SPEF=$(PARTITION_FINAL)/hdb_partition_slow.spef \
@@ -262,10 +262,10 @@ top_shift_view_run = VIEW_DB=$(TOP_BUILD)/results/6_final.odb VIEW_SPEF=$(TOP_FI
 $(TOP_VIEWS)/padma_hdb.lef: $(TOP_FINAL)/padma_hdb.gds
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call top_view_run,slow)
+	VIEW_SDC_OUT=$(@D)/padma_hdb_func.sdc $(call top_view_run,slow)
 	$(call top_view_run,fast)
 	$(call top_view_run,typ)
-	$(call top_shift_view_run,slow)
+	VIEW_SDC_OUT=$(@D)/padma_hdb_shift.sdc $(call top_shift_view_run,slow)
 	$(call top_shift_view_run,fast)
 	$(call top_shift_view_run,typ)
 	VIEW_DB=$(TOP_BUILD)/results/6_final.odb VIEW_LEF=$@ $(call pnr_run,$(FLOW_DIR)/padma_hdb/abstract.tcl,$(@D)/abstract.log)
@@ -287,9 +287,9 @@ handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/hdb_partition $(HANDOFF)/padma_hdb
 	cp $(PARTITION_FINAL)/hdb_partition.gds $(PARTITION_FINAL)/hdb_partition.v $(PARTITION_FINAL)/hdb_partition.pg.v $(PARTITION_FINAL)/*.spef \
-	  $(PARTITION_VIEWS)/*.lef $(PARTITION_VIEWS)/*.lib $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(HANDOFF)/hdb_partition
+	  $(PARTITION_VIEWS)/hdb_partition.lef $(PARTITION_VIEWS)/*.lib $(PARTITION_VIEWS)/*.sdc $(HANDOFF)/hdb_partition
 	cp $(TOP_FINAL)/padma_hdb.gds $(TOP_FINAL)/padma_hdb.v $(TOP_FINAL)/padma_hdb.pg.v $(TOP_FINAL)/*.spef \
-	  $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/padma_hdb
+	  $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib $(TOP_VIEWS)/*.sdc $(HANDOFF)/padma_hdb
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > manifest.txt
 
 # SIGN-OFF

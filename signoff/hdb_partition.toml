@@ -62,6 +62,11 @@ name = "lane*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -18,6 +18,11 @@ foreach clock [all_clocks] {
 }
 read_spef $::env(VIEW_SPEF)
 
+# The constraints as read, for the hand-off, where the sign-off's helper procedures are not at hand
+if {[info exists ::env(VIEW_SDC_OUT)] && $::env(VIEW_SDC_OUT) != ""} {
+  write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
+}
+
 # Reset pins carry their recovery and removal checks into the view. The constraints only bound their
 # assertion, which leaves them without a check in the view, so that the top's bound on a reset ended
 # at no endpoint (top run 16). Here each one is timed as an input of every clock.
