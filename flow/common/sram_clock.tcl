@@ -66,7 +66,7 @@ foreach sram [$block getInsts] {
   if {[info exists ::env(SRAM_CLOCK_EARLY)] && $::env(SRAM_CLOCK_EARLY)} {
     set clock_pin [$sram findITerm A_CLK]
     for {set level 0} {$level < 2} {incr level} {
-      set earliest [expr {min({*}[lmap inst $registers {clock_arrival [get_pins "[$inst getName]/D"]}])}]
+      set earliest [tcl::mathfunc::min {*}[lmap inst $registers {clock_arrival [get_pins "[$inst getName]/D"]}]]
       if {$earliest - $sram_arrival >= $advance - 0.1} {
         break
       }
