@@ -321,18 +321,22 @@ include $(PROJECT_DIR)/checks/timing.mk
 include $(PROJECT_DIR)/checks/exceptions.mk
 include $(PROJECT_DIR)/checks/four_lane.mk
 
-.PHONY: help cases model ci
+.PHONY: help cases model formal ci
 help:
 	@echo "make ci          checks run by continuous integration"
 	@echo "make cases       regenerate the testbench inputs in tests/cases"
 	@echo "make model       protocol model checks (outside CI)"
 	@echo "make four-lane-run  four-lane skew run on the RTL and the routed netlists (outside CI)"
+	@echo "make formal      proof of the deskew buffer's registered late flag (outside CI)"
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases
 
 model:
 	bash model/murphi/run.sh
+
+formal:
+	bash model/formal/run.sh
 
 ci:
 	bash scripts/ci_checks.sh

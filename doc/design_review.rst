@@ -140,3 +140,139 @@ the specification before the RTL was written, and each names the testbench run (
        and counted.
      - ``limits`` (a fill that overflows the pool, ``DROP_POOL`` against the model's count, the timeslices after it
        exact; the minimum length at full rate with lookups on every bank)
+
+Deskew flag, arrival number and partition index
+-----------------------------------------------
+
+This change came after the RTL freeze, so it had the same review. The deskew buffer now loads its late-marker flag
+into a register, from a compare of the head's and the release number's next values. ``ts_arrived_number`` leaves a
+register loaded in the arrival cycle, and the partition registers ``partition_index`` at its pin. We read the
+requirements, the specification, the interface notes and the change, with the units that read the changed signals:
+the deskew buffer, the partition, the timeslice control, the insert unit with its banks, and the lookup port. We then
+ran these checks on the RTL of the change (commit 1c98e07, unchanged since):
+
+- ``make formal`` (``model/formal``) proves the new deskew buffer equal to the one before the change, with every
+  input free in every cycle, reset included. Its covers, its two test-mode runs and two broken copies of the buffer
+  behave as expected (Formal proofs, section Runs).
+- Synthesis of the partition with the project's script at the slow corner, once before the change (commit 8489117)
+  and once after, with ideal clocks and wires estimated by fan-out, before any repair. The paths below were read
+  from these two runs, which were made for this review and are not kept. No layout or sign-off run of the change
+  exists yet.
+- The sign-off command's testbench check at both levels: 16 of 16 partition runs and 20 of 20 top items passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, slow corner, at synthesis
+     - Slack before (ns)
+     - Slack after (ns)
+   * - head register into the head's clock gate enable
+     - 1.909
+     - 2.653
+   * - any start into the head's clock gate enable (insert queue entry flags)
+     - 1.249
+     - 1.708
+   * - any start into the late flag (insert queue entry flags)
+     -
+     - 0.099
+   * - ``ts_release_number`` into the deskew buffer
+     - 1.620
+     - 0.761
+   * - ``ts_arrived_number``, output budget
+     - 1.846
+     - 1.913
+   * - ``partition_index`` pin, 4.0 ns bound
+     - -0.099
+     - 3.793
+   * - ``partition_index_q`` into the insert unit's pool drop counter
+     -
+     - -0.558
+   * - whole partition, worst and total
+     - -0.969, -270.1
+     - -0.863, -224.9
+
+What we found sound:
+
+- The registered flag equals the old compare in every cycle with ``test_mode`` low, from the first reset on. This
+  includes a head load in the cycle of a release, a marker that a release makes late in the cycle it loads, a marker
+  behind a held output register, and a reset at any point. Every output of the buffer is the same as before in every
+  cycle in which it counts (data while valid, the arrival number with its pulse), so the change adds no cycle on the
+  word path.
+- ``ts_arrived_number`` equals the marker's number in every cycle of the ``ts_arrived`` pulse. The top wires both
+  straight to the timeslice control, which loads its number register through a clock gate enabled by that pulse, so
+  every value it takes is right. Between pulses the port now holds the last arrival's number (0 after reset), where
+  it used to follow the head. The interface notes give the number only with its pulse, so their text needs no change.
+- ``partition_index_q`` holds the strap before any logic reads it. The clocks run during reset (Integration notes,
+  section Resets), and in ``func`` the core reset also leaves its synchronizer two clock edges after the pin rises,
+  each of which loads the register. Nothing reads it in reset: the insert banks' request registers are reset, so no
+  SRAM is enabled, and the clearing sweep writes its first empty bucket in the second cycle after the reset. The
+  lookup ports take requests only after the sweep has returned their credits, and the deskew buffer reads its range
+  check only once the sweep is done. In shift and capture it is a scan flop like every other, set by the pattern, and
+  the full reset that follows test mode loads the strap again.
+- The deskew depth is unchanged. ``rd_en``, the output register and the arrival pulse move in the same cycles as
+  before, so the release round trip stays four core cycles: the arrival pulse, the timeslice control's input
+  register, its release register and the buffer's release count. At 12 lane words of skew the wait still spills from
+  the 12 deskew entries into the elastic buffer, within the 12 + 14 entries that the specification counts (Four-lane
+  run, section Deskew depth).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The compare now sits behind the pop decision. From the insert queue's entry flags, through ``in_ready``, the
+       pop, the head-load select and the 16-bit number multiplexer into the compare, the late flag has 0.099 ns of
+       slack at synthesis, the least in the buffer. The head register's path into its gate enable read 1.909 ns at
+       synthesis and -0.908 ns in partition run 18, so this margin does not show that the path closes in layout.
+     - moderate
+     - Open. Compare the store's word and the head's number with the number in parallel, and let the head-load
+       select pick one of the two results, so that one multiplexer follows the pop decision. The proof covers such a
+       rewrite as it stands.
+     - next partition layout run; ``make formal``
+   * - D2
+     - ``ts_release_number`` now reaches the late flag through the 16-bit compare, at 0.761 ns of slack at
+       synthesis where it read 1.620 ns into its own register. The budget derivation of the timing constraints
+       notes (Padma-HDB timing constraints, section Link budget derivation) counts only the pin, a buffer and a
+       port register's setup inside the partition, although ``ts_release`` already passes logic into the release
+       count (0.343 ns before and after). The release branch of the flag is not needed: the flag is never read in
+       the cycle after a release, because the buffer's count of waiting releases is set then. A scratch run of the
+       proof with the flag loaded from ``last_number_q`` alone kept every output equal, and the flag then differed
+       from the old compare only while a release waited.
+     - minor
+     - Open. Drop the branch and limit the proof's flag check to cycles without a waiting release, or count the
+       logic behind the release pins in the budget derivation.
+     - ``make formal``; next partition layout run
+   * - D3
+     - With ``test_mode`` free, the flag differs from the old compare in cycle 2 and ``ts_arrived_number`` in
+       cycle 4. Every clock gate is open in test mode, so the head loads in every cycle, which the look-ahead does not
+       follow.
+     - none
+     - No change. Both versions overwrite a held head word in test mode, so the buffer has no function to keep
+       there. The ``scan_mode`` run passes lane words only during the clearing sweep, where the flag is not read,
+       and a full reset follows every exit from test mode.
+     - ``make formal`` (two runs that must fail)
+   * - D4
+     - ``partition_index_q`` starts an ordinary core path in ``func`` into the insert unit's merge logic, at
+       -0.558 ns into the pool drop counter at synthesis, where the bank read registers reach the same counter at
+       -0.157 ns. The pin's old path had the 4.0 ns bound, about 1.6 ns less time for the same logic, and read
+       -0.099 ns. Both figures come before any repair, and no layout has timed the new path.
+     - minor
+     - Open until the next partition layout run.
+     - next partition layout run
+   * - D5
+     - The specification's list of changes since the freeze did not name this change, and the integration notes'
+       list of unmeasured changes left out the arrival number's register.
+     - minor
+     - Fixed in both documents.
+     - documents
+   * - D6
+     - The new comment in the deskew buffer calls the compare 11 bits wide. The timeslice number and the compare are
+       16 bits.
+     - minor
+     - Open. It is a comment in frozen RTL, to be corrected with the next change of that file.
+     - none

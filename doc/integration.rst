@@ -443,5 +443,5 @@ the project's own check, not a sign-off row.
 Changes since these runs address several rows, and no run has measured them yet: the partition's timing views now
 carry checks at the reset pins (the unconstrained endpoints), each partition port has its buffer beside the pin and
 an antenna diode at each input (``ts_filled`` and the antenna nets), the abstract spaces the top's Metal5 from the
-SRAM stripes (M5.e), and the partition registers ``partition_index`` at its pin and computes the deskew compare a
-cycle ahead (the partition's setup).
+SRAM stripes (M5.e), and the partition registers ``partition_index`` at its pin, computes the deskew compare a
+cycle ahead and drives ``ts_arrived_number`` from a register (the partition's setup).

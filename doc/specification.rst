@@ -435,3 +435,10 @@ Changes since the freeze:
      - The whole sign-off of top run 16 (equivalence and register comparison) found the partitions' 8 ``scan_in``
        pins driven differently in the routed netlist, where layout stitches chain k from ``scan_in[k]`` into
        partition k/2, than in the RTL. The RTL now makes the connection that layout keeps.
+   * - The deskew buffer computes its late-marker flag a cycle ahead, from the head's and the release number's next
+       values, into a register. ``ts_arrived_number`` leaves a register loaded in the arrival cycle. The partition
+       registers ``partition_index`` at its pin and its units read the register.
+     - The whole sign-off of partition run 18 missed setup by 0.908 ns from the deskew head register through the
+       compare into the head's clock gate, by 0.583 ns at ``ts_arrived_number``, and by 0.101 ns in shift from
+       ``partition_index`` into the insert unit. With ``test_mode`` low, the deskew buffer's outputs are the same as
+       before in every cycle, the arrival number in every cycle of its pulse (``make formal``).
