@@ -230,9 +230,9 @@ What we found sound:
        slack at synthesis, the least in the buffer. The head register's path into its gate enable read 1.909 ns at
        synthesis and -0.908 ns in partition run 18, so this margin does not show that the path closes in layout.
      - moderate
-     - Open. Compare the store's word and the head's number with the number in parallel, and let the head-load
-       select pick one of the two results, so that one multiplexer follows the pop decision. The proof covers such a
-       rewrite as it stands.
+     - Fixed. The store's word and the head's number are compared with the number in parallel, and the head-load
+       select picks one of the two results, so that one multiplexer follows the pop decision. ``make formal``
+       proves the rewrite equal to the buffer before the change, as for the first version.
      - next partition layout run; ``make formal``
    * - D2
      - ``ts_release_number`` now reaches the late flag through the 16-bit compare, at 0.761 ns of slack at
@@ -274,5 +274,5 @@ What we found sound:
      - The new comment in the deskew buffer calls the compare 11 bits wide. The timeslice number and the compare are
        16 bits.
      - minor
-     - Open. It is a comment in frozen RTL, to be corrected with the next change of that file.
+     - Fixed with the change for D1.
      - none

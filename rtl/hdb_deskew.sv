@@ -177,19 +177,29 @@ module hdb_deskew
   // A marker is late when its number is the one released last. The comparison is made one cycle
   // ahead, on the head's and the release number's next values, so that the head register feeds the
   // pop decision, and with it the head's clock gate, through a registered flag only (partition run
-  // 18: head register through the 11-bit compare into the gate's enable missed setup by 0.908 ns).
-  logic [TS_W-1:0] head_number_next;
+  // 18: head register through the 16-bit compare into the gate's enable missed setup by 0.908 ns).
+  // The store word and the held head are compared side by side and the head load only selects, so
+  // that the pop decision does not run through a compare (review finding D1).
+  logic            head_load;
+  logic            store_is_last;
+  logic            head_is_last;
+  logic            store_is_released;
+  logic            head_is_released;
   logic            late_q;
 
-  assign head_number_next = (head_free & store_filled) ? store_word[TS_W-1:0] : head_number;
+  assign head_load = head_free & store_filled;
+  assign store_is_last = store_word[TS_W-1:0] == last_number_q;
+  assign head_is_last = head_number == last_number_q;
+  assign store_is_released = store_word[TS_W-1:0] == ts_release_number;
+  assign head_is_released = head_number == ts_release_number;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_q <= 1'b0;
     end else if (ts_release) begin
-      late_q <= head_number_next == ts_release_number;
+      late_q <= head_load ? store_is_released : head_is_released;
     end else begin
-      late_q <= released_q & (head_number_next == last_number_q);
+      late_q <= released_q & (head_load ? store_is_last : head_is_last);
     end
   end
 

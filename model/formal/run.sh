@@ -116,14 +116,14 @@ fi
 
 # BROKEN COPIES
 if prepare "$build/deskew_no_lookahead" && break_design "$build/deskew_no_lookahead" \
-     "assign head_number_next = (head_free & store_filled) ? store_word[TS_W-1:0] : head_number;" \
-     "assign head_number_next = head_number;"; then
+     "assign store_is_last = store_word[TS_W-1:0] == last_number_q;" \
+     "assign store_is_last = head_number == last_number_q;"; then
   check "$build/deskew_no_lookahead" functional "fail:$late_line"
 fi
 
 if prepare "$build/deskew_no_release_number" && break_design "$build/deskew_no_release_number" \
-     "late_q <= head_number_next == ts_release_number;" \
-     "late_q <= released_q & (head_number_next == last_number_q);"; then
+     "late_q <= head_load ? store_is_released : head_is_released;" \
+     "late_q <= released_q & (head_load ? store_is_last : head_is_last);"; then
   check "$build/deskew_no_release_number" functional "fail:$late_line"
 fi
 
