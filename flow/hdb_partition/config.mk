@@ -63,9 +63,12 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hdb_partition/bands.tcl
 # A few gcells stay a track short after global routing, which detailed routing resolves. Overflow
 # left at the end is failed by the route check.
-# Setup and hold are repaired after the clock tree. A repair after global routing adds buffers where
-# the wires are densest, and raised the edges short of tracks from 79 to 1426.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup and hold are repaired after the clock tree, and again after global routing, with the routes'
+# own parasitics. Nets between channels go round the SRAM rows' ends, which only the global routes
+# show: in partition run 23 a bank read register drove 508 fF extracted where placement estimated a
+# fraction of that, and setup came to -2.007 ns. With the repair after global routing, run 24 read
+# -0.854 ns there and -0.794 ns extracted, with no gcell edge short of tracks.
+export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
 
 # PLACEMENT
