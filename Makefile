@@ -294,19 +294,36 @@ handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 
 # SIGN-OFF
 # Every level from its sources to GDS and views, then the sign-off command at each level and the
-# project's own checks. Each step runs even when an earlier one fails; the target fails if any did.
+# project's own checks. The partition's sign-off runs as soon as its views stand, beside the top's
+# flow under make -j, and the top's after it, since the top's check of its levels reads it. Each step
+# runs even when an earlier one fails: it leaves its status in build/signoff, and the target fails if
+# any step did. SIGNOFF_ARGS passes options to the sign-off command (--release --record for a release).
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-gray-skew check-clock-slew check-utilization \
   check-topmetal2 check-reset-outputs check-scan four-lane-run check-exceptions-listed
-.PHONY: signoff
-signoff: handoff
-	@status=0; \
-	for level in hdb_partition padma_hdb; do \
-	  signoff run signoff/$$level.toml -j 6 --out $(BUILD_DIR)/signoff/$$level || status=1; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	exit $$status
+SIGNOFF_ARGS ?=
+SIGNOFF_STATUS := $(BUILD_DIR)/signoff/status
+.PHONY: signoff signoff-partition signoff-top signoff-checks
+signoff-partition: $(PARTITION_VIEWS)/hdb_partition.lef
+	@mkdir -p $(SIGNOFF_STATUS)
+	-signoff run signoff/hdb_partition.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/hdb_partition; \
+	  echo $$? > $(SIGNOFF_STATUS)/hdb_partition
+
+signoff-top: handoff | signoff-partition
+	@mkdir -p $(SIGNOFF_STATUS)
+	-signoff run signoff/padma_hdb.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/padma_hdb; \
+	  echo $$? > $(SIGNOFF_STATUS)/padma_hdb
+
+signoff-checks: handoff
+	@mkdir -p $(SIGNOFF_STATUS)
+	@for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check; echo $$? > $(SIGNOFF_STATUS)/$$check; \
+	done
+
+signoff: signoff-partition signoff-top signoff-checks
+	@status=0; for step in hdb_partition padma_hdb $(SIGNOFF_CHECKS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
+	  if [ "$$result" = 0 ]; then echo "PASS $$step"; else echo "FAIL $$step ($$result)"; status=1; fi; \
+	done; exit $$status
 
 # ==============================================================================
 # CHECKS
