@@ -242,3 +242,67 @@ the deskew head register into its clock gate and from the bank read registers in
 buffer at 358.9 fF, which is held as every port buffer and so not resized, and the mutant bar (25 of
 30). Its clock tree: core_clk skew 0.369 ns and insertion 2.059 ns, rx_clk 1.225 ns and 0.068 ns
 (``make check-clock-tree``, extracted).
+
+Runs 20 to 24: the deskew fix, port cells, and repair at global routing
+-----------------------------------------------------------------------
+
+Run 20 was the first layout of the RTL change after run 18's sign-off (deskew late flag and arrival number
+from registers, ``partition_index`` registered at its pin) and of the port cells (each port's buffer moved
+beside its pin after the tree, outputs on buf_4, an antenna diode at each input). The port cells went in as
+planned: 575 buffers moved, 316 outputs resized and 265 diodes placed. Setup estimated from the placement
+read -0.041 ns after the tree, but extracted after routing it read -2.656 ns, on a path that the deskew
+change had not touched:
+
+.. code-block:: text
+
+   gen_port[3].u_port.pool_req_q/Q          (692, 268)
+   _15365_/Y (a21oi_2)      0.554 pF   slew 3.551   delay 2.632   (602, 688)
+   _18111_/Y (a21oi_2)      0.198 pF   slew 1.290   delay 1.057   (423, 499)
+   rebuffer8401/X (buf_1)   0.173 pF   slew 1.092   delay 1.190   (423, 684)
+   u_pool.u_macro/A_ADDR[0]                                  slack -2.656
+
+Lookup port 3's logic lay in the channels between the SRAM rows (x = 420 to 710 um), not in the lookup
+column, and its nets joined channels on both sides of a row. Such a net goes round the rows' ends: the
+placement estimate of ``_15365_``'s net was 157 fF and its routed extraction 554 fF. Detailed routing took
+22 minutes (run 18: 5).
+
+The following runs separate the causes. Runs 21 and 22 were stopped early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from run 20
+     - Result
+   * - 21
+     - repairs keep data slew under 0.45 ns
+     - +0.161 ns estimated after the tree; detailed routing still at 46 violations after 33 minutes,
+       stopped
+   * - 22
+     - lookup ports' registers fenced into the lookup column
+     - global routing: 42% of the die over what detailed routing can fill, 12,791 gcell edges short of
+       tracks, up to 425% at (648, 562); stopped
+   * - 23
+     - no port cells
+     - -2.007 ns extracted (bank read register ``u_bank2.rdata_q[36]`` driving 508 fF into three
+       ports), detailed routing 25 minutes
+   * - 24
+     - repair after global routing as well, with the global routes' parasitics
+     - -0.854 ns at global routing, -0.794 ns extracted, -0.824 ns after the ECO (one round kept);
+       hold +0.048 ns; no gcell edge short of tracks; detailed routing 40 minutes on 5 threads
+
+Run 23 shows that the port cells did not cause run 20's loss: without them the layout was as poor. Placement
+estimates do not see the detours round the SRAM rows, so the repair after the tree sizes drivers for short
+wires. On run 23's global routes the estimate read -3.323 ns, with the same read register at 746 fF, so the
+global routes see the detours and overstate them. Run 24 therefore repairs again after global routing. Its
+estimate there and its extraction after detailed routing agree within 0.06 ns on the worst path, and it
+ends 1.2 ns better than run 23. The flow now does so (``SKIP_INCREMENTAL_REPAIR = 0``). Fencing the ports'
+registers into the lookup column (run 22) drew their unfenced logic after them and congested the channels'
+ends.
+
+In run 23's ECO the router's repair reached -1.264 ns in its third round, which was undone because its
+routing left violations. A run of the ECO with the repair's extra rounds on run 23 was stopped for time and
+is not taken.
+
+The release flow takes run 24's settings with the later deskew change (review finding D1). Runs 20 to 24
+used 5 to 8 threads, so they do not repeat exactly in the release run, which uses 8.

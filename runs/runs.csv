@@ -38,3 +38,9 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 18,hdb_partition,whole sign-off,18092,436394,1054.56 x 1120,-0.908,-72.910,0.018,81,0,partition_route.rst
 18,padma_hdb,detailed routing,-,-,5894.88 x 1140,-,-,-,2402,57,top_route.rst
 19,padma_hdb,timing ECO,31822,-,5894.88 x 1140,0.159,0.000,0.043,2263,0,top_route.rst
+20,hdb_partition,timing ECO,-,-,1054.56 x 1120,-2.660,-346.239,0.052,-,0,partition_route.rst
+21,hdb_partition,detailed routing (stopped),-,-,1054.56 x 1120,-,-,-,-,46,partition_route.rst
+22,hdb_partition,global route (stopped),-,-,1054.56 x 1120,-,-,-,12791,-,partition_route.rst
+23,hdb_partition,timing ECO,-,-,1054.56 x 1120,-2.005,-216.656,0.047,0,0,partition_route.rst
+24,hdb_partition,timing ECO,-,-,1054.56 x 1120,-0.824,-57.322,0.048,0,0,partition_route.rst
+20,padma_hdb,detailed routing,-,-,5894.88 x 1140,-0.487,-,0.084,-,0,top_route.rst

@@ -261,3 +261,42 @@ over 0.806 ns despite the tree builder's bound of 0.3 ns.
 Rerun with the pending list that followed (``signoff run --only rtl,equiv`` and ``--only routing,lvs``
 on run 19), the netlist comparisons, routing and LVS passed. The register comparison notes that 5 of its
 22,650 compare points (registers of the road output) rest on 20,000 random cycles rather than a proof.
+
+Run 20: narrow pair channels, leaf clusters and the SRAMs' clock
+-----------------------------------------------------------------
+
+Run 20 places partition run 18's views in the frozen die with the channels between the partitions of each
+pair narrowed from 40.32 to 24.96 um, the 30.72 um freed going to the top logic (1486.08 um wide, 58.0% of
+its free area by the floorplan's count). Its clock tree has leaf clusters of at most 100 um and a sink slew
+aim of 0.19 ns, and each SRAM takes its clock from higher up its tree before any read register is delayed.
+It ran through the ECO stage without ECO rounds, on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 19
+     - Run 20
+   * - detailed routing
+     - 10 minutes, 0 violations
+     - 22 minutes, 0 violations
+   * - setup, routed and extracted, before the ECO's repair
+     - not recorded
+     - -0.487 ns (no ECO round run)
+   * - read-register leaf groups delayed behind their SRAM
+     - many (latest register 3.476 ns)
+     - 1
+   * - block core_clk insertion and skew (``make check-clock-tree``)
+     - 3.476 ns, 0.949 ns (fails 0.8)
+     - 3.181 ns, 0.644 ns
+   * - top logic's own registers
+     - 2.670 to 3.476 ns
+     - 2.537 to 3.181 ns
+
+Global routing found its densest spot inside ``u_part2`` near its outer edge at the south end (up to 279% of
+what detailed routing can fill, 380 gcell edges short of tracks), and detailed routing's violations on the
+way were mostly on the east pair (``u_part2``, its pair channel and ``u_part3``); it still ended with none.
+In run 19 the delayed SRAM read registers had been the block's latest clock pins: with the SRAMs' clocks
+taken earlier instead, the block's skew passes. The clock slew at the typical corner and the antenna and
+load figures of this run were read with run 18's views (``signoff run --only clocks,electrical,antenna``)
+and are not taken, since the partition's port cells and views change with run 24's flow.
