@@ -28,8 +28,9 @@ final-partition: $(PARTITION_BUILD)/final/hdb_partition.gds
 final-top: $(TOP_BUILD)/final/padma_hdb.gds
 
 # The stock flow, with results in our own folders. The netlist and constraints come from our own
-# synthesis, so the flow never makes them (-o).
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+# synthesis, so the flow never makes them (-o). Its stages run one at a time (-j1), since under make -j
+# it looked for a floorplan's constraints before the stage that writes them.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1) RESULTS_DIR=$(BUILD_DIR)/$(1)/results LOG_DIR=$(BUILD_DIR)/$(1)/logs \
   REPORTS_DIR=$(BUILD_DIR)/$(1)/reports OBJECTS_DIR=$(BUILD_DIR)/$(1)/objects NUM_CORES=$(FLOW_THREADS) \
   -o $(BUILD_DIR)/$(1)/results/1_2_yosys.v -o $(BUILD_DIR)/$(1)/results/1_2_yosys.sdc
