@@ -297,6 +297,8 @@ Global routing found its densest spot inside ``u_part2`` near its outer edge at 
 what detailed routing can fill, 380 gcell edges short of tracks), and detailed routing's violations on the
 way were mostly on the east pair (``u_part2``, its pair channel and ``u_part3``); it still ended with none.
 In run 19 the delayed SRAM read registers had been the block's latest clock pins: with the SRAMs' clocks
-taken earlier instead, the block's skew passes. The clock slew at the typical corner and the antenna and
-load figures of this run were read with run 18's views (``signoff run --only clocks,electrical,antenna``)
-and are not taken, since the partition's port cells and views change with run 24's flow.
+taken earlier instead, the block's skew passes. ``signoff run --only clocks,electrical,antenna`` on run 20
+read the clock slew at the typical corner as 60.2 ps at worst (run 19: 209.9 ps, at most 150), and every
+other clocks item passed (the check failed only on the pending row that no longer applied). Its antenna
+and load figures were read with run 18's views and are not taken, since the partition's port cells and
+views change with run 24's flow.
