@@ -54,7 +54,7 @@
       "+test=workload",
       "+test=latency",
       "+test=skew",
-      "+test=resets",
+      "+test=resets +random_start +verilator+rand+reset+2",
       "+test=late_seeds",
       "+test=epochs",
       "+test=hot_partition",

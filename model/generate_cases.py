@@ -45,6 +45,9 @@ CLOSE_MARGIN_LOW = 12
 CLOSE_MARGIN_HIGH = 40
 PROBE_LIMIT = 6
 
+# The specification's sustained rate with uniformly hashed hits at full lane rate, 0.4 steps per engine and cycle
+SUSTAINED_STEPS_PER_KCYCLE = 400
+
 
 @dataclass
 class SeedPlan:
@@ -532,7 +535,7 @@ def workload(case):
         case.seeds(1, number, seeds, ANY, releases[-1] - 40)
         index = case.timeslice(number, index, length, hits, skew=skew)
     case.op(releases[2] + 50, STEPS_START)
-    case.op(releases[7] - 30, STEPS_END)
+    case.op(releases[7] - 30, STEPS_END, SUSTAINED_STEPS_PER_KCYCLE)
     case.solve()
     case.final_checks(releases[7] + 600, 1, occupancy=True)
 
@@ -893,7 +896,7 @@ def backpressure(case):
 
 def limits(case):
     """Timeslices at the edges of the stated range: the minimum length under lookups on every bank, the most hits
-    a lane may carry, two lanes far beyond that, whose fills overflow their partitions' pools, and a burst into one
+    a lane may carry, three lanes far beyond that, whose fills overflow their partitions' pools, and a burst into one
     bank that overflows its lane's elastic buffer."""
     index = start_index(case)
     releases = []
@@ -908,18 +911,20 @@ def limits(case):
     case.seeds(1, 2, seeds, EXACT, releases[-1] - 40)
     index = case.timeslice(2, index, 320, hits)
 
-    # lanes 0 and 3 far beyond 512 hits, lanes 1 and 2 within it; partitions 0 and 3 without recentring
+    # lanes 0, 2 and 3 far beyond 512 hits, lane 1 within it; the partitions that overflow without recentring.
+    # Scrub writes land in the overflowing fills, so a bucket that a scrub has emptied must still count as empty.
     releases.append(release_estimate(case, index))
     seeds, hits = case.tracks(20, (3, 6), straw_low=8, straw_high=503, recentre=0)
     more, more_hits = case.tracks(20, (3, 6), straw_low=1544, straw_high=STRAW_MAX - 8, recentre=0)
-    others, other_hits = case.tracks(20, (3, 6), straw_low=520, straw_high=1527)
-    case.seeds(1, 3, seeds + more + others, EXACT, releases[-1] - 40)
+    others, other_hits = case.tracks(20, (3, 6), straw_low=520, straw_high=1015)
+    third, third_hits = case.tracks(20, (3, 6), straw_low=1032, straw_high=1527, recentre=0)
+    case.seeds(1, 3, seeds + more + others + third, EXACT, releases[-1] - 40)
     overflow_start = index
-    index = case.timeslice(3, index, 860, hits + more_hits + other_hits, count=[None, 400, 400, None])
+    index = case.timeslice(3, index, 860, hits + more_hits + other_hits + third_hits, count=[None, 400, None, None])
     case.overflow.add((1, 3))
     suspects = []
     deepest = []
-    for lane in (0, 3):
+    for lane in (0, 2, 3):
         lane_hits = [value for j, (kind, value, _) in sorted(case.slots[lane].items())
                      if overflow_start < j < index and kind == "data"]
         kept, droppable, dropped = pool_fill(lane_hits)
@@ -978,8 +983,8 @@ def limits(case):
     if len(banks) < 4 * PARTITIONS:
         raise ModelError(f"limits: the lookups of timeslice 1 reach only {len(banks)} banks")
     fill = case.fill(1, 3)
-    if not all(fill.pool_drops(p) for p in (0, 3)) or any(fill.pool_drops(p) for p in (1, 2)):
-        raise ModelError("limits: the pools overflow elsewhere than in partitions 0 and 3")
+    if not all(fill.pool_drops(p) for p in (0, 2, 3)) or fill.pool_drops(1):
+        raise ModelError("limits: the pools overflow elsewhere than in partitions 0, 2 and 3")
     if not any(plan.mode == SUBSET for plan in case.plans):
         raise ModelError("limits: no window of timeslice 3 holds a hit that the pool may drop")
     case.final_checks(releases[-1] + 600, 1, occupancy=True, queue_full={0: 1})

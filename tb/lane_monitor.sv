@@ -96,9 +96,17 @@ module partition_watch #(
   assign taken = token_valid & (token_boundary ? ~boundary_pending : ~&entry_valid);
   assign elastic_level = elastic_write - elastic_read;
 
+  // The bench holds every reset pin high for its first cycles, so that the resets see an edge. The state is
+  // unknown until the first reset, so nothing is judged before it.
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    reset_seen = 1'b1;
+  end
+
   always @(negedge core_clk) begin
     core_cycle++;
-    if (rst_core_n !== 1'b1) begin
+    if (rst_core_n !== 1'b1 || !reset_seen) begin
       releases.delete();
       fill_known = 1'b0;
       arrival_cycle = -1;

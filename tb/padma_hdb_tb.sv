@@ -58,6 +58,9 @@ module padma_hdb_tb;
   localparam longint LATE_SETTLE = 600_000;      // a seed without a road this long after its close was dropped
   localparam int SEEDS_AHEAD = 2;               // one held in the seed input, one in the register slice
   localparam int SEED_READY_CYCLES = 3;         // reset synchronizer, then the first cycle out of reset
+  localparam int PREAMBLE_CYCLES = 16;          // 12 rx_clk and 5 pclk periods, so every clock keeps its phase
+  localparam real CORE_RESET_CYCLES = 12.8;     // minimum reset lengths: 80 ns for the core and APB resets
+  localparam real RX_RESET_CYCLES = 6.4;        // and 40 ns for a lane reset
 
   localparam logic [31:0] ID_VALUE = {24'h484442, 8'(ENGINES)};
 
@@ -67,13 +70,18 @@ module padma_hdb_tb;
   real rx_phase [PARTITIONS];
   real apb_phase;
   bit loaded;
+  bit random_start;                             // first reset at the minimum lengths, then every register read
+  realtime origin;                              // time zero of the case
+  bit judging;                                  // the resets have been asserted, outputs are checked
+  bit case_running;                             // the case's events, seeds and lanes run
+  logic lane_start [PARTITIONS];
 
   logic core_clk = 1'b0;
   logic bench_clk = 1'b0;                       // copy of core_clk for the bench's waiting processes
   logic pclk = 1'b0;
   logic rx_clk [PARTITIONS];
-  logic rst_core_n = 1'b0;
-  logic rst_apb_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_apb_n = 1'b1;
   logic rst_rx_n [PARTITIONS];
   logic test_mode = 1'b0;                       // set for a whole run, with rx_clk and pclk held low
   logic apb_clock;                              // the clock that the APB slave runs on
@@ -106,7 +114,8 @@ module padma_hdb_tb;
   initial begin
     for (int lane = 0; lane < PARTITIONS; lane++) begin
       rx_clk[lane] = 1'b0;
-      rst_rx_n[lane] = 1'b0;
+      rst_rx_n[lane] = 1'b1;
+      lane_start[lane] = 1'b0;
     end
   end
 
@@ -161,9 +170,16 @@ module padma_hdb_tb;
   for (genvar lane = 0; lane < PARTITIONS; lane++) begin : lanes
     assign lane_clock[lane] = test_mode ? core_clk : rx_clk[lane];
 
+    // The case times entry i from the lane clock's falling edge i + 1 after time zero and its phase
+    initial begin
+      wait (case_running);
+      #((test_mode ? 0.0 : rx_phase[lane]) + 0.001);
+      lane_start[lane] = 1'b1;
+    end
+
     hdb_lane_driver #(.LANE(lane)) u_driver (
       .rx_clk    (lane_clock[lane]),
-      .start     (loaded),
+      .start     (lane_start[lane]),
       .lane_data (lane_data[lane]),
       .lane_valid(lane_valid[lane]),
       .lane_mark (lane_mark[lane]),
@@ -240,6 +256,7 @@ module padma_hdb_tb;
     if (!$value$plusargs("error_limit=%d", error_limit)) begin
       error_limit = 20;
     end
+    random_start = $test$plusargs("random_start");
     for (int i = 0; i < 65536; i++) begin
       seed_index[i] = -1;
     end
@@ -369,7 +386,7 @@ module padma_hdb_tb;
     end
     apb_period = test_mode ? core_period : core_period * 3.2;
     $display("BENCH test %s: %0d seeds, %0d events, core period %0.3f ns%0s", test, seed_count, event_count,
-             core_period, test_mode ? ", test mode" : "");
+             core_period, test_mode ? ", test mode" : random_start ? ", registers read after the first reset" : "");
     loaded = 1'b1;
   end
 
@@ -417,15 +434,76 @@ module padma_hdb_tb;
     end
   end
 
+  // RESETS AT POWER-UP
+  // Every reset pin starts high and falls only after the preamble, by which time each reset synchronizer has
+  // passed the high level (two core_clk edges, then two pclk edges behind the core synchronizer, 50 ns at most).
+  // A flop held in reset from time zero gets no edge in simulation, and one behind a closed clock gate then keeps
+  // its start value. In a normal run the case's time zero is at the fall, so its first release gives a reset of
+  // 16.3 core cycles.
+  initial begin
+    real preamble;
+    origin = 0.0;
+    judging = 1'b0;
+    case_running = 1'b0;
+    wait (loaded);
+    preamble = real'(PREAMBLE_CYCLES) * core_period;
+    #(preamble - $realtime);
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    for (int lane = 0; lane < PARTITIONS; lane++) begin
+      rst_rx_n[lane] = 1'b0;
+    end
+    judging = 1'b1;
+    if (random_start) begin
+      check_reset_values();
+      // The case starts with the resets released, at a whole number of preambles so the clocks keep their phases
+      origin = preamble * ($floor($realtime / preamble) + 1.0);
+      #(origin - $realtime);
+    end else begin
+      origin = $realtime;
+    end
+    case_running = 1'b1;
+  end
+
+  // Every counter and status register must read its reset value after a first reset at the minimum lengths,
+  // whatever the flops held before it. The lane resets end first, the core and APB resets together.
+  task automatic check_reset_values();
+    #(RX_RESET_CYCLES * core_period);
+    for (int lane = 0; lane < PARTITIONS; lane++) begin
+      rst_rx_n[lane] = 1'b1;
+    end
+    #((CORE_RESET_CYCLES - RX_RESET_CYCLES) * core_period);
+    rst_core_n = 1'b1;
+    rst_apb_n = 1'b1;
+
+    // The bridge answers with PSLVERR until its handshake has restarted, eight pclk cycles after the release
+    repeat (8) @(posedge apb_clock);
+    expect_register(12'h000, ID_VALUE, ID_VALUE);
+    for (int address = 'h004; address <= 'h024; address += 4) begin
+      expect_register(12'(address), 0, 0);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int r = 0; r < 12; r++) begin
+        expect_register(12'('h100 + 'h80 * p + 4 * r), r == 7 ? 16 : 0, r == 7 ? 16 : 0);
+      end
+    end
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int offset = 0; offset < 12; offset += 4) begin
+        expect_register(engine_register(engine, offset), 0, 0);
+      end
+    end
+    $display("BENCH every register at its reset value after the first reset");
+  endtask
+
   // TIME AND FAILURES
 
   function automatic longint now_mcyc();
-    return longint'($realtime * 1000.0 / core_period);
+    return longint'(($realtime - origin) * 1000.0 / core_period);
   endfunction
 
   task automatic wait_until(input longint time_mcyc);
     real target;
-    target = real'(time_mcyc) / 1000.0 * core_period;
+    target = origin + real'(time_mcyc) / 1000.0 * core_period;
     if (target > $realtime) begin
       #(target - $realtime);
     end
@@ -447,7 +525,7 @@ module padma_hdb_tb;
   initial begin
     errors = 0;
     core_cycles = 0;
-    wait (loaded);
+    wait (case_running);
     #(real'(watchdog_cycles) * core_period);
     fail($sformatf("watchdog after %0d core cycles; next seed %0d of %0d, APB step %0d", watchdog_cycles,
                    seed_current, seed_count, apb_step));
@@ -506,7 +584,7 @@ module padma_hdb_tb;
     roads_incomplete = 0;
     seeds_late = 0;
     incomplete_since_reset = 0;
-    wait (loaded);
+    wait (case_running);
     for (int k = 0; k < event_count; k++) begin
       if (event_op[k] >= OP_RD_EQ) begin
         continue;
@@ -587,7 +665,7 @@ module padma_hdb_tb;
 
   initial begin
     seed_current = 0;
-    wait (loaded);
+    wait (case_running);
     forever begin
       @(negedge bench_clk);
       if (!rst_core_n) begin
@@ -759,10 +837,9 @@ module padma_hdb_tb;
   int seed_waiting_count;
 
   always @(posedge core_clk) begin
-    if (loaded) begin
+    if (judging) begin
       if (!rst_core_n) begin
-        // The first edge of the run lets the reset act before its outputs are judged
-        if (core_cycles > 0 && (road_valid !== 1'b0 || seed_ready !== 1'b0)) begin
+        if (road_valid !== 1'b0 || seed_ready !== 1'b0) begin
           fail($sformatf("road_valid %b or seed_ready %b high during the core reset", road_valid, seed_ready));
         end
         road_held = 1'b0;
@@ -870,7 +947,7 @@ module padma_hdb_tb;
 
   initial begin
     logic [33:0] after_rise;
-    wait (loaded);
+    wait (judging);
     forever begin
       @(posedge apb_clock);
       #(apb_period / 4.0);
@@ -963,7 +1040,7 @@ module padma_hdb_tb;
     real cycle_end;
     int figure;
     apb_step = 0;
-    wait (loaded);
+    wait (case_running);
     for (int k = 0; k < event_count; k++) begin
       if (event_op[k] < OP_RD_EQ) begin
         continue;
@@ -1039,6 +1116,10 @@ module padma_hdb_tb;
           figure = int'(1000.0 * real'(steps_end - steps_start) / real'(ENGINES) / (cycle_end - cycle_start));
           $display("BENCH %0d layer steps over %0.0f core cycles", steps_end - steps_start, cycle_end - cycle_start);
           $display("FIGURE steps_per_kcycle %0d", figure);
+          if (figure < int'(event_a[k])) begin
+            fail($sformatf("%0d layer steps per engine and 1000 cycles, the specified sustained rate is %0d", figure,
+                           event_a[k]));
+          end
         end
         OP_LATENCY_FIGURE: begin
           figure = 0;

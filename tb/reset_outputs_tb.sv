@@ -211,6 +211,34 @@ module reset_outputs_tb;
     end
   end
 
+  // PARTITION STRAPS
+  // The constraints treat partition_index as a static input, bounded from its pin with no hold check. That holds
+  // only while each strap keeps the value tied at the top, which is asserted at the partition's pin from the
+  // first release of the core reset on, in the routed netlist as in the RTL. The partition registers the strap on
+  // every core_clk edge and leaves reset two edges after the pin, so its register holds the tie before use.
+  logic [1:0] strap [PARTITIONS];
+  bit straps_held = 1'b0;
+
+  assign strap[0] = dut.u_part0.partition_index;
+  assign strap[1] = dut.u_part1.partition_index;
+  assign strap[2] = dut.u_part2.partition_index;
+  assign strap[3] = dut.u_part3.partition_index;
+
+  initial begin
+    @(negedge rst_core_n);
+    @(posedge rst_core_n);
+    straps_held = 1'b1;
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_strap
+    always @(strap[p] or posedge straps_held) begin
+      if (straps_held) begin
+        assert (strap[p] === 2'(p))
+        else $error("partition %0d partition_index is %b after the core reset, tied to %0d", p, strap[p], p);
+      end
+    end
+  end
+
   // RESET PULSES
   task automatic core_reset();
     $display("RESET_OUTPUTS reset rst_core_n at %0.3f ns length %0.3f ns", $realtime, CORE_RESET_LENGTH);
