@@ -298,12 +298,15 @@ handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 # project's own checks. The partition's sign-off runs as soon as its views stand, beside the top's
 # flow under make -j, and the top's after it, since the top's check of its levels reads it. Each step
 # runs even when an earlier one fails: it leaves its status in build/signoff, and the target fails if
-# any step did. SIGNOFF_ARGS passes options to the sign-off command (--release --record for a release).
+# any step did. SIGNOFF_ARGS passes options to the sign-off command: a release runs make -j3 signoff
+# SIGNOFF_ARGS=--record, which writes the figures to runs/signoff.csv, and then make signoff-release,
+# which applies the release bars in runs of their own, since the sign-off command compares a release's
+# figures with the record and will not write both in one run.
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-gray-skew check-clock-slew check-utilization \
   check-topmetal2 check-reset-outputs check-scan four-lane-run check-exceptions-listed
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS := $(BUILD_DIR)/signoff/status
-.PHONY: signoff signoff-partition signoff-top signoff-checks
+.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-release
 signoff-partition: $(PARTITION_VIEWS)/hdb_partition.lef
 	@mkdir -p $(SIGNOFF_STATUS)
 	-signoff run signoff/hdb_partition.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/hdb_partition; \
@@ -319,6 +322,11 @@ signoff-checks: handoff
 	@for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check; echo $$? > $(SIGNOFF_STATUS)/$$check; \
 	done
+
+signoff-release:
+	@status=0; for level in hdb_partition padma_hdb; do \
+	  signoff run signoff/$$level.toml -j 6 --release --out $(BUILD_DIR)/signoff/release/$$level || status=1; \
+	done; exit $$status
 
 signoff: signoff-partition signoff-top signoff-checks
 	@status=0; for step in hdb_partition padma_hdb $(SIGNOFF_CHECKS); do \
