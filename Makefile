@@ -317,7 +317,7 @@ signoff-top: handoff | signoff-partition
 	-signoff run signoff/padma_hdb.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/padma_hdb; \
 	  echo $$? > $(SIGNOFF_STATUS)/padma_hdb
 
-signoff-checks: handoff
+signoff-checks: handoff $(PARTITION_BUILD)/place.def $(TOP_BUILD)/place.def
 	@mkdir -p $(SIGNOFF_STATUS)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check; echo $$? > $(SIGNOFF_STATUS)/$$check; \
