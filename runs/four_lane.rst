@@ -7,13 +7,9 @@ copies. A monitor bound into the bench and into each partition follows every lan
 queue, and records the occupancy of the lane's buffers. ``make four-lane-run`` (``checks/four_lane.py``) writes this
 record to ``build/checks/four_lane/four_lane.rst`` from the runs below.
 
-The netlist runs read top run 19 with partition run 18 in its four copies, the layouts of record: ``padma_hdb.v``
-(SHA-256 165de3b9462dda7f) and ``hdb_partition.v`` (SHA-256 f0d3744f8e4b9fed). They use the kit's Verilog models of
+The netlist runs read top run 21 with partition run 25 in its four copies, from the release run: ``padma_hdb.v``
+(SHA-256 7a50b56758385fde) and ``hdb_partition.v`` (SHA-256 87dd1396f136d5ac). They use the kit's Verilog models of
 the cells and SRAMs with the cells' timing off, and start from unknown values.
-
-Partition run 18 predates the latest change to the deskew buffer and the partition, which takes the deskew buffer's
-late-marker flag and arrival number from registers and registers the partition index at its pin. The netlist runs
-therefore check the partition as it was before that change, and the RTL runs check it after.
 
 Runs
 ----
