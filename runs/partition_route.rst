@@ -306,3 +306,29 @@ is not taken.
 
 The release flow takes run 24's settings with the later deskew change (review finding D1). Runs 20 to 24
 used 5 to 8 threads, so they do not repeat exactly in the release run, which uses 8.
+
+Run 25: the release run
+-----------------------
+
+Run 25 is the partition of the release run: ``make -j3 signoff`` from a clean clone with an empty build
+folder, on 8 threads, with run 24's flow and the deskew change of review finding D1. Global routing's repair
+ended at -0.308 ns (worst on the deskew's late flag); extracted after detailed routing setup read -0.755 ns,
+and -0.756 ns after the ECO (one round kept). Its whole sign-off (``signoff run --record``, excerpt in
+``runs/signoff/hdb_partition_run25.txt``) ended FAIL with 24 checks passed. DRC, LVS, antennas, IR drop,
+routing, equivalence, the register comparison, gate-level simulation, crossings and power pass.
+
+- Setup in func: -0.882 ns over 208 endpoints. The worst paths start at ``partition_index_q``, the strap's new
+  register (review finding D4): one of its bits drives 398 fF across the partition into the insert unit's pool
+  entry registers. Behind them come lookup port 1's own paths, bank 1's read registers into lookup port 0, and
+  ``ts_release_number`` into the deskew's late flag (review finding D2). Setup in shift passes (run 18: -0.101 ns
+  on the strap's bound).
+- Hold: -0.013 ns at the fast corner at 4 endpoints into ``u_bank0``'s data inputs, in both modes.
+- Clock slew: 182.4 ps at the typical corner at 3 clock pins of deskew entry registers behind their gates (at most
+  150; run 18 passed).
+- Electrical limits now pass: the port cells removed run 18's 358.9 fF at ``ts_filled``'s buffer. The check
+  failed only on that pending row.
+- Mutants: 25 of 30 over all modules (26 needed), 15 of 20 in control logic by the top's bench.
+
+Still to be tried: a multicycle path from the strap's register, whose value is fixed after the first clock of a
+reset (the reset-output bench asserts that its pin never changes), or a buffer tree on it; the D2 change at the
+release-number compare; hold and clock slew by the ECO stage.
