@@ -45,3 +45,4 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 24,hdb_partition,timing ECO,-,-,1054.56 x 1120,-0.824,-57.322,0.048,0,0,partition_route.rst
 20,padma_hdb,detailed routing,-,-,5894.88 x 1140,-0.487,-,0.084,-,0,top_route.rst
 25,hdb_partition,whole sign-off (release),18105,450499,1054.56 x 1120,-0.882,-72.28,-0.013,12,0,partition_route.rst
+21,padma_hdb,whole sign-off (release),31822,-,5894.88 x 1140,0.075,-,-0.034,1611,0,top_route.rst

@@ -302,3 +302,36 @@ read the clock slew at the typical corner as 60.2 ps at worst (run 19: 209.9 ps,
 other clocks item passed (the check failed only on the pending row that no longer applied). Its antenna
 and load figures were read with run 18's views and are not taken, since the partition's port cells and
 views change with run 24's flow.
+
+Run 21: the release run
+-----------------------
+
+Run 21 is the top of the release run (``runs/release.rst``), with partition run 25's views: port buffers beside the
+partition's pins, an antenna diode at each partition input declared in the abstract, Metal5 obstructions with a
+design rule width of 0.39 um, and timing views with the reset pins' checks and a shift view at every corner. Its
+floorplan is run 20's. Detailed routing ended with 0 violations, and the ECO's extraction read +0.129 ns of setup
+and +0.091 ns of hold after one round (two more undone). Global routing's total overflow was 1,611 by the route
+check's count.
+
+Its whole sign-off (``signoff run --record``, excerpt in ``runs/signoff/padma_hdb_run21.txt``):
+
+- Antennas pass: the 7 nets into partition inputs of run 19 are gone. The check failed only on that pending row.
+- The partitions' ``ts_filled`` loads are gone from the electrical check; it now finds one clock trunk buffer,
+  ``core_clk_tap3_buffer``, with fanout 9 (at most 8) in every mode and corner.
+- Clocks pass, with the clock slew at the typical corner within its limit.
+- Setup and recovery are met in both modes at every corner. The partitions' minimum period misses by 0.755 ns
+  (the partition's own setup). Hold misses at the fast corner by 0.015 ns in func (seed input register into an
+  engine store's data input) and by 0.034 ns in shift at 3 endpoints, one of them a synchronizer's first stage
+  in the APB bridge, which the shift mode times now that scan_en is no longer held there by case analysis.
+- The kit's decks find 19 violations of M5.e, all where the top's Metal5 runs 0.22 um beside a 2 um SRAM supply
+  stripe of ``u_part1`` in its Metal5 bands (run 19: 30). The abstract's Metal5 obstructions carried a design rule
+  width of 0.39 um for the first time, so that the router would space its wires 0.24 um from them; it did not.
+  Next: grow the wide stripes' obstructions by 0.03 um in the abstract. The decks also marked 11 M3.d and 1 M5.d
+  (minimum area) within the mirrored partitions' outlines at their link pins, which the sign-off does not count
+  inside a black box; they were not looked into.
+
+``make check-clock-tree`` read the block's core_clk skew as 0.977 ns (at most 0.8) and its insertion as 3.542 ns.
+The latest clock pins are again engine store read registers delayed behind their SRAM's clock (up to 3.542 ns),
+which top run 20 had avoided (0.644 ns). The tree differs from run 20's because the partition's views changed the
+trunk's latency targets; the step that takes an SRAM's clock from higher up its tree reported no move in either
+run, so run 20's skew came from the leaf clusters, and why the step made no move was not looked into.
