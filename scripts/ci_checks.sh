@@ -40,11 +40,10 @@ function_lane() {
 
 # LAYOUT
 # Each level through detailed routing, its checks, and the equivalence of its last netlist. To keep
-# the lane within the CI's time, detailed routing stops after 30 minutes of wall time, the antenna
-# repair after it is left out, and no timing ECO round runs (the ECO still extracts, fills and
-# checks). The release run, make without these settings, has none of these bounds: there detailed
-# routing took 63 minutes in partition run 15 and 85 in top run 17.
-export DETAILED_ROUTE_ARGS="-verbose 1 -drc_report_iter_step 5 -droute_time_limit 1800"
+# the lane within the CI's time, the antenna repair after detailed routing is left out and no timing
+# ECO round runs (the ECO still extracts, fills and checks). Detailed routing keeps the release flow's
+# bound of an hour: the partition's took 29.5 minutes in the release run (partition run 25), and a CI
+# trial stopped at 30 minutes with 137 violations, after which the stock flow stops on unrouted nets.
 export SKIP_ANTENNA_REPAIR_POST_DRT=1
 CI_LAYOUT_SETTINGS="PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0"
 layout_lane() {

@@ -93,13 +93,13 @@ ECO stage, then checks the floorplan, the constraints, the routing (DRC, overflo
 equivalence of the routed netlist to the RTL at each level, and runs `signoff run --early` on each placed level.
 It ends with a line `ci: N passed, N failed`.
 
-To stay inside its time, the CI bounds each level's detailed routing to 30 minutes (the release run, plain `make`,
-to an hour), leaves out the antenna repair after detailed routing and runs no round of the timing ECO, so its
-layouts are not the release layouts. The partition's detailed routing took 22 to 40 minutes in partition runs 20
-to 25, so a CI layout may stop with router violations, which `signoff/pending` lists. The last trial of `.ci/run`
-on a clean clone passed all 16 steps in 31 minutes, on an earlier flow (commit "Pending list brought to partition
-run 18 and top run 19"); the current flow has not had a trial. The route check reads slack with wires estimated
-from the routed database's placement, not extracted; the extracted figures come from the sign-off runs.
+To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the
+timing ECO, so its layouts are not the release layouts. Detailed routing keeps the release flow's bound of an
+hour, since the partition's took 22 to 40 minutes in partition runs 20 to 25. The last trial of `.ci/run` on a
+clean clone that ran to its end passed all 16 steps in 31 minutes, on an earlier flow (commit "Pending list
+brought to partition run 18 and top run 19"); a trial of the current flow is recorded in `runs/release.rst`. The
+route check reads slack with wires estimated from the routed database's placement, not extracted; the extracted
+figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
 level and the project's own checks, and `make signoff-release` then applies the release bars. Other targets:
