@@ -5,25 +5,23 @@ Padma-HDB is delivered as one hard block, ``padma_hdb``, with four copies of the
 ``hdb_partition`` inside. This note lists what the chip level must provide and what it can rely on. Ports, word
 layouts and registers are in the Padma-HDB interface notes, the behaviour behind them in the specification.
 
-The layout figures below come from top run 19, which places the views of partition run 18, from the sign-off runs
-on those two layouts and from the project's own checks on them. Each figure names its run. Neither level is signed
-off yet (see Open items).
+The layout figures below come from the release run: top run 21, which places the views of partition run 25, the
+sign-off runs on those two layouts and the project's own checks on them. Each figure names its run. Neither level is
+signed off (see Open items).
 
 Outline and pins
 ----------------
 
 The block is long and narrow. It sits between the link deserializers to the south and the track fitter to the
 north, and the neighbours' pitch fixes its height of 1140 um. The outline is frozen at 5894.88 x 1140 um
-(Floorplan and area budget, section Frozen outline). The partitions sit in a row, ``u_part0`` furthest west, two on
-each side of the top logic.
+(Floorplan and area budget, section Frozen outline), and top run 21 has exactly this die. The partitions sit in a
+row, ``u_part0`` furthest west, two on each side of the top logic.
 
-Top run 19 is 5892.00 um wide, because its floorplan still sized the top logic from the run's synthesized area,
-and it kept 40.32 um between the partitions of each pair. The flow now sets the frozen width and 24.96 um pair
-channels. From those settings, and not yet from a run, the next layout moves the pins of lane 1 by 15.36 um to the
-west, those of lane 2 by 18.24 um and of lane 3 by 2.88 um to the east, the north pins by 1.44 um to the east and
-the east edge by 2.88 um. Lane 0 and the heights of the west and east pins stay.
+In top run 21 the lower left corners of ``u_part0`` to ``u_part3`` are at x = 50.40, 1129.92, 3750.72 and
+4830.24 um, all at y = 10.08 um, and the east pair is mirrored. This leaves 24.96 um between the partitions of each
+pair and 1566.24 um for the top logic between ``u_part1`` and ``u_part2``.
 
-Every signal pin lies on the die edge on Metal2 to Metal4. Positions are the pin centres in top run 19's DEF, from
+Every signal pin lies on the die edge on Metal2 to Metal4. Positions are the pin centres in top run 21's DEF, from
 the block's lower left corner. Pins on Metal2 and Metal4 are 0.2 um wide and 0.72 um deep, pins on Metal3 0.72 um
 deep and 0.2 um wide.
 
@@ -37,19 +35,19 @@ deep and 0.2 um wide.
    * - south
      - lane 0: ``lane0_data[31:0]``, ``lane0_valid``, ``lane0_mark``, ``rx_clk0``, ``rst_rx0_n``
      - Metal2
-     - x 507.84 to 647.52, ``rx_clk0`` at 583.68
+     - x 508.32 to 647.52, ``rx_clk0`` at 583.68
    * - south
      - lane 1, the same pins
      - Metal2
-     - x 1602.72 to 1742.40, ``rx_clk1`` at 1678.56
+     - x 1587.84 to 1727.04, ``rx_clk1`` at 1663.20
    * - south
      - lane 2, the same pins
      - Metal2
-     - x 4189.92 to 4329.60, ``rx_clk2`` at 4253.76
+     - x 4208.16 to 4347.84, ``rx_clk2`` at 4272.00
    * - south
      - lane 3, the same pins
      - Metal2
-     - x 5284.80 to 5424.48, ``rx_clk3`` at 5348.64
+     - x 5287.68 to 5427.36, ``rx_clk3`` at 5351.52
    * - west
      - ``seed_data[95:0]``, ``seed_ready``, ``seed_valid``
      - Metal3
@@ -57,7 +55,7 @@ deep and 0.2 um wide.
    * - north
      - ``road_data[127:0]``, ``road_valid``, ``road_ready``, ``core_clk``, ``rst_core_n``
      - Metal4
-     - x 2684.16 to 3207.84, ``core_clk`` at 2943.84
+     - x 2685.60 to 3209.28, ``core_clk`` at 2945.28
    * - east
      - ``apb_paddr[11:0]``, ``apb_penable``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_psel``,
        ``apb_pslverr``, ``apb_pwdata[31:0]``, ``apb_pwrite``, ``pclk``, ``rst_apb_n``
@@ -75,8 +73,8 @@ deep and 0.2 um wide.
 The lane pins of each lane stand right under the partition pins that they drive, with the data split in two halves
 around the clock, reset, valid and marker pins, so that the rx trees stay short at the south edge. The north pins are
 centred on the die with ``core_clk`` and ``rst_core_n`` in the middle. The seed, APB and test pins are spread over
-the middle 60% of the west and east edges (``flow/padma_hdb/pins.tcl``). Since the pins follow the partitions and
-the outline, they move with them, as above.
+the middle 60% of the west and east edges (``flow/padma_hdb/pins.tcl``). Since the lane pins follow the partitions
+and the north pins the centre of the outline, a change in either moves them.
 
 Clocks
 ------
@@ -92,33 +90,35 @@ Clocks
      - Limit
    * - ``core_clk``
      - 160 MHz, from the chip clock generator
-     - 19,633 (top logic 6,353, each partition 3,320)
-     - 2.527 to 3.476
-     - 1.080 to 1.475
+     - 19,709 (top logic 6,353, each partition 3,339)
+     - 2.565 to 3.542
+     - 1.089 to 1.522
      - insertion at most 5.1 ns, skew at most 0.8 ns
    * - ``rx_clk<N>``
      - 120 MHz, recovered by the lane deserializer
      - 499 in partition N
-     - 1.157 to 1.225
-     - 0.471 to 0.497
+     - 1.199 to 1.323
+     - 0.484 to 0.529
      - insertion at most 2.7 ns, skew at most 0.5 ns
    * - ``pclk``
      - 50 MHz
      - 57 in the APB bridge
-     - 1.444 to 1.455
-     - 0.603 to 0.608
+     - 1.632 to 1.659
+     - 0.655 to 0.667
      - none stated
 
 The insertion is the late arrival at every register clock pin from the block's clock pin, with extracted wires,
-as ``make check-clock-tree`` read it on top run 19 with partition run 18 inside. The ``core_clk`` spread over the
-whole block is 0.949 ns at the slow corner, over its 0.8 ns limit, and 0.395 ns at the fast corner.
+as ``make check-clock-tree`` read it on top run 21 with partition run 25 inside. The ``core_clk`` spread over the
+whole block is 0.977 ns at the slow corner, over its 0.8 ns limit, and 0.433 ns at the fast corner. Within each
+partition it is 0.365 ns at the slow corner. The top logic's own registers spread over 0.757 ns, and the latest of
+them are SRAM read registers of the engines' candidate stores, delayed behind their SRAM's clock.
 
 The rx clocks are frequency-locked to ``core_clk`` (3:4) with unknown phase, and ``pclk`` is unrelated. The block
 times every path between them as a crossing, so the chip needs no phase relation between them. The block has no
 generated clock and no clock output.
 
 The core and APB budgets count from the mean clock arrival at the block's port registers (see Interface timing).
-The sign-off of top run 19 read these means:
+The sign-off of top run 21 read these means:
 
 .. list-table::
    :header-rows: 1
@@ -128,22 +128,22 @@ The sign-off of top run 19 read these means:
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk``, func
-     - 2.902
-     - 1.838
-     - 1.246
+     - 3.013
+     - 1.934
+     - 1.327
    * - ``core_clk``, shift
-     - 2.905
-     - 1.841
-     - 1.249
+     - 3.014
+     - 1.935
+     - 1.328
    * - ``pclk``
-     - 1.416
-     - 0.915
-     - 0.629
+     - 1.522
+     - 0.977
+     - 0.653
 
 The chip's own registers on the seed, road and APB links should take their clock at about these times after the
 edge at the block's pin. The block's timing views carry the insertion in their arcs.
 
-Inside the block, the top's ``core_clk`` trunk feeds each partition's clock pin. The partition's views of run 18
+Inside the block, the top's ``core_clk`` trunk feeds each partition's clock pin. The partition's views of run 25
 give its own insertion from that pin, and the minimum period at which the partition alone meets setup:
 
 .. list-table::
@@ -151,35 +151,39 @@ give its own insertion from that pin, and the minimum period at which the partit
 
    * - Partition clock pin
      - Corner
-     - Clock tree path, min to max (ns, at 0.1 ns input slew)
+     - Clock tree path, min to max (ns, rising edge at 0.1 ns input slew)
      - Minimum period (ns)
    * - ``core_clk``
      - slow
-     - 1.412 to 1.968
-     - 7.108
+     - 1.483 to 2.017
+     - 7.005
    * - ``core_clk``
      - typical
-     - 0.911 to 1.246
-     - 4.411
+     - 0.970 to 1.309
+     - 4.302
    * - ``core_clk``
      - fast
-     - 0.624 to 0.832
-     - 2.877
+     - 0.664 to 0.895
+     - 2.860
    * - ``rx_clk``
      - slow
-     - 1.119 to 1.192
-     - 4.267
+     - 1.158 to 1.276
+     - 4.151
    * - ``rx_clk``
      - typical
-     - 0.709 to 0.756
-     - 2.632
+     - 0.735 to 0.805
+     - 2.570
    * - ``rx_clk``
      - fast
-     - 0.474 to 0.503
-     - 1.721
+     - 0.489 to 0.532
+     - 1.682
 
-The partition of run 18 therefore meets 160 MHz at the typical and fast corners and misses it by 0.858 ns at the
-slow corner.
+The partition of run 25 therefore meets 160 MHz at the typical and fast corners and misses it by 0.755 ns at the
+slow corner. The top's sign-off of run 21 reads the same 7.005 ns at each of the four partitions' ``core_clk``
+pins. The views session also reports the late ``core_clk`` arrival from the pin at the slow corner, with extracted
+wires: 1.756 to 2.121 ns (mean 1.927 ns) at the registers and 1.560 to 1.620 ns at the five SRAMs. The partition's
+shift views give a ``core_clk`` minimum period of 8.018, 5.314 and 3.873 ns at the slow, typical and fast corners,
+well inside the 40 ns shift cycle.
 
 Interface timing
 ----------------
@@ -303,8 +307,9 @@ Power
 
 The block has one supply, ``VDD`` with ``VSS``, which also feeds the SRAM arrays. Its supply pins are its
 TopMetal2 straps, 4 um wide, which run east to west across the whole width and reach both the west and the east
-edge. In top run 19 there are 23 ``VSS`` straps, centred at y = 21.34 + 50k um (k = 0 to 22), and 22 ``VDD``
-straps, centred at y = 46.34 + 50k um (k = 0 to 21). The chip's grid joins them on TopMetal2 at the edges.
+edge. In top run 21 there are 23 ``VSS`` straps, centred at y = 21.34 + 50k um (k = 0 to 22), and 22 ``VDD``
+straps, centred at y = 46.34 + 50k um (k = 0 to 21), each from x = 0 to 5894.88 um. The chip's grid joins them on
+TopMetal2 at the edges.
 
 The specification limits the static IR drop to 3% per rail, and the drops of the two levels add, so each level is
 held to 1.5% by its sign-off limits. The figures below are static, with ideal supplies at the level's own pins
@@ -317,20 +322,29 @@ held to 1.5% by its sign-off limits. The figures below are static, with ideal su
      - Value
      - Run
    * - static IR drop of the partition, ``VDD`` / ``VSS``
-     - 0.126% (1.51 mV) / 0.127% (1.53 mV), at most 1.5%
-     - partition sign-off, run 18
+     - 0.137% (1.65 mV) / 0.110% (1.32 mV), at most 1.5%
+     - partition sign-off, run 25
    * - static IR drop of the top, ``VDD`` / ``VSS``
-     - 0.281% (3.37 mV) / 0.276% (3.32 mV), at most 1.5%
-     - top sign-off, run 19
-   * - both levels
-     - 0.41% of the 3%
+     - 0.252% (3.03 mV) / 0.231% (2.77 mV), at most 1.5%, an estimate (see below)
+     - top sign-off, run 21
+   * - both levels, ``VDD`` / ``VSS``
+     - 0.389% / 0.341% of the 3%
      - sum of the two runs
-   * - power on the ``workload`` run, typical corner
-     - 174.1 mW, with each partition at its own 34.98 mW
-     - top sign-off, run 19
+   * - power of one partition on its ``workload`` run, typical corner
+     - 35.12 mW
+     - partition sign-off, run 25
+   * - power of the top on its ``workload`` run, typical corner
+     - 33.16 mW, without the partitions' own power (see below)
+     - top sign-off, run 21
 
-The chip's own drop up to the straps comes on top of these figures. The power figure comes from a simulation
-without cell delays, so it leaves out glitch power.
+The chip's own drop up to the straps comes on top of these figures. The power figures come from simulations without
+cell delays, so they leave out glitch power.
+
+The levels check of top run 21's sign-off found no sign-off run of the partition that had judged the GDS that the
+top places (see Open items), so the top's sign-off counted each partition only with the power that its timing view
+states. Its power and IR drop therefore leave out most of the
+partitions' current and are estimates. The block's total power on the ``workload`` run is not available from a
+finished report of the release run.
 
 Keep-outs and routing layers
 ----------------------------
@@ -343,9 +357,9 @@ Keep-outs and routing layers
 - Inside, the partitions route Metal1 to Metal5 with their grid on Metal5 and TopMetal1, and the top crosses them
   only in their Metal5 bands. None of this is open to the chip.
 - TopMetal2 lines wider than 5 um must keep 5 um from any TopMetal2 line that they run beside for more than 50 um
-  (the kit's rule TM2.bR). The block's straps are 4 um wide, and the outermost ones lie 16.66 um inside the north
-  edge and 19.34 um inside the south edge, so a chip line outside the outline keeps that space. A wide chip line that
-  joins the straps at the west or east edge meets them end on.
+  (the kit's rule TM2.bR). The block's straps are 4 um wide, and in top run 21 the outermost ones lie 16.66 um
+  inside the north edge and 19.34 um inside the south edge, so a chip line outside the outline keeps that space. A
+  wide chip line that joins the straps at the west or east edge meets them end on.
 
 Scan
 ----
@@ -381,20 +395,27 @@ Hand-off views
    * - ``padma_hdb_slow.spef``, ``padma_hdb_typ.spef``, ``padma_hdb_fast.spef``
      - extracted parasitics, one extraction with the wire capacitance scaled by 1.12, 1.0 and 0.88
    * - ``padma_hdb_func.sdc``, ``padma_hdb_shift.sdc``
-     - the block's constraints of each mode, with the reason for every exception beside it (Padma-HDB timing
-       constraints, section Exceptions)
+     - the block's constraints of each mode as the timer read them, written by the views session of that mode at
+       the slow corner
 
-The partition's folder also holds ``hdb_partition_shapes.lef``, its abstract before the partition's own wires at the
-pins are moved from the obstructions into the pins. The top does not use it.
+The abstract is the only LEF of either level in the hand-off. The partition's intermediate abstract, before its own
+wires at the pins are moved from the obstructions into the pins, stays in the build folder.
 
 Some points about these files:
 
 - The views of ``func`` time each reset pin as an input of every clock, so they carry recovery and removal checks
   at the reset pins. The constraints themselves only bound assertion. A chip that drives the resets asynchronously
   bounds them with ``set_max_delay`` and no hold check, as the block's constraints do.
-- The views leave out the constraints' port drivers, since the chip drives the pins with its own cells.
-- The SDC files source the sign-off command's SDC helper (``at_mean_arrival``). A tool without it must set the core
-  and APB budgets against the mean arrival given above.
+- The views and the SDC files leave out the constraints' port drivers, since the chip drives the pins with its own
+  cells. The output loads of 20 fF stay in the SDC files.
+- The SDC files need none of the sign-off command's helper procedures. Each core and APB budget is set against the
+  clock pin of one register near the mean arrival at the port registers (``-reference_pin``). The views session
+  picked it when it read the constraints, before the extracted wires, so it is not the sign-off's own reference
+  register. In top run 21 these are ``g_engine[2].u_engine.g_slot[4].position_q[14]`` for ``core_clk`` and
+  ``u_apb_bridge.held_addr_q[0]`` for ``pclk`` in ``func``, and ``g_engine[1].u_engine.g_slot[0].mask_q[13]`` in
+  ``shift``. With extracted wires each is clocked within 0.03 ns of the mean arrival given above, at every corner.
+- The SDC files keep none of the comments of the constraint sources. The reason for every exception is in the
+  Padma-HDB timing constraints, section Exceptions, and beside it in the sources under ``constraints/``.
 - A flat timing run of the whole block must also read ``checks/flat_timing.sdc`` after ``padma_hdb_func.sdc``,
   because the top's constraints leave the partitions' own exceptions to the partition. ``make handoff`` does not
   copy that file.
@@ -402,46 +423,73 @@ Some points about these files:
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are the rows at partition run 18 and top run 19:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows at the release run, partition run 25
+and top run 21:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - partition setup
-     - -0.908 ns in ``func`` over 234 endpoints at the slow corner, -0.583 ns at ``ts_arrived_number``, -0.101 ns
-       in ``shift`` from ``partition_index``; hold met in both modes (partition run 18)
-   * - partitions' ``core_clk`` minimum period at the top
-     - misses by 0.858 ns, the partition's own setup; the top's own setup, hold and recovery are met (top run 19)
-   * - partition electrical
-     - 358.9 fF on one held port buffer at the slow corner, at most 300 (partition run 18)
+   * - partition setup and hold
+     - -0.882 ns in ``func`` over 208 endpoints at the slow corner, worst from the strap's register
+       ``partition_index_q`` (398 fF across the partition) into the insert unit, then lookup port 1's own paths,
+       bank 1's read registers into lookup port 0 and ``ts_release_number`` into the deskew's late flag. Hold misses
+       by 0.013 ns at the fast corner at 4 endpoints into ``u_bank0``'s data inputs, in both modes. Setup in
+       ``shift`` is met (partition run 25 sign-off).
+   * - partition clock slew
+     - 182.4 ps at the typical corner at 3 clock pins of deskew entry registers behind their clock gates, at most
+       150 (partition run 25 sign-off)
    * - partition mutants
-     - 25 of 30 caught, 14 of 20 in control logic by the top's bench alone (partition run 18)
-   * - top antennas
-     - 7 nets into partition input pins over the antenna ratio, worst 944.96 against 200 (top run 19)
+     - 25 of 30 caught over all modules by both benches, 26 needed. In control logic 19 of 20 are caught with the
+       partition's bench and 15 of 20 by the top's bench alone, which is what counts at a release (partition run 25
+       sign-off)
+   * - partition constraints
+     - 2 unconstrained endpoints in each mode, the D pins of the strap's register ``partition_index_q``, which the
+       constraints reach only through the strap's ``set_max_delay`` from an unclocked port. The sign-off's own
+       constrained check passes (partition run 25).
+   * - partitions' ``core_clk`` minimum period at the top
+     - misses by 0.755 ns at each of the four partitions' ``core_clk`` pins at the slow corner, the partition's own
+       setup. The top's own setup and recovery are met in both modes at every corner (top run 21 sign-off).
+   * - top hold
+     - -0.015 ns in ``func`` at the fast corner at 1 endpoint, from ``u_seed_input.head_q[26]`` into a data input of
+       engine 0's lower candidate store. -0.034 ns in ``shift`` at the fast corner at 3 endpoints, worst from
+       ``u_apb_bridge.pclk_active_q`` into the first stage of ``u_apb_bridge.u_pclk_ready_sync`` (top run 21
+       sign-off).
    * - top electrical
-     - the partitions' ``ts_filled`` pins drive 343 to 345 fF, at most 300 (top run 19)
-   * - top clock slew
-     - 209.9 ps at two engine registers at the typical corner, at most 150 (top run 19)
+     - fanout 9 at the clock trunk buffer ``core_clk_tap3_buffer``, at most 8, in both modes at every corner (top
+       run 21 sign-off)
    * - top DRC
-     - 30 Metal5 spacing violations (M5.e) within the outlines of ``u_part0`` and ``u_part1`` (top run 19)
-   * - top constraints
-     - 8 unconstrained endpoints at the partitions' reset pins (top run 16)
+     - 19 Metal5 spacing violations (M5.e), where the top's Metal5 runs 0.22 um from a wide Metal5 line of a
+       partition and 0.24 um is needed, 14 within the outline of ``u_part1`` and 5 within that of ``u_part2``. The
+       kit's decks also mark 11 M3.d and 1 M5.d (minimum area) inside the partitions' outlines at their pin edges,
+       which the sign-off does not count, since it takes the partitions as black boxes (top run 21 sign-off).
    * - levels
-     - no whole sign-off PASS of the partition yet, so none stands for the GDS that the top places
+     - no whole sign-off PASS of the partition (partition run 25: clocks, slack and mutants open), so no PASS stands
+       for the GDS and RTL that the top places
+   * - top constraints
+     - 8 unconstrained endpoints at the four partitions' ``rst_core_n`` and ``rst_rx_n`` pins (top run 21). The
+       partition's views carry setup and hold checks at these pins since partition run 25, yet the top's constraint
+       check still counts them unconstrained, which was not looked into further.
+   * - block ``core_clk`` skew
+     - 0.977 ns, at most 0.8, with insertion 3.542 ns (``make check-clock-tree``, top run 21). The latest are SRAM
+       read registers of the engines' stores, delayed behind their SRAM's clock.
+   * - flat timing
+     - setup -0.754 ns in ``func`` at the slow corner over 557 endpoints, the partitions' own paths
+       (``make check-flat-timing``, top run 21)
    * - routing, partition
-     - total overflow 81 after global routing and -0.672 ns setup in ``func`` and -0.211 ns in ``shift`` with
-       estimated wires; detailed routing ends with 0 violations (partition run 18)
+     - total overflow 12 after global routing and -0.687 ns setup in ``func`` with estimated wires. Detailed routing
+       ends with 0 violations (partition run 25).
    * - routing, top
-     - 2,263 gcells over capacity after global routing and -0.318 ns setup with estimated wires; detailed routing
-       ends with 0 violations (top run 19)
+     - total overflow 1611 after global routing and -0.309 ns setup with estimated wires, where the ECO's extraction
+       read +0.129 ns. Detailed routing ends with 0 violations (top run 21).
+   * - CI routing time
+     - partition runs 20 to 25 took 22 to 40 minutes of detailed routing to reach 0 violations. The CI bounds it to
+       an hour, as the release flow does, and a CI layout may still stop with violations left.
 
-The block's ``core_clk`` skew (0.949 ns against 0.8 ns, ``make check-clock-tree`` on top run 19) is missed too. It is
-the project's own check, not a sign-off row.
-
-Changes since these runs address several rows, and no run has measured them yet: the partition's timing views now
-carry checks at the reset pins (the unconstrained endpoints), each partition port has its buffer beside the pin and
-an antenna diode at each input (``ts_filled`` and the antenna nets), the abstract spaces the top's Metal5 from the
-SRAM stripes (M5.e), and the partition registers ``partition_index`` at its pin, computes the deskew compare a
-cycle ahead and drives ``ts_arrived_number`` from a register (the partition's setup).
+Closed since partition run 18 and top run 19: the partition's electrical limits and its setup in ``shift`` pass in
+partition run 25's sign-off. In top run 21's sign-off no net breaks an antenna rule and every pin load is within
+its limit, now that each partition port has its buffer beside the pin and an antenna diode at each input. The top's
+clock slew is 88.5 ps at worst at the typical corner. The partition's abstract now gives its Metal5 obstructions a
+design rule width of 0.39 um, which the router did not keep to everywhere, and the M5.e violations went from 30
+within ``u_part0`` and ``u_part1`` to the 19 above.

@@ -324,10 +324,10 @@ Its whole sign-off (``signoff run --record``, excerpt in ``runs/signoff/padma_hd
   engine store's data input) and by 0.034 ns in shift at 3 endpoints, one of them a synchronizer's first stage
   in the APB bridge, which the shift mode times now that scan_en is no longer held there by case analysis.
 - The kit's decks find 19 violations of M5.e, all where the top's Metal5 runs 0.22 um beside a 2 um SRAM supply
-  stripe of ``u_part1`` in its Metal5 bands (run 19: 30). The abstract's Metal5 obstructions carried a design rule
+  stripe in the Metal5 bands of ``u_part1`` (14) and ``u_part2`` (5) (run 19: 30). The abstract's Metal5 obstructions carried a design rule
   width of 0.39 um for the first time, so that the router would space its wires 0.24 um from them; it did not.
   Next: grow the wide stripes' obstructions by 0.03 um in the abstract. The decks also marked 11 M3.d and 1 M5.d
-  (minimum area) within the mirrored partitions' outlines at their link pins, which the sign-off does not count
+  (minimum area) within the partitions' outlines at their inner pin edges, which the sign-off does not count
   inside a black box; they were not looked into.
 
 ``make check-clock-tree`` read the block's core_clk skew as 0.977 ns (at most 0.8) and its insertion as 3.542 ns.

@@ -41,7 +41,7 @@ come from that run unless a row says otherwise; the sign-off summaries are in `r
 | Top hold | >= 0 | -0.015 ns func, -0.034 ns shift (fast corner, 4 endpoints) | top run 21 sign-off |
 | Partitions' core_clk minimum period at the top | >= 0 | -0.755 ns (the partition's own setup) | top run 21 sign-off |
 | Top antennas, clocks, LVS, routing, IR drop, gate-level simulation, equivalence | clean | pass (clock slew 88.5 ps, IR drop 0.25%) | top run 21 sign-off |
-| Top DRC (the kit's decks) | clean | 19 M5.e violations beside SRAM supply stripes in `u_part1`'s Metal5 bands | top run 21 sign-off |
+| Top DRC (the kit's decks) | clean | 19 M5.e violations beside SRAM supply stripes in the Metal5 bands of `u_part1` and `u_part2` | top run 21 sign-off |
 | Top electrical limits | within limits | fanout 9 (at most 8) at one clock trunk buffer | top run 21 sign-off |
 | Router violations | 0 | 0 at both levels | route check, runs 25 and 21 |
 | Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.542 ns, 0.977 ns (fails) | `make check-clock-tree`, top run 21 |
