@@ -340,11 +340,12 @@ held to 1.5% by its sign-off limits. The figures below are static, with ideal su
 The chip's own drop up to the straps comes on top of these figures. The power figures come from simulations without
 cell delays, so they leave out glitch power.
 
-The levels check of top run 21's sign-off found no sign-off run of the partition that had judged the GDS that the
-top places (see Open items), so the top's sign-off counted each partition only with the power that its timing view
-states. Its power and IR drop therefore leave out most of the
-partitions' current and are estimates. The block's total power on the ``workload`` run is not available from a
-finished report of the release run.
+The levels check of top run 21's ``--record`` sign-off found no sign-off run of the partition that had judged the
+GDS that the top places (see Open items), so that run counted each partition only with the power that its timing
+view states (33.16 mW for the block). The release bars' run of the top (``signoff run --release``) found the
+partition's own release run and counted each copy with that run's power: 173.64 mW for the block on the
+``workload`` run, 141.65 mW of it in the partitions. Both runs read the same IR drop at the top (0.252%), which
+therefore leaves out most of the partitions' current and is an estimate.
 
 Keep-outs and routing layers
 ----------------------------

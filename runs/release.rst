@@ -36,7 +36,10 @@ Summary lines
      - SIGNOFF FAIL, 24 passed; failed antenna (a pending row that no longer applied); open DRC (19 M5.e), slack,
        electrical and levels (``runs/signoff/padma_hdb_run21.txt``)
    * - ``signoff run signoff/padma_hdb.toml --release``
-     - TOP_RELEASE
+     - SIGNOFF FAIL, 24 passed; failed antenna (the same stale row), DRC (19 M5.e), slack, electrical, levels (the
+       partition's release run says FAIL) and record: its block power, 173.64 mW, counts each partition with its own
+       release run's power, where the ``--record`` run had found no judged partition run and read 33.16 mW
+       (``runs/signoff/padma_hdb_run21_release.txt``)
    * - ``make check-flat-timing``
      - FAIL: setup -0.754 ns at the slow corner in func over 557 endpoints (the partitions' own paths); hold and
        the shift mode met

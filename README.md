@@ -23,7 +23,11 @@ The release run was one `make -j3 signoff` from a clean clone with an empty buil
 threads), which built both levels from RTL to GDS and views and ran the project's own checks. Its sign-off runs
 had asked for `--release` and `--record` together, which the sign-off command refuses, so they were run again by
 hand in the same clone on the same build: `signoff run --record` at each level, then `signoff run --release`
-(`runs/release.rst`). Partition run 25 and top run 21 in `runs/runs.csv` are its layouts. Figures below
+(`runs/release.rst`). Partition run 25 and top run 21 in `runs/runs.csv` are its layouts. Both `--record` runs
+ended SIGNOFF FAIL (24 checks passed at each level), and both `--release` runs ended SIGNOFF FAIL: the partition on
+its mutants, slack, clocks and a stale pending row, the top on DRC, slack, electrical limits, levels, a stale
+pending row and the record, whose block power (173.6 mW with the partitions' own runs) differs from the
+`--record` run's (33.2 mW, without them). Figures below
 come from that run unless a row says otherwise; the sign-off summaries are in `runs/signoff/` and their figures in
 `runs/signoff.csv`.
 
