@@ -12,7 +12,8 @@ the same build: first ``signoff run --record`` at each level, which wrote ``runs
 build because ``make signoff`` did not build the placed DEF files that it reads. Built afterwards in the same
 clone, it passed, and ``make signoff`` now builds them.
 
-The clone had no ``../shared`` folder, so the sign-off's ``lock`` check was not applicable in these runs.
+The clone had no locked limits beside it, so the sign-off's ``lock`` check was not applicable in these runs; the
+limits that the runs applied are the committed copies in ``signoff/``.
 
 Summary lines
 -------------
