@@ -60,3 +60,16 @@ Summary lines
 
 What the release bars find open is listed in ``signoff/pending`` with its figure, and in the records of partition
 run 25 (``runs/partition_route.rst``) and top run 21 (``runs/top_route.rst``).
+
+CI trial
+--------
+
+A trial of ``.ci/run`` on a clean clone of commit 4275066 (the release's flow, with the CI's bound on detailed
+routing raised to the release flow's hour), with an empty HOME, ran at low priority beside the top's sign-off runs.
+All 17 steps passed in 61 minutes: the function lane (model tests, the exceptions check, design, bench, coverage
+and mutants at both levels, with the partition's mutants on its pending row) and the layout lane (both levels
+through detailed routing, 0 router violations at each, floorplan, constraints, early sign-off, route and
+equivalence checks, and the checks' bad inputs). The partition's detailed routing took 32 minutes. The script
+then failed, because it still required 16 passed steps; it requires 17 since, which that trial's results meet.
+An earlier trial of the same flow with the 30-minute bound stopped the partition's detailed routing with 137
+violations, after which the stock flow stopped on unrouted nets.

@@ -99,9 +99,11 @@ It ends with a line `ci: N passed, N failed`.
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the
 timing ECO, so its layouts are not the release layouts. Detailed routing keeps the release flow's bound of an
-hour, since the partition's took 22 to 40 minutes in partition runs 20 to 25. The last trial of `.ci/run` on a
-clean clone that ran to its end passed all 16 steps in 31 minutes, on an earlier flow (commit "Pending list
-brought to partition run 18 and top run 19"); a trial of the current flow is recorded in `runs/release.rst`. The
+hour, since the partition's took 22 to 40 minutes in partition runs 20 to 25. A trial of `.ci/run` on a clean
+clone of commit "CI: detailed routing keeps the release flow's bound of an hour ..." (4275066), with an empty HOME and run at
+low priority beside the release's sign-off runs, passed all 17 steps in 61 minutes (the partition's detailed
+routing took 32 minutes), but ended with a failure because the script still expected 16 steps; it expects 17
+since, which the trial's step results meet (`runs/release.rst`). The
 route check reads slack with wires estimated from the routed database's placement, not extracted; the extracted
 figures come from the sign-off runs.
 
