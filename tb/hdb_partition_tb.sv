@@ -5,8 +5,8 @@ module hdb_partition_tb;
 
   import hdb_pkg::*;
 
-  localparam int TIMESLICES = 20;               // with words; two more markers close the last of them
-  localparam int MARKERS = TIMESLICES + 2;
+  localparam int TIMESLICES = 20;               // with words; three more markers close the last of them
+  localparam int MARKERS = TIMESLICES + 3;
   localparam int HOT_KEYS = 8;                  // keys of a timeslice with three hits or more
   localparam int BACKGROUND_HITS = 64;
   localparam int FOREIGN_WORDS = 4;             // data words of other partitions' straws
@@ -14,6 +14,10 @@ module hdb_partition_tb;
   localparam int DEPTH_LIMIT = 7;
   localparam int POOL_ENTRIES = 128;
   localparam int EMPTY_GAP = 400;               // rx_clk cycles after the marker of a timeslice without words
+  localparam int FLOOD_TIMESLICE = TIMESLICES;  // short timeslice whose fill starts under closed lookups
+  localparam int FLOOD_WORDS = 4;
+  localparam int FLOOD_TAIL = 40;               // core cycles of closed lookups after the next release
+  localparam int FLOOD_SETTLE = 64;             // idle core cycles before the flooded release
   localparam longint WATCHDOG_CYCLES = 60000;
 
   // CLOCKS, RESETS AND PORTS
@@ -197,6 +201,18 @@ module hdb_partition_tb;
     end
   endtask
 
+  // The timeslice after the last full one carries a few hits of this partition and nothing else
+  task automatic build_flood_timeslice();
+    hit_t hit;
+    for (int i = 0; i < FLOOD_WORDS; i++) begin
+      hit = make_hit(int'(stimulus_random.draw(32)), partition * 512 + int'(stimulus_random.draw(512)),
+                     int'(stimulus_random.draw(1024)));
+      lane_words[FLOOD_TIMESLICE].push_back({6'(stimulus_random.draw(64)), hit});
+      stored[FLOOD_TIMESLICE].push_back(hit);
+      words_kept++;
+    end
+  endtask
+
   // FAILURES
   int errors = 0;
   longint core_cycles = 0;
@@ -227,6 +243,7 @@ module hdb_partition_tb;
       error_limit = 20;
     end
     partition_index = 2'(partition);
+    flood_engine = partition % ENGINES;
     rx_phase = real'(seed % 97) / 97.0 * core_period;
     stimulus_random = new(32'h9E37_79B9 ^ (seed * 32'h0101_0101));
     control_random = new(32'h1234_5678 ^ seed);
@@ -235,6 +252,7 @@ module hdb_partition_tb;
     for (int k = 0; k < TIMESLICES; k++) begin
       build_timeslice(k);
     end
+    build_flood_timeslice();
     $display("BENCH partition %0d, seed %0d: %0d timeslices, %0d words kept, %0d of other partitions", partition,
              seed, TIMESLICES, words_kept, words_foreign);
     loaded = 1'b1;
@@ -296,6 +314,13 @@ module hdb_partition_tb;
   bit stop_issue = 1'b1;
   int outstanding_count = 0;
   logic [REQ_W-1:0] other_requests [ENGINES][$];
+  logic [EPOCH_W-1:0] flood_epoch = '0;
+  int flood_engine;                             // the port of the same number as the partition
+  longint flight_cycle = -1;                    // its lookup that the release closes in flight
+  longint flood_from = -1;                      // core cycles in which that port takes closed lookups
+  longint flood_until = -1;
+  longint flood_release_cycle = -1;             // the release after the flooded one
+  longint flooded_release_cycle = -1;
 
   always @(posedge core_clk) begin
     if (rst_core_n) begin
@@ -316,6 +341,28 @@ module hdb_partition_tb;
     return EPOCH_W'(k + 1);
   endfunction
 
+  // The flooded release closes a lookup whose bucket read is in flight, so its port holds it for a few cycles, and
+  // the flood follows it without a gap. The lookup goes into the port's entry of the same number, so that the four
+  // runs try a different entry each. Every other port and the insert unit are idle, so the fill starts a fixed
+  // number of cycles after the release.
+  task automatic release_in_flight();
+    int padding;
+    while (outstanding_count > 0) begin
+      @(negedge core_clk);
+    end
+    padding = (flood_engine - tags[flood_engine] % PORT_CREDITS + PORT_CREDITS) % PORT_CREDITS;
+    repeat (padding) begin
+      other_requests[flood_engine].push_back({6'd0, epoch_of(FLOOD_TIMESLICE - 4), 38'(control_random.draw(1000))});
+    end
+    while (other_requests[flood_engine].size() > 0 || outstanding_count > 0) begin
+      @(negedge core_clk);
+    end
+    repeat (FLOOD_SETTLE) @(negedge core_clk);
+    flood_epoch = epoch_of(FLOOD_TIMESLICE - 2);
+    flight_cycle = core_cycles + 1;
+    @(negedge core_clk);
+  endtask
+
   initial begin
     wait (loaded);
     for (int j = 0; j < MARKERS; j++) begin
@@ -324,8 +371,12 @@ module hdb_partition_tb;
         fail($sformatf("arrival %0d carries number %04h, expected %04h", j, arrival_number, 16'(FIRST_NUMBER + j)));
       end
       stop_issue = 1'b1;
-      if (j % 3 == 2) begin
+      if (j == FLOOD_TIMESLICE) begin
+        release_in_flight();
+      end else if (j % 3 == 2) begin
         repeat (2 + control_random.draw(8)) @(negedge core_clk);
+      end else if (j == FLOOD_TIMESLICE + 1) begin
+        repeat (4) @(negedge core_clk);
       end else begin
         while (outstanding_count > 0) begin
           @(negedge core_clk);
@@ -338,12 +389,20 @@ module hdb_partition_tb;
       ts_release_epoch = epoch_of(j);
       releases++;
       open_timeslice = -1;
+      // The flood's first request reaches the port in the cycle in which the lookup in flight ends
+      if (j == FLOOD_TIMESLICE) begin
+        flooded_release_cycle = core_cycles;
+        flood_from = core_cycles + 3;
+      end else if (j == FLOOD_TIMESLICE + 1) begin
+        flood_release_cycle = core_cycles;
+        flood_until = core_cycles + 1 + FLOOD_TAIL;
+      end
       @(negedge core_clk);
       ts_release = 1'b0;
 
       // Requests of the closed and of the filling epoch
       @(negedge core_clk);
-      if (j >= 2) begin
+      if (j >= 2 && j != FLOOD_TIMESLICE) begin
         other_requests[j % ENGINES].push_back({6'd0, epoch_of(j - 2), 38'(control_random.draw(32'hFFFF_FFFF))});
         other_requests[(j + 1) % ENGINES].push_back({6'd0, epoch_of(j), 38'(control_random.draw(32'hFFFF_FFFF))});
       end
@@ -528,7 +587,16 @@ module hdb_partition_tb;
         if (!rst_core_n || credits[engine] == 0) begin
           continue;
         end
-        if (other_requests[engine].size() > 0) begin
+        if (engine == flood_engine && core_cycles == flight_cycle) begin
+          request = {6'(tags[engine]), flood_epoch, make_window(FLOOD_TIMESLICE - 2)};
+          send_request(engine, request, 1'b0, FLOOD_TIMESLICE - 2);
+          tags[engine]++;
+        end else if (engine == flood_engine && flood_from >= 0 && core_cycles >= flood_from
+                     && (flood_until < 0 || core_cycles < flood_until)) begin
+          request = {6'(tags[engine]), flood_epoch, 38'(core_cycles)};
+          send_request(engine, request, 1'b1, 0);
+          tags[engine]++;
+        end else if (other_requests[engine].size() > 0) begin
           request = other_requests[engine].pop_front();
           request[47:42] = 6'(tags[engine]);
           send_request(engine, request, 1'b1, 0);
@@ -692,6 +760,67 @@ module hdb_partition_tb;
     end
   end
 
+  // FILL START AGAINST CLOSED LOOKUPS
+  // The fill that starts after the release of FLOOD_TIMESLICE may insert its first word only once no port holds a
+  // request of the epoch that this release closed, and the fill pulse after the next release says that its words are
+  // written. The bench counts a request as held from the cycle after the port takes it to the cycle before its last
+  // result, which is never longer than the port keeps its entry.
+  bit closed_tag [ENGINES][64];
+  int closed_held = 0;
+  int fill_pulses = 0;
+  longint fill_start_cycle = -1;
+  longint quiet_cycle = -1;
+  bit flood_checked = 1'b0;
+
+  always @(posedge core_clk) begin
+    logic [RES_W-1:0] result;
+    logic [REQ_W-1:0] request;
+    if (rst_core_n) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        result = lkp_res_data[engine*RES_W +: RES_W];
+        if (lkp_res_valid[engine] === 1'b1 && result[57] && closed_tag[engine][result[63:58]]) begin
+          closed_tag[engine][result[63:58]] = 1'b0;
+          closed_held--;
+        end
+      end
+
+      if (ts_filled === 1'b1) begin
+        fill_pulses++;
+        if (fill_pulses == FLOOD_TIMESLICE + 1) begin
+          fill_start_cycle = core_cycles;
+          if (closed_held == 0) begin
+            fail($sformatf("no port held a lookup of closed epoch %0d when the fill of timeslice %0d started",
+                           flood_epoch, FLOOD_TIMESLICE));
+          end
+        end else if (fill_pulses == FLOOD_TIMESLICE + 2) begin
+          flood_checked = 1'b1;
+          $display("BENCH timeslice %0d released at cycle %0d, fill started at %0d, next release %0d, filled %0d",
+                   FLOOD_TIMESLICE, flooded_release_cycle, fill_start_cycle, flood_release_cycle, core_cycles);
+          if (quiet_cycle < 0) begin
+            fail($sformatf("timeslice %0d filled while a port held a lookup of closed epoch %0d", FLOOD_TIMESLICE,
+                           flood_epoch));
+          end else if (quiet_cycle <= flood_release_cycle) begin
+            fail($sformatf("the closed lookups ended at cycle %0d, before the next release", quiet_cycle));
+          end else begin
+            $display("BENCH lookups of closed epoch %0d held to cycle %0d", flood_epoch, quiet_cycle - 1);
+          end
+        end
+      end
+      if (fill_start_cycle >= 0 && quiet_cycle < 0 && closed_held == 0) begin
+        quiet_cycle = core_cycles;
+      end
+
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        request = lkp_req_data[engine*REQ_W +: REQ_W];
+        if (flight_cycle >= 0 && core_cycles >= flight_cycle && lkp_req_valid[engine] === 1'b1
+            && request[41:38] == flood_epoch) begin
+          closed_tag[engine][request[47:42]] = 1'b1;
+          closed_held++;
+        end
+      end
+    end
+  end
+
   // END OF RUN
   initial begin
     wait (loaded);
@@ -717,6 +846,9 @@ module hdb_partition_tb;
   endtask
 
   task automatic finish_run();
+    if (!flood_checked) begin
+      fail($sformatf("the fill of timeslice %0d was never checked against closed lookups", FLOOD_TIMESLICE));
+    end
     expect_register(0, "WORDS_INSERTED", words_kept);
     expect_register(1, "DROP_RANGE", words_foreign);
     expect_register(2, "DROP_FULL", 0);
