@@ -35,3 +35,11 @@ if {[llength $rx_scan_inputs] > 0} {
   # An idle scan step has no hold requirement in functional operation.
   set_false_path -hold -from [get_clocks core_clk] -to $rx_scan_inputs
 }
+
+# PARTITION STRAPS
+# Each partition's strap register holds its tie from the first edge on, so its paths get a second
+# cycle, as in the partition's own constraints.
+set strap_registers [get_cells -hierarchical *partition_index_q*]
+set_multicycle_path -setup 2 -from $strap_registers
+# The hold check stays at the launch edge.
+set_multicycle_path -hold 1 -from $strap_registers

@@ -93,7 +93,7 @@ check-reset-outputs:
 	@status=0; \
 	$(call reset_outputs_run,rtl,$(RESET_OUTPUTS_RTL)) || status=1; \
 	if [ -f $(RESET_OUTPUTS_TOP_NETLIST) ]; then \
-	  $(call reset_outputs_run,netlist,$(PROJECT_DIR)/rtl/hdb_pkg.sv $(RESET_OUTPUTS_TOP_NETLIST) $(RESET_OUTPUTS_PARTITION_NETLIST)) || status=1; \
+	  $(call reset_outputs_run,netlist,+define+NETLIST $(PROJECT_DIR)/rtl/hdb_pkg.sv $(RESET_OUTPUTS_TOP_NETLIST) $(RESET_OUTPUTS_PARTITION_NETLIST)) || status=1; \
 	else echo "INFO netlist run left out: no routed netlist $(RESET_OUTPUTS_TOP_NETLIST)" > $(RESET_OUTPUTS_DIR)/netlist.txt; fi; \
 	cat $(RESET_OUTPUTS_DIR)/rtl.txt $(RESET_OUTPUTS_DIR)/netlist.txt; exit $$status
 

@@ -66,6 +66,13 @@ set_false_path -hold -from $reset_inputs
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports partition_index*]
 # A tied input has no hold requirement.
 set_false_path -hold -from [get_ports partition_index*]
+# The strap's register takes the tie on every edge, also in reset, and holds it from the first edge on.
+# Its paths run across every SRAM row of the partition, so they get a second cycle. The reset-output
+# run asserts that the register keeps the tie from the first core reset release on.
+set strap_registers [get_cells partition_index_q*]
+set_multicycle_path -setup 2 -from $strap_registers
+# The hold check stays at the launch edge.
+set_multicycle_path -hold 1 -from $strap_registers
 
 # CROSSINGS BETWEEN rx_clk AND core_clk
 # Gray pointers, the drop count and the rx reset state enter the other domain through a

@@ -285,6 +285,14 @@ pin is bounded by 4.0 ns with no hold check, like an asynchronous input, so the 
 register. Before the register, the bound ran to the insert unit's registers and missed by 0.101 ns in shift
 (partition run 18).
 
+The register feeds the deskew buffer, the insert unit and all four lookup ports, across every SRAM row of the
+partition, and in partition run 25 its paths missed setup by 0.882 ns, the worst in the partition. In functional
+operation its paths get two cycles for setup, with the hold check left at the launch edge. The register takes the
+tie on every edge, also while the core reset is held, so it holds the tie from the first edge on and never changes
+after. The reset-output run asserts this at each partition's register, in the RTL and in the routed netlists, from
+the first release of the core reset on. A copy of the RTL whose register takes the inverted strap fails that
+assertion in all four partitions. The shift mode keeps one cycle, because the register shifts there.
+
 Crossings
 ---------
 
@@ -410,6 +418,15 @@ Partition, functional
      - ``-from [get_ports partition_index*]``
      - A tied input never changes, so it has no hold requirement.
      - from an unclocked pin
+   * - ``set_multicycle_path -setup 2``
+     - ``-from $strap_registers`` (``partition_index_q*``)
+     - The strap's register holds the tie from its first edge on, which the reset-output run asserts. Its paths
+       cross every SRAM row of the partition.
+     - ``core_clk`` to ``core_clk``
+   * - ``set_multicycle_path -hold 1``
+     - ``-from $strap_registers``
+     - Keeps the hold check of these paths at the launch edge.
+     - ``core_clk`` to ``core_clk``
    * - ``set_max_delay -ignore_clock_latency 4.0``
      - ``-to $first_stages`` (D pins of ``*stage1_q*``)
      - The elastic buffer's Gray pointers (both ways), the drop count Gray bus and the rx reset state enter the
@@ -643,3 +660,12 @@ partitions' reset pins.
      - ``-from [get_clocks core_clk] -to $rx_scan_inputs``
      - An idle scan step has no hold requirement. The shift mode checks its hold on ``core_clk``.
      - ``core_clk`` to ``rx_clk<N>``
+   * - ``set_multicycle_path -setup 2``
+     - ``-from $strap_registers`` (``*partition_index_q*``)
+     - Each partition's strap register holds its tie from the first edge on, as in the partition's own
+       constraints.
+     - ``core_clk`` to ``core_clk``
+   * - ``set_multicycle_path -hold 1``
+     - ``-from $strap_registers``
+     - Keeps the hold check of these paths at the launch edge.
+     - ``core_clk`` to ``core_clk``

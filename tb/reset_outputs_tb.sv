@@ -212,17 +212,29 @@ module reset_outputs_tb;
   end
 
   // PARTITION STRAPS
-  // The constraints treat partition_index as a static input, bounded from its pin with no hold check. That holds
-  // only while each strap keeps the value tied at the top, which is asserted at the partition's pin from the
-  // first release of the core reset on, in the routed netlist as in the RTL. The partition registers the strap on
-  // every core_clk edge and leaves reset two edges after the pin, so its register holds the tie before use.
+  // The constraints treat partition_index as a static input, bounded from its pin with no hold check, and give
+  // the paths from its register (partition_index_q) a second cycle. Both hold only while the strap and its
+  // register keep the value tied at the top, which is asserted at the partition's pin and at the register's
+  // output from the first release of the core reset on, in the routed netlist as in the RTL.
   logic [1:0] strap [PARTITIONS];
+  logic [1:0] strap_q [PARTITIONS];
   bit straps_held = 1'b0;
 
   assign strap[0] = dut.u_part0.partition_index;
   assign strap[1] = dut.u_part1.partition_index;
   assign strap[2] = dut.u_part2.partition_index;
   assign strap[3] = dut.u_part3.partition_index;
+`ifdef NETLIST
+  assign strap_q[0] = {dut.u_part0.\partition_index_q[1] , dut.u_part0.\partition_index_q[0] };
+  assign strap_q[1] = {dut.u_part1.\partition_index_q[1] , dut.u_part1.\partition_index_q[0] };
+  assign strap_q[2] = {dut.u_part2.\partition_index_q[1] , dut.u_part2.\partition_index_q[0] };
+  assign strap_q[3] = {dut.u_part3.\partition_index_q[1] , dut.u_part3.\partition_index_q[0] };
+`else
+  assign strap_q[0] = dut.u_part0.partition_index_q;
+  assign strap_q[1] = dut.u_part1.partition_index_q;
+  assign strap_q[2] = dut.u_part2.partition_index_q;
+  assign strap_q[3] = dut.u_part3.partition_index_q;
+`endif
 
   initial begin
     @(negedge rst_core_n);
@@ -235,6 +247,13 @@ module reset_outputs_tb;
       if (straps_held) begin
         assert (strap[p] === 2'(p))
         else $error("partition %0d partition_index is %b after the core reset, tied to %0d", p, strap[p], p);
+      end
+    end
+
+    always @(strap_q[p] or posedge straps_held) begin
+      if (straps_held) begin
+        assert (strap_q[p] === 2'(p))
+        else $error("partition %0d partition_index_q is %b after the core reset, tied to %0d", p, strap_q[p], p);
       end
     end
   end
