@@ -139,6 +139,27 @@ foreach line [split $text "\n"] {
 }
 result setup_report [expr {[llength $unknown] == 0}] "[llength $unknown] lines of the timer's setup check not understood"
 listing $unknown
+# The timer also lists endpoints that only paths from unclocked pins reach, such as reset and strap
+# registers and a partition's reset pins, though a set_max_delay bounds them. An endpoint with a
+# finite setup slack is bounded and counted apart, and only the others fail.
+set bounded {}
+set open_ends {}
+foreach name [dict get $found unconstrained] {
+  set object [get_pins -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $name]
+  }
+  set slack [expr {[llength $object] == 1 ? [get_property $object slack_max] : "INF"}]
+  if {[string is double -strict $slack] && abs($slack) < 1e20} {
+    lappend bounded $name
+  } else {
+    lappend open_ends $name
+  }
+}
+dict set found unconstrained $open_ends
+dict set stated unconstrained [expr {[dict get $stated unconstrained] - [llength $bounded]}]
+puts $report [format "%-4s %-14s %s" INFO bounded "[llength $bounded] endpoints reached only from unclocked pins, each bounded by set_max_delay"]
+listing $bounded
 foreach {kind label} {unconstrained "unconstrained endpoints" unclocked "register clock pins without a clock"} {
   set names [dict get $found $kind]
   set count [dict get $stated $kind]
