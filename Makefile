@@ -11,7 +11,7 @@ FORCE:
 # Each stage runs again when the content of its inputs changes (see the stamps in flow/common.mk).
 # Results go to build/hdb_partition and build/padma_hdb.
 
-.PHONY: synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
+.PHONY: eco-partition synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
   route-partition route-top final-partition final-top views-partition
 
 
@@ -127,28 +127,31 @@ $(TOP_BUILD)/timing/cts_func.txt: $(TOP_BUILD)/results/4_cts.odb
 # After the trees, hold is repaired once more on the shift constraints, in which test_mode drives the
 # pclk and rx_clk trees from core_clk (flow/common/shift_hold.tcl). The top reads the partition's
 # shift-mode views there.
-SHIFT_HOLD_MARGIN := 0.08
+# Placement estimates read shift hold 0.11 ns better than sign-off did after routing: top run 21
+# missed by 0.034 ns at three endpoints with a margin of 0.08 ns, which the partition meets with.
+PARTITION_SHIFT_HOLD_MARGIN := 0.08
+TOP_SHIFT_HOLD_MARGIN := 0.15
 TOP_SHIFT_SLOW_LIBS = $(TOP_SYNTH_LIBS) $(PARTITION_VIEWS)/hdb_partition_shift_slow.lib
 TOP_SHIFT_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_shift_fast.lib
 shift_hold_run = SHIFT_DB=$(1)/results/4_cts.odb SHIFT_SDC=$(2) SHIFT_SLOW_LIBS="$(3)" SHIFT_FAST_LIBS="$(4)" \
-  SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) DONT_USE_CELLS="$(ECO_DONT_USE)" \
+  SHIFT_HOLD_MARGIN=$(5) DONT_USE_CELLS="$(ECO_DONT_USE)" \
   $(call pnr_run,$(FLOW_DIR)/common/shift_hold.tcl,$(1)/logs/4_2_shift_hold.log)
 $(PARTITION_BUILD)/cts.stamp: $(PARTITION_BUILD)/results/3_place.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl,$(PNR_VERSION) $(PARTITION_SHIFT_HOLD_MARGIN))
 
 $(PARTITION_BUILD)/results/4_cts.odb: $(PARTITION_BUILD)/cts.stamp
 	rm -f $(PARTITION_BUILD)/results/4_*
 	$(call orfs,hdb_partition) cts
-	$(call shift_hold_run,$(PARTITION_BUILD),$(PARTITION_SHIFT_SDC),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS))
+	$(call shift_hold_run,$(PARTITION_BUILD),$(PARTITION_SHIFT_SDC),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(PARTITION_SHIFT_HOLD_MARGIN))
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/results/3_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl,$(PNR_VERSION) $(TOP_SHIFT_HOLD_MARGIN))
 
 $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	rm -f $(TOP_BUILD)/results/4_*
 	$(call orfs,padma_hdb) cts
-	$(call shift_hold_run,$(TOP_BUILD),$(TOP_SHIFT_SDC),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS))
+	$(call shift_hold_run,$(TOP_BUILD),$(TOP_SHIFT_SDC),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(TOP_SHIFT_HOLD_MARGIN))
 
 # ROUTING
 # Global routing, detailed routing and fill cells, from the database with the trees. A timing ECO
@@ -156,7 +159,7 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 # stock result, so that the finishing stage starts from it.
 eco_run = ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(1)/results/5_3_fillcell.odb ECO_DB_OUT=$(1)/results/5_4_eco.odb ECO_SDC=$(1)/results/5_route.sdc \
   ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/5_4_eco.spef ECO_DRC_REPORT=$(1)/reports/5_4_eco_drc.rpt \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(6) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(6) ECO_EFFORT=$(7) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/5_4_eco.log) && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
 # The ECO's extraction, with the corner factors, read setup within 0.05 ns of sign-off's on partition
 # run 13, so it repairs with a margin of twice that.
@@ -165,27 +168,39 @@ ECO_SETUP_MARGIN := 0.1
 # take in all, which bounds the ECO's share of a run.
 PARTITION_ECO_ROUNDS := 3
 TOP_ECO_ROUNDS := 3
+# In the partition, late nets go round the SRAM rows, and the repair's normal rounds stopped short
+# (partition run 26: "too far from its target for new wires to pay"), so its ECO runs at high effort.
+PARTITION_ECO_EFFORT := high
+TOP_ECO_EFFORT := normal
 ECO_TIME_LIMIT := 1800
-ECO_HOLD_MARGIN := 0.05
+# Sign-off read hold up to 0.09 ns below the ECO's own extraction at SRAM data inputs (partition run
+# 25: +0.075 ns there, -0.013 ns at sign-off), so hold is repaired with a margin of 0.1 ns.
+ECO_HOLD_MARGIN := 0.1
 ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_CORNER_fast))
 TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_fast.lib
 $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT))
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
 	$(call orfs,hdb_partition) route
-	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS))
+	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
+
+# The partition's timing ECO again, alone, on its routed database as it stood before the ECO. The
+# finishing stage then starts from its result: make -o $(PARTITION_BUILD)/results/5_route.odb final-partition.
+eco-partition:
+	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
+	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT))
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*
 	$(call orfs,padma_hdb) route
-	$(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS))
+	$(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS),$(TOP_ECO_EFFORT))
 
 # FINAL DATABASE AND HAND-OFF FILES
 # The top's finishing stage merges the partition's GDS, which its configuration finds under
@@ -236,9 +251,11 @@ $(PARTITION_VIEWS)/hdb_partition.lef: $(PARTITION_FINAL)/hdb_partition.gds
 	  LATENCY_REPORT=$(@D)/core_clk_latency.txt $(call pnr_run,$(FLOW_DIR)/hdb_partition/clock_latency.tcl,$(@D)/clock_latency.log)
 	VIEW_DB=$(PARTITION_BUILD)/results/6_final.odb VIEW_LEF=$(@D)/hdb_partition_shapes.lef ABSTRACT_PIN_EDGE=2 \
 	  $(call pnr_run,$(FLOW_DIR)/hdb_partition/abstract.tcl,$(@D)/abstract.log)
-	# The top's router spaced its Metal5 0.22 um from the 2 um SRAM stripes in the bands, which the
-	# kit's rule M5.e wants 0.24 um from (top run 19), since it takes obstructions at minimum width.
-	$(PYTHON) $(FLOW_DIR)/abstract_pins.py $(@D)/hdb_partition_shapes.lef --edge 2 --rule-width Metal5=0.39 --out $@
+	# The top's router spaced its Metal5 0.22 um from the 2 um SRAM stripes in the bands, where the
+	# kit's rule M5.e wants 0.24 um beside metal 0.39 um wide or more (top runs 19 and 21). It keeps
+	# the minimum spacing from obstructions whatever their width, a design rule width in the abstract
+	# included, so each wide Metal5 obstruction grows by the difference, 0.03 um.
+	$(PYTHON) $(FLOW_DIR)/abstract_pins.py $(@D)/hdb_partition_shapes.lef --edge 2 --grow Metal5=0.39:0.03 --out $@
 
 # EQUIVALENCE
 include $(PROJECT_DIR)/tools/equiv.mk

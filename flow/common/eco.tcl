@@ -49,7 +49,7 @@ report_worst_slack -min -digits 3
 remove_fillers
 if {$::env(ECO_ROUNDS) > 0} {
   routed_repair $::env(SLOW_RULES) $::env(ECO_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
-    $::env(ECO_TIME_LIMIT)
+    $::env(ECO_TIME_LIMIT) $::env(ECO_EFFORT)
   clean_route $::env(ECO_DRC_REPORT)
 }
 filler_placement $::env(FILL_CELLS)

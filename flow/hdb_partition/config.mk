@@ -78,8 +78,10 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 
 # CLOCK TREES
-# Leaves of eight sinks at most, for the kit's fanout limit of 8, which binds clock nets too.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4
+# Leaves of eight sinks at most, for the kit's fanout limit of 8, which binds clock nets too. A leaf
+# spans at most 100 um, less than an SRAM row with its halos: in partition run 25 a leaf took sinks
+# on both sides of bank 0's row, and its wire round the row's end left 182 ps of slew at typical.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # Port cells after the tree: each port's buffer beside its pin, outputs on buf_4 (1.2 pF, against the
