@@ -58,8 +58,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--edge", type=float, required=True,
                         help="width of the strip along the die edge that is left open for the pins, um")
-    parser.add_argument("--rule-width", action="append", default=[], metavar="LAYER=WIDTH",
-                        help="width, um, at which the router spaces the obstructions of a layer")
+    parser.add_argument("--grow", action="append", default=[], metavar="LAYER=WIDTH:AMOUNT",
+                        help="obstruction rectangles of a layer at least WIDTH um wide grow by AMOUNT um on each side")
     args = parser.parse_args()
 
     with open(args.lef) as stream:
@@ -99,10 +99,16 @@ def main():
         layer = next(item[1] for item in obstructions if item[0] == number)
         moved.setdefault(name, []).append((layer, lines[number].strip()))
 
-    rule_widths = dict(item.split("=") for item in args.rule_width)
+    growth = {}
+    for item in args.grow:
+        layer, values = item.split("=")
+        wide, amount = (float(value) for value in values.split(":"))
+        growth[layer] = (wide, amount)
+    grown = 0
     out = []
     section_pin = None
     in_obstructions = False
+    obstruction_layer = None
     for number, line in enumerate(lines):
         if number in owned:
             continue
@@ -112,9 +118,18 @@ def main():
         elif in_obstructions and stripped == "END":
             in_obstructions = False
         match = LAYER.match(line)
-        if in_obstructions and match and match.group(1) in rule_widths:
-            indent = line[:len(line) - len(line.lstrip())]
-            line = f"{indent}LAYER {match.group(1)} DESIGNRULEWIDTH {rule_widths[match.group(1)]} ;"
+        if in_obstructions and match:
+            obstruction_layer = match.group(1)
+        rect = RECT.match(line)
+        if in_obstructions and rect and obstruction_layer in growth:
+            box = [float(value) for value in rect.groups()]
+            wide, amount = growth[obstruction_layer]
+            if min(box[2] - box[0], box[3] - box[1]) >= wide:
+                box = [max(0.0, box[0] - amount), max(0.0, box[1] - amount),
+                       min(width, box[2] + amount), min(height, box[3] + amount)]
+                indent = line[:len(line) - len(line.lstrip())]
+                line = f"{indent}RECT {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} ;"
+                grown += 1
         if stripped.startswith("PIN "):
             section_pin = stripped.split()[1]
         if section_pin and stripped == "END" and section_pin in moved and out and out[-1].strip().startswith("RECT"):
@@ -130,7 +145,10 @@ def main():
 
     with open(args.out, "w") as stream:
         stream.write("\n".join(out))
-    print(f"abstract_pins: {len(owned)} obstruction rectangles moved into {len(set(owned.values()))} pins")
+    if args.grow and grown == 0:
+        sys.exit(f"{args.lef}: no obstruction rectangle wide enough to grow")
+    print(f"abstract_pins: {len(owned)} obstruction rectangles moved into {len(set(owned.values()))} pins, "
+          f"{grown} wide obstruction rectangles grown")
 
 
 if __name__ == "__main__":

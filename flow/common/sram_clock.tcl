@@ -12,6 +12,29 @@ proc clock_arrival {pin} {
   return [expr {[[lindex $ends 0] target_clk_delay] * 1e9}]
 }
 
+# The net one buffer, or two inverters, up the tree from a clock net, or NULL. The top's tree is
+# built of inverters in places, so that a step of one cell would turn the clock over: in top runs 20
+# and 21 the SRAM's clock moved nowhere, and its read registers were delayed instead.
+proc same_phase_upper_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    return NULL
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    return [[[$driver getInst] findITerm A] getNet]
+  }
+  if {![string match sg13g2_inv_* $master]} {
+    return NULL
+  }
+  set first [[[$driver getInst] findITerm A] getNet]
+  set second [$first getFirstOutput]
+  if {$second == "NULL" || ![string match sg13g2_inv_* [[[$second getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$second getInst] findITerm A] getNet]
+}
+
 # Registers whose data input an SRAM output reaches, directly or through buffers and inverters
 proc read_registers {sram} {
   set found {}
@@ -70,11 +93,10 @@ foreach sram [$block getInsts] {
       if {$earliest - $sram_arrival >= $advance - 0.1} {
         break
       }
-      set driver [[$clock_pin getNet] getFirstOutput]
-      if {$driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set upper [same_phase_upper_net [$clock_pin getNet]]
+      if {$upper == "NULL"} {
         break
       }
-      set upper [[[$driver getInst] findITerm A] getNet]
       $clock_pin disconnect
       $clock_pin connect $upper
       estimate_parasitics -placement

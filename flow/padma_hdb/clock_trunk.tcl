@@ -305,8 +305,21 @@ foreach partition $partitions {
     crossed [concat [partitions_between $partitions $root_x $end_x] [list $partition]] loads [list $pin] \
     pin [get_pins [$partition getName]/$port_name] behind $internal] $trunk_net $root_x $root_y]
 }
-set tap 0
+# A group of up to twice TRUNK_FANOUT sinks is split in two by position. The tree builder may leave
+# so small a net without a tree, and in top run 21 one tap buffer drove 9 clock gates.
+set split_groups {}
 dict for {key iterms} $sink_groups {
+  if {[llength $iterms] > $::env(TRUNK_FANOUT) && [llength $iterms] <= 2 * $::env(TRUNK_FANOUT)} {
+    set ordered [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_centre $iterm] 0]}]]
+    set half [expr {([llength $ordered] + 1) / 2}]
+    lappend split_groups $key [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}]
+    lappend split_groups $key [lmap item [lrange $ordered $half end] {lindex $item 0}]
+  } else {
+    lappend split_groups $key $iterms
+  }
+}
+set tap 0
+foreach {key iterms} $split_groups {
   lassign $key crossed kind
   lassign [detach $iterms] end_x end_y
   lappend branches [build_branch [dict create name ${port_name}_tap$tap end_x $end_x end_y $end_y \
