@@ -11,7 +11,7 @@ FORCE:
 # Each stage runs again when the content of its inputs changes (see the stamps in flow/common.mk).
 # Results go to build/hdb_partition and build/padma_hdb.
 
-.PHONY: eco-partition synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
+.PHONY: eco-partition eco-partition-more synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
   route-partition route-top final-partition final-top views-partition
 
 
@@ -157,10 +157,24 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 # Global routing, detailed routing and fill cells, from the database with the trees. A timing ECO
 # on the routed database then repairs against extracted parasitics, and takes the place of the
 # stock result, so that the finishing stage starts from it.
-eco_run = ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(1)/results/5_3_fillcell.odb ECO_DB_OUT=$(1)/results/5_4_eco.odb ECO_SDC=$(1)/results/5_route.sdc \
-  ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/5_4_eco.spef ECO_DRC_REPORT=$(1)/reports/5_4_eco_drc.rpt \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(6) ECO_EFFORT=$(7) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-  $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/5_4_eco.log) && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
+# eco_pass: build, slow and fast libraries, routing scripts, top routing layer, rounds, effort,
+# constraints, database in, database out, setup margin, hold margin, name of the pass
+eco_pass = ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(9) ECO_DB_OUT=$(10) ECO_SDC=$(8) \
+  ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/$(13).spef ECO_DRC_REPORT=$(1)/reports/$(13)_drc.rpt \
+  ECO_SETUP_MARGIN=$(11) ECO_HOLD_MARGIN=$(12) ECO_ROUNDS=$(6) ECO_EFFORT=$(7) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/$(13).log)
+eco_run = $(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(1)/results/5_route.sdc,$(1)/results/5_3_fillcell.odb,$(1)/results/5_4_eco.odb,$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN),5_4_eco) \
+  && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
+# The partition takes a second pass. Sign-off read setup 0.26 ns and hold 0.06 ns below the first
+# pass's extraction on partition run 26 (-0.216 and -0.006 ns, against +0.042 and +0.064 ns), so it
+# aims that much further. A third pass on the shift constraints, for the shift-mode hold that sign-off
+# missed by 0.024 ns at 9 endpoints after the repair at the tree, read 1,305 endpoints missing hold by
+# up to 1.540 ns in its own session and began to add 871 hold buffers; it was stopped and is left out,
+# since the gap to sign-off's reading of the same constraints was not understood.
+PARTITION_ECO_SETUP_MARGIN := 0.35
+PARTITION_ECO_HOLD_MARGIN := 0.15
+partition_eco_more = $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT),$(PARTITION_BUILD)/results/5_route.sdc,$(PARTITION_BUILD)/results/5_4_eco.odb,$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_SETUP_MARGIN),$(PARTITION_ECO_HOLD_MARGIN),5_5_eco) \
+  && cp $(PARTITION_BUILD)/results/5_5_eco.odb $(PARTITION_BUILD)/results/5_route.odb
 # The ECO's extraction, with the corner factors, read setup within 0.05 ns of sign-off's on partition
 # run 13, so it repairs with a margin of twice that.
 ECO_SETUP_MARGIN := 0.1
@@ -181,18 +195,24 @@ PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRA
 TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_fast.lib
 $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN))
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
 	$(call orfs,hdb_partition) route
 	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
+	$(partition_eco_more)
 
 # The partition's timing ECO again, alone, on its routed database as it stood before the ECO. The
 # finishing stage then starts from its result: make -o $(PARTITION_BUILD)/results/5_route.odb final-partition.
+eco-partition-more:
+	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
+	$(partition_eco_more)
+
 eco-partition:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
 	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
+	$(partition_eco_more)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
 	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT))
