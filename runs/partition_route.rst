@@ -332,3 +332,43 @@ routing, equivalence, the register comparison, gate-level simulation, crossings 
 Still to be tried: a multicycle path from the strap's register, whose value is fixed after the first clock of a
 reset (the reset-output bench asserts that its pin never changes), or a buffer tree on it; the D2 change at the
 release-number compare; hold and clock slew by the ECO stage.
+
+Run 26: the strap's register, clock leaves and the ECO at high effort
+----------------------------------------------------------------------
+
+Run 26 takes run 25's flow with the strap register's paths on two cycles in func (review finding D4; the
+reset-output run asserts that the register holds its tie), clock leaves of at most 100 um, and a hold margin of
+0.1 ns in the ECO. It ran on 8 threads.
+
+- Global routing: the stock step's repairs left 53 gcell edges short of tracks, and its last incremental pass,
+  after a power recovery that changed nothing, left 1,660 (run 25: 12 after the same pass). Detailed routing
+  took 50 minutes to 0 violations.
+- Extracted after detailed routing, setup read -0.989 ns. The strap's paths met (+0.261 ns on the insert unit's
+  pool entries) and the deskew's late flag too (+0.086 ns). The worst were lookup port 1's own paths: one
+  cycle from ``here_bank_q`` to ``pool_req_q`` crossed the SRAM rows three times through the lookup column
+  (cells at heights 718, 495, 718 and 903 um), with a 2-input NAND driving 152 fF round bank 2's row (1.25 ns).
+- The ECO at normal effort ended at -0.898 ns (two rounds kept, then "too far from its target for new wires to
+  pay").
+- The ECO was then run again as a stage on the same routed database (``make eco-partition``) at high effort,
+  with more rounds and routing for any gain. Its rounds took setup from -0.989 to -0.055 ns in the second and
+  to +0.042 ns in the sixth, hold to +0.101 ns (+0.064 ns in the final extraction), with no pin over a limit.
+- Sign-off's slack, clocks and electrical checks on that layout (``signoff run --only``): setup -0.216 ns in
+  func over 51 endpoints (lookup ports 2 and 3, ``here_bank_q`` to ``pool_req_q``), hold -0.006 ns in func at 1
+  endpoint and -0.024 ns in shift at 9 (the lane's drop count into its synchronizer, where test mode clocks
+  the rx flops from ``core_clk``); clock slew and electrical limits pass. Sign-off read the clock tree's
+  wires slower than the ECO's extraction: the launching register's clock came 0.165 ns later.
+- A second ECO pass aiming 0.35 ns of setup and 0.15 ns of hold further (``make eco-partition-more``) kept
+  setup at +0.043 ns and took hold to +0.096 ns in its extraction. A third pass on the shift constraints read
+  1,305 endpoints missing hold by up to 1.540 ns in its own session, far from sign-off's 9, and began to add
+  871 hold buffers; it was stopped and is not in the flow.
+
+Experiments on global routing, not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a fresh session on run 26's global routes, a full global route of the same netlist read lookup port 1's
+paths at -0.75 ns where the saved routes read -1.70 ns. Run 27 therefore routed globally once more in the
+stock step's own session, after its repairs, with repairs priced at 20% of area for 1% of the period: that
+route read -5.4 ns and was stopped. Run 27 again with the fresh route in a session of its own read -4.46 ns on
+an insert unit register and was stopped too. Global routes of this partition vary by over a nanosecond from
+one call to the next, with the wires between channels all crossing at the lookup column and the west gap, so
+neither change was taken; the ECO at high effort was.

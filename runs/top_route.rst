@@ -335,3 +335,30 @@ The latest clock pins are again engine store read registers delayed behind their
 which top run 20 had avoided (0.644 ns). The tree differs from run 20's because the partition's views changed the
 trunk's latency targets; the step that takes an SRAM's clock from higher up its tree reported no move in either
 run, so run 20's skew came from the leaf clusters, and why the step made no move was not looked into.
+
+Run 22: SRAM clocks up the tree, small taps split, grown Metal5 obstructions
+----------------------------------------------------------------------------
+
+Run 22 takes run 21's floorplan with three changes, and partition run 26's views. The step that takes an engine
+store's clock from further up the tree now steps over a buffer or a pair of inverters; it moved all eight stores
+up the tree, and no read register group was delayed (run 21: the step never moved, and the delayed read registers
+were the latest of the block). A sink group of up to twice ``TRUNK_FANOUT`` is split in two taps, which took the
+9-gate tap of run 21 apart. The abstract's wide Metal5 obstructions (0.39 um or more) grow by 0.03 um in place of
+a design rule width, so that the router's minimum spacing from them is the 0.24 um of M5.e. Shift hold after the
+tree is repaired with a margin of 0.15 ns (run 21: 0.08 ns, 0.034 ns missed at sign-off), and hold in the ECO
+with 0.1 ns.
+
+The top was placed, its trees built and routed against partition run 26's views before the partition's second
+ECO pass. Its fill, ECO, finishing stage, views and sign-off read the partition's final views and GDS; the pins
+and the abstract's closed layers are the same. Detailed routing took 6 minutes to 0 violations. The ECO's
+extraction read +0.149 ns of setup and +0.102 ns of hold after two rounds (a third undone).
+
+A trial of the same three changes on the release partition (partition run 25's views, in a scratch build) read
+the block's core_clk skew at 0.689 ns (``make check-clock-tree``).
+
+- Sign-off's slack, clocks and electrical checks (``signoff run --only``): setup +0.061 ns and hold +0.047 ns
+  worst over both modes and every corner, the partitions' minimum period included; clock slew and fanout within
+  their limits, so the rows for the top's slack and electrical limits are removed.
+- ``make check-clock-tree``: block core_clk skew 0.839 ns (at most 0.8), insertion 3.596 ns. The top's own
+  registers spread from 2.951 to 3.596 ns, the latest being the seed input's head register (64 flops at
+  3.596 ns), 0.33 ns behind the top's median; the partitions' registers start at 2.757 ns.
