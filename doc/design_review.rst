@@ -262,8 +262,12 @@ What we found sound:
        -0.157 ns. The pin's old path had the 4.0 ns bound, about 1.6 ns less time for the same logic, and read
        -0.099 ns. Both figures come before any repair, and no layout has timed the new path.
      - minor
-     - Open until the next partition layout run.
-     - next partition layout run
+     - Fixed in the constraints: the register holds the tie from its first edge on, so its paths get two cycles
+       in ``func``, and the reset-output run asserts that the register never changes after the first core reset.
+       Partition run 26 met them by 0.261 ns at the insert unit's pool entries in the ECO's extraction, and its sign-off
+       lists none of them among the misses (before: -0.882 ns in partition
+       run 25, the worst of the partition).
+     - ``make check-reset-outputs``; partition run 26
    * - D5
      - The specification's list of changes since the freeze did not name this change, and the integration notes'
        list of unmeasured changes left out the arrival number's register.

@@ -7,9 +7,9 @@ copies. A monitor bound into the bench and into each partition follows every lan
 queue, and records the occupancy of the lane's buffers. ``make four-lane-run`` (``checks/four_lane.py``) writes this
 record to ``build/checks/four_lane/four_lane.rst`` from the runs below.
 
-The netlist runs read top run 21 with partition run 25 in its four copies, from the release run: ``padma_hdb.v``
-(SHA-256 7a50b56758385fde) and ``hdb_partition.v`` (SHA-256 87dd1396f136d5ac). They use the kit's Verilog models of
-the cells and SRAMs with the cells' timing off, and start from unknown values.
+The netlist runs read top run 22 with partition run 26 in its four copies: ``padma_hdb.v`` (SHA-256
+d966759a6d943f8b) and ``hdb_partition.v`` (SHA-256 3bb52379de3f1bb1). They use the kit's Verilog models of the
+cells and SRAMs with the cells' timing off, and start from unknown values.
 
 Runs
 ----

@@ -46,3 +46,7 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 20,padma_hdb,detailed routing,-,-,5894.88 x 1140,-0.487,-,0.084,-,0,top_route.rst
 25,hdb_partition,whole sign-off (release),18105,450499,1054.56 x 1120,-0.882,-72.28,-0.013,12,0,partition_route.rst
 21,padma_hdb,whole sign-off (release),31822,-,5894.88 x 1140,0.075,-,-0.034,1611,0,top_route.rst
+26,hdb_partition,timing ECO,-,-,1054.56 x 1120,-0.898,-46.232,0.064,-,0,partition_route.rst
+26,hdb_partition,timing ECO (high effort and second pass),-,-,1054.56 x 1120,0.043,0.000,0.096,-,0,partition_route.rst
+26,hdb_partition,whole sign-off,18212,459453,1054.56 x 1120,-0.213,-2.461,-0.024,-,0,partition_route.rst
+22,padma_hdb,timing ECO,-,-,5894.88 x 1140,0.151,0.000,0.087,-,0,top_route.rst
