@@ -4,19 +4,27 @@
 set ::corner_cap_factors {slow 1.12 typ 1.0 fast 0.88}
 
 # Resistance of each cut layer in ohm, as the technology LEF gives it; commented lines are skipped.
+# The LEF is read line by line: a regular expression over the whole text, in Tcl's engine, took its
+# greed from the first quantifier and ran over several layers, so that only Cont and Via1 were found,
+# and Via2 to TopVia2 kept the platform's 2, 0.4 and 0.22 ohm where sign-off counts 20, 4.0 and 2.2.
 proc lef_cut_resistances {lef} {
   set stream [open $lef]
-  set text [read $stream]
+  set lines [split [read $stream] "\n"]
   close $stream
   set cuts [dict create]
-  foreach {whole name body} [regexp -all -inline {\nLAYER\s+(\S+)\s*\n(.*?)\nEND\s+\1} $text] {
-    if {![regexp {\n\s*TYPE\s+CUT\s*;} "\n$body"]} {
-      continue
-    }
-    foreach line [split $body "\n"] {
-      if {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        dict set cuts $name $ohms
-      }
+  set layer ""
+  set is_cut 0
+  foreach line $lines {
+    set line [regsub {#.*$} $line ""]
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set is_cut 0
+    } elseif {$layer != "" && [regexp "^\\s*END\\s+[string map {. \\.} $layer]\\s*$" $line]} {
+      set layer ""
+    } elseif {$layer != "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set is_cut 1
+    } elseif {$layer != "" && $is_cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
     }
   }
   if {[dict size $cuts] == 0} {

@@ -13,8 +13,10 @@ source $rc_script
 
 # Cut resistances from the technology LEF, in ohm; the session's unit is kilo-ohm.
 dict for {cut ohms} [lef_cut_resistances $::env(TECH_LEF)] {
-  if {[[ord::get_db_tech] findLayer $cut] != "NULL"} {
+  set cut_layer [[ord::get_db_tech] findLayer $cut]
+  if {$cut_layer != "NULL"} {
     set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
+    $cut_layer setResistance $ohms
   }
 }
 
