@@ -184,8 +184,10 @@ PARTITION_ECO_ROUNDS := 3
 TOP_ECO_ROUNDS := 3
 # In the partition, late nets go round the SRAM rows, and the repair's normal rounds stopped short
 # (partition run 26: "too far from its target for new wires to pay"), so its ECO runs at high effort.
+# The top's does too: on top run 22 it took setup from -0.086 to +0.135 ns, hold from +0.057 to +0.102 ns
+# and the pins at or over a limit from 55 to 6.
 PARTITION_ECO_EFFORT := high
-TOP_ECO_EFFORT := normal
+TOP_ECO_EFFORT := high
 ECO_TIME_LIMIT := 1800
 # Sign-off read hold up to 0.09 ns below the ECO's own extraction at SRAM data inputs (partition run
 # 25: +0.075 ns there, -0.013 ns at sign-off), so hold is repaired with a margin of 0.1 ns.
