@@ -8,7 +8,7 @@ queue, and records the occupancy of the lane's buffers. ``make four-lane-run`` (
 record to ``build/checks/four_lane/four_lane.rst`` from the runs below.
 
 The netlist runs read top run 22 with partition run 26 in its four copies: ``padma_hdb.v`` (SHA-256
-d966759a6d943f8b) and ``hdb_partition.v`` (SHA-256 3bb52379de3f1bb1). They use the kit's Verilog models of the
+f3674360817d5dd1) and ``hdb_partition.v`` (SHA-256 e08c69150bbee8b7). They use the kit's Verilog models of the
 cells and SRAMs with the cells' timing off, and start from unknown values.
 
 Runs

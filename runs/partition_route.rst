@@ -362,6 +362,26 @@ reset-output run asserts that the register holds its tie), clock leaves of at mo
   1,305 endpoints missing hold by up to 1.540 ns in its own session, far from sign-off's 9, and began to add
   871 hold buffers; it was stopped and is not in the flow.
 
+Why the flow read 0.26 ns better than sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's parasitics of run 26 and the flow's final ones agree in capacitance (median ratio 0.98 over 8,367
+nets) but not in resistance: sign-off's is 1.8 times the flow's (median over all 26,893 nets, 1.0 to 2.3 between
+the tenth and ninetieth percentiles). The procedure that reads the cut layers' resistances from the technology LEF
+matched one expression over the whole file, and in Tcl's engine that expression took its greed from its first
+quantifier and spanned several layers, so it found only Cont and Via1. Via2 to Via4 kept the platform's 2 ohm
+(20 in the LEF and at sign-off), TopVia1 and TopVia2 0.4 and 0.22 ohm (4.0 and 2.2). The procedure now reads the
+LEF line by line. A fresh extraction of run 26 with every cut layer set reads resistance within 0.5% of
+sign-off's. Every estimate and extraction of the flow, and the partition's timing views, had read vias ten times
+too weak since the procedure was written.
+
+Run 26 was therefore repaired again from its routed database before the ECO, with the corrected resistances
+(``make eco-partition``). The first pass at high effort took setup from -1.057 to -0.328 ns and hold from -0.080
+to +0.101 ns in its extraction (12 rounds, the last undone for too little gain), and the second pass kept
+-0.329 ns and hold +0.062 ns. This layout replaces the one above. That one read -0.213 ns at sign-off, better
+than this one's estimate, but it was repaired against the weak vias, and its timing views, which the top reads,
+were built with them; why its repair came out better was not looked into.
+
 Experiments on global routing, not taken
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -356,9 +356,23 @@ extraction read +0.149 ns of setup and +0.102 ns of hold after two rounds (a thi
 A trial of the same three changes on the release partition (partition run 25's views, in a scratch build) read
 the block's core_clk skew at 0.689 ns (``make check-clock-tree``).
 
-- Sign-off's slack, clocks and electrical checks (``signoff run --only``): setup +0.061 ns and hold +0.047 ns
-  worst over both modes and every corner, the partitions' minimum period included; clock slew and fanout within
-  their limits, so the rows for the top's slack and electrical limits are removed.
-- ``make check-clock-tree``: block core_clk skew 0.839 ns (at most 0.8), insertion 3.596 ns. The top's own
-  registers spread from 2.951 to 3.596 ns, the latest being the seed input's head register (64 flops at
-  3.596 ns), 0.33 ns behind the top's median; the partitions' registers start at 2.757 ns.
+These figures were read with the flow's via resistances ten times too weak (partition record, run 26). With
+every cut layer's resistance set, the top's ECO was run again from its routed database at high effort, on the
+partition's corrected views: +0.135 ns of setup and +0.055 ns of hold in its extraction after three rounds.
+
+- Sign-off's slack, clocks and electrical checks (``signoff run --only``) on that layout: the top's own setup
+  +0.223 ns and hold +0.046 ns worst over both modes and every corner; the partitions' minimum period misses by
+  0.329 ns (the partition's own setup, as its corrected views give it); clock slew and fanout within their limits.
+- ``make check-clock-tree``: block core_clk skew 0.904 ns (at most 0.8), insertion 3.786 ns. The top's own
+  registers spread from 3.033 to 3.786 ns, the partitions' from 2.881 to 3.389 ns (the partition's own spread
+  0.490 ns, at most 0.5). With the weak vias the same layout had read 0.839 ns.
+- ``make check-flat-timing``: setup -0.329 ns at the slow corner in func (494 endpoints, the partitions' own
+  paths) and hold -0.017 ns at the fast corner in shift (32 endpoints, the four partitions' drop-count
+  synchronizers); the other six items pass.
+
+While its finishing stage was made, a make call removed its final folder and the stock flow rebuilt the top's
+stages up to global routing from the synthesized netlist, since the partition's new views were newer than its
+first database; it was stopped during detailed routing. The routed, filled and repaired databases of run 22 were
+left as they were and the finishing stage was run from them, but the databases of its earlier stages and its
+chain table were overwritten. The chain table was traced again from the routed database (8 chains, 6,410 flops,
+4 lockup latches and the partitions' 8 chain segments, as before) and the scan flush passes with it.
