@@ -43,3 +43,10 @@ set strap_registers [get_cells -hierarchical *partition_index_q*]
 set_multicycle_path -setup 2 -from $strap_registers
 # The hold check stays at the launch edge.
 set_multicycle_path -hold 1 -from $strap_registers
+
+# RESETS ACROSS BOTH LEVELS
+# Each level bounds its part of a reset's assertion by 4.0 ns, the top from its pin to a partition's
+# reset pin and the partition from there to its synchronizers, so a flat path through a partition's
+# reset pin has their sum.
+set partition_reset_pins [get_pins {u_part*/rst_core_n u_part*/rst_rx_n}]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_core_n rst_rx*_n}] -through $partition_reset_pins

@@ -626,8 +626,9 @@ Flat block
 
 A flat functional session of ``make check-flat-timing`` reads this file after the top's functional constraints. It
 repeats the partition's exceptions that the top's file cannot reach from outside a macro. The top's first-stage
-exceptions already match the partitions' synchronizers in a flat session, and the reset bounds run on through the
-partitions' reset pins.
+exceptions already match the partitions' synchronizers in a flat session. The top's reset bounds would run on
+through the partitions' reset pins with the top's 4.0 ns alone, so the paths through those pins get the sum of
+both levels' bounds. Top run 23 missed the single bound by up to 0.636 ns there.
 
 .. list-table:: Flat block, func (``checks/flat_timing.sdc``)
    :header-rows: 1
@@ -669,3 +670,8 @@ partitions' reset pins.
      - ``-from $strap_registers``
      - Keeps the hold check of these paths at the launch edge.
      - ``core_clk`` to ``core_clk``
+   * - ``set_max_delay -ignore_clock_latency 8.0``
+     - ``-from [get_ports {rst_core_n rst_rx*_n}] -through $partition_reset_pins``
+     - Each level bounds its part of a reset's assertion by 4.0 ns, so the flat path through a partition's reset
+       pin has the sum of both bounds.
+     - from unclocked pins
