@@ -382,6 +382,13 @@ to +0.101 ns in its extraction (12 rounds, the last undone for too little gain),
 than this one's estimate, but it was repaired against the weak vias, and its timing views, which the top reads,
 were built with them; why its repair came out better was not looked into.
 
+Run 26 was placed, its trees built and routed with the weak vias; only its ECO and everything after count them
+right. A rebuild with the corrected flow repairs harder before routing: a CI trial of it (commit "Records:
+partition run 26 and top run 22 with every via's resistance counted") had 230 gcell edges short after global
+routing and 75 router violations left when its hour ran out, routing on about 1.5 cores beside a sign-off run, and
+the stock flow then stopped on the layout's faults. The partition's routing bound is now 90 minutes. No partition
+layout of the corrected flow was routed to the end in this session.
+
 Experiments on global routing, not taken
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

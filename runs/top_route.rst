@@ -376,3 +376,30 @@ first database; it was stopped during detailed routing. The routed, filled and r
 left as they were and the finishing stage was run from them, but the databases of its earlier stages and its
 chain table were overwritten. The chain table was traced again from the routed database (8 chains, 6,410 flops,
 4 lockup latches and the partitions' 8 chain segments, as before) and the scan flush passes with it.
+
+Its whole sign-off was stopped after the parasitics check failed: 9 nets into partition pins had no or partial
+parasitics at every corner. The top had been routed against the abstract of partition run 26 as first repaired;
+the partition's ECO, run again, changed the partition's own wires at some of its pins, and with them the shapes
+that the abstract adds to those pins. The top's wires still ended on the old shapes (``lkp_req_data[46]`` of
+``u_part1`` and ``u_part3``, for one), so the merged layout had opens there. Run 22 is replaced by run 23.
+
+Run 23: the top rebuilt on partition run 26's final views
+---------------------------------------------------------
+
+Run 23 is ``make handoff`` from the top's placement on, with run 22's flow (the top's ECO at high effort) and the
+partition's final views and abstract, so that every stage reads the same partition.
+
+Detailed routing took 8.7 minutes to 0 violations; global routing's total overflow was 1,629 by the route check's
+count. Three of the eight engine stores took their clock from further up the tree (the others already led their
+read registers by enough), and no read register group was delayed. The ECO's extraction read +0.133 ns of setup and
++0.105 ns of hold after two rounds at high effort (two more undone).
+
+- Sign-off's slack check: the partitions' minimum period misses by 0.329 ns, the partition's own setup; every other
+  item, the top's own setup, hold and recovery in both modes at every corner, passes. Electrical limits,
+  parasitics and clocks pass.
+- ``make check-clock-tree``: block core_clk skew 0.944 ns (at most 0.8), insertion 3.780 ns; the top's own
+  registers spread from 3.094 to 3.780 ns, the partitions' from 2.836 ns.
+- ``make check-flat-timing``, after the flat reset bound was made the sum of both levels' (constraints notes):
+  setup -0.329 ns (493 endpoints, the partitions' own paths), shift hold -0.017 ns (32 endpoints at the partitions'
+  drop-count synchronizers, and 2 from ``scan_en`` into the timeslice control at -0.002 ns, which the top's sign-off
+  does not see); the other six items pass.
