@@ -5,9 +5,11 @@ Padma-HDB is delivered as one hard block, ``padma_hdb``, with four copies of the
 ``hdb_partition`` inside. This note lists what the chip level must provide and what it can rely on. Ports, word
 layouts and registers are in the Padma-HDB interface notes, the behaviour behind them in the specification.
 
-The layout figures below come from the release run: top run 21, which places the views of partition run 25, the
-sign-off runs on those two layouts and the project's own checks on them. Each figure names its run. Neither level is
-signed off (see Open items).
+The layout figures below come from the release run of release 1.0: top run 21, which places the views of
+partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
+names a later run. The layouts of record since are partition run 26 and top run 23; section Since release 1.0
+gives what changed, and Open items lists what stays open on them. Each figure names its run. Neither level is
+signed off.
 
 Outline and pins
 ----------------
@@ -421,11 +423,29 @@ Some points about these files:
   because the top's constraints leave the partitions' own exceptions to the partition. ``make handoff`` does not
   copy that file.
 
+Since release 1.0
+-----------------
+
+The hand-off views that ``make handoff`` writes now come from partition run 26 and top run 23. Outline, pins,
+supplies and constraints are unchanged; the changes are inside the layouts.
+
+- The flow's estimates and extractions, and with them the timing views of both levels up to release 1.0, read the
+  resistance of Via2 to TopVia2 ten times too low. The views of run 26 and run 23 count every via as sign-off does,
+  so the timing they give is the sign-off's. A chip team that timed against release 1.0's views should use these.
+- The partition's strap register ``partition_index_q`` has two cycles for its paths in ``func`` (its register never
+  changes after the first reset, which the reset-output run asserts). Its view is written from constraints with this
+  exception.
+- The partition's clock leaves span at most 100 um: its clock slew passes at sign-off.
+- The top's engine stores take their clock from further up the tree, no read register is delayed, and no clock
+  trunk buffer drives more than 8 loads.
+- The partition's abstract grows each wide Metal5 obstruction by 0.03 um, so that the top's router keeps 0.24 um
+  from the SRAM supply stripes in the bands (rule M5.e). The kit's decks find no violation in top run 23's merged
+  layout (sign-off DRC passes; release 1.0 had 19 M5.e violations).
+
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows at the release run, partition run 25
-and top run 21:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 26 and top run 23:
 
 .. list-table::
    :header-rows: 1
@@ -433,64 +453,30 @@ and top run 21:
    * - Item
      - Figure
    * - partition setup and hold
-     - -0.882 ns in ``func`` over 208 endpoints at the slow corner, worst from the strap's register
-       ``partition_index_q`` (398 fF across the partition) into the insert unit, then lookup port 1's own paths,
-       bank 1's read registers into lookup port 0 and ``ts_release_number`` into the deskew's late flag. Hold misses
-       by 0.013 ns at the fast corner at 4 endpoints into ``u_bank0``'s data inputs, in both modes. Setup in
-       ``shift`` is met (partition run 25 sign-off).
-   * - partition clock slew
-     - 182.4 ps at the typical corner at 3 clock pins of deskew entry registers behind their clock gates, at most
-       150 (partition run 25 sign-off)
-   * - partition mutants
-     - 25 of 30 caught over all modules by both benches, 26 needed. In control logic 19 of 20 are caught with the
-       partition's bench and 15 of 20 by the top's bench alone, which is what counts at a release (partition run 25
-       sign-off)
-   * - partition constraints
-     - 2 unconstrained endpoints in each mode, the D pins of the strap's register ``partition_index_q``, which the
-       constraints reach only through the strap's ``set_max_delay`` from an unclocked port. The sign-off's own
-       constrained check passes (partition run 25).
+     - -0.263 ns in ``func`` over 113 endpoints at the slow corner, the lookup ports' one-cycle paths from
+       ``here_bank_q`` to ``pool_req_q``, which cross the SRAM rows through the lookup column. Hold in ``func`` is
+       met; in ``shift`` it misses by 0.020 ns at the fast corner at 8 endpoints, the lane's drop count into its
+       synchronizer, where test mode clocks the rx flops from ``core_clk`` (partition run 26 sign-off).
    * - partitions' ``core_clk`` minimum period at the top
-     - misses by 0.755 ns at each of the four partitions' ``core_clk`` pins at the slow corner, the partition's own
-       setup. The top's own setup and recovery are met in both modes at every corner (top run 21 sign-off).
-   * - top hold
-     - -0.015 ns in ``func`` at the fast corner at 1 endpoint, from ``u_seed_input.head_q[26]`` into a data input of
-       engine 0's lower candidate store. -0.034 ns in ``shift`` at the fast corner at 3 endpoints, worst from
-       ``u_apb_bridge.pclk_active_q`` into the first stage of ``u_apb_bridge.u_pclk_ready_sync`` (top run 21
-       sign-off).
-   * - top electrical
-     - fanout 9 at the clock trunk buffer ``core_clk_tap3_buffer``, at most 8, in both modes at every corner (top
-       run 21 sign-off)
-   * - top DRC
-     - 19 Metal5 spacing violations (M5.e), where the top's Metal5 runs 0.22 um from a wide Metal5 line of a
-       partition and 0.24 um is needed, 14 within the outline of ``u_part1`` and 5 within that of ``u_part2``. The
-       kit's decks also mark 11 M3.d and 1 M5.d (minimum area) inside the partitions' outlines at their pin edges,
-       which the sign-off does not count, since it takes the partitions as black boxes (top run 21 sign-off).
+     - misses by 0.329 ns at each of the four partitions' ``core_clk`` pins, the partition's own setup as its views
+       give it. The top's own setup, hold and recovery are met in both modes at every corner (top run 23).
    * - levels
-     - no whole sign-off PASS of the partition (partition run 25: clocks, slack and mutants open), so no PASS stands
-       for the GDS and RTL that the top places
-   * - top constraints
-     - 8 unconstrained endpoints at the four partitions' ``rst_core_n`` and ``rst_rx_n`` pins (top run 21). The
-       partition's views carry setup and hold checks at these pins since partition run 25, yet the top's constraint
-       check still counts them unconstrained, which was not looked into further.
+     - no whole sign-off PASS of the partition (partition run 26: slack open), so no PASS stands for the GDS and RTL
+       that the top places
    * - block ``core_clk`` skew
-     - 0.977 ns, at most 0.8, with insertion 3.542 ns (``make check-clock-tree``, top run 21). The latest are SRAM
-       read registers of the engines' stores, delayed behind their SRAM's clock.
+     - 0.944 ns, at most 0.8, with insertion 3.780 ns (``make check-clock-tree``, top run 23). The top's own
+       registers spread from 3.094 to 3.780 ns, the partitions' from 2.836 ns.
    * - flat timing
-     - setup -0.754 ns in ``func`` at the slow corner over 557 endpoints, the partitions' own paths
-       (``make check-flat-timing``, top run 21)
-   * - routing, partition
-     - total overflow 12 after global routing and -0.687 ns setup in ``func`` with estimated wires. Detailed routing
-       ends with 0 violations (partition run 25).
-   * - routing, top
-     - total overflow 1611 after global routing and -0.309 ns setup with estimated wires, where the ECO's extraction
-       read +0.129 ns. Detailed routing ends with 0 violations (top run 21).
+     - setup -0.329 ns in ``func`` at the slow corner over 493 endpoints, the partitions' own paths, and hold
+       -0.017 ns in ``shift`` at the fast corner over 34 endpoints, 32 at the partitions' drop-count synchronizers
+       and 2 from ``scan_en`` at the top, which the top's sign-off does not see (``make check-flat-timing``, top run 23)
+   * - routing
+     - total overflow 1660 (partition run 26) and 1629 (top run 23) after global routing; detailed routing ends with
+       0 violations at both levels
    * - CI routing time
-     - partition runs 20 to 25 took 22 to 40 minutes of detailed routing to reach 0 violations. The CI bounds it to
+     - partition runs 20 to 26 took 22 to 50 minutes of detailed routing to reach 0 violations. The CI bounds it to
        an hour, as the release flow does, and a CI layout may still stop with violations left.
 
-Closed since partition run 18 and top run 19: the partition's electrical limits and its setup in ``shift`` pass in
-partition run 25's sign-off. In top run 21's sign-off no net breaks an antenna rule and every pin load is within
-its limit, now that each partition port has its buffer beside the pin and an antenna diode at each input. The top's
-clock slew is 88.5 ps at worst at the typical corner. The partition's abstract now gives its Metal5 obstructions a
-design rule width of 0.39 um, which the router did not keep to everywhere, and the M5.e violations went from 30
-within ``u_part0`` and ``u_part1`` to the 19 above.
+Closed since release 1.0: the partition's clock slew, its hold in ``func`` and its mutant bar with both benches;
+the top's DRC (M5.e), its hold in both modes, its fanout limit on the clock trunk, and the reset and strap
+endpoints that the own constraint check had counted unconstrained.

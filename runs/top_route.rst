@@ -403,3 +403,11 @@ read registers by enough), and no read register group was delayed. The ECO's ext
   setup -0.329 ns (493 endpoints, the partitions' own paths), shift hold -0.017 ns (32 endpoints at the partitions'
   drop-count synchronizers, and 2 from ``scan_en`` into the timeslice control at -0.002 ns, which the top's sign-off
   does not see); the other six items pass.
+
+Its whole sign-off (``signoff run --record``, excerpt in ``runs/signoff/padma_hdb_run23.txt``) ended SIGNOFF OPEN
+with 28 checks passed. The kit's DRC decks find no violation: the M5.e violations of runs 19 and 21 are gone with the
+grown Metal5 obstructions. LVS, antennas, routing, parasitics, electrical limits, clocks, IR drop, gate-level
+simulation, equivalence, the register comparison, coverage (99.7% lines, 99.2% branches) and mutants (26 of 30, 17
+of 20) pass. The top's own setup is +0.180 ns and hold +0.065 ns worst over both modes and every corner. Open: the
+partitions' minimum period (-0.329 ns, the partition's own setup) and the levels check, since the partition's
+sign-off is OPEN.

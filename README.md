@@ -9,64 +9,65 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (release 1.0, top run 21 with partition run 25, 5894.88 x 1140 um), with the seed link
-column at the west edge:
+The whole block, routed (top run 23 with partition run 26, 5894.88 x 1140 um), with the seed link column at the
+west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-**The design is not signed off.** Release 1.0 is the release run below: neither level reaches SIGNOFF PASS, and
-what stays open is listed under each level and in `signoff/pending`.
-
-The release run was one `make -j3 signoff` from a clean clone with an empty build folder (commit 6fc1e5a, on 8
-threads), which built both levels from RTL to GDS and views and ran the project's own checks. Its sign-off runs
-had asked for `--release` and `--record` together, which the sign-off command refuses, so they were run again by
-hand in the same clone on the same build: `signoff run --record` at each level, then `signoff run --release`
-(`runs/release.rst`). Partition run 25 and top run 21 in `runs/runs.csv` are its layouts. Both `--record` runs
-ended SIGNOFF FAIL (24 checks passed at each level), and both `--release` runs ended SIGNOFF FAIL: the partition on
-its mutants, slack, clocks and a stale pending row, the top on DRC, slack, electrical limits, levels, a stale
-pending row and the record, whose block power (173.6 mW with the partitions' own runs) differs from the
-`--record` run's (33.2 mW, without them). Figures below
-come from that run unless a row says otherwise; the sign-off summaries are in `runs/signoff/` and their figures in
+**The design is not signed off.** Release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last
+release. The layouts of record since are partition run 26 and top run 23, built in the main checkout by `make`.
+Partition run 26 was placed, its trees built and routed with the flow as it stood before the fix of the via
+resistances below, and its timing ECO was then run again as a stage on the routed database with the fix
+(`make eco-partition`, `runs/partition_route.rst`). Top run 23 is built from its placement on with the current flow
+and the partition's final views. Each got a whole `signoff run --record`. The partition ends SIGNOFF OPEN with 28
+checks passed and only its setup and shift-mode hold open. The top ends SIGNOFF OPEN with 28 checks passed, DRC among
+them, and only its slack (the partitions' minimum period, which is the partition's setup) and the levels check,
+which needs a partition PASS, open. The project's own checks pass on both layouts except the block's core_clk skew
+and flat timing, which shows the partition's own misses.
+Figures below name their run; the sign-off summaries are in `runs/signoff/` and their figures in
 `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | >= 400 steps per engine per 1000 cycles | 404 | bench `workload`, sign-off of both levels |
 | Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, sign-off of both levels |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 21 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 21 |
-| Partition setup, slow corner | >= 0 | -0.882 ns func (208 endpoints); shift met | partition run 25 sign-off |
-| Partition hold | >= 0 | -0.013 ns (4 endpoints into one SRAM), both modes | partition run 25 sign-off |
-| Partition clock slew, typical | <= 150 ps | 182.4 ps at 3 deskew registers | partition run 25 sign-off |
-| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence | clean | pass | partition run 25 sign-off |
-| Top setup and recovery (extracted) | >= 0 | met, both modes, every corner | top run 21 sign-off |
-| Top hold | >= 0 | -0.015 ns func, -0.034 ns shift (fast corner, 4 endpoints) | top run 21 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | -0.755 ns (the partition's own setup) | top run 21 sign-off |
-| Top antennas, clocks, LVS, routing, IR drop, gate-level simulation, equivalence | clean | pass (clock slew 88.5 ps, IR drop 0.25%) | top run 21 sign-off |
-| Top DRC (the kit's decks) | clean | 19 M5.e violations beside SRAM supply stripes in the Metal5 bands of `u_part1` and `u_part2` | top run 21 sign-off |
-| Top electrical limits | within limits | fanout 9 (at most 8) at one clock trunk buffer | top run 21 sign-off |
-| Router violations | 0 | 0 at both levels | route check, runs 25 and 21 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.542 ns, 0.977 ns (fails) | `make check-clock-tree`, top run 21 |
-| Partition core_clk skew | <= 0.5 ns | 0.365 ns | `make check-clock-tree`, partition run 25 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.052 ns, 0.463 ns | `make check-gray-skew`, top run 21 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 21/25 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | 61.6%, 51.6% | `make check-utilization`, runs 25 and 21 |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 23 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 23 |
+| Partition setup, slow corner | >= 0 | -0.263 ns func (113 endpoints, lookup ports); shift met | partition run 26 sign-off |
+| Partition hold | >= 0 | func met; -0.020 ns shift (8 endpoints, the lane's drop count into its synchronizer) | partition run 26 sign-off |
+| Partition clock slew, typical | <= 150 ps | within the limit | partition run 26 sign-off |
+| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 26 sign-off |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.180 ns setup, +0.065 ns hold, both modes, every corner | top run 23 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | -0.329 ns (the partition's own setup, from its views) | top run 23 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, electrical, IR drop, gate-level simulation, equivalence | clean | pass | top run 23 sign-off |
+| Router violations | 0 | 0 at both levels | route check, runs 26 and 23 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.786 ns, 0.904 ns (fails) | `make check-clock-tree`, top run 23 |
+| Partition core_clk skew | <= 0.5 ns | 0.490 ns | `make check-clock-tree`, partition run 26 |
+| Flat timing across the hierarchy | >= 0 | setup -0.329 ns func, hold -0.017 ns shift (the partition's own misses) | `make check-flat-timing`, runs 23/26 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.032 ns, 0.439 ns | `make check-gray-skew`, top run 23 (`runs/gray_skew.txt`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 23/26 netlists (`runs/four_lane.rst`) |
+| Utilization, synthesized cells | partition 62%, top logic 60% | 61.6%, 51.6% | `make check-utilization`, runs 26 and 23 |
 | Coverage (lines / branches) | >= 90% | partition 99.7% / 99.0%, top 99.7% / 99.2% | sign-off of both levels |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20; partition 25 of 30 (fails), 15 of 20 by the top's bench | sign-off of both levels |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 19 of 20 with both benches (25 of 30 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off of both levels |
 
-Closed since the layouts of runs 18 and 19: the top's antenna nets into partition pins (a diode beside each
-partition input, declared in the abstract), the load on the partitions' `ts_filled` pins and the partition's held
-output buffer (port buffers beside their pins, outputs on buf_4), the top's clock slew (60 ps at worst in top run
-20), the partition's shift setup (its strap registered at the pin), and the channel width between paired
-partitions.
+Closed since release 1.0: the partition's worst class, the strap register's paths (two cycles in functional
+operation, with an assertion that the register never changes after the first reset); the partition's clock slew
+(leaves of at most 100 um); hold into the SRAMs (ECO margin 0.1 ns); the partition's mutant bar with both benches
+(a test of a fill that starts while a port holds a closed-epoch lookup); the top's clock trunk fanout (small taps
+split); the top's hold in both modes; the top's Metal5 spacing beside the SRAM stripes (M5.e), now that the
+abstract's wide Metal5 obstructions are grown by 0.03 um; the unconstrained reset and strap endpoints in the own constraint check
+(bounded endpoints are counted apart). The flow's estimates and extractions had read the resistance of Via2 to
+TopVia2 ten times too low, from a fault in the procedure that reads the technology LEF; with it mended they agree
+with sign-off's parasitics, and the partition's ECO at high effort took its setup from -1.057 to -0.329 ns, which
+sign-off reads as -0.263 ns.
 
-Open: the partition's setup (worst from the strap's register, then the lookup ports), which the top sees as the
-partitions' minimum period; hold at a few SRAM data inputs at both levels; the partition's clock slew at three
-deskew registers; the block's core_clk skew, where delayed SRAM read registers at the top are again the latest;
-one clock trunk buffer with fanout 9; the partition's mutant bar; the unconstrained partition reset pins in the
-top's own constraint check. Each is in `signoff/pending` with its figure and, in `runs/`, its cause.
+Open: the partition's setup in the lookup ports and its shift-mode hold at the lane's drop-count synchronizer,
+which the top sees as the partitions' minimum period and flat timing shows across the hierarchy; the block's
+core_clk skew; the top's levels check,
+which needs a partition PASS; the partition's mutant bar by the top's bench alone. Each is in `signoff/pending`
+with its figure and, in `runs/`, its cause.
 
 ## Documents
 
@@ -98,14 +99,13 @@ equivalence of the routed netlist to the RTL at each level, and runs `signoff ru
 It ends with a line `ci: N passed, N failed`.
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the
-timing ECO, so its layouts are not the release layouts. Detailed routing keeps the release flow's bound of an
-hour, since the partition's took 22 to 40 minutes in partition runs 20 to 25. A trial of `.ci/run` on a clean
-clone of commit "CI: detailed routing keeps the release flow's bound of an hour ..." (4275066), with an empty HOME and run at
-low priority beside the release's sign-off runs, passed all 17 steps in 61 minutes (the partition's detailed
-routing took 32 minutes), but ended with a failure because the script still expected 16 steps; it expects 17
-since, which the trial's step results meet (`runs/release.rst`). The
-route check reads slack with wires estimated from the routed database's placement, not extracted; the extracted
-figures come from the sign-off runs.
+timing ECO, so its layouts are not the layouts of record. Detailed routing keeps the flow's bounds, 90 minutes for
+the partition and an hour for the top. The partition's routing runs on about 1.5 cores whatever the thread count,
+and took 22 to 50 minutes in partition runs 20 to 26; a CI trial of the flow with every via's resistance counted
+(commit "Records: partition run 26 and top run 22 ...") had 75 violations left at the hour, beside a sign-off run,
+which is why the partition's bound was raised. In that trial the function lane's four steps passed, and the
+layout lane's partition steps after the flow passed on the layout it left. The route check reads slack with wires
+estimated from the routed database's placement, not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
 level and the project's own checks, and `make signoff-release` then applies the release bars. Other targets:
