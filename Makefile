@@ -130,12 +130,15 @@ $(TOP_BUILD)/timing/cts_func.txt: $(TOP_BUILD)/results/4_cts.odb
 # Placement estimates read shift hold 0.11 ns better than sign-off did after routing: top run 21
 # missed by 0.034 ns at three endpoints with a margin of 0.08 ns, which the partition meets with.
 PARTITION_SHIFT_HOLD_MARGIN := 0.08
+# The cut layers whose LEF resistance the partition's estimates take before routing, as ESTIMATE_VIA_LAYERS
+# in its configuration
+PARTITION_ESTIMATE_VIA_LAYERS := Cont Via1
 TOP_SHIFT_HOLD_MARGIN := 0.15
 TOP_SHIFT_SLOW_LIBS = $(TOP_SYNTH_LIBS) $(PARTITION_VIEWS)/hdb_partition_shift_slow.lib
 TOP_SHIFT_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_shift_fast.lib
 shift_hold_run = SHIFT_DB=$(1)/results/4_cts.odb SHIFT_SDC=$(2) SHIFT_SLOW_LIBS="$(3)" SHIFT_FAST_LIBS="$(4)" \
-  SHIFT_HOLD_MARGIN=$(5) DONT_USE_CELLS="$(ECO_DONT_USE)" \
+  SHIFT_HOLD_MARGIN=$(5) ESTIMATE_VIA_LAYERS="$(6)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
   $(call pnr_run,$(FLOW_DIR)/common/shift_hold.tcl,$(1)/logs/4_2_shift_hold.log)
 $(PARTITION_BUILD)/cts.stamp: $(PARTITION_BUILD)/results/3_place.odb FORCE
 	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl,$(PNR_VERSION) $(PARTITION_SHIFT_HOLD_MARGIN))
@@ -143,7 +146,7 @@ $(PARTITION_BUILD)/cts.stamp: $(PARTITION_BUILD)/results/3_place.odb FORCE
 $(PARTITION_BUILD)/results/4_cts.odb: $(PARTITION_BUILD)/cts.stamp
 	rm -f $(PARTITION_BUILD)/results/4_*
 	$(call orfs,hdb_partition) cts
-	$(call shift_hold_run,$(PARTITION_BUILD),$(PARTITION_SHIFT_SDC),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(PARTITION_SHIFT_HOLD_MARGIN))
+	$(call shift_hold_run,$(PARTITION_BUILD),$(PARTITION_SHIFT_SDC),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(PARTITION_SHIFT_HOLD_MARGIN),$(PARTITION_ESTIMATE_VIA_LAYERS))
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/results/3_place.odb FORCE
 	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl,$(PNR_VERSION) $(TOP_SHIFT_HOLD_MARGIN))
@@ -159,7 +162,7 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 # stock result, so that the finishing stage starts from it.
 # eco_pass: build, slow and fast libraries, routing scripts, top routing layer, rounds, effort,
 # constraints, database in, database out, setup margin, hold margin, name of the pass
-eco_pass = ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(9) ECO_DB_OUT=$(10) ECO_SDC=$(8) \
+eco_pass = ESTIMATE_VIA_LAYERS= ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(9) ECO_DB_OUT=$(10) ECO_SDC=$(8) \
   ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/$(13).spef ECO_DRC_REPORT=$(1)/reports/$(13)_drc.rpt \
   ECO_SETUP_MARGIN=$(11) ECO_HOLD_MARGIN=$(12) ECO_ROUNDS=$(6) ECO_EFFORT=$(7) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/$(13).log)

@@ -12,7 +12,13 @@ set rc_script $::env(PLATFORM_DIR)/setRC.tcl
 source $rc_script
 
 # Cut resistances from the technology LEF, in ohm; the session's unit is kilo-ohm.
-dict for {cut ohms} [lef_cut_resistances $::env(TECH_LEF)] {
+# A level may keep the LEF's resistance to some cut layers in its estimates before routing
+# (ESTIMATE_VIA_LAYERS); the others then keep the platform's values. Extractions set every layer.
+set cut_resistances [lef_cut_resistances $::env(TECH_LEF)]
+if {[info exists ::env(ESTIMATE_VIA_LAYERS)] && [string trim $::env(ESTIMATE_VIA_LAYERS)] != ""} {
+  set cut_resistances [dict filter $cut_resistances script {cut ohms} {expr {$cut in $::env(ESTIMATE_VIA_LAYERS)}}]
+}
+dict for {cut ohms} $cut_resistances {
   set cut_layer [[ord::get_db_tech] findLayer $cut]
   if {$cut_layer != "NULL"} {
     set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]

@@ -58,9 +58,13 @@ export MIN_ROUTING_LAYER = Metal2
 # Detailed routing with a bound on its wall time, in seconds. With a bound the router spends the time
 # on new starts while they gain: the CI trial's partition routed clean in 5 minutes and its top came to
 # 1 violation in 10, where unbounded runs took 50 to 85 minutes (partition runs 14 and 15, top run 17).
-# The partition's routing runs on about 1.5 cores whatever the thread count. With every via's
-# resistance counted, a CI trial's routing had 75 violations left at the hour, so it gets 90 minutes.
-export DETAILED_ROUTE_ARGS ?= -verbose 1 -drc_report_iter_step 5 -droute_time_limit 5400
+export DETAILED_ROUTE_ARGS ?= -verbose 1 -drc_report_iter_step 5 -droute_time_limit 3600
+# Before routing, the partition's estimates take the LEF's resistance of Cont and Via1 only, and the
+# platform's for the upper vias, as the flow did up to partition run 26. With every via counted, the
+# repairs before routing crowded the channels' ends (230 gcell edges short after global routing), and
+# detailed routing stopped at 75 violations in two CI trials. The ECO, the final extraction and the
+# views count every via. Keep in step with PARTITION_ESTIMATE_VIA_LAYERS in the Makefile.
+export ESTIMATE_VIA_LAYERS = Cont Via1
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hdb_partition/bands.tcl
 # A few gcells stay a track short after global routing, which detailed routing resolves. Overflow
