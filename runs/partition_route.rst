@@ -383,11 +383,13 @@ than this one's estimate, but it was repaired against the weak vias, and its tim
 were built with them; why its repair came out better was not looked into.
 
 Run 26 was placed, its trees built and routed with the weak vias; only its ECO and everything after count them
-right. A rebuild with the corrected flow repairs harder before routing: a CI trial of it (commit "Records:
-partition run 26 and top run 22 with every via's resistance counted") had 230 gcell edges short after global
-routing and 75 router violations left when its hour ran out, routing on about 1.5 cores beside a sign-off run, and
-the stock flow then stopped on the layout's faults. The partition's routing bound is now 90 minutes. No partition
-layout of the corrected flow was routed to the end in this session.
+right. A rebuild that counted every via before routing too repaired harder: two CI trials of it (commits
+"Records: partition run 26 and top run 22 ..." and "Partition routing bound 90 minutes ...") had 230 gcell edges
+short after global routing, and detailed routing stopped at 75 violations both times, at the hour and again at
+53 minutes with a bound of 90, after which the stock flow stopped on the layout's faults. The partition's
+estimates before routing therefore take the LEF's resistance of Cont and Via1 only again, with the platform's
+values above, as in runs 20 to 26, and its routing bound is an hour again; the ECO, the final extraction and the
+views count every via. Run 26 is what this flow builds up to its ECO.
 
 Experiments on global routing, not taken
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

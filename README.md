@@ -18,9 +18,9 @@ west edge:
 
 **The design is not signed off.** Release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last
 release. The layouts of record since are partition run 26 and top run 23, built in the main checkout by `make`.
-Partition run 26 was placed, its trees built and routed with the flow as it stood before the fix of the via
-resistances below, and its timing ECO was then run again as a stage on the routed database with the fix
-(`make eco-partition`, `runs/partition_route.rst`). Top run 23 is built from its placement on with the current flow
+Partition run 26 was placed, its trees built and routed with estimates that count the resistance of Cont and
+Via1 only, as the partition's flow still does before routing, and its timing ECO was run again as a stage on the
+routed database once the extraction counted every via (`make eco-partition`, `runs/partition_route.rst`). Top run 23 is built from its placement on with the current flow
 and the partition's final views. Each got a whole `signoff run --record`. The partition ends SIGNOFF OPEN with 28
 checks passed and only its setup and shift-mode hold open. The top ends SIGNOFF OPEN with 28 checks passed, DRC among
 them, and only its slack (the partitions' minimum period, which is the partition's setup) and the levels check,
@@ -99,12 +99,11 @@ equivalence of the routed netlist to the RTL at each level, and runs `signoff ru
 It ends with a line `ci: N passed, N failed`.
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the
-timing ECO, so its layouts are not the layouts of record. Detailed routing keeps the flow's bounds, 90 minutes for
-the partition and an hour for the top. The partition's routing runs on about 1.5 cores whatever the thread count,
-and took 22 to 50 minutes in partition runs 20 to 26; a CI trial of the flow with every via's resistance counted
-(commit "Records: partition run 26 and top run 22 ...") had 75 violations left at the hour, beside a sign-off run,
-which is why the partition's bound was raised. In that trial the function lane's four steps passed, and the
-layout lane's partition steps after the flow passed on the layout it left. The route check reads slack with wires
+timing ECO, so its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The
+partition's routing runs on about 1.5 cores whatever the thread count and took 22 to 50 minutes in partition runs
+20 to 26. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
+violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1
+only since, as in runs 20 to 26 (`runs/partition_route.rst`). CI_NOTE The route check reads slack with wires
 estimated from the routed database's placement, not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
