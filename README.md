@@ -103,7 +103,10 @@ timing ECO, so its layouts are not the layouts of record. Detailed routing keeps
 partition's routing runs on about 1.5 cores whatever the thread count and took 22 to 50 minutes in partition runs
 20 to 26. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1
-only since, as in runs 20 to 26 (`runs/partition_route.rst`). CI_NOTE The route check reads slack with wires
+only since, as in runs 20 to 26 (`runs/partition_route.rst`). With that, a partition flow of the CI's settings on a
+clean clone of the commit that made the change reproduced run 26's global routing (14 and then 1,660 gcell edges
+short, as in run 26); its detailed routing was still running when this was written, at 4,689 violations after 8
+minutes (run 26: 6,102 after 8 minutes and 0 after 50). The route check reads slack with wires
 estimated from the routed database's placement, not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
