@@ -11,7 +11,7 @@ FORCE:
 # Each stage runs again when the content of its inputs changes (see the stamps in flow/common.mk).
 # Results go to build/hdb_partition and build/padma_hdb.
 
-.PHONY: eco-partition eco-partition-more synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
+.PHONY: eco-partition eco-partition-more eco-partition-shift synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
   route-partition route-top final-partition final-top views-partition
 
 
@@ -75,7 +75,8 @@ $(SLOW_RULES): $(FLOW_DIR)/scale_rules.py $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 # PLACEMENT
 PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.lib _fast.lib _typ.lib) \
   $(PARTITION_VIEWS)/core_clk_latency.txt
-# Scripts that shape the layout; those that only report or write views are left out.
+# Scripts that shape the layout up to routing; those that only report, write views or repair the routed
+# database are left out (the routing stages name the latter).
 REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl final_report.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl \
   route_clean.tcl)
 PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
@@ -170,14 +171,22 @@ eco_run = $(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(1)/results/5_rout
   && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
 # The partition takes a second pass. Sign-off read setup 0.26 ns and hold 0.06 ns below the first
 # pass's extraction on partition run 26 (-0.216 and -0.006 ns, against +0.042 and +0.064 ns), so it
-# aims that much further. A third pass on the shift constraints, for the shift-mode hold that sign-off
-# missed by 0.024 ns at 9 endpoints after the repair at the tree, read 1,305 endpoints missing hold by
-# up to 1.540 ns in its own session and began to add 871 hold buffers; it was stopped and is left out,
-# since the gap to sign-off's reading of the same constraints was not understood.
+# aims that much further.
 PARTITION_ECO_SETUP_MARGIN := 0.35
 PARTITION_ECO_HOLD_MARGIN := 0.15
-partition_eco_more = $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT),$(PARTITION_BUILD)/results/5_route.sdc,$(PARTITION_BUILD)/results/5_4_eco.odb,$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_SETUP_MARGIN),$(PARTITION_ECO_HOLD_MARGIN),5_5_eco) \
-  && cp $(PARTITION_BUILD)/results/5_5_eco.odb $(PARTITION_BUILD)/results/5_route.odb
+partition_eco_more = $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT),$(PARTITION_BUILD)/results/5_route.sdc,$(PARTITION_BUILD)/results/5_4_eco.odb,$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_SETUP_MARGIN),$(PARTITION_ECO_HOLD_MARGIN),5_5_eco)
+# The last pass repairs hold on the shift constraints, in which test_mode clocks the rx flops from
+# core_clk, so that the lane's drop count (partition run 26: -0.020 ns at 8 endpoints at sign-off)
+# reaches its synchronizer within one clock. A first try of it read 1,305 endpoints missing hold
+# by up to 1.540 ns: its session read the constraints as before the tree, where the port budgets
+# have no clock arrivals; the ECO now reads every constraint file with the tree built, and then
+# matched sign-off's 8 endpoints.
+SHIFT_ECO_HOLD_MARGIN := 0.05
+# shift_eco: build, slow and fast libraries, routing scripts, top routing layer, constraints, database
+# in, rounds
+shift_eco = $(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(8),normal,$(6),$(7),$(1)/results/5_7_eco_shift.odb,0,$(SHIFT_ECO_HOLD_MARGIN),5_7_eco_shift) \
+  && cp $(1)/results/5_7_eco_shift.odb $(1)/results/5_route.odb
+partition_eco_shift = $(call shift_eco,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_SHIFT_SDC),$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_ROUNDS))
 # The ECO's extraction, with the corner factors, read setup within 0.05 ns of sign-off's on partition
 # run 13, so it repairs with a margin of twice that.
 ECO_SETUP_MARGIN := 0.1
@@ -200,32 +209,41 @@ PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRA
 TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_fast.lib
 $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN) $(SHIFT_ECO_HOLD_MARGIN))
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
 	$(call orfs,hdb_partition) route
 	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 	$(partition_eco_more)
+	$(partition_eco_shift)
 
 # The partition's timing ECO again, alone, on its routed database as it stood before the ECO. The
 # finishing stage then starts from its result: make -o $(PARTITION_BUILD)/results/5_route.odb final-partition.
 eco-partition-more:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
 	$(partition_eco_more)
+	$(partition_eco_shift)
+
+# The shift-hold pass alone, on the second pass's database
+eco-partition-shift:
+	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
+	$(partition_eco_shift)
 
 eco-partition:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
 	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 	$(partition_eco_more)
+	$(partition_eco_shift)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(PNR_ECO),$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN))
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*
 	$(call orfs,padma_hdb) route
 	$(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS),$(TOP_ECO_EFFORT))
+	$(call shift_eco,$(TOP_BUILD),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_SHIFT_SDC),$(TOP_BUILD)/results/5_4_eco.odb,$(TOP_ECO_ROUNDS))
 
 # FINAL DATABASE AND HAND-OFF FILES
 # The top's finishing stage merges the partition's GDS, which its configuration finds under

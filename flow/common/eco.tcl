@@ -10,6 +10,8 @@ foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_DB_IN)
+# Constraint files that budget ports from the tree's arrivals branch on this
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
