@@ -468,13 +468,18 @@ while 1 {
 }
 estimate_parasitics -placement
 
+# The trial tree reads the top level's insertion behind a tap short of the routed tree's: in top run
+# 23 the top level's registers came 0.37 ns (mean) after the taps' target at sign-off's extraction,
+# while the partitions' registers came within 0.05 ns of theirs, so that the block's core_clk skew
+# (0.944 ns) was the partitions' earliest registers against the top level's latest. Each tap's
+# insertion is taken TRUNK_TAP_LAG longer than the trial tree gives.
 set balanced {}
 foreach branch $branches {
   set name [dict get $branch name]
   if {![dict exists $branch tap]} {
     lappend balanced $branch
   } elseif {[dict exists $behind $name]} {
-    dict set branch behind [dict get $behind $name]
+    dict set branch behind [expr {[dict get $behind $name] + $::env(TRUNK_TAP_LAG)}]
     lappend balanced $branch
   } else {
     utl::warn FLW 957 "$name: no registers behind it, left unbalanced"

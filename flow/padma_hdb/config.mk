@@ -102,6 +102,7 @@ export TRUNK_BUFFER_CELL = sg13g2_buf_16
 export TRUNK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export TRUNK_TOLERANCE = 0.04
 export TRUNK_LATE_GATE = 0.2
+export TRUNK_TAP_LAG = 0.3
 export TRUNK_FANOUT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
