@@ -401,3 +401,44 @@ route read -5.4 ns and was stopped. Run 27 again with the fresh route in a sessi
 an insert unit register and was stopped too. Global routes of this partition vary by over a nanosecond from
 one call to the next, with the wires between channels all crossing at the lookup column and the west gap, so
 neither change was taken; the ECO at high effort was.
+
+Run 28: hold in shift, and useful skew tried
+---------------------------------------------
+
+Run 28 is run 26's routed database after its second ECO pass (``5_5_eco.odb``) with one more pass of the ECO on
+the shift constraints (``make eco-partition-shift``), then finished and signed off as before.
+
+Hold in shift. Run 26 missed hold in shift by 0.020 ns at 8 endpoints at sign-off: the lane's drop count
+(``u_lane_rx.drop_gray_q``) into the first stage of its synchronizer, a direct wire, where test mode clocks the rx
+flops from ``core_clk`` through the clock multiplexer, 0.22 ns ahead of the synchronizer's clock at the fast
+corner. The first try of a shift pass had read 1,305 misses: the ECO session read the constraints without the
+tree built, and the port budgets (the mean clock arrival at the registers) are empty before the tree. With the
+tree built, a timing session on the same database and sign-off's parasitics read the same 8 endpoints (-0.018
+ns). The pass (one round of the router's repair, hold margin 0.05 ns, no setup margin) added 13 hold buffers and
+took hold in shift from -0.017 to +0.062 ns in its own extraction, with no routing violation, in under a minute.
+The partition flow now ends with this pass, and the top's with one of its own.
+
+Sign-off (``signoff run --record``, excerpt ``runs/signoff/hdb_partition_run28.txt``): SIGNOFF OPEN, 28 passed,
+open only slack: setup -0.263 ns in func over 113 endpoints as in run 26, hold met in both modes (worst +0.055
+ns). Gray buses: 60 of 60 pass (the drop count's spread at the fast corner 0.117 ns with the hold buffers, limit
+0.6); flat timing across the block: only the partitions' setup misses (hold in shift +0.062 ns).
+
+Useful skew, tried and not taken. Run 26's worst paths have their capture register clocked up to 0.22 ns before
+the launching one, and nearly all capture registers have 0.3 ns or more of setup slack on their own paths and 0.18
+ns or more of hold. A timing session with sign-off's parasitics gave each failing register a clock buffer or delay
+cell before its clock pin (0.12 to 0.31 ns at the slow corner), within 0.48 ns of the earliest register: 96
+registers, setup -0.264 to -0.174 ns, hold unchanged; the rest is an SRAM input (``u_pool`` ``A_DIN``, whose read
+paths have 0.21 ns) and registers whose own paths leave no room.
+
+- The router's own tree repair with useful skew (0.35 ns, skew bounded at 0.48 ns) changed 206 clock cells and
+  connections; 321 nets lost their wires, and detailed routing was still at about 100 violations after 21
+  minutes. Stopped.
+- The same choice in the ECO session (118 registers), routed by the router's edit step: its extraction read
+  setup -0.233 ns (from -0.329) and TNS -2.34 ns (from -17.95), hold +0.028 ns, but routing left 14 violations
+  after 30 minutes, Metal5 shorts in the channels between the SRAM rows, where the leaf clock nets that lost their
+  wires cross; routing those nets again from new global routes made 98. Stopped, not taken.
+- The router's repair with a higher price of period (``-area_per_period 20``) reported that further steps
+  seldom pay; it did not move.
+
+The lookup ports' one-cycle paths across the SRAM rows stay the partition's open setup; the clock pins that move
+them cross channels with no routing room left.

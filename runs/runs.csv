@@ -55,3 +55,6 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 22,padma_hdb,timing ECO (corrected vias; high effort; replaced),-,-,5894.88 x 1140,0.135,0.000,0.055,1926,0,top_route.rst
 23,padma_hdb,timing ECO,-,-,5894.88 x 1140,0.133,0.000,0.105,1629,0,top_route.rst
 23,padma_hdb,whole sign-off,31822,803430,5894.88 x 1140,0.180,-,0.065,1629,0,top_route.rst
+28,hdb_partition,useful skew at 118 registers in the ECO (stopped; not taken),-,-,1054.56 x 1120,-0.233,-2.342,0.028,-,14,partition_route.rst
+28,hdb_partition,timing ECO pass on the shift constraints (hold in shift),-,-,1054.56 x 1120,-,-,0.062,1660,0,partition_route.rst
+28,hdb_partition,whole sign-off,18212,455229,1054.56 x 1120,-0.263,-10.54,0.055,1660,0,partition_route.rst

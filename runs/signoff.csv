@@ -1,20 +1,20 @@
 name,figure,value
 hdb_partition,bench_lookup_latency_cycles,10
 hdb_partition,bench_steps_per_kcycle,404
-hdb_partition,cell_area_um2,455039
+hdb_partition,cell_area_um2,455229
 hdb_partition,core_area_um2,1.15233e+06
 hdb_partition,die_area_um2,1.18111e+06
 hdb_partition,excepted_endpoints,1608
 hdb_partition,exceptions,20
-hdb_partition,hold_slack_ns,-0.020219
+hdb_partition,hold_slack_ns,0.054855
 hdb_partition,max_delays_ns,4
 hdb_partition,multicycles,3
 hdb_partition,period_ns,6.25
-hdb_partition,power_mw,34.9466
-hdb_partition,setup_slack_ns,-0.262659
+hdb_partition,power_mw,34.948
+hdb_partition,setup_slack_ns,-0.26267
 hdb_partition,synth_cells,18212
 hdb_partition,timed_endpoints,22626
-hdb_partition,wire_length_um,2.38672e+06
+hdb_partition,wire_length_um,2.38675e+06
 padma_hdb,bench_lookup_latency_cycles,10
 padma_hdb,bench_steps_per_kcycle,404
 padma_hdb,cell_area_um2,803434
