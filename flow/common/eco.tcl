@@ -54,6 +54,17 @@ if {$::env(ECO_ROUNDS) > 0} {
     $::env(ECO_TIME_LIMIT) $::env(ECO_EFFORT)
   clean_route $::env(ECO_DRC_REPORT)
 }
+# Clock nets that the repair left over the fanout limit are split, and their changes routed.
+if {[info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) != ""} {
+  source $::env(FLOW_DIR)/common/clock_fanout.tcl
+  set over [clock_nets_over $::env(ECO_CLOCK_FANOUT)]
+  if {[llength $over] > 0} {
+    routed_edits_open
+    split_clock_fanout $over $::env(ECO_CLOCK_FANOUT) sg13g2_buf_8
+    utl::info FLW 966 "Clock nets split: [routed_edits_close $::env(SLOW_RULES) $::env(ECO_TIME_LIMIT)]"
+    clean_route $::env(ECO_DRC_REPORT)
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 drt::check_drc -output_file $::env(ECO_DRC_REPORT)
