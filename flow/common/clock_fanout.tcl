@@ -1,7 +1,7 @@
 # CLOCK NETS OVER THE FANOUT LIMIT
-# The kit's fanout limit of 8 binds clock nets too. The router's repair at high effort may move the
-# clocks of late registers onto other buffers of the tree, and on top run 24 it left two of them
-# driving 11 and 9 pins. Each such net keeps the loads nearest its driver; the farthest go to a buffer
+# The kit's fanout limit of 8 binds clock nets too. On top run 24 the SRAM-clock step after the tree
+# took the engine stores' clocks from two level-3 nets that already drove 6 and 7 buffers, which then
+# drove 9 and 11 pins; the router's repair at high effort may also move the clocks of late registers. Each such net keeps the loads nearest its driver; the farthest go to a buffer
 # beside them (a copy of the driver where that is a buffer, else the given buffer), so that neither
 # drives more than the limit.
 
