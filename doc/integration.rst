@@ -7,7 +7,7 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The layouts of record since are partition run 26 and top run 23; section Since release 1.0
+names a later run. The layouts of record since are partition run 28 and top run 24; section Since release 1.0
 gives what changed, and Open items lists what stays open on them. Each figure names its run. Neither level is
 signed off.
 
@@ -426,57 +426,59 @@ Some points about these files:
 Since release 1.0
 -----------------
 
-The hand-off views that ``make handoff`` writes now come from partition run 26 and top run 23. Outline, pins,
+The hand-off views that ``make handoff`` writes now come from partition run 28 and top run 24. Outline, pins,
 supplies and constraints are unchanged; the changes are inside the layouts.
 
 - The flow's estimates and extractions, and with them the timing views of both levels up to release 1.0, read the
-  resistance of Via2 to TopVia2 ten times too low. The views of run 26 and run 23 count every via as sign-off does,
-  so the timing they give is the sign-off's. A chip team that timed against release 1.0's views should use these.
+  resistance of Via2 to TopVia2 ten times too low. The views since partition run 26 and top run 23 count every via
+  as sign-off does, so the timing they give is the sign-off's. A chip team that timed against release 1.0's views
+  should use these.
 - The partition's strap register ``partition_index_q`` has two cycles for its paths in ``func`` (its register never
   changes after the first reset, which the reset-output run asserts). Its view is written from constraints with this
   exception.
 - The partition's clock leaves span at most 100 um: its clock slew passes at sign-off.
-- The top's engine stores take their clock from further up the tree, no read register is delayed, and no clock
-  trunk buffer drives more than 8 loads.
+- The partition's hold in ``shift`` is met: the timing ECO ends with a pass on the shift constraints, which put hold
+  buffers on the lane's drop count ahead of its synchronizer (partition run 28). The drop count's Gray bus now
+  spreads by up to 0.277 ns and reaches its first stage within 1.019 ns (limits 0.6 and 4.0).
+- The top's clock trunk takes the insertion of the top's own tree 0.3 ns longer than its trial tree gives, so the
+  block's ``core_clk`` skew is 0.733 ns (0.944 ns in top run 23); the top's registers take their clock from 2.848 to
+  3.581 ns after the block's pin at the slow corner, the partitions' registers from 2.901 to 3.452 ns (top run 24).
+- The top's engine stores take their clock from further up the tree, and no clock buffer drives more than 8 loads:
+  the ECO splits any clock net over the limit.
 - The partition's abstract grows each wide Metal5 obstruction by 0.03 um, so that the top's router keeps 0.24 um
-  from the SRAM supply stripes in the bands (rule M5.e). The kit's decks find no violation in top run 23's merged
-  layout (sign-off DRC passes; release 1.0 had 19 M5.e violations).
+  from the SRAM supply stripes in the bands (rule M5.e). The kit's decks find no violation in the merged layouts of
+  top runs 23 and 24 (sign-off DRC passes; release 1.0 had 19 M5.e violations).
 
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 26 and top run 23:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 28 and top run 24:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - partition setup and hold
+   * - partition setup
      - -0.263 ns in ``func`` over 113 endpoints at the slow corner, the lookup ports' one-cycle paths from
-       ``here_bank_q`` to ``pool_req_q``, which cross the SRAM rows through the lookup column. Hold in ``func`` is
-       met; in ``shift`` it misses by 0.020 ns at the fast corner at 8 endpoints, the lane's drop count into its
-       synchronizer, where test mode clocks the rx flops from ``core_clk`` (partition run 26 sign-off).
+       ``here_bank_q`` to ``pool_req_q``, which cross the SRAM rows through the lookup column. Hold is met in both
+       modes (partition run 28 sign-off).
    * - partitions' ``core_clk`` minimum period at the top
      - misses by 0.329 ns at each of the four partitions' ``core_clk`` pins, the partition's own setup as its views
-       give it. The top's own setup, hold and recovery are met in both modes at every corner (top run 23).
+       give it. The top's own setup, hold and recovery are met in both modes at every corner (top run 24).
    * - levels
-     - no whole sign-off PASS of the partition (partition run 26: slack open), so no PASS stands for the GDS and RTL
+     - no whole sign-off PASS of the partition (partition run 28: slack open), so no PASS stands for the GDS and RTL
        that the top places
-   * - block ``core_clk`` skew
-     - 0.944 ns, at most 0.8, with insertion 3.780 ns (``make check-clock-tree``, top run 23). The top's own
-       registers spread from 3.094 to 3.780 ns, the partitions' from 2.836 ns.
    * - flat timing
-     - setup -0.329 ns in ``func`` at the slow corner over 493 endpoints, the partitions' own paths, and hold
-       -0.017 ns in ``shift`` at the fast corner over 34 endpoints, 32 at the partitions' drop-count synchronizers
-       and 2 from ``scan_en`` at the top, which the top's sign-off does not see (``make check-flat-timing``, top run 23)
+     - setup -0.329 ns in ``func`` at the slow corner over 492 endpoints, the partitions' own paths; hold is met in
+       both modes (``make check-flat-timing``, top run 24)
    * - routing
-     - total overflow 1660 (partition run 26) and 1629 (top run 23) after global routing; detailed routing ends with
-       0 violations at both levels
+     - total overflow 1660 (partition runs 26 and 28) and 92 (top run 24) after global routing; detailed routing
+       ends with 0 violations at both levels
    * - CI routing time
      - partition runs 20 to 26 took 22 to 50 minutes of detailed routing to reach 0 violations. The CI bounds it to
        an hour, as the release flow does, and a CI layout may still stop with violations left.
 
-Closed since release 1.0: the partition's clock slew, its hold in ``func`` and its mutant bar with both benches;
-the top's DRC (M5.e), its hold in both modes, its fanout limit on the clock trunk, and the reset and strap
-endpoints that the own constraint check had counted unconstrained.
+Closed since release 1.0: the partition's clock slew, its hold in both modes and its mutant bar with both benches;
+the top's DRC (M5.e), its hold in both modes, the fanout limit on its clock nets, the block's ``core_clk`` skew,
+and the reset and strap endpoints that the own constraint check had counted unconstrained.

@@ -7,8 +7,8 @@ copies. A monitor bound into the bench and into each partition follows every lan
 queue, and records the occupancy of the lane's buffers. ``make four-lane-run`` (``checks/four_lane.py``) writes this
 record to ``build/checks/four_lane/four_lane.rst`` from the runs below.
 
-The netlist runs read top run 22 with partition run 26 in its four copies: ``padma_hdb.v`` (SHA-256
-f3674360817d5dd1) and ``hdb_partition.v`` (SHA-256 e08c69150bbee8b7). They use the kit's Verilog models of the
+The netlist runs read top run 24 with partition run 28 in its four copies: ``padma_hdb.v`` (SHA-256
+d63b6274541ea104) and ``hdb_partition.v`` (SHA-256 d6163a85ff22e808). They use the kit's Verilog models of the
 cells and SRAMs with the cells' timing off, and start from unknown values.
 
 Runs

@@ -58,3 +58,6 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 28,hdb_partition,useful skew at 118 registers in the ECO (stopped; not taken),-,-,1054.56 x 1120,-0.233,-2.342,0.028,-,14,partition_route.rst
 28,hdb_partition,timing ECO pass on the shift constraints (hold in shift),-,-,1054.56 x 1120,-,-,0.062,1660,0,partition_route.rst
 28,hdb_partition,whole sign-off,18212,455229,1054.56 x 1120,-0.263,-10.54,0.055,1660,0,partition_route.rst
+24,padma_hdb,first finish: timing ECO before the clock nets were split (sign-off electrical failed: fanout 11 and 9),-,-,5894.88 x 1140,0.177,0.000,0.107,92,0,top_route.rst
+24,padma_hdb,timing ECO with the clock nets split,-,-,5894.88 x 1140,0.059,0.000,0.087,92,0,top_route.rst
+24,padma_hdb,whole sign-off,31822,813800,5894.88 x 1140,0.058,-,0.083,92,0,top_route.rst

@@ -17,16 +17,16 @@ hdb_partition,timed_endpoints,22626
 hdb_partition,wire_length_um,2.38675e+06
 padma_hdb,bench_lookup_latency_cycles,10
 padma_hdb,bench_steps_per_kcycle,404
-padma_hdb,cell_area_um2,803434
+padma_hdb,cell_area_um2,813800
 padma_hdb,core_area_um2,5.37228e+06
 padma_hdb,die_area_um2,6.72016e+06
-padma_hdb,excepted_endpoints,148
+padma_hdb,excepted_endpoints,156
 padma_hdb,exceptions,19
-padma_hdb,hold_slack_ns,0.065226
+padma_hdb,hold_slack_ns,0.082834
 padma_hdb,max_delays_ns,4
 padma_hdb,period_ns,6.25
-padma_hdb,power_mw,172.774
-padma_hdb,setup_slack_ns,0.180338
+padma_hdb,power_mw,173.397
+padma_hdb,setup_slack_ns,0.058391
 padma_hdb,synth_cells,31822
-padma_hdb,timed_endpoints,41674
-padma_hdb,wire_length_um,5.57429e+06
+padma_hdb,timed_endpoints,41680
+padma_hdb,wire_length_um,5.57866e+06

@@ -411,3 +411,50 @@ simulation, equivalence, the register comparison, coverage (99.7% lines, 99.2% b
 of 20) pass. The top's own setup is +0.180 ns and hold +0.065 ns worst over both modes and every corner. Open: the
 partitions' minimum period (-0.329 ns, the partition's own setup) and the levels check, since the partition's
 sign-off is OPEN.
+
+Run 24: the clock trunk's tap lag, the shift pass, and clock fanout after the ECO
+---------------------------------------------------------------------------------
+
+Run 24 is ``make final-top`` from the top's placement on, on partition run 28's final views, with three changes.
+
+Block skew. In run 23 the top level's registers came 0.37 ns (mean) after the taps' target at sign-off's
+extraction, while the partitions' registers came within 0.05 ns of theirs: the trunk balances each partition's
+mean insertion (from its latency file) against a trial tree behind each tap, and the trial tree read the top's
+tree short of the routed one. The block's skew (0.944 ns) was the partitions' earliest registers (2.836 ns)
+against the top's latest (3.780 ns). Partition outputs into the top had 2.38 ns or more of setup slack to give,
+and the top's inputs into the partitions 0.21 ns or more. The trunk now takes each tap's insertion 0.3 ns
+longer than the trial tree gives (``TRUNK_TAP_LAG``); the partitions' branches keep their target (3.101 ns) and
+the taps are delayed that much less.
+
+Shift hold. The ECO ends with a pass on the shift constraints, as the partition's does (partition run 28). Here it
+found hold met (+0.087 ns, margin 0.05 ns) and changed nothing.
+
+Clock fanout. A first finish of run 24 passed sign-off's slack and clocks checks but failed its electrical check:
+two buffers of tap 3's tree drove 11 and 9 pins (at most 8). The routed database before the ECO has them too:
+the SRAM-clock step after the tree took the engine stores' clocks from these two level-3 nets (three and four
+stores), which already drove 6 and 7 buffers. The ECO now splits each clock net over the kit's fanout limit after
+its repair: the nearest loads stay and the farthest go to a buffer beside them (2 and 4 pins here), routed by the
+router's edit step with 0 violations. The ECO's extraction then read setup +0.059 ns (+0.177 ns before the split)
+and hold +0.087 ns. The stores' clocks now lead their read registers by 0.130 to 0.475 ns (about 0.3 planned).
+The SRAM-clock step itself still ignores the fanout limit (open).
+
+Detailed routing took 9 minutes to 0 violations; global routing's total overflow was 92 (1,629 in run 23).
+
+- ``make check-clock-tree``: block core_clk skew 0.733 ns at the slow corner (at most 0.8; run 23: 0.944 ns),
+  insertion 3.581 ns; the top's registers from 2.848 to 3.581 ns, the partitions' from 2.901 to 3.452 ns. At the
+  fast corner 0.437 ns. 34 of 34 items pass.
+- ``make check-flat-timing``: setup -0.329 ns in func at the slow corner (492 endpoints, the partitions' own
+  lookup-port paths); hold met everywhere, +0.062 ns in shift at the fast corner (run 23: -0.017 ns at 34
+  endpoints). 7 of 8 items pass.
+- Gray buses (60 of 60 pass): spread at most 0.277 ns and source to first stage at most 1.019 ns, both on the
+  drop count, where the partition's shift pass put its hold buffers (``runs/gray_skew.txt``).
+- The route check (wires estimated from the routed placement): hold met in both modes (+0.018 ns at the fast
+  corner); setup -0.256 ns in func, which sign-off's extraction does not show (pending row).
+
+Its whole sign-off (``signoff run --record``, excerpt in ``runs/signoff/padma_hdb_run24.txt``) ended SIGNOFF OPEN
+with 28 checks passed: DRC (the kit's decks on the merged layout), LVS, antennas, routing, parasitics, electrical
+limits (no clock net over 8 loads), clocks, IR drop, gate-level simulation, equivalence, the register comparison,
+coverage and mutants (26 of 30, 17 of 20). The top's own setup is +0.058 ns and hold +0.083 ns worst over both modes
+and every corner. Open: the partitions' minimum period (-0.329 ns, the partition's own setup) and the levels check,
+since the partition's sign-off is OPEN. A check of slack, electrical limits and clocks on the first finish
+(``signoff run --only``) had failed only the fanout limit, as above.

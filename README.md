@@ -9,7 +9,7 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (top run 23 with partition run 26, 5894.88 x 1140 um), with the seed link column at the
+The whole block, routed (top run 24 with partition run 28, 5894.88 x 1140 um), with the seed link column at the
 west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
@@ -17,15 +17,16 @@ west edge:
 ## Status
 
 **The design is not signed off.** Release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last
-release. The layouts of record since are partition run 26 and top run 23, built in the main checkout by `make`.
-Partition run 26 was placed, its trees built and routed with estimates that count the resistance of Cont and
-Via1 only, as the partition's flow still does before routing, and its timing ECO was run again as a stage on the
-routed database once the extraction counted every via (`make eco-partition`, `runs/partition_route.rst`). Top run 23 is built from its placement on with the current flow
-and the partition's final views. Each got a whole `signoff run --record`. The partition ends SIGNOFF OPEN with 28
-checks passed and only its setup and shift-mode hold open. The top ends SIGNOFF OPEN with 28 checks passed, DRC among
-them, and only its slack (the partitions' minimum period, which is the partition's setup) and the levels check,
-which needs a partition PASS, open. The project's own checks pass on both layouts except the block's core_clk skew
-and flat timing, which shows the partition's own misses.
+release. The layouts of record since are partition run 28 and top run 24, built in the main checkout by `make`.
+Partition run 28 is partition run 26's routed database after the timing ECO's two passes, with the ECO's last pass
+on the shift constraints run as a stage on it (`make eco-partition-shift`, `runs/partition_route.rst`); run 26 was
+placed, its trees built and routed with estimates that count the resistance of Cont and Via1 only, as the
+partition's flow still does before routing. Top run 24 is built from its placement on with the current flow and
+partition run 28's final views (`runs/top_route.rst`). Each got a whole `signoff run --record`. The partition ends
+SIGNOFF OPEN with 28 checks passed and only its setup open (the lookup ports, -0.263 ns). The top ends SIGNOFF
+OPEN with 28 checks passed, DRC among them, and only its slack (the partitions' minimum period, which is the partition's
+setup) and the levels check, which needs a partition PASS, open. The project's own checks pass on both layouts
+except flat timing, which shows the partition's setup.
 Figures below name their run; the sign-off summaries are in `runs/signoff/` and their figures in
 `runs/signoff.csv`.
 
@@ -33,41 +34,46 @@ Figures below name their run; the sign-off summaries are in `runs/signoff/` and 
 |---|---|---|---|
 | Sustained throughput | >= 400 steps per engine per 1000 cycles | 404 | bench `workload`, sign-off of both levels |
 | Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, sign-off of both levels |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 23 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 23 |
-| Partition setup, slow corner | >= 0 | -0.263 ns func (113 endpoints, lookup ports); shift met | partition run 26 sign-off |
-| Partition hold | >= 0 | func met; -0.020 ns shift (8 endpoints, the lane's drop count into its synchronizer) | partition run 26 sign-off |
-| Partition clock slew, typical | <= 150 ps | within the limit | partition run 26 sign-off |
-| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 26 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | +0.180 ns setup, +0.065 ns hold, both modes, every corner | top run 23 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | -0.329 ns (the partition's own setup, from its views) | top run 23 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, electrical, IR drop, gate-level simulation, equivalence | clean | pass | top run 23 sign-off |
-| Router violations | 0 | 0 at both levels | route check, runs 26 and 23 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.786 ns, 0.904 ns (fails) | `make check-clock-tree`, top run 23 |
-| Partition core_clk skew | <= 0.5 ns | 0.490 ns | `make check-clock-tree`, partition run 26 |
-| Flat timing across the hierarchy | >= 0 | setup -0.329 ns func, hold -0.017 ns shift (the partition's own misses) | `make check-flat-timing`, runs 23/26 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.032 ns, 0.439 ns | `make check-gray-skew`, top run 23 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 23/26 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | 61.6%, 51.6% | `make check-utilization`, runs 26 and 23 |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 24 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 24 |
+| Partition setup, slow corner | >= 0 | -0.263 ns func (113 endpoints, lookup ports); shift met | partition run 28 sign-off |
+| Partition hold | >= 0 | met in both modes (+0.055 ns worst) | partition run 28 sign-off |
+| Partition clock slew, typical | <= 150 ps | within the limit | partition run 28 sign-off |
+| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 28 sign-off |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.058 ns setup, +0.083 ns hold, both modes, every corner | top run 24 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | -0.329 ns (the partition's own setup, from its views) | top run 24 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, electrical, IR drop, gate-level simulation, equivalence | clean | pass | top run 24 sign-off |
+| Router violations | 0 | 0 at both levels | route check, runs 28 and 24 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.581 ns, 0.733 ns | `make check-clock-tree`, top run 24 |
+| Partition core_clk skew | <= 0.5 ns | 0.490 ns | `make check-clock-tree`, partition run 28 |
+| Flat timing across the hierarchy | >= 0 | setup -0.329 ns func (the partition's own paths); hold met in both modes | `make check-flat-timing`, runs 24/28 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.277 ns, 1.019 ns (the drop count, behind its hold buffers) | `make check-gray-skew`, top run 24 (`runs/gray_skew.txt`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 24/28 netlists (`runs/four_lane.rst`) |
+| Utilization, synthesized cells | partition 62%, top logic 60% | 61.6%, 51.6% | `make check-utilization`, runs 28 and 24 |
 | Coverage (lines / branches) | >= 90% | partition 99.7% / 99.0%, top 99.7% / 99.2% | sign-off of both levels |
 | Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 19 of 20 with both benches (25 of 30 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off of both levels |
 
 Closed since release 1.0: the partition's worst class, the strap register's paths (two cycles in functional
 operation, with an assertion that the register never changes after the first reset); the partition's clock slew
-(leaves of at most 100 um); hold into the SRAMs (ECO margin 0.1 ns); the partition's mutant bar with both benches
-(a test of a fill that starts while a port holds a closed-epoch lookup); the top's clock trunk fanout (small taps
-split); the top's hold in both modes; the top's Metal5 spacing beside the SRAM stripes (M5.e), now that the
-abstract's wide Metal5 obstructions are grown by 0.03 um; the unconstrained reset and strap endpoints in the own constraint check
-(bounded endpoints are counted apart). The flow's estimates and extractions had read the resistance of Via2 to
-TopVia2 ten times too low, from a fault in the procedure that reads the technology LEF; with it mended they agree
-with sign-off's parasitics, and the partition's ECO at high effort took its setup from -1.057 to -0.329 ns, which
-sign-off reads as -0.263 ns.
+(leaves of at most 100 um); hold into the SRAMs (ECO margin 0.1 ns); the partition's hold in shift at the lane's
+drop-count synchronizer (the ECO's last pass repairs hold on the shift constraints, which its session now reads
+with the tree built); the partition's mutant bar with both benches (a test of a fill that starts while a port
+holds a closed-epoch lookup); the block's core_clk skew (the clock trunk takes the top's own tree 0.3 ns longer
+than its trial tree gives: 0.733 ns, from 0.944); the fanout limit on the top's clock nets (the ECO splits any net
+over it); the top's hold in both modes; the top's Metal5 spacing beside the SRAM stripes (M5.e), now that the
+abstract's wide Metal5 obstructions are grown by 0.03 um; the unconstrained reset and strap endpoints in the own
+constraint check (bounded endpoints are counted apart). The flow's estimates and extractions had read the
+resistance of Via2 to TopVia2 ten times too low, from a fault in the procedure that reads the technology LEF; with
+it mended they agree with sign-off's parasitics, and the partition's ECO at high effort took its setup from -1.057
+to -0.329 ns, which sign-off reads as -0.263 ns.
 
-Open: the partition's setup in the lookup ports and its shift-mode hold at the lane's drop-count synchronizer,
-which the top sees as the partitions' minimum period and flat timing shows across the hierarchy; the block's
-core_clk skew; the top's levels check,
-which needs a partition PASS; the partition's mutant bar by the top's bench alone. Each is in `signoff/pending`
-with its figure and, in `runs/`, its cause.
+Open: the partition's setup in the lookup ports, which the top sees as the partitions' minimum period and flat
+timing shows across the hierarchy (useful skew at 118 registers was tried on the routed database and left
+routing that did not converge, `runs/partition_route.rst`); the top's levels check, which needs a partition PASS;
+the partition's mutant bar by the top's bench alone; the SRAM-clock step at the top, which takes the stores'
+clocks from nets without regard to the fanout limit (the ECO's split mends it). The first two stand in
+`signoff/pending` with their figures; the mutant bar binds at a release only (`tb/README.rst`); the causes are in
+`runs/`.
 
 ## Documents
 
