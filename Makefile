@@ -11,7 +11,7 @@ FORCE:
 # Each stage runs again when the content of its inputs changes (see the stamps in flow/common.mk).
 # Results go to build/hdb_partition and build/padma_hdb.
 
-.PHONY: eco-partition eco-partition-more eco-partition-shift synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
+.PHONY: eco-partition eco-partition-more eco-partition-shift useful-skew-list synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
   route-partition route-top final-partition final-top views-partition
 
 
@@ -78,7 +78,7 @@ PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.l
 # Scripts that shape the layout up to routing; those that only report, write views or repair the routed
 # database are left out (the routing stages name the latter).
 REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl final_report.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl \
-  route_clean.tcl clock_fanout.tcl)
+  route_clean.tcl clock_fanout.tcl useful_skew.tcl skew_choice.tcl)
 PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
   $(FLOW_DIR)/common.mk $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
 TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \
@@ -142,7 +142,7 @@ shift_hold_run = SHIFT_DB=$(1)/results/4_cts.odb SHIFT_SDC=$(2) SHIFT_SLOW_LIBS=
   SHIFT_HOLD_MARGIN=$(5) ESTIMATE_VIA_LAYERS="$(6)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
   $(call pnr_run,$(FLOW_DIR)/common/shift_hold.tcl,$(1)/logs/4_2_shift_hold.log)
 $(PARTITION_BUILD)/cts.stamp: $(PARTITION_BUILD)/results/3_place.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl,$(PNR_VERSION) $(PARTITION_SHIFT_HOLD_MARGIN))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl $(PARTITION_SKEW_LIST),$(PNR_VERSION) $(PARTITION_SHIFT_HOLD_MARGIN))
 
 $(PARTITION_BUILD)/results/4_cts.odb: $(PARTITION_BUILD)/cts.stamp
 	rm -f $(PARTITION_BUILD)/results/4_*
@@ -231,6 +231,27 @@ eco-partition-more:
 eco-partition-shift:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
 	$(partition_eco_shift)
+
+# USEFUL SKEW
+# The partition's configuration may name PARTITION_SKEW_LIST as USEFUL_SKEW_LIST: its tree then delays the
+# clocks of the registers and SRAMs that the list names once it stands, ahead of timing repair
+# (flow/common/skew_list.tcl). make useful-skew-list makes the list from the routed database after the
+# ECO's second pass: for each register or SRAM whose data misses setup there and whose own paths have
+# slack, a clock buffer or delay cell (their delays before one register's clock pin at the slow corner,
+# measured on partition run 26: 0.117, 0.142, 0.173, 0.229 and 0.309 ns), within the partition's skew
+# limit of 0.5 ns less 0.02 from its earliest register. The committed list was made from partition run
+# 26's database (which run 28 keeps up to its shift pass), whose ECO stopped at -0.329 ns with the capture
+# registers of its worst paths clocked up to 0.22 ns before their launching registers. Put in after
+# routing, the same delays left routing that did not converge; put in at the tree (partition run 29, a
+# trial in a clone), sign-off read -0.112 ns over 3 endpoints. The layout of record, run 28, has it off.
+PARTITION_SKEW_LIST := $(FLOW_DIR)/hdb_partition/useful_skew.txt
+PARTITION_SKEW_CELLS := sg13g2_buf_1 0.12 sg13g2_buf_2 0.145 sg13g2_buf_4 0.175 sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.31
+useful-skew-list:
+	SKEW_DB=$(PARTITION_BUILD)/results/5_5_eco.odb SKEW_SDC=$(PARTITION_BUILD)/results/5_route.sdc SKEW_SPEF=$(PARTITION_BUILD)/results/skew_choice.spef \
+	  SKEW_SOURCE="the partition's routed database after the ECO's second pass" SKEW_CLOCK=core_clk SKEW_MAX=0.48 SKEW_MARGIN=$(ECO_SETUP_MARGIN) \
+	  SKEW_CELLS="$(PARTITION_SKEW_CELLS)" SKEW_LIST=$(PARTITION_SKEW_LIST) ECO_SLOW_LIBS="$(PARTITION_SYNTH_LIBS)" ECO_FAST_LIBS="$(PARTITION_FAST_LIBS)" \
+	  ECO_ROUTE_SCRIPTS="$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  DONT_USE_CELLS="$(ECO_DONT_USE)" ESTIMATE_VIA_LAYERS= $(call pnr_run,$(FLOW_DIR)/common/skew_choice.tcl,$(PARTITION_BUILD)/logs/skew_choice.log)
 
 eco-partition:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)

@@ -33,5 +33,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 utl::info FLW 953 "Port buffers held: $held"
 
 source $::env(FLOW_DIR)/common/sram_clock.tcl
+if {[info exists ::env(USEFUL_SKEW_LIST)] && $::env(USEFUL_SKEW_LIST) != ""} {
+  source $::env(FLOW_DIR)/common/skew_list.tcl
+}
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,112 @@
+# USEFUL SKEW FROM A ROUTED LAYOUT
+# Where a register's or an SRAM's data misses setup and its own paths onward have slack, its clock can
+# come later. For each such register or SRAM, the worst first, a clock buffer or delay cell goes before
+# its clock pin, sized to the smaller of what the miss asks for and what its onward paths leave; a
+# register's clock also stays within the level's skew limit from its earliest register. Each cell is
+# placed in the session so that the next choice sees it. The choices are written to a list, which the
+# next layout applies once its tree stands (flow/common/skew_list.tcl).
+
+# The clock pins of a cell that a clock reaches
+proc clocked_pins {cell} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A hard macro (an SRAM)
+proc is_block {cell} {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  return [expr {$inst != "NULL" && [[$inst getMaster] isBlock]}]
+}
+
+# A cell that passes a clock on: a clock gate or a clock multiplexer
+proc drives_clock {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Earliest or latest clock arrival among the registers that take the clock alone (SRAMs and clock gates
+# left out). The flow's constraints leave test_mode free, so the rx registers take core_clk as well.
+proc register_clock_arrival {clock extreme} {
+  set found {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set clocks [lmap each [get_property $pin clocks] {get_full_name $each}]
+    if {[is_block $cell] || [drives_clock $cell] || $clocks != [list $clock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend found $arrival
+    }
+  }
+  return [tcl::mathfunc::$extreme {*}$found]
+}
+
+# useful_skew: setup margin, cells with their delays at the slow corner (name delay ...), latest clock
+# arrival that a register may take (ns). Returns {cell master} for each choice.
+proc useful_skew {margin cells latest} {
+  set chosen {}
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0]
+  set seen [dict create]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $end]
+    set name [get_full_name $cell]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[drives_clock $cell]} {
+      continue
+    }
+    set clock_pins [clocked_pins $cell]
+    if {[llength $clock_pins] != 1} {
+      continue
+    }
+    set need [expr {$margin - [get_property $path slack]}]
+    set onward 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $onward} {
+        set onward $slack
+      }
+    }
+    set room [expr {$onward - $margin}]
+    if {![is_block $cell]} {
+      set room [expr {min($room, $latest - [get_property $clock_pins arrival_max_rise])}]
+    }
+    # The largest delay that the miss asks for and the room allows
+    set choice ""
+    set choice_delay 0.0
+    foreach {master delay} $cells {
+      if {$delay <= $room && $delay <= $need + 0.05 && $delay > $choice_delay} {
+        set choice $master
+        set choice_delay $delay
+      }
+    }
+    if {$choice == ""} {
+      continue
+    }
+    insert_buffer -buffer_cell $choice -load_pins $clock_pins -buffer_name skew_delay -net_name skew_clock
+    lappend chosen [list $name $choice]
+    utl::info FLW 960 [format "Useful skew: %s (slack %.3f ns, onward %.3f ns) takes %s" $name \
+      [get_property $path slack] $onward $choice]
+  }
+  return $chosen
+}
