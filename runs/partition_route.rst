@@ -442,3 +442,29 @@ paths have 0.21 ns) and registers whose own paths leave no room.
 
 The lookup ports' one-cycle paths across the SRAM rows stay the partition's open setup; the clock pins that move
 them cross channels with no routing room left.
+
+Run 29: planned useful skew at the tree (a trial in a clone, not taken yet)
+---------------------------------------------------------------------------
+
+The delays of the second useful-skew trial above go in before routing instead: ``make useful-skew-list`` chooses
+them from run 26's routed database after the ECO's second pass (the 118 registers of that trial, which the
+command reproduces line for line) and writes ``flow/hdb_partition/useful_skew.txt``; with the partition's
+``USEFUL_SKEW_LIST`` naming it, the step after the tree puts a clock buffer or delay cell before each of their
+clock pins, ahead of timing repair (``flow/common/skew_list.tcl``). Run 29 took run 26's placement in a clone of
+the checkout and ran the flow from the tree on with it.
+
+- Global routing: 45 gcell edges short of tracks (run 26: 1,660). Detailed routing took 44 minutes to 0
+  violations.
+- The ECO's first pass began at -0.325 ns (TNS -13.24 ns; run 26: -1.057 ns) and kept three rounds to -0.120 ns
+  (TNS -0.27 ns); the second pass kept -0.128 ns. A further pass that put a clock cell before each register still
+  missing (two were within the skew limit) and routed them with the router's edit step gained nothing.
+- Sign-off's slack, electrical and clocks checks (``signoff run --only``): setup -0.112 ns in func at 3 endpoints,
+  TNS -0.129 ns (run 28: -0.263 ns at 113 endpoints, TNS -10.54 ns); hold, electrical limits and clocks pass. The
+  lookup ports' paths are within 0.013 ns. The worst is an input, ``ts_release_number[9]`` into the deskew's
+  ``late_q`` (1.91 ns after its port budget, a 383 fF net and a 2-input XNOR of 0.65 ns at a slew of 0.22 ns),
+  whose clock already comes about 0.3 ns later by the list and is within 0.04 ns of the skew limit.
+
+Run 29 is not the layout of record: the top would have to be built and signed off on it again, which did not fit
+this session. The flow has the step off (``USEFUL_SKEW_LIST`` empty), so that it builds run 28. Next: run 29 with
+the step on, a list made again from its own routed database, and room under the skew limit made by delaying the
+earliest registers, or the late flag's input path shortened.

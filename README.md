@@ -68,8 +68,9 @@ it mended they agree with sign-off's parasitics, and the partition's ECO at high
 to -0.329 ns, which sign-off reads as -0.263 ns.
 
 Open: the partition's setup in the lookup ports, which the top sees as the partitions' minimum period and flat
-timing shows across the hierarchy (useful skew at 118 registers was tried on the routed database and left
-routing that did not converge, `runs/partition_route.rst`); the top's levels check, which needs a partition PASS;
+timing shows across the hierarchy (useful skew at 118 registers, tried on the routed database, left routing that
+did not converge; put in at the tree, in partition run 29, a trial not yet taken, sign-off read -0.112 ns over 3
+endpoints, `runs/partition_route.rst`); the top's levels check, which needs a partition PASS;
 the partition's mutant bar by the top's bench alone; the SRAM-clock step at the top, which takes the stores'
 clocks from nets without regard to the fanout limit (the ECO's split mends it). The first two stand in
 `signoff/pending` with their figures; the mutant bar binds at a release only (`tb/README.rst`); the causes are in
