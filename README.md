@@ -106,15 +106,15 @@ equivalence of the routed netlist to the RTL at each level, and runs `signoff ru
 It ends with a line `ci: N passed, N failed`.
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the
-timing ECO, so its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The
-partition's routing runs on about 1.5 cores whatever the thread count and took 22 to 50 minutes in partition runs
-20 to 26. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
-violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1
-only since, as in runs 20 to 26 (`runs/partition_route.rst`). With that, a partition flow of the CI's settings on a
-clean clone of the commit that made the change reproduced run 26's global routing (14 and then 1,660 gcell edges
-short, as in run 26); its detailed routing was still running when this was written, at 4,689 violations after 8
-minutes (run 26: 6,102 after 8 minutes and 0 after 50). The route check reads slack with wires
-estimated from the routed database's placement, not extracted; the extracted figures come from the sign-off runs.
+timing ECO (its passes still extract, fill and check), so its layouts are not the layouts of record. Detailed
+routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores whatever the thread
+count and took 22 to 50 minutes in partition runs 20 to 28. Two CI trials in which the partition's estimates
+counted every via before routing stopped routing at 75 violations, and their partition flow step failed; the
+partition's estimates before routing count Cont and Via1 only since, as in runs 20 to 28
+(`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of the commit "ECO splits clock nets over the
+fanout limit; the route check reads the ECO's last pass" (empty HOME, beside other runs) passed all 17 steps in 69
+minutes; its partition routing reached 0 violations. The route check reads slack with wires estimated from the
+routed database's placement, not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
 level and the project's own checks, and `make signoff-release` then applies the release bars. Other targets:
