@@ -465,6 +465,9 @@ the checkout and ran the flow from the tree on with it.
   whose clock already comes about 0.3 ns later by the list and is within 0.04 ns of the skew limit.
 
 Run 29 is not the layout of record: the top would have to be built and signed off on it again, which did not fit
-this session. The flow has the step off (``USEFUL_SKEW_LIST`` empty), so that it builds run 28. Next: run 29 with
-the step on, a list made again from its own routed database, and room under the skew limit made by delaying the
-earliest registers, or the late flag's input path shortened.
+this session. The flow has the step off (``USEFUL_SKEW_LIST`` empty), so that it builds run 28. Room under the skew
+limit is short at the bottom too: in run 29, with sign-off's parasitics, 1,486 registers take their clock before
+2.09 ns (the earliest at 1.976 ns), 14 of them with under 0.25 ns of setup slack on their own paths, so moving the
+earliest up means most of the tree. The tree itself is built to a skew of 0.4 ns and routes to 0.49 ns. Next: run 29
+with the step on and the top rebuilt on it; a tighter tree, or a list made again from run 29's own database; or a
+shorter path from ``ts_release_number`` to the late flag.
