@@ -458,3 +458,15 @@ coverage and mutants (26 of 30, 17 of 20). The top's own setup is +0.058 ns and 
 and every corner. Open: the partitions' minimum period (-0.329 ns, the partition's own setup) and the levels check,
 since the partition's sign-off is OPEN. A check of slack, electrical limits and clocks on the first finish
 (``signoff run --only``) had failed only the fanout limit, as above.
+
+Run 25: the top on partition run 29 (a trial in a clone, not taken)
+-------------------------------------------------------------------
+
+Run 25 built the top from its placement on, in the clone of partition run 29 (planned useful skew in the
+partition), with the current flow. The ECO's repair reached setup +0.118 ns and hold +0.102 ns in its extraction;
+then the split of a clock net over the fanout limit (again a level-3 net of tap 3 that the SRAM-clock step had
+filled: 9 loads, 2 moved) took setup to -0.232 ns and hold to +0.008 ns, since the split comes after the repair and
+delays whole subtrees. In top run 24 the same split cost 0.12 ns (+0.177 to +0.059 ns). Its whole sign-off was
+started and stopped, to leave the machine to a CI trial. The split belongs before the repair, or the SRAM-clock step
+should keep to the fanout limit; both are open, and run 24's layout of record was built with the split after the
+repair.

@@ -72,7 +72,8 @@ timing shows across the hierarchy (useful skew at 118 registers, tried on the ro
 did not converge; put in at the tree, in partition run 29, a trial not yet taken, sign-off read -0.112 ns over 3
 endpoints, `runs/partition_route.rst`); the top's levels check, which needs a partition PASS;
 the partition's mutant bar by the top's bench alone; the SRAM-clock step at the top, which takes the stores'
-clocks from nets without regard to the fanout limit (the ECO's split mends it). The first two stand in
+clocks from nets without regard to the fanout limit (the ECO's split mends it, but after its repair, which cost
+top run 24 0.12 ns of setup and a trial top on partition run 29 0.35 ns, `runs/top_route.rst`). The first two stand in
 `signoff/pending` with their figures; the mutant bar binds at a release only (`tb/README.rst`); the causes are in
 `runs/`.
 
