@@ -464,6 +464,11 @@ the checkout and ran the flow from the tree on with it.
   ``late_q`` (1.91 ns after its port budget, a 383 fF net and a 2-input XNOR of 0.65 ns at a slew of 0.22 ns),
   whose clock already comes about 0.3 ns later by the list and is within 0.04 ns of the skew limit.
 
+A whole ``signoff run`` in the clone (without the locked limits beside it, and without ``--record``) passed 27
+checks, DRC, LVS, electrical, clocks, gate-level simulation, equivalence and mutants among them; slack stayed open
+(setup as above, hold +0.087 ns), and the record check failed only because ``runs/signoff.csv`` holds run 28's
+figures.
+
 Run 29 is not the layout of record: the top would have to be built and signed off on it again, which did not fit
 this session. The flow has the step off (``USEFUL_SKEW_LIST`` empty), so that it builds run 28. Room under the skew
 limit is short at the bottom too: in run 29, with sign-off's parasitics, 1,486 registers take their clock before

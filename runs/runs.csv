@@ -64,3 +64,4 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 29,hdb_partition,planned useful skew at the tree (trial in a clone; ECO second pass),-,-,1054.56 x 1120,-0.128,-0.322,0.093,45,0,partition_route.rst
 29,hdb_partition,sign-off slack electrical clocks only (trial in a clone),-,-,1054.56 x 1120,-0.112,-0.129,-,45,0,partition_route.rst
 25,padma_hdb,timing ECO on partition run 29 (trial in a clone; after the clock net split),-,-,5894.88 x 1140,-0.232,-0.440,0.008,-,0,top_route.rst
+29,hdb_partition,whole sign-off in the clone (not recorded),18212,462390,1054.56 x 1120,-0.112,-0.129,0.087,45,0,partition_route.rst
