@@ -114,7 +114,8 @@ counted every via before routing stopped routing at 75 violations, and their par
 partition's estimates before routing count Cont and Via1 only since, as in runs 20 to 28
 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of the commit "ECO splits clock nets over the
 fanout limit; the route check reads the ECO's last pass" (empty HOME, beside other runs) passed all 17 steps in 69
-minutes; its partition routing reached 0 violations. The route check reads slack with wires estimated from the
+minutes, and one of the commit "Records: partition run 29, planned useful skew at the tree ..." (with the planned
+skew step off) in 71 minutes; the partition's routing reached 0 violations in both. The route check reads slack with wires estimated from the
 routed database's placement, not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
