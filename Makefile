@@ -82,7 +82,7 @@ REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl final_repo
 PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
   $(FLOW_DIR)/common.mk $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
 TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \
-  $(FLOW_DIR)/common/repair.sdc $(FLOW_DIR)/common.mk
+  $(FLOW_DIR)/common/repair.sdc $(FLOW_DIR)/common.mk $(FLOW_DIR)/common/clock_fanout.tcl
 
 $(PARTITION_BUILD)/place.stamp: $(PARTITION_NETLIST) FORCE | $(SLOW_RULES)
 	$(call stamp,$@,$(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_FLOW_FILES) $(SLOW_RULES) $(PNR_ESTIMATES),$(PNR_VERSION))

@@ -105,7 +105,9 @@ export TRUNK_LATE_GATE = 0.2
 export TRUNK_TAP_LAG = 0.3
 export TRUNK_FANOUT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/padma_hdb/post_cts.tcl
+# The kit's fanout limit, which clock nets keep too (flow/padma_hdb/post_cts.tcl)
+export CLOCK_FANOUT_LIMIT = 8
 # Read registers take their clock this long after their SRAM's (about 0.3 ns, with 0.1 ns of tolerance)
 export SRAM_CLOCK_ADVANCE = 0.3
 export SRAM_CLOCK_EARLY = 1
