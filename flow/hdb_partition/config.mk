@@ -91,9 +91,10 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # Clock delays planned from a routed layout (make useful-skew-list), put in once the tree stands when this
-# names the list. Off in the layout of record, partition run 28; partition run 29, built in a clone with
-# $(FLOW_DIR)/hdb_partition/useful_skew.txt, is the trial (runs/partition_route.rst).
-export USEFUL_SKEW_LIST =
+# names the list; empty, none are. The list was made from partition run 26's routed database, and
+# partition run 29 first built with it (setup -0.263 ns at 113 endpoints in run 28, without it;
+# -0.112 ns at 3 in run 29: runs/partition_route.rst).
+export USEFUL_SKEW_LIST = $(FLOW_DIR)/hdb_partition/useful_skew.txt
 # Port cells after the tree: each port's buffer beside its pin, outputs on buf_4 (1.2 pF, against the
 # 345 fF that top run 19 hung on a partition pin), and an antenna diode at each input.
 export PORT_OUTPUT_BUFFER = sg13g2_buf_4
