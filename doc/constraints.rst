@@ -187,10 +187,13 @@ Partition
      - ``rx_clk`` at the pin
      - 3.5 / 3.1
      -
-   * - ``lkp_req_valid``, ``lkp_req_data``, ``ts_release``, ``ts_release_number``, ``ts_release_epoch``,
-       ``reg_addr``, ``reg_clear``
+   * - ``lkp_req_valid``, ``lkp_req_data``, ``ts_release``, ``ts_release_epoch``, ``reg_addr``, ``reg_clear``
      - ``core_clk``, mean
      - 4.0 / 0.0
+     -
+   * - ``ts_release_number``
+     - ``core_clk``, mean
+     - 3.5 / 0.0
      -
    * - ``lkp_req_credit``, ``lkp_res_valid``, ``lkp_res_data``, ``ts_arrived``, ``ts_arrived_number``,
        ``ts_filled``, ``reg_rdata``
@@ -260,6 +263,16 @@ detour through the Metal5 bands over an inner partition.
 The register port has the deepest logic behind a pin, because ``reg_addr`` selects one of the status counters in
 front of the read data register. At synthesis of the partition, that path had 0.30 ns of slack within the 4.0 ns
 input budget, against 1.86 ns on the lookup request pins.
+
+The release number (``ts_release_number``) has its own budget, 3.5 ns. Inside the partition it is no pin-to-register
+path: it crosses the partition, 1,260 um from its pin at the inner edge to the deskew's late-flag compare at the
+outer edge, and six levels of compare logic follow. With the 4.0 ns budget, partition run 29 missed setup there by
+0.112 ns at sign-off after every repair (on one ``sg13g2_buf_8`` the wire alone took 0.34 ns). The top drives it
+from one register of its timeslice control: in top run 24 it reached the pins at most 3.05 ns after the partition's
+mean register clock (``u_part0``: pin at 6.06 ns, the partition's pin clock at 0.88 ns plus its mean insertion of
+2.13 ns), 2.96 ns at ``u_part1`` and under 2.0 ns at the other two. The budget of 3.5 ns leaves the top 0.45
+ns of that measured figure, where the other links keep 0.77 ns of an estimate. The top's own sign-off times the whole
+path through the partition's timing view, and so does the flat timing check, so a top that takes more fails there.
 
 Lane inputs
 ~~~~~~~~~~~

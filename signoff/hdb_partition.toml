@@ -33,6 +33,12 @@ name = "lkp_*"
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 3.8]
 
+# The release number's budget is the top's use of it in top run 24 with 0.45 ns in hand (timing
+# constraints notes); it comes before ts_*, since the first entry that matches binds.
+[[timing.port]]
+name = "ts_release_number*"
+input_ns = [0.0, 3.5]
+
 [[timing.port]]
 name = "ts_*"
 input_ns = [0.0, 4.0]
