@@ -49,8 +49,9 @@ PARTITION_SYNTH_LEFS := $(TECH_LEFS) $(call sram_lefs,$(PARTITION_SRAMS))
 TOP_SYNTH_LIBS := $(call stdcell_lib,slow) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_slow))
 TOP_SYNTH_LEFS := $(TECH_LEFS) $(call sram_lefs,$(TOP_SRAMS))
 
+$(PARTITION_BUILD)/%: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 $(PARTITION_BUILD)/synth.stamp: FORCE
-	$(call stamp,$@,$(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(PARTITION_RTL))
+	$(call stamp,$@,$(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(PARTITION_RTL) $(PARTITION_RELEASE_NUMBER_AIM))
 
 $(PARTITION_NETLIST): $(PARTITION_BUILD)/synth.stamp
 	$(call synth_run,hdb_partition,$(PARTITION_RTL),,$(PARTITION_SDC),$(PARTITION_SYNTH_LIBS),$(PARTITION_SYNTH_LEFS),$(@D))
@@ -85,7 +86,7 @@ TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLO
   $(FLOW_DIR)/common/repair.sdc $(FLOW_DIR)/common.mk $(FLOW_DIR)/common/clock_fanout.tcl
 
 $(PARTITION_BUILD)/place.stamp: $(PARTITION_NETLIST) FORCE | $(SLOW_RULES)
-	$(call stamp,$@,$(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_FLOW_FILES) $(SLOW_RULES) $(PNR_ESTIMATES),$(PNR_VERSION))
+	$(call stamp,$@,$(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_FLOW_FILES) $(SLOW_RULES) $(PNR_ESTIMATES),$(PNR_VERSION) $(PARTITION_RELEASE_NUMBER_AIM))
 
 $(PARTITION_BUILD)/results/3_place.odb: $(PARTITION_BUILD)/place.stamp
 	$(call orfs_start,hdb_partition,$(PARTITION_NETLIST),$(FLOW_DIR)/common/repair.sdc)
@@ -222,12 +223,14 @@ $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 
 # The partition's timing ECO again, alone, on its routed database as it stood before the ECO. The
 # finishing stage then starts from its result: make -o $(PARTITION_BUILD)/results/5_route.odb final-partition.
+eco-partition-more: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 eco-partition-more:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
 	$(partition_eco_more)
 	$(partition_eco_shift)
 
 # The shift-hold pass alone, on the second pass's database
+eco-partition-shift: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 eco-partition-shift:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
 	$(partition_eco_shift)
@@ -246,6 +249,7 @@ eco-partition-shift:
 # trial in a clone), sign-off read -0.112 ns over 3 endpoints. The layout of record, run 28, has it off.
 PARTITION_SKEW_LIST := $(FLOW_DIR)/hdb_partition/useful_skew.txt
 PARTITION_SKEW_CELLS := sg13g2_buf_1 0.12 sg13g2_buf_2 0.145 sg13g2_buf_4 0.175 sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.31
+useful-skew-list: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 useful-skew-list:
 	SKEW_DB=$(PARTITION_BUILD)/results/5_5_eco.odb SKEW_SDC=$(PARTITION_BUILD)/results/5_route.sdc SKEW_SPEF=$(PARTITION_BUILD)/results/skew_choice.spef \
 	  SKEW_SOURCE="the partition's routed database after the ECO's second pass" SKEW_CLOCK=core_clk SKEW_MAX=0.48 SKEW_MARGIN=$(ECO_SETUP_MARGIN) \
@@ -253,6 +257,7 @@ useful-skew-list:
 	  ECO_ROUTE_SCRIPTS="$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" ESTIMATE_VIA_LAYERS= $(call pnr_run,$(FLOW_DIR)/common/skew_choice.tcl,$(PARTITION_BUILD)/logs/skew_choice.log)
 
+eco-partition: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 eco-partition:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
 	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
@@ -294,12 +299,13 @@ $(TOP_BUILD)/final/padma_hdb.gds: $(TOP_BUILD)/results/5_route.odb
 # from the routed database and its extracted parasitics.
 PARTITION_FINAL := $(PARTITION_BUILD)/final
 view_libs = $(call stdcell_lib,$(1)) $(call sram_libs,$(PARTITION_SRAMS),$(SRAM_CORNER_$(1)))
-view_run = VIEW_DB=$(1) VIEW_SPEF=$(PARTITION_FINAL)/hdb_partition_$(2).spef VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$(2) \
+# Views and their constraints take the partition's own budgets, not the flow's aim.
+view_run = FLOW_RELEASE_NUMBER_BUDGET= VIEW_DB=$(1) VIEW_SPEF=$(PARTITION_FINAL)/hdb_partition_$(2).spef VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$(2) \
   VIEW_RESETS="rst_core_n rst_rx_n" \
   VIEW_NAME=hdb_partition VIEW_LIBS="$(call view_libs,$(2))" VIEW_LIB=$(PARTITION_VIEWS)/hdb_partition_$(2).lib \
   $(call pnr_run,$(FLOW_DIR)/common/views.tcl,$(PARTITION_VIEWS)/$(2).log)
 # Views of the shift mode, in which the lane side runs on the core clock, for the top's shift constraints
-shift_view_run = VIEW_DB=$(1) VIEW_SPEF=$(PARTITION_FINAL)/hdb_partition_$(2).spef VIEW_SDC=$(PARTITION_SHIFT_SDC) \
+shift_view_run = FLOW_RELEASE_NUMBER_BUDGET= VIEW_DB=$(1) VIEW_SPEF=$(PARTITION_FINAL)/hdb_partition_$(2).spef VIEW_SDC=$(PARTITION_SHIFT_SDC) \
   VIEW_CORNER=$(2) VIEW_NAME=hdb_partition VIEW_LIBS="$(call view_libs,$(2))" \
   VIEW_LIB=$(PARTITION_VIEWS)/hdb_partition_shift_$(2).lib $(call pnr_run,$(FLOW_DIR)/common/views.tcl,$(PARTITION_VIEWS)/shift_$(2).log)
 

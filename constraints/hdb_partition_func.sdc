@@ -41,12 +41,17 @@ set core_inputs [get_ports {lkp_req_valid* lkp_req_data* ts_release ts_release_e
 set_input_delay {*}$core_side -max 4.0 $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
 # The release number comes from one register of the top's timeslice control, and took at most
-# 3.05 ns of the cycle at the pins of the four partitions (top run 24, slow corner, from the
-# partition's mean clock arrival). Its budget is 3.5 ns, so that the
-# partition has the cycle's rest for the late flag's compare, whose far end is the deskew at the outer
-# edge, 1,260 um from the pin. The top's own timing and the flat timing check time the whole path.
+# 3.05 ns of the cycle at the pins of the four partitions in top run 24 (slow corner, counted from the
+# partition's mean clock arrival as the budget is). Its budget is 3.5 ns, which leaves the partition the
+# rest of the cycle for the deskew's late-flag compare at the outer edge, 1,260 um from the pin. The top's
+# own timing and the flat timing check time the whole path. Synthesis and layout aim at the links' 4.0 ns
+# here too, 0.5 ns tighter, where the make flow names it in FLOW_RELEASE_NUMBER_BUDGET.
 set release_number [get_ports ts_release_number*]
-set_input_delay {*}$core_side -max 3.5 $release_number
+set release_budget 3.5
+if {[info exists ::env(FLOW_RELEASE_NUMBER_BUDGET)] && $::env(FLOW_RELEASE_NUMBER_BUDGET) ne ""} {
+  set release_budget $::env(FLOW_RELEASE_NUMBER_BUDGET)
+}
+set_input_delay {*}$core_side -max $release_budget $release_number
 set_input_delay {*}$core_side -min 0.0 $release_number
 
 set core_outputs [get_ports {lkp_req_credit* lkp_res_valid* lkp_res_data* ts_arrived* ts_filled reg_rdata*}]

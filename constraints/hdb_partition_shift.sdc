@@ -40,13 +40,13 @@ set_input_delay {*}$core_side -min 0.0 $tester_inputs
 set core_inputs [get_ports {lkp_req_valid* lkp_req_data* ts_release ts_release_epoch* reg_addr* reg_clear}]
 set_input_delay {*}$core_side -max 4.0 $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
-# The release number comes from one register of the top's timeslice control, and took at most
-# 3.05 ns of the cycle at the pins of the four partitions (top run 24, slow corner, from the
-# partition's mean clock arrival). Its budget is 3.5 ns, so that the
-# partition has the cycle's rest for the late flag's compare, whose far end is the deskew at the outer
-# edge, 1,260 um from the pin. The top's own timing and the flat timing check time the whole path.
+# The release number's budget, and the flow's aim, as in the functional constraints
 set release_number [get_ports ts_release_number*]
-set_input_delay {*}$core_side -max 3.5 $release_number
+set release_budget 3.5
+if {[info exists ::env(FLOW_RELEASE_NUMBER_BUDGET)] && $::env(FLOW_RELEASE_NUMBER_BUDGET) ne ""} {
+  set release_budget $::env(FLOW_RELEASE_NUMBER_BUDGET)
+}
+set_input_delay {*}$core_side -max $release_budget $release_number
 set_input_delay {*}$core_side -min 0.0 $release_number
 
 set core_outputs [get_ports {lkp_req_credit* lkp_res_valid* lkp_res_data* ts_arrived* ts_filled reg_rdata* scan_out*}]

@@ -22,6 +22,12 @@ PARTITION_RTL ?= $(call design_files,$(PROJECT_DIR)/designs/hdb_partition.json)
 TOP_RTL ?= $(call design_files,$(PROJECT_DIR)/designs/padma_hdb.json)
 PARTITION_SDC ?= $(PROJECT_DIR)/constraints/hdb_partition_func.sdc
 PARTITION_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/hdb_partition_shift.sdc
+# Synthesis and layout of the partition aim at the lookup links' input budget on the release number too,
+# 0.5 ns tighter than its own budget at sign-off (timing constraints notes): the partition's constraints
+# take this from FLOW_RELEASE_NUMBER_BUDGET, which every step under the partition's build folder has.
+# Built with the release number at 3.5 ns throughout, partition run 31 missed setup by 0.32 ns after the
+# ECO's first pass, against 0.12 ns for run 29, whose synthesis and layout had 4.0 ns.
+PARTITION_RELEASE_NUMBER_AIM := 4.0
 TOP_SDC ?= $(PROJECT_DIR)/constraints/padma_hdb_func.sdc
 TOP_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/padma_hdb_shift.sdc
 
