@@ -190,6 +190,22 @@ SHIFT_ECO_HOLD_MARGIN := 0.05
 shift_eco = $(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(8),normal,$(6),$(7),$(1)/results/5_7_eco_shift.odb,0,$(SHIFT_ECO_HOLD_MARGIN),5_7_eco_shift) \
   && cp $(1)/results/5_7_eco_shift.odb $(1)/results/5_route.odb
 partition_eco_shift = $(call shift_eco,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_SHIFT_SDC),$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_ROUNDS))
+# The partition's last pass gives later clocks to the registers that still miss setup by
+# PARTITION_SKEW_ECO_MARGIN on the partition's own budgets (its constraints without the flow's aim),
+# where their onward paths, their hold at the fast corner (a delay cell keeps at most
+# PARTITION_SKEW_FAST_SHARE of its slow-corner delay there) and the skew limit leave room
+# (flow/common/useful_skew.tcl, late_clocks). Its extraction read the lookup ports' worst 0.04 ns below
+# sign-off's on partition run 29. The router's edit step routes the changed clock nets.
+PARTITION_SKEW_MAX := 0.48
+PARTITION_SKEW_ECO_MARGIN := 0.05
+PARTITION_SKEW_FAST_SHARE := 0.6
+# At most this many registers change, so that the edit stays small where many miss (as in the CI's
+# layouts, which run no repair rounds).
+PARTITION_SKEW_ECO_COUNT := 20
+partition_eco_skew = FLOW_RELEASE_NUMBER_BUDGET= ECO_SKEW_MAX=$(PARTITION_SKEW_MAX) ECO_SKEW_CLOCK=core_clk \
+  ECO_SKEW_MARGIN=$(PARTITION_SKEW_ECO_MARGIN) ECO_SKEW_FAST_SHARE=$(PARTITION_SKEW_FAST_SHARE) ECO_SKEW_COUNT=$(PARTITION_SKEW_ECO_COUNT) ECO_SKEW_CELLS="$(PARTITION_SKEW_CELLS)" \
+  $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,0,normal,$(PARTITION_SDC),$(PARTITION_BUILD)/results/5_7_eco_shift.odb,$(PARTITION_BUILD)/results/5_8_eco_skew.odb,0,$(ECO_HOLD_MARGIN),5_8_eco_skew) \
+  && cp $(PARTITION_BUILD)/results/5_8_eco_skew.odb $(PARTITION_BUILD)/results/5_route.odb
 # The ECO's extraction, with the corner factors, read setup within 0.05 ns of sign-off's on partition
 # run 13, so it repairs with a margin of twice that.
 ECO_SETUP_MARGIN := 0.1
@@ -212,7 +228,7 @@ PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRA
 TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_fast.lib
 $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(PNR_ECO),$(PNR_VERSION) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN) $(SHIFT_ECO_HOLD_MARGIN))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN) $(SHIFT_ECO_HOLD_MARGIN) $(PARTITION_SKEW_MAX) $(PARTITION_SKEW_ECO_MARGIN) $(PARTITION_SKEW_FAST_SHARE) $(PARTITION_SKEW_ECO_COUNT) $(PARTITION_SKEW_CELLS))
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
@@ -220,6 +236,7 @@ $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 	$(partition_eco_more)
 	$(partition_eco_shift)
+	$(partition_eco_skew)
 
 # The partition's timing ECO again, alone, on its routed database as it stood before the ECO. The
 # finishing stage then starts from its result: make -o $(PARTITION_BUILD)/results/5_route.odb final-partition.
@@ -228,12 +245,19 @@ eco-partition-more:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
 	$(partition_eco_more)
 	$(partition_eco_shift)
+	$(partition_eco_skew)
 
 # The shift-hold pass alone, on the second pass's database
 eco-partition-shift: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 eco-partition-shift:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
 	$(partition_eco_shift)
+	$(partition_eco_skew)
+
+# The late-clock pass alone, on the shift pass's database
+eco-partition-skew:
+	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
+	$(partition_eco_skew)
 
 # USEFUL SKEW
 # The partition's configuration may name PARTITION_SKEW_LIST as USEFUL_SKEW_LIST: its tree then delays the
@@ -252,7 +276,7 @@ PARTITION_SKEW_CELLS := sg13g2_buf_1 0.12 sg13g2_buf_2 0.145 sg13g2_buf_4 0.175 
 useful-skew-list: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 useful-skew-list:
 	SKEW_DB=$(PARTITION_BUILD)/results/5_5_eco.odb SKEW_SDC=$(PARTITION_BUILD)/results/5_route.sdc SKEW_SPEF=$(PARTITION_BUILD)/results/skew_choice.spef \
-	  SKEW_SOURCE="the partition's routed database after the ECO's second pass" SKEW_CLOCK=core_clk SKEW_MAX=0.48 SKEW_MARGIN=$(ECO_SETUP_MARGIN) \
+	  SKEW_SOURCE="the partition's routed database after the ECO's second pass" SKEW_CLOCK=core_clk SKEW_MAX=$(PARTITION_SKEW_MAX) SKEW_MARGIN=$(ECO_SETUP_MARGIN) \
 	  SKEW_CELLS="$(PARTITION_SKEW_CELLS)" SKEW_LIST=$(PARTITION_SKEW_LIST) ECO_SLOW_LIBS="$(PARTITION_SYNTH_LIBS)" ECO_FAST_LIBS="$(PARTITION_FAST_LIBS)" \
 	  ECO_ROUTE_SCRIPTS="$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" ESTIMATE_VIA_LAYERS= $(call pnr_run,$(FLOW_DIR)/common/skew_choice.tcl,$(PARTITION_BUILD)/logs/skew_choice.log)
@@ -263,6 +287,7 @@ eco-partition:
 	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 	$(partition_eco_more)
 	$(partition_eco_shift)
+	$(partition_eco_skew)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
 	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(PNR_ECO),$(PNR_VERSION) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN))

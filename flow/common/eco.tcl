@@ -65,6 +65,24 @@ if {[info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) != ""} {
     clean_route $::env(ECO_DRC_REPORT)
   }
 }
+# Later clocks for the registers that still miss setup by ECO_SKEW_MARGIN, within ECO_SKEW_MAX of the
+# earliest register's clock (flow/common/useful_skew.tcl), on a fresh extraction; the changed clock nets
+# are routed by the router's edit step. Meant for a few last endpoints: a routed database that took 118
+# such cells at once did not route clean (partition run 28's record).
+if {[info exists ::env(ECO_SKEW_MAX)] && $::env(ECO_SKEW_MAX) != ""} {
+  source $::env(FLOW_DIR)/common/useful_skew.tcl
+  extract
+  set latest [expr {[register_clock_arrival $::env(ECO_SKEW_CLOCK) min] + $::env(ECO_SKEW_MAX)}]
+  routed_edits_open
+  set chosen [late_clocks $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_CELLS) $latest $::env(ECO_HOLD_MARGIN) \
+    $::env(ECO_SKEW_FAST_SHARE) $::env(ECO_SKEW_COUNT)]
+  if {[llength $chosen] > 0} {
+    utl::info FLW 974 "Late clocks: [llength $chosen]; [routed_edits_close $::env(SLOW_RULES) $::env(ECO_TIME_LIMIT)]"
+    clean_route $::env(ECO_DRC_REPORT)
+  } else {
+    global_route -end_incremental
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 drt::check_drc -output_file $::env(ECO_DRC_REPORT)

@@ -110,3 +110,91 @@ proc useful_skew {margin cells latest} {
   }
   return $chosen
 }
+
+# LATE CLOCKS FOR THE LAST MISSES ON A ROUTED LAYOUT
+# late_clocks: setup margin, cells with their delays at the slow corner (name delay ...), latest clock
+# arrival that a register may take (ns), hold margin, the share of a cell's slow-corner delay that it keeps
+# at the fast corner, the most registers to change. For each register that misses setup by the margin,
+# the worst first, up to that count, whose onward
+# paths, whose hold and the skew limit leave room: where its clock pin already has a planned cell
+# (skew_delay*), that cell becomes the slowest one in the list that the room allows and the miss asks
+# for; else a new cell goes before the pin, as above. Returns {register master} for each choice.
+proc late_clocks {margin cells latest hold_margin fast_share count} {
+  set chosen {}
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    if {[llength $chosen] >= $count} {
+      break
+    }
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $end]
+    set name [get_full_name $cell]
+    if {[dict exists $seen $name] || [is_block $cell] || [drives_clock $cell]} {
+      continue
+    }
+    dict set seen $name 1
+    set clock_pins [clocked_pins $cell]
+    if {[llength $clock_pins] != 1} {
+      continue
+    }
+    set need [expr {$margin - [get_property $path slack]}]
+    set onward 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $onward} {
+        set onward $slack
+      }
+    }
+    set hold 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $hold} {
+        set hold $slack
+      }
+    }
+    set room [expr {min($onward - $margin, ($hold - $hold_margin) / $fast_share, \
+      $latest - [get_property $clock_pins arrival_max_rise])}]
+    # A planned cell before the clock pin already gives part of the delay.
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pins] -filter "direction == output"]
+    set planned ""
+    set planned_delay 0.0
+    if {[llength $driver] == 1 && [string match skew_delay* [get_full_name [get_cells -of_objects $driver]]]} {
+      set planned [get_cells -of_objects $driver]
+      set master [get_property $planned ref_name]
+      if {[dict exists $cells $master]} {
+        set planned_delay [dict get $cells $master]
+      } else {
+        continue
+      }
+    }
+    set choice ""
+    set choice_delay 0.0
+    foreach {master delay} $cells {
+      set added [expr {$delay - $planned_delay}]
+      if {$added > 0 && $added <= $room && $added <= $need + 0.05 && $added > $choice_delay} {
+        set choice $master
+        set choice_delay $added
+      }
+    }
+    if {$choice == ""} {
+      utl::info FLW 973 [format "Late clock: %s (slack %.3f ns): no cell fits its room (%.3f ns) and need (%.3f ns)" $name [get_property $path slack] $room $need]
+      continue
+    }
+    if {$planned != ""} {
+      replace_cell $planned [lindex [get_lib_cells */$choice] 0]
+    } else {
+      insert_buffer -buffer_cell $choice -load_pins $clock_pins -buffer_name skew_delay -net_name skew_clock
+    }
+    lappend chosen [list $name $choice]
+    utl::info FLW 972 [format "Late clock: %s (slack %.3f ns, onward %.3f ns, hold %.3f ns) %s %s, %.3f ns later" \
+      $name [get_property $path slack] $onward $hold [expr {$planned != "" ? "swaps its planned cell for" : "takes"}] \
+      $choice $choice_delay]
+  }
+  return $chosen
+}
