@@ -274,6 +274,12 @@ mean register clock (``u_part0``: pin at 6.06 ns, the partition's pin clock at 0
 ns of that measured figure, where the other links keep 0.77 ns of an estimate. The top's own sign-off times the whole
 path through the partition's timing view, and so does the flat timing check, so a top that takes more fails there.
 
+Synthesis and layout of the partition still aim at 4.0 ns on the release number, 0.5 ns tighter than its sign-off
+budget: the make flow gives every step under the partition's build folder ``FLOW_RELEASE_NUMBER_BUDGET``, which the
+partition's constraints take in place of 3.5 ns. Views, hand-off constraints and sign-off read the constraints
+without it. Partition run 31, built with 3.5 ns throughout, came out of the ECO's first pass at -0.319 ns over many
+classes, against -0.120 ns for run 29, built with 4.0 ns (``runs/partition_route.rst``).
+
 Lane inputs
 ~~~~~~~~~~~
 

@@ -476,3 +476,51 @@ limit is short at the bottom too: in run 29, with sign-off's parasitics, 1,486 r
 earliest up means most of the tree. The tree itself is built to a skew of 0.4 ns and routes to 0.49 ns. Next: run 29
 with the step on and the top rebuilt on it; a tighter tree, or a list made again from run 29's own database; or a
 shorter path from ``ts_release_number`` to the late flag.
+
+Repeaters on run 29's late long nets (tried, not taken)
+-------------------------------------------------------
+
+On run 29 the nets behind the three missing endpoints are long and late: the release number's bit 9 runs 1,242 um
+from its pin's buffer (one ``sg13g2_buf_8``, 370 fF of wire) to the compare, and the lookup ports' worst nets run
+400 to 900 um across the SRAM rows on single strong buffers. A trial session on run 29's routed database after the
+ECO's last pass put one ``sg13g2_buf_4`` halfway on each net of the paths within 0.05 ns of missing whose load
+stood over 400 um from its driver (9 nets; a point on an SRAM row moved to the nearer channel), and routed the
+changes with the router's edit step (0 violations after about 20 minutes).
+
+- Its extraction read setup -1.036 ns (from -0.128 ns), TNS -19.37 ns. Five of the nine repeaters stood in the
+  lookup column, which global routing marked at up to 237% of its capacity there; the nets around them went round
+  (one repeater then drove 440 fF of wire at a far-end slew of 1.03 ns).
+- On the release number's net, the two halves of the wire took 0.053 and 0.086 ns, against 0.34 ns for the whole
+  wire before, but the ``sg13g2_buf_4`` took 0.37 ns: from the buffer to the compare's output 0.94 ns against 0.85
+  ns before, and ``late_q`` -0.174 ns against -0.128 ns in the same extraction.
+
+The wire is not what holds the release number back, but the cycle's share that its budget leaves to the partition.
+The top took at most 3.05 ns of its 4.0 ns budget to the four partitions' pins in top run 24 (measured from the
+partition's mean register clock); the budget is now 3.5 ns (timing constraints notes, link budget derivation), and
+run 31 is built with it and with the planned skew on.
+
+Run 31: the release number's budget of 3.5 ns in synthesis and layout (a trial in a clone, stopped)
+---------------------------------------------------------------------------------------------------
+
+Run 31 was built from synthesis on with the release number's new budget in the constraints that synthesis and
+layout read, and the planned skew on. Synthesis gave another netlist, and the layout went another way: global
+routing 9 gcell edges short, detailed routing 0 violations in 32 minutes, but the ECO's first pass began at
+-0.668 ns and kept -0.319 ns (TNS -18.85 ns; run 29: -0.325 and -0.120 ns), the second -0.310 ns. The misses
+spread over the lookup ports (``u_bank1`` read data to the ports' pool and result registers, -0.319 ns), the
+register port (``reg_addr`` to ``u_status.reg_rdata_q``, 32 endpoints at -0.232 ns, which run 29 did not miss)
+and the late flag itself (-0.210 ns, with 0.5 ns more budget than in run 29). It was stopped after the second
+pass. Synthesis and layout now aim at 4.0 ns on the release number (timing constraints notes), with which synthesis
+gives run 29's netlist byte for byte, and placement, tree and global routing its databases (same checksums).
+
+The late-clock pass (tried on run 29)
+-------------------------------------
+
+A last ECO pass on the partition's own budgets (release number at 3.5 ns) gives later clocks to the registers
+that still miss setup by 0.05 ns, where their onward paths, their hold at the fast corner and the skew bound of
+0.48 ns from the earliest register leave room: a clock buffer or delay cell before the clock pin, or a slower one
+in place of the planned cell (``flow/common/useful_skew.tcl``, ``late_clocks``; at most 20 registers). On run 29's
+database after the shift pass, its extraction read -0.055 ns (``gen_port[2]`` ``pool_req_q``; sign-off read that
+endpoint at -0.014 ns); it changed 8 registers (``pool_req_q`` and ``pool_here_q`` among them; 18 others had no
+room or no cell that fits), the router's edit step routed them with 0 violations, and the extraction then read
+-0.042 ns at ``gen_port[2]`` ``initial_credits_q[1]``, a register whose own onward paths leave 0.07 ns, which
+sign-off had read as met.

@@ -65,3 +65,7 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 29,hdb_partition,sign-off slack electrical clocks only (trial in a clone),-,-,1054.56 x 1120,-0.112,-0.129,-,45,0,partition_route.rst
 25,padma_hdb,timing ECO on partition run 29 (trial in a clone; after the clock net split),-,-,5894.88 x 1140,-0.232,-0.440,0.008,-,0,top_route.rst
 29,hdb_partition,whole sign-off in the clone (not recorded),18212,462390,1054.56 x 1120,-0.112,-0.129,0.087,45,0,partition_route.rst
+29,hdb_partition,repeaters on late long nets (trial session; ECO extraction),-,-,1054.56 x 1120,-1.036,-19.371,0.076,-,0,partition_route.rst
+26,padma_hdb,timing ECO on partition run 29 with the split before routing (trial in a clone),-,-,5894.88 x 1140,0.158,-,0.053,-,0,top_route.rst
+31,hdb_partition,release number at 3.5 ns in synthesis and layout (trial in a clone; ECO second pass; stopped),-,-,1054.56 x 1120,-0.310,-17.943,0.092,9,0,partition_route.rst
+29,hdb_partition,late-clock pass on the shift pass's database (trial session; ECO extraction on the partition's budgets),-,-,1054.56 x 1120,-0.042,-,0.085,-,0,partition_route.rst

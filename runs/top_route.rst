@@ -470,3 +470,13 @@ delays whole subtrees. In top run 24 the same split cost 0.12 ns (+0.177 to +0.0
 started and stopped, to leave the machine to a CI trial. The split belongs before the repair, or the SRAM-clock step
 should keep to the fanout limit; both are open, and run 24's layout of record was built with the split after the
 repair.
+
+Run 26: the split before routing (a trial in a clone, on partition run 29)
+--------------------------------------------------------------------------
+
+The top's step after the tree now splits the clock nets over the fanout limit while the layout is only placed, and
+repairs timing again before routing (``flow/padma_hdb/post_cts.tcl``). Run 26 built the top from synthesis on in
+the clone of partition run 29 with it: the step split one net (``clknet_3_3__f_core_clk_tap3``, 9 loads, 2 moved),
+the ECO's first pass took setup from -0.231 to +0.158 ns and hold to +0.053 ns in its extraction, and found no
+clock net over the limit after its repair, so it split none. Not signed off: the partition it stands on is not the
+layout of record.
