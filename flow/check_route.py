@@ -68,9 +68,11 @@ def global_overflow(path):
     tables = text.split("Final congestion report")
     if len(tables) < 2:
         # A route that accepts congestion ends with a summary of the gcell edges short of tracks
-        # in place of the table.
-        short = re.findall(r"GRT-9012\].*? (\d+) gcell edges short of free tracks|GRT-9014\] (\d+) gcell edges have more wires", text)
-        short = [first or second for first, second in short]
+        # in place of the table; one whose crowded edges all keep free tracks says so (top run 27),
+        # and has none short. The last summary counts.
+        short = re.findall(r"GRT-9012\].*? (\d+) gcell edges short of free tracks|GRT-9014\] (\d+) gcell edges have more wires"
+                           r"|GRT-9010\] \d+ gcell edges exceed the adjusted capacity by \d+ tracks; (all) have free tracks", text)
+        short = [first or second or ("0" if third else "") for first, second, third in short]
         if short:
             return int(short[-1])
         # A route that ends congested after repairs states no count; its congestion report lists each
