@@ -7,7 +7,7 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The layouts of record since are partition run 28 and top run 24; section Since release 1.0
+names a later run. The layouts of record since are partition run 33 and top run 27; section Since release 1.0
 gives what changed, and Open items lists what stays open on them. Each figure names its run. Neither level is
 signed off.
 
@@ -426,8 +426,17 @@ Some points about these files:
 Since release 1.0
 -----------------
 
-The hand-off views that ``make handoff`` writes now come from partition run 28 and top run 24. Outline, pins,
-supplies and constraints are unchanged; the changes are inside the layouts.
+The hand-off views that ``make handoff`` writes now come from partition run 33 and top run 27. Outline, pins and
+supplies are unchanged. The partition's sign-off passes (partition run 33).
+
+- The partition's constraints give the release number ``ts_release_number`` an input budget of 3.5 ns, where the
+  other core links keep 4.0 ns: the top reached the four partitions' pins at most 3.05 ns after the partition's mean
+  register clock in top run 24. A chip that drives the partition other than through this top must deliver the
+  release number within 3.5 ns of that mean (timing constraints notes, link budget derivation). The hand-off
+  constraints carry 3.5 ns; synthesis and layout aimed at 4.0 ns.
+- The partition's lookup ports meet setup with later clocks at their capture registers: 118 planned at the tree,
+  8 more made later by the ECO's last pass. Its core_clk registers spread over 0.472 ns at the slow corner (limit
+  0.5).
 
 - The flow's estimates and extractions, and with them the timing views of both levels up to release 1.0, read the
   resistance of Via2 to TopVia2 ten times too low. The views since partition run 26 and top run 23 count every via
@@ -444,7 +453,8 @@ supplies and constraints are unchanged; the changes are inside the layouts.
   block's ``core_clk`` skew is 0.733 ns (0.944 ns in top run 23); the top's registers take their clock from 2.848 to
   3.581 ns after the block's pin at the slow corner, the partitions' registers from 2.901 to 3.452 ns (top run 24).
 - The top's engine stores take their clock from further up the tree, and no clock buffer drives more than 8 loads:
-  the ECO splits any clock net over the limit.
+  the step after the tree splits any clock net over the limit before timing repair, and the ECO any that its repair
+  leaves (top run 27 had none).
 - The partition's abstract grows each wide Metal5 obstruction by 0.03 um, so that the top's router keeps 0.24 um
   from the SRAM supply stripes in the bands (rule M5.e). The kit's decks find no violation in the merged layouts of
   top runs 23 and 24 (sign-off DRC passes; release 1.0 had 19 M5.e violations).
@@ -452,33 +462,33 @@ supplies and constraints are unchanged; the changes are inside the layouts.
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 28 and top run 24:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 33 and top run 27:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - partition setup
-     - -0.263 ns in ``func`` over 113 endpoints at the slow corner, the lookup ports' one-cycle paths from
-       ``here_bank_q`` to ``pool_req_q``, which cross the SRAM rows through the lookup column. Hold is met in both
-       modes (partition run 28 sign-off).
    * - partitions' ``core_clk`` minimum period at the top
-     - misses by 0.329 ns at each of the four partitions' ``core_clk`` pins, the partition's own setup as its views
-       give it. The top's own setup, hold and recovery are met in both modes at every corner (top run 24).
-   * - levels
-     - no whole sign-off PASS of the partition (partition run 28: slack open), so no PASS stands for the GDS and RTL
-       that the top places
+     - misses by 0.042 ns at each of the four partitions' ``core_clk`` pins, as the partition's timing views give it.
+       The views are written from the flow's final extraction, which reads the partition's net capacitance about 4%
+       above the partition sign-off's own extraction of the same routing (sign-off extracts with its own OpenROAD, the
+       flow with the router's extraction); with sign-off's
+       parasitics the same path meets by 0.022 ns, and the partition's sign-off passes. The top's own setup, hold
+       and recovery are met (top run 27).
    * - flat timing
-     - setup -0.329 ns in ``func`` at the slow corner over 492 endpoints, the partitions' own paths; hold is met in
-       both modes (``make check-flat-timing``, top run 24)
+     - setup -0.061 ns in ``func`` at the slow corner over 14 endpoints, read with the same flow extraction: 12
+       lookup-port registers of the four partitions and the top's ``scan_out[3]`` and ``scan_out[4]``; hold is met
+       in both modes (``make check-flat-timing``, top run 27)
    * - routing
-     - total overflow 1660 (partition runs 26 and 28) and 92 (top run 24) after global routing; detailed routing
-       ends with 0 violations at both levels
+     - total overflow 45 (partition run 29, kept by run 33) and 0 (top run 27) after global routing; detailed
+       routing ends with 0 violations at both levels; setup with wires estimated from the routed placement misses
+       (-0.035 and -0.170 ns), which extraction does not show
    * - CI routing time
-     - partition runs 20 to 26 took 22 to 50 minutes of detailed routing to reach 0 violations. The CI bounds it to
-       an hour, as the release flow does, and a CI layout may still stop with violations left.
+     - partition runs 20 to 29 took 22 to 50 minutes of detailed routing to reach 0 violations; a rebuild of run 29
+       beside a CI trial reached the hour's bound with 11 violations left. The CI bounds it to an hour, as the
+       release flow does, and a CI layout may still stop with violations left.
 
-Closed since release 1.0: the partition's clock slew, its hold in both modes and its mutant bar with both benches;
+Closed since release 1.0: the partition's setup and with it its sign-off (partition run 33); the partition's clock slew, its hold in both modes and its mutant bar with both benches;
 the top's DRC (M5.e), its hold in both modes, the fanout limit on its clock nets, the block's ``core_clk`` skew,
 and the reset and strap endpoints that the own constraint check had counted unconstrained.

@@ -7,9 +7,9 @@ copies. A monitor bound into the bench and into each partition follows every lan
 queue, and records the occupancy of the lane's buffers. ``make four-lane-run`` (``checks/four_lane.py``) writes this
 record to ``build/checks/four_lane/four_lane.rst`` from the runs below.
 
-The netlist runs read top run 24 with partition run 28 in its four copies: ``padma_hdb.v`` (SHA-256
-d63b6274541ea104) and ``hdb_partition.v`` (SHA-256 d6163a85ff22e808). They use the kit's Verilog models of the
-cells and SRAMs with the cells' timing off, and start from unknown values.
+The netlist runs read top run 27 with partition run 33 in its four copies: ``padma_hdb.v`` (SHA-256 5a8902c8e556d85b)
+and ``hdb_partition.v`` (SHA-256 5625fcdf89511cde). They use the kit's Verilog models of the cells and SRAMs with the
+cells' timing off, and start from unknown values.
 
 Runs
 ----

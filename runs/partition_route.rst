@@ -524,3 +524,37 @@ endpoint at -0.014 ns); it changed 8 registers (``pool_req_q`` and ``pool_here_q
 room or no cell that fits), the router's edit step routed them with 0 violations, and the extraction then read
 -0.042 ns at ``gen_port[2]`` ``initial_credits_q[1]``, a register whose own onward paths leave 0.07 ns, which
 sign-off had read as met.
+
+Run 32: a rebuild of run 29 from the checkout (a clone, stopped)
+----------------------------------------------------------------
+
+Run 32 built the partition from synthesis on in a clean clone of the commit that gives synthesis and layout the
+flow's aim on the release number. Its netlist, placement, tree and global routing are run 29's byte for byte
+(the same checksums). Detailed routing, with a CI trial running beside it, took about 40% longer per iteration
+and followed run 29's counts of violations for 29 iterations (to 9), then went another way (11 where run 29 had 3)
+and reached the flow's bound of an hour with 11 violations left; run 29 reached 0 in 44 minutes. Its ECO began at
+-0.420 ns (run 29: -0.324 ns). It was stopped. The flow repeats run 29 exactly up to global routing; detailed
+routing depends on the machine's load through its time bound.
+
+Run 33: the layout of record, signed off
+----------------------------------------
+
+Run 33 is run 29's routed database after the ECO's shift pass, with the late-clock pass and the finishing stage
+run on it in the main checkout (``make eco-partition-skew``, then the views). Run 29 was built in a clone at the
+commit that turned the planned skew on, whose constraints gave the release number 4.0 ns, the flow's aim now; the
+checkout's make builds its netlist, placement, tree and global routing byte for byte (run 32), and its detailed
+routing where the machine leaves the router its time (run 32 did not).
+
+- The late-clock pass, on the partition's own budgets: as in its trial on run 29, 8 registers changed (7 planned
+  cells swapped for slower ones, one buffer added before ``gen_port[3]`` ``pool_here_q``), 0 routing violations;
+  its extraction read -0.042 ns at ``gen_port[2]`` ``initial_credits_q[1]``, 0.04 ns below what sign-off reads.
+- Sign-off (``signoff run --record``, excerpt ``runs/signoff/hdb_partition_run33.txt``): **SIGNOFF PASS**, 29
+  checks passed, none open. Setup +0.004 ns worst over both modes and every corner (run 28: -0.263 ns), hold
+  +0.087 ns; DRC, LVS, antennas, electrical limits, clocks, IR drop, gate-level simulation, equivalence, mutants
+  and the rest pass.
+- Own checks (``make signoff-checks`` with top run 27): partition core_clk skew 0.472 ns at the slow corner (at
+  most 0.5), clock slew, Gray buses (60 of 60), utilization 61.6%, scan flush, reset outputs, four-lane run pass.
+  Flat timing across the hierarchy fails in func at the slow corner by 0.061 ns over 14 endpoints: 12 are these
+  lookup-port registers in the four copies (-0.042 to -0.026 ns), read with the flow's final extraction, which
+  puts them 0.04 ns below sign-off's; the other two are the top's ``scan_out[3]`` and ``scan_out[4]`` (top
+  run 27's record).

@@ -69,3 +69,8 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 26,padma_hdb,timing ECO on partition run 29 with the split before routing (trial in a clone),-,-,5894.88 x 1140,0.158,-,0.053,-,0,top_route.rst
 31,hdb_partition,release number at 3.5 ns in synthesis and layout (trial in a clone; ECO second pass; stopped),-,-,1054.56 x 1120,-0.310,-17.943,0.092,9,0,partition_route.rst
 29,hdb_partition,late-clock pass on the shift pass's database (trial session; ECO extraction on the partition's budgets),-,-,1054.56 x 1120,-0.042,-,0.085,-,0,partition_route.rst
+32,hdb_partition,rebuild of run 29 from the checkout (clone; detailed routing at the hour's bound; stopped after the ECO's first extraction),-,-,1054.56 x 1120,-0.420,-,0.048,45,11,partition_route.rst
+33,hdb_partition,late-clock pass on run 29 (ECO extraction on the partition's budgets),-,-,1054.56 x 1120,-0.042,-,0.085,45,0,partition_route.rst
+33,hdb_partition,whole sign-off (SIGNOFF PASS),18212,462390,1054.56 x 1120,0.004,-,0.087,45,0,partition_route.rst
+27,padma_hdb,timing ECO on partition run 33 (first pass),-,-,5894.88 x 1140,0.114,-,0.100,0,0,top_route.rst
+27,padma_hdb,whole sign-off (SIGNOFF OPEN: partitions' minimum period from their views),31822,806820,5894.88 x 1140,0.186,-,0.069,0,0,top_route.rst

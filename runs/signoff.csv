@@ -1,32 +1,32 @@
 name,figure,value
 hdb_partition,bench_lookup_latency_cycles,10
 hdb_partition,bench_steps_per_kcycle,404
-hdb_partition,cell_area_um2,455229
+hdb_partition,cell_area_um2,462394
 hdb_partition,core_area_um2,1.15233e+06
 hdb_partition,die_area_um2,1.18111e+06
 hdb_partition,excepted_endpoints,1608
 hdb_partition,exceptions,20
-hdb_partition,hold_slack_ns,0.054855
+hdb_partition,hold_slack_ns,0.086938
 hdb_partition,max_delays_ns,4
 hdb_partition,multicycles,3
 hdb_partition,period_ns,6.25
-hdb_partition,power_mw,34.948
-hdb_partition,setup_slack_ns,-0.26267
+hdb_partition,power_mw,35.6031
+hdb_partition,setup_slack_ns,0.003742
 hdb_partition,synth_cells,18212
 hdb_partition,timed_endpoints,22626
-hdb_partition,wire_length_um,2.38675e+06
+hdb_partition,wire_length_um,2.3812e+06
 padma_hdb,bench_lookup_latency_cycles,10
 padma_hdb,bench_steps_per_kcycle,404
-padma_hdb,cell_area_um2,813800
+padma_hdb,cell_area_um2,806817
 padma_hdb,core_area_um2,5.37228e+06
 padma_hdb,die_area_um2,6.72016e+06
-padma_hdb,excepted_endpoints,156
+padma_hdb,excepted_endpoints,158
 padma_hdb,exceptions,19
-padma_hdb,hold_slack_ns,0.082834
+padma_hdb,hold_slack_ns,0.068627
 padma_hdb,max_delays_ns,4
 padma_hdb,period_ns,6.25
-padma_hdb,power_mw,173.397
-padma_hdb,setup_slack_ns,0.058391
+padma_hdb,power_mw,175.434
+padma_hdb,setup_slack_ns,0.186114
 padma_hdb,synth_cells,31822
-padma_hdb,timed_endpoints,41680
-padma_hdb,wire_length_um,5.57866e+06
+padma_hdb,timed_endpoints,41681
+padma_hdb,wire_length_um,5.57537e+06

@@ -480,3 +480,47 @@ the clone of partition run 29 with it: the step split one net (``clknet_3_3__f_c
 the ECO's first pass took setup from -0.231 to +0.158 ns and hold to +0.053 ns in its extraction, and found no
 clock net over the limit after its repair, so it split none. Not signed off: the partition it stands on is not the
 layout of record.
+
+Run 27: the layout of record, on partition run 33
+-------------------------------------------------
+
+Run 27 is built from synthesis on in the main checkout with the current flow, on partition run 33's final views.
+The step after the tree found no clock net over the fanout limit (run 26 split one), and the ECO split none.
+
+- Global routing ended with every crowded gcell edge keeping free tracks (0 short; run 24: 92); detailed routing
+  took about 4 minutes to 0 violations.
+- The ECO's first pass began at -1.916 ns with 32 pins at or over their slew or load limits, and kept three rounds
+  to +0.114 ns, hold +0.100 ns, 2 pins at or over a limit; its shift pass ended with hold +0.055 ns.
+- ``make check-clock-tree``: block core_clk skew 0.757 ns at the slow corner (at most 0.8), insertion 3.634 ns; the
+  top's registers from 2.877 to 3.634 ns, each partition's from 2.930 to 3.401 ns. 34 of 34 items pass.
+- ``make check-flat-timing``: setup -0.061 ns in func at the slow corner over 14 endpoints: 12 lookup-port
+  registers in the four partitions (-0.042 to -0.026 ns), which the partition's sign-off meets, and the top's
+  ``scan_out[3]`` and ``scan_out[4]`` (-0.061 and -0.042 ns), which the top's sign-off meets in func (both read
+  with the flow's final extraction); hold met in both modes. 7 of 8 items pass.
+- Gray buses 60 of 60, clock slew, utilization (51.6%), TopMetal2, reset outputs, scan flush, four-lane run and the
+  exception list pass (``runs/gray_skew.txt``, ``runs/four_lane.rst``).
+- The route check: DRC 0, overflow 0, hold met; setup -0.170 ns with wires estimated from the routed placement
+  (pending row).
+
+Sign-off: a first whole run with ``--record`` read slack FAIL on one item, the partitions' core_clk minimum period,
+-0.042 ns at each partition's ``core_clk`` pin, and was stopped once the other checks of its first 21 minutes had
+passed (design, size, structure, placement, antennas, electrical limits, crossings, corners, equivalence, macros,
+coverage, exceptions, clocks, constraints, gate-level simulation, power, routing, IR drop, the register comparison).
+The partition's views are written from the flow's final extraction, which reads the partition's net capacitance
+about 4% above the partition sign-off's own extraction of the same routing (median over the nets, resistance within
+0.5%; same rules): the lookup ports' worst path arrives 0.07 ns later there (-0.042 ns, against
++0.022 ns with sign-off's parasitics), so the views give the top a minimum period 0.042 ns over 6.25 ns while the
+partition's own sign-off passes. The miss stands in ``signoff/pending``, and the whole run was started again.
+
+The second whole run (``signoff run --record``, excerpt ``runs/signoff/padma_hdb_run27.txt``) ended SIGNOFF OPEN
+with 29 checks passed: DRC (the kit's decks on the merged layout), LVS, antennas, routing, parasitics, electrical
+limits, clocks, IR drop, gate-level simulation, equivalence, the register comparison, coverage, mutants and, for
+the first time, levels (the partition's GDS and RTL have a sign-off PASS). The top's own setup is +0.186 ns and
+hold +0.069 ns worst over both modes and every corner. Open: only the partitions' minimum period, as above.
+
+The two extractions differ in their engine: sign-off extracts with its own OpenROAD, which reads the layout from
+its DEF (its database has an older schema than the router's, which it cannot read), and the flow with the router's
+own extraction. A session of the router on partition run 33's final database, with sign-off's settings (the same
+rules, via resistances and process corner), gave the flow's figures again, not sign-off's. Next: write the
+partition's hand-off parasitics and timing views with the extraction that sign-off uses, where the router's was
+seen to differ, and build the top on them.
