@@ -113,9 +113,12 @@ routing keeps the flow's bound of an hour. The partition's routing runs on about
 count and took 22 to 50 minutes in partition runs 20 to 29. Two CI trials in which the partition's estimates
 counted every via before routing stopped routing at 75 violations, and their partition flow step failed; the
 partition's estimates before routing count Cont and Via1 only since, as in runs 20 to 28
-(`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of the commit "Records: partition run 31 (the new budget in synthesis and
-layout, stopped), ..." (empty HOME, beside other runs) passed all 17 steps in 74 minutes, with the late-clock pass in
-the partition's flow; earlier trials passed in 69 and 71 minutes. The route check reads slack with wires estimated from the
+(`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of the commit "Route check: a global route whose crowded gcell edges all
+keep free tracks counts none short" (the last commit that touches more than records, documents and the pending
+list; empty HOME, beside the sign-off runs of the layouts of record) passed all 17 steps in 110 minutes: its
+partition routing reached the hour's bound with 28 violations (a pending row), and the late-clock pass changed 20
+registers of a layout without repair rounds, whose clock nets took the router's clean-up. Earlier trials passed in
+69, 71 and 74 minutes. The route check reads slack with wires estimated from the
 routed database's placement, not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
