@@ -385,10 +385,11 @@ or minimum delay, multicycle path), a case analysis or its removal, a disabled a
 or a clock created on an inner pin. The command and objects are written as in the file, so a variable stands for
 the objects that the file collects into it. The last column says which clocks the paths run between.
 
-No exception is a multicycle path, and no false path lies inside one clock: each one removes the hold check of a
-path from an unclocked pin or between two clocks, and keeps a ``set_max_delay`` on it. So no row needs a proof or a
-testbench assertion. An exception inside one clock would name its proof or assertion in that column, or say that
-it has none and is open. No file disables an arc, declares a clock group or a clock sense, or creates a clock on an
+One exception is a multicycle path inside one clock: the paths from the partition's strap register
+``partition_index_q`` get two cycles in the partition's functional mode and in the flat check, and the partition's
+row names the reset-output run's assertion that the register never changes after the first core reset. No false path lies
+inside one clock: each one removes the hold check of a path from an unclocked pin or between two clocks, and keeps
+a ``set_max_delay`` on it. No file disables an arc, declares a clock group or a clock sense, or creates a clock on an
 inner pin, and every clock is created on a port.
 
 Two points rest on the design alone and have no check of their own. The held words of the qualified crossings

@@ -270,11 +270,14 @@ synchronizer, so the chip may assert and release it at any time. The minimum len
      - the whole core domain (partitions and top), every lane's write side, and the ``pclk`` side of the APB
        handshake
      - The partitions clear their tables for 256 core cycles, then return their credits and take lane words.
-       ``seed_ready`` rises once the reset has passed its synchronizer.
+       ``seed_ready`` rises at the third ``core_clk`` edge after ``rst_core_n`` rises, or the fourth when the release
+       meets an edge.
    * - ``rst_rx<N>_n``
      - 40 ns (four ``rx_clk`` cycles and six ``core_clk`` cycles)
      - lane N's write side, and, as a synchronous clear, the read side of its elastic buffer
-     - The lane drops its words until its next marker. The other lanes run on.
+     - Lane words sampled from the fourth rising ``rx_clk<N>`` edge after the pin rises are taken. Those sampled at
+       the first two are lost, and one at the third may be either. The lane drops its words until its next marker.
+       The other lanes run on.
    * - ``rst_apb_n``
      - 80 ns (four ``pclk`` cycles)
      - the ``pclk`` side of the APB bridge, and, as a synchronous clear, the core side of the handshake. Register
@@ -299,7 +302,7 @@ Lanes and timeslices
 * A timeslice must be at least 320 lane words long and hold at most 512 hits per lane.
 * The lanes may be skewed by up to 12 words against each other. A lane whose marker comes later than that is released
   without, and loses the words between the release and its own marker.
-* A seed of timeslice T must reach the block before the marker of T+1 reaches the last lane. Later seeds are dropped
+* A seed of timeslice T must reach the block before the release of T+2. Later seeds are dropped
   and counted (``SEEDS_LATE``).
 * The track fitter may hold ``road_ready`` low for any time. Roads of a timeslice that closes meanwhile leave with
   the ``incomplete`` flag.

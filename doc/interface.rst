@@ -116,8 +116,8 @@ Top ports
 
 Links use valid/ready: a word moves in each ``core_clk`` cycle in which valid and ready are both high. Valid, once
 high, stays high with the same data until the word moves. ``seed_ready`` and ``road_valid`` are low while
-``rst_core_n`` is low. ``seed_ready`` rises in the first cycle after the core reset ends, and ``road_valid`` when a
-road is ready.
+``rst_core_n`` is low. ``seed_ready`` rises at the third ``core_clk`` edge after ``rst_core_n`` rises, or the fourth
+when the release meets an edge, and ``road_valid`` when a road is ready.
 
 Lane word
 ---------
@@ -201,7 +201,8 @@ Road word
      - from the seed
    * - 95
      - ``incomplete``
-     - 1: the timeslice closed before the last layer was searched
+     - 1: the timeslice closed before the last layer was searched. A seed without steps gives a complete road, also
+       when its timeslice closes before the road leaves.
    * - 94:90
      - ``hits``
      - number of layers in which a hit was found
@@ -240,7 +241,7 @@ opens, and the register slice holds the next one behind it, after which ``seed_r
 for seeds that arrive before the first timeslice opens. A seed older than the open one, or of a timeslice already
 closed when the seed input classes it, is dropped and counted. Newer and older are decided on the 16-bit difference
 ``T - open`` taken modulo 2^16: 1 to 32767 is newer, 32768 to 65535 is older. A timeslice closes at the release of
-the next-but-one marker, so a seed of T must be accepted before the marker of T+1 reaches the last lane. Roads of T
+the next-but-one marker, so a seed of T must be accepted before the release of T+2. Roads of T
 that are still being followed at the close leave with ``incomplete`` set. The seed input takes at most one seed
 every two cycles, and the register slice adds one cycle to a seed's way.
 
@@ -251,9 +252,9 @@ APB follows AMBA 3 APB. Every transfer takes at least four ``pclk`` cycles in th
 ``core_clk`` and back. Reads and writes of unmapped addresses, and every transfer while either side is in reset,
 end with ``apb_pslverr`` high and change nothing. The bridge answers PSLVERR until both sides are out of reset and their
 handshake has restarted, at most eight ``pclk`` cycles after the later release. Writes to read-only registers are
-ignored without an error. Addresses are byte addresses of 32-bit words. Counters are 32 bits, saturate at their
-maximum and clear when 1 is written to ``CONTROL.clear``, which also clears ``ENGINE_MAX_LATENCY`` and sets
-``ELASTIC_MIN`` to 16.
+ignored without an error. Addresses are byte addresses of 32-bit words. An address whose bits 1:0 are not 0 is
+unmapped. Counters are 32 bits, saturate at their maximum and clear when 1 is written to ``CONTROL.clear``, which
+also clears ``ENGINE_MAX_LATENCY`` and sets ``ELASTIC_MIN`` to 16.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +273,7 @@ maximum and clear when 1 is written to ``CONTROL.clear``, which also clears ``EN
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``clear`` (write 1, reads 0)
+     - bit 0 ``clear`` (write 1, reads 0), bits 31:1 read 0, and writes to them are ignored
    * - 0x008
      - ``STATUS``
      - RO
@@ -365,7 +366,8 @@ Partition registers, counted on ``core_clk`` unless stated:
      - markers whose number equalled the last released one
    * - 7
      - ``ELASTIC_MIN``
-     - least elastic buffer occupancy seen on ``core_clk`` since clear while words flowed (reset value 16)
+     - least elastic buffer occupancy, sampled in every ``core_clk`` cycle from the first word read after a clear or
+       lane reset (reset value 16)
    * - 8
      - ``ELASTIC_MAX``
      - largest elastic buffer occupancy seen on ``core_clk`` since clear

@@ -73,8 +73,8 @@ covers 12 words of inter-lane skew plus the release round trip). A partition tha
 release and drops its lane words until its next marker.
 
 The release carries a number and an epoch. The number is the last released number plus one when some arrival carried
-that number, and otherwise the number of the first arrival. Every arrival whose number differs from the last released
-plus one is counted in ``MARKER_MISMATCHES``, from the second release after a core reset on. An arrival that carries
+that number, and otherwise the number of the first arrival. The first release after a core reset takes the number
+of its first arrival. Every arrival whose number differs from the last released plus one is counted in ``MARKER_MISMATCHES``, from the second release after a core reset on. An arrival that carries
 the number just released was sent before its partition saw the release. It joins that release and is not counted. The epoch is the low four bits of the release count, which starts at 0
 after a core reset, so the first release has epoch 1.
 
@@ -348,7 +348,8 @@ running. Where a reset crosses into ``core_clk``, it is synchronized and applied
 discards anything read after the source side was cleared.
 
 Lane words that arrive while the lane's write side is in reset are lost and not counted. After the reset, the lane
-receiver drops data words until the first marker without counting them, and the partition counts in
+receiver drops data words until the first marker without counting them, also those outside its straw range, and
+the partition counts in
 ``DROP_NO_TIMESLICE`` the words that reach the deskew buffer before the clearing sweep ends or outside a released
 timeslice.
 
