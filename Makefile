@@ -411,25 +411,33 @@ handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 # Every level from its sources to GDS and views, then the sign-off command at each level and the
 # project's own checks. The partition's sign-off runs as soon as its views stand, beside the top's
 # flow under make -j, and the top's after it, since the top's check of its levels reads it. Each step
-# runs even when an earlier one fails: it leaves its status in build/signoff, and the target fails if
-# any step did. SIGNOFF_ARGS passes options to the sign-off command: a release runs make -j3 signoff
+# runs even when an earlier one fails: it leaves its result in build/signoff/status, and the target fails
+# unless both levels end SIGNOFF PASS and every check passes. A level's result is the verdict that the
+# sign-off command writes into its report.json, since the command exits 0 on OPEN and PARTIAL as well as
+# on PASS; a missing report counts as a failure. SIGNOFF_ARGS passes options to the sign-off command: a release runs make -j3 signoff
 # SIGNOFF_ARGS=--record, which writes the figures to runs/signoff.csv, and then make signoff-release,
 # which applies the release bars in runs of their own, since the sign-off command compares a release's
 # figures with the record and will not write both in one run.
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-gray-skew check-clock-slew check-utilization \
   check-topmetal2 check-reset-outputs check-scan four-lane-run check-exceptions-listed
 SIGNOFF_ARGS ?=
-SIGNOFF_STATUS := $(BUILD_DIR)/signoff/status
-.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-release
+SIGNOFF_STATUS ?= $(BUILD_DIR)/signoff/status
+SIGNOFF_LEVELS := hdb_partition padma_hdb
+.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-release signoff-summary signoff-summary-bad
+
+# signoff_verdict: level. Writes the verdict of the level's last run, or "missing".
+signoff_verdict = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+  $(BUILD_DIR)/signoff/$(1)/report.json > $(SIGNOFF_STATUS)/$(1) 2>/dev/null || echo missing > $(SIGNOFF_STATUS)/$(1)
+
 signoff-partition: $(PARTITION_VIEWS)/hdb_partition.lef
 	@mkdir -p $(SIGNOFF_STATUS)
-	-signoff run signoff/hdb_partition.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/hdb_partition; \
-	  echo $$? > $(SIGNOFF_STATUS)/hdb_partition
+	-signoff run signoff/hdb_partition.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/hdb_partition
+	@$(call signoff_verdict,hdb_partition)
 
 signoff-top: handoff | signoff-partition
 	@mkdir -p $(SIGNOFF_STATUS)
-	-signoff run signoff/padma_hdb.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/padma_hdb; \
-	  echo $$? > $(SIGNOFF_STATUS)/padma_hdb
+	-signoff run signoff/padma_hdb.toml -j 6 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/padma_hdb
+	@$(call signoff_verdict,padma_hdb)
 
 signoff-checks: handoff $(PARTITION_BUILD)/place.def $(TOP_BUILD)/place.def
 	@mkdir -p $(SIGNOFF_STATUS)
@@ -438,15 +446,53 @@ signoff-checks: handoff $(PARTITION_BUILD)/place.def $(TOP_BUILD)/place.def
 	done
 
 signoff-release:
-	@status=0; for level in hdb_partition padma_hdb; do \
-	  signoff run signoff/$$level.toml -j 6 --release --out $(BUILD_DIR)/signoff/release/$$level || status=1; \
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j 6 --release --out $(BUILD_DIR)/signoff/release/$$level; \
+	  verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(BUILD_DIR)/signoff/release/$$level/report.json 2>/dev/null || echo missing); \
+	  echo "release $$level: $$verdict"; [ "$$verdict" = PASS ] || status=1; \
 	done; exit $$status
 
 signoff: signoff-partition signoff-top signoff-checks
-	@status=0; for step in hdb_partition padma_hdb $(SIGNOFF_CHECKS); do \
-	  result=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
-	  if [ "$$result" = 0 ]; then echo "PASS $$step"; else echo "FAIL $$step ($$result)"; status=1; fi; \
+	@$(MAKE) --no-print-directory signoff-summary
+
+# Levels by their verdict (PASS, OPEN, PARTIAL or FAIL), checks by their exit status.
+signoff-summary:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
+	  case "$$result" in \
+	    PASS) echo "PASS $$level" ;; \
+	    OPEN|PARTIAL|FAIL) echo "$$result $$level"; status=1 ;; \
+	    *) echo "FAIL $$level (no verdict: $$result)"; status=1 ;; \
+	  esac; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$check 2>/dev/null || echo missing); \
+	  if [ "$$result" = 0 ]; then echo "PASS $$check"; else echo "FAIL $$check ($$result)"; status=1; fi; \
 	done; exit $$status
+
+# Bad inputs: a top left OPEN, and a partition without a report, each with every check passed, must
+# fail the summary; all PASS must pass it.
+SIGNOFF_SUMMARY_BAD_DIR := $(BUILD_DIR)/signoff/summary_bad
+signoff_summary_case = rm -rf $(SIGNOFF_SUMMARY_BAD_DIR)/$(1) && mkdir -p $(SIGNOFF_SUMMARY_BAD_DIR)/$(1) && \
+  for check in $(SIGNOFF_CHECKS); do echo 0 > $(SIGNOFF_SUMMARY_BAD_DIR)/$(1)/$$check; done && \
+  $(if $(2),echo $(2) > $(SIGNOFF_SUMMARY_BAD_DIR)/$(1)/hdb_partition &&) \
+  echo $(3) > $(SIGNOFF_SUMMARY_BAD_DIR)/$(1)/padma_hdb && \
+  $(MAKE) --no-print-directory signoff-summary SIGNOFF_STATUS=$(SIGNOFF_SUMMARY_BAD_DIR)/$(1) \
+  > $(SIGNOFF_SUMMARY_BAD_DIR)/$(1).txt 2>&1
+
+signoff-summary-bad:
+	@$(call signoff_summary_case,good,PASS,PASS) || \
+	  { cat $(SIGNOFF_SUMMARY_BAD_DIR)/good.txt; echo "signoff-summary-bad: all PASS failed"; exit 1; }
+	@if $(call signoff_summary_case,open,PASS,OPEN); then \
+	  echo "signoff-summary-bad: a top left OPEN passed"; exit 1; fi
+	@grep -q '^OPEN padma_hdb' $(SIGNOFF_SUMMARY_BAD_DIR)/open.txt || \
+	  { echo "signoff-summary-bad: the OPEN top was not reported"; exit 1; }
+	@if $(call signoff_summary_case,missing,,PASS); then \
+	  echo "signoff-summary-bad: a partition without a verdict passed"; exit 1; fi
+	@grep -q '^FAIL hdb_partition (no verdict' $(SIGNOFF_SUMMARY_BAD_DIR)/missing.txt || \
+	  { echo "signoff-summary-bad: the missing verdict was not reported"; exit 1; }
+	@echo "signoff-summary-bad: all PASS passed and every bad input failed, as they must"
 
 # ==============================================================================
 # CHECKS

@@ -10,8 +10,10 @@ class CheckError(Exception):
 
 
 # PENDING
-# A miss may stand when signoff/pending lists its key, the first word of a row. Keys of the
-# project's own scripts have no colon.
+# A miss may stand when signoff/pending lists its key, the first word of a row, and the row's text
+# begins with its bound: "at most N" for a count, "at least X ns" for a slack. A miss beyond the
+# bound fails, as does a listed miss whose row states no bound. Keys of the project's own scripts
+# have no colon.
 def read_pending(path):
     rows = {}
     for line in Path(path).read_text().splitlines():
@@ -27,17 +29,28 @@ class Report:
         self.pending = pending
         self.failed = False
 
-    def figure(self, check, met, detail):
+    def figure(self, check, value, met, detail, at_least=False):
         key = f"{check}_{self.level}"
         if met:
             print(f"PASS    {key:<38} {detail}")
             if key in self.pending:
                 print(f"INFO    {key:<38} met, but still listed in signoff/pending")
-        elif key in self.pending:
-            print(f"PENDING {key:<38} {detail}; listed in signoff/pending: {self.pending[key]}")
-        else:
+            return
+        if key not in self.pending:
             print(f"FAIL    {key:<38} {detail}; not listed in signoff/pending")
             self.failed = True
+            return
+        row = self.pending[key]
+        wanted = "at least" if at_least else "at most"
+        bound = re.match(rf"{wanted}\s+(-?\d+(?:\.\d+)?)\b", row)
+        if not bound:
+            print(f"FAIL    {key:<38} {detail}; the row in signoff/pending states no bound ('{wanted} ...'): {row}")
+            self.failed = True
+        elif (value < float(bound.group(1))) if at_least else (value > float(bound.group(1))):
+            print(f"FAIL    {key:<38} {detail}; beyond the bound in signoff/pending: {row}")
+            self.failed = True
+        else:
+            print(f"PENDING {key:<38} {detail}; within the bound in signoff/pending: {row}")
 
     def error(self, check, detail):
         key = f"{check}_{self.level}"
@@ -144,20 +157,20 @@ def main():
 
     try:
         count = router_violations(args.detailed_route_log)
-        report.figure("route_drc", count == 0, f"{count} violations after detailed routing")
+        report.figure("route_drc", count, count == 0, f"{count} violations after detailed routing")
     except (CheckError, OSError) as error:
         report.error("route_drc", str(error))
 
     try:
         overflow = global_overflow(args.global_route_log)
-        report.figure("route_overflow", overflow == 0, f"total overflow {overflow} after global routing")
+        report.figure("route_overflow", overflow, overflow == 0, f"total overflow {overflow} after global routing")
     except (CheckError, OSError) as error:
         report.error("route_overflow", str(error))
 
     try:
         total, unrouted = unrouted_nets(args.def_file)
         shown = f" ({' '.join(unrouted[:5])}{' ...' if len(unrouted) > 5 else ''})" if unrouted else ""
-        report.figure("route_unrouted", not unrouted, f"{len(unrouted)} of {total} nets without wires{shown}")
+        report.figure("route_unrouted", len(unrouted), not unrouted, f"{len(unrouted)} of {total} nets without wires{shown}")
     except (CheckError, OSError) as error:
         report.error("route_unrouted", str(error))
 
@@ -168,8 +181,8 @@ def main():
             continue
         try:
             setup, hold = slacks(path)
-            report.figure(f"route_setup_{corner}_{mode}", setup >= 0, f"WNS {setup:.3f} ns")
-            report.figure(f"route_hold_{corner}_{mode}", hold >= 0, f"worst hold slack {hold:.3f} ns")
+            report.figure(f"route_setup_{corner}_{mode}", setup, setup >= 0, f"WNS {setup:.3f} ns", at_least=True)
+            report.figure(f"route_hold_{corner}_{mode}", hold, hold >= 0, f"worst hold slack {hold:.3f} ns", at_least=True)
         except (CheckError, OSError) as error:
             report.error(f"route_timing_{corner}_{mode}", str(error))
     return 1 if report.failed else 0

@@ -145,7 +145,9 @@ check-route-top:
 	cat $(LAYOUT_CHECKS_DIR)/route_top/report.txt; exit $$status
 
 # Small routed results with one miss of each kind and the shift reports missing. The pending list
-# names the violations only, so they stand as pending and every other figure fails.
+# bounds the violations and the setup miss within their figures, so they stand as pending; it bounds
+# the overflow and the hold miss short of their figures and lists the unrouted net without a bound,
+# so those fail with the missing reports.
 ROUTE_BAD_DIR := $(LAYOUT_CHECKS_DIR)/bad/route
 
 check-route-bad:
@@ -161,10 +163,18 @@ check-route-bad:
 	  'END NETS' > $(ROUTE_BAD_DIR)/route.def
 	@printf '%s\n' 'wns max -0.250' 'worst slack min 0.020' > $(ROUTE_BAD_DIR)/func_slow.txt
 	@printf '%s\n' 'wns max 0.000' 'worst slack min -0.015' > $(ROUTE_BAD_DIR)/func_fast.txt
-	@echo 'route_drc_hdb_partition   3 violations (bad case)' > $(ROUTE_BAD_DIR)/pending
+	@printf '%s\n' 'route_drc_hdb_partition   at most 5 violations (bad case)' \
+	  'route_overflow_hdb_partition   at most 10 (bad case, below the figure)' \
+	  'route_unrouted_hdb_partition   one net (bad case, no bound)' \
+	  'route_setup_slow_func_hdb_partition   at least -0.3 ns (bad case)' \
+	  'route_hold_fast_func_hdb_partition   at least -0.010 ns (bad case, above the figure)' > $(ROUTE_BAD_DIR)/pending
 	@if $(call route_check,hdb_partition,$(ROUTE_BAD_DIR),$(ROUTE_BAD_DIR),$(ROUTE_BAD_DIR)/pending); \
 	then cat $(ROUTE_BAD_DIR)/report.txt; echo "check-route-bad: the bad routed results passed"; exit 1; fi
 	@cat $(ROUTE_BAD_DIR)/report.txt
-	@grep -q '^PENDING route_drc_' $(ROUTE_BAD_DIR)/report.txt || { echo "check-route-bad: the listed miss did not stand"; exit 1; }
-	@test $$(grep -c '^FAIL' $(ROUTE_BAD_DIR)/report.txt) -eq 6 || { echo "check-route-bad: not every other figure failed"; exit 1; }
-	@echo "check-route-bad: the listed miss stood as pending and every other figure failed, as they must"
+	@grep -q '^PENDING route_drc_' $(ROUTE_BAD_DIR)/report.txt || { echo "check-route-bad: the listed count did not stand"; exit 1; }
+	@grep -q '^PENDING route_setup_slow_func_' $(ROUTE_BAD_DIR)/report.txt || { echo "check-route-bad: the listed setup did not stand"; exit 1; }
+	@grep -q '^FAIL    route_hold_fast_func_.*beyond the bound' $(ROUTE_BAD_DIR)/report.txt || { echo "check-route-bad: the hold miss beyond its bound did not fail"; exit 1; }
+	@grep -q '^FAIL    route_overflow_.*beyond the bound' $(ROUTE_BAD_DIR)/report.txt || { echo "check-route-bad: the miss beyond its bound did not fail"; exit 1; }
+	@grep -q '^FAIL    route_unrouted_.*states no bound' $(ROUTE_BAD_DIR)/report.txt || { echo "check-route-bad: the row without a bound did not fail"; exit 1; }
+	@test $$(grep -c '^FAIL' $(ROUTE_BAD_DIR)/report.txt) -eq 5 || { echo "check-route-bad: not every other figure failed"; exit 1; }
+	@echo "check-route-bad: the misses within their bounds stood as pending and every other figure failed, as they must"

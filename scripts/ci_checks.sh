@@ -61,7 +61,7 @@ layout_lane() {
   step top_early signoff_early padma_hdb build/padma_hdb/place.def build/ci/early_top
   step top_route make check-route-top
   step top_equiv make equiv-top
-  step layout_checks_bad make check-floorplan-bad check-constraints-bad check-route-bad
+  step layout_checks_bad make check-floorplan-bad check-constraints-bad check-route-bad signoff-summary-bad
 }
 
 function_lane &

@@ -105,7 +105,8 @@ notes list every exception, and the function checks of `signoff` (design, bench,
 levels. The layout lane takes the partition to GDS and views and the top level through detailed routing and its
 ECO stage, then checks the floorplan, the constraints, the routing (DRC, overflow, unrouted nets, slack) and the
 equivalence of the routed netlist to the RTL at each level, and runs `signoff run --early` on each placed level.
-It ends with a line `ci: N passed, N failed`.
+A routing miss passes only where its row in `signoff/pending` bounds it ("at most 60 violations", "at least
+-1.5 ns") and the figure lies within that bound. It ends with a line `ci: N passed, N failed`.
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the
 timing ECO (its passes still extract, fill and check), so its layouts are not the layouts of record. Detailed
@@ -122,7 +123,9 @@ registers of a layout without repair rounds, whose clock nets took the router's 
 routed database's placement, not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
-level and the project's own checks, and `make signoff-release` then applies the release bars. Other targets:
+level and the project's own checks, and `make signoff-release` then applies the release bars. Both print each
+level's verdict and fail unless it is SIGNOFF PASS (the command itself exits 0 on OPEN and PARTIAL too), and
+`make signoff` also fails on any own check that fails. Other targets:
 `make synth-partition synth-top place-partition place-top cts-partition cts-top route-partition route-top
 final-partition final-top views-partition` for the flow stages, `make handoff` for the hand-off views of both
 levels in `build/handoff/` (listed in `doc/integration.rst`), `make pictures` for the layout pictures,
