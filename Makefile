@@ -79,7 +79,7 @@ PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.l
 # Scripts that shape the layout up to routing; those that only report, write views or repair the routed
 # database are left out (the routing stages name the latter).
 REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl final_report.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl \
-  route_clean.tcl clock_fanout.tcl useful_skew.tcl skew_choice.tcl)
+  route_clean.tcl clock_fanout.tcl useful_skew.tcl skew_choice.tcl extract.tcl)
 PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
   $(FLOW_DIR)/common.mk $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
 TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \
@@ -302,21 +302,25 @@ $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 # The top's finishing stage merges the partition's GDS, which its configuration finds under
 # PARTITION_BUILD; without it the merge looked for /final/hdb_partition.gds (top run 19).
 export PARTITION_BUILD
-# The stock finishing stage merges the GDS. The netlist, DEF, constraints and extracted parasitics of
-# each corner then go to final/.
+# The stock finishing stage merges the GDS. The netlist, DEF and constraints then go to final/, and
+# OpenROAD extracts each corner's parasitics from that DEF, as sign-off does (flow/common/extract.tcl).
+EXTRACT_EXE ?= openroad
 final_run = mkdir -p $(2) && FINAL_DB=$(1)/results/6_final.odb FINAL_DIR=$(2) FINAL_NAME=$(3) \
-  FINAL_SDC=$(1)/results/6_final.sdc $(call pnr_run,$(FLOW_DIR)/common/final.tcl,$(2)/final.log)
+  FINAL_SDC=$(1)/results/6_final.sdc $(call pnr_run,$(FLOW_DIR)/common/final.tcl,$(2)/final.log) && \
+  EXTRACT_DEF=$(2)/$(3).def EXTRACT_DIR=$(2) EXTRACT_NAME=$(3) EXTRACT_LEFS="$(4)" \
+  $(EXTRACT_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/common/extract.tcl > $(2)/extract.log 2>&1 || \
+  { tail -20 $(2)/extract.log; exit 1; }
 
 $(PARTITION_BUILD)/final/hdb_partition.gds: $(PARTITION_BUILD)/results/5_route.odb
 	rm -rf $(@D) $(PARTITION_BUILD)/results/6_*
 	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_report.tcl $(call orfs,hdb_partition) finish
-	$(call final_run,$(PARTITION_BUILD),$(@D),hdb_partition)
+	$(call final_run,$(PARTITION_BUILD),$(@D),hdb_partition,$(filter-out $(TECH_LEF),$(PARTITION_SYNTH_LEFS)))
 	cp $(PARTITION_BUILD)/results/6_final.gds $@
 
 $(TOP_BUILD)/final/padma_hdb.gds: $(TOP_BUILD)/results/5_route.odb
 	rm -rf $(@D) $(TOP_BUILD)/results/6_*
 	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_report.tcl $(call orfs,padma_hdb) finish
-	$(call final_run,$(TOP_BUILD),$(@D),padma_hdb)
+	$(call final_run,$(TOP_BUILD),$(@D),padma_hdb,$(filter-out $(TECH_LEF),$(TOP_SYNTH_LEFS)) $(PARTITION_VIEWS)/hdb_partition.lef)
 	cp $(TOP_BUILD)/results/6_final.gds $@
 
 # PARTITION VIEWS
