@@ -80,9 +80,10 @@ module hdb_apb_bridge (
     .q     (ack_pclk)
   );
 
-  // A response is held until an access phase takes it.
+  // A response is held until an access phase takes it. A transfer starts only from its setup phase,
+  // so that an access phase answered while the pclk side was in reset starts nothing.
   assign taken = pready_q & apb_psel & apb_penable;
-  assign start = apb_psel & ~waiting_q & ~pready_q;
+  assign start = apb_psel & ~apb_penable & ~waiting_q & ~pready_q;
   assign answered = waiting_q & (ack_pclk == request_toggle_q);
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
