@@ -13,9 +13,10 @@ from hdb_model import (APB_PERIOD, ARRIVAL_LATENCY, PARTITIONS, POSITION_MAX, RX
 
 # EVENT FILE OPERATIONS
 CORE_RESET, APB_RESET, RX_RESET, READY = 1, 2, 3, 4
+SEEDS_TAKEN = 5
 RD_EQ, RD_ERR, RD_RANGE, RD_CLEAN, RD_ID, WR_ERR, WR_ANY, RD_SHOW = range(10, 18)
 (WAIT_QUIET, LINK_COUNTERS, CLEAR, STEPS_START, STEPS_END, LATENCY_FIGURE, ENGINES_CHECK, MIN_INCOMPLETE,
- ELASTIC_PRINT, END, QUEUE_PRINT, RD_COUNTED) = range(20, 32)
+ ELASTIC_PRINT, END, QUEUE_PRINT, RD_COUNTED, RD_ID_GAP, LATENCY_RANGE) = range(20, 34)
 PHASE, WATCHDOG, READY_SEED, SEED_COUNT, LANE_ENTRIES, LATE_BURST, TEST_MODE = 90, 91, 92, 93, 94, 95, 96
 
 READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
@@ -45,8 +46,37 @@ CLOSE_MARGIN_LOW = 12
 CLOSE_MARGIN_HIGH = 40
 PROBE_LIMIT = 6
 
+# APB transfers of the check operations, with up to five engines, and the core cycles that a transfer takes at most
+APB_TRANSFERS = {WAIT_QUIET: 0, LINK_COUNTERS: 4, QUEUE_PRINT: 2, RD_COUNTED: 5, ELASTIC_PRINT: 8, END: 0,
+                 STEPS_START: 5, STEPS_END: 5, LATENCY_FIGURE: 5, LATENCY_RANGE: 5}
+ENGINES_CHECK_TRANSFERS = {0: 10, 1: 15, 2: 66}
+APB_TRANSFER_CYCLES = 9 * APB_PERIOD
+CHECKPOINT_MARGIN = 200
+
+
+def apb_cycles(operations):
+    """Core cycles that a list of APB operations takes at most, waits aside."""
+    transfers = 0
+    for operation in operations:
+        if operation[1] == ENGINES_CHECK:
+            transfers += ENGINES_CHECK_TRANSFERS[operation[2]]
+        else:
+            transfers += APB_TRANSFERS.get(operation[1], 1)
+    return transfers * APB_TRANSFER_CYCLES
+
 # The specification's sustained rate with uniformly hashed hits at full lane rate, 0.4 steps per engine and cycle
 SUSTAINED_STEPS_PER_KCYCLE = 400
+SKEW_LOAD_SEEDS = 140        # eight steps each, about the engines' peak in a 320-word timeslice
+HOT_BANK_HITS = 330          # in one bank of one partition, at 0.35 words a core cycle
+HOT_BANK_SLOTS = 707
+HOT_BANK_GAP = 32
+BANK_WALK_SEEDS = 80         # of them, seeds that walk chains in the bank of the next boundary
+BANK_WALK_STEPS = 8
+BANK_WALK_HITS = 5
+BOUNDARY_WORDS = 9           # last data words of a lane before a late marker that hash to one bank
+BOUNDARY_CHAIN_INSERTS = 8
+BOUNDARY_KEYS = 8
+FULL_LINK_SEEDS = 340        # a little more than the seed input takes in an open 512-word timeslice
 
 
 @dataclass
@@ -59,6 +89,8 @@ class SeedPlan:
     kind: str = "track"
     fill: object = None
     walk: object = None
+    offer_until: float = FOREVER     # a seed not yet presented then is left out
+    waits: bool = False              # may wait in the link, behind full stores, until its timeslice closes
 
 
 class Case:
@@ -157,6 +189,10 @@ class Case:
     def ready(self, time, mode):
         self.control.append((time, READY, mode))
 
+    def taken_by(self, time, offered):
+        """Every seed offered from `offered` or earlier must be taken at `time`."""
+        self.control.append((time, SEEDS_TAKEN, mcyc(offered)))
+
     def op(self, time, code, *args):
         self.apb.append((time, code) + args)
 
@@ -170,10 +206,10 @@ class Case:
             self.slots[lane][index] = ("data", hit_word(layer, straw, self.rng.randint(100, 900)), "first")
 
     # SEEDS
-    def seeds(self, segment, number, seeds, mode, not_before, kind="track"):
+    def seeds(self, segment, number, seeds, mode, not_before, kind="track", offer_until=FOREVER, waits=False):
         for seed in seeds:
             self.plans.append(SeedPlan(seed=seed, segment=segment, number=number, mode=mode,
-                                       not_before=not_before, kind=kind))
+                                       not_before=not_before, kind=kind, offer_until=offer_until, waits=waits))
 
     def probe(self, segment, number, hit, not_before, mode=EXACT):
         """A one-step seed that finds `hit` if it is in the timeslice, where the model says it is not."""
@@ -402,12 +438,13 @@ class Case:
                     plan.mode = SUBSET
                     plan.must = (kept.road >> 53) & 0xFFFFFFFF
 
-    def lookups(self, segment, since=-1e18):
-        """Lookups per partition and steps of the seeds of one segment presented after `since`."""
+    def lookups(self, segment, since=-1e18, until=1e18):
+        """Lookups per partition and steps of the seeds of one segment presented from `since` to `until`."""
         count = [0] * PARTITIONS
         steps = 0
         for plan in self.plans:
-            if plan.segment == segment and plan.not_before >= since and plan.mode not in WITHOUT_LOOKUPS:
+            if (plan.segment == segment and since <= plan.not_before < until
+                    and plan.mode not in WITHOUT_LOOKUPS):
                 for p, n in enumerate(plan.walk.requests_per_partition()):
                     count[p] += n
                 steps += len(plan.walk.steps)
@@ -440,11 +477,14 @@ class Case:
                 close_min = FOREVER if close is None else close - CLOSE_MARGIN_LOW
                 close_max = FOREVER if close is None else close + CLOSE_MARGIN_HIGH
                 late_min = FOREVER if close is None else close - CLOSE_MARGIN_LOW - class_delay()
+                if plan.waits:
+                    late_min = 0
                 positions = " ".join(f"{step.position:05x}" for step in plan.walk.steps)
                 if plan.mode == SUBSET:
                     positions += f" {plan.must:08x}"
-                out.write(f"{plan.seed.word():024x} {mcyc(plan.not_before)} {mcyc(open_min)} {mcyc(close_min)} "
-                          f"{mcyc(close_max)} {mcyc(late_min)} {plan.mode} {plan.walk.road:032x} {len(plan.walk.steps)} "
+                out.write(f"{plan.seed.word():024x} {mcyc(plan.not_before)} {mcyc(plan.offer_until)} "
+                          f"{mcyc(open_min)} {mcyc(close_min)} {mcyc(close_max)} {mcyc(late_min)} {plan.mode} "
+                          f"{plan.walk.road:032x} {len(plan.walk.steps)} "
                           f"{positions}\n".replace("  \n", "\n").rstrip() + "\n")
         last = max([t for t, *_ in self.control] + [t for t, *_ in self.apb] + [self.rx_time(0, 0)])
         if self.late_burst:
@@ -472,24 +512,26 @@ class Case:
             out.write("\n".join(lines) + "\n")
 
     # FINAL CHECKS
-    def final_checks(self, time, segment, since=-1e18, status=True, occupancy=False, queue_full=None):
-        """Counters after the run; the occupancy extremes only where the lanes ran at full rate."""
+    def final_checks(self, time, segment, since=-1e18, status=True, occupancy=False, queue_full=None, until=1e18):
+        """Counters after the run, or after a phase that ends at `until`; the occupancy extremes only where the
+        lanes ran at full rate."""
         self.op(time, WAIT_QUIET)
         self.op(time, LINK_COUNTERS)
         self.op(time, RD_ID, 0)
-        for name, (low, high) in self.model.release_counters(segment, since).items():
+        for name, (low, high) in self.model.release_counters(segment, since, until).items():
             address = {"RELEASES": RELEASES, "TIMEOUT_RELEASES": TIMEOUT_RELEASES,
                        "MARKER_MISMATCHES": MARKER_MISMATCHES}[name]
             self.op(time, RD_RANGE, address, low, high)
         if status:
-            fills = self.model.segments[segment].fills
-            open_fill = [f for f in fills if f.next is not None and f.next.next is None]
+            fills = [f for f in self.model.segments[segment].fills if f.time < until]
+            open_fill = [f for f in fills if f.next is not None and f.next.time < until
+                         and (f.next.next is None or f.next.next.time >= until)]
             if open_fill:
                 fill = open_fill[0]
                 self.op(time, RD_EQ, STATUS, (fill.number << 16) | (fill.epoch << 4) | 1)
-        lookups, steps = self.lookups(segment, since)
+        lookups, steps = self.lookups(segment, since, until)
         for p in range(PARTITIONS):
-            counters = self.model.partition_counters(segment, since, p)
+            counters = self.model.partition_counters(segment, since, p, until)
             for name in ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE", "DROP_POOL",
                          "LATE_MARKERS"):
                 low, high = counters[name]
@@ -522,6 +564,68 @@ def release_estimate(case, lane_index, skew=(0, 0, 0, 0)):
     return max(arrivals) + 2
 
 
+def final_check_cycles(time, occupancy=False):
+    """End of the final checks of a phase that start at `time`, and of the counter clear after them."""
+    count = 1 + 3 + 1 + PARTITIONS * (6 + 1 + 2) + 1
+    operations = [(time, RD_RANGE)] * count + [(time, LINK_COUNTERS)] + [(time, RD_COUNTED)] * PARTITIONS
+    operations += [(time, QUEUE_PRINT)] * PARTITIONS + [(time, ENGINES_CHECK, 0)]
+    if occupancy:
+        operations.append((time, ELASTIC_PRINT))
+    return time + apb_cycles(operations) + CHECKPOINT_MARGIN
+
+
+def bank_walks(case, lane, bank, count=None, chained=True, drift=(100, 900)):
+    """Seeds whose every step looks up a bucket of one bank: a straw slope of -16 a layer moves the window to the
+    group below, which keeps the bank. When `chained`, each key on the way holds a chain that the walk reads."""
+    layer = case.rng.randint(1, 31 - BANK_WALK_STEPS)
+    group = case.rng.choice([g for g in range(BANK_WALK_STEPS + 1, 32) if (g + layer) & 3 == bank])
+    hits = []
+    for step in range(1, BANK_WALK_STEPS + 1 if chained else 1):
+        for _ in range(BANK_WALK_HITS):
+            straw = (lane << 9) | ((group - step) << 4) | case.rng.randint(0, 15)
+            hits.append(hit_word(layer + step, straw, case.rng.randint(0, 1023)))
+    seeds = []
+    for _ in range(BANK_WALK_SEEDS if count is None else count):
+        position = (((lane << 9) | (group << 4) | case.rng.randint(5, 10)) << 8) | case.rng.randint(0, 127)
+        seeds.append(Seed(0, 0, layer, layer + BANK_WALK_STEPS, position, -16 << 8, case.rng.randint(*drift),
+                          case.rng.randint(20, 100), case.rng.randint(1, 3), 0))
+    return seeds, hits
+
+
+def bank_hits(case, lane, bank, count):
+    """`count` hits of one bank of a partition, spread evenly over its 128 buckets of a half, with drift times
+    below 500."""
+    rows = list(range(128)) * (count // 128) + case.rng.sample(range(128), count % 128)
+    hits = []
+    for row in rows:
+        low = case.rng.randint(0, 1)
+        layer = ((row >> 3) << 1) | low
+        group = ((((row >> 2) & 1) ^ low) << 4) | ((row & 3) << 2) | ((bank - layer) & 3)
+        straw = (lane << 9) | (group << 4) | case.rng.randint(0, 15)
+        hits.append(hit_word(layer, straw, case.rng.randint(0, 499)))
+    return hits
+
+
+def chain_boundary(case, lane, bank, marker, next_marker):
+    """The last data words of `lane` before its marker at `next_marker` hash to one bank, and all but one of them are
+    chain inserts, each into a bucket whose slots two earlier hits of the fill have taken."""
+    keys = []
+    while len(keys) < BOUNDARY_KEYS:
+        layer = case.rng.randint(1, 30)
+        group = (case.rng.randint(0, 7) << 2) | ((bank - layer) & 3)
+        if (layer, group) not in keys:
+            keys.append((layer, group))
+    early = case.rng.sample(range(marker + 20, next_marker - 60), 2 * len(keys))
+    late = list(range(next_marker - BOUNDARY_WORDS, next_marker))
+    others = case.rng.sample(late, BOUNDARY_WORDS - BOUNDARY_CHAIN_INSERTS)
+    chained = [j for j in late if j not in others]
+    targets = early + chained
+    for k, j in enumerate(targets):
+        layer, group = keys[k % len(keys)]
+        straw = (lane << 9) | (group << 4) | case.rng.randint(0, 15)
+        case.slots[lane][j] = ("data", hit_word(layer, straw, case.rng.randint(0, 1023)), "")
+
+
 # CASES
 def workload(case):
     """Uniformly hashed hits at full lane rate on every lane, and more seeds than the engines can finish."""
@@ -536,8 +640,26 @@ def workload(case):
         index = case.timeslice(number, index, length, hits, skew=skew)
     case.op(releases[2] + 50, STEPS_START)
     case.op(releases[7] - 30, STEPS_END, SUSTAINED_STEPS_PER_KCYCLE)
+
+    # Then 512-word timeslices, and long seeds of the open timeslice whenever the seed link is ready, as many as
+    # the link can take. A seed that is still not presented shortly before its timeslice closes is left out.
+    length = 513
+    for number in range(9, 14):
+        releases.append(release_estimate(case, index, skew))
+        index = case.timeslice(number, index, length, skew=skew)
+    for number in range(8, 12):
+        seeds = []
+        for _ in range(FULL_LINK_SEEDS):
+            first = case.rng.randint(0, 3)
+            seed, _ = case.track(31 - first, first=first, hit_probability=0.0)
+            seed.straw_halfwidth = 3
+            seeds.append(seed)
+        opened, closed = releases[number], releases[number + 1]
+        case.seeds(1, number, seeds, ANY, opened - 20, offer_until=closed - CLOSE_MARGIN_LOW - 20, waits=True)
+    case.op(releases[9] + 50, STEPS_START)
+    case.op(releases[12] - 30, STEPS_END, SUSTAINED_STEPS_PER_KCYCLE, 1)
     case.solve()
-    case.final_checks(releases[7] + 600, 1, occupancy=True)
+    case.final_checks(releases[12] + 600, 1, occupancy=True)
 
 
 def latency(case):
@@ -594,9 +716,21 @@ def latency(case):
     case.seeds(1, 1, [Seed(0, 0, 7, 7, 300 << 8, 0, 100, 10, 1, 0), Seed(0, 0, 9, 3, 900 << 8, -40, 100, 10, 1, 1),
                       Seed(0, 0, 4, 5, 1300 << 8, 0, 500, 10, 1, 0)], EXACT, time)
     case.ready(time + 80, READY_HIGH)
-    case.op(time + 100, LATENCY_FIGURE)
+    # forty seeds without steps in a row while no road can leave, which the engines' stores take all at once
+    time += 150
+    case.ready(time - 10, READY_LOW)
+    stepless = []
+    for _ in range(40):
+        first = case.rng.randint(0, 31)
+        stepless.append(Seed(0, 0, first, case.rng.randint(0, first), case.rng.randint(0, POSITION_MAX),
+                             case.rng.randint(-8192, 8191), case.rng.randint(0, 1023), case.rng.randint(0, 127),
+                             case.rng.randint(0, 7), case.rng.randint(0, 1)))
+    case.seeds(1, 1, stepless, EXACT, time)
+    case.taken_by(time + 110, time)
+    case.ready(time + 130, READY_HIGH)
+    case.op(time + 200, LATENCY_FIGURE)
     case.solve()
-    case.final_checks(time + 100, 1)
+    case.final_checks(time + 200, 1)
 
 
 def skew(case):
@@ -622,8 +756,42 @@ def skew(case):
         case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
         case.timeslice(number, index, lengths, hits, skew=skews[number - 1])
         index += length
+    checked = releases[-1] + 500
+
+    # Then the minimum timeslice at full lane rate with all 12 words of skew, and lookups at the engines' peak.
+    # At seven of the boundaries the last words of one lane before its marker, the latest one, are chain inserts
+    # into one bank.
+    since = final_check_cycles(checked, occupancy=True)
+    index = max(index, start_index(case, since))
+    skews = [(0, 12, 5, 9), (12, 0, 9, 5), (3, 12, 0, 7), (7, 0, 12, 3), (0, 9, 4, 12), (12, 5, 0, 8),
+             (5, 12, 8, 0), (9, 0, 3, 12)]
+    boundaries = {8: (0, 2), 9: (1, 0), 10: (2, 1), 11: (3, 2), 13: (1, 3), 14: (3, 0), 16: (0, 1)}
+    length = 320
+    phase = []
+    for number in range(7, 19):
+        phase.append(release_estimate(case, index, skews[number % 8]))
+        lengths = [length + skews[(number + 1) % 8][lane] - skews[number % 8][lane] for lane in range(PARTITIONS)]
+        seeds, hits = case.tracks(SKEW_LOAD_SEEDS, 8, hit_probability=0.5) if number < 18 else ([], [])
+        if number + 1 in boundaries:
+            # lookups that walk chains in the same bank while the boundary waits
+            lane, bank = boundaries[number + 1]
+            bank_seeds, bank_hits = bank_walks(case, lane, bank)
+            seeds = seeds[:SKEW_LOAD_SEEDS - len(bank_seeds)] + bank_seeds
+            hits = hits + bank_hits
+        case.seeds(1, number, seeds, ANY, phase[-1] - 40)
+        case.timeslice(number, index, lengths, hits, skew=skews[number % 8])
+        if number in boundaries:
+            lane, bank = boundaries[number]
+            if skews[(number + 1) % 8][lane] != 12:
+                raise ModelError(f"skew: lane {lane} does not bring the last marker after timeslice {number}")
+            chain_boundary(case, lane, bank, index + skews[number % 8][lane],
+                           index + length + skews[(number + 1) % 8][lane])
+        index += length
     case.solve()
-    case.final_checks(releases[-1] + 500, 1, occupancy=True)
+    case.final_checks(checked, 1, occupancy=True, until=checked)
+    case.apb.pop()
+    case.op(checked, CLEAR, mcyc(since))
+    case.final_checks(phase[-1] + 500, 1, since=since, occupancy=True)
 
 
 def resets(case):
@@ -653,17 +821,18 @@ def resets(case):
         for _ in range(count):
             case.op(time, RD_ID, 0)
 
-    def after_reset(release):
-        """The APB read in the first cycle after a reset may still end with PSLVERR; a later one may not."""
+    def after_reset(release, gap):
+        """The APB read in the first cycle after a reset may still end with PSLVERR. After `gap` idle pclk cycles,
+        a read that starts eight cycles or more after the release may not, and neither may a later one."""
         case.op(release, RD_ID, 1)
-        case.op(release, RD_ID, 1)
+        case.op(release, RD_ID_GAP, gap, 1 if gap >= 7 else 0)
         case.op(release + 60, RD_ID, 0)
 
-    def after_core_reset(release):
+    def after_core_reset(release, gap):
         """The accesses in the first cycle after a core reset: a lane word, a seed and an APB read."""
         nonlocal index, segment
         case.first_after(release)
-        after_reset(release)
+        after_reset(release, gap)
         segment += 1
         # words go on through the sweep, and the next marker comes after it
         gap_end = max([case.rx_index(lane, release + 400) for lane in range(PARTITIONS)] + [index])
@@ -679,7 +848,7 @@ def resets(case):
             for hit in case.rng.sample(hits, min(6, len(hits))):
                 case.probe(segment, number + epoch, hit, batch)
 
-    def core_reset_during_read(releases, sweep, fraction, together=False):
+    def core_reset_during_read(releases, sweep, fraction, gap, together=False):
         time = releases[-1] + 250
         reads(time - 150, 3)
         case.op(time, RD_ID, 1)
@@ -691,10 +860,10 @@ def resets(case):
             case.apb_reset(assert_time, core_length)
             for lane in range(PARTITIONS):
                 case.rx_reset(lane, assert_time, core_length)
-        after_core_reset(assert_time + core_length)
+        after_core_reset(assert_time + core_length, gap)
 
     # core resets alone, swept across the cycles of an APB read
-    for sweep, fraction in ((1, 0.3), (2, 0.55), (3, 0.8)):
+    for sweep, fraction, gap in ((1, 0.3, 12), (2, 0.55, 20), (3, 0.8, 40)):
         start = index
         releases = timeslices(2) + timeslices(1, seeded=False)
         if sweep == 2:
@@ -704,21 +873,22 @@ def resets(case):
                 reset_time = case.rx_time(lane, word) - fraction_rx * RX_PERIOD
                 case.rx_reset(lane, reset_time, rx_length)
                 case.first_after(reset_time + rx_length, lanes=[lane])
-            for sweep_apb, fraction_apb, time in ((0, 0.45, releases[0] + 60), (1, 0.2, releases[0] + 250),
-                                                  (2, 0.7, releases[1] + 100)):
+            for sweep_apb, fraction_apb, time, gap_apb in ((0, 0.45, releases[0] + 60, 6),
+                                                           (1, 0.2, releases[0] + 250, 7),
+                                                           (2, 0.7, releases[1] + 100, 9)):
                 reads(time - 60, 1)
                 case.op(time, RD_ID, 1)
                 reset_time = case.apb_edge(time) + APB_PERIOD * sweep_apb + fraction_apb
                 case.apb_reset(reset_time, core_length)
                 release = reset_time + core_length
-                after_reset(release)
+                after_reset(release, gap_apb)
                 case.op(release + 70, RD_EQ, RELEASES,
                         lambda seg=segment, at=release + 70: len([f for f in case.model.segments[seg].fills
                                                                   if f.time < at]))
-        core_reset_during_read(releases, sweep, fraction)
+        core_reset_during_read(releases, sweep, fraction, gap)
     # all resets together
     releases = timeslices(2) + timeslices(1, seeded=False)
-    core_reset_during_read(releases, 2, 0.4, together=True)
+    core_reset_during_read(releases, 2, 0.4, 8, together=True)
     releases = timeslices(2) + timeslices(1, seeded=False)
     case.solve()
     case.final_checks(releases[-1] + 300, segment)
@@ -806,11 +976,58 @@ def hot_partition(case):
             seed.straw_halfwidth = min(seed.straw_halfwidth, 4)
         case.seeds(1, number, seeds, ANY, releases[-1] - 40)
         index = case.timeslice(number, index, length, hits)
+    hot_seeds = len(case.plans)
+    checked = releases[-1] + 600
+
+    # Then one bank of partition 1 gets 330 hits a timeslice, at 0.35 words a core cycle, while the seeds of the
+    # open timeslice look up that bank. Its insert backlog may make the elastic buffer drop words, but the partition
+    # must not miss a release. The other lanes carry 150 hits a timeslice. First one such timeslice with markers
+    # within 2 words and 120 seeds that step through the bank, then three with markers within 4 words.
+    lane, bank = 1, 2
+    since = final_check_cycles(checked, occupancy=True)
+    index = max(index, start_index(case, since))
+    phase = []
+    plans = [("plain", (0, 0, 0, 0)), ("hot", (1, 0, 2, 1)), ("hot", (3, 0, 4, 2)), ("hot", (2, 0, 1, 4)),
+             ("hot", (4, 0, 3, 3)), ("plain", (0, 0, 0, 0)), ("last", (0, 0, 0, 0))]
+    for number, (kind, skew_here) in enumerate(plans, 6):
+        phase.append(release_estimate(case, index, skew_here))
+        if kind == "last":
+            case.timeslice(number, index, 1, count=0)
+            break
+        skew_next = plans[number - 5][1]
+        length = HOT_BANK_SLOTS + HOT_BANK_GAP if kind == "hot" else 330
+        lengths = [length + skew_next[l] - skew_here[l] for l in range(PARTITIONS)]
+        counts = [150] * PARTITIONS
+        hits = []
+        if kind == "hot":
+            # the hot lane pauses before its next marker, so that the elastic buffer has room for the marker
+            lengths[lane] = HOT_BANK_SLOTS
+            counts[lane] = HOT_BANK_HITS
+            hits = bank_hits(case, lane, bank, HOT_BANK_HITS)
+        if number == 6:
+            seeds, walk_hits = bank_walks(case, lane, bank, count=120)
+            hits += walk_hits
+        elif number < 10:
+            seeds, _ = bank_walks(case, lane, bank, count=80, chained=False, drift=(700, 880))
+        else:
+            seeds = []
+        case.seeds(1, number, seeds, ANY, phase[-1] - 40)
+        start = index
+        case.timeslice(number, index, lengths, hits, count=counts, skew=skew_here)
+        if kind == "hot":
+            for j in range(start, start + lengths[lane] + 1):
+                entry = case.slots[lane].get(j)
+                if entry and entry[0] == "data":
+                    case.slots[lane][j] = ("data", entry[1], "overflow")
+        index += length
     case.solve()
-    for plan in case.plans:
+    for plan in case.plans[:hot_seeds]:
         if any(p != 0 for step in plan.walk.steps for p, _, _ in step.requests):
             raise ModelError("hot_partition: a window leaves partition 0")
-    case.final_checks(releases[-1] + 600, 1, occupancy=True)
+    case.final_checks(checked, 1, occupancy=True, until=checked)
+    case.apb.pop()
+    case.op(checked, CLEAR, mcyc(since))
+    case.final_checks(phase[-1] + 600, 1, since=since, occupancy=True)
 
 
 def markers(case):
@@ -1000,9 +1217,9 @@ def apb(case):
     case.op(30, RD_ERR, STATUS)
     index = start_index(case, core_release + 420)
     releases = []
-    for number in range(1, 4):
+    for number in range(1, 3):
         releases.append(release_estimate(case, index))
-        seeds, hits = case.tracks(15, (3, 6)) if number < 3 else ([], [])
+        seeds, hits = case.tracks(15, (3, 6))
         case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
         case.timeslice(number, index, 330, hits)
         if number == 2:
@@ -1013,8 +1230,28 @@ def apb(case):
                     straw = (other << 9) | case.rng.randint(0, 511)
                     case.slots[lane][index + 40 + 30 * k] = ("data", hit_word(case.rng.randint(1, 30), straw, 77), "")
         index += 330
-    quiet = releases[-1] + 400
+
+    # One key of partition 1 gets 102 hits and one of partition 2 gets 130, whose chain takes all 128 pool entries
+    # of the half. A hit comes every six lane cycles, which leaves the bank time for each chain insert.
+    releases.append(release_estimate(case, index))
+    case.timeslice(3, index, 330, count=[None, 0, 0, None])
+    chains = {}
+    for lane, count, layer, group in ((1, 102, 12, 9), (2, 130, 17, 22)):
+        for k in range(count):
+            straw = (lane << 9) | (group << 4) | case.rng.randint(0, 15)
+            case.put(lane, index + 6 + 6 * k, "data", hit_word(layer, straw, case.rng.randint(0, 499)))
+        chains[lane] = Seed(0, 0, layer - 1, layer, ((lane << 9) | (group << 4) | 8) << 8, 0, 900, 20, 3, 0)
+    case.overflow.add((1, 3))
+    index += 6 * 130 + 10
+    quiet = releases[-1] + 4 / 3 * (6 * 130 + 10) + 60
+    marker = start_index(case, quiet + 6800)
+    opened = release_estimate(case, marker)
+    case.timeslice(4, marker, 1, count=0)
+    case.seeds(1, 3, [chains[1]], EXACT, opened + 40)
+    case.seeds(1, 3, [chains[2]], EXACT, opened + 500)
     case.solve()
+    if pool_entries_used(case.fill(1, 3).hits[2]) != 128 or pool_entries_used(case.fill(1, 3).hits[1]) != 100:
+        raise ModelError("apb: the chains of timeslice 3 do not take 128 and 100 pool entries")
     case.op(quiet, WAIT_QUIET)
     for p in range(PARTITIONS):
         for register in (12, 13 + 6 * p, 31):
@@ -1027,7 +1264,7 @@ def apb(case):
     case.op(quiet, WR_ANY, ID, 0)
     case.op(quiet, WR_ANY, RELEASES, 0)
     case.op(quiet, WR_ANY, partition_register(1, "WORDS_INSERTED"), 0)
-    case.final_checks(quiet, 1, occupancy=True)
+    case.final_checks(quiet, 1, occupancy=True, until=quiet)
     final = case.apb.pop()
     case.op(quiet, CLEAR)
     case.op(quiet, RD_EQ, CONTROL, 0)
@@ -1040,6 +1277,12 @@ def apb(case):
         for register, value in enumerate((0, 0, 0, 0, 0, 0, 0, 16, 0, 0, 0, 0)):
             case.op(quiet, RD_EQ, partition_register(p, register), value)
     case.op(quiet, ENGINES_CHECK, 1, 0)
+    if quiet + apb_cycles([op for op in case.apb if op[0] >= quiet]) + CHECKPOINT_MARGIN > opened - 30:
+        raise ModelError("apb: timeslice 4 is released before the checks after the clear end")
+    # With the counters cleared, the walk of the 100-entry chain reads its latency and the longer walk the most that
+    # 8 bits show
+    case.op(opened + 400, LATENCY_RANGE, 200, 254)
+    case.op(opened + 1000, LATENCY_RANGE, 255, 255)
     case.apb.append(final)
 
 

@@ -485,8 +485,8 @@ class TimesliceModel:
             word.fill = fill
 
     # COUNTERS
-    def partition_counters(self, segment, since, lane):
-        """Range (low, high) of each partition counter over the words of one lane sampled after `since`."""
+    def partition_counters(self, segment, since, lane, until=1e18):
+        """Range (low, high) of each partition counter over the words of one lane sampled from `since` to `until`."""
         counters = {name: [0, 0] for name in ("WORDS_INSERTED", "DROP_RANGE", "DROP_FULL", "DROP_NO_TIMESLICE",
                                               "DROP_POOL", "LATE_MARKERS", "COUNTED")}
 
@@ -495,7 +495,7 @@ class TimesliceModel:
             counters[name][1] += certain + possible
 
         for word in self.words:
-            if word.lane != lane or word.segment != segment or word.time < since:
+            if word.lane != lane or word.segment != segment or not since <= word.time < until:
                 continue
             # Every data word that the lane receiver passes on is either written or counted in exactly one drop
             # counter, unless a reset discards it first.
@@ -525,7 +525,7 @@ class TimesliceModel:
                 add("DROP_FULL", 0, 1)
                 add("DROP_RANGE", 0, 1)
         for fill in self.segments[segment].fills:
-            if fill.time >= since:
+            if since <= fill.time < until:
                 add("DROP_POOL", fill.pool_drops(lane))
                 add("WORDS_INSERTED", -fill.pool_drops(lane))
         floor = self.full_drops.get((segment, lane), 0)
@@ -533,8 +533,8 @@ class TimesliceModel:
         counters["WORDS_INSERTED"][1] -= floor
         return {name: tuple(value) for name, value in counters.items()}
 
-    def release_counters(self, segment, since):
-        fills = [f for f in self.segments[segment].fills if f.time >= since]
+    def release_counters(self, segment, since, until=1e18):
+        fills = [f for f in self.segments[segment].fills if since <= f.time < until]
         releases = len(fills)
         timeouts = sum(1 for f in fills if f.timeout)
         low = high = 0

@@ -206,3 +206,29 @@ def test_core_reset_starts_a_new_segment():
     segments = model.run()
     assert [f.epoch for f in segments[2].fills][:2] == [1, 2]
     assert segments[2].fills[0].number > segments[1].fills[-1].number
+
+
+def test_counters_of_a_phase_split_at_a_time():
+    model = TimesliceModel(lanes(lambda lane: timeslices(lane, [1, 2, 3])), [], [])
+    fills = model.run()[0].fills
+    split = (fills[1].time + fills[2].time) / 2
+    whole = model.partition_counters(0, -1e18, 2)["WORDS_INSERTED"][0]
+    before = model.partition_counters(0, -1e18, 2, until=split)["WORDS_INSERTED"][0]
+    after = model.partition_counters(0, split, 2)["WORDS_INSERTED"][0]
+    assert 0 < before < whole
+    assert before + after == whole
+    assert model.release_counters(0, -1e18, until=split)["RELEASES"] == (2, 2)
+    assert model.release_counters(0, split)["RELEASES"] == (1, 1)
+
+
+def test_overflow_words_are_written_or_dropped_full():
+    words = lanes(lambda lane: timeslices(lane, [1, 2, 3]))
+    burst = [w for w in words if w.lane == 1 and w.kind == "data" and w.value & 1023 == 2][:5]
+    for word in burst:
+        word.tag = "overflow"
+    model = TimesliceModel(words, [], [])
+    model.run()
+    counters = model.partition_counters(0, -1e18, 1)
+    assert counters["DROP_FULL"] == (0, 5)
+    assert counters["WORDS_INSERTED"][1] - counters["WORDS_INSERTED"][0] == 5
+    assert counters["COUNTED"][0] == counters["COUNTED"][1]

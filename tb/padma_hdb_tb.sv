@@ -10,6 +10,7 @@ module padma_hdb_tb;
   localparam int OP_APB_RESET = 2;
   localparam int OP_RX_RESET = 3;
   localparam int OP_READY = 4;
+  localparam int OP_SEEDS_TAKEN = 5;
   localparam int OP_RD_EQ = 10;
   localparam int OP_RD_ERR = 11;
   localparam int OP_RD_RANGE = 12;
@@ -30,6 +31,8 @@ module padma_hdb_tb;
   localparam int OP_END = 29;
   localparam int OP_QUEUE_PRINT = 30;
   localparam int OP_RD_COUNTED = 31;
+  localparam int OP_RD_ID_GAP = 32;
+  localparam int OP_LATENCY_RANGE = 33;
   localparam int OP_PHASE = 90;
   localparam int OP_WATCHDOG = 91;
   localparam int OP_READY_SEED = 92;
@@ -55,6 +58,7 @@ module padma_hdb_tb;
   localparam int MAX_EVENTS = 8192;
   localparam int MAX_SEEDS = 16384;
   localparam int MAX_POSITIONS = 65536;
+  localparam longint FOREVER_MCYC = 64'd1 << 50;
   localparam longint LATE_SETTLE = 600_000;      // a seed without a road this long after its close was dropped
   localparam int SEEDS_AHEAD = 2;               // one held in the seed input, one in the register slice
   localparam int SEED_READY_CYCLES = 3;         // reset synchronizer, then the first cycle out of reset
@@ -209,6 +213,7 @@ module padma_hdb_tb;
 
   logic [SEED_W-1:0] seed_word [MAX_SEEDS];
   longint seed_not_before [MAX_SEEDS];
+  longint seed_offer_until [MAX_SEEDS];         // a seed not yet presented then is left out
   longint seed_open_min [MAX_SEEDS];
   longint seed_close_min [MAX_SEEDS];
   longint seed_close_max [MAX_SEEDS];
@@ -331,10 +336,11 @@ module padma_hdb_tb;
     seed_count = 0;
     positions = 0;
     while (seed_count < MAX_SEEDS && positions < MAX_POSITIONS - 32) begin
-      got = $fscanf(fd, "%h %d %d %d %d %d %d %h %d", seed_word[seed_count], seed_not_before[seed_count],
-                    seed_open_min[seed_count], seed_close_min[seed_count], seed_close_max[seed_count],
-                    seed_late_min[seed_count], seed_mode[seed_count], seed_road[seed_count], seed_steps[seed_count]);
-      if (got != 9) begin
+      got = $fscanf(fd, "%h %d %d %d %d %d %d %d %h %d", seed_word[seed_count], seed_not_before[seed_count],
+                    seed_offer_until[seed_count], seed_open_min[seed_count], seed_close_min[seed_count],
+                    seed_close_max[seed_count], seed_late_min[seed_count], seed_mode[seed_count],
+                    seed_road[seed_count], seed_steps[seed_count]);
+      if (got != 10) begin
         break;
       end
       seed_trace[seed_count] = positions;
@@ -372,6 +378,7 @@ module padma_hdb_tb;
       seed_word[seed_count] = {16'(seed_count * 40503 + 4660), burst_timeslice, 5'd2, 5'd6, 19'(1000 << 8), 14'd0,
                                10'd500, 7'd20, 3'd2, 1'b1};
       seed_not_before[seed_count] = burst_time;
+      seed_offer_until[seed_count] = longint'(FOREVER_MCYC);
       seed_open_min[seed_count] = 0;
       seed_close_min[seed_count] = 0;
       seed_close_max[seed_count] = 0;
@@ -600,6 +607,17 @@ module padma_hdb_tb;
         OP_APB_RESET: rst_apb_n = event_a[k][0];
         OP_RX_RESET: rst_rx_n[event_a[k][1:0]] = event_b[k][0];
         OP_READY: ready_mode = int'(event_a[k]);
+        // The register slice and the seed input take seeds while the engines have room
+        OP_SEEDS_TAKEN: begin
+          for (int i = 0; i < seed_count; i++) begin
+            if (seed_state[i] == SEED_PENDING && seed_not_before[i] <= longint'(event_a[k])) begin
+              fail($sformatf("seed %04h of timeslice %0d, offered from core cycle %0.1f, not taken by %0.1f",
+                             seed_word[i][95:80], seed_word[i][79:64], real'(seed_not_before[i]) / 1000.0,
+                             real'(now_mcyc()) / 1000.0));
+              break;
+            end
+          end
+        end
         default: fail($sformatf("unknown control event %0d", event_op[k]));
       endcase
     end
@@ -678,6 +696,10 @@ module padma_hdb_tb;
         if (seed_valid && seed_fire) begin
           seed_current++;
           seed_valid = 1'b0;
+        end
+        while (!seed_valid && seed_current < seed_count && now_mcyc() >= seed_offer_until[seed_current]) begin
+          seed_state[seed_current] = SEED_WITHDRAWN;
+          seed_current++;
         end
         if (!seed_valid && seed_current < seed_count && now_mcyc() >= seed_not_before[seed_current]) begin
           seed_data = seed_word[seed_current];
@@ -940,6 +962,16 @@ module padma_hdb_tb;
   // The slave answers the rising edge of its clock. Sampled a quarter period after each edge, its outputs may
   // change only across a rising edge, or where a reset asserts.
   bit apb_reset_seen;
+  realtime apb_release_time = 0.0;
+  realtime core_release_time = 0.0;
+
+  always @(posedge rst_apb_n) begin
+    apb_release_time = $realtime;
+  end
+
+  always @(posedge rst_core_n) begin
+    core_release_time = $realtime;
+  end
 
   always @(negedge rst_apb_n or negedge rst_core_n) begin
     apb_reset_seen = 1'b1;
@@ -1038,6 +1070,8 @@ module padma_hdb_tb;
     longint sum;
     real cycle_start;
     real cycle_end;
+    real since_release;
+    string answer;
     int figure;
     apb_step = 0;
     wait (case_running);
@@ -1092,6 +1126,11 @@ module padma_hdb_tb;
           roads_seen = 0;
           roads_incomplete = 0;
           seeds_late = 0;
+          // a clear between two phases of a run must come before the first lane word of the second
+          if (event_a[k] != 0 && now_mcyc() > longint'(event_a[k])) begin
+            fail($sformatf("counters cleared at core cycle %0.1f, after the next phase may start at %0.1f",
+                           real'(now_mcyc()) / 1000.0, real'(event_a[k]) / 1000.0));
+          end
         end
         // Seeds are judged only once every seed has been offered, which keeps a long burst fast
         OP_WAIT_QUIET: begin
@@ -1115,10 +1154,51 @@ module padma_hdb_tb;
           read_engines(0, steps_end, cycle_end);
           figure = int'(1000.0 * real'(steps_end - steps_start) / real'(ENGINES) / (cycle_end - cycle_start));
           $display("BENCH %0d layer steps over %0.0f core cycles", steps_end - steps_start, cycle_end - cycle_start);
-          $display("FIGURE steps_per_kcycle %0d", figure);
+          // the second figure is measured while the seed link is kept full
+          if (event_b[k] == 1) begin
+            $display("FIGURE steps_per_kcycle_full_link %0d", figure);
+          end else begin
+            $display("FIGURE steps_per_kcycle %0d", figure);
+          end
           if (figure < int'(event_a[k])) begin
             fail($sformatf("%0d layer steps per engine and 1000 cycles, the specified sustained rate is %0d", figure,
                            event_a[k]));
+          end
+        end
+        // ID after an idle bus of the given pclk cycles, which must answer OKAY from eight cycles after the later
+        // release of the core and APB resets on (argument 1: the read must start that late)
+        OP_RD_ID_GAP: begin
+          repeat (event_a[k]) apb_next_cycle();
+          apb_idle_since = $realtime;
+          since_release = ($realtime - (apb_release_time > core_release_time ? apb_release_time : core_release_time))
+                          / apb_period;
+          apb_transfer(1'b0, 12'h000, 32'h0, value, error, aborted);
+          answer = aborted ? "an APB reset" : error ? "PSLVERR" : "OKAY";
+          $display("BENCH read of ID %0.2f pclk cycles after the later reset release, %0d idle cycles: %s",
+                   since_release, event_a[k], answer);
+          if (event_b[k] == 1 && since_release < 8.0) begin
+            fail($sformatf("read of ID after %0d idle cycles starts %0.2f pclk cycles after the reset release",
+                           event_a[k], since_release));
+          end else if (since_release >= 8.0 && (error || aborted)) begin
+            fail($sformatf("read of ID %0.2f pclk cycles after the reset release ends with %s", since_release,
+                           answer));
+          end
+          if (!error && !aborted && value !== ID_VALUE) begin
+            fail($sformatf("read of ID gives %08h without PSLVERR, expected %08h", value, ID_VALUE));
+          end
+        end
+        OP_LATENCY_RANGE: begin
+          figure = 0;
+          for (int engine = 0; engine < ENGINES; engine++) begin
+            read_register(engine_register(engine, 4), value, ok);
+            $display("BENCH engine %0d ENGINE_MAX_LATENCY %0d", engine, value);
+            if (int'(value) > figure) begin
+              figure = int'(value);
+            end
+          end
+          if (figure < int'(event_a[k]) || figure > int'(event_b[k])) begin
+            fail($sformatf("largest ENGINE_MAX_LATENCY reads %0d, expected %0d to %0d", figure, event_a[k],
+                           event_b[k]));
           end
         end
         OP_LATENCY_FIGURE: begin
