@@ -726,11 +726,11 @@ def latency(case):
                              case.rng.randint(-8192, 8191), case.rng.randint(0, 1023), case.rng.randint(0, 127),
                              case.rng.randint(0, 7), case.rng.randint(0, 1)))
     case.seeds(1, 1, stepless, EXACT, time)
-    case.taken_by(time + 110, time)
-    case.ready(time + 130, READY_HIGH)
-    case.op(time + 200, LATENCY_FIGURE)
+    case.taken_by(time + 200, time)
+    case.ready(time + 220, READY_HIGH)
+    case.op(time + 290, LATENCY_FIGURE)
     case.solve()
-    case.final_checks(time + 200, 1)
+    case.final_checks(time + 290, 1)
 
 
 def skew(case):
