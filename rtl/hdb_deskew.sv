@@ -42,11 +42,13 @@ module hdb_deskew
   } state_t;
 
   // RELEASE INPUT REGISTERS
-  // Releases wait here while the insert queue holds the output register. Each one still to be
-  // handled is counted, and its epoch follows from the newest one, since epochs count releases.
+  // Releases wait here while the insert queue holds the output register, or while the armed
+  // marker is still behind words of the old fill. Each one still to be handled is counted, and its
+  // epoch follows from the newest one, since epochs count releases.
   logic [1:0]         release_count_q;              // releases not yet handled, at most 3
   logic [EPOCH_W-1:0] release_epoch_q;
   logic               release_q;
+  logic               release_taken;                // the head can take the oldest release
   logic [EPOCH_W-1:0] boundary_epoch;
   logic               advance;                      // the output register can take a token
   logic               out_valid_q;
@@ -58,9 +60,9 @@ module hdb_deskew
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_count_q <= '0;
-    end else if (ts_release & ~(release_q & advance)) begin
+    end else if (ts_release & ~(release_taken & advance)) begin
       release_count_q <= (&release_count_q) ? release_count_q : release_count_q + 2'd1;
-    end else if (~ts_release & release_q & advance) begin
+    end else if (~ts_release & release_taken & advance) begin
       release_count_q <= release_count_q - 2'd1;
     end
   end
@@ -169,10 +171,41 @@ module hdb_deskew
   logic            late;
   logic            emit_boundary;
   logic            emit_hit;
-  logic            arrival;
   logic            count_range;
   logic            count_no_timeslice;
   logic            count_late;
+
+  // ARRIVAL AT ENTRY
+  // A marker reports its arrival as it enters the buffer, so that the partition's own insert
+  // backlog does not delay the release. Only a marker that finds no other marker in the buffer
+  // and no release waiting is armed this way, so that the next release is its own. Any other
+  // marker reports at the head. The armed marker is always the oldest marker held, and it waits
+  // at the head for its release.
+  logic            entry_mark;
+  logic            entry_arrival;
+  logic [3:0]      markers_q;                       // markers in the head and the store
+  logic            armed_q;
+  logic            marker_pop;
+  logic            head_arrival;
+
+  assign entry_mark = rd_en & rd_word[HIT_W];
+  assign entry_arrival = enable & entry_mark & (markers_q == '0) & ~release_q & ~ts_release
+                       & ~(released_q & (rd_word[TS_W-1:0] == last_number_q));
+  assign marker_pop = pop & head_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      markers_q <= '0;
+      armed_q <= 1'b0;
+    end else begin
+      markers_q <= markers_q + {3'd0, entry_mark} - {3'd0, marker_pop};
+      if (entry_arrival) begin
+        armed_q <= 1'b1;
+      end else if (marker_pop) begin
+        armed_q <= 1'b0;
+      end
+    end
+  end
 
   // A marker is late when its number is the one released last. The comparison is made one cycle
   // ahead, on the head's and the release number's next values, so that the head register feeds the
@@ -210,42 +243,40 @@ module hdb_deskew
   // leave in lane order.
   assign advance = ~out_valid_q | out_ready;
 
+  // A release waits while its armed marker is still behind other words, which belong to the old
+  // fill and go on in the current state.
+  assign release_taken = release_q & ~(armed_q & ~(head_valid_q & head_mark));
+
   always_comb begin
     state_next = state_q;
     pop = 1'b0;
     emit_boundary = 1'b0;
     emit_hit = 1'b0;
-    arrival = 1'b0;
+    head_arrival = 1'b0;
     count_range = 1'b0;
     count_no_timeslice = 1'b0;
     count_late = 1'b0;
 
-    if (advance & release_q) begin
+    if (advance & release_taken) begin
       emit_boundary = 1'b1;
-      case (state_q)
-        WAIT: begin
-          state_next = PASS;
-          pop = head_valid_q;
-        end
-        PASS: begin
-          state_next = DROP;
-        end
-        default: begin
-          state_next = DROP;
-        end
-      endcase
+      if (armed_q | (state_q == WAIT)) begin
+        state_next = PASS;
+        pop = head_valid_q;
+      end else begin
+        state_next = DROP;
+      end
     end else if (advance & head_valid_q) begin
       if (!enable) begin
         pop = 1'b1;
         count_no_timeslice = 1'b1;
       end else if (head_mark) begin
-        if (state_q != WAIT) begin
+        if ((state_q != WAIT) & ~armed_q) begin
           if (late) begin
             pop = 1'b1;
             count_late = 1'b1;
             state_next = PASS;
           end else begin
-            arrival = 1'b1;
+            head_arrival = 1'b1;
             state_next = WAIT;
           end
         end
@@ -295,7 +326,7 @@ module hdb_deskew
         out_valid_q <= emit_boundary | emit_hit;
         out_boundary_q <= emit_boundary;
       end
-      arrived_q <= arrival;
+      arrived_q <= entry_arrival | head_arrival;
       drop_range_q <= count_range;
       drop_no_timeslice_q <= count_no_timeslice;
       late_marker_q <= count_late;
@@ -309,7 +340,7 @@ module hdb_deskew
 
   hdb_clock_gate u_arrived_number_gate (
     .clk       (clk),
-    .enable    (arrival),
+    .enable    (entry_arrival | head_arrival),
     .test_mode (test_mode),
     .gated_clk (arrived_number_clk)
   );
@@ -318,7 +349,7 @@ module hdb_deskew
     if (!rst_n) begin
       arrived_number_q <= '0;
     end else begin
-      arrived_number_q <= head_number;
+      arrived_number_q <= entry_arrival ? rd_word[TS_W-1:0] : head_number;
     end
   end
 

@@ -44,21 +44,21 @@ module hdb_insert
   localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int POOL_ENTRIES = 128;                 // pool entries of a half
 
-  typedef enum logic [1:0] {
-    SWEEP = 2'd0,
-    RUN   = 2'd1,
-    WAIT  = 2'd2                                     // for the lookups of the closed epoch to end
+  typedef enum logic {
+    SWEEP = 1'b0,
+    RUN   = 1'b1
   } fill_state_t;
 
   fill_state_t        state_q;
-  logic [EPOCH_W-1:0] fill_epoch_q;
-  logic               fill_parity_q;                 // parity of the fill being inserted
+  logic [EPOCH_W-1:0] fill_epoch_q;                  // epoch of the last fill that every bank has started
+  logic               fill_parity_q;
+  logic [BANKS-1:0]   bank_parity_q;                 // parity of the fill that each bank inserts
 
   // INSERT QUEUE
   // Eight entries hold each hit from its arrival until its bucket is merged, or for a chain
   // insert until its pool entry is written. Each bank takes its own hits oldest first, so a busy
   // bank holds up only its own hits. An entry is marked with the parity of its fill, and hits
-  // behind a boundary wait until the boundary has passed.
+  // behind a boundary wait until their own bank has started the new fill.
   logic [HIT_W-1:0]   entry_hit [ENTRIES];
   logic [ENTRIES-1:0] entry_valid_q;
   logic [ENTRIES-1:0] entry_taken_q;                 // the bank has loaded its read
@@ -111,9 +111,10 @@ module hdb_insert
   logic [1:0]         pool_offset [BANKS];
   logic [BANKS-1:0]   pool_available;
   logic [6:0]         pool_index [BANKS];
-  logic [7:0]         pool_next_q;                   // next index, 128 when the half is used up
-  logic [2:0]         pool_used;
-  logic [8:0]         pool_after;
+  logic [7:0]         pool_next_q [2];               // next index of each half, 128 when it is used up
+  logic [BANKS-1:0]   bank_half;
+  logic [2:0]         pool_used [2];
+  logic [8:0]         pool_after [2];
   logic [ENTRIES-1:0] entry_done;                    // merged, or its pool entry written
   logic [ENTRIES-1:0] entry_replay;
   logic [ENTRIES-1:0] entry_keep;
@@ -124,18 +125,24 @@ module hdb_insert
   logic [7:0]         pool_entry_next [BANKS];
 
   // Entries of the half are handed out in order from index 0 in each fill. Merges of several
-  // banks in one cycle take consecutive entries in bank order.
+  // banks of one fill in one cycle take consecutive entries in bank order. At a boundary, banks
+  // still in the old fill allocate in the old half while the others allocate in the new one.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       pool_offset[b] = '0;
       for (int c = 0; c < b; c++) begin
-        pool_offset[b] = pool_offset[b] + {1'b0, chain[c]};
+        pool_offset[b] = pool_offset[b] + {1'b0, chain[c] & (bank_half[c] == bank_half[b])};
       end
-      pool_available[b] = {1'b0, pool_next_q} + 9'(pool_offset[b]) < 9'(POOL_ENTRIES);
-      pool_index[b] = pool_next_q[6:0] + 7'(pool_offset[b]);
+      pool_available[b] = {1'b0, pool_next_q[bank_half[b]]} + 9'(pool_offset[b]) < 9'(POOL_ENTRIES);
+      pool_index[b] = pool_next_q[bank_half[b]][6:0] + 7'(pool_offset[b]);
     end
-    pool_used = 3'($countones(chain));
-    pool_after = {1'b0, pool_next_q} + 9'(pool_used);
+    for (int h = 0; h < 2; h++) begin
+      pool_used[h] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        pool_used[h] = pool_used[h] + {2'd0, chain[b] & (bank_half[b] == 1'(h))};
+      end
+      pool_after[h] = {1'b0, pool_next_q[h]} + 9'(pool_used[h]);
+    end
   end
 
   always_comb begin
@@ -208,18 +215,11 @@ module hdb_insert
   end
 
   // OLDEST HIT OF EACH BANK
-  logic [ENTRIES-1:0] waiting;
   logic [BANKS-1:0]   hit_valid;
   logic [ENTRY_W-1:0] hit_entry [BANKS];
   logic [6:0]         hit_row [BANKS];
   logic [BANKS-1:0]   hit_take;
   logic [HIT_W-1:0]   merge_hit [BANKS];
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      waiting[e] = entry_valid_q[e] & ~entry_taken_q[e] & (entry_parity_q[e] == fill_parity_q);
-    end
-  end
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_oldest
     logic [ENTRIES-1:0] candidate;
@@ -227,7 +227,8 @@ module hdb_insert
 
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
-        candidate[e] = waiting[e] & entry_of_bank[b][e];
+        candidate[e] = entry_valid_q[e] & ~entry_taken_q[e] & entry_of_bank[b][e]
+                     & (entry_parity_q[e] == bank_parity_q[b]);
       end
       for (int e = 0; e < ENTRIES; e++) begin
         oldest[e] = candidate[e];
@@ -269,37 +270,59 @@ module hdb_insert
   end
 
   // FILL CONTROL
-  // A boundary passes once every hit of the fill is merged, every bank has written its merged
-  // word and its scrub, and every pool entry is written. The new fill then waits for the lookups
-  // of the closed epoch.
-  logic [BANKS-1:0] bank_idle;
-  logic [BANKS-1:0] bank_clear_done;
-  logic             fill_open;                       // hits of the fill are still queued
-  logic             pool_busy;
-  logic             boundary_pop;
-  logic             closed_busy_q;
-  logic [1:0]       fill_count_q [2];                // fills of each half, modulo 4
-  logic [1:0]       scrub_window_q;
-  logic             fill_start_q;
-  logic             filled_q;
+  // Each bank starts the new fill on its own, once its hits, merged word, pool write and scrub of
+  // the old fill are done and no lookup port holds a request of the closed epoch, whose half the
+  // new fill writes. The two fills use different halves, so the other banks need not wait for a
+  // busy one. The boundary passes when every bank has started.
+  logic [BANKS-1:0]     bank_idle;
+  logic [BANKS-1:0]     bank_clear_done;
+  logic [BANKS-1:0]     old_left;                    // hits of the old fill are still queued
+  logic [BANKS-1:0]     bank_old;
+  logic [BANKS-1:0]     bank_switch;
+  logic [BANKS-1:0]     bank_start_q;
+  logic [EPOCH_W-1:0]   bank_epoch [BANKS];
+  logic [1:0]           bank_window [BANKS];
+  logic                 boundary_pop;
+  logic                 closed_busy_q;
+  logic                 closed_done;
+  logic [1:0]           pending_age_q;
+  logic [1:0]           fill_count_q [2];            // fills of each half, modulo 4
+  logic                 filled_q;
 
+  // A bank that has started the new fill takes the boundary's epoch. The fill count of a half
+  // moves on when the boundary is taken, so each bank's scrub window is its half's count less one.
   always_comb begin
-    fill_open = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      fill_open = fill_open | (entry_valid_q[e] & (entry_parity_q[e] == fill_parity_q));
+    for (int b = 0; b < BANKS; b++) begin
+      old_left[b] = |(entry_valid_q & entry_of_bank[b] & ~(entry_parity_q ^ {ENTRIES{fill_parity_q}}));
+      bank_epoch[b] = (boundary_pending_q & ~bank_old[b]) ? boundary_epoch_q : fill_epoch_q;
+      bank_half[b] = bank_epoch[b][0];
+      bank_window[b] = fill_count_q[bank_half[b]] - 2'd1;
     end
   end
 
-  assign boundary_pop = (state_q == RUN) & boundary_pending_q & ~fill_open & (&bank_idle) & (&bank_clear_done)
-                      & ~pool_busy;
+  // The registered copy of the ports' flag shows a release three cycles after it, and a boundary
+  // arrives at least two cycles after its release, so the flag is read from the third cycle after
+  // the boundary arrives.
+  assign closed_done = (pending_age_q == 2'd2) & ~closed_busy_q;
+  assign bank_old = ~(bank_parity_q ^ {BANKS{fill_parity_q}});
+  assign bank_switch = {BANKS{(state_q == RUN) & boundary_pending_q & closed_done}} & bank_old & ~old_left
+                     & bank_idle & bank_clear_done;
+  assign boundary_pop = boundary_pending_q & ~(|bank_old);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary_pending_q <= 1'b0;
+      pending_age_q <= '0;
     end else if (boundary_push) begin
       boundary_pending_q <= 1'b1;
-    end else if (boundary_pop) begin
-      boundary_pending_q <= 1'b0;
+      pending_age_q <= '0;
+    end else begin
+      if (boundary_pop) begin
+        boundary_pending_q <= 1'b0;
+      end
+      if (pending_age_q != 2'd2) begin
+        pending_age_q <= pending_age_q + 2'd1;
+      end
     end
   end
 
@@ -314,37 +337,27 @@ module hdb_insert
       state_q <= SWEEP;
       fill_epoch_q <= '0;
       fill_parity_q <= 1'b0;
+      bank_parity_q <= '0;
+      bank_start_q <= '0;
       fill_count_q[0] <= '0;
       fill_count_q[1] <= '0;
-      scrub_window_q <= '0;
-      fill_start_q <= 1'b0;
       filled_q <= 1'b0;
       closed_busy_q <= 1'b0;
     end else begin
       closed_busy_q <= closed_busy;
-      fill_start_q <= boundary_pop;
       filled_q <= boundary_pop;
-      case (state_q)
-        SWEEP: begin
-          if ((&bank_clear_done) & (&bank_idle)) begin
-            state_q <= RUN;
-          end
-        end
-        RUN: begin
-          if (boundary_pop) begin
-            state_q <= WAIT;
-            fill_epoch_q <= boundary_epoch_q;
-            fill_parity_q <= ~fill_parity_q;
-            scrub_window_q <= fill_count_q[boundary_epoch_q[0]];
-            fill_count_q[boundary_epoch_q[0]] <= fill_count_q[boundary_epoch_q[0]] + 2'd1;
-          end
-        end
-        default: begin
-          if (~closed_busy_q & ~fill_start_q) begin
-            state_q <= RUN;
-          end
-        end
-      endcase
+      bank_start_q <= bank_switch;
+      if ((state_q == SWEEP) & (&bank_clear_done) & (&bank_idle)) begin
+        state_q <= RUN;
+      end
+      bank_parity_q <= bank_parity_q ^ bank_switch;
+      if (boundary_push) begin
+        fill_count_q[in_epoch[0]] <= fill_count_q[in_epoch[0]] + 2'd1;
+      end
+      if (boundary_pop) begin
+        fill_epoch_q <= boundary_epoch_q;
+        fill_parity_q <= ~fill_parity_q;
+      end
     end
   end
 
@@ -353,13 +366,18 @@ module hdb_insert
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pool_next_q <= '0;
-    end else if (boundary_pop) begin
-      pool_next_q <= '0;
-    end else if (pool_after > 9'(POOL_ENTRIES)) begin
-      pool_next_q <= 8'(POOL_ENTRIES);
+      pool_next_q[0] <= '0;
+      pool_next_q[1] <= '0;
     end else begin
-      pool_next_q <= pool_after[7:0];
+      for (int h = 0; h < 2; h++) begin
+        if (boundary_push & (in_epoch[0] == 1'(h))) begin
+          pool_next_q[h] <= '0;
+        end else if (pool_after[h] > 9'(POOL_ENTRIES)) begin
+          pool_next_q[h] <= 8'(POOL_ENTRIES);
+        end else begin
+          pool_next_q[h] <= pool_after[h][7:0];
+        end
+      end
     end
   end
 
@@ -373,10 +391,10 @@ module hdb_insert
       .test_mode       (test_mode),
       .partition_index (partition_index),
       .sweep           (state_q == SWEEP),
-      .run             (state_q == RUN),
-      .fill_start      (fill_start_q),
-      .fill_epoch      (fill_epoch_q),
-      .scrub_window    (scrub_window_q),
+      .run             ((state_q == RUN) & ~bank_start_q[b]),
+      .fill_start      (bank_start_q[b]),
+      .fill_epoch      (bank_epoch[b]),
+      .scrub_window    (bank_window[b]),
       .idle            (bank_idle[b]),
       .clear_done      (bank_clear_done[b]),
       .hit_valid       (hit_valid[b]),
@@ -409,20 +427,23 @@ module hdb_insert
   // POOL WRITES
   // The pool port offers the entry of one bank, chosen by a one-hot flop, so that the request,
   // address and data reach the arbiter from flops through AND-OR levels. After a grant the
-  // choice moves on round robin to the next bank with a pool write.
+  // choice moves on round robin to the next bank with a pool write. A merge that takes a pool
+  // entry is a candidate in its own cycle, so that an uncontended pool write is granted in the
+  // next cycle and frees the bank's pool write register before the bank's next merge.
+  // Consecutive chain inserts of one bank then go without a replay.
   logic [BANKS-1:0]   pick_q;
   logic               offer_q;
   logic [BANKS-1:0]   candidates;
   logic [BANKS-1:0]   above;
   logic [BANKS-1:0]   pick_next;
   logic [ENTRIES-1:0] offer_select;
+  logic [EPOCH_W-1:0] offer_epoch;
   logic [6:0]         offer_index;
   logic [HIT_W-1:0]   offer_hit;
   logic [7:0]         offer_next;
 
   assign pool_done = (offer_q & pool_grant) ? pick_q : '0;
-  assign candidates = pool_valid & ~pool_done;
-  assign pool_busy = (|pool_valid) | offer_q;
+  assign candidates = (pool_valid & ~pool_done) | keep;
   assign above = candidates & ~(pick_q | (pick_q - BANKS'(1)));
   assign pick_next = (|above) ? (above & ~(above - BANKS'(1))) : (candidates & ~(candidates - BANKS'(1)));
 
@@ -440,10 +461,12 @@ module hdb_insert
 
   always_comb begin
     offer_select = '0;
+    offer_epoch = '0;
     offer_index = '0;
     offer_next = '0;
     for (int b = 0; b < BANKS; b++) begin
       offer_select = offer_select | (entry_pool_q & entry_of_bank[b] & {ENTRIES{pick_q[b]}});
+      offer_epoch = offer_epoch | (bank_epoch[b] & {EPOCH_W{pick_q[b]}});
       offer_index = offer_index | (pool_entry_index[b] & {7{pick_q[b]}});
       offer_next = offer_next | (pool_entry_next[b] & {8{pick_q[b]}});
     end
@@ -454,8 +477,8 @@ module hdb_insert
   end
 
   assign pool_req = offer_q;
-  assign pool_addr = {fill_epoch_q[0], offer_index};
-  assign pool_wdata = {{(POOL_W-HIT_W-8-EPOCH_W){1'b0}}, offer_hit, offer_next, fill_epoch_q};
+  assign pool_addr = {offer_epoch[0], offer_index};
+  assign pool_wdata = {{(POOL_W-HIT_W-8-EPOCH_W){1'b0}}, offer_hit, offer_next, offer_epoch};
 
   // STATUS
   logic       queue_full_q;
