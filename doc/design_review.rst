@@ -111,8 +111,12 @@ the specification before the RTL was written, and each names the testbench run (
      - Inserts of N+1 waited for every N-1 lookup walking long chains; lane words overflowed at full rate.
      - serious
      - A port never reads for a closed epoch and ends a walk at its next step with a retired result, so the wait is
-       a few cycles; the insert queue (64) is sized for that wait and the scrub.
-     - ``workload``, ``hot_partition`` (``QUEUE_FULL`` counts the waits)
+       a few cycles. Each bank starts the new fill on its own once its own old hits and scrub are done, and a run of
+       chain inserts takes two cycles a hit, so only the busiest bank's new hits wait. The insert queue (8), the
+       deskew buffer (12) and the elastic buffer (13 usable) cover the wait that the specification derives (Budgets,
+       Insert load): at most 14 lane words at a boundary, 21 during the release wait.
+     - ``workload``, ``hot_partition`` (``QUEUE_FULL`` counts the waits); no test of the project yet drives a
+       directed fill boundary at full lane rate
    * - S3
      - Candidates held through a road stall of 16 releases were looked up again when their 4-bit epoch reappeared
        and mixed two timeslices.

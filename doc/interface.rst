@@ -427,7 +427,8 @@ Partition ports
    * - ``ts_arrived``, ``ts_arrived_number``
      - out
      - 1, 16
-     - one-cycle pulse: a marker reached the head of the deskew buffer, with its number
+     - one-cycle pulse: an arrival (Padma-HDB specification, section Timeslices and epochs), with the marker's
+       number
    * - ``ts_release``, ``ts_release_number``, ``ts_release_epoch``
      - in
      - 1, 16, 4

@@ -66,8 +66,9 @@ Timeslices and epochs
 ---------------------
 
 A marker word opens a timeslice on its lane. Every lane carries the same sequence of timeslices, each lane with its
-own delay. The partitions report each marker that reaches the head of their deskew buffer (an arrival, with the
-marker's number). ``hdb_timeslice_control`` then releases the timeslice in all four partitions in the same core cycle.
+own delay. The partitions report each marker as it enters their deskew buffer (an arrival, with the marker's number),
+so that a partition's own insert backlog does not delay its arrival. ``hdb_timeslice_control`` then releases the
+timeslice in all four partitions in the same core cycle.
 It releases when all four partitions have arrived, or 24 core cycles after it registered the first arrival (18 lane words, which
 covers 12 words of inter-lane skew plus the release round trip). A partition that has not arrived by then misses the
 release and drops its lane words until its next marker.
@@ -78,7 +79,15 @@ of its first arrival. Every arrival whose number differs from the last released 
 the number just released was sent before its partition saw the release. It joins that release and is not counted. The epoch is the low four bits of the release count, which starts at 0
 after a core reset, so the first release has epoch 1.
 
-Each partition handles a marker at the head of its deskew buffer as follows.
+A marker that enters the deskew buffer while the buffer holds no other marker and no release waits in it is
+reported at once, unless its number equals the last released number (a late marker). Such a marker is armed. A release
+that comes while the armed marker is still behind other words waits in the buffer, and those words, which the lane
+sent before the marker, go on in the current state into the old fill. When the armed marker reaches the head, it waits
+there for its release if that has not come yet. The release then moves the partition to ``PASS``, pushes the boundary
+and removes the marker. An armed marker is never counted as late.
+
+Any other marker (one that enters behind another marker, while a release waits, or in the cycle of a release) is
+handled when it reaches the head:
 
 .. list-table::
    :header-rows: 1
@@ -96,21 +105,32 @@ Each partition handles a marker at the head of its deskew buffer as follows.
      - the marker waits at the head
      - the marker waits at the head
 
-In ``WAIT`` the marker and the words behind it are held. ``ts_release`` moves a ``WAIT`` partition to ``PASS`` and a
-``PASS`` partition to ``DROP``. A lane that brings its marker late therefore loses only the words between the release
-and its own marker, and its words of the new timeslice are inserted into the current fill. Before any release since
-reset, every marker is an arrival.
+In ``WAIT`` the marker and the words behind it are held. ``ts_release`` moves a ``WAIT`` partition, or one whose
+armed marker is at the head, to ``PASS``, and moves a ``PASS`` partition without an armed marker to ``DROP``. A lane
+that brings its marker late therefore loses only the words between the release and its own marker, and its words of
+the new timeslice are inserted into the current fill. Before any release since reset, every marker is an arrival.
 
 The lane receiver drops the time over threshold, which is not stored, so the elastic buffer and the deskew buffer
 hold 27 bits a word: the 26-bit hit (a marker's number in its low 16 bits) and the marker flag. While a partition
 waits, its words collect in the deskew buffer (12 entries) and then in the elastic buffer. The longest wait is the
-timeout plus the release round trip, about 27 core cycles or 20 lane words, against 12 + 14 entries (the write side
-sees the read pointer two or three ``rx_clk`` cycles late), so no word is lost within the stated skew.
+timeout plus the release round trip, about 27 core cycles or 20 lane words, against 12 + 13 entries (the write side
+sees the read pointer up to three ``rx_clk`` cycles late), so no word is lost within the stated skew. The wait at a
+fill boundary is derived in the insert load budget.
+
+An arrival still comes late when the partition's own backlog reaches past the deskew buffer, because the marker then
+waits in the elastic buffer, where it is not seen. The marker enters the deskew buffer once the insert unit has taken
+the words ahead of it beyond the 12 entries, so the arrival is late only when those words take longer than the 8
+cycles that the timeout leaves beyond 12 words of skew. At the budgeted load the words ahead of a marker fit in the
+deskew buffer: a queue full of one bank's hits drains within 24 cycles, and the lane's backlog grows by at most 10
+words meanwhile (insert load budget). A hot spot that fills the elastic buffer, which also drops words
+(``DROP_FULL``), can make the partition miss the release.
 
 Words pass from the deskew buffer into the insert queue (8 entries) under valid and ready, so when the insert unit
-falls behind, words wait in the deskew and elastic buffers, and only the elastic buffer drops (``DROP_FULL``). Each release also pushes a boundary into the insert queue,
-in order with the words. When the insert unit reaches a boundary, every earlier word is written and the partition
-pulses ``ts_filled``. When all four partitions have pulsed ``ts_filled`` for a release, the timeslice released before it
+falls behind, words wait in the deskew and elastic buffers, and only the elastic buffer drops (``DROP_FULL``). Each
+release also pushes a boundary into the insert queue, in order with the words: a release waits in the deskew buffer
+until the armed marker reaches the head, and otherwise takes effect at once. Each bank starts the new fill once it has written its own hits of
+the old fill (Fill start). When every bank has started, every earlier word is written and the partition pulses
+``ts_filled``. When all four partitions have pulsed ``ts_filled`` for a release, the timeslice released before it
 is complete, and it becomes the open timeslice: its seeds are accepted and its hits can be looked up. The release after
 that closes it. So timeslice N (epoch e) fills between release N and release N+1, is open from the fill pulses that
 follow release N+1, and closes at release N+2, at which point timeslice N+2 starts to fill the same half. At most one
@@ -156,24 +176,34 @@ Pool entries are taken in order from index 0 at the start of each fill, and the 
 closes. The insert queue holds each hit from its arrival until its merge, or, for a chain insert, until its pool
 entry is written. Each bank takes its own hits oldest first, so a busy bank holds up only its own hits, and the two
 slots of a bucket are filled in lane order. An insert to a bucket whose write is still in the pipeline uses that
-write's value, and reads of one bank stay at least two cycles apart so that the value is always forwarded. A chain
-insert whose pool write finds the pool write register busy keeps its age and reads its bucket again, so later hits
-of its bank can take pool entries first. The order of chain entries, and which hits of an overflowing fill take the
+write's value, and reads of one bank stay at least two cycles apart so that the value is always forwarded. A merge
+that takes a pool entry offers its pool write to the pool arbiter from the next cycle, so an uncontended pool write
+frees the bank's pool write register before the bank's next merge, and a run of chain inserts in one bank takes two
+cycles a hit like slot inserts. A chain insert whose pool write still finds the register busy (the pool was contended)
+keeps its age and reads its bucket again, so later hits of its bank can take pool entries first. The order of chain entries, and which hits of an overflowing fill take the
 last pool entries, is therefore free, among banks and within one. It is not visible outside except through those
 drops, because a lookup returns every match of its window.
 
 Fill start
 ~~~~~~~~~~
 
-Before the first insert of a fill, the insert unit waits until no lookup port holds a request of the closed epoch
-(they end such requests within a few cycles, see below). The fill then scrubs rows ``32 k`` to ``32 k + 31`` of each
-bank, in fill number k modulo 4 of that half: each such row that no insert of the fill has touched is written with the
-empty bucket of the new epoch. Scrub writes use the insert side's idle cycles of their bank, so they never hold up an
-insert. A bank keeps one touched bit for each row of its scrub window, set when an insert of the fill reads that row,
-and the scrub skips a touched row, because that insert writes the row with the new epoch anyway. A scrub write that is
-still missing when the next boundary arrives is made before that boundary completes. Every bucket of a half is
-therefore rewritten at least once in four fills of the half. A bucket left untouched would alias after eight fills of
-its half (16 epochs), so the scrub keeps a margin of four fills.
+Each bank starts the new fill on its own. It starts once it has merged its queued hits of the old fill, written its
+merged word, its pool writes and its scrub writes, and no lookup port holds a request of the closed epoch, whose half
+the new fill writes (the ports end such requests within a few cycles, see below). The ports' flag is read from the
+third cycle after the boundary reaches the insert unit, so that it shows the release. The two fills use different
+halves of every bank and of the pool, with one pool allocation counter per half, so the other banks do not wait for
+a busy one. Hits of the new fill enter the queue behind the boundary and wait only for their own bank. The boundary
+completes when every bank has started, and the partition then pulses ``ts_filled``. A second boundary waits in the
+deskew buffer until the first has completed.
+
+The fill scrubs rows ``32 k`` to ``32 k + 31`` of each bank, in fill number k modulo 4 of that half: each such row
+that no insert of the fill has touched is written with the empty bucket of the new epoch. Scrub writes use the insert
+side's idle cycles of their bank, so they never hold up an insert. A bank keeps one touched bit for each row of its
+scrub window, set when an insert of the fill reads that row, and the scrub skips a touched row, because that insert
+writes the row with the new epoch anyway. A scrub write that is still missing when the next boundary arrives is made
+before its bank starts the next fill. Every bucket of a half is therefore rewritten at least once in four fills of
+the half. A bucket left untouched would alias after eight fills of its half (16 epochs), so the scrub keeps a margin
+of four fills.
 
 Clearing sweep
 ~~~~~~~~~~~~~~
@@ -380,11 +410,55 @@ full lookup load a timeslice of W lane words lasts 4W/3 core cycles, and the ins
 ``0.375 x 4W/3 + 32 <= 0.5 x 4W/3``, so W must be at least 192. We state a minimum timeslice of 320 lane words, which
 leaves 40% margin.
 
-Each bank has two read-modify-writes in flight, so it can take an insert every two cycles when it is not contended.
-Hits leave the insert queue oldest first per bank, so a busy bank holds up only its own hits, until its hits fill
-the queue. While the queue is full the insert side gets two cycles in three of a contested bank. The queue (8), the
-deskew buffer (12) and the elastic buffer (16) together absorb the rest, and at the start of a fill they absorb the
-wait for the closed epoch's lookups.
+Each bank has two read-modify-writes in flight, so it can take an insert every two cycles when it is not contended,
+chain inserts included. Hits leave the insert queue oldest first per bank, so a busy bank holds up only its own hits,
+until its hits fill the queue. While the queue is full the insert side gets two cycles in three of a contested bank,
+so a queue full of one bank's hits still frees an entry every three cycles. The queue (8), the deskew buffer (12)
+and the elastic buffer (13 usable) absorb the rest.
+
+The longest wait comes at a fill boundary. Its parts, in core cycles at full lane rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Notes
+   * - Release, this partition's marker first, 12 words ahead of the last
+     - up to 28
+     - the timeout and the round trip of 4; the lane's words collect in the deskew and elastic buffers (21 words)
+       while the queue goes on with the old fill
+   * - Release, this partition's marker last
+     - 4
+     - counted from the arrival at entry, while the words ahead of the marker still pass into the queue
+   * - Old fill's last merges in the busiest bank
+     - 16, up to 24 contested
+     - at most 8 queued hits, chain inserts included, two cycles each (three under lookups at full load)
+   * - Scrub writes still missing
+     - 0 at the budgeted load, up to 32
+     - one a cycle in that bank, after its last merge
+   * - Closed epoch's lookups and fill start
+     - 5
+     - flag read from the third cycle after the boundary, the start cycle, the first read
+
+The parts do not add up:
+
+- The release wait and the old merges overlap. While a first partition waits for its release, the queue holds at most
+  the 8 hits ahead of its marker, which drain within 24 cycles, inside the 28 of the wait. A last partition's release
+  comes 4 cycles after its arrival, while the words ahead of its marker still pass into the queue.
+- After the boundary, only the busiest bank's new hits wait for its old ones and for its own missing scrub writes.
+  Every other bank starts 5 cycles after the boundary reaches the insert unit, and the queue takes a new word whenever
+  an entry frees. The lane's backlog therefore grows by at most 0.75 x 5 words during the fill start and
+  (0.75 - 0.33) x 24 words while a queue of one bank's hits drains under contention, 14 words in all, within the
+  12 + 13 entries. The 21 words of a first partition's release wait meet a queue whose old hits are already merged.
+- At the budgeted load the scrub ends long before the boundary: the 80 hits that a bank takes of a 320-word
+  timeslice need 160 accesses and the scrub 32, while the lookups take at most 0.15 of the bank (Throughput), which
+  leaves the insert side 360 of the 427 cycles. A scrub write is still missing at a boundary only when one bank takes
+  about half of a timeslice's hits. Such writes then hold up only that bank's new hits, one a cycle.
+
+A longer run of one bank's hits at full lane rate fills the queue whether or not a boundary falls in it. That is a
+hot spot, which this budget does not cover. When it fills the elastic buffer, the buffer drops and counts
+(``DROP_FULL``), and the marker behind it can come too late for its release (Timeslices and epochs).
 
 Pool
 ~~~~
@@ -443,3 +517,10 @@ Changes since the freeze:
        compare into the head's clock gate, by 0.583 ns at ``ts_arrived_number``, and by 0.101 ns in shift from
        ``partition_index`` into the insert unit. With ``test_mode`` low, the deskew buffer's outputs are the same as
        before in every cycle, the arrival number in every cycle of its pulse (``make formal``).
+   * - The deskew buffer reports an arrival as the marker enters it and holds the marker's release until the marker
+       reaches the head. Each insert bank starts the next fill on its own, with a pool allocation counter per half,
+       and a merge that takes a pool entry offers its pool write from the next cycle.
+     - A simulation of the block at its ports against the requirements found a partition that dropped a lane word at a
+       fill boundary at full lane rate (``DROP_FULL`` 1 in about 80,000 partition-timeslices), and a partition that
+       missed a release behind its own insert backlog (``DROP_NO_TIMESLICE`` and timeout releases with markers
+       within 4 words). The insert load budget now derives the wait at a fill boundary.
