@@ -12,10 +12,12 @@ module hdb_deskew
   input  logic [HIT_W:0]      rd_word,             // {mark, data[25:0]}
   input  logic                rd_empty,
   output logic                rd_en,
+  input  logic                rd_marker_held,      // a marker waits in the elastic buffer
 
   // TIMESLICE CONTROL
   output logic                ts_arrived,
-  output logic [TS_W-1:0]     ts_arrived_number,
+  output logic                ts_arrived_unnumbered,
+  output logic [TS_W-1:0]     ts_arrived_number,   // the last release seen, when unnumbered
   input  logic                ts_release,
   input  logic [TS_W-1:0]     ts_release_number,
   input  logic [EPOCH_W-1:0]  ts_release_epoch,
@@ -182,27 +184,51 @@ module hdb_deskew
   // marker reports at the head. The armed marker is always the oldest marker held, and it waits
   // at the head for its release.
   logic            entry_mark;
+  logic            entry_first;
+  logic            entry_is_last;
   logic            entry_arrival;
+  logic            entry_claim;
   logic [3:0]      markers_q;                       // markers in the head and the store
   logic            armed_q;
   logic            marker_pop;
   logic            head_arrival;
 
+  // ARRIVAL FROM THE ELASTIC BUFFER
+  // A backlog deeper than this buffer keeps the marker in the elastic buffer, where only its flag
+  // is seen. The partition then reports an arrival without a number, which carries the last
+  // release that it has seen instead, so that the timeslice control can tell it from one sent
+  // before that release. It is reported only in PASS with no marker and no release held here, so
+  // that the marker is the lane's next one. Releases then wait for that marker, which is armed as
+  // it enters, unless a late number shows that the report was wrong. A lane reset that removes the
+  // marker from the elastic buffer ends the wait, so that a dead lane cannot hold a release.
+  logic            elastic_arrival;
+  logic            reported_q;
+
   assign entry_mark = rd_en & rd_word[HIT_W];
-  assign entry_arrival = enable & entry_mark & (markers_q == '0) & ~release_q & ~ts_release
-                       & ~(released_q & (rd_word[TS_W-1:0] == last_number_q));
+  assign entry_first = enable & entry_mark & (markers_q == '0);
+  assign entry_is_last = released_q & (rd_word[TS_W-1:0] == last_number_q);
+  assign entry_arrival = entry_first & ~reported_q & ~release_q & ~ts_release & ~entry_is_last;
+  assign entry_claim = entry_first & reported_q & (release_q | ts_release | ~entry_is_last);
+  assign elastic_arrival = enable & rd_marker_held & ~entry_mark & (markers_q == '0) & ~reported_q
+                         & ~release_q & ~ts_release & (state_q == PASS);
   assign marker_pop = pop & head_mark;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       markers_q <= '0;
       armed_q <= 1'b0;
+      reported_q <= 1'b0;
     end else begin
       markers_q <= markers_q + {3'd0, entry_mark} - {3'd0, marker_pop};
-      if (entry_arrival) begin
+      if (entry_arrival | entry_claim) begin
         armed_q <= 1'b1;
       end else if (marker_pop) begin
         armed_q <= 1'b0;
+      end
+      if (elastic_arrival) begin
+        reported_q <= 1'b1;
+      end else if (entry_mark | ~rd_marker_held) begin
+        reported_q <= 1'b0;
       end
     end
   end
@@ -243,9 +269,9 @@ module hdb_deskew
   // leave in lane order.
   assign advance = ~out_valid_q | out_ready;
 
-  // A release waits while its armed marker is still behind other words, which belong to the old
-  // fill and go on in the current state.
-  assign release_taken = release_q & ~(armed_q & ~(head_valid_q & head_mark));
+  // A release waits while its armed or reported marker is still behind other words, which belong
+  // to the old fill and go on in the current state.
+  assign release_taken = release_q & ~reported_q & ~(armed_q & ~(head_valid_q & head_mark));
 
   always_comb begin
     state_next = state_q;
@@ -309,6 +335,7 @@ module hdb_deskew
   logic [HIT_W-1:0]   out_data_q;                   // hit, or the boundary's epoch in the low bits
   logic               out_clk;
   logic               arrived_q;
+  logic               unnumbered_q;
   logic               drop_range_q;
   logic               drop_no_timeslice_q;
   logic               late_marker_q;
@@ -318,6 +345,7 @@ module hdb_deskew
       out_valid_q <= 1'b0;
       out_boundary_q <= 1'b0;
       arrived_q <= 1'b0;
+      unnumbered_q <= 1'b0;
       drop_range_q <= 1'b0;
       drop_no_timeslice_q <= 1'b0;
       late_marker_q <= 1'b0;
@@ -326,7 +354,8 @@ module hdb_deskew
         out_valid_q <= emit_boundary | emit_hit;
         out_boundary_q <= emit_boundary;
       end
-      arrived_q <= entry_arrival | head_arrival;
+      arrived_q <= entry_arrival | head_arrival | elastic_arrival;
+      unnumbered_q <= elastic_arrival;
       drop_range_q <= count_range;
       drop_no_timeslice_q <= count_no_timeslice;
       late_marker_q <= count_late;
@@ -340,7 +369,7 @@ module hdb_deskew
 
   hdb_clock_gate u_arrived_number_gate (
     .clk       (clk),
-    .enable    (entry_arrival | head_arrival),
+    .enable    (entry_arrival | head_arrival | elastic_arrival),
     .test_mode (test_mode),
     .gated_clk (arrived_number_clk)
   );
@@ -349,7 +378,13 @@ module hdb_deskew
     if (!rst_n) begin
       arrived_number_q <= '0;
     end else begin
-      arrived_number_q <= entry_arrival ? rd_word[TS_W-1:0] : head_number;
+      if (entry_arrival) begin
+        arrived_number_q <= rd_word[TS_W-1:0];
+      end else if (elastic_arrival) begin
+        arrived_number_q <= last_number_q;
+      end else begin
+        arrived_number_q <= head_number;
+      end
     end
   end
 
@@ -369,6 +404,7 @@ module hdb_deskew
   assign out_epoch = out_data_q[EPOCH_W-1:0];
   assign out_hit = out_data_q;
   assign ts_arrived = arrived_q;
+  assign ts_arrived_unnumbered = unnumbered_q;
   assign ts_arrived_number = arrived_number_q;
   assign drop_range = drop_range_q;
   assign drop_no_timeslice = drop_no_timeslice_q;

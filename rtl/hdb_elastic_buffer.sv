@@ -15,6 +15,7 @@ module hdb_elastic_buffer (
   output logic [26:0] rd_word,         // oldest word, taken by rd_en in the same cycle
   output logic        rd_empty,
   output logic [4:0]  level,
+  output logic        marker_held,     // a marker is readable and not yet read
 
   // FULL DROP COUNT
   input  logic [7:0]  drop_full_gray,  // rx_clk
@@ -145,6 +146,39 @@ module hdb_elastic_buffer (
   end
 
   assign rd_word = entry_selected;
+
+  // MARKERS HELD
+  // A scan pointer reads the marker flag of each entry that the synchronized write pointer has shown, one
+  // entry a cycle, so the deskew buffer learns of a marker that waits behind a backlog. The lane writes
+  // at most one word per core cycle, so the scan catches up after any step of two. The scan never passes
+  // the write pointer and the read pointer never passes the scan, so a marker is counted before or as it
+  // is read.
+  logic [4:0] scan_count_q;
+  logic [4:0] markers_q;
+  logic       scan;
+  logic       scan_mark;
+  logic       read_mark;
+
+  assign scan = scan_count_q != write_count_core_q;
+  assign scan_mark = scan & entry_q[scan_count_q[3:0]][WORD_W-1];
+  assign read_mark = read_accept & entry_selected[WORD_W-1];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      scan_count_q <= '0;
+      markers_q <= '0;
+    end else if (lane_flush) begin
+      scan_count_q <= '0;
+      markers_q <= '0;
+    end else begin
+      if (scan) begin
+        scan_count_q <= scan_count_q + 5'd1;
+      end
+      markers_q <= markers_q + {4'd0, scan_mark} - {4'd0, read_mark};
+    end
+  end
+
+  assign marker_held = markers_q != '0;
 
   // FULL DROP COUNT
   // The count moves by one Gray step per rx_clk cycle at most, and the core clock is faster,

@@ -23,6 +23,7 @@ module hdb_partition
 
   // TIMESLICES
   output logic                     ts_arrived,
+  output logic                     ts_arrived_unnumbered,
   output logic [TS_W-1:0]          ts_arrived_number,
   input  logic                     ts_release,
   input  logic [TS_W-1:0]          ts_release_number,
@@ -113,6 +114,7 @@ module hdb_partition
   logic [26:0] read_word;
   logic        read_empty;
   logic [4:0]  elastic_level;
+  logic        marker_held;
   logic        drop_full;
 
   hdb_lane_rx u_lane_rx (
@@ -140,6 +142,7 @@ module hdb_partition
     .rd_word        (read_word),
     .rd_empty       (read_empty),
     .level          (elastic_level),
+    .marker_held    (marker_held),
     .drop_full_gray (drop_full_gray),
     .drop_full      (drop_full),
     .test_mode      (test_mode)
@@ -157,27 +160,29 @@ module hdb_partition
   logic               late_marker;
 
   hdb_deskew u_deskew (
-    .clk               (core_clk),
-    .rst_n             (core_rst_n),
-    .partition_index   (partition_index_q),
-    .enable            (sweep_done),
-    .test_mode         (test_mode),
-    .rd_word           (read_word),
-    .rd_empty          (read_empty),
-    .rd_en             (read_enable),
-    .ts_arrived        (ts_arrived),
-    .ts_arrived_number (ts_arrived_number),
-    .ts_release        (ts_release),
-    .ts_release_number (ts_release_number),
-    .ts_release_epoch  (ts_release_epoch),
-    .out_valid         (token_valid),
-    .out_ready         (token_ready),
-    .out_boundary      (token_boundary),
-    .out_epoch         (token_epoch),
-    .out_hit           (token_hit),
-    .drop_range        (drop_range),
-    .drop_no_timeslice (drop_no_timeslice),
-    .late_marker       (late_marker)
+    .clk                   (core_clk),
+    .rst_n                 (core_rst_n),
+    .partition_index       (partition_index_q),
+    .enable                (sweep_done),
+    .test_mode             (test_mode),
+    .rd_word               (read_word),
+    .rd_empty              (read_empty),
+    .rd_en                 (read_enable),
+    .rd_marker_held        (marker_held),
+    .ts_arrived            (ts_arrived),
+    .ts_arrived_unnumbered (ts_arrived_unnumbered),
+    .ts_arrived_number     (ts_arrived_number),
+    .ts_release            (ts_release),
+    .ts_release_number     (ts_release_number),
+    .ts_release_epoch      (ts_release_epoch),
+    .out_valid             (token_valid),
+    .out_ready             (token_ready),
+    .out_boundary          (token_boundary),
+    .out_epoch             (token_epoch),
+    .out_hit               (token_hit),
+    .drop_range            (drop_range),
+    .drop_no_timeslice     (drop_no_timeslice),
+    .late_marker           (late_marker)
   );
 
   // INSERT

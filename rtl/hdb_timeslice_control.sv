@@ -8,6 +8,7 @@ module hdb_timeslice_control
 
   // PARTITIONS
   input  logic [PARTITIONS-1:0]          arrived,
+  input  logic [PARTITIONS-1:0]          arrived_unnumbered,
   input  logic [PARTITIONS*TS_W-1:0]     arrived_number,
   input  logic [PARTITIONS-1:0]          filled,
   output logic                           release_pulse,
@@ -30,15 +31,18 @@ module hdb_timeslice_control
 
   // INPUT REGISTERS
   logic [PARTITIONS-1:0] arrived_q;
+  logic [PARTITIONS-1:0] unnumbered_q;
   logic [TS_W-1:0]       arrived_number_held [PARTITIONS];
   logic [PARTITIONS-1:0] filled_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrived_q <= '0;
+      unnumbered_q <= '0;
       filled_q <= '0;
     end else begin
       arrived_q <= arrived;
+      unnumbered_q <= arrived_unnumbered;
       filled_q <= filled;
     end
   end
@@ -68,36 +72,50 @@ module hdb_timeslice_control
   // ARRIVALS
   // An arrival that carries the number just released was sent before its partition saw that release,
   // which has already moved the partition on. It belongs to that release and is not counted again.
+  // An arrival without a number carries the last release that its partition had seen, and belongs
+  // to the release just made when that is an older one.
   logic                  released_any_q;           // a release since reset
   logic [TS_W-1:0]       expected_number;
+  logic [PARTITIONS-1:0] last_seen;
   logic [PARTITIONS-1:0] counted;
+  logic [PARTITIONS-1:0] numbered;
   logic [PARTITIONS-1:0] unexpected;
   logic                  expected_seen;
   logic                  first_here;
-  logic [TS_W-1:0]       first_here_number;
+  logic                  numbered_here;
+  logic [TS_W-1:0]       numbered_here_number;
 
   assign expected_number = release_number + 1'b1;
 
   always_comb begin
     first_here = 1'b0;
-    first_here_number = '0;
+    numbered_here = 1'b0;
+    numbered_here_number = '0;
     expected_seen = 1'b0;
     for (int p = PARTITIONS - 1; p >= 0; p--) begin
-      counted[p] = arrived_q[p] & (~released_any_q | (arrived_number_held[p] != release_number));
-      unexpected[p] = counted[p] & released_any_q & (arrived_number_held[p] != expected_number);
+      last_seen[p] = released_any_q & (arrived_number_held[p] == release_number);
+      counted[p] = arrived_q[p] & (unnumbered_q[p] ? last_seen[p] : ~last_seen[p]);
+      numbered[p] = counted[p] & ~unnumbered_q[p];
+      unexpected[p] = numbered[p] & released_any_q & (arrived_number_held[p] != expected_number);
       if (counted[p]) begin
         first_here = 1'b1;
-        first_here_number = arrived_number_held[p];
       end
-      if (counted[p] && released_any_q && arrived_number_held[p] == expected_number) begin
+      if (numbered[p]) begin
+        numbered_here = 1'b1;
+        numbered_here_number = arrived_number_held[p];
+      end
+      if (numbered[p] && released_any_q && arrived_number_held[p] == expected_number) begin
         expected_seen = 1'b1;
       end
     end
   end
 
   // RELEASE
+  // The release number is the first numbered arrival's, unless an arrival carried the last released
+  // number plus one. When no arrival carried a number, the release takes the last number plus one.
   logic                  waiting_q;                // some partition has arrived
   logic [PARTITIONS-1:0] arrived_mask_q;
+  logic                  numbered_q;               // a numbered arrival is held
   logic [TS_W-1:0]       first_number_q;
   logic                  expected_q;
   logic [AGE_W-1:0]      age_q;
@@ -106,37 +124,46 @@ module hdb_timeslice_control
   logic                  timeout;
   logic                  release_now;
   logic [TS_W-1:0]       first_number;
+  logic                  take_expected;
   logic [TS_W-1:0]       number_now;
 
   assign arrived_mask_next = arrived_mask_q | counted;
   assign all_arrived = &arrived_mask_next;
   assign timeout = waiting_q & (age_q == AGE_W'(RELEASE_TIMEOUT - 1));
   assign release_now = (waiting_q | first_here) & (all_arrived | timeout);
-  assign first_number = waiting_q ? first_number_q : first_here_number;
-  assign number_now = (expected_q | expected_seen) ? expected_number : first_number;
+  assign first_number = numbered_q ? first_number_q : numbered_here_number;
+  assign take_expected = expected_q | expected_seen | ~(numbered_q | numbered_here);
+  assign number_now = take_expected ? expected_number : first_number;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_q <= 1'b0;
       arrived_mask_q <= '0;
+      numbered_q <= 1'b0;
       first_number_q <= '0;
       expected_q <= 1'b0;
       age_q <= '0;
     end else if (release_now) begin
       waiting_q <= 1'b0;
       arrived_mask_q <= '0;
+      numbered_q <= 1'b0;
       expected_q <= 1'b0;
       age_q <= '0;
-    end else if (waiting_q) begin
-      arrived_mask_q <= arrived_mask_next;
-      expected_q <= expected_q | expected_seen;
-      age_q <= age_q + 1'b1;
-    end else if (first_here) begin
-      waiting_q <= 1'b1;
-      arrived_mask_q <= arrived_mask_next;
-      first_number_q <= first_here_number;
-      expected_q <= expected_seen;
-      age_q <= AGE_W'(1);
+    end else begin
+      if (waiting_q) begin
+        arrived_mask_q <= arrived_mask_next;
+        expected_q <= expected_q | expected_seen;
+        age_q <= age_q + 1'b1;
+      end else if (first_here) begin
+        waiting_q <= 1'b1;
+        arrived_mask_q <= arrived_mask_next;
+        expected_q <= expected_seen;
+        age_q <= AGE_W'(1);
+      end
+      if (~numbered_q & numbered_here) begin
+        numbered_q <= 1'b1;
+        first_number_q <= numbered_here_number;
+      end
     end
   end
 

@@ -41,6 +41,7 @@ module hdb_partition_tb;
   logic [ENGINES-1:0] lkp_res_valid;
   logic [ENGINES*RES_W-1:0] lkp_res_data;
   logic ts_arrived;
+  logic ts_arrived_unnumbered;
   logic [TS_W-1:0] ts_arrived_number;
   logic ts_release = 1'b0;
   logic [TS_W-1:0] ts_release_number = '0;
@@ -66,6 +67,7 @@ module hdb_partition_tb;
     .lkp_res_valid    (lkp_res_valid),
     .lkp_res_data     (lkp_res_data),
     .ts_arrived       (ts_arrived),
+    .ts_arrived_unnumbered(ts_arrived_unnumbered),
     .ts_arrived_number(ts_arrived_number),
     .ts_release       (ts_release),
     .ts_release_number(ts_release_number),
@@ -308,6 +310,7 @@ module hdb_partition_tb;
   // ended. Every third release comes while lookups are still in flight, which may retire them.
   int arrivals = 0;
   logic [TS_W-1:0] arrival_number;
+  logic arrival_unnumbered;
   int releases = 0;
   int fills = 0;
   int open_timeslice = -1;
@@ -330,6 +333,7 @@ module hdb_partition_tb;
       if (ts_arrived === 1'b1) begin
         arrivals++;
         arrival_number = ts_arrived_number;
+        arrival_unnumbered = ts_arrived_unnumbered;
       end
       if (ts_filled === 1'b1) begin
         fills++;
@@ -366,8 +370,12 @@ module hdb_partition_tb;
   initial begin
     wait (loaded);
     for (int j = 0; j < MARKERS; j++) begin
+      // An arrival without a number carries the last release that the partition has seen
       wait (arrivals > j);
-      if (arrival_number !== 16'(FIRST_NUMBER + j)) begin
+      if (arrival_unnumbered === 1'b1 && (j == 0 || arrival_number !== 16'(FIRST_NUMBER + j - 1))) begin
+        fail($sformatf("arrival %0d without a number carries %04h, expected %04h", j, arrival_number,
+                       16'(FIRST_NUMBER + j - 1)));
+      end else if (arrival_unnumbered !== 1'b1 && arrival_number !== 16'(FIRST_NUMBER + j)) begin
         fail($sformatf("arrival %0d carries number %04h, expected %04h", j, arrival_number, 16'(FIRST_NUMBER + j)));
       end
       stop_issue = 1'b1;
@@ -385,7 +393,7 @@ module hdb_partition_tb;
 
       @(negedge core_clk);
       ts_release = 1'b1;
-      ts_release_number = arrival_number;
+      ts_release_number = 16'(FIRST_NUMBER + j);
       ts_release_epoch = epoch_of(j);
       releases++;
       open_timeslice = -1;
