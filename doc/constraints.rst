@@ -195,8 +195,8 @@ Partition
      - ``core_clk``, mean
      - 3.5 / 0.0
      -
-   * - ``lkp_req_credit``, ``lkp_res_valid``, ``lkp_res_data``, ``ts_arrived``, ``ts_arrived_number``,
-       ``ts_filled``, ``reg_rdata``
+   * - ``lkp_req_credit``, ``lkp_res_valid``, ``lkp_res_data``, ``ts_arrived``, ``ts_arrived_unnumbered``,
+       ``ts_arrived_number``, ``ts_filled``, ``reg_rdata``
      - ``core_clk``, mean
      -
      - 3.8 / 0.0

@@ -53,8 +53,10 @@ the specification before the RTL was written, and each names the testbench run (
        that waits for four equal numbers never releases.
      - serious
      - Release when all four arrived or 24 cycles after the first; a partition that missed the release drops until
-       its next marker; the elastic buffer drops and counts when full, never overwrites.
-     - ``markers``
+       its next marker; the elastic buffer drops and counts when full, never overwrites. A partition reports its
+       marker as it enters the deskew buffer, or without a number while its own backlog holds the marker in the
+       elastic buffer, and keeps the release for that marker, so only a lane that brings its marker late misses it.
+     - ``markers``; no test of the project yet holds a marker in the elastic buffer past the timeout
    * - L2
      - With half and epoch taken from the lane's number, a skipped number puts two live timeslices into one half.
      - serious

@@ -302,9 +302,9 @@ Lanes and timeslices
 * A timeslice must be at least 320 lane words long and hold at most 512 hits per lane.
 * The lanes may be skewed by up to 12 words against each other. A lane whose marker comes later than that is released
   without, and loses the words between the release and its own marker.
-* A partition reports a marker as it enters its deskew buffer, so its own insert backlog does not make it miss a
-  release while that backlog fits in the 12 deskew entries. A hot spot that fills the elastic buffer (``DROP_FULL``)
-  can still hold a marker back past the timeout.
+* A partition reports a marker as it enters its deskew buffer, or without its number while its own insert backlog
+  holds it in the elastic buffer, so that backlog does not make it miss a release. A hot spot that fills the elastic
+  buffer drops words (``DROP_FULL``), and when it drops a marker the partition loses that timeslice's words.
 * A seed of timeslice T must reach the block before the release of T+2. Later seeds are dropped
   and counted (``SEEDS_LATE``).
 * The track fitter may hold ``road_ready`` low for any time. Roads of a timeslice that closes meanwhile leave with
@@ -440,10 +440,11 @@ supplies are unchanged. The partition's sign-off passes (partition run 33).
   register clock in top run 24. A chip that drives the partition other than through this top must deliver the
   release number within 3.5 ns of that mean (timing constraints notes, link budget derivation). The hand-off
   constraints carry 3.5 ns; synthesis and layout aimed at 4.0 ns.
-- The partition's RTL has changed since partition run 33: arrivals are reported at deskew entry, each insert bank
-  starts the next fill on its own, and a chain insert's pool write is offered from the cycle after its merge
-  (Padma-HDB specification, section RTL freeze). No layout or sign-off run of it exists yet, and the hand-off views
-  still carry the behaviour of run 33.
+- The partition's RTL has changed since partition run 33: arrivals are reported at deskew entry, or without a number
+  from the elastic buffer on a new output ``ts_arrived_unnumbered``, each insert bank starts the next fill on its
+  own, and a chain insert's pool write is offered from the cycle after its merge (Padma-HDB specification, section
+  RTL freeze). No layout or sign-off run of it exists yet, and the hand-off views still carry the behaviour and the
+  pins of run 33.
 - The partition's lookup ports meet setup with later clocks at their capture registers: 118 planned at the tree,
   8 more made later by the ECO's last pass. Its core_clk registers spread over 0.472 ns at the slow corner (limit
   0.5).

@@ -293,7 +293,7 @@ also clears ``ENGINE_MAX_LATENCY`` and sets ``ELASTIC_MIN`` to 16.
      - ``MARKER_MISMATCHES``
      - RO
      - 0
-     - arrivals whose number was not the last released plus one
+     - arrivals with a number other than the last released plus one
    * - 0x018
      - ``SEEDS_ACCEPTED``
      - RO
@@ -424,11 +424,12 @@ Partition ports
      - out
      - E, 64 E
      - lookup result per engine, one a cycle, no ready
-   * - ``ts_arrived``, ``ts_arrived_number``
+   * - ``ts_arrived``, ``ts_arrived_unnumbered``, ``ts_arrived_number``
      - out
-     - 1, 16
+     - 1, 1, 16
      - one-cycle pulse: an arrival (Padma-HDB specification, section Timeslices and epochs), with the marker's
-       number
+       number, or with ``ts_arrived_unnumbered`` high an arrival without one, which carries the last released number
+       that the partition has seen
    * - ``ts_release``, ``ts_release_number``, ``ts_release_epoch``
      - in
      - 1, 16, 4

@@ -67,17 +67,21 @@ Timeslices and epochs
 
 A marker word opens a timeslice on its lane. Every lane carries the same sequence of timeslices, each lane with its
 own delay. The partitions report each marker as it enters their deskew buffer (an arrival, with the marker's number),
-so that a partition's own insert backlog does not delay its arrival. ``hdb_timeslice_control`` then releases the
-timeslice in all four partitions in the same core cycle.
+or without its number while the partition's own backlog still holds it in the elastic buffer, so that the backlog
+does not delay the arrival. ``hdb_timeslice_control`` then releases the timeslice in all four partitions in the same
+core cycle.
 It releases when all four partitions have arrived, or 24 core cycles after it registered the first arrival (18 lane words, which
 covers 12 words of inter-lane skew plus the release round trip). A partition that has not arrived by then misses the
 release and drops its lane words until its next marker.
 
 The release carries a number and an epoch. The number is the last released number plus one when some arrival carried
-that number, and otherwise the number of the first arrival. The first release after a core reset takes the number
-of its first arrival. Every arrival whose number differs from the last released plus one is counted in ``MARKER_MISMATCHES``, from the second release after a core reset on. An arrival that carries
-the number just released was sent before its partition saw the release. It joins that release and is not counted. The epoch is the low four bits of the release count, which starts at 0
-after a core reset, so the first release has epoch 1.
+that number, and otherwise the number of the first arrival that carried one. When no arrival carried a number, it is
+the last released number plus one. The first release after a core reset takes the number of its first arrival. Every arrival whose number differs from the last released plus one is counted in
+``MARKER_MISMATCHES``, from the second release after a core reset on. An arrival that carries the number just
+released was sent before its partition saw the release. It joins that release and is not counted. An arrival without
+a number carries the last released number that its partition has seen instead, and joins the release just made when
+that number is an older one. The epoch is the low four bits of the release count, which starts at 0 after a core
+reset, so the first release has epoch 1.
 
 A marker that enters the deskew buffer while the buffer holds no other marker and no release waits in it is
 reported at once, unless its number equals the last released number (a late marker). Such a marker is armed. A release
@@ -86,8 +90,18 @@ sent before the marker, go on in the current state into the old fill. When the a
 there for its release if that has not come yet. The release then moves the partition to ``PASS``, pushes the boundary
 and removes the marker. An armed marker is never counted as late.
 
-Any other marker (one that enters behind another marker, while a release waits, or in the cycle of a release) is
-handled when it reaches the head:
+The elastic buffer counts the markers that its synchronized write pointer has shown and that have not been read,
+from the marker flag of each entry as the pointer passes it. When the deskew buffer is in ``PASS``, holds no marker
+and no release, and the elastic buffer holds a marker, the partition reports an arrival without a number. Every
+release that comes after that report waits in the deskew buffer, and the words ahead of the marker go on into the
+old fill. The first marker to enter the deskew buffer after the report is armed and takes the waiting release, but
+when no release has come yet and its number equals the last released number, it is a late marker and the report
+ends. A lane reset that empties the elastic buffer also ends the report. A release that then comes finds the
+partition without its marker, as for a late lane. The number of a marker reported this way is not checked against
+its release.
+
+Any other marker (one that enters behind another marker, or without a report while a release waits or in the cycle
+of a release) is handled when it reaches the head:
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +120,10 @@ handled when it reaches the head:
      - the marker waits at the head
 
 In ``WAIT`` the marker and the words behind it are held. ``ts_release`` moves a ``WAIT`` partition, or one whose
-armed marker is at the head, to ``PASS``, and moves a ``PASS`` partition without an armed marker to ``DROP``. A lane
-that brings its marker late therefore loses only the words between the release and its own marker, and its words of
-the new timeslice are inserted into the current fill. Before any release since reset, every marker is an arrival.
+armed marker is at the head, to ``PASS``, and moves a ``PASS`` partition without an armed or reported marker to
+``DROP``. A lane that brings its marker late therefore loses only the words between the release and its own marker,
+and its words of the new timeslice are inserted into the current fill. Before any release since reset, every marker
+is an arrival.
 
 The lane receiver drops the time over threshold, which is not stored, so the elastic buffer and the deskew buffer
 hold 27 bits a word: the 26-bit hit (a marker's number in its low 16 bits) and the marker flag. While a partition
@@ -117,18 +132,13 @@ timeout plus the release round trip, about 27 core cycles or 20 lane words, agai
 sees the read pointer up to three ``rx_clk`` cycles late), so no word is lost within the stated skew. The wait at a
 fill boundary is derived in the insert load budget.
 
-An arrival still comes late when the partition's own backlog reaches past the deskew buffer, because the marker then
-waits in the elastic buffer, where it is not seen. The marker enters the deskew buffer once the insert unit has taken
-the words ahead of it beyond the 12 entries, so the arrival is late only when those words take longer than the 8
-cycles that the timeout leaves beyond 12 words of skew. At the budgeted load the words ahead of a marker fit in the
-deskew buffer: a queue full of one bank's hits drains within 24 cycles, and the lane's backlog grows by at most 10
-words meanwhile (insert load budget). A hot spot that fills the elastic buffer, which also drops words
-(``DROP_FULL``), can make the partition miss the release.
+A full elastic buffer drops a marker like any other word (``DROP_FULL``). The partition then misses that release and
+drops the timeslice's words until its next marker.
 
 Words pass from the deskew buffer into the insert queue (8 entries) under valid and ready, so when the insert unit
 falls behind, words wait in the deskew and elastic buffers, and only the elastic buffer drops (``DROP_FULL``). Each
 release also pushes a boundary into the insert queue, in order with the words: a release waits in the deskew buffer
-until the armed marker reaches the head, and otherwise takes effect at once. Each bank starts the new fill once it has written its own hits of
+until the armed or reported marker reaches the head, and otherwise takes effect at once. Each bank starts the new fill once it has written its own hits of
 the old fill (Fill start). When every bank has started, every earlier word is written and the partition pulses
 ``ts_filled``. When all four partitions have pulsed ``ts_filled`` for a release, the timeslice released before it
 is complete, and it becomes the open timeslice: its seeds are accepted and its hits can be looked up. The release after
@@ -458,7 +468,8 @@ The parts do not add up:
 
 A longer run of one bank's hits at full lane rate fills the queue whether or not a boundary falls in it. That is a
 hot spot, which this budget does not cover. When it fills the elastic buffer, the buffer drops and counts
-(``DROP_FULL``), and the marker behind it can come too late for its release (Timeslices and epochs).
+(``DROP_FULL``). The partition still takes its release, unless the buffer drops the marker itself (Timeslices and
+epochs).
 
 Pool
 ~~~~
@@ -518,9 +529,12 @@ Changes since the freeze:
        ``partition_index`` into the insert unit. With ``test_mode`` low, the deskew buffer's outputs are the same as
        before in every cycle, the arrival number in every cycle of its pulse (``make formal``).
    * - The deskew buffer reports an arrival as the marker enters it and holds the marker's release until the marker
-       reaches the head. Each insert bank starts the next fill on its own, with a pool allocation counter per half,
-       and a merge that takes a pool entry offers its pool write from the next cycle.
+       reaches the head. The elastic buffer counts the markers that it holds, and a partition whose marker waits
+       there reports an arrival without a number (``ts_arrived_unnumbered``, a new partition output). Each insert
+       bank starts the next fill on its own, with a pool allocation counter per half, and a merge that takes a pool
+       entry offers its pool write from the next cycle.
      - A simulation of the block at its ports against the requirements found a partition that dropped a lane word at a
        fill boundary at full lane rate (``DROP_FULL`` 1 in about 80,000 partition-timeslices), and a partition that
        missed a release behind its own insert backlog (``DROP_NO_TIMESLICE`` and timeout releases with markers
-       within 4 words). The insert load budget now derives the wait at a fill boundary.
+       within 4 words, and within 2 words with a backlog past the deskew buffer). The insert load budget now derives
+       the wait at a fill boundary.
