@@ -199,12 +199,15 @@ Fill start
 
 Each bank starts the new fill on its own. It starts once it has merged its queued hits of the old fill, written its
 merged word, its pool writes and its scrub writes, and no lookup port holds a request of the closed epoch, whose half
-the new fill writes (the ports end such requests within a few cycles, see below). The ports' flag is read from the
-third cycle after the boundary reaches the insert unit, so that it shows the release. The two fills use different
-halves of every bank and of the pool, with one pool allocation counter per half, so the other banks do not wait for
-a busy one. Hits of the new fill enter the queue behind the boundary and wait only for their own bank. The boundary
-completes when every bank has started, and the partition then pulses ``ts_filled``. A second boundary waits in the
-deskew buffer until the first has completed.
+the new fill writes (the ports end such requests within a few cycles, see below). The ports' flag covers every held
+request whose epoch is not the open one, so a request of the filling epoch or of an older one holds the start as well.
+It is read from the third cycle after the boundary reaches the insert unit, so that it shows the release. A port that
+is sent such a request in every cycle in which it holds a credit keeps every bank, and with them ``ts_filled``,
+waiting until the requests stop. The engines send no lookup for a retired candidate (Engines), so in the block the
+wait ends a few cycles after the release. The two fills use different halves of every bank and of the pool, with one
+pool allocation counter per half, so the other banks do not wait for a busy one. Hits of the new fill enter the queue
+behind the boundary and wait only for their own bank. The boundary completes when every bank has started, and the
+partition then pulses ``ts_filled``. A second boundary waits in the deskew buffer until the first has completed.
 
 The fill scrubs rows ``32 k`` to ``32 k + 31`` of each bank, in fill number k modulo 4 of that half: each such row
 that no insert of the fill has touched is written with the empty bucket of the new epoch. Scrub writes use the insert
