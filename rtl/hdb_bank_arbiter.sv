@@ -7,7 +7,7 @@ module hdb_bank_arbiter #(
   input  logic                    rst_n,
 
   // INSERT SIDE
-  input  logic                    ins_urgent,      // the insert side is behind
+  input  logic                    ins_urgent,      // the lane's backlog is high
   input  logic                    ins_req,
   input  logic                    ins_write,
   input  logic [7:0]              ins_addr,
@@ -27,22 +27,21 @@ module hdb_bank_arbiter #(
 );
 
   // SIDE CHOICE
-  // While a lookup waits, the insert side wins unless it had the SRAM in the last cycle, or, while
-  // it is behind, in both of the last two cycles. Under full load the sides alternate, and the
-  // insert side gets two cycles in three while it is behind. A cycle that the insert side leaves
-  // idle goes to the lookups without costing the insert side its next turn.
-  logic [1:0] insert_history_q;                     // the insert side had the last two cycles
-  logic       lookup_any;
-  logic       insert_wins;
+  // While a lookup waits, the insert side wins unless it had the SRAM in the last cycle, so under
+  // full load the sides alternate. While it is urgent, it wins every contested cycle. A cycle that
+  // the insert side leaves idle goes to the lookups without costing the insert side its next turn.
+  logic insert_last_q;                              // the insert side had the last cycle
+  logic lookup_any;
+  logic insert_wins;
 
   assign lookup_any = |lkp_req;
-  assign insert_wins = ins_req & (~lookup_any | ~insert_history_q[0] | (ins_urgent & ~insert_history_q[1]));
+  assign insert_wins = ins_req & (~lookup_any | ~insert_last_q | ins_urgent);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      insert_history_q <= '0;
+      insert_last_q <= 1'b0;
     end else begin
-      insert_history_q <= {insert_history_q[0], insert_wins};
+      insert_last_q <= insert_wins;
     end
   end
 

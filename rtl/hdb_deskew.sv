@@ -32,7 +32,10 @@ module hdb_deskew
   // COUNT PULSES
   output logic                drop_range,
   output logic                drop_no_timeslice,
-  output logic                late_marker
+  output logic                late_marker,
+
+  // INSERT PRIORITY
+  output logic                backlog              // words pile up behind the insert queue
 );
 
   localparam int DEPTH = 12;
@@ -409,5 +412,10 @@ module hdb_deskew
   assign drop_range = drop_range_q;
   assign drop_no_timeslice = drop_no_timeslice_q;
   assign late_marker = late_marker_q;
+
+  // INSERT PRIORITY
+  // Eight words or more, or a marker that holds back the words behind it until its release. The
+  // insert unit then takes every contested bank cycle, so that the lane's backlog drains.
+  assign backlog = count_q[3] | release_q | armed_q;
 
 endmodule

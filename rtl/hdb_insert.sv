@@ -19,6 +19,10 @@ module hdb_insert
   output logic                       ts_filled,
   output logic                       sweep_done,
 
+  // ARBITER PRIORITY
+  input  logic                       lane_backlog,  // the deskew buffer holds a backlog
+  output logic                       urgent,        // the insert side wins every contested cycle
+
   // BUCKET BANKS
   output logic [BANKS-1:0]           bank_req,
   output logic [BANKS-1:0]           bank_write,
@@ -363,6 +367,21 @@ module hdb_insert
 
   assign ts_filled = filled_q;
   assign sweep_done = state_q != SWEEP;
+
+  // INSERT PRIORITY
+  // While the lane's words pile up or a boundary waits, the insert side takes every contested cycle
+  // of the banks and the pool, so that the backlog behind a fill boundary drains instead of growing.
+  logic urgent_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      urgent_q <= 1'b0;
+    end else begin
+      urgent_q <= lane_backlog | boundary_pending_q;
+    end
+  end
+
+  assign urgent = urgent_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -112,7 +112,9 @@ module hdb_insert_bank
   assign load_write = request_load & ~sweep & write_wanted;
   assign load_read = request_load & run & hit_valid & ~read_granted & ~write_wanted;
   assign clear_skip = run & clear_pending_q & touched_q[clear_addr_q[4:0]];
-  assign load_scrub = request_load & run & clear_pending_q & ~clear_skip & ~write_wanted & ~hit_valid;
+  // A scrub write takes every free slot in which the bank can load neither a write nor a read, so
+  // that a standing backlog of hits does not leave it for the next boundary.
+  assign load_scrub = request_load & run & clear_pending_q & ~clear_skip & ~write_wanted & ~load_read;
   assign hit_take = load_read;
 
   always_comb begin

@@ -158,6 +158,7 @@ module hdb_partition
   logic               drop_range;
   logic               drop_no_timeslice;
   logic               late_marker;
+  logic               lane_backlog;
 
   hdb_deskew u_deskew (
     .clk                   (core_clk),
@@ -182,7 +183,8 @@ module hdb_partition
     .out_hit               (token_hit),
     .drop_range            (drop_range),
     .drop_no_timeslice     (drop_no_timeslice),
-    .late_marker           (late_marker)
+    .late_marker           (late_marker),
+    .backlog               (lane_backlog)
   );
 
   // INSERT
@@ -199,6 +201,7 @@ module hdb_partition
   logic                       pool_insert_grant;
   logic [3:0]                 queue_level;
   logic                       queue_full;
+  logic                       insert_urgent;
   logic [2:0]                 inserted_count;
   logic [2:0]                 drop_pool_count;
 
@@ -215,6 +218,8 @@ module hdb_partition
     .closed_busy     (|port_closed_busy),
     .ts_filled       (ts_filled),
     .sweep_done      (sweep_done),
+    .lane_backlog    (lane_backlog),
+    .urgent          (insert_urgent),
     .bank_req        (insert_req),
     .bank_write      (insert_write),
     .bank_addr       (insert_addr),
@@ -263,7 +268,7 @@ module hdb_partition
   ) u_bank_arbiter0 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .ins_urgent  (queue_full),
+    .ins_urgent  (insert_urgent),
     .ins_req     (insert_req[0]),
     .ins_write   (insert_write[0]),
     .ins_addr    (insert_addr[0*BUCKET_AW +: BUCKET_AW]),
@@ -293,7 +298,7 @@ module hdb_partition
   ) u_bank_arbiter1 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .ins_urgent  (queue_full),
+    .ins_urgent  (insert_urgent),
     .ins_req     (insert_req[1]),
     .ins_write   (insert_write[1]),
     .ins_addr    (insert_addr[1*BUCKET_AW +: BUCKET_AW]),
@@ -323,7 +328,7 @@ module hdb_partition
   ) u_bank_arbiter2 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .ins_urgent  (queue_full),
+    .ins_urgent  (insert_urgent),
     .ins_req     (insert_req[2]),
     .ins_write   (insert_write[2]),
     .ins_addr    (insert_addr[2*BUCKET_AW +: BUCKET_AW]),
@@ -353,7 +358,7 @@ module hdb_partition
   ) u_bank_arbiter3 (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .ins_urgent  (queue_full),
+    .ins_urgent  (insert_urgent),
     .ins_req     (insert_req[3]),
     .ins_write   (insert_write[3]),
     .ins_addr    (insert_addr[3*BUCKET_AW +: BUCKET_AW]),
@@ -390,7 +395,7 @@ module hdb_partition
   ) u_pool_arbiter (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .ins_urgent  (queue_full),
+    .ins_urgent  (insert_urgent),
     .ins_req     (pool_insert_req),
     .ins_write   (1'b1),
     .ins_addr    (pool_insert_addr),
