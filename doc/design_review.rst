@@ -33,8 +33,8 @@ the specification before the RTL was written, and each names the testbench run (
      - Four engines working one partition take 0.8 lookups per bank, a five-way round robin leaves the insert 0.2
        of a bank against the 0.375 it needs, and lane words are lost within about 80 cycles.
      - serious
-     - Two-level arbiter: the insert side wins a contested cycle unless it had the previous one (two of three while
-       its queue is full).
+     - Two-level arbiter: the insert side wins a contested cycle unless it had the previous one, and every one
+       while the partition's lane backlog is high or a boundary waits.
      - ``hot_partition``, ``workload``
    * - R4
      - A hit in the first chain entry reached the engine at cycle 9 and later with spare wire registers.
@@ -114,9 +114,11 @@ the specification before the RTL was written, and each names the testbench run (
      - serious
      - A port never reads for a closed epoch and ends a walk at its next step with a retired result, so the wait is
        a few cycles. Each bank starts the new fill on its own once its own old hits and scrub are done, and a run of
-       chain inserts takes two cycles a hit, so only the busiest bank's new hits wait. The insert queue (8), the
-       deskew buffer (12) and the elastic buffer (13 usable) cover the wait that the specification derives (Budgets,
-       Insert load): at most 14 lane words at a boundary, 21 during the release wait.
+       chain inserts takes two cycles a hit, so only the busiest bank's new hits wait. While the lane's backlog is
+       high or a boundary waits, the insert side wins every contested bank cycle, and scrub writes take every cycle
+       in which a bank cannot load a read. The deskew buffer (12) and the elastic buffer (13 usable) then cover the
+       standing backlog of the release wait and its growth after the boundary, at most 24.25 words (Budgets,
+       Insert load).
      - ``workload``, ``hot_partition`` (``QUEUE_FULL`` counts the waits); no test of the project yet drives a
        directed fill boundary at full lane rate
    * - S3

@@ -133,7 +133,8 @@ sees the read pointer up to three ``rx_clk`` cycles late), so no word is lost wi
 fill boundary is derived in the insert load budget.
 
 A full elastic buffer drops a marker like any other word (``DROP_FULL``). The partition then misses that release and
-drops the timeslice's words until its next marker.
+drops the timeslice's words until its next marker. The words of the previous timeslice that still wait in its deskew
+and elastic buffers at the missed release are dropped too and counted in ``DROP_NO_TIMESLICE``.
 
 Words pass from the deskew buffer into the insert queue (8 entries) under valid and ready, so when the insert unit
 falls behind, words wait in the deskew and elastic buffers, and only the elastic buffer drops (``DROP_FULL``). Each
@@ -211,7 +212,9 @@ partition then pulses ``ts_filled``. A second boundary waits in the deskew buffe
 
 The fill scrubs rows ``32 k`` to ``32 k + 31`` of each bank, in fill number k modulo 4 of that half: each such row
 that no insert of the fill has touched is written with the empty bucket of the new epoch. Scrub writes use the insert
-side's idle cycles of their bank, so they never hold up an insert. A bank keeps one touched bit for each row of its
+side's idle cycles of their bank: a scrub write is loaded whenever the bank's request register is free and the bank
+can load neither a write nor a read, because no hit of the fill is queued for it or a read was granted in that cycle
+(reads stay two cycles apart). A bank keeps one touched bit for each row of its
 scrub window, set when an insert of the fill reads that row, and the scrub skips a touched row, because that insert
 writes the row with the new epoch anyway. A scrub write that is still missing when the next boundary arrives is made
 before its bank starts the next fill. Every bucket of a half is therefore rewritten at least once in four fills of
@@ -230,9 +233,11 @@ Bank arbitration
 
 Each bank and the pool has an arbiter with two requester sides: the insert side (insert reads and writes, scrub,
 sweep, pool allocation) and the lookup side (``ENGINES`` ports). When both sides request, the insert side wins
-unless it had the SRAM in the previous cycle, so under full load the sides alternate. While the insert queue is
-full, the insert side also wins unless it had both previous cycles, so it gets two cycles in three. A cycle that the
-insert side leaves idle goes to the lookups without costing the insert side its next turn. Among the ports, the grant
+unless it had the SRAM in the previous cycle, so under full load the sides alternate. While the partition is urgent,
+the insert side wins every contested cycle, and the lookups keep only the cycles that it leaves idle. The partition
+is urgent from the cycle after its deskew buffer holds 8 words or more, holds an armed marker or a release waiting for
+its marker, or its insert queue holds a boundary, until none of these holds. A cycle that the insert side leaves
+idle goes to the lookups without costing the insert side its next turn. Among the ports, the grant
 goes round robin. The grant, address and enable multiplexers and the SRAM pins are all in the request
 cycle, and the SRAM output goes straight into a register next to the macro.
 
@@ -423,11 +428,13 @@ full lookup load a timeslice of W lane words lasts 4W/3 core cycles, and the ins
 ``0.375 x 4W/3 + 32 <= 0.5 x 4W/3``, so W must be at least 192. We state a minimum timeslice of 320 lane words, which
 leaves 40% margin.
 
-Each bank has two read-modify-writes in flight, so it can take an insert every two cycles when it is not contended,
-chain inserts included. Hits leave the insert queue oldest first per bank, so a busy bank holds up only its own hits,
-until its hits fill the queue. While the queue is full the insert side gets two cycles in three of a contested bank,
-so a queue full of one bank's hits still frees an entry every three cycles. The queue (8), the deskew buffer (12)
-and the elastic buffer (13 usable) absorb the rest.
+Each bank has two read-modify-writes in flight, so it takes an insert every two cycles when it gets the SRAM whenever
+it asks, chain inserts included. Hits leave the insert queue oldest first per bank, so a busy bank holds up only its
+own hits, until its hits fill the queue. Behind the queue, the lane's words wait in the deskew buffer (12) and the
+elastic buffer (13 usable), 25 words in all. While they pile up, or a marker or a boundary holds them, the partition
+is urgent (Bank arbitration) and every bank inserts at its full rate, up to 2 words a cycle for four banks against
+the lane's 0.75. The backlog then shrinks, except while the queue is full of one bank's hits, when it grows by
+0.75 - 0.5 = 0.25 words a cycle.
 
 The longest wait comes at a fill boundary. Its parts, in core cycles at full lane rate:
 
@@ -440,13 +447,13 @@ The longest wait comes at a fill boundary. Its parts, in core cycles at full lan
    * - Release, this partition's marker first, 12 words ahead of the last
      - up to 28
      - the timeout and the round trip of 4; the lane's words collect in the deskew and elastic buffers (21 words)
-       while the queue goes on with the old fill
+       while the queue, urgent from the arming, goes on with the old fill
    * - Release, this partition's marker last
      - 4
      - counted from the arrival at entry, while the words ahead of the marker still pass into the queue
    * - Old fill's last merges in the busiest bank
-     - 16, up to 24 contested
-     - at most 8 queued hits, chain inserts included, two cycles each (three under lookups at full load)
+     - 16
+     - at most 8 queued hits, chain inserts included, two cycles each while urgent
    * - Scrub writes still missing
      - 0 at the budgeted load, up to 32
      - one a cycle in that bank, after its last merge
@@ -454,24 +461,33 @@ The longest wait comes at a fill boundary. Its parts, in core cycles at full lan
      - 5
      - flag read from the third cycle after the boundary, the start cycle, the first read
 
-The parts do not add up:
+The backlog that stands at the boundary and its growth after it add up:
 
-- The release wait and the old merges overlap. While a first partition waits for its release, the queue holds at most
-  the 8 hits ahead of its marker, which drain within 24 cycles, inside the 28 of the wait. A last partition's release
-  comes 4 cycles after its arrival, while the words ahead of its marker still pass into the queue.
-- After the boundary, only the busiest bank's new hits wait for its old ones and for its own missing scrub writes.
-  Every other bank starts 5 cycles after the boundary reaches the insert unit, and the queue takes a new word whenever
-  an entry frees. The lane's backlog therefore grows by at most 0.75 x 5 words during the fill start and
-  (0.75 - 0.33) x 24 words while a queue of one bank's hits drains under contention, 14 words in all, within the
-  12 + 13 entries. The 21 words of a first partition's release wait meet a queue whose old hits are already merged.
+- First partition. At the release 21 words stand behind its marker, 12 in the deskew buffer and 9 in the elastic
+  buffer. The hits ahead of the marker (at most 8 queued and 11 in the deskew buffer at the arming) have 28 urgent
+  cycles, two cycles a hit in each bank, so q of them are still queued at the release only when 14 + q of these 19
+  hash to one bank (q at most 5). The banks start 5 cycles after the boundary, while the queue takes 8 - q of the
+  words behind the marker and 4 more arrive, which leaves 16.75 + q words in the deskew and elastic buffers. The
+  busiest bank's 2q cycles of old merges then add at most 0.25 x 2q words, so the peak is 16.75 + 1.5q, at most
+  24.25 of 25 words. Behind it the backlog drains at up to 1.25 words a cycle.
+- Last partition. Its release comes 4 cycles after its arrival, while the words ahead of its marker still pass into
+  the queue, and urgency from 8 words on keeps the deskew buffer's 12 words as its standing backlog. The boundary can
+  meet 8 old hits of one bank in the queue, whose 16 cycles free an entry every two cycles and add 0.25 x 16 words,
+  and the bank's own fill start adds 0.75 x 2, 17.5 of 25 words in all.
 - At the budgeted load the scrub ends long before the boundary: the 80 hits that a bank takes of a 320-word
   timeslice need 160 accesses and the scrub 32, while the lookups take at most 0.15 of the bank (Throughput), which
-  leaves the insert side 360 of the 427 cycles. A scrub write is still missing at a boundary only when one bank takes
-  about half of a timeslice's hits. Such writes then hold up only that bank's new hits, one a cycle.
+  leaves the insert side 360 of the 427 cycles, and a scrub write takes any cycle in which its bank cannot load a
+  read. A scrub write is still missing at a boundary only when one bank takes about half of a timeslice's hits. Such
+  writes then hold up only that bank's new hits, one a cycle.
+
+Urgency never holds up a fill start. Requests of the closed epoch end in their port without a bank read (Fill
+start), and a bank whose old hits and scrub writes are done asks for no cycle until it starts. With uniformly hashed
+hits the backlog drains within a few dozen cycles after a boundary, and the lookups get their share again.
 
 A longer run of one bank's hits at full lane rate fills the queue whether or not a boundary falls in it. That is a
 hot spot, which this budget does not cover. When it fills the elastic buffer, the buffer drops and counts
-(``DROP_FULL``). The partition still takes its release, unless the buffer drops the marker itself (Timeslices and
+(``DROP_FULL``). While it lasts, the partition stays urgent and the insert side takes every cycle of that bank, so its
+lookups wait until the run ends. The partition still takes its release, unless the buffer drops the marker itself (Timeslices and
 epochs).
 
 Pool
