@@ -16,7 +16,7 @@ module hdb_partition_tb;
   localparam int EMPTY_GAP = 400;               // rx_clk cycles after the marker of a timeslice without words
   localparam int FLOOD_TIMESLICE = TIMESLICES;  // short timeslice whose fill starts under closed lookups
   localparam int FLOOD_WORDS = 4;
-  localparam int FLOOD_TAIL = 40;               // core cycles of closed lookups after the next release
+  localparam int FLOOD_LENGTH = 80;             // core cycles of closed lookups after the flooded release
   localparam int FLOOD_SETTLE = 64;             // idle core cycles before the flooded release
   localparam longint WATCHDOG_CYCLES = 60000;
 
@@ -322,7 +322,6 @@ module hdb_partition_tb;
   longint flight_cycle = -1;                    // its lookup that the release closes in flight
   longint flood_from = -1;                      // core cycles in which that port takes closed lookups
   longint flood_until = -1;
-  longint flood_release_cycle = -1;             // the release after the flooded one
   longint flooded_release_cycle = -1;
 
   always @(posedge core_clk) begin
@@ -346,9 +345,8 @@ module hdb_partition_tb;
   endfunction
 
   // The flooded release closes a lookup whose bucket read is in flight, so its port holds it for a few cycles, and
-  // the flood follows it without a gap. The lookup goes into the port's entry of the same number, so that the four
-  // runs try a different entry each. Every other port and the insert unit are idle, so the fill starts a fixed
-  // number of cycles after the release.
+  // the flood follows it. The lookup goes into the port's entry of the same number, so that the four runs try a
+  // different entry each. Every other port and the insert unit are idle.
   task automatic release_in_flight();
     int padding;
     while (outstanding_count > 0) begin
@@ -383,8 +381,6 @@ module hdb_partition_tb;
         release_in_flight();
       end else if (j % 3 == 2) begin
         repeat (2 + control_random.draw(8)) @(negedge core_clk);
-      end else if (j == FLOOD_TIMESLICE + 1) begin
-        repeat (4) @(negedge core_clk);
       end else begin
         while (outstanding_count > 0) begin
           @(negedge core_clk);
@@ -397,13 +393,12 @@ module hdb_partition_tb;
       ts_release_epoch = epoch_of(j);
       releases++;
       open_timeslice = -1;
-      // The flood's first request reaches the port in the cycle in which the lookup in flight ends
+      // The flood leaves the lookup in flight alone in its port for the first reads of the fill's flag, and stops
+      // after a fixed time, whatever the fill does
       if (j == FLOOD_TIMESLICE) begin
         flooded_release_cycle = core_cycles;
         flood_from = core_cycles + 3;
-      end else if (j == FLOOD_TIMESLICE + 1) begin
-        flood_release_cycle = core_cycles;
-        flood_until = core_cycles + 1 + FLOOD_TAIL;
+        flood_until = core_cycles + 3 + FLOOD_LENGTH;
       end
       @(negedge core_clk);
       ts_release = 1'b0;
@@ -469,6 +464,7 @@ module hdb_partition_tb;
   class lookup_record;
     logic [REQ_W-1:0] data;
     bit               other_epoch;              // not of the open epoch: one retired result
+    int               timeslice;
     int               release_serial;           // releases made before it was sent
     int               chain_length;             // pool entries of its bucket
     int               results;
@@ -551,6 +547,7 @@ module hdb_partition_tb;
     record = new();
     record.data = request;
     record.other_epoch = other_epoch;
+    record.timeslice = k;
     record.release_serial = releases;
     record.chain_length = 0;
     record.results = 0;
@@ -581,8 +578,11 @@ module hdb_partition_tb;
     lkp_req_data[engine*REQ_W +: REQ_W] = request;
   endtask
 
+  int probes = 0;                               // one lookup for each hit of FLOOD_TIMESLICE
+
   initial begin
     logic [REQ_W-1:0] request;
+    hit_t hit;
     for (int engine = 0; engine < ENGINES; engine++) begin
       credits[engine] = 0;
       tags[engine] = 0;
@@ -600,10 +600,18 @@ module hdb_partition_tb;
           send_request(engine, request, 1'b0, FLOOD_TIMESLICE - 2);
           tags[engine]++;
         end else if (engine == flood_engine && flood_from >= 0 && core_cycles >= flood_from
-                     && (flood_until < 0 || core_cycles < flood_until)) begin
+                     && core_cycles < flood_until) begin
           request = {6'(tags[engine]), flood_epoch, 38'(core_cycles)};
           send_request(engine, request, 1'b1, 0);
           tags[engine]++;
+        end else if (engine == flood_engine && open_timeslice == FLOOD_TIMESLICE && !stop_issue
+                     && probes < FLOOD_WORDS) begin
+          hit = stored[FLOOD_TIMESLICE][probes];
+          request = {6'(tags[engine]), epoch_of(FLOOD_TIMESLICE), hit[25:21], 2'(partition), hit[18:14],
+                     hit[13:10], 4'd0, hit[9:0], 8'd0};
+          send_request(engine, request, 1'b0, FLOOD_TIMESLICE);
+          tags[engine]++;
+          probes++;
         end else if (other_requests[engine].size() > 0) begin
           request = other_requests[engine].pop_front();
           request[47:42] = 6'(tags[engine]);
@@ -624,6 +632,7 @@ module hdb_partition_tb;
   int chain_results = 0;
   int retired_results = 0;
   int deepest = 0;
+  bit flood_found [FLOOD_WORDS];
 
   task automatic check_result(input int engine, input logic [RES_W-1:0] result, input logic credit);
     lookup_record record;
@@ -689,6 +698,13 @@ module hdb_partition_tb;
     if (found) begin
       if (!in_window(record.data, hit)) begin
         fail($sformatf("engine %0d hit %07h outside the window of request %012h", engine, hit, record.data));
+      end
+      if (record.timeslice == FLOOD_TIMESLICE && !record.other_epoch) begin
+        foreach (stored[FLOOD_TIMESLICE][i]) begin
+          if (stored[FLOOD_TIMESLICE][i] == hit) begin
+            flood_found[i] = 1'b1;
+          end
+        end
       end
       if (!from_pool) begin
         slot_results++;
@@ -769,61 +785,74 @@ module hdb_partition_tb;
   end
 
   // FILL START AGAINST CLOSED LOOKUPS
-  // The fill that starts after the release of FLOOD_TIMESLICE may insert its first word only once no port holds a
-  // request of the epoch that this release closed, and the fill pulse after the next release says that its words are
-  // written. The bench counts a request as held from the cycle after the port takes it to the cycle before its last
-  // result, which is never longer than the port keeps its entry.
-  bit closed_tag [ENGINES][64];
-  int closed_held = 0;
+  // After the release of FLOOD_TIMESLICE no bank may start the new fill, so ts_filled may not pulse, while a port
+  // holds a request of an epoch other than the open one. The bench counts a request as held from the cycle after the
+  // port takes it to the cycle before its last result, which is never longer than the port keeps its entry. The
+  // case tests the wait only if such a request is held in every cycle from the release until the flood stops.
+  bit held [ENGINES][64];
+  logic [EPOCH_W-1:0] held_epoch [ENGINES][64];
+  int other_held = 0;
   int fill_pulses = 0;
-  longint fill_start_cycle = -1;
-  longint quiet_cycle = -1;
+  longint quiet_cycle = -1;                     // first cycle of the quiet run before the fill pulse
+  longint last_held_cycle = -1;
   bit flood_checked = 1'b0;
 
   always @(posedge core_clk) begin
     logic [RES_W-1:0] result;
     logic [REQ_W-1:0] request;
+    logic [5:0] tag;
     if (rst_core_n) begin
       for (int engine = 0; engine < ENGINES; engine++) begin
         result = lkp_res_data[engine*RES_W +: RES_W];
-        if (lkp_res_valid[engine] === 1'b1 && result[57] && closed_tag[engine][result[63:58]]) begin
-          closed_tag[engine][result[63:58]] = 1'b0;
-          closed_held--;
+        tag = result[63:58];
+        if (lkp_res_valid[engine] === 1'b1 && result[57] && held[engine][tag]) begin
+          held[engine][tag] = 1'b0;
+          if (held_epoch[engine][tag] != epoch_of(FLOOD_TIMESLICE - 1)) begin
+            other_held--;
+          end
+        end
+      end
+
+      if (flooded_release_cycle >= 0 && core_cycles > flooded_release_cycle && !flood_checked) begin
+        if (other_held > 0) begin
+          quiet_cycle = -1;
+          last_held_cycle = core_cycles;
+        end else if (quiet_cycle < 0) begin
+          quiet_cycle = core_cycles;
+          if (core_cycles <= flood_until) begin
+            fail($sformatf("no lookup of an epoch other than %0d held in cycle %0d, before the flood ended: %s",
+                           epoch_of(FLOOD_TIMESLICE - 1), core_cycles, "the case no longer tests the wait"));
+          end
         end
       end
 
       if (ts_filled === 1'b1) begin
         fill_pulses++;
         if (fill_pulses == FLOOD_TIMESLICE + 1) begin
-          fill_start_cycle = core_cycles;
-          if (closed_held == 0) begin
-            fail($sformatf("no port held a lookup of closed epoch %0d when the fill of timeslice %0d started",
-                           flood_epoch, FLOOD_TIMESLICE));
-          end
-        end else if (fill_pulses == FLOOD_TIMESLICE + 2) begin
           flood_checked = 1'b1;
-          $display("BENCH timeslice %0d released at cycle %0d, fill started at %0d, next release %0d, filled %0d",
-                   FLOOD_TIMESLICE, flooded_release_cycle, fill_start_cycle, flood_release_cycle, core_cycles);
+          $display("BENCH timeslice %0d released at cycle %0d, closed lookups taken to %0d and held to %0d, %s%0d",
+                   FLOOD_TIMESLICE, flooded_release_cycle, flood_until - 1, last_held_cycle,
+                   "fill pulse at ", core_cycles);
           if (quiet_cycle < 0) begin
-            fail($sformatf("timeslice %0d filled while a port held a lookup of closed epoch %0d", FLOOD_TIMESLICE,
-                           flood_epoch));
-          end else if (quiet_cycle <= flood_release_cycle) begin
-            fail($sformatf("the closed lookups ended at cycle %0d, before the next release", quiet_cycle));
-          end else begin
-            $display("BENCH lookups of closed epoch %0d held to cycle %0d", flood_epoch, quiet_cycle - 1);
+            fail($sformatf("fill of timeslice %0d started while a port held a lookup of an epoch other than %0d",
+                           FLOOD_TIMESLICE, epoch_of(FLOOD_TIMESLICE - 1)));
+          end
+          if (last_held_cycle < 0) begin
+            fail($sformatf("no lookup of an epoch other than the open one was held after the release of %0d",
+                           FLOOD_TIMESLICE));
           end
         end
-      end
-      if (fill_start_cycle >= 0 && quiet_cycle < 0 && closed_held == 0) begin
-        quiet_cycle = core_cycles;
       end
 
       for (int engine = 0; engine < ENGINES; engine++) begin
         request = lkp_req_data[engine*REQ_W +: REQ_W];
-        if (flight_cycle >= 0 && core_cycles >= flight_cycle && lkp_req_valid[engine] === 1'b1
-            && request[41:38] == flood_epoch) begin
-          closed_tag[engine][request[47:42]] = 1'b1;
-          closed_held++;
+        tag = request[47:42];
+        if (lkp_req_valid[engine] === 1'b1) begin
+          held[engine][tag] = 1'b1;
+          held_epoch[engine][tag] = request[41:38];
+          if (request[41:38] != epoch_of(FLOOD_TIMESLICE - 1)) begin
+            other_held++;
+          end
         end
       end
     end
@@ -856,6 +885,11 @@ module hdb_partition_tb;
   task automatic finish_run();
     if (!flood_checked) begin
       fail($sformatf("the fill of timeslice %0d was never checked against closed lookups", FLOOD_TIMESLICE));
+    end
+    foreach (flood_found[i]) begin
+      if (!flood_found[i]) begin
+        fail($sformatf("hit %07h of timeslice %0d never found", stored[FLOOD_TIMESLICE][i], FLOOD_TIMESLICE));
+      end
     end
     expect_register(0, "WORDS_INSERTED", words_kept);
     expect_register(1, "DROP_RANGE", words_foreign);
