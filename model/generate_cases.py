@@ -70,6 +70,9 @@ SKEW_LOAD_SEEDS = 140        # eight steps each, about the engines' peak in a 32
 HOT_BANK_HITS = 330          # in one bank of one partition, at 0.35 words a core cycle
 HOT_BANK_SLOTS = 707
 HOT_BANK_GAP = 32
+HELD_BURST = 160             # back-to-back words into one bank, which leave the elastic buffer full
+HELD_GAP = 6                 # idle rx_clk cycles between the burst and the marker held behind it
+HELD_LEAD = 12               # lane words by which the other lanes' markers come first
 BANK_WALK_SEEDS = 80         # of them, seeds that walk chains in the bank of the next boundary
 BANK_WALK_STEPS = 8
 BANK_WALK_HITS = 5
@@ -982,13 +985,16 @@ def hot_partition(case):
     # Then one bank of partition 1 gets 330 hits a timeslice, at 0.35 words a core cycle, while the seeds of the
     # open timeslice look up that bank. Its insert backlog may make the elastic buffer drop words, but the partition
     # must not miss a release. The other lanes carry 150 hits a timeslice. First one such timeslice with markers
-    # within 2 words and 120 seeds that step through the bank, then three with markers within 4 words.
+    # within 2 words and 120 seeds that step through the bank, then three with markers within 4 words. Then a
+    # burst into the bank holds the hot lane's marker in its elastic buffer past the release timeout, while the
+    # other lanes' markers come 12 words earlier.
     lane, bank = 1, 2
     since = final_check_cycles(checked, occupancy=True)
     index = max(index, start_index(case, since))
     phase = []
     plans = [("plain", (0, 0, 0, 0)), ("hot", (1, 0, 2, 1)), ("hot", (3, 0, 4, 2)), ("hot", (2, 0, 1, 4)),
-             ("hot", (4, 0, 3, 3)), ("plain", (0, 0, 0, 0)), ("last", (0, 0, 0, 0))]
+             ("hot", (4, 0, 3, 3)), ("burst", (0, 0, 0, 0)), ("plain", (0, HELD_LEAD, 0, 0)),
+             ("last", (0, 0, 0, 0))]
     for number, (kind, skew_here) in enumerate(plans, 6):
         phase.append(release_estimate(case, index, skew_here))
         if kind == "last":
@@ -1004,6 +1010,8 @@ def hot_partition(case):
             lengths[lane] = HOT_BANK_SLOTS
             counts[lane] = HOT_BANK_HITS
             hits = bank_hits(case, lane, bank, HOT_BANK_HITS)
+        elif kind == "burst":
+            counts[lane] = 0
         if number == 6:
             seeds, walk_hits = bank_walks(case, lane, bank, count=120)
             hits += walk_hits
@@ -1019,6 +1027,11 @@ def hot_partition(case):
                 entry = case.slots[lane].get(j)
                 if entry and entry[0] == "data":
                     case.slots[lane][j] = ("data", entry[1], "overflow")
+        elif kind == "burst":
+            marker = start + length + skew_next[lane]
+            burst = range(marker - HELD_GAP - HELD_BURST, marker - HELD_GAP)
+            for j, hit in zip(burst, bank_hits(case, lane, bank, HELD_BURST)):
+                case.put(lane, j, "data", hit, "overflow")
         index += length
     case.solve()
     for plan in case.plans[:hot_seeds]:
