@@ -270,7 +270,7 @@ eco-partition-skew:
 # 26's database (which run 28 keeps up to its shift pass), whose ECO stopped at -0.329 ns with the capture
 # registers of its worst paths clocked up to 0.22 ns before their launching registers. Put in after
 # routing, the same delays left routing that did not converge; put in at the tree (partition run 29, a
-# trial in a clone), sign-off read -0.112 ns over 3 endpoints. The layout of record, run 28, has it off.
+# trial in a clone), sign-off read -0.112 ns over 3 endpoints. The partition's configuration names the list.
 PARTITION_SKEW_LIST := $(FLOW_DIR)/hdb_partition/useful_skew.txt
 PARTITION_SKEW_CELLS := sg13g2_buf_1 0.12 sg13g2_buf_2 0.145 sg13g2_buf_4 0.175 sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.31
 useful-skew-list: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
