@@ -156,7 +156,7 @@ module hdb_engine
   logic [1:0]            slot_need [SLOT_SPACE];       // requests still to issue
   logic [1:0]            slot_out [SLOT_SPACE];        // requests waiting for their last result
   logic [2*SLOT_SPACE-1:0] half_seen;                  // first result of the request is in
-  logic [7:0]            half_stamp [2*SLOT_SPACE];
+  logic [7:0]            half_count [2*SLOT_SPACE];  // cycles since the issue register, at most 255
 
   for (genvar s = SLOTS; s < SLOT_SPACE; s++) begin : g_slot_padding
     assign slot_phase[s] = FREE;
@@ -182,8 +182,8 @@ module hdb_engine
     assign slot_out[s] = '0;
     assign half_seen[2*s] = 1'b0;
     assign half_seen[2*s+1] = 1'b0;
-    assign half_stamp[2*s] = '0;
-    assign half_stamp[2*s+1] = '0;
+    assign half_count[2*s] = '0;
+    assign half_count[2*s+1] = '0;
   end
 
   // STORE
@@ -999,42 +999,19 @@ module hdb_engine
   end
 
   // LATENCY
-  // Each request half stamps its issue cycle. Its first result in the input register gives the latency.
-  logic [7:0]            cycle_q;
+  // Each request half counts the cycles from its issue register on, up to 255, and stops at its first result
+  // in the input register, which gives the latency.
   logic [7:0]            latency_max;
   logic [7:0]            max_latency_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cycle_q <= '0;
-    end else begin
-      cycle_q <= cycle_q + 1'b1;
-    end
-  end
-
-  for (genvar h = 0; h < HALVES; h++) begin : g_stamp
+  for (genvar h = 0; h < HALVES; h++) begin : g_count
     logic       issued;
     logic       first_seen;
     logic       seen_q;
-    logic       stamp_clk;
-    logic [7:0] stamp_q;
+    logic       count_clk;
+    logic [7:0] count_q;
 
     assign issued = issue_go & (issue_half == HALF_W'(h));
-
-    hdb_clock_gate u_stamp_gate (
-      .clk       (clk),
-      .enable    (issued),
-      .test_mode (test_mode),
-      .gated_clk (stamp_clk)
-    );
-
-    always_ff @(posedge stamp_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stamp_q <= '0;
-      end else begin
-        stamp_q <= cycle_q + 1'b1;
-      end
-    end
 
     always_comb begin
       first_seen = 1'b0;
@@ -1055,7 +1032,24 @@ module hdb_engine
       end
     end
 
-    assign half_stamp[h] = stamp_q;
+    hdb_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (issued | (~seen_q & ~&count_q)),
+      .test_mode (test_mode),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (issued) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 1'b1;
+      end
+    end
+
+    assign half_count[h] = count_q;
     assign half_seen[h] = seen_q;
   end
 
@@ -1069,7 +1063,7 @@ module hdb_engine
       if (!rst_n) begin
         latency_q[p] <= '0;
       end else if (result_valid_q[p] && !half_seen[result_tag[p]]) begin
-        latency_q[p] <= cycle_q - half_stamp[result_tag[p]];
+        latency_q[p] <= half_count[result_tag[p]];
       end else begin
         latency_q[p] <= '0;
       end
