@@ -9,10 +9,8 @@ module hdb_engine
   // SEEDS
   output logic                        seed_free,          // a seed can be taken in this cycle
   input  logic                        seed_take,
-  input  logic [SEED_W-1:0]           seed_data,          // held until seed_done for a seed without steps
-  input  logic                        seed_steps,         // last_layer lies above first_layer
+  input  logic [SEED_W-1:0]           seed_data,
   input  logic                        seed_retired,       // its timeslice has closed already
-  output logic                        seed_done,          // the road of a seed without steps has left
 
   // TIMESLICE
   input  logic [EPOCH_W-1:0]          open_epoch,
@@ -28,6 +26,7 @@ module hdb_engine
   // ROADS
   output logic                        road_valid,
   output logic [ROAD_W-1:0]           road_data,          // hits field is left zero
+  output logic                        road_urgent,        // a slot waits behind this road
   input  logic                        road_take,
 
   // COUNTERS
@@ -59,7 +58,7 @@ module hdb_engine
   typedef enum logic [1:0] {
     READ_ENTRY,
     READ_SLOT_ROAD,
-    READ_HEAD_ROAD
+    READ_RING_ROAD
   } read_kind_t;
 
   // Lowest set bit
@@ -187,31 +186,31 @@ module hdb_engine
   end
 
   // STORE
-  // The store holds the seeds in the order they come, each written once as its upper 64 bits and its lower
-  // 32 bits at one address. The oldest entry is read into a slot, or straight into a road when its timeslice
-  // has closed. A slot keeps the entry of its candidate until the road leaves, and a seed is written only
-  // where no slot holds the entry.
-  logic [INDEX_W-1:0]    write_index_q;
-  logic [INDEX_W-1:0]    head_index_q;             // oldest entry not yet read
-  logic [INDEX_W:0]      waiting_q;                // entries written and not yet read
-  logic [INDEX_W:0]      head_retired_q;           // the oldest waiting entries whose timeslice has closed
+  // The store is a ring of seeds in the order they come, each written once as its upper 64 bits and its lower
+  // 32 bits at one address. From the oldest on, the ring holds the retired entries, which leave as roads, the
+  // entries that slots hold, and the waiting entries of the open timeslice, which free slots read. A slot keeps
+  // the entry of its candidate until its road leaves, and a seed is written only where no slot holds the entry.
+  logic [INDEX_W:0]      write_q;
+  logic [INDEX_W:0]      head_q;                   // oldest waiting entry
+  logic [INDEX_W:0]      span_end_q;               // end of the retired entries
+  logic [INDEX_W:0]      retire_q;                 // oldest retired entry, at span_end_q and head_q when none
+  logic                  hole_valid_q;             // entries that slots read lie among the retired ones
+  logic [INDEX_W:0]      hole_start_q;
+  logic [INDEX_W:0]      hole_end_q;
   logic [SLOTS-1:0]      slot_holds_write;
   logic                  seed_write;
-  logic                  zero_owned_q;             // a seed without steps waits for its road to leave
-  logic                  zero_done_q;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_holds
-    assign slot_holds_write[s] = (slot_phase[s] != FREE) & (slot_index[s] == write_index_q);
+    assign slot_holds_write[s] = (slot_phase[s] != FREE) & (slot_index[s] == write_q[INDEX_W-1:0]);
   end
 
-  assign seed_free = (waiting_q != 7'(CANDIDATES)) & (slot_holds_write == '0) & ~zero_owned_q;
-  assign seed_write = seed_take & seed_steps;
-  assign seed_done = zero_done_q;
+  assign seed_free = ((write_q - retire_q) != (INDEX_W + 1)'(CANDIDATES)) & (slot_holds_write == '0);
+  assign seed_write = seed_take;
 
   // READS
-  // One store operation a cycle: a seed write first, then a slot's road, a road of the oldest entry, and an
-  // entry into a free slot. A road holds the store's read registers until it leaves, so no read starts
-  // while one is on its way or offered.
+  // One store operation a cycle: a seed write first, then a slot's road, an entry into a free slot, and a
+  // road of the oldest retired entry. A road holds the store's read registers until it leaves, so no read
+  // starts while one is on its way or offered. A write leaves the read registers as they are.
   logic                  read1_valid_q;
   read_kind_t            read1_kind_q;
   logic [SLOT_W-1:0]     read1_slot_q;
@@ -219,57 +218,52 @@ module hdb_engine
   read_kind_t            read2_kind_q;
   logic [SLOT_W-1:0]     read2_slot_q;
   logic                  road_busy;
-  logic                  road_offer_store;
-  logic                  road_offer_zero;
+  logic                  road_offer;
   logic                  read_hold;
   logic [SLOTS-1:0]      slot_wants_road;
   logic [SLOTS-1:0]      slot_is_free;
+  logic                  retired_waiting;
   logic                  slot_road_read;
-  logic                  head_road_read;
   logic                  entry_read;
+  logic                  ring_road_read;
   logic                  read_go;
   read_kind_t            read_kind;
   logic [SLOT_W-1:0]     road_slot;
   logic [SLOT_W-1:0]     entry_slot;
-  logic [SLOT_W-1:0]     read_slot;
   logic [INDEX_W-1:0]    read_address;
-  logic                  head_take;
   logic                  slot_take;
+  logic                  ring_take;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_wants
     assign slot_wants_road[s] = slot_phase[s] == ROAD;
     assign slot_is_free[s] = slot_phase[s] == FREE;
   end
 
-  assign road_offer_store = read2_valid_q & (read2_kind_q != READ_ENTRY);
-  assign road_busy = (read1_valid_q & (read1_kind_q != READ_ENTRY)) | road_offer_store;
-  assign road_offer_zero = zero_owned_q & ~road_busy;
-  assign read_hold = road_offer_store & ~road_take;
+  assign road_offer = read2_valid_q & (read2_kind_q != READ_ENTRY);
+  assign road_busy = (read1_valid_q & (read1_kind_q != READ_ENTRY)) | road_offer;
+  assign read_hold = road_offer & ~road_take;
+  assign retired_waiting = retire_q != span_end_q;
 
   assign road_slot = SLOT_W'(lowest_set(16'(slot_wants_road)));
   assign entry_slot = SLOT_W'(lowest_set(16'(slot_is_free)));
-  assign slot_road_read = ~seed_write & ~road_busy & ~zero_owned_q & (slot_wants_road != '0);
-  assign head_road_read = ~seed_write & ~road_busy & ~zero_owned_q & (slot_wants_road == '0)
-                        & (head_retired_q != '0);
-  assign entry_read = ~seed_write & ~road_busy & (head_retired_q == '0) & (waiting_q != '0)
-                    & (slot_is_free != '0) & ~slot_road_read;
-  assign read_go = slot_road_read | head_road_read | entry_read;
-  assign slot_take = road_take & road_offer_store & (read2_kind_q == READ_SLOT_ROAD);
-  assign head_take = road_take & road_offer_store & (read2_kind_q == READ_HEAD_ROAD);
+  assign slot_road_read = ~seed_write & ~road_busy & (slot_wants_road != '0);
+  assign entry_read = ~seed_write & ~road_busy & ~slot_road_read & (head_q != write_q) & (slot_is_free != '0)
+                    & ~hole_valid_q;
+  assign ring_road_read = ~seed_write & ~road_busy & (slot_wants_road == '0) & ~entry_read & retired_waiting;
+  assign read_go = slot_road_read | entry_read | ring_road_read;
+  assign slot_take = road_take & road_offer & (read2_kind_q == READ_SLOT_ROAD);
+  assign ring_take = road_take & road_offer & (read2_kind_q == READ_RING_ROAD);
 
   always_comb begin
     if (slot_road_read) begin
       read_kind = READ_SLOT_ROAD;
-      read_slot = road_slot;
       read_address = slot_index[road_slot];
-    end else if (head_road_read) begin
-      read_kind = READ_HEAD_ROAD;
-      read_slot = entry_slot;
-      read_address = head_index_q;
-    end else begin
+    end else if (entry_read) begin
       read_kind = READ_ENTRY;
-      read_slot = entry_slot;
-      read_address = head_index_q;
+      read_address = head_q[INDEX_W-1:0];
+    end else begin
+      read_kind = READ_RING_ROAD;
+      read_address = retire_q[INDEX_W-1:0];
     end
   end
 
@@ -284,7 +278,7 @@ module hdb_engine
     end else begin
       read1_valid_q <= read_go;
       read1_kind_q <= read_kind;
-      read1_slot_q <= read_slot;
+      read1_slot_q <= slot_road_read ? road_slot : entry_slot;
       if (!read_hold) begin
         read2_valid_q <= read1_valid_q;
         read2_kind_q <= read1_kind_q;
@@ -301,7 +295,7 @@ module hdb_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SEED_W-1:0]     stored_seed;
 
-  assign store_address = seed_write ? write_index_q : read_address;
+  assign store_address = seed_write ? write_q[INDEX_W-1:0] : read_address;
 
   hdb_sram_64x64 u_store_upper (
     .clk     (clk),
@@ -323,52 +317,70 @@ module hdb_engine
 
   assign stored_seed = {upper_rdata, lower_rdata[31:0]};
 
-  // Ring pointers. A close marks every waiting entry retired. A seed written later with its timeslice
-  // closed finds only retired entries before it, so the retired ones always lie at the head.
-  logic                  head_pop;
-  logic                  write_retired;
-  logic [INDEX_W:0]      waiting_next;
+  // RING POINTERS
+  // A close retires every waiting entry: the head and the end of the retired span move to the write pointer. A
+  // seed written with its timeslice closed comes before any seed of the next timeslice, so it joins the
+  // retired entries the same way. While no retired entry is left, the retire pointer and the span's end follow
+  // the head. When a close finds retired entries left, the entries that slots read since the last close lie
+  // between them and the new ones. The retire pointer jumps over that hole, and no entry is read into a slot
+  // until it has, so there is never more than one.
+  logic [INDEX_W:0]      write_after;
+  logic [INDEX_W:0]      head_after;
+  logic [INDEX_W:0]      retire_step;
+  logic                  retire_jump;
+  logic [INDEX_W:0]      retire_after;
+  logic                  drained;
+  logic                  retire_event;
+  logic                  hole_open;
+  logic                  hole_clk;
 
-  assign head_pop = entry_read | head_take;
-  assign write_retired = seed_retired | close;
-  assign waiting_next = waiting_q + (INDEX_W + 1)'(seed_write) - (INDEX_W + 1)'(head_pop);
+  assign write_after = write_q + (INDEX_W + 1)'(seed_write);
+  assign head_after = head_q + (INDEX_W + 1)'(entry_read);
+  assign retire_step = retire_q + 1'b1;
+  assign retire_jump = hole_valid_q & (retire_step == hole_start_q);
+  assign retire_after = ~ring_take ? retire_q : retire_jump ? hole_end_q : retire_step;
+  assign drained = retire_after == span_end_q;
+  assign retire_event = close | (seed_write & seed_retired);
+  assign hole_open = retire_event & ~drained & (head_after != span_end_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index_q <= '0;
-      head_index_q <= '0;
-      waiting_q <= '0;
-      head_retired_q <= '0;
+      write_q <= '0;
+      head_q <= '0;
+      span_end_q <= '0;
+      retire_q <= '0;
+      hole_valid_q <= 1'b0;
     end else begin
-      if (seed_write) begin
-        write_index_q <= write_index_q + 1'b1;
+      write_q <= write_after;
+      head_q <= retire_event ? write_after : head_after;
+      if (retire_event) begin
+        span_end_q <= write_after;
+      end else if (drained) begin
+        span_end_q <= head_after;
       end
-      if (head_pop) begin
-        head_index_q <= head_index_q + 1'b1;
-      end
-      waiting_q <= waiting_next;
-      if (close) begin
-        head_retired_q <= waiting_next;
-      end else begin
-        head_retired_q <= head_retired_q + (INDEX_W + 1)'(seed_write & write_retired)
-                        - (INDEX_W + 1)'(head_take);
+      retire_q <= drained ? head_after : retire_after;
+      if (hole_open) begin
+        hole_valid_q <= 1'b1;
+      end else if (ring_take && retire_jump) begin
+        hole_valid_q <= 1'b0;
       end
     end
   end
 
-  // SEED WITHOUT STEPS
-  // Its road leaves straight from the seed link's register, which holds the seed until seed_done.
-  always_ff @(posedge clk or negedge rst_n) begin
+  hdb_clock_gate u_hole_gate (
+    .clk       (clk),
+    .enable    (hole_open),
+    .test_mode (test_mode),
+    .gated_clk (hole_clk)
+  );
+
+  always_ff @(posedge hole_clk or negedge rst_n) begin
     if (!rst_n) begin
-      zero_owned_q <= 1'b0;
-      zero_done_q <= 1'b0;
+      hole_start_q <= '0;
+      hole_end_q <= '0;
     end else begin
-      zero_done_q <= road_take & road_offer_zero;
-      if (seed_take && !seed_steps) begin
-        zero_owned_q <= 1'b1;
-      end else if (road_take && road_offer_zero) begin
-        zero_owned_q <= 1'b0;
-      end
+      hole_start_q <= span_end_q;
+      hole_end_q <= head_after;
     end
   end
 
@@ -378,7 +390,8 @@ module hdb_engine
   // the best hit sets its mask bit and may recentre the position. A step that a close cut short, or whose
   // lookup came back retired, is dropped, so the road shows the state before it. The walk then either
   // ends in a road or takes its next step, whose position is moved here and whose window is split in the
-  // next cycle. A loaded entry holds the shared load path for its cycle, so no step starts then.
+  // next cycle. A seed whose last layer is not above its first ends at its first start without a step. A
+  // loaded entry holds the shared load path for its cycle, so no step starts then.
   logic [SLOTS-1:0]      start_ready;
   logic                  start_go;
   logic [SLOT_W-1:0]     start_slot;
@@ -449,7 +462,7 @@ module hdb_engine
     end
   end
 
-  assign start_road = start_retired | start_cut | (start_layer == slot_last_layer[start_slot]);
+  assign start_road = start_retired | start_cut | (start_layer >= slot_last_layer[start_slot]);
 
   // Shared load path of the slots' walk state: a loaded entry or a step start
   logic [18:0]           load_position;
@@ -796,7 +809,7 @@ module hdb_engine
       if (!rst_n) begin
         index_q <= '0;
       end else begin
-        index_q <= head_index_q;
+        index_q <= head_q[INDEX_W-1:0];
       end
     end
 
@@ -1085,26 +1098,22 @@ module hdb_engine
   end
 
   // ROAD
-  // The road is offered while the store's read registers hold its words, and the slot or the entry is freed
-  // when the road output takes it.
+  // The road is offered while the store's read registers hold its words: a walk's road with the slot's state,
+  // a retired entry's road from the seed alone. The slot or the entry is freed when the road output takes it.
+  // A retired seed without steps gives a complete road.
   logic [ROAD_W-1:0]     walk_road;
+  logic [ROAD_W-1:0]     ring_road;
   logic [SLOT_W-1:0]     road_from;
 
   assign road_from = read2_slot_q;
-  assign walk_road = {stored_seed[95:64], slot_layer[road_from] != slot_last_layer[road_from], 5'd0,
+  assign walk_road = {stored_seed[95:64], slot_layer[road_from] < slot_last_layer[road_from], 5'd0,
                       slot_layer[road_from], slot_mask[road_from], slot_position[road_from], stored_seed[34:1]};
 
-  always_comb begin
-    if (road_offer_store && read2_kind_q == READ_SLOT_ROAD) begin
-      road_data = walk_road;
-    end else if (road_offer_store) begin
-      road_data = seed_road(stored_seed, 1'b1);
-    end else begin
-      road_data = seed_road(seed_data, 1'b0);
-    end
-  end
-
-  assign road_valid = road_offer_store | road_offer_zero;
+  assign ring_road = seed_road(stored_seed, stored_seed[58:54] > stored_seed[63:59]);
+  assign road_valid = road_offer;
+  assign road_data = (read2_kind_q == READ_SLOT_ROAD) ? walk_road : ring_road;
+  assign road_urgent = road_offer & ((slot_wants_road != '0) | ((head_q != write_q) & (slot_is_free != '0)
+                                                                & ~hole_valid_q));
 
   // COUNTERS
   logic                  steps_clk;

@@ -9,6 +9,7 @@ module hdb_road_output
   // ENGINES
   input  logic [ENGINES-1:0]         engine_valid,
   input  logic [ENGINES*ROAD_W-1:0]  engine_road,
+  input  logic [ENGINES-1:0]         engine_urgent,     // a slot waits behind the offered road
   output logic [ENGINES-1:0]         engine_take,
 
   // ROAD LINK
@@ -25,11 +26,14 @@ module hdb_road_output
   localparam int ENGINE_W = (ENGINES > 1) ? $clog2(ENGINES) : 1;
 
   // ENGINE CHOICE
-  // Round robin: the first waiting engine above the last one taken, else the first waiting one. A road is
-  // taken whenever the link register is empty or moves on in this cycle. Each engine holds its road until
-  // then, so no skid register is needed.
+  // Round robin: the first waiting engine above the last one taken, else the first waiting one. Engines with
+  // an urgent road go before the others, because the road that leaves frees the store's read registers,
+  // which a finished walk or a free slot waits for. A road is taken whenever the link register is empty or
+  // moves on in this cycle. Each engine holds its road until then, so no skid register is needed.
   logic [ENGINE_W-1:0] engine_last_q;
   logic [ENGINE_W-1:0] engine_next;
+  logic [ENGINES-1:0]  engine_urgent_valid;
+  logic [ENGINES-1:0]  engine_chosen_from;
   logic [ENGINES-1:0]  engine_above;
   logic                take;
   logic [ROAD_W-1:0]   chosen;
@@ -38,12 +42,14 @@ module hdb_road_output
   logic                main_valid_q;
   logic                main_free;
 
-  assign engine_above = engine_valid & ~((ENGINES'(2) << engine_last_q) - ENGINES'(1));
+  assign engine_urgent_valid = engine_valid & engine_urgent;
+  assign engine_chosen_from = (engine_urgent_valid != '0) ? engine_urgent_valid : engine_valid;
+  assign engine_above = engine_chosen_from & ~((ENGINES'(2) << engine_last_q) - ENGINES'(1));
 
   always_comb begin
     engine_next = engine_last_q;
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (engine_valid[e]) begin
+      if (engine_chosen_from[e]) begin
         engine_next = ENGINE_W'(e);
       end
     end

@@ -19,9 +19,7 @@ module hdb_seed_input
   input  logic [ENGINES-1:0]  engine_free,
   output logic [ENGINES-1:0]  engine_take,
   output logic [SEED_W-1:0]   engine_seed,
-  output logic                engine_seed_steps,    // last_layer lies above first_layer
   output logic                engine_seed_retired,  // its timeslice closed after the seed was taken
-  input  logic [ENGINES-1:0]  engine_seed_done,     // the road of a seed without steps has left
 
   // COUNTERS
   input  logic                clear,
@@ -68,40 +66,31 @@ module hdb_seed_input
   // HEAD REGISTER
   // A seed is classed when it is taken: one of an older or closed timeslice is dropped, one of the open
   // timeslice goes to an engine. If its timeslice closes before an engine is free, it still goes, and
-  // the engine ends it at once as retired. The engine writes a seed with steps into its store in the cycle
-  // it takes it. A seed without steps stays here, owned by its engine, until the engine has sent its road.
+  // the engine ends it at once as retired. The engine writes every seed into its store in the cycle it takes
+  // it, with or without steps.
   logic                link_late;
   logic                head_late_q;
-  logic                head_owned_q;
 
   assign link_late = link_difference[TS_W-1] | ((link_difference == '0) & ~open_valid);
   assign drop = head_valid_q & head_late_q;
-  assign accept = head_valid_q & ~head_late_q & ~head_owned_q & (engine_free != '0);
-  assign head_leave = (accept & engine_seed_steps) | drop | (head_owned_q & (engine_seed_done != '0));
+  assign accept = head_valid_q & ~head_late_q & (engine_free != '0);
+  assign head_leave = accept | drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
       head_late_q <= 1'b0;
       head_closed_q <= 1'b0;
-      head_owned_q <= 1'b0;
     end else if (link_take) begin
       head_valid_q <= 1'b1;
       head_late_q <= link_late;
       head_closed_q <= 1'b0;
-      head_owned_q <= 1'b0;
     end else if (head_leave) begin
       head_valid_q <= 1'b0;
       head_late_q <= 1'b0;
       head_closed_q <= 1'b0;
-      head_owned_q <= 1'b0;
-    end else begin
-      if (head_valid_q && !open_valid) begin
-        head_closed_q <= 1'b1;
-      end
-      if (accept) begin
-        head_owned_q <= 1'b1;
-      end
+    end else if (head_valid_q && !open_valid) begin
+      head_closed_q <= 1'b1;
     end
   end
 
@@ -155,7 +144,6 @@ module hdb_seed_input
   end
 
   assign engine_seed = head_q;
-  assign engine_seed_steps = head_q[58:54] > head_q[63:59];
   assign engine_seed_retired = head_closed_q | ~open_valid;
 
   // COUNTERS

@@ -128,11 +128,10 @@ module padma_hdb
   logic [ENGINES-1:0]          seed_free;
   logic [ENGINES-1:0]          seed_take;
   logic [SEED_W-1:0]           engine_seed;
-  logic                        engine_seed_steps;
   logic                        engine_seed_retired;
-  logic [ENGINES-1:0]          engine_seed_done;
   logic [ENGINES-1:0]          engine_road_valid;
   logic [ENGINES*ROAD_W-1:0]   engine_road;
+  logic [ENGINES-1:0]          engine_road_urgent;
   logic [ENGINES-1:0]          engine_road_take;
   logic [ENGINES*32-1:0]       engine_steps;
   logic [ENGINES*8-1:0]        engine_max_latency;
@@ -160,9 +159,7 @@ module padma_hdb
       .seed_free    (seed_free[e]),
       .seed_take    (seed_take[e]),
       .seed_data    (engine_seed),
-      .seed_steps   (engine_seed_steps),
       .seed_retired (engine_seed_retired),
-      .seed_done    (engine_seed_done[e]),
       .open_epoch   (open_epoch),
       .close        (release_pulse),
       .req_valid    (req_valid),
@@ -172,6 +169,7 @@ module padma_hdb
       .res_data     (res_data),
       .road_valid   (engine_road_valid[e]),
       .road_data    (engine_road[e*ROAD_W +: ROAD_W]),
+      .road_urgent  (engine_road_urgent[e]),
       .road_take    (engine_road_take[e]),
       .clear        (clear),
       .steps        (engine_steps[e*32 +: 32]),
@@ -218,9 +216,7 @@ module padma_hdb
     .engine_free         (seed_free),
     .engine_take         (seed_take),
     .engine_seed         (engine_seed),
-    .engine_seed_steps   (engine_seed_steps),
     .engine_seed_retired (engine_seed_retired),
-    .engine_seed_done    (engine_seed_done),
     .clear               (clear),
     .accepted            (seeds_accepted),
     .late                (seeds_late)
@@ -232,6 +228,7 @@ module padma_hdb
     .test_mode        (test_mode),
     .engine_valid     (engine_road_valid),
     .engine_road      (engine_road),
+    .engine_urgent    (engine_road_urgent),
     .engine_take      (engine_road_take),
     .road_valid       (road_valid),
     .road_data        (road_data),
