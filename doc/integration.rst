@@ -308,7 +308,8 @@ Lanes and timeslices
 * A seed of timeslice T must reach the block before the release of T+2. Later seeds are dropped
   and counted (``SEEDS_LATE``).
 * The track fitter may hold ``road_ready`` low for any time. Roads of a timeslice that closes meanwhile leave with
-  the ``incomplete`` flag.
+  the ``incomplete`` flag, except those of seeds without steps, which are always complete. Meanwhile the block keeps
+  taking seeds until its stores are full, at most 64 x ``ENGINES`` + 4 of them at the pins (260 with four engines).
 
 Power
 -----

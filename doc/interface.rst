@@ -245,6 +245,12 @@ the next-but-one marker, so a seed of T must be accepted before the release of T
 that are still being followed at the close leave with ``incomplete`` set. The seed input takes at most one seed
 every two cycles, and the register slice adds one cycle to a seed's way.
 
+A seed of the open timeslice goes to an engine whenever one has room in its store, whatever ``road_ready`` does and
+whether the seed has steps or not. While no road leaves, the block takes at most 64 x ``ENGINES`` + 4 seeds at its
+pins (260 with four engines): 64 in each engine's store, one road in the road link's register, and three seeds in
+the register slice and the seed input. Then ``seed_ready`` stays low until roads leave. A seed without steps gives a
+complete road, also when its timeslice closes before the road leaves.
+
 APB registers
 -------------
 
@@ -328,7 +334,7 @@ also clears ``ENGINE_MAX_LATENCY`` and sets ``ELASTIC_MIN`` to 16.
      - ``ENGINE_MAX_LATENCY``
      - RO
      - 0
-     - largest issue-to-first-result latency of engine E, in core cycles, 8 bits
+     - largest issue-to-first-result latency of engine E, in core cycles, 8 bits; a latency above 255 reads 255
    * - 0x400 + 0x40 E + 0x8
      - ``ENGINE_ROADS``
      - RO
@@ -530,7 +536,8 @@ Where requests meet
    * - Seed of a closed or older timeslice
      - dropped, ``SEEDS_LATE`` counts it
    * - Roads of several engines ready in one cycle
-     - round robin among the engines; the order is free
+     - engines in which a slot waits behind the offered road go first, round robin among them, then round robin
+       among the others; the order is free
    * - APB transfer while the core side is in reset
      - ends with ``apb_pslverr``, nothing is read or written
    * - APB reset during a transfer

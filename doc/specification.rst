@@ -313,9 +313,10 @@ Engines
 -------
 
 Each engine keeps up to 64 seeds in its store of two 64 x 64 SRAMs, a ring written once per seed (seed bits 95:32 in
-one SRAM, 31:0 in the other). Six slots follow candidates: a free slot reads the oldest waiting seed from the ring and
-keeps only what the walk changes (layer, position, layer mask, the step's centre and best key) with the seed fields
-that stepping needs. A candidate stays in its slot from its first step to its road. One step takes a candidate from layer ``L`` to ``L+1``:
+one SRAM, 31:0 in the other). Every seed that an engine takes is written, with or without steps. Six slots follow
+candidates: a free slot reads the oldest waiting seed from the ring and keeps only what the walk changes (layer,
+position, layer mask, the step's centre and best key) with the seed fields that stepping needs. A candidate stays in
+its slot from its first step until its road leaves. One step takes a candidate from layer ``L`` to ``L+1``:
 
 #. ``position = clamp(position + slope)`` to 0 .. 2^19 - 1.
 #. ``c = min(2047, position[18:8] + position[7])`` (rounded straw).
@@ -328,21 +329,46 @@ that stepping needs. A candidate stays in its slot from its first step to its ro
    ``{straw, 8'b0}``.
 #. The candidate's layer becomes ``L+1``.
 
-After the step to ``last_layer`` the road is sent straight from the store's read registers: the ring entry is read
-again for the seed's unchanging fields, and the slot adds position, reached layer and mask. The store is therefore
-used twice per seed whatever its length, and a slot's step loop is at least nine cycles, so six slots give a peak of
-about 0.67 steps per cycle. A seed with ``last_layer`` not above ``first_layer`` gives its road at once.
+After the step to ``last_layer`` the road is sent straight from the store's read registers: the ring entry is read again
+for the seed's unchanging fields, and the slot adds position, reached layer and mask. A seed with ``last_layer`` not
+above ``first_layer`` takes a slot like any other and ends at its first start, without a lookup, with a complete road.
+This holds also when its timeslice closes before the road leaves. The store is therefore used twice per seed after its
+write, whatever the seed's length, and a slot's step loop is at least nine cycles, so six slots give a peak of about
+0.67 steps per cycle.
 
 A road that leaves incomplete carries the state before the step that the close cut short. A step whose requests all
 came back before the close counts, and if it was the last step, the road is complete. ``ENGINE_STEPS`` counts the
 steps that were searched in full.
 
-At each release, every candidate in the store is of the epoch that closes, so the engine marks every waiting ring
-entry and every walking slot as retired, in flops. A retired candidate leaves as a road with ``incomplete`` set, without another
+At each release, every candidate in the store is of the epoch that closes, so the engine retires every waiting ring
+entry and every walking slot, in flops. A retired candidate leaves as a road with ``incomplete`` set, without another
 lookup. So does a candidate whose lookup comes back retired. The engine issues a request only while it holds a credit
 of that port, and takes one result a cycle from each partition.
 
-Seeds go to the engine with a free entry, round robin. Roads leave round robin among engines.
+The ring is written at its write pointer, and free slots read at its head, the oldest entry of the open timeslice.
+The retired entries lie from the retire pointer to the end of the retired span. A release moves the head and the end
+of the span to the write pointer, so the retired entries never stand in the way of the next timeslice's seeds. They
+leave from the retire pointer as roads of the seed alone, in ring order, and each entry stays in the ring until its
+road has left. While no retired entry is left, the retire pointer and the end of the span follow the head.
+
+When a release finds retired entries of the one before still in the ring, the entries that slots read in between
+lie among the retired ones, as a hole. The engine keeps the hole's bounds, and the retire pointer jumps over it
+after the last retired entry before it. No entry is read into a slot while a hole is kept, so there is never more
+than one. A hole forms only when the road link has not carried a whole release's retired roads by the next release,
+which with ``road_ready`` high does not happen (see the throughput budget). Under a longer stall of ``road_ready``
+the slots wait for the retired roads ahead of the hole.
+
+The store does one operation a cycle, in this order: a seed write, a road read for a slot whose walk has ended, an
+entry read into a free slot, and a road read at the retire pointer. A road holds the store's read registers from its
+read until the road output takes it, and no read starts meanwhile, so one engine sends at most one road every three
+cycles. A write leaves the read registers as they are. A seed is written when the ring has fewer than 64 entries
+from the retire pointer to the write pointer, and no slot holds the entry at the write pointer. While no road leaves,
+an engine therefore holds at most 64 seeds.
+
+Seeds go to the engine with a free entry, round robin. Roads leave round robin among the engines, and engines in which
+a slot waits behind the offered road go first: a slot whose walk has ended and waits for its road read, or a free
+slot while an entry waits at the head. Roads of one engine leave in the order of their reads, so a walk's road can
+pass retired roads of the same engine.
 
 Clocks
 ------
@@ -500,12 +526,51 @@ that, hits are dropped and counted once the pool is full.
 Throughput
 ~~~~~~~~~~
 
+The sustained goal is 0.4 steps per engine per cycle with uniformly hashed hits at full lane rate, for any seed supply
+that offers the engines enough work. The fullest load is a source that offers a seed of the open timeslice whenever
+``seed_ready`` is high (first layer 0 to 3, last layer 31, straw half width 3) while ``road_ready`` stays high. It
+fills every store, so each release retires up to 64 ring entries per engine, and the goal holds there as well.
+
 A slot walks one candidate at a time, and a step takes the request issue, the lookup latency (6 to 10 cycles) and the
-merge, at least nine cycles, so six slots give a peak of about 0.67 steps per cycle and the store, read twice per
-seed, is never the limit. The sustained goal is 0.4 steps per engine per cycle with uniformly hashed hits at full lane
-rate. Four engines at that rate issue
-about 2.4 requests per cycle (a window crosses a group boundary in about half of the steps at a straw half width of
-3), 0.15 per bank, next to the insert side's 0.375.
+merge, at least nine cycles, so six slots give a peak of about 0.67 steps per cycle. At full lane rate with every engine
+stepping, the lookups wait for bank grants and half of the steps issue two requests. In simulation at that load, with
+the fullest seed supply and 320-word timeslices, a step took 12.4 cycles at four engines and 12.7 at five, so six busy
+slots give 0.47 steps per cycle. Four engines at 0.4 issue about 2.4 requests per cycle (a window crosses a group
+boundary in about half of the steps at a straw half width of 3), 0.15 per bank, next to the insert side's 0.375.
+
+The rest of the budget is the time that slots spend without a candidate. A timeslice of the shortest length (320 lane
+words) lasts T = 427 core cycles.
+
+- From the release to the open of the next timeslice, about 12 cycles pass at full lane rate, while the last fill
+  pulses come in. Walks of the closed timeslice end meanwhile, at their next result.
+- After the open, the seed input passes one seed every two cycles, round robin, so an engine's k-th seed arrives
+  about 2(k - 1) x ``ENGINES`` + 2 cycles later. Its six slots wait about 5 x ``ENGINES`` cycles on average, 25 at
+  five engines.
+- A slot whose walk has ended waits for the road in its engine's read registers to leave, at most ``ENGINES``
+  cycles because the road link serves this engine first. Its own road read and offer then take three cycles and its
+  take at most ``ENGINES`` more, and its next entry read at most two cycles and the two read stages. That is at most
+  about 15 cycles. A walk of about 30 steps takes about 370 cycles, so in the shortest timeslice a slot ends at most
+  one walk before the release.
+
+At five engines, a slot thus waits at most about 12 + 25 + 15 = 52 of the 427 cycles, so the slots are busy 88% of
+the time, which gives 0.41 steps per engine per cycle. Fewer engines or longer timeslices give more. The simulation
+above gave 0.46 at four engines and 0.44 at five.
+
+Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road takes the store's
+read registers only when no walk's road and no entry read is waiting. A slot that becomes free while a retired road is
+offered waits for it to leave, which the road link's preference keeps within ``ENGINES`` cycles. Their load on the road
+link is bounded by the seed input: every accepted seed gives one road, and the seed input takes at most one seed every
+two cycles, so on average the road link carries at most 0.5 roads per cycle. At a release with full stores, up to 64 x
+``ENGINES`` retired roads wait (320 at five engines), and with the slots' roads up to 70 per engine. They leave at one
+per cycle, or at ``ENGINES`` / 3 per cycle when that is less, because each engine sends at most one road every three
+cycles. This never falls below the seed input's 0.5 seeds per cycle, so the rings regain room as fast as the seed input
+can fill it. The burst takes at most 350 cycles at five engines and 210 cycles at two, less than the shortest timeslice,
+so every retired entry has left before the next release and no hole forms.
+
+Each store does at most three operations per seed: its write, one read into a slot or as a retired road, and one road
+read after a walk. Seeds come round robin, on average at most 0.5 / ``ENGINES`` per engine per cycle, so a store is busy
+about half of the cycles at two engines, and less at more. An entry read waits at most for one write, because the
+seed input passes at most one seed every two cycles, and for one road read.
 
 Floorplan
 ---------
