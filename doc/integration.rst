@@ -307,9 +307,12 @@ Lanes and timeslices
   buffer drops words (``DROP_FULL``), and when it drops a marker the partition loses that timeslice's words.
 * A seed of timeslice T must reach the block before the release of T+2. Later seeds are dropped
   and counted (``SEEDS_LATE``).
-* The track fitter may hold ``road_ready`` low for any time. Roads of a timeslice that closes meanwhile leave with
-  the ``incomplete`` flag, except those of seeds without steps, which are always complete. Meanwhile the block keeps
-  taking seeds until its stores are full, at most 64 x ``ENGINES`` + 4 of them at the pins (260 with four engines).
+* The track fitter may hold ``road_ready`` low for any time. The engines keep walking meanwhile. When a timeslice
+  closes, its seeds still waiting in a store and its walks that the close cuts short leave with the ``incomplete``
+  flag. Walks that ended before the close and seeds without steps leave complete.
+* While no road leaves, the block keeps taking seeds until its engines are full, up to 70 x ``ENGINES`` + 4 accepted
+  seeds at the pins (284 with four engines). A timeslice that closes while retired roads of the one before still
+  wait can leave less room (Interface, Seed timing).
 
 Power
 -----

@@ -245,11 +245,13 @@ the next-but-one marker, so a seed of T must be accepted before the release of T
 that are still being followed at the close leave with ``incomplete`` set. The seed input takes at most one seed
 every two cycles, and the register slice adds one cycle to a seed's way.
 
-A seed of the open timeslice goes to an engine whenever one has room in its store, whatever ``road_ready`` does and
-whether the seed has steps or not. While no road leaves, the block takes at most 64 x ``ENGINES`` + 4 seeds at its
-pins (260 with four engines): 64 in each engine's store, one road in the road link's register, and three seeds in
-the register slice and the seed input. Then ``seed_ready`` stays low until roads leave. A seed without steps gives a
-complete road, also when its timeslice closes before the road leaves.
+A seed of the open timeslice goes to an engine whenever one has room, whatever ``road_ready`` does and whether the
+seed has steps or not. While no road leaves, the block accepts up to 70 x ``ENGINES`` + 4 seeds at its pins (284 with
+four engines), besides seeds dropped as late: 64 in each engine's store and 6 in its slots, one road in the road
+link's register, and three seeds in the register slice and the seed input. Then ``seed_ready`` stays low until roads
+leave. The number is less only when a timeslice closes with ``road_ready`` low and retired roads of the timeslice
+before still waiting. Then the seeds that the engine walked in between keep their room in its store until those
+roads have left (Specification, Engines).
 
 APB registers
 -------------
@@ -536,8 +538,8 @@ Where requests meet
    * - Seed of a closed or older timeslice
      - dropped, ``SEEDS_LATE`` counts it
    * - Roads of several engines ready in one cycle
-     - engines in which a slot waits behind the offered road go first, round robin among them, then round robin
-       among the others; the order is free
+     - engines whose offered road stands between a waiting seed and a slot go first, round robin among them, then
+       round robin among the others; the order is free
    * - APB transfer while the core side is in reset
      - ends with ``apb_pslverr``, nothing is read or written
    * - APB reset during a transfer

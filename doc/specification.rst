@@ -314,9 +314,10 @@ Engines
 
 Each engine keeps up to 64 seeds in its store of two 64 x 64 SRAMs, a ring written once per seed (seed bits 95:32 in
 one SRAM, 31:0 in the other). Every seed that an engine takes is written, with or without steps. Six slots follow
-candidates: a free slot reads the oldest waiting seed from the ring and keeps only what the walk changes (layer,
-position, layer mask, the step's centre and best key) with the seed fields that stepping needs. A candidate stays in
-its slot from its first step until its road leaves. One step takes a candidate from layer ``L`` to ``L+1``:
+candidates: a free slot reads the oldest waiting seed from the ring and keeps what the walk changes (layer, position,
+layer mask, the step's centre and best key) with the seed fields that stepping and the road need (``seed_id`` and
+``timeslice`` included). The ring entry is free once it has been read, and the candidate stays in its slot from its
+first step until its road leaves. One step takes a candidate from layer ``L`` to ``L+1``:
 
 #. ``position = clamp(position + slope)`` to 0 .. 2^19 - 1.
 #. ``c = min(2047, position[18:8] + position[7])`` (rounded straw).
@@ -329,10 +330,9 @@ its slot from its first step until its road leaves. One step takes a candidate f
    ``{straw, 8'b0}``.
 #. The candidate's layer becomes ``L+1``.
 
-After the step to ``last_layer`` the road is sent straight from the store's read registers: the ring entry is read again
-for the seed's unchanging fields, and the slot adds position, reached layer and mask. A seed with ``last_layer`` not
+After the step to ``last_layer`` the slot offers its road from its own registers. A seed with ``last_layer`` not
 above ``first_layer`` takes a slot like any other and ends at its first start, without a lookup, with a complete road.
-This holds also when its timeslice closes before the road leaves. The store is therefore used twice per seed after its
+This holds also when its timeslice closes before the road leaves. The store is therefore read once per seed after its
 write, whatever the seed's length, and a slot's step loop is at least nine cycles, so six slots give a peak of about
 0.67 steps per cycle.
 
@@ -348,27 +348,31 @@ of that port, and takes one result a cycle from each partition.
 The ring is written at its write pointer, and free slots read at its head, the oldest entry of the open timeslice.
 The retired entries lie from the retire pointer to the end of the retired span. A release moves the head and the end
 of the span to the write pointer, so the retired entries never stand in the way of the next timeslice's seeds. They
-leave from the retire pointer as roads of the seed alone, in ring order, and each entry stays in the ring until its
-road has left. While no retired entry is left, the retire pointer and the end of the span follow the head.
+leave from the retire pointer as roads of the seed alone, in ring order, and each retired entry stays in the ring
+until its road has left. While no retired entry is left, the retire pointer and the end of the span follow the head.
 
 When a release finds retired entries of the one before still in the ring, the entries that slots read in between
 lie among the retired ones, as a hole. The engine keeps the hole's bounds, and the retire pointer jumps over it
 after the last retired entry before it. No entry is read into a slot while a hole is kept, so there is never more
-than one. A hole forms only when the road link has not carried a whole release's retired roads by the next release,
-which with ``road_ready`` high does not happen (see the throughput budget). Under a longer stall of ``road_ready``
-the slots wait for the retired roads ahead of the hole.
+than one. The hole's entries count as ring entries until the retire pointer has passed them. A hole forms only when
+the road link has not carried a whole release's retired roads by the next release, which with ``road_ready`` high
+does not happen (see the throughput budget). When ``road_ready`` has been low for part of a timeslice and stays low
+over the release, the hole holds ring room that no seed uses, and the slots wait for the retired roads ahead of it.
 
-The store does one operation a cycle, in this order: a seed write, a road read for a slot whose walk has ended, an
-entry read into a free slot, and a road read at the retire pointer. A road holds the store's read registers from its
-read until the road output takes it, and no read starts meanwhile, so one engine sends at most one road every three
-cycles. A write leaves the read registers as they are. A seed is written when the ring has fewer than 64 entries
-from the retire pointer to the write pointer, and no slot holds the entry at the write pointer. While no road leaves,
-an engine therefore holds at most 64 seeds.
+The store does one operation a cycle, in this order: a seed write, an entry read into a free slot, and a road read at
+the retire pointer. A retired road holds the store's read registers from its read until the road output takes it,
+and no read starts meanwhile. With a seed write between, one engine thus sends a retired road every four cycles at
+most, every three without. A write leaves the read registers as they are. A seed is written when the ring has fewer
+than 64 entries from the retire pointer to the write pointer. While no road leaves, an engine therefore holds at most
+70 seeds, 64 in the ring and 6 in its slots, and it takes seeds until it holds that many, less any hole.
 
-Seeds go to the engine with a free entry, round robin. Roads leave round robin among the engines, and engines in which
-a slot waits behind the offered road go first: a slot whose walk has ended and waits for its road read, or a free
-slot while an entry waits at the head. Roads of one engine leave in the order of their reads, so a walk's road can
-pass retired roads of the same engine.
+An engine offers one road at a time. A retired road in the read registers goes first, because the next entry read
+waits for it, and otherwise the lowest slot whose walk has ended offers its road. So the walks' roads and the retired
+roads of one engine can pass each other.
+
+Seeds go to the engine with a free entry, round robin. Roads leave round robin among the engines, and engines whose
+road stands between a waiting entry and a slot go first: a retired road while an entry waits at the head, or a walk's
+road while an entry waits and no slot is free.
 
 Clocks
 ------
@@ -533,10 +537,12 @@ fills every store, so each release retires up to 64 ring entries per engine, and
 
 A slot walks one candidate at a time, and a step takes the request issue, the lookup latency (6 to 10 cycles) and the
 merge, at least nine cycles, so six slots give a peak of about 0.67 steps per cycle. At full lane rate with every engine
-stepping, the lookups wait for bank grants and half of the steps issue two requests. In simulation at that load, with
-the fullest seed supply and 320-word timeslices, a step took 12.4 cycles at four engines and 12.7 at five, so six busy
-slots give 0.47 steps per cycle. Four engines at 0.4 issue about 2.4 requests per cycle (a window crosses a group
-boundary in about half of the steps at a straw half width of 3), 0.15 per bank, next to the insert side's 0.375.
+stepping, the lookups wait for bank grants, and 3/8 of the steps issue two requests: at a straw half width of 3 a
+window crosses a group boundary when its centre modulo 16 is 0 to 2 or 13 to 15. In simulation at that load, with
+the fullest seed supply and 320-word timeslices, a step took 12.1 cycles at four engines and 12.6 at five, so six busy
+slots give 0.48 to 0.50 steps per cycle. A step issues 1.375 requests on average, so five engines at 0.45 issue 3.1 requests
+per cycle, 0.19 per bank of the 16. With the insert side's 0.375 a bank is then busy 0.57 of its cycles, and the
+insert side's half of a contested bank still covers its 0.375 and the scrub writes (see the insert load).
 
 The rest of the budget is the time that slots spend without a candidate. A timeslice of the shortest length (320 lane
 words) lasts T = 427 core cycles.
@@ -544,33 +550,38 @@ words) lasts T = 427 core cycles.
 - From the release to the open of the next timeslice, about 12 cycles pass at full lane rate, while the last fill
   pulses come in. Walks of the closed timeslice end meanwhile, at their next result.
 - After the open, the seed input passes one seed every two cycles, round robin, so an engine's k-th seed arrives
-  about 2(k - 1) x ``ENGINES`` + 2 cycles later. Its six slots wait about 5 x ``ENGINES`` cycles on average, 25 at
-  five engines.
-- A slot whose walk has ended waits for the road in its engine's read registers to leave, at most ``ENGINES``
-  cycles because the road link serves this engine first. Its own road read and offer then take three cycles and its
-  take at most ``ENGINES`` more, and its next entry read at most two cycles and the two read stages. That is at most
-  about 15 cycles. A walk of about 30 steps takes about 370 cycles, so in the shortest timeslice a slot ends at most
+  about 2(k - 1) x ``ENGINES`` + 2 cycles later. Its six slots wait about 5 x ``ENGINES`` + 2 cycles on average, 27
+  at five engines.
+- A slot whose walk has ended offers its road at once, unless a retired road of its engine is on its way, which
+  leaves within about ``ENGINES`` cycles because the road link serves engines with a waiting entry first. Its own take
+  comes within about ``ENGINES`` cycles more. The slot is then free in the next cycle, its entry read waits at most
+  for one seed write, and the two read stages and the load follow. That is at most about 2 x ``ENGINES`` + 5 cycles,
+  15 at five engines. A walk of about 30 steps takes about 370 cycles, so in the shortest timeslice a slot ends at most
   one walk before the release.
 
-At five engines, a slot thus waits at most about 12 + 25 + 15 = 52 of the 427 cycles, so the slots are busy 88% of
-the time, which gives 0.41 steps per engine per cycle. Fewer engines or longer timeslices give more. The simulation
-above gave 0.46 at four engines and 0.44 at five.
+At five engines, a slot thus waits at most about 12 + 27 + 15 = 54 of the 427 cycles, so the slots are busy 87% of
+the time, which gives 0.41 steps per engine per cycle. Fewer engines or longer timeslices give more. In simulation
+with the fullest seed supply, the rate was 0.464 at four engines and 0.447 at five with 320-word timeslices, and 0.478,
+0.450 and 0.445 at two, four and five engines with 512-word timeslices.
 
-Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road takes the store's
-read registers only when no walk's road and no entry read is waiting. A slot that becomes free while a retired road is
-offered waits for it to leave, which the road link's preference keeps within ``ENGINES`` cycles. Their load on the road
+Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road is read only
+when no entry read waits and no walk's road is offered. A slot whose walk ends while a retired road is on its way
+waits for it to leave, which the road link's preference keeps within about ``ENGINES`` cycles. Their load on the road
 link is bounded by the seed input: every accepted seed gives one road, and the seed input takes at most one seed every
 two cycles, so on average the road link carries at most 0.5 roads per cycle. At a release with full stores, up to 64 x
-``ENGINES`` retired roads wait (320 at five engines), and with the slots' roads up to 70 per engine. They leave at one
-per cycle, or at ``ENGINES`` / 3 per cycle when that is less, because each engine sends at most one road every three
-cycles. This never falls below the seed input's 0.5 seeds per cycle, so the rings regain room as fast as the seed input
-can fill it. The burst takes at most 350 cycles at five engines and 210 cycles at two, less than the shortest timeslice,
-so every retired entry has left before the next release and no hole forms.
+``ENGINES`` retired roads wait (320 at five engines), and with the slots' roads up to 70 per engine. An engine sends a
+retired road every four cycles while seed writes come between its reads, so they leave at one per cycle, or at
+``ENGINES`` / 4 per cycle when that is less. At two engines that is 0.5 per cycle, equal to the seed input's rate, so
+the rings regain room as fast as the seed input can fill them. The burst takes about 2 x 70 / 0.5 = 280 cycles at two
+engines and 5 x 70 = 350 at five, plus the cycles in which no engine has a road ready. In simulation with the fullest seed
+supply the longest burst was 276 cycles at two engines and 200 at five with 320-word timeslices, 276 at two and 287
+at four with 512-word timeslices, and 362 at five with timeslices of 320 and 2048 words in turn. Each is less than the
+shortest timeslice, so every retired entry has left before the next release and no hole forms.
 
-Each store does at most three operations per seed: its write, one read into a slot or as a retired road, and one road
-read after a walk. Seeds come round robin, on average at most 0.5 / ``ENGINES`` per engine per cycle, so a store is busy
-about half of the cycles at two engines, and less at more. An entry read waits at most for one write, because the
-seed input passes at most one seed every two cycles, and for one road read.
+Each store does two operations per seed: its write, and one read into a slot or as a retired road. Seeds come round
+robin, on average at most 0.5 / ``ENGINES`` per engine per cycle, so a store works in at most half of the cycles at
+two engines, and fewer at more. An entry read waits at most for one write, because the seed input passes at most one
+seed every two cycles, and for one retired road to leave.
 
 Floorplan
 ---------
@@ -622,3 +633,14 @@ Changes since the freeze:
        missed a release behind its own insert backlog (``DROP_NO_TIMESLICE`` and timeout releases with markers
        within 4 words, and within 2 words with a backlog past the deskew buffer). The insert load budget now derives
        the wait at a fill boundary.
+   * - The engines write every seed into the store, also one without steps, which ends in a slot with a complete
+       road. A release retires the ring's waiting entries behind a retire pointer, from which their roads leave,
+       while free slots read the next timeslice's entries at the head. A slot keeps the seed's ``seed_id`` and
+       ``timeslice`` and offers its road itself, so its ring entry is free once read. ``ENGINE_MAX_LATENCY`` comes
+       from a saturating count per request.
+     - Simulation at the ports found three faults. With ``road_ready`` low, a seed without steps held the seed
+       input until its road left: 4 of 40 such seeds were taken. Under a seed source that keeps the seed link busy,
+       the engines reached 0.30 steps per engine per cycle (goal 0.4), because retired entries at the ring's head
+       kept the slots empty. A walk of a 128-entry chain read 6 in ``ENGINE_MAX_LATENCY``. Now all 40 seeds are
+       taken with four and with two engines, the rate is 0.478, 0.450 and 0.445 at two, four and five engines with
+       512-word timeslices, and the long walk reads 255.
