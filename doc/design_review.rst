@@ -56,7 +56,7 @@ the specification before the RTL was written, and each names the testbench run (
        its next marker; the elastic buffer drops and counts when full, never overwrites. A partition reports its
        marker as it enters the deskew buffer, or without a number while its own backlog holds the marker in the
        elastic buffer, and keeps the release for that marker, so only a lane that brings its marker late misses it.
-     - ``markers``; no test of the project yet holds a marker in the elastic buffer past the timeout
+     - ``markers``; ``hot_partition`` (a marker held in the elastic buffer past the timeout)
    * - L2
      - With half and epoch taken from the lane's number, a skipped number puts two live timeslices into one half.
      - serious
@@ -119,8 +119,8 @@ the specification before the RTL was written, and each names the testbench run (
        in which a bank cannot load a read. The deskew buffer (12) and the elastic buffer (13 usable) then cover the
        standing backlog of the release wait and its growth after the boundary, at most 24.25 words (Budgets,
        Insert load).
-     - ``workload``, ``hot_partition`` (``QUEUE_FULL`` counts the waits); no test of the project yet drives a
-       directed fill boundary at full lane rate
+     - ``skew`` (fill boundaries at full lane rate after eight chain inserts into one bank), ``workload``,
+       ``hot_partition`` (``QUEUE_FULL`` counts the waits)
    * - S3
      - Candidates held through a road stall of 16 releases were looked up again when their 4-bit epoch reappeared
        and mixed two timeslices.
@@ -152,7 +152,8 @@ the specification before the RTL was written, and each names the testbench run (
 Deskew flag, arrival number and partition index
 -----------------------------------------------
 
-This change came after the RTL freeze, so it had the same review. The deskew buffer now loads its late-marker flag
+This change came after the RTL freeze, so it had the same review. The arrival change below has since rewritten the
+deskew buffer, so ``make formal`` proves this change only on the tree of commit e824996. The deskew buffer loaded its late-marker flag
 into a register, from a compare of the head's and the release number's next values. ``ts_arrived_number`` leaves a
 register loaded in the arrival cycle, and the partition registers ``partition_index`` at its pin. We read the
 requirements, the specification, the interface notes and the change, with the units that read the changed signals:
@@ -288,3 +289,88 @@ What we found sound:
      - minor
      - Fixed with the change for D1.
      - none
+
+Arrivals, fill start and engine intake
+--------------------------------------
+
+These changes came after the RTL freeze, from faults that a simulation of the block at its ports found (the
+specification's list of changes since the freeze names them), so they had the same review. In each partition the
+deskew buffer reports a marker as it enters, or without a number while the partition's own backlog holds it in the
+elastic buffer, each bank starts a new fill on its own, and the insert side takes every contested bank cycle while
+the lane's backlog is high. In the top, every seed goes through the engine's store, retired entries leave behind a
+retire pointer while free slots read the open timeslice, and a slot offers its own road. Two readings, each by
+reviewers who had no part in the change, took the requirements, the specification and the change; the second
+reading was of the fixes that the first one asked for. Both worked their cases by hand and in throwaway
+simulations of the partition with the real timeslice control, and of the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The partition whose marker comes first, 12 lane words before the others, at full lane rate with lookups at
+       0.3 to 0.45 of each bank: 21 words stand behind the marker at the release, and a run of one bank's hits
+       after the boundary, served two cycles in three at most, adds to them. ``DROP_FULL`` 3 to 5 over 40
+       timeslices in two of eight random runs. The budget had set the standing words aside.
+     - serious
+     - While the lane's backlog is high (deskew buffer at 8 words or more, an armed marker or a waiting release)
+       or a boundary waits, the insert side wins every contested bank cycle. The budget adds the standing backlog to
+       the growth after the boundary (Budgets, Insert load).
+     - ``skew`` (fill boundaries at full lane rate)
+   * - A2
+     - A scrub write was loaded only while its bank had no queued hit, so under a standing backlog the scrub fell
+       behind (25 rows of a bank still missing at a boundary) and held that bank's fill start.
+     - serious
+     - A scrub write takes every slot in which the bank can load neither a write nor a read.
+     - ``skew``, ``limits``
+   * - A3
+     - The partition bench's timeslice-20 case sent closed-epoch lookups until the next release, which it made only
+       after the fill pulse. Under the specification the fill waits for those lookups, so the run never ended.
+     - serious (bench)
+     - The stream of closed lookups stops at a fixed time after the release, and the bench checks that the fill
+       pulse follows a cycle in which no port held one.
+     - partition bench
+   * - A4
+     - A marker dropped by a full elastic buffer also loses the previous timeslice's words still queued behind the
+       backlog at the missed release; the specification did not say so.
+     - minor
+     - Stated in Timeslices and epochs.
+     - documents
+   * - E1
+     - A slot kept its ring entry until its road left, so the write pointer stopped 64 entries past the oldest walk's
+       entry however empty the ring was: with two engines and ``road_ready`` low after 300 cycles, the pins took 57
+       seeds where the documents said 132.
+     - minor
+     - A slot keeps the seed's ``seed_id`` and ``timeslice`` and offers its own road, so its ring entry is free
+       once read. The block takes 70 x ``ENGINES`` + 4 seeds while no road leaves.
+     - ``latency`` (40 seeds without steps while ``road_ready`` is low)
+   * - E2
+     - The retired roads of a release leave one per engine every four cycles while seeds are written between them,
+       not every three (a burst of 264 cycles at two engines, not 210).
+     - minor
+     - Figures corrected in Budgets, Throughput; every burst measured stays under the 427 cycles of the shortest
+       timeslice.
+     - ``workload`` (second figure)
+   * - E3
+     - A window of straw half width 3 splits in 3/8 of steps, not half, so five engines put 0.19 of a bank into
+       lookups, above the 0.15 that the insert budget assumed; two slot-wait figures were off by two.
+     - minor
+     - Figures corrected in Budgets, Throughput and Insert load; the insert side still covers its load.
+     - documents
+   * - E4
+     - The integration notes said that every road of a timeslice that closes while ``road_ready`` is low leaves
+       incomplete; a walk that finished before the close leaves complete.
+     - minor
+     - Corrected.
+     - documents
+   * - E5
+     - The specification's list of changes since the freeze did not name the engine change.
+     - minor
+     - Added.
+     - documents
+
