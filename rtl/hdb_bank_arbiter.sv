@@ -28,20 +28,32 @@ module hdb_bank_arbiter #(
 
   // SIDE CHOICE
   // While a lookup waits, the insert side wins unless it had the SRAM in the last cycle, so under
-  // full load the sides alternate. While it is urgent, it wins every contested cycle. A cycle that
-  // the insert side leaves idle goes to the lookups without costing the insert side its next turn.
-  logic insert_last_q;                              // the insert side had the last cycle
-  logic lookup_any;
-  logic insert_wins;
+  // full load the sides alternate. While it is urgent, it wins every contested cycle except the one
+  // after the lookup side has lost DENIAL_LIMIT of them in a row, so a hot bank still serves its
+  // lookups. A cycle that the insert side leaves idle goes to the lookups without costing the
+  // insert side its next turn.
+  localparam int DENIAL_LIMIT = 16;                 // contested cycles a waiting lookup can lose
+
+  logic       insert_last_q;                        // the insert side had the last cycle
+  logic [3:0] denied_q;                             // contested cycles lost in a row
+  logic       lookup_due_q;                         // the lookups win the next contested cycle
+  logic       lookup_any;
+  logic       insert_wins;
+  logic       lookup_denied;
 
   assign lookup_any = |lkp_req;
-  assign insert_wins = ins_req & (~lookup_any | ~insert_last_q | ins_urgent);
+  assign insert_wins = ins_req & (~lookup_any | ~insert_last_q | (ins_urgent & ~lookup_due_q));
+  assign lookup_denied = lookup_any & insert_wins;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       insert_last_q <= 1'b0;
+      denied_q <= '0;
+      lookup_due_q <= 1'b0;
     end else begin
       insert_last_q <= insert_wins;
+      denied_q <= lookup_denied ? denied_q + 4'd1 : 4'd0;
+      lookup_due_q <= lookup_denied & (denied_q == 4'(DENIAL_LIMIT - 1));
     end
   end
 
