@@ -33,8 +33,9 @@ the specification before the RTL was written, and each names the testbench run (
      - Four engines working one partition take 0.8 lookups per bank, a five-way round robin leaves the insert 0.2
        of a bank against the 0.375 it needs, and lane words are lost within about 80 cycles.
      - serious
-     - Two-level arbiter: the insert side wins a contested cycle unless it had the previous one, and every one
-       while the partition's lane backlog is high or a boundary waits.
+     - Two-level arbiter: the insert side wins a contested cycle unless it had the previous one, and while the
+       partition's lane backlog is high or a boundary waits, 16 of every 17, since the lookups win the cycle after
+       16 lost in a row.
      - ``hot_partition``, ``workload``
    * - R4
      - A hit in the first chain entry reached the engine at cycle 9 and later with spare wire registers.
@@ -115,10 +116,10 @@ the specification before the RTL was written, and each names the testbench run (
      - A port never reads for a closed epoch and ends a walk at its next step with a retired result, so the wait is
        a few cycles. Each bank starts the new fill on its own once its own old hits and scrub are done, and a run of
        chain inserts takes two cycles a hit, so only the busiest bank's new hits wait. While the lane's backlog is
-       high or a boundary waits, the insert side wins every contested bank cycle, and scrub writes take every cycle
-       in which a bank cannot load a read. The deskew buffer (12) and the elastic buffer (13 usable) then cover the
-       standing backlog of the release wait and its growth after the boundary, at most 24.25 words (Budgets,
-       Insert load).
+       high or a boundary waits, the insert side wins 16 of every 17 contested bank cycles, and scrub writes take
+       every cycle in which a bank cannot load a read. The deskew buffer (12) and the elastic buffer (13 usable)
+       then cover the standing backlog of the release wait and its growth after the boundary, at most 24.25 words
+       unless all 19 hits ahead of the marker hash to one bank (Budgets, Insert load).
      - ``skew`` (fill boundaries at full lane rate after eight chain inserts into one bank), ``workload``,
        ``hot_partition`` (``QUEUE_FULL`` counts the waits)
    * - S3
@@ -296,11 +297,11 @@ Arrivals, fill start and engine intake
 These changes came after the RTL freeze, from faults that a simulation of the block at its ports found (the
 specification's list of changes since the freeze names them), so they had the same review. In each partition the
 deskew buffer reports a marker as it enters, or without a number while the partition's own backlog holds it in the
-elastic buffer, each bank starts a new fill on its own, and the insert side takes every contested bank cycle while
-the lane's backlog is high. In the top, every seed goes through the engine's store, retired entries leave behind a
-retire pointer while free slots read the open timeslice, and a slot offers its own road. Two readings, each by
-reviewers who had no part in the change, took the requirements, the specification and the change; the second
-reading was of the fixes that the first one asked for. Both worked their cases by hand and in throwaway
+elastic buffer, each bank starts a new fill on its own, and the insert side takes 16 of every 17 contested bank
+cycles while the lane's backlog is high. In the top, every seed goes through the engine's store, retired entries
+leave behind a retire pointer while free slots read the open timeslice, and a slot offers its own road. Two
+readings, each by reviewers who had no part in the change, took the requirements, the specification and the change;
+the second reading was of the fixes that the first one asked for. Both worked their cases by hand and in throwaway
 simulations of the partition with the real timeslice control, and of the whole block.
 
 .. list-table::
@@ -319,9 +320,11 @@ simulations of the partition with the real timeslice control, and of the whole b
        timeslices in two of eight random runs. The budget had set the standing words aside.
      - serious
      - While the lane's backlog is high (deskew buffer at 8 words or more, an armed marker or a waiting release)
-       or a boundary waits, the insert side wins every contested bank cycle. The budget adds the standing backlog to
-       the growth after the boundary (Budgets, Insert load).
-     - ``skew`` (fill boundaries at full lane rate)
+       or a boundary waits, the insert side wins every contested bank cycle but the one after the lookups have lost
+       16 in a row, so a hot bank still serves each port within 68 cycles. The budget adds the standing backlog to
+       the growth after the boundary (Budgets, Insert load). It holds with up to 18 of the 19 hits ahead of a
+       marker in one bank; all 19 can exceed it by one word.
+     - ``skew`` (fill boundaries at full lane rate); the lookup bound at a hot bank by no test of the project yet
    * - A2
      - A scrub write was loaded only while its bank had no queued hit, so under a standing backlog the scrub fell
        behind (25 rows of a bank still missing at a boundary) and held that bank's fill start.

@@ -531,8 +531,9 @@ Where requests meet
    * - Insert against lookup on one bucket
      - cannot meet: inserts write the half of the filling epoch, lookups read the open epoch's half
    * - Several lookup ports on one bank
-     - round robin among the ports; the insert side wins unless it had the previous cycle, and every contested
-       cycle while the partition is urgent (Specification, Bank arbitration)
+     - round robin among the ports; the insert side wins unless it had the previous cycle, and while the partition
+       is urgent every contested cycle but the one after 16 lost in a row by the lookups (Specification, Bank
+       arbitration)
    * - Seed of a timeslice not yet open
      - held in the seed input, with the next seed in the edge register slice and ``seed_ready`` low behind them
    * - Seed of a closed or older timeslice

@@ -234,12 +234,17 @@ Bank arbitration
 Each bank and the pool has an arbiter with two requester sides: the insert side (insert reads and writes, scrub,
 sweep, pool allocation) and the lookup side (``ENGINES`` ports). When both sides request, the insert side wins
 unless it had the SRAM in the previous cycle, so under full load the sides alternate. While the partition is urgent,
-the insert side wins every contested cycle, and the lookups keep only the cycles that it leaves idle. The partition
-is urgent from the cycle after its deskew buffer holds 8 words or more, holds an armed marker or a release waiting for
-its marker, or its insert queue holds a boundary, until none of these holds. A cycle that the insert side leaves
-idle goes to the lookups without costing the insert side its next turn. Among the ports, the grant
-goes round robin. The grant, address and enable multiplexers and the SRAM pins are all in the request
-cycle, and the SRAM output goes straight into a register next to the macro.
+the insert side also wins the contested cycles after its own, except that a lookup side that has lost 16 contested
+cycles in a row wins the next one. The insert side then gets 16 of every 17 contested cycles. The partition is urgent
+from the cycle after its deskew buffer holds 8 words or more, holds an armed marker or a release waiting for its
+marker, or its insert queue holds a boundary, until none of these holds. A cycle that the insert side leaves idle
+goes to the lookups without costing the insert side its next turn. Among the ports, the grant goes round robin.
+The grant, address and enable multiplexers and the SRAM pins are all in the request cycle, and the SRAM output goes
+straight into a register next to the macro.
+
+A waiting lookup side therefore gets its bank or the pool within 17 cycles, and each waiting port within
+17 x ``ENGINES`` cycles (68 at four engines, 85 at five), urgent or not. A port serves its requests in order, so a
+request also waits for the accesses of up to three requests ahead of it, each bounded the same way.
 
 Lookup
 ~~~~~~
@@ -462,9 +467,10 @@ Each bank has two read-modify-writes in flight, so it takes an insert every two 
 it asks, chain inserts included. Hits leave the insert queue oldest first per bank, so a busy bank holds up only its
 own hits, until its hits fill the queue. Behind the queue, the lane's words wait in the deskew buffer (12) and the
 elastic buffer (13 usable), 25 words in all. While they pile up, or a marker or a boundary holds them, the partition
-is urgent (Bank arbitration) and every bank inserts at its full rate, up to 2 words a cycle for four banks against
-the lane's 0.75. The backlog then shrinks, except while the queue is full of one bank's hits, when it grows by
-0.75 - 0.5 = 0.25 words a cycle.
+is urgent (Bank arbitration) and the insert side gets 16 of every 17 contested cycles, so each bank takes at least
+0.47 inserts a cycle under full lookup load, 1.88 words a cycle for four banks against the lane's 0.75. The backlog
+then shrinks, except while the queue is full of one bank's hits, when it grows by at most 0.75 - 0.47 = 0.28 words a
+cycle.
 
 The longest wait comes at a fill boundary. Its parts, in core cycles at full lane rate:
 
@@ -483,7 +489,8 @@ The longest wait comes at a fill boundary. Its parts, in core cycles at full lan
      - counted from the arrival at entry, while the words ahead of the marker still pass into the queue
    * - Old fill's last merges in the busiest bank
      - 16
-     - at most 8 queued hits, chain inserts included, two cycles each while urgent
+     - at most 8 queued hits, chain inserts included, two cycles each; no lookup reads a bank between the release
+       and the open of the next timeslice, which waits for every partition's ``ts_filled``
    * - Scrub writes still missing
      - 0 at the budgeted load, up to 32
      - one a cycle in that bank, after its last merge
@@ -495,15 +502,18 @@ The backlog that stands at the boundary and its growth after it add up:
 
 - First partition. At the release 21 words stand behind its marker, 12 in the deskew buffer and 9 in the elastic
   buffer. The hits ahead of the marker (at most 8 queued and 11 in the deskew buffer at the arming) have 28 urgent
-  cycles, two cycles a hit in each bank, so q of them are still queued at the release only when 14 + q of these 19
-  hash to one bank (q at most 5). The banks start 5 cycles after the boundary, while the queue takes 8 - q of the
-  words behind the marker and 4 more arrive, which leaves 16.75 + q words in the deskew and elastic buffers. The
-  busiest bank's 2q cycles of old merges then add at most 0.25 x 2q words, so the peak is 16.75 + 1.5q, at most
-  24.25 of 25 words. Behind it the backlog drains at up to 1.25 words a cycle.
+  cycles. The lookups take at most 2 of them in any bank, one after every 16 lost, so each bank merges at least
+  13 hits, two cycles a hit, and q of them are still queued at the release only when 13 + q of these 19 hash to one
+  bank. The banks start 5 cycles after the boundary, while the queue takes 8 - q of the words behind the marker and
+  4 more arrive, which leaves 16.75 + q words in the deskew and elastic buffers. The busiest bank's 2q cycles of old
+  merges, uncontested after the release, then add at most 0.25 x 2q words, so the peak is 16.75 + 1.5q. With at
+  most 18 of the 19 hits in one bank, q is at most 5 and the peak at most 24.25 of 25 words. All 19 in one bank is a
+  hot spot (below): q is then 6 when a lookup takes any of that bank's 28 cycles, and the peak of 25.75 can drop
+  one word. Behind the peak the backlog drains at up to 1.25 words a cycle.
 - Last partition. Its release comes 4 cycles after its arrival, while the words ahead of its marker still pass into
   the queue, and urgency from 8 words on keeps the deskew buffer's 12 words as its standing backlog. The boundary can
-  meet 8 old hits of one bank in the queue, whose 16 cycles free an entry every two cycles and add 0.25 x 16 words,
-  and the bank's own fill start adds 0.75 x 2, 17.5 of 25 words in all.
+  meet 8 old hits of one bank in the queue, whose 16 uncontested cycles free an entry every two cycles and add
+  0.25 x 16 words, and the bank's own fill start adds 0.75 x 2, 17.5 of 25 words in all.
 - At the budgeted load the scrub ends long before the boundary: the 80 hits that a bank takes of a 320-word
   timeslice need 160 accesses and the scrub 32, while the lookups take at most 0.15 of the bank (Throughput), which
   leaves the insert side 360 of the 427 cycles, and a scrub write takes any cycle in which its bank cannot load a
@@ -514,11 +524,12 @@ Urgency never holds up a fill start. Requests of the closed epoch end in their p
 start), and a bank whose old hits and scrub writes are done asks for no cycle until it starts. With uniformly hashed
 hits the backlog drains within a few dozen cycles after a boundary, and the lookups get their share again.
 
-A longer run of one bank's hits at full lane rate fills the queue whether or not a boundary falls in it. That is a
-hot spot, which this budget does not cover. When it fills the elastic buffer, the buffer drops and counts
-(``DROP_FULL``). While it lasts, the partition stays urgent and the insert side takes every cycle of that bank, so its
-lookups wait until the run ends. The partition still takes its release, unless the buffer drops the marker itself (Timeslices and
-epochs).
+A run of one bank's hits faster than 0.47 a cycle (63% of full lane rate with every hit in that bank) outgrows the
+buffers whether or not a boundary falls in it. That is a hot spot, which this budget does not cover. While it lasts,
+the partition stays urgent. The hot bank gives each waiting port an access within 68 cycles at four engines (Bank
+arbitration), and the port's requests to other banks wait behind that access, so the lookups of the whole partition
+slow down but go on. The lane's excess words fill the elastic buffer, which drops and counts them (``DROP_FULL``).
+The partition still takes its release, unless the buffer drops the marker itself (Timeslices and epochs).
 
 Pool
 ~~~~
@@ -644,3 +655,10 @@ Changes since the freeze:
        kept the slots empty. A walk of a 128-entry chain read 6 in ``ENGINE_MAX_LATENCY``. Now all 40 seeds are
        taken with four and with two engines, the rate is 0.478, 0.450 and 0.445 at two, four and five engines with
        512-word timeslices, and the long walk reads 255.
+   * - While the partition is urgent (Bank arbitration), the bank and pool arbiters give the insert side every
+       contested cycle but the one after the lookups have lost 16 in a row. A scrub write takes every slot in which
+       its bank can load neither a write nor a read.
+     - Simulation of the partition with the real timeslice control dropped 3 to 5 lane words over 40 timeslices at
+       fill boundaries with the partition's marker 12 words first, and left up to 25 scrub rows missing at a
+       boundary (Design review, A1 and A2). Under a hot spot, an insert side that took every contested cycle gave
+       the hot bank's lookups none for up to 574 cycles, and every lookup of the partition waited behind them.
