@@ -344,6 +344,15 @@ simulations of the partition with the real timeslice control, and of the whole b
      - minor
      - Stated in Timeslices and epochs.
      - documents
+   * - A5
+     - With the insert side urgent, a lane that sends one bank more than 0.5 hits a cycle keeps the partition urgent
+       for good, and the hot bank gives lookups no cycle at all. A port serves its requests in order, so every
+       lookup of the partition waited, 263 to 544 cycles in throwaway runs at 60 to 100% of the lane rate, and the
+       roads of the timeslice left incomplete.
+     - serious
+     - The lookup side wins the contested cycle after it has lost 16 in a row, also while urgent (A1). This fix
+       had no reading of its own.
+     - no test of the project yet
    * - E1
      - A slot kept its ring entry until its road left, so the write pointer stopped 64 entries past the oldest walk's
        entry however empty the ring was: with two engines and ``road_ready`` low after 300 cycles, the pins took 57
