@@ -80,6 +80,9 @@ BOUNDARY_WORDS = 9           # last data words of a lane before a late marker th
 BOUNDARY_CHAIN_INSERTS = 8
 BOUNDARY_KEYS = 8
 FULL_LINK_SEEDS = 340        # a little more than the seed input takes in an open 512-word timeslice
+FIRST_MARKER_RNG = 2         # stimulus of the phase in which one lane's marker comes first
+FIRST_MARKER_TIMESLICES = 28
+FIRST_MARKER_SEEDS = 40      # eight steps each, all in one bank, more than the engines finish in a timeslice
 
 
 @dataclass
@@ -468,7 +471,7 @@ class Case:
                 previous = word.index
             entries.append(len(lines))
             lines.append("f00000000")
-            if len(lines) > 16384:
+            if len(lines) > 32768:
                 raise ModelError(f"{self.name}: lane {lane} stream too long")
             with open(os.path.join(directory, f"lane{lane}.hex"), "w") as out:
                 out.write("\n".join(lines) + "\n")
@@ -1033,14 +1036,52 @@ def hot_partition(case):
             for j, hit in zip(burst, bank_hits(case, lane, bank, HELD_BURST)):
                 case.put(lane, j, "data", hit, "overflow")
         index += length
+    checked_second = phase[-1] + 600
+
+    # Then 320-word timeslices at full lane rate in which one lane brings its marker 12 words ahead of the others,
+    # while the seeds of the open timeslice walk chains in one bank of that lane's partition. The first lane and
+    # the bank change between timeslices, and at every boundary under lookups the first lane's last words are chain
+    # inserts into that bank.
+    case.rng = random.Random(FIRST_MARKER_RNG)
+    since_third = final_check_cycles(checked_second, occupancy=True)
+    index = max(index + 1, start_index(case, since_third))
+    count = FIRST_MARKER_TIMESLICES
+    first = [case.rng.randrange(PARTITIONS) for _ in range(count + 2)]
+    banks = [case.rng.randrange(4) for _ in range(count + 2)]
+    skews = [tuple(0 if p == lane else HELD_LEAD for p in range(PARTITIONS)) for lane in first]
+    length = 320
+    third = []
+    windows = {}
+    for k in range(count + 1):
+        number = 14 + k
+        third.append(release_estimate(case, index, skews[k]))
+        lengths = [length + skews[k + 1][lane] - skews[k][lane] for lane in range(PARTITIONS)]
+        seeds, hits = [], []
+        if k < count:
+            # the seeds of timeslice k are looked up while timeslice k + 1 fills, up to marker k + 2
+            seeds, hits = bank_walks(case, first[k + 2], banks[k + 2], count=FIRST_MARKER_SEEDS)
+            windows[number] = first[k + 2]
+        case.seeds(1, number, seeds, ANY, third[-1] - 40)
+        case.timeslice(number, index, lengths, hits, skew=skews[k])
+        if 1 <= k < count:
+            lane = first[k + 1]
+            chain_boundary(case, lane, banks[k + 1], index + skews[k][lane], index + length)
+        index += length
     case.solve()
     for plan in case.plans[:hot_seeds]:
         if any(p != 0 for step in plan.walk.steps for p, _, _ in step.requests):
             raise ModelError("hot_partition: a window leaves partition 0")
+    for plan in case.plans:
+        if plan.kind == "track" and plan.number in windows and any(
+                p != windows[plan.number] for step in plan.walk.steps for p, _, _ in step.requests):
+            raise ModelError("hot_partition: a window leaves the partition of the first marker")
     case.final_checks(checked, 1, occupancy=True, until=checked)
     case.apb.pop()
     case.op(checked, CLEAR, mcyc(since))
-    case.final_checks(phase[-1] + 600, 1, since=since, occupancy=True)
+    case.final_checks(checked_second, 1, since=since, occupancy=True, until=checked_second)
+    case.apb.pop()
+    case.op(checked_second, CLEAR, mcyc(since_third))
+    case.final_checks(third[-1] + 600, 1, since=since_third, occupancy=True)
 
 
 def markers(case):

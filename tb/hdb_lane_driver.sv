@@ -12,7 +12,7 @@ module hdb_lane_driver #(
   output int          entries
 );
 
-  localparam int DEPTH = 16384;
+  localparam int DEPTH = 32768;
 
   // Stream entries: {op, value}; op 0 idle for value cycles, 1 data word, 2 marker, 15 end
   logic [35:0] stream [DEPTH];
