@@ -301,7 +301,7 @@ elastic buffer, each bank starts a new fill on its own, and the insert side take
 cycles while the lane's backlog is high. In the top, every seed goes through the engine's store, retired entries
 leave behind a retire pointer while free slots read the open timeslice, and a slot offers its own road. Two
 readings, each by reviewers who had no part in the change, took the requirements, the specification and the change;
-the second reading was of the fixes that the first one asked for. Both worked their cases by hand and in throwaway
+the second reading was of the fixes that the first one asked for (A5 and E6 to E8 come from it). Both worked their cases by hand and in throwaway
 simulations of the partition with the real timeslice control, and of the whole block.
 
 .. list-table::
@@ -385,4 +385,27 @@ simulations of the partition with the real timeslice control, and of the whole b
      - minor
      - Added.
      - documents
+   * - E6
+     - A hole in the ring forms whenever a release finds the previous release's retired roads still waiting, also
+       with ``road_ready`` high: with two engines and ``road_ready`` high in 60% of cycles, holes of up to 60
+       entries stopped intake for up to 10 cycles while the stores held 10 real entries. The documents said holes
+       form only while ``road_ready`` is low. No seed was lost or duplicated.
+     - minor
+     - The condition and its worst case are stated in the specification, the interface and the integration
+       notes.
+     - documents
+   * - E7
+     - A retired road is read only when no seed write, entry read or slot road wants the store, so the new
+       timeslice's work goes first: a burst of 376 cycles at two engines with seeds without steps in alternate
+       timeslices, against the 280 that the budget gave as its bound.
+     - minor
+     - The term is added to the budget, with this mix as the worst case seen (51 cycles short of the shortest
+       timeslice).
+     - documents
+   * - E8
+     - The slot-wait term after an open left out the wait for ring room when every store is full of retired
+       entries: 21 cycles to an engine's first seed write at five engines, not 14.
+     - minor
+     - Added to the budget, which then gives about 0.40 steps per engine per cycle (simulation 0.445 to 0.478).
+     - ``workload`` (second figure)
 
