@@ -311,8 +311,9 @@ Lanes and timeslices
   closes, its seeds still waiting in a store and its walks that the close cuts short leave with the ``incomplete``
   flag. Walks that ended before the close and seeds without steps leave complete.
 * While no road leaves, the block keeps taking seeds until its engines are full, up to 70 x ``ENGINES`` + 4 accepted
-  seeds at the pins (284 with four engines). A timeslice that closes while retired roads of the one before still
-  wait can leave less room (Interface, Seed timing).
+  seeds at the pins (284 with four engines). A release that finds retired roads of the release before still waiting
+  leaves up to 63 entries less room in an engine until those roads have left. This can happen whenever the road link
+  falls behind the retired roads, with ``road_ready`` high in the release cycle too (Interface, Seed timing).
 
 Power
 -----

@@ -249,9 +249,10 @@ A seed of the open timeslice goes to an engine whenever one has room, whatever `
 seed has steps or not. While no road leaves, the block accepts up to 70 x ``ENGINES`` + 4 seeds at its pins (284 with
 four engines), besides seeds dropped as late: 64 in each engine's store and 6 in its slots, one road in the road
 link's register, and three seeds in the register slice and the seed input. Then ``seed_ready`` stays low until roads
-leave. The number is less only when a timeslice closes with ``road_ready`` low and retired roads of the timeslice
-before still waiting. Then the seeds that the engine walked in between keep their room in its store until those
-roads have left (Specification, Engines).
+leave. The number is less when a release finds retired roads of the release before still waiting in an engine,
+which happens whenever the road link has taken fewer roads than were retired, also with ``road_ready`` high in the
+release cycle. The entries that the engine's slots read in between, up to 63, then keep their room in its store
+until the slots' roads and the retired roads before them have left (Specification, Engines).
 
 APB registers
 -------------

@@ -357,12 +357,22 @@ leave from the retire pointer as roads of the seed alone, in ring order, and eac
 until its road has left. While no retired entry is left, the retire pointer and the end of the span follow the head.
 
 When a release finds retired entries of the one before still in the ring, the entries that slots read in between
-lie among the retired ones, as a hole. The engine keeps the hole's bounds, and the retire pointer jumps over it
-after the last retired entry before it. No entry is read into a slot while a hole is kept, so there is never more
-than one. The hole's entries count as ring entries until the retire pointer has passed them. A hole forms only when
-the road link has not carried a whole release's retired roads by the next release, which with ``road_ready`` high
-does not happen (see the throughput budget). When ``road_ready`` has been low for part of a timeslice and stays low
-over the release, the hole holds ring room that no seed uses, and the slots wait for the retired roads ahead of it.
+lie among the retired ones, as a hole. This happens whenever the road link has taken fewer roads than were retired,
+whatever ``road_ready`` does in the release cycle. The engine keeps the hole's bounds, and the retire pointer jumps
+over it after the last retired entry before it. No entry is read into a slot while a hole is kept, so there is never
+more than one.
+
+A hole holds up to 63 entries, with at least one retired entry before it. The hole's entries count as ring entries
+until the retire pointer has passed them, so with a hole of h entries the store counts as full with only 64 - h real
+entries. A retired entry is read only when no slot has a road to offer, so with k retired entries before the hole,
+the slots' roads leave first and then the k retired roads, about one per 3 to 4 cycles per engine while
+``road_ready`` is high. The retire pointer then jumps the hole. Meanwhile the slots stay free, and a full store
+takes a seed only as retired roads leave the ring. With ``road_ready`` high at random in 60% of the cycles (two
+engines, 320-word timeslices, the fullest seed supply, every third timeslice's seeds without steps), engine 0 opened
+27 holes in 82 releases, 18 of them with ``road_ready`` high in the release cycle, and the largest held 60 entries.
+The seed intake stopped for up to 10 cycles while the two stores held 10 real entries of 128. At 45% the largest
+hole held 51 entries and the longest stop was 9 cycles, and at 25% the longest stop was 21 cycles. No seed was lost
+or duplicated.
 
 The store does one operation a cycle, in this order: a seed write, an entry read into a free slot, and a road read at
 the retire pointer. A retired road holds the store's read registers from its read until the road output takes it,
@@ -560,9 +570,15 @@ words) lasts T = 427 core cycles.
 
 - From the release to the open of the next timeslice, about 12 cycles pass at full lane rate, while the last fill
   pulses come in. Walks of the closed timeslice end meanwhile, at their next result.
-- After the open, the seed input passes one seed every two cycles, round robin, so an engine's k-th seed arrives
-  about 2(k - 1) x ``ENGINES`` + 2 cycles later. Its six slots wait about 5 x ``ENGINES`` + 2 cycles on average, 27
-  at five engines.
+- After the open, the seed input passes one seed every two cycles, round robin, so the engine served j-th in the
+  round (j = 1 to ``ENGINES``) gets its k-th seed about 2(k - 1) x ``ENGINES`` + 2j cycles later. Its six slots wait
+  about 5 x ``ENGINES`` + 2j cycles on average, 35 at five engines for the engine served last. The order rotates, so
+  every engine is served last at some releases. In simulation at five engines, the engine served last wrote its
+  first seed 21 cycles after the release and then one every 10 cycles, and its slots waited about 50 cycles on
+  average from the release.
+- At two engines and the fullest load every ring is full at the release, so a release retires 64 entries per
+  engine, and each seed write also waits for ring room, that is for a retired road to leave the ring. Retired roads
+  leave after the slots' roads. In simulation this put the later seeds about 2 cycles behind the round robin.
 - A slot whose walk has ended offers its road at once, unless a retired road of its engine is on its way, which
   leaves within about ``ENGINES`` cycles because the road link serves engines with a waiting entry first. Its own take
   comes within about ``ENGINES`` cycles more. The slot is then free in the next cycle, its entry read waits at most
@@ -570,10 +586,11 @@ words) lasts T = 427 core cycles.
   15 at five engines. A walk of about 30 steps takes about 370 cycles, so in the shortest timeslice a slot ends at most
   one walk before the release.
 
-At five engines, a slot thus waits at most about 12 + 27 + 15 = 54 of the 427 cycles, so the slots are busy 87% of
-the time, which gives 0.41 steps per engine per cycle. Fewer engines or longer timeslices give more. In simulation
-with the fullest seed supply, the rate was 0.464 at four engines and 0.447 at five with 320-word timeslices, and 0.478,
-0.450 and 0.445 at two, four and five engines with 512-word timeslices.
+At five engines, a slot of the engine served last thus waits about 12 + 35 + 15 = 62 of the 427 cycles, or 65 with
+the seed wait seen in simulation, so its slots are busy 85% of the time. At 12.6 cycles per step that gives 0.40
+steps per engine per cycle, which meets the goal with little margin. Fewer engines or longer timeslices give more.
+In simulation with the fullest seed supply, the rate was 0.464 at four engines and 0.447 at five with 320-word
+timeslices, and 0.478, 0.450 and 0.445 at two, four and five engines with 512-word timeslices.
 
 Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road is read only
 when no entry read waits and no walk's road is offered. A slot whose walk ends while a retired road is on its way
@@ -584,10 +601,12 @@ two cycles, so on average the road link carries at most 0.5 roads per cycle. At 
 retired road every four cycles while seed writes come between its reads, so they leave at one per cycle, or at
 ``ENGINES`` / 4 per cycle when that is less. At two engines that is 0.5 per cycle, equal to the seed input's rate, so
 the rings regain room as fast as the seed input can fill them. The burst takes about 2 x 70 / 0.5 = 280 cycles at two
-engines and 5 x 70 = 350 at five, plus the cycles in which no engine has a road ready. In simulation with the fullest seed
-supply the longest burst was 276 cycles at two engines and 200 at five with 320-word timeslices, 276 at two and 287
-at four with 512-word timeslices, and 362 at five with timeslices of 320 and 2048 words in turn. Each is less than the
-shortest timeslice, so every retired entry has left before the next release and no hole forms.
+engines and 5 x 70 = 350 at five, plus the cycles in which no engine has a road ready. A retired entry is read only
+when its store has no seed write, no entry read and no slot with a road to offer, so the next timeslice's entry reads
+and roads also go first and lengthen the burst. This is therefore an estimate, not a bound. The worst mix seen in
+simulation with ``road_ready`` high and 320-word timeslices has seeds without steps in every other timeslice: the
+longest burst was 376 cycles at two engines and 365 at five, against 426 cycles between the closest releases, a
+margin of 50 cycles at two engines. No hole formed in these runs.
 
 Each store does two operations per seed: its write, and one read into a slot or as a retired road. Seeds come round
 robin, on average at most 0.5 / ``ENGINES`` per engine per cycle, so a store works in at most half of the cycles at
