@@ -399,13 +399,15 @@ simulations of the partition with the real timeslice control, and of the whole b
        timeslice's work goes first: a burst of 376 cycles at two engines with seeds without steps in alternate
        timeslices, against the 280 that the budget gave as its bound.
      - minor
-     - The term is added to the budget, with this mix as the worst case seen (51 cycles short of the shortest
-       timeslice).
+     - The term is added to the budget, with this mix as the worst case seen (50 cycles short of the closest
+       releases).
      - documents
    * - E8
-     - The slot-wait term after an open left out the wait for ring room when every store is full of retired
-       entries: 21 cycles to an engine's first seed write at five engines, not 14.
+     - The slot-wait term after an open gave every engine its first seed two cycles after the open: at five
+       engines the engine served last waited 21 cycles for its first seed write, not 14, and at two engines a full
+       ring adds a wait for a retired road to leave.
      - minor
-     - Added to the budget, which then gives about 0.40 steps per engine per cycle (simulation 0.445 to 0.478).
+     - Both terms are in the budget, which then gives about 0.40 steps per engine per cycle (simulation 0.445 to
+       0.478).
      - ``workload`` (second figure)
 
