@@ -399,8 +399,8 @@ simulations of the partition with the real timeslice control, and of the whole b
        timeslice's work goes first: a burst of 376 cycles at two engines with seeds without steps in alternate
        timeslices, against the 280 that the budget gave as its bound.
      - minor
-     - The term is added to the budget, with this mix as the worst case seen (50 cycles short of the closest
-       releases).
+     - The budget gives its figure as an estimate, not a bound, and quotes this mix as the worst case seen, 50
+       cycles short of the closest releases.
      - documents
    * - E8
      - The slot-wait term after an open gave every engine its first seed two cycles after the open: at five
