@@ -76,12 +76,12 @@ release and drops its lane words until its next marker.
 
 The release carries a number and an epoch. The number is the last released number plus one when some arrival carried
 that number, and otherwise the number of the first arrival that carried one. When no arrival carried a number, it is
-the last released number plus one. The first release after a core reset takes the number of its first arrival. Every arrival whose number differs from the last released plus one is counted in
-``MARKER_MISMATCHES``, from the second release after a core reset on. An arrival that carries the number just
-released was sent before its partition saw the release. It joins that release and is not counted. An arrival without
-a number carries the last released number that its partition has seen instead, and joins the release just made when
-that number is an older one. The epoch is the low four bits of the release count, which starts at 0 after a core
-reset, so the first release has epoch 1.
+the last released number plus one. The first release after a core reset takes the number of its first arrival. Every
+arrival whose number differs from the last released plus one is counted in ``MARKER_MISMATCHES``, from the second
+release after a core reset on. An arrival that carries the number just released was sent before its partition saw the
+release. It joins that release and is not counted. An arrival without a number carries the last released number that
+its partition has seen instead, and joins the release just made when that number is an older one. The epoch is the low
+four bits of the release count, which starts at 0 after a core reset, so the first release has epoch 1.
 
 A marker that enters the deskew buffer while the buffer holds no other marker and no release waits in it is
 reported at once, unless its number equals the last released number (a late marker). Such a marker is armed. A release
