@@ -16,7 +16,7 @@ CORE_RESET, APB_RESET, RX_RESET, READY = 1, 2, 3, 4
 SEEDS_TAKEN = 5
 RD_EQ, RD_ERR, RD_RANGE, RD_CLEAN, RD_ID, WR_ERR, WR_ANY, RD_SHOW = range(10, 18)
 (WAIT_QUIET, LINK_COUNTERS, CLEAR, STEPS_START, STEPS_END, LATENCY_FIGURE, ENGINES_CHECK, MIN_INCOMPLETE,
- ELASTIC_PRINT, END, QUEUE_PRINT, RD_COUNTED, RD_ID_GAP, LATENCY_RANGE) = range(20, 34)
+ ELASTIC_PRINT, END, QUEUE_PRINT, RD_COUNTED, RD_ID_GAP, LATENCY_RANGE, LATENCY_EACH) = range(20, 35)
 PHASE, WATCHDOG, READY_SEED, SEED_COUNT, LANE_ENTRIES, LATE_BURST, TEST_MODE = 90, 91, 92, 93, 94, 95, 96
 
 READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
@@ -48,7 +48,7 @@ PROBE_LIMIT = 6
 
 # APB transfers of the check operations, with up to five engines, and the core cycles that a transfer takes at most
 APB_TRANSFERS = {WAIT_QUIET: 0, LINK_COUNTERS: 4, QUEUE_PRINT: 2, RD_COUNTED: 5, ELASTIC_PRINT: 8, END: 0,
-                 STEPS_START: 5, STEPS_END: 5, LATENCY_FIGURE: 5, LATENCY_RANGE: 5}
+                 STEPS_START: 5, STEPS_END: 5, LATENCY_FIGURE: 5, LATENCY_RANGE: 5, LATENCY_EACH: 5}
 ENGINES_CHECK_TRANSFERS = {0: 10, 1: 15, 2: 66}
 APB_TRANSFER_CYCLES = 9 * APB_PERIOD
 CHECKPOINT_MARGIN = 200
@@ -63,6 +63,9 @@ def apb_cycles(operations):
         else:
             transfers += APB_TRANSFERS.get(operation[1], 1)
     return transfers * APB_TRANSFER_CYCLES
+
+# Engines of the design, which seeds reach round robin
+ENGINES = 4
 
 # The specification's sustained rate with uniformly hashed hits at full lane rate, 0.4 steps per engine and cycle
 SUSTAINED_STEPS_PER_KCYCLE = 400
@@ -1303,6 +1306,18 @@ def apb(case):
     case.timeslice(4, marker, 1, count=0)
     case.seeds(1, 3, [chains[1]], EXACT, opened + 40)
     case.seeds(1, 3, [chains[2]], EXACT, opened + 500)
+
+    # Then every engine gets two walks of 31 empty layers of partition 1, which take slots 0 and 1, and a seed whose
+    # window splits at the start of the 128-entry chain's group. Slot 2's second request walks the chain, so only its
+    # latency reaches 255, while the results of the other two slots come in.
+    held = opened + 1200
+    chain_bucket = bucket_of(12, (1 << 9) | (9 << 4))
+    groups = [g for g in range(2, 30) if all(bucket_of(layer, (1 << 9) | (g << 4)) != chain_bucket
+                                              for layer in range(1, 32))]
+    walks = [Seed(0, 0, 0, 31, ((1 << 9) | (group << 4) | 8) << 8, 0, 100 + 90 * k, 20, 1, 0)
+             for k, group in enumerate(groups[::3][:2 * ENGINES])]
+    splits = [Seed(0, 0, 16, 17, ((2 << 9) | (22 << 4) | 1) << 8, 0, 900, 20, 3, 0) for _ in range(ENGINES)]
+    case.seeds(1, 3, walks + splits, EXACT, held + 60)
     case.solve()
     if pool_entries_used(case.fill(1, 3).hits[2]) != 128 or pool_entries_used(case.fill(1, 3).hits[1]) != 100:
         raise ModelError("apb: the chains of timeslice 3 do not take 128 and 100 pool entries")
@@ -1337,6 +1352,8 @@ def apb(case):
     # 8 bits show
     case.op(opened + 400, LATENCY_RANGE, 200, 254)
     case.op(opened + 1000, LATENCY_RANGE, 255, 255)
+    case.op(held, CLEAR)
+    case.op(held + 1100, LATENCY_EACH, 255, 255, ENGINES)
     case.apb.append(final)
 
 

@@ -33,6 +33,7 @@ module padma_hdb_tb;
   localparam int OP_RD_COUNTED = 31;
   localparam int OP_RD_ID_GAP = 32;
   localparam int OP_LATENCY_RANGE = 33;
+  localparam int OP_LATENCY_EACH = 34;
   localparam int OP_PHASE = 90;
   localparam int OP_WATCHDOG = 91;
   localparam int OP_READY_SEED = 92;
@@ -1199,6 +1200,21 @@ module padma_hdb_tb;
           if (figure < int'(event_a[k]) || figure > int'(event_b[k])) begin
             fail($sformatf("largest ENGINE_MAX_LATENCY reads %0d, expected %0d to %0d", figure, event_a[k],
                            event_b[k]));
+          end
+        end
+        // every engine's own value, in a case whose seeds reach each engine in turn
+        OP_LATENCY_EACH: begin
+          if (int'(event_c[k]) != ENGINES) begin
+            fail($sformatf("the case sends its latency seeds to %0d engines in turn, the design has %0d", event_c[k],
+                           ENGINES));
+          end
+          for (int engine = 0; engine < ENGINES; engine++) begin
+            read_register(engine_register(engine, 4), value, ok);
+            $display("BENCH engine %0d ENGINE_MAX_LATENCY %0d", engine, value);
+            if (ok && (value < event_a[k] || value > event_b[k])) begin
+              fail($sformatf("engine %0d ENGINE_MAX_LATENCY reads %0d, expected %0d to %0d", engine, value,
+                             event_a[k], event_b[k]));
+            end
           end
         end
         OP_LATENCY_FIGURE: begin
