@@ -86,6 +86,12 @@ FULL_LINK_SEEDS = 340        # a little more than the seed input takes in an ope
 FIRST_MARKER_RNG = 2         # stimulus of the phase in which one lane's marker comes first
 FIRST_MARKER_TIMESLICES = 28
 FIRST_MARKER_SEEDS = 40      # eight steps each, all in one bank, more than the engines finish in a timeslice
+HOT_SPOT_LANE = 2
+HOT_SPOT_BANK = 1
+HOT_SPOT_WORDS = 376         # back to back into one bank, three hits in 120 of its buckets and two in the rest
+HOT_SPOT_GAP = 12            # idle lane cycles before the marker, which make room for it in the elastic buffer
+HOT_SPOT_SEEDS = 8
+HOT_SPOT_SEED_DELAY = 100    # core cycles from the open, by which the bank's backlog keeps the partition urgent
 
 
 @dataclass
@@ -1244,8 +1250,41 @@ def limits(case):
                                                    case.rng.randint(0, 1023)), "overflow")
     case.full_drops[(1, 0)] = burst // 3 - 60
     index += 441
+
+    # Then a hot spot: while timeslice 7 is open, lane 2 sends hits of one bank at full lane rate for all of
+    # timeslice 8 but its last words, so partition 2 stays urgent up to the close. Eight one-step seeds of timeslice
+    # 7, two for each engine, look up that bank and the others of partition 2, each in a bucket without a chain.
     releases.append(release_estimate(case, index))
-    case.timeslice(7, index, 1, count=0)
+    targets = []
+    for k in range(HOT_SPOT_SEEDS):
+        bank = HOT_SPOT_BANK if k % 2 == 0 else (HOT_SPOT_BANK + 1 + (k // 2) % 3) & 3
+        while True:
+            layer = case.rng.randint(1, 30)
+            group = (case.rng.randint(0, 7) << 2) | ((bank - layer) & 3)
+            straw = (HOT_SPOT_LANE << 9) | (group << 4) | case.rng.randint(4, 11)
+            if bucket_of(layer, straw) not in [bucket_of(t[0], t[1]) for t in targets]:
+                break
+        drift = case.rng.randint(600, 1000)
+        targets.append((layer, straw, drift))
+    planted = [hit_word(layer, straw + offset, drift - 10 * offset) for layer, straw, drift in targets
+               for offset in (0, 1)]
+    reserved = {bucket_of(layer, straw) + (HOT_SPOT_LANE,) for layer, straw, _ in targets}
+    case.timeslice(7, index, 330, planted, count=[200, 200, 200, 200], avoid=reserved)
+    index += 330
+    opened_hot = release_estimate(case, index)
+    releases.append(opened_hot)
+    length = HOT_SPOT_WORDS + HOT_SPOT_GAP + 1
+    case.timeslice(8, index, length, count=[250, 250, 0, 250])
+    for j, hit in zip(range(index + 1, index + 1 + HOT_SPOT_WORDS),
+                      bank_hits(case, HOT_SPOT_LANE, HOT_SPOT_BANK, HOT_SPOT_WORDS)):
+        case.put(HOT_SPOT_LANE, j, "data", hit, "overflow")
+    # the bank merges at most one hit in two cycles, and the buffers hold 36 words, up to the release and after it
+    case.full_drops[(1, HOT_SPOT_LANE)] = HOT_SPOT_WORDS - int(0.5 * 4 / 3 * length) - 36 - 20
+    hot_seeds = [Seed(0, 0, layer - 1, layer, straw << 8, 0, drift, 20, 2, 0) for layer, straw, drift in targets]
+    case.seeds(1, 7, hot_seeds, EXACT, opened_hot + HOT_SPOT_SEED_DELAY)
+    index += length
+    releases.append(release_estimate(case, index))
+    case.timeslice(9, index, 1, count=0)
     case.solve()
 
     banks = set()
