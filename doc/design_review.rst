@@ -324,7 +324,8 @@ simulations of the partition with the real timeslice control, and of the whole b
        16 in a row, so a hot bank still serves each port within 68 cycles. The budget adds the standing backlog to
        the growth after the boundary (Budgets, Insert load). It holds with up to 18 of the 19 hits ahead of a
        marker in one bank; all 19 can exceed it by one word.
-     - ``skew`` (fill boundaries at full lane rate); the lookup bound at a hot bank by no test of the project yet
+     - ``skew`` and ``hot_partition`` (fill boundaries at full lane rate, the first lane's marker 12 words ahead
+       under one-bank lookups), ``limits`` (the lookup bound at a hot bank)
    * - A2
      - A scrub write was loaded only while its bank had no queued hit, so under a standing backlog the scrub fell
        behind (25 rows of a bank still missing at a boundary) and held that bank's fill start.
@@ -352,7 +353,7 @@ simulations of the partition with the real timeslice control, and of the whole b
      - serious
      - The lookup side wins the contested cycle after it has lost 16 in a row, also while urgent (A1). This fix
        had no reading of its own.
-     - no test of the project yet
+     - ``limits`` (a hot bank at full lane rate under lookups of the open timeslice)
    * - E1
      - A slot kept its ring entry until its road left, so the write pointer stopped 64 entries past the oldest walk's
        entry however empty the ring was: with two engines and ``road_ready`` low after 300 cycles, the pins took 57
