@@ -558,3 +558,42 @@ routing where the machine leaves the router its time (run 32 did not).
   lookup-port registers in the four copies (-0.042 to -0.026 ns), read with the flow's final extraction, which
   puts them 0.04 ns below sign-off's; the other two are the top's ``scan_out[3]`` and ``scan_out[4]`` (top
   run 27's record).
+
+Runs 34 and 35: the partition's arrival and fill-start RTL
+----------------------------------------------------------
+
+The partition's RTL changed after run 33: arrivals at deskew entry or without a number from the elastic buffer, a
+fill start per bank, pool writes from the merge's cycle, the insert side urgent while the lane's backlog is high,
+and scrub writes in every slot without a read (Padma-HDB specification, section RTL freeze). Both runs were built
+from synthesis on in the main checkout, with the flow of run 33 and its planned clock delays (the list made from
+run 26's routed database).
+
+- Run 34 (without the lookups' 16-cycle bound): 18,674 cells, 771,865 um2 at synthesis; setup -0.003 ns after the
+  tree; 91 gcell edges short after global routing. It was stopped in detailed routing when a reading of the
+  arbitration change found that a hot bank could keep lookups waiting for a whole timeslice, and the arbiters took
+  the bound.
+- Run 35 (with the bound): 18,805 cells, 774,764 um2 at synthesis; detailed routing reached 0 violations; one gcell
+  edge short. The ECO's passes read -0.739 and then -0.598 ns in its extraction, hold +0.043 ns in func. The shift
+  pass began at -0.373 ns of hold and left -0.273 ns.
+
+Run 35's whole sign-off was stopped after 23 checks, once slack and clocks had failed (figures from its log, not
+recorded):
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -2.8381 ns, lkp_req_valid[2] to gen_port[2].u_port.entry_q[0][21]/D; 1315 of 8186 endpoints miss
+   fail setup/func/typ_1p20V_25C: -0.77046 ns, the same path; 11 endpoints
+   fail output_setup/func/slow_1p08V_125C: -0.24489 ns, gen_port[1].u_port.result_index_q[0] to lkp_res_data[81]; 49 endpoints
+   fail hold/shift/fast_1p32V_m40C: -0.14098 ns, lkp_req_data[86] to gen_port[1].u_port.entry_q[0][38]/D; 4 endpoints
+   fail recovery/func/slow_1p08V_125C: -0.070723 ns, u_core_reset.stage2_q to u_insert.entry_valid_q[5]/RESET_B; 3 endpoints
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.62233 ns (at most 0.5), gen_port[2].u_port.result_offset_q[3]/CLK at 2.761, mean 2.138; 35 of 1272 port registers over
+
+DRC, antennas, electrical limits, LVS, equivalence, crossings, IR drop and routing had passed by then.
+
+Cause. The planned delays of run 26's list serve that layout's placement and tree. On run 35 they put 35 lookup-port
+registers on port paths 0.62 ns after the mean clock, among them the request entries, and the shift pass then met
+their hold against the inputs' zero minimum delay with delay cells on the lookup request inputs (four
+``dlygate4sd3`` on the worst path, 2.9 ns), which the functional setup of those inputs cannot afford. The recovery miss is at a
+register whose clock the ECO's late-clock pass had delayed (0.23 ns), short of what its path needed; not looked into
+further. Fix: the list is off for this RTL (partition configuration, ``USEFUL_SKEW_LIST`` empty), until a list is
+made from a layout of it; the list and its make target stay in the tree for the layouts of commit e824996.

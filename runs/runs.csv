@@ -74,3 +74,9 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 33,hdb_partition,whole sign-off (SIGNOFF PASS),18212,462390,1054.56 x 1120,0.004,-,0.087,45,0,partition_route.rst
 27,padma_hdb,timing ECO on partition run 33 (first pass),-,-,5894.88 x 1140,0.114,-,0.100,0,0,top_route.rst
 27,padma_hdb,whole sign-off (SIGNOFF OPEN: partitions' minimum period from their views),31822,806820,5894.88 x 1140,0.186,-,0.069,0,0,top_route.rst
+34,hdb_partition,synthesis (the arrival and fill-start RTL without the lookups' bound),18674,771865,-,-,-,-,-,-,partition_route.rst
+34,hdb_partition,clock tree (planned skew of run 26's list; stopped in detailed routing for an RTL change),-,-,1054.56 x 1120,-0.003,-0.005,0.204,91,-,partition_route.rst
+35,hdb_partition,synthesis (with the lookups' 16-cycle bound),18805,774764,-,-,-,-,-,-,partition_route.rst
+35,hdb_partition,timing ECO (two passes; ECO extraction),-,-,1054.56 x 1120,-0.598,-,0.043,1,0,partition_route.rst
+35,hdb_partition,sign-off (stopped after the slack and clock checks; not recorded),-,-,1054.56 x 1120,-2.838,-931.6,-0.141,1,0,partition_route.rst
+28,padma_hdb,floorplan on partition run 35 (stopped: top logic at 63.4% of its region; then stopped for partition run 36),-,-,5894.88 x 1140,-,-,-,-,-,top_route.rst
