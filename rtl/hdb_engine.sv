@@ -26,7 +26,7 @@ module hdb_engine
   // ROADS
   output logic                        road_valid,
   output logic [ROAD_W-1:0]           road_data,          // hits field is left zero
-  output logic                        road_urgent,        // a waiting seed needs this road to leave
+  output logic                        road_urgent,        // a slot waits behind this road
   input  logic                        road_take,
 
   // COUNTERS
@@ -51,8 +51,15 @@ module hdb_engine
     READY,                                          // loaded, first step not started
     WINDOW,                                         // step started, window being split
     STEP,                                           // requests issued or waiting for their results
-    ROAD                                            // walk ended, road offered from the slot
+    ROAD,                                           // walk ended, road waits for the store
+    FETCH                                           // stored seed on its way, then the road is offered
   } phase_t;
+
+  typedef enum logic [1:0] {
+    READ_ENTRY,
+    READ_SLOT_ROAD,
+    READ_RING_ROAD
+  } read_kind_t;
 
   // Lowest set bit
   function automatic logic [3:0] lowest_set(input logic [15:0] vector);
@@ -128,7 +135,7 @@ module hdb_engine
   // SLOT VIEWS
   // Slot registers as seen by the shared stages, padded to a power of two.
   phase_t                slot_phase [SLOT_SPACE];
-  logic [31:0]           slot_label [SLOT_SPACE];      // seed_id and timeslice, for the road
+  logic [INDEX_W-1:0]    slot_index [SLOT_SPACE];
   logic [18:0]           slot_position [SLOT_SPACE];   // after the last finished step
   logic [LAYER_W-1:0]    slot_layer [SLOT_SPACE];
   logic [31:0]           slot_mask [SLOT_SPACE];
@@ -152,7 +159,7 @@ module hdb_engine
 
   for (genvar s = SLOTS; s < SLOT_SPACE; s++) begin : g_slot_padding
     assign slot_phase[s] = FREE;
-    assign slot_label[s] = '0;
+    assign slot_index[s] = '0;
     assign slot_position[s] = '0;
     assign slot_layer[s] = '0;
     assign slot_mask[s] = '0;
@@ -180,9 +187,9 @@ module hdb_engine
 
   // STORE
   // The store is a ring of seeds in the order they come, each written once as its upper 64 bits and its lower
-  // 32 bits at one address. From the oldest on, the ring holds the retired entries, which leave as roads, and
-  // the waiting entries of the open timeslice, which free slots read. A slot keeps all that its walk and its
-  // road need, so an entry is free once it has been read into a slot.
+  // 32 bits at one address. From the oldest on, the ring holds the retired entries, which leave as roads, the
+  // entries that slots hold, and the waiting entries of the open timeslice, which free slots read. A slot keeps
+  // the entry of its candidate until its road leaves, and a seed is written only where no slot holds the entry.
   logic [INDEX_W:0]      write_q;
   logic [INDEX_W:0]      head_q;                   // oldest waiting entry
   logic [INDEX_W:0]      span_end_q;               // end of the retired entries
@@ -190,70 +197,91 @@ module hdb_engine
   logic                  hole_valid_q;             // entries that slots read lie among the retired ones
   logic [INDEX_W:0]      hole_start_q;
   logic [INDEX_W:0]      hole_end_q;
+  logic [SLOTS-1:0]      slot_holds_write;
   logic                  seed_write;
 
-  assign seed_free = (write_q - retire_q) != (INDEX_W + 1)'(CANDIDATES);
+  for (genvar s = 0; s < SLOTS; s++) begin : g_holds
+    assign slot_holds_write[s] = (slot_phase[s] != FREE) & (slot_index[s] == write_q[INDEX_W-1:0]);
+  end
+
+  assign seed_free = ((write_q - retire_q) != (INDEX_W + 1)'(CANDIDATES)) & (slot_holds_write == '0);
   assign seed_write = seed_take;
 
   // READS
-  // One store operation a cycle: a seed write first, then an entry into a free slot, and a road of the oldest
-  // retired entry. A retired road holds the store's read registers until it leaves, so no read starts while
-  // one is on its way or offered. A write leaves the read registers as they are.
+  // One store operation a cycle: a seed write first, then a slot's road, an entry into a free slot, and a
+  // road of the oldest retired entry. A road holds the store's read registers until it leaves, so no read
+  // starts while one is on its way or offered. A write leaves the read registers as they are.
   logic                  read1_valid_q;
-  logic                  read1_ring_q;             // a retired entry's road, else an entry for a slot
+  read_kind_t            read1_kind_q;
   logic [SLOT_W-1:0]     read1_slot_q;
   logic                  read2_valid_q;
-  logic                  read2_ring_q;
+  read_kind_t            read2_kind_q;
   logic [SLOT_W-1:0]     read2_slot_q;
-  logic                  ring_offer;
-  logic                  ring_busy;
-  logic                  ring_take;
-  logic                  walk_take;
-  logic [SLOT_W-1:0]     road_slot;                // lowest slot whose walk has ended
+  logic                  road_busy;
+  logic                  road_offer;
   logic                  read_hold;
   logic [SLOTS-1:0]      slot_wants_road;
   logic [SLOTS-1:0]      slot_is_free;
   logic                  retired_waiting;
-  logic                  entry_waiting;
+  logic                  slot_road_read;
   logic                  entry_read;
   logic                  ring_road_read;
   logic                  read_go;
+  read_kind_t            read_kind;
+  logic [SLOT_W-1:0]     road_slot;
   logic [SLOT_W-1:0]     entry_slot;
   logic [INDEX_W-1:0]    read_address;
+  logic                  slot_take;
+  logic                  ring_take;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_wants
     assign slot_wants_road[s] = slot_phase[s] == ROAD;
     assign slot_is_free[s] = slot_phase[s] == FREE;
   end
 
-  assign ring_offer = read2_valid_q & read2_ring_q;
-  assign ring_busy = (read1_valid_q & read1_ring_q) | ring_offer;
-  assign ring_take = road_take & ring_offer;
-  assign read_hold = ring_offer & ~road_take;
+  assign road_offer = read2_valid_q & (read2_kind_q != READ_ENTRY);
+  assign road_busy = (read1_valid_q & (read1_kind_q != READ_ENTRY)) | road_offer;
+  assign read_hold = road_offer & ~road_take;
   assign retired_waiting = retire_q != span_end_q;
-  assign entry_waiting = (head_q != write_q) & ~hole_valid_q;
 
+  assign road_slot = SLOT_W'(lowest_set(16'(slot_wants_road)));
   assign entry_slot = SLOT_W'(lowest_set(16'(slot_is_free)));
-  assign entry_read = ~seed_write & ~ring_busy & entry_waiting & (slot_is_free != '0);
-  assign ring_road_read = ~seed_write & ~ring_busy & ~entry_read & retired_waiting & (slot_wants_road == '0);
-  assign read_go = entry_read | ring_road_read;
-  assign read_address = entry_read ? head_q[INDEX_W-1:0] : retire_q[INDEX_W-1:0];
+  assign slot_road_read = ~seed_write & ~road_busy & (slot_wants_road != '0);
+  assign entry_read = ~seed_write & ~road_busy & ~slot_road_read & (head_q != write_q) & (slot_is_free != '0)
+                    & ~hole_valid_q;
+  assign ring_road_read = ~seed_write & ~road_busy & (slot_wants_road == '0) & ~entry_read & retired_waiting;
+  assign read_go = slot_road_read | entry_read | ring_road_read;
+  assign slot_take = road_take & road_offer & (read2_kind_q == READ_SLOT_ROAD);
+  assign ring_take = road_take & road_offer & (read2_kind_q == READ_RING_ROAD);
+
+  always_comb begin
+    if (slot_road_read) begin
+      read_kind = READ_SLOT_ROAD;
+      read_address = slot_index[road_slot];
+    end else if (entry_read) begin
+      read_kind = READ_ENTRY;
+      read_address = head_q[INDEX_W-1:0];
+    end else begin
+      read_kind = READ_RING_ROAD;
+      read_address = retire_q[INDEX_W-1:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read1_valid_q <= 1'b0;
-      read1_ring_q <= 1'b0;
+      read1_kind_q <= READ_ENTRY;
       read1_slot_q <= '0;
       read2_valid_q <= 1'b0;
-      read2_ring_q <= 1'b0;
+      read2_kind_q <= READ_ENTRY;
       read2_slot_q <= '0;
     end else begin
       read1_valid_q <= read_go;
-      read1_ring_q <= ring_road_read;
-      read1_slot_q <= entry_slot;
+      read1_kind_q <= read_kind;
+      read1_slot_q <= slot_road_read ? road_slot : entry_slot;
       if (!read_hold) begin
         read2_valid_q <= read1_valid_q;
-        read2_ring_q <= read1_ring_q;
+        read2_kind_q <= read1_kind_q;
         read2_slot_q <= read1_slot_q;
       end
     end
@@ -393,7 +421,7 @@ module hdb_engine
                              & ((slot_need[s] == '0) | slot_retired[s]));
   end
 
-  assign entry_load = read2_valid_q & ~read2_ring_q;
+  assign entry_load = read2_valid_q & (read2_kind_q == READ_ENTRY);
   assign start_go = (start_ready != '0) & ~entry_load;
   assign start_slot = SLOT_W'(lowest_set(16'(start_ready)));
   assign start_stepped = slot_phase[start_slot] == STEP;
@@ -714,13 +742,14 @@ module hdb_engine
     logic [6:0]            drift_distance;
     logic [KEY_W-1:0]      merge_key;
     logic                  merge_better;
+    logic                  index_clk;
     logic                  seed_clk;
     logic                  walk_clk;
     logic                  mask_clk;
     logic                  centre_clk;
     logic                  key_clk;
     phase_t                phase_q;
-    logic [31:0]           label_q;
+    logic [INDEX_W-1:0]    index_q;
     logic [18:0]           position_q;
     logic [LAYER_W-1:0]    layer_q;
     logic [31:0]           mask_q;
@@ -747,7 +776,7 @@ module hdb_engine
     assign windowing = window_valid_q & (window_slot_q == SLOT_W'(s));
     assign issue_first = issue_go & (issue_half == HALF_W'(2 * s));
     assign issue_other = issue_go & (issue_half == HALF_W'(2 * s + 1));
-    assign leaving = walk_take & (road_slot == SLOT_W'(s));
+    assign leaving = slot_take & (read2_slot_q == SLOT_W'(s));
 
     // Phase
     always_ff @(posedge clk or negedge rst_n) begin
@@ -761,12 +790,29 @@ module hdb_engine
         phase_q <= start_road ? ROAD : WINDOW;
       end else if (windowing) begin
         phase_q <= STEP;
+      end else if (slot_road_read && road_slot == SLOT_W'(s)) begin
+        phase_q <= FETCH;
       end else if (leaving) begin
         phase_q <= FREE;
       end
     end
 
-    // The seed's own fields
+    // Entry and the seed's own fields
+    hdb_clock_gate u_index_gate (
+      .clk       (clk),
+      .enable    (entering),
+      .test_mode (test_mode),
+      .gated_clk (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index_q <= '0;
+      end else begin
+        index_q <= head_q[INDEX_W-1:0];
+      end
+    end
+
     hdb_clock_gate u_seed_gate (
       .clk       (clk),
       .enable    (loading),
@@ -776,7 +822,6 @@ module hdb_engine
 
     always_ff @(posedge seed_clk or negedge rst_n) begin
       if (!rst_n) begin
-        label_q <= '0;
         last_layer_q <= '0;
         slope_q <= '0;
         drift_centre_q <= '0;
@@ -784,7 +829,6 @@ module hdb_engine
         straw_halfwidth_q <= '0;
         recentre_q <= 1'b0;
       end else begin
-        label_q <= stored_seed[95:64];
         last_layer_q <= stored_seed[58:54];
         slope_q <= stored_seed[34:21];
         drift_centre_q <= stored_seed[20:11];
@@ -945,7 +989,7 @@ module hdb_engine
     end
 
     assign slot_phase[s] = phase_q;
-    assign slot_label[s] = label_q;
+    assign slot_index[s] = index_q;
     assign slot_position[s] = position_q;
     assign slot_layer[s] = layer_q;
     assign slot_mask[s] = mask_q;
@@ -1054,28 +1098,22 @@ module hdb_engine
   end
 
   // ROAD
-  // A retired entry's road is offered from the store's read registers, with the seed alone, and goes first,
-  // because it holds the read registers that the next entry read needs. Otherwise the lowest slot whose walk
-  // has ended offers its road from its own registers. The entry or the slot is freed when the road output
-  // takes the road. A retired seed without steps gives a complete road.
+  // The road is offered while the store's read registers hold its words: a walk's road with the slot's state,
+  // a retired entry's road from the seed alone. The slot or the entry is freed when the road output takes it.
+  // A retired seed without steps gives a complete road.
   logic [ROAD_W-1:0]     walk_road;
   logic [ROAD_W-1:0]     ring_road;
-  logic                  walk_offer;
+  logic [SLOT_W-1:0]     road_from;
 
-  assign road_slot = SLOT_W'(lowest_set(16'(slot_wants_road)));
-  assign walk_offer = ~ring_offer & (slot_wants_road != '0);
-  assign walk_take = road_take & walk_offer;
-  assign walk_road = {slot_label[road_slot], slot_layer[road_slot] < slot_last_layer[road_slot], 5'd0,
-                      slot_layer[road_slot], slot_mask[road_slot], slot_position[road_slot], slot_slope[road_slot],
-                      slot_drift_centre[road_slot], slot_drift_halfwidth[road_slot], slot_straw_halfwidth[road_slot]};
+  assign road_from = read2_slot_q;
+  assign walk_road = {stored_seed[95:64], slot_layer[road_from] < slot_last_layer[road_from], 5'd0,
+                      slot_layer[road_from], slot_mask[road_from], slot_position[road_from], stored_seed[34:1]};
 
   assign ring_road = seed_road(stored_seed, stored_seed[58:54] > stored_seed[63:59]);
-  assign road_valid = ring_offer | walk_offer;
-  assign road_data = ring_offer ? ring_road : walk_road;
-
-  // Urgent when an entry waits at the head behind this road: a retired road holds the read registers, and a
-  // walk's road frees a slot when none is free.
-  assign road_urgent = entry_waiting & (ring_offer | (walk_offer & (slot_is_free == '0)));
+  assign road_valid = road_offer;
+  assign road_data = (read2_kind_q == READ_SLOT_ROAD) ? walk_road : ring_road;
+  assign road_urgent = road_offer & ((slot_wants_road != '0) | ((head_q != write_q) & (slot_is_free != '0)
+                                                                & ~hole_valid_q));
 
   // COUNTERS
   logic                  steps_clk;

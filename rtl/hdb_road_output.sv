@@ -9,7 +9,7 @@ module hdb_road_output
   // ENGINES
   input  logic [ENGINES-1:0]         engine_valid,
   input  logic [ENGINES*ROAD_W-1:0]  engine_road,
-  input  logic [ENGINES-1:0]         engine_urgent,     // a waiting seed needs the offered road to leave
+  input  logic [ENGINES-1:0]         engine_urgent,     // a slot waits behind the offered road
   output logic [ENGINES-1:0]         engine_take,
 
   // ROAD LINK
@@ -27,9 +27,9 @@ module hdb_road_output
 
   // ENGINE CHOICE
   // Round robin: the first waiting engine above the last one taken, else the first waiting one. Engines with
-  // an urgent road go before the others, because the road that leaves lets a waiting seed into a slot. A road
-  // is taken whenever the link register is empty or moves on in this cycle. Each engine offers a road until
-  // then, so no skid register is needed.
+  // an urgent road go before the others, because the road that leaves frees the store's read registers,
+  // which a finished walk or a free slot waits for. A road is taken whenever the link register is empty or
+  // moves on in this cycle. Each engine holds its road until then, so no skid register is needed.
   logic [ENGINE_W-1:0] engine_last_q;
   logic [ENGINE_W-1:0] engine_next;
   logic [ENGINES-1:0]  engine_urgent_valid;
