@@ -20,11 +20,7 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/padma_hdb/floorplan.tcl
-# The floorplan stops above this share of the logic region between the inner partitions. The engines'
-# seed intake and road change after the freeze took the top's synthesized area from 960,947 to
-# 1,012,301 um2, 63.4% of that region, so the stop stands at 64. The requirement's 60% is measured over
-# every row that the top's cells can fill (make check-utilization).
-export FLOORPLAN_UTILIZATION = 64
+export FLOORPLAN_UTILIZATION = 60
 # The frozen die (doc/floorplan.rst). Between the partitions of each pair, the outer one's links
 # climb to the Metal5 bands over the inner one, in a channel of at most 25 um on the 0.48 um grid
 # (52 pitches). The channels beside the top logic keep 84 pitches.
