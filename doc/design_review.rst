@@ -359,9 +359,9 @@ simulations of the partition with the real timeslice control, and of the whole b
        entry however empty the ring was: with two engines and ``road_ready`` low after 300 cycles, the pins took 57
        seeds where the documents said 132.
      - minor
-     - A slot keeps the seed's ``seed_id`` and ``timeslice`` and offers its own road, so its ring entry is free
-       once read. The block takes 70 x ``ENGINES`` + 4 seeds while no road leaves.
-     - ``latency`` (40 seeds without steps while ``road_ready`` is low)
+     - Not fixed: keeping the seed's road fields in the slot removed the limit but took the top over its planned
+       utilization; the limit is stated in the specification, the interface and the integration notes.
+     - documents
    * - E2
      - The retired roads of a release leave one per engine every four cycles while seeds are written between them,
        not every three (a burst of 264 cycles at two engines, not 210).

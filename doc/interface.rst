@@ -246,13 +246,20 @@ that are still being followed at the close leave with ``incomplete`` set. The se
 every two cycles, and the register slice adds one cycle to a seed's way.
 
 A seed of the open timeslice goes to an engine whenever one has room, whatever ``road_ready`` does and whether the
-seed has steps or not. While no road leaves, the block accepts up to 70 x ``ENGINES`` + 4 seeds at its pins (284 with
-four engines), besides seeds dropped as late: 64 in each engine's store and 6 in its slots, one road in the road
-link's register, and three seeds in the register slice and the seed input. Then ``seed_ready`` stays low until roads
-leave. The number is less when a release finds retired roads of the release before still waiting in an engine,
-which happens whenever the road link has taken fewer roads than were retired, also with ``road_ready`` high in the
-release cycle. The entries that the engine's slots read in between, up to 63, then keep their room in its store
-until the slots' roads and the retired roads before them have left (Specification, Engines).
+seed has steps or not. While no road leaves, the block accepts up to 64 x ``ENGINES`` + 4 seeds at its pins (260 with
+four engines), besides seeds dropped as late: 64 in each engine's store, those in its slots included, one road in the
+road link's register, and three seeds in the register slice and the seed input. Then ``seed_ready`` stays low until
+roads leave.
+
+The number is less when a slot's walk holds an old entry of its engine's store, because the store's write pointer
+stops 64 entries past the oldest entry that a slot holds, however many of the seeds after it have left as roads
+(Specification, Engines). With two engines, ``road_ready`` high for 300 cycles and then low, one long seed per engine
+in slot 0 at entry 0 and seeds without steps passing through slots 1 to 5, the seed intake stopped while the engines
+held 8 seeds, and the pins had taken 57 seeds where the count above gives 132. In the worst case an engine holds one
+seed and takes no other until that walk's road leaves. The number is also less when a release finds retired roads of
+the release before still waiting in an engine, which happens whenever the road link has taken fewer roads than were
+retired, also with ``road_ready`` high in the release cycle. The entries that the engine's slots read in between, up
+to 63, then keep their room in its store until the slots' roads and the retired roads before them have left.
 
 APB registers
 -------------
@@ -540,8 +547,8 @@ Where requests meet
    * - Seed of a closed or older timeslice
      - dropped, ``SEEDS_LATE`` counts it
    * - Roads of several engines ready in one cycle
-     - engines whose offered road stands between a waiting seed and a slot go first, round robin among them, then
-       round robin among the others; the order is free
+     - engines in which a slot waits behind the offered road (a walk that has ended, or a free slot while a seed
+       waits in the store) go first, round robin among them, then round robin among the others; the order is free
    * - APB transfer while the core side is in reset
      - ends with ``apb_pslverr``, nothing is read or written
    * - APB reset during a transfer

@@ -319,10 +319,10 @@ Engines
 
 Each engine keeps up to 64 seeds in its store of two 64 x 64 SRAMs, a ring written once per seed (seed bits 95:32 in
 one SRAM, 31:0 in the other). Every seed that an engine takes is written, with or without steps. Six slots follow
-candidates: a free slot reads the oldest waiting seed from the ring and keeps what the walk changes (layer, position,
-layer mask, the step's centre and best key) with the seed fields that stepping and the road need (``seed_id`` and
-``timeslice`` included). The ring entry is free once it has been read, and the candidate stays in its slot from its
-first step until its road leaves. One step takes a candidate from layer ``L`` to ``L+1``:
+candidates: a free slot reads the oldest waiting seed from the ring and keeps only what the walk changes (layer,
+position, layer mask, the step's centre and best key) with the seed fields that stepping needs. A candidate stays in
+its slot, and keeps its ring entry, from its first step until its road leaves. One step takes a candidate from layer
+``L`` to ``L+1``:
 
 #. ``position = clamp(position + slope)`` to 0 .. 2^19 - 1.
 #. ``c = min(2047, position[18:8] + position[7])`` (rounded straw).
@@ -335,11 +335,12 @@ first step until its road leaves. One step takes a candidate from layer ``L`` to
    ``{straw, 8'b0}``.
 #. The candidate's layer becomes ``L+1``.
 
-After the step to ``last_layer`` the slot offers its road from its own registers. A seed with ``last_layer`` not
-above ``first_layer`` takes a slot like any other and ends at its first start, without a lookup, with a complete road.
-This holds also when its timeslice closes before the road leaves. The store is therefore read once per seed after its
-write, whatever the seed's length, and a slot's step loop is at least nine cycles, so six slots give a peak of about
-0.67 steps per cycle.
+After the step to ``last_layer`` the road is sent straight from the store's read registers: the ring entry is read
+again for the seed's unchanging fields, and the slot adds position, reached layer and mask. A seed with ``last_layer``
+not above ``first_layer`` takes a slot like any other and ends at its first start, without a lookup, with a complete
+road. This holds also when its timeslice closes before the road leaves. The store is therefore read twice per seed
+after its write, once into a slot and once for the road, whatever the seed's length. A slot's step loop is at least
+nine cycles, so six slots give a peak of about 0.67 steps per cycle.
 
 A road that leaves incomplete carries the state before the step that the close cut short. A step whose requests all
 came back before the close counts, and if it was the last step, the road is complete. ``ENGINE_STEPS`` counts the
@@ -353,8 +354,8 @@ of that port, and takes one result a cycle from each partition.
 The ring is written at its write pointer, and free slots read at its head, the oldest entry of the open timeslice.
 The retired entries lie from the retire pointer to the end of the retired span. A release moves the head and the end
 of the span to the write pointer, so the retired entries never stand in the way of the next timeslice's seeds. They
-leave from the retire pointer as roads of the seed alone, in ring order, and each retired entry stays in the ring
-until its road has left. While no retired entry is left, the retire pointer and the end of the span follow the head.
+leave from the retire pointer as roads of the seed alone, in ring order, and each entry stays in the ring until its
+road has left. While no retired entry is left, the retire pointer and the end of the span follow the head.
 
 When a release finds retired entries of the one before still in the ring, the entries that slots read in between
 lie among the retired ones, as a hole. This happens whenever the road link has taken fewer roads than were retired,
@@ -363,31 +364,27 @@ over it after the last retired entry before it. No entry is read into a slot whi
 more than one.
 
 A hole holds up to 63 entries, with at least one retired entry before it. The hole's entries count as ring entries
-until the retire pointer has passed them, so with a hole of h entries the store counts as full with only 64 - h real
-entries. A retired entry is read only when no slot has a road to offer, so with k retired entries before the hole,
-the slots' roads leave first and then the k retired roads, about one per 3 to 4 cycles per engine while
-``road_ready`` is high. The retire pointer then jumps the hole. Meanwhile the slots stay free, and a full store
-takes a seed only as retired roads leave the ring. With ``road_ready`` high at random in 60% of the cycles (two
-engines, 320-word timeslices, the fullest seed supply, every third timeslice's seeds without steps), engine 0 opened
-27 holes in 82 releases, 18 of them with ``road_ready`` high in the release cycle, and the largest held 60 entries.
-The seed intake stopped for up to 10 cycles while the two stores held 10 real entries of 128. At 45% the largest
-hole held 51 entries and the longest stop was 9 cycles, and at 25% the longest stop was 21 cycles. No seed was lost
-or duplicated.
+until the retire pointer has passed them, also those whose roads have left. A retired entry is read only when no
+slot waits for its road read, so with k retired entries before the hole, the slots' roads leave first and then the k
+retired roads, about one per 3 to 4 cycles per engine while ``road_ready`` is high. The retire pointer then jumps the
+hole. Meanwhile the slots stay free, and a full store takes a seed only as retired roads leave the ring.
 
-The store does one operation a cycle, in this order: a seed write, an entry read into a free slot, and a road read at
-the retire pointer. A retired road holds the store's read registers from its read until the road output takes it,
-and no read starts meanwhile. With a seed write between, one engine thus sends a retired road every four cycles at
-most, every three without. A write leaves the read registers as they are. A seed is written when the ring has fewer
-than 64 entries from the retire pointer to the write pointer. While no road leaves, an engine therefore holds at most
-70 seeds, 64 in the ring and 6 in its slots, and it takes seeds until it holds that many, less any hole.
+The store does one operation a cycle, in this order: a seed write, a road read for a slot whose walk has ended, an
+entry read into a free slot, and a road read at the retire pointer. A road holds the store's read registers from its
+read until the road output takes it, and no read starts meanwhile. With a seed write between, one engine thus sends a
+road every four cycles at most, every three without. A write leaves the read registers as they are.
 
-An engine offers one road at a time. A retired road in the read registers goes first, because the next entry read
-waits for it, and otherwise the lowest slot whose walk has ended offers its road. So the walks' roads and the retired
-roads of one engine can pass each other.
+A seed is written when the ring has fewer than 64 entries from the retire pointer to the write pointer and no slot
+holds the entry at the write pointer. The write pointer therefore stops 64 entries past the oldest entry that a slot
+holds, however many of the entries after it have left as roads. While no road leaves and the slots hold the entries
+they read last, an engine holds at most 64 seeds, those in its slots included. A walk that holds an old entry leaves
+less room: in the worst case its seed is the only one in the store, and the engine takes no seed until that walk's
+road leaves.
 
-Seeds go to the engine with a free entry, round robin. Roads leave round robin among the engines, and engines whose
-road stands between a waiting entry and a slot go first: a retired road while an entry waits at the head, or a walk's
-road while an entry waits and no slot is free.
+Roads of one engine leave in the order of their reads, so a walk's road can pass retired roads of the same engine.
+Seeds go to the engine with a free entry, round robin. Roads leave round robin among the engines, and engines in which
+a slot waits behind the offered road go first: a slot whose walk has ended and waits for its road read, or a free
+slot while an entry waits at the head and no hole is kept.
 
 Clocks
 ------
@@ -558,12 +555,12 @@ fills every store, so each release retires up to 64 ring entries per engine, and
 
 A slot walks one candidate at a time, and a step takes the request issue, the lookup latency (6 to 10 cycles) and the
 merge, at least nine cycles, so six slots give a peak of about 0.67 steps per cycle. At full lane rate with every engine
-stepping, the lookups wait for bank grants, and 3/8 of the steps issue two requests: at a straw half width of 3 a
-window crosses a group boundary when its centre modulo 16 is 0 to 2 or 13 to 15. In simulation at that load, with
-the fullest seed supply and 320-word timeslices, a step took 12.1 cycles at four engines and 12.6 at five, so six busy
-slots give 0.48 to 0.50 steps per cycle. A step issues 1.375 requests on average, so five engines at 0.45 issue 3.1 requests
-per cycle, 0.19 per bank of the 16. With the insert side's 0.375 a bank is then busy 0.57 of its cycles, and the
-insert side's half of a contested bank still covers its 0.375 and the scrub writes (see the insert load).
+stepping, the lookups wait for bank grants, and 3/8 of the steps issue two requests: at a straw half width of 3 a window
+crosses a group boundary when its centre modulo 16 is 0 to 2 or 13 to 15. In simulation at that load, with the fullest
+seed supply and 320-word timeslices, a step took 12.4 cycles at four engines and 12.7 at five, so six busy slots give
+0.47 to 0.48 steps per cycle. A step issues 1.375 requests on average, so five engines at 0.45 issue 3.1 requests per
+cycle, 0.19 per bank of the 16. With the insert side's 0.375 a bank is then busy 0.57 of its cycles, and the insert
+side's half of a contested bank still covers its 0.375 and the scrub writes (see the insert load).
 
 The rest of the budget is the time that slots spend without a candidate. A timeslice of the shortest length (320 lane
 words) lasts T = 427 core cycles.
@@ -573,45 +570,42 @@ words) lasts T = 427 core cycles.
 - After the open, the seed input passes one seed every two cycles, round robin, so the engine served j-th in the
   round (j = 1 to ``ENGINES``) gets its k-th seed about 2(k - 1) x ``ENGINES`` + 2j cycles later. Its six slots wait
   about 5 x ``ENGINES`` + 2j cycles on average, 35 at five engines for the engine served last. The order rotates, so
-  every engine is served last at some releases. In simulation at five engines, the engine served last wrote its
-  first seed 21 cycles after the release and then one every 10 cycles, and its slots waited about 50 cycles on
-  average from the release.
+  every engine is served last at some releases.
 - At two engines and the fullest load every ring is full at the release, so a release retires 64 entries per
   engine, and each seed write also waits for ring room, that is for a retired road to leave the ring. Retired roads
-  leave after the slots' roads. In simulation this put the later seeds about 2 cycles behind the round robin.
-- A slot whose walk has ended offers its road at once, unless a retired road of its engine is on its way, which
-  leaves within about ``ENGINES`` cycles because the road link serves engines with a waiting entry first. Its own take
-  comes within about ``ENGINES`` cycles more. The slot is then free in the next cycle, its entry read waits at most
-  for one seed write, and the two read stages and the load follow. That is at most about 2 x ``ENGINES`` + 5 cycles,
-  15 at five engines. A walk of about 30 steps takes about 370 cycles, so in the shortest timeslice a slot ends at most
-  one walk before the release.
+  leave after the slots' roads.
+- A slot whose walk has ended waits for the road in its engine's read registers to leave, within about ``ENGINES``
+  cycles because the road link serves engines with a waiting slot first, and for at most one seed write. Its road read
+  and the two read stages take three cycles and its take about ``ENGINES`` more. The slot is then free in the next
+  cycle, its entry read waits at most for one seed write, and the two read stages and the load follow. That is about
+  2 x ``ENGINES`` + 7 cycles, 17 at five engines. A walk of about 30 steps takes about 370 cycles, so in the shortest
+  timeslice a slot ends at most one walk before the release.
 
-At five engines, a slot of the engine served last thus waits about 12 + 35 + 15 = 62 of the 427 cycles, or 65 with
-the seed wait seen in simulation, so its slots are busy 85% of the time. At 12.6 cycles per step that gives 0.40
-steps per engine per cycle, which meets the goal with little margin. Fewer engines or longer timeslices give more.
-In simulation with the fullest seed supply, the rate was 0.464 at four engines and 0.447 at five with 320-word
-timeslices, and 0.478, 0.450 and 0.445 at two, four and five engines with 512-word timeslices.
+At five engines, a slot of the engine served last thus waits about 12 + 35 + 17 = 64 of the 427 cycles, so its slots
+are busy 85% of the time. At 12.7 cycles per step that gives 0.40 steps per engine per cycle, which meets the goal
+with little margin. Fewer engines or longer timeslices give more. In simulation with the fullest seed supply, the
+rate was 0.46 at four engines and 0.44 at five with 320-word timeslices, and 0.473, 0.453 and 0.440 at two, four and
+five engines with 512-word timeslices. The testbench's ``workload`` run gives 408 steps per 1000 cycles, and 444 with
+the seed link kept full.
 
-Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road is read only
-when no entry read waits and no walk's road is offered. A slot whose walk ends while a retired road is on its way
-waits for it to leave, which the road link's preference keeps within about ``ENGINES`` cycles. Their load on the road
-link is bounded by the seed input: every accepted seed gives one road, and the seed input takes at most one seed every
-two cycles, so on average the road link carries at most 0.5 roads per cycle. At a release with full stores, up to 64 x
-``ENGINES`` retired roads wait (320 at five engines), and with the slots' roads up to 70 per engine. An engine sends a
+Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road is read only when
+no seed write, no slot's road read and no entry read wants the store. A slot that ends its walk or becomes free while a
+retired road is on its way waits for it to leave, which the road link's preference keeps within about ``ENGINES``
+cycles. Their load on the road link is bounded by the seed input: every accepted seed gives one road, and the seed input
+takes at most one seed every two cycles, so on average the road link carries at most 0.5 roads per cycle. At a release
+with full stores, up to 64 roads per engine wait, the slots' roads included (320 at five engines). An engine sends a
 retired road every four cycles while seed writes come between its reads, so they leave at one per cycle, or at
 ``ENGINES`` / 4 per cycle when that is less. At two engines that is 0.5 per cycle, equal to the seed input's rate, so
-the rings regain room as fast as the seed input can fill them. The burst takes about 2 x 70 / 0.5 = 280 cycles at two
-engines and 5 x 70 = 350 at five, plus the cycles in which no engine has a road ready. A retired entry is read only
-when its store has no seed write, no entry read and no slot with a road to offer, so the next timeslice's entry reads
-and roads also go first and lengthen the burst. This is therefore an estimate, not a bound. The worst mix seen in
-simulation with ``road_ready`` high and 320-word timeslices has seeds without steps in every other timeslice: the
-longest burst was 376 cycles at two engines and 365 at five, against 426 cycles between the closest releases, a
-margin of 50 cycles at two engines. No hole formed in these runs.
+the rings regain room as fast as the seed input can fill them. The burst takes about 2 x 64 / 0.5 = 256 cycles at two
+engines and 5 x 64 = 320 at five, plus the cycles in which no engine has a road ready. The next timeslice's seed writes,
+entry reads and walks' roads go first and lengthen the burst, so this is an estimate, not a bound, and it has not been
+measured in simulation. A burst that lasts past the next release leaves a hole (Engines).
 
-Each store does two operations per seed: its write, and one read into a slot or as a retired road. Seeds come round
-robin, on average at most 0.5 / ``ENGINES`` per engine per cycle, so a store works in at most half of the cycles at
-two engines, and fewer at more. An entry read waits at most for one write, because the seed input passes at most one
-seed every two cycles, and for one retired road to leave.
+Each store does three operations per walked seed (its write, its read into a slot and its road read) and two per seed
+that leaves as a retired road. Seeds come round robin, on average at most 0.5 / ``ENGINES`` per engine per cycle, so a
+store works in at most three quarters of the cycles at two engines, and 0.3 of them at five. An entry read waits at most
+for one write, because the seed input passes at most one seed every two cycles, for the road in the read registers to
+leave, and for the road reads of slots whose walks have ended.
 
 Floorplan
 ---------
@@ -665,15 +659,14 @@ Changes since the freeze:
        the wait at a fill boundary.
    * - The engines write every seed into the store, also one without steps, which ends in a slot with a complete
        road. A release retires the ring's waiting entries behind a retire pointer, from which their roads leave,
-       while free slots read the next timeslice's entries at the head. A slot keeps the seed's ``seed_id`` and
-       ``timeslice`` and offers its road itself, so its ring entry is free once read. ``ENGINE_MAX_LATENCY`` comes
-       from a saturating count per request.
+       while free slots read the next timeslice's entries at the head. ``ENGINE_MAX_LATENCY`` comes from a
+       saturating count per request.
      - Simulation at the ports found three faults. With ``road_ready`` low, a seed without steps held the seed
        input until its road left: 4 of 40 such seeds were taken. Under a seed source that keeps the seed link busy,
        the engines reached 0.30 steps per engine per cycle (goal 0.4), because retired entries at the ring's head
        kept the slots empty. A walk of a 128-entry chain read 6 in ``ENGINE_MAX_LATENCY``. Now all 40 seeds are
-       taken with four and with two engines, the rate is 0.478, 0.450 and 0.445 at two, four and five engines with
-       512-word timeslices, and the long walk reads 255.
+       taken, the rate is 0.473, 0.453 and 0.440 at two, four and five engines with 512-word timeslices, and the
+       long walk reads 255.
    * - While the partition is urgent (Bank arbitration), the bank and pool arbiters give the insert side every
        contested cycle but the one after the lookups have lost 16 in a row. A scrub write takes every slot in which
        its bank can load neither a write nor a read.
