@@ -299,7 +299,7 @@ specification's list of changes since the freeze names them), so they had the sa
 deskew buffer reports a marker as it enters, or without a number while the partition's own backlog holds it in the
 elastic buffer, each bank starts a new fill on its own, and the insert side takes 16 of every 17 contested bank
 cycles while the lane's backlog is high. In the top, every seed goes through the engine's store, retired entries
-leave behind a retire pointer while free slots read the open timeslice, and a slot offers its own road. Two
+leave behind a retire pointer while free slots read the open timeslice. Two
 readings, each by reviewers who had no part in the change, took the requirements, the specification and the change;
 the second reading was of the fixes that the first one asked for (A5 and E6 to E8 come from it). Both worked their cases by hand and in throwaway
 simulations of the partition with the real timeslice control, and of the whole block.
