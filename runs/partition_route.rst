@@ -597,3 +597,29 @@ their hold against the inputs' zero minimum delay with delay cells on the lookup
 register whose clock the ECO's late-clock pass had delayed (0.23 ns), short of what its path needed; not looked into
 further. Fix: the list is off for this RTL (partition configuration, ``USEFUL_SKEW_LIST`` empty), until a list is
 made from a layout of it; the list and its make target stay in the tree for the layouts of commit e824996.
+
+Run 36: the partition's new RTL without planned clock delays
+-------------------------------------------------------------
+
+Run 36 is run 35's RTL and flow with the planned clock delays off, built from synthesis on in the main checkout.
+
+- Synthesis as run 35 (18,805 cells, 774,764 um2). Setup -0.138 ns after the tree, 0 gcell edges short after
+  global routing (run 35: 1), detailed routing 0 violations in 36.5 minutes.
+- The ECO's first pass took setup from -1.829 to -0.478 ns in its extraction; the second gained nothing. The shift
+  pass found hold at +0.017 ns and left +0.069 ns, so no hold buffer went onto the lookup request inputs. The
+  late-clock pass changed its 20 registers and left -0.403 ns on the partition's own budgets.
+
+Its whole sign-off (``signoff run --record``, excerpt ``runs/signoff/hdb_partition_run36.txt``) failed only on
+setup, which the pending list did not yet name when the run began:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.34311 ns (at least 0), ts_release to u_deskew.u_arrived_number_gate.u_cell/GATE; 129 of 8186 endpoints miss, by 20.71 ns in all
+
+Port skew, recovery and shift hold, which failed on run 35, pass. The misses fall into three classes: from the
+``ts_release`` pin into the deskew buffer's arrival number, its clock gate and its registers, a path that the arrival
+at deskew entry added (a release in the marker's entry cycle keeps it from being armed); from the elastic buffer's
+entries into the same registers (the marker's number at entry); and the lookup ports' cross-row paths, which
+planned delays had closed on run 33 and which now run without them. The first two need the arrival number taken from
+registered state, a change of the deskew buffer's RTL; the third needs a list of planned delays made from a layout of
+this RTL. Neither was made in this run.

@@ -80,3 +80,6 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 35,hdb_partition,timing ECO (two passes; ECO extraction),-,-,1054.56 x 1120,-0.598,-,0.043,1,0,partition_route.rst
 35,hdb_partition,sign-off (stopped after the slack and clock checks; not recorded),-,-,1054.56 x 1120,-2.838,-931.6,-0.141,1,0,partition_route.rst
 28,padma_hdb,floorplan on partition run 35 (stopped: top logic at 63.4% of its region; then stopped for partition run 36),-,-,5894.88 x 1140,-,-,-,-,-,top_route.rst
+36,hdb_partition,clock tree (planned delays off),-,-,1054.56 x 1120,-0.138,-1.601,0.272,0,-,partition_route.rst
+36,hdb_partition,timing ECO and late-clock pass (ECO extraction on the partition's budgets),-,-,1054.56 x 1120,-0.403,-28.588,0.068,0,0,partition_route.rst
+36,hdb_partition,whole sign-off (SIGNOFF FAIL: setup only),18800,460763,1054.56 x 1120,-0.343,-20.71,0.063,0,0,partition_route.rst
