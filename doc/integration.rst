@@ -7,7 +7,7 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The layouts of record since are partition run 33 and top run 27; section Since release 1.0
+names a later run. The layouts of the current RTL are partition run 36 and top run 29; section Since release 1.0
 gives what changed, and Open items lists what stays open on them. Each figure names its run. Neither level is
 signed off.
 
@@ -439,21 +439,23 @@ Some points about these files:
 Since release 1.0
 -----------------
 
-The hand-off views that ``make handoff`` writes now come from partition run 33 and top run 27. Outline, pins and
-supplies are unchanged. The partition's sign-off passes (partition run 33).
+The hand-off views that ``make handoff`` writes now come from partition run 36 and top run 29. Outline and supplies
+are unchanged; the partition has one more output pin, ``ts_arrived_unnumbered``, which the top wires to its
+timeslice control. The partition's parasitics and timing views are extracted as sign-off extracts them (OpenROAD on
+the final DEF), so the minimum period that they give the top is the partition's own sign-off figure.
 
 - The partition's constraints give the release number ``ts_release_number`` an input budget of 3.5 ns, where the
   other core links keep 4.0 ns: the top reached the four partitions' pins at most 3.05 ns after the partition's mean
   register clock in top run 24. A chip that drives the partition other than through this top must deliver the
   release number within 3.5 ns of that mean (timing constraints notes, link budget derivation). The hand-off
   constraints carry 3.5 ns; synthesis and layout aimed at 4.0 ns.
-- The partition's RTL has changed since partition run 33: arrivals are reported at deskew entry, or without a number
-  from the elastic buffer on a new output ``ts_arrived_unnumbered``, each insert bank starts the next fill on its
-  own, and a chain insert's pool write is offered from the cycle after its merge (Padma-HDB specification, section
-  RTL freeze). No layout or sign-off run of it exists yet, and the hand-off views still carry the behaviour and the
-  pins of run 33.
-- The partition's lookup ports meet setup with later clocks at their capture registers: 118 planned at the tree,
-  8 more made later by the ECO's last pass. Its core_clk registers spread over 0.472 ns at the slow corner (limit
+- The RTL has changed since partition run 33 and top run 27 (Padma-HDB specification, section RTL freeze): arrivals
+  at deskew entry or without a number from the elastic buffer, a fill start per bank, the insert side urgent while
+  the lane's backlog is high with a 16-cycle bound for lookups, scrub writes in every slot without a read; every seed
+  through an engine's store with a retire pointer; a saturating ``ENGINE_MAX_LATENCY``; APB transfers that start only
+  from their setup phase. Partition run 36 and top run 29 are its layouts.
+- The partition's planned clock delays (made from partition run 26's layout) are off on this RTL, and the ECO's last
+  pass gives later clocks to 20 registers. Its core_clk registers spread over 0.485 ns at the slow corner (limit
   0.5).
 
 - The flow's estimates and extractions, and with them the timing views of both levels up to release 1.0, read the
@@ -480,33 +482,35 @@ supplies are unchanged. The partition's sign-off passes (partition run 33).
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 33 and top run 27:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 36 and top run 29:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - partitions' ``core_clk`` minimum period at the top
-     - misses by 0.042 ns at each of the four partitions' ``core_clk`` pins, as the partition's timing views give it.
-       The views are written from the flow's final extraction, which reads the partition's net capacitance about 4%
-       above the partition sign-off's own extraction of the same routing (sign-off extracts with its own OpenROAD, the
-       flow with the router's extraction); with sign-off's
-       parasitics the same path meets by 0.022 ns, and the partition's sign-off passes. The top's own setup, hold
-       and recovery are met (top run 27).
-   * - flat timing
-     - setup -0.061 ns in ``func`` at the slow corner over 14 endpoints, read with the same flow extraction: 12
-       lookup-port registers of the four partitions and the top's ``scan_out[3]`` and ``scan_out[4]``; hold is met
-       in both modes (``make check-flat-timing``, top run 27)
+   * - partition setup
+     - -0.343 ns in ``func`` at the slow corner over 129 endpoints: from the ``ts_release`` pin and the elastic
+       buffer's entries into the deskew buffer's arrival number, and the lookup ports' cross-row paths (partition run
+       36). The views give the top the same miss as the partitions' ``core_clk`` minimum period (-0.332 ns, top run
+       29), and flat timing reads it in the four copies (-0.332 ns over 386 endpoints); hold is met in both modes.
+   * - top electrical limits
+     - one repair buffer of the top drives 373.5 fF at the slow corner (at most 300; top run 29)
+   * - block ``core_clk`` skew
+     - 0.968 ns at the slow corner (at most 0.8), with the partition's own 0.485 ns and an insertion of 3.220 ns
+       (``make check-clock-tree``, top run 29)
+   * - partition utilization
+     - 63.1% of its free area with synthesized cells and scan flops, against 62% planned and 63% allowed
+       (``make check-utilization``, partition run 36)
    * - routing
-     - total overflow 45 (partition run 29, kept by run 33) and 0 (top run 27) after global routing; detailed
-       routing ends with 0 violations at both levels; setup with wires estimated from the routed placement misses
-       (-0.035 and -0.170 ns), which extraction does not show
+     - 0 (partition run 36) and 245 (top run 29) gcell edges short after global routing; detailed routing ends with 0
+       violations at both levels; each route row holds a bound for the CI's layouts
    * - CI routing time
-     - partition runs 20 to 29 took 22 to 50 minutes of detailed routing to reach 0 violations; a rebuild of run 29
+     - partition runs 20 to 36 took 22 to 50 minutes of detailed routing to reach 0 violations; a rebuild of run 29
        beside a CI trial reached the hour's bound with 11 violations left. The CI bounds it to an hour, as the
        release flow does, and a CI layout may still stop with violations left.
 
-Closed since release 1.0: the partition's setup and with it its sign-off (partition run 33); the partition's clock slew, its hold in both modes and its mutant bar with both benches;
+Closed since release 1.0, on the layouts of commit e824996: the partition's setup and with it its sign-off (partition
+run 33); the partition's clock slew, its hold in both modes and its mutant bar with both benches;
 the top's DRC (M5.e), its hold in both modes, the fanout limit on its clock nets, the block's ``core_clk`` skew,
 and the reset and strap endpoints that the own constraint check had counted unconstrained.

@@ -9,74 +9,72 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (top run 27 with partition run 33, 5894.88 x 1140 um), with the seed link column at the
+The whole block, routed (top run 29 with partition run 36, 5894.88 x 1140 um), with the seed link column at the
 west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-**The partition `hdb_partition` is signed off (SIGNOFF PASS, partition run 33); the top level `padma_hdb` is
-not.** Release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last release. The layouts of record since
-are partition run 33 and top run 27. Partition run 33 is partition run 29's routed database after the timing ECO's
-passes, with the ECO's new last pass (later clocks for the last registers that miss) and the finishing stage run on
-it in the main checkout (`make eco-partition-skew`, `runs/partition_route.rst`); run 29 was built in a clone with
-the planned useful skew at the tree, and the checkout's make builds its netlist, placement, tree and global routing
-byte for byte (partition run 32). Top run 27 is built from synthesis on with the current flow and partition run
-33's final views (`runs/top_route.rst`). Each got a whole `signoff run --record`. The partition ends SIGNOFF PASS
-with 29 checks passed (setup +0.004 ns, hold +0.087 ns). The top ends SIGNOFF OPEN: only its slack is open, the
-partitions' minimum period as the partition's views give it (-0.042 ns), since the views are written from the
-flow's own extraction, which reads the partition's nets about 4% heavier than sign-off's extraction of the same
-routing; its 29 other checks pass, DRC and levels among them. The project's own checks pass on both layouts except
-flat timing, which reads the same flow extraction.
+**Neither level is signed off.** Release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last
+release. The RTL changed after partition run 33 (SIGNOFF PASS) and top run 27 (SIGNOFF OPEN), the layouts of record
+of commit e824996 (Padma-HDB specification, section RTL freeze):
+
+- in each partition, arrivals are reported as a marker enters the deskew buffer, or without a number while the
+  partition's own insert backlog holds it in the elastic buffer; each insert bank starts a fill on its own; the insert
+  side takes 16 of every 17 contested bank cycles while the lane's backlog is high, and scrub writes take every slot
+  without a read, so no lane word is lost at a fill boundary at full lane rate and no partition misses a release
+  behind its own backlog;
+- in the top, every seed goes through an engine's store, also one without steps, and retired entries leave behind a
+  retire pointer while free slots read the open timeslice, so that a stalled road link no longer stops the seed input
+  and a busy seed link no longer drops the sustained rate to 0.30; `ENGINE_MAX_LATENCY` saturates at 255; the APB
+  bridge starts a transfer only from its setup phase, so the transfer after a reset's restart window ends OKAY.
+
+The changes had the design review's two readings (`doc/design_review.rst`, section Arrivals, fill start and engine
+intake) and a test each in the benches. The layouts of the current RTL are partition run 36 and top run 29, each
+with a whole `signoff run --record` in the main checkout's build:
+
+- Partition run 36: SIGNOFF FAIL, 28 checks passed; only setup misses, -0.343 ns in func over 129 endpoints. The
+  worst paths run from the release pin and the elastic buffer's entries into the deskew buffer's new arrival number,
+  and through the lookup ports' cross-row paths, whose planned clock delays (made from partition run 26's layout)
+  are off on this RTL, since on run 35 they put port registers 0.62 ns after the mean clock (`runs/partition_route.rst`).
+- TOPSTATUS
+
+The partition's hand-off parasitics and timing views are now extracted as sign-off extracts them (OpenROAD on the
+final DEF), since the router's extraction read the partition's nets 4 to 7% heavier (`tools/README.rst`).
 Figures below name their run; the sign-off summaries are in `runs/signoff/` and their figures in
 `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 404 | bench `workload`, sign-off of both levels |
-| Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, sign-off of both levels |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 27 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 27 |
-| Partition setup, slow corner | >= 0 | +0.004 ns, both modes | partition run 33 sign-off |
-| Partition hold | >= 0 | +0.087 ns, both modes | partition run 33 sign-off |
-| Partition clock slew, typical | <= 150 ps | within the limit | partition run 33 sign-off |
-| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass (SIGNOFF PASS) | partition run 33 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | +0.186 ns setup, +0.069 ns hold, both modes, every corner | top run 27 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | -0.042 ns (from the partition's views, written from the flow's extraction) | top run 27 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, electrical, IR drop, gate-level simulation, equivalence, levels | clean | pass | top run 27 sign-off |
-| Router violations | 0 | 0 at both levels | route check, runs 33 and 27 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.634 ns, 0.757 ns | `make check-clock-tree`, top run 27 |
-| Partition core_clk skew | <= 0.5 ns | 0.472 ns | `make check-clock-tree`, partition run 33 |
-| Flat timing across the hierarchy | >= 0 | setup -0.061 ns func (14 endpoints, read with the flow's extraction); hold met in both modes | `make check-flat-timing`, runs 27/33 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.113 ns, 0.674 ns (the drop count) | `make check-gray-skew`, top run 27 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 27/33 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | 61.6%, 51.6% | `make check-utilization`, runs 33 and 27 |
-| Coverage (lines / branches) | >= 90% | partition 99.7% / 99.0%, top 99.7% / 99.2% | sign-off of both levels |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 19 of 20 with both benches (25 of 30 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off of both levels |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 444 with the seed link kept busy | bench `workload`, partition run 36 sign-off |
+| Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, partition run 36 sign-off |
+| Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 36 sign-off |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 29 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 29 |
+| Partition setup, slow corner | >= 0 | -0.343 ns in func (129 endpoints) | partition run 36 sign-off |
+| Partition hold | >= 0 | +0.063 ns, both modes | partition run 36 sign-off |
+| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 36 sign-off |
+| Top setup, hold and recovery (extracted) | >= 0 | TOPSLACK | top run 29 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | -0.332 ns (partition run 36's views, the partition's own miss) | top run 29 sign-off |
+| Top electrical limits | clean | one pin at 373.5 fF (at most 300) | top run 29 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | TOPCLEAN | top run 29 sign-off |
+| Router violations | 0 | 0 at both levels | runs 36 and 29 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.220 ns, 0.968 ns | `make check-clock-tree`, top run 29 |
+| Partition core_clk skew | <= 0.5 ns | 0.485 ns | `make check-clock-tree`, partition run 36 |
+| Flat timing across the hierarchy | >= 0 | setup -0.332 ns func (386 endpoints, the partition's misses); hold met in both modes | `make check-flat-timing`, runs 29/36 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | pass | `make check-gray-skew`, top run 29 |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 29/36 netlists |
+| Utilization, synthesized cells | partition 62%, top logic 60% | 63.1% (limit 63%), 52.5% | `make check-utilization`, runs 36 and 29 |
+| Coverage (lines / branches) | >= 90% | partition 99.4% / 98.8%, top 99.2% / 98.6% | sign-off function checks on the current RTL |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 16 of 20 with both benches (25 of 30 and 13 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 18 of 20 | sign-off function checks on the current RTL |
 
-Closed since release 1.0: the partition's setup, and with it its sign-off (SIGNOFF PASS, partition run 33), in
-three steps: planned useful skew at the tree, 118 capture registers of the lookup ports' cross-row paths clocked
-later before timing repair (partition run 29: -0.112 ns over 3 endpoints, from -0.263 ns over 113); the release
-number's input budget of 3.5 ns, the top's measured use of it with 0.45 ns in hand, while synthesis and layout
-still aim at the links' 4.0 ns (`doc/constraints.rst`); and a last ECO pass that gives later clocks to the last
-registers that miss, where their own paths, hold and the skew limit leave room (8 registers). Also closed: the
-partition's worst class before that, the strap register's paths (two cycles in functional operation, with an
-assertion that the register never changes after the first reset); the partition's clock slew (leaves of at most
-100 um); hold into the SRAMs (ECO margin 0.1 ns); the partition's hold in shift at the lane's drop-count
-synchronizer (the ECO's pass on the shift constraints); the partition's mutant bar with both benches (a test of a
-fill that starts while a port holds a closed-epoch lookup); the block's core_clk skew (0.757 ns in top run 27); the
-fanout limit on the top's clock nets, now split while the layout is only placed, ahead of a timing repair (the
-ECO's split after its repair had cost top run 24 0.12 ns of setup); the top's hold in both modes; the top's Metal5
-spacing beside the SRAM stripes (M5.e); the unconstrained reset and strap endpoints in the own constraint check;
-the via resistances that the flow's estimates and extractions had read ten times too low.
-
-Open: the partitions' minimum period at the top (-0.042 ns) and flat timing (-0.061 ns over 14 endpoints), both
-read with the flow's final extraction of the partition, whose net capacitance is about 4% above sign-off's on the
-same routing: sign-off extracts with its own OpenROAD, not with the router (`runs/top_route.rst`); the partition's mutant bar by the top's bench alone;
-detailed routing's hour-long bound, which a loaded machine can reach (partition run 32, a rebuild of run 29 beside a
-CI trial, stopped at 11 violations). The top's miss stands in `signoff/pending` with its figure; the mutant bar
-binds at a release only (`tb/README.rst`); the causes are in `runs/`.
+Open (`signoff/pending`, causes in `runs/`): the partition's setup (-0.343 ns), through its views the partitions'
+minimum period at the top and flat timing; one top pin over the capacitance limit; the block's core_clk skew
+(0.968 ns); the partition's utilization (63.1%); the top's levels check, which needs the partition's PASS; the
+partition's control mutants by the top's bench alone (13 of 20), which bind at a release; routing rows with their
+bounds for the CI's layouts. Still weak: an engine whose slot walks a long seed can stop taking seeds while its store
+holds few (design review E1; stated in the interface), and a hole in the ring can hold room after a release.
 
 ## Documents
 
@@ -129,6 +127,7 @@ level's verdict and fail unless it is SIGNOFF PASS (the command itself exits 0 o
 `make synth-partition synth-top place-partition place-top cts-partition cts-top route-partition route-top
 final-partition final-top views-partition` for the flow stages, `make handoff` for the hand-off views of both
 levels in `build/handoff/` (listed in `doc/integration.rst`), `make pictures` for the layout pictures,
-`make four-lane-run`, `make formal` (the deskew change's equivalence proof), `make cases` to regenerate the
+`make four-lane-run`, `make formal` (the equivalence proof of an earlier deskew change, which holds on the tree of
+commit e824996 and fails on the current deskew buffer, which replaced it), `make cases` to regenerate the
 testbench inputs, and `make model` for the protocol model checks (Murphi, outside CI). Build results go to
 `build/`.
