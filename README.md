@@ -34,12 +34,20 @@ The changes had the design review's two readings (`doc/design_review.rst`, secti
 intake) and a test each in the benches. The layouts of the current RTL are partition run 36 and top run 29, each
 with a whole `signoff run --record` in the main checkout's build:
 
-- Partition run 36: SIGNOFF FAIL, 28 checks passed; only setup misses, -0.343 ns in func over 129 endpoints. The
+- Partition run 36: SIGNOFF FAIL, 28 checks passed; it failed only on setup, -0.343 ns in func over 129 endpoints,
+  which the pending list did not yet name when the run began and names now. The
   worst paths run from the release pin and the elastic buffer's entries into the deskew buffer's new arrival number,
   and through the lookup ports' cross-row paths, whose planned clock delays (made from partition run 26's layout)
   are off on this RTL, since on run 35 they put port registers 0.62 ns after the mean clock (`runs/partition_route.rst`).
-- TOPSTATUS
+- Top run 29: SIGNOFF FAIL, 27 checks passed, DRC, LVS, antennas, clocks, IR drop, gate-level simulation,
+  equivalence and mutants among them; failed: electrical limits, one repair buffer at 373.5 fF (at most 300), which
+  the pending list did not yet name when the run began and names now; open: the partitions' minimum period
+  (-0.332 ns, the partition's own setup through its views) and levels (no partition PASS). The top's own setup is
+  +0.102 ns and hold +0.027 ns.
 
+Two parts of the earlier layouts stay in the tree unused: the partition's planned clock delays
+(`flow/hdb_partition/useful_skew.txt`, made by `make useful-skew-list` from partition run 26's layout), which serve the
+RTL of commit e824996, and `make formal`, the proof of an earlier deskew change, which holds on that commit's tree.
 The partition's hand-off parasitics and timing views are now extracted as sign-off extracts them (OpenROAD on the
 final DEF), since the router's extraction read the partition's nets 4 to 7% heavier (`tools/README.rst`).
 Figures below name their run; the sign-off summaries are in `runs/signoff/` and their figures in
@@ -55,10 +63,10 @@ Figures below name their run; the sign-off summaries are in `runs/signoff/` and 
 | Partition setup, slow corner | >= 0 | -0.343 ns in func (129 endpoints) | partition run 36 sign-off |
 | Partition hold | >= 0 | +0.063 ns, both modes | partition run 36 sign-off |
 | Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 36 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | TOPSLACK | top run 29 sign-off |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.102 ns setup, +0.027 ns hold, both modes, every corner | top run 29 sign-off |
 | Partitions' core_clk minimum period at the top | >= 0 | -0.332 ns (partition run 36's views, the partition's own miss) | top run 29 sign-off |
 | Top electrical limits | clean | one pin at 373.5 fF (at most 300) | top run 29 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | TOPCLEAN | top run 29 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 29 sign-off |
 | Router violations | 0 | 0 at both levels | runs 36 and 29 |
 | Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.220 ns, 0.968 ns | `make check-clock-tree`, top run 29 |
 | Partition core_clk skew | <= 0.5 ns | 0.485 ns | `make check-clock-tree`, partition run 36 |
@@ -106,19 +114,18 @@ equivalence of the routed netlist to the RTL at each level, and runs `signoff ru
 A routing miss passes only where its row in `signoff/pending` bounds it ("at most 60 violations", "at least
 -1.5 ns") and the figure lies within that bound. It ends with a line `ci: N passed, N failed`.
 
-To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the
-timing ECO (its passes still extract, fill and check), so its layouts are not the layouts of record. Detailed
-routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores whatever the thread
-count and took 22 to 50 minutes in partition runs 20 to 29. Two CI trials in which the partition's estimates
-counted every via before routing stopped routing at 75 violations, and their partition flow step failed; the
-partition's estimates before routing count Cont and Via1 only since, as in runs 20 to 28
-(`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of the commit "Route check: a global route whose crowded gcell edges all
-keep free tracks counts none short" (the last commit that touches more than records, documents and the pending
-list; empty HOME, beside the sign-off runs of the layouts of record) passed all 17 steps in 110 minutes: its
-partition routing reached the hour's bound with 28 violations (a pending row), and the late-clock pass changed 20
-registers of a layout without repair rounds, whose clock nets took the router's clean-up. Earlier trials passed in
-69, 71 and 74 minutes. The route check reads slack with wires estimated from the
-routed database's placement, not extracted; the extracted figures come from the sign-off runs.
+To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the timing
+ECO (its passes still extract, fill and check), so its layouts are not the layouts of record. Detailed routing keeps
+the flow's bound of an hour. The partition's routing runs on about 1.5 cores whatever the thread count and took 22 to
+50 minutes in partition runs 20 to 36. Two CI trials in which the partition's estimates counted every via before
+routing stopped routing at 75 violations, and their partition flow step failed; the partition's estimates before
+routing count Cont and Via1 only since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a
+clean clone of the commit "Top floorplan stops above 60% of the logic region again" (the last commit that touches more
+than records, documents, the pending list and the pictures; empty HOME, beside the layout and sign-off runs) passed
+all 17 steps in 59 minutes. An earlier trial (commit "Partition: the planned clock delays of partition run 26's layout
+are off for the current RTL"), with the engines' slot fields still in, failed the top's floorplan check (63.8% of the
+top logic region). The route check reads slack with wires estimated from the routed database's placement, not
+extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
 level and the project's own checks, and `make signoff-release` then applies the release bars. Both print each
