@@ -7,8 +7,8 @@ copies. A monitor bound into the bench and into each partition follows every lan
 queue, and records the occupancy of the lane's buffers. ``make four-lane-run`` (``checks/four_lane.py``) writes this
 record to ``build/checks/four_lane/four_lane.rst`` from the runs below.
 
-The netlist runs read top run 27 with partition run 33 in its four copies: ``padma_hdb.v`` (SHA-256 5a8902c8e556d85b)
-and ``hdb_partition.v`` (SHA-256 5625fcdf89511cde). They use the kit's Verilog models of the cells and SRAMs with the
+The netlist runs read top run 29 with partition run 36 in its four copies: ``padma_hdb.v`` (SHA-256 5febbc66ed7003a8)
+and ``hdb_partition.v`` (SHA-256 19222d6a92e95a58). They use the kit's Verilog models of the cells and SRAMs with the
 cells' timing off, and start from unknown values.
 
 Runs
@@ -26,7 +26,7 @@ Runs
    * - rtl_a
      - RTL
      - 1.1, 6.4, 3.3, 7.7
-     - 12.64
+     - 12.79
      - pass
      - PASS
    * - rtl_b
@@ -38,7 +38,7 @@ Runs
    * - netlist_a
      - routed netlists
      - 1.1, 6.4, 3.3, 7.7
-     - 12.64
+     - 12.79
      - pass
      - PASS
    * - netlist_b
@@ -93,6 +93,66 @@ comes last is given in parentheses.
      - 11.12 (1)
      - 12.64 (1)
      - 11.12 (1)
+   * - 7
+     - 12.16 (3)
+     - 12.19 (3)
+     - 12.16 (3)
+     - 12.19 (3)
+   * - 8
+     - 12.64 (1)
+     - 11.12 (1)
+     - 12.64 (1)
+     - 11.12 (1)
+   * - 9
+     - 11.36 (0)
+     - 12.88 (0)
+     - 11.36 (0)
+     - 12.88 (0)
+   * - 10
+     - 12.37 (1)
+     - 11.40 (1)
+     - 12.37 (1)
+     - 11.40 (1)
+   * - 11
+     - 11.63 (2)
+     - 12.60 (2)
+     - 11.63 (2)
+     - 12.60 (2)
+   * - 12
+     - 12.79 (3)
+     - 11.32 (3)
+     - 12.79 (3)
+     - 11.32 (3)
+   * - 13
+     - 11.74 (0)
+     - 12.28 (0)
+     - 11.74 (0)
+     - 12.28 (0)
+   * - 14
+     - 11.84 (1)
+     - 11.81 (1)
+     - 11.84 (1)
+     - 11.81 (1)
+   * - 15
+     - 12.16 (3)
+     - 12.19 (3)
+     - 12.16 (3)
+     - 12.19 (3)
+   * - 16
+     - 12.64 (1)
+     - 11.12 (1)
+     - 12.64 (1)
+     - 11.12 (1)
+   * - 17
+     - 11.36 (0)
+     - 12.88 (0)
+     - 11.36 (0)
+     - 12.88 (0)
+   * - 18
+     - 12.37 (1)
+     - 11.40 (1)
+     - 12.37 (1)
+     - 11.40 (1)
 
 Occupancy and words
 -------------------
@@ -110,49 +170,49 @@ runs from the partition's arrival to the release, in core cycles.
      - ELASTIC_MAX
      - Elastic peak
      - Deskew peak (of 12)
-     - Held (of 26)
+     - Held (of 25)
      - Longest wait (of 24)
      - Words
      - Lost
      - Misaligned
    * - rtl_a
      - 0, 0, 0, 0
-     - 6, 6, 7, 1
-     - 8, 8, 9, 3
-     - 12, 12, 12, 11
-     - 20, 19, 20, 14
-     - 17, 17, 18, 10
-     - 1974, 1974, 1974, 1974
+     - 5, 5, 6, 4
+     - 7, 7, 8, 6
+     - 12, 12, 12, 12
+     - 19, 18, 19, 18
+     - 18, 18, 18, 17
+     - 5800, 5802, 5811, 5793
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - rtl_b
      - 0, 0, 0, 0
-     - 5, 7, 6, 2
-     - 7, 9, 8, 4
+     - 4, 6, 5, 4
+     - 6, 8, 7, 6
      - 12, 12, 12, 12
-     - 18, 20, 19, 15
-     - 15, 19, 17, 12
-     - 1974, 1974, 1974, 1974
+     - 17, 19, 18, 17
+     - 16, 19, 18, 17
+     - 5800, 5802, 5811, 5793
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - netlist_a
      - 0, 0, 0, 0
-     - 6, 6, 7, 1
-     - 8, 8, 9, 3
-     - 12, 12, 12, 11
-     - 20, 19, 20, 14
-     - 17, 17, 18, 10
-     - 1974, 1974, 1974, 1974
+     - 5, 5, 6, 4
+     - 7, 7, 8, 6
+     - 12, 12, 12, 12
+     - 19, 18, 19, 18
+     - 18, 18, 18, 17
+     - 5800, 5802, 5811, 5793
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - netlist_b
      - 0, 0, 0, 0
-     - 5, 7, 6, 2
-     - 7, 9, 8, 4
+     - 4, 6, 5, 4
+     - 6, 8, 7, 6
      - 12, 12, 12, 12
-     - 18, 20, 19, 15
-     - 15, 19, 17, 12
-     - 1974, 1974, 1974, 1974
+     - 17, 19, 18, 17
+     - 16, 19, 18, 17
+     - 5800, 5802, 5811, 5793
      - 0, 0, 0, 0
      - 0, 0, 0, 0
 
@@ -164,12 +224,12 @@ cycles after the first arrival, which it sizes for 12 lane words of skew plus th
 the first partition to arrive holds its marker at the head of its deskew buffer for 12 lane words and the round trip,
 while its lane goes on delivering a word every 8.333 ns. More words then arrive behind the marker than the deskew
 buffer's 12 entries, the marker among them, can hold, so its depth alone does not cover the skew and the round trip.
-The specification does not ask it to: the words collect in the deskew buffer and then in the elastic buffer, 12 + 14
+The specification does not ask it to: the words collect in the deskew buffer and then in the elastic buffer, 12 + 13
 entries against a longest wait of about 20 lane words.
 
-In these runs the deskew buffer filled to 12 of its 12 entries, a margin of 0, in 14 of the 16 partitions of the runs,
-and the rest waited in the elastic buffer. Both buffers together held at most 20 entries, a margin of 6 against the
-specification's 26. The longest wait at the head of a deskew buffer was 19 core cycles, 5 cycles (3.8 lane words)
+In these runs the deskew buffer filled to 12 of its 12 entries, a margin of 0, in 16 of the 16 partitions of the runs,
+and the rest waited in the elastic buffer. Both buffers together held at most 19 entries, a margin of 6 against the
+specification's 25. The longest wait at the head of a deskew buffer was 19 core cycles, 5 cycles (3.8 lane words)
 inside the timeout of 24.
 
 Not covered

@@ -72,7 +72,7 @@ Figures below name their run; the sign-off summaries are in `runs/signoff/` and 
 | Partition core_clk skew | <= 0.5 ns | 0.485 ns | `make check-clock-tree`, partition run 36 |
 | Flat timing across the hierarchy | >= 0 | setup -0.332 ns func (386 endpoints, the partition's misses); hold met in both modes | `make check-flat-timing`, runs 29/36 |
 | Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.166 ns, 0.703 ns, 60 of 60 buses | `make check-gray-skew`, top run 29 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 29/36 netlists |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 29/36 netlists (`runs/four_lane.rst`) |
 | Utilization, synthesized cells | partition 62%, top logic 60% | 63.1% (limit 63%), 52.5% | `make check-utilization`, runs 36 and 29 |
 | Coverage (lines / branches) | >= 90% | partition 99.4% / 98.8%, top 99.2% / 98.6% | sign-off function checks on the current RTL |
 | Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 16 of 20 with both benches (25 of 30 and 13 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 18 of 20 | sign-off function checks on the current RTL |
