@@ -511,13 +511,14 @@ include $(PROJECT_DIR)/checks/timing.mk
 include $(PROJECT_DIR)/checks/exceptions.mk
 include $(PROJECT_DIR)/checks/four_lane.mk
 
-.PHONY: help cases model formal ci
+.PHONY: help cases model formal formal-arrival ci
 help:
 	@echo "make ci          checks run by continuous integration"
 	@echo "make cases       regenerate the testbench inputs in tests/cases"
 	@echo "make model       protocol model checks (outside CI)"
 	@echo "make four-lane-run  four-lane skew run on the RTL and the routed netlists (outside CI)"
 	@echo "make formal      proof of the deskew buffer's registered late flag (outside CI)"
+	@echo "make formal-arrival  proof of the deskew buffer's arrival number loads (outside CI)"
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases
@@ -527,6 +528,9 @@ model:
 
 formal:
 	bash model/formal/run.sh
+
+formal-arrival:
+	bash model/formal/arrival_run.sh
 
 ci:
 	bash scripts/ci_checks.sh

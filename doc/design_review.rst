@@ -210,8 +210,8 @@ What we found sound:
   word path.
 - ``ts_arrived_number`` equals the marker's number in every cycle of the ``ts_arrived`` pulse. The top wires both
   straight to the timeslice control, which loads its number register through a clock gate enabled by that pulse, so
-  every value it takes is right. Between pulses the port now holds the last arrival's number (0 after reset), where
-  it used to follow the head. The interface notes give the number only with its pulse, so their text needs no change.
+  every value it takes is right. The interface notes give the number only with its pulse. Between pulses the port
+  holds the register's last load (section Arrival number loads).
 - ``partition_index_q`` holds the strap before any logic reads it. The clocks run during reset (Integration notes,
   section Resets), and in ``func`` the core reset also leaves its synchronizer two clock edges after the pin rises,
   each of which loads the register. Nothing reads it in reset: the insert banks' request registers are reset, so no
@@ -412,3 +412,25 @@ simulations of the partition with the real timeslice control, and of the whole b
        0.478).
      - ``workload`` (second figure)
 
+Arrival number loads
+--------------------
+
+The deskew buffer's arrival number register now loads whenever the buffer holds no marker and a marker enters it or
+waits in the elastic buffer, and at an arrival at the head, where it loaded only at an arrival. Neither
+``ts_release`` nor the compare of the entering number with the last release then reaches the register's clock gate
+or its select: the whole sign-off of partition run 36 missed setup by 0.343 ns on that path, with ``ts_release``
+arriving 4.0 ns into the cycle. The change adds no pipeline stage and no buffering, and was not given a second
+reading. What was run:
+
+- ``make formal-arrival`` (``model/formal``) proves by k-induction, with every input free in every cycle and reset
+  included, that every register of the buffer but the number, and every output, is the same as in the buffer
+  before the change (commit 8f0c338), and that ``ts_arrived_number`` is the same in every cycle of the
+  ``ts_arrived`` pulse. Its six covers are reached (an arrival of each kind, and loads without an arrival: a
+  release in the marker's cycle, a marker with the number released last, a release beside a marker in the elastic
+  buffer). It fails as it must on a copy whose select takes any entering marker and on one whose gate leaves out the
+  arrival at the head.
+- The partition's and the top's benches pass on the change, with the status unit's event registers one bit wide
+  where the event is (``signoff run --only design,bench,coverage`` on both levels).
+
+Between pulses ``ts_arrived_number`` may now change. The timeslice control loads its copy through a clock gate
+enabled by the pulse, and the interface notes give the number only with its pulse.

@@ -445,7 +445,7 @@ Partition ports
      - 1, 1, 16
      - one-cycle pulse: an arrival (Padma-HDB specification, section Timeslices and epochs), with the marker's
        number, or with ``ts_arrived_unnumbered`` high an arrival without one, which carries the last released number
-       that the partition has seen
+       that the partition has seen; the number counts only in the pulse's cycle
    * - ``ts_release``, ``ts_release_number``, ``ts_release_epoch``
      - in
      - 1, 16, 4

@@ -366,13 +366,22 @@ module hdb_deskew
   end
 
   // The number of an arriving marker, registered with its arrival flag so that the output leaves a
-  // register (partition run 18: from the head register the port missed its budget by 0.583 ns).
+  // register (partition run 18: from the head register the port missed its budget by 0.583 ns). The
+  // register loads whenever the buffer holds no marker and one enters or waits in the elastic
+  // buffer, and at an arrival at the head, so that neither the release input nor the entering
+  // number's compare reaches its clock gate or its select (partition run 36: from ts_release through
+  // the arrival into the gate, setup missed by 0.343 ns). An arrival at entry or from the elastic
+  // buffer needs an empty buffer and one at the head a marker in it, so the number is right in every
+  // cycle of the arrival pulse; between pulses it holds the last value loaded.
   logic            arrived_number_clk;
   logic [TS_W-1:0] arrived_number_q;
+  logic            buffer_unmarked;
+
+  assign buffer_unmarked = markers_q == '0;
 
   hdb_clock_gate u_arrived_number_gate (
     .clk       (clk),
-    .enable    (entry_arrival | head_arrival | elastic_arrival),
+    .enable    ((buffer_unmarked & (entry_mark | rd_marker_held)) | head_arrival),
     .test_mode (test_mode),
     .gated_clk (arrived_number_clk)
   );
@@ -381,9 +390,9 @@ module hdb_deskew
     if (!rst_n) begin
       arrived_number_q <= '0;
     end else begin
-      if (entry_arrival) begin
+      if (buffer_unmarked & entry_mark) begin
         arrived_number_q <= rd_word[TS_W-1:0];
-      end else if (elastic_arrival) begin
+      end else if (buffer_unmarked) begin
         arrived_number_q <= last_number_q;
       end else begin
         arrived_number_q <= head_number;
