@@ -273,11 +273,14 @@ eco-partition-skew:
 # trial in a clone), sign-off read -0.112 ns over 3 endpoints. The partition's configuration names the list.
 PARTITION_SKEW_LIST := $(FLOW_DIR)/hdb_partition/useful_skew.txt
 PARTITION_SKEW_CELLS := sg13g2_buf_1 0.12 sg13g2_buf_2 0.145 sg13g2_buf_4 0.175 sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.31
+# The deskew buffer's arrival number loads apart from the release input since partition run 36's
+# layout, so its registers need no later clock.
+PARTITION_SKEW_EXCLUDE := u_deskew.arrived_number_q*
 useful-skew-list: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 useful-skew-list:
 	SKEW_DB=$(PARTITION_BUILD)/results/5_5_eco.odb SKEW_SDC=$(PARTITION_BUILD)/results/5_route.sdc SKEW_SPEF=$(PARTITION_BUILD)/results/skew_choice.spef \
 	  SKEW_SOURCE="the partition's routed database after the ECO's second pass" SKEW_CLOCK=core_clk SKEW_MAX=$(PARTITION_SKEW_MAX) SKEW_MARGIN=$(ECO_SETUP_MARGIN) \
-	  SKEW_CELLS="$(PARTITION_SKEW_CELLS)" SKEW_LIST=$(PARTITION_SKEW_LIST) ECO_SLOW_LIBS="$(PARTITION_SYNTH_LIBS)" ECO_FAST_LIBS="$(PARTITION_FAST_LIBS)" \
+	  SKEW_CELLS="$(PARTITION_SKEW_CELLS)" SKEW_EXCLUDE="$(PARTITION_SKEW_EXCLUDE)" SKEW_LIST=$(PARTITION_SKEW_LIST) ECO_SLOW_LIBS="$(PARTITION_SYNTH_LIBS)" ECO_FAST_LIBS="$(PARTITION_FAST_LIBS)" \
 	  ECO_ROUTE_SCRIPTS="$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" ESTIMATE_VIA_LAYERS= $(call pnr_run,$(FLOW_DIR)/common/skew_choice.tcl,$(PARTITION_BUILD)/logs/skew_choice.log)
 

@@ -91,11 +91,9 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # Clock delays planned from a routed layout (make useful-skew-list), put in once the tree stands when this
-# names the list; empty, none are. The committed list was made from partition run 26's routed database
-# and serves that layout's RTL and placement: partition runs 29 to 33 built with it (commit e824996). On the
-# partition's current RTL it made port registers late and their shift hold buffers cost setup (partition
-# run 35), so it is off until a list is made from a layout of this RTL.
-export USEFUL_SKEW_LIST =
+# names the list; empty, none are. The committed list was made from partition run 36's routed database,
+# the current RTL but for the deskew buffer's arrival number, whose registers it leaves out.
+export USEFUL_SKEW_LIST = $(FLOW_DIR)/hdb_partition/useful_skew.txt
 # Port cells after the tree: each port's buffer beside its pin, outputs on buf_4 (1.2 pF, against the
 # 345 fF that top run 19 hung on a partition pin), and an antenna diode at each input.
 export PORT_OUTPUT_BUFFER = sg13g2_buf_4
