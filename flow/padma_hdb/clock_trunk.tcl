@@ -472,7 +472,10 @@ estimate_parasitics -placement
 # 23 the top level's registers came 0.37 ns (mean) after the taps' target at sign-off's extraction,
 # while the partitions' registers came within 0.05 ns of theirs, so that the block's core_clk skew
 # (0.944 ns) was the partitions' earliest registers against the top level's latest. Each tap's
-# insertion is taken TRUNK_TAP_LAG longer than the trial tree gives.
+# insertion is taken TRUNK_TAP_LAG longer than the trial tree gives. With 0.3 ns, top run 29 had the
+# partitions' registers 0.20 ns (mean) after the top level's and the block's skew at 0.968 ns, the top
+# level's earliest registers against the partitions' latest; a trial top on the same partition views
+# with 0.1 ns and the port cells gave 0.671 ns.
 set balanced {}
 foreach branch $branches {
   set name [dict get $branch name]

@@ -102,7 +102,7 @@ export TRUNK_BUFFER_CELL = sg13g2_buf_16
 export TRUNK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export TRUNK_TOLERANCE = 0.04
 export TRUNK_LATE_GATE = 0.2
-export TRUNK_TAP_LAG = 0.3
+export TRUNK_TAP_LAG = 0.1
 export TRUNK_FANOUT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/padma_hdb/post_cts.tcl
@@ -113,6 +113,12 @@ export SRAM_CLOCK_ADVANCE = 0.3
 export SRAM_CLOCK_EARLY = 1
 export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export FLOW_SDC = $(FLOW_DIR)/common/repair.sdc
+# Port cells after the tree, as in the partition: each port's buffer beside its pin, outputs on buf_4,
+# and an antenna diode at each input. Top run 29 left the held buffer of apb_prdata[3], a buf_1 that
+# the placement's repair had put beside the APB bridge, 2.15 mm from its pin (373.5 fF at sign-off,
+# limit 300 fF), where no later repair could touch it.
+export PORT_OUTPUT_BUFFER = sg13g2_buf_4
+export PORT_DIODE = sg13g2_antennanp
 
 # FILL AND REPORTS
 # The stock final report stops on a layout with shorts before the GDS is merged. Parasitics are
