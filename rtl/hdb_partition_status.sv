@@ -43,51 +43,25 @@ module hdb_partition_status
   localparam int LOOKUPS_RETIRED = 8;
 
   // EVENT REGISTERS
-  // Events of one word a cycle take a one-bit register each, so that no register holds a constant.
-  logic [2:0] inserted_q;
-  logic [2:0] drop_pool_q;
-  logic [2:0] lookups_q;
-  logic [2:0] retired_q;
-  logic       drop_range_q;
-  logic       drop_full_q;
-  logic       drop_no_timeslice_q;
-  logic       queue_full_q;
-  logic       late_marker_q;
-  logic [2:0] increment [COUNTERS];
+  logic [2:0] increment_q [COUNTERS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inserted_q <= '0;
-      drop_pool_q <= '0;
-      lookups_q <= '0;
-      retired_q <= '0;
-      drop_range_q <= 1'b0;
-      drop_full_q <= 1'b0;
-      drop_no_timeslice_q <= 1'b0;
-      queue_full_q <= 1'b0;
-      late_marker_q <= 1'b0;
+      for (int k = 0; k < COUNTERS; k++) begin
+        increment_q[k] <= '0;
+      end
     end else begin
-      inserted_q <= inserted_count;
-      drop_pool_q <= drop_pool_count;
-      lookups_q <= 3'($countones(lookup_taken));
-      retired_q <= 3'($countones(lookup_retired));
-      drop_range_q <= drop_range;
-      drop_full_q <= drop_full;
-      drop_no_timeslice_q <= drop_no_timeslice;
-      queue_full_q <= queue_full;
-      late_marker_q <= late_marker;
+      increment_q[WORDS_INSERTED] <= inserted_count;
+      increment_q[DROP_RANGE] <= 3'(drop_range);
+      increment_q[DROP_FULL] <= 3'(drop_full);
+      increment_q[DROP_NO_TIMESLICE] <= 3'(drop_no_timeslice);
+      increment_q[DROP_POOL] <= drop_pool_count;
+      increment_q[QUEUE_FULL] <= 3'(queue_full);
+      increment_q[LATE_MARKERS] <= 3'(late_marker);
+      increment_q[LOOKUPS] <= 3'($countones(lookup_taken));
+      increment_q[LOOKUPS_RETIRED] <= 3'($countones(lookup_retired));
     end
   end
-
-  assign increment[WORDS_INSERTED] = inserted_q;
-  assign increment[DROP_RANGE] = 3'(drop_range_q);
-  assign increment[DROP_FULL] = 3'(drop_full_q);
-  assign increment[DROP_NO_TIMESLICE] = 3'(drop_no_timeslice_q);
-  assign increment[DROP_POOL] = drop_pool_q;
-  assign increment[QUEUE_FULL] = 3'(queue_full_q);
-  assign increment[LATE_MARKERS] = 3'(late_marker_q);
-  assign increment[LOOKUPS] = lookups_q;
-  assign increment[LOOKUPS_RETIRED] = retired_q;
 
   // COUNTERS
   logic [31:0] count [COUNTERS];
@@ -99,12 +73,12 @@ module hdb_partition_status
 
     hdb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (reg_clear | (increment[k] != '0)),
+      .enable    (reg_clear | (increment_q[k] != '0)),
       .test_mode (test_mode),
       .gated_clk (counter_clk)
     );
 
-    assign sum = {1'b0, count_q} + 33'(increment[k]);
+    assign sum = {1'b0, count_q} + 33'(increment_q[k]);
 
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
