@@ -429,8 +429,8 @@ reading. What was run:
   release in the marker's cycle, a marker with the number released last, a release beside a marker in the elastic
   buffer). It fails as it must on a copy whose select takes any entering marker and on one whose gate leaves out the
   arrival at the head.
-- The partition's and the top's benches pass on the change, with the status unit's event registers one bit wide
-  where the event is (``signoff run --only design,bench,coverage`` on both levels).
+- The partition's and the top's benches pass on the change (``signoff run --only design,bench,coverage`` on both
+  levels).
 
 Between pulses ``ts_arrived_number`` may now change. The timeslice control loads its copy through a clock gate
 enabled by the pulse, and the interface notes give the number only with its pulse.

@@ -676,9 +676,8 @@ Changes since the freeze:
        the hot bank's lookups none for up to 574 cycles, and every lookup of the partition waited behind them.
    * - The deskew buffer's arrival number register loads whenever the buffer holds no marker and one enters it or
        waits in the elastic buffer, and at an arrival at the head. ``ts_arrived_number`` is the same as before in
-       every cycle of the ``ts_arrived`` pulse; between pulses it may change. The status unit keeps each
-       one-word event in a one-bit register.
+       every cycle of the ``ts_arrived`` pulse; between pulses it may change.
      - The whole sign-off of partition run 36 missed setup by 0.343 ns from ``ts_release`` through the arrival
        condition into the number register's clock gate. ``make formal-arrival`` proves every other output and
        register of the buffer the same as before the change in every cycle (Design review, Arrival number
-       loads). Synthesis had kept ten event register bits that only ever hold 0.
+       loads).
