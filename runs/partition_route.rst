@@ -623,3 +623,30 @@ entries into the same registers (the marker's number at entry); and the lookup p
 planned delays had closed on run 33 and which now run without them. The first two need the arrival number taken from
 registered state, a change of the deskew buffer's RTL; the third needs a list of planned delays made from a layout of
 this RTL. Neither was made in this run.
+
+Run 37: the registered arrival number and planned clock delays from run 36
+--------------------------------------------------------------------------
+
+Run 37 is built from synthesis on in the main checkout with the deskew buffer's arrival number loaded apart from the
+release input (``make formal-arrival``), the status unit's event registers one bit wide where the event is, and
+planned clock delays again: ``make useful-skew-list`` on run 36's database after the ECO's second pass chose 137,
+of which the 16 on the arrival number's registers are left out (``SKEW_EXCLUDE``), since the RTL change removes
+their paths from ``ts_release``.
+
+- Synthesis: 18,814 cells, 775,083 um2; the floorplan's count with scan flops 387,982 um2 (61.8% at the floorplan;
+  the same RTL without the status change: 387,563 um2). All 121 planned delays went in after the tree.
+- Global routing left 506 gcell edges short (run 36: 0). The crowded gcells lie at the west ends of the channels
+  between bank rows 1, 2 and 3 (x 0 to 250 um, y 450 to 800 um) and in the lookup column beside rows 1 and 2. In a
+  box of 110 x 180 um at the west end of the channel below bank 2 stand 291 ``a22oi_1`` and 68 ``nand4_1`` cells,
+  the insert queue's read multiplexers, with 220 repair buffers.
+- Detailed routing: 28,791 violations after its third iteration (run 36: 15,381), 1,059 after 45 minutes, falling
+  by under 5% an iteration; 959 of the 1,283 in its tenth iteration's report were shorts, most of them in that
+  box. Stopped as not converging.
+
+Tried and not taken: partial placement blockages (a maximum density of 50% on boxes over the west ends and the
+lookup column) were read by global placement as full blockages, which left no cell in the boxes; the two trials were
+stopped after placement.
+
+The same flow on the RTL without the status change (a trial in a clone, which became run 38) left 54 gcell edges
+short, with its worst gcell in the lookup column, so the crowding at the west ends came with run 37's placement. The
+status change was taken back, since it also gave a larger synthesis result.

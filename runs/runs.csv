@@ -84,3 +84,6 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 36,hdb_partition,timing ECO and late-clock pass (ECO extraction on the partition's budgets),-,-,1054.56 x 1120,-0.403,-28.588,0.068,0,0,partition_route.rst
 36,hdb_partition,whole sign-off (SIGNOFF FAIL: setup only),18800,460763,1054.56 x 1120,-0.343,-20.71,0.063,0,0,partition_route.rst
 29,padma_hdb,whole sign-off (SIGNOFF FAIL: electrical; open slack and levels),32780,813330,5894.88 x 1140,0.102,-,0.027,245,0,top_route.rst
+37,hdb_partition,synthesis (arrival number apart from the release input; status event registers one bit wide),18814,775083,-,-,-,-,-,-,partition_route.rst
+37,hdb_partition,global routing (121 planned delays from run 36),-,-,1054.56 x 1120,-,-,-,506,-,partition_route.rst
+37,hdb_partition,detailed routing (stopped: 1059 violations after 45 minutes),-,-,1054.56 x 1120,-,-,-,506,1059,partition_route.rst

@@ -557,3 +557,23 @@ flush, the four-lane run and the exception list pass. The block's core_clk skew 
 3.220 ns, the partition's own skew 0.485 ns): the top's trunk allows for the partition's latency as run 33's views
 gave it. Flat timing misses setup by 0.332 ns in func over 386 endpoints, the partition's own misses in its four
 copies; hold is met. The partition's utilization is 63.1% (limit 63%). Each stands in ``signoff/pending``.
+
+Trials on partition run 36's views: port cells and the trunk's tap lag
+----------------------------------------------------------------------
+
+Two trial tops, each built from synthesis in a clone on a copy of partition run 36's views, with the partition's
+port-cell step after the tree (each port's buffer beside its pin, outputs on ``buf_4``, an antenna diode at each
+input), since top run 29's overloaded pin was the held buffer of ``apb_prdata[3]``: a ``buf_1`` that the placement's
+repair had left beside the APB bridge, 2.15 mm from its pin, where the hold on port buffers kept every later repair
+off it. Top run 29 had the partitions' registers 0.20 ns (mean) after the top level's at the slow corner.
+
+- Trial a, tap lag 0.3 ns as before: the ECO took setup from -1.394 to -0.288 ns in its extraction (worst at the
+  road output's main register); ``make check-clock-tree``: block core_clk skew 0.896 ns (at most 0.8).
+- Trial b, tap lag 0.1 ns: the ECO took setup from -0.185 to +0.071 ns; block core_clk skew 0.671 ns, insertion
+  3.291 ns, every clock-tree item passes. Its sign-off checks electrical, slack, clocks, structure, antenna,
+  placement, corners, parasitics, constrained and sdc (``signoff run --only``, not recorded): electrical limits
+  pass (only the pending row, which has nothing left to fail, stands against it), top setup +0.124 ns and hold
+  +0.075 ns at the slow and fast corners; the partitions' minimum period stays at run 36's -0.332 ns.
+
+The top flow takes both changes (commit "Top: port buffers beside their pins with input diodes, and the clock trunk's
+tap lag at 0.1 ns").
