@@ -92,6 +92,12 @@ HOT_SPOT_WORDS = 376         # back to back into one bank, three hits in 120 of 
 HOT_SPOT_GAP = 12            # idle lane cycles before the marker, which make room for it in the elastic buffer
 HOT_SPOT_SEEDS = 8
 HOT_SPOT_SEED_DELAY = 100    # core cycles from the open, by which the bank's backlog keeps the partition urgent
+CONTENDED_KEYS = ((10, 5), (12, 9), (17, 22), (14, 26))   # (layer, straw group) of each partition's walked chain
+INSERT_KEYS = ((20, 14), (21, 18), (24, 6), (25, 12))     # and of the chain inserts during the walk, in other banks
+CONTENDED_INSERTS = 40
+CONTENDED_SPACING = 4        # lane words between chain inserts, 5.33 core cycles, so they meet a walk at either parity
+CONTENDED_START = 50         # core cycles from the release estimate to the first chain insert
+CONTENDED_WALK = 206         # latency of a 100-entry walk without contention, 6 + 2 x 100 cycles
 
 
 @dataclass
@@ -1357,7 +1363,38 @@ def apb(case):
              for k, group in enumerate(groups[::3][:2 * ENGINES])]
     splits = [Seed(0, 0, 16, 17, ((2 << 9) | (22 << 4) | 1) << 8, 0, 900, 20, 3, 0) for _ in range(ENGINES)]
     case.seeds(1, 3, walks + splits, EXACT, held + 60)
+
+    # Last, timeslice 5 holds a 100-entry chain in every partition, and each engine walks one of them with a
+    # window that matches none, while the lane puts chain inserts of timeslice 6 into the other half of the pool
+    contended = start_index(case, held + 1300)
+    case.timeslice(5, contended, 1, count=0)
+    walked = []
+    for lane in range(PARTITIONS):
+        layer, group = CONTENDED_KEYS[lane]
+        for k in range(102):
+            straw = (lane << 9) | (group << 4) | case.rng.randint(0, 15)
+            case.put(lane, contended + 6 + 6 * k, "data", hit_word(layer, straw, case.rng.randint(0, 499)))
+        walked.append(Seed(0, 0, layer - 1, layer, ((lane << 9) | (group << 4) | 8) << 8, 0, 900, 20, 3, 0))
+    following = contended + 6 * 102 + 10
+    opened_last = release_estimate(case, following)
+    case.timeslice(6, following, 1, count=0)
+    first_insert = case.rx_index(0, opened_last + CONTENDED_START)
+    for lane in range(PARTITIONS):
+        layer, group = INSERT_KEYS[lane]
+        walked_layer, walked_group = CONTENDED_KEYS[lane]
+        if bucket_of(layer, group << 4)[0] == bucket_of(walked_layer, walked_group << 4)[0]:
+            raise ModelError("apb: the chain inserts share a bank with the walked bucket")
+        for k in range(2 + CONTENDED_INSERTS):
+            straw = (lane << 9) | (group << 4) | case.rng.randint(0, 15)
+            case.put(lane, first_insert + CONTENDED_SPACING * (k - 2), "data",
+                     hit_word(layer, straw, case.rng.randint(0, 1023)))
+    case.seeds(1, 5, walked, EXACT, opened_last + 40)
     case.solve()
+    for p in range(PARTITIONS):
+        if (pool_entries_used(case.fill(1, 5).hits[p]) != 100
+                or pool_entries_used(case.fill(1, 6).hits[p]) != CONTENDED_INSERTS):
+            raise ModelError(f"apb: timeslices 5 and 6 of partition {p} do not take 100 and "
+                             f"{CONTENDED_INSERTS} pool entries")
     if pool_entries_used(case.fill(1, 3).hits[2]) != 128 or pool_entries_used(case.fill(1, 3).hits[1]) != 100:
         raise ModelError("apb: the chains of timeslice 3 do not take 128 and 100 pool entries")
     case.op(quiet, WAIT_QUIET)
@@ -1393,6 +1430,10 @@ def apb(case):
     case.op(opened + 1000, LATENCY_RANGE, 255, 255)
     case.op(held, CLEAR)
     case.op(held + 1100, LATENCY_EACH, 255, 255, ENGINES)
+    # Each chain insert writes the pool once, and a lookup that loses a cycle to the insert side wins the next one,
+    # so a contended walk takes at most one cycle more per chain insert and one for its bucket read
+    case.op(held + 1100, CLEAR)
+    case.op(opened_last + 700, LATENCY_EACH, CONTENDED_WALK, CONTENDED_WALK + CONTENDED_INSERTS + 1, ENGINES)
     case.apb.append(final)
 
 
