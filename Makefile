@@ -79,7 +79,7 @@ PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.l
 # Scripts that shape the layout up to routing; those that only report, write views or repair the routed
 # database are left out (the routing stages name the latter).
 REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl final_report.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl \
-  route_clean.tcl clock_fanout.tcl useful_skew.tcl skew_choice.tcl extract.tcl)
+  route_clean.tcl clock_fanout.tcl useful_skew.tcl skew_choice.tcl extract.tcl drive.tcl)
 PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
   $(FLOW_DIR)/common.mk $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
 TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \
@@ -170,6 +170,10 @@ eco_pass = ESTIMATE_VIA_LAYERS= ECO_CLOCK_FANOUT=$(CLOCK_FANOUT_LIMIT) ECO_ROUTE
   ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/$(13).spef ECO_DRC_REPORT=$(1)/reports/$(13)_drc.rpt \
   ECO_SETUP_MARGIN=$(11) ECO_HOLD_MARGIN=$(12) ECO_ROUNDS=$(6) ECO_EFFORT=$(7) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/$(13).log)
+# The partition's first two ECO passes begin with rounds of strong drive (flow/common/drive.tcl): on
+# partition run 38's routed database, one round of 40 buffers and the repair took setup from -0.583 to
+# -0.410 ns in the ECO's extraction, where the repair alone had stopped at -0.546 ns.
+PARTITION_DRIVE := ECO_DRIVE_ROUNDS=2 ECO_DRIVE_SLEW=0.5 ECO_DRIVE_MARGIN=0.1 ECO_DRIVE_CELL=sg13g2_buf_8 ECO_DRIVE_COUNT=60
 eco_run = $(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(1)/results/5_route.sdc,$(1)/results/5_3_fillcell.odb,$(1)/results/5_4_eco.odb,$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN),5_4_eco) \
   && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
 # The partition takes a second pass. Sign-off read setup 0.26 ns and hold 0.06 ns below the first
@@ -177,7 +181,7 @@ eco_run = $(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(1)/results/5_rout
 # aims that much further.
 PARTITION_ECO_SETUP_MARGIN := 0.35
 PARTITION_ECO_HOLD_MARGIN := 0.15
-partition_eco_more = $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT),$(PARTITION_BUILD)/results/5_route.sdc,$(PARTITION_BUILD)/results/5_4_eco.odb,$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_SETUP_MARGIN),$(PARTITION_ECO_HOLD_MARGIN),5_5_eco)
+partition_eco_more = $(PARTITION_DRIVE) $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT),$(PARTITION_BUILD)/results/5_route.sdc,$(PARTITION_BUILD)/results/5_4_eco.odb,$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_SETUP_MARGIN),$(PARTITION_ECO_HOLD_MARGIN),5_5_eco)
 # The last pass repairs hold on the shift constraints, in which test_mode clocks the rx flops from
 # core_clk, so that the lane's drop count (partition run 26: -0.020 ns at 8 endpoints at sign-off)
 # reaches its synchronizer within one clock. A first try of it read 1,305 endpoints missing hold
@@ -228,12 +232,12 @@ PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRA
 TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_fast.lib
 $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN) $(SHIFT_ECO_HOLD_MARGIN) $(PARTITION_SKEW_MAX) $(PARTITION_SKEW_ECO_MARGIN) $(PARTITION_SKEW_FAST_SHARE) $(PARTITION_SKEW_ECO_COUNT) $(PARTITION_SKEW_CELLS))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/useful_skew.tcl $(FLOW_DIR)/common/drive.tcl $(PNR_ECO),$(PNR_VERSION) $(PARTITION_DRIVE) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN) $(SHIFT_ECO_HOLD_MARGIN) $(PARTITION_SKEW_MAX) $(PARTITION_SKEW_ECO_MARGIN) $(PARTITION_SKEW_FAST_SHARE) $(PARTITION_SKEW_ECO_COUNT) $(PARTITION_SKEW_CELLS))
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
 	$(call orfs,hdb_partition) route
-	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
+	$(PARTITION_DRIVE) $(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 	$(partition_eco_more)
 	$(partition_eco_shift)
 	$(partition_eco_skew)
@@ -287,7 +291,7 @@ useful-skew-list:
 eco-partition: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 eco-partition:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
-	$(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
+	$(PARTITION_DRIVE) $(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 	$(partition_eco_more)
 	$(partition_eco_shift)
 	$(partition_eco_skew)

@@ -49,7 +49,31 @@ report_worst_slack -min -digits 3
 # and left shorts over an SRAM row. On the same database this repair took 7 minutes, left no
 # violation and took setup from -0.563 to -0.302 ns, with no slew or load over its limit.
 remove_fillers
-if {$::env(ECO_ROUNDS) > 0} {
+# Rounds of a buffer beside each driver of a long, slow net on the paths that miss setup
+# (flow/common/drive.tcl), routed by the router's edit step, each followed by the repair.
+set repaired 0
+if {[info exists ::env(ECO_DRIVE_SLEW)] && $::env(ECO_DRIVE_SLEW) != ""} {
+  source $::env(FLOW_DIR)/common/drive.tcl
+  for {set round 1} {$round <= $::env(ECO_DRIVE_ROUNDS)} {incr round} {
+    routed_edits_open
+    set driven [strong_drive $::env(ECO_DRIVE_MARGIN) $::env(ECO_DRIVE_SLEW) $::env(ECO_DRIVE_CELL) $::env(ECO_DRIVE_COUNT)]
+    if {[llength $driven] == 0} {
+      global_route -end_incremental
+      break
+    }
+    utl::info FLW 977 "Strong drive, round $round: [llength $driven] nets; [routed_edits_close $::env(SLOW_RULES) $::env(ECO_TIME_LIMIT)]"
+    clean_route $::env(ECO_DRC_REPORT)
+    if {$::env(ECO_ROUNDS) > 0} {
+      routed_repair $::env(SLOW_RULES) $::env(ECO_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
+        $::env(ECO_TIME_LIMIT) $::env(ECO_EFFORT)
+      clean_route $::env(ECO_DRC_REPORT)
+      set repaired 1
+    }
+    extract
+    report_worst_slack -max -digits 3
+  }
+}
+if {$::env(ECO_ROUNDS) > 0 && !$repaired} {
   routed_repair $::env(SLOW_RULES) $::env(ECO_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
     $::env(ECO_TIME_LIMIT) $::env(ECO_EFFORT)
   clean_route $::env(ECO_DRC_REPORT)
