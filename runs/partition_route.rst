@@ -650,3 +650,30 @@ stopped after placement.
 The same flow on the RTL without the status change (a trial in a clone, which became run 38) left 54 gcell edges
 short, with its worst gcell in the lookup column, so the crowding at the west ends came with run 37's placement. The
 status change was taken back, since it also gave a larger synthesis result.
+
+Run 38: run 37 without the status change
+----------------------------------------
+
+Run 38 is the flow of run 37 on the RTL without the status change (commit "Partition: status event registers back to
+three bits each"), built in a clone from synthesis on.
+
+- Synthesis: 387,563 um2 with scan flops at the floorplan (61.8%). After the tree setup met +0.030 ns on the
+  placement's estimates; global routing left 54 gcell edges short, its worst gcell in the lookup column beside
+  bank rows 1 and 2; detailed routing reached 0 violations in 31.2 minutes.
+- The ECO's first pass took setup from -0.900 to -0.546 ns in its extraction, the second to -0.534 ns; the shift
+  pass left hold at +0.093 ns, and the late-clock pass moved 20 registers and left -0.583 ns, with many of the
+  lookup ports' registers too close to their onward paths for a later clock.
+
+Sign-off's slack and clock checks on it (``signoff run --only slack,clocks``, not recorded) read setup -0.539 ns in
+func over 137 endpoints (20.78 ns in all), clocks passing. The worst path runs from the pool SRAM's read register
+``u_pool.rdata_q[17]`` (clocked 0.39 ns after the capturing port register, for the SRAM's read path) to
+``gen_port[2].u_port.pool_req_q``: the read register drives 330 fF at 1.04 ns of slew and a gate further on 310 fF
+at 0.98 ns, 1.6 ns in those two stages. The planned clock delays of run 36's list had moved the worst class from
+bank 3 to the pool and bank 0, not closed it. Hold is met.
+
+Two trial ECO passes on run 38's database after its late-clock pass, with a buffer beside each driver on a path
+within 0.1 ns of missing setup whose slew exceeded 0.5 ns (flow/common/drive.tcl): one round of 40 buffers and the
+router's repair took setup from -0.583 to -0.410 ns in the ECO's extraction; three more rounds of 8, 5 and 1
+took it to -0.205 ns. The flow takes two such rounds at the head of the first two ECO passes (commit "Partition:
+repairs before routing aim 0.3 ns beyond setup, and the first two ECO passes begin with rounds of strong drive on
+long, slow nets").

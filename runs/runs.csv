@@ -87,3 +87,8 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 37,hdb_partition,synthesis (arrival number apart from the release input; status event registers one bit wide),18814,775083,-,-,-,-,-,-,partition_route.rst
 37,hdb_partition,global routing (121 planned delays from run 36),-,-,1054.56 x 1120,-,-,-,506,-,partition_route.rst
 37,hdb_partition,detailed routing (stopped: 1059 violations after 45 minutes),-,-,1054.56 x 1120,-,-,-,506,1059,partition_route.rst
+38,hdb_partition,synthesis (run 37's RTL without the status change),18779,774517,-,-,-,-,-,-,partition_route.rst
+38,hdb_partition,clock tree (121 planned delays from run 36),-,-,1054.56 x 1120,0.030,0.0,-,-,-,partition_route.rst
+38,hdb_partition,detailed routing,-,-,1054.56 x 1120,-,-,-,54,0,partition_route.rst
+38,hdb_partition,timing ECO and late-clock pass (ECO extraction on the partition's budgets),-,-,1054.56 x 1120,-0.583,-,0.030,54,0,partition_route.rst
+38,hdb_partition,sign-off slack and clocks only (not recorded),-,-,1054.56 x 1120,-0.539,-20.78,-,54,0,partition_route.rst
