@@ -80,11 +80,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 export TNS_END_PERCENT = 100
-# The repairs after the tree and after global routing aim this far beyond each setup check. In partition
-# run 38 they met setup on the placement's estimates (+0.030 ns after the tree), and the routed layout
-# read -0.900 ns before the ECO: the lookup ports' paths from the read registers cross the partition on
-# long nets, which the estimates, with only Cont and Via1 counted, read short.
-export SETUP_SLACK_MARGIN = 0.3
 # Hold into the SRAM inputs (up to 1.05 ns at the slow corner) is repaired with a margin.
 export HOLD_SLACK_MARGIN = 0.1
 
