@@ -677,3 +677,28 @@ router's repair took setup from -0.583 to -0.410 ns in the ECO's extraction; thr
 took it to -0.205 ns. The flow takes two such rounds at the head of the first two ECO passes (commit "Partition:
 repairs before routing aim 0.3 ns beyond setup, and the first two ECO passes begin with rounds of strong drive on
 long, slow nets").
+
+Run 39: repairs before routing aiming 0.3 ns beyond setup
+---------------------------------------------------------
+
+Run 39 is run 38's RTL and flow with ``SETUP_SLACK_MARGIN`` at 0.3 ns for the repairs after the tree and after global
+routing, built in the main checkout from placement on. After the tree setup met +0.226 ns on the placement's
+estimates (run 38: +0.030 ns); global routing ended at -0.299 ns with 193 gcell edges short (run 38: 54), and
+detailed routing stood at 2,204 violations after 19 minutes and 718 after 33 minutes, falling by a few percent an
+iteration (run 38: 30 after 29 minutes). Stopped as not converging, and the margin was taken out again.
+
+Run 40: run 38's routed database with the ECO's strong drive
+------------------------------------------------------------
+
+Run 40 is run 38's routed database (detailed routing of commit "Partition: status event registers back to three bits
+each", in a clone) after the ECO passes of commit "Partition: repairs before routing aim 0.3 ns beyond setup, and
+the first two ECO passes begin with rounds of strong drive on long, slow nets" (``make eco-partition``), its final
+stage and views; the build was then taken into the main checkout's build. The placement flow of that commit differs
+from run 38's only by the margin that run 39 tried and that a later commit took out, so the flow of the tree
+rebuilds run 40.
+
+- First ECO pass: strong drive, 41 and 5 buffers in two rounds, each followed by the repair: setup from -0.900 to
+  -0.443 ns in the ECO's extraction (run 38's pass without it: -0.546 ns).
+- Second pass: 8 and 7 buffers, -0.295 ns (run 38: -0.534 ns). The shift pass left hold at +0.093 ns; the late-clock
+  pass moved 20 registers, and left setup at -0.295 ns (TNS from -9.65 to -5.54 ns) and hold at +0.030 ns.
+- Detailed routing of every round ended with 0 violations.
