@@ -702,3 +702,18 @@ rebuilds run 40.
 - Second pass: 8 and 7 buffers, -0.295 ns (run 38: -0.534 ns). The shift pass left hold at +0.093 ns; the late-clock
   pass moved 20 registers, and left setup at -0.295 ns (TNS from -9.65 to -5.54 ns) and hold at +0.030 ns.
 - Detailed routing of every round ended with 0 violations.
+
+Its whole sign-off (``signoff run --record``, excerpt ``runs/signoff/hdb_partition_run40.txt``) ended SIGNOFF OPEN with
+28 checks passed (DRC, LVS, antennas, electrical limits, clocks, IR drop, routing, gate-level simulation, equivalence,
+crossings, coverage and mutants among them) and slack open under its pending row: setup -0.235 ns in func at the slow
+corner over 48 endpoints (2.33 ns in all; run 36: -0.343 ns over 129, 20.71 ns). The read registers' paths to the
+lookup ports now meet setup but for two endpoints at -0.015 ns. What misses lies inside the lookup ports, from the
+bank select register ``here_bank_q`` through the five banks' read multiplexer into the pool request, the head state
+and the result offset (-0.235 to -0.005 ns), and at two input budgets of the register port into the status unit
+(``reg_clear`` into the counters' clock gates, -0.107 ns; ``reg_addr`` into ``reg_rdata_q``, -0.080 ns). Hold is
+met, +0.350 ns at the fast corner.
+
+A further ECO pass on run 40's database (three rounds of strong drive on nets over 0.35 ns of slew, each with the
+repair, on the partition's own budgets; a trial in a clone) ended at -0.309 ns in its extraction, from -0.295 ns,
+and was not taken: the remaining paths are not slew-bound, and closing them needs the select register and the
+status unit's register port moved or restructured.
