@@ -711,7 +711,7 @@ lookup ports now meet setup but for two endpoints at -0.015 ns. What misses lies
 bank select register ``here_bank_q`` through the five banks' read multiplexer into the pool request, the head state
 and the result offset (-0.235 to -0.005 ns), and at two input budgets of the register port into the status unit
 (``reg_clear`` into the counters' clock gates, -0.107 ns; ``reg_addr`` into ``reg_rdata_q``, -0.080 ns). Hold is
-met, +0.350 ns at the fast corner.
+met, +0.088 ns (the worst over both modes and corners).
 
 A further ECO pass on run 40's database (three rounds of strong drive on nets over 0.35 ns of slew, each with the
 repair, on the partition's own budgets; a trial in a clone) ended at -0.309 ns in its extraction, from -0.295 ns,
