@@ -11,7 +11,7 @@ FORCE:
 # Each stage runs again when the content of its inputs changes (see the stamps in flow/common.mk).
 # Results go to build/hdb_partition and build/padma_hdb.
 
-.PHONY: eco-partition eco-partition-more eco-partition-shift useful-skew-list synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
+.PHONY: eco-top eco-partition eco-partition-more eco-partition-shift useful-skew-list synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
   route-partition route-top final-partition final-top views-partition
 
 
@@ -296,14 +296,25 @@ eco-partition:
 	$(partition_eco_shift)
 	$(partition_eco_skew)
 
+# The top's first ECO pass begins with rounds of strong drive, as the partition's do: on top run 30's
+# routed database its repair alone stopped at -0.514 ns, the worst path through an engine's a22oi_1
+# driving 137 fF at 1.77 ns of slew.
+TOP_DRIVE := ECO_DRIVE_ROUNDS=2 ECO_DRIVE_SLEW=0.5 ECO_DRIVE_MARGIN=0.1 ECO_DRIVE_CELL=sg13g2_buf_8 ECO_DRIVE_COUNT=60
+top_eco = $(TOP_DRIVE) $(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS),$(TOP_ECO_EFFORT)) && \
+  $(call shift_eco,$(TOP_BUILD),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_SHIFT_SDC),$(TOP_BUILD)/results/5_4_eco.odb,$(TOP_ECO_ROUNDS))
+
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(PNR_ECO),$(PNR_VERSION) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/drive.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_DRIVE) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN))
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*
 	$(call orfs,padma_hdb) route
-	$(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS),$(TOP_ECO_EFFORT))
-	$(call shift_eco,$(TOP_BUILD),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_SHIFT_SDC),$(TOP_BUILD)/results/5_4_eco.odb,$(TOP_ECO_ROUNDS))
+	$(top_eco)
+
+# The top's ECO passes alone, on the routed database
+eco-top:
+	rm -rf $(TOP_BUILD)/final $(TOP_VIEWS)
+	$(top_eco)
 
 # FINAL DATABASE AND HAND-OFF FILES
 # The top's finishing stage merges the partition's GDS, which its configuration finds under

@@ -41,13 +41,13 @@ function_lane() {
 # LAYOUT
 # Each level through detailed routing, its checks, and the equivalence of its last netlist. To keep
 # the lane within the CI's time, the antenna repair after detailed routing is left out and no timing
-# ECO round runs, the partition's strong-drive rounds included (the ECO still extracts, fills and
+# ECO round runs, the strong-drive rounds included (the ECO still extracts, fills and
 # checks). Detailed routing keeps the release flow's
 # bound of an hour: the partition's took 22 to 50 minutes in partition runs 20 to 26. Two CI trials whose
 # partition estimates counted every via before routing stopped at 75 violations, after which the stock flow
 # stops on the layout's faults; the partition's estimates before routing now count Cont and Via1 only.
 export SKIP_ANTENNA_REPAIR_POST_DRT=1
-CI_LAYOUT_SETTINGS="PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0 PARTITION_DRIVE="
+CI_LAYOUT_SETTINGS="PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0 PARTITION_DRIVE= TOP_DRIVE="
 layout_lane() {
   LANE=layout
   step partition_flow make $CI_LAYOUT_SETTINGS place-partition cts-partition final-partition views-partition

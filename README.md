@@ -115,7 +115,7 @@ A routing miss passes only where its row in `signoff/pending` bounds it ("at mos
 -1.5 ns") and the figure lies within that bound. It ends with a line `ci: N passed, N failed`.
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the timing
-ECO, the partition's strong-drive rounds included (its passes still extract, fill and check), so its layouts are not the layouts of record. Detailed routing keeps
+ECO, the strong-drive rounds included (its passes still extract, fill and check), so its layouts are not the layouts of record. Detailed routing keeps
 the flow's bound of an hour. The partition's routing runs on about 1.5 cores whatever the thread count and took 22 to
 50 minutes in partition runs 20 to 36. Two CI trials in which the partition's estimates counted every via before
 routing stopped routing at 75 violations, and their partition flow step failed; the partition's estimates before
