@@ -11,7 +11,7 @@ FORCE:
 # Each stage runs again when the content of its inputs changes (see the stamps in flow/common.mk).
 # Results go to build/hdb_partition and build/padma_hdb.
 
-.PHONY: eco-top eco-partition eco-partition-more eco-partition-shift useful-skew-list synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
+.PHONY: eco-top eco-top-skew eco-partition eco-partition-more eco-partition-shift useful-skew-list synth-partition synth-top place-partition place-top cts-partition cts-top abstract-partition \
   route-partition route-top final-partition final-top views-partition
 
 
@@ -300,11 +300,26 @@ eco-partition:
 # routed database its repair alone stopped at -0.514 ns, the worst path through an engine's a22oi_1
 # driving 137 fF at 1.77 ns of slew.
 TOP_DRIVE := ECO_DRIVE_ROUNDS=2 ECO_DRIVE_SLEW=0.5 ECO_DRIVE_MARGIN=0.1 ECO_DRIVE_CELL=sg13g2_buf_8 ECO_DRIVE_COUNT=60
+# Then the late-clock pass of the partition (flow/common/useful_skew.tcl), within 0.7 ns of the top
+# level's earliest register, under the block's core_clk skew of 0.8 ns: on top run 31's database the
+# repair left 0.234 ns at the road output's main register, whose onward paths had 1.4 ns and more.
+TOP_SKEW_MAX := 0.7
+TOP_SKEW_ECO_COUNT := 40
 top_eco = $(TOP_DRIVE) $(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS),$(TOP_ECO_EFFORT)) && \
-  $(call shift_eco,$(TOP_BUILD),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_SHIFT_SDC),$(TOP_BUILD)/results/5_4_eco.odb,$(TOP_ECO_ROUNDS))
+  $(call shift_eco,$(TOP_BUILD),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_SHIFT_SDC),$(TOP_BUILD)/results/5_4_eco.odb,$(TOP_ECO_ROUNDS)) && \
+  $(top_eco_skew)
+top_eco_skew = ECO_SKEW_MAX=$(TOP_SKEW_MAX) ECO_SKEW_CLOCK=core_clk \
+  ECO_SKEW_MARGIN=$(PARTITION_SKEW_ECO_MARGIN) ECO_SKEW_FAST_SHARE=$(PARTITION_SKEW_FAST_SHARE) ECO_SKEW_COUNT=$(TOP_SKEW_ECO_COUNT) ECO_SKEW_CELLS="$(PARTITION_SKEW_CELLS)" \
+  $(call eco_pass,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,0,normal,$(TOP_SDC),$(TOP_BUILD)/results/5_7_eco_shift.odb,$(TOP_BUILD)/results/5_8_eco_skew.odb,0,$(ECO_HOLD_MARGIN),5_8_eco_skew) \
+  && cp $(TOP_BUILD)/results/5_8_eco_skew.odb $(TOP_BUILD)/results/5_route.odb
+
+# The late-clock pass alone, on the top's shift pass's database
+eco-top-skew:
+	rm -rf $(TOP_BUILD)/final $(TOP_VIEWS)
+	$(top_eco_skew)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/drive.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_DRIVE) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/drive.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_DRIVE) $(TOP_SKEW_MAX) $(TOP_SKEW_ECO_COUNT) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN))
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*
