@@ -439,9 +439,10 @@ Some points about these files:
 Since release 1.0
 -----------------
 
-The hand-off views that ``make handoff`` writes now come from partition run 36 and top run 29. Outline and supplies
+The hand-off views that ``make handoff`` writes now come from partition run 40 and top run 31. Outline and supplies
 are unchanged; the partition has one more output pin, ``ts_arrived_unnumbered``, which the top wires to its
-timeslice control. The partition's parasitics and timing views are extracted as sign-off extracts them (OpenROAD on
+timeslice control. Each input of the top now has an antenna diode beside its pin, and each output is driven by a
+``buf_4`` beside its pin, as the partition's pins are. The partition's parasitics and timing views are extracted as sign-off extracts them (OpenROAD on
 the final DEF), so the minimum period that they give the top is the partition's own sign-off figure.
 
 - The partition's constraints give the release number ``ts_release_number`` an input budget of 3.5 ns, where the
@@ -453,10 +454,12 @@ the final DEF), so the minimum period that they give the top is the partition's 
   at deskew entry or without a number from the elastic buffer, a fill start per bank, the insert side urgent while
   the lane's backlog is high with a 16-cycle bound for lookups, scrub writes in every slot without a read; every seed
   through an engine's store with a retire pointer; a saturating ``ENGINE_MAX_LATENCY``; APB transfers that start only
-  from their setup phase. Partition run 36 and top run 29 are its layouts.
-- The partition's planned clock delays (made from partition run 26's layout) are off on this RTL, and the ECO's last
-  pass gives later clocks to 20 registers. Its core_clk registers spread over 0.485 ns at the slow corner (limit
-  0.5).
+  from their setup phase; the arrival number's register loads apart from the release input. Partition run 40 and top
+  run 31 are its layouts.
+- The partition's planned clock delays come from partition run 36's layout, and the ECO's last pass gives later
+  clocks to 20 registers. Its core_clk registers spread over 0.527 ns at the slow corner (limit 0.5), and the
+  block's over 0.818 ns (limit 0.8): both stand open. The partition's own setup misses by 0.235 ns, so the minimum
+  period that its views give the top misses too.
 
 - The flow's estimates and extractions, and with them the timing views of both levels up to release 1.0, read the
   resistance of Via2 to TopVia2 ten times too low. The views since partition run 26 and top run 23 count every via
@@ -469,9 +472,9 @@ the final DEF), so the minimum period that they give the top is the partition's 
 - The partition's hold in ``shift`` is met: the timing ECO ends with a pass on the shift constraints, which put hold
   buffers on the lane's drop count ahead of its synchronizer (partition run 28). The drop count's Gray bus now
   spreads by up to 0.277 ns and reaches its first stage within 1.019 ns (limits 0.6 and 4.0).
-- The top's clock trunk takes the insertion of the top's own tree 0.3 ns longer than its trial tree gives, so the
-  block's ``core_clk`` skew is 0.733 ns (0.944 ns in top run 23); the top's registers take their clock from 2.848 to
-  3.581 ns after the block's pin at the slow corner, the partitions' registers from 2.901 to 3.452 ns (top run 24).
+- The top's clock trunk takes the insertion of the top's own tree 0.1 ns longer than its trial tree gives; the
+  block's registers take their clock from 2.681 to 3.499 ns after the block's pin at the slow corner (top run 31 with
+  partition run 40).
 - The top's engine stores take their clock from further up the tree, and no clock buffer drives more than 8 loads:
   the step after the tree splits any clock net over the limit before timing repair, and the ECO any that its repair
   leaves (top run 27 had none).
