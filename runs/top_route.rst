@@ -577,3 +577,22 @@ off it. Top run 29 had the partitions' registers 0.20 ns (mean) after the top le
 
 The top flow takes both changes (commit "Top: port buffers beside their pins with input diodes, and the clock trunk's
 tap lag at 0.1 ns").
+
+Runs 30 and 31: on partition run 40's views
+-------------------------------------------
+
+Run 30 is the top from placement on, in the main checkout, on partition run 40's views, with the port cells and the
+trunk's tap lag of 0.1 ns: 32,792 cells and 972,132 um2 at synthesis; 439 port buffers moved beside their pins, 170
+outputs on ``buf_4`` and 298 input diodes after the tree; 0 gcell edges short after global routing; detailed routing
+0 violations. Its ECO's repair took setup from -0.829 to -0.514 ns in its extraction and stopped there (31
+endpoints, TNS -4.6 ns): the worst path, from engine 1's slot register ``read2_slot_q`` to the road output's
+``main_q[92]``, lost 1.36 ns in one ``a22oi_1`` driving 137 fF at 1.77 ns of slew, and its capturing register was
+clocked 0.34 ns before the launching one.
+
+Run 31 is run 30's routed database after the top's ECO passes of the tree's commits (``make eco-top`` and
+``make eco-top-skew``), its final stage and views:
+
+- First pass: strong drive, 16 and 3 buffers in two rounds, each followed by the repair: setup from -0.829 to
+  -0.234 ns in the ECO's extraction (TNS -0.94 ns).
+- The shift pass found hold met; the late-clock pass gave four of the road output's main registers, whose onward
+  paths had 1.2 ns and more, later clocks (0.175 to 0.230 ns): -0.034 ns (TNS -0.055 ns) in its extraction.
