@@ -9,7 +9,7 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (top run 29 with partition run 36, 5894.88 x 1140 um), with the seed link column at the
+The whole block, routed (top run 31 with partition run 40, 5894.88 x 1140 um), with the seed link column at the
 west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
@@ -24,65 +24,62 @@ of commit e824996 (Padma-HDB specification, section RTL freeze):
   partition's own insert backlog holds it in the elastic buffer; each insert bank starts a fill on its own; the insert
   side takes 16 of every 17 contested bank cycles while the lane's backlog is high, and scrub writes take every slot
   without a read, so no lane word is lost at a fill boundary at full lane rate and no partition misses a release
-  behind its own backlog;
+  behind its own backlog; the arrival number's register loads apart from the release input, which changes no output
+  in any cycle that counts (`make formal-arrival`);
 - in the top, every seed goes through an engine's store, also one without steps, and retired entries leave behind a
   retire pointer while free slots read the open timeslice, so that a stalled road link no longer stops the seed input
   and a busy seed link no longer drops the sustained rate to 0.30; `ENGINE_MAX_LATENCY` saturates at 255; the APB
   bridge starts a transfer only from its setup phase, so the transfer after a reset's restart window ends OKAY.
 
 The changes had the design review's two readings (`doc/design_review.rst`, section Arrivals, fill start and engine
-intake) and a test each in the benches. The layouts of the current RTL are partition run 36 and top run 29, each
-with a whole `signoff run --record` in the main checkout's build:
+intake; the arrival number's change had its proof and no reading, section Arrival number loads) and a test each in
+the benches. The layouts of the current RTL are partition run 40 and top run 31, each with a whole
+`signoff run --record` in the main checkout's build:
 
-- Partition run 36: SIGNOFF FAIL, 28 checks passed; it failed only on setup, -0.343 ns in func over 129 endpoints,
-  which the pending list did not yet name when the run began and names now. The
-  worst paths run from the release pin and the elastic buffer's entries into the deskew buffer's new arrival number,
-  and through the lookup ports' cross-row paths, whose planned clock delays (made from partition run 26's layout)
-  are off on this RTL, since on run 35 they put port registers 0.62 ns after the mean clock (`runs/partition_route.rst`).
-- Top run 29: SIGNOFF FAIL, 27 checks passed, DRC, LVS, antennas, clocks, IR drop, gate-level simulation,
-  equivalence and mutants among them; failed: electrical limits, one repair buffer at 373.5 fF (at most 300), which
-  the pending list did not yet name when the run began and names now; open: the partitions' minimum period
-  (-0.332 ns, the partition's own setup through its views) and levels (no partition PASS). The top's own setup is
-  +0.102 ns and hold +0.027 ns.
+- Partition run 40 (partition run 38's routed database after the ECO's passes with strong drive, `runs/partition_route.rst`):
+  SIGNOFF OPEN, 28 checks passed; open only setup, -0.235 ns in func over 48 endpoints (2.33 ns in all; run 36:
+  -0.343 ns over 129), inside the lookup ports from the bank select register through the five banks' read
+  multiplexer, and at the register port's input budgets into the status unit. Hold +0.088 ns.
+- Top run 31 (top run 30's routed database after the ECO's passes with strong drive and late clocks,
+  `runs/top_route.rst`): TOP_RESULT
 
-Two parts of the earlier layouts stay in the tree unused: the partition's planned clock delays
-(`flow/hdb_partition/useful_skew.txt`, made by `make useful-skew-list` from partition run 26's layout), which serve the
-RTL of commit e824996, and `make formal`, the proof of an earlier deskew change, which holds on that commit's tree.
-The partition's hand-off parasitics and timing views are now extracted as sign-off extracts them (OpenROAD on the
-final DEF), since the router's extraction read the partition's nets 4 to 7% heavier (`tools/README.rst`).
-Figures below name their run; the sign-off summaries are in `runs/signoff/` and their figures in
-`runs/signoff.csv`.
+The partition's planned clock delays (`flow/hdb_partition/useful_skew.txt`) are made again from partition run 36's
+layout (`make useful-skew-list`, the arrival number's registers left out). `make formal`, the proof of an earlier
+deskew change, holds on the tree of commit e824996. The partition's hand-off parasitics and timing views are
+extracted as sign-off extracts them (OpenROAD on the final DEF), since the router's extraction read the partition's
+nets 4 to 7% heavier (`tools/README.rst`). Figures below name their run; the sign-off summaries are in
+`runs/signoff/` and their figures in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 444 with the seed link kept busy | bench `workload`, partition run 36 sign-off |
-| Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, partition run 36 sign-off |
-| Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 36 sign-off |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 29 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 29 |
-| Partition setup, slow corner | >= 0 | -0.343 ns in func (129 endpoints) | partition run 36 sign-off |
-| Partition hold | >= 0 | +0.063 ns, both modes | partition run 36 sign-off |
-| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 36 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | +0.102 ns setup, +0.027 ns hold, both modes, every corner | top run 29 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | -0.332 ns (partition run 36's views, the partition's own miss) | top run 29 sign-off |
-| Top electrical limits | clean | one pin at 373.5 fF (at most 300) | top run 29 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 29 sign-off |
-| Router violations | 0 | 0 at both levels | runs 36 and 29 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.220 ns, 0.968 ns | `make check-clock-tree`, top run 29 |
-| Partition core_clk skew | <= 0.5 ns | 0.485 ns | `make check-clock-tree`, partition run 36 |
-| Flat timing across the hierarchy | >= 0 | setup -0.332 ns func (386 endpoints, the partition's misses); hold met in both modes | `make check-flat-timing`, runs 29/36 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.166 ns, 0.703 ns, 60 of 60 buses | `make check-gray-skew`, top run 29 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 29/36 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | 63.1% (limit 63%), 52.5% | `make check-utilization`, runs 36 and 29 |
-| Coverage (lines / branches) | >= 90% | partition 99.4% / 98.8%, top 99.2% / 98.6% | sign-off function checks on the current RTL |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 16 of 20 with both benches (25 of 30 and 13 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 18 of 20 | sign-off function checks on the current RTL |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 444 with the seed link kept busy | bench `workload`, partition run 40 sign-off |
+| Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, partition run 40 sign-off |
+| Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 40 sign-off |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 31 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 31 |
+| Partition setup, slow corner | >= 0 | -0.235 ns in func (48 endpoints) | partition run 40 sign-off |
+| Partition hold | >= 0 | +0.088 ns, both modes | partition run 40 sign-off |
+| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 40 sign-off |
+| Top setup, hold and recovery (extracted) | >= 0 | TOP_SETUP | top run 31 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | -0.236 ns (partition run 40's views, the partition's own miss) | top run 31 sign-off |
+| Top electrical limits | clean | pass | top run 31 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | TOP_CLEAN | top run 31 sign-off |
+| Router violations | 0 | 0 at both levels | runs 40 and 31 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.499 ns, 0.818 ns | `make check-clock-tree`, top run 31 |
+| Partition core_clk skew | <= 0.5 ns | 0.527 ns | `make check-clock-tree`, partition run 40 |
+| Flat timing across the hierarchy | >= 0 | setup -0.236 ns func (108 endpoints, the partition's misses); hold met in both modes | `make check-flat-timing`, runs 31/40 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.029 ns, 0.443 ns, 60 of 60 buses | `make check-gray-skew`, top run 31 (`runs/gray_skew.txt`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | FOUR_LANE | `make four-lane-run`, RTL and runs 31/40 netlists (`runs/four_lane.rst`) |
+| Utilization, synthesized cells | partition 62%, top logic 60% | 63.1% (limit 63%), 52.5% | `make check-utilization`, runs 40 and 31 |
+| Coverage (lines / branches) | >= 90% | COVERAGE | sign-off function checks on the current RTL |
+| Mutants caught | 26 of 30, 14 of 20 | MUTANTS | sign-off function checks on the current RTL |
 
-Open (`signoff/pending`, causes in `runs/`): the partition's setup (-0.343 ns), through its views the partitions'
-minimum period at the top and flat timing; one top pin over the capacitance limit; the block's core_clk skew
-(0.968 ns); the partition's utilization (63.1%); the top's levels check, which needs the partition's PASS; the
-partition's control mutants by the top's bench alone (13 of 20), which bind at a release; routing rows with their
-bounds for the CI's layouts. Still weak: an engine whose slot walks a long seed can stop taking seeds while its store
-holds few (design review E1; stated in the interface), and a hole in the ring can hold room after a release.
+Open (`signoff/pending`, causes in `runs/`): the partition's setup (-0.235 ns), through its views the partitions'
+minimum period at the top and flat timing; the block's core_clk skew (0.818 ns) and the partition's (0.527 ns); the
+partition's utilization (63.1%); the top's levels check, which needs the partition's PASS; the partition's mutants
+over all modules by the top's bench alone (25 of 30), which bind at a release; routing rows with their bounds for
+the CI's layouts. Still weak: an engine whose slot walks a long seed can stop taking seeds while its store holds few
+(design review E1; stated in the interface), and a hole in the ring can hold room after a release.
 
 ## Documents
 
