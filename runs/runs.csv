@@ -98,3 +98,4 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 40,hdb_partition,whole sign-off (SIGNOFF OPEN: setup only),18774,461830,1054.56 x 1120,-0.235,-2.325,0.088,-,0,partition_route.rst
 30,padma_hdb,timing ECO without strong drive on partition run 40's views (ECO extraction),32792,972132,5894.88 x 1140,-0.514,-4.6,0.098,0,0,top_route.rst
 31,padma_hdb,timing ECO with strong drive and late-clock pass on run 30's routing (ECO extraction),-,-,5894.88 x 1140,-0.034,-0.055,0.097,0,0,top_route.rst
+31,padma_hdb,whole sign-off (SIGNOFF OPEN: the partitions' minimum period and levels),32780,821260,5894.88 x 1140,0.003,-,0.046,0,0,top_route.rst

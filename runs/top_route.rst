@@ -596,3 +596,17 @@ Run 31 is run 30's routed database after the top's ECO passes of the tree's comm
   -0.234 ns in the ECO's extraction (TNS -0.94 ns).
 - The shift pass found hold met; the late-clock pass gave four of the road output's main registers, whose onward
   paths had 1.2 ns and more, later clocks (0.175 to 0.230 ns): -0.034 ns (TNS -0.055 ns) in its extraction.
+
+Its whole sign-off (``signoff run --record``, excerpt ``runs/signoff/padma_hdb_run31.txt``) ended SIGNOFF OPEN with
+28 checks passed (DRC on the merged layout, LVS, antennas, electrical limits, routing, parasitics, clocks, IR drop,
+gate-level simulation, equivalence, the register comparison, coverage and mutants among them). The top's own setup
+is +0.003 ns and hold +0.046 ns. Open: the partitions' minimum period, -0.236 ns, which is partition run 40's own
+setup miss as its views give it, and levels, since the partition has no PASS. The electrical limits that failed on
+top run 29 pass.
+
+Own checks on runs 31 and 40 (``make signoff-checks``): clock slew (8 of 8), Gray buses (60 of 60, spread at most
+0.029 ns, source to first stage at most 0.443 ns), TopMetal2, reset outputs, scan flush, the four-lane run (0 lost,
+0 misaligned) and the exception list pass. The block's core_clk skew is 0.818 ns (at most 0.8; insertion 3.499 ns),
+and the partition's own 0.527 ns (at most 0.5), its planned delays chosen on partition run 36's tree. Flat timing
+misses setup by 0.236 ns in func over 108 endpoints, the partition's own misses in its four copies; hold is met. The
+partition's utilization is 63.1% (limit 63%). Each stands in ``signoff/pending``.

@@ -41,7 +41,10 @@ the benches. The layouts of the current RTL are partition run 40 and top run 31,
   -0.343 ns over 129), inside the lookup ports from the bank select register through the five banks' read
   multiplexer, and at the register port's input budgets into the status unit. Hold +0.088 ns.
 - Top run 31 (top run 30's routed database after the ECO's passes with strong drive and late clocks,
-  `runs/top_route.rst`): TOP_RESULT
+  `runs/top_route.rst`): SIGNOFF OPEN, 28 checks passed, DRC, LVS, antennas, electrical limits, clocks, IR
+  drop, gate-level simulation, equivalence and mutants among them; the top's own setup is +0.003 ns and hold
+  +0.046 ns; open: the partitions' minimum period (-0.236 ns, the partition's own setup through its views) and
+  levels (no partition PASS).
 
 The partition's planned clock delays (`flow/hdb_partition/useful_skew.txt`) are made again from partition run 36's
 layout (`make useful-skew-list`, the arrival number's registers left out). `make formal`, the proof of an earlier
@@ -60,19 +63,19 @@ nets 4 to 7% heavier (`tools/README.rst`). Figures below name their run; the sig
 | Partition setup, slow corner | >= 0 | -0.235 ns in func (48 endpoints) | partition run 40 sign-off |
 | Partition hold | >= 0 | +0.088 ns, both modes | partition run 40 sign-off |
 | Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 40 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | TOP_SETUP | top run 31 sign-off |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.003 ns setup, +0.046 ns hold, both modes, every corner | top run 31 sign-off |
 | Partitions' core_clk minimum period at the top | >= 0 | -0.236 ns (partition run 40's views, the partition's own miss) | top run 31 sign-off |
 | Top electrical limits | clean | pass | top run 31 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | TOP_CLEAN | top run 31 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 31 sign-off |
 | Router violations | 0 | 0 at both levels | runs 40 and 31 |
 | Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.499 ns, 0.818 ns | `make check-clock-tree`, top run 31 |
 | Partition core_clk skew | <= 0.5 ns | 0.527 ns | `make check-clock-tree`, partition run 40 |
 | Flat timing across the hierarchy | >= 0 | setup -0.236 ns func (108 endpoints, the partition's misses); hold met in both modes | `make check-flat-timing`, runs 31/40 |
 | Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.029 ns, 0.443 ns, 60 of 60 buses | `make check-gray-skew`, top run 31 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | FOUR_LANE | `make four-lane-run`, RTL and runs 31/40 netlists (`runs/four_lane.rst`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 31/40 netlists (`runs/four_lane.rst`) |
 | Utilization, synthesized cells | partition 62%, top logic 60% | 63.1% (limit 63%), 52.5% | `make check-utilization`, runs 40 and 31 |
-| Coverage (lines / branches) | >= 90% | COVERAGE | sign-off function checks on the current RTL |
-| Mutants caught | 26 of 30, 14 of 20 | MUTANTS | sign-off function checks on the current RTL |
+| Coverage (lines / branches) | >= 90% | partition 99.1% / 98.5%, top 99.0% / 98.4% | sign-off function checks on the current RTL |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 18 of 20 | sign-off function checks on the current RTL |
 
 Open (`signoff/pending`, causes in `runs/`): the partition's setup (-0.235 ns), through its views the partitions'
 minimum period at the top and flat timing; the block's core_clk skew (0.818 ns) and the partition's (0.527 ns); the
@@ -112,17 +115,16 @@ A routing miss passes only where its row in `signoff/pending` bounds it ("at mos
 -1.5 ns") and the figure lies within that bound. It ends with a line `ci: N passed, N failed`.
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the timing
-ECO, the strong-drive rounds included (its passes still extract, fill and check), so its layouts are not the layouts of record. Detailed routing keeps
-the flow's bound of an hour. The partition's routing runs on about 1.5 cores whatever the thread count and took 22 to
-50 minutes in partition runs 20 to 36. Two CI trials in which the partition's estimates counted every via before
-routing stopped routing at 75 violations, and their partition flow step failed; the partition's estimates before
-routing count Cont and Via1 only since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a
-clean clone of the commit "Top floorplan stops above 60% of the logic region again" (the last commit that touches more
-than records, documents, the pending list and the pictures; empty HOME, beside the layout and sign-off runs) passed
-all 17 steps in 59 minutes. An earlier trial (commit "Partition: the planned clock delays of partition run 26's layout
-are off for the current RTL"), with the engines' slot fields still in, failed the top's floorplan check (63.8% of the
-top logic region). The route check reads slack with wires estimated from the routed database's placement, not
-extracted; the extracted figures come from the sign-off runs.
+ECO, the strong-drive rounds included (its passes still extract, fill and check), so its layouts are not the layouts
+of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
+whatever the thread count and took 22 to 50 minutes in partition runs 20 to 38; runs 37 and 39 did not converge and
+were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
+violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
+since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of the commit "Top: a
+late-clock pass after the shift pass, as in the partition; make eco-top-skew runs it alone" (the last commit that
+touches more than records, documents, the pending list and the pictures; empty HOME, beside the sign-off runs) passed
+all 17 steps in 46 minutes. The route check reads slack with wires estimated from the routed database's placement,
+not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
 level and the project's own checks, and `make signoff-release` then applies the release bars. Both print each
@@ -132,6 +134,8 @@ level's verdict and fail unless it is SIGNOFF PASS (the command itself exits 0 o
 final-partition final-top views-partition` for the flow stages, `make handoff` for the hand-off views of both
 levels in `build/handoff/` (listed in `doc/integration.rst`), `make pictures` for the layout pictures,
 `make four-lane-run`, `make formal` (the equivalence proof of an earlier deskew change, which holds on the tree of
-commit e824996 and fails on the current deskew buffer, which replaced it), `make cases` to regenerate the
+commit e824996 and fails on the current deskew buffer, which replaced it), `make formal-arrival` (the proof of the
+arrival number's change), `make eco-partition` and `make eco-top` (the ECO passes alone on a routed database),
+`make cases` to regenerate the
 testbench inputs, and `make model` for the protocol model checks (Murphi, outside CI). Build results go to
 `build/`.
