@@ -37,9 +37,10 @@ the benches. The layouts of the current RTL are partition run 40 and top run 31,
 `signoff run --record` in the main checkout's build:
 
 - Partition run 40 (partition run 38's routed database after the ECO's passes with strong drive,
-  `runs/partition_route.rst`): SIGNOFF OPEN, 28 checks passed; open only setup, -0.235 ns in func over 48 endpoints (2.33 ns in all; run 36:
-  -0.343 ns over 129), inside the lookup ports from the bank select register through the five banks' read
-  multiplexer, and at the register port's input budgets into the status unit. Hold +0.088 ns.
+  `runs/partition_route.rst`): SIGNOFF OPEN, 28 checks passed; open only setup, -0.235 ns in func over 48
+  endpoints (2.33 ns in all; run 36: -0.343 ns over 129), inside the lookup ports from the bank select register
+  through the five banks' read multiplexer, and at the register port's input budgets into the status unit. Hold
+  +0.088 ns.
 - Top run 31 (top run 30's routed database after the ECO's passes with strong drive and late clocks,
   `runs/top_route.rst`): SIGNOFF OPEN, 28 checks passed, DRC, LVS, antennas, electrical limits, clocks, IR
   drop, gate-level simulation, equivalence and mutants among them; the top's own setup is +0.003 ns and hold
