@@ -7,7 +7,7 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The layouts of the current RTL are partition run 36 and top run 29; section Since release 1.0
+names a later run. The layouts of the current RTL are partition run 40 and top run 31; section Since release 1.0
 gives what changed, and Open items lists what stays open on them. Each figure names its run. Neither level is
 signed off.
 
@@ -485,7 +485,7 @@ the final DEF), so the minimum period that they give the top is the partition's 
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 36 and top run 29:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 40 and top run 31:
 
 .. list-table::
    :header-rows: 1
@@ -493,25 +493,25 @@ Each miss stands in ``signoff/pending`` with its figure. These are its rows on p
    * - Item
      - Figure
    * - partition setup
-     - -0.343 ns in ``func`` at the slow corner over 129 endpoints: from the ``ts_release`` pin and the elastic
-       buffer's entries into the deskew buffer's arrival number, and the lookup ports' cross-row paths (partition run
-       36). The views give the top the same miss as the partitions' ``core_clk`` minimum period (-0.332 ns, top run
-       29), and flat timing reads it in the four copies (-0.332 ns over 386 endpoints); hold is met in both modes.
-   * - top electrical limits
-     - one repair buffer of the top drives 373.5 fF at the slow corner (at most 300; top run 29)
-   * - block ``core_clk`` skew
-     - 0.968 ns at the slow corner (at most 0.8), with the partition's own 0.485 ns and an insertion of 3.220 ns
-       (``make check-clock-tree``, top run 29)
+     - -0.235 ns in ``func`` at the slow corner over 48 endpoints: inside the lookup ports, from the bank select
+       register through the five banks' read multiplexer, and at the register port's input budgets into the status
+       unit (partition run 40). The views give the top the same miss as the partitions' ``core_clk`` minimum period
+       (-0.236 ns, top run 31), and flat timing reads it in the four copies (-0.236 ns over 108 endpoints); hold is
+       met in both modes. The top's own setup is +0.003 ns and hold +0.046 ns.
+   * - ``core_clk`` skew
+     - the block's 0.818 ns at the slow corner (at most 0.8), insertion 3.499 ns; the partition's own 0.527 ns (at most
+       0.5), whose planned clock delays were chosen on an earlier tree (``make check-clock-tree``, top run 31)
    * - partition utilization
      - 63.1% of its free area with synthesized cells and scan flops, against 62% planned and 63% allowed
-       (``make check-utilization``, partition run 36)
+       (``make check-utilization``, partition run 40)
    * - routing
-     - 0 (partition run 36) and 245 (top run 29) gcell edges short after global routing; detailed routing ends with 0
-       violations at both levels; each route row holds a bound for the CI's layouts
+     - 54 (partition run 38, whose routing run 40 keeps) and 0 (top run 30, whose routing run 31 keeps) gcell edges
+       short after global routing; detailed routing ends with 0 violations at both levels; each route row holds a
+       bound for the CI's layouts
    * - CI routing time
-     - partition runs 20 to 36 took 22 to 50 minutes of detailed routing to reach 0 violations; a rebuild of run 29
-       beside a CI trial reached the hour's bound with 11 violations left. The CI bounds it to an hour, as the
-       release flow does, and a CI layout may still stop with violations left.
+     - partition runs 20 to 38 took 22 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did not
+       converge and were stopped. The CI bounds it to an hour, as the release flow does, and a CI layout may still
+       stop with violations left.
 
 Closed since release 1.0, on the layouts of commit e824996: the partition's setup and with it its sign-off (partition
 run 33); the partition's clock slew, its hold in both modes and its mutant bar with both benches;
