@@ -124,7 +124,7 @@ violations, and their partition flow step failed; the partition's estimates befo
 since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of the commit "Top: a
 late-clock pass after the shift pass, as in the partition; make eco-top-skew runs it alone" (the last commit that
 touches more than records, documents, the pending list and the pictures; empty HOME, beside the sign-off runs) passed
-all 17 steps in 46 minutes. The route check reads slack with wires estimated from the routed database's placement,
+all 17 steps in 46 minutes, and a trial of the commit "README: status lines wrapped" in 44 minutes. The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
