@@ -544,7 +544,7 @@ include $(PROJECT_DIR)/checks/timing.mk
 include $(PROJECT_DIR)/checks/exceptions.mk
 include $(PROJECT_DIR)/checks/four_lane.mk
 
-.PHONY: help cases model formal formal-arrival ci
+.PHONY: help cases model formal formal-arrival formal-lookup ci
 help:
 	@echo "make ci          checks run by continuous integration"
 	@echo "make cases       regenerate the testbench inputs in tests/cases"
@@ -552,6 +552,7 @@ help:
 	@echo "make four-lane-run  four-lane skew run on the RTL and the routed netlists (outside CI)"
 	@echo "make formal      proof of the deskew buffer's registered late flag (outside CI)"
 	@echo "make formal-arrival  proof of the deskew buffer's arrival number loads (outside CI)"
+	@echo "make formal-lookup  proof of the lookup port's bank select, window compare and pool request (outside CI)"
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases
@@ -564,6 +565,9 @@ formal:
 
 formal-arrival:
 	bash model/formal/arrival_run.sh
+
+formal-lookup:
+	bash model/formal/lookup_run.sh
 
 ci:
 	bash scripts/ci_checks.sh

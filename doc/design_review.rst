@@ -434,3 +434,28 @@ reading. What was run:
 
 Between pulses ``ts_arrived_number`` may now change. The timeslice control loads its copy through a clock gate
 enabled by the pulse, and the interface notes give the number only with its pulse.
+
+Lookup port select and window compare
+-------------------------------------
+
+Three changes inside the lookup port shorten its paths from the bucket's arrival into the pool request, the head
+state and the result offset, where the whole sign-off of partition run 40 missed setup by up to 0.235 ns (from the
+two-bit bank register through the bucket read mux and the window compare):
+
+- A one-hot register a bank, loaded from the bank of the word in the macro, selects the arriving bucket, so no
+  decode stands between the register and the read mux.
+- A hit is compared with the window's first and last straw and drift side by side. The last straw and drift are
+  sums of the entry's start and width, made from the entry alone, where the hit's offsets were subtractions made
+  after the bucket's arrival.
+- The pool request and its source are found for both heads that the cycle may end with, the head that stays and the
+  entry after it, and the head's finish, the latest signal of the cycle, chooses between them.
+
+The port takes and gives every word in the same cycles as before: no pipeline stage and no buffering changes, and
+the change was not given a second reading. What was run:
+
+- ``make formal-lookup`` (``model/formal``) proves by k-induction, with every input free in every cycle and reset
+  included, that every register and every output of the port is the same as in the port of commit 3ddcaa0, with the
+  one-hot select naming the old register's bank. Its four covers are reached, and it fails as it must on a copy
+  whose window leaves out its last drift and on one whose finishing head takes the first read of its own bucket.
+- The partition's and the top's benches pass on the change (``signoff run --only design,bench`` on both levels;
+  lookup latency 10 cycles).

@@ -681,3 +681,10 @@ Changes since the freeze:
        condition into the number register's clock gate. ``make formal-arrival`` proves every other output and
        register of the buffer the same as before the change in every cycle (Design review, Arrival number
        loads).
+   * - The lookup port selects the arriving bucket with a one-hot register a bank, compares a hit with the
+       window's first and last straw and drift, the last ones summed from the entry, and chooses its pool request
+       by the head's finish last. Every output is the same as before in every cycle.
+     - The whole sign-off of partition run 40 missed setup by up to 0.235 ns from the lookup port's bank register
+       through the bucket read mux and the window compare into the pool request, the head state and the result
+       offset. ``make formal-lookup`` proves every register and output of the port the same as before the change
+       (Design review, Lookup port select and window compare).

@@ -70,20 +70,19 @@ module hdb_lookup_port
   // A bucket holds the hits of one straw group of a layer, so the straw window is compared inside
   // the group of its start. A window that runs into the next group finds that group in another bucket.
   // An empty slot lies outside the partition and so outside every window that the partition serves.
-  function automatic logic in_window(input hit_t hit, input window_t window);
+  // The window's last straw and drift are summed from the entry alone, so that a hit arriving late in
+  // the cycle meets two compares side by side and no subtraction.
+  function automatic logic in_window(input hit_t hit, input window_t window, input logic [4:0] straw_end,
+                                     input logic [DRIFT_W:0] drift_end);
     logic [STRAW_W-1:0] straw;
     logic [DRIFT_W-1:0] drift;
-    logic [4:0]         straw_offset;
-    logic [DRIFT_W:0]   drift_offset;
     logic               matched;
     straw = hit_straw(hit);
     drift = hit_drift(hit);
-    straw_offset = {1'b0, straw[3:0]} - {1'b0, window.straw_start[3:0]};
-    drift_offset = {1'b0, drift} - {1'b0, window.drift_start};
     matched = hit_layer(hit) == window.layer;
     matched = matched && straw[10:4] == window.straw_start[10:4];
-    matched = matched && !straw_offset[4] && straw_offset[3:0] <= window.straw_width;
-    matched = matched && !drift_offset[DRIFT_W] && drift_offset[9:8] == 2'd0 && drift_offset[7:0] <= window.drift_width;
+    matched = matched && straw[3:0] >= window.straw_start[3:0] && {1'b0, straw[3:0]} <= straw_end;
+    matched = matched && drift >= window.drift_start && {1'b0, drift} <= drift_end;
     return matched;
   endfunction
 
@@ -180,7 +179,7 @@ module hdb_lookup_port
   logic [1:0]           wait_bank_q;
   logic                 here_valid_q;             // bucket in the wrapper register
   pointer_t             here_pointer_q;
-  logic [1:0]           here_bank_q;
+  logic [BANKS-1:0]     here_select_q;            // its bank, one bit a bank for the read mux
 
   assign issue_index = issue_pointer_q[INDEX_W-1:0];
   assign issue_layer = entry_q[issue_index].window.layer;
@@ -239,14 +238,14 @@ module hdb_lookup_port
       wait_bank_q <= '0;
       here_valid_q <= 1'b0;
       here_pointer_q <= '0;
-      here_bank_q <= '0;
+      here_select_q <= BANKS'(1);
     end else begin
       wait_valid_q <= bank_granted && !rewind;
       wait_pointer_q <= bank_pointer_q;
       wait_bank_q <= bank_sel_q;
       here_valid_q <= wait_valid_q && !rewind;
       here_pointer_q <= wait_pointer_q;
-      here_bank_q <= wait_bank_q;
+      here_select_q <= BANKS'(1) << wait_bank_q;
     end
   end
 
@@ -254,12 +253,10 @@ module hdb_lookup_port
   logic                bucket_arrival;
 
   always_comb begin
-    case (here_bank_q)
-      2'd0:    bucket_word = bank_rdata[0*BUCKET_W +: BUCKET_W];
-      2'd1:    bucket_word = bank_rdata[1*BUCKET_W +: BUCKET_W];
-      2'd2:    bucket_word = bank_rdata[2*BUCKET_W +: BUCKET_W];
-      default: bucket_word = bank_rdata[3*BUCKET_W +: BUCKET_W];
-    endcase
+    bucket_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bucket_word = bucket_word | (bank_rdata[b*BUCKET_W +: BUCKET_W] & {BUCKET_W{here_select_q[b]}});
+    end
   end
   assign bucket_arrival = here_valid_q && !rewind;
 
@@ -272,6 +269,8 @@ module hdb_lookup_port
   logic [EPOCH_W-1:0] word_epoch;
   logic               epoch_match;
   logic               window_here;                // the window lies in this partition
+  logic [4:0]         window_straw_end;           // last straw of the window in its group
+  logic [DRIFT_W:0]   window_drift_end;           // last drift of the window
   logic               first_in_window;
   logic               second_in_window;
   logic               bucket_chain;
@@ -283,8 +282,12 @@ module hdb_lookup_port
   assign word_epoch = walking ? pool_rdata[3:0] : bucket_word[3:0];
   assign epoch_match = word_epoch == head_epoch;
   assign window_here = head_window.straw_start[10:9] == partition_index;
-  assign first_in_window = epoch_match && window_here && in_window(first_hit, head_window);
-  assign second_in_window = epoch_match && window_here && in_window(slot_second, head_window);
+  assign window_straw_end = {1'b0, head_window.straw_start[3:0]} + {1'b0, head_window.straw_width};
+  assign window_drift_end = {1'b0, head_window.drift_start} + (DRIFT_W + 1)'(head_window.drift_width);
+  assign first_in_window = epoch_match && window_here
+                           && in_window(first_hit, head_window, window_straw_end, window_drift_end);
+  assign second_in_window = epoch_match && window_here
+                            && in_window(slot_second, head_window, window_straw_end, window_drift_end);
   assign bucket_chain = epoch_match && bucket_word[11];
   assign pool_continue = epoch_match && pool_rdata[11];
 
@@ -302,9 +305,13 @@ module hdb_lookup_port
   logic [6:0]         pool_low;
   logic               pool_granted;
   logic               pool_useful;
-  logic               first_read;
-  logic               next_read;
-  logic               read_again;
+  logic               first_ready;                // the word in the macro is an open bucket
+  logic               first_read_head;            // ... of the head, which stays
+  logic               first_read_next;            // ... of the entry after the head, which finishes
+  logic               pool_req_stay;
+  logic               pool_req_finish;
+  pool_source_t       pool_source_stay;
+  pool_source_t       pool_source_finish;
 
   always_comb begin
     case (pool_source_q)
@@ -327,13 +334,20 @@ module hdb_lookup_port
     endcase
   end
 
-  assign first_read = wait_valid_q && !rewind && wait_pointer_q == head_next
-                      && entry_open[wait_pointer_q[INDEX_W-1:0]];
-  assign next_read = pool_wait_q && !finish;
-  assign read_again = !finish && !pool_granted
-                      && ((bucket_arrival && bucket_chain)
-                          || (pool_here_q && pool_continue)
-                          || (pool_req_q && pool_source_q == FROM_POINTER));
+  // The first read of a chain follows the bucket of the next head, so it is found for both heads
+  // that the cycle may end with, and the head's finish, the latest signal, chooses between them.
+  // A finishing head also stops its own pool reads and asks none again.
+  assign first_ready = wait_valid_q && !rewind && entry_open[wait_pointer_q[INDEX_W-1:0]];
+  assign first_read_head = first_ready && wait_pointer_q == head_pointer_q;
+  assign first_read_next = first_ready && wait_pointer_q == next_pointer(head_pointer_q);
+  assign pool_req_finish = first_read_next;
+  assign pool_req_stay = first_read_head || pool_wait_q
+                         || (!pool_granted
+                             && ((bucket_arrival && bucket_chain)
+                                 || (pool_here_q && pool_continue)
+                                 || (pool_req_q && pool_source_q == FROM_POINTER)));
+  assign pool_source_finish = first_read_next ? FROM_BUCKET : FROM_POINTER;
+  assign pool_source_stay = first_read_head ? FROM_BUCKET : pool_wait_q ? FROM_POOL : FROM_POINTER;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,17 +358,11 @@ module hdb_lookup_port
       pool_wait_q <= 1'b0;
       pool_here_q <= 1'b0;
     end else begin
-      pool_req_q <= first_read || next_read || read_again;
+      pool_req_q <= finish ? pool_req_finish : pool_req_stay;
       // Every open request reads the half of open_epoch, and the registered copy sends a read made in
       // a release cycle to the half of the request that it belongs to.
       pool_half_q <= open_epoch[0];
-      if (first_read) begin
-        pool_source_q <= FROM_BUCKET;
-      end else if (next_read) begin
-        pool_source_q <= FROM_POOL;
-      end else begin
-        pool_source_q <= FROM_POINTER;
-      end
+      pool_source_q <= finish ? pool_source_finish : pool_source_stay;
       if (bucket_arrival) begin
         pool_pointer_q <= bucket_word[10:4];
       end else if (pool_here_q) begin
