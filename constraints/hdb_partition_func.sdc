@@ -37,9 +37,17 @@ set_input_delay -clock rx_clk -min 3.1 $lane_inputs
 # Lookup links, timeslice signals and the register port are timed in one cycle each way across up
 # to 2.3 mm of the top's wire.
 set core_side [at_mean_arrival core_clk]
-set core_inputs [get_ports {lkp_req_valid* lkp_req_data* ts_release ts_release_epoch* reg_addr* reg_clear}]
+set core_inputs [get_ports {lkp_req_valid* lkp_req_data* ts_release ts_release_epoch*}]
 set_input_delay {*}$core_side -max 4.0 $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
+# The register port comes from the registers of the top's APB block beside the partitions' inner
+# edges. In top run 31 its address and clear reached the pins of partition 0, the farthest, about
+# 3.3 ns after the partition's mean clock arrival (the top's slack there against the views, 0.590 and
+# 0.644 ns, with the partition's own -0.107 and -0.080 ns at a budget of 4.0 ns). Its budget is 3.5 ns.
+# The top's own timing and the flat timing check time the whole path.
+set register_inputs [get_ports {reg_addr* reg_clear}]
+set_input_delay {*}$core_side -max 3.5 $register_inputs
+set_input_delay {*}$core_side -min 0.0 $register_inputs
 # The release number comes from one register of the top's timeslice control, and took at most
 # 3.05 ns of the cycle at the pins of the four partitions in top run 24 (slow corner, counted from the
 # partition's mean clock arrival as the budget is). Its budget is 3.5 ns, which leaves the partition the

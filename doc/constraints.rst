@@ -187,11 +187,11 @@ Partition
      - ``rx_clk`` at the pin
      - 3.5 / 3.1
      -
-   * - ``lkp_req_valid``, ``lkp_req_data``, ``ts_release``, ``ts_release_epoch``, ``reg_addr``, ``reg_clear``
+   * - ``lkp_req_valid``, ``lkp_req_data``, ``ts_release``, ``ts_release_epoch``
      - ``core_clk``, mean
      - 4.0 / 0.0
      -
-   * - ``ts_release_number``
+   * - ``ts_release_number``, ``reg_addr``, ``reg_clear``
      - ``core_clk``, mean
      - 3.5 / 0.0
      -
@@ -261,8 +261,15 @@ Both directions leave the top about the same margin. It must cover any wire long
 detour through the Metal5 bands over an inner partition.
 
 The register port has the deepest logic behind a pin, because ``reg_addr`` selects one of the status counters in
-front of the read data register. At synthesis of the partition, that path had 0.30 ns of slack within the 4.0 ns
-input budget, against 1.86 ns on the lookup request pins.
+front of the read data register, and ``reg_clear`` reaches the clock gate of every status counter. At synthesis of
+the partition, the address path had 0.30 ns of slack within a 4.0 ns input budget, against 1.86 ns on the lookup
+request pins; after layout, partition run 40 missed setup there at sign-off by 0.080 ns (``reg_addr`` to the read
+data register) and 0.107 ns (``reg_clear`` to a counter's clock gate). The top drives both from registers of its APB
+block beside the partitions' inner edges, and in top run 31 they reached the pins of partition 0, the farthest, about
+3.3 ns after the partition's mean register clock: the top's slack at those pins against partition run 40's views was
+0.590 ns (``reg_clear``) and 0.644 ns (``reg_addr``), on a requirement 0.107 and 0.080 ns inside the 4.0 ns budget.
+The register port therefore has a budget of 3.5 ns, as the release number has, which leaves the top about 0.2 ns of
+that measured figure. The top's own sign-off and the flat timing check time the whole path.
 
 The release number (``ts_release_number``) has its own budget, 3.5 ns. Inside the partition it is no pin-to-register
 path: it crosses the partition, 1,260 um from its pin at the inner edge to the deskew's late-flag compare at the
