@@ -44,9 +44,18 @@ name = "ts_*"
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 3.8]
 
+# The register port's inputs have the budget of the release number, from the top's use of them in top
+# run 31 (timing constraints notes); they come before reg_*, which gives the read data's output budget.
+[[timing.port]]
+name = "reg_addr*"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "reg_clear"
+input_ns = [0.0, 3.5]
+
 [[timing.port]]
 name = "reg_*"
-input_ns = [0.0, 4.0]
 output_ns = [0.0, 3.8]
 
 [[timing.port]]
