@@ -99,6 +99,14 @@ CONTENDED_SPACING = 4        # lane words between chain inserts, 5.33 core cycle
 CONTENDED_START = 50         # core cycles from the release estimate to the first chain insert
 CONTENDED_WALK = 206         # latency of a 100-entry walk without contention, 6 + 2 x 100 cycles
 
+# Uncontended latency as ENGINE_MAX_LATENCY reads it, the core cycles from a request's issue register to its first
+# result in the engine's input register (Padma-HDB interface, APB registers). The latency table of the specification
+# (Lookup) has the issue register at cycle 0 and the input register at cycle 6 for a slot hit and for a bucket without
+# a chain, whose last result leaves at cycle 5. Each chain entry adds a pool access and a filter cycle, so the first
+# chain entry arrives at cycle 8 and the second at cycle 10.
+SLOT_LATENCY = 6
+CHAIN_ENTRY_CYCLES = 2
+
 
 @dataclass
 class SeedPlan:
@@ -687,22 +695,22 @@ def latency(case):
     """One lookup at a time into a quiet table: a slot hit, a first and a second chain entry, an empty window."""
     index = start_index(case)
     hits = []
-    targets = []
+    slot_targets, first_targets, second_targets = [], [], []
     for p in range(PARTITIONS):
         base = p << 9
         straw = base + 3 * 16 + 8
-        if p in (1, 2):
-            continue
         hits += [hit_word(5, straw, 500)]
-        targets.append((5, straw, 500))
+        slot_targets.append((5, straw, 500))
+        slot_targets.append((17, base + 15 * 16 + 8, 500))
         straw = base + 7 * 16 + 8
         hits += [hit_word(9, straw, 100), hit_word(9, straw + 1, 200), hit_word(9, straw, 600)]
-        targets.append((9, straw, 600))
+        first_targets.append((9, straw, 600))
+        # The second window matches none of the four hits, so its only result follows the second chain entry
+        # whichever order the chain has, which the specification leaves free.
         straw = base + 11 * 16 + 8
         hits += [hit_word(13, straw, 100), hit_word(13, straw - 1, 200), hit_word(13, straw, 650),
                  hit_word(13, straw + 1, 800)]
-        targets.append((13, straw, 650))
-        targets.append((17, base + 15 * 16 + 8, 500))
+        second_targets += [(13, straw, 650), (13, straw, 400)]
     # Two hits of one bucket at the same straw distance, the second one exact in drift, take both slots. The
     # held second slot must keep every bit of its drift, or the first one wins the tie on the straw.
     pairs = []
@@ -711,7 +719,7 @@ def latency(case):
             centre = (p << 9) + group * 16 + case.rng.randint(1, 14)
             hits += [hit_word(21, centre - 1, drift - 1 if drift & 1 else drift + 1), hit_word(21, centre + 1, drift)]
             pairs.append(Seed(0, 0, 20, 21, centre << 8, 0, drift, 2, 1, 1))
-    empty = {bucket_of(17, base) + (p,) for p, base in ((p, (p << 9) + 15 * 16 + 8) for p in (0, 3))}
+    empty = {bucket_of(17, base) + (p,) for p, base in ((p, (p << 9) + 15 * 16 + 8) for p in range(PARTITIONS))}
     for hit in hits:
         layer, straw, _ = hit_fields(hit)
         if bucket_of(layer, straw) + (straw >> 9,) in empty:
@@ -720,15 +728,20 @@ def latency(case):
     index = case.timeslice(1, index, 330, hits, count=max(counts), ordered=True)
     opened = release_estimate(case, index)
     case.timeslice(2, index, 1, count=0)
-    seeds = []
-    for repeat in range(5):
-        for layer, straw, drift in targets:
-            seeds.append(Seed(0, 0, layer - 1, layer, straw << 8, 0, drift, 20, 3, 1))
-    seeds.sort(key=lambda s: (s.last_layer, s.position))
+
+    # Slot hits and empty windows, then first and then second chain entries. ENGINE_MAX_LATENCY keeps the largest
+    # value, so with the phases in this order every engine must read each phase's figure exactly, without a clear.
+    # Each window goes to ENGINES seeds in a row, which reach the engines in turn, so each port walks it.
     time = opened + 60
-    for seed in seeds:
-        case.seeds(1, 1, [seed], EXACT, time)
-        time += 32
+    phases = ((slot_targets, SLOT_LATENCY), (first_targets, SLOT_LATENCY + CHAIN_ENTRY_CYCLES),
+              (second_targets, SLOT_LATENCY + 2 * CHAIN_ENTRY_CYCLES))
+    for targets, cycles in phases:
+        for layer, straw, drift in targets:
+            for _ in range(ENGINES):
+                case.seeds(1, 1, [Seed(0, 0, layer - 1, layer, straw << 8, 0, drift, 20, 3, 1)], EXACT, time)
+                time += 32
+        case.op(time + 30, LATENCY_EACH, cycles, cycles, ENGINES)
+        time += 30 + apb_cycles([(time, LATENCY_EACH)]) + 40
     for seed in pairs:
         case.seeds(1, 1, [seed], EXACT, time)
         time += 32
