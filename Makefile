@@ -143,7 +143,7 @@ shift_hold_run = SHIFT_DB=$(1)/results/4_cts.odb SHIFT_SDC=$(2) SHIFT_SLOW_LIBS=
   SHIFT_HOLD_MARGIN=$(5) ESTIMATE_VIA_LAYERS="$(6)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
   $(call pnr_run,$(FLOW_DIR)/common/shift_hold.tcl,$(1)/logs/4_2_shift_hold.log)
 $(PARTITION_BUILD)/cts.stamp: $(PARTITION_BUILD)/results/3_place.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl $(PARTITION_SKEW_LIST),$(PNR_VERSION) $(PARTITION_SHIFT_HOLD_MARGIN))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/post_cts.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PARTITION_SKEW_LIST),$(PNR_VERSION) $(PARTITION_SHIFT_HOLD_MARGIN))
 
 $(PARTITION_BUILD)/results/4_cts.odb: $(PARTITION_BUILD)/cts.stamp
 	rm -f $(PARTITION_BUILD)/results/4_*
