@@ -99,3 +99,9 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 30,padma_hdb,timing ECO without strong drive on partition run 40's views (ECO extraction),32792,972132,5894.88 x 1140,-0.514,-4.6,0.098,0,0,top_route.rst
 31,padma_hdb,timing ECO with strong drive and late-clock pass on run 30's routing (ECO extraction),-,-,5894.88 x 1140,-0.034,-0.055,0.097,0,0,top_route.rst
 31,padma_hdb,whole sign-off (SIGNOFF OPEN: the partitions' minimum period and levels),32780,821260,5894.88 x 1140,0.003,-,0.046,0,0,top_route.rst
+41,hdb_partition,whole sign-off (SIGNOFF FAIL: sdc configuration; setup open),18683,464900,1054.56 x 1120,-0.144,-1.599,0.085,0,0,partition_route.rst
+42,hdb_partition,timing ECO without planned clock delays (trial stopped; ECO extraction),-,-,1054.56 x 1120,-0.679,-62.2,0.098,0,0,partition_route.rst
+43,hdb_partition,timing ECO with a lookup bound in synthesis and layout (trial stopped; ECO extraction on the bound),18741,-,1054.56 x 1120,-0.583,-36.6,-0.055,68,6,partition_route.rst
+44,hdb_partition,timing ECO with bounded planned clock delays (ECO extraction),-,-,1054.56 x 1120,0.007,0,0.065,0,0,partition_route.rst
+32,padma_hdb,sign-off check on partition run 41's views (not recorded; open: the partitions' minimum period and levels),32780,-,5894.88 x 1140,0.136,-,-,0,0,top_route.rst
+33,padma_hdb,timing ECO with strong drive and late-clock pass on partition run 44's views (ECO extraction),-,-,5894.88 x 1140,-0.193,-,0.113,0,0,top_route.rst

@@ -610,3 +610,32 @@ Own checks on runs 31 and 40 (``make signoff-checks``): clock slew (8 of 8), Gra
 and the partition's own 0.527 ns (at most 0.5), its planned delays chosen on partition run 36's tree. Flat timing
 misses setup by 0.236 ns in func over 108 endpoints, the partition's own misses in its four copies; hold is met. The
 partition's utilization is 63.1% (limit 63%). Each stands in ``signoff/pending``.
+
+Runs 32 and 33: the top on partition runs 41 and 44
+---------------------------------------------------
+
+Run 32 is the top from placement on, in the main checkout, on partition run 41's views (``make handoff``), with the
+flow of run 31. Its ECO's first pass ended at -0.105 ns in its extraction (TNS -0.18 ns), and the late-clock pass at
++0.034 ns. Its sign-off without ``--record`` (a check of the layout, not recorded) passed DRC, LVS, electrical
+limits, clocks and the rest, with the top's own setup at +0.136 ns; open stood the partitions' minimum period,
+-0.147 ns (partition run 41's own miss through its views), and levels. ``make check-clock-tree`` read the block's
+core_clk skew at 0.642 ns and the partition's at 0.540 ns; flat timing read the partition's misses (-0.147 ns).
+
+Run 33 is the same flow on partition run 44's views, in the main checkout: 441 port buffers moved beside their pins,
+172 outputs on ``buf_4`` and 298 input diodes after the tree; 0 gcell edges short after global routing; detailed
+routing 0 violations in 1.8 minutes.
+
+- First ECO pass: -0.115 ns in its extraction after routing; strong drive, 3 buffers, and the repair: -0.028 ns.
+- The shift pass took hold in shift from +0.063 to +0.086 ns. The late-clock pass, on the top's own constraints,
+  read -0.210 ns at its start, gave 40 of the engines' registers (``retire_q``, ``span_end_q``, ``hole_valid_q``)
+  later clocks, and ended at -0.193 ns in its extraction.
+- Sign-off's slack check (``signoff run --only slack``, not recorded): setup +0.026 ns and hold +0.115 ns, the
+  partitions' minimum period met.
+
+Own checks on runs 33 and 44 (``make signoff-checks``): clock slew, Gray buses, utilization (partition 62.9%, top
+52.5%), TopMetal2, reset outputs, scan flush, the four-lane run and the exception list pass; the partition's
+core_clk skew is 0.445 ns (at most 0.5). Open: the block's core_clk skew, 0.830 ns (at most 0.8), between the top's
+own registers (engine 1's slot registers at 2.709 ns, the seed input's head register at 3.539 ns); and flat timing,
+-0.095 ns at ``scan_out[2]``, whose output budget the flat session counts from the whole block's mean clock arrival
+(2.751 ns), where the top's sign-off counts it from the top's own and reads +0.355 ns. Both stand in
+``signoff/pending``.
