@@ -7,9 +7,9 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The layouts of the current RTL are partition run 40 and top run 31; section Since release 1.0
-gives what changed, and Open items lists what stays open on them. Each figure names its run. Neither level is
-signed off.
+names a later run. The layouts of the current RTL are partition run 44 and top run 33, both signed off (SIGNOFF
+PASS at each level) but not released; section Since release 1.0 gives what changed, and Open items lists what
+stays open on them. Each figure names its run.
 
 Outline and pins
 ----------------
@@ -439,27 +439,29 @@ Some points about these files:
 Since release 1.0
 -----------------
 
-The hand-off views that ``make handoff`` writes now come from partition run 40 and top run 31. Outline and supplies
+The hand-off views that ``make handoff`` writes now come from partition run 44 and top run 33. Outline and supplies
 are unchanged; the partition has one more output pin, ``ts_arrived_unnumbered``, which the top wires to its
 timeslice control. Each input of the top now has an antenna diode beside its pin, and each output is driven by a
 ``buf_4`` beside its pin, as the partition's pins are. The partition's parasitics and timing views are extracted as sign-off extracts them (OpenROAD on
 the final DEF), so the minimum period that they give the top is the partition's own sign-off figure.
 
 - The partition's constraints give the release number ``ts_release_number`` an input budget of 3.5 ns, where the
-  other core links keep 4.0 ns: the top reached the four partitions' pins at most 3.05 ns after the partition's mean
-  register clock in top run 24. A chip that drives the partition other than through this top must deliver the
-  release number within 3.5 ns of that mean (timing constraints notes, link budget derivation). The hand-off
-  constraints carry 3.5 ns; synthesis and layout aimed at 4.0 ns.
+  lookup links keep 4.0 ns: the top reached the four partitions' pins at most 3.05 ns after the partition's mean
+  register clock in top run 24. The register port's ``reg_addr`` and ``reg_clear`` have 3.5 ns too: the top brought
+  them to partition 0's pins about 3.3 ns after that mean in top run 31. A chip that drives the partition other than
+  through this top must deliver them within 3.5 ns of that mean (timing constraints notes, link budget derivation).
+  The hand-off constraints carry 3.5 ns; synthesis and layout aimed at 4.0 ns on the release number.
 - The RTL has changed since partition run 33 and top run 27 (Padma-HDB specification, section RTL freeze): arrivals
   at deskew entry or without a number from the elastic buffer, a fill start per bank, the insert side urgent while
   the lane's backlog is high with a 16-cycle bound for lookups, scrub writes in every slot without a read; every seed
   through an engine's store with a retire pointer; a saturating ``ENGINE_MAX_LATENCY``; APB transfers that start only
-  from their setup phase; the arrival number's register loads apart from the release input. Partition run 40 and top
-  run 31 are its layouts.
-- The partition's planned clock delays come from partition run 36's layout, and the ECO's last pass gives later
-  clocks to 20 registers. Its core_clk registers spread over 0.527 ns at the slow corner (limit 0.5), and the
-  block's over 0.818 ns (limit 0.8): both stand open. The partition's own setup misses by 0.235 ns, so the minimum
-  period that its views give the top misses too.
+  from their setup phase; the arrival number's register loads apart from the release input; the lookup port's one-hot
+  bank select, window ends summed from the entry and pool request chosen by the head's finish last, which change no
+  output in any cycle (``make formal-lookup``). Partition run 44 and top run 33 are its layouts.
+- The partition's planned clock delays come from partition run 36's layout, bounded on the layout's own tree to
+  0.37 ns after its earliest register, and the ECO's last pass gives later clocks to registers that still miss. Its
+  core_clk registers spread over 0.445 ns at the slow corner (limit 0.5; partition run 44). The block's spread over
+  0.830 ns (limit 0.8; top run 33), between the top's own registers, and stands open.
 
 - The flow's estimates and extractions, and with them the timing views of both levels up to release 1.0, read the
   resistance of Via2 to TopVia2 ten times too low. The views since partition run 26 and top run 23 count every via
@@ -473,8 +475,8 @@ the final DEF), so the minimum period that they give the top is the partition's 
   buffers on the lane's drop count ahead of its synchronizer (partition run 28). The drop count's Gray bus now
   spreads by up to 0.277 ns and reaches its first stage within 1.019 ns (limits 0.6 and 4.0).
 - The top's clock trunk takes the insertion of the top's own tree 0.1 ns longer than its trial tree gives; the
-  block's registers take their clock from 2.681 to 3.499 ns after the block's pin at the slow corner (top run 31 with
-  partition run 40).
+  block's registers take their clock from 2.709 to 3.539 ns after the block's pin at the slow corner (top run 33 with
+  partition run 44).
 - The top's engine stores take their clock from further up the tree, and no clock buffer drives more than 8 loads:
   the step after the tree splits any clock net over the limit before timing repair, and the ECO any that its repair
   leaves (top run 27 had none).
@@ -485,33 +487,32 @@ the final DEF), so the minimum period that they give the top is the partition's 
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 40 and top run 31:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 44 and top run 33:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - partition setup
-     - -0.235 ns in ``func`` at the slow corner over 48 endpoints: inside the lookup ports, from the bank select
-       register through the five banks' read multiplexer, and at the register port's input budgets into the status
-       unit (partition run 40). The views give the top the same miss as the partitions' ``core_clk`` minimum period
-       (-0.236 ns, top run 31), and flat timing reads it in the four copies (-0.236 ns over 108 endpoints); hold is
-       met in both modes. The top's own setup is +0.003 ns and hold +0.046 ns.
-   * - ``core_clk`` skew
-     - the block's 0.818 ns at the slow corner (at most 0.8), insertion 3.499 ns; the partition's own 0.527 ns (at most
-       0.5), whose planned clock delays were chosen on an earlier tree (``make check-clock-tree``, top run 31)
-   * - partition utilization
-     - 63.1% of its free area with synthesized cells and scan flops, against 62% planned and 63% allowed
-       (``make check-utilization``, partition run 40)
+   * - block ``core_clk`` skew
+     - 0.830 ns at the slow corner (at most 0.8), insertion 3.539 ns, between the top's own registers (engine 1's
+       slot registers at 2.709 ns, the seed input's head register at 3.539 ns); the partition's own 0.445 ns
+       (``make check-clock-tree``, top run 33)
+   * - flat timing
+     - -0.095 ns at ``scan_out[2]`` in ``func``: the flat session counts the output budget from the whole block's mean
+       clock arrival, the top's sign-off from the top's own (+0.355 ns there); every path inside the partitions
+       meets (``make check-flat-timing``, top run 33 with partition run 44)
    * - routing
-     - 54 (partition run 38, whose routing run 40 keeps) and 0 (top run 30, whose routing run 31 keeps) gcell edges
-       short after global routing; detailed routing ends with 0 violations at both levels; each route row holds a
-       bound for the CI's layouts
+     - 0 gcell edges short after global routing at both levels (partition run 44, top run 33); detailed routing ends
+       with 0 violations; each route row holds a bound for the CI's layouts
    * - CI routing time
-     - partition runs 20 to 38 took 22 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did not
-       converge and were stopped. The CI bounds it to an hour, as the release flow does, and a CI layout may still
-       stop with violations left.
+     - partition runs 20 to 44 took 16.6 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did
+       not converge and were stopped. The CI bounds it to an hour, as the release flow does, and a CI layout may
+       still stop with violations left.
+
+Closed on partition run 44 and top run 33 (both SIGNOFF PASS): the partition's setup after the RTL changes, and
+with it the partitions' minimum period at the top and the top's levels check; the partition's core_clk skew
+(0.445 ns) and utilization (62.9%).
 
 Closed since release 1.0, on the layouts of commit e824996: the partition's setup and with it its sign-off (partition
 run 33); the partition's clock slew, its hold in both modes and its mutant bar with both benches;

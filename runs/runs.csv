@@ -105,3 +105,5 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 44,hdb_partition,timing ECO with bounded planned clock delays (ECO extraction),-,-,1054.56 x 1120,0.007,0,0.065,0,0,partition_route.rst
 32,padma_hdb,sign-off check on partition run 41's views (not recorded; open: the partitions' minimum period and levels),32780,-,5894.88 x 1140,0.136,-,-,0,0,top_route.rst
 33,padma_hdb,timing ECO with strong drive and late-clock pass on partition run 44's views (ECO extraction),-,-,5894.88 x 1140,-0.193,-,0.113,0,0,top_route.rst
+44,hdb_partition,whole sign-off (SIGNOFF PASS),18683,467270,1054.56 x 1120,0.092,0,0.070,0,0,partition_route.rst
+33,padma_hdb,whole sign-off (SIGNOFF PASS),32780,825190,5894.88 x 1140,0.026,0,0.115,0,0,top_route.rst

@@ -639,3 +639,10 @@ own registers (engine 1's slot registers at 2.709 ns, the seed input's head regi
 -0.095 ns at ``scan_out[2]``, whose output budget the flat session counts from the whole block's mean clock arrival
 (2.751 ns), where the top's sign-off counts it from the top's own and reads +0.355 ns. Both stand in
 ``signoff/pending``.
+
+Its whole sign-off (``signoff run --record`` after the partition's, excerpt ``runs/signoff/padma_hdb_run33.txt``)
+ended SIGNOFF PASS with 30 checks passed, levels among them (partition run 44's PASS): setup +0.026 ns and hold
++0.115 ns, the partitions' minimum period met, DRC on the merged layout, LVS, antennas, electrical limits, clocks, IR
+drop, gate-level simulation, equivalence, the register comparison, coverage (99.0% of lines, 98.4% of branches) and
+mutants (26 of 30 and 18 of 20). The pending rows of the partitions' minimum period and of levels were taken out
+before it.

@@ -9,81 +9,83 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (top run 31 with partition run 40, 5894.88 x 1140 um), with the seed link column at the
+The whole block, routed (top run 33 with partition run 44, 5894.88 x 1140 um), with the seed link column at the
 west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-**Neither level is signed off.** Release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last
-release. The RTL changed after partition run 33 (SIGNOFF PASS) and top run 27 (SIGNOFF OPEN), the layouts of record
-of commit e824996 (Padma-HDB specification, section RTL freeze):
+**Both levels are signed off** on the current RTL: partition run 44 and top run 33 each end `SIGNOFF PASS` in a
+whole `signoff run --record` in the main checkout's build (`runs/signoff/hdb_partition_run44.txt`,
+`runs/signoff/padma_hdb_run33.txt`). No release has been cut from them: release 1.0 (partition run 25, top run 21,
+`runs/release.rst`) is the last release, and the release bar on the partition's mutants by the top's bench alone is
+not met (below). The RTL changed after partition run 33 (SIGNOFF PASS) and top run 27 (SIGNOFF OPEN), the layouts
+of record of commit e824996 (Padma-HDB specification, section RTL freeze):
 
 - in each partition, arrivals are reported as a marker enters the deskew buffer, or without a number while the
   partition's own insert backlog holds it in the elastic buffer; each insert bank starts a fill on its own; the insert
   side takes 16 of every 17 contested bank cycles while the lane's backlog is high, and scrub writes take every slot
   without a read, so no lane word is lost at a fill boundary at full lane rate and no partition misses a release
   behind its own backlog; the arrival number's register loads apart from the release input, which changes no output
-  in any cycle that counts (`make formal-arrival`);
+  in any cycle that counts (`make formal-arrival`); the lookup port selects the arriving bucket with a one-hot
+  register, compares a hit with the window's ends summed from the entry, and chooses its pool request by the head's
+  finish last, which changes no output in any cycle (`make formal-lookup`);
 - in the top, every seed goes through an engine's store, also one without steps, and retired entries leave behind a
   retire pointer while free slots read the open timeslice, so that a stalled road link no longer stops the seed input
   and a busy seed link no longer drops the sustained rate to 0.30; `ENGINE_MAX_LATENCY` saturates at 255; the APB
   bridge starts a transfer only from its setup phase, so the transfer after a reset's restart window ends OKAY.
 
-The changes had the design review's two readings (`doc/design_review.rst`, section Arrivals, fill start and engine
-intake; the arrival number's change had its proof and no reading, section Arrival number loads) and a test each in
-the benches. The layouts of the current RTL are partition run 40 and top run 31, each with a whole
-`signoff run --record` in the main checkout's build:
+The functional changes had the design review's two readings (`doc/design_review.rst`, section Arrivals, fill start
+and engine intake); the arrival number's and the lookup port's changes, which keep every output, had their proofs
+and no reading (sections Arrival number loads, Lookup port select and window compare). Each has a test in the
+benches. The register port's input budget is 3.5 ns, from the top's measured use of it (`doc/constraints.rst`).
 
-- Partition run 40 (partition run 38's routed database after the ECO's passes with strong drive,
-  `runs/partition_route.rst`): SIGNOFF OPEN, 28 checks passed; open only setup, -0.235 ns in func over 48
-  endpoints (2.33 ns in all; run 36: -0.343 ns over 129), inside the lookup ports from the bank select register
-  through the five banks' read multiplexer, and at the register port's input budgets into the status unit. Hold
-  +0.088 ns.
-- Top run 31 (top run 30's routed database after the ECO's passes with strong drive and late clocks,
-  `runs/top_route.rst`): SIGNOFF OPEN, 28 checks passed, DRC, LVS, antennas, electrical limits, clocks, IR
-  drop, gate-level simulation, equivalence and mutants among them; the top's own setup is +0.003 ns and hold
-  +0.046 ns; open: the partitions' minimum period (-0.236 ns, the partition's own setup through its views) and
-  levels (no partition PASS).
+- Partition run 44 (`runs/partition_route.rst`): SIGNOFF PASS, 29 checks passed; setup +0.092 ns, hold +0.070 ns
+  (run 40: -0.235 ns and +0.088 ns). The planned clock delays are bounded on the layout's own tree, 0.37 ns from its
+  earliest register, which kept the partition's core_clk skew within its limit and took the ECO's first pass to
+  -0.035 ns in its extraction (run 41, on the same RTL without the bound: -0.220 ns, sign-off -0.144 ns).
+- Top run 33 (`runs/top_route.rst`, on partition run 44's views): SIGNOFF PASS, 30 checks passed, levels among them;
+  setup +0.026 ns, hold +0.115 ns, the partitions' minimum period met.
 
-The partition's planned clock delays (`flow/hdb_partition/useful_skew.txt`) are made again from partition run 36's
-layout (`make useful-skew-list`, the arrival number's registers left out). `make formal`, the proof of an earlier
-deskew change, holds on the tree of commit e824996. The partition's hand-off parasitics and timing views are
-extracted as sign-off extracts them (OpenROAD on the final DEF), since the router's extraction read the partition's
-nets 4 to 7% heavier (`tools/README.rst`). Figures below name their run; the sign-off summaries are in
-`runs/signoff/` and their figures in `runs/signoff.csv`.
+The partition's planned clock delays (`flow/hdb_partition/useful_skew.txt`) were made from partition run 36's layout
+(`make useful-skew-list`, the arrival number's registers left out). `make formal`, the proof of an earlier deskew
+change, holds on the tree of commit e824996. The partition's hand-off parasitics and timing views are extracted as
+sign-off extracts them (OpenROAD on the final DEF), since the router's extraction read the partition's nets 4 to 7%
+heavier (`tools/README.rst`). Figures below name their run; the sign-off summaries are in `runs/signoff/` and their
+figures in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 444 with the seed link kept busy | bench `workload`, partition run 40 sign-off |
-| Lookup latency, uncontended | <= 10 core cycles | 10 | bench `latency`, partition run 40 sign-off |
-| Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 40 sign-off |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 31 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 31 |
-| Partition setup, slow corner | >= 0 | -0.235 ns in func (48 endpoints) | partition run 40 sign-off |
-| Partition hold | >= 0 | +0.088 ns, both modes | partition run 40 sign-off |
-| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 40 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | +0.003 ns setup, +0.046 ns hold, both modes, every corner | top run 31 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | -0.236 ns (partition run 40's views, the partition's own miss) | top run 31 sign-off |
-| Top electrical limits | clean | pass | top run 31 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 31 sign-off |
-| Router violations | 0 | 0 at both levels | runs 40 and 31 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.499 ns, 0.818 ns | `make check-clock-tree`, top run 31 |
-| Partition core_clk skew | <= 0.5 ns | 0.527 ns | `make check-clock-tree`, partition run 40 |
-| Flat timing across the hierarchy | >= 0 | setup -0.236 ns func (108 endpoints, the partition's misses); hold met in both modes | `make check-flat-timing`, runs 31/40 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.029 ns, 0.443 ns, 60 of 60 buses | `make check-gray-skew`, top run 31 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 31/40 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | 63.1% (limit 63%), 52.5% | `make check-utilization`, runs 40 and 31 |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 444 with the seed link kept busy | bench `workload`, partition run 44 sign-off |
+| Lookup latency, uncontended | <= 10 core cycles | 10; every engine reads 6, 8 and 10 after slot hits, first and second chain entries | bench `latency`, partition run 44 sign-off |
+| Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 44 sign-off |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 33 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 33 |
+| Partition setup, slow corner | >= 0 | +0.092 ns in func | partition run 44 sign-off |
+| Partition hold | >= 0 | +0.070 ns, both modes | partition run 44 sign-off |
+| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 44 sign-off |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.026 ns setup, +0.115 ns hold, both modes, every corner | top run 33 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 44's views) | top run 33 sign-off |
+| Top electrical limits | clean | pass | top run 33 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 33 sign-off |
+| Router violations | 0 | 0 at both levels | runs 44 and 33 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.539 ns, 0.830 ns | `make check-clock-tree`, top run 33 |
+| Partition core_clk skew | <= 0.5 ns | 0.445 ns | `make check-clock-tree`, partition run 44 |
+| Flat timing across the hierarchy | >= 0 | setup -0.095 ns func at `scan_out[2]` (1 endpoint; every path inside the partitions meets); hold met in both modes | `make check-flat-timing`, runs 33/44 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.159 ns, 0.679 ns, 60 of 60 buses | `make check-gray-skew`, top run 33 (`runs/gray_skew.txt`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 33/44 netlists (`runs/four_lane.rst`) |
+| Utilization, synthesized cells | partition 62%, top logic 60% | 62.9% (limit 63%), 52.5% | `make check-utilization`, runs 44 and 33 |
 | Coverage (lines / branches) | >= 90% | partition 99.1% / 98.5%, top 99.0% / 98.4% | sign-off function checks on the current RTL |
 | Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 18 of 20 | sign-off function checks on the current RTL |
 
-Open (`signoff/pending`, causes in `runs/`): the partition's setup (-0.235 ns), through its views the partitions'
-minimum period at the top and flat timing; the block's core_clk skew (0.818 ns) and the partition's (0.527 ns); the
-partition's utilization (63.1%); the top's levels check, which needs the partition's PASS; the partition's mutants
-over all modules by the top's bench alone (25 of 30), which bind at a release; routing rows with their bounds for
-the CI's layouts. Still weak: an engine whose slot walks a long seed can stop taking seeds while its store holds few
-(design review E1; stated in the interface), and a hole in the ring can hold room after a release.
+Open (`signoff/pending`, causes in `runs/`): the block's core_clk skew (0.830 ns, limit 0.8), between the top's own
+registers; the flat check's `scan_out[2]` (-0.095 ns), whose output budget it counts from the whole block's mean
+clock where the top's sign-off counts it from the top's own (+0.355 ns there); the partition's mutants over all
+modules by the top's bench alone (25 of 30), which bind at a release; the partition's utilization stands at 62.9%,
+over the 62% planned and within the 63% allowed; routing rows with their bounds for the CI's layouts. Still weak: an
+engine whose slot walks a long seed can stop taking seeds while its store holds few (design review E1; stated in the
+interface), and a hole in the ring can hold room after a release.
 
 ## Documents
 
@@ -116,10 +118,10 @@ A routing miss passes only where its row in `signoff/pending` bounds it ("at mos
 -1.5 ns") and the figure lies within that bound. It ends with a line `ci: N passed, N failed`.
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the timing
-ECO, the strong-drive rounds included (its passes still extract, fill and check), so its layouts are not the layouts
-of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
-whatever the thread count and took 22 to 50 minutes in partition runs 20 to 38; runs 37 and 39 did not converge and
-were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
+ECO (its passes still extract, fill and check); the partition's strong-drive rounds run, without the repair that
+follows them in the release flow. Its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
+whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 44; runs 37 and 39 did not converge
+and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
 since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of the commit "Top: a
 late-clock pass after the shift pass, as in the partition; make eco-top-skew runs it alone" (the last commit that
@@ -136,7 +138,7 @@ final-partition final-top views-partition` for the flow stages, `make handoff` f
 levels in `build/handoff/` (listed in `doc/integration.rst`), `make pictures` for the layout pictures,
 `make four-lane-run`, `make formal` (the equivalence proof of an earlier deskew change, which holds on the tree of
 commit e824996 and fails on the current deskew buffer, which replaced it), `make formal-arrival` (the proof of the
-arrival number's change), `make eco-partition` and `make eco-top` (the ECO passes alone on a routed database),
+arrival number's change), `make formal-lookup` (the proof of the lookup port's change), `make eco-partition` and `make eco-top` (the ECO passes alone on a routed database),
 `make cases` to regenerate the
 testbench inputs, and `make model` for the protocol model checks (Murphi, outside CI). Build results go to
 `build/`.
