@@ -635,7 +635,10 @@ routing 0 violations in 1.8 minutes.
 Own checks on runs 33 and 44 (``make signoff-checks``): clock slew, Gray buses, utilization (partition 62.9%, top
 52.5%), TopMetal2, reset outputs, scan flush, the four-lane run and the exception list pass; the partition's
 core_clk skew is 0.445 ns (at most 0.5). Open: the block's core_clk skew, 0.830 ns (at most 0.8), between the top's
-own registers (engine 1's slot registers at 2.709 ns, the seed input's head register at 3.539 ns); and flat timing,
+own registers (engine 1's slot registers at 2.709 ns, the seed input's head register at 3.539 ns). The head
+register's 96 bits sit behind its clock gate on the trunk's late-gate tap, 1.81 ns behind that tap where the
+trunk's trial tree gave 1.49 ns; without them the top's registers spread over 0.795 ns, engine 3's slot 2 registers
+the latest at 3.504 ns (clock paths read in a timing session on the final database); and flat timing,
 -0.095 ns at ``scan_out[2]``, whose output budget the flat session counts from the whole block's mean clock arrival
 (2.751 ns), where the top's sign-off counts it from the top's own and reads +0.355 ns. Both stand in
 ``signoff/pending``.

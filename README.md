@@ -80,7 +80,8 @@ figures in `runs/signoff.csv`.
 | Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 18 of 20 | sign-off function checks on the current RTL |
 
 Open (`signoff/pending`, causes in `runs/`): the block's core_clk skew (0.830 ns, limit 0.8), between the top's own
-registers; the flat check's `scan_out[2]` (-0.095 ns), whose output budget it counts from the whole block's mean
+registers, the latest the seed input's head register behind its clock gate, 0.3 ns later than the trunk's trial
+tree expected; the flat check's `scan_out[2]` (-0.095 ns), whose output budget it counts from the whole block's mean
 clock where the top's sign-off counts it from the top's own (+0.355 ns there); the partition's mutants over all
 modules by the top's bench alone (25 of 30), which bind at a release; the partition's utilization stands at 62.9%,
 over the 62% planned and within the 63% allowed; routing rows with their bounds for the CI's layouts. Still weak: an
