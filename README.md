@@ -26,8 +26,9 @@ of record of commit e824996 (Padma-HDB specification, section RTL freeze):
 - in each partition, arrivals are reported as a marker enters the deskew buffer, or without a number while the
   partition's own insert backlog holds it in the elastic buffer; each insert bank starts a fill on its own; the insert
   side takes 16 of every 17 contested bank cycles while the lane's backlog is high, and scrub writes take every slot
-  without a read, so no lane word is lost at a fill boundary at full lane rate and no partition misses a release
-  behind its own backlog; the arrival number's register loads apart from the release input, which changes no output
+  without a read, so at full lane rate with uniformly hashed hits no lane word is lost at a fill boundary unless all
+  19 hits ahead of a marker hash to one bank (Budgets, Insert load), and no partition misses a release behind its
+  own backlog; the arrival number's register loads apart from the release input, which changes no output
   in any cycle that counts (`make formal-arrival`); the lookup port selects the arriving bucket with a one-hot
   register, compares a hit with the window's ends summed from the entry, and chooses its pool request by the head's
   finish last, which changes no output in any cycle (`make formal-lookup`);
