@@ -358,7 +358,7 @@ module hdb_deskew
         out_boundary_q <= emit_boundary;
       end
       arrived_q <= entry_arrival | head_arrival | elastic_arrival;
-      unnumbered_q <= elastic_arrival;
+      unnumbered_q <= elastic_arrival | check_mismatch;
       drop_range_q <= count_range;
       drop_no_timeslice_q <= count_no_timeslice;
       late_marker_q <= count_late;
@@ -399,6 +399,31 @@ module hdb_deskew
       end
     end
   end
+
+  // NUMBER CHECK
+  // A marker reported without its number is checked against the release that it takes, once the arrival number
+  // register holds the marker's number and last_number_q that release. A mismatch leaves as an unnumbered
+  // pulse without an arrival, which only counts. No arrival can pulse in that cycle, because the armed marker
+  // is still in the buffer.
+  logic            check_waiting_q;                 // the marker entered before its release
+  logic            check_ready_q;
+  logic            check_mismatch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_waiting_q <= 1'b0;
+      check_ready_q <= 1'b0;
+    end else begin
+      if (entry_claim & ~release_q & ~ts_release) begin
+        check_waiting_q <= 1'b1;
+      end else if (ts_release) begin
+        check_waiting_q <= 1'b0;
+      end
+      check_ready_q <= (entry_claim & (release_q | ts_release)) | (check_waiting_q & ts_release);
+    end
+  end
+
+  assign check_mismatch = check_ready_q & (arrived_number_q != last_number_q);
 
   hdb_clock_gate u_out_gate (
     .clk       (clk),

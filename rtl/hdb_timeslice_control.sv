@@ -96,7 +96,8 @@ module hdb_timeslice_control
       last_seen[p] = released_any_q & (arrived_number_held[p] == release_number);
       counted[p] = arrived_q[p] & (unnumbered_q[p] ? last_seen[p] : ~last_seen[p]);
       numbered[p] = counted[p] & ~unnumbered_q[p];
-      unexpected[p] = numbered[p] & released_any_q & (arrived_number_held[p] != expected_number);
+      unexpected[p] = (numbered[p] & released_any_q & (arrived_number_held[p] != expected_number))
+                    | (~arrived_q[p] & unnumbered_q[p] & released_any_q);
       if (counted[p]) begin
         first_here = 1'b1;
       end
