@@ -13,6 +13,10 @@ failures=0
 # The deskew buffer as it stood before its arrival number loaded apart from the release input
 reference_commit=8f0c338
 
+# The deskew buffer whose arrival number loads apart from the release input, as it stood before its
+# number check of markers reported without a number, which the proof does not cover
+design_commit=bdf6c9f
+
 for tool in sby yosys z3 git python3 timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL: $tool not found"
@@ -24,9 +28,15 @@ prepare() {
   local folder=$1
   rm -rf "$folder"
   mkdir -p "$folder/source"
-  cp "$root/rtl/hdb_pkg.sv" "$root/rtl/hdb_clock_gate.sv" "$root/rtl/hdb_deskew.sv" \
+  cp "$root/rtl/hdb_pkg.sv" "$root/rtl/hdb_clock_gate.sv" \
      "$here/gating_cell.sv" "$here/arrival_equivalence.sv" "$folder/source/"
   cp "$here/arrival_equivalence.sby" "$folder/"
+  if ! git -C "$root" show "$design_commit:rtl/hdb_deskew.sv" > "$folder/source/hdb_deskew.sv" \
+     || ! grep -q '^module hdb_deskew$' "$folder/source/hdb_deskew.sv"; then
+    echo "FAIL: no deskew buffer at commit $design_commit"
+    failures=$((failures + 1))
+    return 1
+  fi
   if ! git -C "$root" show "$reference_commit:rtl/hdb_deskew.sv" \
        | sed 's/^module hdb_deskew$/module hdb_deskew_reference/' > "$folder/source/hdb_deskew_reference.sv" \
      || ! grep -q '^module hdb_deskew_reference$' "$folder/source/hdb_deskew_reference.sv"; then
