@@ -544,7 +544,7 @@ include $(PROJECT_DIR)/checks/timing.mk
 include $(PROJECT_DIR)/checks/exceptions.mk
 include $(PROJECT_DIR)/checks/four_lane.mk
 
-.PHONY: help cases model formal formal-arrival formal-lookup ci
+.PHONY: help cases model formal formal-arrival formal-lookup formal-number-check ci
 help:
 	@echo "make ci          checks run by continuous integration"
 	@echo "make cases       regenerate the testbench inputs in tests/cases"
@@ -553,6 +553,7 @@ help:
 	@echo "make formal      proof of the deskew buffer's registered late flag (outside CI)"
 	@echo "make formal-arrival  proof of the deskew buffer's arrival number loads (outside CI)"
 	@echo "make formal-lookup  proof of the lookup port's bank select, window compare and pool request (outside CI)"
+	@echo "make formal-number-check  proof that the deskew buffer's number check only adds mismatch pulses (outside CI)"
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases
@@ -568,6 +569,9 @@ formal-arrival:
 
 formal-lookup:
 	bash model/formal/lookup_run.sh
+
+formal-number-check:
+	bash model/formal/number_check_run.sh
 
 ci:
 	bash scripts/ci_checks.sh

@@ -342,6 +342,7 @@ module hdb_deskew
   logic               drop_range_q;
   logic               drop_no_timeslice_q;
   logic               late_marker_q;
+  logic               check_mismatch;               // number check below
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,7 +408,6 @@ module hdb_deskew
   // is still in the buffer.
   logic            check_waiting_q;                 // the marker entered before its release
   logic            check_ready_q;
-  logic            check_mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
