@@ -1141,6 +1141,7 @@ module padma_hdb_tb;
               settle_late();
             end
           end
+          settle_late();
         end
         OP_LINK_COUNTERS: begin
           expect_register(12'h020, roads_seen, roads_seen);
