@@ -7,16 +7,16 @@ from dataclasses import dataclass
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from hdb_model import (APB_PERIOD, ARRIVAL_LATENCY, PARTITIONS, POSITION_MAX, RX_PERIOD, STRAW_MAX, LaneWord,
-                       ModelError, Seed, TimesliceModel, class_delay, follow, hit_fields, hit_word, hits_by_layer,
-                       in_window, pool_entries_used, pool_fill, bucket_of)
+from hdb_model import (APB_PERIOD, ARRIVAL_LATENCY, PARTITIONS, POSITION_MAX, RX_PERIOD, SEED_INPUT_INTERVAL,
+                       STRAW_MAX, LaneWord, ModelError, Seed, TimesliceModel, class_delay, follow, hit_fields,
+                       hit_word, hits_by_layer, in_window, pool_entries_used, pool_fill, bucket_of)
 
 # EVENT FILE OPERATIONS
 CORE_RESET, APB_RESET, RX_RESET, READY = 1, 2, 3, 4
-SEEDS_TAKEN = 5
+SEEDS_TAKEN, HOLD_END = 5, 6
 RD_EQ, RD_ERR, RD_RANGE, RD_CLEAN, RD_ID, WR_ERR, WR_ANY, RD_SHOW = range(10, 18)
 (WAIT_QUIET, LINK_COUNTERS, CLEAR, STEPS_START, STEPS_END, LATENCY_FIGURE, ENGINES_CHECK, MIN_INCOMPLETE,
- ELASTIC_PRINT, END, QUEUE_PRINT, RD_COUNTED, RD_ID_GAP, LATENCY_RANGE, LATENCY_EACH) = range(20, 35)
+ ELASTIC_PRINT, END, QUEUE_PRINT, RD_COUNTED, RD_ID_GAP, LATENCY_RANGE, LATENCY_EACH, HOLD_START) = range(20, 36)
 PHASE, WATCHDOG, READY_SEED, SEED_COUNT, LANE_ENTRIES, LATE_BURST, TEST_MODE = 90, 91, 92, 93, 94, 95, 96
 
 READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
@@ -48,7 +48,7 @@ PROBE_LIMIT = 6
 
 # APB transfers of the check operations, with up to five engines, and the core cycles that a transfer takes at most
 APB_TRANSFERS = {WAIT_QUIET: 0, LINK_COUNTERS: 4, QUEUE_PRINT: 2, RD_COUNTED: 5, ELASTIC_PRINT: 8, END: 0,
-                 STEPS_START: 5, STEPS_END: 5, LATENCY_FIGURE: 5, LATENCY_RANGE: 5, LATENCY_EACH: 5}
+                 STEPS_START: 5, STEPS_END: 5, LATENCY_FIGURE: 5, LATENCY_RANGE: 5, LATENCY_EACH: 5, HOLD_START: 1}
 ENGINES_CHECK_TRANSFERS = {0: 10, 1: 15, 2: 66}
 APB_TRANSFER_CYCLES = 9 * APB_PERIOD
 CHECKPOINT_MARGIN = 200
@@ -64,8 +64,20 @@ def apb_cycles(operations):
             transfers += APB_TRANSFERS.get(operation[1], 1)
     return transfers * APB_TRANSFER_CYCLES
 
-# Engines of the design, which seeds reach round robin
+# Engines of the design, which seeds reach round robin (--engines)
 ENGINES = 4
+
+# While no road leaves, the block holds 64 seeds in each engine's store, one road in the road link's register and
+# three seeds in the register slice and the seed input (Padma-HDB interface, Seed timing)
+STORE_ENTRIES = 64
+LINK_SEEDS = 4
+HOLD_SLACK_PER_ENGINE = 64   # the bench's bound beyond the seed input's rate: a write pointer lap per engine
+HOLD_SLACK_LINK = 32
+HOLD_FALL = 300              # core cycles from the first seed of a hold case to the fall of road_ready
+HOLD_CYCLES = 3000           # road_ready low
+HOLD_OPEN_WORDS = 700        # lane words of the timeslice whose seeds fill the stores
+HOLD_RELEASE_WINDOW = 200    # road_ready high after the release that retires those seeds
+HOLD_WORDS = 64              # data words a lane and timeslice in the hold cases
 
 # The specification's sustained rate with uniformly hashed hits at full lane rate, 0.4 steps per engine and cycle
 SUSTAINED_STEPS_PER_KCYCLE = 400
@@ -224,6 +236,18 @@ class Case:
 
     def op(self, time, code, *args):
         self.apb.append((time, code) + args)
+
+    def hold(self, start, end):
+        """No road leaves from `start` to `end`, and the block must then hold 64 x ENGINES + 4 seeds. The bench gives
+        it two cycles for each seed still missing at `start` and its slack, which the hold must cover even from
+        empty stores."""
+        target = STORE_ENTRIES * ENGINES + LINK_SEEDS
+        bound = (apb_cycles([(start, HOLD_START)]) + SEED_INPUT_INTERVAL * target
+                 + HOLD_SLACK_PER_ENGINE * ENGINES + HOLD_SLACK_LINK)
+        if end - start < bound + 20:
+            raise ModelError(f"{self.name}: a hold of {end - start:.0f} cycles is shorter than the bench's bound")
+        self.op(start, HOLD_START)
+        self.control.append((end, HOLD_END))
 
     def first_after(self, time, lanes=range(PARTITIONS), layer=9):
         """A data word on each lane in its first cycle after `time`, watched by probes if it gets through."""
@@ -655,6 +679,32 @@ def chain_boundary(case, lane, bank, marker, next_marker):
         case.slots[lane][j] = ("data", hit_word(layer, straw, case.rng.randint(0, 1023)), "")
 
 
+def full_walks(case, count, first=None):
+    """Seeds of the fullest load: first layer 0 to 3, last layer 31, straw half width 3."""
+    seeds = []
+    for _ in range(count):
+        first_layer = case.rng.randint(0, 3) if first is None else first
+        seed, _ = case.track(31 - first_layer, first=first_layer, hit_probability=0.0)
+        seed.straw_halfwidth = 3
+        seeds.append(seed)
+    return seeds
+
+
+def stepless_seeds(case, count):
+    """Seeds whose last layer equals their first."""
+    seeds = []
+    for _ in range(count):
+        layer = case.rng.randint(0, 31)
+        seeds.append(Seed(0, 0, layer, layer, case.rng.randint(0, POSITION_MAX), case.rng.randint(-8192, 8191),
+                          case.rng.randint(0, 1023), case.rng.randint(0, 127), case.rng.randint(0, 7),
+                          case.rng.randint(0, 1)))
+    return seeds
+
+
+def hold_target():
+    return STORE_ENTRIES * ENGINES + LINK_SEEDS
+
+
 # CASES
 def workload(case):
     """Uniformly hashed hits at full lane rate on every lane, and more seeds than the engines can finish."""
@@ -677,12 +727,7 @@ def workload(case):
         releases.append(release_estimate(case, index, skew))
         index = case.timeslice(number, index, length, skew=skew)
     for number in range(8, 12):
-        seeds = []
-        for _ in range(FULL_LINK_SEEDS):
-            first = case.rng.randint(0, 3)
-            seed, _ = case.track(31 - first, first=first, hit_probability=0.0)
-            seed.straw_halfwidth = 3
-            seeds.append(seed)
+        seeds = full_walks(case, FULL_LINK_SEEDS)
         opened, closed = releases[number], releases[number + 1]
         case.seeds(1, number, seeds, ANY, opened - 20, offer_until=closed - CLOSE_MARGIN_LOW - 20, waits=True)
     case.op(releases[9] + 50, STEPS_START)
@@ -763,8 +808,45 @@ def latency(case):
     case.taken_by(time + 200, time)
     case.ready(time + 220, READY_HIGH)
     case.op(time + 290, LATENCY_FIGURE)
+
+    # While no road leaves, every engine takes seeds until its store holds 64. One walk of 31 steps per engine
+    # holds the first store entry in slot 0, and seeds without steps follow whenever the link is ready, with
+    # road_ready low from HOLD_FALL cycles on. Timeslice 1 stays open.
+    start = time + 450
+    rise = start + HOLD_FALL + HOLD_CYCLES
+    case.seeds(1, 1, full_walks(case, ENGINES, first=0), EXACT, start)
+    # more than the engines can take: all that the stores hold, and all that leave as roads before the fall
+    case.seeds(1, 1, stepless_seeds(case, hold_target() + HOLD_FALL // SEED_INPUT_INTERVAL + 50), EXACT, start,
+               offer_until=rise - 10)
+    case.ready(start + HOLD_FALL, READY_LOW)
+    case.hold(start + HOLD_FALL + 5, rise - 5)
+    case.ready(rise, READY_HIGH)
+
+    # Then a release that finds the stores full of retired roads. Timeslice 2 opens with road_ready low and takes
+    # 64 x ENGINES + 4 seeds with steps, and its close retires them. road_ready is high for a while after that
+    # release, while seeds of timeslice 3 without steps come in, and the retired roads leave last, so many still
+    # wait at the close of timeslice 3. Seeds of timeslice 4 without steps follow with road_ready low.
+    open_cycles = (apb_cycles([(0, HOLD_START)]) + SEED_INPUT_INTERVAL * hold_target()
+                   + HOLD_SLACK_PER_ENGINE * ENGINES + HOLD_SLACK_LINK + 120)
+    index = max(index + 1, start_index(case, rise + 1000))
+    opened = release_estimate(case, index)
+    index = case.timeslice(3, index, math.ceil(open_cycles / RX_PERIOD), count=HOLD_WORDS)
+    closed = release_estimate(case, index)
+    index = case.timeslice(4, index, 330, count=HOLD_WORDS)
+    last = release_estimate(case, index)
+    case.timeslice(5, index, 1, count=0)
+    case.ready(opened - 30, READY_LOW)
+    case.seeds(1, 2, full_walks(case, hold_target()), ANY, opened - 20, waits=True)
+    case.hold(opened + 30, closed - 20)
+    case.ready(closed + 30, READY_HIGH)
+    case.ready(closed + 30 + HOLD_RELEASE_WINDOW, READY_LOW)
+    case.seeds(1, 3, stepless_seeds(case, int(last - closed) // SEED_INPUT_INTERVAL + 40), ANY, closed - 10,
+               offer_until=last - CLOSE_MARGIN_LOW - 20, waits=True)
+    case.seeds(1, 4, stepless_seeds(case, hold_target() + 40), EXACT, last - 10, offer_until=last + HOLD_CYCLES - 10)
+    case.hold(last + 60, last + HOLD_CYCLES - 5)
+    case.ready(last + HOLD_CYCLES, READY_HIGH)
     case.solve()
-    case.final_checks(time + 290, 1)
+    case.final_checks(last + HOLD_CYCLES + 800, 1)
 
 
 def skew(case):

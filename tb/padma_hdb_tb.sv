@@ -11,6 +11,7 @@ module padma_hdb_tb;
   localparam int OP_RX_RESET = 3;
   localparam int OP_READY = 4;
   localparam int OP_SEEDS_TAKEN = 5;
+  localparam int OP_HOLD_END = 6;
   localparam int OP_RD_EQ = 10;
   localparam int OP_RD_ERR = 11;
   localparam int OP_RD_RANGE = 12;
@@ -34,6 +35,7 @@ module padma_hdb_tb;
   localparam int OP_RD_ID_GAP = 32;
   localparam int OP_LATENCY_RANGE = 33;
   localparam int OP_LATENCY_EACH = 34;
+  localparam int OP_HOLD_START = 35;
   localparam int OP_PHASE = 90;
   localparam int OP_WATCHDOG = 91;
   localparam int OP_READY_SEED = 92;
@@ -66,6 +68,9 @@ module padma_hdb_tb;
   localparam int PREAMBLE_CYCLES = 16;          // 12 rx_clk and 5 pclk periods, so every clock keeps its phase
   localparam real CORE_RESET_CYCLES = 12.8;     // minimum reset lengths: 80 ns for the core and APB resets
   localparam real RX_RESET_CYCLES = 6.4;        // and 40 ns for a lane reset
+  localparam int HOLD_TARGET = 64 * ENGINES + 4;  // seeds held while no road leaves
+  localparam int HOLD_SLACK = 64 * ENGINES + 32;  // cycles beyond the seed input's rate to reach them
+  localparam int SEED_INTERVAL = 2;             // the seed input takes at most one seed every two cycles
 
   localparam logic [31:0] ID_VALUE = {24'h484442, 8'(ENGINES)};
 
@@ -552,6 +557,8 @@ module padma_hdb_tb;
   // take at most two such seeds. They are kept in the order of their take.
   int seeds_in_flight = 0;                      // taken, without a road and not judged dropped
   int ahead [$];
+  longint takes_total = 0;                      // seeds taken at the pins, over the whole run
+  longint roads_total = 0;                      // and roads taken
 
   // TALLIES, SINCE THE LAST CLEAR OR CORE RESET
   int roads_seen;
@@ -562,6 +569,98 @@ module padma_hdb_tb;
   function automatic bit clean();
     return roads_incomplete == 0 && seeds_late == 0;
   endfunction
+
+  // SEED HOLD
+  // While no road leaves, the block takes seeds until it holds 64 in each engine's store, one road in the road
+  // link's register and three seeds in the register slice and the seed input, and then keeps seed_ready low. It
+  // holds the seeds taken at the pins less the roads taken and the seeds dropped as late. A hold starts with a read
+  // of SEEDS_LATE, for the drops that the tallies do not know of yet, and gives the block two cycles for each seed
+  // still missing then, plus HOLD_SLACK.
+  bit hold_active = 1'b0;
+  bit hold_full;                                // the block has held HOLD_TARGET seeds
+  bit hold_failed;
+  int hold_late;
+  longint hold_start_cycle;
+  longint hold_deadline;
+  longint hold_reached;
+  longint hold_last_take;
+  longint hold_takes;
+  longint hold_roads;
+
+  function automatic int seeds_held();
+    return seeds_in_flight - hold_late;
+  endfunction
+
+  task automatic hold_start();
+    logic [31:0] late;
+    bit ok;
+    int missing;
+    read_register(12'h01C, late, ok);
+    hold_late = int'(late) - seeds_late;
+    missing = HOLD_TARGET - seeds_held();
+    hold_start_cycle = core_cycles;
+    hold_deadline = core_cycles + longint'(SEED_INTERVAL * (missing > 0 ? missing : 0) + HOLD_SLACK);
+    hold_reached = -1;
+    hold_full = 1'b0;
+    hold_failed = 1'b0;
+    hold_takes = takes_total;
+    hold_roads = roads_total;
+    $display("BENCH hold from core cycle %0d: %0d seeds held (%0d dropped as late, not yet judged), %0d due by %0d",
+             core_cycles, seeds_held(), hold_late, HOLD_TARGET, hold_deadline);
+    hold_active = 1'b1;
+  endtask
+
+  task automatic hold_fail(input string message);
+    if (!hold_failed) begin
+      fail({message, $sformatf(" (hold from core cycle %0d, %0d seeds taken and %0d roads since, last take at %0d)",
+                               hold_start_cycle, takes_total - hold_takes, roads_total - hold_roads,
+                               hold_last_take)});
+    end
+    hold_failed = 1'b1;
+  endtask
+
+  task automatic hold_end();
+    if (!hold_active) begin
+      fail("a hold ends that has not started");
+      return;
+    end
+    if (core_cycles < hold_deadline) begin
+      hold_fail($sformatf("the case ends a hold at core cycle %0d, before its deadline", core_cycles));
+    end
+    if (seeds_held() != HOLD_TARGET) begin
+      hold_fail($sformatf("the block holds %0d seeds at the end of a hold, expected %0d", seeds_held(), HOLD_TARGET));
+    end
+    $display("BENCH hold to core cycle %0d: %0d seeds held, %0s; %0d seeds taken and %0d roads since core cycle %0d",
+             core_cycles, seeds_held(), hold_full ? $sformatf("%0d from core cycle %0d", HOLD_TARGET, hold_reached)
+                                                  : $sformatf("never %0d", HOLD_TARGET),
+             takes_total - hold_takes, roads_total - hold_roads, hold_start_cycle);
+    hold_active = 1'b0;
+  endtask
+
+  // Checked between edges, once the takes and roads of the edge are counted
+  always @(negedge bench_clk) begin
+    if (hold_active) begin
+      if (roads_total != hold_roads) begin
+        hold_fail("a road left during a hold");
+      end
+      if (seeds_held() > HOLD_TARGET) begin
+        hold_fail($sformatf("the block holds %0d seeds while no road leaves, at most %0d", seeds_held(),
+                            HOLD_TARGET));
+      end
+      if (hold_full && seed_ready) begin
+        hold_fail($sformatf("seed_ready high at core cycle %0d while the block holds %0d seeds", core_cycles,
+                            seeds_held()));
+      end
+      if (seeds_held() == HOLD_TARGET && !hold_full) begin
+        hold_full = 1'b1;
+        hold_reached = core_cycles;
+      end
+      if (core_cycles == hold_deadline && !hold_full) begin
+        hold_fail($sformatf("the block holds %0d seeds at core cycle %0d, expected %0d", seeds_held(), core_cycles,
+                            HOLD_TARGET));
+      end
+    end
+  end
 
   // CONTROL EVENTS
   int ready_mode;
@@ -619,6 +718,7 @@ module padma_hdb_tb;
             end
           end
         end
+        OP_HOLD_END: hold_end();
         default: fail($sformatf("unknown control event %0d", event_op[k]));
       endcase
     end
@@ -665,6 +765,8 @@ module padma_hdb_tb;
     seed_state[i] = SEED_TAKEN;
     seed_taken_time[i] = now;
     seeds_in_flight++;
+    takes_total++;
+    hold_last_take = core_cycles;
     if (seed_mode[i] == MODE_LATE || now >= seed_open_min[i]) begin
       return;
     end
@@ -884,6 +986,7 @@ module padma_hdb_tb;
           fail("road_data unknown while road_valid");
         end
         if (road_valid && road_ready) begin
+          roads_total++;
           check_road(road_data);
         end
         road_held = road_valid && !road_ready;
@@ -1310,6 +1413,7 @@ module padma_hdb_tb;
                            event_a[k], sum, event_b[k], event_c[k]));
           end
         end
+        OP_HOLD_START: hold_start();
         OP_END: begin
           finish_run();
           break;
