@@ -104,6 +104,15 @@ HOT_SPOT_WORDS = 376         # back to back into one bank, three hits in 120 of 
 HOT_SPOT_GAP = 12            # idle lane cycles before the marker, which make room for it in the elastic buffer
 HOT_SPOT_SEEDS = 8
 HOT_SPOT_SEED_DELAY = 100    # core cycles from the open, by which the bank's backlog keeps the partition urgent
+WRONG_NUMBER_STEP = 40      # a lane's marker number ahead of the others
+MISNUMBERED = 19             # timeslice whose marker on BACKLOG_LANE carries the wrong number, read at once
+MISNUMBERED_HELD = 21        # and the one whose marker waits in the elastic buffer behind the backlog
+BACKLOG_LANE = 2
+BACKLOG_BANK = 1
+BACKLOG_WORDS = 60           # last data words before that marker, all into one bank at full lane rate
+BACKLOG_IDLE = 60            # idle lane cycles after it, in which the backlog drains
+BACKLOG_SEEDS = 60           # seeds of the open timeslice that step through the bank meanwhile
+BACKLOG_ELASTIC = 8          # ELASTIC_MAX at least, where the other lanes read 1
 CONTENDED_KEYS = ((10, 5), (12, 9), (17, 22), (14, 26))   # (layer, straw group) of each partition's walked chain
 INSERT_KEYS = ((20, 14), (21, 18), (24, 6), (25, 12))     # and of the chain inserts during the walk, in other banks
 CONTENDED_INSERTS = 40
@@ -1224,8 +1233,56 @@ def markers(case):
         if seeds:
             case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
         index = index_next
+    checked = max(case.rx_time(lane, index) for lane in range(PARTITIONS)) + 50
+
+    # Then a wrong number on one lane, N + 40 where the others carry N, first with its marker read at once and then
+    # with the marker held in the elastic buffer by its partition's own insert backlog: the lane's last data words
+    # before the marker all hash to one bank, which the lookups of the open timeslice step through. The lane then
+    # idles, so the elastic buffer is fullest while the marker is in it.
+    lane, bank = BACKLOG_LANE, BACKLOG_BANK
+    since = final_check_cycles(checked, occupancy=True)
+    index = max(index, start_index(case, since))
+    phase = []
+    numbers = range(17, 24)
+    skews = {number: (0, 1, 2, 1) for number in numbers}
+    for number in numbers:
+        phase.append(release_estimate(case, index, skews[number]))
+        if number == numbers[-1]:
+            case.timeslice(number, index, 1, count=0, skew=skews[number])
+            break
+        markers_here = {lane: number + WRONG_NUMBER_STEP} if number in (MISNUMBERED, MISNUMBERED_HELD) else {}
+        lengths = [length + skews[number + 1][l] - skews[number][l] for l in range(PARTITIONS)]
+        seeds, hits = [], []
+        if number == MISNUMBERED_HELD - 2:
+            seeds, hits = bank_walks(case, lane, bank, count=BACKLOG_SEEDS)
+        elif number in (MISNUMBERED, MISNUMBERED_HELD):
+            # windows in the other partitions, whose roads show that the release took N
+            seeds, hits = case.tracks(20, (3, 6), straw_low=8, straw_high=(lane << 9) - 8, top_layer=30)
+        case.seeds(1, number, seeds, ANY if number == MISNUMBERED_HELD - 2 else EXACT, phase[-1] - 40)
+        case.timeslice(number, index, lengths, hits, markers=markers_here, skew=skews[number])
+        marker = index + skews[number][lane]
+        following = index + length + skews[number + 1][lane]
+        if number == MISNUMBERED_HELD - 1:
+            for j, hit in zip(range(following - BACKLOG_WORDS, following), bank_hits(case, lane, bank, BACKLOG_WORDS)):
+                case.slots[lane][j] = ("data", hit, "")
+        if number == MISNUMBERED_HELD:
+            for j in range(marker + 1, marker + 1 + BACKLOG_IDLE):
+                del case.slots[lane][j]
+        index += length
     case.solve()
-    case.final_checks(releases[-1] + 300, 1)
+    case.final_checks(checked, 1, until=checked)
+    case.apb.pop()
+    case.op(checked, CLEAR, mcyc(since))
+    for number, count in ((MISNUMBERED, 1), (MISNUMBERED_HELD, 2)):
+        time = phase[number - numbers[0]] + 100
+        low, high = case.model.release_counters(1, since, time)["MARKER_MISMATCHES"]
+        if (low, high) != (count, count):
+            raise ModelError(f"markers: the model counts {low} to {high} mismatches after release {number}")
+        case.op(time, RD_RANGE, MARKER_MISMATCHES, low, high)
+    # the elastic buffer held the marker behind the backlog
+    case.op(phase[MISNUMBERED_HELD - numbers[0]] + 100, RD_SHOW, partition_register(lane, "ELASTIC_MAX"),
+            BACKLOG_ELASTIC, 16)
+    case.final_checks(phase[-1] + 300, 1, since=since, occupancy=True)
 
 
 def backpressure(case):
