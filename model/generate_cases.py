@@ -1630,10 +1630,14 @@ CASES = {
 
 
 def main():
+    global ENGINES
     parser = argparse.ArgumentParser(description="Write the testbench inputs and expected roads of every run.")
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--engines", type=int, default=ENGINES, choices=range(2, 6),
+                        help="ENGINES of the design the cases are written for")
     parser.add_argument("names", nargs="*", default=sorted(CASES))
     arguments = parser.parse_args()
+    ENGINES = arguments.engines
     for name in arguments.names:
         builder, seed, phases, apb_phase = CASES[name]
         case = Case(name, seed, phases, apb_phase)
