@@ -7,16 +7,16 @@ from dataclasses import dataclass
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from hdb_model import (APB_PERIOD, ARRIVAL_LATENCY, PARTITIONS, POSITION_MAX, RX_PERIOD, STRAW_MAX, LaneWord,
-                       ModelError, Seed, TimesliceModel, class_delay, follow, hit_fields, hit_word, hits_by_layer,
-                       in_window, pool_entries_used, pool_fill, bucket_of)
+from hdb_model import (APB_PERIOD, ARRIVAL_LATENCY, PARTITIONS, POSITION_MAX, RX_PERIOD, SEED_INPUT_INTERVAL,
+                       STRAW_MAX, LaneWord, ModelError, Seed, TimesliceModel, class_delay, follow, hit_fields,
+                       hit_word, hits_by_layer, in_window, pool_entries_used, pool_fill, bucket_of)
 
 # EVENT FILE OPERATIONS
 CORE_RESET, APB_RESET, RX_RESET, READY = 1, 2, 3, 4
-SEEDS_TAKEN = 5
+SEEDS_TAKEN, HOLD_END = 5, 6
 RD_EQ, RD_ERR, RD_RANGE, RD_CLEAN, RD_ID, WR_ERR, WR_ANY, RD_SHOW = range(10, 18)
 (WAIT_QUIET, LINK_COUNTERS, CLEAR, STEPS_START, STEPS_END, LATENCY_FIGURE, ENGINES_CHECK, MIN_INCOMPLETE,
- ELASTIC_PRINT, END, QUEUE_PRINT, RD_COUNTED, RD_ID_GAP, LATENCY_RANGE, LATENCY_EACH) = range(20, 35)
+ ELASTIC_PRINT, END, QUEUE_PRINT, RD_COUNTED, RD_ID_GAP, LATENCY_RANGE, LATENCY_EACH, HOLD_START) = range(20, 36)
 PHASE, WATCHDOG, READY_SEED, SEED_COUNT, LANE_ENTRIES, LATE_BURST, TEST_MODE = 90, 91, 92, 93, 94, 95, 96
 
 READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
@@ -48,7 +48,7 @@ PROBE_LIMIT = 6
 
 # APB transfers of the check operations, with up to five engines, and the core cycles that a transfer takes at most
 APB_TRANSFERS = {WAIT_QUIET: 0, LINK_COUNTERS: 4, QUEUE_PRINT: 2, RD_COUNTED: 5, ELASTIC_PRINT: 8, END: 0,
-                 STEPS_START: 5, STEPS_END: 5, LATENCY_FIGURE: 5, LATENCY_RANGE: 5, LATENCY_EACH: 5}
+                 STEPS_START: 5, STEPS_END: 5, LATENCY_FIGURE: 5, LATENCY_RANGE: 5, LATENCY_EACH: 5, HOLD_START: 1}
 ENGINES_CHECK_TRANSFERS = {0: 10, 1: 15, 2: 66}
 APB_TRANSFER_CYCLES = 9 * APB_PERIOD
 CHECKPOINT_MARGIN = 200
@@ -64,8 +64,20 @@ def apb_cycles(operations):
             transfers += APB_TRANSFERS.get(operation[1], 1)
     return transfers * APB_TRANSFER_CYCLES
 
-# Engines of the design, which seeds reach round robin
+# Engines of the design, which seeds reach round robin (--engines)
 ENGINES = 4
+
+# While no road leaves, the block holds 64 seeds in each engine's store, one road in the road link's register and
+# three seeds in the register slice and the seed input (Padma-HDB interface, Seed timing)
+STORE_ENTRIES = 64
+LINK_SEEDS = 4
+HOLD_SLACK_PER_ENGINE = 64   # the bench's bound beyond the seed input's rate: a write pointer lap per engine
+HOLD_SLACK_LINK = 32
+HOLD_FALL = 300              # core cycles from the first seed of a hold case to the fall of road_ready
+HOLD_CYCLES = 3000           # road_ready low
+HOLD_OPEN_WORDS = 700        # lane words of the timeslice whose seeds fill the stores
+HOLD_RELEASE_WINDOW = 200    # road_ready high after the release that retires those seeds
+HOLD_WORDS = 64              # data words a lane and timeslice in the hold cases
 
 # The specification's sustained rate with uniformly hashed hits at full lane rate, 0.4 steps per engine and cycle
 SUSTAINED_STEPS_PER_KCYCLE = 400
@@ -92,6 +104,15 @@ HOT_SPOT_WORDS = 376         # back to back into one bank, three hits in 120 of 
 HOT_SPOT_GAP = 12            # idle lane cycles before the marker, which make room for it in the elastic buffer
 HOT_SPOT_SEEDS = 8
 HOT_SPOT_SEED_DELAY = 100    # core cycles from the open, by which the bank's backlog keeps the partition urgent
+WRONG_NUMBER_STEP = 40      # a lane's marker number ahead of the others
+MISNUMBERED = 19             # timeslice whose marker on BACKLOG_LANE carries the wrong number, read at once
+MISNUMBERED_HELD = 21        # and the one whose marker waits in the elastic buffer behind the backlog
+BACKLOG_LANE = 2
+BACKLOG_BANK = 1
+BACKLOG_WORDS = 60           # last data words before that marker, all into one bank at full lane rate
+BACKLOG_IDLE = 60            # idle lane cycles after it, in which the backlog drains
+BACKLOG_SEEDS = 60           # seeds of the open timeslice that step through the bank meanwhile
+BACKLOG_ELASTIC = 8          # ELASTIC_MAX at least, where the other lanes read 1
 CONTENDED_KEYS = ((10, 5), (12, 9), (17, 22), (14, 26))   # (layer, straw group) of each partition's walked chain
 INSERT_KEYS = ((20, 14), (21, 18), (24, 6), (25, 12))     # and of the chain inserts during the walk, in other banks
 CONTENDED_INSERTS = 40
@@ -224,6 +245,18 @@ class Case:
 
     def op(self, time, code, *args):
         self.apb.append((time, code) + args)
+
+    def hold(self, start, end):
+        """No road leaves from `start` to `end`, and the block must then hold 64 x ENGINES + 4 seeds. The bench gives
+        it two cycles for each seed still missing at `start` and its slack, which the hold must cover even from
+        empty stores."""
+        target = STORE_ENTRIES * ENGINES + LINK_SEEDS
+        bound = (apb_cycles([(start, HOLD_START)]) + SEED_INPUT_INTERVAL * target
+                 + HOLD_SLACK_PER_ENGINE * ENGINES + HOLD_SLACK_LINK)
+        if end - start < bound + 20:
+            raise ModelError(f"{self.name}: a hold of {end - start:.0f} cycles is shorter than the bench's bound")
+        self.op(start, HOLD_START)
+        self.control.append((end, HOLD_END))
 
     def first_after(self, time, lanes=range(PARTITIONS), layer=9):
         """A data word on each lane in its first cycle after `time`, watched by probes if it gets through."""
@@ -655,6 +688,32 @@ def chain_boundary(case, lane, bank, marker, next_marker):
         case.slots[lane][j] = ("data", hit_word(layer, straw, case.rng.randint(0, 1023)), "")
 
 
+def full_walks(case, count, first=None):
+    """Seeds of the fullest load: first layer 0 to 3, last layer 31, straw half width 3."""
+    seeds = []
+    for _ in range(count):
+        first_layer = case.rng.randint(0, 3) if first is None else first
+        seed, _ = case.track(31 - first_layer, first=first_layer, hit_probability=0.0)
+        seed.straw_halfwidth = 3
+        seeds.append(seed)
+    return seeds
+
+
+def stepless_seeds(case, count):
+    """Seeds whose last layer equals their first."""
+    seeds = []
+    for _ in range(count):
+        layer = case.rng.randint(0, 31)
+        seeds.append(Seed(0, 0, layer, layer, case.rng.randint(0, POSITION_MAX), case.rng.randint(-8192, 8191),
+                          case.rng.randint(0, 1023), case.rng.randint(0, 127), case.rng.randint(0, 7),
+                          case.rng.randint(0, 1)))
+    return seeds
+
+
+def hold_target():
+    return STORE_ENTRIES * ENGINES + LINK_SEEDS
+
+
 # CASES
 def workload(case):
     """Uniformly hashed hits at full lane rate on every lane, and more seeds than the engines can finish."""
@@ -677,12 +736,7 @@ def workload(case):
         releases.append(release_estimate(case, index, skew))
         index = case.timeslice(number, index, length, skew=skew)
     for number in range(8, 12):
-        seeds = []
-        for _ in range(FULL_LINK_SEEDS):
-            first = case.rng.randint(0, 3)
-            seed, _ = case.track(31 - first, first=first, hit_probability=0.0)
-            seed.straw_halfwidth = 3
-            seeds.append(seed)
+        seeds = full_walks(case, FULL_LINK_SEEDS)
         opened, closed = releases[number], releases[number + 1]
         case.seeds(1, number, seeds, ANY, opened - 20, offer_until=closed - CLOSE_MARGIN_LOW - 20, waits=True)
     case.op(releases[9] + 50, STEPS_START)
@@ -763,8 +817,45 @@ def latency(case):
     case.taken_by(time + 200, time)
     case.ready(time + 220, READY_HIGH)
     case.op(time + 290, LATENCY_FIGURE)
+
+    # While no road leaves, every engine takes seeds until its store holds 64. One walk of 31 steps per engine
+    # holds the first store entry in slot 0, and seeds without steps follow whenever the link is ready, with
+    # road_ready low from HOLD_FALL cycles on. Timeslice 1 stays open.
+    start = time + 450
+    rise = start + HOLD_FALL + HOLD_CYCLES
+    case.seeds(1, 1, full_walks(case, ENGINES, first=0), EXACT, start)
+    # more than the engines can take: all that the stores hold, and all that leave as roads before the fall
+    case.seeds(1, 1, stepless_seeds(case, hold_target() + HOLD_FALL // SEED_INPUT_INTERVAL + 50), EXACT, start,
+               offer_until=rise - 10)
+    case.ready(start + HOLD_FALL, READY_LOW)
+    case.hold(start + HOLD_FALL + 5, rise - 5)
+    case.ready(rise, READY_HIGH)
+
+    # Then a release that finds the stores full of retired roads. Timeslice 2 opens with road_ready low and takes
+    # 64 x ENGINES + 4 seeds with steps, and its close retires them. road_ready is high for a while after that
+    # release, while seeds of timeslice 3 without steps come in, and the retired roads leave last, so many still
+    # wait at the close of timeslice 3. Seeds of timeslice 4 without steps follow with road_ready low.
+    open_cycles = (apb_cycles([(0, HOLD_START)]) + SEED_INPUT_INTERVAL * hold_target()
+                   + HOLD_SLACK_PER_ENGINE * ENGINES + HOLD_SLACK_LINK + 120)
+    index = max(index + 1, start_index(case, rise + 1000))
+    opened = release_estimate(case, index)
+    index = case.timeslice(3, index, math.ceil(open_cycles / RX_PERIOD), count=HOLD_WORDS)
+    closed = release_estimate(case, index)
+    index = case.timeslice(4, index, 330, count=HOLD_WORDS)
+    last = release_estimate(case, index)
+    case.timeslice(5, index, 1, count=0)
+    case.ready(opened - 30, READY_LOW)
+    case.seeds(1, 2, full_walks(case, hold_target()), ANY, opened - 20, waits=True)
+    case.hold(opened + 30, closed - 20)
+    case.ready(closed + 30, READY_HIGH)
+    case.ready(closed + 30 + HOLD_RELEASE_WINDOW, READY_LOW)
+    case.seeds(1, 3, stepless_seeds(case, int(last - closed) // SEED_INPUT_INTERVAL + 40), ANY, closed - 10,
+               offer_until=last - CLOSE_MARGIN_LOW - 20, waits=True)
+    case.seeds(1, 4, stepless_seeds(case, hold_target() + 40), EXACT, last - 10, offer_until=last + HOLD_CYCLES - 10)
+    case.hold(last + 60, last + HOLD_CYCLES - 5)
+    case.ready(last + HOLD_CYCLES, READY_HIGH)
     case.solve()
-    case.final_checks(time + 290, 1)
+    case.final_checks(last + HOLD_CYCLES + 800, 1)
 
 
 def skew(case):
@@ -1142,8 +1233,56 @@ def markers(case):
         if seeds:
             case.seeds(1, number, seeds, EXACT, releases[-1] - 40)
         index = index_next
+    checked = max(case.rx_time(lane, index) for lane in range(PARTITIONS)) + 50
+
+    # Then a wrong number on one lane, N + 40 where the others carry N, first with its marker read at once and then
+    # with the marker held in the elastic buffer by its partition's own insert backlog: the lane's last data words
+    # before the marker all hash to one bank, which the lookups of the open timeslice step through. The lane then
+    # idles, so the elastic buffer is fullest while the marker is in it.
+    lane, bank = BACKLOG_LANE, BACKLOG_BANK
+    since = final_check_cycles(checked, occupancy=True)
+    index = max(index, start_index(case, since))
+    phase = []
+    numbers = range(17, 24)
+    skews = {number: (0, 1, 2, 1) for number in numbers}
+    for number in numbers:
+        phase.append(release_estimate(case, index, skews[number]))
+        if number == numbers[-1]:
+            case.timeslice(number, index, 1, count=0, skew=skews[number])
+            break
+        markers_here = {lane: number + WRONG_NUMBER_STEP} if number in (MISNUMBERED, MISNUMBERED_HELD) else {}
+        lengths = [length + skews[number + 1][l] - skews[number][l] for l in range(PARTITIONS)]
+        seeds, hits = [], []
+        if number == MISNUMBERED_HELD - 2:
+            seeds, hits = bank_walks(case, lane, bank, count=BACKLOG_SEEDS)
+        elif number in (MISNUMBERED, MISNUMBERED_HELD):
+            # windows in the other partitions, whose roads show that the release took N
+            seeds, hits = case.tracks(20, (3, 6), straw_low=8, straw_high=(lane << 9) - 8, top_layer=30)
+        case.seeds(1, number, seeds, ANY if number == MISNUMBERED_HELD - 2 else EXACT, phase[-1] - 40)
+        case.timeslice(number, index, lengths, hits, markers=markers_here, skew=skews[number])
+        marker = index + skews[number][lane]
+        following = index + length + skews[number + 1][lane]
+        if number == MISNUMBERED_HELD - 1:
+            for j, hit in zip(range(following - BACKLOG_WORDS, following), bank_hits(case, lane, bank, BACKLOG_WORDS)):
+                case.slots[lane][j] = ("data", hit, "")
+        if number == MISNUMBERED_HELD:
+            for j in range(marker + 1, marker + 1 + BACKLOG_IDLE):
+                del case.slots[lane][j]
+        index += length
     case.solve()
-    case.final_checks(releases[-1] + 300, 1)
+    case.final_checks(checked, 1, until=checked)
+    case.apb.pop()
+    case.op(checked, CLEAR, mcyc(since))
+    for number, count in ((MISNUMBERED, 1), (MISNUMBERED_HELD, 2)):
+        time = phase[number - numbers[0]] + 100
+        low, high = case.model.release_counters(1, since, time)["MARKER_MISMATCHES"]
+        if (low, high) != (count, count):
+            raise ModelError(f"markers: the model counts {low} to {high} mismatches after release {number}")
+        case.op(time, RD_RANGE, MARKER_MISMATCHES, low, high)
+    # the elastic buffer held the marker behind the backlog
+    case.op(phase[MISNUMBERED_HELD - numbers[0]] + 100, RD_SHOW, partition_register(lane, "ELASTIC_MAX"),
+            BACKLOG_ELASTIC, 16)
+    case.final_checks(phase[-1] + 300, 1, since=since, occupancy=True)
 
 
 def backpressure(case):
@@ -1491,10 +1630,14 @@ CASES = {
 
 
 def main():
+    global ENGINES
     parser = argparse.ArgumentParser(description="Write the testbench inputs and expected roads of every run.")
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--engines", type=int, default=ENGINES, choices=range(2, 6),
+                        help="ENGINES of the design the cases are written for")
     parser.add_argument("names", nargs="*", default=sorted(CASES))
     arguments = parser.parse_args()
+    ENGINES = arguments.engines
     for name in arguments.names:
         builder, seed, phases, apb_phase = CASES[name]
         case = Case(name, seed, phases, apb_phase)
