@@ -359,9 +359,8 @@ simulations of the partition with the real timeslice control, and of the whole b
        entry however empty the ring was: with two engines and ``road_ready`` low after 300 cycles, the pins took 57
        seeds where the documents said 132.
      - minor
-     - Not fixed: keeping the seed's road fields in the slot removed the limit but took the top over its planned
-       utilization; the limit is stated in the specification, the interface and the integration notes.
-     - documents
+     - Each store entry has a state, and the write pointer passes entries in use (Store entry states).
+     - ``latency`` (seed holds), ``make bench-engines``
    * - E2
      - The retired roads of a release leave one per engine every four cycles while seeds are written between them,
        not every three (a burst of 264 cycles at two engines, not 210).
@@ -392,9 +391,9 @@ simulations of the partition with the real timeslice control, and of the whole b
        entries stopped intake for up to 10 cycles while the stores held 10 real entries. The documents said holes
        form only while ``road_ready`` is low. No seed was lost or duplicated.
      - minor
-     - The condition and its worst case are stated in the specification, the interface and the integration
-       notes.
-     - documents
+     - No hole forms, since each entry has a state and the pointers pass entries of other states (Store entry
+       states).
+     - ``latency`` (seed holds after a release with retired roads waiting), ``make bench-engines``
    * - E7
      - A retired road is read only when no seed write, entry read or slot road wants the store, so the new
        timeslice's work goes first: a burst of 376 cycles at two engines with seeds without steps in alternate
@@ -423,8 +422,8 @@ arriving 4.0 ns into the cycle. The change adds no pipeline stage and no bufferi
 reading. What was run:
 
 - ``make formal-arrival`` (``model/formal``) proves by k-induction, with every input free in every cycle and reset
-  included, that every register of the buffer but the number, and every output, is the same as in the buffer
-  before the change (commit 8f0c338), and that ``ts_arrived_number`` is the same in every cycle of the
+  included, that every register of the buffer of commit bdf6c9f but the number, and every output, is the same as in
+  the buffer before the change (commit 8f0c338), and that ``ts_arrived_number`` is the same in every cycle of the
   ``ts_arrived`` pulse. Its six covers are reached (an arrival of each kind, and loads without an arrival: a
   release in the marker's cycle, a marker with the number released last, a release beside a marker in the elastic
   buffer). It fails as it must on a copy whose select takes any entering marker and on one whose gate leaves out the
@@ -434,6 +433,92 @@ reading. What was run:
 
 Between pulses ``ts_arrived_number`` may now change. The timeslice control loads its copy through a clock gate
 enabled by the pulse, and the interface notes give the number only with its pulse.
+
+Store entry states and the number check
+---------------------------------------
+
+Two changes came from a simulation of the block at its ports. In the top, each of an engine's 64 store entries has a
+state in flops (free, waiting, held by a slot, retired), and the write pointer, the head and the retire pointer wait
+at an entry of their own state and otherwise step one entry a cycle. An engine therefore takes a seed whenever one
+of its entries is free, where the write pointer had stopped 64 entries past the oldest entry that a slot held and a
+hole had kept its room after a release (E1, E6). In each partition, the deskew buffer checks the number of a marker
+that it reported without one against the release that the marker takes, and reports a mismatch for
+``MARKER_MISMATCHES``. One reading, by a reviewer who had no part in the change, took the requirements, the
+specification and the change, and worked its cases by hand and in throwaway simulations of the engine alone, the
+deskew buffer alone and the whole block at two, four and five engines. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D7
+     - The deskew buffer used the check's flag before its declaration. The simulator and synthesis accepted it;
+       the proofs' stricter front end stopped.
+     - serious
+     - Declared ahead of its use.
+     - ``make formal-number-check``
+   * - D8
+     - The number check had no test: a copy that never reports a mismatch passed both benches.
+     - serious
+     - The ``markers`` run's second phase sends a wrong number behind a backlog that holds the marker in the
+       elastic buffer, and a proof shows that the check only adds pulses without an arrival.
+     - ``markers``, ``make formal-number-check``
+   * - E9
+     - The store change had no test: the engine before it passed the top bench too.
+     - serious
+     - The ``latency`` run holds ``road_ready`` low three times (a long walk per engine with seeds without steps,
+       a full store, and after a release that finds retired roads waiting) and requires 64 x ``ENGINES`` + 4 seeds
+       at the pins, also at two engines.
+     - ``latency``, ``make bench-engines``
+   * - D9
+     - ``make formal-arrival`` failed on the buffer with the number check, which changes an output on purpose.
+     - minor
+     - Each deskew proof runs on the buffer of the change that it proves.
+     - ``make formal``, ``make formal-arrival``
+   * - E10
+     - A full store's write pointer circles the ring, so a freed entry was taken up to 37 cycles after its road
+       left, and 18 to 19 cycles while roads left in ring order, where the specification said at once.
+     - minor
+     - A write pointer at an entry in use moves to the entry that a road frees. The specification gives the
+       63-cycle bound for an entry freed while the pointer stood at a free one.
+     - documents (no test times the reuse)
+   * - E11
+     - After a release with full stores, the first seed of the next timeslice came 47 cycles after it was offered,
+       7 before the change, and Budgets, Throughput did not count the search.
+     - minor
+     - The write pointer's move to a freed entry ends the search at the first road. The budget gives the head's
+       steps past entries of other states and the measured figures (433 with the seed link kept full at four
+       engines, 454 at two, 442 at five).
+     - ``workload``
+   * - E12
+     - The interface, the integration notes, the README and rows E1 and E6 still gave the old store limits, and the
+       interface did not name the new pulse.
+     - minor
+     - Updated.
+     - documents
+   * - D10
+     - With two releases waiting, a reported marker takes the oldest, but is checked against the newest, and a
+       correct number is counted.
+     - minor
+     - Not fixed: the partition keeps only the newest number, and the case needs a marker held in the elastic
+       buffer for a whole timeslice, beyond the insert load budget. Stated in the specification.
+     - documents
+
+The write pointer's move to a freed entry (E10, E11) had no reading of its own. The reviewer also found the
+``workload`` run's first figure at five engines at 378 steps per 1000 cycles, below 400, before the change as after
+it: the case's seed supply is shared among the engines (Budgets, Throughput). What was run on the change:
+
+- Both benches pass (``signoff run --only design,bench`` at both levels), and ``make bench-engines`` passes at two
+  engines. The new ``latency`` holds and the ``markers`` phase fail on the RTL before the change.
+- ``make formal-number-check`` proves by k-induction that the deskew buffer with the check keeps every register and
+  output of the buffer before it (commit bdf6c9f) and only adds unnumbered pulses while ``ts_arrived`` is low. Its
+  four covers are reached, and it fails on a copy that sends a mismatch as an arrival and on one whose check keeps
+  waiting after its release.
 
 Lookup port select and window compare
 -------------------------------------

@@ -97,10 +97,14 @@ release that comes after that report waits in the deskew buffer, and the words a
 old fill. The first marker to enter the deskew buffer after the report is armed and takes the waiting release, but
 when no release has come yet and its number equals the last released number, it is a late marker and the report
 ends. A lane reset that empties the elastic buffer also ends the report. A release that then comes finds the
-partition without its marker, as for a late lane. The number of a marker reported this way is checked as the marker
-enters the deskew buffer, against the number of the release that it takes (the newest one, when more than one
-waits), and the partition reports a mismatch to the timeslice control, which counts it in ``MARKER_MISMATCHES``. The
-late number neither starts nor changes a release.
+partition without its marker, as for a late lane.
+
+The number of a marker reported this way is checked as the marker enters the deskew buffer, against the number of
+the release that it takes, and the partition reports a mismatch to the timeslice control, which counts it in
+``MARKER_MISMATCHES``. The late number neither starts nor changes a release. The partition keeps only the newest
+release's number, so when more than one release waits, the marker, which takes the oldest, is checked against the
+newest and counted even when its number is right. That needs a reported marker held in the elastic buffer for a
+whole timeslice, beyond the insert load budget.
 
 Any other marker (one that enters behind another marker, or without a report while a release waits or in the cycle
 of a release) is handled when it reaches the head:
@@ -367,11 +371,13 @@ timeslice's entries while the retired roads still leave. An entry read into a sl
 its slot retires in flops.
 
 An engine therefore takes a seed whenever fewer than 64 of its entries hold a seed whose road has not left. A write
-pointer that stands at an entry in use passes it in a cycle without a write, so a free entry is found at most 63
-cycles later, and at once while the entries leave in the order in which they came. While no road leaves, an engine
-holds 64 seeds, those in its slots included. Seeds are read in the order in which they came, except where the write
-pointer has passed entries in use: a seed then takes a free entry that can lie among older waiting ones, and it can
-be read before them. Every waiting entry is read within one turn of the head, and every retired entry leaves within
+pointer that stands at an entry in use moves to the entry that a road frees, so a full store takes a seed in the
+cycle after a road leaves. Otherwise it passes one entry in use a cycle without a write, so an entry that was freed
+while the pointer stood at a free one is found at most 63 cycles later. While no road leaves, an engine holds 64
+seeds, those in its slots included. Seeds are read in the order in which they came, except where the write
+pointer has passed entries in use or moved to a freed one: a seed then takes a free entry that can lie among older
+waiting ones, and it can be read before them. The head passes entries of other states one a cycle, and free slots
+wait meanwhile. Every waiting entry is read within one turn of the head, and every retired entry leaves within
 one turn of the retire pointer.
 
 The store does one operation a cycle, in this order: a seed write, a road read for a slot whose walk has ended, an
@@ -583,8 +589,10 @@ At five engines, a slot of the engine served last thus waits about 12 + 35 + 17 
 are busy 85% of the time. At 12.7 cycles per step that gives 0.40 steps per engine per cycle, which meets the goal
 with little margin. Fewer engines or longer timeslices give more. In simulation with the fullest seed supply, the
 rate was 0.46 at four engines and 0.44 at five with 320-word timeslices, and 0.473, 0.453 and 0.440 at two, four and
-five engines with 512-word timeslices. The testbench's ``workload`` run gives 408 steps per 1000 cycles, and 444 with
-the seed link kept full.
+five engines with 512-word timeslices. The testbench's ``workload`` run gives 408 steps per 1000 cycles, and 433 with
+the seed link kept full (454 and 442 at two and five engines, ``make bench-engines`` with ``BENCH_ENGINES`` set and
+the ``workload`` run). At five engines its first figure is 378: that case's seed supply, shared among five engines,
+leaves their slots short of work.
 
 Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road is read only when
 no seed write, no slot's road read and no entry read wants the store. A slot that ends its walk or becomes free while a
@@ -688,7 +696,7 @@ Changes since the freeze:
        (Design review, Lookup port select and window compare).
    * - Each store entry has a state in flops (free, waiting, held, retired), and the write pointer, the head and
        the retire pointer step past entries of other states, so an engine takes a seed whenever one of its 64
-       entries is free.
+       entries is free. A write pointer at an entry in use moves to the entry that a road frees.
      - Simulation at the ports found that the write pointer stopped 64 entries past the oldest entry that a slot
        held, and that a release which found retired roads still waiting left the entries between them counted
        until the retire pointer passed them: with ``road_ready`` low, the block stopped taking seeds while it held

@@ -369,15 +369,24 @@ module hdb_engine
   end
 
   // POINTERS
-  // With no waiting entry the head stands where the next seed goes, and with no retired entry the retire pointer
-  // stands at the head, so that a release retires from its oldest waiting entry on.
+  // A write pointer that stands at an entry in use moves to the entry that a road frees, so that a full store
+  // takes a seed in the cycle after a road leaves. With no waiting entry the head stands where the next seed
+  // goes, and with no retired entry the retire pointer stands at the head, so that a release retires from its
+  // oldest waiting entry on.
   logic                  write_step;
   logic [INDEX_W-1:0]    write_next;
   logic [INDEX_W-1:0]    head_next;
   logic [INDEX_W-1:0]    retire_next;
 
   assign write_step = seed_write | ~write_free;
-  assign write_next = write_q + INDEX_W'(write_step);
+
+  always_comb begin
+    if (~write_free & free_go) begin
+      write_next = free_address;
+    end else begin
+      write_next = write_q + INDEX_W'(write_step);
+    end
+  end
 
   always_comb begin
     if (entry_read || (~head_waiting & any_waiting)) begin
