@@ -36,6 +36,7 @@ function_lane() {
   step exceptions_listed make check-exceptions-listed
   step partition_function signoff_only hdb_partition lock,design,bench,coverage,mutants build/ci/signoff_partition
   step top_function signoff_only padma_hdb lock,design,bench,coverage,mutants build/ci/signoff_top
+  step bench_engines make bench-engines
 }
 
 # LAYOUT
@@ -75,4 +76,4 @@ failed=$(cat "$LOGS"/*.results | grep -c '^FAIL')
 echo
 [ "$failed" -eq 0 ] || echo "failed steps: $(grep '^FAIL' "$LOGS"/*.results | awk '{print $2}' | tr '\n' ' ')"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 17 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
