@@ -359,8 +359,11 @@ simulations of the partition with the real timeslice control, and of the whole b
        entry however empty the ring was: with two engines and ``road_ready`` low after 300 cycles, the pins took 57
        seeds where the documents said 132.
      - minor
-     - Each store entry has a state, and the write pointer passes entries in use (Store entry states).
-     - ``latency`` (seed holds), ``make bench-engines``
+     - Not fixed: keeping the seed's road fields in the slot removed the limit but took the top logic to 63.8%
+       of its area, and a state in flops for each store entry (free, waiting, held, retired) to 64.7%, over the
+       planned 60% (Deskew number check and store entry states); the limit is stated in the specification, the
+       interface and the integration notes.
+     - documents
    * - E2
      - The retired roads of a release leave one per engine every four cycles while seeds are written between them,
        not every three (a burst of 264 cycles at two engines, not 210).
@@ -391,9 +394,9 @@ simulations of the partition with the real timeslice control, and of the whole b
        entries stopped intake for up to 10 cycles while the stores held 10 real entries. The documents said holes
        form only while ``road_ready`` is low. No seed was lost or duplicated.
      - minor
-     - No hole forms, since each entry has a state and the pointers pass entries of other states (Store entry
-       states).
-     - ``latency`` (seed holds after a release with retired roads waiting), ``make bench-engines``
+     - The condition and its worst case are stated in the specification, the interface and the integration
+       notes.
+     - documents
    * - E7
      - A retired road is read only when no seed write, entry read or slot road wants the store, so the new
        timeslice's work goes first: a burst of 376 cycles at two engines with seeds without steps in alternate
@@ -434,18 +437,19 @@ reading. What was run:
 Between pulses ``ts_arrived_number`` may now change. The timeslice control loads its copy through a clock gate
 enabled by the pulse, and the interface notes give the number only with its pulse.
 
-Store entry states and the number check
----------------------------------------
+Deskew number check and store entry states
+------------------------------------------
 
-Two changes came from a simulation of the block at its ports. In the top, each of an engine's 64 store entries has a
-state in flops (free, waiting, held by a slot, retired), and the write pointer, the head and the retire pointer wait
-at an entry of their own state and otherwise step one entry a cycle. An engine therefore takes a seed whenever one
-of its entries is free, where the write pointer had stopped 64 entries past the oldest entry that a slot held and a
-hole had kept its room after a release (E1, E6). In each partition, the deskew buffer checks the number of a marker
-that it reported without one against the release that the marker takes, and reports a mismatch for
-``MARKER_MISMATCHES``. One reading, by a reviewer who had no part in the change, took the requirements, the
-specification and the change, and worked its cases by hand and in throwaway simulations of the engine alone, the
-deskew buffer alone and the whole block at two, four and five engines. Its findings:
+A simulation of the block at its ports found two faults. In each partition, the deskew buffer now checks the number
+of a marker that it reported without one against the release that the marker takes, and reports a mismatch for
+``MARKER_MISMATCHES``. In the top, an engine stops taking seeds while its store holds few (E1, E6). A state in flops
+for each of an engine's 64 store entries (free, waiting, held by a slot, retired), with the write pointer, the head
+and the retire pointer stepping past entries of other states, removed that limit in simulation, but its trial
+synthesis put the top logic's cells at 64.7% of their area at the floorplan (59.0% before), over the planned 60%, so
+it was not kept (``runs/top_route.rst``, top run 34). One reading, by a reviewer who had no part in either change,
+took the requirements, the specification and both changes, and worked its cases by hand and in throwaway simulations
+of the engine alone, the deskew buffer alone and the whole block at two, four and five engines. Its findings on the
+deskew buffer:
 
 .. list-table::
    :header-rows: 1
@@ -468,39 +472,11 @@ deskew buffer alone and the whole block at two, four and five engines. Its findi
      - The ``markers`` run's second phase sends a wrong number behind a backlog that holds the marker in the
        elastic buffer, and a proof shows that the check only adds pulses without an arrival.
      - ``markers``, ``make formal-number-check``
-   * - E9
-     - The store change had no test: the engine before it passed the top bench too.
-     - serious
-     - The ``latency`` run holds ``road_ready`` low three times (a long walk per engine with seeds without steps,
-       a full store, and after a release that finds retired roads waiting) and requires 64 x ``ENGINES`` + 4 seeds
-       at the pins, also at two engines.
-     - ``latency``, ``make bench-engines``
    * - D9
      - ``make formal-arrival`` failed on the buffer with the number check, which changes an output on purpose.
      - minor
      - Each deskew proof runs on the buffer of the change that it proves.
      - ``make formal``, ``make formal-arrival``
-   * - E10
-     - A full store's write pointer circles the ring, so a freed entry was taken up to 37 cycles after its road
-       left, and 18 to 19 cycles while roads left in ring order, where the specification said at once.
-     - minor
-     - A write pointer at an entry in use moves to the entry that a road frees. The specification gives the
-       63-cycle bound for an entry freed while the pointer stood at a free one.
-     - documents (no test times the reuse)
-   * - E11
-     - After a release with full stores, the first seed of the next timeslice came 47 cycles after it was offered,
-       7 before the change, and Budgets, Throughput did not count the search.
-     - minor
-     - The write pointer's move to a freed entry ends the search at the first road. The budget gives the head's
-       steps past entries of other states and the measured figures (433 with the seed link kept full at four
-       engines, 454 at two, 442 at five).
-     - ``workload``
-   * - E12
-     - The interface, the integration notes, the README and rows E1 and E6 still gave the old store limits, and the
-       interface did not name the new pulse.
-     - minor
-     - Updated.
-     - documents
    * - D10
      - With two releases waiting, a reported marker takes the oldest, but is checked against the newest, and a
        correct number is counted.
@@ -509,12 +485,15 @@ deskew buffer alone and the whole block at two, four and five engines. Its findi
        buffer for a whole timeslice, beyond the insert load budget. Stated in the specification.
      - documents
 
-The write pointer's move to a freed entry (E10, E11) had no reading of its own. The reviewer also found the
-``workload`` run's first figure at five engines at 378 steps per 1000 cycles, below 400, before the change as after
-it: the case's seed supply is shared among the engines (Budgets, Throughput). What was run on the change:
+On the store change, which was not kept, it found no lost, duplicated or starved road, and four minor faults: the
+documents overstated how soon a freed entry was taken, the throughput budget left out the write pointer's search
+after a release, some documents still gave the old limits, and the change had no test yet. It also read the
+``workload`` run's first figure at five engines at 378 steps per 1000 cycles, below 400, on the engine as it stands:
+that case's seed supply is shared among the engines, which leaves their slots short of work. What was run on the
+deskew change:
 
 - Both benches pass (``signoff run --only design,bench`` at both levels), and ``make bench-engines`` passes at two
-  engines. The new ``latency`` holds and the ``markers`` phase fail on the RTL before the change.
+  engines. The ``markers`` run's second phase fails on the RTL before the change.
 - ``make formal-number-check`` proves by k-induction that the deskew buffer with the check keeps every register and
   output of the buffer before it (commit bdf6c9f) and only adds unnumbered pulses while ``ts_arrived`` is low. Its
   four covers are reached, and it fails on a copy that sends a mismatch as an arrival and on one whose check keeps

@@ -323,11 +323,11 @@ another epoch or has no chain (its last result leaves at cycle 5).
 Engines
 -------
 
-Each engine keeps up to 64 seeds in its store of two 64 x 64 SRAMs, one entry per seed, written once (seed bits 95:32
-in one SRAM, 31:0 in the other). Every seed that an engine takes is written, with or without steps. Six slots follow
-candidates: a free slot reads a waiting seed from the store and keeps only what the walk changes (layer, position,
-layer mask, the step's centre and best key) with the seed fields that stepping needs. A candidate stays in its slot,
-and keeps its store entry, from its first step until its road leaves. One step takes a candidate from layer
+Each engine keeps up to 64 seeds in its store of two 64 x 64 SRAMs, a ring written once per seed (seed bits 95:32 in
+one SRAM, 31:0 in the other). Every seed that an engine takes is written, with or without steps. Six slots follow
+candidates: a free slot reads the oldest waiting seed from the ring and keeps only what the walk changes (layer,
+position, layer mask, the step's centre and best key) with the seed fields that stepping needs. A candidate stays in
+its slot, and keeps its ring entry, from its first step until its road leaves. One step takes a candidate from layer
 ``L`` to ``L+1``:
 
 #. ``position = clamp(position + slope)`` to 0 .. 2^19 - 1.
@@ -341,7 +341,7 @@ and keeps its store entry, from its first step until its road leaves. One step t
    ``{straw, 8'b0}``.
 #. The candidate's layer becomes ``L+1``.
 
-After the step to ``last_layer`` the road is sent straight from the store's read registers: the store entry is read
+After the step to ``last_layer`` the road is sent straight from the store's read registers: the ring entry is read
 again for the seed's unchanging fields, and the slot adds position, reached layer and mask. A seed with ``last_layer``
 not above ``first_layer`` takes a slot like any other and ends at its first start, without a lookup, with a complete
 road. This holds also when its timeslice closes before the road leaves. The store is therefore read twice per seed
@@ -352,43 +352,45 @@ A road that leaves incomplete carries the state before the step that the close c
 came back before the close counts, and if it was the last step, the road is complete. ``ENGINE_STEPS`` counts the
 steps that were searched in full.
 
-At each release, every candidate in the store is of the epoch that closes, so the engine retires every waiting entry
-and every walking slot, in flops. A retired candidate leaves as a road with ``incomplete`` set, without another
+At each release, every candidate in the store is of the epoch that closes, so the engine retires every waiting ring
+entry and every walking slot, in flops. A retired candidate leaves as a road with ``incomplete`` set, without another
 lookup. So does a candidate whose lookup comes back retired. The engine issues a request only while it holds a credit
 of that port, and takes one result a cycle from each partition.
 
-Each entry of the store has a state in flops: free, waiting (a seed of the open timeslice that no slot has read),
-held by a slot, or retired. Three pointers step through the entries in ring order. A seed is written at the write
-pointer when that entry is free, and the pointer then moves on. Free slots read the entry at the head when it waits,
-and retired entries leave from the retire pointer as roads of the seed alone. Each pointer waits at an entry of its
-own state and otherwise moves on by one entry a cycle. The head moves only while some entry waits, and stands where
-the next seed goes when none does; the retire pointer moves only while some entry is retired, and stands at the head
-when none is. An entry becomes free as its road leaves.
+The ring is written at its write pointer, and free slots read at its head, the oldest entry of the open timeslice.
+The retired entries lie from the retire pointer to the end of the retired span. A release moves the head and the end
+of the span to the write pointer, so the retired entries never stand in the way of the next timeslice's seeds. They
+leave from the retire pointer as roads of the seed alone, in ring order, and each entry stays in the ring until its
+road has left. While no retired entry is left, the retire pointer and the end of the span follow the head.
 
-A release turns every waiting entry into a retired one, also a seed written in its cycle or with its timeslice
-closed, so the retired entries never stand in the way of the next timeslice's seeds, and free slots read that
-timeslice's entries while the retired roads still leave. An entry read into a slot in the release cycle is held, and
-its slot retires in flops.
+When a release finds retired entries of the one before still in the ring, the entries that slots read in between
+lie among the retired ones, as a hole. This happens whenever the road link has taken fewer roads than were retired,
+whatever ``road_ready`` does in the release cycle. The engine keeps the hole's bounds, and the retire pointer jumps
+over it after the last retired entry before it. No entry is read into a slot while a hole is kept, so there is never
+more than one.
 
-An engine therefore takes a seed whenever fewer than 64 of its entries hold a seed whose road has not left. A write
-pointer that stands at an entry in use moves to the entry that a road frees, so a full store takes a seed in the
-cycle after a road leaves. Otherwise it passes one entry in use a cycle without a write, so an entry that was freed
-while the pointer stood at a free one is found at most 63 cycles later. While no road leaves, an engine holds 64
-seeds, those in its slots included. Seeds are read in the order in which they came, except where the write
-pointer has passed entries in use or moved to a freed one: a seed then takes a free entry that can lie among older
-waiting ones, and it can be read before them. The head passes entries of other states one a cycle, and free slots
-wait meanwhile. Every waiting entry is read within one turn of the head, and every retired entry leaves within
-one turn of the retire pointer.
+A hole holds up to 63 entries, with at least one retired entry before it. The hole's entries count as ring entries
+until the retire pointer has passed them, also those whose roads have left. A retired entry is read only when no
+slot waits for its road read, so with k retired entries before the hole, the slots' roads leave first and then the k
+retired roads, about one per 3 to 4 cycles per engine while ``road_ready`` is high. The retire pointer then jumps the
+hole. Meanwhile the slots stay free, and a full store takes a seed only as retired roads leave the ring.
 
 The store does one operation a cycle, in this order: a seed write, a road read for a slot whose walk has ended, an
 entry read into a free slot, and a road read at the retire pointer. A road holds the store's read registers from its
 read until the road output takes it, and no read starts meanwhile. With a seed write between, one engine thus sends a
 road every four cycles at most, every three without. A write leaves the read registers as they are.
 
+A seed is written when the ring has fewer than 64 entries from the retire pointer to the write pointer and no slot
+holds the entry at the write pointer. The write pointer therefore stops 64 entries past the oldest entry that a slot
+holds, however many of the entries after it have left as roads. While no road leaves and the slots hold the entries
+they read last, an engine holds at most 64 seeds, those in its slots included. A walk that holds an old entry leaves
+less room: in the worst case its seed is the only one in the store, and the engine takes no seed until that walk's
+road leaves.
+
 Roads of one engine leave in the order of their reads, so a walk's road can pass retired roads of the same engine.
 Seeds go to the engine with a free entry, round robin. Roads leave round robin among the engines, and engines in which
 a slot waits behind the offered road go first: a slot whose walk has ended and waits for its road read, or a free
-slot while an entry waits.
+slot while an entry waits at the head and no hole is kept.
 
 Clocks
 ------
@@ -555,7 +557,7 @@ Throughput
 The sustained goal is 0.4 steps per engine per cycle with uniformly hashed hits at full lane rate, for any seed supply
 that offers the engines enough work. The fullest load is a source that offers a seed of the open timeslice whenever
 ``seed_ready`` is high (first layer 0 to 3, last layer 31, straw half width 3) while ``road_ready`` stays high. It
-fills every store, so each release retires up to 64 entries per engine, and the goal holds there as well.
+fills every store, so each release retires up to 64 ring entries per engine, and the goal holds there as well.
 
 A slot walks one candidate at a time, and a step takes the request issue, the lookup latency (6 to 10 cycles) and the
 merge, at least nine cycles, so six slots give a peak of about 0.67 steps per cycle. At full lane rate with every engine
@@ -575,8 +577,8 @@ words) lasts T = 427 core cycles.
   round (j = 1 to ``ENGINES``) gets its k-th seed about 2(k - 1) x ``ENGINES`` + 2j cycles later. Its six slots wait
   about 5 x ``ENGINES`` + 2j cycles on average, 35 at five engines for the engine served last. The order rotates, so
   every engine is served last at some releases.
-- At two engines and the fullest load every store is full at the release, so a release retires 64 entries per
-  engine, and each seed write also waits for a free entry, that is for a road to leave. Retired roads
+- At two engines and the fullest load every ring is full at the release, so a release retires 64 entries per
+  engine, and each seed write also waits for ring room, that is for a retired road to leave the ring. Retired roads
   leave after the slots' roads.
 - A slot whose walk has ended waits for the road in its engine's read registers to leave, within about ``ENGINES``
   cycles because the road link serves engines with a waiting slot first, and for at most one seed write. Its road read
@@ -589,10 +591,8 @@ At five engines, a slot of the engine served last thus waits about 12 + 35 + 17 
 are busy 85% of the time. At 12.7 cycles per step that gives 0.40 steps per engine per cycle, which meets the goal
 with little margin. Fewer engines or longer timeslices give more. In simulation with the fullest seed supply, the
 rate was 0.46 at four engines and 0.44 at five with 320-word timeslices, and 0.473, 0.453 and 0.440 at two, four and
-five engines with 512-word timeslices. The testbench's ``workload`` run gives 408 steps per 1000 cycles, and 433 with
-the seed link kept full (454 and 442 at two and five engines, ``make bench-engines`` with ``BENCH_ENGINES`` set and
-the ``workload`` run). At five engines its first figure is 378: that case's seed supply, shared among five engines,
-leaves their slots short of work.
+five engines with 512-word timeslices. The testbench's ``workload`` run gives 408 steps per 1000 cycles, and 444 with
+the seed link kept full.
 
 Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road is read only when
 no seed write, no slot's road read and no entry read wants the store. A slot that ends its walk or becomes free while a
@@ -602,10 +602,10 @@ takes at most one seed every two cycles, so on average the road link carries at 
 with full stores, up to 64 roads per engine wait, the slots' roads included (320 at five engines). An engine sends a
 retired road every four cycles while seed writes come between its reads, so they leave at one per cycle, or at
 ``ENGINES`` / 4 per cycle when that is less. At two engines that is 0.5 per cycle, equal to the seed input's rate, so
-the stores regain room as fast as the seed input can fill them. The burst takes about 2 x 64 / 0.5 = 256 cycles at two
+the rings regain room as fast as the seed input can fill them. The burst takes about 2 x 64 / 0.5 = 256 cycles at two
 engines and 5 x 64 = 320 at five, plus the cycles in which no engine has a road ready. The next timeslice's seed writes,
 entry reads and walks' roads go first and lengthen the burst, so this is an estimate, not a bound, and it has not been
-measured in simulation.
+measured in simulation. A burst that lasts past the next release leaves a hole (Engines).
 
 Each store does three operations per walked seed (its write, its read into a slot and its road read) and two per seed
 that leaves as a retired road. Seeds come round robin, on average at most 0.5 / ``ENGINES`` per engine per cycle, so a
@@ -694,14 +694,6 @@ Changes since the freeze:
        through the bucket read mux and the window compare into the pool request, the head state and the result
        offset. ``make formal-lookup`` proves every register and output of the port the same as before the change
        (Design review, Lookup port select and window compare).
-   * - Each store entry has a state in flops (free, waiting, held, retired), and the write pointer, the head and
-       the retire pointer step past entries of other states, so an engine takes a seed whenever one of its 64
-       entries is free. A write pointer at an entry in use moves to the entry that a road frees.
-     - Simulation at the ports found that the write pointer stopped 64 entries past the oldest entry that a slot
-       held, and that a release which found retired roads still waiting left the entries between them counted
-       until the retire pointer passed them: with ``road_ready`` low, the block stopped taking seeds while it held
-       16 (two engines) or 118 (four engines), where it must hold 64 per engine (Design review, Store entry
-       states).
    * - A marker that its partition reported without a number is checked against its release as it enters the
        deskew buffer, and a mismatch is counted in ``MARKER_MISMATCHES``.
      - Simulation at the ports found a marker with a wrong number uncounted while its partition's backlog held it

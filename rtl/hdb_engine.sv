@@ -186,42 +186,25 @@ module hdb_engine
   end
 
   // STORE
-  // Each entry is free, waiting in the open timeslice, held by a slot until its road leaves, or retired. A seed
-  // is written at the write pointer while that entry is free, free slots read at the head, and retired entries
-  // leave from the retire pointer. Each pointer waits at an entry of its own state and otherwise steps one entry a
-  // cycle, so an engine takes a seed whenever one of its entries is free.
-  typedef enum logic [1:0] {
-    ENTRY_FREE = 2'b00,
-    ENTRY_WAITING = 2'b01,
-    ENTRY_HELD = 2'b10,
-    ENTRY_RETIRED = 2'b11
-  } entry_t;
-
-  entry_t                entry_q [CANDIDATES];
-  logic [CANDIDATES-1:0] entry_waiting;
-  logic [CANDIDATES-1:0] entry_retired;
-  logic [INDEX_W-1:0]    write_q;
-  logic [INDEX_W-1:0]    head_q;
-  logic [INDEX_W-1:0]    retire_q;
-  logic                  write_free;
-  logic                  head_waiting;
-  logic                  retire_retired;
-  logic                  any_waiting;
-  logic                  any_retired;
+  // The store is a ring of seeds in the order they come, each written once as its upper 64 bits and its lower
+  // 32 bits at one address. From the oldest on, the ring holds the retired entries, which leave as roads, the
+  // entries that slots hold, and the waiting entries of the open timeslice, which free slots read. A slot keeps
+  // the entry of its candidate until its road leaves, and a seed is written only where no slot holds the entry.
+  logic [INDEX_W:0]      write_q;
+  logic [INDEX_W:0]      head_q;                   // oldest waiting entry
+  logic [INDEX_W:0]      span_end_q;               // end of the retired entries
+  logic [INDEX_W:0]      retire_q;                 // oldest retired entry, at span_end_q and head_q when none
+  logic                  hole_valid_q;             // entries that slots read lie among the retired ones
+  logic [INDEX_W:0]      hole_start_q;
+  logic [INDEX_W:0]      hole_end_q;
+  logic [SLOTS-1:0]      slot_holds_write;
   logic                  seed_write;
 
-  for (genvar e = 0; e < CANDIDATES; e++) begin : g_entry_view
-    assign entry_waiting[e] = entry_q[e] == ENTRY_WAITING;
-    assign entry_retired[e] = entry_q[e] == ENTRY_RETIRED;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_holds
+    assign slot_holds_write[s] = (slot_phase[s] != FREE) & (slot_index[s] == write_q[INDEX_W-1:0]);
   end
 
-  assign write_free = entry_q[write_q] == ENTRY_FREE;
-  assign head_waiting = entry_waiting[head_q];
-  assign retire_retired = entry_retired[retire_q];
-  assign any_waiting = entry_waiting != '0;
-  assign any_retired = entry_retired != '0;
-
-  assign seed_free = write_free;
+  assign seed_free = ((write_q - retire_q) != (INDEX_W + 1)'(CANDIDATES)) & (slot_holds_write == '0);
   assign seed_write = seed_take;
 
   // READS
@@ -259,12 +242,13 @@ module hdb_engine
   assign road_offer = read2_valid_q & (read2_kind_q != READ_ENTRY);
   assign road_busy = (read1_valid_q & (read1_kind_q != READ_ENTRY)) | road_offer;
   assign read_hold = road_offer & ~road_take;
-  assign retired_waiting = retire_retired;
+  assign retired_waiting = retire_q != span_end_q;
 
   assign road_slot = SLOT_W'(lowest_set(16'(slot_wants_road)));
   assign entry_slot = SLOT_W'(lowest_set(16'(slot_is_free)));
   assign slot_road_read = ~seed_write & ~road_busy & (slot_wants_road != '0);
-  assign entry_read = ~seed_write & ~road_busy & ~slot_road_read & head_waiting & (slot_is_free != '0);
+  assign entry_read = ~seed_write & ~road_busy & ~slot_road_read & (head_q != write_q) & (slot_is_free != '0)
+                    & ~hole_valid_q;
   assign ring_road_read = ~seed_write & ~road_busy & (slot_wants_road == '0) & ~entry_read & retired_waiting;
   assign read_go = slot_road_read | entry_read | ring_road_read;
   assign slot_take = road_take & road_offer & (read2_kind_q == READ_SLOT_ROAD);
@@ -276,10 +260,10 @@ module hdb_engine
       read_address = slot_index[road_slot];
     end else if (entry_read) begin
       read_kind = READ_ENTRY;
-      read_address = head_q;
+      read_address = head_q[INDEX_W-1:0];
     end else begin
       read_kind = READ_RING_ROAD;
-      read_address = retire_q;
+      read_address = retire_q[INDEX_W-1:0];
     end
   end
 
@@ -311,7 +295,7 @@ module hdb_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SEED_W-1:0]     stored_seed;
 
-  assign store_address = seed_write ? write_q : read_address;
+  assign store_address = seed_write ? write_q[INDEX_W-1:0] : read_address;
 
   hdb_sram_64x64 u_store_upper (
     .clk     (clk),
@@ -333,90 +317,70 @@ module hdb_engine
 
   assign stored_seed = {upper_rdata, lower_rdata[31:0]};
 
-  // ENTRY STATES
-  // A release retires every waiting entry, and a seed written in its cycle or with its timeslice closed is
-  // written retired. An entry read into a slot in the release cycle is held, and its slot retires in flops.
-  logic                  write_retired;
-  logic [INDEX_W-1:0]    free_address;
-  logic                  free_go;
+  // RING POINTERS
+  // A close retires every waiting entry: the head and the end of the retired span move to the write pointer. A
+  // seed written with its timeslice closed comes before any seed of the next timeslice, so it joins the
+  // retired entries the same way. While no retired entry is left, the retire pointer and the span's end follow
+  // the head. When a close finds retired entries left, the entries that slots read since the last close lie
+  // between them and the new ones. The retire pointer jumps over that hole, and no entry is read into a slot
+  // until it has, so there is never more than one.
+  logic [INDEX_W:0]      write_after;
+  logic [INDEX_W:0]      head_after;
+  logic [INDEX_W:0]      retire_step;
+  logic                  retire_jump;
+  logic [INDEX_W:0]      retire_after;
+  logic                  drained;
+  logic                  retire_event;
+  logic                  hole_open;
+  logic                  hole_clk;
 
-  assign write_retired = close | seed_retired;
-  assign free_address = ring_take ? retire_q : slot_index[read2_slot_q];
-  assign free_go = slot_take | ring_take;
-
-  for (genvar e = 0; e < CANDIDATES; e++) begin : g_entry
-    logic written;
-    logic read;
-    logic freed;
-
-    assign written = seed_write & (write_q == INDEX_W'(e));
-    assign read = entry_read & (head_q == INDEX_W'(e));
-    assign freed = free_go & (free_address == INDEX_W'(e));
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_q[e] <= ENTRY_FREE;
-      end else if (written) begin
-        entry_q[e] <= write_retired ? ENTRY_RETIRED : ENTRY_WAITING;
-      end else if (read) begin
-        entry_q[e] <= ENTRY_HELD;
-      end else if (freed) begin
-        entry_q[e] <= ENTRY_FREE;
-      end else if (close && entry_q[e] == ENTRY_WAITING) begin
-        entry_q[e] <= ENTRY_RETIRED;
-      end
-    end
-  end
-
-  // POINTERS
-  // A write pointer that stands at an entry in use moves to the entry that a road frees, so that a full store
-  // takes a seed in the cycle after a road leaves. With no waiting entry the head stands where the next seed
-  // goes, and with no retired entry the retire pointer stands at the head, so that a release retires from its
-  // oldest waiting entry on.
-  logic                  write_step;
-  logic [INDEX_W-1:0]    write_next;
-  logic [INDEX_W-1:0]    head_next;
-  logic [INDEX_W-1:0]    retire_next;
-
-  assign write_step = seed_write | ~write_free;
-
-  always_comb begin
-    if (~write_free & free_go) begin
-      write_next = free_address;
-    end else begin
-      write_next = write_q + INDEX_W'(write_step);
-    end
-  end
-
-  always_comb begin
-    if (entry_read || (~head_waiting & any_waiting)) begin
-      head_next = head_q + 1'b1;
-    end else if (head_waiting) begin
-      head_next = head_q;
-    end else begin
-      head_next = seed_write ? write_q : write_next;
-    end
-  end
-
-  always_comb begin
-    if (ring_take || (~retire_retired & any_retired)) begin
-      retire_next = retire_q + 1'b1;
-    end else if (retire_retired) begin
-      retire_next = retire_q;
-    end else begin
-      retire_next = head_next;
-    end
-  end
+  assign write_after = write_q + (INDEX_W + 1)'(seed_write);
+  assign head_after = head_q + (INDEX_W + 1)'(entry_read);
+  assign retire_step = retire_q + 1'b1;
+  assign retire_jump = hole_valid_q & (retire_step == hole_start_q);
+  assign retire_after = ~ring_take ? retire_q : retire_jump ? hole_end_q : retire_step;
+  assign drained = retire_after == span_end_q;
+  assign retire_event = close | (seed_write & seed_retired);
+  assign hole_open = retire_event & ~drained & (head_after != span_end_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= '0;
       head_q <= '0;
+      span_end_q <= '0;
       retire_q <= '0;
+      hole_valid_q <= 1'b0;
     end else begin
-      write_q <= write_next;
-      head_q <= head_next;
-      retire_q <= retire_next;
+      write_q <= write_after;
+      head_q <= retire_event ? write_after : head_after;
+      if (retire_event) begin
+        span_end_q <= write_after;
+      end else if (drained) begin
+        span_end_q <= head_after;
+      end
+      retire_q <= drained ? head_after : retire_after;
+      if (hole_open) begin
+        hole_valid_q <= 1'b1;
+      end else if (ring_take && retire_jump) begin
+        hole_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  hdb_clock_gate u_hole_gate (
+    .clk       (clk),
+    .enable    (hole_open),
+    .test_mode (test_mode),
+    .gated_clk (hole_clk)
+  );
+
+  always_ff @(posedge hole_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hole_start_q <= '0;
+      hole_end_q <= '0;
+    end else begin
+      hole_start_q <= span_end_q;
+      hole_end_q <= head_after;
     end
   end
 
@@ -845,7 +809,7 @@ module hdb_engine
       if (!rst_n) begin
         index_q <= '0;
       end else begin
-        index_q <= head_q;
+        index_q <= head_q[INDEX_W-1:0];
       end
     end
 
@@ -1148,7 +1112,8 @@ module hdb_engine
   assign ring_road = seed_road(stored_seed, stored_seed[58:54] > stored_seed[63:59]);
   assign road_valid = road_offer;
   assign road_data = (read2_kind_q == READ_SLOT_ROAD) ? walk_road : ring_road;
-  assign road_urgent = road_offer & ((slot_wants_road != '0) | (any_waiting & (slot_is_free != '0)));
+  assign road_urgent = road_offer & ((slot_wants_road != '0) | ((head_q != write_q) & (slot_is_free != '0)
+                                                                & ~hole_valid_q));
 
   // COUNTERS
   logic                  steps_clk;
