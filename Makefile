@@ -303,8 +303,10 @@ TOP_DRIVE := ECO_DRIVE_ROUNDS=2 ECO_DRIVE_SLEW=0.5 ECO_DRIVE_MARGIN=0.1 ECO_DRIV
 # Then the late-clock pass of the partition (flow/common/useful_skew.tcl), within 0.7 ns of the top
 # level's earliest register, under the block's core_clk skew of 0.8 ns: on top run 31's database the
 # repair left 0.234 ns at the road output's main register, whose onward paths had 1.4 ns and more.
+# At most 80 registers: on top run 35 the pass stopped at its earlier bound of 40 with 56 read registers
+# of two engine stores still missing, each SRAM's clock no longer ahead of its registers after routing.
 TOP_SKEW_MAX := 0.7
-TOP_SKEW_ECO_COUNT := 40
+TOP_SKEW_ECO_COUNT := 80
 top_eco = $(TOP_DRIVE) $(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS),$(TOP_ECO_EFFORT)) && \
   $(call shift_eco,$(TOP_BUILD),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_SHIFT_SDC),$(TOP_BUILD)/results/5_4_eco.odb,$(TOP_ECO_ROUNDS)) && \
   $(top_eco_skew)
