@@ -75,7 +75,6 @@ HOLD_SLACK_PER_ENGINE = 64   # the bench's bound beyond the seed input's rate: a
 HOLD_SLACK_LINK = 32
 HOLD_FALL = 300              # core cycles from the first seed of a hold case to the fall of road_ready
 HOLD_CYCLES = 3000           # road_ready low
-HOLD_OPEN_WORDS = 700        # lane words of the timeslice whose seeds fill the stores
 HOLD_RELEASE_WINDOW = 200    # road_ready high after the release that retires those seeds
 HOLD_WORDS = 64              # data words a lane and timeslice in the hold cases
 
@@ -817,45 +816,8 @@ def latency(case):
     case.taken_by(time + 200, time)
     case.ready(time + 220, READY_HIGH)
     case.op(time + 290, LATENCY_FIGURE)
-
-    # While no road leaves, every engine takes seeds until its store holds 64. One walk of 31 steps per engine
-    # holds the first store entry in slot 0, and seeds without steps follow whenever the link is ready, with
-    # road_ready low from HOLD_FALL cycles on. Timeslice 1 stays open.
-    start = time + 450
-    rise = start + HOLD_FALL + HOLD_CYCLES
-    case.seeds(1, 1, full_walks(case, ENGINES, first=0), EXACT, start)
-    # more than the engines can take: all that the stores hold, and all that leave as roads before the fall
-    case.seeds(1, 1, stepless_seeds(case, hold_target() + HOLD_FALL // SEED_INPUT_INTERVAL + 50), EXACT, start,
-               offer_until=rise - 10)
-    case.ready(start + HOLD_FALL, READY_LOW)
-    case.hold(start + HOLD_FALL + 5, rise - 5)
-    case.ready(rise, READY_HIGH)
-
-    # Then a release that finds the stores full of retired roads. Timeslice 2 opens with road_ready low and takes
-    # 64 x ENGINES + 4 seeds with steps, and its close retires them. road_ready is high for a while after that
-    # release, while seeds of timeslice 3 without steps come in, and the retired roads leave last, so many still
-    # wait at the close of timeslice 3. Seeds of timeslice 4 without steps follow with road_ready low.
-    open_cycles = (apb_cycles([(0, HOLD_START)]) + SEED_INPUT_INTERVAL * hold_target()
-                   + HOLD_SLACK_PER_ENGINE * ENGINES + HOLD_SLACK_LINK + 120)
-    index = max(index + 1, start_index(case, rise + 1000))
-    opened = release_estimate(case, index)
-    index = case.timeslice(3, index, math.ceil(open_cycles / RX_PERIOD), count=HOLD_WORDS)
-    closed = release_estimate(case, index)
-    index = case.timeslice(4, index, 330, count=HOLD_WORDS)
-    last = release_estimate(case, index)
-    case.timeslice(5, index, 1, count=0)
-    case.ready(opened - 30, READY_LOW)
-    case.seeds(1, 2, full_walks(case, hold_target()), ANY, opened - 20, waits=True)
-    case.hold(opened + 30, closed - 20)
-    case.ready(closed + 30, READY_HIGH)
-    case.ready(closed + 30 + HOLD_RELEASE_WINDOW, READY_LOW)
-    case.seeds(1, 3, stepless_seeds(case, int(last - closed) // SEED_INPUT_INTERVAL + 40), ANY, closed - 10,
-               offer_until=last - CLOSE_MARGIN_LOW - 20, waits=True)
-    case.seeds(1, 4, stepless_seeds(case, hold_target() + 40), EXACT, last - 10, offer_until=last + HOLD_CYCLES - 10)
-    case.hold(last + 60, last + HOLD_CYCLES - 5)
-    case.ready(last + HOLD_CYCLES, READY_HIGH)
     case.solve()
-    case.final_checks(last + HOLD_CYCLES + 800, 1)
+    case.final_checks(time + 290, 1)
 
 
 def skew(case):
@@ -1589,6 +1551,54 @@ def apb(case):
     case.apb.append(final)
 
 
+def seed_holds(case):
+    """While no road leaves, the block holds 64 x ENGINES + 4 seeds: in an open timeslice, in one that opens with
+    road_ready low, and after a release that finds retired roads waiting."""
+    index = start_index(case)
+    index = case.timeslice(1, index, 330, count=HOLD_WORDS)
+    opened = release_estimate(case, index)
+    case.timeslice(2, index, 1, count=0)
+
+    # While no road leaves, every engine takes seeds until its store holds 64. One walk of 31 steps per engine
+    # holds the first store entry in slot 0, and seeds without steps follow whenever the link is ready, with
+    # road_ready low from HOLD_FALL cycles on. Timeslice 1 stays open.
+    start = opened + 60
+    rise = start + HOLD_FALL + HOLD_CYCLES
+    case.seeds(1, 1, full_walks(case, ENGINES, first=0), EXACT, start)
+    # more than the engines can take: all that the stores hold, and all that leave as roads before the fall
+    case.seeds(1, 1, stepless_seeds(case, hold_target() + HOLD_FALL // SEED_INPUT_INTERVAL + 50), EXACT, start,
+               offer_until=rise - 10)
+    case.ready(start + HOLD_FALL, READY_LOW)
+    case.hold(start + HOLD_FALL + 5, rise - 5)
+    case.ready(rise, READY_HIGH)
+
+    # Then a release that finds the stores full of retired roads. Timeslice 2 opens with road_ready low and takes
+    # 64 x ENGINES + 4 seeds with steps, and its close retires them. road_ready is high for a while after that
+    # release, while seeds of timeslice 3 without steps come in, and the retired roads leave last, so many still
+    # wait at the close of timeslice 3. Seeds of timeslice 4 without steps follow with road_ready low.
+    open_cycles = (apb_cycles([(0, HOLD_START)]) + SEED_INPUT_INTERVAL * hold_target()
+                   + HOLD_SLACK_PER_ENGINE * ENGINES + HOLD_SLACK_LINK + 120)
+    index = max(index + 1, start_index(case, rise + 1000))
+    opened = release_estimate(case, index)
+    index = case.timeslice(3, index, math.ceil(open_cycles / RX_PERIOD), count=HOLD_WORDS)
+    closed = release_estimate(case, index)
+    index = case.timeslice(4, index, 330, count=HOLD_WORDS)
+    last = release_estimate(case, index)
+    case.timeslice(5, index, 1, count=0)
+    case.ready(opened - 30, READY_LOW)
+    case.seeds(1, 2, full_walks(case, hold_target()), ANY, opened - 20, waits=True)
+    case.hold(opened + 30, closed - 20)
+    case.ready(closed + 30, READY_HIGH)
+    case.ready(closed + 30 + HOLD_RELEASE_WINDOW, READY_LOW)
+    case.seeds(1, 3, stepless_seeds(case, int(last - closed) // SEED_INPUT_INTERVAL + 40), ANY, closed - 10,
+               offer_until=last - CLOSE_MARGIN_LOW - 20, waits=True)
+    case.seeds(1, 4, stepless_seeds(case, hold_target() + 40), EXACT, last - 10, offer_until=last + HOLD_CYCLES - 10)
+    case.hold(last + 60, last + HOLD_CYCLES - 5)
+    case.ready(last + HOLD_CYCLES, READY_HIGH)
+    case.solve()
+    case.final_checks(last + HOLD_CYCLES + 800, 1)
+
+
 def scan_mode(case):
     """Test mode with the lane clocks and pclk held still. Every clock root is then core_clk and every reset
     synchronizer passes its pin, so each lane takes a word in the first core cycle after the resets end, and the
@@ -1626,6 +1636,7 @@ CASES = {
     "apb": (apb, 20, (0.5, 0.5, 1.0, 0.0), 2.5),
     "limits": (limits, 21, (0.7, 0.15, 0.45, 1.05), 0.8),
     "scan_mode": (scan_mode, 22, (0.0, 0.0, 0.0, 0.0), 0.0),
+    "seed_holds": (seed_holds, 23, (0.3, 0.3, 0.3, 0.3), 0.6),
 }
 
 
