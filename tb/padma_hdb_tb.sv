@@ -630,9 +630,9 @@ module padma_hdb_tb;
     if (seeds_held() != HOLD_TARGET) begin
       hold_fail($sformatf("the block holds %0d seeds at the end of a hold, expected %0d", seeds_held(), HOLD_TARGET));
     end
-    $display("BENCH hold to core cycle %0d: %0d seeds held, %0s; %0d seeds taken and %0d roads since core cycle %0d",
-             core_cycles, seeds_held(), hold_full ? $sformatf("%0d from core cycle %0d", HOLD_TARGET, hold_reached)
-                                                  : $sformatf("never %0d", HOLD_TARGET),
+    $display("BENCH hold to core cycle %0d: %0d of %0d seeds held, %0s; %0d taken and %0d roads since core cycle %0d",
+             core_cycles, seeds_held(), HOLD_TARGET,
+             hold_full ? $sformatf("all from core cycle %0d", hold_reached) : "never all",
              takes_total - hold_takes, roads_total - hold_roads, hold_start_cycle);
     hold_active = 1'b0;
   endtask
