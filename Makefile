@@ -544,6 +544,7 @@ include $(PROJECT_DIR)/checks/timing.mk
 include $(PROJECT_DIR)/checks/exceptions.mk
 include $(PROJECT_DIR)/checks/four_lane.mk
 include $(PROJECT_DIR)/checks/bench_engines.mk
+include $(PROJECT_DIR)/checks/bench_seed_holds.mk
 
 .PHONY: help cases model formal formal-arrival formal-lookup formal-number-check ci
 help:
@@ -551,7 +552,8 @@ help:
 	@echo "make cases       regenerate the testbench inputs in tests/cases"
 	@echo "make model       protocol model checks (outside CI)"
 	@echo "make four-lane-run  four-lane skew run on the RTL and the routed netlists (outside CI)"
-	@echo "make bench-engines  the bench's latency and markers runs at ENGINES = 2 (outside CI)"
+	@echo "make bench-engines  the bench's latency and markers runs at ENGINES = 2"
+	@echo "make bench-seed-holds  the seed_holds run at ENGINES = 4 and 2 (outside CI)"
 	@echo "make formal      proof of the deskew buffer's registered late flag (outside CI)"
 	@echo "make formal-arrival  proof of the deskew buffer's arrival number loads (outside CI)"
 	@echo "make formal-lookup  proof of the lookup port's bank select, window compare and pool request (outside CI)"
