@@ -458,7 +458,7 @@ handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 # which applies the release bars in runs of their own, since the sign-off command compares a release's
 # figures with the record and will not write both in one run.
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-gray-skew check-clock-slew check-utilization \
-  check-topmetal2 check-reset-outputs check-scan four-lane-run check-exceptions-listed
+  check-topmetal2 check-reset-outputs check-scan four-lane-run check-exceptions-listed bench-engines bench-seed-holds
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS ?= $(BUILD_DIR)/signoff/status
 SIGNOFF_LEVELS := hdb_partition padma_hdb

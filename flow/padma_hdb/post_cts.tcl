@@ -11,7 +11,23 @@ source $::env(FLOW_DIR)/common/clock_fanout.tcl
 set over [clock_nets_over $::env(CLOCK_FANOUT_LIMIT)]
 utl::info FLW 967 "Clock nets over the fanout limit after the tree: [llength $over]"
 if {[llength $over] > 0} {
-  split_clock_fanout $over $::env(CLOCK_FANOUT_LIMIT) sg13g2_buf_8
+  set added [split_clock_fanout $over $::env(CLOCK_FANOUT_LIMIT) sg13g2_buf_8]
+
+  # A split buffer that drives SRAM clock pins takes the trunk's cell. The split copies its driver's
+  # cell, and in top run 36 a buf_4 drove two SRAMs over 199 fF at 0.44 ns of slew, so that their
+  # clocks came 0.50 ns later and lost their lead over the read registers (setup -0.032 ns).
+  foreach inst $added {
+    set drives_sram 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set drives_sram 1
+      }
+    }
+    if {$drives_sram} {
+      replace_cell [$inst getName] $::env(TRUNK_BUFFER_CELL)
+      utl::info FLW 969 "[$inst getName]: drives SRAM clock pins, takes $::env(TRUNK_BUFFER_CELL)"
+    }
+  }
   detailed_placement
   estimate_parasitics -placement
   repair_timing_helper
