@@ -2,20 +2,20 @@ name,figure,value
 hdb_partition,bench_lookup_latency_cycles,10
 hdb_partition,bench_steps_per_kcycle,408
 hdb_partition,bench_steps_per_kcycle_full_link,444
-hdb_partition,cell_area_um2,467272
+hdb_partition,cell_area_um2,470227
 hdb_partition,core_area_um2,1.15233e+06
 hdb_partition,die_area_um2,1.18111e+06
-hdb_partition,excepted_endpoints,1694
+hdb_partition,excepted_endpoints,1698
 hdb_partition,exceptions,20
-hdb_partition,hold_slack_ns,0.07043
+hdb_partition,hold_slack_ns,0.029663
 hdb_partition,max_delays_ns,4
 hdb_partition,multicycles,3
 hdb_partition,period_ns,6.25
-hdb_partition,power_mw,39.8055
-hdb_partition,setup_slack_ns,0.092286
-hdb_partition,synth_cells,18683
-hdb_partition,timed_endpoints,22988
-hdb_partition,wire_length_um,2.36873e+06
+hdb_partition,power_mw,39.3401
+hdb_partition,setup_slack_ns,0.047669
+hdb_partition,synth_cells,18839
+hdb_partition,timed_endpoints,23000
+hdb_partition,wire_length_um,2.35223e+06
 padma_hdb,bench_lookup_latency_cycles,10
 padma_hdb,bench_steps_per_kcycle,408
 padma_hdb,bench_steps_per_kcycle_full_link,444
