@@ -7,8 +7,8 @@ copies. A monitor bound into the bench and into each partition follows every lan
 queue, and records the occupancy of the lane's buffers. ``make four-lane-run`` (``checks/four_lane.py``) writes this
 record to ``build/checks/four_lane/four_lane.rst`` from the runs below.
 
-The netlist runs read top run 33 with partition run 44 in its four copies: ``padma_hdb.v`` (SHA-256 99c4f38a3c1a622c)
-and ``hdb_partition.v`` (SHA-256 19a943f9b2334b9b). They use the kit's Verilog models of the cells and SRAMs with the
+The netlist runs read top run 38 with partition run 46 in its four copies: ``padma_hdb.v`` (SHA-256 c82352b415d1e49b) and
+``hdb_partition.v`` (SHA-256 edd21a41b0439148). They use the kit's Verilog models of the cells and SRAMs with the
 cells' timing off, and start from unknown values.
 
 Runs

@@ -107,3 +107,11 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 33,padma_hdb,timing ECO with strong drive and late-clock pass on partition run 44's views (ECO extraction),-,-,5894.88 x 1140,-0.193,-,0.113,0,0,top_route.rst
 44,hdb_partition,whole sign-off (SIGNOFF PASS),18683,467270,1054.56 x 1120,0.092,0,0.070,0,0,partition_route.rst
 33,padma_hdb,whole sign-off (SIGNOFF PASS),32780,825190,5894.88 x 1140,0.026,0,0.115,0,0,top_route.rst
+45,hdb_partition,timing ECO on the deskew number check (stopped: the check's declaration moved),-,-,1054.56 x 1120,-,-,-,0,0,partition_route.rst
+46,hdb_partition,timing ECO on the deskew number check (ECO extraction),18839,-,1054.56 x 1120,-0.060,-0.39,0.045,0,0,partition_route.rst
+46,hdb_partition,whole sign-off (SIGNOFF PASS),18839,470230,1054.56 x 1120,0.048,0,0.030,0,0,partition_route.rst
+34,padma_hdb,synthesis with a state for each store entry (trial stopped at the floorplan: 64.7% of the top logic),37549,1030232,5894.88 x 1140,-,-,-,-,-,top_route.rst
+35,padma_hdb,sign-off check on partition run 46's views (not recorded; late-clock bound 40),32750,-,5894.88 x 1140,-0.036,-1.54,-,0,0,top_route.rst
+36,padma_hdb,sign-off check (not recorded; late-clock bound 80),-,-,5894.88 x 1140,-0.032,-0.362,-,0,0,top_route.rst
+37,padma_hdb,sign-off check (not recorded; split buffer at SRAM clocks on buf_16),-,-,5894.88 x 1140,-0.013,-0.043,-,0,0,top_route.rst
+38,padma_hdb,timing ECO with the late-clock pass at 0.07 ns (ECO extraction),32750,970993,5894.88 x 1140,-0.002,-0.002,0.104,0,0,top_route.rst

@@ -649,3 +649,65 @@ ended SIGNOFF PASS with 30 checks passed, levels among them (partition run 44's 
 drop, gate-level simulation, equivalence, the register comparison, coverage (99.0% of lines, 98.4% of branches) and
 mutants (26 of 30 and 18 of 20). The pending rows of the partitions' minimum period and of levels were taken out
 before it.
+
+Run 34: a state for each store entry (trial, stopped at the floorplan)
+-----------------------------------------------------------------------
+
+Run 34 was the top's synthesis with each engine's store entries in flops (free, waiting, held by a slot, retired),
+whose write pointer, head and retire pointer step past entries of other states, so that an engine takes a seed
+whenever one of its 64 entries is free. In simulation every seed hold reached 64 x ``ENGINES`` + 4 at four and two
+engines, and the engine was reviewed (design review, Deskew number check and store entry states).
+
+Synthesis gave 37,549 cells and 1,030,232 um2 (run 33: 32,792 cells, 972,132 um2). The engine alone, synthesized on
+its own, grew from 221,047 to 235,643 um2 (14,597 um2, 103 more flops and the entries' decode and selects), so the
+four engines added 58,400 um2. The floorplan stopped:
+
+    [ERROR FLW-0907] top logic at 64.7% utilization in the frozen die, planned at most 60%
+
+against 59.0% for run 33's netlist. The 128 state flops of an engine alone take about 8,200 um2 with their scan
+twins, so no store with a state per entry fits the 11,000 um2 that the plan leaves the four engines. The change
+was taken back; its tests stay, failing, in ``make bench-seed-holds``.
+
+Runs 35 to 37: the top on partition run 46
+------------------------------------------
+
+Run 35 is the top from synthesis in the main checkout on partition run 46's views, with the engine as in run 33 and
+the timeslice control counting the partitions' mismatch pulses. Sign-off's slack check (``signoff run --only
+slack,clocks,electrical``, not recorded) read setup -0.036 ns over 56 endpoints (1.54 ns in all), every one a read
+register of engine 0's upper or engine 3's lower store; the late-clock pass had stopped at its bound of 40 registers
+with -0.058 ns in its extraction.
+
+Run 36 is run 35 from global routing with the pass's bound at 80 registers: it moved 80 and ended at -0.054 ns in its
+extraction, and sign-off read -0.032 ns over 16 endpoints, the same read registers:
+
+    core_clk_tap3_buffer/X (sg13g2_buf_16)        0.3998    2.3260
+    clkbuf_1_4_0_core_clk_tap3/X (sg13g2_buf_4)   0.4018    2.7278
+    clock_split15600/X (sg13g2_buf_4)             0.4970    3.2248   (199 fF, 0.33 ns slew)
+    g_engine[3].u_engine.u_store_lower.u_macro/A_CLK        3.2460   (0.44 ns slew)
+    g_engine[3].u_engine.u_store_lower.rdata_q[29]/CLK      3.0666   (capture, one cycle later 9.0666)
+
+The SRAM-clock step after the tree had taken the two SRAMs' clocks from the tap's level-1 net, 0.31 ns ahead of
+their read registers; that net then drove nine pins, and the split for the fanout limit moved the two farthest, the
+SRAMs, behind a copy of the net's buf_4. Run 37 gives such a split buffer the trunk's buf_16.
+
+- Run 37: the split buffer took sg13g2_buf_16 (``FLW-0969``), and no store read register missed. The late-clock
+  pass found no cell for the last five misses (road_ready into engine 3's ``span_end_q`` and ``retire_q``, -0.013
+  ns): each asked 0.05 to 0.06 ns, and a move may give at most 0.05 ns more than the miss, where the list's smallest
+  cell gives 0.12 ns. Sign-off's slack check read -0.013 ns over 5 endpoints.
+- Run 38 gives the top's pass a margin of 0.07 ns, so that a miss of 0.05 ns and more may take that cell. Synthesis
+  32,750 cells (58.9% of the top logic's area at the floorplan); 0 gcell edges short after global routing; detailed
+  routing 0 violations in 4.9 minutes. First ECO pass -0.270 ns in its extraction after routing, -0.102 ns after the
+  first strong-drive round and -0.079 ns after the repair; the late-clock pass moved the five registers onto
+  sg13g2_buf_1 and ended at -0.002 ns in its extraction. Sign-off's slack check (not recorded): setup +0.002 ns, hold
+  +0.102 ns, clocks and electrical limits passing.
+
+=====  ===================================================  ==============  ==============
+Run    Change                                               Setup (ns)      Endpoints
+=====  ===================================================  ==============  ==============
+35     partition run 46's views, late-clock bound 40        -0.036          56
+36     bound 80                                             -0.032          16
+37     split buffer at SRAM clocks on the trunk's cell      -0.013          5
+38     pass margin 0.07 ns                                  +0.002          0
+=====  ===================================================  ==============  ==============
+
+Setup is sign-off's slack check at the slow corner in func.
