@@ -115,3 +115,4 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 36,padma_hdb,sign-off check (not recorded; late-clock bound 80),-,-,5894.88 x 1140,-0.032,-0.362,-,0,0,top_route.rst
 37,padma_hdb,sign-off check (not recorded; split buffer at SRAM clocks on buf_16),-,-,5894.88 x 1140,-0.013,-0.043,-,0,0,top_route.rst
 38,padma_hdb,timing ECO with the late-clock pass at 0.07 ns (ECO extraction),32750,970993,5894.88 x 1140,-0.002,-0.002,0.104,0,0,top_route.rst
+38,padma_hdb,whole sign-off (SIGNOFF PASS),32738,808320,5894.88 x 1140,0.002,0,0.102,0,0,top_route.rst

@@ -19,16 +19,16 @@ hdb_partition,wire_length_um,2.35223e+06
 padma_hdb,bench_lookup_latency_cycles,10
 padma_hdb,bench_steps_per_kcycle,408
 padma_hdb,bench_steps_per_kcycle_full_link,444
-padma_hdb,cell_area_um2,825195
+padma_hdb,cell_area_um2,808317
 padma_hdb,core_area_um2,5.37228e+06
 padma_hdb,die_area_um2,6.72016e+06
 padma_hdb,excepted_endpoints,156
 padma_hdb,exceptions,19
-padma_hdb,hold_slack_ns,0.115396
+padma_hdb,hold_slack_ns,0.101971
 padma_hdb,max_delays_ns,4
 padma_hdb,period_ns,6.25
-padma_hdb,power_mw,196.124
-padma_hdb,setup_slack_ns,0.026255
-padma_hdb,synth_cells,32780
+padma_hdb,power_mw,193.433
+padma_hdb,setup_slack_ns,0.002496
+padma_hdb,synth_cells,32738
 padma_hdb,timed_endpoints,41878
-padma_hdb,wire_length_um,5.59516e+06
+padma_hdb,wire_length_um,5.57462e+06

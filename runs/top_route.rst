@@ -711,3 +711,17 @@ Run    Change                                               Setup (ns)      Endp
 =====  ===================================================  ==============  ==============
 
 Setup is sign-off's slack check at the slow corner in func.
+
+Own checks on runs 38 and 46 (``make signoff-checks``): flat timing (met in both modes at both corners; run 33's
+``scan_out[2]`` miss is gone), clock slew, Gray buses (60 of 60, spread at most 0.038 ns, source to first stage at
+most 0.443 ns), TopMetal2, reset outputs, scan flush, the four-lane run, the exception list and ``make
+bench-engines`` pass. Fail, each in ``signoff/pending``: ``make check-clock-tree`` (the partition's core_clk skew
+0.714 ns, the block's 0.877 ns, from partition 3's gated insert word register at 2.578 ns to the seed input's gated
+head register at 3.455 ns; the top's own registers spread over 0.815 ns), ``make check-utilization`` (the partition
+at 63.3%; the top logic at 52.4%, 58.9% as the floorplan counts it) and ``make bench-seed-holds``.
+
+Its whole sign-off (``signoff run --record`` after the partition's, excerpt ``runs/signoff/padma_hdb_run38.txt``)
+ended SIGNOFF PASS with 30 checks passed, levels among them (partition run 46's PASS): setup +0.002 ns and hold
++0.102 ns, the partitions' minimum period met, DRC on the merged layout, LVS, antennas, electrical limits, clocks,
+IR drop, gate-level simulation, equivalence, the register comparison, coverage (98.9% of lines, 98.3% of branches)
+and mutants (26 of 30 and 18 of 20).
