@@ -487,32 +487,36 @@ the final DEF), so the minimum period that they give the top is the partition's 
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 44 and top run 33:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 46 and top run 38:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
+   * - seeds held while no road leaves
+     - 118, 259 and 171 of 260 at four engines, 19, 131 and 83 of 132 at two, where 64 x ``ENGINES`` + 4 are
+       specified (``make bench-seed-holds``); the limit is stated above and in the interface's Seed timing
+   * - partition ``core_clk`` skew
+     - 0.714 ns at the slow corner, 0.558 ns at the fast (at most 0.5), the earliest registers behind clock gates
+       (``make check-clock-tree``, partition run 46)
    * - block ``core_clk`` skew
-     - 0.830 ns at the slow corner (at most 0.8), insertion 3.539 ns, between the top's own registers (engine 1's
-       slot registers at 2.709 ns, the seed input's head register at 3.539 ns); the partition's own 0.445 ns
-       (``make check-clock-tree``, top run 33)
-   * - flat timing
-     - -0.095 ns at ``scan_out[2]`` in ``func``: the flat session counts the output budget from the whole block's mean
-       clock arrival, the top's sign-off from the top's own (+0.355 ns there); every path inside the partitions
-       meets (``make check-flat-timing``, top run 33 with partition run 44)
+     - 0.877 ns at the slow corner (at most 0.8), insertion 3.455 ns, from partition 3's gated insert register at
+       2.578 ns to the seed input's gated head register at 3.455 ns (``make check-clock-tree``, top run 38)
+   * - partition utilization
+     - 63.3% of the free row area in synthesized cells with their scan twins (planned 62%, allowed 63%)
+       (``make check-utilization``, partition run 46)
    * - routing
-     - 0 gcell edges short after global routing at both levels (partition run 44, top run 33); detailed routing ends
+     - 0 gcell edges short after global routing at both levels (partition run 46, top run 38); detailed routing ends
        with 0 violations; each route row holds a bound for the CI's layouts
    * - CI routing time
-     - partition runs 20 to 44 took 16.6 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did
+     - partition runs 20 to 46 took 16.6 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did
        not converge and were stopped. The CI bounds it to an hour, as the release flow does, and a CI layout may
        still stop with violations left.
 
-Closed on partition run 44 and top run 33 (both SIGNOFF PASS): the partition's setup after the RTL changes, and
-with it the partitions' minimum period at the top and the top's levels check; the partition's core_clk skew
-(0.445 ns) and utilization (62.9%).
+Closed on partition run 46 and top run 38 (both SIGNOFF PASS): flat timing across the hierarchy, met in both modes
+at both corners. Closed on partition run 44 and top run 33: the partition's setup after the RTL changes, and with it
+the partitions' minimum period at the top and the top's levels check.
 
 Closed since release 1.0, on the layouts of commit e824996: the partition's setup and with it its sign-off (partition
 run 33); the partition's clock slew, its hold in both modes and its mutant bar with both benches;
