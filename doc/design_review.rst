@@ -363,7 +363,7 @@ simulations of the partition with the real timeslice control, and of the whole b
        of its area, and a state in flops for each store entry (free, waiting, held, retired) to 64.7%, over the
        planned 60% (Deskew number check and store entry states); the limit is stated in the specification, the
        interface and the integration notes.
-     - documents
+     - ``make bench-seed-holds``, which fails on it
    * - E2
      - The retired roads of a release leave one per engine every four cycles while seeds are written between them,
        not every three (a burst of 264 cycles at two engines, not 210).
@@ -396,7 +396,7 @@ simulations of the partition with the real timeslice control, and of the whole b
      - minor
      - The condition and its worst case are stated in the specification, the interface and the integration
        notes.
-     - documents
+     - ``make bench-seed-holds`` (its third hold), which fails on it
    * - E7
      - A retired road is read only when no seed write, entry read or slot road wants the store, so the new
        timeslice's work goes first: a burst of 376 cycles at two engines with seeds without steps in alternate
