@@ -134,10 +134,11 @@ follows them in the release flow. Its layouts are not the layouts of record. Det
 whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 44; runs 37 and 39 did not converge
 and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
-since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of the commit "Pending list: a route row's quoted commit name no longer ends
-in a comma" (later than the last commit that touches more than records, documents, the pending list and the
-pictures; empty HOME) passed all 17 steps in 25 minutes; the partition's CI layout read setup -0.583 ns on the route check, within
-its bound. The route check reads slack with wires estimated from the routed database's placement,
+since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit d052937 (empty HOME) passed 17 of 18 steps in 35 minutes: the
+partition's route check read hold at the slow corner at -0.013 ns with estimated wires, which no pending row listed
+(run 46 reads -0.017 ns there, and +0.030 ns extracted at sign-off). Its rows now bound it at -0.1 ns, and the route
+checks pass on that trial's layouts and on runs 46 and 38 with them; the commits after d052937 change only records,
+documents, the pending list and the README. The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
