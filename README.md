@@ -136,9 +136,9 @@ and were stopped. Two CI trials in which the partition's estimates counted every
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
 since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit d052937 (empty HOME) passed 17 of 18 steps in 35 minutes: the
 partition's route check read hold at the slow corner at -0.013 ns with estimated wires, which no pending row listed
-(run 46 reads -0.017 ns there, and +0.030 ns extracted at sign-off). Its rows now bound it at -0.1 ns, and the route
-checks pass on that trial's layouts and on runs 46 and 38 with them; the commits after d052937 change only records,
-documents, the pending list and the README. The route check reads slack with wires estimated from the routed database's placement,
+(run 46 reads -0.017 ns there, and +0.030 ns extracted at sign-off). Its rows now bound it at -0.1 ns, and a trial
+on a clean clone of commit 9cc7b38, "Pending list: the partition's slow-corner hold in the route check ...", passed
+all 18 steps in 30 minutes (the later commit changes only this README). The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
