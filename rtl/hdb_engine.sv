@@ -52,7 +52,8 @@ module hdb_engine
     WINDOW,                                         // step started, window being split
     STEP,                                           // requests issued or waiting for their results
     ROAD,                                           // walk ended, road waits for the store
-    FETCH                                           // stored seed on its way, then the road is offered
+    FETCH,                                          // stored seed on its way, then the road is offered
+    CLAIM                                           // a seed written into the slot's own entry, not yet read
   } phase_t;
 
   typedef enum logic [1:0] {
@@ -152,6 +153,7 @@ module hdb_engine
   logic                  slot_found [SLOT_SPACE];
   logic                  slot_retired [SLOT_SPACE];
   logic                  slot_result_retired [SLOT_SPACE];
+  logic [SLOT_SPACE-1:0] slot_marked;                 // its entry is a placeholder in the ring
   logic [1:0]            slot_need [SLOT_SPACE];       // requests still to issue
   logic [1:0]            slot_out [SLOT_SPACE];        // requests waiting for their last result
   logic [2*SLOT_SPACE-1:0] half_seen;                  // first result of the request is in
@@ -177,6 +179,7 @@ module hdb_engine
     assign slot_found[s] = 1'b0;
     assign slot_retired[s] = 1'b0;
     assign slot_result_retired[s] = 1'b0;
+    assign slot_marked[s] = 1'b0;
     assign slot_need[s] = '0;
     assign slot_out[s] = '0;
     assign half_seen[2*s] = 1'b0;
@@ -186,31 +189,48 @@ module hdb_engine
   end
 
   // STORE
-  // The store is a ring of seeds in the order they come, each written once as its upper 64 bits and its lower
-  // 32 bits at one address. From the oldest on, the ring holds the retired entries, which leave as roads, the
-  // entries that slots hold, and the waiting entries of the open timeslice, which free slots read. A slot keeps
-  // the entry of its candidate until its road leaves, and a seed is written only where no slot holds the entry.
+  // The store is a ring of seeds in the order they come, each written as its upper 64 bits and its lower 32
+  // bits at one address. From the oldest on, the ring holds the retired entries, which leave as roads, and the
+  // waiting entries of the open timeslice, which free slots read at the head. A slot keeps the entry of its
+  // candidate until its road leaves. An entry that a slot holds while it lies in the ring is marked in that
+  // slot and stays in the ring as a placeholder, which the head and the retire pointer pass without a read.
+  // That happens to an entry read while older ones are left in the ring, and to one that the write pointer
+  // reaches while a slot holds it, which the pointer then steps over.
   logic [INDEX_W:0]      write_q;
   logic [INDEX_W:0]      head_q;                   // oldest waiting entry
   logic [INDEX_W:0]      span_end_q;               // end of the retired entries
-  logic [INDEX_W:0]      retire_q;                 // oldest retired entry, at span_end_q and head_q when none
-  logic                  hole_valid_q;             // entries that slots read lie among the retired ones
-  logic [INDEX_W:0]      hole_start_q;
-  logic [INDEX_W:0]      hole_end_q;
+  logic [INDEX_W:0]      retire_q;                 // oldest ring entry
+  logic                  ring_full;
   logic [SLOTS-1:0]      slot_holds_write;
+  logic [SLOTS-1:0]      slot_marks_head;
+  logic [SLOTS-1:0]      slot_marks_retire;
+  logic [SLOTS-1:0]      slot_is_dead;             // free, its placeholder still in the ring
+  logic [SLOT_W-1:0]     dead_slot;
   logic                  seed_write;
+  logic                  seed_claim;
+  logic                  write_skip;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_holds
     assign slot_holds_write[s] = (slot_phase[s] != FREE) & (slot_index[s] == write_q[INDEX_W-1:0]);
+    assign slot_marks_head[s] = slot_marked[s] & (slot_index[s] == head_q[INDEX_W-1:0]);
+    assign slot_marks_retire[s] = slot_marked[s] & (slot_index[s] == retire_q[INDEX_W-1:0]);
+    assign slot_is_dead[s] = (slot_phase[s] == FREE) & slot_marked[s];
   end
 
-  assign seed_free = ((write_q - retire_q) != (INDEX_W + 1)'(CANDIDATES)) & (slot_holds_write == '0);
+  // A free slot whose placeholder is still in the ring takes the next seed into that entry, since no pointer
+  // could reach the entry otherwise. Only a slot that holds no entry reads at the head.
+  assign ring_full = (write_q - retire_q) == (INDEX_W + 1)'(CANDIDATES);
+  assign dead_slot = SLOT_W'(lowest_set(16'(slot_is_dead)));
+  assign seed_free = (slot_is_dead != '0) | (~ring_full & (slot_holds_write == '0));
   assign seed_write = seed_take;
+  assign seed_claim = seed_take & (slot_is_dead != '0);
+  assign write_skip = ~seed_write & ~ring_full & (slot_holds_write != '0);
 
   // READS
-  // One store operation a cycle: a seed write first, then a slot's road, an entry into a free slot, and a
-  // road of the oldest retired entry. A road holds the store's read registers until it leaves, so no read
-  // starts while one is on its way or offered. A write leaves the read registers as they are.
+  // One store operation a cycle: a seed write first, then a slot's road, an entry into a slot, and a road of
+  // the oldest retired entry. A slot that took a seed into its own entry reads it before any slot reads at
+  // the head. A road holds the store's read registers until it leaves, so no read starts while one is on its
+  // way or offered. A write leaves the read registers as they are.
   logic                  read1_valid_q;
   read_kind_t            read1_kind_q;
   logic [SLOT_W-1:0]     read1_slot_q;
@@ -222,43 +242,57 @@ module hdb_engine
   logic                  read_hold;
   logic [SLOTS-1:0]      slot_wants_road;
   logic [SLOTS-1:0]      slot_is_free;
+  logic [SLOTS-1:0]      slot_claims;
+  logic                  head_waiting;
+  logic                  head_pass;
   logic                  retired_waiting;
   logic                  slot_road_read;
+  logic                  claim_read;
+  logic                  head_read;
   logic                  entry_read;
   logic                  ring_road_read;
   logic                  read_go;
   read_kind_t            read_kind;
   logic [SLOT_W-1:0]     road_slot;
+  logic [SLOT_W-1:0]     claim_slot;
   logic [SLOT_W-1:0]     entry_slot;
+  logic [SLOT_W-1:0]     index_slot;
   logic [INDEX_W-1:0]    read_address;
   logic                  slot_take;
   logic                  ring_take;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_wants
     assign slot_wants_road[s] = slot_phase[s] == ROAD;
-    assign slot_is_free[s] = slot_phase[s] == FREE;
+    assign slot_is_free[s] = (slot_phase[s] == FREE) & ~slot_marked[s];
+    assign slot_claims[s] = slot_phase[s] == CLAIM;
   end
 
   assign road_offer = read2_valid_q & (read2_kind_q != READ_ENTRY);
   assign road_busy = (read1_valid_q & (read1_kind_q != READ_ENTRY)) | road_offer;
   assign read_hold = road_offer & ~road_take;
-  assign retired_waiting = retire_q != span_end_q;
+  assign head_waiting = (head_q != write_q) & (slot_marks_head == '0);
+  assign head_pass = (head_q != write_q) & (slot_marks_head != '0);
+  assign retired_waiting = (retire_q != span_end_q) & (slot_marks_retire == '0);
 
   assign road_slot = SLOT_W'(lowest_set(16'(slot_wants_road)));
+  assign claim_slot = SLOT_W'(lowest_set(16'(slot_claims)));
   assign entry_slot = SLOT_W'(lowest_set(16'(slot_is_free)));
+  assign index_slot = (slot_wants_road != '0) ? road_slot : claim_slot;
   assign slot_road_read = ~seed_write & ~road_busy & (slot_wants_road != '0);
-  assign entry_read = ~seed_write & ~road_busy & ~slot_road_read & (head_q != write_q) & (slot_is_free != '0)
-                    & ~hole_valid_q;
+  assign claim_read = ~seed_write & ~road_busy & ~slot_road_read & (slot_claims != '0);
+  assign head_read = ~seed_write & ~road_busy & ~slot_road_read & ~claim_read & head_waiting
+                   & (slot_is_free != '0);
+  assign entry_read = claim_read | head_read;
   assign ring_road_read = ~seed_write & ~road_busy & (slot_wants_road == '0) & ~entry_read & retired_waiting;
   assign read_go = slot_road_read | entry_read | ring_road_read;
   assign slot_take = road_take & road_offer & (read2_kind_q == READ_SLOT_ROAD);
   assign ring_take = road_take & road_offer & (read2_kind_q == READ_RING_ROAD);
 
   always_comb begin
-    if (slot_road_read) begin
-      read_kind = READ_SLOT_ROAD;
-      read_address = slot_index[road_slot];
-    end else if (entry_read) begin
+    if (slot_road_read || claim_read) begin
+      read_kind = slot_road_read ? READ_SLOT_ROAD : READ_ENTRY;
+      read_address = slot_index[index_slot];
+    end else if (head_read) begin
       read_kind = READ_ENTRY;
       read_address = head_q[INDEX_W-1:0];
     end else begin
@@ -278,7 +312,7 @@ module hdb_engine
     end else begin
       read1_valid_q <= read_go;
       read1_kind_q <= read_kind;
-      read1_slot_q <= slot_road_read ? road_slot : entry_slot;
+      read1_slot_q <= (slot_road_read || claim_read) ? index_slot : entry_slot;
       if (!read_hold) begin
         read2_valid_q <= read1_valid_q;
         read2_kind_q <= read1_kind_q;
@@ -295,7 +329,13 @@ module hdb_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SEED_W-1:0]     stored_seed;
 
-  assign store_address = seed_write ? write_q[INDEX_W-1:0] : read_address;
+  always_comb begin
+    if (seed_write) begin
+      store_address = seed_claim ? slot_index[dead_slot] : write_q[INDEX_W-1:0];
+    end else begin
+      store_address = read_address;
+    end
+  end
 
   hdb_sram_64x64 u_store_upper (
     .clk     (clk),
@@ -320,28 +360,21 @@ module hdb_engine
   // RING POINTERS
   // A close retires every waiting entry: the head and the end of the retired span move to the write pointer. A
   // seed written with its timeslice closed comes before any seed of the next timeslice, so it joins the
-  // retired entries the same way. While no retired entry is left, the retire pointer and the span's end follow
-  // the head. When a close finds retired entries left, the entries that slots read since the last close lie
-  // between them and the new ones. The retire pointer jumps over that hole, and no entry is read into a slot
-  // until it has, so there is never more than one.
+  // retired entries the same way. An entry read at the head leaves the ring only when the retire pointer stands
+  // there as well, and the end of the retired span follows the retire pointer while no retired entry is left.
   logic [INDEX_W:0]      write_after;
-  logic [INDEX_W:0]      head_after;
-  logic [INDEX_W:0]      retire_step;
-  logic                  retire_jump;
+  logic                  head_step;
+  logic                  retire_step;
   logic [INDEX_W:0]      retire_after;
-  logic                  drained;
   logic                  retire_event;
-  logic                  hole_open;
-  logic                  hole_clk;
+  logic                  leaves_ring;              // the entry at the head leaves with it
 
-  assign write_after = write_q + (INDEX_W + 1)'(seed_write);
-  assign head_after = head_q + (INDEX_W + 1)'(entry_read);
-  assign retire_step = retire_q + 1'b1;
-  assign retire_jump = hole_valid_q & (retire_step == hole_start_q);
-  assign retire_after = ~ring_take ? retire_q : retire_jump ? hole_end_q : retire_step;
-  assign drained = retire_after == span_end_q;
+  assign write_after = write_q + (INDEX_W + 1)'((seed_write & ~seed_claim) | write_skip);
+  assign head_step = head_read | head_pass;
+  assign leaves_ring = retire_q == head_q;
+  assign retire_step = ring_take | (slot_marks_retire != '0) | (leaves_ring & head_step);
+  assign retire_after = retire_q + (INDEX_W + 1)'(retire_step);
   assign retire_event = close | (seed_write & seed_retired);
-  assign hole_open = retire_event & ~drained & (head_after != span_end_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,38 +382,15 @@ module hdb_engine
       head_q <= '0;
       span_end_q <= '0;
       retire_q <= '0;
-      hole_valid_q <= 1'b0;
     end else begin
       write_q <= write_after;
-      head_q <= retire_event ? write_after : head_after;
+      head_q <= retire_event ? write_after : head_q + (INDEX_W + 1)'(head_step);
       if (retire_event) begin
         span_end_q <= write_after;
-      end else if (drained) begin
-        span_end_q <= head_after;
+      end else if (span_end_q == retire_q) begin
+        span_end_q <= retire_after;
       end
-      retire_q <= drained ? head_after : retire_after;
-      if (hole_open) begin
-        hole_valid_q <= 1'b1;
-      end else if (ring_take && retire_jump) begin
-        hole_valid_q <= 1'b0;
-      end
-    end
-  end
-
-  hdb_clock_gate u_hole_gate (
-    .clk       (clk),
-    .enable    (hole_open),
-    .test_mode (test_mode),
-    .gated_clk (hole_clk)
-  );
-
-  always_ff @(posedge hole_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hole_start_q <= '0;
-      hole_end_q <= '0;
-    end else begin
-      hole_start_q <= span_end_q;
-      hole_end_q <= head_after;
+      retire_q <= retire_after;
     end
   end
 
@@ -721,6 +731,8 @@ module hdb_engine
 
   // SLOTS
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                  heading;
+    logic                  claiming;
     logic                  entering;
     logic                  loading;
     logic                  starting;
@@ -749,6 +761,7 @@ module hdb_engine
     logic                  centre_clk;
     logic                  key_clk;
     phase_t                phase_q;
+    logic                  marked_q;
     logic [INDEX_W-1:0]    index_q;
     logic [18:0]           position_q;
     logic [LAYER_W-1:0]    layer_q;
@@ -770,7 +783,9 @@ module hdb_engine
     logic [1:0]            need_q;
     logic [1:0]            out_q;
 
-    assign entering = entry_read & (entry_slot == SLOT_W'(s));
+    assign heading = head_read & (entry_slot == SLOT_W'(s));
+    assign claiming = seed_claim & (dead_slot == SLOT_W'(s));
+    assign entering = heading | (claim_read & (claim_slot == SLOT_W'(s)));
     assign loading = entry_load & (read2_slot_q == SLOT_W'(s));
     assign starting = start_go & (start_slot == SLOT_W'(s));
     assign windowing = window_valid_q & (window_slot_q == SLOT_W'(s));
@@ -784,6 +799,8 @@ module hdb_engine
         phase_q <= FREE;
       end else if (entering) begin
         phase_q <= ENTER;
+      end else if (claiming) begin
+        phase_q <= CLAIM;
       end else if (loading) begin
         phase_q <= READY;
       end else if (starting) begin
@@ -797,10 +814,23 @@ module hdb_engine
       end
     end
 
+    // Placeholder mark
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        marked_q <= 1'b0;
+      end else if (write_skip && slot_holds_write[s]) begin
+        marked_q <= 1'b1;
+      end else if (slot_marks_retire[s]) begin
+        marked_q <= 1'b0;
+      end else if (heading) begin
+        marked_q <= ~leaves_ring;
+      end
+    end
+
     // Entry and the seed's own fields
     hdb_clock_gate u_index_gate (
       .clk       (clk),
-      .enable    (entering),
+      .enable    (heading),
       .test_mode (test_mode),
       .gated_clk (index_clk)
     );
@@ -950,7 +980,9 @@ module hdb_engine
         need_q <= '0;
         out_q <= '0;
       end else begin
-        if (entering) begin
+        if (claiming) begin
+          retired_q <= seed_retired | close;
+        end else if (heading) begin
           retired_q <= close;
         end else begin
           retired_q <= retired_q | close;
@@ -989,6 +1021,7 @@ module hdb_engine
     end
 
     assign slot_phase[s] = phase_q;
+    assign slot_marked[s] = marked_q;
     assign slot_index[s] = index_q;
     assign slot_position[s] = position_q;
     assign slot_layer[s] = layer_q;
@@ -1112,8 +1145,8 @@ module hdb_engine
   assign ring_road = seed_road(stored_seed, stored_seed[58:54] > stored_seed[63:59]);
   assign road_valid = road_offer;
   assign road_data = (read2_kind_q == READ_SLOT_ROAD) ? walk_road : ring_road;
-  assign road_urgent = road_offer & ((slot_wants_road != '0) | ((head_q != write_q) & (slot_is_free != '0)
-                                                                & ~hole_valid_q));
+  assign road_urgent = road_offer & ((slot_wants_road != '0) | (slot_claims != '0)
+                                    | (head_waiting & (slot_is_free != '0)));
 
   // COUNTERS
   logic                  steps_clk;
