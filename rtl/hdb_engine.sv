@@ -198,33 +198,68 @@ module hdb_engine
   // reaches while a slot holds it, which the pointer then steps over.
   logic [INDEX_W:0]      write_q;
   logic [INDEX_W:0]      head_q;                   // oldest waiting entry
-  logic [INDEX_W:0]      span_end_q;               // end of the retired entries
   logic [INDEX_W:0]      retire_q;                 // oldest ring entry
   logic                  ring_full;
   logic [SLOTS-1:0]      slot_holds_write;
   logic [SLOTS-1:0]      slot_marks_head;
   logic [SLOTS-1:0]      slot_marks_retire;
   logic [SLOTS-1:0]      slot_is_dead;             // free, its placeholder still in the ring
+  logic [SLOTS-1:0]      slot_is_free;
   logic [SLOT_W-1:0]     dead_slot;
   logic                  seed_write;
   logic                  seed_claim;
   logic                  write_skip;
+  logic [SLOTS-1:0]      slot_holds_outside;       // busy, its entry outside the ring
+  logic [INDEX_W:0]      held_outside;
+  logic                  room_beyond;              // an entry outside the ring that no slot holds
+  logic                  vacate;
+  logic                  store_write;
+  logic                  head_waiting;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_holds
     assign slot_holds_write[s] = (slot_phase[s] != FREE) & (slot_index[s] == write_q[INDEX_W-1:0]);
     assign slot_marks_head[s] = slot_marked[s] & (slot_index[s] == head_q[INDEX_W-1:0]);
     assign slot_marks_retire[s] = slot_marked[s] & (slot_index[s] == retire_q[INDEX_W-1:0]);
     assign slot_is_dead[s] = (slot_phase[s] == FREE) & slot_marked[s];
+    assign slot_holds_outside[s] = (slot_phase[s] != FREE) & ~slot_marked[s];
   end
 
   // A free slot whose placeholder is still in the ring takes the next seed into that entry, since no pointer
-  // could reach the entry otherwise. Only a slot that holds no entry reads at the head.
+  // could reach the entry otherwise, and only a slot that holds no entry reads at the head. When no seed has
+  // come for 15 cycles while an entry waits at the head and nothing older is left in the ring, such a slot
+  // vacates its placeholder instead: a write of the vacated bit, which makes the head read and drop the entry
+  // when it gets there, and the slot is free.
+  logic [3:0]            idle_q;                   // cycles without a seed write, while a free slot waits so
   assign ring_full = (write_q - retire_q) == (INDEX_W + 1)'(CANDIDATES);
+
+  // The write pointer steps over a held entry only when the step finds room: while every entry outside the
+  // ring is held, the seed waits for the entry at the write pointer, so that no slot is marked for nothing.
+  always_comb begin
+    held_outside = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      held_outside = held_outside + (INDEX_W + 1)'(slot_holds_outside[s]);
+    end
+  end
+
+  assign room_beyond = ((write_q - retire_q) + held_outside) != (INDEX_W + 1)'(CANDIDATES);
   assign dead_slot = SLOT_W'(lowest_set(16'(slot_is_dead)));
   assign seed_free = (slot_is_dead != '0) | (~ring_full & (slot_holds_write == '0));
   assign seed_write = seed_take;
   assign seed_claim = seed_take & (slot_is_dead != '0);
-  assign write_skip = ~seed_write & ~ring_full & (slot_holds_write != '0);
+  assign write_skip = ~seed_write & (slot_holds_write != '0) & room_beyond;
+  assign vacate = ~seed_write & (slot_is_dead != '0) & (slot_is_free == '0) & head_waiting & (&idle_q)
+                & (retire_q == head_q);
+  assign store_write = seed_write | vacate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_q <= '0;
+    end else if (seed_write) begin
+      idle_q <= '0;
+    end else if ((slot_is_dead != '0) && head_waiting && !(&idle_q)) begin
+      idle_q <= idle_q + 1'b1;
+    end
+  end
 
   // READS
   // One store operation a cycle: a seed write first, then a slot's road, an entry into a slot, and a road of
@@ -238,12 +273,13 @@ module hdb_engine
   read_kind_t            read2_kind_q;
   logic [SLOT_W-1:0]     read2_slot_q;
   logic                  road_busy;
+  logic                  road_pending;
   logic                  road_offer;
+  logic                  ring_drop;                // a vacated entry read at the retire pointer
+  logic                  entry_vacated;
   logic                  read_hold;
   logic [SLOTS-1:0]      slot_wants_road;
-  logic [SLOTS-1:0]      slot_is_free;
   logic [SLOTS-1:0]      slot_claims;
-  logic                  head_waiting;
   logic                  head_pass;
   logic                  retired_waiting;
   logic                  slot_road_read;
@@ -267,23 +303,25 @@ module hdb_engine
     assign slot_claims[s] = slot_phase[s] == CLAIM;
   end
 
-  assign road_offer = read2_valid_q & (read2_kind_q != READ_ENTRY);
-  assign road_busy = (read1_valid_q & (read1_kind_q != READ_ENTRY)) | road_offer;
+  assign road_pending = read2_valid_q & (read2_kind_q != READ_ENTRY);
+  assign ring_drop = road_pending & (read2_kind_q == READ_RING_ROAD) & entry_vacated;
+  assign road_offer = road_pending & ~ring_drop;
+  assign road_busy = (read1_valid_q & (read1_kind_q != READ_ENTRY)) | road_pending;
   assign read_hold = road_offer & ~road_take;
   assign head_waiting = (head_q != write_q) & (slot_marks_head == '0);
   assign head_pass = (head_q != write_q) & (slot_marks_head != '0);
-  assign retired_waiting = (retire_q != span_end_q) & (slot_marks_retire == '0);
+  assign retired_waiting = (retire_q != head_q) & (slot_marks_retire == '0);
 
   assign road_slot = SLOT_W'(lowest_set(16'(slot_wants_road)));
   assign claim_slot = SLOT_W'(lowest_set(16'(slot_claims)));
   assign entry_slot = SLOT_W'(lowest_set(16'(slot_is_free)));
   assign index_slot = (slot_wants_road != '0) ? road_slot : claim_slot;
-  assign slot_road_read = ~seed_write & ~road_busy & (slot_wants_road != '0);
-  assign claim_read = ~seed_write & ~road_busy & ~slot_road_read & (slot_claims != '0);
-  assign head_read = ~seed_write & ~road_busy & ~slot_road_read & ~claim_read & head_waiting
+  assign slot_road_read = ~store_write & ~road_busy & (slot_wants_road != '0);
+  assign claim_read = ~store_write & ~road_busy & ~slot_road_read & (slot_claims != '0);
+  assign head_read = ~store_write & ~road_busy & ~slot_road_read & ~claim_read & head_waiting
                    & (slot_is_free != '0);
   assign entry_read = claim_read | head_read;
-  assign ring_road_read = ~seed_write & ~road_busy & (slot_wants_road == '0) & ~entry_read & retired_waiting;
+  assign ring_road_read = ~store_write & ~road_busy & (slot_wants_road == '0) & ~entry_read & retired_waiting;
   assign read_go = slot_road_read | entry_read | ring_road_read;
   assign slot_take = road_take & road_offer & (read2_kind_q == READ_SLOT_ROAD);
   assign ring_take = road_take & road_offer & (read2_kind_q == READ_RING_ROAD);
@@ -321,17 +359,20 @@ module hdb_engine
     end
   end
 
-  // The upper store holds seed bits 95:32, the lower one seed bits 31:0 in its low half.
+  // The upper store holds seed bits 95:32, the lower one seed bits 31:0 and the vacated bit above them. A
+  // vacating write changes only that bit, and a seed write clears it.
   logic [INDEX_W-1:0]    store_address;
   logic [63:0]           upper_rdata;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]           lower_rdata;              // upper half written as zero
+  logic [63:0]           lower_rdata;              // bits 63:33 written as zero
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SEED_W-1:0]     stored_seed;
 
   always_comb begin
     if (seed_write) begin
       store_address = seed_claim ? slot_index[dead_slot] : write_q[INDEX_W-1:0];
+    end else if (vacate) begin
+      store_address = slot_index[dead_slot];
     end else begin
       store_address = read_address;
     end
@@ -343,25 +384,28 @@ module hdb_engine
     .write   (seed_write),
     .addr    (store_address),
     .wdata   (seed_data[95:32]),
+    .mask    ('1),
     .rdata_q (upper_rdata)
   );
 
   hdb_sram_64x64 u_store_lower (
     .clk     (clk),
-    .enable  (seed_write | read_go),
-    .write   (seed_write),
+    .enable  (store_write | read_go),
+    .write   (store_write),
     .addr    (store_address),
-    .wdata   ({32'd0, seed_data[31:0]}),
+    .wdata   ({31'd0, vacate, seed_data[31:0]}),
+    .mask    ({32'hffff_ffff, {32{~vacate}}}),
     .rdata_q (lower_rdata)
   );
 
   assign stored_seed = {upper_rdata, lower_rdata[31:0]};
+  assign entry_vacated = lower_rdata[32];
 
   // RING POINTERS
-  // A close retires every waiting entry: the head and the end of the retired span move to the write pointer. A
-  // seed written with its timeslice closed comes before any seed of the next timeslice, so it joins the
-  // retired entries the same way. An entry read at the head leaves the ring only when the retire pointer stands
-  // there as well, and the end of the retired span follows the retire pointer while no retired entry is left.
+  // A close retires every waiting entry: the head moves to the write pointer. A seed written with its timeslice
+  // closed comes before any seed of the next timeslice, so it joins the retired entries the same way. Between
+  // the retire pointer and the head, every entry that is not a placeholder is retired or vacated, and an entry
+  // read at the head leaves the ring only when the retire pointer stands there as well.
   logic [INDEX_W:0]      write_after;
   logic                  head_step;
   logic                  retire_step;
@@ -372,7 +416,7 @@ module hdb_engine
   assign write_after = write_q + (INDEX_W + 1)'((seed_write & ~seed_claim) | write_skip);
   assign head_step = head_read | head_pass;
   assign leaves_ring = retire_q == head_q;
-  assign retire_step = ring_take | (slot_marks_retire != '0) | (leaves_ring & head_step);
+  assign retire_step = ring_take | ring_drop | (slot_marks_retire != '0) | (leaves_ring & head_step);
   assign retire_after = retire_q + (INDEX_W + 1)'(retire_step);
   assign retire_event = close | (seed_write & seed_retired);
 
@@ -380,16 +424,10 @@ module hdb_engine
     if (!rst_n) begin
       write_q <= '0;
       head_q <= '0;
-      span_end_q <= '0;
       retire_q <= '0;
     end else begin
       write_q <= write_after;
       head_q <= retire_event ? write_after : head_q + (INDEX_W + 1)'(head_step);
-      if (retire_event) begin
-        span_end_q <= write_after;
-      end else if (span_end_q == retire_q) begin
-        span_end_q <= retire_after;
-      end
       retire_q <= retire_after;
     end
   end
@@ -802,7 +840,7 @@ module hdb_engine
       end else if (claiming) begin
         phase_q <= CLAIM;
       end else if (loading) begin
-        phase_q <= READY;
+        phase_q <= entry_vacated ? FREE : READY;
       end else if (starting) begin
         phase_q <= start_road ? ROAD : WINDOW;
       end else if (windowing) begin
@@ -820,7 +858,8 @@ module hdb_engine
         marked_q <= 1'b0;
       end else if (write_skip && slot_holds_write[s]) begin
         marked_q <= 1'b1;
-      end else if (slot_marks_retire[s]) begin
+      end else if (slot_marks_retire[s] || (vacate && dead_slot == SLOT_W'(s))
+                   || (loading && entry_vacated)) begin
         marked_q <= 1'b0;
       end else if (heading) begin
         marked_q <= ~leaves_ring;
@@ -1146,7 +1185,7 @@ module hdb_engine
   assign road_valid = road_offer;
   assign road_data = (read2_kind_q == READ_SLOT_ROAD) ? walk_road : ring_road;
   assign road_urgent = road_offer & ((slot_wants_road != '0) | (slot_claims != '0)
-                                    | (head_waiting & (slot_is_free != '0)));
+                                    | (head_waiting & ((slot_is_free | slot_is_dead) != '0)));
 
   // COUNTERS
   logic                  steps_clk;
