@@ -5,7 +5,7 @@
 # ENGINES = 2 and runs the cases of the runs whose phases depend on it, written for two engines, in the simulator
 # from four states. Every run must end with BENCH PASS.
 BENCH_ENGINES := 2
-BENCH_ENGINES_RUNS := latency markers
+BENCH_ENGINES_RUNS := latency markers store_walks
 BENCH_ENGINES_DIR := $(BUILD_DIR)/checks/bench_engines
 BENCH_ENGINES_TIMEOUT := 300
 BENCH_ENGINES_PACKAGE := $(BENCH_ENGINES_DIR)/hdb_pkg.sv

@@ -1599,6 +1599,22 @@ def seed_holds(case):
     case.final_checks(last + HOLD_CYCLES + 800, 1)
 
 
+def store_walks(case):
+    """Full walks of one long timeslice, offered from just after its open while road_ready stays high. The stores
+    fill and their write pointers reach the entries of the first walks, and after the last seed every walk must
+    still complete before the close."""
+    index = start_index(case)
+    index = case.timeslice(1, index, 330, count=HOLD_WORDS)
+    opened = release_estimate(case, index)
+    index = case.timeslice(2, index, 6000, count=HOLD_WORDS)
+    closed = release_estimate(case, index)
+    index = case.timeslice(3, index, 330, count=HOLD_WORDS)
+    case.timeslice(4, index, 1, count=0)
+    case.seeds(1, 1, full_walks(case, 70 * ENGINES), EXACT, opened + 20)
+    case.solve()
+    case.final_checks(closed + 1500, 1)
+
+
 def scan_mode(case):
     """Test mode with the lane clocks and pclk held still. Every clock root is then core_clk and every reset
     synchronizer passes its pin, so each lane takes a word in the first core cycle after the resets end, and the
@@ -1637,7 +1653,12 @@ CASES = {
     "limits": (limits, 21, (0.7, 0.15, 0.45, 1.05), 0.8),
     "scan_mode": (scan_mode, 22, (0.0, 0.0, 0.0, 0.0), 0.0),
     "seed_holds": (seed_holds, 23, (0.3, 0.3, 0.3, 0.3), 0.6),
+    "store_walks": (store_walks, 24, (0.3, 0.3, 0.3, 0.3), 0.6),
 }
+
+
+# Written only on demand, for the bench at two engines (make bench-engines), and not kept in tests/cases
+TWO_ENGINE_CASES = {"store_walks"}
 
 
 def main():
@@ -1646,7 +1667,7 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--engines", type=int, default=ENGINES, choices=range(2, 6),
                         help="ENGINES of the design the cases are written for")
-    parser.add_argument("names", nargs="*", default=sorted(CASES))
+    parser.add_argument("names", nargs="*", default=sorted(set(CASES) - TWO_ENGINE_CASES))
     arguments = parser.parse_args()
     ENGINES = arguments.engines
     for name in arguments.names:
