@@ -226,9 +226,9 @@ module hdb_engine
 
   // A free slot whose placeholder is still in the ring takes the next seed into that entry, since no pointer
   // could reach the entry otherwise, and only a slot that holds no entry reads at the head. When no seed has
-  // come for 15 cycles while an entry waits at the head and nothing older is left in the ring, such a slot
-  // vacates its placeholder instead: a write of the vacated bit, which makes the head read and drop the entry
-  // when it gets there, and the slot is free.
+  // come for 15 cycles while an entry waits at the head and no other slot is free, such a slot vacates its
+  // placeholder instead: a write of the vacated bit, which makes the head or the retire pointer read and drop
+  // the entry when it gets there, and the slot is free.
   logic [3:0]            idle_q;                   // cycles without a seed write, while a free slot waits so
   assign ring_full = (write_q - retire_q) == (INDEX_W + 1)'(CANDIDATES);
 
@@ -247,8 +247,7 @@ module hdb_engine
   assign seed_write = seed_take;
   assign seed_claim = seed_take & (slot_is_dead != '0);
   assign write_skip = ~seed_write & (slot_holds_write != '0) & room_beyond;
-  assign vacate = ~seed_write & (slot_is_dead != '0) & (slot_is_free == '0) & head_waiting & (&idle_q)
-                & (retire_q == head_q);
+  assign vacate = ~seed_write & (slot_is_dead != '0) & (slot_is_free == '0) & head_waiting & (&idle_q);
   assign store_write = seed_write | vacate;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1185,7 +1184,7 @@ module hdb_engine
   assign road_valid = road_offer;
   assign road_data = (read2_kind_q == READ_SLOT_ROAD) ? walk_road : ring_road;
   assign road_urgent = road_offer & ((slot_wants_road != '0) | (slot_claims != '0)
-                                    | (head_waiting & ((slot_is_free | slot_is_dead) != '0)));
+                                    | (head_waiting & (slot_is_free != '0)));
 
   // COUNTERS
   logic                  steps_clk;
