@@ -118,6 +118,11 @@ CONTENDED_INSERTS = 40
 CONTENDED_SPACING = 4        # lane words between chain inserts, 5.33 core cycles, so they meet a walk at either parity
 CONTENDED_START = 50         # core cycles from the release estimate to the first chain insert
 CONTENDED_WALK = 206         # latency of a 100-entry walk without contention, 6 + 2 x 100 cycles
+RETIRED_WALKS = 56           # seeds of 31 steps per engine that the close retires
+RETIRED_OPEN = 200           # lane words that their timeslice stays open
+SHORT_WALKS = 12             # seeds of 2 to 4 steps per engine in the next timeslice
+SHORT_OPEN = 400             # lane words that it stays open
+READY_GAP = 5                # core cycles between single cycles of road_ready high, on average
 
 # Uncontended latency as ENGINE_MAX_LATENCY reads it, the core cycles from a request's issue register to its first
 # result in the engine's input register (Padma-HDB interface, APB registers). The latency table of the specification
@@ -1602,7 +1607,8 @@ def seed_holds(case):
 def store_walks(case):
     """Full walks of one long timeslice, offered from just after its open while road_ready stays high. The stores
     fill and their write pointers reach the entries of the first walks, and after the last seed every walk must
-    still complete before the close."""
+    still complete before the close. Then short walks of a timeslice whose open finds the retired roads of the
+    one before still waiting, with road_ready high about one cycle in five, must all complete."""
     index = start_index(case)
     index = case.timeslice(1, index, 330, count=HOLD_WORDS)
     opened = release_estimate(case, index)
@@ -1611,8 +1617,47 @@ def store_walks(case):
     index = case.timeslice(3, index, 330, count=HOLD_WORDS)
     case.timeslice(4, index, 1, count=0)
     case.seeds(1, 1, full_walks(case, 70 * ENGINES), EXACT, opened + 20)
+    checked = closed + 1500
+
+    # Then timeslice 5 opens with road_ready low and takes RETIRED_WALKS seeds of 31 steps per engine, one every
+    # two cycles, six walking and the rest waiting in the store. It is open for about 255 cycles, less than the
+    # 279 that 31 steps of nine cycles take, so its close retires all of them. Timeslice 6 opens at once with
+    # SHORT_WALKS seeds of 2 to 4 steps per engine, and from then on road_ready is high for single cycles about
+    # one in READY_GAP. Each slot walks two of them at about 12.7 cycles a step. The first walk's road waits for
+    # at most one retired road of its engine, so 14 roads go on the link per round, and both walks end about
+    # 12 + 51 + 14 x READY_GAP + 11 + 51 = 195 cycles after the release. Timeslice 6 is open for about 520. The
+    # retired roads and the first walks' roads take (RETIRED_WALKS + 6) x ENGINES x READY_GAP = 620 cycles of
+    # the link, so second walks that wait for the retired roads to leave end incomplete.
+    since = final_check_cycles(checked)
+    index = max(index + 1, start_index(case, since))
+    index = case.timeslice(5, index, 330, count=HOLD_WORDS)
+    retired_open = release_estimate(case, index)
+    short_seeds, short_hits = case.tracks(SHORT_WALKS * ENGINES, (2, 4))
+    index = case.timeslice(6, index, RETIRED_OPEN, short_hits, count=HOLD_WORDS)
+    short_open = release_estimate(case, index)
+    index = case.timeslice(7, index, SHORT_OPEN, count=HOLD_WORDS)
+    short_close = release_estimate(case, index)
+    case.timeslice(8, index, 1, count=0)
+    case.ready(retired_open - 30, READY_LOW)
+    case.seeds(1, 5, full_walks(case, RETIRED_WALKS * ENGINES, first=0), ANY, retired_open - 20)
+    case.seeds(1, 6, short_seeds, EXACT, short_open - 20)
+    sparse_ready(case, short_open, short_close + 20)
     case.solve()
-    case.final_checks(closed + 1500, 1)
+    case.final_checks(checked, 1, until=checked)
+    case.apb.pop()
+    case.op(checked, CLEAR, mcyc(since))
+    case.final_checks(short_close + 1000, 1, since=since)
+
+
+def sparse_ready(case, start, end):
+    """road_ready high for single cycles at random gaps of READY_GAP cycles on average from `start`, and high
+    from `end` on."""
+    time = math.floor(start) + 0.25
+    while time + 1 < end:
+        case.ready(time, READY_HIGH)
+        case.ready(time + 1, READY_LOW)
+        time += case.rng.randint(READY_GAP - 2, READY_GAP + 2)
+    case.ready(end, READY_HIGH)
 
 
 def scan_mode(case):
