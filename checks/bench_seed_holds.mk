@@ -3,9 +3,9 @@
 # SEED HOLDS
 # The seed_holds run is not one of the sign-off's twelve. This target runs it at the ENGINES of the package, on the
 # committed case, and on a copy of the package with ENGINES = 2, on the case written for two engines. Each run
-# prints every hold's seeds held against 64 x ENGINES + 4, and must end with BENCH PASS after all three holds.
+# prints every hold's seeds held against 64 x ENGINES + 4, and must end with BENCH PASS after all four holds.
 SEED_HOLDS_ENGINES := 2
-SEED_HOLDS_COUNT := 3
+SEED_HOLDS_COUNT := 4
 SEED_HOLDS_DIR := $(BUILD_DIR)/checks/bench_seed_holds
 SEED_HOLDS_TIMEOUT := 300
 SEED_HOLDS_PACKAGE := $(SEED_HOLDS_DIR)/hdb_pkg.sv

@@ -77,6 +77,10 @@ HOLD_FALL = 300              # core cycles from the first seed of a hold case to
 HOLD_CYCLES = 3000           # road_ready low
 HOLD_RELEASE_WINDOW = 200    # road_ready high after the release that retires those seeds
 HOLD_WORDS = 64              # data words a lane and timeslice in the hold cases
+SLOTS = 6                    # walking slots of an engine (Padma-HDB specification, Engines)
+WALK_CYCLES = 370            # a walk of about 30 steps (Padma-HDB specification, Throughput)
+WALK_MARGIN = 150
+HOLD_DRAIN = 400             # road_ready high after a hold of seeds without steps, until their roads have left
 
 # The specification's sustained rate with uniformly hashed hits at full lane rate, 0.4 steps per engine and cycle
 SUSTAINED_STEPS_PER_KCYCLE = 400
@@ -1553,7 +1557,8 @@ def apb(case):
 
 def seed_holds(case):
     """While no road leaves, the block holds 64 x ENGINES + 4 seeds: in an open timeslice, in one that opens with
-    road_ready low, and after a release that finds retired roads waiting."""
+    road_ready low, after a release that finds retired roads waiting, and in an open timeslice whose stores hold
+    long walks that slots have followed to their roads."""
     index = start_index(case)
     index = case.timeslice(1, index, 330, count=HOLD_WORDS)
     opened = release_estimate(case, index)
@@ -1595,8 +1600,28 @@ def seed_holds(case):
     case.seeds(1, 4, stepless_seeds(case, hold_target() + 40), EXACT, last - 10, offer_until=last + HOLD_CYCLES - 10)
     case.hold(last + 60, last + HOLD_CYCLES - 5)
     case.ready(last + HOLD_CYCLES, READY_HIGH)
+
+    # Last, in timeslice 4 with road_ready high, walks of 31 steps come back to back until the link refuses them.
+    # The stores reach 64 entries about 2 x 64 x ENGINES cycles after the first seed (Throughput). That is before
+    # the first walks end at two engines and after it at four, where six more seeds per engine then take the
+    # entries of the first roads. No seed comes until the walks that the slots hold at the refusal have ended
+    # and their roads have left, and 100 cycles more. Then road_ready falls, and seeds without steps must fill
+    # every store to 64 again, since the write pointer stops only at an entry that a slot holds (Engines). A
+    # road reaches the road link's register only when a walk ends, so the hold starts a walk after the fall.
+    start = last + HOLD_CYCLES + HOLD_DRAIN
+    walks = hold_target() - 1
+    if SEED_INPUT_INTERVAL * STORE_ENTRIES * ENGINES > WALK_CYCLES:
+        walks += SLOTS * ENGINES
+    fall = start + SEED_INPUT_INTERVAL * walks + WALK_CYCLES + WALK_MARGIN + 100
+    rise = fall + HOLD_CYCLES
+    case.seeds(1, 4, full_walks(case, walks, first=0), EXACT, start)
+    case.ready(fall, READY_LOW)
+    case.seeds(1, 4, stepless_seeds(case, hold_target() + 40), EXACT, fall + 1, offer_until=rise - 10)
+    case.hold(fall + WALK_CYCLES + WALK_MARGIN, rise - 5)
+    case.ready(rise, READY_HIGH)
     case.solve()
-    case.final_checks(last + HOLD_CYCLES + 800, 1)
+    # the long walks left in the stores end six at a time per engine
+    case.final_checks(rise + math.ceil(STORE_ENTRIES / SLOTS) * (WALK_CYCLES + WALK_MARGIN), 1)
 
 
 def store_walks(case):
