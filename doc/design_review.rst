@@ -359,11 +359,10 @@ simulations of the partition with the real timeslice control, and of the whole b
        entry however empty the ring was: with two engines and ``road_ready`` low after 300 cycles, the pins took 57
        seeds where the documents said 132.
      - minor
-     - Not fixed: keeping the seed's road fields in the slot removed the limit but took the top logic to 63.8%
-       of its area, and a state in flops for each store entry (free, waiting, held, retired) to 64.7%, over the
-       planned 60% (Deskew number check and store entry states); the limit is stated in the specification, the
-       interface and the integration notes.
-     - ``make bench-seed-holds``, which fails on it
+     - Fixed: an entry that a slot holds inside the ring stays there as a placeholder, which the write pointer
+       steps over (Store placeholders). Keeping the seed's road fields in the slot, and a state in flops for each
+       store entry, had taken the top logic to 63.8% and 64.7% of its area, over the planned 60%.
+     - ``make bench-seed-holds`` (first hold)
    * - E2
      - The retired roads of a release leave one per engine every four cycles while seeds are written between them,
        not every three (a burst of 264 cycles at two engines, not 210).
@@ -394,9 +393,9 @@ simulations of the partition with the real timeslice control, and of the whole b
        entries stopped intake for up to 10 cycles while the stores held 10 real entries. The documents said holes
        form only while ``road_ready`` is low. No seed was lost or duplicated.
      - minor
-     - The condition and its worst case are stated in the specification, the interface and the integration
-       notes.
-     - ``make bench-seed-holds`` (its third hold), which fails on it
+     - Fixed: the ring keeps no hole. The entries that slots read between two releases stay in the ring as
+       placeholders, and a free slot takes the next seed into its own placeholder (Store placeholders).
+     - ``make bench-seed-holds`` (third hold)
    * - E7
      - A retired road is read only when no seed write, entry read or slot road wants the store, so the new
        timeslice's work goes first: a burst of 376 cycles at two engines with seeds without steps in alternate
@@ -442,11 +441,12 @@ Deskew number check and store entry states
 
 A simulation of the block at its ports found two faults. In each partition, the deskew buffer now checks the number
 of a marker that it reported without one against the release that the marker takes, and reports a mismatch for
-``MARKER_MISMATCHES``. In the top, an engine stops taking seeds while its store holds few (E1, E6). A state in flops
+``MARKER_MISMATCHES``. In the top, an engine stopped taking seeds while its store held few (E1, E6). A state in flops
 for each of an engine's 64 store entries (free, waiting, held by a slot, retired), with the write pointer, the head
 and the retire pointer stepping past entries of other states, removed that limit in simulation, but its trial
 synthesis put the top logic's cells at 64.7% of their area at the floorplan (59.0% before), over the planned 60%, so
-it was not kept (``runs/top_route.rst``, top run 34). One reading, by a reviewer who had no part in either change,
+it was not kept (``runs/top_route.rst``, top run 34), and the placeholders of the next section took its place. One
+reading, by a reviewer who had no part in either change,
 took the requirements, the specification and both changes, and worked its cases by hand and in throwaway simulations
 of the engine alone, the deskew buffer alone and the whole block at two, four and five engines. Its findings on the
 deskew buffer:
@@ -498,6 +498,80 @@ deskew change:
   output of the buffer before it (commit bdf6c9f) and only adds unnumbered pulses while ``ts_arrived`` is low. Its
   four covers are reached, and it fails on a copy that sends a mismatch as an arrival and on one whose check keeps
   waiting after its release.
+
+Store placeholders
+------------------
+
+An engine's store keeps each entry that a slot holds inside the ring as a placeholder, marked in that slot
+(Specification, Engines). The write pointer steps over a held entry when that finds room, the head and the retire
+pointer pass placeholders without a read, and a free slot whose placeholder is left in the ring takes its engine's
+next seed into that entry, or vacates the entry when no seed comes while others wait. The ring keeps no hole. The
+change takes the top logic to 59.8% of its area at the floorplan (58.9% before, planned 60%; top run 41). Two
+readings, each by a reviewer who had no part in the change, took the requirements and the change; the second was of
+the fixes that the first asked for, and its own fixes (S3 and S6) had no reading. Both worked their cases by hand,
+in throwaway simulations of the engine alone that checked every road against its seed and every write against the
+live entries (about 1,000 random runs in all), and in the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A slot whose entry the write pointer had stepped over waited for a seed in that entry once its road left, and
+       only the head could pass the entry. Six long walks per engine, then no more seeds: all six slots stood idle
+       for 4,299 cycles while 58 seeds waited, and those left incomplete at the close.
+     - serious
+     - The write pointer steps over a held entry only when an entry outside the ring is left that no slot holds,
+       and a free slot with a placeholder vacates it when no seed has come for 15 cycles while entries wait.
+     - ``store_walks``, first phase (``make bench-engines``)
+   * - S2
+     - While seeds keep coming, a free slot with a placeholder takes the newest seed while older ones wait at the
+       head.
+     - minor
+     - Not fixed: roads may leave in any order, and a slot walks as many seeds either way.
+     - documents
+   * - S3
+     - A vacate needed the retire pointer at the head, so while the retired roads of one release drained, every
+       slot that read at the head in the next timeslice stood idle once its road left: four of twelve short walks
+       left incomplete that the ring before the change completed.
+     - serious
+     - The retire pointer reads and drops a vacated entry as the head does, so the condition is gone.
+     - ``store_walks``, second phase
+   * - S4
+     - A vacated entry keeps its room until a pointer reads it: with the ring full and every slot marked, an engine
+       refused seeds for up to 349 cycles while it held 63.
+     - minor
+     - Not fixed: a register that lets the next seed take the vacated entry cut such refusals to 5 cycles in a
+       throwaway run of the engine alone, but its trial synthesis put the top logic at 60.4% of its area, over the
+       planned 60%. Stated in the specification, the interface and the integration notes.
+     - ``make bench-seed-holds`` (fourth hold: 257 of 260, 127 of 132), which fails on it
+   * - S5
+     - The count of held entries outside the ring had no test: a copy that steps over a held entry without room
+       passed every run.
+     - minor
+     - Partly: the ``seed_holds`` run's fourth hold, after walks whose roads leave while no seed comes, holds 215
+       of 260 on that copy and 257 on the engine, so it tells them apart only by its count (S4).
+     - ``make bench-seed-holds`` (fourth hold, by its count)
+   * - S6
+     - ``road_urgent`` counted slots that wait for a seed in their own entry, which do not wait for the road.
+     - minor
+     - Taken out.
+     - documents
+   * - S7
+     - The interface, the pending list and rows E1 and E6 still gave the old limits.
+     - minor
+     - Corrected.
+     - documents
+
+What was run on the change as it stands: ``make bench-seed-holds`` (holds 1 to 3 hold 260 of 260 and 132 of 132,
+the fourth 257 and 127), ``make bench-engines`` (latency, markers and both phases of ``store_walks`` at two engines),
+the sign-off's function checks at both levels, and ``make bench-engines BENCH_ENGINES=5
+BENCH_ENGINES_RUNS=workload``, which reads 378 as before.
 
 Lookup port select and window compare
 -------------------------------------

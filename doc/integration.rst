@@ -310,12 +310,10 @@ Lanes and timeslices
 * The track fitter may hold ``road_ready`` low for any time. The engines keep walking meanwhile. When a timeslice
   closes, its seeds still waiting in a store and its walks that the close cuts short leave with the ``incomplete``
   flag. Walks that ended before the close and seeds without steps leave complete.
-* While no road leaves, the block keeps taking seeds until its engines are full, up to 64 x ``ENGINES`` + 4 accepted
-  seeds at the pins (260 with four engines). A long walk that holds an old store entry leaves less room, down to one
-  seed in its engine until that walk's road leaves. A release that finds retired roads of the release before still
-  waiting leaves up to 63 entries less room in an engine until those roads have left, also with ``road_ready`` high
-  in the release cycle. A track fitter that holds ``road_ready`` low until it has sent a given number of seeds
-  must allow for both (Interface, Seed timing).
+* While no road leaves, the block keeps taking seeds until its engines are full, 64 x ``ENGINES`` + 4 accepted
+  seeds at the pins (260 with four engines), also while long walks keep old store entries and while retired roads
+  of an earlier release still wait. Store entries that idle slots vacated before the roads stopped keep their room
+  until their engine reads them, and the count is lower by those (Interface, Seed timing).
 
 Power
 -----

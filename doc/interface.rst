@@ -251,15 +251,11 @@ four engines), besides seeds dropped as late: 64 in each engine's store, those i
 road link's register, and three seeds in the register slice and the seed input. Then ``seed_ready`` stays low until
 roads leave.
 
-The number is less when a slot's walk holds an old entry of its engine's store, because the store's write pointer
-stops 64 entries past the oldest entry that a slot holds, however many of the seeds after it have left as roads
-(Specification, Engines). With two engines, ``road_ready`` high for 300 cycles and then low, one long seed per engine
-in slot 0 at entry 0 and seeds without steps passing through slots 1 to 5, the seed intake stopped while the engines
-held 8 seeds, and the pins had taken 57 seeds where the count above gives 132. In the worst case an engine holds one
-seed and takes no other until that walk's road leaves. The number is also less when a release finds retired roads of
-the release before still waiting in an engine, which happens whenever the road link has taken fewer roads than were
-retired, also with ``road_ready`` high in the release cycle. The entries that the engine's slots read in between, up
-to 63, then keep their room in its store until the slots' roads and the retired roads before them have left.
+An engine takes a seed whenever fewer than 64 of its store's entries hold a seed whose road has not left, however long
+a walk keeps an old entry and whether or not retired roads of an earlier release still wait in it (Specification,
+Engines). Each held entry that the store's write pointer steps over delays the next seed by one cycle. An entry that
+an idle slot has vacated keeps its room until the head or the retire pointer reads it, and until then its engine may
+refuse seeds while it holds fewer than 64. Entries are vacated only after roads have left.
 
 APB registers
 -------------

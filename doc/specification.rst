@@ -325,9 +325,10 @@ Engines
 
 Each engine keeps up to 64 seeds in its store of two 64 x 64 SRAMs, a ring written once per seed (seed bits 95:32 in
 one SRAM, 31:0 in the other). Every seed that an engine takes is written, with or without steps. Six slots follow
-candidates: a free slot reads the oldest waiting seed from the ring and keeps only what the walk changes (layer,
-position, layer mask, the step's centre and best key) with the seed fields that stepping needs. A candidate stays in
-its slot, and keeps its ring entry, from its first step until its road leaves. One step takes a candidate from layer
+candidates: a free slot reads the oldest waiting seed from the ring, or a seed written into its own entry (below),
+and keeps only what the walk changes (layer, position, layer mask, the step's centre and best key) with the seed
+fields that stepping needs. A candidate stays in its slot, and keeps its store entry, from its first step until its
+road leaves. One step takes a candidate from layer
 ``L`` to ``L+1``:
 
 #. ``position = clamp(position + slope)`` to 0 .. 2^19 - 1.
@@ -357,40 +358,44 @@ entry and every walking slot, in flops. A retired candidate leaves as a road wit
 lookup. So does a candidate whose lookup comes back retired. The engine issues a request only while it holds a credit
 of that port, and takes one result a cycle from each partition.
 
-The ring is written at its write pointer, and free slots read at its head, the oldest entry of the open timeslice.
-The retired entries lie from the retire pointer to the end of the retired span. A release moves the head and the end
-of the span to the write pointer, so the retired entries never stand in the way of the next timeslice's seeds. They
-leave from the retire pointer as roads of the seed alone, in ring order, and each entry stays in the ring until its
-road has left. While no retired entry is left, the retire pointer and the end of the span follow the head.
+The ring is written at its write pointer, and free slots read at its head, the oldest waiting entry of the open
+timeslice. A release moves the head to the write pointer, so the entries that it retires never stand in the way of
+the next timeslice's seeds. They leave from the retire pointer as roads of the seed alone, in ring order, and each
+stays in the ring until its road has left.
 
-When a release finds retired entries of the one before still in the ring, the entries that slots read in between
-lie among the retired ones, as a hole. This happens whenever the road link has taken fewer roads than were retired,
-whatever ``road_ready`` does in the release cycle. The engine keeps the hole's bounds, and the retire pointer jumps
-over it after the last retired entry before it. No entry is read into a slot while a hole is kept, so there is never
-more than one.
+An entry read into a slot leaves the ring only when the retire pointer stands at the head. Otherwise, which is the
+case whenever retired entries are left, the entry stays in the ring as a placeholder, marked in its slot. When the
+write pointer reaches an entry that a slot holds, it steps over it, in a cycle without a write, and that entry
+becomes a placeholder as well, but only if an entry outside the ring is left that no slot holds. Otherwise the
+seed waits for the held entry. The head and the retire pointer pass placeholders without a store read, one a cycle,
+and an entry leaves the ring when the retire pointer passes it.
 
-A hole holds up to 63 entries, with at least one retired entry before it. The hole's entries count as ring entries
-until the retire pointer has passed them, also those whose roads have left. A retired entry is read only when no
-slot waits for its road read, so with k retired entries before the hole, the slots' roads leave first and then the k
-retired roads, about one per 3 to 4 cycles per engine while ``road_ready`` is high. The retire pointer then jumps the
-hole. Meanwhile the slots stay free, and a full store takes a seed only as retired roads leave the ring.
+A slot whose road has left while its placeholder is still in the ring does not read at the head. It takes the next
+seed that its engine is given into that entry and reads it from there. When no seed has come for 15 cycles while an
+entry waits at the head and no other slot is free, the slot vacates its placeholder instead. A masked write sets a
+flag beside the entry's seed bits 31:0, the head or the retire pointer reads and drops the entry when it gets there,
+and the slot is free. Between the retire pointer and the head every entry is thus retired, vacated or a
+placeholder.
+
+Every entry of a store holds a seed whose road has not left, belongs to a slot, has been vacated, or lies outside the
+ring, where the write pointer reaches it. A seed is written when the engine has a free slot with a placeholder, or
+when the ring has fewer than 64 entries from the retire pointer to the write pointer and no slot holds the entry at
+the write pointer. An engine therefore takes a seed whenever fewer than 64 of its entries hold a seed whose road has
+not left, one cycle later for each held entry that the write pointer steps over, and holds at most 64 seeds, those
+in its slots included. Vacated entries are the exception: each keeps its room until a pointer reads it, and for
+that time the engine may refuse seeds while it holds fewer than 64. While no road leaves, no slot is left with a
+placeholder and no candidate, so nothing is vacated.
 
 The store does one operation a cycle, in this order: a seed write, a road read for a slot whose walk has ended, an
-entry read into a free slot, and a road read at the retire pointer. A road holds the store's read registers from its
-read until the road output takes it, and no read starts meanwhile. With a seed write between, one engine thus sends a
-road every four cycles at most, every three without. A write leaves the read registers as they are.
-
-A seed is written when the ring has fewer than 64 entries from the retire pointer to the write pointer and no slot
-holds the entry at the write pointer. The write pointer therefore stops 64 entries past the oldest entry that a slot
-holds, however many of the entries after it have left as roads. While no road leaves and the slots hold the entries
-they read last, an engine holds at most 64 seeds, those in its slots included. A walk that holds an old entry leaves
-less room: in the worst case its seed is the only one in the store, and the engine takes no seed until that walk's
-road leaves.
+entry read into a slot (a slot's own entry first, then the head), and a road read at the retire pointer. A
+vacating write takes the store's cycle as a seed write does. A road holds the store's read registers from its read
+until the road output takes it, and no read starts meanwhile. With a seed write between, one engine thus sends a road
+every four cycles at most, every three without. A write leaves the read registers as they are.
 
 Roads of one engine leave in the order of their reads, so a walk's road can pass retired roads of the same engine.
 Seeds go to the engine with a free entry, round robin. Roads leave round robin among the engines, and engines in which
-a slot waits behind the offered road go first: a slot whose walk has ended and waits for its road read, or a free
-slot while an entry waits at the head and no hole is kept.
+a slot waits behind the offered road go first: a slot whose walk has ended and waits for its road read, a slot that
+waits to read its own entry, or a free slot while an entry waits at the head.
 
 Clocks
 ------
@@ -595,7 +600,9 @@ five engines with 512-word timeslices. The testbench's ``workload`` run gives 40
 the seed link kept full.
 
 Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road is read only when
-no seed write, no slot's road read and no entry read wants the store. A slot that ends its walk or becomes free while a
+no seed write, no slot's road read and no entry read wants the store. While retired entries are left, a slot whose
+road leaves keeps its placeholder in the ring and waits for its engine's next seed, about 2 x ``ENGINES`` cycles at
+the fullest seed supply, or for the retire pointer to pass the placeholder, instead of reading at the head. A slot that ends its walk or becomes free while a
 retired road is on its way waits for it to leave, which the road link's preference keeps within about ``ENGINES``
 cycles. Their load on the road link is bounded by the seed input: every accepted seed gives one road, and the seed input
 takes at most one seed every two cycles, so on average the road link carries at most 0.5 roads per cycle. At a release
@@ -605,7 +612,7 @@ retired road every four cycles while seed writes come between its reads, so they
 the rings regain room as fast as the seed input can fill them. The burst takes about 2 x 64 / 0.5 = 256 cycles at two
 engines and 5 x 64 = 320 at five, plus the cycles in which no engine has a road ready. The next timeslice's seed writes,
 entry reads and walks' roads go first and lengthen the burst, so this is an estimate, not a bound, and it has not been
-measured in simulation. A burst that lasts past the next release leaves a hole (Engines).
+measured in simulation. While a burst lasts, the entries that slots read stay in the ring as placeholders (Engines).
 
 Each store does three operations per walked seed (its write, its read into a slot and its road read) and two per seed
 that leaves as a retired road. Seeds come round robin, on average at most 0.5 / ``ENGINES`` per engine per cycle, so a
@@ -698,3 +705,11 @@ Changes since the freeze:
        deskew buffer, and a mismatch is counted in ``MARKER_MISMATCHES``.
      - Simulation at the ports found a marker with a wrong number uncounted while its partition's backlog held it
        in the elastic buffer, the only case of a slipped lane number that ``MARKER_MISMATCHES`` did not show.
+   * - An entry that a slot holds inside an engine's ring stays there as a placeholder, which the head and the
+       retire pointer pass and the write pointer steps over when that finds room. A free slot whose placeholder is
+       still in the ring takes the engine's next seed into that entry, or vacates it when no seed comes while
+       entries wait. The ring keeps no hole.
+     - Simulation at the ports found an engine that stopped taking seeds while its store held few: the write pointer
+       stopped at the entry of a long walk, and the entries read between two releases kept their room until the
+       retired roads before them had left (118 of 260 seeds held at four engines while no road left). The
+       ``seed_holds`` run now holds 260 of 260 in each of its holds (Design review, Store placeholders).
