@@ -116,3 +116,8 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 37,padma_hdb,sign-off check (not recorded; split buffer at SRAM clocks on buf_16),-,-,5894.88 x 1140,-0.013,-0.043,-,0,0,top_route.rst
 38,padma_hdb,timing ECO with the late-clock pass at 0.07 ns (ECO extraction),32750,970993,5894.88 x 1140,-0.002,-0.002,0.104,0,0,top_route.rst
 38,padma_hdb,whole sign-off (SIGNOFF PASS),32738,808320,5894.88 x 1140,0.002,0,0.102,0,0,top_route.rst
+39,padma_hdb,timing ECO on the store's placeholders of commit e891c46 (ECO extraction; not signed off),-,-,5894.88 x 1140,0.018,-,0.093,0,0,top_route.rst
+40,padma_hdb,sign-off slack and clocks only (not recorded; engine of commit 749d2b2),-,-,5894.88 x 1140,0.123,0,0.104,0,0,top_route.rst
+41,padma_hdb,timing ECO on the engine of commit 930ac6d (ECO extraction),33889,-,5894.88 x 1140,0.143,0,0.080,0,0,top_route.rst
+41,padma_hdb,whole sign-off (SIGNOFF PASS),33889,826798,5894.88 x 1140,0.240,0,0.086,0,0,top_route.rst
+46,hdb_partition,whole sign-off again on the top's RTL and bench of run 41 (SIGNOFF PASS),18839,470230,1054.56 x 1120,0.048,0,0.030,0,0,partition_route.rst

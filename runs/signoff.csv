@@ -1,7 +1,7 @@
 name,figure,value
 hdb_partition,bench_lookup_latency_cycles,10
 hdb_partition,bench_steps_per_kcycle,408
-hdb_partition,bench_steps_per_kcycle_full_link,444
+hdb_partition,bench_steps_per_kcycle_full_link,442
 hdb_partition,cell_area_um2,470227
 hdb_partition,core_area_um2,1.15233e+06
 hdb_partition,die_area_um2,1.18111e+06
@@ -11,24 +11,24 @@ hdb_partition,hold_slack_ns,0.029663
 hdb_partition,max_delays_ns,4
 hdb_partition,multicycles,3
 hdb_partition,period_ns,6.25
-hdb_partition,power_mw,39.3401
+hdb_partition,power_mw,39.3709
 hdb_partition,setup_slack_ns,0.047669
 hdb_partition,synth_cells,18839
 hdb_partition,timed_endpoints,23000
 hdb_partition,wire_length_um,2.35223e+06
 padma_hdb,bench_lookup_latency_cycles,10
 padma_hdb,bench_steps_per_kcycle,408
-padma_hdb,bench_steps_per_kcycle_full_link,444
-padma_hdb,cell_area_um2,808317
+padma_hdb,bench_steps_per_kcycle_full_link,442
+padma_hdb,cell_area_um2,826798
 padma_hdb,core_area_um2,5.37228e+06
 padma_hdb,die_area_um2,6.72016e+06
 padma_hdb,excepted_endpoints,156
 padma_hdb,exceptions,19
-padma_hdb,hold_slack_ns,0.101971
+padma_hdb,hold_slack_ns,0.085618
 padma_hdb,max_delays_ns,4
 padma_hdb,period_ns,6.25
-padma_hdb,power_mw,193.433
-padma_hdb,setup_slack_ns,0.002496
-padma_hdb,synth_cells,32738
-padma_hdb,timed_endpoints,41878
-padma_hdb,wire_length_um,5.57462e+06
+padma_hdb,power_mw,193.873
+padma_hdb,setup_slack_ns,0.239835
+padma_hdb,synth_cells,33889
+padma_hdb,timed_endpoints,41866
+padma_hdb,wire_length_um,5.59298e+06

@@ -9,16 +9,16 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (top run 38 with partition run 46, 5894.88 x 1140 um), with the seed link column at the
+The whole block, routed (top run 41 with partition run 46, 5894.88 x 1140 um), with the seed link column at the
 west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-**Both levels end SIGNOFF PASS** on the current RTL: partition run 46 and top run 38 each in a whole `signoff run
---record` in the main checkout's build (`runs/signoff/hdb_partition_run46.txt`, `runs/signoff/padma_hdb_run38.txt`).
-Three of the project's own checks fail on them, and one fault stays open (below). No release has been cut from
+**Both levels end SIGNOFF PASS** on the current RTL: partition run 46 and top run 41 each in a whole `signoff run
+--record` in the main checkout's build (`runs/signoff/hdb_partition_run46.txt`, `runs/signoff/padma_hdb_run41.txt`).
+Four of the project's own checks fail on them (below). No release has been cut from
 them: release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last release. The RTL changed after
 partition run 33 and top run 27, the layouts of record of commit e824996 (Padma-HDB specification, section RTL
 freeze):
@@ -36,25 +36,27 @@ freeze):
   `MARKER_MISMATCHES` without starting or changing a release (`make formal-number-check`);
 - in the top, every seed goes through an engine's store, also one without steps, and retired entries leave behind a
   retire pointer while free slots read the open timeslice, so that a stalled road link no longer stops the seed input
-  and a busy seed link no longer drops the sustained rate to 0.30; `ENGINE_MAX_LATENCY` saturates at 255; the APB
+  and a busy seed link no longer drops the sustained rate to 0.30; an entry that a slot holds stays in the ring as a
+  placeholder, so an engine takes a seed whenever fewer than 64 of its entries hold a seed whose road has not left,
+  but for entries that idle slots vacated (Specification, Engines); `ENGINE_MAX_LATENCY` saturates at 255; the APB
   bridge starts a transfer only from its setup phase, so the transfer after a reset's restart window ends OKAY.
 
 The functional changes had the design review's two readings (`doc/design_review.rst`, section Arrivals, fill start
-and engine intake), the number check one (section Deskew number check and store entry states); the arrival number's
+and engine intake), the number check one (section Deskew number check and store entry states), the store's
+placeholders two (section Store placeholders); the arrival number's
 and the lookup port's changes, which keep every output, had their proofs and no reading (sections Arrival number
 loads, Lookup port select and window compare). Each has a test in the benches. The register port's input budget is 3.5 ns, from the top's measured use of it (`doc/constraints.rst`).
 
 - Partition run 46 (`runs/partition_route.rst`): SIGNOFF PASS, 29 checks passed; setup +0.048 ns, hold +0.030 ns
-  (run 44, before the number check: +0.092 ns and +0.070 ns).
-- Top run 38 (`runs/top_route.rst`, on partition run 46's views): SIGNOFF PASS, 30 checks passed, levels among them;
-  setup +0.002 ns, hold +0.102 ns, the partitions' minimum period met. A clock split buffer that drives SRAM clock
-  pins takes the trunk's cell, and the late-clock pass takes up to 80 registers within 0.07 ns of a miss (runs 35
-  to 37: -0.036, -0.032 and -0.013 ns).
-- An engine still stops taking seeds while its store holds few, when a walk holds an old store entry or a release
-  finds retired roads waiting (Specification, Engines): `make bench-seed-holds` fails, the block holding 118, 259 and
-  171 of 260 seeds at four engines in its three holds. A state in flops for each store entry mended it in simulation,
-  but its synthesis took the top logic to 64.7% of its area at the floorplan, over the planned 60% (top run 34), and
-  it is not in the design.
+  (run 44, before the number check: +0.092 ns and +0.070 ns), signed off again on the current top RTL and bench.
+- Top run 41 (`runs/top_route.rst`, on partition run 46's views): SIGNOFF PASS, 30 checks passed, levels among
+  them; setup +0.240 ns, hold +0.086 ns, the partitions' minimum period met. Its synthesis takes 59.8% of the top
+  logic's area at the floorplan (planned 60%, run 38 58.9%). Runs 39 and 40 were the store's change before the
+  design review's fixes.
+- Holds 1 to 3 of the `seed_holds` run pass (`make bench-seed-holds`: 260 of 260 and 132 of 132), but
+  its fourth hold, after walks whose roads leave while no seed comes, holds 257 of 260 and 127 of 132: entries that
+  idle slots vacated keep their room until a pointer reads them (design review S4). A register that lets the next
+  seed take such an entry put the top logic at 60.4% of its area in a trial synthesis, and is not in the design.
 
 The partition's planned clock delays (`flow/hdb_partition/useful_skew.txt`) were made from partition run 36's layout
 (`make useful-skew-list`, the arrival number's registers left out). `make formal` and `make formal-arrival` prove earlier deskew
@@ -68,33 +70,38 @@ figures in `runs/signoff.csv`.
 | Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 444 with the seed link kept busy | bench `workload`, partition run 46 sign-off |
 | Lookup latency, uncontended | <= 10 core cycles | 10; every engine reads 6, 8 and 10 after slot hits, first and second chain entries | bench `latency`, partition run 46 sign-off |
 | Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 46 sign-off |
-| Seeds held while no road leaves | 64 x ENGINES + 4 (260, 132 at two engines) | 118, 259 and 171 of 260; 19, 131 and 83 of 132 | `make bench-seed-holds` (fails) |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 38 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 38 |
+| Seeds held while no road leaves | 64 x ENGINES + 4 (260, 132 at two engines) | 260 of 260 and 132 of 132 in holds 1 to 3; 257 of 260 and 127 of 132 in hold 4 | `make bench-seed-holds` (fails on hold 4) |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 41 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 41 |
 | Partition setup, slow corner | >= 0 | +0.048 ns in func | partition run 46 sign-off |
 | Partition hold | >= 0 | +0.030 ns, both modes | partition run 46 sign-off |
 | Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 46 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | +0.002 ns setup, +0.102 ns hold, both modes, every corner | top run 38 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 46's views) | top run 38 sign-off |
-| Top electrical limits | clean | pass | top run 38 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 38 sign-off |
-| Router violations | 0 | 0 at both levels | runs 46 and 38 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.455 ns, 0.877 ns | `make check-clock-tree`, top run 38 |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.240 ns setup, +0.086 ns hold, both modes, every corner | top run 41 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 46's views) | top run 41 sign-off |
+| Top electrical limits | clean | pass | top run 41 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 41 sign-off |
+| Router violations | 0 | 0 at both levels | runs 46 and 41 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.526 ns, 0.968 ns | `make check-clock-tree`, top run 41 |
 | Partition core_clk skew | <= 0.5 ns | 0.714 ns (0.558 ns at the fast corner) | `make check-clock-tree`, partition run 46 |
-| Flat timing across the hierarchy | >= 0 | met, setup and hold in both modes at both corners | `make check-flat-timing`, runs 38/46 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.038 ns, 0.443 ns, 60 of 60 buses | `make check-gray-skew`, top run 38 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 38/46 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | 63.3% (limit 63%), 52.4% (58.9% as the floorplan counts it) | `make check-utilization`, runs 46 and 38 |
+| Flat timing across the hierarchy | >= 0 | setup -0.000 ns at one endpoint (`scan_out[3]` in func at the slow corner), met elsewhere; hold met in both modes at both corners | `make check-flat-timing`, runs 41/46 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.038 ns, 0.443 ns, 60 of 60 buses | `make check-gray-skew`, top run 41 (`runs/gray_skew.txt`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 41/46 netlists (`runs/four_lane.rst`) |
+| Utilization, synthesized cells | partition 62%, top logic 60% | 63.3% (limit 63%), 53.1% (59.8% as the floorplan counts it) | `make check-utilization`, runs 46 and 41 |
 | Coverage (lines / branches) | >= 90% | partition 98.9% / 98.2%, top 98.9% / 98.3% | sign-off function checks on the current RTL |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 18 of 20 | sign-off function checks on the current RTL |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off function checks on the current RTL |
 
-Open (`signoff/pending`, causes in `runs/`): the seed holds (above; design review E1 and E6); the partition's core_clk
-skew (0.714 ns, limit 0.5), whose earliest registers sit behind clock gates that the tree builder balanced short,
-and with it the block's (0.877 ns, limit 0.8), which the seed input's head register behind its gate also widens; the
+Open (`signoff/pending`, causes in `runs/`): the seed holds' fourth hold (above; design review S4); the partition's
+core_clk skew (0.714 ns, limit 0.5), whose earliest registers sit behind clock gates that the tree builder balanced
+short, and with it the block's (0.968 ns, limit 0.8), whose latest registers are an engine slot's seed fields behind
+their gate; flat timing at `scan_out[3]` (-0.000 ns), whose output budget the flat session counts from the whole
+block's mean clock arrival, 0.24 ns or more earlier than the top's sign-off counts it; the
 partition's utilization at 63.3%, over the 63% allowed, after the number check; the partition's mutants over all
 modules by the top's bench alone (25 of 30), which bind at a release; routing rows with their bounds for
 the CI's layouts. Still weak: the number check counts a correct marker when more than one release waits (design
-review D10), and the `workload` run's first figure at five engines reads 378 steps per 1000 cycles, below 400,
+review D10), a free slot with a placeholder takes the newest seed while older ones wait (design review S2), the top's
+mutant that sets bit 4 of the engine's count of held entries outside the ring survives the sign-off's runs and is
+told apart only by the fourth seed hold's count (design review S5), and the
+`workload` run's first figure at five engines reads 378 steps per 1000 cycles, below 400,
 since that case's seed supply, shared among five engines, leaves their slots short of work (a probe by the design
 review, `make bench-engines BENCH_ENGINES=5 BENCH_ENGINES_RUNS=workload`).
 
@@ -122,7 +129,7 @@ The test command, run by `.ci/run`, is
 
 It runs two lanes side by side. The function lane runs the model's unit tests, the check that the constraints
 notes list every exception, the function checks of `signoff` (design, bench, coverage and mutants) at both
-levels, and the bench's `latency` and `markers` runs at two engines (`make bench-engines`). The layout lane takes the partition to GDS and views and the top level through detailed routing and its
+levels, and the bench's `latency`, `markers` and `store_walks` runs at two engines (`make bench-engines`). The layout lane takes the partition to GDS and views and the top level through detailed routing and its
 ECO stage, then checks the floorplan, the constraints, the routing (DRC, overflow, unrouted nets, slack) and the
 equivalence of the routed netlist to the RTL at each level, and runs `signoff run --early` on each placed level.
 A routing miss passes only where its row in `signoff/pending` bounds it ("at most 60 violations", "at least
@@ -148,8 +155,8 @@ level's verdict and fail unless it is SIGNOFF PASS (the command itself exits 0 o
 `make synth-partition synth-top place-partition place-top cts-partition cts-top route-partition route-top
 final-partition final-top views-partition` for the flow stages, `make handoff` for the hand-off views of both
 levels in `build/handoff/` (listed in `doc/integration.rst`), `make pictures` for the layout pictures,
-`make four-lane-run`, `make bench-seed-holds` (the seed holds at four and two engines, which fail on the current
-engine), `make formal` (the equivalence proof of the deskew buffer's registered late flag, on the buffer of the
+`make four-lane-run`, `make bench-seed-holds` (the seed holds at four and two engines, whose fourth hold fails on
+the current engine), `make formal` (the equivalence proof of the deskew buffer's registered late flag, on the buffer of the
 commit that made it), `make formal-arrival` (the proof of the arrival number's change, likewise), `make
 formal-lookup` (the proof of the lookup port's change), `make formal-number-check` (the proof that the number check
 only adds mismatch pulses), `make eco-partition` and `make eco-top` (the ECO passes alone on a routed database),
