@@ -554,9 +554,10 @@ live entries (about 1,000 random runs in all), and in the whole block.
      - The count of held entries outside the ring had no test: a copy that steps over a held entry without room
        passed every run.
      - minor
-     - Partly: the ``seed_holds`` run's fourth hold, after walks whose roads leave while no seed comes, holds 215
-       of 260 on that copy and 257 on the engine, so it tells them apart only by its count (S4).
-     - ``make bench-seed-holds`` (fourth hold, by its count)
+     - A test: in the ``store_walks`` run's third phase, full walks offered back to back keep both stores full for
+       most of a timeslice, and on that copy three of them end incomplete at the close. The ``seed_holds`` run's
+       fourth hold also holds 215 of 260 on that copy and 257 on the engine (S4).
+     - ``store_walks``, third phase (``make bench-engines``)
    * - S6
      - ``road_urgent`` counted slots that wait for a seed in their own entry, which do not wait for the road.
      - minor

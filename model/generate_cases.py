@@ -127,6 +127,8 @@ RETIRED_OPEN = 200           # lane words that their timeslice stays open
 SHORT_WALKS = 12             # seeds of 2 to 4 steps per engine in the next timeslice
 SHORT_OPEN = 400             # lane words that it stays open
 READY_GAP = 5                # core cycles between single cycles of road_ready high, on average
+ROOM_WALKS = 100             # seeds of 28 to 31 steps per engine, back to back from the open
+ROOM_OPEN = 4350             # lane words that their timeslice stays open
 
 # Uncontended latency as ENGINE_MAX_LATENCY reads it, the core cycles from a request's issue register to its first
 # result in the engine's input register (Padma-HDB interface, APB registers). The latency table of the specification
@@ -1633,7 +1635,8 @@ def store_walks(case):
     """Full walks of one long timeslice, offered from just after its open while road_ready stays high. The stores
     fill and their write pointers reach the entries of the first walks, and after the last seed every walk must
     still complete before the close. Then short walks of a timeslice whose open finds the retired roads of the
-    one before still waiting, with road_ready high about one cycle in five, must all complete."""
+    one before still waiting, with road_ready high about one cycle in five, must all complete. Last, full walks
+    offered back to back keep every store full for most of a timeslice, and all must complete before its close."""
     index = start_index(case)
     index = case.timeslice(1, index, 330, count=HOLD_WORDS)
     opened = release_estimate(case, index)
@@ -1667,11 +1670,36 @@ def store_walks(case):
     case.seeds(1, 5, full_walks(case, RETIRED_WALKS * ENGINES, first=0), ANY, retired_open - 20)
     case.seeds(1, 6, short_seeds, EXACT, short_open - 20)
     sparse_ready(case, short_open, short_close + 20)
+    drained = short_close + 1000
+
+    # Last, timeslice 9 opens with road_ready high and takes ROOM_WALKS seeds of 28 to 31 steps per engine,
+    # offered back to back. The stores hold 64 each about 2 x 64 x ENGINES cycles after the open, before the
+    # first walks end, so from then on the write pointer keeps reaching entries that slots hold while every
+    # entry outside the ring is held, and it must wait there (Engines). The walks need 100 x 29.4 / 6 = 490 steps
+    # per slot, at about 11.4 cycles a step (two engines and 64 words a lane, below the 12.7 of full lane rate)
+    # about 5600 cycles, and every slot stays busy until the store runs dry, whatever the order. The last seed
+    # is taken about 2200 cycles after the open. Timeslice 9 is open for about 5800 cycles. A write pointer that
+    # stepped over held entries without room would mark all six slots, so the oldest 58 seeds per engine wait
+    # at the head behind claims until the last seed, and then each walk vacates its entry and a slot reads and
+    # drops every vacated entry at the head. That costs the slots about 370 cycles, and the last walks end
+    # incomplete.
+    room_since = final_check_cycles(drained)
+    room_seeds = full_walks(case, ROOM_WALKS * ENGINES)
+    index = max(index + 1, start_index(case, room_since))
+    index = case.timeslice(9, index, 330, count=HOLD_WORDS)
+    room_open = release_estimate(case, index)
+    index = case.timeslice(10, index, ROOM_OPEN, count=HOLD_WORDS)
+    room_close = release_estimate(case, index)
+    case.timeslice(11, index, 1, count=0)
+    case.seeds(1, 9, room_seeds, EXACT, room_open + 20)
     case.solve()
     case.final_checks(checked, 1, until=checked)
     case.apb.pop()
     case.op(checked, CLEAR, mcyc(since))
-    case.final_checks(short_close + 1000, 1, since=since)
+    case.final_checks(drained, 1, since=since, until=drained)
+    case.apb.pop()
+    case.op(drained, CLEAR, mcyc(room_since))
+    case.final_checks(room_close + 1500, 1, since=room_since)
 
 
 def sparse_ready(case, start, end):
