@@ -508,7 +508,7 @@ pointer pass placeholders without a read, and a free slot whose placeholder is l
 next seed into that entry, or vacates the entry when no seed comes while others wait. The ring keeps no hole. The
 change takes the top logic to 59.8% of its area at the floorplan (58.9% before, planned 60%; top run 41). Two
 readings, each by a reviewer who had no part in the change, took the requirements and the change; the second was of
-the fixes that the first asked for, and its own fixes (S3 and S6) had no reading. Both worked their cases by hand,
+the fixes that the first asked for, and its own fixes (P3 and P6) had no reading. Both worked their cases by hand,
 in throwaway simulations of the engine alone that checked every road against its seed and every write against the
 live entries (about 1,000 random runs in all), and in the whole block.
 
@@ -521,7 +521,7 @@ live entries (about 1,000 random runs in all), and in the whole block.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - P1
      - A slot whose entry the write pointer had stepped over waited for a seed in that entry once its road left, and
        only the head could pass the entry. Six long walks per engine, then no more seeds: all six slots stood idle
        for 4,299 cycles while 58 seeds waited, and those left incomplete at the close.
@@ -529,20 +529,20 @@ live entries (about 1,000 random runs in all), and in the whole block.
      - The write pointer steps over a held entry only when an entry outside the ring is left that no slot holds,
        and a free slot with a placeholder vacates it when no seed has come for 15 cycles while entries wait.
      - ``store_walks``, first phase (``make bench-engines``)
-   * - S2
+   * - P2
      - While seeds keep coming, a free slot with a placeholder takes the newest seed while older ones wait at the
        head.
      - minor
      - Not fixed: roads may leave in any order, and a slot walks as many seeds either way.
      - documents
-   * - S3
+   * - P3
      - A vacate needed the retire pointer at the head, so while the retired roads of one release drained, every
        slot that read at the head in the next timeslice stood idle once its road left: four of twelve short walks
        left incomplete that the ring before the change completed.
      - serious
      - The retire pointer reads and drops a vacated entry as the head does, so the condition is gone.
      - ``store_walks``, second phase
-   * - S4
+   * - P4
      - A vacated entry keeps its room until a pointer reads it: with the ring full and every slot marked, an engine
        refused seeds for up to 349 cycles while it held 63.
      - minor
@@ -550,20 +550,20 @@ live entries (about 1,000 random runs in all), and in the whole block.
        throwaway run of the engine alone, but its trial synthesis put the top logic at 60.4% of its area, over the
        planned 60%. Stated in the specification, the interface and the integration notes.
      - ``make bench-seed-holds`` (fourth hold: 257 of 260, 127 of 132), which fails on it
-   * - S5
+   * - P5
      - The count of held entries outside the ring had no test: a copy that steps over a held entry without room
        passed every run.
      - minor
      - A test: in the ``store_walks`` run's third phase, full walks offered back to back keep both stores full for
        most of a timeslice, and on that copy three of them end incomplete at the close. The ``seed_holds`` run's
-       fourth hold also holds 215 of 260 on that copy and 257 on the engine (S4).
+       fourth hold also holds 215 of 260 on that copy and 257 on the engine (P4).
      - ``store_walks``, third phase (``make bench-engines``)
-   * - S6
+   * - P6
      - ``road_urgent`` counted slots that wait for a seed in their own entry, which do not wait for the road.
      - minor
      - Taken out.
      - documents
-   * - S7
+   * - P7
      - The interface, the pending list and rows E1 and E6 still gave the old limits.
      - minor
      - Corrected.

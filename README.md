@@ -55,7 +55,7 @@ loads, Lookup port select and window compare). Each has a test in the benches. T
   design review's fixes.
 - Holds 1 to 3 of the `seed_holds` run pass (`make bench-seed-holds`: 260 of 260 and 132 of 132), but
   its fourth hold, after walks whose roads leave while no seed comes, holds 257 of 260 and 127 of 132: entries that
-  idle slots vacated keep their room until a pointer reads them (design review S4). A register that lets the next
+  idle slots vacated keep their room until a pointer reads them (design review P4). A register that lets the next
   seed take such an entry put the top logic at 60.4% of its area in a trial synthesis, and is not in the design.
 
 The partition's planned clock delays (`flow/hdb_partition/useful_skew.txt`) were made from partition run 36's layout
@@ -90,7 +90,7 @@ figures in `runs/signoff.csv`.
 | Coverage (lines / branches) | >= 90% | partition 98.9% / 98.2%, top 98.9% / 98.3% | sign-off function checks on the current RTL |
 | Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off function checks on the current RTL |
 
-Open (`signoff/pending`, causes in `runs/`): the seed holds' fourth hold (above; design review S4); the partition's
+Open (`signoff/pending`, causes in `runs/`): the seed holds' fourth hold (above; design review P4); the partition's
 core_clk skew (0.714 ns, limit 0.5), whose earliest registers sit behind clock gates that the tree builder balanced
 short, and with it the block's (0.968 ns, limit 0.8), whose latest registers are an engine slot's seed fields behind
 their gate; flat timing at `scan_out[3]` (-0.000 ns), whose output budget the flat session counts from the whole
@@ -98,9 +98,10 @@ block's mean clock arrival, 0.24 ns or more earlier than the top's sign-off coun
 partition's utilization at 63.3%, over the 63% allowed, after the number check; the partition's mutants over all
 modules by the top's bench alone (25 of 30), which bind at a release; routing rows with their bounds for
 the CI's layouts. Still weak: the number check counts a correct marker when more than one release waits (design
-review D10), a free slot with a placeholder takes the newest seed while older ones wait (design review S2), the top's
-mutant that sets bit 4 of the engine's count of held entries outside the ring survives the sign-off's runs and is
-told apart only by the fourth seed hold's count (design review S5), and the
+review D10), a free slot with a placeholder takes the newest seed while older ones wait (design review P2), the top's
+mutant that sets bit 4 of the engine's count of held entries outside the ring survives the sign-off's runs, which
+only the third phase of `store_walks` (`make bench-engines`) catches, with about 167 cycles of margin at its close
+(design review P5), and the
 `workload` run's first figure at five engines reads 378 steps per 1000 cycles, below 400,
 since that case's seed supply, shared among five engines, leaves their slots short of work (a probe by the design
 review, `make bench-engines BENCH_ENGINES=5 BENCH_ENGINES_RUNS=workload`).
