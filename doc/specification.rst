@@ -596,7 +596,7 @@ At five engines, a slot of the engine served last thus waits about 12 + 35 + 17 
 are busy 85% of the time. At 12.7 cycles per step that gives 0.40 steps per engine per cycle, which meets the goal
 with little margin. Fewer engines or longer timeslices give more. In simulation with the fullest seed supply, the
 rate was 0.46 at four engines and 0.44 at five with 320-word timeslices, and 0.473, 0.453 and 0.440 at two, four and
-five engines with 512-word timeslices. The testbench's ``workload`` run gives 408 steps per 1000 cycles, and 444 with
+five engines with 512-word timeslices. The testbench's ``workload`` run gives 408 steps per 1000 cycles, and 442 with
 the seed link kept full.
 
 Retired entries cost the walks little time. Free slots read at the head, past them, and a retired road is read only when

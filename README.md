@@ -67,7 +67,7 @@ figures in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 444 with the seed link kept busy | bench `workload`, partition run 46 sign-off |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 442 with the seed link kept busy | bench `workload`, sign-offs of partition run 46 and top run 41 |
 | Lookup latency, uncontended | <= 10 core cycles | 10; every engine reads 6, 8 and 10 after slot hits, first and second chain entries | bench `latency`, partition run 46 sign-off |
 | Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 46 sign-off |
 | Seeds held while no road leaves | 64 x ENGINES + 4 (260, 132 at two engines) | 260 of 260 and 132 of 132 in holds 1 to 3; 257 of 260 and 127 of 132 in hold 4 | `make bench-seed-holds` (fails on hold 4) |
@@ -94,7 +94,8 @@ Open (`signoff/pending`, causes in `runs/`): the seed holds' fourth hold (above;
 core_clk skew (0.714 ns, limit 0.5), whose earliest registers sit behind clock gates that the tree builder balanced
 short, and with it the block's (0.968 ns, limit 0.8), whose latest registers are an engine slot's seed fields behind
 their gate; flat timing at `scan_out[3]` (-0.000 ns), whose output budget the flat session counts from the whole
-block's mean clock arrival, 0.24 ns or more earlier than the top's sign-off counts it; the
+block's mean clock arrival, where the top's sign-off, counting from the top's own registers, has every path at
++0.240 ns or more; the
 partition's utilization at 63.3%, over the 63% allowed, after the number check; the partition's mutants over all
 modules by the top's bench alone (25 of 30), which bind at a release; routing rows with their bounds for
 the CI's layouts. Still weak: the number check counts a correct marker when more than one release waits (design
@@ -142,11 +143,8 @@ follows them in the release flow. Its layouts are not the layouts of record. Det
 whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 44; runs 37 and 39 did not converge
 and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
-since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit d052937 (empty HOME) passed 17 of 18 steps in 35 minutes: the
-partition's route check read hold at the slow corner at -0.013 ns with estimated wires, which no pending row listed
-(run 46 reads -0.017 ns there, and +0.030 ns extracted at sign-off). Its rows now bound it at -0.1 ns, and a trial
-on a clean clone of commit 9cc7b38, "Pending list: the partition's slow-corner hold in the route check ...", passed
-all 18 steps in 30 minutes (the later commit changes only this README). The route check reads slack with wires estimated from the routed database's placement,
+since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit f2139df, "Documents: the store placeholders' review rows take ids of
+their own ...", with an empty HOME, passed all 18 steps in 34 minutes (the later commit changes only documents). The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
