@@ -144,7 +144,7 @@ whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 44
 and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
 since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit f2139df, "Documents: the store placeholders' review rows take ids of
-their own ...", with an empty HOME, passed all 18 steps in 34 minutes (the later commit changes only documents). The route check reads slack with wires estimated from the routed database's placement,
+their own ...", with an empty HOME, passed all 18 steps in 34 minutes (the later commits change only documents and the help text of `make help`). The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
