@@ -212,7 +212,13 @@ module hdb_engine
   logic [SLOTS-1:0]      slot_holds_outside;       // busy, its entry outside the ring
   logic [INDEX_W:0]      held_outside;
   logic                  room_beyond;              // an entry outside the ring that no slot holds
-  logic                  vacate;
+  logic [SLOTS-1:0]      slot_marks_tail;
+  logic [INDEX_W:0]      tail_q;                   // the newest ring entry
+  logic                  let_go;                   // a free slot with a placeholder takes a waiting seed
+  logic                  retract;                  // the newest entry, a placeholder, leaves the ring
+  logic                  tail_read;                // the newest entry, a waiting seed, moves to that slot's
+  logic                  copy_busy;
+  logic                  copy_write;
   logic                  store_write;
   logic                  head_waiting;
 
@@ -220,15 +226,18 @@ module hdb_engine
     assign slot_holds_write[s] = (slot_phase[s] != FREE) & (slot_index[s] == write_q[INDEX_W-1:0]);
     assign slot_marks_head[s] = slot_marked[s] & (slot_index[s] == head_q[INDEX_W-1:0]);
     assign slot_marks_retire[s] = slot_marked[s] & (slot_index[s] == retire_q[INDEX_W-1:0]);
+    assign slot_marks_tail[s] = slot_marked[s] & (slot_index[s] == tail_q[INDEX_W-1:0]);
     assign slot_is_dead[s] = (slot_phase[s] == FREE) & slot_marked[s];
     assign slot_holds_outside[s] = (slot_phase[s] != FREE) & ~slot_marked[s];
   end
 
   // A free slot whose placeholder is still in the ring takes the next seed into that entry, since no pointer
   // could reach the entry otherwise, and only a slot that holds no entry reads at the head. When no seed has
-  // come for 15 cycles while an entry waits at the head and no other slot is free, such a slot vacates its
-  // placeholder instead: a write of the vacated bit, which makes the head or the retire pointer read and drop
-  // the entry when it gets there, and the slot is free.
+  // come for 15 cycles while an entry waits at the head and no other slot is free, such a slot takes the newest
+  // waiting seed instead: it reads the seed, writes it into its own entry and walks it there, and the ring ends
+  // one entry earlier. A placeholder that is the newest entry leaves the ring first, one a cycle, so its slot
+  // then holds the entry outside the ring, or is free if its road has left. Every entry in the ring thus holds
+  // a seed or a slot's placeholder, which takes a seed without a read.
   logic [3:0]            idle_q;                   // cycles without a seed write, while a free slot waits so
   assign ring_full = (write_q - retire_q) == (INDEX_W + 1)'(CANDIDATES);
 
@@ -243,12 +252,16 @@ module hdb_engine
 
   assign room_beyond = ((write_q - retire_q) + held_outside) != (INDEX_W + 1)'(CANDIDATES);
   assign dead_slot = SLOT_W'(lowest_set(16'(slot_is_dead)));
-  assign seed_free = (slot_is_dead != '0) | (~ring_full & (slot_holds_write == '0));
+  assign tail_q = write_q - 1'b1;
+  // No seed is taken from a move's read until its write, so that the moved entry stays as it was read.
+  assign seed_free = ((slot_is_dead != '0) | (~ring_full & (slot_holds_write == '0))) & ~copy_busy;
   assign seed_write = seed_take;
   assign seed_claim = seed_take & (slot_is_dead != '0);
   assign write_skip = ~seed_write & (slot_holds_write != '0) & room_beyond;
-  assign vacate = ~seed_write & (slot_is_dead != '0) & (slot_is_free == '0) & head_waiting & (&idle_q);
-  assign store_write = seed_write | vacate;
+  assign let_go = ~seed_write & ~write_skip & (slot_is_dead != '0) & (slot_is_free == '0) & head_waiting
+                & (&idle_q);
+  assign retract = let_go & (slot_marks_tail != '0);
+  assign store_write = seed_write | copy_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,10 +274,11 @@ module hdb_engine
   end
 
   // READS
-  // One store operation a cycle: a seed write first, then a slot's road, an entry into a slot, and a road of
-  // the oldest retired entry. A slot that took a seed into its own entry reads it before any slot reads at
-  // the head. A road holds the store's read registers until it leaves, so no read starts while one is on its
-  // way or offered. A write leaves the read registers as they are.
+  // One store operation a cycle: a write first, then a slot's road, an entry into a slot, and a road of the
+  // oldest retired entry. A slot that took a seed into its own entry reads it before any slot reads at the
+  // head, and a slot moving the newest seed reads it last. A road holds the store's read registers until it
+  // leaves, so no read starts while one is on its way or offered. A write leaves the read registers as they
+  // are.
   logic                  read1_valid_q;
   read_kind_t            read1_kind_q;
   logic [SLOT_W-1:0]     read1_slot_q;
@@ -274,8 +288,8 @@ module hdb_engine
   logic                  road_busy;
   logic                  road_pending;
   logic                  road_offer;
-  logic                  ring_drop;                // a vacated entry read at the retire pointer
-  logic                  entry_vacated;
+  logic                  read1_copy_q;             // a moved seed on its way
+  logic                  read2_copy_q;
   logic                  read_hold;
   logic [SLOTS-1:0]      slot_wants_road;
   logic [SLOTS-1:0]      slot_claims;
@@ -303,8 +317,7 @@ module hdb_engine
   end
 
   assign road_pending = read2_valid_q & (read2_kind_q != READ_ENTRY);
-  assign ring_drop = road_pending & (read2_kind_q == READ_RING_ROAD) & entry_vacated;
-  assign road_offer = road_pending & ~ring_drop;
+  assign road_offer = road_pending;
   assign road_busy = (read1_valid_q & (read1_kind_q != READ_ENTRY)) | road_pending;
   assign read_hold = road_offer & ~road_take;
   assign head_waiting = (head_q != write_q) & (slot_marks_head == '0);
@@ -319,7 +332,8 @@ module hdb_engine
   assign claim_read = ~store_write & ~road_busy & ~slot_road_read & (slot_claims != '0);
   assign head_read = ~store_write & ~road_busy & ~slot_road_read & ~claim_read & head_waiting
                    & (slot_is_free != '0);
-  assign entry_read = claim_read | head_read;
+  assign tail_read = ~store_write & ~road_busy & ~slot_road_read & ~claim_read & let_go & ~retract;
+  assign entry_read = claim_read | head_read | tail_read;
   assign ring_road_read = ~store_write & ~road_busy & (slot_wants_road == '0) & ~entry_read & retired_waiting;
   assign read_go = slot_road_read | entry_read | ring_road_read;
   assign slot_take = road_take & road_offer & (read2_kind_q == READ_SLOT_ROAD);
@@ -332,6 +346,9 @@ module hdb_engine
     end else if (head_read) begin
       read_kind = READ_ENTRY;
       read_address = head_q[INDEX_W-1:0];
+    end else if (tail_read) begin
+      read_kind = READ_ENTRY;
+      read_address = tail_q[INDEX_W-1:0];
     end else begin
       read_kind = READ_RING_ROAD;
       read_address = retire_q[INDEX_W-1:0];
@@ -346,32 +363,41 @@ module hdb_engine
       read2_valid_q <= 1'b0;
       read2_kind_q <= READ_ENTRY;
       read2_slot_q <= '0;
+      read1_copy_q <= 1'b0;
+      read2_copy_q <= 1'b0;
     end else begin
       read1_valid_q <= read_go;
       read1_kind_q <= read_kind;
-      read1_slot_q <= (slot_road_read || claim_read) ? index_slot : entry_slot;
+      read1_slot_q <= (slot_road_read || claim_read) ? index_slot : tail_read ? dead_slot : entry_slot;
+      read1_copy_q <= tail_read;
       if (!read_hold) begin
         read2_valid_q <= read1_valid_q;
         read2_kind_q <= read1_kind_q;
         read2_slot_q <= read1_slot_q;
+        read2_copy_q <= read1_copy_q;
       end
     end
   end
 
-  // The upper store holds seed bits 95:32, the lower one seed bits 31:0 and the vacated bit above them. A
-  // vacating write changes only that bit, and a seed write clears it.
+  // The upper store holds seed bits 95:32, the lower one seed bits 31:0. A moved seed is written into its
+  // slot's entry in the cycle that loads it.
   logic [INDEX_W-1:0]    store_address;
   logic [63:0]           upper_rdata;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]           lower_rdata;              // bits 63:33 written as zero
+  logic [63:0]           lower_rdata;              // bits 63:32 written as zero
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SEED_W-1:0]     stored_seed;
+  logic [SEED_W-1:0]     store_data;
+
+  assign copy_busy = read1_copy_q | read2_copy_q;
+  assign copy_write = read2_valid_q & read2_copy_q;
+  assign store_data = copy_write ? stored_seed : seed_data;
 
   always_comb begin
-    if (seed_write) begin
+    if (copy_write) begin
+      store_address = slot_index[read2_slot_q];
+    end else if (seed_write) begin
       store_address = seed_claim ? slot_index[dead_slot] : write_q[INDEX_W-1:0];
-    end else if (vacate) begin
-      store_address = slot_index[dead_slot];
     end else begin
       store_address = read_address;
     end
@@ -379,11 +405,10 @@ module hdb_engine
 
   hdb_sram_64x64 u_store_upper (
     .clk     (clk),
-    .enable  (seed_write | read_go),
-    .write   (seed_write),
+    .enable  (store_write | read_go),
+    .write   (store_write),
     .addr    (store_address),
-    .wdata   (seed_data[95:32]),
-    .mask    ('1),
+    .wdata   (store_data[95:32]),
     .rdata_q (upper_rdata)
   );
 
@@ -392,18 +417,16 @@ module hdb_engine
     .enable  (store_write | read_go),
     .write   (store_write),
     .addr    (store_address),
-    .wdata   ({31'd0, vacate, seed_data[31:0]}),
-    .mask    ({32'hffff_ffff, {32{~vacate}}}),
+    .wdata   ({32'd0, store_data[31:0]}),
     .rdata_q (lower_rdata)
   );
 
   assign stored_seed = {upper_rdata, lower_rdata[31:0]};
-  assign entry_vacated = lower_rdata[32];
 
   // RING POINTERS
   // A close retires every waiting entry: the head moves to the write pointer. A seed written with its timeslice
   // closed comes before any seed of the next timeslice, so it joins the retired entries the same way. Between
-  // the retire pointer and the head, every entry that is not a placeholder is retired or vacated, and an entry
+  // the retire pointer and the head, every entry that is not a placeholder is retired, and an entry
   // read at the head leaves the ring only when the retire pointer stands there as well.
   logic [INDEX_W:0]      write_after;
   logic                  head_step;
@@ -412,10 +435,17 @@ module hdb_engine
   logic                  retire_event;
   logic                  leaves_ring;              // the entry at the head leaves with it
 
-  assign write_after = write_q + (INDEX_W + 1)'((seed_write & ~seed_claim) | write_skip);
+  always_comb begin
+    if (retract || tail_read) begin
+      write_after = tail_q;
+    end else begin
+      write_after = write_q + (INDEX_W + 1)'((seed_write & ~seed_claim) | write_skip);
+    end
+  end
+
   assign head_step = head_read | head_pass;
   assign leaves_ring = retire_q == head_q;
-  assign retire_step = ring_take | ring_drop | (slot_marks_retire != '0) | (leaves_ring & head_step);
+  assign retire_step = ring_take | (slot_marks_retire != '0) | (leaves_ring & head_step);
   assign retire_after = retire_q + (INDEX_W + 1)'(retire_step);
   assign retire_event = close | (seed_write & seed_retired);
 
@@ -822,7 +852,8 @@ module hdb_engine
 
     assign heading = head_read & (entry_slot == SLOT_W'(s));
     assign claiming = seed_claim & (dead_slot == SLOT_W'(s));
-    assign entering = heading | (claim_read & (claim_slot == SLOT_W'(s)));
+    assign entering = heading | (claim_read & (claim_slot == SLOT_W'(s)))
+                    | (tail_read & (dead_slot == SLOT_W'(s)));
     assign loading = entry_load & (read2_slot_q == SLOT_W'(s));
     assign starting = start_go & (start_slot == SLOT_W'(s));
     assign windowing = window_valid_q & (window_slot_q == SLOT_W'(s));
@@ -839,7 +870,7 @@ module hdb_engine
       end else if (claiming) begin
         phase_q <= CLAIM;
       end else if (loading) begin
-        phase_q <= entry_vacated ? FREE : READY;
+        phase_q <= READY;
       end else if (starting) begin
         phase_q <= start_road ? ROAD : WINDOW;
       end else if (windowing) begin
@@ -857,8 +888,7 @@ module hdb_engine
         marked_q <= 1'b0;
       end else if (write_skip && slot_holds_write[s]) begin
         marked_q <= 1'b1;
-      end else if (slot_marks_retire[s] || (vacate && dead_slot == SLOT_W'(s))
-                   || (loading && entry_vacated)) begin
+      end else if (slot_marks_retire[s] || (retract && slot_marks_tail[s])) begin
         marked_q <= 1'b0;
       end else if (heading) begin
         marked_q <= ~leaves_ring;

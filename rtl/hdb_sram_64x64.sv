@@ -5,7 +5,6 @@ module hdb_sram_64x64 (
   input  logic        write,
   input  logic [5:0]  addr,
   input  logic [63:0] wdata,
-  input  logic [63:0] mask,
   output logic [63:0] rdata_q
 );
 
@@ -20,7 +19,7 @@ module hdb_sram_64x64 (
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_rdata),
-    .A_BM        (mask),
+    .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),
