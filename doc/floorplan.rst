@@ -99,6 +99,13 @@ west of the stack and the 120 um lookup column, and it sets the partition's widt
 60% of its free area rather than 62%. The top logic's least width is one 64x64 SRAM with its halos and a 100 um
 link column on each side.
 
+The table counts 10 um halos on every side. In the top logic each 64x64 SRAM now keeps 10 um free only on its pin
+side, which faces its pair's channel, and 2 um on its other three sides, as far as the rows reach around every
+macro (``SRAM_HALO`` and ``SRAM_SIDE_HALO`` in ``flow/padma_hdb/config.mk``). That leaves the top logic 1,174,926 um2
+of free row area where the 10 um keep-outs left 1,121,888 um2. The synthesized cells of commit 9aac3cc's RTL, whose
+engines move seeds into their slots' entries, take 683,704 um2 with their scan twins: 58.2% of the new free area (the
+CI's floorplan check on a trial placement on partition run 46's views), and 60.9% of the old.
+
 Scan flops, the clock trees and timing repair add about 30% to the synthesized cell area.
 
 Partition

@@ -336,8 +336,23 @@ def check_utilization(report, args, layout, masters, settings):
                 f"{placed_area:.0f} um2, {100.0 * (placed_area / with_twins - 1):+.1f}% over synthesis), reported only")
 
 
+# An SRAM's pins lie on its south edge unflipped (R0) and on its north edge when flipped about the x axis (MX)
+SRAM_PIN_SIDES = {"R0": "south", "MX": "north"}
+
+
+# The keep-out around an SRAM: SRAM_HALO on its pin side, SRAM_SIDE_HALO on its other three sides
+def sram_keep_out(item, halo, side_halo):
+    pin_side = SRAM_PIN_SIDES.get(item["orientation"])
+    if pin_side is None:
+        raise CheckError(f"SRAM in orientation {item['orientation']}, whose pin side is not known")
+    widths = {side: side_halo for side in ("west", "south", "east", "north")}
+    widths[pin_side] = halo
+    return grown(item["box"], widths["west"], widths["south"], widths["east"], widths["north"])
+
+
 def check_keep_outs(report, layout, masters, settings):
     halo = number_setting(settings, "SRAM_HALO")
+    side_halo = number_setting(settings, "SRAM_SIDE_HALO")
     placer_halo = setting(settings, "MACRO_PLACE_HALO").split()
     core = core_of(layout)
     faults = []
@@ -348,14 +363,13 @@ def check_keep_outs(report, layout, masters, settings):
     if not srams:
         raise CheckError("no SRAM in the DEF")
     hard = [item["box"] for item in layout["blockages"] if not item["soft"]]
+    keep_outs = []
     for name in srams:
-        box = layout["components"][name]["box"]
-        ring = clipped(grown(box, halo, halo, halo, halo), core)
+        ring = clipped(sram_keep_out(layout["components"][name], halo, side_halo), core)
+        keep_outs.append((name, ring))
         if not any(contains(blockage, ring) for blockage in hard):
-            faults.append(f"{name}: no placement blockage covers it with its {halo:g} um halo")
+            faults.append(f"{name}: no placement blockage covers it with its keep-out")
 
-    keep_outs = [(name, clipped(grown(layout["components"][name]["box"], halo, halo, halo, halo), core))
-                 for name in srams]
     keep_outs += [(name, item["box"]) for name, item in layout["components"].items()
                   if item["master"] == PARTITION_MASTER]
     keep_outs += [("placement blockage", box) for box in hard]
@@ -368,7 +382,8 @@ def check_keep_outs(report, layout, masters, settings):
                 inside.append(f"{name} ({item['master']}) inside the keep-out of {owner}")
                 break
     report.line(not faults and not inside, "keep_outs",
-                f"{len(srams)} SRAMs with halo {halo:g} um, {len(faults)} faults, {len(inside)} cells inside keep-outs",
+                f"{len(srams)} SRAMs with halos of {halo:g} um on the pin side and {side_halo:g} um elsewhere, "
+                f"{len(faults)} faults, {len(inside)} cells inside keep-outs",
                 faults + inside)
 
 

@@ -33,6 +33,7 @@ export LANE_PIN_LAYER = Metal2
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hdb_partition/macros.tcl
 export SRAM_HALO = 10
+export SRAM_SIDE_HALO = $(SRAM_HALO)
 # A channel carries about 190 wires of its SRAM out at its east end, on Metal3 and Metal5.
 export SRAM_CHANNEL = 100
 # Logic on both sides of the SRAM rows, so that every channel opens at both ends

@@ -45,7 +45,10 @@ export NORTH_PIN_PITCH = 4
 
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/padma_hdb/srams.tcl
+# Keep-outs: 10 um on an SRAM's pin side, where its wires leave, and 2 um on its other sides, as far as the
+# rows reach anyway.
 export SRAM_HALO = 10
+export SRAM_SIDE_HALO = 2
 # An engine's channel carries about 1,070 wires out at its ends (run 12 at 80 um had 705 tracks)
 export SRAM_CHANNEL = 125
 export SRAM_BACK_GAP = 20

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/scan.tcl
 
 set block [ord::get_db_block]
 set halo $::env(SRAM_HALO)
+set side $::env(SRAM_SIDE_HALO)
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -16,7 +17,7 @@ foreach inst [$block getInsts] {
   if {[$master getName] == "hdb_partition"} {
     set partition_width $width
   } elseif {[$master isBlock]} {
-    set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+    set macro_area [expr {$macro_area + ($width + 2 * $side) * ($height + $halo + $side)}]
   } else {
     # A flop counts at the size of its scan twin, which replaces it after the floorplan.
     if {[dict exists $::scan_twins [$master getName]]} {

@@ -21,8 +21,9 @@ foreach {lower upper} $srams {
 set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 set halo $::env(SRAM_HALO)
+set side $::env(SRAM_SIDE_HALO)
 set x [expr {($west_end + $east_start - $sram_width) / 2}]
-set y [expr {$core_bottom + $halo}]
+set y [expr {$core_bottom + $side}]
 foreach {lower upper} $pairs {
   place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX
   set y [expr {$y + $sram_height + $::env(SRAM_CHANNEL)}]
@@ -30,6 +31,9 @@ foreach {lower upper} $pairs {
   set y [expr {$y + $sram_height + $::env(SRAM_BACK_GAP)}]
   foreach inst [list $lower $upper] {
     $inst setPlacementStatus FIRM
-    keep_out_around $inst $halo $halo $halo $halo
   }
+  # KEEP-OUTS
+  # The full halo on the pin side, which faces the pair's channel, and the side halo elsewhere
+  keep_out_around $lower $side $side $side $halo
+  keep_out_around $upper $side $halo $side $side
 }
