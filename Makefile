@@ -559,7 +559,7 @@ help:
 	@echo "make model       protocol model checks (outside CI)"
 	@echo "make four-lane-run  four-lane skew run on the RTL and the routed netlists (outside CI)"
 	@echo "make bench-engines  the bench's latency, markers and store_walks runs at ENGINES = 2"
-	@echo "make bench-seed-holds  the seed_holds run at ENGINES = 4 and 2 (outside CI)"
+	@echo "make bench-seed-holds  the seed_holds run at ENGINES = 4 and 2"
 	@echo "make formal      proof of the deskew buffer's registered late flag (outside CI)"
 	@echo "make formal-arrival  proof of the deskew buffer's arrival number loads (outside CI)"
 	@echo "make formal-lookup  proof of the lookup port's bank select, window compare and pool request (outside CI)"

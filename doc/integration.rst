@@ -311,9 +311,8 @@ Lanes and timeslices
   closes, its seeds still waiting in a store and its walks that the close cuts short leave with the ``incomplete``
   flag. Walks that ended before the close and seeds without steps leave complete.
 * While no road leaves, the block keeps taking seeds until its engines are full, 64 x ``ENGINES`` + 4 accepted
-  seeds at the pins (260 with four engines), also while long walks keep old store entries and while retired roads
-  of an earlier release still wait. Store entries that idle slots vacated before the roads stopped keep their room
-  until their engine reads them, and the count is lower by those (Interface, Seed timing).
+  seeds at the pins (260 with four engines), also while long walks keep old store entries, while retired roads
+  of an earlier release still wait, and after roads have left while no seed came (Interface, Seed timing).
 
 Power
 -----

@@ -253,9 +253,9 @@ roads leave.
 
 An engine takes a seed whenever fewer than 64 of its store's entries hold a seed whose road has not left, however long
 a walk keeps an old entry and whether or not retired roads of an earlier release still wait in it (Specification,
-Engines). Each held entry that the store's write pointer steps over delays the next seed by one cycle. An entry that
-an idle slot has vacated keeps its room until the head or the retire pointer reads it, and until then its engine may
-refuse seeds while it holds fewer than 64. Entries are vacated only after roads have left.
+Engines), and however long no road leaves. Each held entry that the store's write pointer steps over delays the next
+seed by one cycle, and an engine takes no seed for up to three cycles while one of its slots moves a waiting seed
+into its own entry.
 
 APB registers
 -------------

@@ -372,23 +372,24 @@ and an entry leaves the ring when the retire pointer passes it.
 
 A slot whose road has left while its placeholder is still in the ring does not read at the head. It takes the next
 seed that its engine is given into that entry and reads it from there. When no seed has come for 15 cycles while an
-entry waits at the head and no other slot is free, the slot vacates its placeholder instead. A masked write sets a
-flag beside the entry's seed bits 31:0, the head or the retire pointer reads and drops the entry when it gets there,
-and the slot is free. Between the retire pointer and the head every entry is thus retired, vacated or a
-placeholder.
+entry waits at the head and no slot is free without a placeholder, such a slot takes the newest ring entry instead.
+If that entry is a placeholder, it leaves the ring first: the write pointer steps back over it, and its slot then
+holds it outside the ring, or is free if its road has left; one such step a cycle. If it is a waiting seed, the slot
+reads it, the write pointer steps back over it, and the slot writes the seed into its own entry in the cycle that
+loads it and walks it there. The engine takes no seed from that read until that write. Between the retire pointer
+and the head every entry is thus retired or a placeholder.
 
-Every entry of a store holds a seed whose road has not left, belongs to a slot, has been vacated, or lies outside the
-ring, where the write pointer reaches it. A seed is written when the engine has a free slot with a placeholder, or
-when the ring has fewer than 64 entries from the retire pointer to the write pointer and no slot holds the entry at
-the write pointer. An engine therefore takes a seed whenever fewer than 64 of its entries hold a seed whose road has
-not left, one cycle later for each held entry that the write pointer steps over, and holds at most 64 seeds, those
-in its slots included. Vacated entries are the exception: each keeps its room until a pointer reads it, and for
-that time the engine may refuse seeds while it holds fewer than 64. While no road leaves, no slot is left with a
-placeholder and no candidate, so nothing is vacated.
+Every entry of a store holds a seed whose road has not left, belongs to a slot, or lies outside the ring, where the
+write pointer reaches it. A seed is written when the engine has a free slot with a placeholder, or when the ring has
+fewer than 64 entries from the retire pointer to the write pointer and no slot holds the entry at the write pointer.
+An engine therefore takes a seed whenever fewer than 64 of its entries hold a seed whose road has not left, one
+cycle later for each held entry that the write pointer steps over and up to three cycles later while a seed moves,
+and holds at most 64 seeds, those in its slots included. This holds also while no road leaves for any time: a slot's
+placeholder takes a seed without a read.
 
-The store does one operation a cycle, in this order: a seed write, a road read for a slot whose walk has ended, an
-entry read into a slot (a slot's own entry first, then the head), and a road read at the retire pointer. A
-vacating write takes the store's cycle as a seed write does. A road holds the store's read registers from its read
+The store does one operation a cycle, in this order: a write (a moved seed, then a seed from the link), a road read
+for a slot whose walk has ended, an entry read into a slot (a slot's own entry first, then the head, then the newest
+waiting seed that a slot moves), and a road read at the retire pointer. A road holds the store's read registers from its read
 until the road output takes it, and no read starts meanwhile. With a seed write between, one engine thus sends a road
 every four cycles at most, every three without. A write leaves the read registers as they are.
 
@@ -707,8 +708,8 @@ Changes since the freeze:
        in the elastic buffer, the only case of a slipped lane number that ``MARKER_MISMATCHES`` did not show.
    * - An entry that a slot holds inside an engine's ring stays there as a placeholder, which the head and the
        retire pointer pass and the write pointer steps over when that finds room. A free slot whose placeholder is
-       still in the ring takes the engine's next seed into that entry, or vacates it when no seed comes while
-       entries wait. The ring keeps no hole.
+       still in the ring takes the engine's next seed into that entry, or moves the newest waiting seed into it when
+       no seed comes while entries wait. The ring keeps no hole.
      - Simulation at the ports found an engine that stopped taking seeds while its store held few: the write pointer
        stopped at the entry of a long walk, and the entries read between two releases kept their room until the
        retired roads before them had left (118 of 260 seeds held at four engines while no road left). The

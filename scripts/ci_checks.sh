@@ -37,6 +37,7 @@ function_lane() {
   step partition_function signoff_only hdb_partition lock,design,bench,coverage,mutants build/ci/signoff_partition
   step top_function signoff_only padma_hdb lock,design,bench,coverage,mutants build/ci/signoff_top
   step bench_engines make bench-engines
+  step bench_seed_holds make bench-seed-holds
 }
 
 # LAYOUT
@@ -76,4 +77,4 @@ failed=$(cat "$LOGS"/*.results | grep -c '^FAIL')
 echo
 [ "$failed" -eq 0 ] || echo "failed steps: $(grep '^FAIL' "$LOGS"/*.results | awk '{print $2}' | tr '\n' ' ')"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
