@@ -257,9 +257,9 @@ module hdb_engine
   assign seed_free = ((slot_is_dead != '0) | (~ring_full & (slot_holds_write == '0))) & ~copy_busy;
   assign seed_write = seed_take;
   assign seed_claim = seed_take & (slot_is_dead != '0);
-  assign write_skip = ~seed_write & (slot_holds_write != '0) & room_beyond;
-  assign let_go = ~seed_write & ~write_skip & (slot_is_dead != '0) & (slot_is_free == '0) & head_waiting
-                & (&idle_q);
+  // A move or a retract goes before a step over a held entry, which a retract would otherwise undo.
+  assign let_go = ~seed_write & (slot_is_dead != '0) & (slot_is_free == '0) & head_waiting & (&idle_q);
+  assign write_skip = ~seed_write & ~let_go & (slot_holds_write != '0) & room_beyond;
   assign retract = let_go & (slot_marks_tail != '0);
   assign store_write = seed_write | copy_write;
 
@@ -799,6 +799,7 @@ module hdb_engine
   // SLOTS
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                  heading;
+    logic                  moving;
     logic                  claiming;
     logic                  entering;
     logic                  loading;
@@ -852,8 +853,8 @@ module hdb_engine
 
     assign heading = head_read & (entry_slot == SLOT_W'(s));
     assign claiming = seed_claim & (dead_slot == SLOT_W'(s));
-    assign entering = heading | (claim_read & (claim_slot == SLOT_W'(s)))
-                    | (tail_read & (dead_slot == SLOT_W'(s)));
+    assign moving = tail_read & (dead_slot == SLOT_W'(s));
+    assign entering = heading | moving | (claim_read & (claim_slot == SLOT_W'(s)));
     assign loading = entry_load & (read2_slot_q == SLOT_W'(s));
     assign starting = start_go & (start_slot == SLOT_W'(s));
     assign windowing = window_valid_q & (window_slot_q == SLOT_W'(s));
@@ -1050,7 +1051,7 @@ module hdb_engine
       end else begin
         if (claiming) begin
           retired_q <= seed_retired | close;
-        end else if (heading) begin
+        end else if (heading || moving) begin
           retired_q <= close;
         end else begin
           retired_q <= retired_q | close;
