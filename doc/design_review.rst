@@ -505,8 +505,9 @@ Store placeholders
 An engine's store keeps each entry that a slot holds inside the ring as a placeholder, marked in that slot
 (Specification, Engines). The write pointer steps over a held entry when that finds room, the head and the retire
 pointer pass placeholders without a read, and a free slot whose placeholder is left in the ring takes its engine's
-next seed into that entry, or vacates the entry when no seed comes while others wait. The ring keeps no hole. The
-change takes the top logic to 59.8% of its area at the floorplan (58.9% before, planned 60%; top run 41). Two
+next seed into that entry. When no seed comes while others wait, it vacated the entry when the rows below were
+written; it now moves the newest waiting seed into it (section Store seed moves). The ring keeps no hole. The
+change took the top logic to 59.8% of its area at the floorplan (58.9% before, planned 60%; top run 41). Two
 readings, each by a reviewer who had no part in the change, took the requirements and the change; the second was of
 the fixes that the first asked for, and its own fixes (P3 and P6) had no reading. Both worked their cases by hand,
 in throwaway simulations of the engine alone that checked every road against its seed and every write against the
@@ -546,10 +547,9 @@ live entries (about 1,000 random runs in all), and in the whole block.
      - A vacated entry keeps its room until a pointer reads it: with the ring full and every slot marked, an engine
        refused seeds for up to 349 cycles while it held 63.
      - minor
-     - Not fixed: a register that lets the next seed take the vacated entry cut such refusals to 5 cycles in a
-       throwaway run of the engine alone, but its trial synthesis put the top logic at 60.4% of its area, over the
-       planned 60%. Stated in the specification, the interface and the integration notes.
-     - ``make bench-seed-holds`` (fourth hold: 257 of 260, 127 of 132), which fails on it
+     - Fixed later: no entry is vacated; the slot moves the newest waiting seed into its own entry (section Store
+       seed moves).
+     - ``make bench-seed-holds`` (fourth hold: 257 of 260 and 127 of 132 before, 260 and 132 now)
    * - P5
      - The count of held entries outside the ring had no test: a copy that steps over a held entry without room
        passed every run.
@@ -569,10 +569,68 @@ live entries (about 1,000 random runs in all), and in the whole block.
      - Corrected.
      - documents
 
-What was run on the change as it stands: ``make bench-seed-holds`` (holds 1 to 3 hold 260 of 260 and 132 of 132,
-the fourth 257 and 127), ``make bench-engines`` (latency, markers and both phases of ``store_walks`` at two engines),
-the sign-off's function checks at both levels, and ``make bench-engines BENCH_ENGINES=5
+What was run on the change as it stood then: ``make bench-seed-holds`` (holds 1 to 3 hold 260 of 260 and 132 of
+132, the fourth 257 and 127), ``make bench-engines`` (latency, markers and both phases of ``store_walks`` at two
+engines), the sign-off's function checks at both levels, and ``make bench-engines BENCH_ENGINES=5
 BENCH_ENGINES_RUNS=workload``, which reads 378 as before.
+
+Store seed moves
+----------------
+
+A free slot whose placeholder is still in the ring no longer vacates it. When no seed has come for 15 cycles while
+an entry waits at the head and no slot is free without a placeholder, it moves the newest waiting seed into its own
+entry and walks it there, and the ring ends one entry earlier; a placeholder that is the newest entry leaves the
+ring first (Specification, Engines). Every entry in the ring then holds a seed or a slot's placeholder, which takes a
+seed without a read, so an engine takes a seed whenever fewer than 64 of its entries hold a seed whose road has not
+left, also while no road leaves. The vacated bit and the SRAM's bit-mask input are gone. Synthesis puts the top's
+cells at 683,704 um2 with their scan twins (670,297 before): 58.2% of the top logic's free area with its SRAMs'
+keep-outs narrowed to 2 um on the sides without pins (60.9% with the old keep-outs, over the planned 60%; Floorplan
+and area budget). Throwaway trials that kept registers of spare placeholder marks instead, of the old free area:
+60.4% with one mark, whose slots idled while retired roads drained and at the end of a full store (``store_walks``'
+second and third phases failed), and 62.8% with six, which passed.
+
+One reading by a reviewer who had no part in the change took the requirements and the change, worked its cases by
+hand and in throwaway runs of the engine alone that followed every move, checked each copy write's seed and entry,
+and measured refusals and slot idle time against the engine before the change (about 80 runs), and ran the seed
+holds' fourth hold with three other draws of the generator at two, four and five engines (132, 260 and 324 held in
+every run). Its fixes (M1 and M2) had no second reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A slot whose last walk a close had cut short kept its retired flag, so the seed of the open timeslice that it
+       moved left at once as an incomplete road with no step: 15 such roads in 7 of 48 random runs of the engine
+       alone, none before the change.
+     - serious
+     - A move clears the slot's retired flag, as a read at the head does.
+     - ``store_walks`` (``make bench-engines``), see the testbench notes
+   * - M2
+     - A retract of a busy slot's placeholder put the write pointer back on that slot's entry, which the next
+       cycle's step over a held entry marked again; the two alternated while a dead slot idled with seeds waiting,
+       up to 656 cycles with seeds stopped (at most 44 before the change).
+     - serious
+     - A move or a retract goes before the step over a held entry. The review's copy with the fix idled at most 42
+       cycles.
+     - ``store_walks`` (``make bench-engines``), see the testbench notes
+   * - M3
+     - The specification still described vacated entries, and gave no refusal for a move: an engine refuses seeds
+       for two cycles a move, three for two moves in a row (at most 6 cycles in the review's runs, from six held
+       entries stepped over in a row, against up to 941 cycles before the change).
+     - minor
+     - Corrected, with the move's refusal stated.
+     - documents
+
+Not checked by the review: the reactive form of the fourth hold's input (the generator's timed form was run),
+the faults at the block's ports (both were shown with the engine alone), ``road_urgent``, which does not count a
+slot with a placeholder that waits to move a seed (so the road link may serve that engine later than before the
+change; reasoned, not shown), coverage, mutants, netlist simulation and proofs.
 
 Lookup port select and window compare
 -------------------------------------

@@ -7,9 +7,10 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The layouts of the current RTL are partition run 44 and top run 33, both signed off (SIGNOFF
-PASS at each level) but not released; section Since release 1.0 gives what changed, and Open items lists what
-stays open on them. Each figure names its run.
+names a later run. The last layouts, partition run 46 and top run 41, are of the RTL before the engines' seed moves
+(commit e7ecb8a), both signed off (SIGNOFF PASS at each level) but not released; the engines' seed moves and the
+top's narrower SRAM keep-outs are not laid out yet. Section Since release 1.0 gives what changed, and Open items
+lists what stays open. Each figure names its run.
 
 Outline and pins
 ----------------
@@ -484,35 +485,35 @@ the final DEF), so the minimum period that they give the top is the partition's 
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 46 and top run 38:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 46 and top run 41:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - seeds held while no road leaves
-     - 118, 259 and 171 of 260 at four engines, 19, 131 and 83 of 132 at two, where 64 x ``ENGINES`` + 4 are
-       specified (``make bench-seed-holds``); the limit is stated above and in the interface's Seed timing
    * - partition ``core_clk`` skew
      - 0.714 ns at the slow corner, 0.558 ns at the fast (at most 0.5), the earliest registers behind clock gates
        (``make check-clock-tree``, partition run 46)
    * - block ``core_clk`` skew
-     - 0.877 ns at the slow corner (at most 0.8), insertion 3.455 ns, from partition 3's gated insert register at
-       2.578 ns to the seed input's gated head register at 3.455 ns (``make check-clock-tree``, top run 38)
+     - 0.968 ns at the slow corner (at most 0.8), insertion 3.526 ns, from partition 0's gated insert register at
+       2.557 ns to engine 2's gated slot seed registers at 3.526 ns (``make check-clock-tree``, top run 41)
+   * - flat timing across the hierarchy
+     - setup -0.000 ns at ``scan_out[3]`` in func at the slow corner, whose output budget the flat session counts from
+       the whole block's mean clock arrival (``make check-flat-timing``, runs 41 and 46)
    * - partition utilization
      - 63.3% of the free row area in synthesized cells with their scan twins (planned 62%, allowed 63%)
        (``make check-utilization``, partition run 46)
    * - routing
-     - 0 gcell edges short after global routing at both levels (partition run 46, top run 38); detailed routing ends
+     - 0 gcell edges short after global routing at both levels (partition run 46, top run 41); detailed routing ends
        with 0 violations; each route row holds a bound for the CI's layouts
    * - CI routing time
      - partition runs 20 to 46 took 16.6 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did
        not converge and were stopped. The CI bounds it to an hour, as the release flow does, and a CI layout may
        still stop with violations left.
 
-Closed on partition run 46 and top run 38 (both SIGNOFF PASS): flat timing across the hierarchy, met in both modes
-at both corners. Closed on partition run 44 and top run 33: the partition's setup after the RTL changes, and with it
+Flat timing across the hierarchy was met in both modes at both corners on partition run 46 with top run 38, and
+misses on top run 41 as above. Closed on partition run 44 and top run 33: the partition's setup after the RTL changes, and with it
 the partitions' minimum period at the top and the top's levels check.
 
 Closed since release 1.0, on the layouts of commit e824996: the partition's setup and with it its sign-off (partition

@@ -254,8 +254,8 @@ roads leave.
 An engine takes a seed whenever fewer than 64 of its store's entries hold a seed whose road has not left, however long
 a walk keeps an old entry and whether or not retired roads of an earlier release still wait in it (Specification,
 Engines), and however long no road leaves. Each held entry that the store's write pointer steps over delays the next
-seed by one cycle, and an engine takes no seed for up to three cycles while one of its slots moves a waiting seed
-into its own entry.
+seed by one cycle, and an engine takes no seed for two cycles while one of its slots moves a waiting seed into its
+own entry, and for one more for each slot that moves one right after it.
 
 APB registers
 -------------

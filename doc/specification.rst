@@ -383,8 +383,8 @@ Every entry of a store holds a seed whose road has not left, belongs to a slot, 
 write pointer reaches it. A seed is written when the engine has a free slot with a placeholder, or when the ring has
 fewer than 64 entries from the retire pointer to the write pointer and no slot holds the entry at the write pointer.
 An engine therefore takes a seed whenever fewer than 64 of its entries hold a seed whose road has not left, one
-cycle later for each held entry that the write pointer steps over and up to three cycles later while a seed moves,
-and holds at most 64 seeds, those in its slots included. This holds also while no road leaves for any time: a slot's
+cycle later for each held entry that the write pointer steps over, two cycles later while a slot moves a seed and
+one more for each slot that moves one right after it, and holds at most 64 seeds, those in its slots included. This holds also while no road leaves for any time: a slot's
 placeholder takes a seed without a read.
 
 The store does one operation a cycle, in this order: a write (a moved seed, then a seed from the link), a road read
