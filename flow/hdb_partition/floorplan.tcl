@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/scan.tcl
 
 set block [ord::get_db_block]
 set halo $::env(SRAM_HALO)
+set pin_halo $::env(SRAM_PIN_HALO)
 set cell_area 0.0
 set macro_area 0.0
 set widest_macro 0.0
@@ -14,7 +15,7 @@ foreach inst [$block getInsts] {
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+    set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + $halo + $pin_halo)}]
     set widest_macro [expr {max($widest_macro, $width)}]
   } else {
     # A flop counts at the size of its scan twin, which replaces it after the floorplan.

@@ -26,11 +26,16 @@ foreach inst $stack {
 }
 
 # KEEP-OUTS
-# A halo on every side of each SRAM, widened on the east side to the gap that separates the rows from
-# the lookup column.
+# The south edge, which holds every pin, keeps SRAM_PIN_HALO for the channel's wires into the pins,
+# and its rows go too, so that no cell or rail stands there. The other three edges keep SRAM_HALO,
+# which the tapcell step's row cut matches.
 set halo $::env(SRAM_HALO)
+set pin_halo $::env(SRAM_PIN_HALO)
 foreach inst $stack {
-  keep_out_around $inst $halo $halo $halo $halo
+  keep_out_around $inst $halo $pin_halo $halo $halo
+  set box [$inst getBBox]
+  cut_rows_in [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $pin_halo}] \
+    [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [ord::dbu_to_microns [$box yMin]]
 }
 
 # READ REGISTERS
@@ -42,7 +47,7 @@ foreach inst $stack {
   set box [$inst getBBox]
   set x1 [$box xMin]
   set x2 [$box xMax]
-  set y2 [expr {[$box yMin] - [ord::microns_to_dbu $halo]}]
+  set y2 [expr {[$box yMin] - [ord::microns_to_dbu $pin_halo]}]
   set y1 [expr {$y2 - [ord::microns_to_dbu $::env(SRAM_READ_DEPTH)]}]
   set name "[$inst getName]_read"
   set region [odb::dbRegion_create $block $name]
