@@ -320,9 +320,10 @@ def check_utilization(report, args, layout, masters, settings):
     lef_masters = {key: (value["width"], value["height"], [value["class"]]) for key, value in masters.items()}
     _, with_twins, synthesized_cells = utilization.netlist_area(args.netlist, args.level, lef_masters, twins)
     figure = 100.0 * with_twins / free
-    report.line(abs(figure - args.utilization) <= args.tolerance, "utilization",
+    report.line(figure <= args.utilization + args.tolerance, "utilization",
                 f"{figure:.1f}% ({synthesized_cells} synthesized cells, {with_twins:.0f} um2 with scan flops, "
-                f"over {free:.0f} um2 free in the {name}), target {args.utilization:g}% +/- {args.tolerance:g}")
+                f"over {free:.0f} um2 free in the {name}), target {args.utilization:g}%, "
+                f"at most {args.utilization + args.tolerance:g}%")
 
     placed_area = 0.0
     placed_cells = 0
@@ -334,6 +335,17 @@ def check_utilization(report, args, layout, masters, settings):
             placed_cells += 1
     report.info("utilization_placed", f"{100.0 * placed_area / free:.1f}% ({placed_cells} placed cells, "
                 f"{placed_area:.0f} um2, {100.0 * (placed_area / with_twins - 1):+.1f}% over synthesis), reported only")
+
+
+# Keep-outs: SRAM_HALO on each side of an SRAM, or SRAM_PIN_HALO on its pin edge where the level
+# sets one. The kit's SRAMs have their pins on the bottom edge, which faces south unless the macro is
+# flipped (MX).
+def keep_out_sides(settings, orientation):
+    halo = number_setting(settings, "SRAM_HALO")
+    pin_halo = number_setting(settings, "SRAM_PIN_HALO") if "SRAM_PIN_HALO" in settings else halo
+    if orientation in ("MX", "R180"):
+        return halo, halo, halo, pin_halo
+    return halo, pin_halo, halo, halo
 
 
 def check_keep_outs(report, layout, masters, settings):
@@ -348,14 +360,18 @@ def check_keep_outs(report, layout, masters, settings):
     if not srams:
         raise CheckError("no SRAM in the DEF")
     hard = [item["box"] for item in layout["blockages"] if not item["soft"]]
+    keep_outs = []
     for name in srams:
-        box = layout["components"][name]["box"]
-        ring = clipped(grown(box, halo, halo, halo, halo), core)
-        if not any(contains(blockage, ring) for blockage in hard):
-            faults.append(f"{name}: no placement blockage covers it with its {halo:g} um halo")
+        item = layout["components"][name]
+        sides = keep_out_sides(settings, item["orientation"])
+        ring = clipped(grown(item["box"], *sides), core)
+        keep_outs.append((name, ring))
+        if not any(contains(clipped(blockage, core), ring) and contains(ring, clipped(blockage, core)) for blockage in hard):
+            covering = [blockage for blockage in hard if contains(blockage, ring)]
+            found = f", the one that covers it is ({', '.join(f'{value:.2f}' for value in covering[0])})" if covering else ""
+            faults.append(f"{name}: no placement blockage is its keep-out ({', '.join(f'{value:.2f}' for value in ring)}; W S E N "
+                          f"{' '.join(f'{side:g}' for side in sides)} um){found}")
 
-    keep_outs = [(name, clipped(grown(layout["components"][name]["box"], halo, halo, halo, halo), core))
-                 for name in srams]
     keep_outs += [(name, item["box"]) for name, item in layout["components"].items()
                   if item["master"] == PARTITION_MASTER]
     keep_outs += [("placement blockage", box) for box in hard]
@@ -367,8 +383,10 @@ def check_keep_outs(report, layout, masters, settings):
             if overlaps(item["box"], box):
                 inside.append(f"{name} ({item['master']}) inside the keep-out of {owner}")
                 break
+    pin_halo = number_setting(settings, "SRAM_PIN_HALO") if "SRAM_PIN_HALO" in settings else halo
     report.line(not faults and not inside, "keep_outs",
-                f"{len(srams)} SRAMs with halo {halo:g} um, {len(faults)} faults, {len(inside)} cells inside keep-outs",
+                f"{len(srams)} SRAMs with keep-outs of {pin_halo:g} um on the pin edge and {halo:g} um elsewhere, "
+                f"{len(faults)} faults, {len(inside)} cells inside keep-outs",
                 faults + inside)
 
 
@@ -623,7 +641,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--scan-twins", required=True, help="flow script with the scan twin table")
     parser.add_argument("--utilization", type=float, required=True, help="target in percent")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the target")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="points above the target that still pass")
     parser.add_argument("--scan-chains", type=int, required=True)
     parser.add_argument("--min-layer", required=True)
     parser.add_argument("--max-layer", required=True)

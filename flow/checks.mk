@@ -16,10 +16,10 @@ CHECK_PARTITION_LEFS = $(TECH_LEFS) $(call sram_lefs,$(PARTITION_SRAMS))
 CHECK_TOP_LEFS = $(TECH_LEFS) $(call sram_lefs,$(TOP_SRAMS)) $(CHECK_PARTITION_LEF)
 
 # FLOORPLAN AND SCAN
-# Utilization may miss its target by 2 points either way. The floorplan sizes the width from the
-# SRAMs' keep-outs as whole rectangles, but where an SRAM meets the core's edge part of its halo lies
-# outside the core, and the rows end short of the core's edge. Together that was 1.6 points in the
-# partition and 0.4 at the top. A floorplan that is not sized from its netlist misses by more.
+# Utilization may exceed its target by 2 points. The floorplan counts the SRAMs' keep-outs as whole
+# rectangles, but where an SRAM meets the core's edge part of its keep-out lies outside the core, and
+# the rows end short of the core's edge. Together that was 1.6 points in the partition and 0.4 at the
+# top. Both outlines are frozen, so a level below its target has area to spare, which passes.
 FLOORPLAN_TOLERANCE := 2
 
 # floorplan_run: level, DEF, chain table, netlist, LEF files, target, chains, top signal layer,
@@ -42,14 +42,15 @@ check-floorplan-top:
 	@status=0; $(call floorplan_top,$(CHECK_TOP_RESULTS)/place.def,$(CHECK_TOP_RESULTS)/scan_chains.tsv,$(LAYOUT_CHECKS_DIR)/floorplan_top.txt) || status=1; \
 	cat $(LAYOUT_CHECKS_DIR)/floorplan_top.txt; exit $$status
 
-# Copies of the placed partition without its SRAM keep-outs, with its first SRAM turned over, a lane
-# pin moved to the west edge on TopMetal2, and a flop taken out of its chain. Each check must fail.
+# Copies of the placed partition with its SRAM keep-outs replaced by one over the south 200 um, its
+# first SRAM turned over, a lane pin moved to the west edge on TopMetal2, and a flop taken out of its
+# chain. Each check must fail.
 FLOORPLAN_BAD_DIR := $(LAYOUT_CHECKS_DIR)/bad/floorplan
 FLOORPLAN_CHECKS := utilization keep_outs pin_sides macro_orientation scan_chains routing_layers
 
 check-floorplan-bad:
 	@mkdir -p $(FLOORPLAN_BAD_DIR)
-	sed -e '/^    - PLACEMENT RECT/d' -e '0,/ RM_IHPSG13_/s/ ) [NFS]* ;$$/ ) S ;/' \
+	sed -e 's/^    - PLACEMENT RECT .*/    - PLACEMENT RECT ( 0 0 ) ( 1054560 200000 ) ;/' -e '0,/ RM_IHPSG13_/s/ ) [NFS]* ;$$/ ) S ;/' \
 	  -e '/^    - lane_valid + NET/,/FIXED/{s/LAYER Metal2/LAYER TopMetal2/;s/FIXED ( [0-9]* [0-9]* )/FIXED ( 100 500000 )/}' \
 	  $(CHECK_PARTITION_RESULTS)/place.def > $(FLOORPLAN_BAD_DIR)/place.def
 	sed '10d' $(CHECK_PARTITION_RESULTS)/scan_chains.tsv > $(FLOORPLAN_BAD_DIR)/scan_chains.tsv
