@@ -36,5 +36,9 @@ source $::env(FLOW_DIR)/common/sram_clock.tcl
 if {[info exists ::env(USEFUL_SKEW_LIST)] && $::env(USEFUL_SKEW_LIST) != ""} {
   source $::env(FLOW_DIR)/common/skew_list.tcl
 }
+if {([info exists ::env(USEFUL_SKEW_MAX)] && $::env(USEFUL_SKEW_MAX) != "")
+    || ([info exists ::env(CLOCK_GATE_SKEW)] && $::env(CLOCK_GATE_SKEW) != "")} {
+  source $::env(FLOW_DIR)/common/clock_balance.tcl
+}
 repair_timing_helper
 detailed_placement

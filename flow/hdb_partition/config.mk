@@ -99,13 +99,20 @@ export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # the current RTL but for the deskew buffer's arrival number, whose registers it leaves out.
 export USEFUL_SKEW_LIST = $(FLOW_DIR)/hdb_partition/useful_skew.txt
 # Each register's clock stays within 0.37 ns of the earliest register's on the tree that the layout
-# builds, by the estimates after the tree and without the constraints' derate: partition run 41's planned
-# cells, chosen on run 36's tree, left registers 0.488 ns apart there (with the derate) and 0.540 ns apart
-# after routing, over the partition's skew limit of 0.5 ns; with the bound, partition run 44's read 0.426 ns
-# after the tree. The cells' delays are their slow-corner delays before one register's clock pin, as the
-# make flow's PARTITION_SKEW_CELLS gives them.
+# builds, read on a trial global route of the tree: partition run 41's planned cells, chosen on run 36's
+# tree, left registers 0.488 ns apart there and 0.540 ns apart after routing, over the partition's skew
+# limit of 0.5 ns. Read on the placement's estimates, the bound left partition run 46's registers 0.714 ns
+# apart after routing. The cells' delays are their slow-corner delays before one register's clock pin, as the make
+# flow's PARTITION_SKEW_CELLS gives them.
 export USEFUL_SKEW_MAX = 0.37
 export USEFUL_SKEW_CELLS = sg13g2_buf_1 0.12 sg13g2_buf_2 0.145 sg13g2_buf_4 0.175 sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.31
+# Then clock gates whose registers come more than CLOCK_GATE_SKEW before the latest register, and
+# before every free one, get a cell of that list at their output. Both bounds read the core_clk
+# arrivals on a trial global route with the routing stage's settings (flow/common/clock_balance.tcl).
+export CLOCK_GATE_SKEW = 0.37
+export CLOCK_TRIAL_CLOCK = core_clk
+export TRIAL_ROUTE_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+export TRIAL_ROUTE_SCRIPTS = $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
 # Port cells after the tree: each port's buffer beside its pin, outputs on buf_4 (1.2 pF, against the
 # 345 fF that top run 19 hung on a partition pin), and an antenna diode at each input.
 export PORT_OUTPUT_BUFFER = sg13g2_buf_4
