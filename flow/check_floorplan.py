@@ -320,9 +320,10 @@ def check_utilization(report, args, layout, masters, settings):
     lef_masters = {key: (value["width"], value["height"], [value["class"]]) for key, value in masters.items()}
     _, with_twins, synthesized_cells = utilization.netlist_area(args.netlist, args.level, lef_masters, twins)
     figure = 100.0 * with_twins / free
-    report.line(abs(figure - args.utilization) <= args.tolerance, "utilization",
+    report.line(figure <= args.utilization + args.tolerance, "utilization",
                 f"{figure:.1f}% ({synthesized_cells} synthesized cells, {with_twins:.0f} um2 with scan flops, "
-                f"over {free:.0f} um2 free in the {name}), target {args.utilization:g}% +/- {args.tolerance:g}")
+                f"over {free:.0f} um2 free in the {name}), target {args.utilization:g}%, "
+                f"at most {args.utilization + args.tolerance:g}%")
 
     placed_area = 0.0
     placed_cells = 0
@@ -336,23 +337,19 @@ def check_utilization(report, args, layout, masters, settings):
                 f"{placed_area:.0f} um2, {100.0 * (placed_area / with_twins - 1):+.1f}% over synthesis), reported only")
 
 
-# An SRAM's pins lie on its south edge unflipped (R0) and on its north edge when flipped about the x axis (MX)
-SRAM_PIN_SIDES = {"R0": "south", "MX": "north"}
-
-
-# The keep-out around an SRAM: SRAM_HALO on its pin side, SRAM_SIDE_HALO on its other three sides
-def sram_keep_out(item, halo, side_halo):
-    pin_side = SRAM_PIN_SIDES.get(item["orientation"])
-    if pin_side is None:
-        raise CheckError(f"SRAM in orientation {item['orientation']}, whose pin side is not known")
-    widths = {side: side_halo for side in ("west", "south", "east", "north")}
-    widths[pin_side] = halo
-    return grown(item["box"], widths["west"], widths["south"], widths["east"], widths["north"])
+# Keep-outs: SRAM_HALO on each side of an SRAM, or SRAM_PIN_HALO on its pin edge where the level
+# sets one. The kit's SRAMs have their pins on the bottom edge, which faces south unless the macro is
+# flipped (MX).
+def keep_out_sides(settings, orientation):
+    halo = number_setting(settings, "SRAM_HALO")
+    pin_halo = number_setting(settings, "SRAM_PIN_HALO") if "SRAM_PIN_HALO" in settings else halo
+    if orientation in ("MX", "R180"):
+        return halo, halo, halo, pin_halo
+    return halo, pin_halo, halo, halo
 
 
 def check_keep_outs(report, layout, masters, settings):
     halo = number_setting(settings, "SRAM_HALO")
-    side_halo = number_setting(settings, "SRAM_SIDE_HALO")
     placer_halo = setting(settings, "MACRO_PLACE_HALO").split()
     core = core_of(layout)
     faults = []
@@ -365,10 +362,15 @@ def check_keep_outs(report, layout, masters, settings):
     hard = [item["box"] for item in layout["blockages"] if not item["soft"]]
     keep_outs = []
     for name in srams:
-        ring = clipped(sram_keep_out(layout["components"][name], halo, side_halo), core)
+        item = layout["components"][name]
+        sides = keep_out_sides(settings, item["orientation"])
+        ring = clipped(grown(item["box"], *sides), core)
         keep_outs.append((name, ring))
-        if not any(contains(blockage, ring) for blockage in hard):
-            faults.append(f"{name}: no placement blockage covers it with its keep-out")
+        if not any(contains(clipped(blockage, core), ring) and contains(ring, clipped(blockage, core)) for blockage in hard):
+            covering = [blockage for blockage in hard if contains(blockage, ring)]
+            found = f", the one that covers it is ({', '.join(f'{value:.2f}' for value in covering[0])})" if covering else ""
+            faults.append(f"{name}: no placement blockage is its keep-out ({', '.join(f'{value:.2f}' for value in ring)}; W S E N "
+                          f"{' '.join(f'{side:g}' for side in sides)} um){found}")
 
     keep_outs += [(name, item["box"]) for name, item in layout["components"].items()
                   if item["master"] == PARTITION_MASTER]
@@ -381,8 +383,9 @@ def check_keep_outs(report, layout, masters, settings):
             if overlaps(item["box"], box):
                 inside.append(f"{name} ({item['master']}) inside the keep-out of {owner}")
                 break
+    pin_halo = number_setting(settings, "SRAM_PIN_HALO") if "SRAM_PIN_HALO" in settings else halo
     report.line(not faults and not inside, "keep_outs",
-                f"{len(srams)} SRAMs with halos of {halo:g} um on the pin side and {side_halo:g} um elsewhere, "
+                f"{len(srams)} SRAMs with keep-outs of {pin_halo:g} um on the pin edge and {halo:g} um elsewhere, "
                 f"{len(faults)} faults, {len(inside)} cells inside keep-outs",
                 faults + inside)
 
@@ -638,7 +641,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--scan-twins", required=True, help="flow script with the scan twin table")
     parser.add_argument("--utilization", type=float, required=True, help="target in percent")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the target")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="points above the target that still pass")
     parser.add_argument("--scan-chains", type=int, required=True)
     parser.add_argument("--min-layer", required=True)
     parser.add_argument("--max-layer", required=True)

@@ -21,9 +21,9 @@ foreach {lower upper} $srams {
 set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 set halo $::env(SRAM_HALO)
-set side $::env(SRAM_SIDE_HALO)
+set pin_halo $::env(SRAM_PIN_HALO)
 set x [expr {($west_end + $east_start - $sram_width) / 2}]
-set y [expr {$core_bottom + $side}]
+set y [expr {$core_bottom + $halo}]
 foreach {lower upper} $pairs {
   place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX
   set y [expr {$y + $sram_height + $::env(SRAM_CHANNEL)}]
@@ -33,7 +33,7 @@ foreach {lower upper} $pairs {
     $inst setPlacementStatus FIRM
   }
   # KEEP-OUTS
-  # The full halo on the pin side, which faces the pair's channel, and the side halo elsewhere
-  keep_out_around $lower $side $side $side $halo
-  keep_out_around $upper $side $halo $side $side
+  # SRAM_PIN_HALO on the pin edge, which faces the pair's channel, and SRAM_HALO on the other three
+  keep_out_around $lower $halo $halo $halo $pin_halo
+  keep_out_around $upper $halo $pin_halo $halo $halo
 }
