@@ -3,7 +3,7 @@ import math
 import os
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -129,6 +129,18 @@ SHORT_OPEN = 400             # lane words that it stays open
 READY_GAP = 5                # core cycles between single cycles of road_ready high, on average
 ROOM_WALKS = 100             # seeds of 28 to 31 steps per engine, back to back from the open
 ROOM_OPEN = 4350             # lane words that their timeslice stays open
+CUT_OPEN = 150               # lane words that the timeslice of the cut walks stays open
+CUT_STEPLESS = 30            # seeds without steps per engine behind each cut walk
+MOVED_SEEDS = 44             # seeds of 2 to 4 steps per engine in the next timeslice
+MOVED_STEPS = (2, 4)
+MOVED_OPEN = 600             # lane words that it stays open
+MOVED_HOLD = 260             # core cycles from its open to the rise of road_ready
+EARLY_STEPS = 6              # steps of the walks that first take every slot
+HELD_CHAIN = 6               # chain entries in the bucket of each step of the held walk
+WAITING_CHAIN = 3            # and of the waiting walk
+IDLE_STEPLESS = 57           # seeds without steps per engine between them
+IDLE_WORDS = [140, 140, 170, HOLD_WORDS]   # data words a lane in the timeslice that holds the chains
+IDLE_OPEN = 820              # lane words that it stays open
 
 # Uncontended latency as ENGINE_MAX_LATENCY reads it, the core cycles from a request's issue register to its first
 # result in the engine's input register (Padma-HDB interface, APB registers). The latency table of the specification
@@ -698,15 +710,28 @@ def chain_boundary(case, lane, bank, marker, next_marker):
         case.slots[lane][j] = ("data", hit_word(layer, straw, case.rng.randint(0, 1023)), "")
 
 
-def full_walks(case, count, first=None):
+def full_walks(case, count, first=None, straws=(8, STRAW_MAX - 8)):
     """Seeds of the fullest load: first layer 0 to 3, last layer 31, straw half width 3."""
     seeds = []
     for _ in range(count):
         first_layer = case.rng.randint(0, 3) if first is None else first
-        seed, _ = case.track(31 - first_layer, first=first_layer, hit_probability=0.0)
+        seed, _ = case.track(31 - first_layer, first=first_layer, hit_probability=0.0, straw_low=straws[0],
+                             straw_high=straws[1])
         seed.straw_halfwidth = 3
         seeds.append(seed)
     return seeds
+
+
+def chained_walk(case, chain, straw):
+    """A walk of 31 steps from `straw`, moving one straw a layer, and the hits that give the bucket of every step's
+    centre a chain of `chain` entries, none of them in its drift window."""
+    seed = Seed(0, 0, 0, 31, (straw << 8) | 0x40, 256, 100, 10, 1, 0)
+    hits = []
+    for step in follow(seed, {}).steps:
+        group = step.centre >> 4
+        for _ in range(chain + 2):
+            hits.append(hit_word(step.layer, (group << 4) | case.rng.randint(0, 15), case.rng.randint(600, 1000)))
+    return seed, hits
 
 
 def stepless_seeds(case, count):
@@ -1635,8 +1660,11 @@ def store_walks(case):
     """Full walks of one long timeslice, offered from just after its open while road_ready stays high. The stores
     fill and their write pointers reach the entries of the first walks, and after the last seed every walk must
     still complete before the close. Then short walks of a timeslice whose open finds the retired roads of the
-    one before still waiting, with road_ready high about one cycle in five, must all complete. Last, full walks
-    offered back to back keep every store full for most of a timeslice, and all must complete before its close."""
+    one before still waiting, with road_ready high about one cycle in five, must all complete. Then full walks
+    offered back to back keep every store full for most of a timeslice, and all must complete before its close.
+    Then a slot whose walk a close cut, and whose entry the write pointer stepped over, moves a seed of the next
+    timeslice, which must complete. Last, a free slot with a placeholder must take up work while the ring ends
+    with another slot's placeholder, so that the only waiting walk completes before the close."""
     index = start_index(case)
     index = case.timeslice(1, index, 330, count=HOLD_WORDS)
     opened = release_estimate(case, index)
@@ -1672,7 +1700,7 @@ def store_walks(case):
     sparse_ready(case, short_open, short_close + 20)
     drained = short_close + 1000
 
-    # Last, timeslice 9 opens with road_ready high and takes ROOM_WALKS seeds of 28 to 31 steps per engine,
+    # Then timeslice 9 opens with road_ready high and takes ROOM_WALKS seeds of 28 to 31 steps per engine,
     # offered back to back. The stores hold 64 each about 2 x 64 x ENGINES cycles after the open, before the
     # first walks end, so from then on the write pointer keeps reaching entries that slots hold while every
     # entry outside the ring is held, and it must wait there (Engines). The walks need 100 x 29.4 / 6 = 490 steps
@@ -1692,6 +1720,76 @@ def store_walks(case):
     room_close = release_estimate(case, index)
     case.timeslice(11, index, 1, count=0)
     case.seeds(1, 9, room_seeds, EXACT, room_open + 20)
+    roomed = room_close + 1500
+
+    # Then timeslice 12 opens with road_ready high and takes one full walk per engine and CUT_STEPLESS seeds
+    # without steps per engine, whose roads leave at once. It closes about 200 cycles after it opens, with the
+    # full walks at about layer 17, so the close cuts them. road_ready falls just before the close, so each cut
+    # road waits in its engine's read registers, and no slot reads the store until road_ready rises (Engines).
+    # Meanwhile each engine writes MOVED_SEEDS seeds of timeslice 13. Its write pointer reaches the cut walk's
+    # entry 63 writes after it, with free entries beyond, so it steps over it, and the entry becomes a
+    # placeholder. Once road_ready rises, the cut road leaves, so that slot is free with its placeholder in the
+    # ring, and the other five slots take the oldest seeds of timeslice 13. No seed comes after that, so the slot
+    # moves the newest seed. That seed is of the open timeslice, so its walk must not end as retired: every road
+    # of timeslice 13 must complete.
+    cut_walks = full_walks(case, ENGINES, first=0)
+    cut_stepless = stepless_seeds(case, CUT_STEPLESS * ENGINES)
+    moved_seeds, moved_hits = case.tracks(MOVED_SEEDS * ENGINES, MOVED_STEPS)
+    moved_since = final_check_cycles(roomed)
+    index = max(index + 1, start_index(case, moved_since))
+    index = case.timeslice(12, index, 330, count=HOLD_WORDS)
+    cut_open = release_estimate(case, index)
+    index = case.timeslice(13, index, CUT_OPEN, moved_hits, count=CUT_OPEN - 10)
+    cut_close = release_estimate(case, index)
+    index = case.timeslice(14, index, MOVED_OPEN, count=HOLD_WORDS)
+    moved_close = release_estimate(case, index)
+    case.timeslice(15, index, 1, count=0)
+    case.seeds(1, 12, cut_walks, ANY, cut_open + 20)
+    case.seeds(1, 12, cut_stepless, EXACT, cut_open + 24)
+    case.ready(cut_close - 30, READY_LOW)
+    case.seeds(1, 13, moved_seeds, EXACT, cut_close + 5)
+    case.ready(cut_close + MOVED_HOLD, READY_HIGH)
+    moved = moved_close + 400
+
+    # Last, timeslice 16 opens with road_ready high, and each engine gets, back to back: six walks of
+    # EARLY_STEPS steps, which take every slot, a full walk (the first walk) and a walk whose every bucket holds
+    # a chain of HELD_CHAIN entries (the held walk), which wait until the short walks end, then IDLE_STEPLESS
+    # seeds without steps, four full walks, and a walk with chains of WAITING_CHAIN entries (the waiting walk).
+    # The write pointer then reaches the first walk's entry, 63 writes after it, while both walks still run, so
+    # it steps over both entries and stops at a free one. The ring then ends with the held walk's placeholder,
+    # and the waiting walk is the only seed left at the head once the four full walks have started. The first
+    # walk ends about 100 cycles after the step, and 350 cycles or more before any other walk of its engine. No
+    # seed comes, so its slot, free with its placeholder in the ring, must take up work within about 15 cycles:
+    # it retracts the held walk's placeholder and its own and reads at the head, or moves the waiting walk
+    # (Engines). A step over the held entry after each retract would put the placeholder back every second cycle
+    # and keep the slot idle until another walk of its engine ends, and the waiting walk would end incomplete.
+    # The held walk takes about 700 cycles and the waiting walk about 500. The chained walks look up partitions
+    # 0 and 1 and partition 2, the others partition 3, so that no walk waits behind a chain in a lookup port.
+    # Every road of timeslice 16 must complete before its close.
+    held_seed, held_hits = chained_walk(case, HELD_CHAIN, 496)
+    waiting_seed, waiting_hits = chained_walk(case, WAITING_CHAIN, 1224)
+    upper = (1544, STRAW_MAX - 8)
+    early = [case.track(EARLY_STEPS, first=31 - EARLY_STEPS, hit_probability=0.0, straw_low=upper[0],
+                        straw_high=upper[1])[0] for _ in range(SLOTS * ENGINES)]
+    first_walks = full_walks(case, ENGINES, first=0, straws=upper)
+    idle_stepless = stepless_seeds(case, IDLE_STEPLESS * ENGINES)
+    last_walks = full_walks(case, (SLOTS - 2) * ENGINES, first=0, straws=upper)
+    idle_since = final_check_cycles(moved)
+    index = max(index + 1, start_index(case, idle_since))
+    index = case.timeslice(16, index, 330, held_hits + waiting_hits, count=IDLE_WORDS)
+    idle_open = release_estimate(case, index)
+    index = case.timeslice(17, index, IDLE_OPEN, count=HOLD_WORDS)
+    idle_close = release_estimate(case, index)
+    case.timeslice(18, index, 1, count=0)
+    start = idle_open + 20
+    case.seeds(1, 16, early, EXACT, start)
+    case.seeds(1, 16, first_walks, EXACT, start)
+    case.seeds(1, 16, [replace(held_seed) for _ in range(ENGINES)], EXACT, start)
+    case.seeds(1, 16, idle_stepless, EXACT, start)
+    case.seeds(1, 16, last_walks, EXACT, start)
+    case.seeds(1, 16, [replace(waiting_seed) for _ in range(ENGINES)], EXACT, start)
+    idled = idle_close + 400
+
     case.solve()
     case.final_checks(checked, 1, until=checked)
     case.apb.pop()
@@ -1699,7 +1797,13 @@ def store_walks(case):
     case.final_checks(drained, 1, since=since, until=drained)
     case.apb.pop()
     case.op(drained, CLEAR, mcyc(room_since))
-    case.final_checks(room_close + 1500, 1, since=room_since)
+    case.final_checks(roomed, 1, since=room_since, until=roomed)
+    case.apb.pop()
+    case.op(roomed, CLEAR, mcyc(moved_since))
+    case.final_checks(moved, 1, since=moved_since, until=moved)
+    case.apb.pop()
+    case.op(moved, CLEAR, mcyc(idle_since))
+    case.final_checks(idled, 1, since=idle_since)
 
 
 def sparse_ready(case, start, end):
