@@ -593,7 +593,8 @@ One reading by a reviewer who had no part in the change took the requirements an
 hand and in throwaway runs of the engine alone that followed every move, checked each copy write's seed and entry,
 and measured refusals and slot idle time against the engine before the change (about 80 runs), and ran the seed
 holds' fourth hold with three other draws of the generator at two, four and five engines (132, 260 and 324 held in
-every run). Its fixes (M1 and M2) had no second reading.
+every run). Its fixes (M1 and M2) had no second reading. The ``store_walks`` phase that covers each fails on commit
+9aac3cc and on a copy with that fault alone, and passes on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +611,7 @@ every run). Its fixes (M1 and M2) had no second reading.
        alone, none before the change.
      - serious
      - A move clears the slot's retired flag, as a read at the head does.
-     - ``store_walks`` (``make bench-engines``), see the testbench notes
+     - ``store_walks``, fourth phase (``make bench-engines``): 22 of 88 roads incomplete on commit 9aac3cc
    * - M2
      - A retract of a busy slot's placeholder put the write pointer back on that slot's entry, which the next
        cycle's step over a held entry marked again; the two alternated while a dead slot idled with seeds waiting,
@@ -618,7 +619,7 @@ every run). Its fixes (M1 and M2) had no second reading.
      - serious
      - A move or a retract goes before the step over a held entry. The review's copy with the fix idled at most 42
        cycles.
-     - ``store_walks`` (``make bench-engines``), see the testbench notes
+     - ``store_walks``, fifth phase: two walks cut at the close on commit 9aac3cc
    * - M3
      - The specification still described vacated entries, and gave no refusal for a move: an engine refuses seeds
        for two cycles a move, three for two moves in a row (at most 6 cycles in the review's runs, from six held
