@@ -129,6 +129,8 @@ SHORT_OPEN = 400             # lane words that it stays open
 READY_GAP = 5                # core cycles between single cycles of road_ready high, on average
 ROOM_WALKS = 100             # seeds of 28 to 31 steps per engine, back to back from the open
 ROOM_OPEN = 4350             # lane words that their timeslice stays open
+FULL_STORE_RNG = 3           # stimulus of the store fill of latency, after the latency phases
+FULL_STORE_SEEDS = 100       # walks per engine that keep the seed link full after the first seven
 
 # Uncontended latency as ENGINE_MAX_LATENCY reads it, the core cycles from a request's issue register to its first
 # result in the engine's input register (Padma-HDB interface, APB registers). The latency table of the specification
@@ -756,7 +758,8 @@ def workload(case):
 
 
 def latency(case):
-    """One lookup at a time into a quiet table: a slot hit, a first and a second chain entry, an empty window."""
+    """One lookup at a time into a quiet table: a slot hit, a first and a second chain entry, an empty window. Then
+    full stores while road_ready is low, after which every engine's seventh seed must complete."""
     index = start_index(case)
     hits = []
     slot_targets, first_targets, second_targets = [], [], []
@@ -827,8 +830,38 @@ def latency(case):
     case.taken_by(time + 200, time)
     case.ready(time + 220, READY_HIGH)
     case.op(time + 290, LATENCY_FIGURE)
+    checked = time + 290
+
+    # Then timeslice 2 opens with road_ready low, and full walks come back to back. Each engine's slots read its
+    # first six seeds, so the write pointer comes round to the first slot's entry while every entry outside the
+    # ring is held, and the seed waits there (Engines). No slot is marked, so when road_ready rises, the first slot
+    # whose road leaves frees its entry, the pointer steps over the held entries before it, and the slot reads
+    # the oldest waiting seed, the seventh of its engine. Seeds reach the engines in turn until the stores are
+    # full, so the first 7 x ENGINES seeds are the first seven of every engine, and all must complete. Walks keep
+    # the link full up to the close. A pointer that stepped over the held entries without room would mark all six
+    # slots, which would then take each new seed into their own entries while the seventh waits at the head.
+    case.rng = random.Random(FULL_STORE_RNG)
+    since = final_check_cycles(checked)
+    index = max(index + 1, start_index(case, since))
+    opened = release_estimate(case, index)
+    first = opened + 20
+    rise = first + max(SEED_INPUT_INTERVAL * hold_target() + HOLD_SLACK_PER_ENGINE * ENGINES + HOLD_SLACK_LINK,
+                       WALK_CYCLES + WALK_MARGIN)
+    # the first roads leave within a few cycles each, then the seventh seed walks
+    open_cycles = rise + 4 * SLOTS * ENGINES + WALK_CYCLES + WALK_MARGIN + 100 - opened
+    index = case.timeslice(3, index, math.ceil(open_cycles / RX_PERIOD), count=HOLD_WORDS)
+    closed = release_estimate(case, index)
+    case.timeslice(4, index, 1, count=0)
+    case.ready(opened - 30, READY_LOW)
+    case.seeds(1, 2, full_walks(case, (SLOTS + 1) * ENGINES), EXACT, first)
+    case.seeds(1, 2, full_walks(case, FULL_STORE_SEEDS * ENGINES), ANY, first,
+               offer_until=closed - CLOSE_MARGIN_LOW - 20, waits=True)
+    case.ready(rise, READY_HIGH)
     case.solve()
-    case.final_checks(time + 290, 1)
+    case.final_checks(checked, 1, until=checked)
+    case.apb.pop()
+    case.op(checked, CLEAR, mcyc(since))
+    case.final_checks(closed + 600, 1, since=since)
 
 
 def skew(case):
