@@ -99,12 +99,14 @@ west of the stack and the 120 um lookup column, and it sets the partition's widt
 60% of its free area rather than 62%. The top logic's least width is one 64x64 SRAM with its halos and a 100 um
 link column on each side.
 
-The table counts 10 um halos on every side. Each SRAM now keeps 10 um free only on its pin edge (``SRAM_PIN_HALO``),
-which faces the channel with its wires, and 2.2 um on its other three edges (``SRAM_HALO``), which keeps the kit's
-1.8 um between NWells of different nets, since a row's NWell reaches 0.39 um past the row. In the top logic that
-leaves more free row area than the 1,121,888 um2 of the 10 um keep-outs, in which the synthesized cells of commit
-9aac3cc's RTL, whose engines move seeds into their slots' entries (683,704 um2 with their scan twins), would take
-60.9%.
+The table counts 10 um halos on every side. Each SRAM now keeps 10 um free only on its pin edge
+(``SRAM_PIN_HALO``), which faces the channel with its wires, and at its west and east ends (``SRAM_END_HALO``), round
+which the channels' wires leave, and 2.2 um on its back edge (``SRAM_HALO``), which keeps the kit's 1.8 um between
+NWells of different nets, since a row's NWell reaches 0.39 um past the row. With 2.2 um at the ends as well, the
+partition's global routing ended with 118 gcell edges short of tracks (partition run 47; run 48 with 10 um ends: 59;
+run 46, 10 um on every edge: 0). The top logic's cells of commit 9aac3cc's RTL, whose engines move seeds into their
+slots' entries (683,704 um2 with their scan twins), take 58.4% of its area as the floorplan counts it (top run 43), and
+would take 60.9% with 10 um on every edge.
 
 Scan flops, the clock trees and timing repair add about 30% to the synthesized cell area.
 

@@ -337,15 +337,16 @@ def check_utilization(report, args, layout, masters, settings):
                 f"{placed_area:.0f} um2, {100.0 * (placed_area / with_twins - 1):+.1f}% over synthesis), reported only")
 
 
-# Keep-outs: SRAM_HALO on each side of an SRAM, or SRAM_PIN_HALO on its pin edge where the level
-# sets one. The kit's SRAMs have their pins on the bottom edge, which faces south unless the macro is
-# flipped (MX).
+# Keep-outs: SRAM_HALO on each side of an SRAM, or SRAM_PIN_HALO on its pin edge and SRAM_END_HALO
+# on its west and east ends where the level sets them. The kit's SRAMs have their pins on the bottom
+# edge, which faces south unless the macro is flipped (MX).
 def keep_out_sides(settings, orientation):
     halo = number_setting(settings, "SRAM_HALO")
     pin_halo = number_setting(settings, "SRAM_PIN_HALO") if "SRAM_PIN_HALO" in settings else halo
+    end_halo = number_setting(settings, "SRAM_END_HALO") if "SRAM_END_HALO" in settings else halo
     if orientation in ("MX", "R180"):
-        return halo, halo, halo, pin_halo
-    return halo, pin_halo, halo, halo
+        return end_halo, halo, end_halo, pin_halo
+    return end_halo, pin_halo, end_halo, halo
 
 
 def check_keep_outs(report, layout, masters, settings):
@@ -383,10 +384,10 @@ def check_keep_outs(report, layout, masters, settings):
             if overlaps(item["box"], box):
                 inside.append(f"{name} ({item['master']}) inside the keep-out of {owner}")
                 break
-    pin_halo = number_setting(settings, "SRAM_PIN_HALO") if "SRAM_PIN_HALO" in settings else halo
+    end_halo, pin_halo, _, back_halo = keep_out_sides(settings, "R0")
     report.line(not faults and not inside, "keep_outs",
-                f"{len(srams)} SRAMs with keep-outs of {pin_halo:g} um on the pin edge and {halo:g} um elsewhere, "
-                f"{len(faults)} faults, {len(inside)} cells inside keep-outs",
+                f"{len(srams)} SRAMs with keep-outs of {pin_halo:g} um on the pin edge, {end_halo:g} um at the ends and "
+                f"{back_halo:g} um on the back, {len(faults)} faults, {len(inside)} cells inside keep-outs",
                 faults + inside)
 
 

@@ -27,15 +27,17 @@ foreach inst $stack {
 
 # KEEP-OUTS
 # The south edge, which holds every pin, keeps SRAM_PIN_HALO for the channel's wires into the pins,
-# and its rows go too, so that no cell or rail stands there. The other three edges keep SRAM_HALO,
-# which the tapcell step's row cut matches.
+# and its rows go too, so that no cell or rail stands there. The west and east ends keep SRAM_END_HALO
+# for the channels' wires that leave round them, and the north edge SRAM_HALO, which the tapcell step's
+# row cut matches.
 set halo $::env(SRAM_HALO)
 set pin_halo $::env(SRAM_PIN_HALO)
+set end_halo $::env(SRAM_END_HALO)
 foreach inst $stack {
-  keep_out_around $inst $halo $pin_halo $halo $halo
+  keep_out_around $inst $end_halo $pin_halo $end_halo $halo
   set box [$inst getBBox]
-  cut_rows_in [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $pin_halo}] \
-    [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [ord::dbu_to_microns [$box yMin]]
+  cut_rows_in [expr {[ord::dbu_to_microns [$box xMin]] - $end_halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $pin_halo}] \
+    [expr {[ord::dbu_to_microns [$box xMax]] + $end_halo}] [ord::dbu_to_microns [$box yMin]]
 }
 
 # READ REGISTERS

@@ -46,8 +46,11 @@ export NORTH_PIN_PITCH = 4
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/padma_hdb/srams.tcl
 # Keep-outs: 10 um on the SRAM's pin edge, which faces its pair's channel, for the wires into its pins,
-# and 2.2 um on the other three, as in the partition (the kit's NWell spacing).
+# and on its west and east ends, where the channel's wires leave (with 2.2 um there, top run 42's
+# estimates after its repairs had gcells up to 12 tracks short at the channels' west mouths, and top run
+# 43's with 10 um up to 11); 2.2 um on its back edge, as in the partition (the kit's NWell spacing).
 export SRAM_PIN_HALO = 10
+export SRAM_END_HALO = $(SRAM_PIN_HALO)
 export SRAM_HALO = 2.2
 # An engine's channel carries about 1,070 wires out at its ends (run 12 at 80 um had 705 tracks)
 export SRAM_CHANNEL = 125

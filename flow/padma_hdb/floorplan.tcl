@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/common/scan.tcl
 set block [ord::get_db_block]
 set halo $::env(SRAM_HALO)
 set pin_halo $::env(SRAM_PIN_HALO)
+set end_halo $::env(SRAM_END_HALO)
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
   if {[$master getName] == "hdb_partition"} {
     set partition_width $width
   } elseif {[$master isBlock]} {
-    set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + $halo + $pin_halo)}]
+    set macro_area [expr {$macro_area + ($width + 2 * $end_halo) * ($height + $halo + $pin_halo)}]
   } else {
     # A flop counts at the size of its scan twin, which replaces it after the floorplan.
     if {[dict exists $::scan_twins [$master getName]]} {

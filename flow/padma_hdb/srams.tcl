@@ -22,6 +22,7 @@ set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 set halo $::env(SRAM_HALO)
 set pin_halo $::env(SRAM_PIN_HALO)
+set end_halo $::env(SRAM_END_HALO)
 set x [expr {($west_end + $east_start - $sram_width) / 2}]
 set y [expr {$core_bottom + $halo}]
 foreach {lower upper} $pairs {
@@ -33,7 +34,8 @@ foreach {lower upper} $pairs {
     $inst setPlacementStatus FIRM
   }
   # KEEP-OUTS
-  # SRAM_PIN_HALO on the pin edge, which faces the pair's channel, and SRAM_HALO on the other three
-  keep_out_around $lower $halo $halo $halo $pin_halo
-  keep_out_around $upper $halo $pin_halo $halo $halo
+  # SRAM_PIN_HALO on the pin edge, which faces the pair's channel, SRAM_END_HALO at the ends, where the
+  # channel's wires leave, and SRAM_HALO on the back
+  keep_out_around $lower $end_halo $halo $end_halo $pin_halo
+  keep_out_around $upper $end_halo $pin_halo $end_halo $halo
 }
