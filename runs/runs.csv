@@ -121,3 +121,5 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 41,padma_hdb,timing ECO on the engine of commit 930ac6d (ECO extraction),33889,-,5894.88 x 1140,0.143,0,0.080,0,0,top_route.rst
 41,padma_hdb,whole sign-off (SIGNOFF PASS),33889,826798,5894.88 x 1140,0.240,0,0.086,0,0,top_route.rst
 46,hdb_partition,whole sign-off again on the top's RTL and bench of run 41 (SIGNOFF PASS),18839,470230,1054.56 x 1120,0.048,0,0.030,0,0,partition_route.rst
+47,hdb_partition,timing ECO with SRAM keep-outs of 2.2 um off the pin edge and the clock balanced on a trial route (ECO extraction),18839,-,1054.56 x 1120,-0.019,-,0.086,118,0,partition_route.rst
+47,hdb_partition,sign-off slack clocks and electrical only (not recorded),18839,-,1054.56 x 1120,0.013,0,0.098,118,0,partition_route.rst
