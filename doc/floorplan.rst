@@ -95,9 +95,10 @@ the derivation at the freeze.
 
 The width from area is (cell area / utilization + macro area) over the core height (1110 um in the partition,
 1120 um in the top logic). The partition's least width is the widest SRAM with its halos, the 120 um side region
-west of the stack and the 120 um lookup column, and it sets the partition's width, so the partition's cells fill
-60% of its free area rather than 62%. The top logic's least width is one 64x64 SRAM with its halos and a 100 um
-link column on each side.
+west of the stack and the 120 um lookup column, and it set the partition's width, so at the freeze the partition's
+cells filled 60% of its free area rather than 62%. The partition's SRAM keep-outs have narrowed since (see SRAM
+keep-outs below). The top logic's least width is one 64x64 SRAM with its halos and a 100 um link column on each
+side.
 
 The table counts 10 um halos on every side. Each SRAM now keeps 10 um free only on its pin edge
 (``SRAM_PIN_HALO``), which faces the channel with its wires, and at its west and east ends (``SRAM_END_HALO``), round
@@ -137,7 +138,7 @@ edges at global routing. With the stack set in, 77 edges remained, each about on
      - 120 x 1110
      - channel ends, wires between channels, part of the insert unit
    * - SRAM stack
-     - 804 x 994 (five rows with 10 um halos)
+     - 789 x 994 (five rows with their keep-outs at the sides)
      - read registers, arbiters, bank pipelines in the channels
    * - inner region
      - about 120 x 1110
@@ -145,3 +146,33 @@ edges at global routing. With the stack set in, 77 edges remained, each about on
    * - south end
      - 804 x 100
      - lane receiver, elastic and deskew buffers
+
+SRAM keep-outs
+~~~~~~~~~~~~~~
+
+Each partition SRAM keeps 10 um free of cells along its pin edge (south), where the channel's wires come in to its
+pins, and 2.2 um along its other three edges, which have no pins. The power grid needs no room there either: the
+Metal1 rails end with the rows, the TopMetal1 straps pass over the macro, and the SRAM's own Metal5 stripes stay
+inside it. The 2.2 um come from the kit's NWell rule NW.b1, which asks for 1.8 um between NWells of different nets.
+The SRAM's NWell reaches its edges, and a cell's NWell reaches 0.24 um past the cell's side and 0.39 um past the row,
+so 2.2 um leaves at least 1.8 um. The rows are cut at every keep-out, the pin edge's included, so no cell, fill cell
+or rail stands there. The top logic keeps 10 um around its 64x64 SRAMs on every edge.
+
+The figures below are from ``make check-utilization`` (synthesized cells with their scan twins over the row area
+that no SRAM or keep-out covers) on the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-outs
+     - In the core (um2)
+     - Free row area (um2)
+     - Utilization
+   * - 10 um on every edge (partition run 46)
+     - 82,401
+     - 614,310
+     - 63.3%
+   * - 10 um on the pin edge, 2.2 um elsewhere (partition run 47)
+     - 47,119
+     - 652,170
+     - 59.6%

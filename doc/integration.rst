@@ -456,9 +456,10 @@ the final DEF), so the minimum period that they give the top is the partition's 
   from their setup phase; the arrival number's register loads apart from the release input; the lookup port's one-hot
   bank select, window ends summed from the entry and pool request chosen by the head's finish last, which change no
   output in any cycle (``make formal-lookup``). Partition run 44 and top run 33 are its layouts.
-- The partition's planned clock delays come from partition run 36's layout, bounded on the layout's own tree to
-  0.37 ns after its earliest register, and the ECO's last pass gives later clocks to registers that still miss. Its
-  core_clk registers spread over 0.445 ns at the slow corner (limit 0.5; partition run 44). The block's spread over
+- The partition's planned clock delays come from partition run 36's layout, bounded to 0.37 ns after its earliest
+  register on a trial global route of the layout's own tree, where a clock gate whose registers come early also gets
+  a delay cell at its output. The ECO's last pass gives later clocks to registers that still miss. Its core_clk
+  registers spread over 0.528 ns at the slow corner (limit 0.5; partition run 47). The block's spread over
   0.830 ns (limit 0.8; top run 33), between the top's own registers, and stands open.
 
 - The flow's estimates and extractions, and with them the timing views of both levels up to release 1.0, read the
