@@ -100,15 +100,6 @@ cells filled 60% of its free area rather than 62%. The partition's SRAM keep-out
 keep-outs below). The top logic's least width is one 64x64 SRAM with its halos and a 100 um link column on each
 side.
 
-The table counts 10 um halos on every side. Each SRAM now keeps 10 um free only on its pin edge
-(``SRAM_PIN_HALO``), which faces the channel with its wires, and at its west and east ends (``SRAM_END_HALO``), round
-which the channels' wires leave, and 2.2 um on its back edge (``SRAM_HALO``), which keeps the kit's 1.8 um between
-NWells of different nets, since a row's NWell reaches 0.39 um past the row. With 2.2 um at the ends as well, the
-partition's global routing ended with 118 gcell edges short of tracks (partition run 47; run 48 with 10 um ends: 59;
-run 46, 10 um on every edge: 0). The top logic's cells of commit 9aac3cc's RTL, whose engines move seeds into their
-slots' entries (683,704 um2 with their scan twins), take 58.4% of its area as the floorplan counts it (top run 43), and
-would take 60.9% with 10 um on every edge.
-
 Scan flops, the clock trees and timing repair add about 30% to the synthesized cell area.
 
 Partition
@@ -150,13 +141,21 @@ edges at global routing. With the stack set in, 77 edges remained, each about on
 SRAM keep-outs
 ~~~~~~~~~~~~~~
 
-Each partition SRAM keeps 10 um free of cells along its pin edge (south), where the channel's wires come in to its
-pins, and 2.2 um along its other three edges, which have no pins. The power grid needs no room there either: the
-Metal1 rails end with the rows, the TopMetal1 straps pass over the macro, and the SRAM's own Metal5 stripes stay
-inside it. The 2.2 um come from the kit's NWell rule NW.b1, which asks for 1.8 um between NWells of different nets.
-The SRAM's NWell reaches its edges, and a cell's NWell reaches 0.24 um past the cell's side and 0.39 um past the row,
-so 2.2 um leaves at least 1.8 um. The rows are cut at every keep-out, the pin edge's included, so no cell, fill cell
-or rail stands there. The top logic keeps 10 um around its 64x64 SRAMs on every edge.
+Each SRAM keeps 10 um free of cells along its pin edge (``SRAM_PIN_HALO``), where the channel's wires come in to
+its pins, and along its west and east ends (``SRAM_END_HALO``), round which the channels' wires leave, and 2.2 um
+along its back edge (``SRAM_HALO``), which has no pins: the north edge in the partition, the edge that faces the
+next pair in the top logic. The power grid needs no room there either: the Metal1 rails end with the rows, the
+TopMetal1 straps pass over the macro, and the SRAM's own Metal5 stripes stay inside it. The 2.2 um come from the
+kit's NWell rule NW.b1, which asks for 1.8 um between NWells of different nets. The SRAM's NWell reaches its edges,
+and a cell's NWell reaches 0.24 um past the cell's side and 0.39 um past the row, so 2.2 um leaves at least 1.8 um.
+In the partition the rows are cut at every keep-out, the pin edge's included, so no cell, fill cell or rail stands
+there; in the top logic the rows reach to 2 um of every macro, under placement blockages.
+
+With 2.2 um at the ends as well, the partition's global routing ended with 118 gcell edges short of tracks
+(partition run 47), against 59 with the 10 um ends (run 48) and 0 with 10 um on every edge (run 46), and the top's
+estimates after its repairs had gcells 12 tracks short at the west mouths of the pairs' channels (top run 42). In the
+top logic the synthesized cells of the current RTL take 58.7% of the free area in the CI's floorplan check (top run
+44), where 10 um on every edge would leave 60.9%, over the planned 60%.
 
 The figures below are from ``make check-utilization`` (synthesized cells with their scan twins over the row area
 that no SRAM or keep-out covers) on the same netlist.
@@ -176,3 +175,7 @@ that no SRAM or keep-out covers) on the same netlist.
      - 47,119
      - 652,170
      - 59.6%
+   * - 10 um on the pin edge and at the ends, 2.2 um on the north edge (partition run 48, the committed flow)
+     - 58,660
+     - 641,965
+     - 60.5%

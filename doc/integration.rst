@@ -7,10 +7,10 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The last layouts, partition run 46 and top run 41, are of the RTL before the engines' seed moves
-(commit e7ecb8a), both signed off (SIGNOFF PASS at each level) but not released; the engines' seed moves and the
-top's narrower SRAM keep-outs are not laid out yet. Section Since release 1.0 gives what changed, and Open items
-lists what stays open. Each figure names its run.
+names a later run. The layouts of the current RTL are partition run 46, made by the flow of commit e7ecb8a with 10 um
+SRAM keep-outs on every edge, and top run 44, which places its views, both signed off but not released. The
+partition's committed flow, with narrower keep-outs, made partition runs 47 and 48, which are not layouts of record.
+Section Since release 1.0 gives what changed, and Open items lists what stays open. Each figure names its run.
 
 Outline and pins
 ----------------
@@ -486,7 +486,7 @@ the final DEF), so the minimum period that they give the top is the partition's 
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 46 and top run 41:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 46 and top run 44:
 
 .. list-table::
    :header-rows: 1
@@ -495,26 +495,23 @@ Each miss stands in ``signoff/pending`` with its figure. These are its rows on p
      - Figure
    * - partition ``core_clk`` skew
      - 0.714 ns at the slow corner, 0.558 ns at the fast (at most 0.5), the earliest registers behind clock gates
-       (``make check-clock-tree``, partition run 46)
-   * - block ``core_clk`` skew
-     - 0.968 ns at the slow corner (at most 0.8), insertion 3.526 ns, from partition 0's gated insert register at
-       2.557 ns to engine 2's gated slot seed registers at 3.526 ns (``make check-clock-tree``, top run 41)
-   * - flat timing across the hierarchy
-     - setup -0.000 ns at ``scan_out[3]`` in func at the slow corner, whose output budget the flat session counts from
-       the whole block's mean clock arrival (``make check-flat-timing``, runs 41 and 46)
+       (``make check-clock-tree``, partition run 46); partition run 47, whose clock gates and planned cells are
+       balanced on a trial route of the tree, read 0.528 ns and 0.283 ns
    * - partition utilization
      - 63.3% of the free row area in synthesized cells with their scan twins (planned 62%, allowed 63%)
-       (``make check-utilization``, partition run 46)
+       (``make check-utilization``, partition run 46); the committed floorplan's narrower keep-outs give 60.5%
+       (partition run 48, not finished)
    * - routing
-     - 0 gcell edges short after global routing at both levels (partition run 46, top run 41); detailed routing ends
+     - 0 gcell edges short after global routing at both levels (partition run 46, top run 44); detailed routing ends
        with 0 violations; each route row holds a bound for the CI's layouts
    * - CI routing time
      - partition runs 20 to 46 took 16.6 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did
        not converge and were stopped. The CI bounds it to an hour, as the release flow does, and a CI layout may
        still stop with violations left.
 
-Flat timing across the hierarchy was met in both modes at both corners on partition run 46 with top run 38, and
-misses on top run 41 as above. Closed on partition run 44 and top run 33: the partition's setup after the RTL changes, and with it
+Closed on partition run 46 and top run 44: flat timing across the hierarchy, met in both modes at both corners
+(setup +0.089 ns at the slow corner in func), and the block's core_clk skew, 0.785 ns (at most 0.8; 0.968 ns on top
+run 41). Closed on partition run 44 and top run 33: the partition's setup after the RTL changes, and with it
 the partitions' minimum period at the top and the top's levels check.
 
 Closed since release 1.0, on the layouts of commit e824996: the partition's setup and with it its sign-off (partition

@@ -123,3 +123,7 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 46,hdb_partition,whole sign-off again on the top's RTL and bench of run 41 (SIGNOFF PASS),18839,470230,1054.56 x 1120,0.048,0,0.030,0,0,partition_route.rst
 47,hdb_partition,timing ECO with SRAM keep-outs of 2.2 um off the pin edge and the clock balanced on a trial route (ECO extraction),18839,-,1054.56 x 1120,-0.019,-,0.086,118,0,partition_route.rst
 47,hdb_partition,sign-off slack clocks and electrical only (not recorded),18839,-,1054.56 x 1120,0.013,0,0.098,118,0,partition_route.rst
+48,hdb_partition,timing ECO with 10 um keep-outs at the SRAMs' ends as well (ECO extraction; finishing stage not run),18839,-,1054.56 x 1120,-0.199,-6.403,0.090,59,0,partition_route.rst
+42,padma_hdb,global routing with SRAM keep-outs of 2 um off the pin edge (stopped in detailed routing),35148,-,5894.88 x 1140,-,-,-,-,-,top_route.rst
+43,padma_hdb,detailed routing with 10 um keep-outs at the SRAMs' ends (route check on estimated wires; no ECO),35148,-,5894.88 x 1140,-1.232,-,-0.026,0,0,top_route.rst
+44,padma_hdb,timing ECO on the engine of commit da7599d and partition run 46's views (ECO extraction),35232,-,5894.88 x 1140,0.136,0,0.102,0,0,top_route.rst
