@@ -556,8 +556,9 @@ live entries (about 1,000 random runs in all), and in the whole block.
      - minor
      - A test: in the ``store_walks`` run's third phase, full walks offered back to back keep both stores full for
        most of a timeslice, and on that copy three of them end incomplete at the close. The ``seed_holds`` run's
-       fourth hold also holds 215 of 260 on that copy and 257 on the engine (P4).
-     - ``store_walks``, third phase (``make bench-engines``)
+       fourth hold also holds 215 of 260 on that copy and 257 on the engine (P4). Later, the ``latency`` run's
+       full-store phase, one of the sign-off's runs, catches the sign-off's mutant of that count (bit 4 stuck at 1).
+     - ``store_walks``, third phase (``make bench-engines``); ``latency``, full-store phase
    * - P6
      - ``road_urgent`` counted slots that wait for a seed in their own entry, which do not wait for the road.
      - minor
