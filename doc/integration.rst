@@ -8,7 +8,8 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
 names a later run. The layouts of the current RTL are partition run 46, made by the flow of commit e7ecb8a with 10 um
-SRAM keep-outs on every edge, and top run 44, which places its views, both signed off but not released. The
+SRAM keep-outs on every edge and signed off (SIGNOFF PASS), and top run 44, which places its views and whose
+sign-off fails one item, the slew at one SRAM data pin (Open items); neither is released. The
 partition's committed flow, with narrower keep-outs, made partition runs 47 and 48, which are not layouts of record.
 Section Since release 1.0 gives what changed, and Open items lists what stays open. Each figure names its run.
 
@@ -493,6 +494,9 @@ Each miss stands in ``signoff/pending`` with its figure. These are its rows on p
 
    * - Item
      - Figure
+   * - top slew at an SRAM data pin (sign-off's electrical check; no pending row)
+     - ``g_engine[3].u_engine.u_store_upper.u_macro/A_DIN[43]``, 0.759 ns at the slow corner against 0.595 ns (top
+       run 44 sign-off)
    * - partition ``core_clk`` skew
      - 0.714 ns at the slow corner, 0.558 ns at the fast (at most 0.5), the earliest registers behind clock gates
        (``make check-clock-tree``, partition run 46); partition run 47, whose clock gates and planned cells are

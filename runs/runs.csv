@@ -127,3 +127,4 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 42,padma_hdb,global routing with SRAM keep-outs of 2 um off the pin edge (stopped in detailed routing),35148,-,5894.88 x 1140,-,-,-,-,-,top_route.rst
 43,padma_hdb,detailed routing with 10 um keep-outs at the SRAMs' ends (route check on estimated wires; no ECO),35148,-,5894.88 x 1140,-1.232,-,-0.026,0,0,top_route.rst
 44,padma_hdb,timing ECO on the engine of commit da7599d and partition run 46's views (ECO extraction),35232,-,5894.88 x 1140,0.136,0,0.102,0,0,top_route.rst
+44,padma_hdb,whole sign-off (SIGNOFF FAIL: electrical; one SRAM data pin's slew),35232,840642,5894.88 x 1140,0.166,0,0.041,0,0,top_route.rst

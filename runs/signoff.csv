@@ -19,16 +19,16 @@ hdb_partition,wire_length_um,2.35223e+06
 padma_hdb,bench_lookup_latency_cycles,10
 padma_hdb,bench_steps_per_kcycle,408
 padma_hdb,bench_steps_per_kcycle_full_link,442
-padma_hdb,cell_area_um2,826798
+padma_hdb,cell_area_um2,840642
 padma_hdb,core_area_um2,5.37228e+06
 padma_hdb,die_area_um2,6.72016e+06
 padma_hdb,excepted_endpoints,156
 padma_hdb,exceptions,19
-padma_hdb,hold_slack_ns,0.085618
+padma_hdb,hold_slack_ns,0.04147
 padma_hdb,max_delays_ns,4
 padma_hdb,period_ns,6.25
-padma_hdb,power_mw,193.873
-padma_hdb,setup_slack_ns,0.239835
-padma_hdb,synth_cells,33889
-padma_hdb,timed_endpoints,41866
-padma_hdb,wire_length_um,5.59298e+06
+padma_hdb,power_mw,193.577
+padma_hdb,setup_slack_ns,0.165794
+padma_hdb,synth_cells,35232
+padma_hdb,timed_endpoints,41630
+padma_hdb,wire_length_um,5.88122e+06

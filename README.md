@@ -9,19 +9,25 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (top run 41 with partition run 46, 5894.88 x 1140 um), with the seed link column at the
+The whole block, routed (top run 44 with partition run 46, 5894.88 x 1140 um), with the seed link column at the
 west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-**Both levels end SIGNOFF PASS** on the current RTL: partition run 46 and top run 41 each in a whole `signoff run
---record` in the main checkout's build (`runs/signoff/hdb_partition_run46.txt`, `runs/signoff/padma_hdb_run41.txt`).
-Four of the project's own checks fail on them (below). No release has been cut from
-them: release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last release. The RTL changed after
-partition run 33 and top run 27, the layouts of record of commit e824996 (Padma-HDB specification, section RTL
-freeze):
+**Partition run 46 ends SIGNOFF PASS and top run 44 SIGNOFF FAIL** on the current RTL, each in a whole `signoff run
+--record` in the main checkout's build (`runs/signoff/hdb_partition_run46.txt`, `runs/signoff/padma_hdb_run44.txt`).
+The top fails one check, electrical: the slew at one SRAM data pin, `g_engine[3].u_engine.u_store_upper.u_macro/A_DIN[43]`,
+0.759 ns at the slow corner against its limit of 0.595 ns (0.650 and 0.558 ns at the typical and fast corners); its
+ECO ended with that pin among 5 at or over their limits. Its 29 other checks pass. Two of the project's own checks
+fail on the layouts, both on the partition (below). No release has been cut from
+them: release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last release. Partition run 46 was made
+by the flow of commit e7ecb8a, with 10 um SRAM keep-outs on every edge; the committed partition flow keeps 2.2 um on
+each SRAM's edge without pins or ends and made partition runs 47 and 48, which are not layouts of record (below), so
+`make signoff` on this checkout lays the partition out anew; commit e7ecb8a's checkout rebuilds run 46. The
+RTL changed after partition run 33 and top run 27, the layouts of record of commit e824996 (Padma-HDB specification,
+section RTL freeze):
 
 - in each partition, arrivals are reported as a marker enters the deskew buffer, or without a number while the
   partition's own insert backlog holds it in the elastic buffer; each insert bank starts a fill on its own; the insert
@@ -37,26 +43,33 @@ freeze):
 - in the top, every seed goes through an engine's store, also one without steps, and retired entries leave behind a
   retire pointer while free slots read the open timeslice, so that a stalled road link no longer stops the seed input
   and a busy seed link no longer drops the sustained rate to 0.30; an entry that a slot holds stays in the ring as a
-  placeholder, so an engine takes a seed whenever fewer than 64 of its entries hold a seed whose road has not left,
-  but for entries that idle slots vacated (Specification, Engines); `ENGINE_MAX_LATENCY` saturates at 255; the APB
+  placeholder, and a free slot with a placeholder moves the newest waiting seed into its own entry when no seed
+  comes, so an engine takes a seed whenever fewer than 64 of its entries hold a seed whose road has not left, however
+  long no road leaves (Specification, Engines); `ENGINE_MAX_LATENCY` saturates at 255; the APB
   bridge starts a transfer only from its setup phase, so the transfer after a reset's restart window ends OKAY.
 
 The functional changes had the design review's two readings (`doc/design_review.rst`, section Arrivals, fill start
 and engine intake), the number check one (section Deskew number check and store entry states), the store's
-placeholders two (section Store placeholders); the arrival number's
+placeholders two (section Store placeholders), the seed moves one (section Store seed moves); the arrival number's
 and the lookup port's changes, which keep every output, had their proofs and no reading (sections Arrival number
 loads, Lookup port select and window compare). Each has a test in the benches. The register port's input budget is 3.5 ns, from the top's measured use of it (`doc/constraints.rst`).
 
-- Partition run 46 (`runs/partition_route.rst`): SIGNOFF PASS, 29 checks passed; setup +0.048 ns, hold +0.030 ns
-  (run 44, before the number check: +0.092 ns and +0.070 ns), signed off again on the current top RTL and bench.
-- Top run 41 (`runs/top_route.rst`, on partition run 46's views): SIGNOFF PASS, 30 checks passed, levels among
-  them; setup +0.240 ns, hold +0.086 ns, the partitions' minimum period met. Its synthesis takes 59.8% of the top
-  logic's area at the floorplan (planned 60%, run 38 58.9%). Runs 39 and 40 were the store's change before the
-  design review's fixes.
-- Holds 1 to 3 of the `seed_holds` run pass (`make bench-seed-holds`: 260 of 260 and 132 of 132), but
-  its fourth hold, after walks whose roads leave while no seed comes, holds 257 of 260 and 127 of 132: entries that
-  idle slots vacated keep their room until a pointer reads them (design review P4). A register that lets the next
-  seed take such an entry put the top logic at 60.4% of its area in a trial synthesis, and is not in the design.
+- Partition run 46 (`runs/partition_route.rst`): SIGNOFF PASS, 29 checks passed; setup +0.048 ns, hold +0.030 ns,
+  signed off again on the current top RTL and bench (coverage 98.9% of lines and 98.2% of branches by the top's bench;
+  mutants 26 of 30 and 17 of 20 with both benches).
+- Top run 44 (`runs/top_route.rst`, on partition run 46's views): SIGNOFF FAIL on electrical (above), 29 checks
+  passed, levels, DRC, LVS and slack among them; setup +0.166 ns, hold +0.041 ns, the partitions' minimum period met;
+  coverage 99.2% of lines and 98.8% of branches; mutants 26 of 30 and 17 of 20. Its
+  synthesis takes 58.7% of the top logic's free area in the CI's floorplan check, with each engine SRAM's back edge
+  kept at 2.2 um (60.9% with 10 um on every edge, over the planned 60%). Top runs 42 and 43 were trials of the
+  keep-outs on commit 9aac3cc's netlist.
+- The `seed_holds` run's four holds pass (`make bench-seed-holds`, now in CI): 260 of 260 at four engines and 132 of
+  132 at two.
+- Partition runs 47 and 48 (committed flow, narrower SRAM keep-outs, clock gates and planned cells balanced on a trial
+  route of the tree): run 47, with 2.2 um at the SRAMs' ends, reads 59.6% utilization and setup +0.013 ns, hold
+  +0.098 ns in sign-off's slack check, but 0.528 ns of core_clk skew (limit 0.5) and 118 gcell edges short after
+  global routing; run 48, with 10 um at the ends, reads 60.5% at its floorplan and ended its ECO at -0.199 ns in the
+  ECO's extraction, and its finishing stage did not run (`runs/partition_route.rst`).
 
 The partition's planned clock delays (`flow/hdb_partition/useful_skew.txt`) were made from partition run 36's layout
 (`make useful-skew-list`, the arrival number's registers left out). `make formal` and `make formal-arrival` prove earlier deskew
@@ -67,45 +80,43 @@ figures in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 442 with the seed link kept busy | bench `workload`, sign-offs of partition run 46 and top run 41 |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 442 with the seed link kept busy | bench `workload`, sign-offs of partition run 46 and top run 44 |
 | Lookup latency, uncontended | <= 10 core cycles | 10; every engine reads 6, 8 and 10 after slot hits, first and second chain entries | bench `latency`, partition run 46 sign-off |
 | Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 46 sign-off |
-| Seeds held while no road leaves | 64 x ENGINES + 4 (260, 132 at two engines) | 260 of 260 and 132 of 132 in holds 1 to 3; 257 of 260 and 127 of 132 in hold 4 | `make bench-seed-holds` (fails on hold 4) |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 41 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 41 |
+| Seeds held while no road leaves | 64 x ENGINES + 4 (260, 132 at two engines) | 260 of 260 and 132 of 132 in all four holds | `make bench-seed-holds` |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 44 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 44 |
 | Partition setup, slow corner | >= 0 | +0.048 ns in func | partition run 46 sign-off |
 | Partition hold | >= 0 | +0.030 ns, both modes | partition run 46 sign-off |
 | Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 46 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | +0.240 ns setup, +0.086 ns hold, both modes, every corner | top run 41 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 46's views) | top run 41 sign-off |
-| Top electrical limits | clean | pass | top run 41 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 41 sign-off |
-| Router violations | 0 | 0 at both levels | runs 46 and 41 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.526 ns, 0.968 ns | `make check-clock-tree`, top run 41 |
-| Partition core_clk skew | <= 0.5 ns | 0.714 ns (0.558 ns at the fast corner) | `make check-clock-tree`, partition run 46 |
-| Flat timing across the hierarchy | >= 0 | setup -0.000 ns at one endpoint (`scan_out[3]` in func at the slow corner), met elsewhere; hold met in both modes at both corners | `make check-flat-timing`, runs 41/46 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.038 ns, 0.443 ns, 60 of 60 buses | `make check-gray-skew`, top run 41 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 41/46 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | 63.3% (limit 63%), 53.1% (59.8% as the floorplan counts it) | `make check-utilization`, runs 46 and 41 |
-| Coverage (lines / branches) | >= 90% | partition 98.9% / 98.2%, top 98.9% / 98.3% | sign-off function checks on the current RTL |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.166 ns setup, +0.041 ns hold, both modes, every corner | top run 44 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 46's views) | top run 44 sign-off |
+| Top electrical limits | clean | FAIL: one SRAM data pin's slew, 0.759 ns against 0.595 ns at the slow corner | top run 44 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 44 sign-off |
+| Router violations | 0 | 0 at both levels | runs 46 and 44 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.317 ns, 0.785 ns | `make check-clock-tree`, top run 44 with partition run 46 |
+| Partition core_clk skew | <= 0.5 ns | 0.714 ns (0.558 ns at the fast corner); partition run 47 0.528 ns (0.283 ns) | `make check-clock-tree`, partition runs 46 and 47 |
+| Flat timing across the hierarchy | >= 0 | setup +0.089 ns, hold +0.038 ns, both modes at both corners | `make check-flat-timing`, runs 44/46 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.038 ns, 0.443 ns, 60 of 60 buses | `make check-gray-skew`, top run 44 (`runs/gray_skew.txt`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 44/46 netlists (`runs/four_lane.rst`) |
+| Utilization, synthesized cells | partition 62%, top logic 60% | partition 63.3% (limit 63%), 60.5% on partition run 48's floorplan; top 52.5% (58.7% as the CI's floorplan check counts it) | `make check-utilization`, runs 46, 48 and 44 |
+| Coverage (lines / branches) | >= 90% | partition 98.9% / 98.2%, top 99.2% / 98.8% | sign-off function checks on the current RTL |
 | Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off function checks on the current RTL |
 
-Open (`signoff/pending`, causes in `runs/`): the seed holds' fourth hold (above; design review P4); the partition's
-core_clk skew (0.714 ns, limit 0.5), whose earliest registers sit behind clock gates that the tree builder balanced
-short, and with it the block's (0.968 ns, limit 0.8), whose latest registers are an engine slot's seed fields behind
-their gate; flat timing at `scan_out[3]` (-0.000 ns), whose output budget the flat session counts from the whole
-block's mean clock arrival, where the top's sign-off, counting from the top's own registers, has every path at
-+0.240 ns or more; the
-partition's utilization at 63.3%, over the 63% allowed, after the number check; the partition's mutants over all
-modules by the top's bench alone (25 of 30), which bind at a release; routing rows with their bounds for
-the CI's layouts. Still weak: the number check counts a correct marker when more than one release waits (design
-review D10), a free slot with a placeholder takes the newest seed while older ones wait (design review P2), the top's
-mutant that sets bit 4 of the engine's count of held entries outside the ring survives the sign-off's runs, which
-only the third phase of `store_walks` (`make bench-engines`) catches, with about 167 cycles of margin at its close
-(design review P5), and the
-`workload` run's first figure at five engines reads 378 steps per 1000 cycles, below 400,
-since that case's seed supply, shared among five engines, leaves their slots short of work (a probe by the design
-review, `make bench-engines BENCH_ENGINES=5 BENCH_ENGINES_RUNS=workload`).
+Open: the top's slew at one SRAM data pin (above), which fails its sign-off and has no pending row. Open
+(`signoff/pending`, causes in `runs/`): the partition's core_clk skew on its layout of record (0.714 ns, limit
+0.5), whose earliest registers sit behind clock gates that the tree builder balanced short (partition run 47, on the
+committed flow, reads 0.528 ns, its latest registers lookup port 1's planned delays); the partition's utilization on
+its layout of record (63.3%, over the 63% allowed), which the committed floorplan's narrower keep-outs bring to 60.5%
+(partition run 48, which did not finish); the partition's mutants over all modules by the top's bench alone (25 of
+30), which bind at a release; routing rows with their bounds for the CI's layouts, the top's route-stage hold among
+them. Still weak: the number check counts a correct marker when more than one release waits (design review D10), a
+free slot with a placeholder takes the newest seed while older ones wait (design review P2), the `store_walks`
+phases and the `latency` run's full-store phase are timed constructions with margins of 118 to 350 cycles, which a
+change of step timing may need to re-tune, `road_urgent` does not count a free slot that waits to move a seed (design
+review, Store seed moves; reasoned, not shown), and the `workload` run's first figure at five engines reads 378 steps
+per 1000 cycles, below 400, since that case's seed supply, shared among five engines, leaves their slots short of work
+(`make bench-engines BENCH_ENGINES=5 BENCH_ENGINES_RUNS=workload`).
 
 ## Documents
 
@@ -131,7 +142,8 @@ The test command, run by `.ci/run`, is
 
 It runs two lanes side by side. The function lane runs the model's unit tests, the check that the constraints
 notes list every exception, the function checks of `signoff` (design, bench, coverage and mutants) at both
-levels, and the bench's `latency`, `markers` and `store_walks` runs at two engines (`make bench-engines`). The layout lane takes the partition to GDS and views and the top level through detailed routing and its
+levels, the bench's `latency`, `markers` and `store_walks` runs at two engines (`make bench-engines`), and the
+seed holds at four and two engines (`make bench-seed-holds`). The layout lane takes the partition to GDS and views and the top level through detailed routing and its
 ECO stage, then checks the floorplan, the constraints, the routing (DRC, overflow, unrouted nets, slack) and the
 equivalence of the routed netlist to the RTL at each level, and runs `signoff run --early` on each placed level.
 A routing miss passes only where its row in `signoff/pending` bounds it ("at most 60 violations", "at least
@@ -140,11 +152,14 @@ A routing miss passes only where its row in `signoff/pending` bounds it ("at mos
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the timing
 ECO (its passes still extract, fill and check); the partition's strong-drive rounds run, without the repair that
 follows them in the release flow. Its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
-whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 44; runs 37 and 39 did not converge
+whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 46 and 35 to 38 minutes in runs 47 and
+48, whose SRAM keep-outs are narrower; runs 37 and 39 did not converge
 and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
-since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit f2139df, "Documents: the store placeholders' review rows take ids of
-their own ...", with an empty HOME, passed all 18 steps in 34 minutes (the later commits change only documents and the help text of `make help`). The route check reads slack with wires estimated from the routed database's placement,
+since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit 294cb8b, "Pending: the top's route-stage hold rows ...", with an
+empty HOME, passed all 19 steps in 84 minutes, of which the partition's flow took 71, beside three other layouts
+and two sign-off runs on the same machine (the later commits change only documents, run records and the pending
+rows' text). The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
@@ -154,8 +169,7 @@ level's verdict and fail unless it is SIGNOFF PASS (the command itself exits 0 o
 `make synth-partition synth-top place-partition place-top cts-partition cts-top route-partition route-top
 final-partition final-top views-partition` for the flow stages, `make handoff` for the hand-off views of both
 levels in `build/handoff/` (listed in `doc/integration.rst`), `make pictures` for the layout pictures,
-`make four-lane-run`, `make bench-seed-holds` (the seed holds at four and two engines, whose fourth hold fails on
-the current engine), `make formal` (the equivalence proof of the deskew buffer's registered late flag, on the buffer of the
+`make four-lane-run`, `make bench-seed-holds` (the seed holds at four and two engines), `make formal` (the equivalence proof of the deskew buffer's registered late flag, on the buffer of the
 commit that made it), `make formal-arrival` (the proof of the arrival number's change, likewise), `make
 formal-lookup` (the proof of the lookup port's change), `make formal-number-check` (the proof that the number check
 only adds mismatch pulses), `make eco-partition` and `make eco-top` (the ECO passes alone on a routed database),
