@@ -166,10 +166,16 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 CLOCK_FANOUT_LIMIT := 8
 # eco_pass: build, slow and fast libraries, routing scripts, top routing layer, rounds, effort,
 # constraints, database in, database out, setup margin, hold margin, name of the pass
-eco_pass = ESTIMATE_VIA_LAYERS= ECO_CLOCK_FANOUT=$(CLOCK_FANOUT_LIMIT) ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(9) ECO_DB_OUT=$(10) ECO_SDC=$(8) \
+eco_pass = ESTIMATE_VIA_LAYERS= ECO_CLOCK_FANOUT=$(CLOCK_FANOUT_LIMIT) $(MACRO_DRIVE) ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(9) ECO_DB_OUT=$(10) ECO_SDC=$(8) \
   ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/$(13).spef ECO_DRC_REPORT=$(1)/reports/$(13)_drc.rpt \
   ECO_SETUP_MARGIN=$(11) ECO_HOLD_MARGIN=$(12) ECO_ROUNDS=$(6) ECO_EFFORT=$(7) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/$(13).log)
+# Every pass gives the nets into SRAM pins whose slew at the slow corner is over MACRO_SLEW a strong
+# buffer at their driver (flow/common/drive.tcl, macro_drive). The bound keeps the fast corner within
+# the SRAMs' 0.38 ns there: on top run 44 an engine SRAM's write data read 0.759 ns slow and 0.558 ns
+# fast, so a fast-corner slew within 0.38 ns asks for at most 0.52 ns at the slow corner.
+MACRO_SLEW := 0.45
+MACRO_DRIVE := ECO_MACRO_SLEW=$(MACRO_SLEW) ECO_MACRO_PATTERN=RM_IHPSG13_* ECO_MACRO_CELL=sg13g2_buf_8
 # The partition's first two ECO passes begin with rounds of strong drive (flow/common/drive.tcl): on
 # partition run 38's routed database, one round of 40 buffers and the repair took setup from -0.583 to
 # -0.410 ns in the ECO's extraction, where the repair alone had stopped at -0.546 ns.
@@ -181,7 +187,7 @@ eco_run = $(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(1)/results/5_rout
 # aims that much further.
 PARTITION_ECO_SETUP_MARGIN := 0.35
 PARTITION_ECO_HOLD_MARGIN := 0.15
-partition_eco_more = $(PARTITION_DRIVE) $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT),$(PARTITION_BUILD)/results/5_route.sdc,$(PARTITION_BUILD)/results/5_4_eco.odb,$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_SETUP_MARGIN),$(PARTITION_ECO_HOLD_MARGIN),5_5_eco)
+partition_eco_more = $(PARTITION_DRIVE) $(PARTITION_BOUND) $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT),$(PARTITION_BUILD)/results/5_route.sdc,$(PARTITION_BUILD)/results/5_4_eco.odb,$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_SETUP_MARGIN),$(PARTITION_ECO_HOLD_MARGIN),5_5_eco)
 # The last pass repairs hold on the shift constraints, in which test_mode clocks the rx flops from
 # core_clk, so that the lane's drop count (partition run 26: -0.020 ns at 8 endpoints at sign-off)
 # reaches its synchronizer within one clock. A first try of it read 1,305 endpoints missing hold
@@ -201,12 +207,15 @@ partition_eco_shift = $(call shift_eco,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS
 # (flow/common/useful_skew.tcl, late_clocks). Its extraction read the lookup ports' worst 0.04 ns below
 # sign-off's on partition run 29. The router's edit step routes the changed clock nets.
 PARTITION_SKEW_MAX := 0.48
+# Every partition pass first bounds the planned cells' registers to PARTITION_SKEW_MAX after the earliest
+# register (flow/common/useful_skew.tcl, bound_planned); the first two passes then repair what that costs.
+PARTITION_BOUND = ECO_SKEW_BOUND=$(PARTITION_SKEW_MAX) ECO_SKEW_CLOCK=core_clk ECO_SKEW_CELLS="$(PARTITION_SKEW_CELLS)"
 PARTITION_SKEW_ECO_MARGIN := 0.05
 PARTITION_SKEW_FAST_SHARE := 0.6
 # At most this many registers change, so that the edit stays small where many miss (as in the CI's
 # layouts, which run no repair rounds).
 PARTITION_SKEW_ECO_COUNT := 20
-partition_eco_skew = FLOW_RELEASE_NUMBER_BUDGET= ECO_SKEW_MAX=$(PARTITION_SKEW_MAX) ECO_SKEW_CLOCK=core_clk \
+partition_eco_skew = FLOW_RELEASE_NUMBER_BUDGET= ECO_SKEW_MAX=$(PARTITION_SKEW_MAX) $(PARTITION_BOUND) \
   ECO_SKEW_MARGIN=$(PARTITION_SKEW_ECO_MARGIN) ECO_SKEW_FAST_SHARE=$(PARTITION_SKEW_FAST_SHARE) ECO_SKEW_COUNT=$(PARTITION_SKEW_ECO_COUNT) ECO_SKEW_CELLS="$(PARTITION_SKEW_CELLS)" \
   $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,0,normal,$(PARTITION_SDC),$(PARTITION_BUILD)/results/5_7_eco_shift.odb,$(PARTITION_BUILD)/results/5_8_eco_skew.odb,0,$(ECO_HOLD_MARGIN),5_8_eco_skew) \
   && cp $(PARTITION_BUILD)/results/5_8_eco_skew.odb $(PARTITION_BUILD)/results/5_route.odb
@@ -232,12 +241,12 @@ PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRA
 TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_fast.lib
 $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/useful_skew.tcl $(FLOW_DIR)/common/drive.tcl $(PNR_ECO),$(PNR_VERSION) $(PARTITION_DRIVE) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN) $(SHIFT_ECO_HOLD_MARGIN) $(PARTITION_SKEW_MAX) $(PARTITION_SKEW_ECO_MARGIN) $(PARTITION_SKEW_FAST_SHARE) $(PARTITION_SKEW_ECO_COUNT) $(PARTITION_SKEW_CELLS))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/useful_skew.tcl $(FLOW_DIR)/common/drive.tcl $(PNR_ECO),$(PNR_VERSION) $(PARTITION_DRIVE) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN) $(SHIFT_ECO_HOLD_MARGIN) $(PARTITION_SKEW_MAX) $(PARTITION_SKEW_ECO_MARGIN) $(PARTITION_SKEW_FAST_SHARE) $(PARTITION_SKEW_ECO_COUNT) $(PARTITION_SKEW_CELLS) $(PARTITION_BOUND) $(MACRO_DRIVE))
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
 	$(call orfs,hdb_partition) route
-	$(PARTITION_DRIVE) $(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
+	$(PARTITION_DRIVE) $(PARTITION_BOUND) $(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 	$(partition_eco_more)
 	$(partition_eco_shift)
 	$(partition_eco_skew)
@@ -291,7 +300,7 @@ useful-skew-list:
 eco-partition: export FLOW_RELEASE_NUMBER_BUDGET = $(PARTITION_RELEASE_NUMBER_AIM)
 eco-partition:
 	rm -rf $(PARTITION_BUILD)/final $(PARTITION_VIEWS)
-	$(PARTITION_DRIVE) $(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
+	$(PARTITION_DRIVE) $(PARTITION_BOUND) $(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 	$(partition_eco_more)
 	$(partition_eco_shift)
 	$(partition_eco_skew)
@@ -325,7 +334,7 @@ eco-top-skew:
 	$(top_eco_skew)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/drive.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_DRIVE) $(TOP_SKEW_MAX) $(TOP_SKEW_ECO_COUNT) $(TOP_SKEW_ECO_MARGIN) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/drive.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_DRIVE) $(TOP_SKEW_MAX) $(TOP_SKEW_ECO_COUNT) $(TOP_SKEW_ECO_MARGIN) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN) $(MACRO_DRIVE))
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*

@@ -44,3 +44,59 @@ proc strong_drive {margin slew cell count} {
   }
   return $chosen
 }
+
+# STRONG DRIVE INTO SRAM INPUTS
+# An SRAM's input pins allow less slew than the cells' (0.595 ns at the slow corner, 0.476 ns at the
+# typical and 0.38 ns at the fast), and the fast corner's limit binds first: on top run 44 an engine
+# SRAM's write data read 0.759, 0.650 and 0.558 ns at the three corners, where the fast slew was 0.74
+# of the slow one against a limit of 0.64 of it. A pin of a macro whose master matches the pattern,
+# with a slow-corner slew over the bound, gets a buffer of the given cell beside its net's driver,
+# which then drives the whole net, as above. Returns the names of the nets that took a buffer.
+proc macro_drive {pattern slew cell} {
+  set block [ord::get_db_block]
+  set chosen {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set db_net [$iterm getNet]
+      if {![$iterm isInputSignal] || $db_net == "NULL" || [$db_net getSigType] != "SIGNAL" || [$db_net isDoNotTouch]} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin == "" || [sta::is_clock $pin]} {
+        continue
+      }
+      set pin_slew [get_property $pin slew_max]
+      if {![string is double -strict $pin_slew] || $pin_slew <= $slew} {
+        continue
+      }
+      set net_name [$db_net getName]
+      if {[dict exists $seen $net_name]} {
+        continue
+      }
+      dict set seen $net_name 1
+      set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+      set driver_inst "NULL"
+      if {[llength $driver] == 1 && ![get_property $driver is_port]} {
+        set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      }
+      if {$driver_inst == "NULL" || [[$driver_inst getMaster] isBlock] || [llength [$db_net getBTerms]] > 0} {
+        utl::info FLW 979 [format "Macro drive: %s (slew %.3f ns) has no cell driver to buffer" [get_full_name $pin] $pin_slew]
+        continue
+      }
+      if {[[$driver_inst getMaster] getName] == $cell} {
+        utl::info FLW 979 [format "Macro drive: %s (slew %.3f ns) is already driven by %s" [get_full_name $pin] $pin_slew $cell]
+        continue
+      }
+      lassign [$driver_inst getLocation] x y
+      insert_buffer -buffer_cell $cell -net $net_name -buffer_name macro_drive \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      utl::info FLW 979 [format "Macro drive: %s (slew %.3f ns at %s) takes %s" $net_name $pin_slew [get_full_name $pin] $cell]
+      lappend chosen $net_name
+    }
+  }
+  return $chosen
+}

@@ -49,6 +49,27 @@ report_worst_slack -min -digits 3
 # and left shorts over an SRAM row. On the same database this repair took 7 minutes, left no
 # violation and took setup from -0.563 to -0.302 ns, with no slew or load over its limit.
 remove_fillers
+# Planned cells whose registers take their clock more than ECO_SKEW_BOUND after the earliest register
+# take smaller cells (flow/common/useful_skew.tcl, bound_planned), ahead of the repair, which then
+# meets the paths that they no longer serve.
+proc planned_bound {} {
+  if {![info exists ::env(ECO_SKEW_BOUND)] || $::env(ECO_SKEW_BOUND) == ""} {
+    return
+  }
+  source $::env(FLOW_DIR)/common/useful_skew.tcl
+  set latest [expr {[register_clock_arrival $::env(ECO_SKEW_CLOCK) min] + $::env(ECO_SKEW_BOUND)}]
+  routed_edits_open
+  set bounded [bound_planned $::env(ECO_SKEW_CELLS) $latest $::env(ECO_SKEW_CLOCK)]
+  if {[llength $bounded] > 0} {
+    utl::info FLW 980 "Planned bound: [llength $bounded] planned cells made smaller; [routed_edits_close $::env(SLOW_RULES) $::env(ECO_TIME_LIMIT)]"
+    clean_route $::env(ECO_DRC_REPORT)
+    extract
+  } else {
+    global_route -end_incremental
+    utl::info FLW 980 [format "Planned bound: every planned register within %.3f ns" $latest]
+  }
+}
+planned_bound
 # Rounds of a buffer beside each driver of a long, slow net on the paths that miss setup
 # (flow/common/drive.tcl), routed by the router's edit step, each followed by the repair.
 set repaired 0
@@ -89,6 +110,21 @@ if {[info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) != ""} {
     clean_route $::env(ECO_DRC_REPORT)
   }
 }
+# Nets into SRAM pins whose slew at the slow corner is over ECO_MACRO_SLEW take a strong buffer beside
+# their driver (flow/common/drive.tcl, macro_drive), and their changes are routed.
+if {[info exists ::env(ECO_MACRO_SLEW)] && $::env(ECO_MACRO_SLEW) != ""} {
+  source $::env(FLOW_DIR)/common/drive.tcl
+  extract
+  routed_edits_open
+  set driven [macro_drive $::env(ECO_MACRO_PATTERN) $::env(ECO_MACRO_SLEW) $::env(ECO_MACRO_CELL)]
+  if {[llength $driven] > 0} {
+    utl::info FLW 981 "Macro drive: [llength $driven] nets; [routed_edits_close $::env(SLOW_RULES) $::env(ECO_TIME_LIMIT)]"
+    clean_route $::env(ECO_DRC_REPORT)
+  } else {
+    global_route -end_incremental
+    utl::info FLW 981 "Macro drive: no SRAM input over $::env(ECO_MACRO_SLEW) ns"
+  }
+}
 # Later clocks for the registers that still miss setup by ECO_SKEW_MARGIN, within ECO_SKEW_MAX of the
 # earliest register's clock (flow/common/useful_skew.tcl), on a fresh extraction; the changed clock nets
 # are routed by the router's edit step. Meant for a few last endpoints: a routed database that took 118
@@ -96,6 +132,7 @@ if {[info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) != ""} {
 if {[info exists ::env(ECO_SKEW_MAX)] && $::env(ECO_SKEW_MAX) != ""} {
   source $::env(FLOW_DIR)/common/useful_skew.tcl
   extract
+  planned_bound
   set latest [expr {[register_clock_arrival $::env(ECO_SKEW_CLOCK) min] + $::env(ECO_SKEW_MAX)}]
   routed_edits_open
   set chosen [late_clocks $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_CELLS) $latest $::env(ECO_HOLD_MARGIN) \

@@ -198,3 +198,61 @@ proc late_clocks {margin cells latest hold_margin fast_share count} {
   }
   return $chosen
 }
+
+# BOUND ON PLANNED CELLS AFTER ROUTING
+# The trial route of the tree reads a planned branch's clock early where its routed wires go round an
+# SRAM row: on partition run 47 it read lookup port 1's planned-delay registers 0.26 ns before the
+# routed layout, against 0.10 ns for the earliest registers, and those registers ended 0.528 ns after
+# the earliest, over the partition's skew limit of 0.5 ns. bound_planned: cells with their delays at
+# the slow corner (name delay ...), latest clock arrival that a register may take (ns), clock. Each
+# register of the clock whose clock pin is driven by a planned cell (skew_delay*) and comes later than
+# the bound takes the next smaller cell of the list, down to the smallest, which stays where even it
+# is late. Returns {register master} for each change.
+proc bound_planned {cells latest clock} {
+  set changes {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_block $cell] || [drives_clock $cell]
+        || [lmap each [get_property $pin clocks] {get_full_name $each}] != [list $clock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival <= $latest} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || ![string match skew_delay* [get_full_name [get_cells -of_objects $driver]]]} {
+      utl::info FLW 978 [format "Planned bound: %s takes its clock at %.3f ns, past %.3f ns, without a planned cell" \
+        [get_full_name $cell] $arrival $latest]
+      continue
+    }
+    set planned [get_cells -of_objects $driver]
+    set master [get_property $planned ref_name]
+    set first $master
+    while {[get_property $pin arrival_max_rise] > $latest} {
+      if {![dict exists $cells $master]} {
+        utl::error FLW 978 "planned bound: $master before [get_full_name $cell] has no delay in the list"
+      }
+      set current [dict get $cells $master]
+      set choice ""
+      set choice_delay 0.0
+      foreach {each delay} $cells {
+        if {$delay < $current && $delay > $choice_delay} {
+          set choice $each
+          set choice_delay $delay
+        }
+      }
+      if {$choice == ""} {
+        break
+      }
+      replace_cell $planned [lindex [get_lib_cells */$choice] 0]
+      set master $choice
+    }
+    if {$master != $first} {
+      lappend changes [list [get_full_name $cell] $master]
+      utl::info FLW 979 [format "Planned bound: %s takes %s for %s, clock at %.3f ns (was %.3f, bound %.3f)" \
+        [get_full_name $cell] $master $first [get_property $pin arrival_max_rise] $arrival $latest]
+    }
+  }
+  return $changes
+}

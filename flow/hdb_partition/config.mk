@@ -33,10 +33,9 @@ export LANE_PIN_LAYER = Metal2
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hdb_partition/macros.tcl
 # Keep-outs: 10 um on the SRAM's pin edge, for the channel's wires into its pins, and at its west and
-# east ends, where the channels' wires leave (with 2.2 um there, global routing left 759 gcell edges
-# over capacity at the ends); 2.2 um on its north edge. The SRAM's NWell reaches its edges, and a row's
-# NWell reaches 0.39 um past the row, so 2.2 um keeps the kit's 1.8 um between NWells of different nets
-# (NW.b1). Metal needs less.
+# east ends, where the channels' wires leave; 2.2 um on its north edge. The SRAM's NWell reaches its
+# edges, and a row's NWell reaches 0.39 um past the row, so 2.2 um keeps the kit's 1.8 um between NWells
+# of different nets (NW.b1). Metal needs less.
 export SRAM_PIN_HALO = 10
 export SRAM_END_HALO = $(SRAM_PIN_HALO)
 export SRAM_HALO = 2.2
@@ -101,13 +100,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # names the list; empty, none are. The committed list was made from partition run 36's routed database,
 # the current RTL but for the deskew buffer's arrival number, whose registers it leaves out.
 export USEFUL_SKEW_LIST = $(FLOW_DIR)/hdb_partition/useful_skew.txt
-# Each register's clock stays within 0.37 ns of the earliest register's on the tree that the layout
-# builds, read on a trial global route of the tree: partition run 41's planned cells, chosen on run 36's
-# tree, left registers 0.488 ns apart there and 0.540 ns apart after routing, over the partition's skew
-# limit of 0.5 ns. Read on the placement's estimates, the bound left partition run 46's registers 0.714 ns
-# apart after routing. The cells' delays are their slow-corner delays before one register's clock pin, as the make
-# flow's PARTITION_SKEW_CELLS gives them.
-export USEFUL_SKEW_MAX = 0.37
+# Each register's clock stays within 0.32 ns of the earliest register's on the tree that the layout
+# builds, read on a trial global route of the tree. The trial route reads a planned branch early where
+# its routed wires go round an SRAM row: on partition run 47 it read lookup port 1's planned registers
+# 0.26 ns before the routed layout and the earliest registers 0.10 ns before, so the bound leaves 0.16 ns
+# for that and 0.02 ns to the partition's skew limit of 0.5 ns. After routing, the ECO bounds the planned
+# registers again (PARTITION_SKEW_MAX in the Makefile). The cells' delays are their slow-corner delays
+# before one register's clock pin, as the make flow's PARTITION_SKEW_CELLS gives them.
+export USEFUL_SKEW_MAX = 0.32
 export USEFUL_SKEW_CELLS = sg13g2_buf_1 0.12 sg13g2_buf_2 0.145 sg13g2_buf_4 0.175 sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.31
 # Then clock gates whose registers come more than CLOCK_GATE_SKEW before the latest register, and
 # before every free one, get a cell of that list at their output. Both bounds read the core_clk
