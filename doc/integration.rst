@@ -438,7 +438,8 @@ Some points about these files:
 Since release 1.0
 -----------------
 
-The hand-off views that ``make handoff`` writes now come from partition run 44 and top run 33. Outline and supplies
+The hand-off views that ``make handoff`` writes come from the layouts of record named at the head of these notes.
+Outline and supplies
 are unchanged; the partition has one more output pin, ``ts_arrived_unnumbered``, which the top wires to its
 timeslice control. Each input of the top now has an antenna diode beside its pin, and each output is driven by a
 ``buf_4`` beside its pin, as the partition's pins are. The partition's parasitics and timing views are extracted as sign-off extracts them (OpenROAD on
@@ -452,16 +453,18 @@ the final DEF), so the minimum period that they give the top is the partition's 
   The hand-off constraints carry 3.5 ns; synthesis and layout aimed at 4.0 ns on the release number.
 - The RTL has changed since partition run 33 and top run 27 (Padma-HDB specification, section RTL freeze): arrivals
   at deskew entry or without a number from the elastic buffer, a fill start per bank, the insert side urgent while
-  the lane's backlog is high with a 16-cycle bound for lookups, scrub writes in every slot without a read; every seed
-  through an engine's store with a retire pointer; a saturating ``ENGINE_MAX_LATENCY``; APB transfers that start only
-  from their setup phase; the arrival number's register loads apart from the release input; the lookup port's one-hot
-  bank select, window ends summed from the entry and pool request chosen by the head's finish last, which change no
-  output in any cycle (``make formal-lookup``). Partition run 44 and top run 33 are its layouts.
-- The partition's planned clock delays come from partition run 36's layout, bounded to 0.37 ns after its earliest
-  register on a trial global route of the layout's own tree, where a clock gate whose registers come early also gets
-  a delay cell at its output. The ECO's last pass gives later clocks to registers that still miss. Its core_clk
-  registers spread over 0.528 ns at the slow corner (limit 0.5; partition run 47). The block's spread over
-  0.830 ns (limit 0.8; top run 33), between the top's own registers, and stands open.
+  the lane's backlog is high with a 16-cycle bound for lookups, scrub writes in every slot without a read; a marker
+  reported without a number checked against the release that it takes as it enters the deskew buffer, a mismatch
+  counted in ``MARKER_MISMATCHES`` (``make formal-number-check``); every seed through an engine's store with a retire
+  pointer, an entry that a slot holds kept in the ring as a placeholder, and a free slot with a placeholder moving the
+  newest waiting seed into its own entry when no seed comes; a saturating ``ENGINE_MAX_LATENCY``; APB transfers that
+  start only from their setup phase; the arrival number's register loads apart from the release input; the lookup
+  port's one-hot bank select, window ends summed from the entry and pool request chosen by the head's finish last,
+  which change no output in any cycle (``make formal-lookup``). The layouts of record are its layouts.
+- The partition's planned clock delays come from partition run 36's layout, bounded on a trial global route of the
+  layout's own tree, where a clock gate whose registers come early also gets a delay cell at its output; after
+  routing, the ECO bounds the planned registers again against the extracted layout, and its last pass gives later
+  clocks to registers that still miss. Open items gives the partition's and the block's ``core_clk`` spread.
 
 - The flow's estimates and extractions, and with them the timing views of both levels up to release 1.0, read the
   resistance of Via2 to TopVia2 ten times too low. The views since partition run 26 and top run 23 count every via
@@ -472,11 +475,9 @@ the final DEF), so the minimum period that they give the top is the partition's 
   exception.
 - The partition's clock leaves span at most 100 um: its clock slew passes at sign-off.
 - The partition's hold in ``shift`` is met: the timing ECO ends with a pass on the shift constraints, which put hold
-  buffers on the lane's drop count ahead of its synchronizer (partition run 28). The drop count's Gray bus now
-  spreads by up to 0.277 ns and reaches its first stage within 1.019 ns (limits 0.6 and 4.0).
-- The top's clock trunk takes the insertion of the top's own tree 0.1 ns longer than its trial tree gives; the
-  block's registers take their clock from 2.709 to 3.539 ns after the block's pin at the slow corner (top run 33 with
-  partition run 44).
+  buffers on the lane's drop count ahead of its synchronizer (partition run 28). The Gray buses' spread and their
+  first stages' reach on the layouts of record are in Open items (limits 0.6 and 4.0 ns).
+- The top's clock trunk takes the insertion of the top's own tree 0.1 ns longer than its trial tree gives.
 - The top's engine stores take their clock from further up the tree, and no clock buffer drives more than 8 loads:
   the step after the tree splits any clock net over the limit before timing repair, and the ECO any that its repair
   leaves (top run 27 had none).
