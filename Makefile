@@ -79,7 +79,7 @@ PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.l
 # Scripts that shape the layout up to routing; those that only report, write views or repair the routed
 # database are left out (the routing stages name the latter).
 REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl final_report.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl \
-  route_clean.tcl clock_fanout.tcl useful_skew.tcl skew_choice.tcl extract.tcl drive.tcl)
+  route_clean.tcl clock_fanout.tcl skew_choice.tcl extract.tcl drive.tcl)
 PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
   $(FLOW_DIR)/common.mk $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
 TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \

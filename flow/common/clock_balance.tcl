@@ -1,7 +1,7 @@
 # CLOCK BALANCE ON A TRIAL ROUTE
 # The planned cells' bound (USEFUL_SKEW_MAX) and the clock gates' delays (CLOCK_GATE_SKEW) are chosen on
 # a trial global route of the tree, in a session of its own (flow/common/clock_trial.tcl), and made
-# here: a smaller planned cell, or a cell at a clock gate's output.
+# here: a smaller planned cell, a planned cell taken out, or a cell at a clock gate's output.
 set trial_db $::env(OBJECTS_DIR)/clock_trial.odb
 set trial_changes $::env(OBJECTS_DIR)/clock_trial.txt
 set trial_log $::env(LOG_DIR)/4_1_clock_trial.log
@@ -20,16 +20,21 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
+source $::env(FLOW_DIR)/common/useful_skew.tcl
 set stream [open $trial_changes]
 set smaller 0
+set removed 0
 set gates 0
 foreach line [split [read $stream] "\n"] {
   if {$line == ""} {
     continue
   }
   lassign [split $line "\t"] kind name master
-  set cell [lindex [get_lib_cells */$master] 0]
-  if {$kind == "cell"} {
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$kind == "remove"} {
+    remove_planned $name
+    incr removed
+  } elseif {$kind == "cell"} {
     replace_cell [get_cells $name] $cell
     incr smaller
   } elseif {$kind == "gate"} {
@@ -40,6 +45,6 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
-utl::info FLW 976 "Clock balance: $smaller planned cells made smaller, $gates clock gates delayed"
+utl::info FLW 976 "Clock balance: $smaller planned cells made smaller, $removed taken out, $gates clock gates delayed"
 detailed_placement
 estimate_parasitics -placement

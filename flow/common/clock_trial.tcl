@@ -42,14 +42,15 @@ proc routed_edit {script} {
 
 # PLANNED CELLS
 # A register whose planned cell takes its clock later than USEFUL_SKEW_MAX after the earliest register
-# takes the next smaller cell of USEFUL_SKEW_CELLS, down to the smallest, which stays where even it is
-# too slow.
+# takes the next smaller cell of USEFUL_SKEW_CELLS, down to the smallest; where even that is too slow,
+# the planned cell leaves.
 if {[info exists ::env(USEFUL_SKEW_MAX)] && $::env(USEFUL_SKEW_MAX) != ""} {
   set skew_cells $::env(USEFUL_SKEW_CELLS)
   set earliest [register_clock_arrival $clock min]
   set latest [expr {$earliest + $::env(USEFUL_SKEW_MAX)}]
   utl::info FLW 964 [format "Useful skew: earliest register clock at %.3f ns, planned cells up to %.3f ns" $earliest $latest]
   set smaller 0
+  set removed 0
   set past 0
   set stream [open $::env(USEFUL_SKEW_LIST)]
   foreach line [split [read $stream] "\n"] {
@@ -82,18 +83,28 @@ if {[info exists ::env(USEFUL_SKEW_MAX)] && $::env(USEFUL_SKEW_MAX) != ""} {
       set master $choice
     }
     set arrival [get_property $pins arrival_max_rise]
+    if {$arrival > $latest} {
+      set inst_name [get_full_name $inserted]
+      routed_edit {
+        remove_planned $inst_name
+      }
+      puts $changes [join [list remove $inst_name] "\t"]
+      set without [get_property $pins arrival_max_rise]
+      utl::info FLW 965 [format "Useful skew: %s drops its planned cell, clock at %.3f ns (%.3f with %s)" $name $without $arrival $master]
+      incr removed
+      if {$without > $latest} {
+        incr past
+      }
+      continue
+    }
     if {$master != $planned} {
       puts $changes [join [list cell [get_full_name $inserted] $master] "\t"]
       utl::info FLW 965 [format "Useful skew: %s takes %s for %s, clock at %.3f ns" $name $master $planned $arrival]
       incr smaller
     }
-    if {$arrival > $latest} {
-      utl::info FLW 965 [format "Useful skew: %s stays at %.3f ns with %s, past the bound" $name $arrival $master]
-      incr past
-    }
   }
   close $stream
-  utl::info FLW 963 "Useful skew: $smaller registers with a smaller cell than planned, $past past the bound"
+  utl::info FLW 963 "Useful skew: $smaller registers with a smaller cell than planned, $removed without one, $past past the bound"
 }
 
 # CLOCK GATES

@@ -199,6 +199,35 @@ proc late_clocks {margin cells latest hold_margin fast_share count} {
   return $chosen
 }
 
+# A planned cell leaves: the register's clock pin takes the cell's input net again.
+proc remove_planned {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst == "NULL"} {
+    utl::error FLW 982 "planned cell $inst_name not found"
+  }
+  set in_net "NULL"
+  set out_net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set in_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set out_net [$iterm getNet]
+    }
+  }
+  if {$in_net == "NULL" || $out_net == "NULL"} {
+    utl::error FLW 982 "planned cell $inst_name has no input or no output net"
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] != $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
 # BOUND ON PLANNED CELLS AFTER ROUTING
 # The trial route of the tree reads a planned branch's clock early where its routed wires go round an
 # SRAM row: on partition run 47 it read lookup port 1's planned-delay registers 0.26 ns before the
@@ -206,8 +235,8 @@ proc late_clocks {margin cells latest hold_margin fast_share count} {
 # the earliest, over the partition's skew limit of 0.5 ns. bound_planned: cells with their delays at
 # the slow corner (name delay ...), latest clock arrival that a register may take (ns), clock. Each
 # register of the clock whose clock pin is driven by a planned cell (skew_delay*) and comes later than
-# the bound takes the next smaller cell of the list, down to the smallest, which stays where even it
-# is late. Returns {register master} for each change.
+# the bound takes the next smaller cell of the list, down to the smallest; where even that is late,
+# the cell leaves. Returns {register master} for each change, master "none" where the cell left.
 proc bound_planned {cells latest clock} {
   set changes {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -248,7 +277,12 @@ proc bound_planned {cells latest clock} {
       replace_cell $planned [lindex [get_lib_cells */$choice] 0]
       set master $choice
     }
-    if {$master != $first} {
+    if {[get_property $pin arrival_max_rise] > $latest} {
+      remove_planned [get_full_name $planned]
+      lappend changes [list [get_full_name $cell] none]
+      utl::info FLW 979 [format "Planned bound: %s drops its %s, clock at %.3f ns (was %.3f, bound %.3f)" \
+        [get_full_name $cell] $first [get_property $pin arrival_max_rise] $arrival $latest]
+    } elseif {$master != $first} {
       lappend changes [list [get_full_name $cell] $master]
       utl::info FLW 979 [format "Planned bound: %s takes %s for %s, clock at %.3f ns (was %.3f, bound %.3f)" \
         [get_full_name $cell] $master $first [get_property $pin arrival_max_rise] $arrival $latest]
