@@ -32,12 +32,11 @@ export LANE_PIN_LAYER = Metal2
 
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hdb_partition/macros.tcl
-# Keep-outs: 10 um on the SRAM's pin edge, for the channel's wires into its pins, and at its west and
-# east ends, where the channels' wires leave; 2.2 um on its north edge. The SRAM's NWell reaches its
-# edges, and a row's NWell reaches 0.39 um past the row, so 2.2 um keeps the kit's 1.8 um between NWells
-# of different nets (NW.b1). Metal needs less.
+# Keep-outs: 10 um on the SRAM's pin edge, for the channel's wires into its pins; 2.2 um on its other
+# edges. The SRAM's NWell reaches its edges, and a row's NWell reaches 0.39 um past the row, so 2.2 um
+# keeps the kit's 1.8 um between NWells of different nets (NW.b1). Metal needs less.
 export SRAM_PIN_HALO = 10
-export SRAM_END_HALO = $(SRAM_PIN_HALO)
+export SRAM_END_HALO = $(SRAM_HALO)
 export SRAM_HALO = 2.2
 # A channel carries about 190 wires of its SRAM out at its east end, on Metal3 and Metal5.
 export SRAM_CHANNEL = 100
