@@ -51,7 +51,9 @@ proc strong_drive {margin slew cell count} {
 # SRAM's write data read 0.759, 0.650 and 0.558 ns at the three corners, where the fast slew was 0.74
 # of the slow one against a limit of 0.64 of it. A pin of a macro whose master matches the pattern,
 # with a slow-corner slew over the bound, gets a buffer of the given cell beside its net's driver,
-# which then drives the whole net, as above. Returns the names of the nets that took a buffer.
+# which then drives the whole net, as above; where the driver is already of that cell, the wire is the
+# slow part, and a buffer beside the pin drives that pin alone. Returns the names of the nets that took
+# a buffer.
 proc macro_drive {pattern slew cell} {
   set block [ord::get_db_block]
   set chosen {}
@@ -88,7 +90,14 @@ proc macro_drive {pattern slew cell} {
         continue
       }
       if {[[$driver_inst getMaster] getName] == $cell} {
-        utl::info FLW 979 [format "Macro drive: %s (slew %.3f ns) is already driven by %s" [get_full_name $pin] $pin_slew $cell]
+        # The net's wire itself is slow: a second buffer beside the SRAM pin drives the pin alone.
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name macro_drive \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        utl::info FLW 979 [format "Macro drive: %s (slew %.3f ns), already driven by %s, takes one at the pin" \
+          [get_full_name $pin] $pin_slew $cell]
+        lappend chosen $net_name
+        dict unset seen $net_name
         continue
       }
       lassign [$driver_inst getLocation] x y
