@@ -318,19 +318,14 @@ TOP_DRIVE := ECO_DRIVE_ROUNDS=2 ECO_DRIVE_SLEW=0.5 ECO_DRIVE_MARGIN=0.1 ECO_DRIV
 # 0.05 ns more than the miss, so that with the partition's 0.05 ns the last five misses of top run 37
 # (-0.013 ns at sign-off, road_ready into engine 3's ring pointers) found no cell.
 TOP_SKEW_MAX := 0.7
-# The top's global routing settings, for the ECO's edits as for the flow's global routing. Over each
-# candidate store, global routing takes half of Metal5's and TopMetal1's capacity.
-TOP_ROUTE_SCRIPTS := $(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/padma_hdb/sram_bands.tcl
-SRAM_ROUTE_ADJUSTMENT := 0.5
-export SRAM_ROUTE_ADJUSTMENT
 TOP_SKEW_ECO_COUNT := 80
 TOP_SKEW_ECO_MARGIN := 0.07
-top_eco = $(TOP_DRIVE) $(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(TOP_ROUTE_SCRIPTS),TopMetal1,$(TOP_ECO_ROUNDS),$(TOP_ECO_EFFORT)) && \
-  $(call shift_eco,$(TOP_BUILD),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(TOP_ROUTE_SCRIPTS),TopMetal1,$(TOP_SHIFT_SDC),$(TOP_BUILD)/results/5_4_eco.odb,$(TOP_ECO_ROUNDS)) && \
+top_eco = $(TOP_DRIVE) $(call eco_run,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_ECO_ROUNDS),$(TOP_ECO_EFFORT)) && \
+  $(call shift_eco,$(TOP_BUILD),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,$(TOP_SHIFT_SDC),$(TOP_BUILD)/results/5_4_eco.odb,$(TOP_ECO_ROUNDS)) && \
   $(top_eco_skew)
 top_eco_skew = ECO_SKEW_MAX=$(TOP_SKEW_MAX) ECO_SKEW_CLOCK=core_clk \
   ECO_SKEW_MARGIN=$(TOP_SKEW_ECO_MARGIN) ECO_SKEW_FAST_SHARE=$(PARTITION_SKEW_FAST_SHARE) ECO_SKEW_COUNT=$(TOP_SKEW_ECO_COUNT) ECO_SKEW_CELLS="$(PARTITION_SKEW_CELLS)" \
-  $(call eco_pass,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(TOP_ROUTE_SCRIPTS),TopMetal1,0,normal,$(TOP_SDC),$(TOP_BUILD)/results/5_7_eco_shift.odb,$(TOP_BUILD)/results/5_8_eco_skew.odb,0,$(ECO_HOLD_MARGIN),5_8_eco_skew) \
+  $(call eco_pass,$(TOP_BUILD),$(TOP_TIMING_LIBS),$(TOP_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl,TopMetal1,0,normal,$(TOP_SDC),$(TOP_BUILD)/results/5_7_eco_shift.odb,$(TOP_BUILD)/results/5_8_eco_skew.odb,0,$(ECO_HOLD_MARGIN),5_8_eco_skew) \
   && cp $(TOP_BUILD)/results/5_8_eco_skew.odb $(TOP_BUILD)/results/5_route.odb
 
 # The late-clock pass alone, on the top's shift pass's database
@@ -339,7 +334,7 @@ eco-top-skew:
 	$(top_eco_skew)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/drive.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_DRIVE) $(TOP_SKEW_MAX) $(TOP_SKEW_ECO_COUNT) $(TOP_SKEW_ECO_MARGIN) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN) $(MACRO_DRIVE) $(SRAM_ROUTE_ADJUSTMENT))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/drive.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_DRIVE) $(TOP_SKEW_MAX) $(TOP_SKEW_ECO_COUNT) $(TOP_SKEW_ECO_MARGIN) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN) $(MACRO_DRIVE))
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*

@@ -85,9 +85,6 @@ export MAX_ROUTING_LAYER = TopMetal1
 # 1,712 um long, and the routed top read -2.65 ns.
 export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
-# Part of Metal5's and TopMetal1's capacity over each candidate store (flow/padma_hdb/sram_bands.tcl,
-# SRAM_ROUTE_ADJUSTMENT in the Makefile)
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padma_hdb/sram_bands.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.66
