@@ -39,3 +39,28 @@ foreach {lower upper} $pairs {
   keep_out_around $lower $end_halo $halo $end_halo $pin_halo
   keep_out_around $upper $end_halo $pin_halo $end_halo $halo
 }
+
+# GAPS BETWEEN THE PAIRS
+# The rows in the gap between one pair's upper store and the next pair's lower store (SRAM_BACK_GAP
+# less the back keep-outs) lie between two stores' backs, far from either channel: in top run 45 the
+# placer put engine 2's slot logic there, whose wires left over the stores on Metal5 and TopMetal1,
+# where detailed routing stopped with 71 violations. A soft blockage keeps the global placer out of
+# each gap; the wires through it stay free, and legalization and repair may still use its rows.
+set block [ord::get_db_block]
+set uppers {}
+set lowers {}
+foreach {lower upper} $pairs {
+  lappend lowers $lower
+  lappend uppers $upper
+}
+foreach upper $uppers {
+  set top [[$upper getBBox] yMax]
+  foreach lower $lowers {
+    set bottom [[$lower getBBox] yMin]
+    if {$bottom > $top && $bottom - $top <= [ord::microns_to_dbu [expr {$::env(SRAM_BACK_GAP) + 0.01}]]} {
+      set gap [odb::dbBlockage_create $block [[$upper getBBox] xMin] $top [[$upper getBBox] xMax] $bottom]
+      $gap setSoft
+      utl::info FLW 983 [format "Soft placement blockage between %s and %s" [$upper getName] [$lower getName]]
+    }
+  }
+}
