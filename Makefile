@@ -79,7 +79,7 @@ PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/hdb_partition,.lef _slow.l
 # Scripts that shape the layout up to routing; those that only report, write views or repair the routed
 # database are left out (the routing stages name the latter).
 REPORT_SCRIPTS := $(addprefix $(FLOW_DIR)/common/,views.tcl final.tcl final_report.tcl timing.tcl write_def.tcl check_constraints.tcl eco.tcl \
-  route_clean.tcl clock_fanout.tcl skew_choice.tcl extract.tcl drive.tcl)
+  route_clean.tcl clock_fanout.tcl skew_choice.tcl extract.tcl drive.tcl final_eco.tcl)
 PARTITION_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS),$(wildcard $(FLOW_DIR)/common/*.tcl)) $(FLOW_DIR)/common/repair.sdc \
   $(FLOW_DIR)/common.mk $(addprefix $(FLOW_DIR)/hdb_partition/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl rows.tcl bands.tcl)
 TOP_FLOW_FILES := $(filter-out $(REPORT_SCRIPTS) %/abstract.tcl,$(wildcard $(FLOW_DIR)/common/*.tcl $(FLOW_DIR)/padma_hdb/*)) \
@@ -341,6 +341,26 @@ $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	$(call orfs,padma_hdb) route
 	$(top_eco)
 
+# FINAL ECO OF THE TOP
+# On the timing ECO's result (5_8_eco_skew.odb), before the finishing stage: a clock gate whose registers
+# come more than TOP_SKEW_MAX after the top's earliest register takes its clock from further up the tree,
+# and the buffers on the paths into the scan outputs with less than TOP_PORT_SLACK take buf_8; the
+# router's repair then meets what that costs (flow/common/final_eco.tcl). Its result takes the place of 5_route.odb, whose stamp it reads as it stood
+# before. The CI's layouts stop at routing and do not run it.
+TOP_PORT_SLACK := 0.3
+$(TOP_BUILD)/final_eco.stamp: $(TOP_BUILD)/results/5_route.odb FORCE
+	$(call stamp,$@,$(TOP_BUILD)/results/5_8_eco_skew.odb $(FLOW_DIR)/common/final_eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_SKEW_MAX) $(TOP_PORT_SLACK) $(TOP_ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(TOP_BUILD)/results/5_9_eco_final.odb: $(TOP_BUILD)/final_eco.stamp
+	ESTIMATE_VIA_LAYERS= ECO_ROUTE_SCRIPTS="$(FLOW_DIR)/common/fastroute.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  ECO_DB_IN=$(TOP_BUILD)/results/5_8_eco_skew.odb ECO_DB_OUT=$@ ECO_SDC=$(TOP_SDC) ECO_SLOW_LIBS="$(TOP_TIMING_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  ECO_SPEF=$(TOP_BUILD)/results/5_9_eco_final.spef ECO_DRC_REPORT=$(TOP_BUILD)/reports/5_9_eco_final_drc.rpt ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) \
+	  ECO_SKEW_CLOCK=core_clk ECO_GATE_SKEW=$(TOP_SKEW_MAX) ECO_PORT_PATTERN="scan_out*" ECO_PORT_SLACK=$(TOP_PORT_SLACK) ECO_PORT_CELL=sg13g2_buf_8 \
+	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(call pnr_run,$(FLOW_DIR)/common/final_eco.tcl,$(TOP_BUILD)/logs/5_9_eco_final.log)
+	cp $@ $(TOP_BUILD)/results/5_route.odb
+
 # The top's ECO passes alone, on the routed database
 eco-top:
 	rm -rf $(TOP_BUILD)/final $(TOP_VIEWS)
@@ -365,7 +385,7 @@ $(PARTITION_BUILD)/final/hdb_partition.gds: $(PARTITION_BUILD)/results/5_route.o
 	$(call final_run,$(PARTITION_BUILD),$(@D),hdb_partition,$(filter-out $(TECH_LEF),$(PARTITION_SYNTH_LEFS)))
 	cp $(PARTITION_BUILD)/results/6_final.gds $@
 
-$(TOP_BUILD)/final/padma_hdb.gds: $(TOP_BUILD)/results/5_route.odb
+$(TOP_BUILD)/final/padma_hdb.gds: $(TOP_BUILD)/results/5_9_eco_final.odb
 	rm -rf $(@D) $(TOP_BUILD)/results/6_*
 	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_report.tcl $(call orfs,padma_hdb) finish
 	$(call final_run,$(TOP_BUILD),$(@D),padma_hdb,$(filter-out $(TECH_LEF),$(TOP_SYNTH_LEFS)) $(PARTITION_VIEWS)/hdb_partition.lef)
