@@ -142,20 +142,28 @@ SRAM keep-outs
 ~~~~~~~~~~~~~~
 
 Each SRAM keeps 10 um free of cells along its pin edge (``SRAM_PIN_HALO``), where the channel's wires come in to
-its pins, and along its west and east ends (``SRAM_END_HALO``), round which the channels' wires leave, and 2.2 um
-along its back edge (``SRAM_HALO``), which has no pins: the north edge in the partition, the edge that faces the
-next pair in the top logic. The power grid needs no room there either: the Metal1 rails end with the rows, the
-TopMetal1 straps pass over the macro, and the SRAM's own Metal5 stripes stay inside it. The 2.2 um come from the
-kit's NWell rule NW.b1, which asks for 1.8 um between NWells of different nets. The SRAM's NWell reaches its edges,
-and a cell's NWell reaches 0.24 um past the cell's side and 0.39 um past the row, so 2.2 um leaves at least 1.8 um.
-In the partition the rows are cut at every keep-out, the pin edge's included, so no cell, fill cell or rail stands
-there; in the top logic the rows reach to 2 um of every macro, under placement blockages.
+its pins. Along its west and east ends (``SRAM_END_HALO``), round which the channels' wires leave, it keeps 2.2 um in
+the partition and 10 um in the top logic, and along its back edge (``SRAM_HALO``), which has no pins, 2.2 um: the
+north edge in the partition, the edge that faces the next pair in the top logic. The power grid needs no room there
+either: the Metal1 rails end with the rows, the TopMetal1 straps pass over the macro, and the SRAM's own Metal5
+stripes stay inside it. The 2.2 um come from the kit's NWell rule NW.b1, which asks for 1.8 um between NWells of
+different nets. The SRAM's NWell reaches its edges, and a cell's NWell reaches 0.24 um past the cell's side and
+0.39 um past the row, so 2.2 um leaves at least 1.8 um. In the partition the rows are cut at every keep-out, the pin
+edge's included, so no cell, fill cell or rail stands there; in the top logic the rows reach to 2 um of every macro,
+under placement blockages.
 
-With 2.2 um at the ends as well, the partition's global routing ended with 118 gcell edges short of tracks
-(partition run 47), against 59 with the 10 um ends (run 48) and 0 with 10 um on every edge (run 46), and the top's
-estimates after its repairs had gcells 12 tracks short at the west mouths of the pairs' channels (top run 42). In the
-top logic the synthesized cells of the current RTL take 58.7% of the free area in the CI's floorplan check (top run
-44), where 10 um on every edge would leave 60.9%, over the planned 60%.
+In the partition, 2.2 um at the ends leaves 72 gcell edges short of tracks after global routing (partition run 50,
+the layout of record), which detailed routing resolves in 24.6 minutes; run 49, with 10 um at the ends, had 182,
+and its timing ECO ended 0.28 ns further from setup. In the top logic, 2.2 um at the ends left gcells 12 tracks
+short at the west mouths of the pairs' channels (top run 42), so the top keeps 10 um there. The top's synthesized
+cells take 58.7% of the free area in the CI's floorplan check (top run 48), where 10 um on every edge would leave
+60.9%, over the planned 60%.
+
+Between two pairs, the back edges of one pair's upper store and the next pair's lower store leave 15.6 um of rows.
+Cells placed there sit between two stores, far from either channel, and their wires leave over the stores on
+Metal5 and TopMetal1: in top runs 45 and 47 detailed routing stopped there with 71 violations. Each of the three gaps
+carries a soft placement blockage, which keeps the global placer out and leaves its rows to legalization and repair;
+the floorplan check still counts those rows as free.
 
 The figures below are from ``make check-utilization`` (synthesized cells with their scan twins over the row area
 that no SRAM or keep-out covers) on the same netlist.
@@ -171,11 +179,11 @@ that no SRAM or keep-out covers) on the same netlist.
      - 82,401
      - 614,310
      - 63.3%
-   * - 10 um on the pin edge, 2.2 um elsewhere (partition run 47)
+   * - 10 um on the pin edge, 2.2 um elsewhere (partition runs 47 and 50, the committed flow)
      - 47,119
      - 652,170
      - 59.6%
-   * - 10 um on the pin edge and at the ends, 2.2 um on the north edge (partition run 48, the committed flow)
+   * - 10 um on the pin edge and at the ends, 2.2 um on the north edge (partition run 48)
      - 58,660
      - 641,965
      - 60.5%

@@ -7,11 +7,8 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The layouts of the current RTL are partition run 46, made by the flow of commit e7ecb8a with 10 um
-SRAM keep-outs on every edge and signed off (SIGNOFF PASS), and top run 44, which places its views and whose
-sign-off fails one item, the slew at one SRAM data pin (Open items); neither is released. The
-partition's committed flow, with narrower keep-outs, made partition runs 47 and 48, which are not layouts of record.
-Section Since release 1.0 gives what changed, and Open items lists what stays open. Each figure names its run.
+names a later run. The layouts of the current RTL are partition run 50 and top run 48, which places its views, both
+made by the committed flow and each signed off in a whole run (README, Status); neither is released.
 
 Outline and pins
 ----------------
@@ -488,36 +485,32 @@ the final DEF), so the minimum period that they give the top is the partition's 
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 46 and top run 44:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 50 and top run 48:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - top slew at an SRAM data pin (sign-off's electrical check; no pending row)
-     - ``g_engine[3].u_engine.u_store_upper.u_macro/A_DIN[43]``, 0.759 ns at the slow corner against 0.595 ns (top
-       run 44 sign-off)
-   * - partition ``core_clk`` skew
-     - 0.714 ns at the slow corner, 0.558 ns at the fast (at most 0.5), the earliest registers behind clock gates
-       (``make check-clock-tree``, partition run 46); partition run 47, whose clock gates and planned cells are
-       balanced on a trial route of the tree, read 0.528 ns and 0.283 ns
-   * - partition utilization
-     - 63.3% of the free row area in synthesized cells with their scan twins (planned 62%, allowed 63%)
-       (``make check-utilization``, partition run 46); the committed floorplan's narrower keep-outs give 60.5%
-       (partition run 48, not finished)
+   * - block ``core_clk`` skew
+     - 0.872 ns at the slow corner (at most 0.8; 0.357 ns at the fast), from partition 0's earliest registers at
+       2.707 ns to engine 3's road registers behind their clock gate at 3.579 ns after the block's pin (``make
+       check-clock-tree``); insertion 3.579 ns (at most 5.1)
    * - routing
-     - 0 gcell edges short after global routing at both levels (partition run 46, top run 44); detailed routing ends
-       with 0 violations; each route row holds a bound for the CI's layouts
+     - 72 gcell edges short after global routing in the partition and 0 in the top; detailed routing ends with 0
+       violations at both levels; each route row holds a bound for the CI's layouts
    * - CI routing time
-     - partition runs 20 to 46 took 16.6 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did
+     - partition runs 20 to 50 took 16.6 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did
        not converge and were stopped. The CI bounds it to an hour, as the release flow does, and a CI layout may
        still stop with violations left.
 
-Closed on partition run 46 and top run 44: flat timing across the hierarchy, met in both modes at both corners
-(setup +0.089 ns at the slow corner in func), and the block's core_clk skew, 0.785 ns (at most 0.8; 0.968 ns on top
-run 41). Closed on partition run 44 and top run 33: the partition's setup after the RTL changes, and with it
-the partitions' minimum period at the top and the top's levels check.
+Met on partition run 50 and top run 48: the top's electrical limits (every SRAM input within its slew limit), the
+partition's core_clk skew (0.453 ns at the slow corner, 0.294 ns at the fast; at most 0.5), the partition's
+utilization (59.6% of its free row area in synthesized cells with their scan twins; planned 62%), flat timing across
+the hierarchy (setup +0.054 ns at the slow corner in func, hold +0.050 ns, both modes at both corners), and the Gray
+buses (spread at most 0.158 ns, source to first stage at most 0.605 ns; limits 0.6 and 4.0 ns). Closed on partition
+run 44 and top run 33: the partition's setup after the RTL changes, and with it the partitions' minimum period at
+the top and the top's levels check.
 
 Closed since release 1.0, on the layouts of commit e824996: the partition's setup and with it its sign-off (partition
 run 33); the partition's clock slew, its hold in both modes and its mutant bar with both benches;

@@ -9,25 +9,20 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (top run 44 with partition run 46, 5894.88 x 1140 um), with the seed link column at the
+The whole block, routed (top run 48 with partition run 50, 5894.88 x 1140 um), with the seed link column at the
 west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-**Partition run 46 ends SIGNOFF PASS and top run 44 SIGNOFF FAIL** on the current RTL, each in a whole `signoff run
---record` in the main checkout's build (`runs/signoff/hdb_partition_run46.txt`, `runs/signoff/padma_hdb_run44.txt`).
-The top fails one check, electrical: the slew at one SRAM data pin, `g_engine[3].u_engine.u_store_upper.u_macro/A_DIN[43]`,
-0.759 ns at the slow corner against its limit of 0.595 ns (0.650 and 0.558 ns at the typical and fast corners); its
-ECO ended with that pin among 5 at or over their limits. Its 29 other checks pass. Two of the project's own checks
-fail on the layouts, both on the partition (below). No release has been cut from
-them: release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last release. Partition run 46 was made
-by the flow of commit e7ecb8a, with 10 um SRAM keep-outs on every edge; the committed partition flow keeps 2.2 um on
-each SRAM's edge without pins or ends and made partition runs 47 and 48, which are not layouts of record (below), so
-`make signoff` on this checkout lays the partition out anew; commit e7ecb8a's checkout rebuilds run 46. The
-RTL changed after partition run 33 and top run 27, the layouts of record of commit e824996 (Padma-HDB specification,
-section RTL freeze):
+**Partition run 50 ends SIGNOFF PASS and top run 48 SIGNOFF PASS** on the current RTL, each in a whole `signoff
+run --record` in the main checkout's build (`runs/signoff/hdb_partition_run50.txt`, `runs/signoff/padma_hdb_run48.txt`).
+Both come from the committed flow: partition run 50 from synthesis, and top run 48 on its views, through the top's
+final ECO on its routed database. One of the project's own checks fails on them: the block's core_clk skew, 0.872 ns
+against 0.8 (below). No release has been cut from them: release 1.0 (partition run 25, top run 21,
+`runs/release.rst`) is the last release. The RTL changed after partition run 33 and top run 27, the layouts of record
+of commit e824996 (Padma-HDB specification, section RTL freeze):
 
 - in each partition, arrivals are reported as a marker enters the deskew buffer, or without a number while the
   partition's own insert backlog holds it in the elastic buffer; each insert bank starts a fill on its own; the insert
@@ -54,22 +49,18 @@ placeholders two (section Store placeholders), the seed moves one (section Store
 and the lookup port's changes, which keep every output, had their proofs and no reading (sections Arrival number
 loads, Lookup port select and window compare). Each has a test in the benches. The register port's input budget is 3.5 ns, from the top's measured use of it (`doc/constraints.rst`).
 
-- Partition run 46 (`runs/partition_route.rst`): SIGNOFF PASS, 29 checks passed; setup +0.048 ns, hold +0.030 ns,
-  signed off again on the current top RTL and bench (coverage 98.9% of lines and 98.2% of branches by the top's bench;
-  mutants 26 of 30 and 17 of 20 with both benches).
-- Top run 44 (`runs/top_route.rst`, on partition run 46's views): SIGNOFF FAIL on electrical (above), 29 checks
-  passed, levels, DRC, LVS and slack among them; setup +0.166 ns, hold +0.041 ns, the partitions' minimum period met;
-  coverage 99.2% of lines and 98.8% of branches; mutants 26 of 30 and 17 of 20. Its
-  synthesis takes 58.7% of the top logic's free area in the CI's floorplan check, with each engine SRAM's back edge
-  kept at 2.2 um (60.9% with 10 um on every edge, over the planned 60%). Top runs 42 and 43 were trials of the
-  keep-outs on commit 9aac3cc's netlist.
-- The `seed_holds` run's four holds pass (`make bench-seed-holds`, now in CI): 260 of 260 at four engines and 132 of
-  132 at two.
-- Partition runs 47 and 48 (committed flow, narrower SRAM keep-outs, clock gates and planned cells balanced on a trial
-  route of the tree): run 47, with 2.2 um at the SRAMs' ends, reads 59.6% utilization and setup +0.013 ns, hold
-  +0.098 ns in sign-off's slack check, but 0.528 ns of core_clk skew (limit 0.5) and 118 gcell edges short after
-  global routing; run 48, with 10 um at the ends, reads 60.5% at its floorplan and ended its ECO at -0.199 ns in the
-  ECO's extraction, and its finishing stage did not run (`runs/partition_route.rst`).
+- Partition run 50 (`runs/partition_route.rst`): SIGNOFF PASS, 29 checks passed; setup +0.029 ns, hold +0.059 ns;
+  coverage 98.9% of lines and 98.2% of branches by the top's bench; mutants 26 of 30 and 17 of 20 with both benches.
+  Its SRAMs keep 10 um on the pin edge and 2.2 um elsewhere; its planned clock cells are bounded on a trial route of
+  the tree and again after routing; core_clk skew 0.453 ns, utilization 59.6%.
+- Top run 48 (`runs/top_route.rst`, on partition run 50's views): SIGNOFF PASS; setup +0.075 ns, hold +0.051 ns, the
+  partitions' minimum period met; coverage 99.2% / 98.8%; mutants 26 of 30 and 17 of 20. Every ECO pass gives an SRAM input over 0.45 ns of
+  slow slew a strong driver; none was over it. A soft placement blockage between each two store pairs keeps the
+  placer out of the rows between two stores' backs, where top runs 45 and 47 stopped detailed routing at 71
+  violations. Its final ECO (`flow/common/final_eco.tcl`) moved the road output's main clock gate up the tree and
+  gave the buffers towards `scan_out[2]` a `buf_8`, after which flat timing passes (it read -0.096 ns before).
+- The `seed_holds` run's four holds pass (`make bench-seed-holds`, in CI): 260 of 260 at four engines and 132 of 132
+  at two.
 
 The partition's planned clock delays (`flow/hdb_partition/useful_skew.txt`) were made from partition run 36's layout
 (`make useful-skew-list`, the arrival number's registers left out). `make formal` and `make formal-arrival` prove earlier deskew
@@ -80,37 +71,35 @@ figures in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 442 with the seed link kept busy | bench `workload`, sign-offs of partition run 46 and top run 44 |
-| Lookup latency, uncontended | <= 10 core cycles | 10; every engine reads 6, 8 and 10 after slot hits, first and second chain entries | bench `latency`, partition run 46 sign-off |
-| Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 46 sign-off |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 442 with the seed link kept busy | bench `workload`, sign-offs of partition run 50 and top run 48 |
+| Lookup latency, uncontended | <= 10 core cycles | 10; every engine reads 6, 8 and 10 after slot hits, first and second chain entries | bench `latency`, partition run 50 sign-off |
+| Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 50 sign-off |
 | Seeds held while no road leaves | 64 x ENGINES + 4 (260, 132 at two engines) | 260 of 260 and 132 of 132 in all four holds | `make bench-seed-holds` |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 44 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 44 |
-| Partition setup, slow corner | >= 0 | +0.048 ns in func | partition run 46 sign-off |
-| Partition hold | >= 0 | +0.030 ns, both modes | partition run 46 sign-off |
-| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 46 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | +0.166 ns setup, +0.041 ns hold, both modes, every corner | top run 44 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 46's views) | top run 44 sign-off |
-| Top electrical limits | clean | FAIL: one SRAM data pin's slew, 0.759 ns against 0.595 ns at the slow corner | top run 44 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 44 sign-off |
-| Router violations | 0 | 0 at both levels | runs 46 and 44 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.317 ns, 0.785 ns | `make check-clock-tree`, top run 44 with partition run 46 |
-| Partition core_clk skew | <= 0.5 ns | 0.714 ns (0.558 ns at the fast corner); partition run 47 0.528 ns (0.283 ns) | `make check-clock-tree`, partition runs 46 and 47 |
-| Flat timing across the hierarchy | >= 0 | setup +0.089 ns, hold +0.038 ns, both modes at both corners | `make check-flat-timing`, runs 44/46 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.038 ns, 0.443 ns, 60 of 60 buses | `make check-gray-skew`, top run 44 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 44/46 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | partition 63.3% (limit 63%), 60.5% on partition run 48's floorplan; top 52.5% (58.7% as the CI's floorplan check counts it) | `make check-utilization`, runs 46, 48 and 44 |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 48 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 48 |
+| Partition setup, slow corner | >= 0 | +0.029 ns in func | partition run 50 sign-off |
+| Partition hold | >= 0 | +0.059 ns, both modes | partition run 50 sign-off |
+| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 50 sign-off |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.075 ns setup, +0.051 ns hold, both modes, every corner | top run 48 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 50's views) | top run 48 sign-off |
+| Top electrical limits | clean | pass; every SRAM input within its slew limit (the ECO's bound of 0.45 ns at the slow corner) | top run 48 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 48 sign-off |
+| Router violations | 0 | 0 at both levels | runs 50 and 48 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.579 ns; FAIL 0.872 ns (0.357 ns at the fast corner) | `make check-clock-tree`, top run 48 with partition run 50 |
+| Partition core_clk skew | <= 0.5 ns | 0.453 ns (0.294 ns at the fast corner) | `make check-clock-tree`, partition run 50 |
+| Flat timing across the hierarchy | >= 0 | setup +0.054 ns, hold +0.050 ns, both modes at both corners | `make check-flat-timing`, runs 48/50 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.158 ns, 0.605 ns, 60 of 60 buses | `make check-gray-skew`, top run 48 (`runs/gray_skew.txt`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 48/50 netlists (`runs/four_lane.rst`) |
+| Utilization, synthesized cells | partition 62%, top logic 60% | partition 59.6%; top 52.5% (58.7% as the CI's floorplan check counts it) | `make check-utilization`, runs 50 and 48 |
 | Coverage (lines / branches) | >= 90% | partition 98.9% / 98.2%, top 99.2% / 98.8% | sign-off function checks on the current RTL |
 | Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off function checks on the current RTL |
 
-Open: the top's slew at one SRAM data pin (above), which fails its sign-off and has no pending row. Open
-(`signoff/pending`, causes in `runs/`): the partition's core_clk skew on its layout of record (0.714 ns, limit
-0.5), whose earliest registers sit behind clock gates that the tree builder balanced short (partition run 47, on the
-committed flow, reads 0.528 ns, its latest registers lookup port 1's planned delays); the partition's utilization on
-its layout of record (63.3%, over the 63% allowed), which the committed floorplan's narrower keep-outs bring to 60.5%
-(partition run 48, which did not finish); the partition's mutants over all modules by the top's bench alone (25 of
-30), which bind at a release; routing rows with their bounds for the CI's layouts, the top's route-stage hold among
-them. Still weak: the number check counts a correct marker when more than one release waits (design review D10), a
+Open (`signoff/pending`, causes in `runs/`): the block's core_clk skew, 0.872 ns (limit 0.8), from partition 0's
+earliest registers at 2.707 ns to engine 3's road registers behind their clock gate at 3.579 ns; the top's final ECO
+took the road output's main register, the latest before it (3.599 ns), from behind a leaf of the tree, and the
+buffer above then came later for engine 3's gate below it (top run 44 with partition run 46 read 0.785 ns); the
+partition's mutants over all modules by the top's bench alone (25 of 30), which bind at a release; routing rows with
+their bounds for the CI's layouts, the top's route-stage hold among them. Still weak: the number check counts a correct marker when more than one release waits (design review D10), a
 free slot with a placeholder takes the newest seed while older ones wait (design review P2), the `store_walks`
 phases and the `latency` run's full-store phase are timed constructions with margins of 118 to 350 cycles, which a
 change of step timing may need to re-tune, `road_urgent` does not count a free slot that waits to move a seed (design
@@ -152,8 +141,8 @@ A routing miss passes only where its row in `signoff/pending` bounds it ("at mos
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the timing
 ECO (its passes still extract, fill and check); the partition's strong-drive rounds run, without the repair that
 follows them in the release flow. Its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
-whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 46 and 35 to 38 minutes in runs 47 and
-48, whose SRAM keep-outs are narrower; runs 37 and 39 did not converge
+whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 46, 35 to 38 minutes in runs 47 and
+48 and 24.6 minutes in run 50, whose SRAM keep-outs are narrower; runs 37 and 39 did not converge
 and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
 since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit 294cb8b, "Pending: the top's route-stage hold rows ...", with an
@@ -172,7 +161,8 @@ levels in `build/handoff/` (listed in `doc/integration.rst`), `make pictures` fo
 `make four-lane-run`, `make bench-seed-holds` (the seed holds at four and two engines), `make formal` (the equivalence proof of the deskew buffer's registered late flag, on the buffer of the
 commit that made it), `make formal-arrival` (the proof of the arrival number's change, likewise), `make
 formal-lookup` (the proof of the lookup port's change), `make formal-number-check` (the proof that the number check
-only adds mismatch pulses), `make eco-partition` and `make eco-top` (the ECO passes alone on a routed database),
+only adds mismatch pulses), `make eco-partition` and `make eco-top` (the ECO passes alone on a routed database; `make final-top` runs the
+top's final ECO, `flow/common/final_eco.tcl`, before its finishing stage),
 `make cases` to regenerate the
 testbench inputs, and `make model` for the protocol model checks (Murphi, outside CI). Build results go to
 `build/`.
