@@ -136,3 +136,4 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 47,padma_hdb,detailed routing as run 45 (71 violations; stopped in its ECO),35232,-,5894.88 x 1140,-,-,-,-,71,top_route.rst
 48,padma_hdb,timing ECO with soft placement blockages between the pairs (ECO extraction),35232,-,5894.88 x 1140,0.032,0,0.062,0,0,top_route.rst
 48,padma_hdb,final ECO (gate moved up the tree; scan-out buffers; ECO extraction),35232,-,5894.88 x 1140,-0.035,-,0.062,0,0,top_route.rst
+48,padma_hdb,whole sign-off after the final ECO (SIGNOFF PASS),35232,841250,5894.88 x 1140,0.075,0,0.051,0,0,top_route.rst

@@ -145,10 +145,10 @@ whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 46
 48 and 24.6 minutes in run 50, whose SRAM keep-outs are narrower; runs 37 and 39 did not converge
 and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
-since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit 294cb8b, "Pending: the top's route-stage hold rows ...", with an
-empty HOME, passed all 19 steps in 84 minutes, of which the partition's flow took 71, beside three other layouts
-and two sign-off runs on the same machine (the later commits change only documents, run records and the pending
-rows' text). The route check reads slack with wires estimated from the routed database's placement,
+since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit a359226, "Top flow: a final ECO on the routed database ...", with an
+empty HOME, passed all 19 steps in 117 minutes, of which the partition's flow took 100 and the top's 15, beside
+layouts and sign-off runs on the same machine (the later commits change only documents, run records, the pending
+rows' text and the tool notes). The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
