@@ -112,6 +112,15 @@ export TRUNK_TAP_LAG = 0.1
 export TRUNK_FANOUT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/padma_hdb/post_cts.tcl
+# After the tree, on a trial global route, every register of the block is brought to within
+# CLOCK_SPREAD_AIM of the block's latest by delay cells in the trunk's branches and at clock gates
+# (flow/padma_hdb/clock_spread_trial.tcl). The routed layout reads the spread wider than the trial route:
+# on the committed flow's layout the top level's registers came 0.05 to 0.18 ns later after routing and
+# the ECO (the road output's main register the most), and partition u_part0's pin 0.04 ns earlier.
+export CLOCK_SPREAD_AIM = 0.5
+export CLOCK_SPREAD_BUFFER = sg13g2_buf_4
+export CLOCK_SPREAD_GATE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export TRIAL_ROUTE_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 # The kit's fanout limit, which clock nets keep too (flow/padma_hdb/post_cts.tcl)
 export CLOCK_FANOUT_LIMIT = 8
 # Read registers take their clock this long after their SRAM's (about 0.3 ns, with 0.1 ns of tolerance)

@@ -7,9 +7,17 @@
 # repair's back (0.12 and 0.35 ns of setup); here the repair that follows sees them. The ECO keeps its
 # own split for what its repair moves.
 source $::env(FLOW_DIR)/common/post_cts.tcl
+# The block's core clock spread is narrowed on a trial route (flow/padma_hdb/clock_spread.tcl), ahead of
+# the split and the repair that follows.
+source $::env(FLOW_DIR)/padma_hdb/clock_spread.tcl
+set spread_changes [balance_clock_spread]
 source $::env(FLOW_DIR)/common/clock_fanout.tcl
 set over [clock_nets_over $::env(CLOCK_FANOUT_LIMIT)]
 utl::info FLW 967 "Clock nets over the fanout limit after the tree: [llength $over]"
+if {[llength $over] == 0 && $spread_changes > 0} {
+  repair_timing_helper
+  detailed_placement
+}
 if {[llength $over] > 0} {
   set added [split_clock_fanout $over $::env(CLOCK_FANOUT_LIMIT) sg13g2_buf_8]
 
