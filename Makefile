@@ -342,10 +342,10 @@ $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	$(top_eco)
 
 # FINAL ECO OF THE TOP
-# On the timing ECO's result (5_8_eco_skew.odb), before the finishing stage: a clock gate whose registers
-# come more than TOP_SKEW_MAX after the top's earliest register takes its clock from further up the tree,
-# and the buffers on the paths into the scan outputs with less than TOP_PORT_SLACK take buf_8; the
-# router's repair then meets what that costs (flow/common/final_eco.tcl). Its result takes the place of 5_route.odb, whose stamp it reads as it stood
+# On the timing ECO's result (5_8_eco_skew.odb), before the finishing stage: the buffers on the paths into
+# the scan outputs with less than TOP_PORT_SLACK take buf_8, and the router's repair then meets what that
+# costs (flow/common/final_eco.tcl). Its move of late clock gates up the tree (ECO_GATE_MOVE_SKEW) is
+# left out: the tree's own step narrows the block's core clock spread before routing. Its result takes the place of 5_route.odb, whose stamp it reads as it stood
 # before. The CI's layouts stop at routing and do not run it.
 TOP_PORT_SLACK := 0.3
 $(TOP_BUILD)/final_eco.stamp: $(TOP_BUILD)/results/5_route.odb FORCE
@@ -355,7 +355,7 @@ $(TOP_BUILD)/results/5_9_eco_final.odb: $(TOP_BUILD)/final_eco.stamp
 	ESTIMATE_VIA_LAYERS= ECO_ROUTE_SCRIPTS="$(FLOW_DIR)/common/fastroute.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	  ECO_DB_IN=$(TOP_BUILD)/results/5_8_eco_skew.odb ECO_DB_OUT=$@ ECO_SDC=$(TOP_SDC) ECO_SLOW_LIBS="$(TOP_TIMING_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	  ECO_SPEF=$(TOP_BUILD)/results/5_9_eco_final.spef ECO_DRC_REPORT=$(TOP_BUILD)/reports/5_9_eco_final_drc.rpt ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) \
-	  ECO_SKEW_CLOCK=core_clk ECO_GATE_SKEW=$(TOP_SKEW_MAX) ECO_PORT_PATTERN="scan_out*" ECO_PORT_SLACK=$(TOP_PORT_SLACK) ECO_PORT_CELL=sg13g2_buf_8 \
+	  ECO_SKEW_CLOCK=core_clk ECO_PORT_PATTERN="scan_out*" ECO_PORT_SLACK=$(TOP_PORT_SLACK) ECO_PORT_CELL=sg13g2_buf_8 \
 	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  $(call pnr_run,$(FLOW_DIR)/common/final_eco.tcl,$(TOP_BUILD)/logs/5_9_eco_final.log)

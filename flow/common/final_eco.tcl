@@ -1,12 +1,12 @@
 # FINAL ECO OF THE TOP ON ITS ROUTED DATABASE
 # After the timing ECO's passes, two edits that the block's own checks ask for and the top's timing does
 # not see, each placed and routed by the router's edit step:
-# - A clock gate whose registers take their clock more than ECO_GATE_SKEW after the top's earliest
-#   register takes its clock from the net above the cell that drives it, with the same polarity (past one
-#   buffer or two inverters), where that net drives fewer than eight pins; a driver left without loads
-#   leaves. On top run 48 the road output's main register, 128 bits behind one gate on a leaf of the tree,
-#   took its clock 0.77 ns after the top's earliest register, and the block's core_clk spread was 0.892 ns
-#   (limit 0.8).
+# - Only where ECO_GATE_MOVE_SKEW is set, which the make flow no longer does: a clock gate whose registers
+#   take their clock more than ECO_GATE_MOVE_SKEW after the top's earliest register takes its clock from
+#   the net above the cell that drives it, with the same polarity (past one buffer or two inverters), where
+#   that net drives fewer than eight pins; a driver left without loads leaves. The net above then comes
+#   later for its other loads. The tree's own step now narrows the block's spread before routing
+#   (flow/padma_hdb/clock_spread.tcl).
 # - Each buffer smaller than ECO_PORT_CELL on the worst path into an output that matches ECO_PORT_PATTERN
 #   with less slack than ECO_PORT_SLACK takes that cell. The top counts an output's budget from its own
 #   registers' mean clock arrival, the flat check from the whole block's, which comes earlier: on top run
@@ -208,9 +208,11 @@ extract
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 remove_fillers
-set latest [expr {[register_clock_arrival $::env(ECO_SKEW_CLOCK) min] + $::env(ECO_GATE_SKEW)}]
 routed_edits_open
-set gates [early_gates $latest]
+set gates {}
+if {[info exists ::env(ECO_GATE_MOVE_SKEW)] && $::env(ECO_GATE_MOVE_SKEW) != ""} {
+  set gates [early_gates [expr {[register_clock_arrival $::env(ECO_SKEW_CLOCK) min] + $::env(ECO_GATE_MOVE_SKEW)}]]
+}
 set drives [port_drive $::env(ECO_PORT_PATTERN) $::env(ECO_PORT_SLACK) $::env(ECO_PORT_CELL)]
 if {[llength $gates] + [llength $drives] > 0} {
   utl::info FLW 986 "Final ECO: [llength $gates] gates moved, [llength $drives] buffers made stronger; [routed_edits_close $::env(SLOW_RULES) $::env(ECO_TIME_LIMIT)]"
