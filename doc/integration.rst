@@ -7,7 +7,7 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The layouts of the current RTL are partition run 50 and top run 48, which places its views, both
+names a later run. The layouts of the current RTL are partition run 50 and top run 51, which places its views, both
 made by the committed flow and each signed off in a whole run (README, Status); neither is released.
 
 Outline and pins
@@ -474,7 +474,12 @@ the final DEF), so the minimum period that they give the top is the partition's 
 - The partition's hold in ``shift`` is met: the timing ECO ends with a pass on the shift constraints, which put hold
   buffers on the lane's drop count ahead of its synchronizer (partition run 28). The Gray buses' spread and their
   first stages' reach on the layouts of record are in Open items (limits 0.6 and 4.0 ns).
-- The top's clock trunk takes the insertion of the top's own tree 0.1 ns longer than its trial tree gives.
+- The top's clock trunk takes the insertion of the top's own tree 0.1 ns longer than its trial tree gives. Once the
+  trees stand, a step on a trial global route brings every register of the block to within 0.5 ns of its latest
+  register there, by delay cells in front of the partitions' and taps' branches and at clock gates, after the clock
+  gate of the latest registers has taken its clock through a buffer from further up the tree
+  (``flow/padma_hdb/clock_spread.tcl``). On top run 51 the block's registers take ``core_clk`` from 2.801 to 3.432 ns after
+  the block's pin at the slow corner.
 - The top's engine stores take their clock from further up the tree, and no clock buffer drives more than 8 loads:
   the step after the tree splits any clock net over the limit before timing repair, and the ECO any that its repair
   leaves (top run 27 had none).
@@ -485,17 +490,13 @@ the final DEF), so the minimum period that they give the top is the partition's 
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 50 and top run 48:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 50 and top run 51:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - block ``core_clk`` skew
-     - 0.872 ns at the slow corner (at most 0.8; 0.357 ns at the fast), from partition 0's earliest registers at
-       2.707 ns to engine 3's road registers behind their clock gate at 3.579 ns after the block's pin (``make
-       check-clock-tree``); insertion 3.579 ns (at most 5.1)
    * - routing
      - 72 gcell edges short after global routing in the partition and 0 in the top; detailed routing ends with 0
        violations at both levels; each route row holds a bound for the CI's layouts
@@ -504,11 +505,13 @@ Each miss stands in ``signoff/pending`` with its figure. These are its rows on p
        not converge and were stopped. The CI bounds it to an hour, as the release flow does, and a CI layout may
        still stop with violations left.
 
-Met on partition run 50 and top run 48: the top's electrical limits (every SRAM input within its slew limit), the
-partition's core_clk skew (0.453 ns at the slow corner, 0.294 ns at the fast; at most 0.5), the partition's
-utilization (59.6% of its free row area in synthesized cells with their scan twins; planned 62%), flat timing across
-the hierarchy (setup +0.054 ns at the slow corner in func, hold +0.050 ns, both modes at both corners), and the Gray
-buses (spread at most 0.158 ns, source to first stage at most 0.605 ns; limits 0.6 and 4.0 ns). Closed on partition
+Met on partition run 50 and top run 51: the block's ``core_clk`` skew (0.631 ns at the slow corner, from 2.801 to
+3.432 ns after the block's pin, and 0.449 ns at the fast; at most 0.8) and insertion (3.432 ns; at most 5.1), the
+top's electrical limits (every SRAM input within its slew limit), the partition's core_clk skew (0.453 ns at the slow
+corner, 0.294 ns at the fast; at most 0.5), the partition's utilization (59.6% of its free row area in synthesized
+cells with their scan twins; planned 62%), flat timing across the hierarchy (setup +0.054 ns at the slow corner in
+func, hold +0.041 ns, both modes at both corners), and the Gray buses (spread at most 0.158 ns, source to first stage
+at most 0.605 ns; limits 0.6 and 4.0 ns). Closed on partition
 run 44 and top run 33: the partition's setup after the RTL changes, and with it the partitions' minimum period at
 the top and the top's levels check.
 

@@ -137,3 +137,8 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 48,padma_hdb,timing ECO with soft placement blockages between the pairs (ECO extraction),35232,-,5894.88 x 1140,0.032,0,0.062,0,0,top_route.rst
 48,padma_hdb,final ECO (gate moved up the tree; scan-out buffers; ECO extraction),35232,-,5894.88 x 1140,-0.035,-,0.062,0,0,top_route.rst
 48,padma_hdb,whole sign-off after the final ECO (SIGNOFF PASS),35232,841250,5894.88 x 1140,0.075,0,0.051,0,0,top_route.rst
+49,padma_hdb,run 48's flow rebuilt with a first gate step that moved no gate (final ECO; ECO extraction),35232,-,5894.88 x 1140,-0.035,-,0.062,0,0,top_route.rst
+50,padma_hdb,clock spread step with delay cells only (stopped in detailed routing),35232,-,5894.88 x 1140,-,-,-,-,-,top_route.rst
+51,padma_hdb,timing ECO after the clock spread step (ECO extraction),35232,-,5894.88 x 1140,0.041,0,0.063,0,0,top_route.rst
+51,padma_hdb,final ECO without the gate move (nothing to change; ECO extraction),35232,-,5894.88 x 1140,0.041,0,0.063,0,0,top_route.rst
+51,padma_hdb,whole sign-off (SIGNOFF PASS),35232,839568,5894.88 x 1140,0.115,0,0.062,0,0,top_route.rst

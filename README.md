@@ -9,18 +9,18 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (top run 48 with partition run 50, 5894.88 x 1140 um), with the seed link column at the
+The whole block, routed (top run 51 with partition run 50, 5894.88 x 1140 um), with the seed link column at the
 west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-**Partition run 50 ends SIGNOFF PASS and top run 48 SIGNOFF PASS** on the current RTL, each in a whole `signoff
-run --record` in the main checkout's build (`runs/signoff/hdb_partition_run50.txt`, `runs/signoff/padma_hdb_run48.txt`).
-Both come from the committed flow: partition run 50 from synthesis, and top run 48 on its views, through the top's
-final ECO on its routed database. One of the project's own checks fails on them: the block's core_clk skew, 0.872 ns
-against 0.8 (below). No release has been cut from them: release 1.0 (partition run 25, top run 21,
+**Partition run 50 ends SIGNOFF PASS and top run 51 SIGNOFF PASS** on the current RTL, each in a whole `signoff
+run --record` in the main checkout's build (`runs/signoff/hdb_partition_run50.txt`, `runs/signoff/padma_hdb_run51.txt`).
+Both come from the committed flow: partition run 50 from synthesis, and top run 51 on its views, through the top's
+final ECO on its routed database. Every one of the project's own checks passes on them (`make signoff-checks`),
+the block's core_clk skew among them: 0.631 ns against 0.8. No release has been cut from them: release 1.0 (partition run 25, top run 21,
 `runs/release.rst`) is the last release. The RTL changed after partition run 33 and top run 27, the layouts of record
 of commit e824996 (Padma-HDB specification, section RTL freeze):
 
@@ -53,12 +53,17 @@ loads, Lookup port select and window compare). Each has a test in the benches. T
   coverage 98.9% of lines and 98.2% of branches by the top's bench; mutants 26 of 30 and 17 of 20 with both benches.
   Its SRAMs keep 10 um on the pin edge and 2.2 um elsewhere; its planned clock cells are bounded on a trial route of
   the tree and again after routing; core_clk skew 0.453 ns, utilization 59.6%.
-- Top run 48 (`runs/top_route.rst`, on partition run 50's views): SIGNOFF PASS; setup +0.075 ns, hold +0.051 ns, the
-  partitions' minimum period met; coverage 99.2% / 98.8%; mutants 26 of 30 and 17 of 20. Every ECO pass gives an SRAM input over 0.45 ns of
-  slow slew a strong driver; none was over it. A soft placement blockage between each two store pairs keeps the
-  placer out of the rows between two stores' backs, where top runs 45 and 47 stopped detailed routing at 71
-  violations. Its final ECO (`flow/common/final_eco.tcl`) moved the road output's main clock gate up the tree and
-  gave the buffers towards `scan_out[2]` a `buf_8`, after which flat timing passes (it read -0.096 ns before).
+- Top run 51 (`runs/top_route.rst`, on partition run 50's views): SIGNOFF PASS; setup +0.115 ns, hold +0.062 ns, the
+  partitions' minimum period met; coverage 99.2% / 98.8%; mutants 26 of 30 (1 more proved equivalent by the command) and 17 of 20. After the trees stand, a step on a trial
+  global route (`flow/padma_hdb/clock_spread.tcl`) gives the clock gate of the block's latest registers its clock
+  through a buffer from further up the tree and brings every register of the block, on that route, to within 0.5 ns
+  of the latest where the cells allow, by delay cells in front of the trunk's branches and at clock gates: the block's core_clk skew reads 0.631 ns.
+  Every ECO pass gives an SRAM input over 0.45 ns of slow slew a strong driver; none was
+  over it. A soft placement blockage between each two store pairs keeps the placer out of the rows between two
+  stores' backs, where top runs 45 and 47 stopped detailed routing at 71 violations. Its final ECO
+  (`flow/common/final_eco.tcl`, which gives the buffers towards a scan output under 0.3 ns of slack a `buf_8`) found
+  nothing to change; its move of late clock gates up the tree, which top run 48 made at commit a359226, is no longer
+  in the make flow.
 - The `seed_holds` run's four holds pass (`make bench-seed-holds`, in CI): 260 of 260 at four engines and 132 of 132
   at two.
 
@@ -71,33 +76,30 @@ figures in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 442 with the seed link kept busy | bench `workload`, sign-offs of partition run 50 and top run 48 |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 442 with the seed link kept busy | bench `workload`, sign-offs of partition run 50 and top run 51 |
 | Lookup latency, uncontended | <= 10 core cycles | 10; every engine reads 6, 8 and 10 after slot hits, first and second chain entries | bench `latency`, partition run 50 sign-off |
 | Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 50 sign-off |
 | Seeds held while no road leaves | 64 x ENGINES + 4 (260, 132 at two engines) | 260 of 260 and 132 of 132 in all four holds | `make bench-seed-holds` |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 48 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 48 |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 51 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 51 |
 | Partition setup, slow corner | >= 0 | +0.029 ns in func | partition run 50 sign-off |
 | Partition hold | >= 0 | +0.059 ns, both modes | partition run 50 sign-off |
 | Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 50 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | +0.075 ns setup, +0.051 ns hold, both modes, every corner | top run 48 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 50's views) | top run 48 sign-off |
-| Top electrical limits | clean | pass; every SRAM input within its slew limit (the ECO's bound of 0.45 ns at the slow corner) | top run 48 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 48 sign-off |
-| Router violations | 0 | 0 at both levels | runs 50 and 48 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.579 ns; FAIL 0.872 ns (0.357 ns at the fast corner) | `make check-clock-tree`, top run 48 with partition run 50 |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.115 ns setup, +0.062 ns hold, both modes, every corner | top run 51 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 50's views) | top run 51 sign-off |
+| Top electrical limits | clean | pass; every SRAM input within its slew limit (the ECO's bound of 0.45 ns at the slow corner) | top run 51 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 51 sign-off |
+| Router violations | 0 | 0 at both levels | runs 50 and 51 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.432 ns; 0.631 ns (0.449 ns at the fast corner) | `make check-clock-tree`, top run 51 with partition run 50 |
 | Partition core_clk skew | <= 0.5 ns | 0.453 ns (0.294 ns at the fast corner) | `make check-clock-tree`, partition run 50 |
-| Flat timing across the hierarchy | >= 0 | setup +0.054 ns, hold +0.050 ns, both modes at both corners | `make check-flat-timing`, runs 48/50 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.158 ns, 0.605 ns, 60 of 60 buses | `make check-gray-skew`, top run 48 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 48/50 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | partition 59.6%; top 52.5% (58.7% as the CI's floorplan check counts it) | `make check-utilization`, runs 50 and 48 |
+| Flat timing across the hierarchy | >= 0 | setup +0.054 ns, hold +0.041 ns, both modes at both corners | `make check-flat-timing`, runs 51/50 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.158 ns, 0.605 ns, 60 of 60 buses | `make check-gray-skew`, top run 51 (`runs/gray_skew.txt`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 51/50 netlists (`runs/four_lane.rst`) |
+| Utilization, synthesized cells | partition 62%, top logic 60% | partition 59.6%; top 52.5% (58.7% as the CI's floorplan check counts it) | `make check-utilization`, runs 50 and 51 |
 | Coverage (lines / branches) | >= 90% | partition 98.9% / 98.2%, top 99.2% / 98.8% | sign-off function checks on the current RTL |
 | Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off function checks on the current RTL |
 
-Open (`signoff/pending`, causes in `runs/`): the block's core_clk skew, 0.872 ns (limit 0.8), from partition 0's
-earliest registers at 2.707 ns to engine 3's road registers behind their clock gate at 3.579 ns; the top's final ECO
-took the road output's main register, the latest before it (3.599 ns), from behind a leaf of the tree, and the
-buffer above then came later for engine 3's gate below it (top run 44 with partition run 46 read 0.785 ns); the
+Open (`signoff/pending`, causes in `runs/`): the
 partition's mutants over all modules by the top's bench alone (25 of 30), which bind at a release; routing rows with
 their bounds for the CI's layouts, the top's route-stage hold among them. Still weak: the number check counts a correct marker when more than one release waits (design review D10), a
 free slot with a placeholder takes the newest seed while older ones wait (design review P2), the `store_walks`
@@ -162,7 +164,9 @@ levels in `build/handoff/` (listed in `doc/integration.rst`), `make pictures` fo
 commit that made it), `make formal-arrival` (the proof of the arrival number's change, likewise), `make
 formal-lookup` (the proof of the lookup port's change), `make formal-number-check` (the proof that the number check
 only adds mismatch pulses), `make eco-partition` and `make eco-top` (the ECO passes alone on a routed database; `make final-top` runs the
-top's final ECO, `flow/common/final_eco.tcl`, before its finishing stage),
+top's final ECO, `flow/common/final_eco.tcl`, before its finishing stage; its move of late clock gates up the tree,
+which top run 48 made at commit a359226, runs only with `ECO_GATE_MOVE_SKEW` set in the script's environment, which
+the make flow no longer does),
 `make cases` to regenerate the
 testbench inputs, and `make model` for the protocol model checks (Murphi, outside CI). Build results go to
 `build/`.
