@@ -210,8 +210,8 @@ proc block_range {} {
 # 0. THE LATEST GATED BRANCHES
 # While the block's latest register is behind a clock gate, the gate may take its clock through a new
 # buffer of CLOCK_SPREAD_BUFFER beside the driver of a net further up its way from the tap, with the same
-# polarity (past a buffer or two inverters): the buffer drives the wire to the gate, so that the net
-# above takes only its input. The nearest net whose buffer takes the block's latest register earlier is
+# polarity (past a buffer or two inverters) and fewer than CLOCK_FANOUT_LIMIT loads: the buffer drives the
+# wire to the gate, so that the net above takes only its input. The nearest net whose buffer takes the block's latest register earlier is
 # kept; a buffer or inverter left without loads leaves.
 proc nets_above {net} {
   set found {}
@@ -274,6 +274,9 @@ while 1 {
   set home [$clock_iterm getNet]
   set kept "NULL"
   foreach net [nets_above $home] {
+    if {[input_count $net] >= $::env(CLOCK_FANOUT_LIMIT)} {
+      continue
+    }
     set driver [net_driver $net]
     set cell_name "${clock_name}_spread_gate_[expr {$rehomed + 1}]"
     routed_edit {
