@@ -9,52 +9,73 @@
 source $::env(FLOW_DIR)/common/post_cts.tcl
 source $::env(FLOW_DIR)/common/clock_fanout.tcl
 
-# Splits each net of clock_nets_over as split_clock_fanout does, but keeps the SRAM clock pins on the net
-# and moves the other loads farthest from the driver first, so that an SRAM keeps the clock that the
-# SRAM-clock step chose for it. With the SRAMs moved behind the split buffer, a CI trial's top layout had
-# engine 3's upper store clocked 0.18 ns later than that step had planned, and read hold at -0.139 ns
-# into its write data from its own read register at the route check. Returns the new buffers.
-proc split_keeping_srams {over limit buffer} {
-  set added {}
+# Before the split, a net over the limit that drives SRAM clock pins hands them to a copy of its driver
+# beside it, on the driver's own input net where that stays under the limit, so that the SRAMs keep the
+# clock that the SRAM-clock step chose for them and the other loads keep theirs. The split moves the
+# loads farthest from the driver, which after the SRAM-clock step are the SRAMs: on a CI trial's top
+# layout engine 3's upper store then took its clock 0.18 ns later through the split buffer, and the
+# route check read hold at -0.139 ns into its write data from its own read register. Keeping the SRAMs
+# on the net and moving the other loads behind the split buffer instead made the block's latest register
+# 0.25 ns later on the clock spread step's trial route. Returns the nets still over the limit.
+proc copy_sram_drivers {over limit} {
+  set block [ord::get_db_block]
   set rest {}
+  set count 0
   foreach entry $over {
     lassign $entry net driver loads
-    lassign [iterm_xy $driver] dx dy
-    set srams {}
-    set others {}
-    foreach iterm $loads {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend srams $iterm
-      } else {
-        lassign [iterm_xy $iterm] x y
-        lappend others [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]]
+    set srams [lmap iterm $loads {if {![[[$iterm getInst] getMaster] isBlock]} continue; set iterm}]
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        set input [$iterm getNet]
       }
     }
-    set kept [expr {$limit - 1 - [llength $srams]}]
-    set moved [lmap pair [lrange [lsort -integer -index 1 $others] [expr {max($kept, 0)}] end] {lindex $pair 0}]
-    if {[llength $srams] == 0 || $kept < 0 || [llength $moved] > $limit} {
+    set input_loads [llength [lmap iterm [expr {$input == "NULL" ? {} : [$input getITerms]}] {if {![$iterm isInputSignal]} continue; set iterm}]]
+    if {[llength $srams] == 0 || $input == "NULL" || $input_loads >= $limit || [$input isDoNotTouch]} {
       lappend rest $entry
       continue
     }
-    set pins [lmap iterm $moved {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set master [[[$driver getInst] getMaster] getName]
-    if {![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
-      set master $buffer
+    incr count
+    set copy [odb::dbInst_create $block $master "[$inst getName]_sram_copy$count"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_sram_copy$count"]
+    $copy_net setSigType CLOCK
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] == "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        [$copy findITerm [$mterm getName]] connect $input
+      } elseif {[$mterm getIoType] == "OUTPUT"} {
+        [$copy findITerm [$mterm getName]] connect $copy_net
+      }
     }
-    lappend added [insert_buffer -buffer_cell $master -load_pins $pins -buffer_name clock_split \
-      -net_name clock_split]
-    utl::info FLW 965 "[$net getName]: [llength $loads] loads, [llength $moved] of them moved to a buffer ($master), its [llength $srams] SRAM clock pins kept"
+    foreach iterm $srams {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    utl::info FLW 968 "[$net getName]: [llength $loads] loads, its [llength $srams] SRAM clock pins moved to a copy of [$inst getName] ([$master getName])"
+    if {[llength $loads] - [llength $srams] > $limit} {
+      lappend rest [list $net $driver [lmap iterm $loads {if {$iterm in $srams} continue; set iterm}]]
+    }
   }
-  if {[llength $rest] > 0} {
-    lappend added {*}[split_clock_fanout $rest $limit $buffer]
+  if {$count > 0} {
+    detailed_placement
+    estimate_parasitics -placement
   }
-  return $added
+  return $rest
 }
 
 set over [clock_nets_over $::env(CLOCK_FANOUT_LIMIT)]
 utl::info FLW 967 "Clock nets over the fanout limit after the tree: [llength $over]"
+set copied [expr {[llength $over] - [llength [set over [copy_sram_drivers $over $::env(CLOCK_FANOUT_LIMIT)]]]}]
+if {$copied > 0 && [llength $over] == 0} {
+  repair_timing_helper
+  detailed_placement
+}
 if {[llength $over] > 0} {
-  set added [split_keeping_srams $over $::env(CLOCK_FANOUT_LIMIT) sg13g2_buf_8]
+  set added [split_clock_fanout $over $::env(CLOCK_FANOUT_LIMIT) sg13g2_buf_8]
 
   # A split buffer that drives SRAM clock pins takes the trunk's cell. The split copies its driver's
   # cell, and in top run 36 a buf_4 drove two SRAMs over 199 fF at 0.44 ns of slew, so that their
