@@ -481,8 +481,9 @@ the final DEF), so the minimum period that they give the top is the partition's 
   (``flow/padma_hdb/clock_spread.tcl``). On top run 51 the block's registers take ``core_clk`` from 2.801 to 3.432 ns after
   the block's pin at the slow corner.
 - The top's engine stores take their clock from further up the tree, and no clock buffer drives more than 8 loads:
-  the step after the tree splits any clock net over the limit before timing repair, and the ECO any that its repair
-  leaves (top run 27 had none).
+  the step after the tree hands an SRAM clock net's SRAM pins to a copy of its driver where the net is over the
+  limit, splits any clock net still over it before timing repair, and the ECO splits any that its repair leaves
+  (top runs 27 and 51 had none).
 - The partition's abstract grows each wide Metal5 obstruction by 0.03 um, so that the top's router keeps 0.24 um
   from the SRAM supply stripes in the bands (rule M5.e). The kit's decks find no violation in the merged layouts of
   top runs 23 and 24 (sign-off DRC passes; release 1.0 had 19 M5.e violations).

@@ -53,7 +53,8 @@ loads, Lookup port select and window compare). Each has a test in the benches. T
   coverage 98.9% of lines and 98.2% of branches by the top's bench; mutants 26 of 30 and 17 of 20 with both benches.
   Its SRAMs keep 10 um on the pin edge and 2.2 um elsewhere; its planned clock cells are bounded on a trial route of
   the tree and again after routing; core_clk skew 0.453 ns, utilization 59.6%.
-- Top run 51 (`runs/top_route.rst`, on partition run 50's views): SIGNOFF PASS; setup +0.115 ns, hold +0.062 ns, the
+- Top run 51 (`runs/top_route.rst`, on partition run 50's views; laid out again from commit f9f733a's flow with the
+  same databases, netlist, parasitics and GDS geometry): SIGNOFF PASS; setup +0.115 ns, hold +0.062 ns, the
   partitions' minimum period met; coverage 99.2% / 98.8%; mutants 26 of 30 (1 more proved equivalent by the command) and 17 of 20. After the trees stand, a step on a trial
   global route (`flow/padma_hdb/clock_spread.tcl`) gives the clock gate of the block's latest registers its clock
   through a buffer from further up the tree and brings every register of the block, on that route, to within 0.5 ns
@@ -147,10 +148,16 @@ whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 46
 48 and 24.6 minutes in run 50, whose SRAM keep-outs are narrower; runs 37 and 39 did not converge
 and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
 violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
-since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit a359226, "Top flow: a final ECO on the routed database ...", with an
-empty HOME, passed all 19 steps in 117 minutes, of which the partition's flow took 100 and the top's 15, beside
-layouts and sign-off runs on the same machine (the later commits change only documents, run records, the pending
-rows' text and the tool notes). The route check reads slack with wires estimated from the routed database's placement,
+since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit c493535, "Top final ECO: the move of late clock gates up the tree
+left out of the make flow", with an empty HOME, passed 18 of 19 steps in about 112 minutes, of which the partition's
+flow took 93 and the top's 17.5, beside layouts and sign-off runs on the same machine. It failed the top's route check:
+hold at -0.139 ns (bound -0.1 ns) into engine 3's upper store's write data from its own read register, whose clock
+the fanout split had moved behind a buffer. After commit f9f733a, "Top flow: an SRAM clock net over the fanout limit
+hands its SRAM pins to a copy of its driver", the top lane's steps ran again in that clone's build, on its partition
+layout (flow, floorplan, constraints, early sign-off, route check, equivalence), with the CI's settings and an empty
+HOME: all passed, the route check reading hold at -0.094 ns and setup at -0.478 ns, 0 violations and 0 overflow. The
+function lane and the partition's steps were not run again: the later commits change no file that they read.
+Later commits change only documents, run records and the pending rows' text. The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
