@@ -102,7 +102,8 @@ figures in `runs/signoff.csv`.
 
 Open (`signoff/pending`, causes in `runs/`): the
 partition's mutants over all modules by the top's bench alone (25 of 30), which bind at a release; routing rows with
-their bounds for the CI's layouts, the top's route-stage hold among them. Still weak: the number check counts a correct marker when more than one release waits (design review D10), a
+their bounds for the CI's layouts, the top's route-stage hold among them. Still weak: the CI's top layout, which runs no ECO round, reads hold at the route check within 0.006 ns of its bound
+(-0.094 ns against -0.1 ns, into an engine store's write data), so a change of that layout may take it past; the number check counts a correct marker when more than one release waits (design review D10), a
 free slot with a placeholder takes the newest seed while older ones wait (design review P2), the `store_walks`
 phases and the `latency` run's full-store phase are timed constructions with margins of 118 to 350 cycles, which a
 change of step timing may need to re-tune, `road_urgent` does not count a free slot that waits to move a seed (design
