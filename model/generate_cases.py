@@ -116,6 +116,10 @@ BACKLOG_WORDS = 60           # last data words before that marker, all into one 
 BACKLOG_IDLE = 60            # idle lane cycles after it, in which the backlog drains
 BACKLOG_SEEDS = 60           # seeds of the open timeslice that step through the bank meanwhile
 BACKLOG_ELASTIC = 8          # ELASTIC_MAX at least, where the other lanes read 1
+MISNUMBERED_EARLY = 24       # and the one whose marker waits there briefly, then enters ahead of its release
+EARLY_LEAD = 12              # lane words by which that marker comes before the other lanes' markers
+EARLY_BACKLOG_WORDS = 36     # last data words before it, all into one bank, so that it waits only a few cycles
+EARLY_IDLE = 40              # idle lane cycles after it
 CONTENDED_KEYS = ((10, 5), (12, 9), (17, 22), (14, 26))   # (layer, straw group) of each partition's walked chain
 INSERT_KEYS = ((20, 14), (21, 18), (24, 6), (25, 12))     # and of the chain inserts during the walk, in other banks
 CONTENDED_INSERTS = 40
@@ -1269,42 +1273,50 @@ def markers(case):
     # Then a wrong number on one lane, N + 40 where the others carry N, first with its marker read at once and then
     # with the marker held in the elastic buffer by its partition's own insert backlog: the lane's last data words
     # before the marker all hash to one bank, which the lookups of the open timeslice step through. The lane then
-    # idles, so the elastic buffer is fullest while the marker is in it.
+    # idles, so the elastic buffer is fullest while the marker is in it. Last, the same with a shorter backlog and
+    # the marker 12 words ahead of the other lanes' markers, so that it leaves the elastic buffer and enters the
+    # deskew buffer before its release: its number check waits there for the release.
     lane, bank = BACKLOG_LANE, BACKLOG_BANK
     since = final_check_cycles(checked, occupancy=True)
     index = max(index, start_index(case, since))
     phase = []
-    numbers = range(17, 24)
+    numbers = range(17, 26)
     skews = {number: (0, 1, 2, 1) for number in numbers}
+    skews[MISNUMBERED_EARLY] = tuple(0 if l == lane else EARLY_LEAD for l in range(PARTITIONS))
+    wrong = (MISNUMBERED, MISNUMBERED_HELD, MISNUMBERED_EARLY)
+    walks = (MISNUMBERED_HELD - 2, MISNUMBERED_EARLY - 2)
+    backlog = {MISNUMBERED_HELD - 1: BACKLOG_WORDS, MISNUMBERED_EARLY - 1: EARLY_BACKLOG_WORDS}
+    idle = {MISNUMBERED_HELD: BACKLOG_IDLE, MISNUMBERED_EARLY: EARLY_IDLE}
     for number in numbers:
         phase.append(release_estimate(case, index, skews[number]))
         if number == numbers[-1]:
             case.timeslice(number, index, 1, count=0, skew=skews[number])
             break
-        markers_here = {lane: number + WRONG_NUMBER_STEP} if number in (MISNUMBERED, MISNUMBERED_HELD) else {}
+        markers_here = {lane: number + WRONG_NUMBER_STEP} if number in wrong else {}
         lengths = [length + skews[number + 1][l] - skews[number][l] for l in range(PARTITIONS)]
         seeds, hits = [], []
-        if number == MISNUMBERED_HELD - 2:
+        if number in walks:
             seeds, hits = bank_walks(case, lane, bank, count=BACKLOG_SEEDS)
-        elif number in (MISNUMBERED, MISNUMBERED_HELD):
+        elif number in wrong:
             # windows in the other partitions, whose roads show that the release took N
             seeds, hits = case.tracks(20, (3, 6), straw_low=8, straw_high=(lane << 9) - 8, top_layer=30)
-        case.seeds(1, number, seeds, ANY if number == MISNUMBERED_HELD - 2 else EXACT, phase[-1] - 40)
+        case.seeds(1, number, seeds, ANY if number in walks else EXACT, phase[-1] - 40)
         case.timeslice(number, index, lengths, hits, markers=markers_here, skew=skews[number])
         marker = index + skews[number][lane]
         following = index + length + skews[number + 1][lane]
-        if number == MISNUMBERED_HELD - 1:
-            for j, hit in zip(range(following - BACKLOG_WORDS, following), bank_hits(case, lane, bank, BACKLOG_WORDS)):
+        if number in backlog:
+            words = backlog[number]
+            for j, hit in zip(range(following - words, following), bank_hits(case, lane, bank, words)):
                 case.slots[lane][j] = ("data", hit, "")
-        if number == MISNUMBERED_HELD:
-            for j in range(marker + 1, marker + 1 + BACKLOG_IDLE):
+        if number in idle:
+            for j in range(marker + 1, marker + 1 + idle[number]):
                 del case.slots[lane][j]
         index += length
     case.solve()
     case.final_checks(checked, 1, until=checked)
     case.apb.pop()
     case.op(checked, CLEAR, mcyc(since))
-    for number, count in ((MISNUMBERED, 1), (MISNUMBERED_HELD, 2)):
+    for number, count in ((MISNUMBERED, 1), (MISNUMBERED_HELD, 2), (MISNUMBERED_EARLY, 3)):
         time = phase[number - numbers[0]] + 100
         low, high = case.model.release_counters(1, since, time)["MARKER_MISMATCHES"]
         if (low, high) != (count, count):
