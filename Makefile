@@ -491,7 +491,8 @@ handoff: $(PARTITION_VIEWS)/hdb_partition.lef $(TOP_VIEWS)/padma_hdb.lef
 # which applies the release bars in runs of their own, since the sign-off command compares a release's
 # figures with the record and will not write both in one run.
 SIGNOFF_CHECKS := check-flat-timing check-clock-tree check-gray-skew check-clock-slew check-utilization \
-  check-topmetal2 check-reset-outputs check-scan four-lane-run check-exceptions-listed bench-engines bench-seed-holds
+  check-topmetal2 check-reset-outputs check-scan four-lane-run check-exceptions-listed bench-engines bench-seed-holds \
+  bench-number-check
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS ?= $(BUILD_DIR)/signoff/status
 SIGNOFF_LEVELS := hdb_partition padma_hdb
@@ -580,6 +581,7 @@ include $(PROJECT_DIR)/checks/exceptions.mk
 include $(PROJECT_DIR)/checks/four_lane.mk
 include $(PROJECT_DIR)/checks/bench_engines.mk
 include $(PROJECT_DIR)/checks/bench_seed_holds.mk
+include $(PROJECT_DIR)/checks/bench_number_check.mk
 
 .PHONY: help cases model formal formal-arrival formal-lookup formal-number-check ci
 help:
@@ -589,6 +591,7 @@ help:
 	@echo "make four-lane-run  four-lane skew run on the RTL and the routed netlists (outside CI)"
 	@echo "make bench-engines  the bench's latency, markers and store_walks runs at ENGINES = 2"
 	@echo "make bench-seed-holds  the seed_holds run at ENGINES = 4 and 2"
+	@echo "make bench-number-check  the markers run with a watch that shows a number check waiting for its release"
 	@echo "make formal      proof of the deskew buffer's registered late flag (outside CI)"
 	@echo "make formal-arrival  proof of the deskew buffer's arrival number loads (outside CI)"
 	@echo "make formal-lookup  proof of the lookup port's bank select, window compare and pool request (outside CI)"

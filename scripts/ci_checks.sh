@@ -38,6 +38,7 @@ function_lane() {
   step top_function signoff_only padma_hdb lock,design,bench,coverage,mutants build/ci/signoff_top
   step bench_engines make bench-engines
   step bench_seed_holds make bench-seed-holds
+  step bench_number_check make bench-number-check
 }
 
 # LAYOUT

@@ -106,7 +106,9 @@ their bounds for the CI's layouts, the top's route-stage hold among them. Still 
 (-0.094 ns against -0.1 ns, into an engine store's write data), so a change of that layout may take it past; the number check counts a correct marker when more than one release waits (design review D10), a
 free slot with a placeholder takes the newest seed while older ones wait (design review P2), the `store_walks`
 phases and the `latency` run's full-store phase are timed constructions with margins of 118 to 350 cycles, which a
-change of step timing may need to re-tune, `road_urgent` does not count a free slot that waits to move a seed (design
+change of step timing may need to re-tune, the `markers` run's third wrong number reaches the deskew buffer ahead of
+its release only while partition 2's backlog in front of it lies between 30 and 44 words at four engines (it has 36;
+`make bench-number-check` fails if the path is lost, `tb/README.rst`, section Number check watch), `road_urgent` does not count a free slot that waits to move a seed (design
 review, Store seed moves; reasoned, not shown), and the `workload` run's first figure at five engines reads 378 steps
 per 1000 cycles, below 400, since that case's seed supply, shared among five engines, leaves their slots short of work
 (`make bench-engines BENCH_ENGINES=5 BENCH_ENGINES_RUNS=workload`).
@@ -135,8 +137,9 @@ The test command, run by `.ci/run`, is
 
 It runs two lanes side by side. The function lane runs the model's unit tests, the check that the constraints
 notes list every exception, the function checks of `signoff` (design, bench, coverage and mutants) at both
-levels, the bench's `latency`, `markers` and `store_walks` runs at two engines (`make bench-engines`), and the
-seed holds at four and two engines (`make bench-seed-holds`). The layout lane takes the partition to GDS and views and the top level through detailed routing and its
+levels, the bench's `latency`, `markers` and `store_walks` runs at two engines (`make bench-engines`), the
+seed holds at four and two engines (`make bench-seed-holds`), and the `markers` run at four and two engines with a
+watch that shows a number check waiting in the deskew buffer for its release (`make bench-number-check`). The layout lane takes the partition to GDS and views and the top level through detailed routing and its
 ECO stage, then checks the floorplan, the constraints, the routing (DRC, overflow, unrouted nets, slack) and the
 equivalence of the routed netlist to the RTL at each level, and runs `signoff run --early` on each placed level.
 A routing miss passes only where its row in `signoff/pending` bounds it ("at most 60 violations", "at least
@@ -168,7 +171,8 @@ level's verdict and fail unless it is SIGNOFF PASS (the command itself exits 0 o
 `make synth-partition synth-top place-partition place-top cts-partition cts-top route-partition route-top
 final-partition final-top views-partition` for the flow stages, `make handoff` for the hand-off views of both
 levels in `build/handoff/` (listed in `doc/integration.rst`), `make pictures` for the layout pictures,
-`make four-lane-run`, `make bench-seed-holds` (the seed holds at four and two engines), `make formal` (the equivalence proof of the deskew buffer's registered late flag, on the buffer of the
+`make four-lane-run`, `make bench-seed-holds` (the seed holds at four and two engines), `make bench-number-check`
+(the `markers` run with the number check watch), `make formal` (the equivalence proof of the deskew buffer's registered late flag, on the buffer of the
 commit that made it), `make formal-arrival` (the proof of the arrival number's change, likewise), `make
 formal-lookup` (the proof of the lookup port's change), `make formal-number-check` (the proof that the number check
 only adds mismatch pulses), `make eco-partition` and `make eco-top` (the ECO passes alone on a routed database; `make final-top` runs the
