@@ -20,7 +20,11 @@ west edge:
 run --record` in the main checkout's build (`runs/signoff/hdb_partition_run50.txt`, `runs/signoff/padma_hdb_run51.txt`).
 Both come from the committed flow: partition run 50 from synthesis, and top run 51 on its views, through the top's
 final ECO on its routed database. Every one of the project's own checks passes on them (`make signoff-checks`),
-the block's core_clk skew among them: 0.631 ns against 0.8. No release has been cut from them: release 1.0 (partition run 25, top run 21,
+the block's core_clk skew among them: 0.631 ns against 0.8. After those sign-offs the bench's `markers` run gained
+a third wrong number, whose marker enters the deskew buffer ahead of its release (commit 0df0c14), and `make
+signoff-checks` gained `make bench-number-check`; at commit 83e0051 the sign-off's function checks (design, bench,
+coverage, mutants) pass at both levels (`runs/signoff/function_checks_83e0051.txt`) and `make bench-number-check`
+passes. No release has been cut from them: release 1.0 (partition run 25, top run 21,
 `runs/release.rst`) is the last release. The RTL changed after partition run 33 and top run 27, the layouts of record
 of commit e824996 (Padma-HDB specification, section RTL freeze):
 
@@ -97,8 +101,8 @@ figures in `runs/signoff.csv`.
 | Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.158 ns, 0.605 ns, 60 of 60 buses | `make check-gray-skew`, top run 51 (`runs/gray_skew.txt`) |
 | Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 51/50 netlists (`runs/four_lane.rst`) |
 | Utilization, synthesized cells | partition 62%, top logic 60% | partition 59.6%; top 52.5% (58.7% as the CI's floorplan check counts it) | `make check-utilization`, runs 50 and 51 |
-| Coverage (lines / branches) | >= 90% | partition 98.9% / 98.2%, top 99.2% / 98.8% | sign-off function checks on the current RTL |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off function checks on the current RTL |
+| Coverage (lines / branches) | >= 90% | partition 99.1% / 98.5%, top 99.3% / 98.9% | sign-off function checks at commit 83e0051 (`runs/signoff/function_checks_83e0051.txt`) |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off function checks at commit 83e0051 |
 
 Open (`signoff/pending`, causes in `runs/`): the
 partition's mutants over all modules by the top's bench alone (25 of 30), which bind at a release; routing rows with
