@@ -78,4 +78,4 @@ failed=$(cat "$LOGS"/*.results | grep -c '^FAIL')
 echo
 [ "$failed" -eq 0 ] || echo "failed steps: $(grep '^FAIL' "$LOGS"/*.results | awk '{print $2}' | tr '\n' ' ')"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]
