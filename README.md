@@ -106,8 +106,11 @@ figures in `runs/signoff.csv`.
 
 Open (`signoff/pending`, causes in `runs/`): the
 partition's mutants over all modules by the top's bench alone (25 of 30), which bind at a release; routing rows with
-their bounds for the CI's layouts, the top's route-stage hold among them. Still weak: the CI's top layout, which runs no ECO round, reads hold at the route check within 0.006 ns of its bound
-(-0.094 ns against -0.1 ns, into an engine store's write data), so a change of that layout may take it past; the number check counts a correct marker when more than one release waits (design review D10), a
+their bounds for the CI's layouts, the top's route-stage hold among them. Still weak: the CI's layout lane may run past the CI's 180 minutes on a 2.0 GHz machine, since the partition's ECO
+routing clean-ups vary from run to run there (the trial of commit 83e0051 took 201 minutes; no trial of the CI
+without the second pass's strong-drive rounds has finished); the CI's top layout, which runs no ECO round, read
+hold at the route check within 0.006 ns of its bound in one trial (-0.094 ns against -0.1 ns, into an engine
+store's write data, after commit f9f733a) and +0.080 ns in the trial of commit 83e0051, so a change of that layout may take it past; the number check counts a correct marker when more than one release waits (design review D10), a
 free slot with a placeholder takes the newest seed while older ones wait (design review P2), the `store_walks`
 phases and the `latency` run's full-store phase are timed constructions with margins of 118 to 350 cycles, which a
 change of step timing may need to re-tune, the `markers` run's third wrong number reaches the deskew buffer ahead of
@@ -150,8 +153,8 @@ A routing miss passes only where its row in `signoff/pending` bounds it ("at mos
 -1.5 ns") and the figure lies within that bound. It ends with a line `ci: N passed, N failed`.
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the timing
-ECO (its passes still extract, fill and check); the partition's strong-drive rounds run, without the repair that
-follows them in the release flow. Its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
+ECO (its passes still extract, fill and check); the partition's strong-drive rounds run in its first ECO pass,
+without the repair that follows them in the release flow, and not in its second (`PARTITION_MORE_DRIVE` empty). Its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
 whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 46, 35 to 38 minutes in runs 47 and
 48 and 24.6 minutes in run 50, whose SRAM keep-outs are narrower; runs 37 and 39 did not converge
 and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
@@ -165,7 +168,17 @@ hands its SRAM pins to a copy of its driver", the top lane's steps ran again in 
 layout (flow, floorplan, constraints, early sign-off, route check, equivalence), with the CI's settings and an empty
 HOME: all passed, the route check reading hold at -0.094 ns and setup at -0.478 ns, 0 violations and 0 overflow. The
 function lane and the partition's steps were not run again: the later commits change no file that they read.
-Later commits change only documents, run records and the pending rows' text. The route check reads slack with wires estimated from the routed database's placement,
+A trial of `.ci/run` on a clean clone of commit 83e0051 (empty HOME), on a 2.0 GHz machine of 15 cores, passed
+all 20 steps (route check: partition setup -0.239 ns, top setup -0.843 ns, top hold +0.080 ns, 0 violations at
+both levels) but took 201 minutes, over the CI's 180, and ended with a failing status, since the script still
+asked for 19 steps (mended in commit ed7f3ac). Its partition flow took 177 minutes: detailed routing 45, the first
+ECO pass 11, and the second pass 115, in which the first strong-drive round's edit step reached its 30-minute bound
+with 6 violations, two clean-ups took 39 and 28 minutes, and the second round 18. Commit c15db8b takes the second
+pass's rounds out of the CI. A trial of that commit was stopped after 131 minutes, still in the partition's first
+ECO pass: this time its second round's edit step also reached the 30-minute bound, with 14 violations, and its
+clean-ups took 30 minutes each. The partition's ECO routing does not repeat from one run to the next on this
+machine (the first pass's first round took 15 nets in one trial and 23 in the other), so on such a machine the
+CI's layout lane can run past 180 minutes; no trial of commit c15db8b or later has finished. The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
