@@ -168,7 +168,7 @@ CLOCK_FANOUT_LIMIT := 8
 # constraints, database in, database out, setup margin, hold margin, name of the pass
 eco_pass = ESTIMATE_VIA_LAYERS= ECO_CLOCK_FANOUT=$(CLOCK_FANOUT_LIMIT) $(MACRO_DRIVE) ECO_ROUTE_SCRIPTS="$(4)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(5) ECO_DB_IN=$(9) ECO_DB_OUT=$(10) ECO_SDC=$(8) \
   ECO_SLOW_LIBS="$(2)" ECO_FAST_LIBS="$(3)" ECO_SPEF=$(1)/results/$(13).spef ECO_DRC_REPORT=$(1)/reports/$(13)_drc.rpt \
-  ECO_SETUP_MARGIN=$(11) ECO_HOLD_MARGIN=$(12) ECO_ROUNDS=$(6) ECO_EFFORT=$(7) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  ECO_SETUP_MARGIN=$(11) ECO_HOLD_MARGIN=$(12) ECO_ROUNDS=$(6) ECO_EFFORT=$(7) ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) ECO_CLEAN_PASSES=$(ECO_CLEAN_PASSES) DONT_USE_CELLS="$(ECO_DONT_USE)" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   $(call pnr_run,$(FLOW_DIR)/common/eco.tcl,$(1)/logs/$(13).log)
 # Every pass gives the nets into SRAM pins whose slew at the slow corner is over MACRO_SLEW a strong
 # buffer at their driver (flow/common/drive.tcl, macro_drive). The bound keeps the fast corner within
@@ -180,8 +180,6 @@ MACRO_DRIVE := ECO_MACRO_SLEW=$(MACRO_SLEW) ECO_MACRO_PATTERN=RM_IHPSG13_* ECO_M
 # partition run 38's routed database, one round of 40 buffers and the repair took setup from -0.583 to
 # -0.410 ns in the ECO's extraction, where the repair alone had stopped at -0.546 ns.
 PARTITION_DRIVE := ECO_DRIVE_ROUNDS=2 ECO_DRIVE_SLEW=0.5 ECO_DRIVE_MARGIN=0.1 ECO_DRIVE_CELL=sg13g2_buf_8 ECO_DRIVE_COUNT=60
-# The second pass's rounds; CI sets it empty to stay within its time.
-PARTITION_MORE_DRIVE = $(PARTITION_DRIVE)
 eco_run = $(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(1)/results/5_route.sdc,$(1)/results/5_3_fillcell.odb,$(1)/results/5_4_eco.odb,$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN),5_4_eco) \
   && cp $(1)/results/5_4_eco.odb $(1)/results/5_route.odb
 # The partition takes a second pass. Sign-off read setup 0.26 ns and hold 0.06 ns below the first
@@ -189,7 +187,7 @@ eco_run = $(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(1)/results/5_rout
 # aims that much further.
 PARTITION_ECO_SETUP_MARGIN := 0.35
 PARTITION_ECO_HOLD_MARGIN := 0.15
-partition_eco_more = $(PARTITION_MORE_DRIVE) $(PARTITION_BOUND) $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT),$(PARTITION_BUILD)/results/5_route.sdc,$(PARTITION_BUILD)/results/5_4_eco.odb,$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_SETUP_MARGIN),$(PARTITION_ECO_HOLD_MARGIN),5_5_eco)
+partition_eco_more = $(PARTITION_DRIVE) $(PARTITION_BOUND) $(call eco_pass,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT),$(PARTITION_BUILD)/results/5_route.sdc,$(PARTITION_BUILD)/results/5_4_eco.odb,$(PARTITION_BUILD)/results/5_5_eco.odb,$(PARTITION_ECO_SETUP_MARGIN),$(PARTITION_ECO_HOLD_MARGIN),5_5_eco)
 # The last pass repairs hold on the shift constraints, in which test_mode clocks the rx flops from
 # core_clk, so that the lane's drop count (partition run 26: -0.020 ns at 8 endpoints at sign-off)
 # reaches its synchronizer within one clock. A first try of it read 1,305 endpoints missing hold
@@ -235,6 +233,9 @@ TOP_ECO_ROUNDS := 3
 PARTITION_ECO_EFFORT := high
 TOP_ECO_EFFORT := high
 ECO_TIME_LIMIT := 1800
+# Clean-ups of the violations that an ECO's routing leaves (flow/common/route_clean.tcl), at most this
+# many after each routing step; the CI sets none.
+ECO_CLEAN_PASSES := 2
 # Sign-off read hold up to 0.09 ns below the ECO's own extraction at SRAM data inputs (partition run
 # 25: +0.075 ns there, -0.013 ns at sign-off), so hold is repaired with a margin of 0.1 ns.
 ECO_HOLD_MARGIN := 0.1
@@ -243,7 +244,7 @@ PARTITION_FAST_LIBS := $(call stdcell_lib,fast) $(call sram_libs,$(PARTITION_SRA
 TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(SRAM_CORNER_fast)) \
   $(PARTITION_VIEWS)/hdb_partition_fast.lib
 $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/useful_skew.tcl $(FLOW_DIR)/common/drive.tcl $(PNR_ECO),$(PNR_VERSION) $(PARTITION_DRIVE) $(PARTITION_MORE_DRIVE) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN) $(SHIFT_ECO_HOLD_MARGIN) $(PARTITION_SKEW_MAX) $(PARTITION_SKEW_ECO_MARGIN) $(PARTITION_SKEW_FAST_SHARE) $(PARTITION_SKEW_ECO_COUNT) $(PARTITION_SKEW_CELLS) $(PARTITION_BOUND) $(MACRO_DRIVE))
+	$(call stamp,$@,$< $(PARTITION_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/useful_skew.tcl $(FLOW_DIR)/common/drive.tcl $(PNR_ECO),$(PNR_VERSION) $(PARTITION_DRIVE) $(ECO_CLEAN_PASSES) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PARTITION_ECO_ROUNDS) $(PARTITION_ECO_EFFORT) $(PARTITION_ECO_SETUP_MARGIN) $(PARTITION_ECO_HOLD_MARGIN) $(SHIFT_ECO_HOLD_MARGIN) $(PARTITION_SKEW_MAX) $(PARTITION_SKEW_ECO_MARGIN) $(PARTITION_SKEW_FAST_SHARE) $(PARTITION_SKEW_ECO_COUNT) $(PARTITION_SKEW_CELLS) $(PARTITION_BOUND) $(MACRO_DRIVE))
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
@@ -336,7 +337,7 @@ eco-top-skew:
 	$(top_eco_skew)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/drive.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_DRIVE) $(TOP_SKEW_MAX) $(TOP_SKEW_ECO_COUNT) $(TOP_SKEW_ECO_MARGIN) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN) $(MACRO_DRIVE))
+	$(call stamp,$@,$< $(TOP_FLOW_FILES) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/clock_fanout.tcl $(FLOW_DIR)/common/drive.tcl $(FLOW_DIR)/common/useful_skew.tcl $(PNR_ECO),$(PNR_VERSION) $(TOP_DRIVE) $(ECO_CLEAN_PASSES) $(TOP_SKEW_MAX) $(TOP_SKEW_ECO_COUNT) $(TOP_SKEW_ECO_MARGIN) $(CLOCK_FANOUT_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_ECO_EFFORT) $(SHIFT_ECO_HOLD_MARGIN) $(MACRO_DRIVE))
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*

@@ -43,17 +43,21 @@ function_lane() {
 
 # LAYOUT
 # Each level through detailed routing, its checks, and the equivalence of its last netlist. To keep
-# the lane within the CI's time, the antenna repair after detailed routing is left out and no timing
-# ECO round runs (the ECO still extracts, fills and checks). The partition's strong-drive rounds run in
-# its first ECO pass without the repair that follows them in the release flow: a CI trial without them
-# read setup at -1.644 ns on the partition's routed layout, at one a22oi_1 driving an SRAM address at
-# 3.5 ns of slew. Its second pass runs none: on a 2.0 GHz machine its rounds took 115 minutes of
-# routing and clean-up, and the whole run 201 minutes (trial of commit 83e0051). Detailed routing keeps the release flow's
+# the lane within the CI's time, the antenna repair after detailed routing is left out, no timing
+# ECO round runs (the ECO still extracts, fills and checks), and the ECO's routing steps take no
+# clean-up of the violations they leave (ECO_CLEAN_PASSES=0; the route check bounds those). The
+# partition's strong-drive rounds run in its first two ECO passes without the repair that follows them
+# in the release flow: a CI trial without them read setup at -1.644 ns on the partition's routed
+# layout, at one a22oi_1 driving an SRAM address at 3.5 ns of slew. A CI run whose second pass ran none
+# gave the top level partition views with clock-to-output up to 0.17 ns apart from those of a run with
+# them, and the top's global routing ended congested and its hold repair left -0.106 ns (commit 7229fdb).
+# With the clean-ups, the second pass took 115 minutes on a 2.0 GHz machine, two clean-ups 67 of them,
+# and the whole run 201 (trial of commit 83e0051). Detailed routing keeps the release flow's
 # bound of an hour: the partition's took 22 to 50 minutes in partition runs 20 to 26. Two CI trials whose
 # partition estimates counted every via before routing stopped at 75 violations, after which the stock flow
 # stops on the layout's faults; the partition's estimates before routing now count Cont and Via1 only.
 export SKIP_ANTENNA_REPAIR_POST_DRT=1
-CI_LAYOUT_SETTINGS="PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0 TOP_DRIVE= PARTITION_MORE_DRIVE="
+CI_LAYOUT_SETTINGS="PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0 TOP_DRIVE= ECO_CLEAN_PASSES=0"
 layout_lane() {
   LANE=layout
   step partition_flow make $CI_LAYOUT_SETTINGS place-partition cts-partition final-partition views-partition

@@ -30,10 +30,15 @@ proc violation_nets {report} {
   return [dict keys $nets]
 }
 
+# ECO_CLEAN_PASSES, where set, bounds the clean-ups (two by default; none at 0).
 proc clean_route {report} {
   set block [ord::get_db_block]
   drt::check_drc -output_file $report
-  for {set pass 1} {$pass <= 2} {incr pass} {
+  set passes 2
+  if {[info exists ::env(ECO_CLEAN_PASSES)] && $::env(ECO_CLEAN_PASSES) ne ""} {
+    set passes $::env(ECO_CLEAN_PASSES)
+  }
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     set names [violation_nets $report]
     if {[llength $names] == 0} {
       return
