@@ -85,6 +85,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # 1,712 um long, and the routed top read -2.65 ns.
 export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
+# The step ends with a full route of the repaired netlist (flow/padma_hdb/global_route.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padma_hdb/global_route.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.66
