@@ -7,6 +7,6 @@
 # netlist, with the step's own settings, ended with every crowded edge within its free tracks on both,
 # and on those of the CI trial of commit 83e0051. Its report replaces the first route's, and its guides
 # are the ones that detailed routing follows.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
