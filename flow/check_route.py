@@ -75,25 +75,37 @@ def router_violations(path):
 
 
 # GLOBAL ROUTING
-# The total overflow is the last figure of the Total row in the last congestion table.
+# The figure is that of the log's last global route: a full route or the last incremental update, whichever
+# comes last. An update that ends congested may state no count while an earlier one stated all edges within
+# their free tracks (a CI layout of commit 4c5e32f), so earlier routes' lines are not read.
+ROUTE_COMMAND = re.compile(r"^global_route\b(?!.*-start_incremental).*$", re.M)
+
+
 def global_overflow(path):
     text = read_file(path)
+    commands = list(ROUTE_COMMAND.finditer(text))
+    if commands:
+        text = text[commands[-1].start():]
     tables = text.split("Final congestion report")
     if len(tables) < 2:
         # A route that accepts congestion ends with a summary of the gcell edges short of tracks
         # in place of the table; one whose crowded edges all keep free tracks says so (top run 27),
-        # and has none short. The last summary counts.
+        # and has none short.
         short = re.findall(r"GRT-9012\].*? (\d+) gcell edges short of free tracks|GRT-9014\] (\d+) gcell edges have more wires"
                            r"|GRT-9010\] \d+ gcell edges exceed the adjusted capacity by \d+ tracks; (all) have free tracks", text)
         short = [first or second or ("0" if third else "") for first, second, third in short]
         if short:
             return int(short[-1])
-        # A route that ends congested after repairs states no count; its congestion report lists each
-        # gcell with more wires than tracks.
+        # A route that ends congested and states no count: its congestion report lists each gcell edge over
+        # its adjusted capacity, which bounds the edges short of free tracks from above.
         if "GRT-0115]" in text:
-            report = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(path))), "reports", "congestion.rpt")
+            named = re.search(r"-congestion_report_file (\S+)", commands[-1].group(0)) if commands else None
+            if named:
+                report = named.group(1)
+            else:
+                report = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(path))), "reports", "congestion.rpt")
             return len(re.findall(r"^violation type: ", read_file(report), re.M))
-        raise CheckError(f"{path} has no final congestion report")
+        raise CheckError(f"{path} has no final congestion report for its last global route")
     total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", tables[-1], re.M)
     if not total:
         raise CheckError(f"{path}: the last congestion report has no Total row")

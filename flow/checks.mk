@@ -179,3 +179,17 @@ check-route-bad:
 	@grep -q '^FAIL    route_unrouted_.*states no bound' $(ROUTE_BAD_DIR)/report.txt || { echo "check-route-bad: the row without a bound did not fail"; exit 1; }
 	@test $$(grep -c '^FAIL' $(ROUTE_BAD_DIR)/report.txt) -eq 5 || { echo "check-route-bad: not every other figure failed"; exit 1; }
 	@echo "check-route-bad: the misses within their bounds stood as pending and every other figure failed, as they must"
+	@# The same results with a global routing log whose updates first keep every crowded edge within its free
+	@# tracks and whose last update ends congested without a count: its own report (two edges) counts.
+	@rm -rf $(ROUTE_BAD_DIR)_last && cp -r $(ROUTE_BAD_DIR) $(ROUTE_BAD_DIR)_last
+	@printf '%s\n' 'global_route -congestion_report_file first.rpt -allow_congestion' \
+	  '[INFO GRT-9010] 40 gcell edges exceed the adjusted capacity by 50 tracks; all have free tracks.' \
+	  'global_route -start_incremental' \
+	  'global_route -end_incremental -congestion_report_file $(ROUTE_BAD_DIR)_last/last.rpt' \
+	  '[WARNING GRT-0115] Global routing finished with congestion.' > $(ROUTE_BAD_DIR)_last/logs/5_1_grt.log
+	@printf '%s\n' 'violation type: Horizontal congestion' 'violation type: Vertical congestion' > $(ROUTE_BAD_DIR)_last/last.rpt
+	@sed -i 's/^route_overflow_hdb_partition .*/route_overflow_hdb_partition   at most 1 (bad case, below the figure)/' $(ROUTE_BAD_DIR)_last/pending
+	@$(call route_check,hdb_partition,$(ROUTE_BAD_DIR)_last,$(ROUTE_BAD_DIR)_last,$(ROUTE_BAD_DIR)_last/pending) || true
+	@grep '^FAIL    route_overflow_' $(ROUTE_BAD_DIR)_last/report.txt | grep -q 'total overflow 2 ' || \
+	  { cat $(ROUTE_BAD_DIR)_last/report.txt; echo "check-route-bad: the last global route's congestion was not the figure"; exit 1; }
+	@echo "check-route-bad: the last global route's own congestion report is the figure, as it must be"
