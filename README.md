@@ -18,8 +18,10 @@ west edge:
 
 **Partition run 50 ends SIGNOFF PASS and top run 51 SIGNOFF PASS** on the current RTL, each in a whole `signoff
 run --record` in the main checkout's build (`runs/signoff/hdb_partition_run50.txt`, `runs/signoff/padma_hdb_run51.txt`).
-Both come from the committed flow: partition run 50 from synthesis, and top run 51 on its views, through the top's
-final ECO on its routed database. Every one of the project's own checks passes on them (`make signoff-checks`),
+Both come from the committed flow as it stood before commit 50ebb11: partition run 50 from synthesis, and top run 51
+on its views, through the top's final ECO on its routed database. Commit 50ebb11 ends the top's global routing step
+with a full route of the repaired netlist (`flow/padma_hdb/global_route.tcl`); no top layout of the release flow has
+been built or signed off since, so top run 51 stays the layout of record. Every one of the project's own checks passes on them (`make signoff-checks`),
 the block's core_clk skew among them: 0.631 ns against 0.8. After those sign-offs the bench's `markers` run gained
 a third wrong number, whose marker enters the deskew buffer ahead of its release (commit 0df0c14), and `make
 signoff-checks` gained `make bench-number-check`; at commit 83e0051 the sign-off's function checks (design, bench,
@@ -106,11 +108,20 @@ figures in `runs/signoff.csv`.
 
 Open (`signoff/pending`, causes in `runs/`): the
 partition's mutants over all modules by the top's bench alone (25 of 30), which bind at a release; routing rows with
-their bounds for the CI's layouts, the top's route-stage hold among them. Still weak: the CI's layout lane may run past the CI's 180 minutes on a 2.0 GHz machine, since the partition's ECO
-routing clean-ups vary from run to run there (the trial of commit 83e0051 took 201 minutes; no trial of the CI
-without the second pass's strong-drive rounds has finished); the CI's top layout, which runs no ECO round, read
-hold at the route check within 0.006 ns of its bound in one trial (-0.094 ns against -0.1 ns, into an engine
-store's write data, after commit f9f733a) and +0.080 ns in the trial of commit 83e0051, so a change of that layout may take it past; the number check counts a correct marker when more than one release waits (design review D10), a
+their bounds for the CI's layouts, the top's route-stage hold among them. Still weak: the CI took 140 minutes on this 2.0 GHz machine (run of commit 4c5e32f), against its 180; the
+partition's ECO routing steps are bound by time, so their result, and with it the partition views that the CI's
+top is built on, depends on the machine's speed (the 4c5e32f run's second pass left the 83e0051 trial's path at its
+38th routing pass). The CI's top layout, which runs no ECO round, meets or misses its route check's bounds by small
+changes of the partition's views: before commit 50ebb11 its global routing ended congested on the views of commit
+7229fdb's CI run and of the 4c5e32f run, and within its free tracks on views that mixed the 7229fdb run's abstract
+with the 83e0051 trial's timing views, or the other way round; hold at the route check read -0.106 ns on the
+7229fdb views, -0.016 and -0.040 ns on the mixed ones and +0.019 to +0.080 ns on the others. Around the engine
+stores the rows are nearly full: the placer's least feasible density is 0.603 against its 0.66, densities of 0.62
+and 0.60 on the 7229fdb views still ended congested, and the hold repair at global routing could not place 157 of
+its fixes there; with commit 50ebb11's full route, global routing on the 7229fdb views ends within its free tracks,
+but hold on that globally routed database still reads -0.112 ns. The route check's overflow figure, where the router gives no count, counts the congestion
+report's gcell edges over their adjusted capacity, not edges short of tracks: the 83e0051 trial's report lists
+3,559 such edges where the router stated that all had free tracks, and the check read 0 there. Also the number check counts a correct marker when more than one release waits (design review D10), a
 free slot with a placeholder takes the newest seed while older ones wait (design review P2), the `store_walks`
 phases and the `latency` run's full-store phase are timed constructions with margins of 118 to 350 cycles, which a
 change of step timing may need to re-tune, the `markers` run's third wrong number reaches the deskew buffer ahead of
@@ -152,9 +163,10 @@ equivalence of the routed netlist to the RTL at each level, and runs `signoff ru
 A routing miss passes only where its row in `signoff/pending` bounds it ("at most 60 violations", "at least
 -1.5 ns") and the figure lies within that bound. It ends with a line `ci: N passed, N failed`.
 
-To stay inside its time, the CI leaves out the antenna repair after detailed routing and runs no round of the timing
-ECO (its passes still extract, fill and check); the partition's strong-drive rounds run in its first ECO pass,
-without the repair that follows them in the release flow, and not in its second (`PARTITION_MORE_DRIVE` empty). Its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
+To stay inside its time, the CI leaves out the antenna repair after detailed routing, runs no round of the timing
+ECO (its passes still extract, fill and check), and takes no clean-up of the violations that an ECO routing step
+leaves (`ECO_CLEAN_PASSES=0`; the route check bounds them); the partition's strong-drive rounds run in its first two
+ECO passes, without the repair that follows them in the release flow. Its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
 whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 46, 35 to 38 minutes in runs 47 and
 48 and 24.6 minutes in run 50, whose SRAM keep-outs are narrower; runs 37 and 39 did not converge
 and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
@@ -173,12 +185,32 @@ all 20 steps (route check: partition setup -0.239 ns, top setup -0.843 ns, top h
 both levels) but took 201 minutes, over the CI's 180, and ended with a failing status, since the script still
 asked for 19 steps (mended in commit ed7f3ac). Its partition flow took 177 minutes: detailed routing 45, the first
 ECO pass 11, and the second pass 115, in which the first strong-drive round's edit step reached its 30-minute bound
-with 6 violations, two clean-ups took 39 and 28 minutes, and the second round 18. Commit c15db8b takes the second
-pass's rounds out of the CI. A trial of that commit was stopped after 131 minutes, still in the partition's first
-ECO pass: this time its second round's edit step also reached the 30-minute bound, with 14 violations, and its
-clean-ups took 30 minutes each. The partition's ECO routing does not repeat from one run to the next on this
-machine (the first pass's first round took 15 nets in one trial and 23 in the other), so on such a machine the
-CI's layout lane can run past 180 minutes; no trial of commit c15db8b or later has finished. The route check reads slack with wires estimated from the routed database's placement,
+with 6 violations, two clean-ups took 39 and 28 minutes, and the second round 18. Commit c15db8b took the second
+pass's rounds out of the CI instead, and the CI's run of commit 7229fdb (89 minutes, its partition flow 59) failed the
+top's route check: global routing ended congested, which the check counts as 3,246 gcell edges (bound 300), and hold
+read -0.106 ns (bound -0.1 ns) into engine 3's upper store's write data from its own read register, where the hold
+repair at global routing had found its rows packed and left the path. A run of `.ci/run` on a clean clone of commit
+7229fdb on this machine repeated every figure of that run in 84 minutes. The trial of commit 83e0051 and two runs of
+commit 7229fdb, side by side with other layout runs, routed the partition to the same database, and their first ECO
+passes match line for line; a stopped trial of commit c15db8b had routed it differently. The top, laid out again on
+the 83e0051 trial's partition views, reached the same database through global routing. So on this machine the CI's
+layouts repeat from run to run, and the top's route check follows from the partition's views: the 7229fdb views
+have lookup-result clock-to-output up to 0.17 ns apart from the 83e0051 trial's. Commit 4c5e32f gives the second
+pass its rounds again and leaves out the clean-ups instead. A run of `.ci/run` on a clean clone of it passed all 20 steps in
+140 minutes (partition flow 116, top flow 22; partition route check 11 violations, bound 60, setup -0.259 ns; top
+hold +0.026 ns), but its top's overflow figure of 0 came from an earlier update's summary: the global routing
+step's updates after the timing repair had every crowded gcell edge within its free tracks, and its last update,
+after a power recovery that changes nothing, ended congested without a count. Its second pass's routing, bound by
+time, had gone as in the 83e0051 trial up to the 38th of its passes and then differently; a second run of commit
+4c5e32f, beside other runs, went as this one as far as it was compared (its first round and most of its second). Commit 50ebb11 ends the top's global routing step with a full route of
+the repaired netlist (`flow/padma_hdb/global_route.tcl`), and commit 708db4a has the route check read the last
+global route only (4,426 edges on the 4c5e32f run's top). The CI's top steps at commit 708db4a (flow, floorplan, constraints,
+early sign-off, route check, equivalence), run with the CI's settings on copies of the 4c5e32f run's and the 83e0051
+trial's partition layouts, passed every step: overflow 0, 0 violations, hold +0.019 and +0.071 ns, setup -0.401
+and -0.914 ns with estimated wires, top flow 16 and 15 minutes; the partition's route check at that commit reads the
+4c5e32f run's partition as before (11 violations, overflow 72, setup -0.259 ns). No run of `.ci/run` on commit
+708db4a or later has finished: the function lane and the partition's flow read no file that the later commits change.
+The route check reads slack with wires estimated from the routed database's placement,
 not extracted; the extracted figures come from the sign-off runs.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
