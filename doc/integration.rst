@@ -488,6 +488,10 @@ the final DEF), so the minimum period that they give the top is the partition's 
   from the SRAM supply stripes in the bands (rule M5.e). The kit's decks find no violation in the merged layouts of
   top runs 23 and 24 (sign-off DRC passes; release 1.0 had 19 M5.e violations).
 
+The top's flow changed after run 51: its global routing step ends with a full route of the repaired netlist since
+commit 50ebb11 (``flow/padma_hdb/global_route.tcl``). No top layout of the flow since has been built or signed off,
+so the hand-off views of top run 51 stay those of record.
+
 Open items
 ----------
 
