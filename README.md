@@ -202,7 +202,7 @@ hold +0.026 ns), but its top's overflow figure of 0 came from an earlier update'
 step's updates after the timing repair had every crowded gcell edge within its free tracks, and its last update,
 after a power recovery that changes nothing, ended congested without a count. Its second pass's routing, bound by
 time, had gone as in the 83e0051 trial up to the 38th of its passes and then differently; a second run of commit
-4c5e32f, beside other runs, went as this one as far as it was compared (its first round and most of its second). Commit 50ebb11 ends the top's global routing step with a full route of
+4c5e32f, beside other runs, wrote the same partition views byte for byte. Commit 50ebb11 ends the top's global routing step with a full route of
 the repaired netlist (`flow/padma_hdb/global_route.tcl`), and commit 708db4a has the route check read the last
 global route only (4,426 edges on the 4c5e32f run's top). The CI's top steps at commit 708db4a (flow, floorplan, constraints,
 early sign-off, route check, equivalence), run with the CI's settings on copies of the 4c5e32f run's and the 83e0051
