@@ -28,12 +28,15 @@ final-partition: $(PARTITION_BUILD)/final/hdb_partition.gds
 final-top: $(TOP_BUILD)/final/padma_hdb.gds
 
 # The stock flow, with results in our own folders. The netlist and constraints come from our own
-# synthesis, so the flow never makes them (-o). Its stages run one at a time (-j1), since under make -j
-# it looked for a floorplan's constraints before the stage that writes them.
+# synthesis, so the flow never makes them (-o). A stage keeps the results of the stage before it (-o,
+# the second argument): the stock flow remakes by date, and in a checkout laid anew over a kept build
+# it started again from the floorplan, without our own steps between its stages. Its stages run one at
+# a time (-j1), since under make -j it looked for a floorplan's constraints before the stage that writes them.
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1) RESULTS_DIR=$(BUILD_DIR)/$(1)/results LOG_DIR=$(BUILD_DIR)/$(1)/logs \
   REPORTS_DIR=$(BUILD_DIR)/$(1)/reports OBJECTS_DIR=$(BUILD_DIR)/$(1)/objects NUM_CORES=$(FLOW_THREADS) \
-  -o $(BUILD_DIR)/$(1)/results/1_2_yosys.v -o $(BUILD_DIR)/$(1)/results/1_2_yosys.sdc
+  -o $(BUILD_DIR)/$(1)/results/1_2_yosys.v -o $(BUILD_DIR)/$(1)/results/1_2_yosys.sdc \
+  $(foreach stage,$(2),-o $(BUILD_DIR)/$(1)/results/$(stage).odb -o $(BUILD_DIR)/$(1)/results/$(stage).sdc)
 
 # orfs_start: level, netlist, constraints. It clears the level's earlier layout.
 define orfs_start
@@ -147,7 +150,7 @@ $(PARTITION_BUILD)/cts.stamp: $(PARTITION_BUILD)/results/3_place.odb FORCE
 
 $(PARTITION_BUILD)/results/4_cts.odb: $(PARTITION_BUILD)/cts.stamp
 	rm -f $(PARTITION_BUILD)/results/4_*
-	$(call orfs,hdb_partition) cts
+	$(call orfs,hdb_partition,3_place) cts
 	$(call shift_hold_run,$(PARTITION_BUILD),$(PARTITION_SHIFT_SDC),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(PARTITION_SHIFT_HOLD_MARGIN),$(PARTITION_ESTIMATE_VIA_LAYERS))
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/results/3_place.odb FORCE
@@ -155,7 +158,7 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/results/3_place.odb FORCE
 
 $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	rm -f $(TOP_BUILD)/results/4_*
-	$(call orfs,padma_hdb) cts
+	$(call orfs,padma_hdb,3_place) cts
 	$(call shift_hold_run,$(TOP_BUILD),$(TOP_SHIFT_SDC),$(TOP_SHIFT_SLOW_LIBS),$(TOP_SHIFT_FAST_LIBS),$(TOP_SHIFT_HOLD_MARGIN))
 
 # ROUTING
@@ -248,7 +251,7 @@ $(PARTITION_BUILD)/route.stamp: $(PARTITION_BUILD)/results/4_cts.odb FORCE
 
 $(PARTITION_BUILD)/results/5_route.odb: $(PARTITION_BUILD)/route.stamp
 	rm -f $(PARTITION_BUILD)/results/5_* $(PARTITION_BUILD)/results/6_*
-	$(call orfs,hdb_partition) route
+	$(call orfs,hdb_partition,4_cts) route
 	$(PARTITION_DRIVE) $(PARTITION_BOUND) $(call eco_run,$(PARTITION_BUILD),$(PARTITION_SYNTH_LIBS),$(PARTITION_FAST_LIBS),$(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/hdb_partition/bands.tcl,Metal5,$(PARTITION_ECO_ROUNDS),$(PARTITION_ECO_EFFORT))
 	$(partition_eco_more)
 	$(partition_eco_shift)
@@ -341,7 +344,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/results/4_cts.odb FORCE
 
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $(TOP_BUILD)/results/5_* $(TOP_BUILD)/results/6_*
-	$(call orfs,padma_hdb) route
+	$(call orfs,padma_hdb,4_cts) route
 	$(top_eco)
 
 # FINAL ECO OF THE TOP
@@ -384,13 +387,13 @@ final_run = mkdir -p $(2) && FINAL_DB=$(1)/results/6_final.odb FINAL_DIR=$(2) FI
 
 $(PARTITION_BUILD)/final/hdb_partition.gds: $(PARTITION_BUILD)/results/5_route.odb
 	rm -rf $(@D) $(PARTITION_BUILD)/results/6_*
-	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_report.tcl $(call orfs,hdb_partition) finish
+	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_report.tcl $(call orfs,hdb_partition,5_route) finish
 	$(call final_run,$(PARTITION_BUILD),$(@D),hdb_partition,$(filter-out $(TECH_LEF),$(PARTITION_SYNTH_LEFS)))
 	cp $(PARTITION_BUILD)/results/6_final.gds $@
 
 $(TOP_BUILD)/final/padma_hdb.gds: $(TOP_BUILD)/results/5_9_eco_final.odb
 	rm -rf $(@D) $(TOP_BUILD)/results/6_*
-	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_report.tcl $(call orfs,padma_hdb) finish
+	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/final_report.tcl $(call orfs,padma_hdb,5_route) finish
 	$(call final_run,$(TOP_BUILD),$(@D),padma_hdb,$(filter-out $(TECH_LEF),$(TOP_SYNTH_LEFS)) $(PARTITION_VIEWS)/hdb_partition.lef)
 	cp $(TOP_BUILD)/results/6_final.gds $@
 
