@@ -47,15 +47,9 @@ function_lane() {
 # ECO round runs (the ECO still extracts, fills and checks), and the ECO's routing steps take no
 # clean-up of the violations they leave (ECO_CLEAN_PASSES=0; the route check bounds those). The
 # partition's strong-drive rounds run in its first two ECO passes without the repair that follows them
-# in the release flow: a CI trial without them read setup at -1.644 ns on the partition's routed
-# layout, at one a22oi_1 driving an SRAM address at 3.5 ns of slew. A CI run whose second pass ran none
-# gave the top level partition views with clock-to-output up to 0.17 ns apart from those of a run with
-# them, and the top's global routing ended congested and its hold repair left -0.106 ns (commit 7229fdb).
-# With the clean-ups, the second pass took 115 minutes on a 2.0 GHz machine, two clean-ups 67 of them,
-# and the whole run 201 (trial of commit 83e0051). Detailed routing keeps the release flow's
-# bound of an hour: the partition's took 22 to 50 minutes in partition runs 20 to 26. Two CI trials whose
-# partition estimates counted every via before routing stopped at 75 violations, after which the stock flow
-# stops on the layout's faults; the partition's estimates before routing now count Cont and Via1 only.
+# in the release flow: without them the partition's routed setup fell to -1.644 ns, and the top's
+# route check follows from the partition's views (runs/ci.rst). Detailed routing keeps the release
+# flow's bound of an hour.
 export SKIP_ANTENNA_REPAIR_POST_DRT=1
 CI_LAYOUT_SETTINGS="PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0 TOP_DRIVE= ECO_CLEAN_PASSES=0"
 layout_lane() {

@@ -165,53 +165,11 @@ A routing miss passes only where its row in `signoff/pending` bounds it ("at mos
 
 To stay inside its time, the CI leaves out the antenna repair after detailed routing, runs no round of the timing
 ECO (its passes still extract, fill and check), and takes no clean-up of the violations that an ECO routing step
-leaves (`ECO_CLEAN_PASSES=0`; the route check bounds them); the partition's strong-drive rounds run in its first two
-ECO passes, without the repair that follows them in the release flow. Its layouts are not the layouts of record. Detailed routing keeps the flow's bound of an hour. The partition's routing runs on about 1.5 cores
-whatever the thread count and took 16.6 to 50 minutes in partition runs 20 to 46, 35 to 38 minutes in runs 47 and
-48 and 24.6 minutes in run 50, whose SRAM keep-outs are narrower; runs 37 and 39 did not converge
-and were stopped. Two CI trials in which the partition's estimates counted every via before routing stopped routing at 75
-violations, and their partition flow step failed; the partition's estimates before routing count Cont and Via1 only
-since, as in runs 20 to 28 (`runs/partition_route.rst`). A trial of `.ci/run` on a clean clone of commit c493535, "Top final ECO: the move of late clock gates up the tree
-left out of the make flow", with an empty HOME, passed 18 of 19 steps in about 112 minutes, of which the partition's
-flow took 93 and the top's 17.5, beside layouts and sign-off runs on the same machine. It failed the top's route check:
-hold at -0.139 ns (bound -0.1 ns) into engine 3's upper store's write data from its own read register, whose clock
-the fanout split had moved behind a buffer. After commit f9f733a, "Top flow: an SRAM clock net over the fanout limit
-hands its SRAM pins to a copy of its driver", the top lane's steps ran again in that clone's build, on its partition
-layout (flow, floorplan, constraints, early sign-off, route check, equivalence), with the CI's settings and an empty
-HOME: all passed, the route check reading hold at -0.094 ns and setup at -0.478 ns, 0 violations and 0 overflow. The
-function lane and the partition's steps were not run again: the later commits change no file that they read.
-A trial of `.ci/run` on a clean clone of commit 83e0051 (empty HOME), on a 2.0 GHz machine of 15 cores, passed
-all 20 steps (route check: partition setup -0.239 ns, top setup -0.843 ns, top hold +0.080 ns, 0 violations at
-both levels) but took 201 minutes, over the CI's 180, and ended with a failing status, since the script still
-asked for 19 steps (mended in commit ed7f3ac). Its partition flow took 177 minutes: detailed routing 45, the first
-ECO pass 11, and the second pass 115, in which the first strong-drive round's edit step reached its 30-minute bound
-with 6 violations, two clean-ups took 39 and 28 minutes, and the second round 18. Commit c15db8b took the second
-pass's rounds out of the CI instead, and the CI's run of commit 7229fdb (89 minutes, its partition flow 59) failed the
-top's route check: global routing ended congested, which the check counts as 3,246 gcell edges (bound 300), and hold
-read -0.106 ns (bound -0.1 ns) into engine 3's upper store's write data from its own read register, where the hold
-repair at global routing had found its rows packed and left the path. A run of `.ci/run` on a clean clone of commit
-7229fdb on this machine repeated every figure of that run in 84 minutes. The trial of commit 83e0051 and two runs of
-commit 7229fdb, side by side with other layout runs, routed the partition to the same database, and their first ECO
-passes match line for line; a stopped trial of commit c15db8b had routed it differently. The top, laid out again on
-the 83e0051 trial's partition views, reached the same database through global routing. So on this machine the CI's
-layouts repeat from run to run, and the top's route check follows from the partition's views: the 7229fdb views
-have lookup-result clock-to-output up to 0.17 ns apart from the 83e0051 trial's. Commit 4c5e32f gives the second
-pass its rounds again and leaves out the clean-ups instead. A run of `.ci/run` on a clean clone of it passed all 20 steps in
-140 minutes (partition flow 116, top flow 22; partition route check 11 violations, bound 60, setup -0.259 ns; top
-hold +0.026 ns), but its top's overflow figure of 0 came from an earlier update's summary: the global routing
-step's updates after the timing repair had every crowded gcell edge within its free tracks, and its last update,
-after a power recovery that changes nothing, ended congested without a count. Its second pass's routing, bound by
-time, had gone as in the 83e0051 trial up to the 38th of its passes and then differently; a second run of commit
-4c5e32f, beside other runs, wrote the same partition views byte for byte. Commit 50ebb11 ends the top's global routing step with a full route of
-the repaired netlist (`flow/padma_hdb/global_route.tcl`), and commit 708db4a has the route check read the last
-global route only (4,426 edges on the 4c5e32f run's top). The CI's top steps at commit 708db4a (flow, floorplan, constraints,
-early sign-off, route check, equivalence), run with the CI's settings on copies of the 4c5e32f run's and the 83e0051
-trial's partition layouts, passed every step: overflow 0, 0 violations, hold +0.019 and +0.071 ns, setup -0.401
-and -0.914 ns with estimated wires, top flow 16 and 15 minutes; the partition's route check at that commit reads the
-4c5e32f run's partition as before (11 violations, overflow 72, setup -0.259 ns). No run of `.ci/run` on commit
-708db4a or later has finished: the function lane and the partition's flow read no file that the later commits change.
-The route check reads slack with wires estimated from the routed database's placement,
-not extracted; the extracted figures come from the sign-off runs.
+leaves (`PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0 TOP_DRIVE= ECO_CLEAN_PASSES=0`). The partition's strong-drive
+rounds run in its first two ECO passes, without the repair that follows them in the release flow. Detailed routing
+keeps the flow's bound of an hour. Its layouts are not the layouts of record, and its route check reads slack with
+wires estimated from the routed placement, not extracted. The CI's run of commit cf3ddfd passed all 20 steps in
+120 minutes on a 2.0 GHz machine of 15 cores. Earlier runs and trials are recorded in `runs/ci.rst`.
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
 level and the project's own checks, and `make signoff-release` then applies the release bars. Both print each
