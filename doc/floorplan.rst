@@ -152,8 +152,8 @@ different nets. The SRAM's NWell reaches its edges, and a cell's NWell reaches 0
 edge's included, so no cell, fill cell or rail stands there; in the top logic the rows reach to 2 um of every macro,
 under placement blockages.
 
-In the partition, 2.2 um at the ends leaves 72 gcell edges short of tracks after global routing (partition run 50,
-the layout of record), which detailed routing resolves in 24.6 minutes; run 49, with 10 um at the ends, had 182,
+In the partition, 2.2 um at the ends leaves 72 gcell edges short of tracks after global routing (partition runs 50
+and 51, the latter the layout of record), which detailed routing resolves in 24.6 and 38.7 minutes; run 49, with 10 um at the ends, had 182,
 and its timing ECO ended 0.28 ns further from setup. In the top logic, 2.2 um at the ends left gcells 12 tracks
 short at the west mouths of the pairs' channels (top run 42), so the top keeps 10 um there. The top's synthesized
 cells take 58.7% of the free area in the CI's floorplan check (top run 48), where 10 um on every edge would leave

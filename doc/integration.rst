@@ -7,8 +7,9 @@ layouts and registers are in the Padma-HDB interface notes, the behaviour behind
 
 The layout figures below come from the release run of release 1.0: top run 21, which places the views of
 partition run 25, the sign-off runs on those two layouts and the project's own checks on them, unless a figure
-names a later run. The layouts of the current RTL are partition run 50 and top run 51, which places its views, both
-made by the committed flow and each signed off in a whole run (README, Status); neither is released.
+names a later run. The layouts of the current RTL are partition run 51 and top run 52, which places its views. The
+committed flow made both, and each was signed off in a whole run (README, Status). ``make handoff`` writes their
+views. Neither is released.
 
 Outline and pins
 ----------------
@@ -478,24 +479,20 @@ the final DEF), so the minimum period that they give the top is the partition's 
   trees stand, a step on a trial global route brings every register of the block to within 0.5 ns of its latest
   register there, by delay cells in front of the partitions' and taps' branches and at clock gates, after the clock
   gate of the latest registers has taken its clock through a buffer from further up the tree
-  (``flow/padma_hdb/clock_spread.tcl``). On top run 51 the block's registers take ``core_clk`` from 2.801 to 3.432 ns after
+  (``flow/padma_hdb/clock_spread.tcl``). On top run 52 the block's registers take ``core_clk`` from 2.767 to 3.434 ns after
   the block's pin at the slow corner.
 - The top's engine stores take their clock from further up the tree, and no clock buffer drives more than 8 loads:
   the step after the tree hands an SRAM clock net's SRAM pins to a copy of its driver where the net is over the
   limit, splits any clock net still over it before timing repair, and the ECO splits any that its repair leaves
-  (top runs 27 and 51 had none).
+  (top runs 27 and 52 had none).
 - The partition's abstract grows each wide Metal5 obstruction by 0.03 um, so that the top's router keeps 0.24 um
   from the SRAM supply stripes in the bands (rule M5.e). The kit's decks find no violation in the merged layouts of
   top runs 23 and 24 (sign-off DRC passes; release 1.0 had 19 M5.e violations).
 
-The top's flow changed after run 51: its global routing step ends with a full route of the repaired netlist since
-commit 50ebb11 (``flow/padma_hdb/global_route.tcl``). No top layout of the flow since has been built or signed off,
-so the hand-off views of top run 51 stay those of record.
-
 Open items
 ----------
 
-Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 50 and top run 51:
+Each miss stands in ``signoff/pending`` with its figure. These are its rows on partition run 51 and top run 52:
 
 .. list-table::
    :header-rows: 1
@@ -504,18 +501,20 @@ Each miss stands in ``signoff/pending`` with its figure. These are its rows on p
      - Figure
    * - routing
      - 72 gcell edges short after global routing in the partition and 0 in the top; detailed routing ends with 0
-       violations at both levels; each route row holds a bound for the CI's layouts
+       violations at both levels; with wires estimated from the routed placement the route check reads the top's
+       hold at -0.024 ns and setup at -0.249 ns, and the partition's setup at -0.166 ns; each route row holds a
+       bound for the CI's layouts
    * - CI routing time
-     - partition runs 20 to 50 took 16.6 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did
+     - partition runs 20 to 51 took 16.6 to 50 minutes of detailed routing to reach 0 violations; runs 37 and 39 did
        not converge and were stopped. The CI bounds it to an hour, as the release flow does, and a CI layout may
        still stop with violations left.
 
-Met on partition run 50 and top run 51: the block's ``core_clk`` skew (0.631 ns at the slow corner, from 2.801 to
-3.432 ns after the block's pin, and 0.449 ns at the fast; at most 0.8) and insertion (3.432 ns; at most 5.1), the
+Met on partition run 51 and top run 52: the block's ``core_clk`` skew (0.667 ns at the slow corner, from 2.767 to
+3.434 ns after the block's pin, and 0.461 ns at the fast; at most 0.8) and insertion (3.434 ns; at most 5.1), the
 top's electrical limits (every SRAM input within its slew limit), the partition's core_clk skew (0.453 ns at the slow
 corner, 0.294 ns at the fast; at most 0.5), the partition's utilization (59.6% of its free row area in synthesized
 cells with their scan twins; planned 62%), flat timing across the hierarchy (setup +0.054 ns at the slow corner in
-func, hold +0.041 ns, both modes at both corners), and the Gray buses (spread at most 0.158 ns, source to first stage
+func, hold +0.031 ns, both modes at both corners), and the Gray buses (spread at most 0.158 ns, source to first stage
 at most 0.605 ns; limits 0.6 and 4.0 ns). Closed on partition
 run 44 and top run 33: the partition's setup after the RTL changes, and with it the partitions' minimum period at
 the top and the top's levels check.

@@ -7,7 +7,7 @@ copies. A monitor bound into the bench and into each partition follows every lan
 queue, and records the occupancy of the lane's buffers. ``make four-lane-run`` (``checks/four_lane.py``) writes this
 record to ``build/checks/four_lane/four_lane.rst`` from the runs below.
 
-The netlist runs read the routed netlists of the build folder: ``padma_hdb.v`` (SHA-256 0e6aff6da5cf9bc4) and
+The netlist runs read the routed netlists of the build folder: ``padma_hdb.v`` (SHA-256 d92ff3c87b40de07) and
 ``hdb_partition.v`` (SHA-256 3cc9152aad189aa3). They use the kit's Verilog models of the cells and SRAMs with the
 cells' timing off, and start from unknown values.
 

@@ -131,6 +131,8 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 49,hdb_partition,timing ECO with 10 um keep-outs at the SRAMs' ends and planned cells bounded after routing (ECO extraction; stopped before its finishing stage),18839,-,1054.56 x 1120,-0.292,-14.705,0.085,182,0,partition_route.rst
 50,hdb_partition,timing ECO with 2.2 um keep-outs at the SRAMs' ends and planned cells bounded after routing (ECO extraction),18839,-,1054.56 x 1120,-0.009,-0.009,0.062,72,0,partition_route.rst
 50,hdb_partition,whole sign-off (SIGNOFF PASS),18839,468413,1054.56 x 1120,0.029,0,0.059,72,0,partition_route.rst
+51,hdb_partition,timing ECO from synthesis in an empty build folder (ECO extraction),18839,-,1054.56 x 1120,-0.009,-0.009,0.062,72,0,partition_route.rst
+51,hdb_partition,whole sign-off (SIGNOFF PASS),18839,468413,1054.56 x 1120,0.029,0,0.059,72,0,partition_route.rst
 45,padma_hdb,timing ECO on partition run 50's views (detailed routing stopped at 71 violations over the stores; finishing stage failed),35232,-,5894.88 x 1140,-,-,-,-,430,top_route.rst
 46,padma_hdb,detailed routing with half of Metal5 and TopMetal1 over the stores (stopped at 646 violations),35232,-,5894.88 x 1140,-,-,-,-,646,top_route.rst
 47,padma_hdb,detailed routing as run 45 (71 violations; stopped in its ECO),35232,-,5894.88 x 1140,-,-,-,-,71,top_route.rst
@@ -142,3 +144,6 @@ run,level,stage,cells,cell_area_um2,die_um,setup_wns_ns,setup_tns_ns,hold_wns_ns
 51,padma_hdb,timing ECO after the clock spread step (ECO extraction),35232,-,5894.88 x 1140,0.041,0,0.063,0,0,top_route.rst
 51,padma_hdb,final ECO without the gate move (nothing to change; ECO extraction),35232,-,5894.88 x 1140,0.041,0,0.063,0,0,top_route.rst
 51,padma_hdb,whole sign-off (SIGNOFF PASS),35232,839568,5894.88 x 1140,0.115,0,0.062,0,0,top_route.rst
+52,padma_hdb,timing ECO on partition run 51's views (ECO extraction),35232,-,5894.88 x 1140,-0.050,-0.158,0.062,0,0,top_route.rst
+52,padma_hdb,final ECO (nothing to change; ECO extraction),35232,-,5894.88 x 1140,0.012,0,0.062,0,0,top_route.rst
+52,padma_hdb,whole sign-off (SIGNOFF PASS),35232,840568,5894.88 x 1140,0.107,0,0.054,0,0,top_route.rst

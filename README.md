@@ -9,127 +9,103 @@ The block is built from four copies of the hardened partition `hdb_partition` (l
 buffers, insert, bank arbiters, lookup ports, five SRAMs) around the top level `padma_hdb` (engines with their
 candidate stores, seed and road links, timeslice control, APB registers).
 
-The whole block, routed (top run 51 with partition run 50, 5894.88 x 1140 um), with the seed link column at the
+The whole block, routed (top run 52 with partition run 51, 5894.88 x 1140 um), with the seed link column at the
 west edge:
 
 ![Routed top level](doc/images/padma_hdb_route.png)
 
 ## Status
 
-**Partition run 50 ends SIGNOFF PASS and top run 51 SIGNOFF PASS** on the current RTL, each in a whole `signoff
-run --record` in the main checkout's build (`runs/signoff/hdb_partition_run50.txt`, `runs/signoff/padma_hdb_run51.txt`).
-Both come from the committed flow as it stood before commit 50ebb11: partition run 50 from synthesis, and top run 51
-on its views, through the top's final ECO on its routed database. Commit 50ebb11 ends the top's global routing step
-with a full route of the repaired netlist (`flow/padma_hdb/global_route.tcl`); no top layout of the release flow has
-been built or signed off since, so top run 51 stays the layout of record. Every one of the project's own checks passes on them (`make signoff-checks`),
-the block's core_clk skew among them: 0.631 ns against 0.8. After those sign-offs the bench's `markers` run gained
-a third wrong number, whose marker enters the deskew buffer ahead of its release (commit 0df0c14), and `make
-signoff-checks` gained `make bench-number-check`; at commit 83e0051 the sign-off's function checks (design, bench,
-coverage, mutants) pass at both levels (`runs/signoff/function_checks_83e0051.txt`) and `make bench-number-check`
-passes. No release has been cut from them: release 1.0 (partition run 25, top run 21,
-`runs/release.rst`) is the last release. The RTL changed after partition run 33 and top run 27, the layouts of record
-of commit e824996 (Padma-HDB specification, section RTL freeze):
+**Partition run 51 ends SIGNOFF PASS and top run 52 SIGNOFF PASS.** They are the layouts of record, and `make
+handoff` writes their views. The committed flow made both from synthesis in an empty build folder, and each had a
+whole `signoff run --record` there (`runs/signoff/hdb_partition_run51.txt`, `runs/signoff/padma_hdb_run52.txt`).
+Every one of the project's own checks passes on them (`make signoff-checks`). No release has been cut from them:
+release 1.0 (partition run 25, top run 21, `runs/release.rst`) is the last release.
 
-- in each partition, arrivals are reported as a marker enters the deskew buffer, or without a number while the
-  partition's own insert backlog holds it in the elastic buffer; each insert bank starts a fill on its own; the insert
-  side takes 16 of every 17 contested bank cycles while the lane's backlog is high, and scrub writes take every slot
-  without a read, so at full lane rate with uniformly hashed hits no lane word is lost at a fill boundary unless all
-  19 hits ahead of a marker hash to one bank (Budgets, Insert load), and no partition misses a release behind its
-  own backlog; the arrival number's register loads apart from the release input, which changes no output
-  in any cycle that counts (`make formal-arrival`); the lookup port selects the arriving bucket with a one-hot
-  register, compares a hit with the window's ends summed from the entry, and chooses its pool request by the head's
-  finish last, which changes no output in any cycle (`make formal-lookup`); a marker reported without a number is
-  checked against the release that it takes as it enters the deskew buffer, and a mismatch is counted in
-  `MARKER_MISMATCHES` without starting or changing a release (`make formal-number-check`);
-- in the top, every seed goes through an engine's store, also one without steps, and retired entries leave behind a
-  retire pointer while free slots read the open timeslice, so that a stalled road link no longer stops the seed input
-  and a busy seed link no longer drops the sustained rate to 0.30; an entry that a slot holds stays in the ring as a
-  placeholder, and a free slot with a placeholder moves the newest waiting seed into its own entry when no seed
-  comes, so an engine takes a seed whenever fewer than 64 of its entries hold a seed whose road has not left, however
-  long no road leaves (Specification, Engines); `ENGINE_MAX_LATENCY` saturates at 255; the APB
-  bridge starts a transfer only from its setup phase, so the transfer after a reset's restart window ends OKAY.
+The RTL has changed since release 1.0 and since the layouts of commit e824996 (Padma-HDB specification, section RTL
+freeze). The integration notes list the changes (section Since release 1.0). The functional changes had the design
+review's readings (`doc/design_review.rst`, sections Arrivals, fill start and engine intake, Deskew number check and
+store entry states, Store placeholders, Store seed moves), and the arrival number's and the lookup port's changes,
+which keep every output, had their proofs and no reading (sections Arrival number loads, Lookup port select and
+window compare). Each change has a test in the benches. The register port's input budget is 3.5 ns, from the top's
+measured use of it (`doc/constraints.rst`).
 
-The functional changes had the design review's two readings (`doc/design_review.rst`, section Arrivals, fill start
-and engine intake), the number check one (section Deskew number check and store entry states), the store's
-placeholders two (section Store placeholders), the seed moves one (section Store seed moves); the arrival number's
-and the lookup port's changes, which keep every output, had their proofs and no reading (sections Arrival number
-loads, Lookup port select and window compare). Each has a test in the benches. The register port's input budget is 3.5 ns, from the top's measured use of it (`doc/constraints.rst`).
-
-- Partition run 50 (`runs/partition_route.rst`): SIGNOFF PASS, 29 checks passed; setup +0.029 ns, hold +0.059 ns;
-  coverage 98.9% of lines and 98.2% of branches by the top's bench; mutants 26 of 30 and 17 of 20 with both benches.
-  Its SRAMs keep 10 um on the pin edge and 2.2 um elsewhere; its planned clock cells are bounded on a trial route of
-  the tree and again after routing; core_clk skew 0.453 ns, utilization 59.6%.
-- Top run 51 (`runs/top_route.rst`, on partition run 50's views; laid out again from commit f9f733a's flow with the
-  same databases, netlist, parasitics and GDS geometry): SIGNOFF PASS; setup +0.115 ns, hold +0.062 ns, the
-  partitions' minimum period met; coverage 99.2% / 98.8%; mutants 26 of 30 (1 more proved equivalent by the command) and 17 of 20. After the trees stand, a step on a trial
-  global route (`flow/padma_hdb/clock_spread.tcl`) gives the clock gate of the block's latest registers its clock
-  through a buffer from further up the tree and brings every register of the block, on that route, to within 0.5 ns
-  of the latest where the cells allow, by delay cells in front of the trunk's branches and at clock gates: the block's core_clk skew reads 0.631 ns.
-  Every ECO pass gives an SRAM input over 0.45 ns of slow slew a strong driver; none was
-  over it. A soft placement blockage between each two store pairs keeps the placer out of the rows between two
-  stores' backs, where top runs 45 and 47 stopped detailed routing at 71 violations. Its final ECO
-  (`flow/common/final_eco.tcl`, which gives the buffers towards a scan output under 0.3 ns of slack a `buf_8`) found
-  nothing to change; its move of late clock gates up the tree, which top run 48 made at commit a359226, is no longer
-  in the make flow.
+- Partition run 51 (`runs/partition_route.rst`): SIGNOFF PASS, 29 checks passed; setup +0.029 ns, hold +0.059 ns;
+  coverage 99.1% of lines and 98.5% of branches; mutants 26 of 30 and 17 of 20 with both benches. Its SRAMs keep
+  10 um on the pin edge and 2.2 um elsewhere, and its planned clock cells are bounded on a trial route of the tree
+  and again after routing. core_clk skew 0.453 ns, utilization 59.6%.
+- Top run 52 (`runs/top_route.rst`, on partition run 51's views): SIGNOFF PASS, 30 checks passed; setup +0.107 ns,
+  hold +0.054 ns, the partitions' minimum period met; coverage 99.3% of lines and 98.9% of branches; mutants 26 of 30
+  (1 more proved equivalent by the command) and 17 of 20. After the trees stand, a step on a trial global route
+  (`flow/padma_hdb/clock_spread.tcl`) gives the clock gate of the block's latest registers its clock through a buffer
+  from further up the tree, and brings every register of the block to within 0.5 ns of the latest where the cells
+  allow, by delay cells in front of the trunk's branches and at clock gates. The block's core_clk skew reads 0.667 ns.
+  Every ECO pass gives an SRAM input over 0.45 ns of slow slew a strong driver, and none was over it. A soft placement
+  blockage between each two store pairs keeps the placer out of the rows between two stores' backs, where top runs 45
+  and 47 stopped detailed routing at 71 violations. The global routing step ends with a full route of the repaired
+  netlist (`flow/padma_hdb/global_route.tcl`). The final ECO (`flow/common/final_eco.tcl`, which gives the buffers
+  towards a scan output under 0.3 ns of slack a `buf_8`) found nothing to change.
 - The `seed_holds` run's four holds pass (`make bench-seed-holds`, in CI): 260 of 260 at four engines and 132 of 132
   at two.
 
 The partition's planned clock delays (`flow/hdb_partition/useful_skew.txt`) were made from partition run 36's layout
-(`make useful-skew-list`, the arrival number's registers left out). `make formal` and `make formal-arrival` prove earlier deskew
-changes on the buffer of the commits that made them. The partition's hand-off parasitics and timing views are extracted as
-sign-off extracts them (OpenROAD on the final DEF), since the router's extraction read the partition's nets 4 to 7%
-heavier (`tools/README.rst`). Figures below name their run; the sign-off summaries are in `runs/signoff/` and their
-figures in `runs/signoff.csv`.
+(`make useful-skew-list`, the arrival number's registers left out). `make formal` and `make formal-arrival` prove
+earlier deskew changes on the buffer of the commits that made them. The partition's hand-off parasitics and timing
+views are extracted as sign-off extracts them (OpenROAD on the final DEF), since the router's extraction read the
+partition's nets 4 to 7% heavier (`tools/README.rst`). Figures below name their run. The sign-off summaries are in
+`runs/signoff/` and their figures in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 442 with the seed link kept busy | bench `workload`, sign-offs of partition run 50 and top run 51 |
-| Lookup latency, uncontended | <= 10 core cycles | 10; every engine reads 6, 8 and 10 after slot hits, first and second chain entries | bench `latency`, partition run 50 sign-off |
-| Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 50 sign-off |
+| Sustained throughput | >= 400 steps per engine per 1000 cycles | 408; 442 with the seed link kept busy | bench `workload`, sign-offs of partition run 51 and top run 52 |
+| Lookup latency, uncontended | <= 10 core cycles | 10; every engine reads 6, 8 and 10 after slot hits, first and second chain entries | bench `latency`, partition run 51 sign-off |
+| Lane words lost at full lane rate within 12 words of skew | none | 0 (fill boundaries with one bank's chain inserts, the first lane's marker 12 words ahead under one-bank lookups) | benches `skew`, `hot_partition`, partition run 51 sign-off |
 | Seeds held while no road leaves | 64 x ENGINES + 4 (260, 132 at two engines) | 260 of 260 and 132 of 132 in all four holds | `make bench-seed-holds` |
-| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 51 |
-| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 51 |
-| Partition setup, slow corner | >= 0 | +0.029 ns in func | partition run 50 sign-off |
-| Partition hold | >= 0 | +0.059 ns, both modes | partition run 50 sign-off |
-| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 50 sign-off |
-| Top setup, hold and recovery (extracted) | >= 0 | +0.115 ns setup, +0.062 ns hold, both modes, every corner | top run 51 sign-off |
-| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 50's views) | top run 51 sign-off |
-| Top electrical limits | clean | pass; every SRAM input within its slew limit (the ECO's bound of 0.45 ns at the slow corner) | top run 51 sign-off |
-| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 51 sign-off |
-| Router violations | 0 | 0 at both levels | runs 50 and 51 |
-| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.432 ns; 0.631 ns (0.449 ns at the fast corner) | `make check-clock-tree`, top run 51 with partition run 50 |
-| Partition core_clk skew | <= 0.5 ns | 0.453 ns (0.294 ns at the fast corner) | `make check-clock-tree`, partition run 50 |
-| Flat timing across the hierarchy | >= 0 | setup +0.054 ns, hold +0.041 ns, both modes at both corners | `make check-flat-timing`, runs 51/50 |
-| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.158 ns, 0.605 ns, 60 of 60 buses | `make check-gray-skew`, top run 51 (`runs/gray_skew.txt`) |
-| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 51/50 netlists (`runs/four_lane.rst`) |
-| Utilization, synthesized cells | partition 62%, top logic 60% | partition 59.6%; top 52.5% (58.7% as the CI's floorplan check counts it) | `make check-utilization`, runs 50 and 51 |
-| Coverage (lines / branches) | >= 90% | partition 99.1% / 98.5%, top 99.3% / 98.9% | sign-off function checks at commit 83e0051 (`runs/signoff/function_checks_83e0051.txt`) |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 and 17 of 20 | sign-off function checks at commit 83e0051 |
+| Outline area | < 7 mm2 | 6.72 mm2 (5894.88 x 1140 um, frozen) | top run 52 |
+| Channel between the partitions of a pair | <= 25 um | 24.96 um | top run 52 |
+| Partition setup, slow corner | >= 0 | +0.029 ns in func | partition run 51 sign-off |
+| Partition hold | >= 0 | +0.059 ns, both modes | partition run 51 sign-off |
+| Partition DRC, LVS, antennas, electrical, IR drop, gate-level simulation, equivalence, clocks | clean | pass | partition run 51 sign-off |
+| Top setup, hold and recovery (extracted) | >= 0 | +0.107 ns setup, +0.054 ns hold, both modes, every corner | top run 52 sign-off |
+| Partitions' core_clk minimum period at the top | >= 0 | met (partition run 51's views) | top run 52 sign-off |
+| Top electrical limits | clean | pass; every SRAM input within its slew limit (the ECO's bound of 0.45 ns at the slow corner) | top run 52 sign-off |
+| Top DRC (the kit's decks), LVS, antennas, clocks, IR drop, gate-level simulation, equivalence | clean | pass | top run 52 sign-off |
+| Router violations | 0 | 0 at both levels | runs 51 and 52 |
+| Block core_clk insertion and skew | <= 5.1 ns, <= 0.8 ns | 3.434 ns; 0.667 ns (0.461 ns at the fast corner) | `make check-clock-tree`, top run 52 with partition run 51 |
+| Partition core_clk skew | <= 0.5 ns | 0.453 ns (0.294 ns at the fast corner) | `make check-clock-tree`, partition run 51 |
+| Flat timing across the hierarchy | >= 0 | setup +0.054 ns, hold +0.031 ns, both modes at both corners | `make check-flat-timing`, runs 52/51 |
+| Gray pointer spread and delay, every bus, both corners | <= 0.6 ns, <= 4.0 ns | 0.158 ns, 0.605 ns, 60 of 60 buses | `make check-gray-skew`, top run 52 (`runs/gray_skew.txt`) |
+| Four-lane run, 12 lane words of skew | no lost or misaligned hit | 0 lost, 0 misaligned; deskew peak 12 of 12 | `make four-lane-run`, RTL and runs 52/51 netlists (`runs/four_lane.rst`) |
+| Utilization, synthesized cells | partition 62%, top logic 60% | partition 59.6%; top 52.5% (58.7% as the CI's floorplan check counts it) | `make check-utilization`, runs 51 and 52 |
+| Coverage (lines / branches) | >= 90% | partition 99.1% / 98.5%, top 99.3% / 98.9% | sign-offs of partition run 51 and top run 52 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with both benches (25 of 30 and 14 of 20 by the top's bench alone, which binds at a release); top 26 of 30 (1 more proved equivalent by the command) and 17 of 20 | sign-offs of partition run 51 and top run 52 |
 
-Open (`signoff/pending`, causes in `runs/`): the
-partition's mutants over all modules by the top's bench alone (25 of 30), which bind at a release; routing rows with
-their bounds for the CI's layouts, the top's route-stage hold among them. Still weak: the CI took 140 minutes on this 2.0 GHz machine (run of commit 4c5e32f), against its 180; the
-partition's ECO routing steps are bound by time, so their result, and with it the partition views that the CI's
-top is built on, depends on the machine's speed (the 4c5e32f run's second pass left the 83e0051 trial's path at its
-38th routing pass). The CI's top layout, which runs no ECO round, meets or misses its route check's bounds by small
-changes of the partition's views: before commit 50ebb11 its global routing ended congested on the views of commit
-7229fdb's CI run and of the 4c5e32f run, and within its free tracks on views that mixed the 7229fdb run's abstract
-with the 83e0051 trial's timing views, or the other way round; hold at the route check read -0.106 ns on the
-7229fdb views, -0.016 and -0.040 ns on the mixed ones and +0.019 to +0.080 ns on the others. Around the engine
-stores the rows are nearly full: the placer's least feasible density is 0.603 against its 0.66, densities of 0.62
-and 0.60 on the 7229fdb views still ended congested, and the hold repair at global routing could not place 157 of
-its fixes there; with commit 50ebb11's full route, global routing on the 7229fdb views ends within its free tracks,
-but hold on that globally routed database still reads -0.112 ns. The route check's overflow figure, where the router gives no count, counts the congestion
-report's gcell edges over their adjusted capacity, not edges short of tracks: the 83e0051 trial's report lists
-3,559 such edges where the router stated that all had free tracks, and the check read 0 there. Also the number check counts a correct marker when more than one release waits (design review D10), a
-free slot with a placeholder takes the newest seed while older ones wait (design review P2), the `store_walks`
-phases and the `latency` run's full-store phase are timed constructions with margins of 118 to 350 cycles, which a
-change of step timing may need to re-tune, the `markers` run's third wrong number reaches the deskew buffer ahead of
-its release only while partition 2's backlog in front of it lies between 30 and 44 words at four engines (it has 36;
-`make bench-number-check` fails if the path is lost, `tb/README.rst`, section Number check watch), `road_urgent` does not count a free slot that waits to move a seed (design
-review, Store seed moves; reasoned, not shown), and the `workload` run's first figure at five engines reads 378 steps
-per 1000 cycles, below 400, since that case's seed supply, shared among five engines, leaves their slots short of work
-(`make bench-engines BENCH_ENGINES=5 BENCH_ENGINES_RUNS=workload`).
+Open (`signoff/pending`, causes in `runs/`): the partition's mutants over all modules by the top's bench alone (25
+of 30), which bind at a release, and the routing rows with their bounds for the CI's layouts, the top's route-stage
+hold among them (-0.024 ns on top run 52 with estimated wires, bound -0.1 ns).
+
+Still weak:
+
+- The CI takes 120 to 140 of its 180 minutes on this 2.0 GHz machine (runs of commits cf3ddfd and 4c5e32f).
+- The partition's ECO routing steps are bound by time, so their result, and with it the partition views that the
+  CI's top is built on, depends on the machine's speed. The CI's top layout, which runs no ECO round, meets or misses
+  its route check's bounds by small changes of those views (`runs/ci.rst`).
+- Around the engine stores the rows are nearly full: the placer's least feasible density is 0.603 against its
+  0.66, and on the views of commit 7229fdb's CI run hold at the top's global routing still reads -0.112 ns.
+- Where the router gives no overflow count, the route check counts the congestion report's gcell edges over their
+  adjusted capacity, an upper bound of the edges short of tracks.
+- The number check counts a correct marker when more than one release waits (design review D10), and a free slot
+  with a placeholder takes the newest seed while older ones wait (design review P2).
+- The `store_walks` phases and the `latency` run's full-store phase are timed constructions with margins of 118 to
+  350 cycles, which a change of step timing may need to re-tune.
+- The `markers` run's third wrong number reaches the deskew buffer ahead of its release only while partition 2's
+  backlog in front of it lies between 30 and 44 words at four engines (it has 36). `make bench-number-check` fails
+  if the path is lost (`tb/README.rst`, section Number check watch).
+- `road_urgent` does not count a free slot that waits to move a seed (design review, Store seed moves; reasoned, not
+  shown).
+- The `workload` run's first figure at five engines reads 378 steps per 1000 cycles, below 400, since that case's
+  seed supply, shared among five engines, leaves their slots short of work (`make bench-engines BENCH_ENGINES=5
+  BENCH_ENGINES_RUNS=workload`).
 
 ## Documents
 
