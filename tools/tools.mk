@@ -21,6 +21,8 @@ export PNR_TRIALS := $(PROJECT_DIR)/tools/pnr_trials.tcl
 # Estimates from extraction rules, and the repair of a routed database, behind procedures likewise
 export PNR_ESTIMATES := $(PROJECT_DIR)/tools/pnr_estimates.tcl
 export PNR_ECO := $(PROJECT_DIR)/tools/pnr_eco.tcl
+# The options with which extraction goes on over faults of the layout
+export PNR_FAULTS := $(PROJECT_DIR)/tools/pnr_faults.tcl
 
 # pnr_run: script, log file. The script reads its inputs from the environment.
 define pnr_run
