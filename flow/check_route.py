@@ -65,9 +65,9 @@ def read_file(path):
 
 
 # DETAILED ROUTING
-# The router states its violation count after each pass, and the last count stands.
+# The log of a rule check of the routed database, or of the router, which states its count after each
+# pass: the last count stands.
 def router_violations(path):
-    # The last count wins: the router's own after each iteration, or the rule check at the end.
     counts = re.findall(r"Number of violations = (\d+)\.?\s*$|check_drc: (\d+) violations?\.", read_file(path), re.M)
     if not counts:
         raise CheckError(f"{path} states no violation count")
@@ -154,7 +154,7 @@ def main():
     parser = argparse.ArgumentParser(description="routed results of a level against zero misses")
     parser.add_argument("--level", required=True)
     parser.add_argument("--global-route-log", required=True)
-    parser.add_argument("--detailed-route-log", required=True)
+    parser.add_argument("--detailed-route-log", required=True, help="log of the rule check of the routed database")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--timing", action="append", required=True, metavar="CORNER:MODE:REPORT")
     parser.add_argument("--pending", required=True, help="signoff/pending")
@@ -169,7 +169,7 @@ def main():
 
     try:
         count = router_violations(args.detailed_route_log)
-        report.figure("route_drc", count, count == 0, f"{count} violations after detailed routing")
+        report.figure("route_drc", count, count == 0, f"{count} violations in the routed database")
     except (CheckError, OSError) as error:
         report.error("route_drc", str(error))
 

@@ -124,14 +124,15 @@ CHECK_TOP_FAST_LIBS = $(call stdcell_lib,fast) $(call sram_libs,$(TOP_SRAMS),$(S
 # route_reports: results folder, functional and shift constraints, slow and fast Liberty files, report folder
 route_reports = rm -rf $(6) && mkdir -p $(6) && \
   if [ -f $(1)/results/5_route.odb ]; then \
-    ( LAYOUT_DB=$(1)/results/5_route.odb LAYOUT_DEF=$(6)/route.def $(call pnr_run,$(FLOW_DIR)/common/write_def.tcl,$(6)/write_def.log) ); \
+    ( LAYOUT_DB=$(1)/results/5_route.odb LAYOUT_DEF=$(6)/route.def LAYOUT_DRC=$(6)/route_drc.rpt \
+      $(call pnr_run,$(FLOW_DIR)/common/write_def.tcl,$(6)/write_def.log) ); \
     $(foreach mode,func shift,$(foreach corner,slow fast,( $(call timing_run,$(1)/results/5_route.odb,$(if $(filter func,$(mode)),$(2),$(3)),$(if $(filter slow,$(corner)),$(4),$(5)),$(6)/$(mode)_$(corner).txt,propagated) );)) \
   else echo "no routed database $(1)/results/5_route.odb"; fi
 
-# route_check: level, results folder, report folder, pending list. The last detailed route and rule
-# check are those of the timing ECO's last pass, the one on the shift constraints.
+# route_check: level, results folder, report folder, pending list. The violations are those of the rule
+# check that the report session runs on the routed database, after every step that routed it.
 route_check = $(PYTHON) $(FLOW_DIR)/check_route.py --level $(1) --global-route-log $(2)/logs/5_1_grt.log \
-  --detailed-route-log $(2)/logs/5_7_eco_shift.log --def $(3)/route.def --pending $(4) \
+  --detailed-route-log $(3)/write_def.log --def $(3)/route.def --pending $(4) \
   $(foreach mode,func shift,$(foreach corner,slow fast,--timing $(corner):$(mode):$(3)/$(mode)_$(corner).txt)) \
   > $(3)/report.txt
 
@@ -158,7 +159,7 @@ check-route-bad:
 	  'Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow' \
 	  'Metal2              100            90           90.00%             0 /  2 /  12' \
 	  'Total               100            90           90.00%             0 /  2 /  12' > $(ROUTE_BAD_DIR)/logs/5_1_grt.log
-	@printf '%s\n' 'Number of violations = 40.' 'Number of violations = 3.' > $(ROUTE_BAD_DIR)/logs/5_7_eco_shift.log
+	@printf '%s\n' 'Number of violations = 40.' 'Number of violations = 3.' > $(ROUTE_BAD_DIR)/write_def.log
 	@printf '%s\n' 'NETS 2 ;' '    - lane_valid ( PIN lane_valid ) ( input1 A ) + USE SIGNAL ;' \
 	  '    - net1 ( input1 X ) ( u1 A ) + USE SIGNAL' '      + ROUTED Metal2 ( 100 100 ) ( 100 500 ) ;' \
 	  'END NETS' > $(ROUTE_BAD_DIR)/route.def
