@@ -43,15 +43,15 @@ function_lane() {
 
 # LAYOUT
 # Each level through detailed routing, its checks, and the equivalence of its last netlist. To keep
-# the lane within the CI's time, the antenna repair after detailed routing is left out, no timing
-# ECO round runs (the ECO still extracts, fills and checks), and the ECO's routing steps take no
-# clean-up of the violations they leave (ECO_CLEAN_PASSES=0; the route check bounds those). The
-# partition's strong-drive rounds run in its first two ECO passes without the repair that follows them
-# in the release flow: without them the partition's routed setup fell to -1.644 ns, and the top's
-# route check follows from the partition's views (runs/ci.rst). Detailed routing keeps the release
-# flow's bound of an hour.
+# the lane within the CI's time, the antenna repair after detailed routing is left out, and the
+# partition's ECO runs neither its repair rounds nor its strong-drive rounds, whose routing steps run
+# up to their half-hour bound: with the strong-drive rounds, the CI run of commit 0450862 took 150
+# minutes over the partition and left it with 11 shorts (runs/ci.rst). Its passes still give the
+# SRAM inputs their strong drivers, give late clocks, extract, fill and check. The top's ECO runs as in
+# the release flow, which repairs the hold misses that its route check bounds. Detailed routing keeps
+# the release flow's bound of an hour.
 export SKIP_ANTENNA_REPAIR_POST_DRT=1
-CI_LAYOUT_SETTINGS="PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0 TOP_DRIVE= ECO_CLEAN_PASSES=0"
+CI_LAYOUT_SETTINGS="PARTITION_ECO_ROUNDS=0 PARTITION_DRIVE="
 layout_lane() {
   LANE=layout
   step partition_flow make $CI_LAYOUT_SETTINGS place-partition cts-partition final-partition views-partition
