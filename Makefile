@@ -237,7 +237,7 @@ PARTITION_ECO_EFFORT := high
 TOP_ECO_EFFORT := high
 ECO_TIME_LIMIT := 1800
 # Clean-ups of the violations that an ECO's routing leaves (flow/common/route_clean.tcl), at most this
-# many after each routing step; the CI sets none.
+# many after each routing step.
 ECO_CLEAN_PASSES := 2
 # Sign-off read hold up to 0.09 ns below the ECO's own extraction at SRAM data inputs (partition run
 # 25: +0.075 ns there, -0.013 ns at sign-off), so hold is repaired with a margin of 0.1 ns.

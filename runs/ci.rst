@@ -109,3 +109,68 @@ Commit 50ebb11 ends the top's global routing step with a full route of the repai
 CI's top steps at 708db4a, run with the CI's settings on copies of the 4c5e32f run's and the 83e0051 trial's
 partition layouts, passed every step: overflow 0, 0 violations, hold +0.019 and +0.071 ns, setup -0.401 and
 -0.914 ns, top flow 16 and 15 minutes. The CI's run of commit cf3ddfd passed all 20 steps in 7,196 s (120 minutes).
+
+Run of commit 0450862, and the CI's ECO since commit e804b33
+-------------------------------------------------------------
+
+The CI's run of commit 0450862 failed 7 of 20 steps after 9,131 s. Its partition flow took 9,017 s (150 minutes)
+and stopped in the finishing stage: the stock report's extraction refused the routed partition, whose nets
+touched metal of another net at 11 places (11 shorts), so no views were written and every top step failed.
+
+On this machine, the partition's ECO with the CI's settings of that commit ran again on a copy of the routed
+partition of the clean clone of commit ec3a99d (the same flow and settings up to fill). Its first pass took 70
+minutes: the first strong-drive round's 23 buffers routed to 0 violations, the second round's 11 left 14, and the
+SRAM input's strong driver 15, which the CI's settings took no clean-up of. Its second pass took 43 minutes; its
+rounds' routing left 4 and then 0 violations, and the late-clock pass 0. The ECO took 114 minutes in all and ended
+with 0 violations and setup at -0.323 ns in its own extraction, so this run did not repeat the CI run's shorts: the
+strong-drive rounds' routing steps run up to their half-hour bound, and routing that a time bound stops goes
+differently from run to run (the CI run of commit 4c5e32f, whose second pass took 52 minutes, went as an earlier
+trial up to its 38th pass and then differently).
+
+Two commits followed:
+
+- Commit 1ec8fcc: the finishing report extracts again over the layout's faults, with a warning, where its
+  extraction stops, and the route check counts a rule check of the routed database itself, where it read the
+  log of the shift pass, whose routing comes before the late-clock pass's. On a copy of partition run 51's routed
+  DEF with one Metal2 segment added to another net, the rule check counted 1 short, and the report's extraction
+  warned and went on. On partition run 51 and top run 52 the route check reads 0 violations.
+- Commit e804b33: the CI's partition ECO runs no strong-drive round (``PARTITION_DRIVE=``). The strong drivers of
+  SRAM inputs whose slew is over 0.45 ns, added after the trial that read -1.644 ns without strong-drive rounds,
+  still run, as do the late clocks. The top's ECO runs as in the release flow, and both levels take the
+  clean-ups of leftover violations again.
+
+The ECO of commit e804b33's CI settings on the same routed partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top, no ECO round (the old settings)
+     - Top, the release flow's ECO
+   * - ECO time
+     - 3 to 5 minutes (two runs)
+     - 
+     - about 4 minutes
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - overflow
+     - 72
+     - 0
+     - 0
+   * - setup, estimated wires
+     - -0.674 ns
+     - -0.927 ns
+     - -0.934 ns
+   * - hold, estimated wires
+     - +0.074 ns
+     - -0.236 ns (bound -0.1 ns), into engine 0's upper store's write data
+     - -0.003 ns
+
+A trial of commit e804b33 on a clean clone with an empty HOME (``.ci/run``) passed all 20 steps in 5,147 s (86
+minutes) on this 2.0 GHz machine of 15 cores, with nothing else running. The partition flow took 58 minutes (detailed routing 49, the ECO 4) and the top flow 25 (detailed
+routing 14, the ECO 4). Its route checks repeat the figures in the table above: the partition reads 0 violations,
+72 overflow and setup -0.674 ns; the top 0 violations, 0 overflow, setup -0.934 ns and hold -0.003 ns at the slow
+corner (+0.019 ns fast). The top's ECO read setup -0.201 ns and hold +0.055 ns in its own extraction.

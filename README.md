@@ -86,10 +86,12 @@ hold among them (-0.024 ns on top run 52 with estimated wires, bound -0.1 ns).
 
 Still weak:
 
-- The CI takes 120 to 140 of its 180 minutes on this 2.0 GHz machine (runs of commits cf3ddfd and 4c5e32f).
-- The partition's ECO routing steps are bound by time, so their result, and with it the partition views that the
-  CI's top is built on, depends on the machine's speed. The CI's top layout, which runs no ECO round, meets or misses
-  its route check's bounds by small changes of those views (`runs/ci.rst`).
+- The CI takes 86 of its 180 minutes on this 2.0 GHz machine, 49 of them in the partition's detailed routing (the
+  trial of commit e804b33, `runs/ci.rst`).
+- The partition's ECO routing steps are bound by time, so the release flow's partition result depends on the
+  machine's speed. The CI runs no strong-drive round in the partition, whose routing steps reach that bound, so its
+  partition layout does not test them. Its top layout meets or misses its route check's bounds by small changes of
+  the partition views (`runs/ci.rst`).
 - Around the engine stores the rows are nearly full: the placer's least feasible density is 0.603 against its
   0.66, and on the views of commit 7229fdb's CI run hold at the top's global routing still reads -0.112 ns.
 - Where the router gives no overflow count, the route check counts the congestion report's gcell edges over their
@@ -139,13 +141,13 @@ equivalence of the routed netlist to the RTL at each level, and runs `signoff ru
 A routing miss passes only where its row in `signoff/pending` bounds it ("at most 60 violations", "at least
 -1.5 ns") and the figure lies within that bound. It ends with a line `ci: N passed, N failed`.
 
-To stay inside its time, the CI leaves out the antenna repair after detailed routing, runs no round of the timing
-ECO (its passes still extract, fill and check), and takes no clean-up of the violations that an ECO routing step
-leaves (`PARTITION_ECO_ROUNDS=0 TOP_ECO_ROUNDS=0 TOP_DRIVE= ECO_CLEAN_PASSES=0`). The partition's strong-drive
-rounds run in its first two ECO passes, without the repair that follows them in the release flow. Detailed routing
-keeps the flow's bound of an hour. Its layouts are not the layouts of record, and its route check reads slack with
-wires estimated from the routed placement, not extracted. The CI's run of commit cf3ddfd passed all 20 steps in
-120 minutes on a 2.0 GHz machine of 15 cores. Earlier runs and trials are recorded in `runs/ci.rst`.
+To stay inside its time, the CI leaves out the antenna repair after detailed routing, and the partition's ECO runs
+neither its repair rounds nor its strong-drive rounds (`PARTITION_ECO_ROUNDS=0 PARTITION_DRIVE=`). The partition's
+passes still give slow SRAM inputs a strong driver, give late clocks, extract, fill and check; the top's ECO runs as
+in the release flow. Detailed routing keeps the flow's bound of an hour. Its layouts are not the layouts of record,
+and its route check reads slack with wires estimated from the routed placement, not extracted. A trial of commit e804b33 on a clean clone
+with an empty HOME passed all 20 steps in 86 minutes on a 2.0 GHz machine of 15 cores; the last CI run on record,
+of commit 0450862, failed (`runs/ci.rst`, where earlier runs and trials are recorded).
 
 `make -j3 signoff SIGNOFF_ARGS=--record` rebuilds both levels from the checkout, runs the sign-off command at each
 level and the project's own checks, and `make signoff-release` then applies the release bars. Both print each
